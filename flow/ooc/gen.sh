@@ -34,7 +34,8 @@ echo "place and route: $top, placer $placer, router $router, seed $seed"
 status=0
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
   --json $netlist --freq 164 --seed "$seed" --placer "$placer" --router "$router" \
-  --threads 1 --report "$out/report.json" --log "$out/nextpnr.log" > /dev/null 2>&1 || status=$?
+  --threads 1 --report "$out/report.json" --detailed-timing-report --log "$out/nextpnr.log" \
+  > /dev/null 2>&1 || status=$?
 
 grep -E "Max frequency|TRELLIS_COMB:|TRELLIS_FF:|MULT18X18D:|DP16KD:|TRELLIS_RAMW:" "$out/nextpnr.log" | tail -8
 [ $status -eq 0 ] || { echo "FAIL $top seed $seed, exit $status: see $out/nextpnr.log"; exit 1; }

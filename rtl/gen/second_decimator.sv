@@ -64,7 +64,7 @@ module second_decimator (
   // Decode the shift enables a cycle early, and keep one copy of the enable
   // and of the write pointer per group of segments. The copies carry keep so
   // that synthesis does not merge them again.
-  localparam int GROUPS = 8;
+  localparam int GROUPS = 16;
   logic               valid_d1, q_d1;
   logic [GROUPS-1:0]  shift3, shift5;
   logic [1:0]         pointer3 [GROUPS];
@@ -189,7 +189,7 @@ module second_decimator (
 
   // Step through IM3 I, IM3 Q, IM5 I and IM5 Q, with one copy of the line
   // select per group of taps
-  localparam int SELECT_COPIES = 4;
+  localparam int SELECT_COPIES = 8;
   logic [2:0]               step;
   logic [SELECT_COPIES-1:0] use5;
 
@@ -261,7 +261,8 @@ module second_decimator (
   logic [3:0]                  sum_tag;
 
   csd_sum #(
-    .N(PAIRS + 1), .IN_WIDTH(19), .OUT_WIDTH(SUM_WIDTH), .TAG_WIDTH(4), .COEF(COEF)
+    .N(PAIRS + 1), .IN_WIDTH(19), .OUT_WIDTH(SUM_WIDTH), .TAG_WIDTH(4), .COEF(COEF),
+    .PAIR_DIGITS(1'b1)
   ) u_sum (
     .clk, .in(taps), .in_tag({tap_valid, tap_pulse, tap_index}), .sum, .out_tag(sum_tag)
   );

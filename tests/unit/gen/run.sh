@@ -97,6 +97,25 @@ else
   fail "build tb_nco"
 fi
 
+# NCO as synthesized, its EBR read through a model of the table layout
+netlist=$out/nco_netlist.v
+echo "synthesis: nco"
+if yosys -q -l "$out/nco_synth.log" -p "
+     read_slang $cells/cells_bb.v rtl/gen/nco.sv --top nco --empty-blackboxes
+     synth_ecp5 -top nco -nowidelut
+     chtype -map DP16KD ebr_read_model
+     write_verilog -noattr $netlist" > /dev/null 2>&1 \
+   && grep -q 'REGMODE_A("OUTREG")' $netlist && grep -q 'REGMODE_B("OUTREG")' $netlist; then
+  if build tb_nco-netlist -I$cells $cells/cells_sim.v $netlist tests/unit/gen/ebr_read_model.sv; then
+    check "nco-netlist" pass tb_nco-netlist +table=$table
+    check "nco-netlist-corrupted" fail tb_nco-netlist +table=$table +corrupt=300
+  else
+    fail "build tb_nco-netlist"
+  fi
+else
+  fail "synthesis of nco (or an EBR without its output registers)"
+fi
+
 # Whole generators against the model's vectors
 settings() {
   python3 -c "
