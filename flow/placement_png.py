@@ -17,6 +17,7 @@ UNITS = [
     ("u_generators", (240, 160, 40)),
     ("u_capture", (60, 160, 230)),
     ("u_correlator", (60, 190, 90)),
+    ("u_peak", (20, 110, 60)),
     ("u_rx_link", (170, 80, 200)),
     ("u_host", (120, 120, 120)),
     ("", (200, 200, 200)),
@@ -89,15 +90,19 @@ def main():
     design = json.load(open(sys.argv[1]))
     top = next(iter(design["modules"].values()))
 
-    placed = []
+    # Colour each tile by the unit with the most cells in it
+    votes = {}
     for name, cell in top["cells"].items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
         match = BEL.match(bel)
         if match:
-            placed.append((int(match.group(1)), int(match.group(2)), unit_colour(name)))
-    if not placed:
+            tile = votes.setdefault((int(match.group(1)), int(match.group(2))), {})
+            colour = unit_colour(name)
+            tile[colour] = tile.get(colour, 0) + 1
+    if not votes:
         print("placement_png: no placed cells found")
         return 1
+    placed = [(x, y, max(tile, key=tile.get)) for (x, y), tile in votes.items()]
 
     columns = max(x for x, _, _ in placed) + 1
     rows = max(y for _, y, _ in placed) + 1
@@ -109,7 +114,8 @@ def main():
                 offset = (x * SCALE + dx) * 3
                 pixels[y * SCALE + dy][offset:offset + 3] = colour
     write_png(sys.argv[2], width, height, pixels)
-    print(f"placement_png: {len(placed)} cells on a {columns} x {rows} grid")
+    print(f"placement_png: {sum(sum(t.values()) for t in votes.values())} cells in {len(placed)} tiles"
+          f" of a {columns} x {rows} grid")
     return 0
 
 

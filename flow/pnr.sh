@@ -16,7 +16,7 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --placer "$placer" --router "${ROUTER:-router2}" --seed "$seed" \
   --textcfg "$out/pim_top.config" --report "$out/report.json" \
   --write "$out/pim_top_routed.json" \
-  --log "$out/nextpnr.log" > /dev/null 2>&1
+  --log "$out/nextpnr.log" ${PNR_ARGS:-} > /dev/null 2>&1
 rc=$?
 set -e
 echo "pnr: seed $seed finished with status $rc after $(( $(date +%s) - start )) s"

@@ -79,15 +79,24 @@ module pim_top
   logic           rst_host;
   logic           rst_corr;
 
-  reset_sync u_rst_host (.clk(clk_host), .rst_in(rst_ref || !host_pll_lock), .rst_out(rst_host));
+  logic           rst_host_sync;
+  logic           rst_corr_sync;
+
+  reset_sync u_rst_host (.clk(clk_host), .rst_in(rst_ref || !host_pll_lock), .rst_out(rst_host_sync));
 
   // The soft reset bit is a level held in clk_host, so it may enter the
   // asynchronous assert of the clk_corr reset synchronizer directly.
   reset_sync u_rst_corr (
     .clk(clk_corr),
     .rst_in(rst_ref || !corr_pll_lock || settings.corr_soft_reset),
-    .rst_out(rst_corr)
+    .rst_out(rst_corr_sync)
   );
+
+  // Drive each domain reset on a global net. Thousands of flip-flops take it
+  // at LSR, and a fabric route of that fan-out across the die is slower than
+  // any clock period of the card.
+  DCCA u_rst_host_global (.CLKI(rst_host_sync), .CE(1'b1), .CLKO(rst_host));
+  DCCA u_rst_corr_global (.CLKI(rst_corr_sync), .CE(1'b1), .CLKO(rst_corr));
 
   // TX link
   logic        sclk_tx;
@@ -133,7 +142,10 @@ module pim_top
     .clock_losses(tx_clock_losses)
   );
 
-  reset_sync u_rst_tx (.clk(sclk_tx), .rst_in(tx_domain_reset), .rst_out(rst_tx));
+  logic        rst_tx_sync;
+
+  reset_sync u_rst_tx (.clk(sclk_tx), .rst_in(tx_domain_reset), .rst_out(rst_tx_sync));
+  DCCA u_rst_tx_global (.CLKI(rst_tx_sync), .CE(1'b1), .CLKO(rst_tx));
 
   // RX link
   logic        sclk_rx;
@@ -179,7 +191,10 @@ module pim_top
     .clock_losses(rx_clock_losses)
   );
 
-  reset_sync u_rst_rx (.clk(sclk_rx), .rst_in(rx_domain_reset), .rst_out(rst_rx));
+  logic        rst_rx_sync;
+
+  reset_sync u_rst_rx (.clk(sclk_rx), .rst_in(rx_domain_reset), .rst_out(rst_rx_sync));
+  DCCA u_rst_rx_global (.CLKI(rst_rx_sync), .CE(1'b1), .CLKO(rst_rx));
 
   // Generator settings into sclk_tx
   typedef struct packed {
