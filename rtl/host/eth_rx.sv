@@ -37,19 +37,42 @@ module eth_rx
   // Drain the FIFO every cycle
   assign fifo_read = !fifo_empty;
 
-  logic       in_valid, in_first, in_last, in_error;
+  // Split the byte strobe into first and later bytes, so no parser enable
+  // waits for the first-byte flag
+  logic       in_start, in_later, in_first, in_last, in_error;
   logic [7:0] in_byte;
+
+  // Give the sums and the CRC their own copies of the byte, because the byte
+  // register otherwise loads every field, compare and adder of the parser
+  (* keep *) logic [7:0] sum_byte, crc_byte;
+
+  // Compare each byte with the card's addresses as it leaves the FIFO
+  logic [5:0] mac_match;
+  logic [3:0] ip_match;
+  logic       broadcast_match;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      in_valid <= 1'b0;
-      in_first <= 1'b0;
-      in_last  <= 1'b0;
-      in_error <= 1'b0;
-      in_byte  <= '0;
+      in_start        <= 1'b0;
+      in_later        <= 1'b0;
+      in_first        <= 1'b0;
+      in_last         <= 1'b0;
+      in_error        <= 1'b0;
+      in_byte         <= '0;
+      sum_byte        <= '0;
+      crc_byte        <= '0;
+      mac_match       <= '0;
+      ip_match        <= '0;
+      broadcast_match <= 1'b0;
     end else begin
-      in_valid <= fifo_read && !abort;
+      in_start <= fifo_read && !abort && fifo_data[10];
+      in_later <= fifo_read && !abort && !fifo_data[10];
       {in_first, in_last, in_error, in_byte} <= fifo_data;
+      sum_byte <= fifo_data[7:0];
+      crc_byte <= fifo_data[7:0];
+      for (int i = 0; i < 6; i++) mac_match[i] <= fifo_data[7:0] == card_mac[47 - 8 * i -: 8];
+      for (int i = 0; i < 4; i++) ip_match[i] <= fifo_data[7:0] == card_ip[31 - 8 * i -: 8];
+      broadcast_match <= fifo_data[7:0] == 8'hFF;
     end
   end
 
@@ -71,7 +94,8 @@ module eth_rx
   logic        mac_ours, mac_broadcast;
   logic [47:0] peer_mac;
   logic [31:0] peer_ip;
-  logic [15:0] ethertype;
+  logic [7:0]  ethertype_byte;
+  logic        is_arp, is_ipv4, is_icmp, is_udp, protocol_icmp, protocol_udp;
   logic        arp_fields_ok;
   logic        ip_ours;
   logic        ip_header_ok;
@@ -81,7 +105,6 @@ module eth_rx
   logic        long_enough, too_long;
   logic        ip_total_ok, udp_length_ok;
   logic [31:0] pseudo_total;
-  logic [7:0]  protocol;
   logic [19:0] ip_sum;
   logic [31:0] l4_sum;
   logic [18:0] pseudo_sum;
@@ -96,50 +119,49 @@ module eth_rx
   logic [7:0]  word_count;
   logic [31:0] address;
 
-  wire [11:0] pos = in_first ? 12'd0 : count;
-  wire [7:0]  b   = in_byte;
-  wire        take = in_valid && (active || in_first);
-
-  wire        is_arp  = ethertype == 16'h0806;
-  wire        is_ipv4 = ethertype == 16'h0800;
-  wire        is_icmp = is_ipv4 && protocol == 8'd1;
-  wire        is_udp  = is_ipv4 && protocol == 8'd17;
-  wire        in_ip   = ip_open;
+  wire [11:0] pos    = in_first ? 12'd0 : count;
+  wire [7:0]  b      = in_byte;
+  wire        middle = in_later && active;
+  wire        take   = in_start || middle;
 
   // Mark positions 1 to 49 one-hot, a byte ahead, for the header fields
   logic [49:1] position_hot;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)       position_hot <= '0;
-    else if (take) position_hot <= in_first ? 49'd1 : position_hot << 1;
+    if (rst)           position_hot <= '0;
+    else if (in_start) position_hot <= 49'd1;
+    else if (middle)   position_hot <= position_hot << 1;
   end
 
-  wire [49:1] here = in_first ? '0 : position_hot;
+  // The position and the regions below are only read for later bytes, so
+  // they need no gate on the first-byte flag
+  wire [49:1] here = position_hot;
 
   // Compare a byte with the card's addresses by position
-  wire mac_byte_ok = (here[1] && b == card_mac[39:32]) || (here[2] && b == card_mac[31:24]) ||
-                     (here[3] && b == card_mac[23:16]) || (here[4] && b == card_mac[15:8]) ||
-                     (here[5] && b == card_mac[7:0]);
-  wire ip_byte_ok  = ((here[30] || here[38]) && b == card_ip[31:24]) ||
-                     ((here[31] || here[39]) && b == card_ip[23:16]) ||
-                     ((here[32] || here[40]) && b == card_ip[15:8]) ||
-                     ((here[33] || here[41]) && b == card_ip[7:0]);
+  wire mac_byte_ok = (here[1] && mac_match[1]) || (here[2] && mac_match[2]) ||
+                     (here[3] && mac_match[3]) || (here[4] && mac_match[4]) ||
+                     (here[5] && mac_match[5]);
+  wire ip_byte_ok  = ((here[30] || here[38]) && ip_match[0]) ||
+                     ((here[31] || here[39]) && ip_match[1]) ||
+                     ((here[32] || here[40]) && ip_match[2]) ||
+                     ((here[33] || here[41]) && ip_match[3]);
 
   // Regions of the frame by position, registered a byte ahead so no carry
   // chain sits between the position and the sums
   logic [5:0] region;
-  wire        from_14 = !in_first && region[0];
-  wire        from_20 = !in_first && region[1];
-  wire        from_26 = !in_first && region[2];
-  wire        from_34 = !in_first && region[3];
-  wire        from_38 = !in_first && region[4];
-  wire        from_50 = !in_first && region[5];
+  wire        from_14 = region[0];
+  wire        from_20 = region[1];
+  wire        from_26 = region[2];
+  wire        from_34 = region[3];
+  wire        from_38 = region[4];
+  wire        from_50 = region[5];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       region <= '0;
-    end else if (take) begin
-      if (in_first) region <= '0;
+    end else if (in_start) begin
+      region <= '0;
+    end else if (middle) begin
       if (here[13]) region[0] <= 1'b1;
       if (here[19]) region[1] <= 1'b1;
       if (here[25]) region[2] <= 1'b1;
@@ -149,13 +171,11 @@ module eth_rx
     end
   end
 
-  wire [31:0] crc_next = crc32_byte(in_first ? 32'hFFFF_FFFF : crc, b);
-
-  // Store the payload of an accepted kind
-  wire [10:0] icmp_offset = pos[10:0] - 11'd38;
-  wire [10:0] udp_offset  = pos[10:0] - 11'd50;
+  // Store the payload of an accepted kind. The address is only used with a
+  // write, which never comes with the first byte, so it takes the count.
   wire        icmp_data   = is_icmp && from_38;
   wire        udp_data    = is_udp && from_50;
+  wire [10:0] data_offset = count[10:0] - (is_icmp ? 11'd38 : 11'd50);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -163,9 +183,8 @@ module eth_rx
       ram_waddr <= '0;
       ram_wdata <= '0;
     end else begin
-      ram_we    <= take && !no_slot && !in_first && in_ip && !too_long &&
-                   (icmp_data || udp_data);
-      ram_waddr <= {tail[1:0], icmp_data ? icmp_offset : udp_offset};
+      ram_we    <= middle && !no_slot && ip_open && !too_long && (icmp_data || udp_data);
+      ram_waddr <= {tail[1:0], data_offset};
       ram_wdata <= b;
     end
   end
@@ -181,12 +200,17 @@ module eth_rx
       mac_broadcast     <= 1'b0;
       peer_mac          <= '0;
       peer_ip           <= '0;
-      ethertype         <= '0;
+      ethertype_byte    <= '0;
+      is_arp            <= 1'b0;
+      is_ipv4           <= 1'b0;
+      is_icmp           <= 1'b0;
+      is_udp            <= 1'b0;
+      protocol_icmp     <= 1'b0;
+      protocol_udp      <= 1'b0;
       arp_fields_ok     <= 1'b0;
       ip_ours           <= 1'b0;
       ip_header_ok      <= 1'b0;
       ip_total          <= '0;
-      protocol          <= '0;
       ip_sum            <= '0;
       l4_sum            <= '0;
       pseudo_sum        <= '0;
@@ -196,51 +220,59 @@ module eth_rx
       port_ours         <= 1'b0;
       udp_length        <= '0;
       udp_checksum_zero <= 1'b0;
-      sequence_number          <= '0;
+      sequence_number   <= '0;
       opcode            <= '0;
       word_count        <= '0;
       address           <= '0;
     end else if (abort) begin
       active <= 1'b0;
-    end else if (take) begin
-      crc <= crc_next;
-      if (count != 12'hFFF) count <= pos + 12'd1;
-
-      if (in_first) begin
-        active        <= !in_last;
-        no_slot       <= ring_full;
-        mac_ours      <= b == card_mac[47:40];
-        mac_broadcast <= b == 8'hFF;
-        arp_fields_ok <= 1'b1;
-        ip_ours       <= 1'b1;
-        ip_header_ok  <= 1'b1;
-        ip_sum        <= '0;
-        l4_sum        <= '0;
-        pseudo_sum    <= '0;
-        icmp_echo     <= 1'b1;
-        port_ours     <= 1'b1;
-      end else if (in_last) begin
-        active <= 1'b0;
-      end
+    end else if (in_start) begin
+      crc           <= crc32_byte(32'hFFFF_FFFF, crc_byte);
+      count         <= 12'd1;
+      active        <= !in_last;
+      no_slot       <= ring_full;
+      mac_ours      <= mac_match[0];
+      mac_broadcast <= broadcast_match;
+      arp_fields_ok <= 1'b1;
+      ip_ours       <= 1'b1;
+      ip_header_ok  <= 1'b1;
+      ip_sum        <= '0;
+      l4_sum        <= '0;
+      pseudo_sum    <= '0;
+      icmp_echo     <= 1'b1;
+      port_ours     <= 1'b1;
+    end else if (middle) begin
+      crc <= crc32_byte(crc, crc_byte);
+      if (count != 12'hFFF) count <= count + 12'd1;
+      if (in_last) active <= 1'b0;
 
       // Ethernet header
       if (|here[5:1]) begin
         mac_ours      <= mac_ours && mac_byte_ok;
-        mac_broadcast <= mac_broadcast && b == 8'hFF;
+        mac_broadcast <= mac_broadcast && broadcast_match;
       end
       if (|here[11:6]) peer_mac <= {peer_mac[39:0], b};
-      if (here[12] || here[13]) ethertype <= {ethertype[7:0], b};
+      // Register the frame kinds with the bytes that set them. An ICMP or UDP
+      // frame is an IPv4 frame with that protocol, as if the flags were
+      // decoded from the ethertype and protocol registers.
+      if (here[12] || here[13]) begin
+        ethertype_byte <= b;
+        is_arp         <= {ethertype_byte, b} == 16'h0806;
+        is_ipv4        <= {ethertype_byte, b} == 16'h0800;
+        is_icmp        <= {ethertype_byte, b} == 16'h0800 && protocol_icmp;
+        is_udp         <= {ethertype_byte, b} == 16'h0800 && protocol_udp;
+      end
+
+      // Every field below is taken by its own one-hot position, without a
+      // priority chain, because only one position bit is ever set
 
       // ARP request fields
       if (is_arp) begin
-        case (1'b1)
-          here[14], here[17], here[20]: arp_fields_ok <= arp_fields_ok && b == 8'h00;
-          here[15], here[21]:         arp_fields_ok <= arp_fields_ok && b == 8'h01;
-          here[16]:                 arp_fields_ok <= arp_fields_ok && b == 8'h08;
-          here[18]:                 arp_fields_ok <= arp_fields_ok && b == 8'h06;
-          here[19]:                 arp_fields_ok <= arp_fields_ok && b == 8'h04;
-          default: ;
-        endcase
+        if (|here[21:14])
+          arp_fields_ok <= arp_fields_ok && b == (here[15] || here[21] ? 8'h01 :
+                                                  here[16] ? 8'h08 :
+                                                  here[18] ? 8'h06 :
+                                                  here[19] ? 8'h04 : 8'h00);
         if (|here[27:22]) peer_mac <= {peer_mac[39:0], b};
         if (|here[31:28]) peer_ip <= {peer_ip[23:0], b};
         if (|here[41:38])
@@ -250,49 +282,43 @@ module eth_rx
       // IPv4 header
       if (is_ipv4) begin
         if (from_14 && !from_34)
-          ip_sum <= ip_sum + (pos[0] ? {12'd0, b} : {4'd0, b, 8'd0});
-        case (1'b1)
-          here[14]: ip_header_ok <= ip_header_ok && b == 8'h45;
-          here[20]: ip_header_ok <= ip_header_ok && (b & 8'hBF) == 8'h00;
-          here[21]: ip_header_ok <= ip_header_ok && b == 8'h00;
-          here[16], here[17]: ip_total <= {ip_total[7:0], b};
-          here[23]: protocol <= b;
-          default: ;
-        endcase
+          ip_sum <= ip_sum + (count[0] ? {12'd0, sum_byte} : {4'd0, sum_byte, 8'd0});
+        if (here[14]) ip_header_ok <= ip_header_ok && b == 8'h45;
+        if (here[20]) ip_header_ok <= ip_header_ok && (b & 8'hBF) == 8'h00;
+        if (here[21]) ip_header_ok <= ip_header_ok && b == 8'h00;
+        if (here[16] || here[17]) ip_total <= {ip_total[7:0], b};
+        if (here[23]) begin
+          protocol_icmp <= b == 8'd1;
+          protocol_udp  <= b == 8'd17;
+          is_icmp       <= b == 8'd1;
+          is_udp        <= b == 8'd17;
+        end
         if (|here[29:26]) peer_ip <= {peer_ip[23:0], b};
         if (from_26 && !from_34)
-          pseudo_sum <= pseudo_sum + (pos[0] ? {11'd0, b} : {3'd0, b, 8'd0});
+          pseudo_sum <= pseudo_sum + (count[0] ? {11'd0, sum_byte} : {3'd0, sum_byte, 8'd0});
         if (|here[33:30])
           ip_ours <= ip_ours && ip_byte_ok;
-        if (from_34 && in_ip)
-          l4_sum <= l4_sum + (pos[0] ? {24'd0, b} : {16'd0, b, 8'd0});
+        if (from_34 && ip_open)
+          l4_sum <= l4_sum + (count[0] ? {24'd0, sum_byte} : {16'd0, sum_byte, 8'd0});
       end
 
       // ICMP echo request
       if (is_icmp) begin
-        case (1'b1)
-          here[34]: icmp_echo <= icmp_echo && b == 8'd8;
-          here[35]: icmp_echo <= icmp_echo && b == 8'd0;
-          here[36], here[37]: icmp_checksum <= {icmp_checksum[7:0], b};
-          default: ;
-        endcase
+        if (here[34] || here[35]) icmp_echo <= icmp_echo && b == (here[34] ? 8'd8 : 8'd0);
+        if (here[36] || here[37]) icmp_checksum <= {icmp_checksum[7:0], b};
       end
 
       // UDP header and request header
       if (is_udp) begin
-        case (1'b1)
-          here[34], here[35]: peer_port <= {peer_port[7:0], b};
-          here[36]: port_ours <= port_ours && b == REGISTER_PORT[15:8];
-          here[37]: port_ours <= port_ours && b == REGISTER_PORT[7:0];
-          here[38], here[39]: udp_length <= {udp_length[7:0], b};
-          here[40]: udp_checksum_zero <= b == 8'd0;
-          here[41]: udp_checksum_zero <= udp_checksum_zero && b == 8'd0;
-          here[42], here[43]: sequence_number <= {sequence_number[7:0], b};
-          here[44]: opcode <= b;
-          here[45]: word_count <= b;
-          here[46], here[47], here[48], here[49]: address <= {address[23:0], b};
-          default: ;
-        endcase
+        if (here[34] || here[35]) peer_port <= {peer_port[7:0], b};
+        if (here[36] || here[37])
+          port_ours <= port_ours && b == (here[36] ? REGISTER_PORT[15:8] : REGISTER_PORT[7:0]);
+        if (here[38] || here[39]) udp_length <= {udp_length[7:0], b};
+        if (here[40] || here[41]) udp_checksum_zero <= (here[40] || udp_checksum_zero) && b == 8'd0;
+        if (here[42] || here[43]) sequence_number <= {sequence_number[7:0], b};
+        if (here[44]) opcode <= b;
+        if (here[45]) word_count <= b;
+        if (|here[49:46]) address <= {address[23:0], b};
       end
     end
   end
@@ -316,19 +342,17 @@ module eth_rx
       ip_total_ok   <= ip_total >= 16'd28;
       pseudo_total  <= {13'd0, pseudo_sum} + {16'd0, udp_length} + 32'd17;
       udp_length_ok <= udp_length == ip_total - 16'd20 && udp_length >= 16'd16;
-      if (take) begin
-        if (in_first) begin
-          ip_open     <= 1'b1;
-          ip_covered  <= 1'b0;
-          long_enough <= 1'b0;
-          too_long    <= 1'b0;
-        end else begin
-          // The IPv4 limits hold this frame's values from position 19 on
-          if (from_20 && {5'd0, pos} == ip_last)     ip_open    <= 1'b0;
-          if (from_20 && {5'd0, pos} == ip_fcs_last) ip_covered <= 1'b1;
-          if (pos == 12'(MIN_FRAME - 1))  long_enough <= 1'b1;
-          if (pos == 12'(MAX_FRAME))      too_long    <= 1'b1;
-        end
+      if (in_start) begin
+        ip_open     <= 1'b1;
+        ip_covered  <= 1'b0;
+        long_enough <= 1'b0;
+        too_long    <= 1'b0;
+      end else if (middle) begin
+        // The IPv4 limits hold this frame's values from position 19 on
+        if (from_20 && {5'd0, count} == ip_last)     ip_open    <= 1'b0;
+        if (from_20 && {5'd0, count} == ip_fcs_last) ip_covered <= 1'b1;
+        if (count == 12'(MIN_FRAME - 1))  long_enough <= 1'b1;
+        if (count == 12'(MAX_FRAME))      too_long    <= 1'b1;
       end
     end
   end
@@ -336,10 +360,11 @@ module eth_rx
   // Classify at the last byte
   wire        frame_end    = take && in_last;
 
-  wire length_bad =
-      !(long_enough || pos == 12'(MIN_FRAME - 1)) || too_long || pos == 12'(MAX_FRAME) ||
-      (is_ipv4 && (!ip_total_ok || !(ip_covered || {5'd0, pos} == ip_fcs_last))) ||
-      (is_udp && !udp_length_ok);
+  // Judge the lengths in four parts, joined a cycle later
+  wire short_bad = !(long_enough || pos == 12'(MIN_FRAME - 1));
+  wire long_bad  = too_long || pos == 12'(MAX_FRAME);
+  wire ip_bad    = is_ipv4 && (!ip_total_ok || !(ip_covered || {5'd0, pos} == ip_fcs_last));
+  wire udp_bad   = is_udp && !udp_length_ok;
 
   wire destination_ok =
       (is_arp && (mac_ours || mac_broadcast) && arp_fields_ok && ip_ours) ||
@@ -347,7 +372,8 @@ module eth_rx
        ((is_icmp && icmp_echo) || (is_udp && port_ours)));
 
   logic           decide;
-  logic           decide_fcs_bad, decide_length_bad, decide_destination_bad, decide_no_slot;
+  logic           decide_error, decide_destination_bad, decide_no_slot;
+  logic [3:0]     decide_length_bad;
   logic           decide_ipv4, decide_check_l4;
   logic [19:0]    decide_ip_sum;
   logic [31:0]    decide_l4_sum;
@@ -356,8 +382,8 @@ module eth_rx
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       decide                 <= 1'b0;
-      decide_fcs_bad         <= 1'b0;
-      decide_length_bad      <= 1'b0;
+      decide_error           <= 1'b0;
+      decide_length_bad      <= '0;
       decide_destination_bad <= 1'b0;
       decide_no_slot         <= 1'b0;
       decide_ipv4            <= 1'b0;
@@ -367,8 +393,8 @@ module eth_rx
       decide_descriptor      <= '0;
     end else begin
       decide                 <= frame_end && !abort;
-      decide_fcs_bad         <= in_error || crc_next != CRC_RESIDUE;
-      decide_length_bad      <= length_bad;
+      decide_error           <= in_error;
+      decide_length_bad      <= {short_bad, long_bad, ip_bad, udp_bad};
       decide_destination_bad <= !destination_ok;
       decide_no_slot         <= no_slot;
       decide_ipv4            <= is_ipv4;
@@ -397,9 +423,10 @@ module eth_rx
     return folded == 17'h0FFFF || folded == 17'h1FFFE;
   endfunction
 
-  // Fold the checksums one cycle later
+  // Fold the checksums one cycle later. The CRC register still holds the
+  // last byte's value here, because the frame end always loads it.
   logic judge, judge_fcs_bad, judge_length_bad, judge_destination_bad, judge_no_slot;
-  logic judge_ip_sum_ok, judge_l4_sum_ok;
+  logic judge_ip_sum_ok, judge_l4_sum_ok, judge_clean;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -410,21 +437,27 @@ module eth_rx
       judge_no_slot         <= 1'b0;
       judge_ip_sum_ok       <= 1'b0;
       judge_l4_sum_ok       <= 1'b0;
+      judge_clean           <= 1'b0;
     end else begin
       judge                 <= decide && !abort;
-      judge_fcs_bad         <= decide_fcs_bad;
-      judge_length_bad      <= decide_length_bad;
+      judge_fcs_bad         <= decide_error || crc != CRC_RESIDUE;
+      judge_length_bad      <= |decide_length_bad;
       judge_destination_bad <= decide_destination_bad;
       judge_no_slot         <= decide_no_slot;
       judge_ip_sum_ok       <= !decide_ipv4 || sums_to_ones({12'd0, decide_ip_sum});
       judge_l4_sum_ok       <= !decide_check_l4 || sums_to_ones(decide_l4_sum);
+      judge_clean           <= decide && !abort && !(|decide_length_bad) && !decide_destination_bad &&
+                               !decide_no_slot;
     end
   end
 
   // Count and commit
   wire headers_ok = !judge_fcs_bad && !judge_length_bad && !judge_destination_bad;
   wire sums_ok    = judge_ip_sum_ok && judge_l4_sum_ok;
-  wire accept     = judge && headers_ok && sums_ok && !judge_no_slot;
+
+  // Join the registered parts so the slot commit has a single gate ahead of
+  // its wide fan-out
+  wire accept     = judge_clean && !judge_fcs_bad && sums_ok;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

@@ -56,44 +56,119 @@ module eth_tx
   logic [16:0] ip_folded, icmp_folded;
   logic [15:0] ip_checksum;
   logic [15:0] icmp_reply_checksum;
-  logic [HEADER_BYTES*8-1:0] header;
-  logic [5:0]  header_length, header_left;
+  logic [5:0]  header_length, header_left, header_index;
+  logic        header_more, data_more, body_last;
   logic [10:0] frame_length, content_length, body_left;
   logic [10:0] data_length_sent, data_left;
   logic [10:0] data_offset;
   logic [9:0]  word_address;
   logic [3:0]  step;
 
-  wire is_arp    = kind == FRAME_ARP;
-  wire is_icmp   = kind == FRAME_ICMP;
-  wire is_report = kind == FRAME_REPORT;
-  wire is_later  = is_report && !report_first;
+  // Follow the frame's fields while idle and hold them from the start, which
+  // keeps the owner's multiplexer in front of these inputs off the header
+  logic        is_arp, is_icmp, is_report, is_later;
+  logic [47:0] frame_card_mac, frame_peer_mac;
+  logic [31:0] frame_card_ip, frame_peer_ip;
+  logic [15:0] frame_peer_port;
+  logic [10:0] frame_data_length;
+  logic [15:0] identification, fragment;
+  logic [63:0] udp_tail;
 
-  // Replies never fragment. A report fragment after the first carries no UDP header.
-  wire [15:0] udp_length  = is_report ? report_udp_length : 16'd16 + {5'd0, data_length};
-  wire [15:0] fragment    = is_report ? report_fragment : 16'h4000;
-  wire [63:0] udp_tail    = is_report ? report_header : {sequence_number, opcode | 8'h80, status, address};
-  wire [7:0]  protocol    = is_icmp ? 8'd1 : 8'd17;
+  wire report_kind = kind == FRAME_REPORT;
 
-  // Every fragment of a report repeats the identification of its first, even
-  // when a reply goes out between them
-  wire [15:0] identification = is_later ? report_identification : ip_identification;
-  wire [5:0]  kind_header = is_arp ? 6'd42 : is_icmp ? 6'd38 : is_later ? 6'd34 : 6'd50;
-  wire [10:0] frame_bytes = {5'd0, kind_header} + (is_arp ? 11'd0 : data_length);
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      is_arp            <= 1'b0;
+      is_icmp           <= 1'b0;
+      is_report         <= 1'b0;
+      is_later          <= 1'b0;
+      frame_card_mac    <= '0;
+      frame_peer_mac    <= '0;
+      frame_card_ip     <= '0;
+      frame_peer_ip     <= '0;
+      frame_peer_port   <= '0;
+      frame_data_length <= '0;
+      identification    <= '0;
+      fragment          <= '0;
+      udp_tail          <= '0;
+    end else if (state == IDLE) begin
+      is_arp            <= kind == FRAME_ARP;
+      is_icmp           <= kind == FRAME_ICMP;
+      is_report         <= report_kind;
+      is_later          <= report_kind && !report_first;
+      frame_card_mac    <= card_mac;
+      frame_peer_mac    <= peer_mac;
+      frame_card_ip     <= card_ip;
+      frame_peer_ip     <= peer_ip;
+      frame_peer_port   <= peer_port;
+      frame_data_length <= data_length;
 
-  // Header of each kind, first byte in the top bits
+      // Every fragment of a report repeats the identification of its first,
+      // even when a reply goes out between them
+      identification <= report_kind && !report_first ? report_identification : ip_identification;
+
+      // Replies never fragment. A report fragment after the first carries no UDP header.
+      fragment <= report_kind ? report_fragment : 16'h4000;
+      udp_tail <= report_kind ? report_header : {sequence_number, opcode | 8'h80, status, address};
+    end
+  end
+
+  logic [15:0] udp_length;
+  wire  [7:0]  protocol    = is_icmp ? 8'd1 : 8'd17;
+  wire  [5:0]  kind_header = is_arp ? 6'd42 : is_icmp ? 6'd38 : is_later ? 6'd34 : 6'd50;
+  wire [10:0] frame_bytes = {5'd0, kind_header} + (is_arp ? 11'd0 : frame_data_length);
+
+  // Header of each kind, first byte in the top bits. Every field is held for
+  // the whole frame, so a byte is picked as it is sent.
   wire [HEADER_BYTES*8-1:0] arp_header = {
-      peer_mac, card_mac, 16'h0806,
+      frame_peer_mac, frame_card_mac, 16'h0806,
       16'h0001, 16'h0800, 8'd6, 8'd4, 16'h0002,
-      card_mac, card_ip, peer_mac, peer_ip,
+      frame_card_mac, frame_card_ip, frame_peer_mac, frame_peer_ip,
       64'd0};
 
   wire [HEADER_BYTES*8-1:0] ip_header = {
-      peer_mac, card_mac, 16'h0800,
+      frame_peer_mac, frame_card_mac, 16'h0800,
       8'h45, 8'h00, ip_length, identification, fragment, 8'd64, protocol, ip_checksum,
-      card_ip, peer_ip,
+      frame_card_ip, frame_peer_ip,
       is_icmp ? {16'h0000, icmp_reply_checksum, 96'd0}
-              : {REGISTER_PORT, peer_port, udp_length, 16'h0000, udp_tail}};
+              : {REGISTER_PORT, frame_peer_port, udp_length, 16'h0000, udp_tail}};
+
+  // Pick a byte of each group of eight in stage two and the group in stage
+  // three, so no 50-way multiplexer sits in one cycle
+  localparam int GROUPS = (HEADER_BYTES + 7) / 8;
+
+  logic [7:0] group_byte [GROUPS];
+  logic [2:0] group_select;
+
+  // Give every group its own copy of the byte index and the kind, so no
+  // register drives all of the group multiplexers. Keep stops Yosys from
+  // merging the copies.
+  (* keep *) logic [2:0] group_index [GROUPS];
+  (* keep *) logic       group_arp [GROUPS];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      group_index <= '{default: '0};
+      group_arp   <= '{default: '0};
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (state == BUILD)                           group_index[g] <= '0;
+        else if (state == BODY && header_more)        group_index[g] <= group_index[g] + 3'd1;
+        group_arp[g] <= is_arp;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_byte[g] <= '0;
+      for (int i = 0; i < 8; i++)
+        if (g * 8 + i < HEADER_BYTES && group_index[g] == 3'(i))
+          group_byte[g] <= group_arp[g] ? arp_header[(HEADER_BYTES - 1 - (g * 8 + i)) * 8 +: 8]
+                                        : ip_header[(HEADER_BYTES - 1 - (g * 8 + i)) * 8 +: 8];
+    end
+    group_select <= header_index[5:3];
+  end
 
   // Stage one: sequence the frame and address the payload memories
   source_t    stage_source;
@@ -110,6 +185,7 @@ module eth_tx
       ip_identification <= '0;
       report_identification <= '0;
       ip_length         <= '0;
+      udp_length        <= '0;
       sum_fixed         <= '0;
       sum_addresses     <= '0;
       ip_total_sum      <= '0;
@@ -118,8 +194,11 @@ module eth_tx
       icmp_folded       <= '0;
       ip_checksum       <= '0;
       icmp_reply_checksum <= '0;
-      header            <= '0;
       header_length     <= '0;
+      header_index      <= '0;
+      header_more       <= 1'b0;
+      data_more         <= 1'b0;
+      body_last         <= 1'b0;
       header_left       <= '0;
       frame_length      <= '0;
       content_length    <= '0;
@@ -146,12 +225,13 @@ module eth_tx
 
         // Form the checksums over five cycles, one carry chain per cycle
         LENGTH: begin
-          ip_length      <= is_icmp ? 16'd24 + {5'd0, data_length} :
-                            is_later ? 16'd20 + {5'd0, data_length} : 16'd36 + {5'd0, data_length};
-          sum_addresses  <= {4'd0, card_ip[31:16]} + {4'd0, card_ip[15:0]} +
-                            {4'd0, peer_ip[31:16]} + {4'd0, peer_ip[15:0]};
+          ip_length      <= is_icmp ? 16'd24 + {5'd0, frame_data_length} :
+                            is_later ? 16'd20 + {5'd0, frame_data_length} : 16'd36 + {5'd0, frame_data_length};
+          udp_length     <= is_report ? report_udp_length : 16'd16 + {5'd0, frame_data_length};
+          sum_addresses  <= {4'd0, frame_card_ip[31:16]} + {4'd0, frame_card_ip[15:0]} +
+                            {4'd0, frame_peer_ip[31:16]} + {4'd0, frame_peer_ip[15:0]};
           header_length  <= kind_header;
-          data_length_sent <= is_arp ? 11'd0 : data_length;
+          data_length_sent <= is_arp ? 11'd0 : frame_data_length;
           frame_length   <= frame_bytes;
           state          <= SUM;
         end
@@ -183,10 +263,13 @@ module eth_tx
         end
 
         BUILD: begin
-          header      <= is_arp ? arp_header : ip_header;
-          header_left <= header_length;
+          header_left  <= header_length;
+          header_more  <= header_length != 6'd0;
+          header_index <= '0;
           body_left   <= content_length;
+          body_last   <= content_length == 11'd1;
           data_left   <= data_length_sent;
+          data_more   <= data_length_sent != 11'd0;
           data_offset <= '0;
           word_address <= is_report ? 10'd256 + 10'(report_data_start >> 2) : 10'd0;
           step        <= '0;
@@ -201,25 +284,28 @@ module eth_tx
           if (step == 4'd7) state <= BODY;
         end
 
-        // Count down the header, the payload and the whole body
+        // Count down the header, the payload and the whole body. Each count
+        // carries a flag for its end, set a cycle ahead.
         BODY: begin
           stage_enable <= 1'b1;
           body_left    <= body_left - 11'd1;
-          if (header_left != 6'd0) begin
+          body_last    <= body_left == 11'd2;
+          if (header_more) begin
             stage_source <= SRC_HEADER;
-            stage_byte   <= header[HEADER_BYTES*8-1 -: 8];
-            header       <= header << 8;
+            header_index <= header_index + 6'd1;
             header_left  <= header_left - 6'd1;
-          end else if (data_left != 11'd0) begin
+            header_more  <= header_left != 6'd1;
+          end else if (data_more) begin
             stage_source <= is_icmp ? SRC_SLOT : SRC_REPLY;
             stage_lane   <= data_offset[1:0];
             data_offset  <= data_offset + 11'd1;
             data_left    <= data_left - 11'd1;
+            data_more    <= data_left != 11'd1;
             if (data_offset[1:0] == 2'd3) word_address <= word_address + 10'd1;
           end else begin
             stage_source <= SRC_PAD;
           end
-          if (body_left == 11'd1) begin
+          if (body_last) begin
             step  <= '0;
             state <= FCS_GAP;
           end
@@ -236,7 +322,7 @@ module eth_tx
           if (step == 4'(4 + GAP_BYTES - 1)) begin
             done              <= 1'b1;
             ip_identification <= ip_identification + (is_arp || is_later ? 16'd0 : 16'd1);
-            if (is_report && report_first) report_identification <= ip_identification;
+            if (is_report && !is_later) report_identification <= ip_identification;
             state             <= IDLE;
           end
         end
@@ -258,7 +344,7 @@ module eth_tx
       late_enable <= 1'b0;
     end else begin
       late_source <= stage_source;
-      late_byte   <= stage_byte;
+      late_byte   <= stage_source == SRC_HEADER ? group_byte[group_select] : stage_byte;
       late_lane   <= stage_lane;
       late_enable <= stage_enable;
     end

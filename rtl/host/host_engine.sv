@@ -71,25 +71,26 @@ module host_engine
   logic [31:0]    next_address;
   logic           local_access;
 
-  wire [7:0] opcode = request.opcode;
   wire [7:0] count  = request.count;
+
+  // Opcode decoded as the request is taken
+  logic op_read, op_write, op_map;
 
   // Request checks
   wire        count_ok   = count != 8'd0 && count <= 8'(MAX_COUNT);
   wire [10:0] write_size = {1'b0, count, 2'b00};
-  wire        shape_ok   = (opcode == OP_READ || opcode == OP_MAP_READ) ? request.data_length == 11'd0 :
-                           opcode == OP_WRITE ? request.data_length == write_size : 1'b0;
+  wire        shape_ok   = (op_read || op_map) ? request.data_length == 11'd0 :
+                           op_write ? request.data_length == write_size : 1'b0;
   logic [32:0] map_end;
   logic        reg_wraps;
-  wire         range_ok = opcode == OP_MAP_READ ? map_end <= 33'(MAP_WORDS) :
+  wire         range_ok = op_map ? map_end <= 33'(MAP_WORDS) :
                           request.address[1:0] == 2'b00 && !reg_wraps;
 
-  assign reg_address    = bus_address[11:0];
-  assign reg_write      = opcode == OP_WRITE;
+  assign reg_write      = op_write;
   assign reg_write_data = word;
   assign reg_access     = state == ACCESS && local_access;
 
-  assign bus_write      = opcode == OP_WRITE;
+  assign bus_write      = op_write;
   assign bus_write_data = word;
   assign bus_start      = state == ACCESS && !local_access;
 
@@ -99,7 +100,7 @@ module host_engine
   wire [31:0] map_i = {{14{bus_read_data[35]}}, bus_read_data[35:18]};
   wire [31:0] map_q = {{14{bus_read_data[17]}}, bus_read_data[17:0]};
 
-  wire [31:0] first_address = opcode == OP_MAP_READ ? MAP_BASE + {request.address[29:0], 2'b00} :
+  wire [31:0] first_address = op_map ? MAP_BASE + {request.address[29:0], 2'b00} :
                                                       request.address;
 
   // Judge the request a cycle ahead of CHECK
@@ -107,10 +108,31 @@ module host_engine
   logic        local_bad, local_busy;
   logic [31:0] start_address;
 
+  // Give the register file its own copy of the address, a cycle ahead of
+  // the access, so it can decode the address into registers before the
+  // access. The copy is loaded in JUDGE for the first word and in the cycle
+  // that leads to NEXT for the others, and holds until the access is over.
+  logic [11:0] register_address;
+
+  wire to_next = (state == LOCAL_DONE && !local_bad && !local_busy) ||
+                 (state == WAIT_BUS && bus_done && bus_result == 2'd0) ||
+                 state == STORE_Q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                  register_address <= '0;
+    else if (state == JUDGE)  register_address <= start_address[11:0];
+    else if (to_next)         register_address <= next_address[11:0];
+  end
+
+  assign reg_address = register_address;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state          <= IDLE;
       request        <= '0;
+      op_read        <= 1'b0;
+      op_write       <= 1'b0;
+      op_map         <= 1'b0;
       index          <= '0;
       fetch_step     <= '0;
       word           <= '0;
@@ -138,12 +160,15 @@ module host_engine
 
       case (state)
         IDLE: begin
-          if (slot_ready) begin
-            request     <= head_descriptor;
-            tx_card_mac <= card_mac;
-            tx_card_ip  <= card_ip;
-            state       <= DISPATCH;
-          end
+          // Follow the head slot while idle, so the request is already held
+          // when it becomes ready and its wide load waits for no decision
+          request     <= head_descriptor;
+          op_read     <= head_descriptor.opcode == OP_READ;
+          op_write    <= head_descriptor.opcode == OP_WRITE;
+          op_map      <= head_descriptor.opcode == OP_MAP_READ;
+          tx_card_mac <= card_mac;
+          tx_card_ip  <= card_ip;
+          if (slot_ready) state <= DISPATCH;
         end
 
         DISPATCH: begin
@@ -176,7 +201,7 @@ module host_engine
             tx_status <= STATUS_BAD_ADDRESS;
             state     <= SEND;
           end else begin
-            state <= opcode == OP_WRITE ? FETCH : ACCESS;
+            state <= op_write ? FETCH : ACCESS;
           end
         end
 
@@ -190,16 +215,17 @@ module host_engine
           end
         end
 
-        // Take a local register in one cycle, its read data two cycles later
+        // Take a local register in one cycle, its address verdict one cycle
+        // and its read data two cycles later
         ACCESS: begin
           reply_address <= index;
-          local_bad     <= reg_bad_address;
           local_busy    <= reg_busy;
           state         <= local_access ? LOCAL_WAIT : WAIT_BUS;
         end
 
         LOCAL_WAIT: begin
-          state <= LOCAL_DONE;
+          local_bad <= reg_bad_address;
+          state     <= LOCAL_DONE;
         end
 
         LOCAL_DONE: begin
@@ -209,7 +235,7 @@ module host_engine
           end else if (local_busy) begin
             state <= ACCESS;
           end else begin
-            reply_we   <= opcode == OP_READ;
+            reply_we   <= op_read;
             reply_word <= reg_read_data;
             state      <= NEXT;
           end
@@ -218,10 +244,10 @@ module host_engine
         WAIT_BUS: begin
           if (bus_done) begin
             if (bus_result == 2'd0) begin
-              reply_we      <= opcode != OP_WRITE;
-              reply_address <= opcode == OP_MAP_READ ? {index[6:0], 1'b0} : index;
-              reply_word    <= opcode == OP_MAP_READ ? map_i : bus_read_data[31:0];
-              state         <= opcode == OP_MAP_READ ? STORE_Q : NEXT;
+              reply_we      <= !op_write;
+              reply_address <= op_map ? {index[6:0], 1'b0} : index;
+              reply_word    <= op_map ? map_i : bus_read_data[31:0];
+              state         <= op_map ? STORE_Q : NEXT;
             end else begin
               tx_status <= bus_result == 2'd1 ? STATUS_BAD_ADDRESS : STATUS_CORR_RESET;
               state     <= SEND;
@@ -242,11 +268,11 @@ module host_engine
           next_address <= next_address + 32'd4;
           local_access <= next_address[31:12] == 20'd0;
           if (index + 8'd1 == count) begin
-            tx_data_length <= opcode == OP_READ ? {1'b0, count, 2'b00} :
-                              opcode == OP_MAP_READ ? {count[7:0], 3'b000} : 11'd0;
+            tx_data_length <= op_read ? {1'b0, count, 2'b00} :
+                              op_map ? {count[7:0], 3'b000} : 11'd0;
             state          <= SEND;
           end else begin
-            state <= opcode == OP_WRITE ? FETCH : ACCESS;
+            state <= op_write ? FETCH : ACCESS;
           end
         end
 

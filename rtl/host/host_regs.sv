@@ -99,10 +99,14 @@ module host_regs
   wire [31:0] norm_word    = {17'd0, settings.norm_shift[3], 1'b0, settings.norm_shift[2], 1'b0,
                               settings.norm_shift[1], 1'b0, settings.norm_shift[0]};
 
-  // Decode reads. The data arrives two cycles after the address, through a
+  // Decode reads. The data arrives two cycles after the access, through a
   // registered eight-way pick and then a registered five-way pick, because a
-  // single 38-way multiplexer does not close at the clk_host margin.
+  // single 38-way multiplexer does not close at the clk_host margin. The
+  // first pick is an AND-OR on the one-hot decode of the address, which the
+  // engine offers a cycle ahead of the access.
   localparam int READ_WORDS = 40;
+
+  logic [63:0] target;
 
   logic [31:0] words [READ_WORDS];
 
@@ -147,6 +151,15 @@ module host_regs
   end
 
   logic [31:0] group_word [5];
+  logic [31:0] group_pick [5];
+
+  always_comb begin
+    for (int g = 0; g < 5; g++) begin
+      group_pick[g] = '0;
+      for (int k = 0; k < 8; k++)
+        if (target[g * 8 + k]) group_pick[g] = group_pick[g] | words[g * 8 + k];
+    end
+  end
   logic [2:0]  group_select;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -155,14 +168,19 @@ module host_regs
       group_select <= '0;
       read_data    <= '0;
     end else begin
-      for (int g = 0; g < 5; g++) group_word[g] <= words[{g[2:0], address[4:2]}];
+      for (int g = 0; g < 5; g++) group_word[g] <= group_pick[g];
       group_select <= address[7:5];
       read_data    <= group_select < 3'd5 ? group_word[group_select] : 32'd0;
     end
   end
 
+  // Decode the address into registers. The engine offers it a cycle ahead
+  // of the access and holds it until the access is over, so the decodes hold
+  // for the access and the two cycles after it.
+  logic        address_bad, address_mdio;
+
   always_comb begin
-    bad_address = 1'b0;
+    address_bad = 1'b0;
     case (address)
         A_ID, A_VERSION, A_CONTROL, A_STATUS, A_NCO_INCREMENT,
         A_NORM_SHIFT, A_BASIS_SELECT, A_TX_GENERATION, A_START_OFFSET, A_LAG_OFFSET,
@@ -172,7 +190,7 @@ module host_regs
         A_RX_FRAMES, A_RX_FCS_ERRORS, A_RX_LEN_ERRORS, A_RX_SUM_ERRORS, A_RX_DROPPED,
         A_RX_OVERFLOWS, A_TX_FRAMES, A_REPORT_MAC_HIGH, A_REPORT_MAC_LOW, A_REPORT_DROPS,
         A_REPORTS_SENT: ;
-      default: bad_address = 1'b1;
+      default: address_bad = 1'b1;
     endcase
 
     // Refuse writes to read-only registers
@@ -182,40 +200,55 @@ module host_regs
         A_LAG_OFFSET, A_MAP_SHIFT, A_INTERNAL_DELAY, A_PEAK_THRESHOLD, A_REPORT_IP,
         A_REPORT_PORT, A_MAC_HIGH, A_MAC_LOW, A_IP_ADDRESS, A_MDIO_COMMAND,
         A_MDIO_DATA, A_REPORT_MAC_HIGH, A_REPORT_MAC_LOW: ;
-        default: bad_address = 1'b1;
+        default: address_bad = 1'b1;
       endcase
     end
   end
 
-  // Register each accepted write and perform it a cycle later, which keeps
-  // the address decode off the enables of the register bits.
-  logic        write_pending;
-  logic [11:0] write_address;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bad_address  <= 1'b0;
+      address_mdio <= 1'b0;
+      target       <= '0;
+    end else begin
+      bad_address  <= address_bad;
+      address_mdio <= address == A_MDIO_COMMAND;
+      target       <= '0;
+      if (address[11:8] == 4'd0 && address[1:0] == 2'd0) target[address[7:2]] <= 1'b1;
+    end
+  end
+
+  // Register each accepted write and perform it a cycle later on the one-hot
+  // decode of its address, which still holds then. Whether a write changes
+  // the generator settings is judged as it is accepted. The settings cannot
+  // change in between, because the engine never offers an access in the
+  // cycle that performs the previous write.
+  wire [3:0][2:0] norm_offered = {write_data[14:12], write_data[10:8], write_data[6:4], write_data[2:0]};
+
+  logic        write_pending, mdio_pending;
   logic [31:0] write_word;
+  logic        generator_change;
 
   // Hold an MDIO command until the previous one has finished
-  assign busy = write && address == A_MDIO_COMMAND &&
-                (mdio_busy || mdio_start || (write_pending && write_address == A_MDIO_COMMAND));
+  assign busy = write && address_mdio && (mdio_busy || mdio_start || mdio_pending);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      write_pending <= 1'b0;
-      write_address <= '0;
-      write_word    <= '0;
+      write_pending    <= 1'b0;
+      mdio_pending     <= 1'b0;
+      write_word       <= '0;
+      generator_change <= 1'b0;
     end else begin
-      write_pending <= access && write && !bad_address && !busy;
-      write_address <= address;
-      write_word    <= write_data;
+      write_pending    <= access && write && !bad_address && !busy;
+      mdio_pending     <= access && write && !bad_address && !busy && address_mdio;
+      write_word       <= write_data;
+      generator_change <= (target[A_NCO_INCREMENT[7:2]] && write_data != settings.nco_increment) ||
+                          (target[A_NORM_SHIFT[7:2]] && norm_offered != settings.norm_shift) ||
+                          (target[A_BASIS_SELECT[7:2]] && write_data[3:0] != settings.basis_select);
     end
   end
 
   wire [3:0][2:0] norm_new = {write_word[14:12], write_word[10:8], write_word[6:4], write_word[2:0]};
-
-  // Count writes that change the generator settings
-  wire generator_change =
-      (write_address == A_NCO_INCREMENT && write_word != settings.nco_increment) ||
-      (write_address == A_NORM_SHIFT && norm_new != settings.norm_shift) ||
-      (write_address == A_BASIS_SELECT && write_word[3:0] != settings.basis_select);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -244,32 +277,29 @@ module host_regs
       mdio_start <= 1'b0;
       if (write_pending) begin
         if (generator_change) settings.tx_generation <= settings.tx_generation + 8'd1;
-        case (write_address)
-          A_CONTROL:        control <= {write_word[10:8], write_word[1:0]};
-          A_NCO_INCREMENT:  settings.nco_increment <= write_word;
-          A_NORM_SHIFT:     settings.norm_shift <= norm_new;
-          A_BASIS_SELECT:   settings.basis_select <= write_word[3:0];
-          A_START_OFFSET:   settings.start_offset <= write_word[11:0];
-          A_LAG_OFFSET:     settings.lag_offset <= write_word[11:0];
-          A_MAP_SHIFT:      settings.map_shift <= write_word[4:0];
-          A_INTERNAL_DELAY: settings.internal_delay <= write_word[23:0];
-          A_PEAK_THRESHOLD: settings.peak_threshold <= write_word;
-          A_REPORT_IP:      settings.report_ip <= write_word;
-          A_REPORT_PORT:    settings.report_port <= write_word[15:0];
-          A_MAC_HIGH:       mac_high <= write_word[15:0];
-          A_MAC_LOW:        mac_low <= write_word;
-          A_IP_ADDRESS:     card_ip <= write_word;
-          A_MDIO_COMMAND: begin
-            mdio_register <= write_word[4:0];
-            mdio_phy      <= write_word[9:5];
-            mdio_write    <= write_word[10];
-            mdio_start    <= 1'b1;
-          end
-          A_MDIO_DATA:      mdio_write_data <= write_word[15:0];
-          A_REPORT_MAC_HIGH: report_mac[47:32] <= write_word[15:0];
-          A_REPORT_MAC_LOW:  report_mac[31:0] <= write_word;
-          default: ;
-        endcase
+        if (target[A_CONTROL[7:2]])         control <= {write_word[10:8], write_word[1:0]};
+        if (target[A_NCO_INCREMENT[7:2]])   settings.nco_increment <= write_word;
+        if (target[A_NORM_SHIFT[7:2]])      settings.norm_shift <= norm_new;
+        if (target[A_BASIS_SELECT[7:2]])    settings.basis_select <= write_word[3:0];
+        if (target[A_START_OFFSET[7:2]])    settings.start_offset <= write_word[11:0];
+        if (target[A_LAG_OFFSET[7:2]])      settings.lag_offset <= write_word[11:0];
+        if (target[A_MAP_SHIFT[7:2]])       settings.map_shift <= write_word[4:0];
+        if (target[A_INTERNAL_DELAY[7:2]])  settings.internal_delay <= write_word[23:0];
+        if (target[A_PEAK_THRESHOLD[7:2]])  settings.peak_threshold <= write_word;
+        if (target[A_REPORT_IP[7:2]])       settings.report_ip <= write_word;
+        if (target[A_REPORT_PORT[7:2]])     settings.report_port <= write_word[15:0];
+        if (target[A_MAC_HIGH[7:2]])        mac_high <= write_word[15:0];
+        if (target[A_MAC_LOW[7:2]])         mac_low <= write_word;
+        if (target[A_IP_ADDRESS[7:2]])      card_ip <= write_word;
+        if (target[A_MDIO_COMMAND[7:2]]) begin
+          mdio_register <= write_word[4:0];
+          mdio_phy      <= write_word[9:5];
+          mdio_write    <= write_word[10];
+          mdio_start    <= 1'b1;
+        end
+        if (target[A_MDIO_DATA[7:2]])       mdio_write_data <= write_word[15:0];
+        if (target[A_REPORT_MAC_HIGH[7:2]]) report_mac[47:32] <= write_word[15:0];
+        if (target[A_REPORT_MAC_LOW[7:2]])  report_mac[31:0] <= write_word;
       end
     end
   end

@@ -27,16 +27,17 @@ module mdio_master #(
   logic [63:0] shift;
   logic        reading;
   logic        mdio_sync;
+  logic        half_done;
 
   sync_bits u_mdio_sync (.clk(clk), .rst(rst), .in(mdio_in), .out(mdio_sync));
 
-  wire half_done = divider == $bits(divider)'(HALF_PERIOD - 1);
-
   // Each bit starts with MDC low, the PHY samples on the rising edge and the
-  // read data is taken just before that edge.
+  // read data is taken just before that edge. The end of each half period is
+  // flagged a cycle ahead, because it enables the 64-bit shift register.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       divider     <= '0;
+      half_done   <= 1'b0;
       bit_index   <= '0;
       shift       <= '0;
       reading     <= 1'b0;
@@ -52,12 +53,14 @@ module mdio_master #(
         busy      <= 1'b1;
         reading   <= !write;
         divider   <= '0;
+        half_done <= HALF_PERIOD == 1;
         bit_index <= '0;
         shift     <= {32'hFFFF_FFFF, 2'b01, write ? 2'b01 : 2'b10, phy, register,
                       write ? 2'b10 : 2'b11, write ? write_data : 16'hFFFF};
       end
     end else begin
-      divider <= half_done ? '0 : divider + 1'b1;
+      divider   <= half_done ? '0 : divider + 1'b1;
+      half_done <= half_done ? HALF_PERIOD == 1 : divider == $bits(divider)'(HALF_PERIOD - 2);
 
       if (divider == '0 && !mdc) begin
         mdio_out    <= shift[63];

@@ -54,9 +54,10 @@ module report_sender
   assign word = peak_pkg::report_t'(det_data);
 
   report_state_t state;
-  logic          enabled;
+  logic          ready;
   logic          discarding;
   logic [7:0]    records;
+  logic          records_full;
   logic [191:0]  record_bits;
   logic [2:0]    word_index;
   logic          record_last;
@@ -72,8 +73,11 @@ module report_sender
   wire take    = det_valid && det_ready;
   wire sending = state == PREP || state == REQUEST || state == SENDING;
 
-  // Hold det_ready low in reset, so no word is taken while this side is cleared
-  assign det_ready = enabled && state != WRITE && state != CLOSE;
+  // Hold det_ready low in reset and for a cycle after it, so no word is taken
+  // while this side is cleared. It is low in WRITE and CLOSE, and is
+  // registered as those states are entered and left, because the take
+  // decision loads every field of the report header.
+  assign det_ready = ready;
 
   assign mem_we      = state == WRITE && !write_blocked;
   assign mem_address = write_address;
@@ -87,15 +91,28 @@ module report_sender
   wire [11:0] record_bytes = {1'b0, records, 3'b000} + {records, 4'b0000};
   wire [11:0] fragment_limit = frame_first ? FIRST_DATA : FRAGMENT_DATA;
 
+  // Follow the offered word while waiting for one, so the record is already
+  // held when it is taken and no take decision sits on its 192 enables
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      record_bits <= '0;
+      record_last <= 1'b0;
+    end else if (state == FREE || state == FILL) begin
+      record_bits <= {(192 - peak_pkg::DETECTION_W)'(0), word.detection};
+      record_last <= det_last;
+    end else if (mem_we) begin
+      record_bits <= record_bits << 32;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state             <= FREE;
-      enabled           <= 1'b0;
+      ready             <= 1'b0;
       discarding        <= 1'b0;
       records           <= '0;
-      record_bits       <= '0;
+      records_full      <= 1'b0;
       word_index        <= '0;
-      record_last       <= 1'b0;
       write_address     <= REPORT_BASE;
       sequence_number   <= '0;
       generation        <= '0;
@@ -116,7 +133,7 @@ module report_sender
       count_sent        <= 1'b0;
       count_dropped     <= 1'b0;
     end else begin
-      enabled       <= 1'b1;
+      ready         <= 1'b1;
       port_unset    <= report_port == 16'd0;
       count_sent    <= 1'b0;
       count_dropped <= 1'b0;
@@ -136,30 +153,33 @@ module report_sender
             empty           <= word.empty;
             if (word.empty) begin
               state <= det_last ? CLOSE : FILL;
-            end else if (records == 8'(MAX_RECORDS)) begin
+              ready <= !det_last;
+            end else if (records_full) begin
               discarding    <= !det_last;
               count_dropped <= det_last;
               records       <= '0;
+              records_full  <= 1'b0;
               write_address <= REPORT_BASE;
               state         <= FREE;
             end else begin
-              record_bits <= {(192 - peak_pkg::DETECTION_W)'(0), word.detection};
-              record_last <= det_last;
               word_index  <= '0;
               state       <= WRITE;
+              ready       <= 1'b0;
             end
           end
         end
 
         // Store a record as six big-endian words, yielding to reply writes
         WRITE: begin
+          ready <= 1'b0;
           if (mem_we) begin
-            record_bits   <= record_bits << 32;
             write_address <= write_address + 10'd1;
             word_index    <= word_index + 3'd1;
             if (word_index == 3'd5) begin
-              records <= records + 8'd1;
-              state   <= record_last ? CLOSE : FILL;
+              records      <= records + 8'd1;
+              records_full <= records == 8'(MAX_RECORDS - 1);
+              state        <= record_last ? CLOSE : FILL;
+              ready        <= !record_last;
             end
           end
         end
@@ -169,6 +189,7 @@ module report_sender
           if (port_unset) begin
             count_dropped <= 1'b1;
             records       <= '0;
+            records_full  <= 1'b0;
             write_address <= REPORT_BASE;
             state         <= FREE;
           end else begin
@@ -206,6 +227,7 @@ module report_sender
             end else begin
               count_sent    <= 1'b1;
               records       <= '0;
+              records_full  <= 1'b0;
               write_address <= REPORT_BASE;
               state         <= FREE;
             end

@@ -11,8 +11,7 @@ SOURCES="rtl/host/host_pkg.sv rtl/peak/peak_pkg.sv rtl/lib/sync_bits.sv rtl/lib/
  rtl/lib/async_fifo.sv rtl/host/rgmii_rx.sv rtl/host/rxc_monitor.sv rtl/host/eth_rx.sv
  rtl/host/cbus_bridge.sv rtl/host/host_regs.sv rtl/host/host_engine.sv rtl/host/eth_tx.sv
  rtl/host/mdio_master.sv rtl/host/report_sender.sv rtl/host/host_port.sv"
-SEED=${SEED:-1}
-rm -f "$BUILD"/host_port.json "$BUILD"/host_port_ooc.json "$BUILD"/stat.txt "$BUILD"/nextpnr.log "$BUILD"/report.json
+rm -f "$BUILD"/host_port.json "$BUILD"/host_port_ooc.json "$BUILD"/stat.txt
 
 passed=0
 failed=0
@@ -67,30 +66,49 @@ ctx.addClock("clk_txc", 166.7)
 ctx.addClock("rgmii_rxc", 166.7)
 ctx.addClock("clk_corr", 120.0)
 PY
-echo "nextpnr-ecp5 out of context, seed $SEED"
-if timeout 1800 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-     --json "$BUILD/host_port_ooc.json" --pre-pack "$BUILD/clocks.py" --threads 2 --seed "$SEED" \
-     --report "$BUILD/report.json" > "$BUILD/nextpnr.log" 2>&1; then
-  result pass "place and route"
-else
-  result fail "place and route, see $BUILD/nextpnr.log"
-fi
 
-for clock in clk:166.7 rgmii_rxc:166.7 clk_corr:120.0; do
-  name=${clock%%:*}
-  target=${clock##*:}
-  line=$(grep "Max frequency for clock *'$name'" "$BUILD/nextpnr.log" | tail -1)
-  if [ -z "$line" ]; then
-    result fail "no fmax line for $name"
-    continue
-  fi
-  fmax=$(echo "$line" | sed -E 's/.*: ([0-9.]+) MHz.*/\1/')
-  echo "$line"
-  if awk -v f="$fmax" -v t="$target" 'BEGIN { exit !(f >= t) }'; then
-    result pass "$name at $fmax MHz, target $target MHz"
+# Run every seed side by side on one thread each
+SEEDS=${SEEDS:-"1 2"}
+PLACER=${PLACER:-static}
+ROUTER=${ROUTER:-router2}
+for seed in $SEEDS; do
+  out="$BUILD/seed$seed"
+  mkdir -p "$out"
+  rm -f "$out"/nextpnr.log "$out"/report.json "$out"/status
+  echo "nextpnr-ecp5 out of context, placer $PLACER, router $ROUTER, seed $seed"
+  (
+    timeout 1800 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+      --json "$BUILD/host_port_ooc.json" --pre-pack "$BUILD/clocks.py" \
+      --placer "$PLACER" --router "$ROUTER" --threads 1 --seed "$seed" \
+      --report "$out/report.json" > "$out/nextpnr.log" 2>&1
+    echo $? > "$out/status"
+  ) &
+done
+wait
+
+for seed in $SEEDS; do
+  out="$BUILD/seed$seed"
+  if [ "$(cat "$out/status" 2>/dev/null)" = 0 ]; then
+    result pass "seed $seed place and route"
   else
-    result fail "$name at $fmax MHz, target $target MHz"
+    result fail "seed $seed place and route, see $out/nextpnr.log"
   fi
+
+  for clock in clk:166.7 rgmii_rxc:166.7 clk_corr:120.0; do
+    name=${clock%%:*}
+    target=${clock##*:}
+    line=$(grep "Max frequency for clock *'$name'" "$out/nextpnr.log" | tail -1)
+    if [ -z "$line" ]; then
+      result fail "seed $seed no fmax line for $name"
+      continue
+    fi
+    fmax=$(echo "$line" | sed -E 's/.*: ([0-9.]+) MHz.*/\1/')
+    if awk -v f="$fmax" -v t="$target" 'BEGIN { exit !(f >= t) }'; then
+      result pass "seed $seed $name at $fmax MHz, target $target MHz"
+    else
+      result fail "seed $seed $name at $fmax MHz, target $target MHz"
+    fi
+  done
 done
 
 echo "$passed passed, $failed failed"

@@ -926,6 +926,13 @@ module tb_host_port;
       end
       expect_silence("giant dropped");
       begin
+        automatic bytes_t p;
+        for (int i = 0; i < 4200; i++) p.push_back(8'(i));
+        queue_frame(udp_frame(p));
+      end
+      expect_silence("frame above 4,095 bytes dropped");
+      transact("request after a frame above 4,095 bytes answered", 8'd1, 8'd1, 32'h0, none, 8'd0, 1, data, 0);
+      begin
         automatic bytes_t f = udp_frame(request_payload(16'h7007, 8'd1, 8'd1, 32'h0, none));
         f[17] = f[17] + 8'd4;
         f[25] = f[25] - 8'd4;
@@ -942,7 +949,7 @@ module tb_host_port;
       read_reg(32'h0070, value);
       check(value - fcs0 == 2, "FCS and receive errors counted", $sformatf("%0d", value - fcs0));
       read_reg(32'h0074, value);
-      check(value - len0 == 3, "length errors counted", $sformatf("%0d", value - len0));
+      check(value - len0 == 4, "length errors counted", $sformatf("%0d", value - len0));
       read_reg(32'h007C, value);
       check(value - drop0 == 3, "other destinations counted", $sformatf("%0d", value - drop0));
       read_reg(32'h0078, value);

@@ -19,15 +19,26 @@ and a damaged frame. In clk_host the parser reads one byte every cycle, checks
 the FCS, the lengths, the addresses and the IPv4, ICMP and UDP checksums, and
 stores the payload in one of four 2,048-byte frame slots. A frame is accepted
 only at its last byte, so a cut frame never reaches the request engine.
+The byte count restarts at every first byte, so a frame longer than the count
+(4,095 bytes) is counted as a length error and the next frame is parsed
+normally.
+
+The parser compares each byte with the card's MAC and IP addresses as the
+byte leaves the receive FIFO, a cycle before it is parsed. A write to
+MAC_HIGH, MAC_LOW or IP_ADDRESS therefore reaches the address check of a
+frame in flight a cycle after it takes effect in the register.
 
 RXC must run at 125 MHz, so the PHY must be set to 1000BASE-T with its
 receive clock delay on. A slower RXC counts as absent.
 
 ## Request engine and transmit path
 
-The engine serves the slots in order. It builds each reply in the lower 256 words of a 1,024-word
-memory and hands it to the framer, which sends preamble, headers, payload,
-padding and FCS without a gap and then holds 12 idle bytes. The framer drives
+The engine serves the slots in order. It builds each reply in the lower 256
+words of a 1,024-word memory and hands it to the framer, which sends
+preamble, headers, payload, padding and FCS without a gap and then holds 12
+idle bytes. The framer holds the kind, addresses and lengths of a frame from
+its start and picks each header byte as it is sent, in two registered steps
+(one of eight bytes, then one of seven groups). It drives
 ODDRX1F cells in clk_host, and TXC comes from an ODDRX1F on the 90-degree
 clock (`clk_txc`), so TXC edges sit in the middle of each nibble.
 
@@ -145,7 +156,8 @@ either side, and also places an access in the first clk_host cycle after each
 reset. `tb_host_port` drives the port through an RGMII PHY model with a
 +200 ppm RXC, a fake corr bus with variable acknowledge latency and a Clause 22
 PHY model. It covers ARP, ICMP echo, register and corr bus access, map burst
-reads, refused requests, dropped frames, back-to-back requests, full slots,
+reads, refused requests, dropped frames (a frame of 4,200 payload bytes
+followed by a request among them), back-to-back requests, full slots,
 RXC stops in mid-frame and after frames, requests around the release of each
 reset, and MDIO. Its report tests drive a stand-in for the peak unit's FIFO
 that holds every word until it is taken, and reassemble the fragments:
@@ -155,8 +167,11 @@ register request during a report, and report words waiting through a
 clk_host reset.
 
 `tests/unit/host/synth.sh` synthesizes the port with `synth_ecp5` and places
-it out of context with nextpnr-ecp5 (LFE5U-85F, CABGA756, grade 8), with
-clk_host, clk_txc and RXC at 166.7 MHz and clk_corr at 120 MHz. Out of context
+and routes it out of context with nextpnr-ecp5 (LFE5U-85F, CABGA756, grade 8),
+with clk_host, clk_txc and RXC at 166.7 MHz and clk_corr at 120 MHz. It runs
+the seeds of `SEEDS` (default `1 2`) side by side on one thread each, with
+the static placer and router2 unless `PLACER` or `ROUTER` say otherwise, and
+fails when a clock misses its target on any seed. Out of context
 the DDR and delay cells cannot be placed, so that run replaces them with
 fabric registers and a wire (`tests/unit/host/ooc_ddr.sv`) and turns the
 MDIO tri-state into logic. The pin side of the DDR cells is not timed there.
@@ -174,31 +189,36 @@ with 0 taps. With `DEL_VALUE("DELAY0")` it held `0100111` (39 taps), the
 
 ## Results
 
-The figures below come from `tests/unit/host/run.sh` and from
-`tests/unit/host/synth.sh` with seed 1.
+The checks below come from `tests/unit/host/run.sh`. The resource and timing
+figures come from `tests/unit/host/synth.sh` with the static placer and
+router2, seeds 1 and 2 side by side, on the RTL of run 09 in `runs/host-ooc`.
+The runs before it are recorded there as well.
 
 | Check | Result |
 |---|---|
 | `verilator --lint-only -Wall` | clean |
 | `tb_cbus_bridge` | 9 passed, 0 failed |
-| `tb_host_port` | 145 passed, 0 failed |
-| LUT4 (plus 590 CCU2C and 54 DPR16X4, counted twice each) | 3,978 (5,266 in all) |
-| Flip-flops | 4,090 |
+| `tb_host_port` | 147 passed, 0 failed |
+| LUT4 (plus 588 CCU2C and 54 DPR16X4, counted twice each) | 3,880 (5,164 in all) |
+| Flip-flops | 4,120 |
 | EBR | 6 (4 frame slots, 2 for the reply and report memory) |
-| RXC fmax, target 166.7 MHz | 181.9 MHz |
-| clk_corr fmax, target 120 MHz | 322.0 MHz |
-| clk_host fmax, target 166.7 MHz | 145.1 MHz, missed |
+| RXC fmax, target 166.7 MHz | 188.68 MHz (seed 1), 201.69 MHz (seed 2) |
+| clk_corr fmax, target 120 MHz | 203.09 MHz (seed 1), 279.49 MHz (seed 2) |
+| clk_host fmax, target 166.7 MHz | 132.82 MHz (seed 1), 146.18 MHz (seed 2), missed |
 
 ## Known issues
 
-- clk_host reaches 145.1 MHz against the 166.7 MHz margin target (125 MHz
-  is met), down from 154.7 MHz before the report stream was added. The
-  limiting path still runs from the receive parser's ethertype register
-  through the capture of the peer MAC address, which an ARP request
-  overwrites. Fourteen further placements, each after moving
-  another path behind a register (EBR read data, checksum folds, length
-  checks, register read and write decode, transmit counters, header
-  position decode), raised it from 103.1 MHz.
+- clk_host reaches 132.82 and 146.18 MHz on seeds 1 and 2 (run 09) against
+  the 166.7 MHz margin target, so the target is missed. 125 MHz is met. The
+  best seed of any run reached 152.00 MHz (run 08). Eight rounds of changes
+  (`runs/host-ooc`, runs 02 to 09) removed the paths of the baseline (131.79
+  and 133.05 MHz with router2, run 01): the ethertype and protocol compares
+  in the parser enables, the framer's owner multiplexer and 400-bit header
+  register, the register file's address decode and read multiplexer, and
+  the wide enables of the report sender and the engine. The worst paths now
+  start at the parser's byte registers and the receive FIFO read, two to
+  four LUTs deep, and lose 5 to 6 ns in routing on nets of 30 to 200 loads.
+  Which path is worst changes from seed to seed.
 - The pin side of the DDR cells is not timed, and the RGMII receive budget
   relies on the PHY's own receive clock delay.
 - 10 and 100 Mb/s are not supported.
