@@ -24,10 +24,10 @@ Synthesis: 16,963 LUT4, 12,407 CCU2C, 1,592 TRELLIS_DPR16X4, 47,322 FF,
 All clock figures are nextpnr's estimates after placement, in MHz; none
 comes from a routed design. Hold is not reported before routing.
 
-`04-placement-seed1.png` beside this record shades each tile of the die by
-the number of cells that the static placer put in it on seed 1
-(`flow/place_picture.sh`, the same placement as seed 1 above). The image
-fills the whole die at nearly even density.
+A picture of the placement of seed 1, with each tile shaded by the number of
+cells that the static placer put in it (`flow/place_picture.sh`), filled the
+whole die at nearly even density. It was replaced by the picture of run 07,
+since only the current placement is kept.
 
 ## Cause
 
