@@ -724,7 +724,14 @@ Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
 
 Every reset is asserted asynchronously and released synchronously to its own
-clock.
+clock. The output of each of the four domain reset synchronizers
+(``clk_host``, ``clk_corr``, ``sclk_tx``, ``sclk_rx``) drives a DCCA and
+reaches its flip-flops on a global net, because up to 4,000 flip-flops per
+domain take it at LSR, and the release is timed like data. The card then uses
+11 of the 16 global nets. nextpnr gives a global net no delay, for the reset
+as for the clock, so the release is timed as if both arrived together. Both
+run through the same kind of global tree, but the skew between them is not
+checked.
 
 .. list-table::
    :header-rows: 1

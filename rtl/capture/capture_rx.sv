@@ -65,6 +65,31 @@ module capture_rx
     end
   end
 
+  // Register the link outputs before the decision. The RX link sits at the
+  // die edge, and every input below takes the same delay, so positions and
+  // error windows are unchanged.
+  logic  link_valid, link_pulse, link_aligned, link_locked, link_error;
+  iq16_t link_sample [RX_BRANCHES];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      link_valid   <= 1'b0;
+      link_aligned <= 1'b0;
+      link_locked  <= 1'b0;
+      link_error   <= 1'b0;
+    end else begin
+      link_valid   <= rx_valid;
+      link_aligned <= aligned;
+      link_locked  <= slot_lock;
+      link_error   <= word_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_pulse  <= rx_pulse;
+    link_sample <= rx_sample;
+  end
+
   // Token decision and sample step
   logic [POS_W-1:0]   position;
   logic               link_ok, pulse_now, recent, late, refuse, accept, step;
@@ -75,8 +100,8 @@ module capture_rx
   logic [POS_W-1:0]   skip_hold, skip_after;
 
   always_comb begin
-    link_ok   = aligned && slot_lock;
-    pulse_now = rx_valid && rx_pulse;
+    link_ok   = link_aligned && link_locked;
+    pulse_now = link_valid && link_pulse;
 
     // Position of this cycle's sample, or of the next one, after the latest pulse
     position = pulse_now ? '0 : since;
@@ -88,7 +113,7 @@ module capture_rx
     // Samples left before the window, kept apart from the decrement so that
     // no two carry chains run in series
     if (token_valid) begin
-      step       = accept && recent && rx_valid;
+      step       = accept && recent && link_valid;
       at_window  = token_window == position;
       skip_hold  = token_window - position;
       skip_after = token_window + ~position;
@@ -98,7 +123,7 @@ module capture_rx
       skip_hold  = window;
       skip_after = window - 1'b1;
     end else begin
-      step       = state == COUNT && rx_valid;
+      step       = state == COUNT && link_valid;
       at_window  = skip == '0;
       skip_hold  = skip;
       skip_after = skip - 1'b1;
@@ -115,7 +140,7 @@ module capture_rx
     // Flag lock loss from the token on, and word errors over the window
     error_next = !token_valid && error;
     if (state != IDLE && !link_ok) error_next = 1'b1;
-    if ((in_window_now || write_now) && word_error) error_next = 1'b1;
+    if ((in_window_now || write_now) && link_error) error_next = 1'b1;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -137,12 +162,12 @@ module capture_rx
       wr_index         <= '0;
     end else begin
       // Track the latest pulse
-      if (!aligned) begin
+      if (!link_aligned) begin
         since_known <= 1'b0;
       end else if (pulse_now) begin
         since       <= POS_W'(1);
         since_known <= 1'b1;
-      end else if (rx_valid && since != '1) begin
+      end else if (link_valid && since != '1) begin
         since <= since + 1'b1;
       end
 
@@ -194,7 +219,7 @@ module capture_rx
   end
 
   always_ff @(posedge clk) begin
-    wr_data <= rx_sample;
+    wr_data <= link_sample;
   end
 
   assign complete_send = complete_pending;
