@@ -1044,6 +1044,55 @@ database cannot be read. Run it with ``python3 flow/check_pins.py``, and its
 self-tests with ``python3 -m pytest tests/pins``, which also place and route a
 stub with the LPF to show that nextpnr accepts every constraint.
 
+Floorplan
+---------
+
+The placer follows the floorplan in ``flow/floorplan.py``, which nextpnr runs
+before placement. The die is cut into two halves. The TX link, the settings
+crossing into ``sclk_tx``, the basis capture engine and the four generators
+sit in the left half next to the TX pins, and the correlator, the peak unit,
+the RX capture engine and the RX link sit in the right half next to the RX
+pins. The buffers, the capture control, the host port and the peak unit's
+record FIFO are placed freely, because the buffer writes are pipelined
+across the die and the host port and the FIFO's read side sit between the
+halves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Columns
+     - Rows
+     - Cells held there
+   * - left
+     - 2 to 64
+     - 2 to 93
+     - logic of the TX link, TX settings crossing, basis capture engine and generators
+   * - right
+     - 65 to 124
+     - 2 to 93
+     - logic of the correlator, peak unit (less its FIFO), RX capture engine and RX link,
+       and all 72 correlator multipliers
+   * - generator 0, 1, 2, 3
+     - 2 to 33, 34 to 64, 2 to 33, 34 to 64
+     - 2 to 46, 2 to 46, 47 to 93, 47 to 93
+     - logic and the 11 multipliers of that generator, within the left half
+       (the multipliers of generator 1 in columns 34 to 57)
+   * - peak DSP
+     - 58 to 63
+     - 34
+     - the 4 peak unit multipliers, one DSP block of their own
+
+Each generator keeps its own quarter of the left half, because its
+delay-line segments and their pointer copies otherwise spread over the whole
+half. The NCO, the TX link, the settings crossing and the basis capture
+engine share the left half with them. The right half holds exactly the 72
+multiplier sites that the correlator needs. The peak unit's multipliers get a DSP block of their own, because two
+multipliers on different clocks in one DSP block are timed by nextpnr on the
+block's first clock. Before it constrains any cell, the script counts the
+sites of every region and stops the run when a region would be filled above
+85% of its logic cells or above 100% of its multipliers.
+
 Targets
 -------
 

@@ -1,6 +1,5 @@
 # Floorplan of the full image, run by nextpnr before placement
 
-import os
 import re
 
 # Regions are inclusive tile boxes (x0, y0, x1, y1). The logic tiles span
@@ -9,47 +8,52 @@ import re
 REGIONS = {
     "left": (2, 2, 64, 93),
     "right": (65, 2, 124, 93),
+    "peak_dsp": (58, 34, 63, 34),
 }
 
-# Units by instance prefix. Units not listed are placed freely.
+# Give each generator a quarter of the left half, with the multipliers of
+# its quarter. The DSP block of the peak unit is left out of the multiplier
+# box of generator 1.
+GENERATORS = [
+    ((2, 2, 33, 46), (2, 2, 33, 46)),
+    ((34, 2, 64, 46), (34, 2, 57, 46)),
+    ((2, 47, 33, 93), (2, 47, 33, 93)),
+    ((34, 47, 64, 93), (34, 47, 64, 93)),
+]
+for branch, (logic_box, dsp_box) in enumerate(GENERATORS):
+    REGIONS[f"generator{branch}"] = logic_box
+    REGIONS[f"generator{branch}_dsp"] = dsp_box
+
+# Units by instance prefix, the first match counts. Units not listed are
+# placed freely, such as the buffers, whose writes are pipelined across the
+# die, and the peak unit's FIFO, whose read side is in clk_host.
 UNITS = [
     ("u_tx_link.", "left"),
+    ("u_tx_settings.", "left"),
+    ("u_tx_word_errors.", "left"),
+    ("u_capture.u_tx.", "left"),
     ("u_generators.", "left"),
+    ("u_peak.u_fifo.", None),
     ("u_correlator.", "right"),
     ("u_peak.", "right"),
+    ("u_capture.u_rx.", "right"),
+    ("u_rx_word_errors.", "right"),
     ("u_rx_link.", "right"),
 ]
 
-# Give each correlator lane a box around its three multipliers. The right
-# region holds 24 multipliers in each DSP row, so each row takes 8 lanes.
-# The rows run in a serpentine, so that the basis shift and the drain chain
-# of a chain that spans two rows cross between neighbouring boxes.
-LANE_COLUMNS = [(65, 73), (74, 80), (81, 87), (88, 94), (95, 100), (101, 107), (108, 114), (115, 124)]
-LANE_ROWS = [(2, 21), (23, 45), (47, 69)]
-LANES_PER_CHAIN = 6
-CHAIN = re.compile(r"u_correlator\.g_chain\[(\d+)\]\.u_chain\.(?:g_lane\[(\d+)\]\.|lane_\w+\[(\d+)\])")
-
-lane_boxes = os.environ.get("FLOORPLAN_LANES", "1") == "1"
-if lane_boxes:
-    for lane in range(len(LANE_ROWS) * len(LANE_COLUMNS)):
-        row, position = divmod(lane, len(LANE_COLUMNS))
-        if row % 2:
-            position = len(LANE_COLUMNS) - 1 - position
-        x0, x1 = LANE_COLUMNS[position]
-        y0, y1 = LANE_ROWS[row]
-        REGIONS[f"lane{lane}"] = (x0, y0, x1, y1)
+BRANCH = re.compile(r"u_generators\.branch\[(\d)\]\.")
 
 
 def region_of(name, kind):
-    # Leave the peak unit's multipliers free, since the right region has
-    # exactly the 72 multipliers of the correlator
+    # Give the peak unit's four multipliers a DSP block of their own. The
+    # right region has exactly the 72 multipliers of the correlator, and in a
+    # block shared with a generator nextpnr times the peak unit's multiplier
+    # on the generator's clock.
     if kind == "MULT18X18D" and name.startswith("u_peak."):
-        return None
-    if lane_boxes:
-        match = CHAIN.match(name)
-        if match:
-            lane = int(match.group(2) if match.group(2) is not None else match.group(3))
-            return f"lane{int(match.group(1)) * LANES_PER_CHAIN + lane}"
+        return "peak_dsp"
+    match = BRANCH.match(name)
+    if match:
+        return f"generator{match.group(1)}" + ("_dsp" if kind == "MULT18X18D" else "")
     for prefix, region in UNITS:
         if name.startswith(prefix):
             return region
@@ -74,8 +78,8 @@ for bel in ctx.getBels():
         if x0 <= location.x <= x1 and y0 <= location.y <= y1:
             capacity[region][kind] += 1
 
-# Assign the cells. A lane's cells also count against the right region,
-# which contains every lane box.
+# Assign the cells. A generator's logic also counts against the left half,
+# which contains every generator's box.
 demand = {region: {kind: 0 for kind in FILL} for region in REGIONS}
 chosen = []
 for name, cell in ctx.cells:
@@ -86,16 +90,18 @@ for name, cell in ctx.cells:
         continue
     chosen.append((name, region))
     demand[region][cell.type] += 1
-    if region.startswith("lane"):
-        demand["right"][cell.type] += 1
+    if region.startswith("generator") and cell.type != "MULT18X18D":
+        demand["left"][cell.type] += 1
 
 # Refuse a floorplan that cannot be legal
 problems = []
 for region in REGIONS:
     for kind in FILL:
         used, sites = demand[region][kind], capacity[region][kind]
-        fill = used / sites if sites else float("inf") if used else 0.0
-        print(f"floorplan: {region:6s} {kind:13s} {used:6d} of {sites:6d} ({100 * fill:5.1f}%)")
+        if not used:
+            continue
+        fill = used / sites if sites else float("inf")
+        print(f"floorplan: {region:14s} {kind:13s} {used:6d} of {sites:6d} ({100 * fill:5.1f}%)")
         if fill > FILL[kind]:
             problems.append(f"{region} {kind} {used} of {sites}")
 if problems:

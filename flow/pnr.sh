@@ -5,21 +5,42 @@ cd "$(dirname "$0")/.."
 
 seed=${1:-1}
 placer=${PLACER:-static}
+router=${ROUTER:-router2}
 out=${OUT:-build/pnr/seed$seed}
+device="--85k --package CABGA756 --speed 8"
 mkdir -p "$out"
 
-echo "pnr: seed $seed, placer $placer, log in $out/nextpnr.log"
+# Place with the floorplan, and write the placed design
+if [ "${STAGE:-all}" != route ]; then
+  echo "pnr: seed $seed, placer $placer, log in $out/place.log"
+  start=$(date +%s)
+  rm -f "$out/placed.json" "$out/clocks.py"
+  set +e
+  nextpnr-ecp5 $device --json "${JSON:-build/synth/pim_top.json}" --lpf flow/pim_card.lpf \
+    --pre-place flow/floorplan.py --placer "$placer" --router "$router" --seed "$seed" --no-route \
+    --write "$out/placed.json" --log "$out/place.log" ${PLACE_ARGS:-} > "$out/place.out" 2>&1
+  rc=$?
+  set -e
+  echo "pnr: placement finished with status $rc after $(( $(date +%s) - start )) s"
+  grep "^floorplan:" "$out/place.out" | grep -v " 0 of " || true
+  [ $rc -eq 0 ] || { echo "$rc" > "$out/status"; exit $rc; }
+  python3 flow/route_clocks.py "$out/place.log" "$out/clocks.py"
+fi
+
+# Route the placed design without packing it again. The written design
+# keeps the placer's settings, the router among them, but has lost the clock
+# constraints of the LPF, so they come back from the placement log.
+echo "pnr: routing with $router, log in $out/route.log"
 start=$(date +%s)
 set +e
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
-  --json "${JSON:-build/synth/pim_top.json}" --lpf flow/pim_card.lpf \
-  --placer "$placer" --router "${ROUTER:-router2}" --seed "$seed" \
+nextpnr-ecp5 $device --json "$out/placed.json" --lpf flow/pim_card.lpf --no-pack --no-place \
+  --pre-route "$out/clocks.py" --router "$router" --seed "$seed" \
   --textcfg "$out/pim_top.config" --report "$out/report.json" \
-  --write "$out/pim_top_routed.json" \
-  --log "$out/nextpnr.log" ${PNR_ARGS:-} > /dev/null 2>&1
+  --write "$out/pim_top_routed.json" --log "$out/route.log" ${ROUTE_ARGS:-} > "$out/route.out" 2>&1
 rc=$?
 set -e
-echo "pnr: seed $seed finished with status $rc after $(( $(date +%s) - start )) s"
+echo "pnr: routing finished with status $rc after $(( $(date +%s) - start )) s"
 echo "$rc" > "$out/status"
+python3 flow/route_clocks.py --compare "$out/place.log" "$out/route.log"
 python3 flow/timing_summary.py "$out/report.json" || true
 exit $rc

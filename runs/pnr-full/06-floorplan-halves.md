@@ -13,8 +13,9 @@ printed, for the static run:
     floorplan: right  TRELLIS_COMB   14655 of  40120 ( 36.5%)
     floorplan: right  MULT18X18D        76 of     72 (105.6%)
 
-so the peak unit's four multipliers were taken out of the right region
-before the run.
+and the script stopped the run with `floorplan over capacity: right
+MULT18X18D 76 of 72`, so the peak unit's four multipliers were taken out of
+the right region before the run.
 
 ## Figures
 
