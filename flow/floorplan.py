@@ -64,8 +64,13 @@ def region_of(name, kind):
 FILL = {
     "TRELLIS_COMB": 0.85,
     "TRELLIS_FF": 0.85,
+    "TRELLIS_RAMW": 0.85,
     "MULT18X18D": 1.0,
 }
+
+# Ports of the dedicated nets that tie a carry chain or a distributed RAM
+# into one cluster
+CLUSTER_PORTS = {"FCI", "FCO"} | {f"WADO{bit}" for bit in range(4)} | {f"WDO{bit}" for bit in range(4)}
 
 # Count the sites of each region
 capacity = {region: {kind: 0 for kind in FILL} for region in REGIONS}
@@ -78,6 +83,36 @@ for bel in ctx.getBels():
         if x0 <= location.x <= x1 and y0 <= location.y <= y1:
             capacity[region][kind] += 1
 
+# Find the clusters. Their cells are named after different nets and can
+# fall under different prefixes, but the legalizer never finishes when the
+# cells of one cluster are held to different regions.
+parent = {}
+
+
+def find(node):
+    while parent.setdefault(node, node) != node:
+        parent[node] = parent[parent[node]]
+        node = parent[node]
+    return node
+
+
+for name, cell in ctx.cells:
+    for port_name, port in cell.ports:
+        if port_name in CLUSTER_PORTS and port.net is not None:
+            parent[find(name)] = find("net " + port.net.name)
+
+# Give every cell of a cluster the region that most of its cells name
+votes = {}
+for name, cell in ctx.cells:
+    if cell.type in FILL and name in parent:
+        region = region_of(name, cell.type)
+        if region is not None:
+            tally = votes.setdefault(find(name), {})
+            tally[region] = tally.get(region, 0) + 1
+cluster_region = {root: max(tally, key=tally.get) for root, tally in votes.items()}
+split = sum(1 for tally in votes.values() if len(tally) > 1)
+print(f"floorplan: {len(votes)} clusters held to a region, {split} of them named in more than one")
+
 # Assign the cells. A generator's logic also counts against the left half,
 # which contains every generator's box.
 demand = {region: {kind: 0 for kind in FILL} for region in REGIONS}
@@ -85,7 +120,10 @@ chosen = []
 for name, cell in ctx.cells:
     if cell.type not in FILL:
         continue
-    region = region_of(name, cell.type)
+    if name in parent:
+        region = cluster_region.get(find(name))
+    else:
+        region = region_of(name, cell.type)
     if region is None:
         continue
     chosen.append((name, region))

@@ -3,8 +3,10 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# Simulation models of device primitives live in sim/ecp5, never here
-models=$(grep -l -E '^module [A-Z0-9]+ ?(#|\()' -r rtl --include='*.sv' || true)
+# Simulation models of device primitives live in sim/ecp5, never here. A
+# file that also holds a design module, such as a port declaration of a
+# device cell for synthesis, is a design source.
+models=$(grep -l -E '^module [A-Z0-9]+ ?(#|\()' -r rtl --include='*.sv' | xargs -r grep -L -E '^module [a-z]' || true)
 {
   echo rtl/pim_pkg.sv
   echo rtl/gen/pim_coeffs_pkg.sv
