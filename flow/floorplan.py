@@ -64,13 +64,14 @@ def region_of(name, kind):
 FILL = {
     "TRELLIS_COMB": 0.85,
     "TRELLIS_FF": 0.85,
-    "TRELLIS_RAMW": 0.85,
     "MULT18X18D": 1.0,
 }
 
 # Ports of the dedicated nets that tie a carry chain or a distributed RAM
 # into one cluster
-CLUSTER_PORTS = {"FCI", "FCO"} | {f"WADO{bit}" for bit in range(4)} | {f"WDO{bit}" for bit in range(4)}
+CHAIN_PORTS = {"FCI", "FCO"}
+RAM_PORTS = {f"WADO{bit}" for bit in range(4)} | {f"WDO{bit}" for bit in range(4)} | \
+    {f"WAD{bit}" for bit in range(4)} | {"WD"}
 
 # Count the sites of each region
 capacity = {region: {kind: 0 for kind in FILL} for region in REGIONS}
@@ -96,10 +97,20 @@ def find(node):
     return node
 
 
+ram = set()
 for name, cell in ctx.cells:
     for port_name, port in cell.ports:
-        if port_name in CLUSTER_PORTS and port.net is not None:
+        if port.net is None:
+            continue
+        if port_name in CHAIN_PORTS or port_name in RAM_PORTS:
             parent[find(name)] = find("net " + port.net.name)
+        if port_name in RAM_PORTS:
+            ram.add(name)
+
+# Leave the distributed RAMs free. The strict legalizer searches around a
+# cell's current site, and a RAM cluster whose write port the placer has
+# moved out of the region is never put back, so the run stops there.
+ram_roots = {find(name) for name in ram}
 
 # Give every cell of a cluster the region that most of its cells name
 votes = {}
@@ -109,9 +120,10 @@ for name, cell in ctx.cells:
         if region is not None:
             tally = votes.setdefault(find(name), {})
             tally[region] = tally.get(region, 0) + 1
-cluster_region = {root: max(tally, key=tally.get) for root, tally in votes.items()}
+cluster_region = {root: max(tally, key=tally.get) for root, tally in votes.items() if root not in ram_roots}
 split = sum(1 for tally in votes.values() if len(tally) > 1)
-print(f"floorplan: {len(votes)} clusters held to a region, {split} of them named in more than one")
+print(f"floorplan: {len(cluster_region)} clusters held to a region, {split} of them named in more than one,"
+      f" {len(ram_roots)} distributed RAMs left free")
 
 # Assign the cells. A generator's logic also counts against the left half,
 # which contains every generator's box.
