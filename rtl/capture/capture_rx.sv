@@ -65,29 +65,41 @@ module capture_rx
     end
   end
 
-  // Register the link outputs before the decision. The RX link sits at the
-  // die edge, and every input below takes the same delay, so positions and
-  // error windows are unchanged.
+  // Register the link outputs twice before the decision. The RX link sits at
+  // the die edge, far from the buffers, and every input below takes the same
+  // delay, so positions and error windows are unchanged.
+  logic  near_valid, near_pulse, near_aligned, near_locked, near_error;
+  iq16_t near_sample [RX_BRANCHES];
   logic  link_valid, link_pulse, link_aligned, link_locked, link_error;
   iq16_t link_sample [RX_BRANCHES];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      near_valid   <= 1'b0;
+      near_aligned <= 1'b0;
+      near_locked  <= 1'b0;
+      near_error   <= 1'b0;
       link_valid   <= 1'b0;
       link_aligned <= 1'b0;
       link_locked  <= 1'b0;
       link_error   <= 1'b0;
     end else begin
-      link_valid   <= rx_valid;
-      link_aligned <= aligned;
-      link_locked  <= slot_lock;
-      link_error   <= word_error;
+      near_valid   <= rx_valid;
+      near_aligned <= aligned;
+      near_locked  <= slot_lock;
+      near_error   <= word_error;
+      link_valid   <= near_valid;
+      link_aligned <= near_aligned;
+      link_locked  <= near_locked;
+      link_error   <= near_error;
     end
   end
 
   always_ff @(posedge clk) begin
-    link_pulse  <= rx_pulse;
-    link_sample <= rx_sample;
+    near_pulse  <= rx_pulse;
+    near_sample <= rx_sample;
+    link_pulse  <= near_pulse;
+    link_sample <= near_sample;
   end
 
   // Token decision and sample step

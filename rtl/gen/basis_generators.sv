@@ -38,10 +38,18 @@ module basis_generators
   );
 
   for (genvar t = 0; t < TX_BRANCHES; t++) begin : branch
+    // Keep one copy of the NCO output per branch, so that each sits beside
+    // its own mixer. Synthesis merges identical flip-flops otherwise.
+    logic signed [17:0] cosine_copy, sine_copy;
+
+    (* keep *)
     always_ff @(posedge clk) begin
-      branch_cosine[t] <= cosine;
-      branch_sine[t]   <= sine;
+      cosine_copy <= cosine;
+      sine_copy   <= sine;
     end
+
+    assign branch_cosine[t] = cosine_copy;
+    assign branch_sine[t]   = sine_copy;
 
     basis_generator #(.NCO_LEAD(NCO_LEAD)) u_generator (
       .clk, .rst, .norm_shift(norm_shift[t]),
