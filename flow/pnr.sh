@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 seed=${1:-1}
 placer=${PLACER:-static}
-router=${ROUTER:-router2}
+router=${ROUTER:-router1}
 out=${OUT:-build/pnr/seed$seed}
 device="--85k --package CABGA756 --speed 8"
 mkdir -p "$out"
@@ -28,8 +28,9 @@ if [ "${STAGE:-all}" != route ]; then
 fi
 
 # Route the placed design without packing it again. The written design
-# keeps the placer's settings, the router among them, but has lost the clock
-# constraints of the LPF, so they come back from the placement log.
+# keeps the settings of the placement run, and they win over the command
+# line, so it is routed with the router named at placement. It has lost the
+# clock constraints of the LPF, so they come back from the placement log.
 echo "pnr: routing with $router, log in $out/route.log"
 start=$(date +%s)
 set +e

@@ -57,59 +57,70 @@ their results survive a new checkout.
 ## Status
 
 Figures come from the commit named in each row. The CI set (`make test`)
-passed on a clean clone of commit 5e5971a: 8 stages passed, 0 failed, in
-19.5 minutes, most of it the full-size synthesis that runs beside the other
-stages.
+passed on a clean clone of commit 1bad616: 8 stages passed, 0 failed, in
+about 20 minutes, most of it the full-size synthesis (1,169 s) that runs
+beside the other stages.
 
 | Check | Result | Commit | Record |
 |---|---|---|---|
 | Model tests | 79 passed | 893ba82 | `tests/model` |
 | Accuracy at 20 dB post-integration PIM-to-noise | 296 of 300 delays within 0.1 sample (98.7%, bar 95%), RMS error 0.044 sample, every miss printed | 5ce6618 | `runs/accuracy/accuracy.md` |
 | Sidelobe and distance scenes | 40 of 40 lone sources give one detection, 20 of 20 pairs 10 lags apart give two, 4 of 4 distances | 5ce6618 | `runs/accuracy/accuracy.md` |
-| Top-level testbench, reduced size | 10 of 10 scenarios pass: self-test, basic, spoiled model, retrain, reset alone, pulse errors, configuration race, clock loss, RXC stop, power-up | 54fdebc | `tests/tb` |
+| Top-level testbench, reduced size | 10 of 10 scenarios pass: self-test, basic, spoiled model, retrain, reset alone, pulse errors, configuration race, clock loss, RXC stop, power-up | 1bad616 | `tests/tb` |
 | Full-size snapshot in Verilator | both map sets equal to the model, 7,865.6 us between map sets (127.1 snapshots a second against 120) | 54fdebc | `runs/fullsim/01-full-size-snapshot.md` |
-| Unit testbenches | link 18, generators 19, capture 1,085, correlator 8 (and 7 planted faults), peak unit 12, host port 155, crossing library 234 checks, all passing | 54fdebc | `tests/unit/*` |
-| Planted faults | 4 of 4 active faults caught, 1 listed as equivalent | 54fdebc | `flow/mutants.tsv` |
+| Unit testbenches | link 18, generators 21, capture 1,085, correlator 8 (and 7 planted faults), peak unit 12, host port 157, crossing library 234 checks, all passing | 1bad616 | `tests/unit/*` |
+| Planted faults | 4 of 4 active faults caught, 1 listed as equivalent | 1bad616 | `flow/mutants.tsv` |
 | Pin plan | 44 ports checked against the Trellis database, frozen | f46bca9 | `flow/check_pins.py` |
 
-Resources of the full-size synthesis (commit 54fdebc, `synth_ecp5 -nowidelut`):
+Resources of the full-size synthesis (commit 1bad616, `synth_ecp5 -nowidelut`):
 
 | Resource | Used | Device | Requirement estimate |
 |---|---|---|---|
-| LUT4 + CCU2C | 16,963 + 12,407 (about 41,800 LUT4 counting a CCU2C as two) | 83,640 | 47,600 |
+| LUT4 + CCU2C | 17,001 + 12,323 (about 41,650 LUT4 counting a CCU2C as two) | 83,640 | 47,600 |
 | Distributed RAM (TRELLIS_DPR16X4) | 1,592 | | |
-| Flip-flops | 47,322 | 83,640 | |
+| Flip-flops | 47,749 | 83,640 | |
 | DP16KD | 143 | 208 | 150 |
 | MULT18X18D | 120 | 156 | 110 |
 | EHXPLLL | 2 | 4 | |
+| DCCA (7 clocks, 4 domain resets) | 11 | 56 | |
 
 Timing of each unit alone, out of context (a third above its clock is the
 goal, which the full device takes back):
 
 | Unit | Clock | Goal | Best routed | Record |
 |---|---|---|---|---|
-| Four generators and NCO | sclk_tx | 164 MHz | 182.05 MHz with router1, 150.78 MHz with router2 | `runs/gen-ooc/07` |
+| Four generators and NCO | sclk_tx | 164 MHz | 162.28 MHz with router2 (seed 1), 159.74 MHz (seed 2 of run 08) | `runs/gen-ooc/09` |
 | Correlator and map store | clk_corr | 120 MHz | 131.7 to 148.1 MHz | `runs/corr-ooc/07` |
 | Snapshot capture | sclk_tx, sclk_rx, clk_corr | 164, 164, 120 MHz | 193.2, 176.4, 151.7 MHz | `rtl/capture/README.md` |
 | Link deframers | sclk_tx, sclk_rx | 164 MHz | 276.0, 266.5 MHz | `rtl/link/README.md` |
 | Peak unit | clk_corr | 120 MHz | 122.1 MHz | `rtl/peak/README.rst` |
-| Host port | clk_host | 166.7 MHz | 145.1 MHz | `rtl/host/README.md` |
+| Host port | clk_host | 166.7 MHz | 132.82 and 146.18 MHz with router2 (seeds 1, 2), best 152.00 MHz (run 08) | `runs/host-ooc/09` |
 
-Place and route of the full image (`make pnr`, static placer, router2) has
-placed the image of commit 54fdebc on five seeds but not yet routed it to
-completion, so no clock of the full image is met or measured after routing
-(`runs/pnr-full/04-final-seeds.md`, placement picture
-`runs/pnr-full/04-placement-seed1.png`). The placed estimates, in MHz:
+Place and route of the full image (`make pnr`, `make pnr-seeds`) runs
+`flow/pnr.sh`: nextpnr places the image with the floorplan of
+`flow/floorplan.py` and the static placer, writes the placed design, and
+routes it with router1 in a second run (`ROUTER=router2` selects router2 at
+placement). The best routed image so far is that of run 09
+(`runs/pnr-full/09-quarters-routed.md`): the RTL of commit 315bb57 with the
+floorplan of commit ac2eedc, seed 1, placed in about 20 minutes and routed
+by router1 in 2,434 s. Four of the five clocks with paths are met:
 
-| Clock | Target | Seeds 1 to 5 after placement |
-|---|---|---|
-| sclk_tx | 122.88 | 73.08, 70.53, 73.45, 70.53, 68.43 |
-| sclk_rx | 122.88 | 66.84, 73.61, 93.68, 79.38, 110.27 |
-| clk_corr | 90 | 89.61, 98.36, 97.16, 97.97, 84.89 |
-| clk_host | 125 | 83.14, 73.53, 96.96, 86.55, 82.29 |
-| rgmii_rxc | 125 | 203.79, 178.92, 192.68, 218.82, 203.79 |
+| Clock | Target | Run 07, seed 1, router2 | Run 09, seed 1, router1 | Result of run 09 |
+|---|---|---|---|---|
+| sclk_tx | 122.88 | 84.92 | 135.12 | met |
+| sclk_rx | 122.88 | 92.58 | 119.45 | missed |
+| clk_host | 125 | 103.87 | 137.84 | met |
+| clk_corr | 90 | 100.60 | 111.77 | met |
+| rgmii_rxc | 125 | 145.35 | 157.53 | met |
+| clk25 | 25 | 406.83 | 398.41 | met |
 
-
+Figures in MHz, setup only; nextpnr reports no hold analysis for the ECP5.
+Run 09 used 55,670 of 83,640 logic cells (67%), 47,749 flip-flops (57%),
+143 of 208 EBR, 120 of 156 multipliers, 2 of 4 PLLs, 11 of 56 DCCA and 44
+I/O. The placement picture is `runs/pnr-full/09-placement-seed1.png`. Runs
+05 to 09 in `runs/pnr-full/` give the steps from the first unrouted image:
+resets on global nets, the floorplan, the per-generator quarters, and the
+RX capture inputs.
 
 ## Known issues
 

@@ -34,8 +34,10 @@ its own.
    pulse token (bank, tag, offsets) to sclk_rx, skips `S` basis samples and writes
    1,536 samples of all 8 streams. Its completion carries the bank, the tag, the
    generation in effect (`tx_generation`) and an error flag.
-3. The RX engine registers the token and takes its own latest pulse when fewer than
-   `SLOT_RX/2` samples have passed since it, or else its next pulse. It refuses a token
+3. The RX engine takes every output of the RX link through two registers, so that the
+   placer can cover the distance from the die edge, and registers the token. It takes its
+   own latest pulse when fewer than `SLOT_RX/2` samples have passed since it, or else its
+   next pulse. It refuses a token
    that arrives while it is not aligned and locked, or after sample `S + N_LAG + L` of
    the chosen pulse has passed, by returning a completion with the error flag set.
    Otherwise it skips `S + N_LAG + L` samples and writes 1,024 samples of all four

@@ -43,7 +43,9 @@ register. Each enable has one copy per group of about 150 to 300 flip-flops
 or RAM segments, and the second decimator's line select has one copy per
 two taps. The copies are written in their own `always_ff` with
 `(* keep *)`, because Yosys merges identical flip-flops otherwise. You must
-keep that attribute on any copy that you add.
+keep that attribute on any copy that you add. The NCO output is copied once
+per branch in the same way, inside the branch's generate block, so that the
+full-image floorplan can place each copy in its generator's quarter.
 
 ## Delay lines in distributed RAM
 

@@ -6,10 +6,11 @@ port changes of e5c090d and ff51755 were not in it). It was placed with
 the floorplan of run 06 (two halves, peak unit's multipliers free, no lane
 boxes) and routed with router2, seed 1, in one nextpnr run of 2,214 s: SA
 refinement 931 s, router2 680 s. This is the first image that routed to
-completion. `07-placement-seed1.png` beside this record colours each tile by
-the unit with the most cells in it: generators orange, correlator light
-green, peak unit dark green, host port grey, capture blue, TX link red, RX
-link purple.
+completion. Its placement picture (`flow/placement_png.py`, each tile
+coloured by the unit with the most cells in it) showed the generators in the
+left half, the host port in the middle of the right half and the correlator
+beyond it. It was replaced by the picture of run 09, since only the current
+placement is kept.
 
 ## Use
 
