@@ -406,6 +406,17 @@ Found during implementation
        link clocks sit near 70 MHz on five seeds, and router2's overuse
        stops falling near 4,300 wires.
      - serious
-     - Not fixed yet. The units must be held to the regions of the plan's
-       floorplan with a nextpnr pre-place script.
-     - ``runs/pnr-full/04``, test not yet written
+     - Fixed in part. ``flow/floorplan.py`` holds the TX side and each
+       generator to its quarter of the left half and the correlator side to
+       the right half, and checks each region's capacity first. sclk_tx,
+       clk_host and clk_corr are met on seed 1; sclk_rx is not.
+     - ``runs/pnr-full/06`` to ``09``
+   * - D10
+     - Each domain reset fans out to up to 3,961 flip-flops through fabric
+       routing from one register, and nextpnr times the release at LSR like
+       data, so the reset was the longest net of every domain.
+     - serious
+     - Fixed. Each reset synchronizer drives a DCCA and its domain takes the
+       reset from a global net. The skew between reset and clock on the
+       global nets is not checked.
+     - ``runs/pnr-full/05`` and ``07``

@@ -126,48 +126,67 @@ RX capture inputs.
 
 Every item below is open. Each unit's README lists its own in more detail.
 
-1. **Timing of the full image is not met, and the image has not yet been
-   routed to completion.** On every seed the placed estimates of the link
-   clocks sit near 70 MHz and clk_host near 85 MHz, against 122.88 and
-   125 MHz, while every unit alone closes above its clock out of context.
-   The static placer spreads every unit evenly over the whole die
-   (`runs/pnr-full/04`), so paths of every domain cross it, and router2's
-   overuse stops falling near 4,300 wires. Router1 stalled on the first
-   image. The floorplan of the plan (generators and basis-buffer writes on
-   the left, RX buffer writes on the right, correlator along the DSP rows)
-   is not yet imposed on the placer, and the critical paths of a routed
-   image have not been read. Runs 01 to 04 in `runs/pnr-full/` give the
-   history.
-2. Hold timing, the routed delays of the clock crossings against the bounds
+1. **sclk_rx of the full image is not met.** The best routed image (run 09,
+   RTL of 315bb57) reaches 119.45 MHz against 122.88 MHz. Its worst path is
+   the RX capture engine's own sample decision (position compare, carry
+   chain, clock enable), whose cells the placer spread over 37 rows of the
+   right half; the engine has no floorplan box of its own yet. The other
+   four clocks with paths are met on that seed only: seeds 2 and 3 of the
+   same floorplan were not routed to completion, so the release rule (the
+   committed seed and one of three others) is not met. The netlist of the
+   current RTL (commit 81a8c2e, NCO copies kept per generator, RX capture
+   inputs registered twice) had not finished routing when these figures
+   were written.
+2. **Router2 does not finish on the floorplanned image.** Its overuse stalls
+   near 2,300 wires on the quarters floorplan (run 09), and its iterations
+   slow to minutes each, so `flow/pnr.sh` routes with router1, which took
+   2,434 s on run 09. Router2 routed the two-halves floorplan of run 07.
+3. **Floorplan limits.** The static placer's strict legalization stalled
+   whenever distributed RAM cells were held to a region (run 08) and with
+   one box per correlator lane (run 07), and it stalled once on seed 2 of
+   the current netlist with the RAMs free, so some seeds do not place. The
+   distributed RAMs are therefore placed freely. The heap placer gives up on
+   a RAM cell with the quarters floorplan.
+4. Hold timing, the routed delays of the clock crossings against the bounds
    of the Card Specification, and the timing of the pins (the LVDS and
    RGMII budgets of the specification rest on data-sheet figures, each
-   marked as assumed) are not checked.
-3. The host port reaches 145.1 MHz out of context against its 166.7 MHz
-   goal (125 MHz is met). The limiting path runs from the receive parser's
-   ethertype register to the capture of the peer MAC address.
-4. The four generators meet 164 MHz out of context with router1 (182.05
-   MHz) but not with router2 (150.78 MHz), which the full flow uses because
-   router1 stalls on the full image.
-5. Icarus rejects the full design (named assignment patterns, unpacked
+   marked as assumed) are not checked. nextpnr reports no hold analysis for
+   the ECP5, and it gives the global nets of the clocks and of the four
+   domain resets no delay, so the skew between a reset release and its
+   clock is not checked either.
+5. The routing stage of `flow/pnr.sh` reads the placed design, which keeps
+   the settings of the placement run: the router cannot be changed for an
+   existing placement without editing that design. The clock targets are
+   carried over from the placement log, so `clk_txc`, which has no paths
+   inside the fabric and so no line in that log, is not constrained in the
+   routing run.
+6. The host port reaches 132.82 and 146.18 MHz out of context on seeds 1
+   and 2 (best 152.00 MHz) against its 166.7 MHz goal; 125 MHz is met, and
+   met in the full image of run 09 (137.84 MHz). The limiting paths start
+   at the parser's byte registers and the receive FIFO read.
+7. The four generators reach 162.28 MHz out of context with router2
+   (run `gen-ooc/09`, seed 1) against their 164 MHz goal; in the full image
+   of run 09 sclk_tx is met at 135.12 MHz.
+8. Icarus rejects the full design (named assignment patterns, unpacked
    array parameters), so the four-state run after reset covers the link
    receivers only. The smoke test on the synthesized netlist covers the
    second decimator only, and line coverage of the RTL has not been
    measured.
-6. The cross-term basis (BASIS_SELECT) is not built; the register exists and
+9. The cross-term basis (BASIS_SELECT) is not built; the register exists and
    is ignored.
-7. The LUT counts of three units exceed the requirement's estimates, which
+10. The LUT counts of three units exceed the requirement's estimates, which
    are estimates only: generators about 20,500 against 18,000, peak unit
-   4,534 against 3,000, host port about 5,300 against 3,500.
-8. The top-level testbench does not exercise MDIO, ICMP, ARP or the report
+   4,534 against 3,000, host port about 5,164 against 3,500.
+11. The top-level testbench does not exercise MDIO, ICMP, ARP or the report
    datagrams (the host port unit testbench does), and it checks detection
    records only in the peak unit testbench. Fault scenarios run at the
    reduced size only.
-9. At the reduced size the peak unit needs about 10,500 clk_corr cycles a
+12. At the reduced size the peak unit needs about 10,500 clk_corr cycles a
    stream, so back-to-back short snapshots come out incomplete or skipped.
    At full size it uses 17% of the time between streams.
-10. A destination of `settings_sync` reset twice before the source answers
+13. A destination of `settings_sync` reset twice before the source answers
     its first reload can take the answer to the earlier reload as its load.
-11. The capture unit cannot detect an RX link that places pulses a slot late
+14. The capture unit cannot detect an RX link that places pulses a slot late
     while it reports slot lock; it relies on the link receiver's lock rules.
-12. The CI run takes about 20 minutes, at the limit of its aim; the
+15. The CI run takes about 20 minutes, at the limit of its aim; the
     full-size synthesis alone takes most of it.
