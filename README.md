@@ -100,51 +100,50 @@ Place and route of the full image (`make pnr`, `make pnr-seeds`) runs
 `flow/pnr.sh`: nextpnr places the image with the floorplan of
 `flow/floorplan.py` and the static placer, writes the placed design, and
 routes it with router1 in a second run (`ROUTER=router2` selects router2 at
-placement). The best routed image so far is that of run 09
-(`runs/pnr-full/09-quarters-routed.md`): the RTL of commit 315bb57 with the
-floorplan of commit ac2eedc, seed 1, placed in about 20 minutes and routed
-by router1 in 2,434 s. Four of the five clocks with paths are met:
+placement). The current RTL (commit 81a8c2e, floorplan of ac2eedc) was
+routed on seed 1 in run 10 (`runs/pnr-full/10-current-rtl-seeds.md`):
+placement with SA refinement in about 35 minutes, routing by router1 in
+2,173 s. Four of the five clocks with paths are met:
 
-| Clock | Target | Run 07, seed 1, router2 | Run 09, seed 1, router1 | Result of run 09 |
-|---|---|---|---|---|
-| sclk_tx | 122.88 | 84.92 | 135.12 | met |
-| sclk_rx | 122.88 | 92.58 | 119.45 | missed |
-| clk_host | 125 | 103.87 | 137.84 | met |
-| clk_corr | 90 | 100.60 | 111.77 | met |
-| rgmii_rxc | 125 | 145.35 | 157.53 | met |
-| clk25 | 25 | 406.83 | 398.41 | met |
+| Clock | Target | Run 07, RTL of 26d6ac8 | Run 09, RTL of 315bb57 | Run 10, RTL of 81a8c2e | Result of run 10 |
+|---|---|---|---|---|---|
+| sclk_tx | 122.88 | 84.92 | 135.12 | 121.07 | missed |
+| sclk_rx | 122.88 | 92.58 | 119.45 | 133.26 | met |
+| clk_host | 125 | 103.87 | 137.84 | 132.22 | met |
+| clk_corr | 90 | 100.60 | 111.77 | 110.38 | met |
+| rgmii_rxc | 125 | 145.35 | 157.53 | 165.56 | met |
+| clk25 | 25 | 406.83 | 398.41 | 436.87 | met |
 
-Figures in MHz, setup only; nextpnr reports no hold analysis for the ECP5.
-Run 09 used 55,670 of 83,640 logic cells (67%), 47,749 flip-flops (57%),
-143 of 208 EBR, 120 of 156 multipliers, 2 of 4 PLLs, 11 of 56 DCCA and 44
-I/O. The placement picture is `runs/pnr-full/09-placement-seed1.png`. Runs
-05 to 09 in `runs/pnr-full/` give the steps from the first unrouted image:
-resets on global nets, the floorplan, the per-generator quarters, and the
-RX capture inputs.
+Figures in MHz from routed designs on seed 1, setup only; nextpnr reports no
+hold analysis for the ECP5. Run 10 used 55,661 of 83,640 logic cells (67%),
+47,990 flip-flops (57%), 143 of 208 EBR, 120 of 156 multipliers, 2 of 4
+PLLs, 11 of 56 DCCA and 44 I/O. The placement picture is
+`runs/pnr-full/10-placement-seed1.png`. Runs 05 to 10 in `runs/pnr-full/`
+give the steps from the first unrouted image: resets on global nets, the
+floorplan, the per-generator quarters, and the RX capture inputs.
 
 ## Known issues
 
 Every item below is open. Each unit's README lists its own in more detail.
 
-1. **sclk_rx of the full image is not met.** The best routed image (run 09,
-   RTL of 315bb57) reaches 119.45 MHz against 122.88 MHz. Its worst path is
-   the RX capture engine's own sample decision (position compare, carry
-   chain, clock enable), whose cells the placer spread over 37 rows of the
-   right half; the engine has no floorplan box of its own yet. The other
-   four clocks with paths are met on that seed only: seeds 2 and 3 of the
-   same floorplan were not routed to completion, so the release rule (the
-   committed seed and one of three others) is not met. The netlist of the
-   current RTL (commit 81a8c2e, NCO copies kept per generator, RX capture
-   inputs registered twice) had not finished routing when these figures
-   were written.
+1. **sclk_tx of the full image is not met.** The current RTL reaches
+   121.07 MHz against 122.88 MHz on seed 1 (run 10). Its worst path runs
+   from the normalization shift held in the sclk_tx settings crossing,
+   placed between the halves, to the mixer rounding of a generator quarter
+   (3.42 ns of route). The previous RTL met sclk_tx (135.12 MHz, run 09) and
+   missed sclk_rx (119.45 MHz), which the second RX register stage fixed.
+   Only seed 1 routed on either netlist: seed 2 of run 10 stalled in
+   placement and seed 3 (see run 10) is the only other, so the release rule
+   (the committed seed and one of three others, every clock met) is not met.
 2. **Router2 does not finish on the floorplanned image.** Its overuse stalls
-   near 2,300 wires on the quarters floorplan (run 09), and its iterations
-   slow to minutes each, so `flow/pnr.sh` routes with router1, which took
-   2,434 s on run 09. Router2 routed the two-halves floorplan of run 07.
+   near 2,300 to 3,000 wires on the quarters floorplan (runs 09 and 10),
+   and its iterations slow to minutes each, so `flow/pnr.sh` routes with
+   router1, which took 2,173 to 2,434 s. Router2 routed the two-halves
+   floorplan of run 07.
 3. **Floorplan limits.** The static placer's strict legalization stalled
    whenever distributed RAM cells were held to a region (run 08) and with
-   one box per correlator lane (run 07), and it stalled once on seed 2 of
-   the current netlist with the RAMs free, so some seeds do not place. The
+   one box per correlator lane (run 07), and it stalled on seed 2 of the
+   current netlist with the RAMs free (run 10), so some seeds do not place. The
    distributed RAMs are therefore placed freely. The heap placer gives up on
    a RAM cell with the quarters floorplan.
 4. Hold timing, the routed delays of the clock crossings against the bounds

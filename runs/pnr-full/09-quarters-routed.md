@@ -67,6 +67,5 @@ half. The engine has no box of its own yet. The wrapper script's last lines
 (clock comparison and summary) failed on this run because `flow/pnr.sh` was
 edited while it ran, so they were run by hand afterwards.
 
-`09-placement-seed1.png` beside this record colours each tile by the unit
-with the most cells in it: generators orange, correlator light green, peak
-unit dark green, host port grey, capture blue, TX link red, RX link purple.
+Its placement picture was replaced by that of run 10, since only the
+current placement is kept.
