@@ -57,9 +57,9 @@ their results survive a new checkout.
 ## Status
 
 Figures come from the commit named in each row. The CI set (`make test`)
-passed on a clean clone of commit 1bad616: 8 stages passed, 0 failed, in
-about 20 minutes, most of it the full-size synthesis (1,169 s) that runs
-beside the other stages.
+passed on a clean clone of commit 0b37f8b: 8 stages passed, 0 failed, in
+about 20 minutes, most of it the full-size synthesis and packing (1,176 s)
+that runs beside the other stages.
 
 | Check | Result | Commit | Record |
 |---|---|---|---|
@@ -100,25 +100,25 @@ Place and route of the full image (`make pnr`, `make pnr-seeds`) runs
 `flow/pnr.sh`: nextpnr places the image with the floorplan of
 `flow/floorplan.py` and the static placer, writes the placed design, and
 routes it with router1 in a second run (`ROUTER=router2` selects router2 at
-placement). The current RTL (commit 81a8c2e, floorplan of ac2eedc) was
-routed on seed 1 in run 10 (`runs/pnr-full/10-current-rtl-seeds.md`):
-placement with SA refinement in about 35 minutes, routing by router1 in
-2,173 s. Four of the five clocks with paths are met:
+placement). The current RTL (commit 81a8c2e, floorplan of ac2eedc) meets
+every clock on seed 3 and misses sclk_tx on seed 1 (run 10,
+`runs/pnr-full/10-current-rtl-seeds.md`). Seed 3 took about 30 minutes to
+place and 1,245 s to route, and its bitstream packs:
 
-| Clock | Target | Run 07, RTL of 26d6ac8 | Run 09, RTL of 315bb57 | Run 10, RTL of 81a8c2e | Result of run 10 |
+| Clock | Target | Run 07, seed 1, RTL of 26d6ac8 | Run 09, seed 1, RTL of 315bb57 | Run 10, seed 1, RTL of 81a8c2e | Run 10, seed 3, RTL of 81a8c2e |
 |---|---|---|---|---|---|
-| sclk_tx | 122.88 | 84.92 | 135.12 | 121.07 | missed |
-| sclk_rx | 122.88 | 92.58 | 119.45 | 133.26 | met |
-| clk_host | 125 | 103.87 | 137.84 | 132.22 | met |
-| clk_corr | 90 | 100.60 | 111.77 | 110.38 | met |
-| rgmii_rxc | 125 | 145.35 | 157.53 | 165.56 | met |
-| clk25 | 25 | 406.83 | 398.41 | 436.87 | met |
+| sclk_tx | 122.88 | 84.92 (missed) | 135.12 | 121.07 (missed) | 125.79 |
+| sclk_rx | 122.88 | 92.58 (missed) | 119.45 (missed) | 133.26 | 138.01 |
+| clk_host | 125 | 103.87 (missed) | 137.84 | 132.22 | 132.94 |
+| clk_corr | 90 | 100.60 | 111.77 | 110.38 | 100.96 |
+| rgmii_rxc | 125 | 145.35 | 157.53 | 165.56 | 169.75 |
+| clk25 | 25 | 406.83 | 398.41 | 436.87 | 416.32 |
 
-Figures in MHz from routed designs on seed 1, setup only; nextpnr reports no
-hold analysis for the ECP5. Run 10 used 55,661 of 83,640 logic cells (67%),
-47,990 flip-flops (57%), 143 of 208 EBR, 120 of 156 multipliers, 2 of 4
-PLLs, 11 of 56 DCCA and 44 I/O. The placement picture is
-`runs/pnr-full/10-placement-seed1.png`. Runs 05 to 10 in `runs/pnr-full/`
+Figures in MHz from routed designs, setup only; nextpnr reports no hold
+analysis for the ECP5. Run 10 used 55,661 of 83,640 logic cells
+(67%), 47,990 flip-flops (57%), 143 of 208 EBR, 120 of 156 multipliers, 2
+of 4 PLLs, 11 of 56 DCCA and 44 I/O. The placement picture is
+`runs/pnr-full/10-placement-seed3.png`. Runs 05 to 10 in `runs/pnr-full/`
 give the steps from the first unrouted image: resets on global nets, the
 floorplan, the per-generator quarters, and the RX capture inputs.
 
@@ -126,15 +126,16 @@ floorplan, the per-generator quarters, and the RX capture inputs.
 
 Every item below is open. Each unit's README lists its own in more detail.
 
-1. **sclk_tx of the full image is not met.** The current RTL reaches
-   121.07 MHz against 122.88 MHz on seed 1 (run 10). Its worst path runs
-   from the normalization shift held in the sclk_tx settings crossing,
-   placed between the halves, to the mixer rounding of a generator quarter
-   (3.42 ns of route). The previous RTL met sclk_tx (135.12 MHz, run 09) and
-   missed sclk_rx (119.45 MHz), which the second RX register stage fixed.
-   Only seed 1 routed on either netlist: seed 2 of run 10 stalled in
-   placement and seed 3 (see run 10) is the only other, so the release rule
-   (the committed seed and one of three others, every clock met) is not met.
+1. **Timing closure is not yet release grade.** The current RTL meets every
+   clock on seed 3 but misses sclk_tx on seed 1 (121.07 MHz against 122.88
+   MHz, run 10), and seed 2 did not place, so the release rule (the
+   committed seed and one of three others, every clock met, hold included)
+   is not met. sclk_tx has 2.4% of margin on seed 3. Its worst paths run
+   from the sclk_tx settings crossing, placed between the halves, to the
+   generator quarters (on seed 1, the normalization shift into the mixer
+   rounding, 3.42 ns of route). A copy of the settings per generator is the
+   next fix; it changes when a setting reaches the generators relative to
+   the capture engine, so the configuration-race tests must cover it first.
 2. **Router2 does not finish on the floorplanned image.** Its overuse stalls
    near 2,300 to 3,000 wires on the quarters floorplan (runs 09 and 10),
    and its iterations slow to minutes each, so `flow/pnr.sh` routes with

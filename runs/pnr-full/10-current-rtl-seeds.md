@@ -57,13 +57,32 @@ register placed with the generators, is the next fix; it changes when a
 setting reaches the generators relative to the capture engine, so it needs
 the configuration-race tests first.
 
+## Seed 3: every clock met
+
+Router1 routed the placement of seed 3 in 1,245 s (SA refinement 1,155 s),
+and nextpnr finished with status 0, without any allow-fail option:
+
+| Clock | Target | Routed fmax | Worst path |
+|---|---|---|---|
+| sclk_tx | 122.88 | 125.79 | 7.95 ns, TX settings crossing (33,30) to (61,72) |
+| sclk_rx | 122.88 | 138.01 | 7.25 ns, inside the RX capture engine |
+| clk_host | 125 | 132.94 | 7.52 ns, framer stage source (90,59) to lane select (89,27) |
+| clk_corr | 90 | 100.96 | 9.91 ns, peak unit threshold mask to compare |
+| rgmii_rxc | 125 | 169.75 | 5.89 ns, RGMII receive damage flag |
+| clk25 | 25 | 416.32 | |
+
+`flow/route_clocks.py --compare`: 6 clocks compared, 0 differ. The
+bitstream packs (`ecppack --compress`, 1,529,826 bytes, not kept). The
+margins are thin: sclk_tx has 2.4%, and on seed 1 the same netlist misses
+it. Hold is not analysed.
+
 ## Not done
 
-Seed 3 was routed with router1 as well (see below). Seed 2 did not place.
-The release rule (committed seed and one of three others, every clock met)
-is not met.
+Seed 2 did not place. The release rule asks for the committed seed and one
+of three others with every clock met, hold included; seed 3 meets setup
+alone, and seed 1 misses sclk_tx.
 
-`10-placement-seed1.png` beside this record colours each tile of seed 1 by
+`10-placement-seed3.png` beside this record colours each tile of seed 3 by
 the unit with the most cells in it: generators orange, correlator light
 green, peak unit dark green, host port grey, capture blue, TX link red, RX
 link purple.
