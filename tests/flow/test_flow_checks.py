@@ -124,3 +124,49 @@ def test_lint_fails_on_truncation(tmp_path):
     result = lint(tmp_path, "module probe(input logic [7:0] a, output logic [3:0] y);\n"
                             "  assign y = a;\nendmodule\n")
     assert result.returncode == 1, result.stdout
+
+
+# Clock targets carried from placement to routing
+
+PLACE_LOG = (
+    "Info: Max frequency for clock                 '$glbnet$sclk_tx': 120.24 MHz (FAIL at 122.88 MHz)\n"
+    "Info: Max frequency for clock                '$glbnet$clk_corr': 99.63 MHz (PASS at 90.00 MHz)\n"
+)
+
+
+def test_route_clocks_writes_targets(tmp_path):
+    log = tmp_path / "place.log"
+    log.write_text(PLACE_LOG)
+    script = tmp_path / "clocks.py"
+    assert run("route_clocks.py", log, script).returncode == 0
+    text = script.read_text()
+    assert "ctx.addClock('$glbnet$sclk_tx', 122.88)" in text
+    assert "ctx.addClock('$glbnet$clk_corr', 90.0)" in text
+
+
+def test_route_clocks_same_targets_pass(tmp_path):
+    placed = tmp_path / "place.log"
+    routed = tmp_path / "route.log"
+    placed.write_text(PLACE_LOG)
+    routed.write_text(PLACE_LOG.replace("120.24", "125.79").replace("FAIL", "PASS"))
+    assert run("route_clocks.py", "--compare", placed, routed).returncode == 0
+
+
+def test_route_clocks_lost_target_fails(tmp_path):
+    placed = tmp_path / "place.log"
+    routed = tmp_path / "route.log"
+    placed.write_text(PLACE_LOG)
+    routed.write_text(PLACE_LOG.replace("FAIL at 122.88", "PASS at 12.00"))
+    assert run("route_clocks.py", "--compare", placed, routed).returncode == 1
+
+
+def test_route_clocks_without_report_fails(tmp_path):
+    log = tmp_path / "place.log"
+    log.write_text("Info: Program finished normally.\n")
+    assert run("route_clocks.py", log, tmp_path / "clocks.py").returncode == 1
+
+
+def test_route_clocks_unparsed_line_fails(tmp_path):
+    log = tmp_path / "place.log"
+    log.write_text("Info: Max frequency for clock 'x': garbled\n")
+    assert run("route_clocks.py", log, tmp_path / "clocks.py").returncode == 1
