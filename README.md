@@ -66,19 +66,19 @@ that runs beside the other stages.
 | Model tests | 79 passed | 893ba82 | `tests/model` |
 | Accuracy at 20 dB post-integration PIM-to-noise | 296 of 300 delays within 0.1 sample (98.7%, bar 95%), RMS error 0.044 sample, every miss printed | 5ce6618 | `runs/accuracy/accuracy.md` |
 | Sidelobe and distance scenes | 40 of 40 lone sources give one detection, 20 of 20 pairs 10 lags apart give two, 4 of 4 distances | 5ce6618 | `runs/accuracy/accuracy.md` |
-| Top-level testbench, reduced size | 10 of 10 scenarios pass: self-test, basic, spoiled model, retrain, reset alone, pulse errors, configuration race, clock loss, RXC stop, power-up | 1bad616 | `tests/tb` |
+| Top-level testbench, reduced size | 10 of 10 scenarios pass: self-test, basic, spoiled model, retrain, reset alone, pulse errors, configuration race, clock loss, RXC stop, power-up | 0b37f8b | `tests/tb` |
 | Full-size snapshot in Verilator | both map sets equal to the model, 7,865.6 us between map sets (127.1 snapshots a second against 120) | 54fdebc | `runs/fullsim/01-full-size-snapshot.md` |
-| Unit testbenches | link 18, generators 21, capture 1,085, correlator 8 (and 7 planted faults), peak unit 12, host port 157, crossing library 234 checks, all passing | 1bad616 | `tests/unit/*` |
-| Planted faults | 4 of 4 active faults caught, 1 listed as equivalent | 1bad616 | `flow/mutants.tsv` |
+| Unit testbenches | link 18, generators 21, capture 1,085, correlator 8 (and 7 planted faults), peak unit 12, host port 157, crossing library 234 checks, all passing | 0b37f8b | `tests/unit/*` |
+| Planted faults | 4 of 4 active faults caught, 1 listed as equivalent | 0b37f8b | `flow/mutants.tsv` |
 | Pin plan | 44 ports checked against the Trellis database, frozen | f46bca9 | `flow/check_pins.py` |
 
-Resources of the full-size synthesis (commit 1bad616, `synth_ecp5 -nowidelut`):
+Resources of the full-size synthesis (commit 81a8c2e, `synth_ecp5 -nowidelut`):
 
 | Resource | Used | Device | Requirement estimate |
 |---|---|---|---|
-| LUT4 + CCU2C | 17,001 + 12,323 (about 41,650 LUT4 counting a CCU2C as two) | 83,640 | 47,600 |
+| LUT4 + CCU2C | 16,994 + 12,322 (about 41,640 LUT4 counting a CCU2C as two) | 83,640 | 47,600 |
 | Distributed RAM (TRELLIS_DPR16X4) | 1,592 | | |
-| Flip-flops | 47,749 | 83,640 | |
+| Flip-flops | 47,990 | 83,640 | |
 | DP16KD | 143 | 208 | 150 |
 | MULT18X18D | 120 | 156 | 110 |
 | EHXPLLL | 2 | 4 | |
