@@ -170,3 +170,118 @@ def test_route_clocks_unparsed_line_fails(tmp_path):
     log = tmp_path / "place.log"
     log.write_text("Info: Max frequency for clock 'x': garbled\n")
     assert run("route_clocks.py", log, tmp_path / "clocks.py").returncode == 1
+
+
+# Hold and crossing check of a routed SDF
+
+def ff_cell(name, hold=231):
+    return f"""  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE {name})
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (300:330:360) (300:330:360))
+      )
+    )
+    (TIMINGCHECK
+      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) ({hold}:{hold}:{hold}))
+      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) ({hold}:{hold}:{hold}))
+    )
+    )
+"""
+
+
+def write_sdf(path, near=(500, 600), far=(900, 1000), crossing=(2000, 2100), extra=""):
+    """Two clocks: a -> b and c -> d inside them, and a -> d across"""
+    nets = [
+        ("\\$gbuf\\$clk_x/CLKO", "a/CLK", (0, 0)), ("\\$gbuf\\$clk_x/CLKO", "b/CLK", (0, 0)),
+        ("\\$gbuf\\$clk_y/CLKO", "c/CLK", (0, 0)), ("\\$gbuf\\$clk_y/CLKO", "d/CLK", (0, 0)),
+        ("a/Q", "b/M", near), ("c/Q", "lut/A", far), ("lut/F", "d/M", (100, 100)),
+        ("a/Q", "d/M", crossing),
+    ]
+    lines = ["(DELAYFILE", '  (SDFVERSION "3.0")', '  (DESIGN "top")', '  (VENDOR "nextpnr")',
+             '  (PROGRAM "nextpnr")', "  (DIVIDER /)", "  (TIMESCALE 1ps)", "  (CELL",
+             '    (CELLTYPE "top")', "    (INSTANCE )", "    (DELAY", "      (ABSOLUTE"]
+    for source, sink, (low, high) in nets:
+        lines.append(f"        (INTERCONNECT {source} {sink} ({low}:{low}:{high}) ({low}:{low}:{high}))")
+    lines += ["      )", "    )", "    )"]
+    cells = "".join(ff_cell(name) for name in "abcd")
+    cells += """  (CELL
+    (CELLTYPE "TRELLIS_COMB")
+    (INSTANCE lut)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH A F (150:160:170) (150:160:170))
+      )
+    )
+    )
+""" + extra
+    path.write_text("\n".join(lines) + "\n" + cells + ")\n")
+    return path
+
+
+def write_route_log(path, x=1e6 / 960, y=1e6 / 1630):
+    """Targets of 100 and 50 MHz, and the setup figures that write_sdf gives"""
+    path.write_text(f"Info: Max frequency for clock '$glbnet$clk_x': {x:.2f} MHz (PASS at 100.00 MHz)\n"
+                    f"Info: Max frequency for clock '$glbnet$clk_y': {y:.2f} MHz (PASS at 50.00 MHz)\n")
+    return path
+
+
+def test_sdf_timing_clean_passes(tmp_path):
+    result = run("sdf_timing.py", write_sdf(tmp_path / "a.sdf"), "--log",
+                 write_route_log(tmp_path / "route.log"), "--skew", "100")
+    assert result.returncode == 0, result.stdout
+    assert "clk_x        clk_y" in result.stdout
+
+
+def test_sdf_timing_hold_miss_fails(tmp_path):
+    # Slack of the a -> b path is 300 + 20 - 231 = 89 ps before skew
+    sdf = write_sdf(tmp_path / "a.sdf", near=(20, 600))
+    log = write_route_log(tmp_path / "route.log")
+    assert run("sdf_timing.py", sdf, "--log", log, "--skew", "80").returncode == 0
+    result = run("sdf_timing.py", sdf, "--log", log, "--skew", "100")
+    assert result.returncode == 1
+    assert "FAIL" in result.stdout
+
+
+def test_sdf_timing_long_crossing_fails(tmp_path):
+    sdf = write_sdf(tmp_path / "a.sdf", crossing=(9000, 9700))
+    result = run("sdf_timing.py", sdf, "--log", write_route_log(tmp_path / "route.log"))
+    assert result.returncode == 1, result.stdout
+
+
+def test_sdf_timing_setup_disagreement_fails(tmp_path):
+    sdf = write_sdf(tmp_path / "a.sdf")
+    result = run("sdf_timing.py", sdf, "--log", write_route_log(tmp_path / "route.log", x=900.0))
+    assert result.returncode == 1
+    assert "DIFFERS" in result.stdout
+
+
+def test_sdf_timing_clock_without_paths_fails(tmp_path):
+    log = write_route_log(tmp_path / "route.log")
+    log.write_text(log.read_text() + "Info: Max frequency for clock '$glbnet$clk_z': 300.00 MHz "
+                   "(PASS at 100.00 MHz)\n")
+    assert run("sdf_timing.py", write_sdf(tmp_path / "a.sdf"), "--log", log).returncode == 1
+
+
+def test_sdf_timing_unparsed_line_fails(tmp_path):
+    sdf = write_sdf(tmp_path / "a.sdf", extra="  (CELL\n    (CELLTYPE \"X\")\n    (INSTANCE x)\n"
+                    "    (PATHPULSE A F (1) (2))\n    )\n")
+    result = run("sdf_timing.py", sdf, "--log", write_route_log(tmp_path / "route.log"))
+    assert result.returncode == 1
+    assert "unexpected line" in result.stdout
+
+
+def test_sdf_timing_loop_fails(tmp_path):
+    sdf = write_sdf(tmp_path / "a.sdf")
+    sdf.write_text(sdf.read_text().replace(
+        "        (INTERCONNECT lut/F d/M",
+        "        (INTERCONNECT lut/F lut/A (10:10:10) (10:10:10))\n        (INTERCONNECT lut/F d/M"))
+    result = run("sdf_timing.py", sdf, "--log", write_route_log(tmp_path / "route.log"))
+    assert result.returncode == 1
+    assert "loop" in result.stdout
+
+
+def test_sdf_timing_missing_file_fails(tmp_path):
+    result = run("sdf_timing.py", tmp_path / "absent.sdf", "--log", write_route_log(tmp_path / "route.log"))
+    assert result.returncode == 1
