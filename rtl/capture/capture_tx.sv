@@ -52,17 +52,36 @@ module capture_tx
   logic               complete_pending;
   logic [13:0]        complete_held;
 
+  // Register the basis stream and the link flags on entry, because the
+  // generators and the TX link sit across the left half from this engine.
+  // Every input of the sample step gets the same clock of delay.
+  logic  valid_in, pulse_in, aligned_in, lock_in, word_error_in, updated_in;
+  iq16_t basis_in [STREAMS];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      {valid_in, pulse_in, aligned_in, lock_in, word_error_in, updated_in} <= '0;
+    end else begin
+      {valid_in, pulse_in, aligned_in, lock_in, word_error_in, updated_in} <=
+        {basis_valid, basis_pulse, aligned, slot_lock, word_error, settings_updated};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    basis_in <= basis;
+  end
+
   // Sample step
   logic        link_ok, event_now, pulse_now, take_pulse, step, write_now, last_write;
   logic        error_next;
   logic [11:0] skip_now;
 
   always_comb begin
-    link_ok    = aligned && slot_lock;
-    event_now  = word_error || !link_ok || settings_updated;
-    pulse_now  = basis_valid && basis_pulse;
+    link_ok    = aligned_in && lock_in;
+    event_now  = word_error_in || !link_ok || updated_in;
+    pulse_now  = valid_in && pulse_in;
     take_pulse = !arm_valid && state == WAIT_PULSE && pulse_now && link_ok;
-    step       = take_pulse || (!arm_valid && state == COUNT && basis_valid);
+    step       = take_pulse || (!arm_valid && state == COUNT && valid_in);
     skip_now   = take_pulse ? start : skip;
     write_now  = step && skip_now == '0;
     last_write = write_now && index == INDEX_W'(N_BASIS - 1);
@@ -95,7 +114,7 @@ module capture_tx
     end else begin
       // Count clean samples since the last bad event
       if (event_now)                              clean <= '0;
-      else if (basis_valid && clean != CLEAN_W'(FILTER_SPAN)) clean <= clean + 1'b1;
+      else if (valid_in && clean != CLEAN_W'(FILTER_SPAN)) clean <= clean + 1'b1;
 
       if (token_send && token_ready)       token_pending    <= 1'b0;
       if (complete_send && complete_ready) complete_pending <= 1'b0;
@@ -139,7 +158,7 @@ module capture_tx
 
   // Register the write data for the trip across the die
   always_ff @(posedge clk) begin
-    wr_data <= basis;
+    wr_data <= basis_in;
   end
 
   assign token_send    = token_pending;

@@ -30,7 +30,10 @@ its own.
    slot lock (synchronized into clk_corr), no bank is armed and 16 cycles have passed
    since its reset. The arm carries the bank, a 4-bit tag, the start offset and the lag
    offset. The generation is kept with the armed bank in clk_corr.
-2. The TX engine takes the next basis pulse seen with alignment and slot lock, sends the
+2. The TX engine registers the basis stream, the TX link flags and the settings update
+   flag once on entry, all with the same delay, because the generators and the TX link
+   lie across the left half from it. It takes the next basis pulse seen with alignment
+   and slot lock, sends the
    pulse token (bank, tag, offsets) to sclk_rx, skips `S` basis samples and writes
    1,536 samples of all 8 streams. Its completion carries the bank, the tag, the
    generation in effect (`tx_generation`) and an error flag.

@@ -45,7 +45,9 @@ two taps. The copies are written in their own `always_ff` with
 `(* keep *)`, because Yosys merges identical flip-flops otherwise. You must
 keep that attribute on any copy that you add. The NCO output is copied once
 per branch in the same way, inside the branch's generate block, so that the
-full-image floorplan can place each copy in its generator's quarter.
+full-image floorplan can place each copy in its generator's quarter. The
+branch also registers its normalization shift there, so the shift acts one
+cycle after the settings crossing updates it.
 
 ## Delay lines in distributed RAM
 
