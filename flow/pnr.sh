@@ -36,12 +36,21 @@ start=$(date +%s)
 set +e
 nextpnr-ecp5 $device --json "$out/placed.json" --lpf flow/pim_card.lpf --no-pack --no-place \
   --pre-route "$out/clocks.py" --router "$router" --seed "$seed" \
-  --textcfg "$out/pim_top.config" --report "$out/report.json" \
+  --textcfg "$out/pim_top.config" --report "$out/report.json" --sdf "$out/pim_top.sdf" \
   --write "$out/pim_top_routed.json" --log "$out/route.log" ${ROUTE_ARGS:-} > "$out/route.out" 2>&1
 rc=$?
 set -e
 echo "pnr: routing finished with status $rc after $(( $(date +%s) - start )) s"
-echo "$rc" > "$out/status"
-python3 flow/route_clocks.py --compare "$out/place.log" "$out/route.log"
+python3 flow/route_clocks.py --compare "$out/place.log" "$out/route.log" || rc=1
 python3 flow/timing_summary.py "$out/report.json" || true
+
+# Check hold and the crossings on the routed SDF. nextpnr gives the global
+# clock nets no delay and its database holds no clock tree delays, so hold
+# gets an allowance for the skew of a primary clock, assumed to be 300 ps.
+skew=${HOLD_SKEW:-300}
+python3 flow/sdf_timing.py "$out/pim_top.sdf" --log "$out/route.log" --skew "$skew" --paths 20 \
+  > "$out/sdf_timing.txt" 2>&1 || rc=1
+grep -A 12 "^Hold" "$out/sdf_timing.txt" | grep -v "^$" || true
+tail -n 1 "$out/sdf_timing.txt"
+echo "$rc" > "$out/status"
 exit $rc
