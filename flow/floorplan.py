@@ -125,6 +125,55 @@ split = sum(1 for tally in votes.values() if len(tally) > 1)
 print(f"floorplan: {len(cluster_region)} clusters held to a region, {split} of them named in more than one,"
       f" {len(ram_roots)} distributed RAMs left free")
 
+# Name every cell's region
+label = {}
+for name, cell in ctx.cells:
+    if cell.type in FILL:
+        label[name] = cluster_region.get(find(name)) if name in parent else region_of(name, cell.type)
+
+
+# The logic region of a unit that is named by its multiplier box
+LOGIC_REGION = {"peak": "right"}
+
+
+def unit(region):
+    return region[:-len("_dsp")] if region and region.endswith("_dsp") else region
+
+
+# Synthesis names a cell after one of its nets, and that net can belong to
+# another unit, so a capture register can carry a generator's name. Move a
+# lone cell that shares its region with none of its neighbours on small nets
+# to the region that most of them have.
+ends_of = {}
+for name, cell in ctx.cells:
+    for port_name, port in cell.ports:
+        if port.net is not None:
+            ends_of.setdefault(port.net.name, set()).add(name)
+neighbours = {}
+for ends in ends_of.values():
+    if len(ends) > 32:
+        continue
+    for end in ends:
+        if end in label:
+            neighbours.setdefault(end, set()).update(other for other in ends if other != end and other in label)
+moved = {}
+for name, region in label.items():
+    if region is None or name in parent or len(neighbours.get(name, ())) < 2:
+        continue
+    around = [label[other] for other in neighbours[name]]
+    if any(unit(other) == unit(region) for other in around):
+        continue
+    tally = {}
+    for other in around:
+        tally[unit(other)] = tally.get(unit(other), 0) + 1
+    best = max(tally, key=tally.get)
+    moved[name] = LOGIC_REGION.get(best, best)
+    if len(moved) <= 10:
+        print(f"floorplan: {name} moves from {region} to {best or 'free'}")
+for name, region in moved.items():
+    label[name] = region if region is None or ctx.cells[name].type != "MULT18X18D" else label[name]
+print(f"floorplan: {len(moved)} cells moved to the region of their neighbours")
+
 # Assign the cells. A generator's logic also counts against the left half,
 # which contains every generator's box.
 demand = {region: {kind: 0 for kind in FILL} for region in REGIONS}
@@ -132,10 +181,7 @@ chosen = []
 for name, cell in ctx.cells:
     if cell.type not in FILL:
         continue
-    if name in parent:
-        region = cluster_region.get(find(name))
-    else:
-        region = region_of(name, cell.type)
+    region = label[name]
     if region is None:
         continue
     chosen.append((name, region))

@@ -50,6 +50,7 @@ module capture_tx
   logic [CLEAN_W-1:0] clean;
   logic               token_pending;
   logic               complete_pending;
+  logic               anchor_wait;
   logic [13:0]        complete_held;
 
   // Register the basis stream and the link flags on entry, because the
@@ -78,8 +79,8 @@ module capture_tx
 
   always_comb begin
     link_ok    = aligned_in && lock_in;
-    event_now  = word_error_in || !link_ok || updated_in;
     pulse_now  = valid_in && pulse_in;
+    event_now  = word_error_in || !link_ok || updated_in || (anchor_wait && pulse_now);
     take_pulse = !arm_valid && state == WAIT_PULSE && pulse_now && link_ok;
     step       = take_pulse || (!arm_valid && state == COUNT && valid_in);
     skip_now   = take_pulse ? start : skip;
@@ -105,6 +106,7 @@ module capture_tx
       in_window        <= 1'b0;
       error            <= 1'b0;
       clean            <= '0;
+      anchor_wait      <= 1'b0;
       token_pending    <= 1'b0;
       complete_pending <= 1'b0;
       complete_held    <= '0;
@@ -112,6 +114,11 @@ module capture_tx
       wr_bank          <= 1'b0;
       wr_index         <= '0;
     end else begin
+      // The NCO keeps the phase of an old increment until the next pulse
+      // anchors it, so that pulse counts as a bad event as well
+      if (updated_in)     anchor_wait <= 1'b1;
+      else if (pulse_now) anchor_wait <= 1'b0;
+
       // Count clean samples since the last bad event
       if (event_now)                              clean <= '0;
       else if (valid_in && clean != CLEAN_W'(FILTER_SPAN)) clean <= clean + 1'b1;

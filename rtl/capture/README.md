@@ -60,7 +60,7 @@ when the bank was armed. The sequence number restarts from zero after a clk_corr
 
 | Engine | Event | Flagged from | Flagged to |
 |---|---|---|---|
-| TX | bad frame word, settings update | `FILTER_SPAN` basis samples before the window | window end |
+| TX | bad frame word, settings update, the first basis pulse after a settings update | `FILTER_SPAN` basis samples before the window | window end |
 | TX | loss of alignment or slot lock | the same guard, or the pulse if earlier | window end |
 | RX | bad frame word | window start | window end |
 | RX | loss of alignment or slot lock | token | window end |
