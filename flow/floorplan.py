@@ -24,6 +24,15 @@ for branch, (logic_box, dsp_box) in enumerate(GENERATORS):
     REGIONS[f"generator{branch}"] = logic_box
     REGIONS[f"generator{branch}_dsp"] = dsp_box
 
+# Keep the RX capture engine together beside the RX link. Left to the whole
+# right half, its pulse register and its decision logic ended 75 rows apart
+# on two seeds of run 12.
+REGIONS["rx_capture"] = (98, 42, 121, 65)
+
+# Boxes inside a half also count against that half
+INSIDE = {f"generator{branch}": "left" for branch in range(len(GENERATORS))}
+INSIDE["rx_capture"] = "right"
+
 # Units by instance prefix, the first match counts. Units not listed are
 # placed freely, such as the buffers, whose writes are pipelined across the
 # die, and the peak unit's FIFO, whose read side is in clk_host.
@@ -36,7 +45,7 @@ UNITS = [
     ("u_peak.u_fifo.", None),
     ("u_correlator.", "right"),
     ("u_peak.", "right"),
-    ("u_capture.u_rx.", "right"),
+    ("u_capture.u_rx.", "rx_capture"),
     ("u_rx_word_errors.", "right"),
     ("u_rx_link.", "right"),
 ]
@@ -142,8 +151,8 @@ def unit(region):
 
 # Synthesis names a cell after one of its nets, and that net can belong to
 # another unit, so a capture register can carry a generator's name. Move a
-# lone cell that shares its region with none of its neighbours on small nets
-# to the region that most of them have.
+# cell that shares its region with fewer than a third of its held neighbours
+# on small nets to the region that most of them have.
 ends_of = {}
 for name, cell in ctx.cells:
     for port_name, port in cell.ports:
@@ -156,26 +165,39 @@ for ends in ends_of.values():
     for end in ends:
         if end in label:
             neighbours.setdefault(end, set()).update(other for other in ends if other != end and other in label)
+# Repeat, because two misnamed cells can be each other's only neighbour of
+# their region.
 moved = {}
-for name, region in label.items():
-    if region is None or name in parent or len(neighbours.get(name, ())) < 2:
-        continue
-    around = [label[other] for other in neighbours[name]]
-    if any(unit(other) == unit(region) for other in around):
-        continue
-    tally = {}
-    for other in around:
-        tally[unit(other)] = tally.get(unit(other), 0) + 1
-    best = max(tally, key=tally.get)
-    moved[name] = LOGIC_REGION.get(best, best)
-    if len(moved) <= 10:
-        print(f"floorplan: {name} moves from {region} to {best or 'free'}")
-for name, region in moved.items():
-    label[name] = region if region is None or ctx.cells[name].type != "MULT18X18D" else label[name]
+for sweep in range(4):
+    changes = {}
+    for name, region in label.items():
+        if region is None or name in parent or ctx.cells[name].type == "MULT18X18D":
+            continue
+        around = [label[other] for other in neighbours.get(name, ()) if label[other] is not None]
+        if len(around) < 2:
+            continue
+        if 3 * sum(1 for other in around if unit(other) == unit(region)) >= len(around):
+            continue
+        tally = {}
+        for other in around:
+            tally[unit(other)] = tally.get(unit(other), 0) + 1
+        best = max(tally, key=tally.get)
+        changes[name] = LOGIC_REGION.get(best, best)
+    for name, region in changes.items():
+        moved[name] = (moved.get(name, (label[name],))[0], region)
+        label[name] = region
+    if not changes:
+        break
+flows = {}
+for name, (before, after) in moved.items():
+    flows[(before, after)] = flows.get((before, after), 0) + 1
+    if name.startswith("u_generators.branch") and after != before:
+        print(f"floorplan: {name} moves from {before} to {after or 'free'}")
+for (before, after), count in sorted(flows.items(), key=lambda item: -item[1]):
+    print(f"floorplan: {count} cells move from {before or 'free'} to {after or 'free'}")
 print(f"floorplan: {len(moved)} cells moved to the region of their neighbours")
 
-# Assign the cells. A generator's logic also counts against the left half,
-# which contains every generator's box.
+# Assign the cells
 demand = {region: {kind: 0 for kind in FILL} for region in REGIONS}
 chosen = []
 for name, cell in ctx.cells:
@@ -186,8 +208,8 @@ for name, cell in ctx.cells:
         continue
     chosen.append((name, region))
     demand[region][cell.type] += 1
-    if region.startswith("generator") and cell.type != "MULT18X18D":
-        demand["left"][cell.type] += 1
+    if region in INSIDE:
+        demand[INSIDE[region]][cell.type] += 1
 
 # Refuse a floorplan that cannot be legal
 problems = []
