@@ -11,7 +11,7 @@ RTL_FILES := $(shell cat flow/files.f)
 SIM_FILES := $(wildcard sim/ecp5/*.sv sim/ecp5/*.v)
 
 .PHONY: test lint model-test unit-test pins-test tb synth pack pnr pnr-seeds bit \
-        accuracy fullsim release mutants clean
+        accuracy fullsim coverage release mutants clean
 
 # CI entry point: every check that fits in the CI budget
 test:
@@ -60,7 +60,11 @@ accuracy:
 fullsim:
 	bash tests/tb/run.sh --full
 
-release: lint model-test unit-test tb accuracy pnr-seeds fullsim
+# Line coverage of rtl/ by the top-level testbench, short build
+coverage:
+	bash flow/coverage.sh
+
+release: lint model-test unit-test tb accuracy pnr-seeds fullsim coverage
 
 clean:
 	rm -rf $(BUILD)/*

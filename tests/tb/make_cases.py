@@ -3,8 +3,9 @@
 
 Writes, under the output folder, a second slot image with the settings of
 short_basic (short_alternate) and short_basic's link data with other start
-offsets, lag offsets and NCO increments (short_race_*), in the formats of
-the Model files section of the interface document.
+offsets, lag offsets, NCO increments and normalization shifts
+(short_race_*), in the formats of the Model files section of the interface
+document.
 """
 
 import argparse
@@ -24,6 +25,10 @@ from pim import correlator, generator, link, pipeline, scene  # noqa: E402
 RACE_STARTS = [64, 100]
 RACE_LAGS = [0, 40]
 RACE_NCO_OFFSETS_HZ = [-3e6, 1.5e6]
+
+# The second shifts differ from short_basic's shift of 1 on every branch. A shift of 2 often
+# saturates the mixers of branches 1 and 3, yet no case has more than 6 saturated map words.
+RACE_NORM_SHIFTS = [[1, 1, 1, 1], [0, 2, 0, 2]]
 
 
 def lines_of(path):
@@ -88,15 +93,24 @@ def main():
     # Race cases: short_basic's link data under other settings
     tx_lines = link.tx_link_lines(built.tx_i, built.tx_q)
     rx_lines = link.rx_link_lines(built.rx_i, built.rx_q)
+    if basic.start_offset not in RACE_STARTS or basic.lag_offset not in RACE_LAGS or \
+            basic.nco_offset_hz not in RACE_NCO_OFFSETS_HZ or basic.norm_shift not in RACE_NORM_SHIFTS:
+        sys.exit("make_cases: the race values must include the settings of short_basic")
     names = []
-    for start, lag, offset in itertools.product(RACE_STARTS, RACE_LAGS, RACE_NCO_OFFSETS_HZ):
+    norms = set()
+    saturated = 0
+    for start, lag, offset, shifts in itertools.product(RACE_STARTS, RACE_LAGS, RACE_NCO_OFFSETS_HZ,
+                                                        RACE_NORM_SHIFTS):
         settings = dataclasses.replace(basic, start_offset=start, lag_offset=lag, nco_offset_hz=offset,
-                                       map_shift=map_shift)
+                                       norm_shift=shifts, map_shift=map_shift)
         basis_i, basis_q, _ = generator.periodic_basis(built.tx_i, built.tx_q, scene.nco_increment(offset),
-                                                       basic.norm_shift)
+                                                       shifts)
         variant = dataclasses.replace(built, scene=settings, basis_i=basis_i, basis_q=basis_q)
         race_snap = pipeline.run(variant, maps=[])
-        name = f"short_race_s{start}_l{lag}_n{scene.nco_increment(offset):08x}"
+        norm = write_vectors.register_values(settings, map_shift)["NORM_SHIFT"]
+        norms.add(f"{norm:04x}")
+        saturated += int(race_snap.saturated.sum())
+        name = f"short_race_s{start}_l{lag}_n{scene.nco_increment(offset):08x}_norm{norm:04x}"
         folder = out / name
         folder.mkdir(exist_ok=True)
         write(folder, "tx_link.hex", tx_lines)
@@ -105,7 +119,8 @@ def main():
         write(folder, "config.txt", config_lines(write_vectors.register_values(settings, map_shift)))
         names.append(str(folder))
     (out / "race_cases.txt").write_text("\n".join(names) + "\n")
-    print(f"make_cases: {len(names)} race cases written")
+    print(f"make_cases: {len(names)} race cases written, NORM_SHIFT {' or '.join(sorted(norms))}, "
+          f"{saturated} saturated map words")
 
 
 if __name__ == "__main__":

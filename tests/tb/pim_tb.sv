@@ -6,7 +6,7 @@ module pim_tb;
   import tb_pkg::*;
   import pim_pkg::*;
 
-  localparam int MAX_CASES = 12;
+  localparam int MAX_CASES = 20;
   localparam int SET_WORDS = MAPS * N_LAG;
 
   // Registers
@@ -90,6 +90,7 @@ module pim_tb;
   bit          phy_early = 0;
   int          spoiled = -1;
   logic [31:0] held_settings;
+  logic [7:0]  held_generation;
   real         tx_start_ns;
   real         rx_offset_ns;
 
@@ -224,8 +225,9 @@ module pim_tb;
     end
     cases++;
     ok = 1;
-    $display("[%t] case %0d: %s, start offset %0d, lag offset %0d, NCO %h, map shift %0d", $realtime, index,
-             directory, case_start[index], case_lag[index], case_nco[index], case_shift[index]);
+    $display("[%t] case %0d: %s, start offset %0d, lag offset %0d, NCO %h, norm shift %h, map shift %0d", $realtime,
+             index, directory, case_start[index], case_lag[index], case_nco[index], case_norm[index][15:0],
+             case_shift[index]);
   endtask
 
   // Register access with bookkeeping of the generator settings
@@ -316,6 +318,7 @@ module pim_tb;
     end
     generation = meta[7:0];
     held_settings = {meta[19:0], lag[11:0]};
+    held_generation = generation;
     if (!generation_known[generation]) begin
       fail($sformatf("%s: MAP_META reports generation %0d, which the card never reported", what, generation));
       return;
@@ -361,8 +364,9 @@ module pim_tb;
       end
     end
     if (candidates == 0) begin
-      fail($sformatf("%s: no case for start offset %0d, lag offset %0d, generation %0d (NCO %h)", what,
-                     meta[19:8], lag[12:0], generation, generation_nco[generation]));
+      fail($sformatf("%s: no case for start offset %0d, lag offset %0d, generation %0d (NCO %h, norm shift %h)",
+                     what, meta[19:8], lag[12:0], generation, generation_nco[generation],
+                     generation_norm[generation][15:0]));
       return;
     end
     if (best_errors == 0) begin

@@ -13,9 +13,11 @@ simulator=verilator
 size=short
 long=0
 plusargs=""
+coverage=""
+jobs=2
 
 usage() {
-  echo "usage: $0 [--scenario NAME]... [--seed N] [--long] [--full] [--icarus]"
+  echo "usage: $0 [--scenario NAME]... [--seed N] [--long] [--full] [--icarus] [--coverage DIR] [--jobs N]"
   echo "scenarios: $CI_SCENARIOS"
 }
 
@@ -27,6 +29,8 @@ while [ $# -gt 0 ]; do
     --full)     size=full; shift ;;
     --icarus)   simulator=icarus; shift ;;
     --plusargs) plusargs="$plusargs $2"; shift 2 ;;
+    --coverage) coverage=$2; shift 2 ;;
+    --jobs)     jobs=$2; shift 2 ;;
     -h|--help)  usage; exit 0 ;;
     *)          usage; exit 2 ;;
   esac
@@ -38,6 +42,12 @@ if [ -z "$scenarios" ]; then
     verilator/short) scenarios=$CI_SCENARIOS ;;
     *)               scenarios=basic ;;
   esac
+  # Leave out the self-test when measuring coverage, since it builds no RTL
+  [ -n "$coverage" ] && scenarios=$(echo " $scenarios " | sed 's/ selftest / /')
+fi
+if [ -n "$coverage" ] && [ $simulator != verilator ]; then
+  echo "run.sh: --coverage needs Verilator"
+  exit 2
 fi
 
 mkdir -p $OUT/logs
@@ -85,7 +95,7 @@ TB_FILES="$TB/tb_pkg.sv $TB/rgmii_port.sv $TB/udp_host.sv $TB/link_driver.sv $TB
 SELFTEST_FILES="$TB/tb_pkg.sv $TB/rgmii_port.sv $TB/udp_host.sv $TB/card_emulator.sv $TB/link_driver.sv \
   $TB/link_checker.sv $TB/bfm_selftest.sv"
 SIM_FILES=$(ls sim/ecp5/*.v sim/ecp5/*.sv 2>/dev/null)
-VERILATOR_FLAGS="--binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+VERILATOR_FLAGS="--binary --timing -j $jobs --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   -Wno-ZERODLY -Wno-MULTIDRIVEN -O2 --x-assign unique --x-initial unique"
 
 # BFM self-test, looped back on itself
@@ -142,33 +152,40 @@ if [ -n "$missing" ]; then
   for name in $scenarios; do result $name FAIL "(missing design files: $(echo $missing))"; done
   finish
 fi
-build=$OUT/$simulator-$size
+variant=$simulator-$size
+design_flags=""
+if [ -n "$coverage" ]; then
+  variant=$variant-coverage
+  design_flags="--coverage-line"
+  mkdir -p $coverage
+fi
+build=$OUT/$variant
 mkdir -p $build
 echo "tb: building pim_tb with $simulator ($size size, $(echo $files | wc -w) design files)"
 start=$(date +%s)
 
 # Skip the build when no source and no option changed since the last one
-stamp=$( (echo "$simulator $size $defines $VERILATOR_FLAGS"; cat $files $SIM_FILES $TB_FILES $TB/scenarios.svh) | sha1sum | cut -c1-40)
+stamp=$( (echo "$simulator $size $defines $VERILATOR_FLAGS${design_flags:+ $design_flags}"; cat $files $SIM_FILES $TB_FILES $TB/scenarios.svh) | sha1sum | cut -c1-40)
 if [ -f $build/stamp ] && [ "$(cat $build/stamp)" = "$stamp" ]; then
   echo "tb: sources unchanged since the last build"
   status=0
   if [ $simulator = verilator ]; then binary="$build/obj/pim_tb"; else binary="vvp -n $build/pim_tb.vvp"; fi
 elif [ $simulator = verilator ]; then
-  verilator $VERILATOR_FLAGS $defines -Isim/ecp5 -I$TB --top-module pim_tb -Mdir $build/obj -o pim_tb \
-    $files $SIM_FILES $TB_FILES > $OUT/logs/build_$simulator-$size.log 2>&1
+  verilator $VERILATOR_FLAGS $design_flags $defines -Isim/ecp5 -I$TB --top-module pim_tb -Mdir $build/obj -o pim_tb \
+    $files $SIM_FILES $TB_FILES > $OUT/logs/build_$variant.log 2>&1
   status=$?
   binary="$build/obj/pim_tb"
 else
   printf '`timescale 1ns/1ps\n' > $build/timescale.v
   iverilog -g2012 $defines -Isim/ecp5 -I$TB -s pim_tb -o $build/pim_tb.vvp $build/timescale.v \
-    $files $SIM_FILES $TB_FILES > $OUT/logs/build_$simulator-$size.log 2>&1
+    $files $SIM_FILES $TB_FILES > $OUT/logs/build_$variant.log 2>&1
   status=$?
   binary="vvp -n $build/pim_tb.vvp"
 fi
 if [ $status -ne 0 ]; then
   rm -f $build/stamp
-  grep -E -m 30 'Error|error' $OUT/logs/build_$simulator-$size.log
-  for name in $scenarios; do result $name FAIL "(build failed, see $OUT/logs/build_$simulator-$size.log)"; done
+  grep -E -m 30 'Error|error' $OUT/logs/build_$variant.log
+  for name in $scenarios; do result $name FAIL "(build failed, see $OUT/logs/build_$variant.log)"; done
   finish
 fi
 echo $stamp > $build/stamp
@@ -176,7 +193,7 @@ echo "tb: built in $(( $(date +%s) - start )) s"
 
 # Run each scenario in its own process
 for name in $scenarios; do
-  log=$OUT/logs/$name-$simulator-$size.log
+  log=$OUT/logs/$name-$variant.log
   args="+scenario=$name +seed=$seed +case=$main_case +limit_us=$limit_us"
   [ $long = 1 ] && args="$args +long"
   # Only power_up waits out the PHY reset of 10 ms; the others let the PHY answer from the start
@@ -191,6 +208,10 @@ for name in $scenarios; do
   # Every gearbox reset release gets its own routing skew of up to 3 ns
   args="$args +IDDRX2F_RESET_SKEW_PS=3000"
   [ $simulator = verilator ] && args="$args +verilator+rand+reset+2 +verilator+seed+$seed"
+  if [ -n "$coverage" ]; then
+    rm -f $coverage/$name.dat
+    args="$args +verilator+coverage+file+$coverage/$name.dat"
+  fi
   # spoiled_model is basic against a model with one word changed, and must fail on that word
   if [ $name = spoiled_model ]; then
     args="${args/+scenario=spoiled_model/+scenario=basic} +spoil_expected=100"

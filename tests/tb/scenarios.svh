@@ -52,8 +52,7 @@
           $fclose(fd);
           return;
         end
-        if (case_shift[cases-1] != case_shift[0] || case_basis[cases-1] != case_basis[0] ||
-            case_norm[cases-1] != case_norm[0]) begin
+        if (case_shift[cases-1] != case_shift[0] || case_basis[cases-1] != case_basis[0]) begin
           fail($sformatf("%s differs from %s in a setting that the race leaves alone", line, main_case));
           $fclose(fd);
           return;
@@ -371,26 +370,96 @@
     end
   endtask
 
-  // Offsets and NCO written at random times while snapshots run
+  // Offsets, NCO and normalization shifts written at random times while snapshots run
   bit race_done = 0;
   int race_writes = 0;
 
   task automatic race_writer();
     int          field, pick;
     logic [31:0] value;
+    logic [31:0] address;
+    string       name;
     while (!race_done) begin
       random_wait(3, 40);
       if (race_done) break;
       state = next_random(state);
-      field = in_range(state, 0, 2);
+      field = in_range(state, 0, 3);
       state = next_random(state);
       pick  = in_range(state, 0, cases - 1);
-      value = (field == 0) ? case_start[pick] : (field == 1) ? case_lag[pick] : case_nco[pick];
-      write_register((field == 0) ? START_REG : (field == 1) ? LAG_REG : NCO_REG, value);
+      case (field)
+        0:       begin address = START_REG; value = case_start[pick]; name = "START_OFFSET";  end
+        1:       begin address = LAG_REG;   value = case_lag[pick];   name = "LAG_OFFSET";    end
+        2:       begin address = NCO_REG;   value = case_nco[pick];   name = "NCO_INCREMENT"; end
+        default: begin address = NORM_REG;  value = case_norm[pick];  name = "NORM_SHIFT";    end
+      endcase
+      write_register(address, value);
       race_writes++;
-      $display("[%t] race: %s set to %h", $realtime, (field == 0) ? "START_OFFSET" : (field == 1) ? "LAG_OFFSET" :
-               "NCO_INCREMENT", value);
+      $display("[%t] race: %s set to %h", $realtime, name, value);
     end
+  endtask
+
+  // The TX domain takes generator settings only while its capture engine is idle, so random writes mostly
+  // land just after a window and well ahead of the next one. Pause arming instead, then send the shift and
+  // the resume together, so that the update lands about 1 us ahead of the pulse that opens the next window.
+  task automatic norm_before_window(input int round, input int lead_words);
+    string       what;
+    logic [31:0] count, settled, earlier, after, value;
+    logic [15:0] norm_seq, run_seq;
+    longint      slot;
+    bit          found, matched;
+    real         start;
+    what = $sformatf("shift ahead of window %0d", round);
+
+    // Pause arming until the correlator has drained both banks
+    write_register(CONTROL_REG, control & ~RUN);
+    start = $realtime;
+    read_register(CORRELATED_REG, count);
+    settled = count + 1;
+    while (settled != count && $realtime - start < 300_000.0) begin
+      settled = count;
+      #40_000;
+      read_register(CORRELATED_REG, count);
+    end
+    if (settled != count) begin
+      fail($sformatf("%s: CORRELATED still moving 300 us after arming stopped", what));
+      return;
+    end
+
+    // Send the shift and the resume back to back, lead_words TX words ahead of a slot pulse at the pins
+    value = shadow_norm;
+    for (int c = 0; c < cases; c++) if (case_norm[c] != shadow_norm) value = case_norm[c];
+    host.reg_read(GENERATION_REG, earlier);
+    slot = tx_drv.current_slot() + 2;
+    while (tx_drv.abs_word < slot * SLOT_TX - lead_words) #10;
+    host.claim();
+    host.write_data[0] = value;
+    host.send_claimed(8'd2, 1, NORM_REG, norm_seq);
+    host.claim();
+    host.write_data[0] = control | RUN;
+    host.send_claimed(8'd2, 1, CONTROL_REG, run_seq);
+    control = control | RUN;
+    host.wait_response(norm_seq, host.timeout_ns, found);
+    if (!found || host.last_status != 0) fail($sformatf("%s: NORM_SHIFT write failed (found %0d)", what, found));
+    host.wait_response(run_seq, host.timeout_ns, found);
+    if (!found || host.last_status != 0) fail($sformatf("%s: CONTROL write failed (found %0d)", what, found));
+
+    // Record the new generation
+    host.reg_read(GENERATION_REG, after);
+    if (after[7:0] != earlier[7:0] + 8'd1)
+      fail($sformatf("%s: TX_GENERATION went from %0d to %0d on one change", what, earlier[7:0], after[7:0]));
+    shadow_norm = value;
+    generation_known[after[7:0]] = 1;
+    generation_nco[after[7:0]]   = shadow_nco;
+    generation_norm[after[7:0]]  = shadow_norm;
+    generation_basis[after[7:0]] = shadow_basis;
+    $display("[%t] %s: NORM_SHIFT set to %h and arming resumed %0d TX words ahead of a pulse", $realtime, what,
+             value, lead_words);
+
+    // The first set after the resume must carry the new shift
+    check_next_set(count + 1, what, matched);
+    if (held_generation != after[7:0])
+      fail($sformatf("%s: the first set after the resume reports generation %0d, expected %0d", what,
+                     held_generation, after[7:0]));
   endtask
 
   task automatic scenario_config_race();
@@ -398,7 +467,10 @@
     logic [31:0] count;
     int          sets;
     int          settings_changed = 0;
+    int          norm_changed = 0;
+    int          rounds = 3;
     logic [31:0] first_settings;
+    logic [31:0] smallest;
     if (cases < 4) begin
       fail($sformatf("config_race needs the race cases, %0d case(s) loaded", cases));
       return;
@@ -415,16 +487,29 @@
           read_register(CORRELATED_REG, count);
           check_next_set(count + 1, $sformatf("race set %0d", i), matched);
           if (held_settings != first_settings) settings_changed++;
+          if (generation_norm[held_generation] != case_norm[0]) norm_changed++;
         end
         race_done = 1;
       end
     join
 
+    // Shift changes just ahead of a window, at the smallest start offset and three distances from the pulse
+    smallest = case_start[0];
+    for (int c = 0; c < cases; c++) if (case_start[c] < smallest) smallest = case_start[c];
+    write_register(START_REG, smallest);
+    for (int round = 0; round < rounds; round++) begin
+      state = next_random(state);
+      norm_before_window(round, 45 + 20 * round + in_range(state, 0, 19));
+    end
+
     // The race must have reached the checked sets
     if (settings_changed == 0) fail("no checked set had settings other than the first one");
     read_register(SNAPSHOTS_REG, count);
-    $display("[%t] %0d race writes, %0d of %0d checked sets with settings other than the first, SNAPSHOTS %0d",
-             $realtime, race_writes, settings_changed, sets, count);
+    $display("[%t] %0d race writes, %0d of %0d checked sets with settings other than the first", $realtime,
+             race_writes, settings_changed, sets);
+    $display("[%t] %0d of %0d checked sets with a normalization shift other than %h", $realtime, norm_changed, sets,
+             case_norm[0][15:0]);
+    $display("[%t] SNAPSHOTS %0d", $realtime, count);
     read_register(DISCARDS_REG, count);
     $display("[%t] DISCARDS %0d", $realtime, count);
   endtask

@@ -49,6 +49,7 @@ Runs outside CI:
 | `make pnr SEED=n` | full-size place and route on one seed |
 | `make pnr-seeds` | seeds 1 to 4 side by side, with a clock summary |
 | `make fullsim` | full-size snapshot in Verilator against `tests/cases/full_basic` |
+| `make coverage` | line coverage of `rtl/` by the top-level testbench, reduced size, against the 90% target |
 | `make release` | every result above from a clean checkout |
 
 Make `build/` a link to a folder under `/var/cache` before long runs, so that
@@ -67,6 +68,7 @@ that runs beside the other stages.
 | Accuracy at 20 dB post-integration PIM-to-noise | 296 of 300 delays within 0.1 sample (98.7%, bar 95%), RMS error 0.044 sample, every miss printed | 5ce6618 | `runs/accuracy/accuracy.md` |
 | Sidelobe and distance scenes | 40 of 40 lone sources give one detection, 20 of 20 pairs 10 lags apart give two, 4 of 4 distances | 5ce6618 | `runs/accuracy/accuracy.md` |
 | Top-level testbench, reduced size | 10 of 10 scenarios pass: self-test, basic, spoiled model, retrain, reset alone, pulse errors, configuration race, clock loss, RXC stop, power-up | 0b37f8b | `tests/tb` |
+| Line coverage of `rtl/` by the top-level testbench, reduced size | 2,653 of 3,004 lines (88.3%) against 90%, missed | c1be46c | `runs/coverage/01-line-coverage.md` |
 | Full-size snapshot in Verilator | both map sets equal to the model, 7,865.6 us between map sets (127.1 snapshots a second against 120) | 54fdebc | `runs/fullsim/01-full-size-snapshot.md` |
 | Unit testbenches | link 18, generators 21, capture 1,085, correlator 8 (and 7 planted faults), peak unit 12, host port 157, crossing library 234 checks, all passing | 0b37f8b | `tests/unit/*` |
 | Planted faults | 4 of 4 active faults caught, 1 listed as equivalent | 0b37f8b | `flow/mutants.tsv` |
@@ -170,8 +172,7 @@ Every item below is open. Each unit's README lists its own in more detail.
 8. Icarus rejects the full design (named assignment patterns, unpacked
    array parameters), so the four-state run after reset covers the link
    receivers only. The smoke test on the synthesized netlist covers the
-   second decimator only, and line coverage of the RTL has not been
-   measured.
+   second decimator only.
 9. The cross-term basis (BASIS_SELECT) is not built; the register exists and
    is ignored.
 10. The LUT counts of three units exceed the requirement's estimates, which
@@ -190,3 +191,11 @@ Every item below is open. Each unit's README lists its own in more detail.
     while it reports slot lock; it relies on the link receiver's lock rules.
 15. The CI run takes about 20 minutes, at the limit of its aim; the
     full-size synthesis alone takes most of it.
+16. **Line coverage misses its target.** The top-level testbench covers
+    2,653 of 3,004 RTL lines (88.3%) against 90%, at the reduced size only
+    (`runs/coverage/01-line-coverage.md`). 123 of the missed lines are
+    functions that Verilator evaluates at elaboration and 18 are `return`
+    arms that Verilator 5.046 never counts. The rest are the report stream,
+    host error responses, MDIO, ARP and ICMP, and two sources close together
+    in one map. The unit testbenches and the full-size build are not
+    measured.

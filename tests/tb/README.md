@@ -17,6 +17,7 @@ have 24 lags.
     bash tests/tb/run.sh --full                # full-size build against tests/cases/full_basic
     bash tests/tb/run.sh --icarus --scenario basic   # four-state run in Icarus
     bash tests/tb/run.sh --seed 7 --plusargs +rx_offset_ns=900
+    bash tests/tb/run.sh --coverage build/coverage/data --jobs 4   # line coverage, as make coverage runs it
 
 The script builds the BFM self-test and `pim_tb` under `build/tb/`, skips a
 build whose sources and options have not changed, and writes one log per
@@ -26,6 +27,14 @@ nonzero on any failure, on a build failure, or when `rtl/top/pim_top.sv` is
 missing. The design files come from `flow/files.f`. Without that file every
 `rtl/**/*.sv` is used, with `pim_pkg`, `host_pkg` and `pim_coeffs_pkg`
 first.
+
+With `--coverage DIR` the card is built with Verilator's `--coverage-line`
+in its own folder (`build/tb/verilator-short-coverage`), the self-test is
+left out of the default set because it holds no RTL, and each scenario
+writes its points to `DIR/<scenario>.dat`. `--jobs N` sets the Verilator
+build threads (2 by default). `flow/coverage.sh` merges and judges the
+result (see the Card Specification, section Targets, and
+`runs/coverage/`).
 
 The plusarg `+force_pll_enable` forces the ENCLKOP and ENCLKOS pins of both
 PLLs high from the testbench. You need it while the top level ties those
@@ -39,11 +48,15 @@ two kinds of extra case to `build/tb/cases/`. It first rebuilds
 | Case | Contents |
 |---|---|
 | `short_alternate` | a second scene with every setting of `short_basic`, so two slot images can alternate |
-| `short_race_s<S>_l<L>_n<NCO>` | the link data of `short_basic` with start offset 64 or 100, lag offset 0 or 40 and NCO offset -3 or +1.5 MHz (8 cases) |
+| `short_race_s<S>_l<L>_n<NCO>_norm<N>` | the link data of `short_basic` with start offset 64 or 100, lag offset 0 or 40, NCO offset -3 or +1.5 MHz and NORM_SHIFT 0x1111 or 0x2020 (16 cases) |
 
 `make_cases.py` also checks that the basis window of either image does not
 depend on the image of the slot before it, which holds because the start
-offset covers the filter span.
+offset covers the filter span. The race values always include the settings
+of `short_basic`, so every mix of written values has its case. NORM_SHIFT
+0x2020 differs from `short_basic` on every branch. Its shift of 2 often
+saturates the mixers of branches 1 and 3, and at most 6 map words of a
+case saturate.
 
 ## Stimulus
 
@@ -109,9 +122,23 @@ the writes that change a value.
 | `retrain` | 5 retrains (16 with `--long`) at random times: TX, RX or both clocks stopped for 1 to 40 us, or a TX or RX soft reset held 0 to 5 us | links return, a stop of 20 us or more counts one clock loss, a soft reset counts none, the first set captured after each retrain equals the model |
 | `reset_alone` | CONTROL bits 8, 9 and 10 and a 30 us stop of each link clock, one at a time in mid-traffic | access at 0x1000 answers status 3 during a clk_corr reset and STATUS[8] is set, the link's aligned bit drops during its reset, the clock-present bit drops during a stop, the access sent right behind the release write answers (status 0, or 3 for clk_corr), the next set equals the model |
 | `pulse_errors` | per link: a bad frame word in 5 consecutive slots just inside the window start, just inside the window end and far outside the guarded range, then a dropped, corrupted, one word late, one word early and moved-into-the-window pulse word | word errors rise by exactly 5; inside the window no snapshot is accepted and DISCARDS rises; outside it snapshots are accepted and DISCARDS stays; after a pulse fault slot lock drops and returns and no snapshot is accepted meanwhile; the next set equals the model |
-| `config_race` | writes START_OFFSET, LAG_OFFSET or NCO_INCREMENT every 3 to 40 us with values of the race cases while 6 sets (16 with `--long`) are checked | every held set equals the race case of the settings it reports |
+| `config_race` | writes START_OFFSET, LAG_OFFSET, NCO_INCREMENT or NORM_SHIFT every 3 to 40 us with values of the race cases while 6 sets (16 with `--long`) are checked, then in 3 rounds at start offset 64 stops arming, changes NORM_SHIFT and resumes arming 45 to 104 TX words ahead of a slot pulse | every held set equals the race case of the settings it reports, TX_GENERATION rises by one in each round, and the first set after each resume reports that generation |
 | `clock_loss` | stops each link clock for 100 us (10 ms with `--long`), once inside a capture window and once right after a snapshot is accepted | ID and SNAPSHOTS answer throughout, the clock-present bit drops within 40 us, the next snapshot is accepted within 1 ms of the first returning edge, one clock loss is counted, the next set equals the model |
 | `rxc_stop` | 6 rounds (20 with `--long`): four writes of INTERNAL_DELAY, an RXC stop of 1 to 30 us between frames, then a write cut by an RXC stop 80 to 480 ns into its frame; the next access follows 20 us after RXC returns | INTERNAL_DELAY always holds the last complete write, the cut write is never answered, no response arrives twice, STATUS[9] is set afterwards |
+
+The TX domain takes new generator settings only while its capture engine
+is idle, so a write at a random time is mostly applied just after a window
+ends. A probe on the capture engine, added to a copy of the testbench,
+found no update closer than 5.3 us to the first sample of the next window
+in seeds 1 to 7 of the random writes. In each round of `config_race` the
+testbench therefore clears `CONTROL.run`, waits until CORRELATED stops
+moving, and sends the NORM_SHIFT write and the write that sets `run`
+again back to back. The same probe put the update 1.1 to 2.1 us ahead of
+the slot pulse at the generator output for leads of 44 to 104 words, and
+3.2 to 4.2 us ahead of the first window sample. With a lead of 32 words
+or less the arm missed that pulse and the window opened one slot later.
+A shift that acts a few hundred clocks late therefore reaches the window
+of a round, and its maps differ from the model.
 
 The self-test (`bfm_selftest.sv`) checks the BFMs against each other and
 shows that each check can fail. A bit-level link checker confirms that both
@@ -169,6 +196,33 @@ the arguments of `--full` and `+force_pll_enable`, passed `basic` against
 `tests/cases/full_basic`: two map sets of 16,384 words each matched the
 model, in 20.7 ms simulated and 328 s of wall time after a 6-minute build.
 
+The working tree of commit a2c9d84, with the normalization shift
+registered inside each generator branch and NORM_SHIFT added to
+`config_race`, passed all 10 scenarios of `bash tests/tb/run.sh` on seed 1
+without `+force_pll_enable`. `config_race` took 3,161 us simulated and
+36 s, where the race without NORM_SHIFT took 1,966 us and 24 s on the
+same tree. The same binary started by hand passed `config_race` on seeds
+2 to 6. On seed 7 it failed, as `basic` does, on a frame from the card
+with a bad preamble 11.6 us after power-on, before the register port
+answered (`frame 1 has a bad preamble byte 0 (45)`). The tree without the
+NORM_SHIFT changes to the testbench fails `basic` on seed 7 in the same
+way.
+
+In a copy of that tree, `shift_near` was delayed by 300 more sclk_tx
+clocks. `config_race` then failed on each of seeds 1 to 7, in rounds 0
+and 1, and round 2 passed. On seed 1 the failures read:
+
+    ERROR shift ahead of window 0: map set 80 differs from build/tb/cases/short_race_s64_l0_nf9c00000_norm2020 in 297 of 768 words
+    ERROR shift ahead of window 1: map set 92 differs from <copy>/tests/cases/short_basic in 68 of 768 words
+
+The random writes alone, before the rounds were added, did not catch a
+delay of 300 clocks on seeds 1 to 6, nor one of 1,000 or 2,000 clocks on
+seed 1. A delay of 4,000 clocks failed the first map set after bring-up.
+A copy of the capture engine without `settings_updated` among its bad
+events passed `config_race` on seed 1, and a probe showed all 48 guard
+samples clean at every window start. The capture unit testbench failed
+4 checks on each of its seeds 1 and 2 with that copy.
+
 Icarus 13 compiles and runs the testbench (checked with a stub card) but
 not the design, which uses assignment patterns with member names and
 unpacked array parameters that Icarus rejects (39 messages), so
@@ -189,6 +243,10 @@ are stated here so that they can be checked against the design.
   pulse falls before the window.
 - A bad frame word more than a quarter slot away from every window never
   discards a snapshot.
+- Clearing `CONTROL.run` stops new arms and lets an armed capture finish.
+  The first map set completed after `run` is set again comes from an arm
+  made after that write, so it carries the generation of every write
+  sent before it.
 
 ## Limits
 
@@ -201,5 +259,14 @@ are stated here so that they can be checked against the design.
   happens to be the held one.
 - Only held map sets are compared. Sets that complete while the testbench
   reads another one are counted by CORRELATED but not read.
+- A normalization shift that acts less than about 220 sclk_tx clocks after
+  its update cannot be seen. The first window sample of a round comes at
+  least 3.2 us after the update, and a basis sample depends on the mixer
+  output of the preceding 1.3 to 1.4 us (from the 300-clock delay above,
+  which leaked at 3.7 us and not at 3.9 us).
+- The capture engine's guard of 48 basis samples after a settings update
+  is never reached. Every race case has a start offset of 64 or more, so
+  at least 64 basis samples pass between an update and the first window
+  sample. The capture unit testbench drives that guard directly.
 - The MDIO pin has a pull-up and no PHY management model, and the report
   stream and ICMP are not exercised.
