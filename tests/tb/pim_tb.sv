@@ -79,6 +79,27 @@ module pim_tb;
     end
   end
 
+  // Raise every domain reset once at power-on
+  // A reset synchronizer that starts at 1 in a two-state simulation never
+  // triggers posedge rst, so its domain would keep its random start values up
+  // to its first clock edge. Hold the four synchronizers at 0 for 1 ns, before
+  // any clock runs, and then set them, as configuration does in the device.
+  initial begin
+    force dut.u_rst_host.chain = '0;
+    force dut.u_rst_corr.chain = '0;
+    force dut.u_rst_tx.chain   = '0;
+    force dut.u_rst_rx.chain   = '0;
+    #1;
+    force dut.u_rst_host.chain = '1;
+    force dut.u_rst_corr.chain = '1;
+    force dut.u_rst_tx.chain   = '1;
+    force dut.u_rst_rx.chain   = '1;
+    release dut.u_rst_host.chain;
+    release dut.u_rst_corr.chain;
+    release dut.u_rst_tx.chain;
+    release dut.u_rst_rx.chain;
+  end
+
   // Oscillator, 25 MHz plus 20 ppm
   always #(20.0 / (1.0 + 20.0e-6)) clk25 = ~clk25;
 

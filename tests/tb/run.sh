@@ -6,7 +6,7 @@ ROOT=$PWD
 TB=tests/tb
 OUT=build/tb
 
-CI_SCENARIOS="selftest basic spoiled_model retrain reset_alone pulse_errors config_race clock_loss rxc_stop power_up"
+CI_SCENARIOS="selftest basic all_ones spoiled_model retrain reset_alone pulse_errors config_race clock_loss rxc_stop power_up"
 scenarios=""
 seed=1
 simulator=verilator
@@ -200,14 +200,20 @@ for name in $scenarios; do
   [ $name != power_up ] && args="$args +phy_early"
   [ -n "$plusargs" ] && args="$args $plusargs"
   case $name in
-    basic|spoiled_model|power_up|retrain|reset_alone|pulse_errors|clock_loss)
+    basic|all_ones|spoiled_model|power_up|retrain|reset_alone|pulse_errors|clock_loss)
       [ $size = short ] && args="$args +alternate=$ROOT/$OUT/cases/short_alternate" ;;
     config_race)
       args="$args +race_list=$ROOT/$OUT/cases/race_cases.txt" ;;
   esac
   # Every gearbox reset release gets its own routing skew of up to 3 ns
   args="$args +IDDRX2F_RESET_SKEW_PS=3000"
-  [ $simulator = verilator ] && args="$args +verilator+rand+reset+2 +verilator+seed+$seed"
+  # Start every variable without an initial value at random, or at all ones for all_ones
+  initial=2
+  if [ $name = all_ones ]; then
+    args="${args/+scenario=all_ones/+scenario=basic}"
+    initial=1
+  fi
+  [ $simulator = verilator ] && args="$args +verilator+rand+reset+$initial +verilator+seed+$seed"
   if [ -n "$coverage" ]; then
     rm -f $coverage/$name.dat
     args="$args +verilator+coverage+file+$coverage/$name.dat"

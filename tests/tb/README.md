@@ -91,6 +91,23 @@ carry a preamble of seven 0x55 and 0xD5, a good FCS, at least 64 bytes, a
 good IPv4 header checksum, a UDP checksum of zero or a good one, and the
 card's MAC and IP addresses.
 
+## Power-on
+
+Verilator starts every variable that has no initial value at a value drawn
+from the seed (`+verilator+rand+reset+2`). A reset synchronizer that starts
+at 1 this way never triggers `posedge rst`, so in a two-state simulation the
+logic behind it would keep its random values up to its first clock edge. The
+device instead comes out of configuration with every flip-flop at its reset
+value. The testbench therefore holds the chains of the four domain reset
+synchronizers (`u_rst_host`, `u_rst_corr`, `u_rst_tx` and `u_rst_rx`) at 0
+for the first nanosecond and then sets them, so every domain reset rises once
+before any clock runs.
+
+The `all_ones` scenario starts every such variable at all ones
+(`+verilator+rand+reset+1`). Each synchronizer then starts at 1 and the
+framer's transmit enable is set, which is the worst case for a missing reset
+edge on any seed.
+
 ## Checks on every response
 
 | Check | Failure |
@@ -118,6 +135,7 @@ the writes that change a value.
 |---|---|---|
 | `selftest` | loops the BFMs back on themselves (below) | 22 checks |
 | `basic` | bring-up, `config.txt`, two map sets | ID and VERSION, read-back of every written register, both sets equal the model, no word errors |
+| `all_ones` | `basic`, with every variable that has no initial value starting at all ones | as `basic`, including `phy_reset_n` low 1 us after power-on and no malformed frame from the card |
 | `power_up` | `basic`, but the PHY model stays silent until `phy_reset_n` rises | `phy_reset_n` low after power-on and released within 20 ms |
 | `retrain` | 5 retrains (16 with `--long`) at random times: TX, RX or both clocks stopped for 1 to 40 us, or a TX or RX soft reset held 0 to 5 us | links return, a stop of 20 us or more counts one clock loss, a soft reset counts none, the first set captured after each retrain equals the model |
 | `reset_alone` | CONTROL bits 8, 9 and 10 and a 30 us stop of each link clock, one at a time in mid-traffic | access at 0x1000 answers status 3 during a clk_corr reset and STATUS[8] is set, the link's aligned bit drops during its reset, the clock-present bit drops during a stop, the access sent right behind the release write answers (status 0, or 3 for clk_corr), the next set equals the model |
@@ -223,6 +241,37 @@ events passed `config_race` on seed 1, and a probe showed all 48 guard
 samples clean at every window start. The capture unit testbench failed
 4 checks on each of its seeds 1 and 2 with that copy.
 
+### Power-on of seed 7
+
+On the tree of commit 4c83843 `basic` failed on seed 7 with `host: frame 1
+has a bad preamble byte 0 (45)` at 11.59 us and passed on seed 1. A trace of
+`basic` showed the chain of `u_rst_host` drawn as 110 at time zero, so
+`rst_host` was 1 from the start with no rising edge. The framer therefore
+kept its random start values (state 15, `out_enable` 1, `out_byte` 0x45) up
+to the first clk_host edge at 11,580 ns, at PLL lock. At that edge the
+framer took its reset values, but the ODDRX1F of TX_CTL, which has no reset,
+took the old `out_enable`. TX_CTL was high from 11,580 to 11,588 ns with TXD
+5 and then 4, and the PHY model read a one-byte frame of 0x45. In the device
+the framer's flip-flops start at their reset values and are held by their
+asynchronous reset while `rst_host` is high, so TX_CTL stays low until a
+reply is sent. The card was correct, and the testbench now raises the domain
+resets at power-on as described under Power-on.
+
+| Run | Before | After |
+|---|---|---|
+| `basic`, seed 7 | FAIL, bad preamble byte 0 (45) | PASS |
+| `all_ones`, seed 1 | FAIL, `phy_reset_n` 1 at 1 us and bad preamble byte 0 (ff) | PASS |
+| `basic`, seed 1 | PASS | PASS |
+| CI set, seed 1 | not run | 11 passed, 0 failed |
+| CI set, seed 7 | not run | 11 passed, 0 failed |
+| `basic` and `all_ones`, seeds 8 to 12 | not run | PASS |
+
+The runs after the change are `bash tests/tb/run.sh --seed N` on the
+working tree of commit 4c83843 with the change, without
+`+force_pll_enable`, because the top level now drives the ENCLK pins high.
+The "before" runs used the unchanged testbench, `all_ones` through the
+script with only `tests/tb/run.sh` changed.
+
 Icarus 13 compiles and runs the testbench (checked with a stub card) but
 not the design, which uses assignment patterns with member names and
 unpacked array parameters that Icarus rejects (39 messages), so
@@ -270,3 +319,10 @@ are stated here so that they can be checked against the design.
   sample. The capture unit testbench drives that guard directly.
 - The MDIO pin has a pull-up and no PHY management model, and the report
   stream and ICMP are not exercised.
+- Only the four domain reset synchronizers are raised at power-on. Resets
+  made by flip-flops or by other synchronizers (the receive FIFO and
+  detection FIFO resets, the capture engine aborts) can still start at 1
+  without an edge, and their logic then takes its reset at its first clock
+  edge. None of them drives a card output, and the clk_host logic that
+  reads them is still in reset at that edge. This was read from the RTL,
+  not traced.
