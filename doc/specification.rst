@@ -314,8 +314,22 @@ alignment, loss of slot lock or domain reset sets. The TX flag runs from 48
 basis samples (``FILTER_SPAN``) before the window's first sample, counted at
 the generator output, to its last sample. Because the generator output lags
 the link by at least its 20.5-sample group delay, this covers every TX word
-that a window sample depends on. The RX flag runs from token acceptance to
-the window's last sample. The flag returns with the completion.
+that a window sample depends on.
+
+A settings update counts as a bad event, and every basis sample after it
+counts as one too, up to and including the first slot pulse that reaches
+the engine 256 or more ``sclk_tx`` cycles after the update flag does. The
+NCO keeps the phase of the old increment until a pulse anchors it, and a
+pulse takes about 120 cycles from the NCO to the engine, so only a pulse
+that late is sure to have anchored the NCO after the update. The clean
+count restarts at that pulse. The generator unit test ``tb_settings_guard``
+measures what is left. The old shift and increment stop mattering 18 to 20
+samples before the anchoring pulse, and the old phase reaches the 17th
+sample after it, 31 samples inside the guard. A window on an earlier pulse,
+or with a start offset below 49 on the anchoring pulse, is discarded, and a
+later slot is taken. The RX flag
+runs from token acceptance to the window's last sample. The flag returns
+with the completion.
 
 Tags, generations and time-out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -809,10 +823,15 @@ host port takes ``clk_txc`` as an input beside ``clk_host``.
 Clock crossings
 ---------------
 
-The closure check reads the routed design and applies the bound beside each
-crossing to the routed delay of every net named. ``T_dst`` and ``T_src`` are
-the destination and source periods: 11.11 ns for clk_corr, 8.14 ns for
-``sclk_tx`` and ``sclk_rx``, and 8.0 ns for clk_host and ``clk_phy_rx``.
+The closure check (``flow/sdf_timing.py``, which ``flow/pnr.sh`` runs after
+routing) reads the SDF of the routed design and bounds the latest arrival of
+every path between two clocks by the shorter of the two periods, which is at
+or below every bound in the table below. ``T_dst`` and ``T_src`` are the
+destination and source periods: 11.11 ns for clk_corr, 8.14 ns for
+``sclk_tx`` and ``sclk_rx``, and 8.0 ns for clk_host and ``clk_phy_rx``. The
+samples that cross through a dual-clock EBR have no such path, because the
+EBR has no arc from its write port to its read port, so the completion
+handshake is their only rule.
 
 .. list-table::
    :header-rows: 1
@@ -892,6 +911,18 @@ the destination and source periods: 11.11 ns for clk_corr, 8.14 ns for
 ``clk_txc`` clocks only the ODDRX1F of TXC, whose inputs are constant, so no
 data crosses between ``clk_host`` and ``clk_txc``. The IDDRX2F gearing from
 the edge clock to ``sclk`` is inside the hard block.
+
+Hold
+----
+
+nextpnr reports setup only for this device, so the same check finds hold
+inside every clock from the SDF. It takes the minimum of every delay and the
+maximum of every hold time. The SDF gives a global clock net no delay, and
+the timing database has no clock tree delays, so every hold slack must
+exceed an allowance for clock skew. The allowance is 300 ps (*assumed*, the
+skew of a primary clock within the device). The check also computes the
+setup figure of every clock from the same graph and fails when it differs
+from nextpnr's own by more than 2 %, which shows that the graph is complete.
 
 I/O timing budgets
 ------------------
@@ -1134,9 +1165,9 @@ folder that will show it.
      - ``runs/four_state/``, Icarus
    * - Every clock met, hold included, on the committed seed and on at least
        one of three others, all four reported
-     - ``runs/closure/``
+     - ``runs/pnr-full/``, ``flow/sdf_timing.py`` for hold
    * - Every crossing listed, synchronized and within its routed-delay bound
-     - ``runs/crossings/``
+     - ``runs/pnr-full/``, ``flow/sdf_timing.py``
    * - Every port has its ball and I/O standard, and the pinout is unchanged
      - ``tests/pins``
    * - Line coverage of the RTL by the testbench of 90 % or more

@@ -36,6 +36,11 @@ module capture_tx
   localparam int INDEX_W = $clog2(N_BASIS);
   localparam int CLEAN_W = $clog2(FILTER_SPAN + 1);
 
+  // Longer than a slot pulse takes from the NCO to this engine (about 120
+  // cycles), so a pulse seen after this many cycles anchored the NCO after
+  // the update
+  localparam int ANCHOR_CYCLES = 255;
+
   typedef enum logic [1:0] {IDLE, WAIT_PULSE, COUNT} state_t;
 
   state_t             state;
@@ -51,6 +56,7 @@ module capture_tx
   logic               token_pending;
   logic               complete_pending;
   logic               anchor_wait;
+  logic [7:0]         anchor_age;
   logic [13:0]        complete_held;
 
   // Register the basis stream and the link flags on entry, because the
@@ -80,7 +86,7 @@ module capture_tx
   always_comb begin
     link_ok    = aligned_in && lock_in;
     pulse_now  = valid_in && pulse_in;
-    event_now  = word_error_in || !link_ok || updated_in || (anchor_wait && pulse_now);
+    event_now  = word_error_in || !link_ok || updated_in || anchor_wait;
     take_pulse = !arm_valid && state == WAIT_PULSE && pulse_now && link_ok;
     step       = take_pulse || (!arm_valid && state == COUNT && valid_in);
     skip_now   = take_pulse ? start : skip;
@@ -107,6 +113,7 @@ module capture_tx
       error            <= 1'b0;
       clean            <= '0;
       anchor_wait      <= 1'b0;
+      anchor_age       <= '0;
       token_pending    <= 1'b0;
       complete_pending <= 1'b0;
       complete_held    <= '0;
@@ -114,10 +121,17 @@ module capture_tx
       wr_bank          <= 1'b0;
       wr_index         <= '0;
     end else begin
-      // The NCO keeps the phase of an old increment until the next pulse
-      // anchors it, so that pulse counts as a bad event as well
-      if (updated_in)     anchor_wait <= 1'b1;
-      else if (pulse_now) anchor_wait <= 1'b0;
+      // The NCO keeps the phase of an old increment until a pulse anchors
+      // it, so every sample counts as bad until a pulse that reached the NCO
+      // after the update. A pulse already on its way through the generators
+      // was anchored before it.
+      if (updated_in) begin
+        anchor_wait <= 1'b1;
+        anchor_age  <= 8'(ANCHOR_CYCLES);
+      end else begin
+        if (anchor_age != '0)               anchor_age  <= anchor_age - 1'b1;
+        if (pulse_now && anchor_age == '0) anchor_wait <= 1'b0;
+      end
 
       // Count clean samples since the last bad event
       if (event_now)                              clean <= '0;

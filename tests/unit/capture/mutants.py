@@ -42,6 +42,12 @@ MUTANTS = [
     ("window one sample late", "capture_rx.sv",
      "POS_W'(N_LAG) + POS_W'(token_in_data[11:0]);",
      "POS_W'(N_LAG) + POS_W'(token_in_data[11:0]) + 1'b1;"),
+    ("no wait for an anchoring pulse after an update", "capture_tx.sv",
+     "updated_in || anchor_wait;",
+     "updated_in;"),
+    ("anchor delay of 0", "capture_tx.sv",
+     "localparam int ANCHOR_CYCLES = 255;",
+     "localparam int ANCHOR_CYCLES = 0;"),
 ]
 
 

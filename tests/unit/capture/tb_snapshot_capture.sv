@@ -349,6 +349,38 @@ module tb_snapshot_capture;
     end
   endtask
 
+  // Check the engine's completion first, then the decision of capture control
+  task automatic check_capture(input logic [3:0] tag, input outcome_t result, input bit found,
+                               input bit is_tx, input bit link_event, input bit expect_error,
+                               input string what);
+    bit          engine_seen = 1'b0, engine_error = 1'b0;
+    completion_t c;
+
+    if (is_tx) begin
+      while (tx_completions.size() > 0) begin
+        c = tx_completions.pop_front();
+        if (c.tag == tag) begin engine_seen = 1'b1; engine_error = c.error; end
+      end
+    end else begin
+      while (rx_completions.size() > 0) begin
+        c = rx_completions.pop_front();
+        if (c.tag == tag) begin engine_seen = 1'b1; engine_error = c.error; end
+      end
+    end
+    check(found && (expect_error ? (!engine_seen || engine_error) : (engine_seen && !engine_error)),
+          {what, !engine_seen ? ": engine completion superseded" :
+                 engine_error ? ": engine completion with error" : ": engine completion clean",
+           expect_error ? ", expected error or superseded" : ", expected clean"});
+    if (expect_error)
+      check(found && !result.accepted, $sformatf("%s: bank discarded", what));
+    else if (link_event)
+      // A link status dip can also reach capture control while the bank waits
+      check(found && (result.accepted || result.link_lost),
+            $sformatf("%s: bank accepted or dropped on link status", what));
+    else
+      check(found && result.accepted, $sformatf("%s: bank accepted", what));
+  endtask
+
   // Inject one event relative to the next capture and check the outcome
   typedef enum {TX_WORD, TX_LOCK, TX_ALIGN, TX_UPDATE, RX_WORD, RX_LOCK} event_kind_t;
 
@@ -385,34 +417,58 @@ module tb_snapshot_capture;
     wait_outcome(tag, result, found);
     tx_error_at = -1; tx_lock_loss_at = -1; tx_align_loss_at = -1; tx_update_at = -1;
     rx_error_at = -1; rx_lock_loss_at = -1;
+    check_capture(tag, result, found, is_tx, link_event, expect_error, what);
+  endtask
 
-    // Engine flag first, then the decision of capture control
-    begin
-      bit engine_seen = 1'b0, engine_error = 1'b0;
-      completion_t c;
-      if (is_tx) begin
-        while (tx_completions.size() > 0) begin
-          c = tx_completions.pop_front();
-          if (c.tag == tag) begin engine_seen = 1'b1; engine_error = c.error; end
-        end
-      end else begin
-        while (rx_completions.size() > 0) begin
-          c = rx_completions.pop_front();
-          if (c.tag == tag) begin engine_seen = 1'b1; engine_error = c.error; end
-        end
-      end
-      check(found && (expect_error ? (!engine_seen || engine_error) : (engine_seen && !engine_error)),
-            {what, !engine_seen ? ": engine completion superseded" :
-                   engine_error ? ": engine completion with error" : ": engine completion clean",
-             expect_error ? ", expected error or superseded" : ", expected clean"});
-      if (expect_error)
-        check(found && !result.accepted, $sformatf("%s: bank discarded", what));
-      else if (link_event)
-        // A link status dip can also reach capture control while the bank waits
-        check(found && (result.accepted || result.link_lost),
-              $sformatf("%s: bank accepted or dropped on link status", what));
-      else
-        check(found && result.accepted, $sformatf("%s: bank accepted", what));
+  // Flag a settings update while the engines are idle, update_lead samples
+  // ahead of a pulse, and capture from the given pulse after it on. The
+  // first `flagged` captures must be discarded and the next one accepted.
+  // A pulse that reaches the engine within 255 cycles of the update does not
+  // end the wait, and the pulse that does restarts the guard.
+  task automatic anchor_case(input int start, input int pulse_number, input int update_lead,
+                             input int flagged, input string what);
+    logic [3:0] tag;
+    longint     anchor, expected, pulse, armed_after;
+    int         got_start, lag;
+    outcome_t   result;
+    bit         found, error_flag;
+    string      label;
+
+    // Let the open capture finish and stop arming
+    run <= 1'b0;
+    do @(negedge clk_corr); while (dut.u_control.armed);
+    start_offset <= 12'(start);
+
+    // Place the update ahead of a pulse at least a slot away
+    anchor       = (tx_number / SLOT + 2) * SLOT;
+    expected     = anchor + longint'(pulse_number - 1) * SLOT;
+    tx_update_at = anchor - update_lead;
+    do @(negedge sclk_tx); while (tx_number <= tx_update_at);
+    check(tx_capture_idle, $sformatf("%s: TX engine idle at the update", what));
+
+    // Arm once every pulse ahead of the chosen one has passed the engine
+    armed_after = pulse_number == 1 ? tx_update_at : expected - SLOT;
+    while (tx_number <= armed_after + 2) @(posedge sclk_tx);
+    tx_update_at = -1;
+    outcomes.delete();
+    tx_completions.delete();
+    rx_completions.delete();
+    run <= 1'b1;
+
+    // Follow the discarded captures, each re-armed on the next slot
+    for (int i = 0; i <= flagged; i++) begin
+      label = i == 0 ? what : $sformatf("%s, re-armed %0d", what, i);
+      next_capture(tag, pulse, got_start, lag);
+      check(pulse == expected + i * SLOT && got_start == start,
+            $sformatf("%s: window on pulse %0d with start offset %0d (update at sample %0d, pulse %0d)",
+                      label, pulse, got_start, anchor - update_lead, expected + i * SLOT));
+      wait_outcome(tag, result, found);
+      error_flag = 1'b0;
+      foreach (tx_completions[j]) if (tx_completions[j].tag == tag && tx_completions[j].error) error_flag = 1'b1;
+      if (i < flagged) check(error_flag, $sformatf("%s: TX completion carries the error flag", label));
+      check_capture(tag, result, found, 1'b1, 1'b0, i < flagged, label);
+      outcomes.delete();
+      tx_completions.delete();
     end
   endtask
 
@@ -548,11 +604,28 @@ module tb_snapshot_capture;
     event_case(TX_ALIGN, 1, 0,                1, "TX alignment loss at the window end");
     event_case(TX_ALIGN, 1, 1,                0, "TX alignment loss one sample after the window");
 
-    $display("-- settings updates around the TX guard");
-    event_case(TX_UPDATE, 0, -GUARD - 1, 0, "settings update one sample before the guard");
+    $display("-- settings updates during a capture");
+    event_case(TX_UPDATE, 0, -GUARD - 1, 1, "settings update one sample before the guard, no pulse after it");
     event_case(TX_UPDATE, 0, -GUARD,     1, "settings update at the guard start");
     event_case(TX_UPDATE, 0, 40,         1, "settings update inside the window");
+    event_case(TX_UPDATE, 1, 0,          1, "settings update at the window end");
     event_case(TX_UPDATE, 1, 1,          0, "settings update one sample after the window");
+
+    // Samples come every fourth cycle, so a lead of 63 samples is 252 cycles
+    // and a lead of 64 is 256
+    $display("-- pulses after a settings update");
+    anchor_case(4,          1, GUARD,    2, "update 48 samples before the pulse, start offset 4");
+    anchor_case(GUARD + 1,  1, GUARD,    1, "update 48 samples before the pulse, start offset 49");
+    anchor_case(GUARD + 60, 1, GUARD,    1, "update 48 samples before the pulse, start offset 108");
+    anchor_case(200,        1, GUARD,    1, "update 48 samples before the pulse, start offset 200");
+    anchor_case(GUARD + 1,  1, 63,       1, "update 63 samples before the pulse, start offset 49");
+    anchor_case(GUARD,      1, 64,       1, "update 64 samples before the pulse, start offset 48");
+    anchor_case(GUARD + 1,  1, 64,       0, "update 64 samples before the pulse, start offset 49");
+    anchor_case(GUARD,      1, SLOT / 2, 1, "update half a slot before the pulse, start offset 48");
+    anchor_case(GUARD + 1,  1, SLOT / 2, 0, "update half a slot before the pulse, start offset 49");
+    anchor_case(4,          2, SLOT / 2, 0, "capture on the pulse after the anchoring one, start offset 4");
+    anchor_case(4,          3, GUARD,    0, "capture on the pulse after the anchoring one (update 48 samples before the first), start offset 4");
+    start_offset <= 12'd150;
 
     $display("-- RX word errors and lock loss");
     event_case(RX_WORD, 0, -1, 0, "RX word error one sample before the window");

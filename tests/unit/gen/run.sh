@@ -142,6 +142,59 @@ else
   fail "build tb_basis_generators"
 fi
 
+# Settings updates against the capture engine's guard
+guard() {
+  label=$1
+  expect=$2
+  shift 2
+  check "$label" $expect tb_settings_guard "$@"
+  grep -E "^(guard|anchor|missed|flag|pulse) " "$out/$label.log"
+}
+
+# Run the guard test on a bad input, where it must miss exactly the given kinds
+guard_miss() {
+  label=$1
+  kinds=$2
+  shift 2
+  echo "run: $label"
+  if "$out/tb_settings_guard/tb" "$@" > "$out/$label.log" 2>&1; then result=pass; else result=fail; fi
+  grep -E "^(guard|anchor|missed|flag|pulse) " "$out/$label.log"
+  seen=$(grep -E "^missed " "$out/$label.log" | awk '{print $2}' | xargs)
+  if [ $result = fail ] && [ "$seen" = "$kinds" ]; then
+    pass "$label"
+  else
+    fail "$label (expected misses of $kinds, got $result with misses of ${seen:-none})"
+  fi
+}
+
+if build tb_settings_guard -j 2 $generator rtl/lib/sync_bits.sv rtl/lib/settings_sync.sv \
+     rtl/capture/capture_tx.sv; then
+  for name in traffic random_moderate full_scale; do
+    case=tests/cases/generator/$name
+    guard "settings-guard-$name" pass +case=$case $(settings $case)
+  done
+
+  # Take the other decimation grid after the odd pulse spacing at input 1017
+  case=tests/cases/generator/reanchor
+  guard "settings-guard-reanchor" pass +case=$case $(settings $case) +switch=3100
+  case=tests/cases/generator/traffic
+  guard "settings-guard-gaps" pass +case=$case $(settings $case) +gaps=1
+
+  # Change on every cycle from 160 before to 144 after a slot pulse input
+  guard "settings-guard-pulse" pass +case=$case $(settings $case) +early=160 +late=144
+
+  # Counts for acceptance with a guard of 44 and no wait, with no wait, with
+  # a guard of 16, and with the wait ending at the first pulse after the update
+  guard_miss "settings-guard-short-span" "shift0 shift1 shift2 shift3 nco nco-anchor" \
+    +case=$case $(settings $case) +filter_span=44 +anchor_event=0
+  guard_miss "settings-guard-no-anchor" nco-anchor +case=$case $(settings $case) +anchor_event=0
+  guard_miss "settings-guard-phase-span" nco-anchor +case=$case $(settings $case) +filter_span=16
+  guard_miss "settings-guard-no-delay" nco-anchor +case=$case $(settings $case) \
+    +early=0 +late=144 +stride=3 +anchor_cycles=0
+else
+  fail "build tb_settings_guard"
+fi
+
 [ $failed -eq 0 ] || printf "failed:$misses\n"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

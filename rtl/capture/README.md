@@ -60,10 +60,20 @@ when the bank was armed. The sequence number restarts from zero after a clk_corr
 
 | Engine | Event | Flagged from | Flagged to |
 |---|---|---|---|
-| TX | bad frame word, settings update, the first basis pulse after a settings update | `FILTER_SPAN` basis samples before the window | window end |
+| TX | bad frame word, settings update | `FILTER_SPAN` basis samples before the window | window end |
+| TX | every basis sample after a settings update, up to and including the first basis pulse more than 255 cycles after it | the same guard | window end |
 | TX | loss of alignment or slot lock | the same guard, or the pulse if earlier | window end |
 | RX | bad frame word | window start | window end |
 | RX | loss of alignment or slot lock | token | window end |
+
+The wait after a settings update is needed because the NCO keeps the phase of the old
+increment until a pulse anchors it, and a pulse takes about 120 cycles from the NCO to
+this engine. A pulse already on its way when the update reaches the NCO was anchored
+with the old increment. The engine loads its anchor count (`ANCHOR_CYCLES`, 255) from its
+registered update flag, so the first pulse that reaches its input register 256 or more
+cycles after that flag ends the wait. The clean count restarts at that pulse, so a
+window on it needs a start offset of 49 or more, and a window on an earlier pulse is
+flagged.
 
 A flagged capture returns a completion with the error flag set. Capture control then
 discards the bank, pulses `discarded` and arms again with a new tag. It also discards
@@ -116,7 +126,14 @@ come from the same slot. The testbench covers:
 - back-to-back captures, and a slow correlator that holds both banks full
 - bad frame words at the guard and window edges, one sample inside and one outside
 - loss of slot lock and alignment inside and just outside the windows
-- settings updates at the guard edges, and a generation mismatch
+- settings updates during a capture, one sample before the guard, at its start, inside
+  the window, at its end and one sample after it, and a generation mismatch
+- a settings update while idle, 48 or 63 samples (192 or 252 cycles) ahead of a pulse,
+  then captures on that pulse with start offsets of 4, 49, 108 and 200, which are
+  discarded, and their re-arms on the following slots until one is accepted
+- an update 64 samples (256 cycles) or half a slot ahead of a pulse, then captures on
+  it with start offsets of 48 (discarded, and the next slot taken) and 49
+- captures with a start offset of 4 on the pulse after the anchoring one
 - missing RX pulses (timeout), a token lost in an RX reset (timeout), a late token
 - each domain reset alone, 1 to 4 cycles long, at 7 delays after each of the four
   handshakes, with `take` and `release_en` in the first cycle after a clk_corr reset
@@ -126,8 +143,9 @@ come from the same slot. The testbench covers:
 It also checks throughout that no engine writes a full or taken bank and that
 `tx_capture_idle` is low during a capture.
 
-`tests/unit/capture/mutants.py` plants nine faults in copies of the RTL, one at a time,
-and requires the testbench to fail on each.
+`tests/unit/capture/mutants.py` plants eleven faults in copies of the RTL, one at a
+time, and requires the testbench to fail on each. The first of them is not caught (see
+the known issues).
 
 `tests/unit/capture/synth.sh` synthesizes the full-size unit with `synth_ecp5`, requires
 64 DP16KD, and places and routes it out of context with nextpnr-ecp5 (`--85k --package
@@ -157,3 +175,7 @@ to a held-data capture flop.
 - A one-cycle dip of link status just after a window can reach capture control while the
   bank waits for its second completion, and the bank is then discarded although its
   windows are clean. The testbench accepts either outcome for those cases.
+- The testbench does not catch the first fault of `mutants.py`, a handshake whose
+  source level and held data are cleared by a source reset. It passes with that fault on
+  seeds 1 to 5, and so did the testbench and RTL from before the anchor wait, on seeds 1
+  and 2.

@@ -105,9 +105,10 @@ table, runs the synthesized second decimator on the Yosys ECP5 cell models
 against the same reference as the RTL, runs the synthesized NCO against the
 model's table, and runs the whole generator against
 every case in `tests/cases/generator`, with random input gaps for the
-`traffic` and `reanchor` cases. Each testbench is also run once on a corrupted
-reference, where it must fail. The script prints one line per test and
-`N passed, N failed`.
+`traffic` and `reanchor` cases. It then measures the guard after a settings
+update (below). Each testbench is also run once on a corrupted reference,
+where it must fail, and the guard test on the four bad inputs given below.
+The script prints one line per test and `N passed, N failed`.
 
 The cell library has no behaviour for DP16KD, so the NCO netlist test renames
 the EBR cell to `ebr_read_model` (`tests/unit/gen/ebr_read_model.sv`), which
@@ -115,6 +116,120 @@ reads an 18-bit word from bits 20w to 20w + 17 of INITVAL row a / 16 (w = a
 mod 16) at word address AD13 to AD4 and honours REGMODE. That layout is the
 one of the Yosys EBR mapping for this device. The test also fails when either
 port of the netlist's EBR lacks its output register.
+
+## Guard after a settings update
+
+The capture engine treats a settings update as a bad event, and every basis
+sample after it as well, until a slot pulse reaches the engine more than 255
+cycles after the engine's registered update flag (`ANCHOR_CYCLES` in
+`capture_tx.sv`). The clean count restarts at that pulse, so a window on it
+needs a start offset of 49 or more, and a window on an earlier pulse is
+flagged. The wait is needed because the NCO keeps the phase of the old
+increment until a pulse anchors it, and a pulse takes about 120 cycles from
+the NCO to the engine. A pulse that has already passed the NCO when the
+update arrives was anchored with the old increment, so the whole slot after
+it carries the old phase.
+
+`tb_settings_guard` measures how many output samples after an update still
+depend on the old setting. It runs two copies of `basis_generators` on one
+stimulus, each behind its own `settings_sync`. The switched copy changes one
+setting while the stream runs, and the reference copy has the new setting
+from the start. The switched stream and its update flag go into a
+`capture_tx`, wired as in `pim_top`. The test compares every output and also
+the second decimator's full-precision sums ahead of their rounding. This is
+needed because the oldest sample of a window enters through the end taps,
+whose share of an output is below one LSB, so the rounded outputs can hide
+it.
+
+The test counts clean samples itself by the rule above and fails on any
+sample where the engine's `clean` count or its bad-event flag differs, so it
+checks the anchor delay to the cycle. A sample is accepted when either count
+has reached the guard and the sample is not a bad event. The test fails when
+an accepted sample or its sum still differs, when the change does not show,
+or when no pulse ends the wait. Each run goes on until 148 samples have
+followed the anchoring pulse, so a change late in a slot runs into the next
+one.
+
+Each branch's normalization shift goes from its case value to 7 minus it and
+back. The NCO increment moves by 333 x 2^22 and back. Every change is made on
+eight consecutive cycles, which covers each phase of the 4-cycle output grid
+and of the 2-cycle input grid. Without input gaps the two phases are tied, so
+these are all the combinations that occur, and a run with random gaps takes
+others. The `reanchor` case runs its changes after its odd pulse spacing, so
+that the other decimation grid is covered as well. The pulse run
+(`settings-guard-pulse`, on `traffic`) makes the changes on every cycle from
+160 cycles before to 144 cycles after a slot pulse input. The first pulse
+after the flag then reaches the engine 0 to 2,047 cycles after it, on both
+sides of the 255-cycle limit, and the update meets the pulse on either side
+of the NCO.
+
+The NCO increment has two references. The guard runs (`nco`) give the
+reference the new increment 1,024 cycles early, when 1,024 steps of
+333 x 2^22 make whole turns, so both phases agree from the change on and only
+the filters' memory of the old increment is left. The test checks that
+agreement on every cycle. The match cannot span a slot pulse, so the pulse
+run makes these changes only up to the pulse input. The anchor runs
+(`nco-anchor`) compare against a reference with the new increment from the
+start, whose phase differs until a pulse anchors the switched NCO. They are
+judged from the first slot pulse at or after the update flag, because the
+engine takes an update only while it is idle and a window opens only on a
+pulse.
+
+### Results
+
+The settings-guard checks of `tests/unit/gen/run.sh` give these figures on
+the `traffic`, `random_moderate`, `full_scale` and `reanchor` cases and in
+the pulse run. The flag rises in the same cycle as the new settings. Samples
+are numbered from 1 after the update flag, and from 0 at the anchoring
+pulse, where a negative number lies ahead of the pulse. The margin is the
+number of samples between the last dependent sample and the first sample
+that a window on the anchoring pulse can hold (number 49).
+
+| Setting | Last dependent sample after the flag | Cycles after the flag | Last dependent sample from the anchoring pulse | Margin against 48 |
+|---|---|---|---|---|
+| Normalization shift, each branch | 45 | 177 to 179 | -20 | 68 |
+| NCO increment (`nco`) | 47 | 185 | -18 | 66 |
+| NCO phase (`nco-anchor`) | 558 | 2,232 | 17 (68 cycles after it) | 31 |
+
+The worst shift and increment figures from the anchoring pulse come from the
+pulse run, where that pulse can reach the engine 256 cycles after the flag.
+In the other runs it comes 666 cycles or more after the flag. The phase
+lasts 558 samples after the flag in the pulse run, when an update reaches
+the NCO just after a pulse and the next pulse anchors the NCO. In 2,802 of
+the pulse run's 3,372 runs the first pulse came within the 255 cycles and
+the next pulse ended the wait. The rounded outputs reach sample 45 for the
+shift, 47 for the increment (`full_scale` and `reanchor`) and 17 for the
+phase. With random input gaps the shift reaches 44 or 45 after the flag and
+the phase 17, 86 cycles after the anchoring pulse.
+
+Four runs must fail, and the script checks that each misses exactly the
+kinds listed. Each changes only the test's own count for acceptance, never
+the engine.
+
+| Run | Count for acceptance | Accepted samples that still differ |
+|---|---|---|
+| `settings-guard-short-span` | guard of 44, no wait after the update | shift up to 1, increment up to 3, phase up to 18 |
+| `settings-guard-no-anchor` | no wait after the update | phase up to 18 |
+| `settings-guard-phase-span` | guard of 16 | phase up to 1 |
+| `settings-guard-no-delay` | wait ends at the first pulse after the update (`+anchor_cycles=0`), pulse run on every third cycle from the pulse input | phase up to 481, in 76 runs changed 4 to 115 cycles after the pulse at the NCO |
+
+The first two show that the update's own restart covers the shift and the
+increment with 3 samples and 1 sample to spare, and that the phase needs the
+wait. The last one is the earlier rule's hole. In a run by hand with changes
+on every cycle, the same count missed in 232 runs changed 2 to 117 cycles
+after the pulse at the NCO.
+
+Three scratch copies of `capture_tx.sv` were run by hand on `traffic` and
+are not kept. The engine with the earlier rule (the update and the first
+pulse after it as the only bad events) and one with `ANCHOR_CYCLES` set to 0
+failed every run with a count unlike the rule. In the pulse run's range on
+every third cycle, both also accepted up to 481 samples of the old phase in
+78 runs changed 3 to 117 cycles after the pulse at the NCO. With changes on
+every cycle from 124 to 116 cycles before the pulse input, one with
+`ANCHOR_CYCLES` set to 254 failed only the 12 runs whose first pulse reached
+the engine exactly 255 cycles after the flag. Under the earlier rule, a scratch copy of
+`basis_generators.sv` that delayed the shift by 16 more cycles gave 49
+samples after the flag, where the test failed.
 
 ## Out-of-context timing
 
