@@ -29,6 +29,12 @@ for branch, (logic_box, dsp_box) in enumerate(GENERATORS):
 # on two seeds of run 12.
 REGIONS["rx_capture"] = (98, 42, 121, 65)
 
+# Keep the TX capture engine and the TX settings crossing together where the
+# halves meet. Left to the whole left half, their decision logic and its
+# enables spread over 70 rows on seed 3 of run 14 and seed 4 of run 13, and
+# the crossing's source side sits between the host port and the generators.
+REGIONS["tx_control"] = (62, 40, 72, 58)
+
 # Boxes inside a half also count against that half
 INSIDE = {f"generator{branch}": "left" for branch in range(len(GENERATORS))}
 INSIDE["rx_capture"] = "right"
@@ -38,9 +44,9 @@ INSIDE["rx_capture"] = "right"
 # die, and the peak unit's FIFO, whose read side is in clk_host.
 UNITS = [
     ("u_tx_link.", "left"),
-    ("u_tx_settings.", "left"),
+    ("u_tx_settings.", "tx_control"),
     ("u_tx_word_errors.", "left"),
-    ("u_capture.u_tx.", "left"),
+    ("u_capture.u_tx.", "tx_control"),
     ("u_generators.", "left"),
     ("u_peak.u_fifo.", None),
     ("u_correlator.", "right"),
