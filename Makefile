@@ -11,7 +11,7 @@ RTL_FILES := $(shell cat flow/files.f)
 SIM_FILES := $(wildcard sim/ecp5/*.sv sim/ecp5/*.v)
 
 .PHONY: test lint model-test unit-test pins-test tb synth pack pnr pnr-seeds bit \
-        accuracy fullsim coverage release mutants clean
+        accuracy fullsim coverage netlist-smoke four-state release mutants clean
 
 # CI entry point: every check that fits in the CI budget
 test:
@@ -64,7 +64,20 @@ fullsim:
 coverage:
 	bash flow/coverage.sh
 
-release: lint model-test unit-test tb accuracy pnr-seeds fullsim coverage
+# Short-build netlist in place of the RTL, basic and spoiled-model scenarios
+NETLIST := $(BUILD)/netlist/pim_top_netlist.v
+
+netlist-smoke: $(NETLIST)
+	bash tests/tb/run.sh --netlist $(NETLIST) --scenario basic,spoiled_model
+
+$(NETLIST): $(RTL_FILES) flow/synth.ys flow/netlist_synth.sh
+	bash flow/netlist_synth.sh $(BUILD)/netlist
+
+# Icarus from power-on on the elaborated design, every output pin and register checked
+four-state:
+	bash tests/four_state/run.sh
+
+release: lint model-test unit-test tb accuracy pnr-seeds fullsim coverage netlist-smoke four-state
 
 clean:
 	rm -rf $(BUILD)/*

@@ -14,10 +14,12 @@ size=short
 long=0
 plusargs=""
 coverage=""
+netlist=""
 jobs=2
 
 usage() {
   echo "usage: $0 [--scenario NAME]... [--seed N] [--long] [--full] [--icarus] [--coverage DIR] [--jobs N]"
+  echo "       [--netlist FILE]"
   echo "scenarios: $CI_SCENARIOS"
 }
 
@@ -31,15 +33,22 @@ while [ $# -gt 0 ]; do
     --plusargs) plusargs="$plusargs $2"; shift 2 ;;
     --coverage) coverage=$2; shift 2 ;;
     --jobs)     jobs=$2; shift 2 ;;
+    --netlist)  netlist=$2; jobs=4; shift 2 ;;
     -h|--help)  usage; exit 0 ;;
     *)          usage; exit 2 ;;
   esac
 done
 
-# Default sets: the CI set, the full-size snapshot, or the four-state run
+# A netlist is the short build, simulated in Verilator
+if [ -n "$netlist" ] && { [ $simulator != verilator ] || [ $size != short ]; }; then
+  echo "run.sh: --netlist takes the short build in Verilator only"
+  exit 2
+fi
+
+# Default sets: the CI set, the full-size snapshot, the Icarus run or the netlist
 if [ -z "$scenarios" ]; then
   case $simulator/$size in
-    verilator/short) scenarios=$CI_SCENARIOS ;;
+    verilator/short) scenarios=$([ -n "$netlist" ] && echo basic || echo "$CI_SCENARIOS") ;;
     *)               scenarios=basic ;;
   esac
   # Leave out the self-test when measuring coverage, since it builds no RTL
@@ -147,25 +156,46 @@ sed 's/^/  /' $OUT/logs/make_cases.log
 
 # Build
 files=$(rtl_files)
-missing=$(for f in $files; do [ -f $f ] || echo $f; done)
+design_flags=""
+
+# A synthesized netlist replaces the design files. Its LUT, carry, flip-flop and
+# distributed RAM cells come from the cell library of the installed Yosys and
+# its tristate buffer from the generic cell library, both read as libraries so
+# that the EBR and multiplier models of sim/ecp5 take precedence over the
+# blackboxes declared there.
+if [ -n "$netlist" ]; then
+  command -v yosys-config >/dev/null || { for name in $scenarios; do result $name FAIL "(yosys-config not found)"; done; finish; }
+  share=$(yosys-config --datdir)
+  files="rtl/pim_pkg.sv $netlist"
+  design_flags="-I$share/ecp5 -v $share/ecp5/cells_sim.v -v $share/simcells.v -Wno-MODDUP"
+
+  # Compile the model at -O1, because -Os takes over an hour on the largest
+  # evaluation functions of the netlist
+  design_flags="$design_flags -MAKEFLAGS OPT_FAST=-O1"
+  files_checked="$files $share/ecp5/cells_sim.v $share/simcells.v"
+fi
+missing=$(for f in ${files_checked:-$files}; do [ -f $f ] || echo $f; done)
 if [ -n "$missing" ]; then
   for name in $scenarios; do result $name FAIL "(missing design files: $(echo $missing))"; done
   finish
 fi
-variant=$simulator-$size
-design_flags=""
+variant=$simulator-$([ -n "$netlist" ] && echo netlist || echo $size)
 if [ -n "$coverage" ]; then
   variant=$variant-coverage
-  design_flags="--coverage-line"
+  design_flags="$design_flags --coverage-line"
   mkdir -p $coverage
 fi
 build=$OUT/$variant
 mkdir -p $build
-echo "tb: building pim_tb with $simulator ($size size, $(echo $files | wc -w) design files)"
+if [ -n "$netlist" ]; then
+  echo "tb: building pim_tb with $simulator on the netlist $netlist"
+else
+  echo "tb: building pim_tb with $simulator ($size size, $(echo $files | wc -w) design files)"
+fi
 start=$(date +%s)
 
 # Skip the build when no source and no option changed since the last one
-stamp=$( (echo "$simulator $size $defines $VERILATOR_FLAGS${design_flags:+ $design_flags}"; cat $files $SIM_FILES $TB_FILES $TB/scenarios.svh) | sha1sum | cut -c1-40)
+stamp=$( (echo "$simulator $size $defines $VERILATOR_FLAGS${design_flags:+ $design_flags}"; cat ${files_checked:-$files} $SIM_FILES $TB_FILES $TB/scenarios.svh) | sha1sum | cut -c1-40)
 if [ -f $build/stamp ] && [ "$(cat $build/stamp)" = "$stamp" ]; then
   echo "tb: sources unchanged since the last build"
   status=0
@@ -224,7 +254,7 @@ for name in $scenarios; do
   fi
   echo "tb: running $name"
   start=$(date +%s)
-  $binary $args 2>&1 | tee $log | grep --line-buffered -E 'ERROR|NOTE|matches|links up|done|accepted|answers|SCENARIO|%Error' \
+  $binary $args 2>&1 | tee $log | grep --line-buffered -E 'ERROR|NOTE|DP16KD|MULT18X18D|matches|links up|done|accepted|answers|SCENARIO|%Error' \
     | sed -u 's/^/  /'
   line=$(grep '^SCENARIO' $log | tail -1)
   elapsed=$(( $(date +%s) - start ))

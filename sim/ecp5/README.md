@@ -15,6 +15,8 @@ The models carry no `timescale` directive. EHXPLLL derives its delays from the m
 | ODDRX1F | D0 and D1 are sampled on an SCLK rising edge. Q carries D0 in the following high phase and D1 in the low phase after it. |
 | EHXPLLL | The FEEDBK_PATH output is aligned to CLKI and runs at CLKI x CLKFB_DIV / CLKI_DIV. Each output is the VCO divided by its own divider, with a phase of CPHASE - (DIV - 1) + FPHASE / 8 VCO periods against the feedback output. LOCK rises after 32 stable CLKI periods (parameter LOCK_CYCLES) and drops when CLKI stops for four periods or RST or STDBY is high. |
 | DCCA | CE is taken on a falling edge of CLKI and gates CLKO while CLKI is low. |
+| DP16KD | Both ports have one width: 1, 2 or 18 bits as a true dual port, or 36 bits as a pseudo dual port in which port A writes {DIB, DIA} and port B reads {DOB, DOA}. The word address is AD[13:0], AD[13:1], AD[13:4] or AD[13:5] by width, and AD[1:0] (18 bits) or ADA[3:0] (36 bits) enable the 9-bit bytes of a write. On a rising clock edge with CE high and CS equal to CSDECODE a port writes while WE is high and reads otherwise. The output latch holds during a write in NORMAL mode and takes the old word in READBEFOREWRITE mode. OUTREG adds a register clocked while OCE is high. INITVAL row r holds the 18-bit words 16r to 16r + 15, 20 bits apart. |
+| MULT18X18D | P is the product of A and B, each signed while its SIGNED pin is high. The A and B input registers and the output register are either left out or clocked by CLK0 with CE0. |
 
 The IDDRX2F and CLKDIVF models start on the first ECLK edge after their own RST release. The plusarg `+IDDRX2F_RESET_SKEW_PS=<ps>` delays the RST release of each IDDRX2F by its own random amount up to that value, to stand for the routing skew of the reset net, and is 0 unless given. A gearbox whose RST is released while ECLK runs can therefore start one ECLK period off the divider and group its bits two bit times away from the other lanes, which is the hazard that the gearing start-up (stop ECLKSYNCB, reset, release, then start) avoids.
 
@@ -22,6 +24,10 @@ The IDDRX2F and CLKDIVF models start on the first ECLK edge after their own RST 
 
 EHXPLLL ignores CLKFB, the dynamic phase ports and the trim settings, and takes the feedback path as wired to the output that FEEDBK_PATH names. An output whose ENABLE parameter is "DISABLED", or whose ENCLK pin is driven low, stays low. CLKDIVF divisions other than "2.0" stop the simulation with a message.
 
+DP16KD and MULT18X18D cover the modes that the synthesized netlist of the card uses and stop the simulation on any other. DP16KD refuses ports of different widths, widths of 4 and 9 bits, WRITETHROUGH, inverted clocks, a CSDECODE other than "0b000", initial contents at a width other than 18 bits, a high RST, and two writes to one word at one instant. For a read of the word that the other port writes at the same instant the model returns the old word and reports the first such read of each memory, so that a design that relies on either outcome shows up. MULT18X18D refuses the pipeline and C registers, clocks other than CLK0, the shift cascade (a high SOURCEA or SOURCEB), the bypass, the high-speed clock and a high RST0.
+
 ## Tests
 
-`tests/unit/link/tb_ecp5_models.sv` checks every model: runt-free gating under random STOP timing, the divider's first edge, the IDDRX2F grouping against 2,000 random words, the regrouping of a gearbox released off phase, the single data rate pair, and the 90 MHz and 125 MHz PLL settings of the card with a 90-degree CLKOS. It runs from `tests/unit/link/run.sh`.
+`tests/unit/link/tb_ecp5_models.sv` checks every model except DP16KD and MULT18X18D: runt-free gating under random STOP timing, the divider's first edge, the IDDRX2F grouping against 2,000 random words, the regrouping of a gearbox released off phase, the single data rate pair, and the 90 MHz and 125 MHz PLL settings of the card with a 90-degree CLKOS. It runs from `tests/unit/link/run.sh`.
+
+DP16KD and MULT18X18D are exercised only by the netlist smoke test (`make netlist-smoke`), which runs the top-level testbench on the synthesized netlist of the short build and compares its map sets with the model, and by the four-state run (`make four-state`), where they stand for the NCO table and the 120 multipliers.

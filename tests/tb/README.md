@@ -15,9 +15,17 @@ have 24 lags.
     bash tests/tb/run.sh --scenario basic      # one scenario (names can be comma-separated)
     bash tests/tb/run.sh --long                # longer variants, 10 ms clock losses
     bash tests/tb/run.sh --full                # full-size build against tests/cases/full_basic
-    bash tests/tb/run.sh --icarus --scenario basic   # four-state run in Icarus
+    bash tests/tb/run.sh --icarus --scenario basic   # the testbench in Icarus
+    bash tests/tb/run.sh --netlist build/netlist/pim_top_netlist.v --scenario basic,spoiled_model
     bash tests/tb/run.sh --seed 7 --plusargs +rx_offset_ns=900
     bash tests/tb/run.sh --coverage build/coverage/data --jobs 4   # line coverage, as make coverage runs it
+
+With `--netlist` the card is a Verilog netlist of the short build in place of
+the RTL, built by `make netlist-smoke` with `flow/netlist_synth.sh`. Its LUT,
+carry, flip-flop and distributed RAM cells come from `cells_sim.v` of the
+installed Yosys, read from its share folder, and its EBRs and multipliers from
+`sim/ecp5`. The four-state run of the whole card is `make four-state`
+(`tests/four_state/`), not this testbench.
 
 The script builds the BFM self-test and `pim_tb` under `build/tb/`, skips a
 build whose sources and options have not changed, and writes one log per
