@@ -2,10 +2,11 @@
 """Extra testbench cases built with the project model
 
 Writes, under the output folder, a second slot image with the settings of
-short_basic (short_alternate) and short_basic's link data with other start
+short_basic (short_alternate), short_basic's link data with other start
 offsets, lag offsets, NCO increments and normalization shifts
-(short_race_*), in the formats of the Model files section of the interface
-document.
+(short_race_*), and the detections of both images at a low peak threshold
+(short_*_threshold16), in the formats of the Model files section of the
+interface document.
 """
 
 import argparse
@@ -29,6 +30,10 @@ RACE_NCO_OFFSETS_HZ = [-3e6, 1.5e6]
 # The second shifts differ from short_basic's shift of 1 on every branch. A shift of 2 often
 # saturates the mixers of branches 1 and 3, yet no case has more than 6 saturated map words.
 RACE_NORM_SHIFTS = [[1, 1, 1, 1], [0, 2, 0, 2]]
+
+# A threshold this low accepts about four detections in every map, so a report has more than 60 records and
+# leaves as IPv4 fragments, and weak maxima next to strong ones meet the sidelobe mask
+LOW_THRESHOLD = 16
 
 
 def lines_of(path):
@@ -65,12 +70,13 @@ def main():
     # Second slot image: another scene seed, every setting kept
     alternate = dataclasses.replace(basic, seed=basic.seed + 1000, map_shift=map_shift)
     alt_built = scene.build(alternate)
-    alt_snap = pipeline.run(alt_built, maps=[])
+    alt_snap = pipeline.run(alt_built)
     folder = out / "short_alternate"
     folder.mkdir(exist_ok=True)
     write(folder, "tx_link.hex", link.tx_link_lines(alt_built.tx_i, alt_built.tx_q))
     write(folder, "rx_link.hex", link.rx_link_lines(alt_built.rx_i, alt_built.rx_q))
     write(folder, "maps.hex", write_vectors.map_lines(alt_snap.map_re, alt_snap.map_im))
+    write(folder, "detections.hex", [d.line() for d in alt_snap.detections])
     write(folder, "config.txt", config_lines(write_vectors.register_values(alternate, map_shift)))
 
     # The windows of either image must not depend on the image of the slot before
@@ -121,6 +127,26 @@ def main():
     (out / "race_cases.txt").write_text("\n".join(names) + "\n")
     print(f"make_cases: {len(names)} race cases written, NORM_SHIFT {' or '.join(sorted(norms))}, "
           f"{saturated} saturated map words")
+
+    # Both images at the low threshold: same link data and maps, other detections
+    names = []
+    counts = []
+    for name, image, settings in (("short_basic", built, basic), ("short_alternate", alt_built, alternate)):
+        low = dataclasses.replace(settings, peak_threshold=LOW_THRESHOLD, map_shift=map_shift)
+        low_snap = pipeline.run(dataclasses.replace(image, scene=low))
+        folder = out / f"{name}_threshold{LOW_THRESHOLD}"
+        folder.mkdir(exist_ok=True)
+        write(folder, "tx_link.hex", link.tx_link_lines(image.tx_i, image.tx_q))
+        write(folder, "rx_link.hex", link.rx_link_lines(image.rx_i, image.rx_q))
+        write(folder, "maps.hex", write_vectors.map_lines(low_snap.map_re, low_snap.map_im))
+        write(folder, "detections.hex", [d.line() for d in low_snap.detections])
+        write(folder, "config.txt", config_lines(write_vectors.register_values(low, map_shift)))
+        names.append(str(folder))
+        counts.append(len(low_snap.detections))
+    if min(counts) <= 60:
+        sys.exit(f"make_cases: threshold {LOW_THRESHOLD} gives {min(counts)} detections, too few to fragment a report")
+    (out / "report_cases.txt").write_text("\n".join(names) + "\n")
+    print(f"make_cases: threshold {LOW_THRESHOLD} cases written, {' and '.join(map(str, counts))} detections")
 
 
 if __name__ == "__main__":

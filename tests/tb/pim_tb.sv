@@ -22,10 +22,25 @@ module pim_tb;
   localparam logic [31:0] LAG_REG         = 32'h0024;
   localparam logic [31:0] SHIFT_REG       = 32'h0028;
   localparam logic [31:0] DELAY_REG       = 32'h002C;
+  localparam logic [31:0] THRESHOLD_REG   = 32'h0030;
+  localparam logic [31:0] REPORT_IP_REG   = 32'h0034;
+  localparam logic [31:0] REPORT_PORT_REG = 32'h0038;
   localparam logic [31:0] TX_ERRORS_REG   = 32'h0040;
   localparam logic [31:0] RX_ERRORS_REG   = 32'h0044;
   localparam logic [31:0] TX_LOSSES_REG   = 32'h0048;
   localparam logic [31:0] RX_LOSSES_REG   = 32'h004C;
+  localparam logic [31:0] MAC_HIGH_REG        = 32'h0050;
+  localparam logic [31:0] MAC_LOW_REG         = 32'h0054;
+  localparam logic [31:0] IP_ADDRESS_REG      = 32'h0058;
+  localparam logic [31:0] RX_FRAMES_REG       = 32'h006C;
+  localparam logic [31:0] RX_FCS_REG          = 32'h0070;
+  localparam logic [31:0] RX_LENGTH_REG       = 32'h0074;
+  localparam logic [31:0] RX_CHECKSUM_REG     = 32'h0078;
+  localparam logic [31:0] RX_DROPPED_REG      = 32'h007C;
+  localparam logic [31:0] REPORT_MAC_HIGH_REG = 32'h0088;
+  localparam logic [31:0] REPORT_MAC_LOW_REG  = 32'h008C;
+  localparam logic [31:0] REPORT_DROPS_REG    = 32'h0090;
+  localparam logic [31:0] REPORTS_SENT_REG    = 32'h0094;
   localparam logic [31:0] SNAPSHOTS_REG   = 32'h1000;
   localparam logic [31:0] DISCARDS_REG    = 32'h1004;
   localparam logic [31:0] CORRELATED_REG  = 32'h1008;
@@ -125,6 +140,10 @@ module pim_tb;
   logic [31:0] case_norm     [MAX_CASES];
   logic [31:0] case_basis    [MAX_CASES];
   logic [31:0] case_shift    [MAX_CASES];
+  logic [31:0] case_threshold[MAX_CASES];
+  logic [31:0] case_delay    [MAX_CASES];
+  int          case_detections[MAX_CASES];
+  logic [179:0] case_record  [MAX_CASES][128];
   int          config_count  [MAX_CASES];
   logic [31:0] config_address[MAX_CASES][32];
   logic [31:0] config_value  [MAX_CASES][32];
@@ -145,6 +164,8 @@ module pim_tb;
   int          sets_checked = 0;
   int          sets_matched = 0;
   logic [35:0] got [SET_WORDS];
+  int          held_case;
+  logic [15:0] held_seq;
   bit          ready = 0;
 
   // Loop bounds kept in variables, so the simulator does not unroll loops around host accesses
@@ -186,6 +207,9 @@ module pim_tb;
     case_norm[index]  = 0;
     case_basis[index] = 0;
     case_shift[index] = 0;
+    case_threshold[index] = 0;
+    case_delay[index] = 0;
+    case_detections[index] = -1;
     config_count[index] = 0;
 
     // Register writes in order
@@ -214,6 +238,8 @@ module pim_tb;
         NORM_REG:  case_norm[index]  = value;
         BASIS_REG: case_basis[index] = value;
         SHIFT_REG: case_shift[index] = value;
+        THRESHOLD_REG: case_threshold[index] = value;
+        DELAY_REG: case_delay[index] = value;
         default: ;
       endcase
     end
@@ -243,6 +269,29 @@ module pim_tb;
     if (count != SET_WORDS) begin
       fail($sformatf("%s/maps.hex has %0d lines, expected %0d", directory, count, SET_WORDS));
       return;
+    end
+
+    // Detections, where the case has them
+    fd = $fopen({directory, "/detections.hex"}, "r");
+    if (fd != 0) begin
+      count = 0;
+      while (!$feof(fd)) begin
+        logic [179:0] record;
+        line = "";
+        if ($fgets(line, fd) == 0) break;
+        line = strip(line);
+        if (line.len() == 0) continue;
+        if (line.len() != 45 || $sscanf(line, "%h", record) != 1 || count == 128) begin
+          fail($sformatf("%s/detections.hex line %0d is not one of at most 128 records of 45 hex digits", directory,
+                         count + 1));
+          $fclose(fd);
+          return;
+        end
+        case_record[index][count] = record;
+        count++;
+      end
+      $fclose(fd);
+      case_detections[index] = count;
     end
     cases++;
     ok = 1;
@@ -277,9 +326,48 @@ module pim_tb;
     generation_basis[after[7:0]] = shadow_basis;
   endtask
 
-  task automatic read_register(input logic [31:0] address, output logic [31:0] value);
+  task automatic read_register_direct(input logic [31:0] address, output logic [31:0] value);
     host.reg_read(address, value);
     if (host.last_ok && $isunknown(value)) fail($sformatf("read of %h returned unknown bits %h", address, value));
+  endtask
+
+  // Hand reads, and the writes of the newer scenarios, to one process. Verilator inlines a task at every call
+  // site, and this keeps the compiled model small. Calls must never overlap, so the one forked scenario reads
+  // from one branch only.
+  bit          access_go   = 0;
+  bit          access_done = 0;
+  bit          access_busy = 0;
+  bit          access_write;
+  logic [31:0] access_address;
+  logic [31:0] access_value;
+
+  initial forever begin
+    wait (access_go);
+    access_go = 0;
+    if (access_write) write_register(access_address, access_value);
+    else              read_register_direct(access_address, access_value);
+    access_done = 1;
+  end
+
+  task automatic access(input bit write, input logic [31:0] address, input logic [31:0] data);
+    if (access_busy) fail($sformatf("access to %h overlaps another", address));
+    access_busy    = 1;
+    access_write   = write;
+    access_address = address;
+    access_value   = data;
+    access_go      = 1;
+    wait (access_done);
+    access_done = 0;
+    access_busy = 0;
+  endtask
+
+  task automatic read_register(input logic [31:0] address, output logic [31:0] value);
+    access(0, address, 32'h0);
+    value = access_value;
+  endtask
+
+  task automatic agent_write(input logic [31:0] address, input logic [31:0] value);
+    access(1, address, value);
   endtask
 
   // Wait for a register field to reach a value
@@ -328,6 +416,7 @@ module pim_tb;
     int          best_case, best_errors, errors_here;
     bit          ok;
     matched = 0;
+    held_case = -1;
     sets_checked++;
 
     read_register(MAP_STATUS_REG, map_status);
@@ -338,6 +427,7 @@ module pim_tb;
       return;
     end
     generation = meta[7:0];
+    held_seq = map_status[31:16];
     held_settings = {meta[19:0], lag[11:0]};
     held_generation = generation;
     if (!generation_known[generation]) begin
@@ -392,6 +482,7 @@ module pim_tb;
     end
     if (best_errors == 0) begin
       matched = 1;
+      held_case = best_case;
       sets_matched++;
       $display("[%t] %s: map set %0d (start %0d, lag %0d, generation %0d) matches %s", $realtime, what,
                map_status[31:16], meta[19:8], lag[12:0], generation, case_name[best_case]);
@@ -429,8 +520,8 @@ module pim_tb;
     check_next_set(count + 3, what, matched);
   endtask
 
-  // Start both links and bring the card up with the settings of case 0
-  task automatic bring_up(output bit ok);
+  // Start both links and wait until the register port answers
+  task automatic start_card(output bit ok);
     logic [31:0] value;
     bit          found;
     logic [7:0]  status;
@@ -476,7 +567,16 @@ module pim_tb;
     generation_nco[value[7:0]]   = 0;
     generation_norm[value[7:0]]  = 0;
     generation_basis[value[7:0]] = 0;
+    ok = 1;
+  endtask
 
+  // Bring the card up with the settings of case 0
+  task automatic bring_up(output bit ok);
+    logic [31:0] value;
+    bit          found;
+    start_card(ok);
+    if (!ok) return;
+    ok = 0;
     wait_links("bring-up", found);
     if (!found) return;
 
@@ -528,6 +628,13 @@ module pim_tb;
     if ($value$plusargs("spoil_expected=%d", spoiled) && ok) begin
       for (int c = 0; c < cases; c++) expected[c][spoiled] = expected[c][spoiled] ^ 36'h1;
       $display("[%t] NOTE expected word %0d spoiled in every case", $realtime, spoiled);
+    end
+
+    // Spoil one expected detection record, to show that the report comparison fails
+    if ($value$plusargs("spoil_detection=%d", spoiled) && ok) begin
+      for (int c = 0; c < cases; c++)
+        if (spoiled < case_detections[c]) case_record[c][spoiled] = case_record[c][spoiled] ^ 180'h1;
+      $display("[%t] NOTE expected detection %0d spoiled in every case", $realtime, spoiled);
     end
     if (ok) run_scenario();
     finish_scenario();

@@ -6,7 +6,7 @@ ROOT=$PWD
 TB=tests/tb
 OUT=build/tb
 
-CI_SCENARIOS="selftest basic all_ones spoiled_model retrain reset_alone pulse_errors config_race clock_loss rxc_stop power_up"
+CI_SCENARIOS="selftest basic all_ones spoiled_model retrain reset_alone pulse_errors config_race clock_loss rxc_stop report protocol power_up"
 scenarios=""
 seed=1
 simulator=verilator
@@ -234,6 +234,8 @@ for name in $scenarios; do
       [ $size = short ] && args="$args +alternate=$ROOT/$OUT/cases/short_alternate" ;;
     config_race)
       args="$args +race_list=$ROOT/$OUT/cases/race_cases.txt" ;;
+    report)
+      [ $size = short ] && args="$args +alternate=$ROOT/$OUT/cases/short_alternate +report_list=$ROOT/$OUT/cases/report_cases.txt" ;;
   esac
   # Every gearbox reset release gets its own routing skew of up to 3 ns
   args="$args +IDDRX2F_RESET_SKEW_PS=3000"
@@ -254,7 +256,7 @@ for name in $scenarios; do
   fi
   echo "tb: running $name"
   start=$(date +%s)
-  $binary $args 2>&1 | tee $log | grep --line-buffered -E 'ERROR|NOTE|DP16KD|MULT18X18D|matches|links up|done|accepted|answers|SCENARIO|%Error' \
+  $binary $args 2>&1 | tee $log | grep --line-buffered -E 'ERROR|NOTE|DP16KD|MULT18X18D|matches|links up|done|accepted|answers|REPORT|SCENARIO|%Error' \
     | sed -u 's/^/  /'
   line=$(grep '^SCENARIO' $log | tail -1)
   elapsed=$(( $(date +%s) - start ))

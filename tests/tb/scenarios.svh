@@ -37,29 +37,43 @@
 
     // Cases on the same link data with other settings
     if ($value$plusargs("race_list=%s", race_list)) begin
-      fd = $fopen(race_list, "r");
-      if (fd == 0) begin
-        fail($sformatf("cannot open %s", race_list));
+      load_case_list(race_list, main_case, loaded);
+      if (!loaded) return;
+    end
+    if ($value$plusargs("report_list=%s", race_list)) begin
+      load_case_list(race_list, main_case, loaded);
+      if (!loaded) return;
+    end
+    ok = 1;
+  endtask
+
+  task automatic load_case_list(input string list, input string main_case, output bit ok);
+    string line;
+    int    fd;
+    bit    loaded;
+    ok = 0;
+    fd = $fopen(list, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", list));
+      return;
+    end
+    while (!$feof(fd)) begin
+      line = "";
+      if ($fgets(line, fd) == 0) break;
+      line = strip(line);
+      if (line.len() == 0) continue;
+      load_case(line, loaded);
+      if (!loaded) begin
+        $fclose(fd);
         return;
       end
-      while (!$feof(fd)) begin
-        line = "";
-        if ($fgets(line, fd) == 0) break;
-        line = strip(line);
-        if (line.len() == 0) continue;
-        load_case(line, loaded);
-        if (!loaded) begin
-          $fclose(fd);
-          return;
-        end
-        if (case_shift[cases-1] != case_shift[0] || case_basis[cases-1] != case_basis[0]) begin
-          fail($sformatf("%s differs from %s in a setting that the race leaves alone", line, main_case));
-          $fclose(fd);
-          return;
-        end
+      if (case_shift[cases-1] != case_shift[0] || case_basis[cases-1] != case_basis[0]) begin
+        fail($sformatf("%s differs from %s in MAP_SHIFT or BASIS_SELECT", line, main_case));
+        $fclose(fd);
+        return;
       end
-      $fclose(fd);
     end
+    $fclose(fd);
     ok = 1;
   endtask
 
@@ -73,6 +87,8 @@
       "config_race":  scenario_config_race();
       "clock_loss":   scenario_clock_loss();
       "rxc_stop":     scenario_rxc_stop();
+      "report":       scenario_report();
+      "protocol":     scenario_protocol();
       default:        fail($sformatf("unknown scenario %s", scenario));
     endcase
   endtask
@@ -637,4 +653,480 @@
     // Late duplicates would arrive here
     #50_000;
     if (host.port.frames_cut != rounds) fail($sformatf("%0d of %0d RXC stops cut a frame", host.port.frames_cut, rounds));
+  endtask
+
+  task automatic expect_register(input logic [31:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== value) fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, value));
+  endtask
+
+  // Report stream: the threshold, internal delay and generation the card holds, and the datagrams checked so far
+  logic [31:0] report_threshold;
+  logic [31:0] report_delay;
+  logic [7:0]  report_generation;
+  int          reports_checked = 0;
+  int          reports_incomplete = 0;
+  bit          report_seen = 0;
+  logic [15:0] last_report_seq;
+  bit          report_checking = 0;
+  string       report_phase = "";
+
+  // Case with the detections of a map image at the present threshold and internal delay
+  function automatic int detection_case(int image);
+    for (int c = 0; c < cases; c++) begin
+      bit same;
+      if (case_detections[c] < 0 || case_threshold[c] != report_threshold || case_delay[c] != report_delay ||
+          case_start[c] != case_start[image] || case_lag[c] != case_lag[image])
+        continue;
+      same = 1;
+      for (int w = 0; w < SET_WORDS; w++) if (expected[c][w] !== expected[image][w]) same = 0;
+      if (same) return c;
+    end
+    return -1;
+  endfunction
+
+  // The records of a datagram are a case's detections, all of them or some in their order
+  function automatic bit report_fits(int slot, int c, bit whole);
+    int next;
+    if (whole && host.report_count[slot] != case_detections[c]) return 0;
+    next = 0;
+    for (int r = 0; r < host.report_count[slot]; r++) begin
+      while (next < case_detections[c] && case_record[c][next] !== host.report_record[slot][r]) begin
+        if (whole) return 0;
+        next++;
+      end
+      if (next == case_detections[c]) return 0;
+      next++;
+    end
+    return 1;
+  endfunction
+
+  function automatic void show_report(int slot, int c);
+    $display("    report of snapshot %0d: generation %0d, flags %b, %0d records; %s has %0d", host.report_seq[slot],
+             host.report_generation[slot], host.report_flags[slot][1:0], host.report_count[slot],
+             (c < 0) ? "no case" : case_name[c], (c < 0) ? 0 : case_detections[c]);
+    for (int r = 0; c >= 0 && r < host.report_count[slot] && r < case_detections[c]; r++)
+      if (host.report_record[slot][r] !== case_record[c][r]) begin
+        $display("    first difference at record %0d: card %h, model %h", r, host.report_record[slot][r],
+                 case_record[c][r]);
+        break;
+      end
+  endfunction
+
+  // Check every datagram received since the last call against every case at the present threshold
+  function automatic void check_reports(string what);
+    int          slot;
+    int          fits;
+    logic [15:0] step;
+    if (host.reports_received - reports_checked > host.REPORTS) begin
+      fail($sformatf("%s: %0d reports arrived unchecked, more than the ring holds", what,
+                     host.reports_received - reports_checked));
+      reports_checked = host.reports_received - host.REPORTS;
+    end
+    while (reports_checked < host.reports_received) begin
+      slot = reports_checked % host.REPORTS;
+      reports_checked++;
+      if (host.report_flags[slot][0]) reports_incomplete++;
+      $display("[%t] %s: report of snapshot %0d, %0d records, flags %b, %0d fragment(s)", $realtime, what,
+               host.report_seq[slot], host.report_count[slot], host.report_flags[slot][1:0], host.report_pieces[slot]);
+
+      // Snapshots in order, with gaps for skipped ones only
+      step = host.report_seq[slot] - last_report_seq;
+      if (report_seen && (step == 0 || step[15]))
+        fail($sformatf("%s: report of snapshot %0d follows snapshot %0d", what, host.report_seq[slot], last_report_seq));
+      report_seen     = 1;
+      last_report_seq = host.report_seq[slot];
+      if (host.report_generation[slot] != report_generation)
+        fail($sformatf("%s: report of snapshot %0d carries generation %0d, the card holds %0d", what,
+                       host.report_seq[slot], host.report_generation[slot], report_generation));
+
+      // A complete report holds every detection of one image, an incomplete one some of them in order
+      fits = -1;
+      for (int c = 0; c < cases; c++)
+        if (fits < 0 && case_detections[c] >= 0 && case_threshold[c] == report_threshold &&
+            case_delay[c] == report_delay && report_fits(slot, c, !host.report_flags[slot][0]))
+          fits = c;
+      if (fits < 0) begin
+        fail($sformatf("%s: report of snapshot %0d matches the detections of no case", what, host.report_seq[slot]));
+        show_report(slot, detection_case(0));
+      end
+    end
+  endfunction
+
+  // Check datagrams as they arrive
+  initial forever begin
+    wait (report_checking);
+    check_reports(report_phase);
+    #5_000;
+  end
+
+  // Slot of the datagram of one snapshot, or -1
+  function automatic int report_slot(logic [15:0] seq);
+    for (int n = host.reports_received - 1; n >= 0 && n >= host.reports_received - host.REPORTS; n--)
+      if (host.report_seq[n % host.REPORTS] == seq) return n % host.REPORTS;
+    return -1;
+  endfunction
+
+  // Clear CONTROL.run and wait until CORRELATED stops moving
+  task automatic stop_arming(input string what, output logic [31:0] count);
+    logic [31:0] settled;
+    real         start;
+    agent_write(CONTROL_REG, control & ~RUN);
+    start = $realtime;
+    read_register(CORRELATED_REG, count);
+    settled = count + 1;
+    while (settled != count && $realtime - start < 400_000.0) begin
+      settled = count;
+      #60_000;
+      read_register(CORRELATED_REG, count);
+    end
+    if (settled != count) fail($sformatf("%s: CORRELATED still moving 400 us after arming stopped", what));
+  endtask
+
+  // Set run and clear it one frame later, so that exactly one snapshot is armed and correlated
+  task automatic single_snapshot(input string what, output bit ok);
+    logic [31:0] earlier, later;
+    logic [15:0] seq [2];
+    bit          found;
+    real         start;
+    ok = 0;
+    for (int attempt = 0; attempt < 3 && !ok; attempt++) begin
+      read_register(CORRELATED_REG, earlier);
+      for (int k = 0; k < two; k++) begin
+        host.claim();
+        host.write_data[0] = (k == 0) ? control | RUN : control & ~RUN;
+        host.send_claimed(8'd2, 1, CONTROL_REG, seq[k]);
+      end
+      control = control & ~RUN;
+      for (int k = 0; k < two; k++) begin
+        host.wait_response(seq[k], host.timeout_ns, found);
+        if (!found || host.last_status != 0) fail($sformatf("%s: write %0d of CONTROL failed", what, k));
+      end
+
+      // The armed capture completes within a slot and a snapshot time
+      start = $realtime;
+      later = earlier;
+      while (later == earlier && $realtime - start < 200_000.0) begin
+        #10_000;
+        read_register(CORRELATED_REG, later);
+      end
+      #60_000;
+      read_register(CORRELATED_REG, later);
+      if (later == earlier + 1) ok = 1;
+      else if (later != earlier) begin
+        fail($sformatf("%s: CORRELATED rose by %0d after one pulse of run", what, later - earlier));
+        return;
+      end else $display("[%t] NOTE %s: no snapshot after a pulse of run, trying again", $realtime, what);
+    end
+    if (!ok) fail($sformatf("%s: no snapshot after three pulses of run", what));
+  endtask
+
+  // The report of the last completed map set is whole and carries the detections of that set's image
+  task automatic check_last_report(input string what, output int slot);
+    logic [31:0] map_status;
+    bit          matched;
+    int          model;
+    real         start;
+    slot = -1;
+    read_register(MAP_STATUS_REG, map_status);
+    if (!map_status[0]) begin
+      fail($sformatf("%s: MAP_STATUS %h shows no completed map set", what, map_status));
+      return;
+    end
+    start = $realtime;
+    while (report_slot(map_status[31:16]) < 0 && $realtime - start < 3_000_000.0) #10_000;
+    slot = report_slot(map_status[31:16]);
+    if (slot < 0) begin
+      fail($sformatf("%s: no report of snapshot %0d within 3 ms", what, map_status[31:16]));
+      return;
+    end
+    agent_write(CONTROL_REG, control | HOLD);
+    check_held_set(what, matched);
+    agent_write(CONTROL_REG, control & ~HOLD);
+    if (!matched) return;
+    if (held_seq != map_status[31:16]) begin
+      fail($sformatf("%s: the held map set is snapshot %0d, the last completed was %0d", what, held_seq,
+                     map_status[31:16]));
+      return;
+    end
+    model = detection_case(held_case);
+    if (model < 0) begin
+      fail($sformatf("%s: no model detections for %s at threshold %0d", what, case_name[held_case], report_threshold));
+      return;
+    end
+    if (host.report_flags[slot] != ((case_detections[model] == 0) ? 8'h02 : 8'h00) ||
+        host.report_generation[slot] != held_generation || !report_fits(slot, model, 1)) begin
+      fail($sformatf("%s: report of snapshot %0d differs from the detections of %s (generation %0d)", what,
+                     held_seq, case_name[model], held_generation));
+      show_report(slot, model);
+      return;
+    end
+    $display("[%t] %s: report of snapshot %0d, %0d records in %0d bytes and %0d fragment(s), matches %s", $realtime,
+             what, held_seq, host.report_count[slot], host.report_bytes[slot], host.report_pieces[slot],
+             case_name[model]);
+  endtask
+
+  task automatic scenario_report();
+    bit          ok;
+    int          slot;
+    int          received;
+    logic [31:0] value, drops, sent, drops_after, sent_after, taken, snapshots;
+    logic [31:0] low_threshold;
+    logic [31:0] destination [3];
+    logic [31:0] destination_address [3];
+    real         start;
+    string       what;
+    low_threshold = case_threshold[cases - 1];
+    if (cases < 4 || case_detections[0] < 0 || case_detections[1] < 0 || low_threshold == case_threshold[0]) begin
+      fail("report needs both slot images and their detections at a second threshold");
+      return;
+    end
+    bring_up(ok);
+    if (!ok) return;
+    report_threshold = case_threshold[0];
+    report_delay     = case_delay[0];
+    read_register(GENERATION_REG, value);
+    report_generation = value[7:0];
+
+    // Destination first, REPORT_PORT still 0
+    destination         = '{{16'h0, host.report_mac[47:32]}, host.report_mac[31:0], host.report_ip};
+    destination_address = '{REPORT_MAC_HIGH_REG, REPORT_MAC_LOW_REG, REPORT_IP_REG};
+    for (int k = 0; k < 3; k++) agent_write(destination_address[k], destination[k]);
+    for (int k = 0; k < 3; k++) expect_register(destination_address[k], destination[k], "report destination");
+    expect_register(REPORT_PORT_REG, 32'h0, "REPORT_PORT after reset");
+
+    // Nothing is sent while REPORT_PORT is 0, and every reported snapshot counts as dropped
+    report_checking = 1;
+    report_phase    = "REPORT_PORT 0";
+    read_register(REPORT_DROPS_REG, drops);
+    #150_000;
+    read_register(REPORT_DROPS_REG, drops_after);
+    read_register(REPORTS_SENT_REG, sent_after);
+    $display("[%t] REPORT_PORT 0: REPORT_DROPS %0d to %0d, REPORTS_SENT %0d, %0d report frames", $realtime, drops,
+             drops_after, sent_after, host.report_frames);
+    if (sent_after != 0 || host.report_frames != 0)
+      fail($sformatf("REPORT_PORT 0: REPORTS_SENT reads %0d and %0d report frames arrived", sent_after,
+                     host.report_frames));
+    if (drops_after <= drops) fail($sformatf("REPORT_PORT 0: REPORT_DROPS stayed at %0d over 150 us", drops_after));
+
+    // Reports of back-to-back snapshots, then whole reports at the two thresholds
+    host.report_open = 1;
+    value = {16'h0, host.report_port};
+    agent_write(REPORT_PORT_REG, value);
+    expect_register(REPORT_PORT_REG, value, "REPORT_PORT");
+    for (int round = 0; round < two; round++) begin
+      received = host.reports_received;
+      read_register(REPORT_DROPS_REG, drops);
+      read_register(REPORTS_SENT_REG, sent);
+      if (round == 0) begin
+        what = "end of the stream";
+        report_phase = "back-to-back snapshots";
+        #150_000;
+        if (host.reports_received == 0) fail("back-to-back snapshots: no report in 150 us");
+        report_phase = what;
+        stop_arming(what, value);
+      end else begin
+        // At the low threshold a report exceeds one frame and leaves as IPv4 fragments
+        what = "low threshold";
+        report_phase = what;
+        agent_write(THRESHOLD_REG, low_threshold);
+        report_threshold = low_threshold;
+        single_snapshot(what, ok);
+        if (!ok) return;
+      end
+      check_last_report(what, slot);
+      if (round == 1 && slot >= 0 && host.report_pieces[slot] < 2)
+        fail($sformatf("%s: a report of %0d bytes arrived in one frame", what, host.report_bytes[slot]));
+      read_register(REPORT_DROPS_REG, drops_after);
+      read_register(REPORTS_SENT_REG, sent_after);
+      $display("[%t] %s: %0d reports received, %0d incomplete, REPORTS_SENT %0d to %0d, REPORT_DROPS %0d to %0d",
+               $realtime, what, host.reports_received - received, reports_incomplete, sent, sent_after, drops,
+               drops_after);
+      if (sent_after != host.reports_received || (round == 1 && (sent_after != sent + 1 || drops_after != drops)))
+        fail($sformatf("%s: %0d reports received in all, REPORTS_SENT %0d to %0d, REPORT_DROPS %0d to %0d", what,
+                       host.reports_received, sent, sent_after, drops, drops_after));
+    end
+
+    // Two snapshots in a row: a report that is still being sent when the next snapshot's first record
+    // arrives costs that whole snapshot, so each snapshot is either sent or counted as dropped
+    report_phase = "two snapshots";
+    received = host.reports_received;
+    drops    = drops_after;
+    sent     = sent_after;
+    read_register(CORRELATED_REG, taken);
+    read_register(SNAPSHOTS_REG, snapshots);
+    agent_write(CONTROL_REG, control | RUN);
+    start = $realtime;
+    value = snapshots;
+    while (value == snapshots && $realtime - start < 200_000.0) read_register(SNAPSHOTS_REG, value);
+    if (value == snapshots) fail("two snapshots: no snapshot accepted within 200 us of setting run");
+    stop_arming("two snapshots", value);
+    taken = value - taken;
+    start = $realtime;
+    value = drops;
+    while (host.reports_received - received + value - drops != taken && $realtime - start < 3_000_000.0) begin
+      #20_000;
+      read_register(REPORT_DROPS_REG, value);
+    end
+    #20_000;
+    read_register(REPORT_DROPS_REG, drops_after);
+    read_register(REPORTS_SENT_REG, sent_after);
+    $display("[%t] two snapshots: %0d map sets, %0d reports, REPORT_DROPS %0d to %0d, REPORTS_SENT %0d to %0d",
+             $realtime, taken, host.reports_received - received, drops, drops_after, sent, sent_after);
+    if (host.reports_received - received + drops_after - drops != taken || sent_after != host.reports_received)
+      fail($sformatf("two snapshots: %0d map sets gave %0d reports and %0d drops, REPORTS_SENT %0d, %0d received",
+                     taken, host.reports_received - received, drops_after - drops, sent_after, host.reports_received));
+    #10_000;
+    if (reports_checked != host.reports_received)
+      fail($sformatf("%0d of %0d reports checked", reports_checked, host.reports_received));
+  endtask
+
+  // Requests that the card must refuse, with their status
+  localparam int REFUSALS = 14;
+
+  typedef struct {
+    logic [7:0]  op;
+    int          count;
+    logic [31:0] address;
+    int          words;
+    logic [7:0]  status;
+    string       what;
+  } refusal_t;
+
+  refusal_t refusals [REFUSALS] = '{
+    '{8'd4, 1,   ID_REG,        0, 8'd1, "opcode 4"},
+    '{8'd1, 0,   ID_REG,        0, 8'd1, "count 0"},
+    '{8'd1, 129, ID_REG,        0, 8'd1, "count 129"},
+    '{8'd1, 1,   ID_REG,        1, 8'd1, "read with a data word"},
+    '{8'd3, 1,   32'd0,         1, 8'd1, "map read with a data word"},
+    '{8'd2, 2,   START_REG,     1, 8'd1, "write of 2 words with 1 word of data"},
+    '{8'd1, 1,   32'h2,         0, 8'd2, "read at an unaligned address"},
+    '{8'd1, 2,   32'hFFFF_FFFC, 0, 8'd2, "read past the end of the address space"},
+    '{8'd1, 1,   32'h3C,        0, 8'd2, "read of an undefined register"},
+    '{8'd1, 3,   REPORT_IP_REG, 0, 8'd2, "read running into an undefined register"},
+    '{8'd2, 1,   ID_REG,        1, 8'd2, "write to ID"},
+    '{8'd3, 2,   32'd16383,     0, 8'd2, "map read past word 16,383"},
+    '{8'd1, 1,   32'h101C,      0, 8'd2, "read of an undefined clk_corr register"},
+    '{8'd2, 1,   SNAPSHOTS_REG, 1, 8'd2, "write to SNAPSHOTS"}
+  };
+
+  // Frames that the card must drop unanswered: fault of the PHY model and the register that counts it
+  localparam int DAMAGED = 6;
+
+  typedef struct {
+    int          fault;
+    logic [31:0] counter;
+    string       what;
+  } damaged_t;
+
+  damaged_t damaged [DAMAGED] = '{
+    '{6, RX_FCS_REG,      "request with a bad FCS"},
+    '{1, RX_CHECKSUM_REG, "request with a bad IPv4 header checksum"},
+    '{2, RX_CHECKSUM_REG, "request with a bad UDP checksum"},
+    '{3, RX_LENGTH_REG,   "request whose UDP length disagrees with IPv4"},
+    '{5, RX_LENGTH_REG,   "request padded to a frame of 1,546 bytes"},
+    '{4, RX_DROPPED_REG,  "request to UDP port 19793"}
+  };
+
+  // ARP, ICMP echo, refused requests, damaged frames and new card addresses, with the links idle
+  task automatic scenario_protocol();
+    bit          ok, found;
+    int          replies;
+    int          steps;
+    logic [31:0] value, count, frames, frames_after;
+    logic [15:0] seq;
+    logic [31:0] address_value [3];
+    logic [31:0] address_register [3];
+    start_card(ok);
+    if (!ok) return;
+
+    // ARP requests, broadcast and to the card's MAC, then one for another address
+    steps = 3;
+    for (int k = 0; k < steps; k++) begin
+      replies = host.arp_replies;
+      read_register(RX_DROPPED_REG, count);
+      host.send_arp_request((k == 2) ? 32'hC0A8_3209 : host.card_ip, k != 1);
+      #20_000;
+      read_register(RX_DROPPED_REG, value);
+      if (host.arp_replies != replies + ((k == 2) ? 0 : 1) || value != count + ((k == 2) ? 1 : 0))
+        fail($sformatf("ARP request %0d: %0d replies, RX_DROPPED %0d to %0d", k, host.arp_replies - replies, count,
+                       value));
+      else $display("[%t] ARP request %0d answered as expected", $realtime, k);
+    end
+
+    // ICMP echo with 56 and 33 bytes of data, then one with a bad checksum
+    for (int k = 0; k < steps; k++) begin
+      replies = host.echo_replies;
+      read_register(RX_CHECKSUM_REG, count);
+      host.send_echo_request(16'h1234 + 16'(k), 16'(k + 1), (k == 1) ? 33 : 56, k == 2);
+      #20_000;
+      read_register(RX_CHECKSUM_REG, value);
+      if (host.echo_replies != replies + ((k == 2) ? 0 : 1) || value != count + ((k == 2) ? 1 : 0))
+        fail($sformatf("ICMP echo request %0d: %0d replies, RX_CHECKSUM_ERRORS %0d to %0d", k,
+                       host.echo_replies - replies, count, value));
+      else $display("[%t] ICMP echo request %0d answered as expected", $realtime, k);
+    end
+
+    // Refused requests, answered with their status and no data
+    for (int k = 0; k < REFUSALS; k++) begin
+      host.claim();
+      for (int w = 0; w < 128; w++) host.write_data[w] = 32'h5A5A_0000 + w;
+      host.raw_words = refusals[k].words;
+      host.send_claimed(refusals[k].op, refusals[k].count, refusals[k].address, seq);
+      host.wait_response(seq, host.timeout_ns, found);
+      if (!found) fail($sformatf("%s: no response", refusals[k].what));
+      else if (host.last_status != refusals[k].status)
+        fail($sformatf("%s: answered with status %0d, expected %0d", refusals[k].what, host.last_status,
+                       refusals[k].status));
+      else $display("[%t] %s: refused with status %0d", $realtime, refusals[k].what, refusals[k].status);
+    end
+    expect_register(ID_REG, 32'h5049_4D43, "ID after a refused write");
+    expect_register(START_REG, 32'd64, "START_OFFSET after a malformed write");
+
+    // Damaged frames: unanswered, counted once, and not counted in RX_FRAMES, which counts each read itself
+    for (int k = 0; k < DAMAGED; k++) begin
+      read_register(damaged[k].counter, count);
+      read_register(RX_FRAMES_REG, frames);
+      host.claim();
+      host.frame_fault = damaged[k].fault;
+      host.send_claimed(8'd1, 1, ID_REG, seq);
+      host.wait_response(seq, 20_000.0, found);
+      read_register(damaged[k].counter, value);
+      read_register(RX_FRAMES_REG, frames_after);
+      if (found || value != count + 1 || frames_after != frames + 2)
+        fail($sformatf("%s: answered %0d, register %h went from %0d to %0d, RX_FRAMES from %0d to %0d",
+                       damaged[k].what, found, damaged[k].counter, count, value, frames, frames_after));
+      else $display("[%t] %s: dropped and counted in register %h", $realtime, damaged[k].what, damaged[k].counter);
+    end
+
+    // New card addresses: each write's response leaves from the old ones, later traffic uses the new ones
+    address_register = '{IP_ADDRESS_REG, MAC_LOW_REG, MAC_HIGH_REG};
+    address_value    = '{32'hC0A8_320C, 32'h5049_4D0C, 32'h0000_0206};
+    for (int round = 0; round < two; round++) begin
+      for (int k = 0; k < steps; k++) begin
+        agent_write(address_register[k], address_value[k]);
+        if (k == 0) host.card_ip = address_value[k];
+        if (k == 1) host.card_mac[31:0] = address_value[k];
+        if (k == 2) host.card_mac[47:32] = address_value[k][15:0];
+      end
+      expect_register(ID_REG, 32'h5049_4D43, "ID at the new addresses");
+      replies = host.arp_replies;
+      host.send_arp_request(host.card_ip, 1);
+      #20_000;
+      if (host.arp_replies != replies + 1) fail($sformatf("ARP request for %h went unanswered", host.card_ip));
+      $display("[%t] card at %h, %h", $realtime, host.card_mac, host.card_ip);
+
+      // The old addresses no longer answer
+      if (round == 0) begin
+        host.card_mac = 48'h0200_5049_4D01;
+        host.card_ip  = 32'hC0A8_3202;
+        host.send_request(8'd1, 1, ID_REG, seq);
+        host.wait_response(seq, 20_000.0, found);
+        if (found) fail("a request to the old addresses was answered");
+        host.card_mac = 48'h0206_5049_4D0C;
+        host.card_ip  = 32'hC0A8_320C;
+        address_value = '{32'hC0A8_3202, 32'h5049_4D01, 32'h0000_0200};
+      end
+    end
   endtask

@@ -61,12 +61,41 @@ module udp_host (
   int frames_seen = 0;
   logic [15:0] ip_id = 16'h100;
 
+  // Report stream destination as written to the card, and the datagrams received from it
+  localparam int REPORTS     = 64;
+  localparam int MAX_RECORDS = 128;
+
+  bit          report_open = 0;
+  logic [47:0] report_mac  = 48'h02_00_00_00_00_03;
+  logic [31:0] report_ip   = 32'hC0A8_3203;
+  logic [15:0] report_port = 16'd40100;
+
+  int           reports_received = 0;
+  int           report_frames    = 0;
+  logic [15:0]  report_seq        [REPORTS];
+  logic [7:0]   report_generation [REPORTS];
+  logic [7:0]   report_flags      [REPORTS];
+  int           report_count      [REPORTS];
+  int           report_pieces     [REPORTS];
+  int           report_bytes      [REPORTS];
+  logic [179:0] report_record     [REPORTS][MAX_RECORDS];
+
   // Build a whole Ethernet, IPv4 and UDP frame in the port's stage
-  logic [7:0] payload [1100];
+  logic [7:0] payload [1600];
+
+  // Fault of the next frame: 1 IPv4 header checksum, 2 UDP checksum, 3 UDP length two bytes too long, 4 port 19793,
+  // 5 payload padded to 1,500 bytes, 6 FCS
+  int frame_fault = 0;
 
   task automatic send_udp(input int length, input logic [15:0] destination_port);
     int          total;
     logic [31:0] sum;
+    if (frame_fault == 4) destination_port++;
+    if (frame_fault == 5) begin
+      for (int i = length; i < 1500; i++) payload[i] = 8'h00;
+      length = 1500;
+    end
+    if (frame_fault == 6) port.corrupt_next_fcs = 1;
     total = 20 + 8 + length;
     for (int i = 0; i < 6; i++) port.stage[i]     = card_mac[8*(5-i) +: 8];
     for (int i = 0; i < 6; i++) port.stage[6 + i] = host_mac[8*(5-i) +: 8];
@@ -94,7 +123,7 @@ module udp_host (
     sum = (sum & 32'hFFFF) + (sum >> 16);
     sum = (sum & 32'hFFFF) + (sum >> 16);
     port.stage[24] = ~sum[15:8];
-    port.stage[25] = ~sum[7:0];
+    port.stage[25] = ~sum[7:0] ^ ((frame_fault == 1) ? 8'h01 : 8'h00);
 
     // UDP header and payload, checksum over the pseudo-header
     port.stage[34] = host_port[15:8];
@@ -114,11 +143,17 @@ module udp_host (
     if (sum[15:0] == 16'hFFFF) sum = 0;
     port.stage[40] = ~sum[15:8];
     port.stage[41] = ~sum[7:0];
+    if (frame_fault == 2) port.stage[41] ^= ({port.stage[40], port.stage[41] ^ 8'h10} == 16'h0) ? 8'h20 : 8'h10;
+    if (frame_fault == 3) port.stage[39] = port.stage[39] + 8'd2;
+    frame_fault = 0;
     port.send_staged(42 + length);
   endtask
 
   // Queue one register protocol request; data words come from write_data
   logic [31:0] write_data [128];
+
+  // Data words of the next request when they must not follow its opcode and count
+  int raw_words = -1;
 
   task automatic queue_request(input logic [7:0] op, input int count, input logic [31:0] address,
                                output logic [15:0] seq);
@@ -132,11 +167,13 @@ module udp_host (
     payload[3] = 8'(count);
     for (int i = 0; i < 4; i++) payload[4 + i] = address[8*(3-i) +: 8];
     length = 8;
-    if (op == 8'd2) begin
-      for (int w = 0; w < count; w++)
+    if (op == 8'd2 || raw_words >= 0) begin
+      if (raw_words >= 0) length = 8 + 4 * raw_words;
+      else                length = 8 + 4 * count;
+      for (int w = 0; w < (length - 8) / 4; w++)
         for (int i = 0; i < 4; i++) payload[8 + 4*w + i] = write_data[w][8*(3-i) +: 8];
-      length = 8 + 4 * count;
     end
+    raw_words = -1;
     request_op[seq]      = op;
     request_address[seq] = address;
     request_count[seq]   = 8'(count);
@@ -288,6 +325,102 @@ module udp_host (
     port.send_staged(42);
   endtask
 
+  // ARP request from the host, broadcast or to the card's MAC
+  int arp_replies = 0;
+
+  task automatic send_arp_request(input logic [31:0] target_ip, input bit broadcast);
+    for (int i = 0; i < 6; i++) port.stage[i]     = broadcast ? 8'hFF : card_mac[8*(5-i) +: 8];
+    for (int i = 0; i < 6; i++) port.stage[6 + i] = host_mac[8*(5-i) +: 8];
+    port.stage[12] = 8'h08; port.stage[13] = 8'h06;
+    port.stage[14] = 8'h00; port.stage[15] = 8'h01;
+    port.stage[16] = 8'h08; port.stage[17] = 8'h00;
+    port.stage[18] = 8'd6;  port.stage[19] = 8'd4;
+    port.stage[20] = 8'h00; port.stage[21] = 8'h01;
+    for (int i = 0; i < 6; i++) port.stage[22 + i] = host_mac[8*(5-i) +: 8];
+    for (int i = 0; i < 4; i++) port.stage[28 + i] = host_ip[8*(3-i) +: 8];
+    for (int i = 0; i < 6; i++) port.stage[32 + i] = 8'h00;
+    for (int i = 0; i < 4; i++) port.stage[38 + i] = target_ip[8*(3-i) +: 8];
+    port.send_staged(42);
+  endtask
+
+  // ICMP echo request; the reply must return identifier, sequence number and data
+  int          echo_replies = 0;
+  logic [15:0] echo_identifier;
+  logic [15:0] echo_number;
+  int          echo_length;
+  logic [7:0]  echo_data [1024];
+
+  task automatic send_echo_request(input logic [15:0] identifier, input logic [15:0] number, input int length,
+                                   input bit bad_checksum);
+    int          total;
+    logic [31:0] sum;
+    total = 20 + 8 + length;
+    echo_identifier = identifier;
+    echo_number     = number;
+    echo_length     = length;
+    for (int i = 0; i < 6; i++) port.stage[i]     = card_mac[8*(5-i) +: 8];
+    for (int i = 0; i < 6; i++) port.stage[6 + i] = host_mac[8*(5-i) +: 8];
+    port.stage[12] = 8'h08; port.stage[13] = 8'h00;
+    port.stage[14] = 8'h45; port.stage[15] = 8'h00;
+    port.stage[16] = total[15:8]; port.stage[17] = total[7:0];
+    port.stage[18] = ip_id[15:8]; port.stage[19] = ip_id[7:0];
+    ip_id++;
+    port.stage[20] = 8'h00; port.stage[21] = 8'h00;
+    port.stage[22] = 8'd64; port.stage[23] = 8'd1;
+    port.stage[24] = 8'h00; port.stage[25] = 8'h00;
+    for (int i = 0; i < 4; i++) port.stage[26 + i] = host_ip[8*(3-i) +: 8];
+    for (int i = 0; i < 4; i++) port.stage[30 + i] = card_ip[8*(3-i) +: 8];
+    sum = 0;
+    for (int i = 14; i < 34; i += 2) sum += {port.stage[i], port.stage[i+1]};
+    sum = (sum & 32'hFFFF) + (sum >> 16);
+    sum = (sum & 32'hFFFF) + (sum >> 16);
+    port.stage[24] = ~sum[15:8];
+    port.stage[25] = ~sum[7:0];
+
+    // Echo request: type 8, code 0, checksum over the whole message
+    port.stage[34] = 8'd8; port.stage[35] = 8'd0;
+    port.stage[36] = 8'h00; port.stage[37] = 8'h00;
+    port.stage[38] = identifier[15:8]; port.stage[39] = identifier[7:0];
+    port.stage[40] = number[15:8]; port.stage[41] = number[7:0];
+    for (int i = 0; i < length; i++) begin
+      echo_data[i] = 8'(identifier + 16'(7 * i));
+      port.stage[42 + i] = echo_data[i];
+    end
+    sum = 0;
+    for (int i = 34; i < 42 + length; i += 2) sum += {port.stage[i], (i + 1 < 42 + length) ? port.stage[i+1] : 8'h00};
+    sum = (sum & 32'hFFFF) + (sum >> 16);
+    sum = (sum & 32'hFFFF) + (sum >> 16);
+    port.stage[36] = ~sum[15:8];
+    port.stage[37] = ~sum[7:0] ^ (bad_checksum ? 8'h04 : 8'h00);
+    port.send_staged(42 + length);
+  endtask
+
+  // Echo reply: type 0, code 0, a good checksum, and the request's identifier, number and data
+  task automatic parse_echo_reply(input int base, input int length);
+    logic [31:0] sum;
+    echo_replies++;
+    sum = 0;
+    for (int i = base; i < base + length; i += 2) sum += {rx[i], (i + 1 < base + length) ? rx[i+1] : 8'h00};
+    sum = (sum & 32'hFFFF) + (sum >> 16);
+    sum = (sum & 32'hFFFF) + (sum >> 16);
+    if (rx[base] != 8'd0 || rx[base+1] != 8'd0 || sum[15:0] != 16'hFFFF) begin
+      fail($sformatf("host: ICMP reply of type %0d, code %0d, checksum sum %h", rx[base], rx[base+1], sum[15:0]));
+      return;
+    end
+    if ({rx[base+4], rx[base+5]} != echo_identifier || {rx[base+6], rx[base+7]} != echo_number ||
+        length != 8 + echo_length) begin
+      fail($sformatf("host: echo reply %h/%0d with %0d data bytes, request was %h/%0d with %0d",
+                     {rx[base+4], rx[base+5]}, {rx[base+6], rx[base+7]}, length - 8, echo_identifier, echo_number,
+                     echo_length));
+      return;
+    end
+    for (int i = 0; i < echo_length; i++)
+      if (rx[base + 8 + i] !== echo_data[i]) begin
+        fail($sformatf("host: echo reply data byte %0d is %h, request had %h", i, rx[base + 8 + i], echo_data[i]));
+        return;
+      end
+  endtask
+
   function automatic logic [47:0] mac_at(int offset);
     return {rx[offset], rx[offset+1], rx[offset+2], rx[offset+3], rx[offset+4], rx[offset+5]};
   endfunction
@@ -295,6 +428,128 @@ module udp_host (
   function automatic logic [31:0] word_at(int offset);
     return {rx[offset], rx[offset+1], rx[offset+2], rx[offset+3]};
   endfunction
+
+  // Report datagrams, reassembled one at a time from fragments sent in order
+  logic [7:0]  datagram [3200];
+  int          datagram_length = 0;
+  int          datagram_pieces = 0;
+  bit          datagram_open   = 0;
+  logic [15:0] datagram_id;
+
+  task automatic parse_report_frame();
+    int          total;
+    int          piece;
+    int          offset;
+    bit          more;
+    logic [31:0] sum;
+    report_frames++;
+    if (!report_open) begin
+      fail($sformatf("host: report frame to %h, %h while REPORT_PORT is 0", mac_at(0), word_at(30)));
+      return;
+    end
+    if (mac_at(0) !== report_mac) begin
+      fail($sformatf("host: report frame to MAC %h, REPORT_MAC is %h", mac_at(0), report_mac));
+      return;
+    end
+
+    // IPv4 header, with the frame padded only up to the minimum
+    total = {rx[16], rx[17]};
+    if (rx[14] != 8'h45 || total < 28 || rx_length != ((14 + total < 60) ? 60 : 14 + total)) begin
+      fail($sformatf("host: report frame of %0d bytes with IPv4 version and length %h, total length %0d", rx_length,
+                     rx[14], total));
+      return;
+    end
+    sum = 0;
+    for (int i = 14; i < 34; i += 2) sum += {rx[i], rx[i+1]};
+    sum = (sum & 32'hFFFF) + (sum >> 16);
+    sum = (sum & 32'hFFFF) + (sum >> 16);
+    if (sum[15:0] != 16'hFFFF) begin
+      fail($sformatf("host: report frame with a wrong IPv4 header checksum (sum %h)", sum[15:0]));
+      return;
+    end
+    if (rx[23] != 8'd17 || word_at(26) !== card_ip || word_at(30) !== report_ip) begin
+      fail($sformatf("host: report frame of protocol %0d from %h to %h, expected UDP from %h to %h", rx[23],
+                     word_at(26), word_at(30), card_ip, report_ip));
+      return;
+    end
+
+    // Fragment fields
+    more   = rx[20][5];
+    offset = 8 * int'({rx[20][4:0], rx[21]});
+    piece  = total - 20;
+    if (rx[20][7] || piece > 1480 || (more && piece % 8 != 0) || offset + piece > 3200) begin
+      fail($sformatf("host: report fragment with flags %b, offset %0d and %0d bytes", rx[20][7:5], offset, piece));
+      datagram_open = 0;
+      return;
+    end
+    if (offset == 0) begin
+      if (datagram_open) fail($sformatf("host: report datagram %h ended after %0d bytes", datagram_id, datagram_length));
+      datagram_open   = 1;
+      datagram_id     = {rx[18], rx[19]};
+      datagram_length = 0;
+      datagram_pieces = 0;
+    end else if (!datagram_open || {rx[18], rx[19]} != datagram_id || offset != datagram_length) begin
+      fail($sformatf("host: report fragment %h at offset %0d, expected %h at %0d", {rx[18], rx[19]}, offset,
+                     datagram_id, datagram_length));
+      datagram_open = 0;
+      return;
+    end
+    for (int i = 0; i < piece; i++) datagram[offset + i] = rx[34 + i];
+    datagram_length = offset + piece;
+    datagram_pieces++;
+    if (!more) begin
+      datagram_open = 0;
+      finish_report();
+    end
+  endtask
+
+  task automatic finish_report();
+    int          count;
+    int          slot;
+    logic [7:0]  flags;
+    logic [191:0] record;
+
+    // UDP header: port 19792 to REPORT_PORT, checksum 0
+    if (datagram_length < 16 || {datagram[4], datagram[5]} != 16'(datagram_length)) begin
+      fail($sformatf("host: report datagram of %0d bytes with UDP length %0d", datagram_length,
+                     {datagram[4], datagram[5]}));
+      return;
+    end
+    if ({datagram[0], datagram[1]} != CARD_PORT || {datagram[2], datagram[3]} != report_port ||
+        {datagram[6], datagram[7]} != 16'h0000) begin
+      fail($sformatf("host: report from port %0d to %0d with checksum %h, expected %0d to %0d with 0",
+                     {datagram[0], datagram[1]}, {datagram[2], datagram[3]}, {datagram[6], datagram[7]}, CARD_PORT,
+                     report_port));
+      return;
+    end
+
+    // Report header and records
+    flags = datagram[11];
+    count = datagram[12];
+    if (datagram_length != 16 + 24 * count || count > MAX_RECORDS || {datagram[13], datagram[14], datagram[15]} != 0 ||
+        flags[7:2] != 0 || flags[1] != (count == 0)) begin
+      fail($sformatf("host: report of %0d bytes with %0d records, flags %b, bytes 5 to 7 %h", datagram_length - 8,
+                     count, flags, {datagram[13], datagram[14], datagram[15]}));
+      return;
+    end
+    if ((datagram_length > 1480) != (datagram_pieces > 1)) begin
+      fail($sformatf("host: report datagram of %0d bytes sent in %0d fragments", datagram_length, datagram_pieces));
+      return;
+    end
+    slot = reports_received % REPORTS;
+    for (int r = 0; r < count; r++) begin
+      for (int i = 0; i < 24; i++) record[8*(23-i) +: 8] = datagram[16 + 24*r + i];
+      if (record[191:180] != 0) fail($sformatf("host: report record %0d has %h in its 12 top bits", r, record[191:180]));
+      report_record[slot][r] = record[179:0];
+    end
+    report_seq[slot]        = {datagram[8], datagram[9]};
+    report_generation[slot] = datagram[10];
+    report_flags[slot]      = flags;
+    report_count[slot]      = count;
+    report_pieces[slot]     = datagram_pieces;
+    report_bytes[slot]      = datagram_length - 8;
+    reports_received++;
+  endtask
 
   task automatic parse_frame(input real arrival);
     logic [15:0] ethertype;
@@ -329,6 +584,12 @@ module udp_host (
       if ({rx[20], rx[21]} == 16'h0001 && word_at(38) == host_ip) begin
         arp_requests++;
         send_arp_reply(mac_at(22), word_at(28));
+      end else if ({rx[20], rx[21]} == 16'h0002) begin
+        arp_replies++;
+        if (mac_at(0) !== host_mac || mac_at(22) !== card_mac || word_at(28) !== card_ip || mac_at(32) !== host_mac ||
+            word_at(38) !== host_ip)
+          fail($sformatf("host: ARP reply to %h says %h is at %h, for %h at %h", mac_at(0), word_at(28), mac_at(22),
+                         word_at(38), mac_at(32)));
       end else begin
         other_frames++;
       end
@@ -339,8 +600,11 @@ module udp_host (
       note($sformatf("host: frame with ethertype %h ignored", ethertype));
       return;
     end
-    if (mac_at(0) !== host_mac) begin
-      fail($sformatf("host: IPv4 frame to MAC %h", mac_at(0)));
+
+    // Report frames: another destination, a fragment, or UDP to another port
+    if (mac_at(0) !== host_mac || word_at(30) !== host_ip || ({rx[20], rx[21]} & 16'h3FFF) != 0 ||
+        (rx[23] == 8'd17 && {rx[36], rx[37]} != host_port)) begin
+      parse_report_frame();
       return;
     end
 
@@ -360,12 +624,16 @@ module udp_host (
       fail($sformatf("host: IPv4 header checksum wrong (sum %h)", sum[15:0]));
       return;
     end
-    if (({rx[20], rx[21]} & 16'h3FFF) != 0) begin
-      fail("host: fragmented IPv4 frame");
+    if (({rx[20], rx[21]} & 16'hBFFF) != 16'h0000 || !rx[20][6]) begin
+      fail($sformatf("host: reply with flags and fragment offset %h, expected don't-fragment alone", {rx[20], rx[21]}));
       return;
     end
     if (word_at(26) !== card_ip || word_at(30) !== host_ip) begin
       fail($sformatf("host: IPv4 frame from %h to %h", word_at(26), word_at(30)));
+      return;
+    end
+    if (rx[23] == 8'd1) begin
+      parse_echo_reply(14 + header, total - header);
       return;
     end
     if (rx[23] != 8'd17) begin
@@ -428,6 +696,10 @@ module udp_host (
       return;
     end
     words = 0;
+    if (rx[base+3] != 8'd0 && payload_length != 8) begin
+      fail($sformatf("host: seq %0d answered with status %0d and %0d bytes of data", seq, rx[base+3], payload_length - 8));
+      return;
+    end
     if (rx[base+3] == 8'd0) begin
       case (request_op[seq])
         8'd1: words = request_count[seq];

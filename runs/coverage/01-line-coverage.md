@@ -181,3 +181,72 @@ round up, an unparsed line, an annotation that differs from its source, a
 disagreement with Verilator's total, a missing summary, an empty annotation,
 an empty or pointless `.dat`, a point of another coverage type, and an RTL
 file with procedural code but no point.
+
+## Second run: report stream and host protocol
+
+The second run measured the working tree of commit 6660a28 with two
+scenarios added to the CI set of the top-level testbench. `report` sets the
+report destination registers and checks every report datagram against the
+model's `detections.hex`, first for back-to-back snapshots, then for the
+last map set of the stream and for one snapshot at PEAK_THRESHOLD 16, whose
+124 records leave as three IPv4 fragments. `protocol` sends ARP requests,
+ICMP echo requests, 14 requests that must be refused and 6 damaged or
+misdirected frames, and moves the card to new MAC and IP addresses. The
+top-level testbench's README lists what each check asserts. `make coverage`
+ran the eleven scenarios with seed 1, and every one passed. The run took
+701 s, of which 369 s went to the build on 4 threads.
+
+The RTL changed between c1be46c and 6660a28, and it now has 3,007 counted
+lines. To separate the two changes, the data of this run was merged again
+for subsets of the scenarios with `flow/coverage.sh --data`. The nine
+scenarios of the first run give 2,656 lines on this RTL.
+
+| Scenarios merged | Covered lines | Share |
+|---|---|---|
+| First run, RTL of c1be46c, nine scenarios | 2,653 of 3,004 | 88.3% |
+| Nine scenarios of the first run | 2,656 of 3,007 | 88.3% |
+| Those and `report` | 2,724 of 3,007 | 90.5% |
+| Those and `protocol` | 2,697 of 3,007 | 89.6% |
+| All eleven | 2,765 of 3,007 | 91.9% |
+| Target | 2,707 of 3,007 | 90% |
+
+```
+line coverage of rtl/: 2765 of 3007 lines with every point hit, 91.9% (target 90%)
+coverage: PASS
+```
+
+`report` alone meets the target, with 17 lines to spare. Its 68 lines are
+in `report_sender.sv` (34: taking the destination, framing and fragmenting,
+and the drop of a snapshot that arrives while a report is being sent),
+`peak_map.sv` (16: the sidelobe mask test against an accepted peak, which
+rejected 24 candidates), `eth_tx.sv` (8), `host_regs.sv` (5),
+`host_port.sv` (3) and `peak_unit.sv` (2). `protocol` adds 41 lines in
+`eth_rx.sv`, `host_regs.sv`, `host_engine.sv`, `eth_tx.sv`,
+`correlator.sv` and `cbus_bridge.sv`. Because the margin of `report` alone
+is small, both scenarios were kept.
+
+| Unit | Lines | Covered | Share |
+|---|---|---|---|
+| capture | 324 | 311 | 95.9% |
+| corr | 356 | 345 | 96.9% |
+| gen | 466 | 331 | 71.0% |
+| host | 1,105 | 1,045 | 94.5% |
+| lib | 73 | 73 | 100.0% |
+| link | 163 | 159 | 97.5% |
+| peak | 515 | 496 | 96.3% |
+| top | 5 | 5 | 100.0% |
+
+Of the 242 lines still missed, 123 are the functions evaluated at
+elaboration and 18 the `return` arms, as before. MDIO still accounts for
+about 30 (`mdio_master.sv` at 35.8% and the MDIO_COMMAND write), because the
+testbench has no PHY management model. The 7 lines of the report sender's
+drop for more than 128 records cannot be reached from the peak unit, which
+gives at most 128. The rest are the capture, link, RXC monitor and
+correlator cases of the first run's table, a clamped parabola in the peak
+fraction step, a clk_corr time-out during an access, a bad preamble and a
+map read with no readable map set. The interface document does not say
+what that last read returns, so it was left unjudged.
+
+Only seed 1 and the short build were measured. The report and protocol
+scenarios passed on seeds 2 to 5 without coverage. After this run the
+testbench changed only in the message that it prints for a failing report.

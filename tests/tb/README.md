@@ -1,11 +1,13 @@
 # Top-level testbench
 
 The testbench drives the card (`pim_top`) only through its pins and judges it
-only by what the register port returns. Two link drivers send the case's TX
+only by what the host port sends back. Two link drivers send the case's TX
 and RX slots bit by bit on their own forwarded clocks, an RGMII PHY model
-carries UDP register requests to the card and takes its responses, and every
-map set that the testbench holds is read word by word and compared with the
-bit-exact model's `maps.hex`. The design is built with `PIM_SHORT`, so a slot
+carries UDP register requests, ARP requests and pings to the card and takes
+its responses and report datagrams, and every map set that the testbench
+holds is read word by word and compared with the bit-exact model's
+`maps.hex`. Report datagrams are compared record by record with the model's
+`detections.hex`. The design is built with `PIM_SHORT`, so a slot
 is 1,024 TX and 512 RX samples, a snapshot has 64 RX samples and the maps
 have 24 lags.
 
@@ -50,12 +52,13 @@ pins low, because the EHXPLLL model then holds every PLL output low (see
 Results). A run without it shows that fault.
 
 Before the card is built, `make_cases.py` uses the project model to write
-two kinds of extra case to `build/tb/cases/`. It first rebuilds
+three kinds of extra case to `build/tb/cases/`. It first rebuilds
 `short_basic` and stops if the model no longer reproduces the committed case.
 
 | Case | Contents |
 |---|---|
-| `short_alternate` | a second scene with every setting of `short_basic`, so two slot images can alternate |
+| `short_alternate` | a second scene with every setting of `short_basic`, so two slot images can alternate, with its detections |
+| `short_basic_threshold16`, `short_alternate_threshold16` | both images with PEAK_THRESHOLD 16 instead of 640, which gives 124 detections for each image |
 | `short_race_s<S>_l<L>_n<NCO>_norm<N>` | the link data of `short_basic` with start offset 64 or 100, lag offset 0 or 40, NCO offset -3 or +1.5 MHz and NORM_SHIFT 0x1111 or 0x2020 (16 cases) |
 
 `make_cases.py` also checks that the basis window of either image does not
@@ -64,7 +67,8 @@ offset covers the filter span. The race values always include the settings
 of `short_basic`, so every mix of written values has its case. NORM_SHIFT
 0x2020 differs from `short_basic` on every branch. Its shift of 2 often
 saturates the mixers of branches 1 and 3, and at most 6 map words of a
-case saturate.
+case saturate. The low threshold must give more than 60 detections, so that
+a report leaves as IPv4 fragments, and `make_cases.py` stops otherwise.
 
 ## Stimulus
 
@@ -116,6 +120,14 @@ The `all_ones` scenario starts every such variable at all ones
 framer's transmit enable is set, which is the worst case for a missing reset
 edge on any seed.
 
+The report collector sits on the same wire at 02:00:00:00:00:03,
+192.168.50.3 port 40100, and these are the values that the testbench writes
+to REPORT_MAC_HIGH, REPORT_MAC_LOW, REPORT_IP and REPORT_PORT. A frame from
+the card to any other MAC or IP address than the host's, an IPv4 fragment
+and UDP to any other port than 40000 are all taken as report frames. The
+PHY model reassembles the fragments of each datagram in order and keeps the
+last 64 datagrams for the scenario to check.
+
 ## Checks on every response
 
 | Check | Failure |
@@ -126,7 +138,26 @@ edge on any seed.
 | each sequence number is answered once | response delivered twice |
 | every response answers a request | unexpected response |
 | `reg_write`, `reg_read` and `map_read` get status 0 within 200 us | time-out or error status |
+| a nonzero status comes with the 8-byte header alone | error response with data |
+| a reply frame carries the don't-fragment flag and no fragment offset | bad flags |
+| an ARP reply goes to the host's MAC and gives the card's MAC and IP as sender and the host's as target | wrong ARP reply |
+| an ICMP echo reply has type 0, code 0, a good checksum and the identifier, sequence number and data of the request | wrong echo reply |
 | no card output is unknown once the port answers | unknown value |
+
+## Checks on every report datagram
+
+| Check | Failure |
+|---|---|
+| sent only while the testbench holds REPORT_PORT set | report frame while REPORT_PORT is 0 |
+| to REPORT_MAC and REPORT_IP from the card's addresses, UDP from port 19792 to REPORT_PORT with checksum 0 | wrong address, port or checksum |
+| IPv4 header of 20 bytes with a good checksum, frame no longer than its IPv4 length or the minimum | malformed frame |
+| fragments in order under one identification, each at most 1,480 bytes of IP payload, every one but the last a multiple of 8 with more-fragments set | fragment out of order |
+| fragmented exactly when the datagram exceeds 1,480 bytes of IP payload (more than 60 records) | wrong fragmentation |
+| UDP length equals the reassembled size, which is 16 + 24n with n at most 128 | wrong length |
+| bytes 5 to 7, flag bits 7 to 2 and the top 12 bits of every record are zero, and `empty` is set exactly when n is 0 | bad header |
+| the sequence number rises from one report to the next | snapshot out of order |
+| the generation equals TX_GENERATION | wrong generation |
+| without `incomplete`, the records are exactly the detections of one image at the present threshold, in the order of `detections.hex`; with it, some of them in that order | records match no case |
 
 A map set is checked under `CONTROL.map_hold`. The testbench reads
 MAP_STATUS, MAP_META and MAP_LAG_OFFSET, reads all 32 maps of 24 lags at
@@ -150,7 +181,48 @@ the writes that change a value.
 | `pulse_errors` | per link: a bad frame word in 5 consecutive slots just inside the window start, just inside the window end and far outside the guarded range, then a dropped, corrupted, one word late, one word early and moved-into-the-window pulse word | word errors rise by exactly 5; inside the window no snapshot is accepted and DISCARDS rises; outside it snapshots are accepted and DISCARDS stays; after a pulse fault slot lock drops and returns and no snapshot is accepted meanwhile; the next set equals the model |
 | `config_race` | writes START_OFFSET, LAG_OFFSET, NCO_INCREMENT or NORM_SHIFT every 3 to 40 us with values of the race cases while 6 sets (16 with `--long`) are checked, then in 3 rounds at start offset 64 stops arming, changes NORM_SHIFT and resumes arming 45 to 104 TX words ahead of a slot pulse | every held set equals the race case of the settings it reports, TX_GENERATION rises by one in each round, and the first set after each resume reports that generation |
 | `clock_loss` | stops each link clock for 100 us (10 ms with `--long`), once inside a capture window and once right after a snapshot is accepted | ID and SNAPSHOTS answer throughout, the clock-present bit drops within 40 us, the next snapshot is accepted within 1 ms of the first returning edge, one clock loss is counted, the next set equals the model |
+| `report` | sets REPORT_MAC and REPORT_IP and runs 150 us of back-to-back snapshots with REPORT_PORT 0, sets REPORT_PORT for 150 us more, stops arming, then takes one snapshot and two snapshots in a row at PEAK_THRESHOLD 16 | no report frame and REPORTS_SENT 0 while REPORT_PORT is 0, with REPORT_DROPS rising; every datagram passes the checks above; the last report of the stream and the report of the single snapshot are whole, carry the sequence number and generation of the held map set, and hold exactly the detections of its image, the second in at least two fragments; REPORTS_SENT equals the datagrams received, and each of the two snapshots gives one report or one count in REPORT_DROPS |
+| `protocol` | without waiting for the links: ARP requests, ICMP echo requests, refused requests, damaged frames (tables below) and new card addresses | the checks of every response; the card answers at the new MAC and IP addresses, its ARP reply gives them, and a request to the old ones goes unanswered |
 | `rxc_stop` | 6 rounds (20 with `--long`): four writes of INTERNAL_DELAY, an RXC stop of 1 to 30 us between frames, then a write cut by an RXC stop 80 to 480 ns into its frame; the next access follows 20 us after RXC returns | INTERNAL_DELAY always holds the last complete write, the cut write is never answered, no response arrives twice, STATUS[9] is set afterwards |
+
+At the short size the peak unit needs about 0.6 ms for a snapshot, while
+the correlator finishes one about every 26 us, so every report of
+back-to-back snapshots is cut short and carries `incomplete` and no record.
+`report` therefore takes whole reports from paced snapshots. It clears
+`CONTROL.run` and waits until CORRELATED stops moving, or it sends the write
+that sets `run` and the one that clears it back to back, so that exactly one
+snapshot is armed. Two snapshots in a row at the low threshold show the rule
+that a snapshot is dropped whole when its first record arrives while the
+previous report is still being sent. With seed 1 the first of the two
+reports carried 114 records in two fragments and was flagged incomplete,
+and the second snapshot was counted in REPORT_DROPS. A temporary trace of
+the report sender, in an earlier version of the scenario, showed the second
+snapshot's first record arriving 9 us after the first one's last record,
+while the first report needs about 23 us on the wire.
+
+In `protocol` each request below must be answered with its status and no
+data. Each damaged frame must go unanswered and count once in its register,
+and RX_FRAMES must rise only by the two reads that follow it.
+
+| Request | Status |
+|---|---|
+| opcode 4, count 0, count 129, a read or map read with a data word, a write of count 2 with one data word | 1 |
+| read at 0x0002, two words at 0xFFFF_FFFC, a read of 0x003C, three words from 0x0034 (the third is undefined), a write to ID, two map words from word 16,383, a read of 0x101C, a write to SNAPSHOTS | 2 |
+
+| Frame | Register |
+|---|---|
+| request with a bad FCS | RX_FCS_ERRORS |
+| request with a bad IPv4 header checksum or a bad UDP checksum | RX_CHECKSUM_ERRORS |
+| request whose UDP length is two bytes above the IPv4 length | RX_LENGTH_ERRORS |
+| request padded to a 1,546-byte frame | RX_LENGTH_ERRORS |
+| request to UDP port 19793, ARP request for 192.168.50.9 | RX_DROPPED |
+| ICMP echo request with a bad checksum | RX_CHECKSUM_ERRORS |
+
+The ARP requests go out broadcast and to the card's MAC, and the echo
+requests carry 56 and 33 bytes of data. After writing IP_ADDRESS, MAC_LOW and
+MAC_HIGH the testbench talks to 02:06:50:49:4D:0C, 192.168.50.12, checks
+that a request to the old addresses goes unanswered, and writes the defaults
+back.
 
 The TX domain takes new generator settings only while its capture engine
 is idle, so a write at a random time is mostly applied just after a window
@@ -285,6 +357,50 @@ not the design, which uses assignment patterns with member names and
 unpacked array parameters that Icarus rejects (39 messages), so
 `--icarus` fails at the build.
 
+The working tree of commit 6660a28 with `report` and `protocol` added
+passed all 12 scenarios of `bash tests/tb/run.sh` on seed 1, and the binary
+started by hand with the script's arguments passed both new scenarios on
+seeds 2 to 5. Over these seeds the held map sets came from both slot
+images at both thresholds, and the two snapshots in a row gave one report
+and one count in REPORT_DROPS each time. The nine scenarios that were there
+before wrote the same logs as on the tree without the new ones, apart from
+the line number of `$finish` and the wall time.
+
+| Scenario | Simulated (seed 1) | Wall time (seed 1) | Seeds passed |
+|---|---|---|---|
+| `report` | 3,655 us | 51 s | 1 to 5 |
+| `protocol` | 413 us | 6 s | 1 to 5 |
+
+Verilator inlines a task at each of its call sites, so every register
+access used to add a copy of the request and response code to one
+generated file. Reads, and the writes of the two new scenarios, now go
+through one process, which cut that file from 9.6 to 8.0 MB. Run side by
+side on the same machine, the whole of `bash tests/tb/run.sh` took 548 s
+against 537 s for the tree without the new scenarios, because the build
+fell from 343 s to 274 s while the scenarios took 57 s more. Without the
+single process the new scenarios made the file 13.4 MB, and the build took
+521 s against 289 s. After a change to the message of a failing report,
+the tree passed all 12 scenarios again, in 491 s when run by itself.
+
+Each new check was seen to fail once. With `--plusargs
++spoil_detection=5`, which flips the lowest bit of the sixth expected
+record of every case, `report` failed on the whole report at the low
+threshold:
+
+    ERROR low threshold: report of snapshot 15 matches the detections of no case
+    first difference at record 5: card 0110006e40000...c9dc33ef, model 0110006e40000...c9dc33ee
+    ERROR low threshold: report of snapshot 15 differs from the detections of build/tb/cases/short_basic_threshold16 (generation 2)
+
+A copy of the tree with two faults planted in the RTL failed both
+scenarios. The report sender's fragment offset step was set to 184 (1,472
+bytes) instead of 185, and the framer's constant for the echo reply
+checksum to 0x0F7FE instead of 0x0F7FF:
+
+    ERROR host: report fragment 0072 at offset 1472, expected 0072 at 1480
+    ERROR low threshold: no report of snapshot 15 within 3 ms
+    ERROR two snapshots: 2 map sets gave 0 reports and 1 drops, REPORTS_SENT 8, 6 received
+    ERROR host: ICMP reply of type 0, code 0, checksum sum 0001
+
 ## Reading of the contract
 
 The testbench relies on these readings of the interface document, which
@@ -292,7 +408,7 @@ are stated here so that they can be checked against the design.
 
 - The address of an opcode 3 request is the map word index, and the
   response echoes it.
-- A response with a nonzero status may carry no data.
+- A response with a nonzero status carries the 8-byte header alone.
 - The short build places the RX window at `S + N_LAG + L` after the RX
   pulse, as the model does.
 - A snapshot is accepted only if slot lock holds over its whole guarded
@@ -304,6 +420,19 @@ are stated here so that they can be checked against the design.
   The first map set completed after `run` is set again comes from an arm
   made after that write, so it carries the generation of every write
   sent before it.
+- The records of a report follow the order of `detections.hex`, map by map
+  and by rank within a map. A report without `incomplete` holds every
+  detection of its snapshot, and one with it holds some of them, each equal
+  to the model's record.
+- While no more than two snapshots are correlated in a row, the peak unit
+  reports each of them, so each one is either sent or counted once in
+  REPORT_DROPS.
+- Which status a refused request gets (1 or 2) follows the request rules of
+  the host port's own documentation, since the interface document names the
+  statuses but not every case. ARP replies are checked against An Ethernet
+  Address Resolution Protocol (RFC 826) and echo replies against Internet
+  Control Message Protocol (RFC 792), which the interface document does
+  not restate.
 
 ## Limits
 
@@ -325,8 +454,17 @@ are stated here so that they can be checked against the design.
   is never reached. Every race case has a start offset of 64 or more, so
   at least 64 basis samples pass between an update and the first window
   sample. The capture unit testbench drives that guard directly.
-- The MDIO pin has a pull-up and no PHY management model, and the report
-  stream and ICMP are not exercised.
+- The MDIO pin has a pull-up and no PHY management model, so MDIO is not
+  exercised.
+- Reports are checked with INTERNAL_DELAY 0 and lag offset 0 only, the
+  settings of `short_basic`, at PEAK_THRESHOLD 640 and 16.
+- The drop of a snapshot whose first record arrives while the previous
+  report is still being sent is checked only as a count, because the
+  testbench cannot see when a record reaches the host port. The drop of a
+  snapshot with more than 128 records cannot be reached, since the peak
+  unit gives at most four records for each of the 32 maps.
+- The interface document does not say what a map read returns while no map
+  set is readable, so that case is not judged.
 - Only the four domain reset synchronizers are raised at power-on. Resets
   made by flip-flops or by other synchronizers (the receive FIFO and
   detection FIFO resets, the capture engine aborts) can still start at 1
