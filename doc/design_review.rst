@@ -406,11 +406,14 @@ Found during implementation
        link clocks sit near 70 MHz on five seeds, and router2's overuse
        stops falling near 4,300 wires.
      - serious
-     - Fixed in part. ``flow/floorplan.py`` holds the TX side and each
-       generator to its quarter of the left half and the correlator side to
-       the right half, and checks each region's capacity first. sclk_tx,
-       clk_host and clk_corr are met on seed 1; sclk_rx is not.
-     - ``runs/pnr-full/06`` to ``09``
+     - Fixed. ``flow/floorplan.py`` holds each generator to its quarter of
+       the left half, the correlator side to the right half, the RX capture
+       engine to a box beside the RX link, and the TX capture engine with
+       the TX settings crossing to a box where the halves meet, moves
+       misnamed cells to the region of their neighbours, and checks each
+       region's capacity first. Every clock is met on the committed seed and
+       two others.
+     - ``runs/pnr-full/06`` to ``15``
    * - D10
      - Each domain reset fans out to up to 3,961 flip-flops through fabric
        routing from one register, and nextpnr times the release at LSR like
@@ -420,3 +423,23 @@ Found during implementation
        reset from a global net. The skew between reset and clock on the
        global nets is not checked.
      - ``runs/pnr-full/05`` and ``07``
+   * - D11
+     - A TX settings update that reaches the NCO while a slot pulse is still
+       inside the generators (2 to 118 cycles after it passed the NCO)
+       leaves that whole slot on the old increment's phase, and the TX
+       capture engine accepted a window on the pulse as the first one after
+       the update.
+     - serious
+     - Fixed. The engine counts every sample as bad after an update until a
+       pulse that reaches it 256 or more cycles later, longer than a pulse's
+       trip from the NCO.
+     - generator unit test ``tb_settings_guard`` (``settings-guard-pulse``),
+       capture unit testbench
+   * - D12
+     - nextpnr gives no hold figure for the ECP5, so hold and the routed
+       delay of every crossing were never checked.
+     - serious
+     - Fixed in part. ``flow/sdf_timing.py`` checks both on the routed SDF
+       after every run, with an assumed 300 ps allowance for clock skew,
+       which nextpnr does not model.
+     - ``runs/pnr-full/11`` to ``15``

@@ -250,3 +250,17 @@ what that last read returns, so it was left unjudged.
 Only seed 1 and the short build were measured. The report and protocol
 scenarios passed on seeds 2 to 5 without coverage. After this run the
 testbench changed only in the message that it prints for a failing report.
+
+## Third run, the committed tree
+
+`make coverage` was run again from a clean worktree of commit b736eb7,
+which holds the report and protocol scenarios, the all-ones power-on
+scenario and the TX capture engine's wait for an anchoring pulse. All 12
+measured scenarios passed (the self-test builds no RTL and is left out).
+
+    lines with at least one point hit: 2805 of 3012, 93.1% (not judged)
+    line coverage of rtl/: 2770 of 3012 lines with every point hit, 91.9% (target 90%)
+    coverage: PASS
+
+The run took 593 s. The five more lines counted than in the second run are
+the engine's anchor wait, which the scenarios reach.

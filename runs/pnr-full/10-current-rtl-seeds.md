@@ -82,7 +82,5 @@ Seed 2 did not place. The release rule asks for the committed seed and one
 of three others with every clock met, hold included; seed 3 meets setup
 alone, and seed 1 misses sclk_tx.
 
-`10-placement-seed3.png` beside this record colours each tile of seed 3 by
-the unit with the most cells in it: generators orange, correlator light
-green, peak unit dark green, host port grey, capture blue, TX link red, RX
-link purple.
+A placement picture of seed 3 was kept beside this record until run 15,
+whose picture replaced it, since only the current placement is kept.
