@@ -61,11 +61,11 @@ their results survive a new checkout.
 ## Status
 
 Figures come from the commit named in each row. The CI set (`make test`)
-passed on a clean clone of commit 1627e71 with an empty HOME: 8 stages
-passed, 0 failed, in 28 minutes of wall time while six place-and-route runs
-shared the machine. The full-size synthesis and packing in the background
-took 1,687 s, and the stages beside it 1,686 s, the unit testbenches 868 s
-of that.
+passed on a clean clone of commit be9d1c5 with an empty HOME: 8 stages
+passed, 0 failed, in 22 minutes 19 s. The full-size synthesis and packing
+in the background took 1,337 s, and the stages beside it 1,337 s, the unit
+testbenches 690 s and the top-level testbench 411 s of that. Later commits
+change documents and run records only.
 
 | Check | Result | Commit | Record |
 |---|---|---|---|
@@ -236,7 +236,7 @@ Every item below is open. Each unit's README lists its own in more detail.
     only in its three directed rounds; a normalization shift that acted
     less than about 220 clocks late would not be seen there. The generator
     guard test covers that range.
-19. The CI run took 28 minutes against its aim of 20 on a machine shared
-    with six place-and-route runs; it has not been timed on an idle one. The
-    full-size synthesis and the generator unit set, whose settings guard
-    sweeps every cycle around a slot pulse, take most of it.
+19. The CI run takes 22 minutes 19 s against its aim of 20. The full-size
+    synthesis runs beside the other stages, which take as long, the
+    generator unit set most of them, because its settings guard sweeps every
+    cycle around a slot pulse.

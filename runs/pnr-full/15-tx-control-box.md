@@ -37,6 +37,18 @@ none on two seeds. clk_host is the tightest clock on every seed (4.4% to
 
 ## Hold
 
+`flow/sdf_timing.py` on the routed SDF of seed 1, hold slack after the
+300 ps skew allowance:
+
+| Clock | Checks | Below 0 | Below 100 ps | Below 300 ps | Worst slack |
+|---|---|---|---|---|---|
+| sclk_tx | 60,489 | 0 | 1,452 | 5,808 | 59 ps |
+| sclk_rx | 2,514 | 0 | 150 | 478 | 59 ps |
+| clk_host | 12,349 | 0 | 90 | 629 | 59 ps |
+| clk_corr | 28,557 | 0 | 311 | 949 | 17 ps |
+| rgmii_rxc | 253 | 0 | 8 | 37 | 59 ps |
+| clk25 | 17 | 0 | 0 | 4 | 169 ps |
+
 The shortest paths are flip-flop to flip-flop with one short wire (59 ps
 over the 300 ps allowance) and EBR read addresses (17 ps on seed 1, the
 correlator's RX index into a snapshot buffer). The allowance is an assumed figure; see run 11.
