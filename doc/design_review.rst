@@ -133,9 +133,10 @@ Plan review
      - The sum operand of a three-multiplier complex product of an 18-bit
        sample is 19 bits and does not fit a MULT18X18D.
      - minor
-     - The mixer uses four multipliers, 44 in the generators and 122 of 156
-       on the card.
-     - synthesis utilization in ``runs/closure/``
+     - The mixer uses four multipliers, 44 in the generators and 120 of 156
+       on the card at release 1.0.
+     - synthesis utilization in ``runs/release/01-release-1.0.md`` (120
+       MULT18X18D)
    * - M2
      - The peak unit and host map reads meet on the one read port of a map
        bank with no arbiter.
@@ -163,7 +164,9 @@ Plan review
      - minor
      - They cross through an asynchronous FIFO with gray pointers, listed
        with its routed-delay bound.
-     - ``runs/crossings/``
+     - ``flow/crossing_check.py`` on the synthesized netlist (CI stage and
+       ``make crossings``) and the routed crossing check of
+       ``flow/sdf_timing.py``, in ``runs/release/01-release-1.0.md``
 
 Found later
 -----------
@@ -290,14 +293,22 @@ Found later
    * - S5
      - The plan budgeted the plain parabola's bias near 0.1 sample. For this
        passband the first null lies near 1.05 lags and the bias of a parabola
-       through integer lags reaches 0.27 sample.
+       through integer lags reaches 0.27 sample. With the map interpolated by
+       eight the parabola still left 0.0117 sample at fractions 1/16 and
+       15/16, because the interpolator's gain differs between its phases.
      - minor
-     - The map is interpolated by eight before the parabola, and the
-       estimator's bias without noise must stay below 0.01 sample.
+     - The map is interpolated by eight before the parabola, and a 64-entry
+       correction indexed by bits 7:2 of the raw vertex offset is added. The
+       table is fixed in the Card Specification, section Fractional delay,
+       and written by ``model/design_peak_fir.py`` from the map spectrum of
+       white traffic through the decimators.
      - model test ``test_fraction_bias.py``: 264 noise-free points (33
-       fractions, 8 maps, IM3 and IM5). Not met: 0.0117 sample at fractions
-       1/16 and 15/16, limited by the 16-tap interpolator, marked as an
-       expected failure. A plain parabola reaches 0.289 sample
+       fractions, 8 maps, IM3 and IM5), largest bias 0.0078 sample, none at
+       or above 0.01. The same sweep without the correction must miss, and
+       does at 0.0117. A plain parabola reaches 0.289 sample.
+       ``test_peak.py`` checks the table against the specification, and the
+       peak unit testbench matches the model bit for bit
+       (``runs/accuracy/fraction-correction.md``)
    * - S6
      - A window sample depends on TX words up to 21 basis samples after it.
        An error flag that ends at the window's last sample, counted at the
@@ -310,18 +321,22 @@ Found later
        samples after does not
    * - S7
      - With the peak unit served first, a host burst of map reads has no
-       bound on its wait.
+       bound on its wait. A word through the host bridge takes about 17
+       clk_corr cycles to cross, so a bridge that reads one word per request
+       misses the next free slot and a 128-word read took 4,092 cycles.
      - minor
-     - The peak unit leaves one read cycle in 16 free, which bounds a
-       128-word request to 2,048 cycles.
+     - The peak unit leaves one read cycle in 16 free at a fixed phase, and
+       the bridge reads the next word of a map read while the previous one
+       crosses. A 128-word request is then bounded by 2,054 clk_corr cycles
+       on the corr bus (16 x 128 plus the last word's read latency of 6) and
+       by 2,062 clk_corr plus 5 clk_host cycles through the bridge, as Card
+       Interfaces, section Map read timing, derives.
      - correlator unit testbench, ``burst_128_corr_bus`` and
-       ``burst_128_host_bridge``, both failing and listed in README. With the
-       peak side at full rate the last word of a burst is granted within
-       2,048 cycles but answered up to 2,054 cycles after the request on the
-       corr bus, and a request through the host bridge takes up to 4,092
-       clk_corr cycles (2,174 with the peak side idle), because a word
-       through the bridge takes about 17 cycles and misses the next free
-       slot
+       ``burst_128_host_bridge`` with the peak side at full rate: at most
+       2,053 cycles on the corr bus and 2,065.0 clk_corr cycles through the
+       bridge. The bridge testbench checks that a read-ahead word is used
+       only by the access that continues its request, and fails on three
+       planted faults
    * - S8
      - Without map hold, a host read of many map words can span a bank swap
        and return words of two snapshots.
@@ -338,7 +353,7 @@ Found later
      - minor
      - The odd-phase datapaths are shared between channels. The unit table
        is an estimate, and the synthesis figure replaces it.
-     - synthesis utilization in ``runs/closure/``
+     - synthesis utilization in ``runs/gen-ooc/10`` (20,520 LUT4)
    * - S10
      - Trellis sets a drive strength only on 3.3 V banks, so the DRIVE of the
        2.5 V RGMII and management outputs is ignored.

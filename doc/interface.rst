@@ -300,6 +300,11 @@ both links, capture control and every crossing between them.
      - in
      - sclk_tx
      - generator settings changed this cycle, and their generation
+   * - ``tx_selection[19:0]``
+     - in
+     - sclk_tx
+     - the selection that the generators use, BASIS_SELECT at [19:12] and
+       the NORM_SHIFT of branch ``b`` at [3b+2:3b]
    * - ``tx_capture_idle``
      - out
      - sclk_tx
@@ -357,7 +362,10 @@ both links, capture control and every crossing between them.
      - clk_corr
      - one cycle per accepted or discarded snapshot
 
-``ready_meta`` is ``{seq[15:0], start_offset[11:0], lag_offset[11:0], generation[7:0]}``.
+``ready_meta`` is 68 bits, ``{selection[19:0], seq[15:0], start_offset[11:0],
+lag_offset[11:0], generation[7:0]}``. The selection is the value of
+``tx_selection`` at the first sample of the bank's basis window, returned
+with the TX completion.
 
 Correlator and map store
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -383,6 +391,11 @@ registers of the clk_corr domain, and answers the corr bus.
    * - ``map_shift[4:0]``, ``map_hold``
      - in
      - settings
+   * - ``stream_done``, ``stream_done_stream[2:0]``, ``stream_done_bank``,
+       ``stream_done_meta[67:0]``
+     - out
+     - one cycle when the four maps of a stream are written, with the map
+       bank and the ``ready_meta`` of their snapshot
    * - ``cbus_req``, ``cbus_we``, ``cbus_addr[31:0]``, ``cbus_wdata[31:0]``
      - in
      - one request per ``cbus_req`` cycle, held until ``cbus_ack``
@@ -682,6 +695,12 @@ later word ends the request with status 2 or 3, which is returned instead.
      - RO
      - 0
      - saturated map words in the readable map set
+   * - 0x101C
+     - MAP_SELECTION
+     - RO
+     - 0
+     - [19:0] selection of the readable map set, BASIS_SELECT at [19:12]
+       and the NORM_SHIFT of branch ``b`` at [3b+2:3b]
    * - 0x10000 + 4w
      - MAP_WORD
      - RO
@@ -717,6 +736,56 @@ header with the opcode ORed with 0x80 and the count replaced by a status
 words, I then Q, each sign-extended from 18 bits. Register addresses advance
 by 4 and map words by 1.
 
+Map read timing
+~~~~~~~~~~~~~~~
+
+The host port reads the words of a map read one at a time over the corr bus,
+and the map store grants each word in a cycle that the peak unit leaves free.
+The bound below holds with the peak unit reading at its full rate, which
+leaves one cycle of every 16 free at a fixed phase. The acknowledge of a
+word comes 6 cycles after its grant, and a request raised at most 9 cycles
+after the acknowledge reaches the arbiter by the next free cycle. The host
+bridge raises it 4 cycles after, so the words of a burst are granted exactly
+16 cycles apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of a 128-word map read
+     - clk_corr cycles
+   * - First request to the arbiter
+     - 1
+   * - Wait for the first free cycle, at most
+     - 15
+   * - Grants of the other 127 words, 16 cycles apart
+     - 2,032
+   * - Grant of the last word to its ``cbus_ack`` (4 cycles of block RAM
+       read, 1 to register the word, 1 for the acknowledge)
+     - 6
+   * - Corr bus, first request to the last ``cbus_ack``
+     - 2,054
+   * - Host bridge, ``start`` to the request level
+     - 1 clk_host cycle
+   * - Host bridge, request crossing and copy into clk_corr
+     - 4
+   * - Host bridge, last ``cbus_ack`` to the reply level
+     - 4
+   * - Host bridge, reply crossing to ``done`` in clk_host
+     - 4 clk_host cycles
+   * - Host bridge, first start to the last ``done``
+     - 2,062 and 5 clk_host cycles, 22.95 us
+
+A word takes about 17 clk_corr cycles to cross to clk_corr and back, one more
+than the 16 between free cycles. The bridge therefore reads the next word of
+a map read on its own as soon as it has answered a word, and holds it for the
+next access of the same request, at its address. Any other request and a
+clk_corr reset discard the held word, and after a clk_host reset no access
+counts as continuing a request, so a held word never answers a later request.
+Because each word is read a word ahead of the host's access, a bank swap with
+map hold clear can fall between the read of a word and its answer. The words
+of one request still change snapshots at most once and in address order, and
+MAP_STATUS read before and after the request tells whether they did.
+
 Report datagram
 ---------------
 
@@ -741,7 +810,7 @@ field is big endian, and the UDP checksum is 0.
    * - 5
      - zero, 3 bytes
    * - 8 + 24i
-     - detection ``i``, the 180-bit record of a ``detections.hex`` line
+     - detection ``i``, the 190-bit record of a ``detections.hex`` line
        right-aligned in 192 bits
 
 The datagram is ``8 + 24n`` bytes, up to 3,080. One above 1,472 bytes
@@ -788,12 +857,65 @@ per line, most significant digit first, with no prefix.
    * - ``maps.hex``
      - one lag of one map, map-major
      - 9 hex digits, ``{I18, Q18}``
+   * - ``detections.hex``
+     - one detection, maps in ascending order, each map's detections by rank
+     - 48 hex digits, the 190-bit detection record right-aligned in 192 bits
    * - ``case.json``
      - the whole case
      - sizes, scene parameters, seed, settings
 
 A link file holds exactly one slot, and the testbench repeats it, so every
 snapshot of a case has the same expected maps whatever slot it lands in.
+
+A detection record has the fields below, most significant first. The basis,
+partner and shifts come from the selection that the snapshot's TX capture
+returned (BASIS_SELECT and NORM_SHIFT as the generators used them), never
+from the live registers. Map ``m = 4s + r`` belongs to TX branch
+``b = s / 2`` (rounded down), and a cross term of branch ``b`` has partner
+``n = (b + 1) mod 4`` when BASIS_SELECT[4 + b] is 0 and ``n = (b + 3) mod 4``
+when it is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 189:188
+     - basis
+     - 0 IM3 (``s`` even), 1 IM5 (``s`` odd, BASIS_SELECT[b] 0), 2 cross
+       term (``s`` odd, BASIS_SELECT[b] 1)
+   * - 187:186
+     - partner
+     - TX branch ``n`` of a cross term, otherwise 0
+   * - 185:183
+     - shift
+     - NORM_SHIFT of branch ``b``
+   * - 182:180
+     - partner shift
+     - NORM_SHIFT of branch ``n`` for a cross term, otherwise 0
+   * - 179:172
+     - map
+     - ``4s + r``
+   * - 171:168
+     - rank
+     - order of acceptance within the map, 0 to 3
+   * - 167:144
+     - delay
+     - 1/256 sample, including the lag offset: [23:8] whole samples, [7:0]
+       fraction
+   * - 143:112
+     - distance
+     - mm, two's complement
+   * - 111:72
+     - peak power
+     - largest interpolated power
+   * - 71:36
+     - noise power
+     - noise floor of the map
+   * - 35:0
+     - peak value
+     - map word ``{I18, Q18}`` at the peak lag
 
 Requests that meet
 ------------------
@@ -807,8 +929,10 @@ one below.
    * - Requests
      - Outcome
    * - Peak unit read and host map read on one map bank in the same cycle
-     - the peak unit is served first. It leaves at least one read cycle in
-       every 16 free, so a host word waits at most 16 cycles
+     - the peak unit is served first. It leaves one read cycle of every 16
+       free, at a fixed phase, so a host word is granted within 16 cycles and
+       a request of 128 map words is answered within the bound of the
+       section Map read timing
    * - Correlator write and peak unit read on the bank being written
      - the peak unit reads only maps whose passes are all complete, so no
        word is read while it is written. A read that meets the write of the

@@ -15,7 +15,8 @@ ints, and every sum that could grow past its register is checked.
    * - ``fixed.py``
      - ``rnd``, ``sat_s``, ``sat_u``, two's complement fields
    * - ``generator.py``
-     - the four branch generators, NCO table, periodic basis of one slot
+     - the four branch generators with the cross term, NCO table, periodic
+       basis of one slot
    * - ``correlator.py``
      - snapshot windows, 43-bit accumulators, map words
    * - ``peak.py``, ``peak_coefficients.py``
@@ -54,13 +55,88 @@ directly, without the link.
      - 65 hex digits: pulse flag, then streams 0 to 7, ``iq16_t`` each
    * - ``settings.json``
      - the settings
-     - ``nco_increment``, ``norm_shift`` (four values), ``basis_select`` (0),
-       and for information the seed, line counts, pulse positions and the
-       saturation count of every stage
+     - ``nco_increment``, ``norm_shift`` (four values), ``basis_select``
+       (BASIS_SELECT, 0 to 255), and for information the seed, line counts,
+       pulse positions, the saturation count of every stage and, in a
+       cross-term case, ``corners`` (the mixed samples of the selected
+       branches and their partners at ``mi = -32,768`` with ``mq = -32,767``
+       or ``-32,768``)
    * - ``nco_table.hex``
      - one NCO table entry, address 0 to 1,023
      - 10 hex digits: cosine then sine, five digits each holding 18 bits in
        two's complement
+
+The cases named ``cross_*`` set BASIS_SELECT and are seeded apart from the
+others. Together they take every partner of every branch, the wrap between
+branches 3 and 0 in both directions and both corners of the square.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - BASIS_SELECT
+     - Cross terms (branch, partner)
+     - Input, shifts
+   * - ``cross_next_0f``
+     - 0x0F
+     - (0, 1), (1, 2), (2, 3), (3, 0)
+     - traffic, 1 2 1 3
+   * - ``cross_previous_ff``
+     - 0xFF
+     - (0, 3), (1, 0), (2, 1), (3, 2)
+     - traffic, 2 1 3 1
+   * - ``cross_mixed_05``
+     - 0x05
+     - (0, 1), (2, 3)
+     - random, 0 1 2 3
+   * - ``cross_mixed_5a``
+     - 0x5A
+     - (1, 2), (3, 0)
+     - random, 3 2 1 0
+   * - ``cross_mixed_a3``
+     - 0xA3
+     - (0, 1), (1, 0)
+     - traffic, 1 3 2 1
+   * - ``cross_wrap_11``
+     - 0x11
+     - (0, 3)
+     - random, 0 2 1 3
+   * - ``cross_wrap_08``
+     - 0x08
+     - (3, 0)
+     - random, 2 0 1 1
+   * - ``cross_partner_88``
+     - 0x88
+     - (3, 2)
+     - random, 1 1 0 3
+   * - ``cross_partner_bits_f0``
+     - 0xF0
+     - none, so every stream is as with 0x00
+     - random, 1 0 2 1
+   * - ``cross_corners_0f``
+     - 0x0F
+     - as 0x0F
+     - corners, 0 3 0 5, NCO increment 0x40000000
+   * - ``cross_corners_ff``
+     - 0xFF
+     - as 0xFF
+     - corners, 0 0 4 7, NCO increment 0
+   * - ``cross_corners_6b``
+     - 0x6B
+     - (0, 1), (1, 0), (3, 0)
+     - corners, 0 7 0 1, NCO increment 0x40000000
+   * - ``cross_reanchor_3c``
+     - 0x3C
+     - (2, 3), (3, 0)
+     - random with the pulses of ``reanchor``, 2 1 0 4
+
+The corner input holds each branch for 48 samples on one of the codes
+(-32,768, -32,767), (-32,768, -32,768), (-32,767, -32,768), (32,767, -32,768),
+(-32,768, 32,767) and (32,767, 32,767), or on a random code. The interpolator
+passes a held code as four times its value, so at shift 0 and NCO phase 0 the
+mixer gives exactly (-32,768, -32,767) from (-32,768, -32,767). With an
+increment of 0x40000000 the phase returns to 0 on every fourth sample, and a
+larger shift saturates the mixer to (-32,768, -32,768).
 
 Alignment
 ~~~~~~~~~
@@ -111,9 +187,11 @@ on input ``i``. In the model's time base that output is computed once input
 Saturation
 ~~~~~~~~~~
 
-Four of the eight narrowings can saturate, and the cases exercise each. The
-other four are bounded below their limits by the stages before them, so no
-input reaches them.
+Five of the eleven narrowings can saturate, and the cases exercise each. The
+other six are bounded below their limits by the stages before them, so no
+input reaches them. At ``mi = -32,768`` and ``mq = -32,767`` the square is
+``sr = 4``, ``si = 131,068``, so ``sr + si`` needs 19 bits, which is why the
+cross term takes four multipliers and not three.
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +215,16 @@ input reaches them.
    * - IM3 and IM5 ``sat_s18``
      - no
      - ``|mi p18|`` is at most 32,768 x 131,071, which rounds to 65,536
+   * - Square ``si``, ``sat_s18``
+     - yes
+     - only when ``mi`` and ``mq`` are both -32,768, which gives 131,072
+   * - Square ``sr``, ``sat_s18``
+     - no
+     - ``|mi^2 - mq^2|`` is at most 2^30, which gives 65,536
+   * - Cross term ``sat_s18``
+     - no
+     - ``|s|`` is at most 131,072 and ``|n|`` at most 46,341, so ``|c|``
+       stays below 92,683
    * - First decimator ``sat_s18``
      - no
      - its taps sum 84,084 in magnitude against inputs of at most 65,536
@@ -191,7 +279,8 @@ interface gives 512. The RX window index ``n`` holds the RX sample at
 ``maps.hex`` has ``N_LAG`` lines per map, so 768 lines in a short case and
 16,384 in a full one. ``config.txt`` has one ``ADDRESS VALUE`` pair per line,
 eight hex digits each without a prefix, with the CONTROL write that sets run
-last.
+last. The BASIS_SELECT line (address 0x018) carries the scene's selection,
+0 unless it names a cross term.
 
 The map shift of a case is the smallest that keeps every map word below half of
 the 18-bit range, so that no word saturates and the peaks keep at least 15
@@ -234,6 +323,35 @@ phase ramp ``exp(-j 2 pi f D)`` across the bins, and adds it to RX branch
 to the RX pulse, so a source gives its peak at lag ``D - L``. Complex white
 noise of RMS level ``sigma`` (1,500 LSB unless set) is added to every RX
 branch, and the sum is rounded and saturated to 16 bits.
+
+A cross-term source stands for the third-order product of two neighbouring
+TX branches, ``x_b^2 conj(x_n)``, which falls at ``2 f_b - f_n``. You plant it
+with ``Source(tx_branch=b, order=3, rx_branch=r, delay=D, phase=phi,
+ratio_db=R, partner=n)``, where ``n`` must be ``b + 1`` or ``b + 3`` (mod 4).
+The product of the other direction, ``2 f_n - f_b``, is the source with the
+branches exchanged. The source's product is the generators' cross term
+``c_b`` with partner ``n``, formed from the TX words of the slot with its own
+selection (``Source.basis_select``, 0x11 for branch 0 with partner 3 and 0x08
+for branch 3 with partner 0), so the RX carries it whatever the scene's
+BASIS_SELECT. It is planted exactly as an IM3 or IM5 source, and it reaches
+map ``4 (2b + 1) + r`` only when ``Scene.basis_select`` selects it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - ``Source.partner``
+     - ``None`` for an IM3 or IM5 source, else the partner branch ``n``
+   * - ``Source.basis_select``
+     - the selection under which stream ``2b + 1`` carries the source's
+       product (0 for IM3 and IM5)
+   * - ``Source.selected_by(value)``
+     - whether the card correlates the product under BASIS_SELECT ``value``
+   * - ``Scene.basis_select``
+     - BASIS_SELECT of the card, written to ``config.txt`` and ``case.json``
+   * - ``selected`` in ``case.json`` ``sources``
+     - ``Source.selected_by(Scene.basis_select)``
 
 The post-integration PIM-to-noise ratio of a source is
 
@@ -366,9 +484,13 @@ mirrored lags ``k0 + 7`` down to ``k0 - 8``. Rows 0 and 8 pass ``k0`` and
      - u6
      - ``floor(|N| 64 / Dn)`` by six restoring steps, 32 when
        ``2 |N| >= Dn``, 0 when ``Dn <= 0``
-   * - Vertex offset
+   * - Raw vertex offset ``v``
      - s9, 1/256 sample
      - ``32 b + sign(N) ((q + 1) >> 1)``
+   * - Vertex offset
+     - s9, 1/256 sample
+     - ``v + CORRECTION[(v & 255) >> 2]``, the table of
+       ``model/pim/peak_coefficients.py``
    * - Delay
      - u24, 1/256 sample
      - ``256 (L + k0) + offset``
@@ -386,7 +508,11 @@ lags. The distance constant is ``4.879434538 m x 1000 / 256 x 2^24``
 (``c / (2 x 30.72 MHz)`` per 1/256 sample, in mm), so the arithmetic adds less
 than 0.1 mm over the whole delay range.
 
-A detection record is one line of ``detections.hex``, 45 hex digits.
+A detection record is one line of ``detections.hex``, 48 hex digits, with
+the 190-bit record right-aligned in 192 bits. ``detect`` and ``detect_all``
+take ``selection=(basis_select, (shift0, shift1, shift2, shift3))``, by
+default ``(0, (0, 0, 0, 0))``, and fill the first four fields from it as the
+Card Interfaces document, section Model files, defines them.
 
 .. list-table::
    :header-rows: 1
@@ -394,26 +520,29 @@ A detection record is one line of ``detections.hex``, 45 hex digits.
    * - Digits
      - Field
      - Width
-   * - 1 to 2
+   * - 1 to 3
+     - two zero bits, basis, partner, shift, partner shift
+     - 2, 2, 2, 3 and 3 bits
+   * - 4 to 5
      - map ``4s + r``
      - 8 bits
-   * - 3
+   * - 6
      - rank, 0 for the first detection of the map
      - 4 bits
-   * - 4 to 9
+   * - 7 to 12
      - delay in 1/256 sample including the lag offset: [23:8] whole
        samples, [7:0] fraction
      - 24 bits
-   * - 10 to 17
+   * - 13 to 20
      - distance in mm, two's complement
      - 32 bits
-   * - 18 to 27
+   * - 21 to 30
      - interpolated peak power ``Pi[b]``
      - 40 bits
-   * - 28 to 36
+   * - 31 to 39
      - noise power
      - 36 bits
-   * - 37 to 45
+   * - 40 to 48
      - complex peak value, the map word ``{I18, Q18}`` at ``k0``
      - 36 bits
 
@@ -421,10 +550,10 @@ Accuracy run
 ------------
 
 ``python3 model/accuracy.py`` (or ``make accuracy``) runs every check below
-in about 2.5 minutes on two cores, prints each scene with its seed, error,
+in about 3.5 minutes on two cores, prints each scene with its seed, error,
 ``B_rms``, ``f_equiv`` and bound as it goes, marks every miss, and writes
-``runs/accuracy/accuracy.md`` and ``runs/accuracy/scenes.csv``. It exits
-nonzero when a bar is missed.
+``runs/accuracy/accuracy.md``, ``runs/accuracy/scenes.csv`` and
+``runs/accuracy/cross_scenes.csv``. It exits nonzero when a bar is missed.
 
 .. list-table::
    :header-rows: 1
@@ -439,6 +568,18 @@ nonzero when a bar is missed.
    * - RMS bandwidth of the planted stream
      - the same
      - at least 6.8 MHz in every scene
+   * - Delay of the first detection of the cross term's map within 0.1
+       sample
+     - 256 at 20 dB (``--cross-scenes``), seeds from 410,000, one cross-term
+       source each, alone, beside an IM3 source, an IM5 source or both, at
+       20 to 25 dB on other maps
+     - 95%
+   * - RMS bandwidth of the planted cross term
+     - the same
+     - at least 6.8 MHz in every scene
+   * - Partner choices among the cross-term scenes
+     - the same
+     - all eight, (0, 3) and (3, 0) among them
    * - One source gives exactly one detection in its map, within 0.1 sample
      - 40 at 30 to 40 dB
      - every scene
@@ -452,6 +593,14 @@ nonzero when a bar is missed.
      - 4 cases at 30 dB
      - every case
 
+The 300 scenes of the first row and their seeds are those of release 1.0. In
+a cross-term scene the seed sets the branch (seed mod 4), the partner
+(``b + 1`` when ``seed // 4`` is even, else ``b + 3``) and the companions
+(``seed // 8`` mod 4), so any eight consecutive seeds take every partner
+choice once. The rest of the scene is drawn as in the first row, the other
+branches' selection bits are drawn too, and a branch with an IM5 companion
+keeps b5.
+
 The hand figures of the distance cases are
 ``(260 - 180) x 4.879435 = 390.355 m`` with lag offset 200,
 ``(1123.25 - 37.5) x 4.879435 = 5297.846 m`` with lag offset 1,000,
@@ -461,13 +610,16 @@ The hand figures of the distance cases are
 Unit tests
 ----------
 
-``python3 -m pytest tests/model`` runs in about 10 seconds. The generator is
+``python3 -m pytest tests/model`` runs in about a minute. The generator is
 compared with a sample-by-sample implementation in
-``tests/model/streaming_generator.py``, written apart from the model, and its
-stages with float computations that are exact below ``2^53``. The correlator
-is compared with ``np.correlate`` and with Python integers, the written cases
+``tests/model/streaming_generator.py``, written apart from the model, in
+every BASIS_SELECT of the cross-term vectors, and its stages with float
+computations that are exact below ``2^53``. The square and the cross term are
+checked against hand values, at both corners of the square, for every
+partner choice, and for their scale of ``2^(2 shift_b + shift_n)``. The
+correlator is compared with ``np.correlate`` and with Python integers, the written cases
 are rebuilt from their link files and register writes, and the peak unit is
 run on planted band-limited peaks. Each kind of check is also run once on a
-deliberately broken input (a flipped output bit, a wrong lag, swapped lanes, a
-changed tap, a swapped interpolator row, a dropped lag offset) to show that it
-fails.
+deliberately broken input (a flipped output bit, a swapped partner, a wrong
+lag, swapped lanes, a changed tap, a swapped interpolator row, a dropped lag
+offset, too few cross-term scenes for every partner) to show that it fails.

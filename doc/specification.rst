@@ -347,6 +347,22 @@ an armed bank three slots after arming (67,500 clk_corr cycles, 750 us),
 discards it and re-arms it. The time-out exceeds the longest legal capture by
 60 us.
 
+The TX completion also returns the selection, 20 bits that hold
+BASIS_SELECT at [19:12] and the NORM_SHIFT of branch ``b`` at [3b+2:3b], as
+the generators use them in ``sclk_tx``. The TX engine latches it at the first
+sample of the window, and capture control keeps it with the bank, so the
+correlator hands it to the peak unit with every stream of the snapshot and
+shows it in MAP_SELECTION. It is the selection that formed every sample of an
+accepted window, for two reasons. The generator settings change in
+``sclk_tx`` only while the TX engine is idle, because the settings crossing
+applies an update only while ``dst_idle`` is high, so they cannot change
+between the first and the last sample of a window. An update made before the
+window is a bad event for every sample up to the first pulse that anchored
+after it (section Error flags), so a window that still holds samples formed
+with the old settings is discarded. A detection therefore takes its basis,
+partner and shifts from its own snapshot, never from registers that you may
+have written since.
+
 Tags are 4 bits and their counters are cleared only at power-on. A stale
 completion can only come from a crossing that was in flight, because a domain
 reset clears its own pending handshake. Each arm waits at least for a slot
@@ -429,10 +445,11 @@ after such a read, or set map hold.
 
 Each bank has one read port, which the peak unit and host reads share. The
 peak unit wins when both request in the same cycle. The peak unit must leave
-at least one read cycle free in every 16, so a host word waits at most 16
-cycles and a 128-word request at most 2,048 cycles (23 us). The peak unit
-reads only maps whose passes are complete, so no read meets a write of the
-same word.
+one read cycle of every 16 free, at a fixed phase, so a host word waits at
+most 16 cycles. A 128-word request is then answered within the bound that
+Card Interfaces derives in its section Map read timing (23 us through the
+host port). The peak unit reads only maps whose passes are complete, so no
+read meets a write of the same word.
 
 Peak unit
 ---------
@@ -492,6 +509,40 @@ fixed FIR, fits a parabola through the three largest interpolated powers, and
 divides with a sequential divider. The residual bias of this estimator
 without noise must stay below 0.01 sample at every fractional delay, so that
 noise, not the estimator, sets the accuracy.
+
+The 16-tap interpolator alone leaves up to 0.0117 sample of bias, because the
+map spectrum of wideband traffic stays almost flat up to the Nyquist
+frequency, where a short fractional-delay filter cannot follow it. Longer
+filters do not remove it. The bias is a fixed function of the fraction, so
+the unit removes it with a table. The raw vertex offset ``v`` (1/256 sample,
+relative to the peak lag) is replaced by
+
+``v + T[(v mod 256) >> 2]``
+
+where ``v mod 256`` is the low eight bits of ``v`` in two's complement and
+``T`` holds the 64 entries below (1/256 sample). The table is the mean error
+of the raw offset at each group of four codes, over 1,024 noise-free delays
+per sample of a peak with the map spectrum of white traffic through both
+decimators, and ``model/design_peak_fir.py`` writes it with the filter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Codes
+     - ``T``
+   * - 0 to 15
+     - 0, -1, -1, -2, -2, -2, -2, -1, -1, -1, 0, 0, 0, 0, 0, 0
+   * - 16 to 31
+     - 0, 1, 1, 1, 0, 0, 0, 0, 1, 1, 1, 0, 0, 0, 0, 0
+   * - 32 to 47
+     - 0, 0, 0, 0, 0, -1, -1, -1, -1, 0, 0, 0, -1, -1, -1, 0
+   * - 48 to 63
+     - 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 1, 1, 0
+
+The correction holds for spectra close to that of white traffic, which the
+accuracy condition below requires. A narrow spectrum (a single 18 MHz carrier,
+for example) gives a flatter peak, and the interpolator's bias for it is
+larger than the table removes.
 
 Distance
 --------
@@ -873,7 +924,8 @@ handshake is their only rule.
      - each data bit below ``T_dst`` (8.1 ns)
    * - ``sclk_tx``, ``sclk_rx``
      - clk_corr
-     - completion (tag, generation, flag)
+     - completion (TX: bank, tag, generation, selection and flag, 34 bits. RX:
+       bank, tag and flag, 6 bits)
      - ``capture_handshake``, held data
      - each data bit below ``T_dst`` (11.1 ns)
    * - clk_host
@@ -931,12 +983,29 @@ Settings crossing
 
 ``settings_sync`` carries the generator settings and their generation into
 ``sclk_tx``, and the capture, correlator and peak settings into clk_corr. The
-source copies its live settings into a held register while no transfer is
-pending and then toggles its request level. The destination sees the level
-through a two-flop synchronizer, by which time the held copy has been stable
-for at least two destination cycles. Once loaded, the destination applies a
-new copy only while ``dst_idle`` is high, and pulses ``dst_updated`` when it
-does.
+source registers its live settings (``live``) in every cycle. In the next
+cycle it registers a second copy (``candidate``) and whether ``live`` differs
+from the held copy (``differs``), so ``differs`` always describes
+``candidate``. While no transfer is pending it copies ``candidate`` into the
+held register and toggles its request level. Every path from the host
+registers therefore ends in ``live``, and the enables of the held copy come
+from ``differs``, a 3-bit compare of the reload number and the handshake
+levels, never from a compare of the whole settings word, which at 125 MHz left
+too little margin in clk_host. A write reaches the held copy three source
+cycles after it is made.
+
+After a copy the acknowledge takes at least two source cycles to return
+through its synchronizer, so ``differs`` has compared the new held copy
+before the next copy can be made, and no copy is sent twice. A write made
+while a transfer is pending waits in ``live`` and ``candidate`` and is sent
+once that transfer is acknowledged. Of several writes close together the
+last is always sent, and earlier ones may be skipped. The held copy and its
+number never change while a transfer is pending, which is from the toggle of
+the request level until the destination acknowledges it. The destination
+sees the level through a two-flop synchronizer, by which time the held copy
+has been stable for at least two destination cycles. Once loaded, the
+destination applies a new copy only while ``dst_idle`` is high, and pulses
+``dst_updated`` when it does.
 
 After each release of its reset the destination must load the settings that
 the source holds at that moment, never a copy made earlier. It counts its
@@ -963,6 +1032,11 @@ and each release takes at least three destination cycles plus its reset.
      - source
      - none
      - settings copy and the reload number that it answers
+   * - ``live``, ``candidate``, ``differs``
+     - source
+     - none
+     - live settings one and two cycles old, and whether ``candidate``
+       differs from ``held``
    * - ``req_level``
      - source
      - none
@@ -1303,8 +1377,9 @@ of every region and the units whose nets cross them.
 Targets
 -------
 
-These targets are fixed and are never eased. Each names the test or the run
-folder that will show it.
+These targets are fixed and are never eased. Each names the test, or the run
+record, that shows it. ``flow/doc_paths.py`` checks in CI that every path
+named here exists.
 
 .. list-table::
    :header-rows: 1
@@ -1312,46 +1387,57 @@ folder that will show it.
    * - Target
      - Shown by
    * - Every accumulated map matches the bit-exact model word for word
-     - top-level testbench in CI (short sizes), and ``runs/rates/`` at full
-       size
+     - top-level testbench in CI at the reduced size, and
+       ``runs/fullsim/01-full-size-snapshot.md`` at the full size
+       (``make fullsim``)
    * - 120 snapshots a second or more, each over 512 lags of 32 pairs
-     - ``runs/rates/``, a full-length Verilator run
+     - ``runs/fullsim/01-full-size-snapshot.md``, a full-length Verilator
+       run
    * - 95 % of delay estimates within 0.1 sample at 20 dB post-integration
        PIM-to-noise over at least 300 scenes with ``B_rms`` of 6.8 MHz or more,
        every miss and every scene's ``B_rms`` printed
-     - ``runs/accuracy/``
+     - ``runs/accuracy/accuracy.md`` (``make accuracy``)
    * - Estimator bias below 0.01 sample without noise
-     - ``runs/accuracy/``
+     - model test ``tests/model/test_fraction_bias.py``
    * - A single source at 30 to 40 dB gives exactly one detection
-     - model tests and ``runs/accuracy/``
+     - model test ``tests/model/test_peak.py`` and the sidelobe scenes of
+       ``runs/accuracy/accuracy.md``
    * - Distance constant within ``1e-6``, lag offset and internal delay
        included
-     - model tests, top-level testbench cases with nonzero offsets
+     - model test ``tests/model/test_distance_constant.py``, and the
+       top-level scenario ``calibrated``
    * - Resume within 1 ms of a link clock's first returning edge, with no
        partial snapshot accumulated and the host port up
-     - ``runs/resume/``, outages of 100 us and 10 ms in mid-capture and in
-       mid-correlation
+     - ``runs/resume/01-full-size-resume.md`` (``make resume``), and the
+       top-level scenario ``clock_loss``
    * - TX-to-RX offset unchanged across power cycles, retrains and domain
        resets
-     - ``runs/retrain/``
+     - top-level scenarios ``retrain``, ``reset_alone`` and ``power_up``,
+       and the randomized retrains of the link unit testbench
+       (``tests/unit/link/run.sh``)
    * - Each domain reset alone in mid-traffic, and an access in the first
        cycle after it, behaves as the Resets of one domain table gives
-     - top-level testbench
+     - top-level scenario ``reset_alone``
    * - No unknown control output after reset
-     - ``runs/four_state/``, Icarus
+     - ``runs/four_state/01-power-on-elaborated.md`` and
+       ``runs/four_state/02-with-traffic.md``, Icarus (``make four-state``)
    * - Every clock met, hold included, on the committed seed and on at least
        one of three others, all four reported
-     - ``runs/pnr-full/``, ``flow/sdf_timing.py`` for hold
+     - ``runs/release/01-release-1.0.md``, with ``flow/sdf_timing.py`` for
+       hold
    * - Every crossing listed, synchronized and within its routed-delay bound
-     - ``runs/pnr-full/``, ``flow/sdf_timing.py``
+     - ``flow/crossing_check.py`` in CI, and ``flow/sdf_timing.py`` in
+       ``runs/release/01-release-1.0.md``
    * - Every port has its ball and I/O standard, and the pinout is unchanged
      - ``tests/pins``
    * - Line coverage of the RTL by the testbench of 90 % or more
-     - ``runs/coverage/``
+     - ``runs/coverage/01-line-coverage.md`` (``make coverage``)
    * - The smoke test passes on the synthesized netlist
-     - ``runs/netlist_smoke/``
+     - ``runs/netlist_smoke/01-short-build-netlist.md`` and
+       ``runs/netlist_smoke/02-full-size-netlist.md``
    * - The bitstream packs
-     - CI
+     - CI, and ``make pack-bit`` in ``runs/release/01-release-1.0.md``
    * - The cross-term basis adds at most 10 % to the generators' logic and
        closes at the same clocks
-     - ``runs/cross_term/``
+     - ``runs/cross_term/01-generator-logic.md`` and the release record
+

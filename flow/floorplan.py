@@ -6,22 +6,24 @@ import re
 # columns 2 to 124 and rows 2 to 93, the DSP rows are 10, 34 and 58, and the
 # EBR rows are 22, 46, 70 and 82.
 REGIONS = {
-    "left": (2, 2, 72, 93),
+    "left": (2, 2, 76, 93),
     "right": (65, 2, 124, 93),
     "peak_dsp": (58, 34, 63, 34),
 }
 
 # Give each generator a quarter of the left half, with the multipliers of
 # its quarter. The DSP block of the peak unit is left out of the multiplier
-# box of generator 1. The left half reaches column 72, over the first
-# columns of correlator chain 0, because with 64 columns the quarters held
-# 63 to 69% of their flip-flops, and strict legalization stopped on every
-# seed of runs 17 and 18 while it passed two of two at column 72.
+# box of generator 1. The left half reaches column 76, over the first
+# columns of correlator chain 0. With 64 columns the quarters held 63 to 69%
+# of their flip-flops, and strict legalization stopped on every seed of runs
+# 17 and 18, while it passed at column 72 with 56 to 62%. The cross term adds
+# about 400 flip-flops a generator (7,536 each out of context), so the
+# quarters grow by two columns each to stay near the fill that passed.
 GENERATORS = [
-    ((2, 2, 36, 46), (2, 2, 33, 46)),
-    ((37, 2, 72, 46), (34, 2, 57, 46)),
-    ((2, 47, 36, 93), (2, 47, 33, 93)),
-    ((37, 47, 72, 93), (34, 47, 64, 93)),
+    ((2, 2, 38, 46), (2, 2, 33, 46)),
+    ((39, 2, 76, 46), (34, 2, 57, 46)),
+    ((2, 47, 38, 93), (2, 47, 33, 93)),
+    ((39, 47, 76, 93), (34, 47, 64, 93)),
 ]
 for branch, (logic_box, dsp_box) in enumerate(GENERATORS):
     REGIONS[f"generator{branch}"] = logic_box

@@ -80,6 +80,40 @@ def accuracy_scenes(count, first_seed, fault=0.0):
     return rows
 
 
+def cross_scenes(count, first_seed, fault=0.0):
+    rows = []
+    for index in range(count):
+        seed = first_seed + index
+        case = families.cross_scene(seed, ratio_db=RATIO_DB)
+        source = case.sources[0]
+        built, snap = planted_detections(case)
+        found = [d for d in snap.detections if d.map == source.map]
+        bandwidth = built.sources[0]["rms_bandwidth_hz"]
+        f_equiv, sigma = crb_sigma(bandwidth, RATIO_DB)
+        error = found[0].delay_samples + fault - source.delay if found else None
+        hit = error is not None and abs(error) <= TOLERANCE
+        rows.append(dict(index=index, seed=seed, map=source.map, branch=source.tx_branch, partner=source.partner,
+                         basis_select=case.basis_select, companions=case.extra["companions"],
+                         others=[s.map for s in case.sources[1:]], delay=source.delay,
+                         estimate=found[0].delay_samples if found else None, error=error, hit=hit,
+                         bandwidth=bandwidth, f_equiv=f_equiv, sigma=sigma, detections=len(found)))
+        text = f"{error:+.4f}" if error is not None else "no detection"
+        mark = "ok  " if hit else "MISS"
+        print(f"  {mark} cross scene {index:3d} seed {seed} map {source.map:2d} c{source.tx_branch}{source.partner} "
+              f"select 0x{case.basis_select:02X} {case.extra['companions']:16s} delay {source.delay:9.4f} "
+              f"error {text} B_rms {bandwidth / 1e6:.2f} MHz CRB {sigma:.4f}", flush=True)
+    return rows
+
+
+def partner_choices(rows):
+    # Scenes and hits of each branch and partner
+    choices = {}
+    for r in rows:
+        scenes, hits = choices.get((r["branch"], r["partner"]), (0, 0))
+        choices[(r["branch"], r["partner"])] = (scenes + 1, hits + r["hit"])
+    return choices
+
+
 def sidelobe_scenes(count, first_seed):
     rows = []
     for index in range(count):
@@ -148,7 +182,56 @@ def distance_cases(first_seed):
     return rows
 
 
-def write_record(path, args, rows, sidelobes, distances, hits, elapsed):
+def cross_record_lines(rows):
+    if not rows:
+        return ["", "## Cross-term scenes", "", "None run."]
+    hits = sum(r["hit"] for r in rows)
+    errors = np.array([r["error"] for r in rows if r["error"] is not None])
+    bandwidths = np.array([r["bandwidth"] for r in rows]) / 1e6
+    expected = np.mean([within(r["sigma"]) for r in rows])
+    lines = [
+        "",
+        "## Cross-term scenes",
+        "",
+        "Each scene carries one cross-term source x_b^2 conj(x_n) on stream 2b+1, with BASIS_SELECT selecting it,",
+        "alone or beside IM3 and IM5 sources at 20 to 25 dB on other maps. The seed sets the branch, the partner and",
+        "the companions in turn, and the other branches' selection bits are drawn.",
+        "",
+        "| Check | Result | Bar |",
+        "|---|---|---|",
+        f"| Delay within {TOLERANCE} sample at {RATIO_DB:.0f} dB | {hits} of {len(rows)} ({100 * hits / len(rows):.1f}%) "
+        f"| {100 * BAR:.0f}% |",
+        f"| Expected from the bound per scene | {100 * expected:.1f}% | |",
+        f"| RMS error | {np.sqrt(np.mean(errors ** 2)):.4f} sample | |" if len(errors) else "| RMS error | none detected | |",
+        f"| Mean error | {np.mean(errors):+.4f} sample | |" if len(errors) else "| Mean error | none detected | |",
+        f"| B_rms of the planted cross term | {bandwidths.min():.2f} to {bandwidths.max():.2f} MHz, "
+        f"mean {bandwidths.mean():.2f} | at least 6.8 MHz |",
+        "",
+        "| Branch b | Partner n | Scenes | Within 0.1 sample |",
+        "|---|---|---|---|",
+    ]
+    for (branch, partner), (scenes, scene_hits) in sorted(partner_choices(rows).items()):
+        lines.append(f"| {branch} | {partner} | {scenes} | {scene_hits} |")
+    lines += ["", "| Companions | Scenes | Within 0.1 sample |", "|---|---|---|"]
+    for kind in families.COMPANIONS:
+        kind_rows = [r for r in rows if r["companions"] == kind]
+        lines.append(f"| {kind} | {len(kind_rows)} | {sum(r['hit'] for r in kind_rows)} |")
+    lines += ["", "### Cross-term misses", ""]
+    misses = [r for r in rows if not r["hit"]]
+    if misses:
+        lines += ["| Scene | Seed | Map | b, n | BASIS_SELECT | Companions | Error (samples) | B_rms (MHz) | CRB sigma |",
+                  "|---|---|---|---|---|---|---|---|---|"]
+        for r in misses:
+            error = f"{r['error']:+.4f}" if r["error"] is not None else "no detection"
+            lines.append(f"| {r['index']} | {r['seed']} | {r['map']} | {r['branch']}, {r['partner']} | "
+                         f"0x{r['basis_select']:02X} | {r['companions']} | {error} | {r['bandwidth'] / 1e6:.2f} | "
+                         f"{r['sigma']:.4f} |")
+    else:
+        lines.append("None.")
+    return lines
+
+
+def write_record(path, args, rows, sidelobes, distances, hits, elapsed, cross):
     total = len(rows)
     misses = [r for r in rows if not r["hit"]]
     bandwidths = np.array([r["bandwidth"] for r in rows]) / 1e6
@@ -158,7 +241,7 @@ def write_record(path, args, rows, sidelobes, distances, hits, elapsed):
         "# Delay accuracy run",
         "",
         f"Command: `python3 model/accuracy.py --scenes {args.scenes} --seed {args.seed}"
-        f"{f' --fault {args.fault}' if args.fault else ''}`",
+        f" --cross-scenes {args.cross_scenes}{f' --fault {args.fault}' if args.fault else ''}`",
         "",
         f"Commit: {source_commit()}",
         "",
@@ -192,6 +275,7 @@ def write_record(path, args, rows, sidelobes, distances, hits, elapsed):
             lines.append(f"| {r['index']} | {r['seed']} | {r['map']} | {error} | {r['bandwidth'] / 1e6:.2f} | {r['sigma']:.4f} |")
     else:
         lines.append("None.")
+    lines += cross_record_lines(cross)
     failed = [r for r in sidelobes + distances if not r["ok"]]
     if failed:
         lines += ["", "## Failed sidelobe and distance cases", ""]
@@ -200,6 +284,17 @@ def write_record(path, args, rows, sidelobes, distances, hits, elapsed):
     lines += [f"- {r['text']}" for r in distances if "text" in r]
     lines.append("")
     path.write_text("\n".join(lines))
+
+
+def write_cross_table(path, rows):
+    lines = ["scene,seed,map,branch,partner,basis_select,companions,delay,estimate,error,hit,rms_bandwidth_mhz,crb_sigma"]
+    for r in rows:
+        estimate = f"{r['estimate']:.5f}" if r["estimate"] is not None else ""
+        error = f"{r['error']:+.5f}" if r["error"] is not None else ""
+        lines.append(f"{r['index']},{r['seed']},{r['map']},{r['branch']},{r['partner']},0x{r['basis_select']:02X},"
+                     f"{r['companions']},{r['delay']:.5f},{estimate},{error},{int(r['hit'])},"
+                     f"{r['bandwidth'] / 1e6:.3f},{r['sigma']:.5f}")
+    path.write_text("\n".join(lines) + "\n")
 
 
 def write_table(path, rows):
@@ -218,6 +313,7 @@ def main(argv=None):
     parser.add_argument("--seed", type=int, default=10000)
     parser.add_argument("--sidelobe-scenes", type=int, default=40)
     parser.add_argument("--two-source-scenes", type=int, default=20)
+    parser.add_argument("--cross-scenes", type=int, default=256)
     parser.add_argument("--record", type=pathlib.Path, default=ROOT / "runs/accuracy/accuracy.md")
     parser.add_argument("--fault", type=float, default=0.0,
                         help="add this many samples to every delay estimate, to show that the bar catches a bias")
@@ -227,6 +323,9 @@ def main(argv=None):
     print(f"Accuracy: {args.scenes} scenes at {RATIO_DB:.0f} dB post-integration PIM-to-noise")
     rows = accuracy_scenes(args.scenes, args.seed, args.fault)
     hits = sum(r["hit"] for r in rows)
+    print(f"Cross terms: {args.cross_scenes} scenes at {RATIO_DB:.0f} dB")
+    cross = cross_scenes(args.cross_scenes, args.seed + 400000, args.fault)
+    cross_hits = sum(r["hit"] for r in cross)
     print(f"Sidelobes: {args.sidelobe_scenes} single sources at 30 to 40 dB, {args.two_source_scenes} pairs")
     sidelobes = sidelobe_scenes(args.sidelobe_scenes, args.seed + 100000)
     sidelobes += two_source_scenes(args.two_source_scenes, args.seed + 200000)
@@ -235,12 +334,17 @@ def main(argv=None):
     elapsed = time.time() - start
 
     args.record.parent.mkdir(parents=True, exist_ok=True)
-    write_record(args.record, args, rows, sidelobes, distances, hits, elapsed)
+    write_record(args.record, args, rows, sidelobes, distances, hits, elapsed, cross)
     write_table(args.record.with_name("scenes.csv"), rows)
+    write_cross_table(args.record.with_name("cross_scenes.csv"), cross)
 
     checks = {
         f"{hits} of {len(rows)} delays within {TOLERANCE} sample (bar {100 * BAR:.0f}%)": hits >= BAR * len(rows),
         "every planted basis has B_rms of at least 6.8 MHz": all(r["bandwidth"] >= 6.8e6 for r in rows),
+        f"{cross_hits} of {len(cross)} cross-term delays within {TOLERANCE} sample (bar {100 * BAR:.0f}%)":
+            len(cross) > 0 and cross_hits >= BAR * len(cross),
+        "every planted cross term has B_rms of at least 6.8 MHz": all(r["bandwidth"] >= 6.8e6 for r in cross),
+        "cross-term scenes cover all eight partner choices": len(partner_choices(cross)) == 8,
         "sidelobe scenes": all(r["ok"] for r in sidelobes),
         "distance cases": all(r["ok"] for r in distances),
     }

@@ -38,6 +38,16 @@ def generator_input(kind, rng, samples):
         choice = rng.integers(0, 3, samples)
         values = np.where(choice == 0, values, np.where(choice == 1, noise, runs))
         return values.astype(np.int64)
+    if kind == "corners":
+        # Hold extreme codes in runs of 48 samples, so that the mixers sit on their corners
+        codes = np.array([[-32768, -32767], [-32768, -32768], [-32767, -32768], [32767, -32768],
+                          [-32768, 32767], [32767, 32767]])
+        values = np.empty((2, 4, samples), dtype=np.int64)
+        for branch in range(4):
+            for start in range(0, samples, 48):
+                pick = codes[rng.integers(0, len(codes))] if rng.integers(0, 4) else rng.integers(-32768, 32768, 2)
+                values[:, branch, start : start + 48] = np.asarray(pick)[:, None]
+        return values
     if kind == "impulse":
         values = np.zeros((2, 4, samples), dtype=np.int64)
         for branch in range(4):
@@ -49,16 +59,49 @@ def generator_input(kind, rng, samples):
 
 
 GENERATOR_CASES = [
-    # name, input, samples, pulse gaps, NCO increment, normalization shifts
-    ("random_moderate", "random", 3600, [1024, 1024, 1024], 0x0DA74B31, [0, 1, 2, 3]),
-    ("traffic", "traffic", 4096, [1024, 1024, 1024], 0xC2000000, [0, 1, 1, 2]),
-    ("full_scale", "full_scale", 3200, [1024, 1024, 1024], 0x3F1E2D4C, [7, 6, 5, 0]),
-    ("reanchor", "random", 3400, [1001, 802, 511, 7], 0x9ABCDEF1, [2, 1, 0, 4]),
-    ("impulse", "impulse", 2400, [1024, 1024], 0x00400000, [7, 7, 7, 7]),
+    # name, input, samples, pulse gaps, NCO increment, normalization shifts, BASIS_SELECT
+    ("random_moderate", "random", 3600, [1024, 1024, 1024], 0x0DA74B31, [0, 1, 2, 3], 0x00),
+    ("traffic", "traffic", 4096, [1024, 1024, 1024], 0xC2000000, [0, 1, 1, 2], 0x00),
+    ("full_scale", "full_scale", 3200, [1024, 1024, 1024], 0x3F1E2D4C, [7, 6, 5, 0], 0x00),
+    ("reanchor", "random", 3400, [1001, 802, 511, 7], 0x9ABCDEF1, [2, 1, 0, 4], 0x00),
+    ("impulse", "impulse", 2400, [1024, 1024], 0x00400000, [7, 7, 7, 7], 0x00),
+]
+
+# Cross-term cases, seeded apart from the cases above. 0x0F and 0xFF take every
+# partner of every branch, 0x11 and 0x08 the wrap between branches 3 and 0 alone,
+# and the corner cases hold mixer outputs of -32,768 and -32,767.
+CROSS_CASES = [
+    ("cross_next_0f", "traffic", 2400, [1024, 1024], 0xC2000000, [1, 2, 1, 3], 0x0F),
+    ("cross_previous_ff", "traffic", 2400, [1024, 1024], 0x3D000001, [2, 1, 3, 1], 0xFF),
+    ("cross_mixed_05", "random", 2200, [1024, 1024], 0x0DA74B31, [0, 1, 2, 3], 0x05),
+    ("cross_mixed_5a", "random", 2200, [1024, 1024], 0x5A5A5A5B, [3, 2, 1, 0], 0x5A),
+    ("cross_mixed_a3", "traffic", 2200, [1024, 1024], 0x8F000000, [1, 3, 2, 1], 0xA3),
+    ("cross_wrap_11", "random", 2000, [1024], 0x12345679, [0, 2, 1, 3], 0x11),
+    ("cross_wrap_08", "random", 2000, [1024], 0x87654321, [2, 0, 1, 1], 0x08),
+    ("cross_partner_88", "random", 2000, [1024], 0x2468ACE1, [1, 1, 0, 3], 0x88),
+    ("cross_partner_bits_f0", "random", 2000, [1024], 0x0F0F0F0F, [1, 0, 2, 1], 0xF0),
+    ("cross_corners_0f", "corners", 2400, [1024, 1024], 0x40000000, [0, 3, 0, 5], 0x0F),
+    ("cross_corners_ff", "corners", 2400, [1024, 1024], 0x00000000, [0, 0, 4, 7], 0xFF),
+    ("cross_corners_6b", "corners", 2400, [1024, 1024], 0x40000000, [0, 7, 0, 1], 0x6B),
+    ("cross_reanchor_3c", "random", 3400, [1001, 802, 511, 7], 0x9ABCDEF1, [2, 1, 0, 4], 0x3C),
 ]
 
 
-def write_generator_case(name, kind, samples, gaps, increment, shifts, seed):
+def corner_counts(result, select):
+    # Samples of selected branches and their partners at mi = -32,768 with mq = -32,767 or -32,768
+    stages = result.stages
+    counts = {"-32768,-32767": 0, "-32768,-32768": 0}
+    for branch in range(4):
+        if not generator.cross_selected(branch, select):
+            continue
+        for used in (branch, generator.partner(branch, select)):
+            low_i = stages["m_i"][used] == -32768
+            counts["-32768,-32767"] += int(np.count_nonzero(low_i & (stages["m_q"][used] == -32767)))
+            counts["-32768,-32768"] += int(np.count_nonzero(low_i & (stages["m_q"][used] == -32768)))
+    return counts
+
+
+def write_generator_case(name, kind, samples, gaps, increment, shifts, select, seed):
     rng = np.random.default_rng(seed)
     values = generator_input(kind, rng, samples)
     values[:, :, : FIRST_PULSE + QUIET_AFTER_PULSE + 1] = 0
@@ -70,7 +113,7 @@ def write_generator_case(name, kind, samples, gaps, increment, shifts, seed):
         if position < samples:
             pulse[position] = 1
 
-    result = generator.generate(values[0], values[1], pulse, increment, shifts)
+    result = generator.generate(values[0], values[1], pulse, increment, shifts, keep_stages=True, basis_select=select)
     start = result.first_pulse()
     folder = CASES / "generator" / name
     folder.mkdir(parents=True, exist_ok=True)
@@ -79,7 +122,7 @@ def write_generator_case(name, kind, samples, gaps, increment, shifts, seed):
     settings = {
         "nco_increment": int(increment),
         "norm_shift": [int(s) for s in shifts],
-        "basis_select": 0,
+        "basis_select": int(select),
         "seed": seed,
         "input_samples": samples,
         "output_samples": int(result.i.shape[1] - start),
@@ -87,8 +130,12 @@ def write_generator_case(name, kind, samples, gaps, increment, shifts, seed):
         "pulse_inputs": [int(p) for p in np.flatnonzero(pulse)],
         "saturations": result.saturations,
     }
+    if select:
+        settings["corners"] = corner_counts(result, select)
     (folder / "settings.json").write_text(json.dumps(settings, indent=2) + "\n")
-    print(f"generator/{name}: {samples} inputs, {settings['output_samples']} outputs, saturations {result.saturations}")
+    corners = f", corners {settings['corners']}" if select else ""
+    print(f"generator/{name}: BASIS_SELECT 0x{select:02X}, {samples} inputs, {settings['output_samples']} outputs, "
+          f"saturations {result.saturations}{corners}")
 
 
 def write_nco_table():
@@ -120,7 +167,7 @@ def register_values(case, map_shift):
     return {
         "NCO_INCREMENT": scene.nco_increment(case.nco_offset_hz),
         "NORM_SHIFT": norm,
-        "BASIS_SELECT": 0,
+        "BASIS_SELECT": case.basis_select,
         "START_OFFSET": case.start_offset,
         "LAG_OFFSET": case.lag_offset,
         "MAP_SHIFT": map_shift,
@@ -204,6 +251,8 @@ def main():
         print("Writing generator vectors")
         write_nco_table()
         for seed, case in enumerate(GENERATOR_CASES, start=100):
+            write_generator_case(*case, seed=seed)
+        for seed, case in enumerate(CROSS_CASES, start=200):
             write_generator_case(*case, seed=seed)
     if "short" in parts:
         print("Writing short cases")

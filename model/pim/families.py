@@ -55,3 +55,50 @@ def two_source_scene(seed, spacing=10.0):
                               second.phase, second.ratio_db)
     base.sources = [first, second]
     return base
+
+
+# Companions of a cross-term scene, by seed // 8
+COMPANIONS = ["alone", "with IM3", "with IM5", "with IM3 and IM5"]
+
+
+def cross_scene(seed, ratio_db=20.0, sizes=correlator.FULL):
+    """One cross-term source, alone or beside IM3 and IM5 sources on other maps
+
+    The seed picks the branch (seed % 4), the partner (b + 1 for an even
+    seed // 4, else b + 3) and the companions (seed // 8 % 4), so that a run of
+    consecutive seeds covers every partner choice evenly. The other branches'
+    selection bits are drawn, but a branch with an IM5 companion keeps b5.
+    """
+    base = accuracy_scene(seed, ratio_db=ratio_db, sizes=sizes)
+    rng = np.random.default_rng([seed, 17])
+    branch = seed % 4
+    far = (seed // 4) % 2
+    partner = (branch + (3 if far else 1)) % 4
+    companions = COMPANIONS[(seed // 8) % 4]
+    lag = float(rng.uniform(16, sizes.n_lag - 17))
+    first = scene.Source(tx_branch=branch, order=3, rx_branch=int(rng.integers(0, 4)), delay=base.lag_offset + lag,
+                         phase=float(rng.uniform(-np.pi, np.pi)), ratio_db=ratio_db, partner=partner)
+
+    # Draw the other branches' selection
+    select = first.basis_select
+    for other in range(4):
+        if other != branch:
+            select |= int(rng.integers(0, 2)) << other
+            select |= int(rng.integers(0, 2)) << (4 + other)
+
+    # Add the companions on maps of their own
+    sources = [first]
+    if "IM3" in companions:
+        sources.append(scene.Source(tx_branch=int(rng.integers(0, 4)), order=3, rx_branch=int(rng.integers(0, 4)),
+                                    delay=base.lag_offset + float(rng.uniform(16, sizes.n_lag - 17)),
+                                    phase=float(rng.uniform(-np.pi, np.pi)), ratio_db=float(rng.uniform(20, 25))))
+    if "IM5" in companions:
+        other = int((branch + rng.integers(1, 4)) % 4)
+        select &= ~(1 << other)
+        sources.append(scene.Source(tx_branch=other, order=5, rx_branch=int(rng.integers(0, 4)),
+                                    delay=base.lag_offset + float(rng.uniform(16, sizes.n_lag - 17)),
+                                    phase=float(rng.uniform(-np.pi, np.pi)), ratio_db=float(rng.uniform(20, 25))))
+    base.sources = sources
+    base.basis_select = select
+    base.extra = dict(companions=companions)
+    return base

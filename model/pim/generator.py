@@ -25,6 +25,8 @@ LATENCY_TX = (INTERP_DELAY + DECIM1_DELAY + 2 * DECIM2_DELAY) // 2
 NCO_ENTRIES = 1024
 NCO_AMPLITUDE = 131071
 
+BASIS_SELECT_MASK = 0xFF
+
 
 def nco_table():
     angle = 2 * np.pi * np.arange(NCO_ENTRIES) / NCO_ENTRIES
@@ -73,6 +75,37 @@ def nco_phase(flags, increment):
     return (steps * increment) & 0xFFFFFFFF
 
 
+def partner(branch, basis_select):
+    # Bit 4 + b picks the partner of branch b, b + 1 when clear and b + 3 when set
+    step = 3 if (basis_select >> (4 + branch)) & 1 else 1
+    return (branch + step) % TX_BRANCHES
+
+
+def cross_selected(branch, basis_select):
+    return bool((basis_select >> branch) & 1)
+
+
+def square(m_i, m_q):
+    """Square of a mixed sample, sr and si, with their values before saturation"""
+    full_r = rnd(m_i * m_i - m_q * m_q, 14)
+    full_i = rnd(2 * m_i * m_q, 14)
+    return sat_s(full_r, 18), sat_s(full_i, 18), (full_r, full_i)
+
+
+def cross_term(m_i, m_q, n_i, n_q):
+    """Cross term c = m^2 conj(n) of two mixed samples at the same index
+
+    Returns cr, ci and the saturation counts of the square and the product.
+    Works on Python ints or int64 arrays.
+    """
+    s_r, s_i, (full_sr, full_si) = square(m_i, m_q)
+    full_r = rnd(s_r * n_i + s_i * n_q, 16)
+    full_i = rnd(s_i * n_i - s_r * n_q, 16)
+    counts = dict(square=count_sat_s(np.asarray(full_sr), 18) + count_sat_s(np.asarray(full_si), 18),
+                  cross=count_sat_s(np.asarray(full_r), 18) + count_sat_s(np.asarray(full_i), 18))
+    return sat_s(full_r, 18), sat_s(full_i, 18), counts
+
+
 @dataclass
 class GeneratorResult:
     pulse: np.ndarray
@@ -86,11 +119,13 @@ class GeneratorResult:
         return int(hits[0]) if len(hits) else None
 
 
-def generate(x_i, x_q, pulse, nco_increment, norm_shift, keep_stages=False):
+def generate(x_i, x_q, pulse, nco_increment, norm_shift, keep_stages=False, basis_select=0):
     """Run the four branch generators over a record of 61.44 Msps input samples
 
     x_i, x_q are (4, N) integer arrays, pulse is the (N,) sideband. Returns the
-    30.72 Msps streams as (8, K) arrays, stream s = 2t + o.
+    30.72 Msps streams as (8, K) arrays, stream s = 2t + o. Stream 2t + 1
+    carries the cross term of branch t instead of IM5 when bit t of
+    basis_select is set.
     """
     x_i = np.asarray(x_i, dtype=np.int64).reshape(TX_BRANCHES, -1)
     x_q = np.asarray(x_q, dtype=np.int64).reshape(TX_BRANCHES, -1)
@@ -100,6 +135,9 @@ def generate(x_i, x_q, pulse, nco_increment, norm_shift, keep_stages=False):
         raise ValueError("input and pulse lengths differ")
     if len(norm_shift) != TX_BRANCHES or any(not 0 <= s <= 7 for s in norm_shift):
         raise ValueError(f"bad normalization shifts {norm_shift}")
+    if not 0 <= int(basis_select) <= BASIS_SELECT_MASK:
+        raise ValueError(f"bad basis select {basis_select}")
+    basis_select = int(basis_select)
     if x_i.min(initial=0) < -32768 or x_i.max(initial=0) > 32767 or x_q.min(initial=0) < -32768 or x_q.max(initial=0) > 32767:
         raise ValueError("input sample outside 16 bits")
     saturations = {}
@@ -161,6 +199,22 @@ def generate(x_i, x_q, pulse, nco_increment, norm_shift, keep_stages=False):
     b_i[0::2], b_q[0::2] = basis["im3"]
     b_i[1::2], b_q[1::2] = basis["im5"]
 
+    # Put the cross term of each selected branch in place of IM5
+    saturations["square"] = 0
+    saturations["cross"] = 0
+    partners = []
+    for branch in range(TX_BRANCHES):
+        if not cross_selected(branch, basis_select):
+            partners.append(None)
+            continue
+        other = partner(branch, basis_select)
+        partners.append(other)
+        c_i, c_q, counts = cross_term(m_i[branch], m_q[branch], m_i[other], m_q[other])
+        saturations["square"] += counts["square"]
+        saturations["cross"] += counts["cross"]
+        b_i[2 * branch + 1] = c_i
+        b_q[2 * branch + 1] = c_q
+
     # Decimate by two at 122.88 Msps
     pulse_w = delay_flags(pulse_y, DECIM1_DELAY)
     keep = keep_mask(pulse_w)
@@ -189,12 +243,12 @@ def generate(x_i, x_q, pulse, nco_increment, norm_shift, keep_stages=False):
 
     if keep_stages:
         stages = dict(y_i=y_i, y_q=y_q, pulse_y=pulse_y, phase=phase, cos=cos, sin=sin,
-                      m_i=m_i, m_q=m_q, p18=p18, q18=q18, b_i=b_i, b_q=b_q,
+                      m_i=m_i, m_q=m_q, p18=p18, q18=q18, b_i=b_i, b_q=b_q, partners=partners,
                       d1_i=d1_i, d1_q=d1_q, pulse_d1=pulse_d1, keep=keep, keep2=keep2)
     return GeneratorResult(pulse_z[keep2], out_i, out_q, saturations, stages)
 
 
-def periodic_basis(x_i, x_q, nco_increment, norm_shift, slots=3):
+def periodic_basis(x_i, x_q, nco_increment, norm_shift, slots=3, basis_select=0):
     """Basis of one slot of a stimulus that repeats every slot
 
     x_i, x_q hold one slot of 61.44 Msps samples, the pulse on the first. The
@@ -209,7 +263,8 @@ def periodic_basis(x_i, x_q, nco_increment, norm_shift, slots=3):
     slot_basis = slot_tx // 2
     pulse = np.zeros(slot_tx * slots, dtype=bool)
     pulse[::slot_tx] = True
-    result = generate(np.tile(x_i, slots), np.tile(x_q, slots), pulse, nco_increment, norm_shift)
+    result = generate(np.tile(x_i, slots), np.tile(x_q, slots), pulse, nco_increment, norm_shift,
+                      basis_select=basis_select)
     starts = np.flatnonzero(result.pulse)
     if len(starts) < 2 or starts[1] - starts[0] != slot_basis:
         raise RuntimeError("generator did not settle on the slot grid")

@@ -16,6 +16,13 @@ INTERP_W = 20
 FRACTION_BITS = 6
 NOISE_SUM_W = 45
 
+TX_BRANCHES = 4
+RX_BRANCHES = 4
+BASIS_IM3 = 0
+BASIS_IM5 = 1
+BASIS_CROSS = 2
+NO_SELECTION = (0, (0, 0, 0, 0))
+
 # Distance per 1/256 sample in mm, scaled by 2^24
 METERS_PER_SAMPLE = 299792458.0 / (2 * 30.72e6)
 DISTANCE_SHIFT = 24
@@ -50,6 +57,10 @@ class Detection:
     offset: int
     peak_i: int
     peak_q: int
+    basis: int = BASIS_IM3
+    partner: int = 0
+    shift: int = 0
+    partner_shift: int = 0
 
     @property
     def fraction(self):
@@ -59,11 +70,44 @@ class Detection:
     def delay_samples(self):
         return self.delay / 256
 
+    def record(self):
+        # 190 bits, basis in the top field and the peak value in the bottom one
+        fields = [(self.basis, 2), (self.partner, 2), (self.shift, 3), (self.partner_shift, 3), (self.map, 8),
+                  (self.rank, 4), (self.delay, 24), (to_unsigned(self.distance_mm, 32), 32), (self.peak_power, 40),
+                  (self.noise_power, 36), (to_unsigned(self.peak_i, 18), 18), (to_unsigned(self.peak_q, 18), 18)]
+        value = 0
+        for field, width in fields:
+            if not 0 <= field < 1 << width:
+                raise ValueError(f"record field {field} does not fit {width} bits")
+            value = (value << width) | field
+        return value
+
     def line(self):
-        # 45 hex digits: map, rank, delay, distance, peak power, noise power, {I18, Q18}
-        peak = (to_unsigned(self.peak_i, 18) << 18) | to_unsigned(self.peak_q, 18)
-        return (f"{self.map:02X}{self.rank:1X}{self.delay:06X}{to_unsigned(self.distance_mm, 32):08X}"
-                f"{self.peak_power:010X}{self.noise_power:09X}{peak:09X}")
+        # 48 hex digits, the record right-aligned in 192 bits
+        return f"{self.record():048X}"
+
+
+def selection_fields(map_index, selection):
+    """Basis, partner, shift and partner shift of a map under (BASIS_SELECT, NORM_SHIFT of branches 0 to 3)"""
+    basis_select, shifts = selection
+    stream = map_index // RX_BRANCHES
+    branch = stream // 2
+    if stream % 2 == 0:
+        return BASIS_IM3, 0, shifts[branch], 0
+    if not (basis_select >> branch) & 1:
+        return BASIS_IM5, 0, shifts[branch], 0
+    step = 3 if (basis_select >> (4 + branch)) & 1 else 1
+    partner = (branch + step) % TX_BRANCHES
+    return BASIS_CROSS, partner, shifts[branch], shifts[partner]
+
+
+def selection_word(selection):
+    """The 20-bit selection that the peak unit takes: [19:12] BASIS_SELECT, NORM_SHIFT of branch b at [3b+2:3b]"""
+    basis_select, shifts = selection
+    word = basis_select << 12
+    for branch, shift in enumerate(shifts):
+        word |= shift << (3 * branch)
+    return word
 
 
 def restoring_divide(numerator, denominator, bits):
@@ -130,12 +174,12 @@ def noise_power(power, candidate_lags):
     return integer_divide(total, int(outside.sum()), NOISE_SUM_W)
 
 
-def interpolate(re, im, lag, phases=None):
+def interpolate(re, im, lag, phases=None, first_tap=None, exponent=None):
     """Interpolated powers at lag + p / 8 for p = -8 to 8, and the complex values"""
     phases = peak_coefficients.PHASES if phases is None else phases
-    first = peak_coefficients.FIRST_TAP
+    first = peak_coefficients.FIRST_TAP if first_tap is None else first_tap
     taps = len(phases[0])
-    exponent = peak_coefficients.SUM_EXPONENT
+    exponent = peak_coefficients.SUM_EXPONENT if exponent is None else exponent
     size = len(re)
 
     def tap(offset):
@@ -177,11 +221,17 @@ def vertex(power):
     return centre, 32 * best + step
 
 
+def corrected(offset):
+    """Vertex offset less the interpolator's bias at its fraction code"""
+    code = (offset & 0xFF) >> peak_coefficients.CORRECTION_SHIFT
+    return offset + peak_coefficients.CORRECTION[code]
+
+
 def distance_mm(delay, internal_delay):
     return rnd((delay - internal_delay) * DISTANCE_SCALE, DISTANCE_SHIFT)
 
 
-def detect(re, im, map_index, lag_offset, internal_delay, threshold, phases=None):
+def detect(re, im, map_index, lag_offset, internal_delay, threshold, phases=None, *, selection=NO_SELECTION):
     """Detections of one map of 18-bit words"""
     power = powers(re, im)
     listed = candidates(power)
@@ -194,6 +244,7 @@ def detect(re, im, map_index, lag_offset, internal_delay, threshold, phases=None
             break
         interpolated, _ = interpolate(re, im, lag, phases)
         top, offset = vertex(interpolated)
+        offset = corrected(offset)
         if 16 * top <= threshold * noise:
             continue
         if any(abs(lag - other) <= GUARD and 256 * top <= MASK.get(abs(lag - other), MASK[2]) * other_top
@@ -201,16 +252,19 @@ def detect(re, im, map_index, lag_offset, internal_delay, threshold, phases=None
             continue
         accepted.append((lag, top, offset))
 
+    basis, partner, shift, partner_shift = selection_fields(map_index, selection)
     found = []
     for rank, (lag, top, offset) in enumerate(accepted):
         delay = 256 * (lag_offset + lag) + offset
         found.append(Detection(map_index, rank, lag, delay, distance_mm(delay, internal_delay),
-                               top, noise, offset, int(re[lag]), int(im[lag])))
+                               top, noise, offset, int(re[lag]), int(im[lag]),
+                               basis, partner, shift, partner_shift))
     return found
 
 
-def detect_all(re, im, lag_offset, internal_delay, threshold, phases=None):
+def detect_all(re, im, lag_offset, internal_delay, threshold, phases=None, *, selection=NO_SELECTION):
     found = []
     for index in range(re.shape[0]):
-        found += detect(re[index], im[index], index, lag_offset, internal_delay, threshold, phases)
+        found += detect(re[index], im[index], index, lag_offset, internal_delay, threshold, phases,
+                        selection=selection)
     return found

@@ -29,8 +29,10 @@ def run(built, maps=None, phases=None):
     shift = scene.map_shift if scene.map_shift is not None else correlator.choose_map_shift(acc_re, acc_im)
     map_re, map_im, saturated = correlator.map_words(acc_re, acc_im, shift)
     chosen = range(correlator.MAPS) if maps is None else maps
+    # Carry BASIS_SELECT and the four shifts to the peak unit, as the snapshot does
+    selection = (scene.basis_select, tuple(int(shift) for shift in scene.norm_shift))
     found = []
     for index in chosen:
         found += peak.detect(map_re[index], map_im[index], index, scene.lag_offset, scene.internal_delay,
-                             scene.peak_threshold, phases)
+                             scene.peak_threshold, phases, selection=selection)
     return Snapshot(window_r, window_b, acc_re, acc_im, shift, map_re, map_im, saturated, found)

@@ -95,10 +95,37 @@ class Source:
     delay: float
     phase: float
     ratio_db: float
+    partner: int | None = None
+
+    def __post_init__(self):
+        if self.partner is None:
+            if self.order not in (3, 5):
+                raise ValueError(f"order {self.order} is neither 3 nor 5")
+        elif self.order != 3 or self.partner not in ((self.tx_branch + 1) % 4, (self.tx_branch + 3) % 4):
+            raise ValueError(f"cross term of branch {self.tx_branch} needs order 3 and a neighbour as partner")
+
+    @property
+    def cross(self):
+        return self.partner is not None
 
     @property
     def stream(self):
-        return 2 * self.tx_branch + (1 if self.order == 5 else 0)
+        return 2 * self.tx_branch + (0 if self.order == 3 and not self.cross else 1)
+
+    @property
+    def basis_select(self):
+        # Selection under which the card's stream carries this source's product
+        if not self.cross:
+            return 0
+        far = 1 if self.partner == (self.tx_branch + 3) % 4 else 0
+        return (1 << self.tx_branch) | (far << (4 + self.tx_branch))
+
+    def selected_by(self, basis_select):
+        # Whether the card correlates this product under basis_select
+        mask = (1 << self.tx_branch) | (1 << (4 + self.tx_branch))
+        if self.cross:
+            return basis_select & mask == self.basis_select
+        return self.order == 3 or not basis_select & (1 << self.tx_branch)
 
     @property
     def map(self):
@@ -122,6 +149,7 @@ class Scene:
     map_shift: int | None = None
     crest_db: float | None = None
     extra: dict = field(default_factory=dict)
+    basis_select: int = 0
 
     def describe(self):
         data = asdict(self)
@@ -146,8 +174,11 @@ class Built:
 def build(scene, plant=None):
     """Make one periodic slot of TX and RX samples and the card's basis
 
-    Each source plants its basis stream, or with plant the stream that
-    plant(source, tx_i, tx_q) returns, one slot at the RX rate.
+    Each source plants the generators' stream of its product, or with plant
+    the stream that plant(source, tx_i, tx_q) returns, one slot at the RX rate.
+    The product of a source is formed from the TX words whatever the scene's
+    BASIS_SELECT, so a cross term is planted even when the card correlates b5
+    on its stream.
     """
     sizes = scene.sizes
     rng = np.random.default_rng(scene.seed)
@@ -161,14 +192,27 @@ def build(scene, plant=None):
 
     # Run the generators until the basis repeats every slot
     increment = nco_increment(scene.nco_offset_hz)
-    basis_i, basis_q, saturations = generator.periodic_basis(tx_i, tx_q, increment, scene.norm_shift)
+    products = {}
 
-    # Plant each source as its own basis stream, delayed and scaled to its ratio
+    # Name the selection only when it has a cross term, so that a caching
+    # stand-in for periodic_basis without the keyword still serves IM3 and IM5
+    def periodic(basis_select):
+        if basis_select not in products:
+            extra = dict(basis_select=basis_select) if basis_select else {}
+            products[basis_select] = generator.periodic_basis(tx_i, tx_q, increment, scene.norm_shift, **extra)
+        return products[basis_select]
+
+    basis_i, basis_q, saturations = periodic(scene.basis_select)
+
+    # Plant each source as its own product stream, delayed and scaled to its ratio
     rx = np.zeros((4, sizes.slot_rx), dtype=complex)
     window = (scene.start_offset + sizes.n_lag + scene.lag_offset + np.arange(sizes.n_rx)) % sizes.slot_rx
     planted = []
     for source in scene.sources:
-        stream = basis_i[source.stream] + 1j * basis_q[source.stream]
+        product_i, product_q = basis_i, basis_q
+        if not source.selected_by(scene.basis_select):
+            product_i, product_q, _ = periodic(source.basis_select)
+        stream = product_i[source.stream] + 1j * product_q[source.stream]
         formed = stream if plant is None else np.asarray(plant(source, tx_i, tx_q), dtype=complex)
         if formed.shape != (sizes.slot_rx,):
             raise ValueError(f"planted stream has shape {formed.shape}, expected ({sizes.slot_rx},)")
@@ -181,7 +225,8 @@ def build(scene, plant=None):
         rx[source.rx_branch] += amplitude * np.exp(1j * source.phase) * delayed
         bandwidth, centroid = rms_bandwidth(stream)
         planted.append(dict(asdict(source), stream=source.stream, map=source.map, amplitude=float(amplitude),
-                            window_energy=energy, rms_bandwidth_hz=bandwidth, centroid_hz=centroid))
+                            window_energy=energy, rms_bandwidth_hz=bandwidth, centroid_hz=centroid,
+                            selected=source.selected_by(scene.basis_select)))
 
     # Add complex white noise of the set RMS level to every branch
     noise = rng.standard_normal((2, 4, sizes.slot_rx)) * (scene.noise_rms / np.sqrt(2))

@@ -20,13 +20,13 @@ module capture_control
   input  logic               arm_ready,
 
   input  logic               tx_complete_valid,
-  input  logic [13:0]        tx_complete_data,
+  input  logic [33:0]        tx_complete_data,
   input  logic               rx_complete_valid,
   input  logic [5:0]         rx_complete_data,
 
   output logic               ready_valid,
   output logic               ready_bank,
-  output logic [47:0]        ready_meta,
+  output logic [67:0]        ready_meta,
   input  logic               take,
   input  logic               release_en,
   input  logic               release_bank,
@@ -41,7 +41,7 @@ module capture_control
   typedef enum logic [1:0] {FREE, ARMED, FULL, BUSY} bank_state_t;
 
   bank_state_t        bank_state [2];
-  logic [47:0]        meta [2];
+  logic [67:0]        meta [2];
   logic               older;
   logic [15:0]        seq;
   logic [4:0]         holdoff;
@@ -53,6 +53,7 @@ module capture_control
   logic [11:0]        armed_start;
   logic [11:0]        armed_lag;
   logic [GEN_W-1:0]   armed_gen;
+  logic [19:0]        armed_selection;
   logic               tx_good_seen;
   logic               rx_good_seen;
   logic [TIMER_W-1:0] timer;
@@ -68,11 +69,12 @@ module capture_control
   logic             tx_bank, rx_bank, tx_error, rx_error;
   logic [TAG_W-1:0] tx_tag, rx_tag;
   logic [GEN_W-1:0] tx_gen;
+  logic [19:0]      tx_selection;
   logic             tx_match, rx_match, tx_good, rx_good, bad, timed_out, link_lost;
   logic             discard_now, full_now, arm_now, arm_bank;
 
   always_comb begin
-    {tx_bank, tx_tag, tx_gen, tx_error} = tx_complete_data;
+    {tx_selection, tx_bank, tx_tag, tx_gen, tx_error} = tx_complete_data;
     {rx_bank, rx_tag, rx_error}         = rx_complete_data;
 
     tx_match = tx_complete_valid && armed && tx_bank == armed_bank && tx_tag == armed_tag;
@@ -109,22 +111,23 @@ module capture_control
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      bank_state   <= '{FREE, FREE};
-      meta         <= '{48'd0, 48'd0};
-      older        <= 1'b0;
-      seq          <= '0;
-      holdoff      <= 5'(HOLDOFF);
-      armed        <= 1'b0;
-      armed_bank   <= 1'b0;
-      armed_tag    <= '0;
-      armed_start  <= '0;
-      armed_lag    <= '0;
-      armed_gen    <= '0;
-      tx_good_seen <= 1'b0;
-      rx_good_seen <= 1'b0;
-      timer        <= '0;
-      captured     <= 1'b0;
-      discarded    <= 1'b0;
+      bank_state      <= '{FREE, FREE};
+      meta            <= '{68'd0, 68'd0};
+      older           <= 1'b0;
+      seq             <= '0;
+      holdoff         <= 5'(HOLDOFF);
+      armed           <= 1'b0;
+      armed_bank      <= 1'b0;
+      armed_tag       <= '0;
+      armed_start     <= '0;
+      armed_lag       <= '0;
+      armed_gen       <= '0;
+      armed_selection <= '0;
+      tx_good_seen    <= 1'b0;
+      rx_good_seen    <= 1'b0;
+      timer           <= '0;
+      captured        <= 1'b0;
+      discarded       <= 1'b0;
     end else begin
       captured  <= 1'b0;
       discarded <= 1'b0;
@@ -139,7 +142,10 @@ module capture_control
       // Collect completions of the armed bank
       if (armed) begin
         timer <= timer + 1'b1;
-        if (tx_good) tx_good_seen <= 1'b1;
+        if (tx_good) begin
+          tx_good_seen    <= 1'b1;
+          armed_selection <= tx_selection;
+        end
         if (rx_good) rx_good_seen <= 1'b1;
       end
 
@@ -150,7 +156,9 @@ module capture_control
       end else if (full_now) begin
         armed                  <= 1'b0;
         bank_state[armed_bank] <= FULL;
-        meta[armed_bank]       <= {seq, armed_start, armed_lag, armed_gen};
+        // Take the selection straight from a TX completion that comes last
+        meta[armed_bank]       <= {tx_good ? tx_selection : armed_selection,
+                                   seq, armed_start, armed_lag, armed_gen};
         older                  <= bank_state[!armed_bank] == FULL ? !armed_bank : armed_bank;
         seq                    <= seq + 1'b1;
         captured               <= 1'b1;

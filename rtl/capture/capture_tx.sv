@@ -17,6 +17,7 @@ module capture_tx
   input  logic              word_error,
   input  logic              settings_updated,
   input  logic [GEN_W-1:0]  generation,
+  input  logic [19:0]       selection,
   output logic              capture_idle,
 
   output logic              token_send,
@@ -24,7 +25,7 @@ module capture_tx
   input  logic              token_ready,
 
   output logic              complete_send,
-  output logic [13:0]       complete_data,
+  output logic [33:0]       complete_data,
   input  logic              complete_ready,
 
   output logic              wr_en,
@@ -61,7 +62,8 @@ module capture_tx
   logic               complete_pending;
   logic               anchor_wait;
   logic [7:0]         anchor_age;
-  logic [13:0]        complete_held;
+  logic [19:0]        window_selection;
+  logic [33:0]        complete_held;
 
   // Register the basis stream and the link flags on entry, because the
   // generators and the TX link sit across the left half from this engine.
@@ -133,6 +135,7 @@ module capture_tx
       token_pending    <= 1'b0;
       complete_pending <= 1'b0;
       complete_held    <= '0;
+      window_selection <= '0;
       wr_en            <= 1'b0;
       wr_bank          <= 1'b0;
       wr_index         <= '0;
@@ -184,6 +187,11 @@ module capture_tx
         skip_zero <= skip == 12'd1;
       end
 
+      // Keep the selection of the window's first sample. The settings cannot
+      // change during a capture, because the crossing applies them only while
+      // the engine is idle.
+      if (!in_window) window_selection <= selection;
+
       if (write_now) begin
         wr_en      <= 1'b1;
         wr_bank    <= bank;
@@ -197,7 +205,7 @@ module capture_tx
         state            <= IDLE;
         in_window        <= 1'b0;
         complete_pending <= 1'b1;
-        complete_held    <= {bank, tag, generation, error_next};
+        complete_held    <= {window_selection, bank, tag, generation, error_next};
       end
     end
   end

@@ -15,6 +15,7 @@ module snapshot_capture
   input  logic               tx_word_error,
   input  logic               tx_settings_updated,
   input  logic [GEN_W-1:0]   tx_generation,
+  input  logic [19:0]        tx_selection,
   output logic               tx_capture_idle,
 
   input  logic               sclk_rx,
@@ -34,7 +35,7 @@ module snapshot_capture
   input  logic [GEN_W-1:0]   generation,
   output logic               ready_valid,
   output logic               ready_bank,
-  output logic [47:0]        ready_meta,
+  output logic [67:0]        ready_meta,
   input  logic               take,
   input  logic               release_en,
   input  logic               release_bank,
@@ -86,7 +87,7 @@ module snapshot_capture
   logic        token_send, token_ready, token_valid;
   logic [28:0] token_data, token_at_rx;
   logic        tx_complete_send, tx_complete_ready, tx_complete_valid;
-  logic [13:0] tx_complete_data, tx_complete_at_corr;
+  logic [33:0] tx_complete_data, tx_complete_at_corr;
   logic        rx_complete_send, rx_complete_ready, rx_complete_valid;
   logic [5:0]  rx_complete_data, rx_complete_at_corr;
 
@@ -120,7 +121,7 @@ module snapshot_capture
   assign tx_complete_go = tx_complete_send && tx_complete_age[WRITE_STAGES];
   assign rx_complete_go = rx_complete_send && rx_complete_age[WRITE_STAGES];
 
-  capture_handshake #(.WIDTH(14)) u_tx_complete (
+  capture_handshake #(.WIDTH(34)) u_tx_complete (
     .src_clk(sclk_tx), .src_rst(engine_rst_tx), .src_send(tx_complete_go),
     .src_data(tx_complete_data), .src_ready(tx_complete_free),
     .dst_clk(clk_corr), .dst_rst(rst_corr), .dst_valid(tx_complete_valid),
@@ -148,7 +149,7 @@ module snapshot_capture
     .basis_valid(basis_valid), .basis_pulse(basis_pulse), .basis(basis),
     .aligned(tx_aligned), .slot_lock(tx_slot_lock), .word_error(tx_word_error),
     .settings_updated(tx_settings_updated), .generation(tx_generation),
-    .capture_idle(tx_capture_idle),
+    .selection(tx_selection), .capture_idle(tx_capture_idle),
     .token_send(token_send), .token_data(token_data), .token_ready(token_ready),
     .complete_send(tx_complete_send), .complete_data(tx_complete_data),
     .complete_ready(tx_complete_ready),

@@ -8,7 +8,7 @@ module correlator
 
   input  logic        ready_valid,
   input  logic        ready_bank,
-  input  logic [47:0] ready_meta,
+  input  logic [67:0] ready_meta,
   output logic        take,
   output logic        release_en,
   output logic        release_bank,
@@ -31,7 +31,7 @@ module correlator
   output logic        stream_done,
   output logic [2:0]  stream_done_stream,
   output logic        stream_done_bank,
-  output logic [47:0] stream_done_meta,
+  output logic [67:0] stream_done_meta,
 
   input  logic        cbus_req,
   input  logic        cbus_we,
@@ -55,6 +55,7 @@ module correlator
   localparam int BLOCK_W = $clog2(LAG_BLOCKS + 1);
 
   typedef struct packed {
+    logic [19:0] selection;
     logic [15:0] seq;
     logic [11:0] start_offset;
     logic [11:0] lag_offset;
@@ -558,6 +559,7 @@ module correlator
       32'h1010: register_value = {12'd0, map_meta.start_offset, map_meta.generation};
       32'h1014: register_value = {20'd0, map_meta.lag_offset};
       32'h1018: register_value = {16'd0, map_saturations};
+      32'h101C: register_value = {12'd0, map_meta.selection};
       default:  register_hit   = 1'b0;
     endcase
   end

@@ -8,6 +8,8 @@ module basis_generator
   input  logic               clk,
   input  logic               rst,
   input  logic [2:0]         norm_shift,
+  input  logic               cross_term,
+  input  logic               partner_previous,
 
   input  logic               in_valid,
   input  logic               in_pulse,
@@ -18,6 +20,11 @@ module basis_generator
   output logic               nco_pulse,
   input  logic signed [17:0] cosine,
   input  logic signed [17:0] sine,
+
+  // Own mixed sample for the neighbours, and theirs two cycles later
+  output iq16_t              mixed,
+  input  iq16_t              next_mixed,
+  input  iq16_t              previous_mixed,
 
   output logic               out_valid,
   output logic               out_pulse,
@@ -47,13 +54,17 @@ module basis_generator
     .out_valid(m_valid), .out_odd(m_odd), .out_pulse(m_pulse), .m_i, .m_q
   );
 
-  // Form the bases
+  assign mixed = '{i: m_i, q: m_q};
+
+  // Form the bases, IM5 or the cross term on the second
   logic               b_valid, b_odd, b_pulse;
   logic signed [17:0] b3_i, b3_q, b5_i, b5_q;
 
   im_products u_products (
-    .clk, .rst,
+    .clk, .rst, .cross_term, .partner_previous,
     .in_valid(m_valid), .in_odd(m_odd), .in_pulse(m_pulse), .m_i, .m_q,
+    .next_i(next_mixed.i), .next_q(next_mixed.q),
+    .previous_i(previous_mixed.i), .previous_q(previous_mixed.q),
     .out_valid(b_valid), .out_odd(b_odd), .out_pulse(b_pulse), .b3_i, .b3_q, .b5_i, .b5_q
   );
 

@@ -7,6 +7,15 @@
 // access is in flight at a time, and a tag counted from power-on travels with
 // each request and its reply, so a reply that outlives a timeout or a reset
 // is recognized and dropped.
+//
+// When the engine marks a read with more, the clk_corr side answers it and
+// then reads the next word at once and holds it. A word takes about 17
+// clk_corr cycles across and back, one more than the map store's free read
+// slot leaves, so without the early read every word of a burst would wait a
+// whole slot. Only an access marked as continuing the same request, at the
+// held address, takes the held word. Any other request and a clk_corr reset
+// discard it, and after a clk_host reset no access counts as continuing, so
+// it never answers a later request.
 module cbus_bridge #(
   parameter int TIMEOUT_CYCLES = 4096
 ) (
@@ -15,6 +24,8 @@ module cbus_bridge #(
   input  logic        corr_in_reset,
 
   input  logic        start,
+  input  logic        more,
+  input  logic        continues,
   input  logic        write,
   input  logic [31:0] address,
   input  logic [31:0] write_data,
@@ -37,7 +48,7 @@ module cbus_bridge #(
   localparam logic [1:0] RESULT_BUS_ERROR   = 2'd1;
   localparam logic [1:0] RESULT_UNAVAILABLE = 2'd2;
 
-  localparam int REQUEST_W = 4 + 1 + 32 + 32;
+  localparam int REQUEST_W = 4 + 2 + 1 + 32 + 32;
   localparam int REPLY_W   = 4 + 1 + 36;
 
   // Corr side ready a few cycles after its reset
@@ -78,11 +89,16 @@ module cbus_bridge #(
   wire can_issue     = corr_available && request_ready && !waiting;
   wire issue         = start && can_issue;
 
+  // Pass on a continued read only when the word before it was answered
+  logic chain_open;
+  logic issued_more;
+
   always_ff @(posedge clk) begin
     taken_at_host <= {taken_at_host[0], request_taken};
     if (issue) begin
       tag           <= tag + 4'd1;
-      request_held  <= {tag + 4'd1, write, address, write_data};
+      request_held  <= {tag + 4'd1, more && !write, continues && chain_open && !write, write, address,
+                        write_data};
       request_level <= !request_level;
     end
   end
@@ -121,13 +137,17 @@ module cbus_bridge #(
       done        <= 1'b0;
       result      <= RESULT_OK;
       read_data   <= '0;
+      chain_open  <= 1'b0;
+      issued_more <= 1'b0;
     end else begin
       done <= 1'b0;
 
       if (start && !waiting) begin
+        chain_open <= 1'b0;
         if (can_issue) begin
           waiting     <= 1'b1;
           timer       <= '0;
+          issued_more <= more && !write;
         end else begin
           done   <= 1'b1;
           result <= RESULT_UNAVAILABLE;
@@ -135,10 +155,11 @@ module cbus_bridge #(
       end else if (waiting) begin
         timer <= timer + 1'b1;
         if (reply_copied && reply_tag_copy == tag) begin
-          waiting   <= 1'b0;
-          done      <= 1'b1;
-          result    <= reply_error_copy ? RESULT_BUS_ERROR : RESULT_OK;
-          read_data <= reply_data_copy;
+          waiting    <= 1'b0;
+          done       <= 1'b1;
+          result     <= reply_error_copy ? RESULT_BUS_ERROR : RESULT_OK;
+          read_data  <= reply_data_copy;
+          chain_open <= issued_more && !reply_error_copy;
         end else if (!corr_available || timer == TIMEOUT_CYCLES[$bits(timer)-1:0]) begin
           waiting <= 1'b0;
           done    <= 1'b1;
@@ -149,18 +170,25 @@ module cbus_bridge #(
   end
 
   // Corr side
-  typedef enum logic [1:0] {CORR_IDLE, CORR_BUS, CORR_REPLY} corr_state_t;
+  typedef enum logic [2:0] {CORR_IDLE, CORR_TAKEN, CORR_BUS, CORR_REPLY, CORR_FETCH} corr_state_t;
 
   corr_state_t corr_state;
   logic [3:0]  corr_tag;
+  logic        corr_more;
+  logic        corr_continues;
   logic        cbus_err_seen;
   logic [35:0] cbus_data_seen;
+  logic        fetched;
+  logic [31:0] fetched_address;
+  logic        fetched_error;
+  logic [35:0] fetched_data;
 
   wire request_pending = request_at_corr[1] != request_taken;
   wire corr_running    = corr_settle[0];
   wire take_request    = corr_running && corr_state == CORR_IDLE && request_pending;
   wire reply_ready     = reply_level == reply_taken_at_corr[1];
   wire send_reply      = corr_running && corr_state == CORR_REPLY && reply_ready;
+  wire use_fetched     = fetched && corr_continues && !cbus_we && cbus_addr == fetched_address;
 
   // Acknowledge and drop requests while in reset
   always_ff @(posedge clk_corr) begin
@@ -175,19 +203,40 @@ module cbus_bridge #(
 
   always_ff @(posedge clk_corr or posedge rst_corr) begin
     if (rst_corr) begin
-      corr_state     <= CORR_IDLE;
-      corr_tag       <= '0;
-      cbus_req       <= 1'b0;
-      cbus_we        <= 1'b0;
-      cbus_addr      <= '0;
-      cbus_wdata     <= '0;
-      cbus_err_seen  <= 1'b0;
-      cbus_data_seen <= '0;
+      corr_state      <= CORR_IDLE;
+      corr_tag        <= '0;
+      corr_more       <= 1'b0;
+      corr_continues  <= 1'b0;
+      cbus_req        <= 1'b0;
+      cbus_we         <= 1'b0;
+      cbus_addr       <= '0;
+      cbus_wdata      <= '0;
+      cbus_err_seen   <= 1'b0;
+      cbus_data_seen  <= '0;
+      fetched         <= 1'b0;
+      fetched_address <= '0;
+      fetched_error   <= 1'b0;
+      fetched_data    <= '0;
     end else begin
       case (corr_state)
+        // Copy the held request on the synchronized level alone and decide
+        // on the copy a cycle later, so no decision reads clk_host data
         CORR_IDLE: begin
           if (take_request) begin
-            {corr_tag, cbus_we, cbus_addr, cbus_wdata} <= request_held;
+            {corr_tag, corr_more, corr_continues, cbus_we, cbus_addr, cbus_wdata} <= request_held;
+            corr_state <= CORR_TAKEN;
+          end
+        end
+
+        // Answer from the early read if the request continues at its
+        // address, else drop that word and go to the bus
+        CORR_TAKEN: begin
+          fetched        <= 1'b0;
+          cbus_err_seen  <= fetched_error;
+          cbus_data_seen <= fetched_data;
+          if (use_fetched) begin
+            corr_state <= CORR_REPLY;
+          end else begin
             cbus_req   <= 1'b1;
             corr_state <= CORR_BUS;
           end
@@ -202,8 +251,28 @@ module cbus_bridge #(
           end
         end
 
+        // Send the reply, then read the next word if the request goes on
+        CORR_REPLY: begin
+          if (reply_ready) begin
+            if (corr_more) begin
+              cbus_req        <= 1'b1;
+              cbus_addr       <= cbus_addr + 32'd4;
+              fetched_address <= cbus_addr + 32'd4;
+              corr_state      <= CORR_FETCH;
+            end else begin
+              corr_state <= CORR_IDLE;
+            end
+          end
+        end
+
         default: begin
-          if (reply_ready) corr_state <= CORR_IDLE;
+          if (cbus_ack) begin
+            cbus_req      <= 1'b0;
+            fetched       <= 1'b1;
+            fetched_error <= cbus_err;
+            fetched_data  <= cbus_rdata;
+            corr_state    <= CORR_IDLE;
+          end
         end
       endcase
     end

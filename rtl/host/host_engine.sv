@@ -29,6 +29,8 @@ module host_engine
   input  logic           reg_refused,
 
   output logic           bus_start,
+  output logic           bus_more,
+  output logic           bus_continues,
   output logic           bus_write,
   output logic [31:0]    bus_address,
   output logic [31:0]    bus_write_data,
@@ -94,6 +96,8 @@ module host_engine
   assign bus_write      = op_write;
   assign bus_write_data = word;
   assign bus_start      = state == ACCESS && !local_access;
+  assign bus_more       = op_map && index + 8'd1 != count;
+  assign bus_continues  = op_map && index != 8'd0;
 
   assign slot_read_own     = state == FETCH;
   assign slot_read_address = {head_slot, 1'b0, index, fetch_step[1:0]};

@@ -11,7 +11,7 @@ package host_pkg;
     logic            rx_soft_reset;
     logic [31:0]     nco_increment;
     logic [3:0][2:0] norm_shift;
-    logic [3:0]      basis_select;
+    logic [7:0]      basis_select;
     logic [7:0]      tx_generation;
     logic [11:0]     start_offset;
     logic [11:0]     lag_offset;

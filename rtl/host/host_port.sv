@@ -143,7 +143,7 @@ module host_port
   logic        reg_access, reg_write, reg_bad_address, reg_busy, reg_refused;
   logic [11:0] reg_address;
   logic [31:0] reg_write_data, reg_read_data;
-  logic        bus_start, bus_write, bus_done;
+  logic        bus_start, bus_more, bus_continues, bus_write, bus_done;
   logic [31:0] bus_address, bus_write_data;
   logic [1:0]  bus_result;
   logic [35:0] bus_read_data;
@@ -168,7 +168,8 @@ module host_port
     .reg_access(reg_access), .reg_write(reg_write), .reg_address(reg_address),
     .reg_write_data(reg_write_data), .reg_read_data(reg_read_data),
     .reg_bad_address(reg_bad_address), .reg_busy(reg_busy), .reg_refused(reg_refused),
-    .bus_start(bus_start), .bus_write(bus_write), .bus_address(bus_address),
+    .bus_start(bus_start), .bus_more(bus_more), .bus_continues(bus_continues),
+    .bus_write(bus_write), .bus_address(bus_address),
     .bus_write_data(bus_write_data), .bus_done(bus_done), .bus_result(bus_result),
     .bus_read_data(bus_read_data),
     .card_mac(card_mac), .card_ip(card_ip),
@@ -230,7 +231,7 @@ module host_port
   // Corr bus bridge
   cbus_bridge #(.TIMEOUT_CYCLES(CBUS_TIMEOUT)) u_bridge (
     .clk(clk), .rst(rst), .corr_in_reset(status.corr_in_reset),
-    .start(bus_start), .write(bus_write), .address(bus_address), .write_data(bus_write_data),
+    .start(bus_start), .more(bus_more), .continues(bus_continues), .write(bus_write), .address(bus_address), .write_data(bus_write_data),
     .done(bus_done), .result(bus_result), .read_data(bus_read_data),
     .clk_corr(clk_corr), .rst_corr(rst_corr),
     .cbus_req(cbus_req), .cbus_we(cbus_we), .cbus_addr(cbus_addr), .cbus_wdata(cbus_wdata),

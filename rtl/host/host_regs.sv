@@ -119,7 +119,7 @@ module host_regs
     words[A_STATUS[7:2]] = status_word;
     words[A_NCO_INCREMENT[7:2]] = settings.nco_increment;
     words[A_NORM_SHIFT[7:2]] = norm_word;
-    words[A_BASIS_SELECT[7:2]] = {28'd0, settings.basis_select};
+    words[A_BASIS_SELECT[7:2]] = {24'd0, settings.basis_select};
     words[A_TX_GENERATION[7:2]] = {24'd0, settings.tx_generation};
     words[A_START_OFFSET[7:2]] = {20'd0, settings.start_offset};
     words[A_LAG_OFFSET[7:2]] = {20'd0, settings.lag_offset};
@@ -271,7 +271,7 @@ module host_regs
       write_word       <= write_data;
       generator_change <= (target[A_NCO_INCREMENT[7:2]] && write_data != settings.nco_increment) ||
                           (target[A_NORM_SHIFT[7:2]] && norm_offered != settings.norm_shift) ||
-                          (target[A_BASIS_SELECT[7:2]] && write_data[3:0] != settings.basis_select);
+                          (target[A_BASIS_SELECT[7:2]] && write_data[7:0] != settings.basis_select);
     end
   end
 
@@ -307,7 +307,7 @@ module host_regs
         if (target[A_CONTROL[7:2]])         control <= {write_word[10:8], write_word[1:0]};
         if (target[A_NCO_INCREMENT[7:2]])   settings.nco_increment <= write_word;
         if (target[A_NORM_SHIFT[7:2]])      settings.norm_shift <= norm_new;
-        if (target[A_BASIS_SELECT[7:2]])    settings.basis_select <= write_word[3:0];
+        if (target[A_BASIS_SELECT[7:2]])    settings.basis_select <= write_word[7:0];
         if (target[A_MAP_SHIFT[7:2]])       settings.map_shift <= write_word[4:0];
         if (target[A_INTERNAL_DELAY[7:2]])  settings.internal_delay <= write_word[23:0];
         if (target[A_PEAK_THRESHOLD[7:2]])  settings.peak_threshold <= write_word;

@@ -5,6 +5,14 @@
 // samples it. Once loaded, the destination takes an update only while
 // dst_idle is high.
 //
+// The live settings are registered twice, and the first copy is compared
+// with the held copy into a register, so every path from the live settings
+// ends in a flip-flop and no wide compare drives the enable of the held copy.
+// The second copy is the value that the registered compare describes. After
+// a copy the acknowledge needs at least two more cycles through its
+// synchronizer, so the compare has seen the new held copy before the next
+// copy can be made.
+//
 // Every release of the destination reset counts a reload number, gray coded,
 // which the source sees through a synchronizer. Each copy that the source
 // sends carries the number that it saw, and the destination keeps only a
@@ -39,12 +47,16 @@ module settings_sync #(
   logic [NUMBER_W-1:0] reload_number = '0;
   logic [NUMBER_W-1:0] held_number   = '0;
   logic [WIDTH-1:0]    held          = '0;
+  logic [WIDTH-1:0]    live          = '0;
+  logic [WIDTH-1:0]    candidate     = '0;
+  logic                differs       = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   logic                ack_seen;
   logic                req_seen;
   logic [NUMBER_W-1:0] number_seen;
   logic [1:0]          src_settle;
+  logic                src_free;
   logic [1:0]          dst_settle;
 
   function automatic logic [NUMBER_W-1:0] gray_next(input logic [NUMBER_W-1:0] gray);
@@ -63,11 +75,19 @@ module settings_sync #(
     else if (src_settle != 2'd3) src_settle <= src_settle + 2'd1;
   end
 
-  // Send a copy when the settings change or a new reload number arrives
+  // Register the live settings and their change
   always_ff @(posedge src_clk) begin
-    if (src_settle == 2'd3 && req_level == ack_seen &&
-        (held != src_settings || held_number != number_seen)) begin
-      held        <= src_settings;
+    live      <= src_settings;
+    candidate <= live;
+    differs   <= live != held;
+  end
+
+  // Send a copy when the settings change or a new reload number arrives
+  assign src_free = src_settle == 2'd3 && req_level == ack_seen;
+
+  always_ff @(posedge src_clk) begin
+    if (src_free && (differs || held_number != number_seen)) begin
+      held        <= candidate;
       held_number <= number_seen;
       req_level   <= ~req_level;
     end

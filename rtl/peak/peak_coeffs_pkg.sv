@@ -36,6 +36,13 @@ package peak_coeffs_pkg;
     '{0, 0, 0, 0, 0, 0, 0, 0, 16384, 0, 0, 0, 0, 0, 0, 0}
   };
 
+  // Fraction correction in 1/256 sample, by the low eight bits of the vertex offset shifted right
+  localparam int CORRECTION_SHIFT = 2;
+  localparam int CORRECTION_W = 3;
+  localparam logic signed [CORRECTION_W-1:0] CORRECTION [256 >> CORRECTION_SHIFT] = '{
+    0, -1, -1, -2, -2, -2, -2, -1, -1, -1, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 0, 0, 0, 0, 1, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, -1, -1, -1, -1, 0, 0, 0, -1, -1, -1, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 1, 1, 0
+  };
+
   // Distance per 1/256 sample in mm, scaled by 2^DISTANCE_SHIFT
   localparam int DISTANCE_SHIFT = 24;
   localparam logic [31:0] DISTANCE_SCALE = 32'd319778622;

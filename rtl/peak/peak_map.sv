@@ -17,6 +17,7 @@ module peak_map
   input  logic [11:0] lag_offset,
   input  logic [31:0] threshold,
   input  logic [23:0] internal_delay,
+  input  logic [19:0] selection,
   output logic        done,
 
   output logic        rd_en,
@@ -71,6 +72,8 @@ module peak_map
     S_FRACTION,
     S_FRACTION_DIVIDE,
     S_OFFSET,
+    S_CORRECT,
+    S_ADJUST,
     S_DELAY,
     S_DISTANCE,
     S_DISTANCE_WAIT,
@@ -104,6 +107,10 @@ module peak_map
   logic [11:0] work_lag_offset;
   logic [31:0] work_threshold;
   logic [23:0] work_internal_delay;
+  logic [1:0]  work_basis;
+  logic [1:0]  work_partner;
+  logic [2:0]  work_shift;
+  logic [2:0]  work_partner_shift;
 
   // Candidate list, largest power first
   logic [9:0]         candidate_lag   [CANDIDATES];
@@ -515,6 +522,7 @@ module peak_map
   logic [23:0]        delay;
   logic [15:0]        delay_base;
   logic signed [9:0]  offset;
+  logic signed [CORRECTION_W-1:0] correction;
   logic [31:0]        distance;
   logic [41:0]        numerator_magnitude;
   logic                numerator_negative;
@@ -554,6 +562,25 @@ module peak_map
   end
 
   // ---------------------------------------------------------------------
+  // Basis, partner and shifts of the map from the snapshot's selection
+
+  localparam logic [1:0] BASIS_IM3   = 2'd0;
+  localparam logic [1:0] BASIS_IM5   = 2'd1;
+  localparam logic [1:0] BASIS_CROSS = 2'd2;
+
+  logic [7:0] basis_select;
+  logic [2:0] shift_of [4];
+  logic [1:0] start_branch;
+  logic [1:0] start_partner;
+  logic       start_cross;
+
+  assign basis_select  = selection[19:12];
+  assign shift_of      = '{selection[2:0], selection[5:3], selection[8:6], selection[11:9]};
+  assign start_branch  = map_index[4:3];
+  assign start_cross   = map_index[2] && basis_select[{1'b0, start_branch}];
+  assign start_partner = basis_select[{1'b1, start_branch}] ? start_branch + 2'd3 : start_branch + 2'd1;
+
+  // ---------------------------------------------------------------------
   // Sequence
 
   always_ff @(posedge clk or posedge rst) begin
@@ -565,6 +592,10 @@ module peak_map
       work_lag_offset     <= '0;
       work_threshold      <= '0;
       work_internal_delay <= '0;
+      work_basis          <= '0;
+      work_partner        <= '0;
+      work_shift          <= '0;
+      work_partner_shift  <= '0;
       candidate_count     <= '0;
       candidate_position  <= '0;
       current_lag         <= '0;
@@ -600,6 +631,7 @@ module peak_map
       delay               <= '0;
       delay_base          <= '0;
       offset              <= '0;
+      correction          <= '0;
       distance            <= '0;
       record_valid        <= 1'b0;
     end else begin
@@ -634,6 +666,10 @@ module peak_map
               work_lag_offset     <= lag_offset;
               work_threshold      <= threshold;
               work_internal_delay <= internal_delay;
+              work_basis          <= !map_index[2] ? BASIS_IM3 : start_cross ? BASIS_CROSS : BASIS_IM5;
+              work_partner        <= start_cross ? start_partner : 2'd0;
+              work_shift          <= shift_of[start_branch];
+              work_partner_shift  <= start_cross ? shift_of[start_partner] : 3'd0;
               candidate_count     <= '0;
               candidate_position  <= '0;
               accepted_count      <= '0;
@@ -816,6 +852,17 @@ module peak_map
             if (denominator > 0 && numerator_negative) step = -step;
             point_offset = 10'(STEP) * (10'(best) - 10'(PHASES));
             offset <= point_offset + step;
+            state  <= S_CORRECT;
+          end
+
+          // Remove the interpolator's bias at this fraction
+          S_CORRECT: begin
+            correction <= CORRECTION[offset[7:CORRECTION_SHIFT]];
+            state      <= S_ADJUST;
+          end
+
+          S_ADJUST: begin
+            offset <= offset + 10'(correction);
             state  <= S_DELAY;
           end
 
@@ -859,14 +906,18 @@ module peak_map
   // Assemble the record
   always_comb begin
     record = '{
-      map:         8'(work_map),
-      rank:        4'(accepted_count),
-      delay:       delay,
-      distance:    distance,
-      peak_power:  centre,
-      noise_power: noise,
-      peak_i:      window[HALF][35:18],
-      peak_q:      window[HALF][17:0]
+      basis:         work_basis,
+      partner:       work_partner,
+      shift:         work_shift,
+      partner_shift: work_partner_shift,
+      map:           8'(work_map),
+      rank:          4'(accepted_count),
+      delay:         delay,
+      distance:      distance,
+      peak_power:    centre,
+      noise_power:   noise,
+      peak_i:        window[HALF][35:18],
+      peak_q:        window[HALF][17:0]
     };
   end
 

@@ -4,6 +4,10 @@ package peak_pkg;
 
   // One detection, in the bit order of a detections.hex line
   typedef struct packed {
+    logic [1:0]  basis;
+    logic [1:0]  partner;
+    logic [2:0]  shift;
+    logic [2:0]  partner_shift;
     logic [7:0]  map;
     logic [3:0]  rank;
     logic [23:0] delay;

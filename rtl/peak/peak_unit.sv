@@ -24,6 +24,7 @@ module peak_unit
   input  logic [11:0]         lag_offset,
   input  logic [15:0]         seq,
   input  logic [7:0]          generation,
+  input  logic [19:0]         selection,
 
   input  logic                clk_host,
   input  logic                rst_host,
@@ -37,6 +38,7 @@ module peak_unit
     logic [11:0] lag_offset;
     logic [15:0] seq;
     logic [7:0]  generation;
+    logic [19:0] selection;
     logic [31:0] threshold;
     logic [23:0] internal_delay;
   } snapshot_t;
@@ -101,7 +103,7 @@ module peak_unit
       if (stream_done && stream_done_stream == 3'd0) begin
         pending_valid    <= 1'b1;
         pending_progress <= '{bank: stream_done_bank, done: 4'd1, written: 4'd0};
-        pending          <= '{lag_offset: lag_offset, seq: seq, generation: generation,
+        pending          <= '{lag_offset: lag_offset, seq: seq, generation: generation, selection: selection,
                               threshold: peak_threshold, internal_delay: internal_delay};
       end
 
@@ -244,6 +246,7 @@ module peak_unit
     .lag_offset(work.lag_offset),
     .threshold(work.threshold),
     .internal_delay(work.internal_delay),
+    .selection(work.selection),
     .done(map_done),
     .rd_en(peak_rd_en),
     .rd_bank(peak_rd_bank),

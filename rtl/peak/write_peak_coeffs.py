@@ -22,6 +22,8 @@ def package_text():
         rows.append("    '{" + ", ".join(f"{c}" for c in row) + "}")
     mask = [peak.MASK.get(d, peak.MASK[2]) for d in range(peak.GUARD + 1)]
     largest_sum = max(sum(abs(c) for c in row) for row in phases)
+    correction = peak_coefficients.CORRECTION
+    correction_w = max(abs(c) for c in correction).bit_length() + 1
     lines = [
         "// Peak unit constants, written by rtl/peak/write_peak_coeffs.py from the model",
         "",
@@ -51,6 +53,13 @@ def package_text():
         f"  localparam int TAP_SUM_MAX = {largest_sum};",
         "  localparam logic signed [15:0] TAP [PHASES+1][TAPS] = '{",
         ",\n".join(rows),
+        "  };",
+        "",
+        "  // Fraction correction in 1/256 sample, by the low eight bits of the vertex offset shifted right",
+        f"  localparam int CORRECTION_SHIFT = {peak_coefficients.CORRECTION_SHIFT};",
+        f"  localparam int CORRECTION_W = {correction_w};",
+        "  localparam logic signed [CORRECTION_W-1:0] CORRECTION [256 >> CORRECTION_SHIFT] = '{",
+        "    " + ", ".join(str(c) for c in correction),
         "  };",
         "",
         "  // Distance per 1/256 sample in mm, scaled by 2^DISTANCE_SHIFT",

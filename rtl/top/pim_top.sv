@@ -200,7 +200,7 @@ module pim_top
   typedef struct packed {
     logic [31:0]     nco_increment;
     logic [3:0][2:0] norm_shift;
-    logic [3:0]      basis_select;
+    logic [7:0]      basis_select;
     logic [7:0]      generation;
   } tx_settings_t;
 
@@ -280,9 +280,10 @@ module pim_top
   );
 
   // Snapshot capture
+  logic [19:0]               tx_selection;
   logic                      ready_valid;
   logic                      ready_bank;
-  logic [47:0]               ready_meta;
+  logic [67:0]               ready_meta;
   logic                      take;
   logic                      release_en;
   logic                      release_bank;
@@ -295,6 +296,9 @@ module pim_top
   logic                      captured;
   logic                      discarded;
 
+  // Selection as the generators use it, shift b at [3b+2:3b]
+  assign tx_selection = {tx_settings.basis_select, tx_settings.norm_shift};
+
   snapshot_capture u_capture (
     .sclk_tx(sclk_tx),
     .rst_tx(rst_tx),
@@ -306,6 +310,7 @@ module pim_top
     .tx_word_error(tx_word_error),
     .tx_settings_updated(tx_settings_updated),
     .tx_generation(tx_settings.generation),
+    .tx_selection(tx_selection),
     .tx_capture_idle(tx_capture_idle),
 
     .sclk_rx(sclk_rx),
@@ -355,7 +360,7 @@ module pim_top
   logic        stream_done;
   logic [2:0]  stream_done_stream;
   logic        stream_done_bank;
-  logic [47:0] stream_done_meta;
+  logic [67:0] stream_done_meta;
 
   correlator u_correlator (
     .clk(clk_corr),
@@ -415,6 +420,7 @@ module pim_top
     .lag_offset(stream_done_meta[19:8]),
     .seq(stream_done_meta[47:32]),
     .generation(stream_done_meta[7:0]),
+    .selection(stream_done_meta[67:48]),
     .clk_host(clk_host),
     .rst_host(rst_host),
     .det_valid(det_valid),

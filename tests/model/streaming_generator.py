@@ -67,10 +67,18 @@ class Decimator:
         return emitted
 
 
+def complex_product(a, b, exponent, width):
+    # Product of two complex integers held as pairs, rounded and saturated
+    real = a[0] * b[0] - a[1] * b[1]
+    imag = a[0] * b[1] + a[1] * b[0]
+    return signed(round_half_up(real, exponent), width), signed(round_half_up(imag, exponent), width)
+
+
 class StreamingGenerator:
-    def __init__(self, increment, shifts, cos, sin):
+    def __init__(self, increment, shifts, cos, sin, select=0):
         self.increment = increment
         self.shifts = shifts
+        self.select = select
         self.cos = cos
         self.sin = sin
         self.phase = 0
@@ -95,16 +103,27 @@ class StreamingGenerator:
         c = self.cos[self.phase >> 22]
         s = self.sin[self.phase >> 22]
 
-        streams = []
+        mixed = []
         for branch in range(4):
             yi, yq = ys[2 * branch], ys[2 * branch + 1]
             shift = 19 - self.shifts[branch]
-            mi = signed(round_half_up(yi * c - yq * s, shift), 16)
-            mq = signed(round_half_up(yi * s + yq * c, shift), 16)
+            mixed.append((signed(round_half_up(yi * c - yq * s, shift), 16),
+                          signed(round_half_up(yi * s + yq * c, shift), 16)))
+
+        streams = []
+        for branch in range(4):
+            mi, mq = mixed[branch]
             p18 = unsigned(round_half_up(mi * mi + mq * mq, 14), 17)
             q18 = unsigned(round_half_up(p18 * p18, 17), 17)
-            for power in (p18, q18):
-                streams += [signed(round_half_up(mi * power, 16), 18), signed(round_half_up(mq * power, 16), 18)]
+            streams += [signed(round_half_up(mi * p18, 16), 18), signed(round_half_up(mq * p18, 16), 18)]
+            if self.select >> branch & 1:
+                # Square, then multiply by the partner's conjugate
+                other = (branch - 1) % 4 if self.select >> (branch + 4) & 1 else (branch + 1) % 4
+                square = complex_product((mi, mq), (mi, mq), 14, 18)
+                ni, nq = mixed[other]
+                streams += list(complex_product(square, (ni, -nq), 16, 18))
+            else:
+                streams += [signed(round_half_up(mi * q18, 16), 18), signed(round_half_up(mq * q18, 16), 18)]
 
         kept = self.first.push(streams, pulse_y)
         if kept is not None:

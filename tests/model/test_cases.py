@@ -37,7 +37,8 @@ def expected_files(folder):
     assert frame[0] == link.RX_PULSE and (frame[1:] == link.RX_IDLE).all()
     window_r, window_b, (acc_re, acc_im) = correlator.snapshot(rx_i, rx_q, basis_i, basis_q, regs[0x20], regs[0x24], sizes)
     map_re, map_im, _ = correlator.map_words(acc_re, acc_im, regs[0x28])
-    found = peak.detect_all(map_re, map_im, regs[0x24], regs[0x2C], regs[0x30])
+    found = peak.detect_all(map_re, map_im, regs[0x24], regs[0x2C], regs[0x30],
+                            selection=(regs.get(0x18, 0), tuple(shifts)))
     return {
         "basis.hex": iq_lines(*window_b),
         "rx.hex": iq_lines(*window_r),

@@ -5,7 +5,7 @@ import dataclasses
 import numpy as np
 import pytest
 
-from pim import families, generator, pipeline, scene
+from pim import families, generator, peak, pipeline, scene
 
 BOUND = 0.01
 STEPS = 32
@@ -54,6 +54,13 @@ def plain_parabola(map_re, map_im, lag_offset):
     return lag_offset + top + 0.5 * (left - right) / (left - 2 * centre + right)
 
 
+def uncorrected(map_re, map_im, detection, lag_offset):
+    # Vertex of the same search without the fraction correction
+    power, _ = peak.interpolate(map_re, map_im, detection.lag)
+    _, offset = peak.vertex(power)
+    return lag_offset + detection.lag + offset / 256
+
+
 @pytest.fixture(scope="module")
 def sweep():
     points = []
@@ -71,9 +78,11 @@ def sweep():
                 for source in case.sources:
                     found = [d for d in snap.detections if d.map == source.map]
                     model = found[0].delay_samples if found else None
+                    raw = (uncorrected(snap.map_re[source.map], snap.map_im[source.map], found[0], case.lag_offset)
+                           if found else None)
                     plain = plain_parabola(snap.map_re[source.map], snap.map_im[source.map], case.lag_offset)
                     points.append(dict(seed=seed, map=source.map, order=source.order, fraction=fraction,
-                                       delay=source.delay, model=model, plain=plain))
+                                       delay=source.delay, model=model, uncorrected=raw, plain=plain))
     finally:
         generator.periodic_basis = original
     return points
@@ -98,9 +107,6 @@ def test_sweep_covers_both_orders_and_every_fraction(sweep):
     assert len({p["fraction"] for p in sweep}) == STEPS + 1
 
 
-# The committed estimator misses the bound by up to 0.0017 sample, which
-# README lists. Strict, so that the mark must go once the estimator meets it.
-@pytest.mark.xfail(strict=True, reason="16-tap interpolator gives up to 0.0117 sample without noise, bound 0.01")
 def test_model_bias_below_bound(sweep):
     misses = bias_misses(sweep, "model")
     print(f"\nmodel estimator: {len(misses)} of {len(sweep)} points at or above {BOUND} sample")
@@ -112,6 +118,13 @@ def test_model_bias_below_bound(sweep):
         print(f"  MISS seed {point['seed']} map {point['map']} IM{point['order']} fraction {point['fraction']:.4f} "
               f"error {error}")
     assert not misses
+
+
+def test_estimator_without_correction_fails_the_bound(sweep):
+    misses = bias_misses(sweep, "uncorrected")
+    print(f"\nwithout the fraction correction: largest error {worst(sweep, 'uncorrected'):.4f} sample, "
+          f"{len(misses)} of {len(sweep)} points at or above {BOUND}")
+    assert misses
 
 
 def test_plain_parabola_fails_the_bound(sweep):

@@ -1,6 +1,7 @@
 """Basis generator against independent computations"""
 
 import json
+import math
 import pathlib
 
 import numpy as np
@@ -10,6 +11,7 @@ from pim import generator
 from pim.fixed import rnd, sat_s
 from pim.hexfiles import iq_lines, parse_iq_lines, read_lines
 from streaming_generator import StreamingGenerator
+import write_vectors
 
 CASES = pathlib.Path(__file__).resolve().parents[1] / "cases" / "generator"
 
@@ -22,8 +24,8 @@ def random_record(seed, samples, scale, pulses):
     return x, pulse
 
 
-def streaming(x, pulse, increment, shifts):
-    model = StreamingGenerator(increment, shifts, list(generator.NCO_COS), list(generator.NCO_SIN))
+def streaming(x, pulse, increment, shifts, select=0):
+    model = StreamingGenerator(increment, shifts, list(generator.NCO_COS), list(generator.NCO_SIN), select)
     for n in range(x.shape[2]):
         values = []
         for branch in range(4):
@@ -55,6 +57,22 @@ def test_matches_streaming_reference(increment, shifts, scale, pulses):
     flags, out_i, out_q = streaming(x, pulse, increment, shifts)
     assert first_mismatch(result, flags, out_i, out_q) is None
     assert result.saturations["mixer"] > 0
+
+
+@pytest.mark.parametrize("select", [0x0F, 0xFF, 0x05, 0x5A, 0xA3, 0x11, 0x08, 0x88, 0xF0, 0x6B, 0x3C])
+def test_cross_selections_match_streaming_reference(select):
+    x, pulse = random_record(40 + select, 300, 32768, [6, 106, 207])
+    result = generator.generate(x[0], x[1], pulse, 0x2C0FFEE1, [0, 2, 1, 3], basis_select=select)
+    flags, out_i, out_q = streaming(x, pulse, 0x2C0FFEE1, [0, 2, 1, 3], select)
+    assert first_mismatch(result, flags, out_i, out_q) is None
+
+
+def test_streaming_comparison_catches_a_swapped_partner():
+    # Branch 0 with partner 3 against partner 1
+    x, pulse = random_record(4, 200, 20000, [7, 107])
+    result = generator.generate(x[0], x[1], pulse, 0x0ABCDEF0, [1, 2, 1, 2], basis_select=0x11)
+    flags, out_i, out_q = streaming(x, pulse, 0x0ABCDEF0, [1, 2, 1, 2], 0x01)
+    assert first_mismatch(result, flags, out_i, out_q).startswith("I differs at [1, ")
 
 
 def test_streaming_comparison_catches_one_bit():
@@ -145,7 +163,8 @@ def test_written_vectors_match_model(case):
     folder = CASES / case
     settings = json.loads((folder / "settings.json").read_text())
     flags, x_i, x_q = parse_iq_lines(read_lines(folder / "gen_in.hex"), 4, flagged=True)
-    result = generator.generate(x_i, x_q, flags, settings["nco_increment"], settings["norm_shift"])
+    result = generator.generate(x_i, x_q, flags, settings["nco_increment"], settings["norm_shift"],
+                                basis_select=settings["basis_select"])
     start = result.first_pulse()
     expected = iq_lines(result.i[:, start:], result.q[:, start:], result.pulse[start:])
     assert read_lines(folder / "gen_out.hex") == expected
@@ -166,3 +185,166 @@ def test_vectors_reach_every_reachable_saturation():
     assert rnd(32768 * 131071, 16) == 65536 and sat_s(65536, 18) == 65536
     assert rnd(131071 * 131071, 17) == 131070
     assert sum(abs(c) for c in generator.DECIM1) * 65536 >> 16 < 2**17
+
+
+def float_cross(mi, mq, ni, nq):
+    # Square and cross term rows computed apart, exact in float64 below 2^53
+    def row(value, exponent):
+        return min(max(math.floor(value / 2**exponent + 0.5), -131072), 131071)
+    sr, si = row(mi * mi - mq * mq, 14), row(2.0 * mi * mq, 14)
+    return row(sr * ni + si * nq, 16), row(si * ni - sr * nq, 16)
+
+
+def test_square_and_cross_rows():
+    # m = 1000 + j2000 squares to -3e6 + j4e6, so s = -183 + j244
+    assert generator.square(1000, 2000)[:2] == (-183, 244)
+    # s conj(300 - j400) = (-183 + j244)(300 + j400) = -152,500 + j0
+    assert generator.cross_term(1000, 2000, 300, -400)[:2] == (-2, 0)
+    rng = np.random.default_rng(21)
+    for mi, mq, ni, nq in rng.integers(-32768, 32768, (2000, 4)).tolist():
+        assert generator.cross_term(mi, mq, ni, nq)[:2] == float_cross(mi, mq, ni, nq)
+
+
+def test_cross_term_is_the_scaled_product():
+    # c is m^2 conj(n) / 2^30 to within the two roundings
+    rng = np.random.default_rng(22)
+    m = rng.integers(-20000, 20000, (2, 500))
+    n = rng.integers(-20000, 20000, (2, 500))
+    c_i, c_q, counts = generator.cross_term(m[0], m[1], n[0], n[1])
+    exact = (m[0] + 1j * m[1]) ** 2 * (n[0] - 1j * n[1]) / 2**30
+    assert np.abs(c_i - exact.real).max() < 1.0 and np.abs(c_q - exact.imag).max() < 1.0
+    assert counts == dict(square=0, cross=0)
+
+
+def test_saturating_corners():
+    # mi = -32768, mq = -32767 gives sr = 4, si = 131,068, so sr + si needs 19 bits
+    sr, si, (full_r, full_i) = generator.square(-32768, -32767)
+    assert (sr, si, full_r, full_i) == (4, 131068, 4, 131068)
+    assert sr + si == 131072 > sat_s(sr + si, 18)
+    assert generator.cross_term(-32768, -32767, -32768, -32767)[:2] == (-65534, -65532)
+    assert generator.cross_term(-32768, -32767, 32767, -32768)[:2] == (-65532, 65534)
+
+    # mi = mq = -32768 saturates si from 131,072, the only reachable saturation
+    sr, si, (full_r, full_i) = generator.square(-32768, -32768)
+    assert (sr, si, full_i) == (0, 131071, 131072)
+    c_i, c_q, counts = generator.cross_term(-32768, -32768, -32768, -32768)
+    assert (c_i, c_q) == (-65535, -65535) and counts == dict(square=1, cross=0)
+    assert (c_i, c_q) == float_cross(-32768, -32768, -32768, -32768)
+
+    # |s| is at most 131,072 and |n| at most 46,341, so |c| stays below 92,683
+    assert rnd(131072 * 46341, 16) < 92683 < 131071
+
+
+@pytest.mark.parametrize("branch, select, expected", [
+    (0, 0x01, 1), (0, 0x11, 3), (1, 0x02, 2), (1, 0x22, 0),
+    (2, 0x04, 3), (2, 0x44, 1), (3, 0x08, 0), (3, 0x88, 2),
+])
+def test_partner_choice(branch, select, expected):
+    assert generator.cross_selected(branch, select)
+    assert generator.partner(branch, select) == expected
+
+
+def corner_record(samples=240):
+    # Hold (-32768, -32767) on branch 0 and (-32768, -32768) on branch 3 with the NCO at phase 0
+    x = np.zeros((2, 4, samples), dtype=np.int64)
+    x[0, 0], x[1, 0] = -32768, -32767
+    x[0, 3], x[1, 3] = -32768, -32768
+    x[0, 1], x[1, 1] = 20000, -15000
+    x[0, 2], x[1, 2] = -9000, 31000
+    pulse = np.zeros(samples, dtype=np.int64)
+    pulse[10] = 1
+    return x, pulse
+
+
+@pytest.mark.parametrize("select", [0x00, 0x0F, 0xFF, 0x05, 0x5A, 0xA3, 0x11, 0x08, 0x88, 0xF0])
+def test_streams_follow_the_selection(select):
+    x, pulse = random_record(9, 400, 32768, [12, 212])
+    shifts = [0, 3, 1, 5]
+    plain = generator.generate(x[0], x[1], pulse, 0x1F2E3D4C, shifts, keep_stages=True)
+    result = generator.generate(x[0], x[1], pulse, 0x1F2E3D4C, shifts, keep_stages=True, basis_select=select)
+    stages = result.stages
+    assert np.array_equal(result.i[0::2], plain.i[0::2]) and np.array_equal(result.q[0::2], plain.q[0::2])
+    for branch in range(4):
+        stream = 2 * branch + 1
+        if select >> branch & 1:
+            other = generator.partner(branch, select)
+            c_i, c_q, _ = generator.cross_term(stages["m_i"][branch], stages["m_q"][branch],
+                                               stages["m_i"][other], stages["m_q"][other])
+            assert stages["partners"][branch] == other
+            assert np.array_equal(stages["b_i"][stream], c_i) and np.array_equal(stages["b_q"][stream], c_q)
+            assert not np.array_equal(result.i[stream], plain.i[stream])
+        else:
+            assert stages["partners"][branch] is None
+            assert np.array_equal(result.i[stream], plain.i[stream]) and np.array_equal(result.q[stream], plain.q[stream])
+
+
+def test_wrap_between_branches_3_and_0():
+    # 0x11 pairs branch 0 with 3 and 0x08 branch 3 with 0, while 0x88 pairs branch 3 with 2
+    x, pulse = random_record(12, 300, 25000, [9, 209])
+    runs = {select: generator.generate(x[0], x[1], pulse, 0x3579BDF1, [1, 1, 2, 0], keep_stages=True,
+                                       basis_select=select) for select in (0x11, 0x01, 0x08, 0x88)}
+    m_i, m_q = runs[0x11].stages["m_i"], runs[0x11].stages["m_q"]
+    assert np.array_equal(runs[0x11].stages["b_i"][1], generator.cross_term(m_i[0], m_q[0], m_i[3], m_q[3])[0])
+    assert np.array_equal(runs[0x08].stages["b_i"][7], generator.cross_term(m_i[3], m_q[3], m_i[0], m_q[0])[0])
+    assert not np.array_equal(runs[0x11].i[1], runs[0x01].i[1])
+    assert not np.array_equal(runs[0x08].i[7], runs[0x88].i[7])
+
+
+def test_cross_term_scales_with_both_shifts():
+    # c scales as 2^(2 shift_b + shift_n): shifts 2 and 1 give 32 times shifts 0 and 0
+    x, pulse = random_record(13, 600, 3000, [20, 320])
+    low = generator.generate(x[0], x[1], pulse, 0x0F000000, [0, 0, 0, 0], keep_stages=True, basis_select=0x01)
+    high = generator.generate(x[0], x[1], pulse, 0x0F000000, [2, 1, 0, 0], keep_stages=True, basis_select=0x01)
+    assert high.saturations["mixer"] == 0
+    a = low.stages["b_i"][1] + 1j * low.stages["b_q"][1]
+    b = high.stages["b_i"][1] + 1j * high.stages["b_q"][1]
+    gain = np.vdot(a, b).real / np.vdot(a, a).real
+    assert abs(gain / 32 - 1) < 0.01
+    # The other order, branch 1 with partner 0, scales by 2^(2 + 2) = 16
+    swap = generator.generate(x[0], x[1], pulse, 0x0F000000, [2, 1, 0, 0], keep_stages=True, basis_select=0x22)
+    base = generator.generate(x[0], x[1], pulse, 0x0F000000, [0, 0, 0, 0], keep_stages=True, basis_select=0x22)
+    a = base.stages["b_i"][3] + 1j * base.stages["b_q"][3]
+    b = swap.stages["b_i"][3] + 1j * swap.stages["b_q"][3]
+    assert abs(np.vdot(a, b).real / np.vdot(a, a).real / 16 - 1) < 0.01
+
+
+def test_tx_words_reach_the_saturating_corners():
+    x, pulse = corner_record()
+    result = generator.generate(x[0], x[1], pulse, 0, [0, 1, 2, 0], keep_stages=True, basis_select=0x19)
+    stages = result.stages
+    settled = slice(60, 200)
+    assert (stages["m_i"][0, settled] == -32768).all() and (stages["m_q"][0, settled] == -32767).all()
+    assert (stages["m_i"][3, settled] == -32768).all() and (stages["m_q"][3, settled] == -32768).all()
+    # Branch 0 pairs with 3 and branch 3 with 0, each at a corner
+    assert float_cross(-32768, -32767, -32768, -32768) == (-65536, -65532)
+    assert float_cross(-32768, -32768, -32768, -32767) == (-65534, -65535)
+    assert (stages["b_i"][1, settled] == -65536).all() and (stages["b_q"][1, settled] == -65532).all()
+    assert (stages["b_i"][7, settled] == -65534).all() and (stages["b_q"][7, settled] == -65535).all()
+    assert result.saturations["square"] > 0 and result.saturations["cross"] == 0
+
+
+def test_cross_vectors_cover_every_partner_and_corner():
+    choices = set()
+    corners = {"-32768,-32767": 0, "-32768,-32768": 0}
+    square = 0
+    selections = set()
+    for folder in CASES.iterdir():
+        if not folder.is_dir():
+            continue
+        settings = json.loads((folder / "settings.json").read_text())
+        select = settings["basis_select"]
+        selections.add(select)
+        choices |= {(b, generator.partner(b, select)) for b in range(4) if generator.cross_selected(b, select)}
+        if not select:
+            continue
+
+        # Count the corners again from the written inputs
+        flags, x_i, x_q = parse_iq_lines(read_lines(folder / "gen_in.hex"), 4, flagged=True)
+        result = generator.generate(x_i, x_q, flags, settings["nco_increment"], settings["norm_shift"],
+                                    keep_stages=True, basis_select=select)
+        for corner, count in write_vectors.corner_counts(result, select).items():
+            corners[corner] += count
+        square += result.saturations["square"]
+    assert choices == {(0, 1), (0, 3), (1, 2), (1, 0), (2, 3), (2, 1), (3, 0), (3, 2)}
+    assert {0x00, 0x0F, 0xFF, 0x11, 0x08}.issubset(selections)
+    assert all(count > 0 for count in corners.values()) and square > 0

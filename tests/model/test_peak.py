@@ -52,8 +52,59 @@ def test_record_fields():
     assert (found.peak_i, found.peak_q) == (int(re[100]), int(im[100]))
     assert found.peak_power >= re[100] ** 2 + im[100] ** 2
     line = found.line()
-    assert len(line) == 45 and line.startswith("110")
-    assert int(line[3:9], 16) == found.delay
+    record = int(line, 16)
+    assert len(line) == 48 and record >> 190 == 0 and record == found.record()
+    assert (record >> 172) & 0xFF == 17 and (record >> 144) & 0xFFFFFF == found.delay
+    assert record >> 180 == 0
+
+
+# Basis, partner, shift and partner shift of streams 0 to 7 by hand
+SELECTIONS = [
+    ((0x5A, (4, 5, 6, 7)), [(0, 0, 4, 0), (1, 0, 4, 0), (0, 0, 5, 0), (2, 2, 5, 6),
+                            (0, 0, 6, 0), (1, 0, 6, 0), (0, 0, 7, 0), (2, 0, 7, 4)]),
+    ((0xAF, (1, 2, 3, 4)), [(0, 0, 1, 0), (2, 1, 1, 2), (0, 0, 2, 0), (2, 0, 2, 1),
+                            (0, 0, 3, 0), (2, 3, 3, 4), (0, 0, 4, 0), (2, 2, 4, 3)]),
+]
+
+
+@pytest.mark.parametrize("selection, streams", SELECTIONS)
+def test_selection_fields(selection, streams):
+    for map_index in range(32):
+        assert peak.selection_fields(map_index, selection) == streams[map_index // 4], map_index
+
+
+def test_selection_fields_in_records():
+    re, im = planted_map(512, [(100.25, 50000, 0.3)], noise=100, seed=1)
+    selection, streams = SELECTIONS[1]
+    for map_index in (5, 13, 31):
+        found = peak.detect(re, im, map_index, 0, 0, 640, selection=selection)[0]
+        assert (found.basis, found.partner, found.shift, found.partner_shift) == streams[map_index // 4]
+        assert int(found.line(), 16) >> 180 == ((found.basis << 8) | (found.partner << 6) | (found.shift << 3)
+                                                | found.partner_shift)
+    plain = peak.detect(re, im, 13, 0, 0, 640)[0]
+    assert (plain.basis, plain.partner, plain.shift, plain.partner_shift) == (1, 0, 0, 0)
+
+
+def test_selection_word():
+    assert peak.selection_word(SELECTIONS[0][0]) == 0x5AFAC
+    assert peak.selection_word(SELECTIONS[1][0]) == 0xAF8D1
+
+
+def test_record_refuses_a_field_too_wide():
+    re, im = planted_map(512, [(100.25, 50000, 0.3)])
+    found = peak.detect(re, im, 0, 0, 0, 640)[0]
+    found.shift = 8
+    with pytest.raises(ValueError):
+        found.line()
+
+
+def test_fraction_correction_table():
+    # One entry per four fraction codes
+    table = peak.peak_coefficients.CORRECTION
+    assert len(table) == 256 >> peak.peak_coefficients.CORRECTION_SHIFT
+    assert peak.corrected(0) == 0 and peak.corrected(-256) == -256
+    for offset in range(-240, 241):
+        assert peak.corrected(offset) - offset == table[(offset & 0xFF) >> 2]
 
 
 def test_threshold_against_noise():
@@ -133,3 +184,14 @@ def test_distance_check_catches_a_dropped_lag_offset():
     assert abs(found.distance_mm - 390355) < 30
     wrong = peak.detect(re, im, 0, 0, 180 * 256, 640)[0]
     assert abs(wrong.distance_mm - 390355) > 100000
+
+
+def test_correction_table_matches_the_specification():
+    import pathlib
+    import re
+
+    text = (pathlib.Path(__file__).resolve().parents[2] / "doc/specification.rst").read_text()
+    rows = re.findall(r"\* - (\d+) to (\d+)\n\s+- ((?:-?\d+, ){15}-?\d+)\n", text)
+    assert [(int(first), int(last)) for first, last, _ in rows] == [(16 * n, 16 * n + 15) for n in range(4)]
+    entries = [int(value) for _, _, values in rows for value in values.split(", ")]
+    assert entries == peak.peak_coefficients.CORRECTION

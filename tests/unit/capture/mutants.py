@@ -48,6 +48,12 @@ MUTANTS = [
     ("anchor delay of 0", "capture_tx.sv",
      "localparam int ANCHOR_CYCLES = 255;",
      "localparam int ANCHOR_CYCLES = 0;"),
+    ("selection of an earlier completion kept", "capture_control.sv",
+     "{tx_good ? tx_selection : armed_selection,",
+     "{armed_selection,"),
+    ("selection left out of the TX completion", "capture_tx.sv",
+     "{window_selection, bank, tag, generation, error_next};",
+     "{20'd0, bank, tag, generation, error_next};"),
 ]
 
 

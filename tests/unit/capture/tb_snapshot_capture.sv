@@ -23,6 +23,7 @@ module tb_snapshot_capture;
   logic              tx_aligned = 1'b0, tx_slot_lock = 1'b0, tx_word_error = 1'b0;
   logic              tx_settings_updated = 1'b0;
   logic [GEN_W-1:0]  tx_generation = 8'd1;
+  logic [19:0]       tx_selection;
   logic              tx_capture_idle;
   logic              rx_valid = 1'b0, rx_pulse = 1'b0;
   iq16_t             rx_sample [RX_BRANCHES];
@@ -31,7 +32,7 @@ module tb_snapshot_capture;
   logic [11:0]       start_offset = 12'd100, lag_offset = 12'd20;
   logic [GEN_W-1:0]  generation = 8'd1;
   logic              ready_valid, ready_bank;
-  logic [47:0]       ready_meta;
+  logic [67:0]       ready_meta;
   logic              take, release_en, release_bank;
   logic              rd_bank = 1'b0;
   logic [2:0]        basis_rd_stream = '0;
@@ -61,6 +62,14 @@ module tb_snapshot_capture;
     failed++;
     $display("[%0t ns] check %s: FAIL", $time / 1000, what);
   endfunction
+
+  // Each generation of the TX settings has its own selection, so a snapshot's
+  // selection must match the generation that its basis words carry
+  function automatic logic [19:0] selection_for(input logic [GEN_W-1:0] gen);
+    return {8'(gen * 8'd37 + 8'd11), 12'(gen * 12'd613 + 12'd5)};
+  endfunction
+
+  initial tx_selection = selection_for(tx_generation);
 
   // Sample words carry their stream or branch and their sample number
   function automatic logic [31:0] basis_word(input int s, input longint n, input logic [3:0] gen);
@@ -139,11 +148,12 @@ module tb_snapshot_capture;
   } outcome_t;
 
   outcome_t outcomes [$];
-  int captures = 0, discards = 0, timeouts = 0;
+  int captures = 0, discards = 0, timeouts = 0, tx_last_captures = 0;
 
   always @(posedge clk_corr) begin
     if (!rst_corr && dut.u_control.full_now) begin
       outcomes.push_back('{1'b1, dut.u_control.armed_tag, 1'b0, 1'b0, 1'b0});
+      if (dut.u_control.tx_good) tx_last_captures++;
     end
     if (!rst_corr && dut.u_control.discard_now) begin
       outcomes.push_back('{1'b0, dut.u_control.armed_tag, dut.u_control.bad,
@@ -172,6 +182,20 @@ module tb_snapshot_capture;
       rx_completions.push_back('{dut.u_rx.tag, dut.u_rx.error_next});
     if (!dut.engine_rst_rx && dut.u_rx.token_valid && dut.u_rx.refuse)
       rx_completions.push_back('{dut.u_rx.token_tag, 1'b1});
+  end
+
+  // Every TX completion that capture control matches carries the selection
+  // of the generation that it reports
+  int tx_selection_checks = 0;
+
+  always @(posedge clk_corr) begin
+    if (!rst_corr && dut.u_control.tx_match) begin
+      tx_selection_checks++;
+      if (dut.u_control.tx_selection !== selection_for(dut.u_control.tx_gen))
+        violation($sformatf("TX completion tag %0d generation %0d carries selection %05x, expected %05x",
+                            dut.u_control.tx_tag, dut.u_control.tx_gen, dut.u_control.tx_selection,
+                            selection_for(dut.u_control.tx_gen)));
+    end
   end
 
   // No engine writes a bank that is full or owned by the correlator
@@ -208,7 +232,7 @@ module tb_snapshot_capture;
   int          read_count = 0;
   int          hold_count = 0;
   logic        read_bank;
-  logic [47:0] read_meta;
+  logic [67:0] read_meta;
   int          pipe [4] = '{-1, -1, -1, -1};
   logic [31:0] got_basis [STREAMS][N_BASIS];
   logic [31:0] got_rx [RX_BRANCHES][N_RX];
@@ -224,7 +248,11 @@ module tb_snapshot_capture;
 
   localparam int READS = STREAMS * N_BASIS;
 
+  int          selection_count [logic [19:0]];
+  logic [19:0] last_selection;
+
   function automatic void check_snapshot();
+    logic [19:0] selection = read_meta[67:48];
     logic [15:0] seq    = read_meta[47:32];
     int          start  = int'(read_meta[31:20]);
     int          lag    = int'(read_meta[19:8]);
@@ -255,9 +283,16 @@ module tb_snapshot_capture;
           errors++;
         end
     if (int'(seq) != expected_seq) begin errors++; why = $sformatf("seq %0d, expected %0d", seq, expected_seq); end
+    if (selection !== selection_for(gen)) begin
+      errors++;
+      why = $sformatf("selection %05x, generation %0d used %05x", selection, gen, selection_for(gen));
+    end
     if (tx_pulse / SLOT <= last_slot) begin errors++; why = "slot not after the previous snapshot"; end
-    check(errors == 0, $sformatf("snapshot seq %0d bank %0d slot %0d S %0d L %0d gen %0d %s",
-                                 seq, read_bank, tx_pulse / SLOT, start, lag, gen, why));
+    check(errors == 0, $sformatf("snapshot seq %0d bank %0d slot %0d S %0d L %0d gen %0d selection %05x %s",
+                                 seq, read_bank, tx_pulse / SLOT, start, lag, gen, selection, why));
+    if (!selection_count.exists(selection)) selection_count[selection] = 0;
+    selection_count[selection]++;
+    last_selection = selection;
     expected_seq = int'(seq) + 1;
     last_slot    = tx_pulse / SLOT;
     checked++;
@@ -546,6 +581,7 @@ module tb_snapshot_capture;
     do @(negedge sclk_tx); while (!tx_capture_idle);
     @(posedge sclk_tx);
     tx_generation       <= gen;
+    tx_selection        <= selection_for(gen);
     tx_data_gen         <= gen;
     tx_settings_updated <= 1'b1;
   endtask
@@ -652,6 +688,32 @@ module tb_snapshot_capture;
     generation <= 8'd2;
     wait_checked(3, 500, "generation 2 on both sides");
 
+    // Change the TX settings while both banks wait for the correlator. The
+    // held banks keep the selection of their windows, and the next ones take
+    // the new selection.
+    $display("-- selection kept with the snapshot");
+    begin
+      logic [19:0] old_selection, new_selection;
+      old_selection = selection_for(generation);
+      new_selection = selection_for(generation + 1'b1);
+      reader_on = 1'b0;
+      do @(negedge clk_corr);
+      while (!(read_state == 0 && dut.u_control.bank_state[0] == 2 && dut.u_control.bank_state[1] == 2));
+      tx_settings(generation + 1'b1);
+      generation <= generation + 1'b1;
+      repeat (8) @(posedge sclk_tx);
+      check(dut.u_control.meta[0][67:48] == old_selection && dut.u_control.meta[1][67:48] == old_selection,
+            $sformatf("both full banks keep selection %05x after the TX settings change to %05x",
+                      old_selection, new_selection));
+      reader_on = 1'b1;
+      wait_checked(2, 600, "banks held across the selection change read back");
+      check(last_selection == old_selection,
+            $sformatf("held banks read back with selection %05x (last %05x)", old_selection, last_selection));
+      wait_checked(2, 600, "captures after the selection change");
+      check(last_selection == new_selection,
+            $sformatf("next snapshots carry selection %05x (last %05x)", new_selection, last_selection));
+    end
+
     $display("-- RX pulses missing, armed bank times out");
     rx_pulses_on = 1'b0;
     t0 = timeouts;
@@ -703,6 +765,15 @@ module tb_snapshot_capture;
     wait_checked(2, 500, "captures with a start offset past the RX pulse");
     set_rx_delay(-12);
     wait_checked(2, 500, "RX pulse 12 samples ahead of the TX pulse");
+
+    // The TX completion arrives last here, so the bank must take the new
+    // selection straight from it
+    n0 = tx_last_captures;
+    tx_settings(generation + 1'b1);
+    generation <= generation + 1'b1;
+    wait_checked(2, 500, "new selection with the TX completion last");
+    check(tx_last_captures >= n0 + 2,
+          $sformatf("TX completion last in %0d of the captures", tx_last_captures - n0));
     set_rx_delay(35);
     wait_checked(2, 500, "RX pulse 35 samples after the TX pulse");
 
@@ -838,6 +909,10 @@ module tb_snapshot_capture;
     check(dut.u_control.seq == 16'(expected_seq) || dut.u_control.seq == 16'(expected_seq + 1) ||
           dut.u_control.seq == 16'(expected_seq + 2),
           $sformatf("sequence number %0d follows the checked snapshots", dut.u_control.seq));
+
+    check(tx_selection_checks > 0 && selection_count.num() >= 3,
+          $sformatf("TX completions carry the selection of their generation (%0d completions, %0d selections in accepted snapshots)",
+                    tx_selection_checks, selection_count.num()));
 
     $display("%0d snapshots checked, %0d captured, %0d discarded, %0d timeouts",
              checked, captures, discards, timeouts);

@@ -56,7 +56,7 @@ module correlator_tb;
 
   logic        ready_valid;
   logic        ready_bank;
-  logic [47:0] ready_meta;
+  logic [67:0] ready_meta;
   logic        take;
   logic        release_en;
   logic        release_bank;
@@ -77,7 +77,7 @@ module correlator_tb;
   logic        stream_done;
   logic [2:0]  stream_done_stream;
   logic        stream_done_bank;
-  logic [47:0] stream_done_meta;
+  logic [67:0] stream_done_meta;
   logic        cbus_req = 1'b0;
   logic        cbus_we = 1'b0;
   logic [31:0] cbus_addr = '0;
@@ -115,7 +115,7 @@ module correlator_tb;
 
   logic [31:0] set_basis  [MAX_SETS][STREAMS][N_BASIS];
   logic [31:0] set_rx     [MAX_SETS][RX_BRANCHES][N_RX];
-  logic [47:0] set_meta   [MAX_SETS];
+  logic [67:0] set_meta   [MAX_SETS];
   logic [35:0] set_expect [MAX_SETS][MAPS][N_LAG];
   int          set_saturations [MAX_SETS];
   int          set_shift  [MAX_SETS];
@@ -173,6 +173,11 @@ module correlator_tb;
   endfunction
 
   // Fill a set with random samples of the given width
+  // Give every set its own selection in the top bits of its meta data
+  function automatic logic [19:0] selection_of(input int set);
+    return 20'(set * 185747 + 1);
+  endfunction
+
   task automatic make_random_set(input int set, input int amplitude_bits, input logic [47:0] meta);
     for (int s = 0; s < STREAMS; s++)
       for (int j = 0; j < N_BASIS; j++)
@@ -180,7 +185,7 @@ module correlator_tb;
     for (int r = 0; r < RX_BRANCHES; r++)
       for (int n = 0; n < N_RX; n++)
         set_rx[set][r][n] = {random_sample(amplitude_bits), random_sample(amplitude_bits)};
-    set_meta[set] = meta;
+    set_meta[set] = {selection_of(set), meta};
     set_has_file[set] = 1'b0;
   endtask
 
@@ -191,7 +196,7 @@ module correlator_tb;
       for (int j = 0; j < N_BASIS; j++) set_basis[set][s][j] = basis;
     for (int r = 0; r < RX_BRANCHES; r++)
       for (int n = 0; n < N_RX; n++) set_rx[set][r][n] = rx;
-    set_meta[set] = meta;
+    set_meta[set] = {selection_of(set), meta};
     set_has_file[set] = 1'b0;
   endtask
 
@@ -225,7 +230,7 @@ module correlator_tb;
       for (int k = 0; k < N_LAG; k++) set_file_maps[set][m][k] = file_maps[m*N_LAG + k];
 
     // Take the map shift and offsets from the register writes of the case
-    set_meta[set] = {16'(set), 12'd64, 12'd0, 8'd0};
+    set_meta[set] = {selection_of(set), 16'(set), 12'd64, 12'd0, 8'd0};
     fd = $fopen({folder, "/config.txt"}, "r");
     if (fd != 0) begin
       while ($fgets(line, fd)) begin
@@ -264,7 +269,11 @@ module correlator_tb;
 
   assign ready_valid = ready_queue.size() != 0;
   assign ready_bank  = ready_valid ? 1'(ready_queue[0]) : 1'b0;
-  assign ready_meta  = ready_valid ? set_meta[bank_set[ready_queue[0]]] : '0;
+
+  // Present the meta data of the ready bank from the falling edge. The queue
+  // is popped with a blocking assignment on the rising edge, and a continuous
+  // assignment of the 68-bit word raced with the correlator's sampling of it.
+  always @(negedge clk) ready_meta = ready_valid ? set_meta[bank_set[ready_queue[0]]] : '0;
 
   // Free both banks, as a clk_corr reset does
   task automatic capture_reset();
@@ -523,6 +532,8 @@ module correlator_tb;
   logic        clk_host = 1'b0;
   logic        host_rst = 1'b1;
   logic        bridge_start = 1'b0;
+  logic        bridge_more = 1'b0;
+  logic        bridge_continues = 1'b0;
   logic [31:0] bridge_address = '0;
   logic        bridge_done;
   logic [1:0]  bridge_result;
@@ -540,6 +551,8 @@ module correlator_tb;
     .rst(host_rst),
     .corr_in_reset(1'b0),
     .start(bridge_start),
+    .more(bridge_more),
+    .continues(bridge_continues),
     .write(1'b0),
     .address(bridge_address),
     .write_data(32'd0),
@@ -561,24 +574,32 @@ module correlator_tb;
   // passing through STORE_Q and NEXT to ACCESS.
   localparam int HOST_WORD_GAP = 3;
 
-  // Read one word through the bridge and check it, setting ok if it was answered
-  task automatic bridge_read_word(input int set, input int word, input int gap, output bit ok);
+  // Read map store word w through the bridge, as the host engine does, and
+  // set ok if it was answered. continues marks word w - 1 of the same request
+  // as read before it, and more marks word w + 1 to follow. Lags at N_LAG and
+  // above of a short build are never written, so only their answer is checked.
+  task automatic bridge_read_word(input int set, input int word, input int gap, input bit continues, input bit more,
+                                  output bit ok);
     int map, lag;
     int waited = 0;
-    map = word / N_LAG;
-    lag = word % N_LAG;
+    map = word / MAP_STRIDE;
+    lag = word % MAP_STRIDE;
     repeat (gap) @(negedge clk_host);
-    bridge_start   = 1'b1;
-    bridge_address = 32'h10000 + 4 * (map*MAP_STRIDE + lag);
+    bridge_start     = 1'b1;
+    bridge_more      = more;
+    bridge_continues = continues;
+    bridge_address   = 32'h10000 + 4 * (map*MAP_STRIDE + lag);
     @(negedge clk_host);
-    bridge_start = 1'b0;
+    bridge_start     = 1'b0;
+    bridge_more      = 1'b0;
+    bridge_continues = 1'b0;
     while (!bridge_done && waited < 10000) begin
       @(negedge clk_host);
       waited++;
     end
     ok = bridge_done && bridge_result == 2'd0;
     if (!bridge_done) fail_check(CHECK_BRIDGE, $sformatf("no answer through the bridge for map %0d lag %0d", map, lag));
-    else if (bridge_result != 2'd0 || bridge_data !== set_expect[set][map][lag])
+    else if (bridge_result != 2'd0 || (lag < N_LAG && bridge_data !== set_expect[set][map][lag]))
       fail_check(CHECK_DATA, $sformatf("bridge read of map %0d lag %0d: %h (result %0d), expected %h",
                                        map, lag, bridge_data, bridge_result, set_expect[set][map][lag]));
   endtask
@@ -592,6 +613,7 @@ module correlator_tb;
     expect_register(32'h1010, {4'd0, 12'd0, set_meta[set][31:20], set_meta[set][7:0]});
     expect_register(32'h1014, {4'd0, 20'd0, set_meta[set][19:8]});
     expect_register(32'h1018, 36'(set_saturations[set]));
+    expect_register(32'h101C, {16'd0, set_meta[set][67:48]});
   endtask
 
   // ---------------------------------------------------------------------
@@ -681,7 +703,21 @@ module correlator_tb;
   // Check every host word and every meeting at the map store port
   localparam int WORD_WAIT_LIMIT  = 16;
   localparam int BURST_WORDS      = 128;
-  localparam int BURST_LIMIT      = 2048;
+
+  // Bound a burst on the corr bus: the first word is granted within 16 cycles
+  // of its request, each later word 16 cycles after the one before, and the
+  // last is acknowledged 6 cycles after its grant (four of block RAM read, one
+  // to register the word, one for the acknowledge).
+  localparam int FREE_PERIOD      = 16;
+  localparam int READ_LATENCY     = 6;
+  localparam int BURST_LIMIT      = FREE_PERIOD * BURST_WORDS + READ_LATENCY;
+
+  // Bound a burst through the bridge: the corr bus bound, up to 4 clk_corr
+  // cycles for the request to cross and be copied, 4 more from the last
+  // acknowledge to the reply level, and 5 clk_host cycles. Four of them let
+  // the reply cross and raise done, and the testbench starts and looks for
+  // done on falling edges, which adds two half cycles.
+  localparam real BRIDGE_LIMIT_NS = (BURST_LIMIT + 8) * 10.0 + 5 * 2.0 * HOST_HALF_PERIOD;
 
   int     host_wait = 0;
   int     host_wait_worst = 0;
@@ -763,7 +799,7 @@ module correlator_tb;
 
   int burst_worst = 0;
   int burst_grant_worst = 0;
-  int bridge_worst = 0;
+  realtime bridge_worst = 0;
 
   task automatic finish_check(input string name, input check_t which);
     if (check_failures[which] == 0) begin
@@ -809,7 +845,7 @@ module correlator_tb;
     errors_at_start = errors;
     expect_error(1'b1, 32'h1000);
     expect_error(1'b1, 32'h10000);
-    expect_error(1'b0, 32'h101C);
+    expect_error(1'b0, 32'h1020);
     expect_error(1'b0, 32'h1002);
     expect_error(1'b0, 32'h0FFC);
     expect_error(1'b0, 32'h0000);
@@ -988,7 +1024,8 @@ module correlator_tb;
       bridge_on = 1'b1;
       @(negedge clk_host);
       bridge_started = $realtime;
-      for (int i = 0; i < BURST_WORDS; i++) bridge_read_word(set, i, i == 0 ? 0 : HOST_WORD_GAP, word_ok);
+      for (int i = 0; i < BURST_WORDS; i++)
+        bridge_read_word(set, i, i == 0 ? 0 : HOST_WORD_GAP, i != 0, i != BURST_WORDS - 1, word_ok);
       $display("read port: %0d words through the bridge with the peak side idle, %0.0f clk_corr cycles",
                BURST_WORDS, ($realtime - bridge_started) / 10.0);
       bridge_on = 1'b0;
@@ -1034,30 +1071,34 @@ module correlator_tb;
         fail_check(CHECK_BURST, $sformatf("burst %0d of %0d words from word %0d: last word granted after %0d cycles, answered after %0d",
                                           burst, BURST_WORDS, first, granted, elapsed));
     end
-    $display("read port: 16 bursts of %0d words on the corr bus, last word granted after at most %0d cycles, answered after at most %0d",
-             BURST_WORDS, burst_grant_worst, burst_worst);
+    $display("read port: 16 bursts of %0d words on the corr bus, last word granted after at most %0d cycles, answered after at most %0d, bound %0d",
+             BURST_WORDS, burst_grant_worst, burst_worst, BURST_LIMIT);
 
     // Bursts of 128 words through the host bridge
     bridge_on = 1'b1;
     for (int burst = 0; burst < 4; burst++) begin
-      realtime started;
-      int first, elapsed;
+      realtime started, elapsed_ns;
+      int first;
       word_ok = 1'b1;
       wait_cycles(int'($urandom % 40));
       @(negedge clk_host);
-      first = int'($urandom % (MAPS * N_LAG));
+      first = int'($urandom % (MAP_WORDS - BURST_WORDS + 1));
+
+      // Start two bursts at lag 0, so a short build checks their written lags
+      if (burst < 2) first = first / MAP_STRIDE * MAP_STRIDE;
       started = $realtime;
       for (int i = 0; i < BURST_WORDS && word_ok; i++)
-        bridge_read_word(set, (first + i) % (MAPS * N_LAG), i == 0 ? 0 : HOST_WORD_GAP, word_ok);
+        bridge_read_word(set, first + i, i == 0 ? 0 : HOST_WORD_GAP, i != 0, i != BURST_WORDS - 1, word_ok);
       if (!word_ok) fail_check(CHECK_BRIDGE, $sformatf("bridge burst %0d stopped at an unanswered word", burst));
-      elapsed = int'(($realtime - started) / 10.0);
-      bridge_worst = elapsed > bridge_worst ? elapsed : bridge_worst;
-      if (elapsed > BURST_LIMIT)
-        fail_check(CHECK_BRIDGE, $sformatf("bridge burst %0d of %0d words from word %0d took %0d clk_corr cycles",
-                                           burst, BURST_WORDS, first, elapsed));
+      elapsed_ns = $realtime - started;
+      bridge_worst = elapsed_ns > bridge_worst ? elapsed_ns : bridge_worst;
+      if (elapsed_ns > BRIDGE_LIMIT_NS)
+        fail_check(CHECK_BRIDGE, $sformatf("bridge burst %0d of %0d words from word %0d took %0.1f clk_corr cycles, bound %0.1f",
+                                           burst, BURST_WORDS, first, elapsed_ns / 10.0, BRIDGE_LIMIT_NS / 10.0));
     end
     bridge_on = 1'b0;
-    $display("read port: 4 bursts of %0d words through the bridge, longest %0d clk_corr cycles", BURST_WORDS, bridge_worst);
+    $display("read port: 4 bursts of %0d words through the bridge, longest %0.1f clk_corr cycles, bound %0.1f",
+             BURST_WORDS, bridge_worst / 10.0, BRIDGE_LIMIT_NS / 10.0);
 
     // Let the last peak reads return, then judge each check
     peak_full_rate = 1'b0;

@@ -43,20 +43,5 @@ if [ -z "$summary" ]; then
   exit 1
 fi
 
-# Count the listed misses of README's known issues apart. Each must still
-# fail, so that the list is corrected as soon as one is fixed.
-listed="burst_128_corr_bus burst_128_host_bridge"
-passed=${summary%% passed*}
-failed=${summary#*, }
-failed=${failed%% failed*}
-for name in $listed; do
-  if grep -q "^test $name: FAIL" "$build/run.log"; then
-    echo "corr unit: $name fails, a listed miss"
-    failed=$((failed - 1))
-  else
-    echo "corr unit: $name no longer fails; take it off the list of misses"
-    failed=$((failed + 1))
-  fi
-done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "$summary"
+[ "$status" -eq 0 ] && [ "${summary#*, }" = "0 failed" ]

@@ -121,7 +121,8 @@ settings() {
   python3 -c "
 import json, sys
 s = json.load(open(sys.argv[1]))
-print('+increment=%d' % s['nco_increment'], ' '.join('+shift%d=%d' % (t, v) for t, v in enumerate(s['norm_shift'])))
+print('+increment=%d' % s['nco_increment'], ' '.join('+shift%d=%d' % (t, v) for t, v in enumerate(s['norm_shift'])),
+      '+select=%d' % s['basis_select'])
 " "$1/settings.json"
 }
 
@@ -138,6 +139,18 @@ if build tb_basis_generators $generator; then
   check "generator-traffic-corrupted" fail tb_basis_generators +case=$case $(settings $case) +corrupt=700
   case=tests/cases/generator/reanchor
   check "generator-reanchor-gaps" pass tb_basis_generators +case=$case $(settings $case) +gaps=1
+
+  # Cross terms with gaps, and against the expected words of the other partner
+  for name in cross_next_0f cross_corners_6b cross_reanchor_3c; do
+    case=tests/cases/generator/$name
+    check "generator-$name-gaps" pass tb_basis_generators +case=$case $(settings $case) +gaps=1
+  done
+  case=tests/cases/generator/cross_wrap_11
+  check "generator-cross_wrap_11-partner-swapped" fail tb_basis_generators +case=$case \
+    $(settings $case | sed 's/+select=17/+select=1/')
+  case=tests/cases/generator/cross_wrap_08
+  check "generator-cross_wrap_08-partner-swapped" fail tb_basis_generators +case=$case \
+    $(settings $case | sed 's/+select=8/+select=136/')
 else
   fail "build tb_basis_generators"
 fi

@@ -10,7 +10,7 @@ module tb_basis_generators;
   iq16_t       in_sample [TX_BRANCHES];
   logic [31:0] nco_increment;
   logic [2:0]  norm_shift [TX_BRANCHES];
-  logic [3:0]  basis_select = '0;
+  logic [7:0]  basis_select;
   logic        out_valid, out_pulse;
   iq16_t       out_sample [STREAMS];
 
@@ -34,6 +34,9 @@ module tb_basis_generators;
   int seen = 0;
   bit started = 1'b0;
   int stream_misses [STREAMS];
+  int first_miss [STREAMS];
+  logic [31:0] first_got [STREAMS];
+  logic [31:0] first_expected [STREAMS];
 
   always @(posedge clk) begin
     if (out_valid && (started || out_pulse)) begin
@@ -43,6 +46,11 @@ module tb_basis_generators;
         bad = out_pulse !== expect_pulse[seen];
         for (int s = 0; s < STREAMS; s++)
           if (out_sample[s] !== expect_word[seen][s]) begin
+            if (stream_misses[s] == 0) begin
+              first_miss[s] = seen;
+              first_got[s] = out_sample[s];
+              first_expected[s] = expect_word[seen][s];
+            end
             stream_misses[s]++;
             bad = 1'b1;
           end
@@ -66,6 +74,7 @@ module tb_basis_generators;
     string       line;
     logic [31:0] words [STREAMS];
     int          lines_in = 0;
+    int          select;
 
     if (!$value$plusargs("case=%s", case_dir)) $fatal(1, "no +case given");
     if (!$value$plusargs("increment=%d", nco_increment)) $fatal(1, "no +increment given");
@@ -76,6 +85,8 @@ module tb_basis_generators;
       if (!$value$plusargs(name, shift)) $fatal(1, "no +shift%0d given", t);
       norm_shift[t] = 3'(shift);
     end
+    if (!$value$plusargs("select=%d", select)) $fatal(1, "no +select given");
+    basis_select = 8'(select);
     void'($value$plusargs("gaps=%d", gaps));
     void'($value$plusargs("corrupt=%d", corrupt));
 
@@ -127,8 +138,14 @@ module tb_basis_generators;
       $display("FAIL %0d outputs compared, %0d expected", seen, expect_pulse.size());
       failed++;
     end
-    $display("%s: %0d input lines, %0d output lines compared, misses per stream %p",
-             case_dir, lines_in, expect_pulse.size(), stream_misses);
+    $display("%s: BASIS_SELECT 0x%02x, %0d input lines, %0d output lines compared, misses per stream %p",
+             case_dir, basis_select, lines_in, expect_pulse.size(), stream_misses);
+
+    // Name the first miss of every stream, output lines counted from 1
+    for (int s = 0; s < STREAMS; s++)
+      if (stream_misses[s] != 0)
+        $display("stream %0d: first miss on output line %0d, got %08x, expected %08x", s, first_miss[s] + 1,
+                 first_got[s], first_expected[s]);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "generator vectors failed");
     $finish;

@@ -12,7 +12,7 @@ module tb_cbus_bridge;
   always #5.5555ns clk_corr = ~clk_corr;
 
   logic        rst = 1'b1, rst_corr = 1'b1;
-  logic        start = 1'b0, write = 1'b0;
+  logic        start = 1'b0, more = 1'b0, continues = 1'b0, write = 1'b0;
   logic [31:0] address = '0, write_data = '0;
   logic        done;
   logic [1:0]  result;
@@ -32,8 +32,8 @@ module tb_cbus_bridge;
 
   cbus_bridge #(.TIMEOUT_CYCLES(TIMEOUT)) dut (
     .clk(clk), .rst(rst), .corr_in_reset(corr_in_reset),
-    .start(start), .write(write), .address(address), .write_data(write_data),
-    .done(done), .result(result), .read_data(read_data),
+    .start(start), .more(more), .continues(continues), .write(write), .address(address),
+    .write_data(write_data), .done(done), .result(result), .read_data(read_data),
     .clk_corr(clk_corr), .rst_corr(rst_corr),
     .cbus_req(cbus_req), .cbus_we(cbus_we), .cbus_addr(cbus_addr), .cbus_wdata(cbus_wdata),
     .cbus_ack(cbus_ack), .cbus_err(cbus_err), .cbus_rdata(cbus_rdata));
@@ -50,17 +50,30 @@ module tb_cbus_bridge;
     end
   endtask
 
-  function automatic logic [35:0] bus_value(input logic [31:0] a);
-    return {a[3:0] ^ 4'h9, a ^ 32'h5A5A_0000};
+  // Note every clk_corr reset, and every map swap that the testbench makes
+  realtime corr_resets [$];
+  realtime last_swap = 0;
+
+  always @(posedge rst_corr) corr_resets.push_back($realtime);
+
+  function automatic bit reset_between(input realtime earliest, input realtime latest);
+    foreach (corr_resets[i]) if (corr_resets[i] > earliest && corr_resets[i] <= latest) return 1'b1;
+    return 1'b0;
   endfunction
 
-  // Slave with random latency, sometimes past the timeout, and errors above 0x8000_0000
-  int latency_max = 8;
-  int long_percent = 2;
-  int performed[int];
-  int protocol_errors = 0;
-  int slave_wait = 0;
-  int after_ack = 0;
+  // Slave with random latency, sometimes past the timeout, and errors above
+  // 0x8000_0000. Every read answers a serial number, and the slave notes the
+  // address and time of each, so the testbench knows when an answered word
+  // left the bus.
+  int          latency_max = 8;
+  int          long_percent = 2;
+  int          writes_done[int];
+  int          reads_done[int];
+  logic [31:0] read_address [$];
+  realtime     read_time [$];
+  int          protocol_errors = 0;
+  int          slave_wait = 0;
+  int          after_ack = 0;
   logic [64:0] slave_held;
 
   always @(posedge clk_corr) begin
@@ -84,43 +97,74 @@ module tb_cbus_bridge;
       if (slave_wait == 1) begin
         slave_wait = 0;
         after_ack  = 2;
-        performed[int'(cbus_addr)]++;
         cbus_ack   <= 1'b1;
         cbus_err   <= cbus_addr[31];
-        cbus_rdata <= bus_value(cbus_addr);
+        if (cbus_we) begin
+          writes_done[int'(cbus_addr)]++;
+          cbus_rdata <= '0;
+        end else begin
+          reads_done[int'(cbus_addr)]++;
+          cbus_rdata <= {cbus_addr[3:0] ^ 4'h9, 32'(read_address.size())};
+          read_address.push_back(cbus_addr);
+          read_time.push_back($realtime);
+        end
       end else begin
         slave_wait--;
       end
     end
   end
 
-  // Issue one access and wait for its answer; gives up if clk_host resets
-  int issued[int];
-  int next_address = 32'h0001_0000;
+  // Issue one access and wait for its answer; gives up if clk_host resets.
+  // A served read must carry a word that left the bus for this address after
+  // its request began, and no clk_corr reset may lie between that read and
+  // the access. A reset after the access was issued only races its answer.
+  int issued_writes[int];
+  int issued_reads[int];
+  int issued_more[int];
   int answers[4];
-  int bad_data = 0, slow = 0, lost = 0;
+  int bad_data = 0, stale = 0, slow = 0, lost = 0, early = 0;
 
-  task automatic access(output logic [1:0] outcome, output bit answered);
-    automatic logic [31:0] a = 32'(next_address);
-    automatic int          cycles = 0;
-    next_address += 4;
-    if ($urandom_range(9) == 0) a[31] = 1'b1;
+  task automatic access(input logic [31:0] a, input bit is_write, input bit is_more, input bit is_continued,
+                        input realtime request_start, output logic [1:0] outcome, output bit answered,
+                        output bit from_early_read);
+    automatic int      cycles = 0;
+    automatic realtime issued_at;
+    automatic int      serial;
+    #1ps;
     start      = 1'b1;
-    write      = $urandom_range(1);
+    write      = is_write;
+    more       = is_more;
+    continues  = is_continued;
     address    = a;
     write_data = $urandom;
-    issued[int'(a)]++;
+    if (is_write) issued_writes[int'(a)]++;
+    else issued_reads[int'(a)]++;
+    if (!is_write && is_more) issued_more[int'(a)]++;
     @(posedge clk);
+    issued_at = $realtime;
     #1ps;
-    start    = 1'b0;
-    answered = 0;
-    outcome  = 2'd3;
+    start     = 1'b0;
+    more      = 1'b0;
+    continues = 1'b0;
+    answered  = 0;
+    outcome   = 2'd3;
+    from_early_read = 0;
     while (!rst && cycles < TIMEOUT + 64) begin
       if (done) begin
         answered = 1;
         outcome  = result;
         answers[result]++;
-        if (result == 2'd0 && !write && read_data != bus_value(a)) bad_data++;
+        if (result == 2'd0 && !is_write) begin
+          serial = int'(read_data[31:0]);
+          if (read_data[35:32] != (a[3:0] ^ 4'h9) || serial >= read_address.size() || read_address[serial] != a) begin
+            bad_data++;
+          end else if (read_time[serial] < request_start || reset_between(read_time[serial], issued_at)) begin
+            stale++;
+          end else if (read_time[serial] < issued_at) begin
+            early++;
+            from_early_read = 1;
+          end
+        end
         if (result == 2'd1 && !a[31]) bad_data++;
         break;
       end
@@ -132,8 +176,62 @@ module tb_cbus_bridge;
     if (answered && cycles > TIMEOUT + 8) slow++;
   endtask
 
+  // Issue one request: a write, or a read of one or more words. The reader
+  // leaves a read early now and then, as a request cut short does, and the
+  // next request often starts at the word that it left.
+  logic [31:0] next_address = 32'h0001_0000;
+
+  task automatic request();
+    automatic realtime     request_start = $realtime;
+    automatic int          words = $urandom_range(99) < 30 ? 1 : $urandom_range(12, 2);
+    automatic int          cut = $urandom_range(99) < 10 ? $urandom_range(words - 1) : words;
+    automatic bit          is_write = $urandom_range(3) == 0;
+    automatic logic [31:0] a = next_address;
+    logic [1:0] outcome;
+    bit         answered, from_early_read;
+    if ($urandom_range(9) == 0) a[31] = 1'b1;
+    if (is_write) begin
+      access(a, 1'b1, 1'b0, 1'b0, request_start, outcome, answered, from_early_read);
+      next_address = {1'b0, a[30:0]} + 32'd4;
+      return;
+    end
+    for (int i = 0; i < words; i++) begin
+      access(a, 1'b0, i != words - 1, i != 0, request_start, outcome, answered, from_early_read);
+      a = a + 32'd4;
+      if (!answered || outcome != 2'd0 || rst || i + 1 == cut) break;
+      repeat (3) @(posedge clk);
+      #1ps;
+    end
+    next_address = $urandom_range(1) ? {1'b0, a[30:0]} : {1'b0, a[30:0]} + 32'd4 * 32'($urandom_range(1, 50));
+  endtask
+
+  // Read one word and wait until the clk_corr side holds the word after it
+  task automatic hold_next(input logic [31:0] a, output bit held);
+    logic [1:0] outcome;
+    bit         answered, from_early_read;
+    access(a, 1'b0, 1'b1, 1'b0, $realtime, outcome, answered, from_early_read);
+    repeat (60) @(posedge clk);
+    #1ps;
+    held = answered && outcome == 2'd0 && dut.fetched && dut.fetched_address == a + 32'd4;
+    if (!held) $display("  no word held after %h: answered %b, outcome %0d, held %b at %h", a, answered, outcome,
+                        dut.fetched, dut.fetched_address);
+  endtask
+
+  // Read one word as a request of its own, or as the next of a request,
+  // and judge where its word came from
+  task automatic read_after(input logic [31:0] a, input bit is_continued, input realtime since,
+                            output bit served, output bit fresh, output bit from_early_read);
+    logic [1:0] outcome;
+    bit         answered;
+    int         stale_before = stale;
+    int         bad_before = bad_data;
+    access(a, 1'b0, 1'b0, is_continued, since, outcome, answered, from_early_read);
+    served = answered && outcome == 2'd0;
+    fresh  = stale == stale_before && bad_data == bad_before;
+  endtask
+
   logic [1:0] outcome;
-  bit         answered;
+  bit         answered, from_early_read;
   int         first_cycle_answers;
 
   initial begin
@@ -144,7 +242,7 @@ module tb_cbus_bridge;
 
     // Access in the first clk_host cycle after clk_host reset, with clk_corr still in reset
     #1ps;
-    access(outcome, answered);
+    access(32'h0000_1000, 1'b0, 1'b0, 1'b0, $realtime, outcome, answered, from_early_read);
     check(answered && outcome == 2'd2, "access in the first cycle after clk_host reset refused");
 
     // Access in the first clk_host cycle after clk_corr reset ends
@@ -156,7 +254,7 @@ module tb_cbus_bridge;
       rst_corr = 1'b0;
       @(negedge corr_in_reset);
       #1ps;
-      access(outcome, answered);
+      access(32'h0000_2000 + 32'(4 * i), i % 2 == 1, 1'b0, 1'b0, $realtime, outcome, answered, from_early_read);
       if (answered && outcome != 2'd3) first_cycle_answers++;
       repeat (40) @(posedge clk);
     end
@@ -171,26 +269,77 @@ module tb_cbus_bridge;
       repeat (3 + i % 4) @(posedge clk);
       rst = 1'b0;
       #1ps;
-      access(outcome, answered);
+      access(32'h0000_3000 + 32'(4 * i), 1'b0, 1'b0, 1'b0, $realtime, outcome, answered, from_early_read);
       if (answered && outcome == 2'd2) first_cycle_answers++;
       repeat (20) @(posedge clk);
     end
     check(first_cycle_answers == 20, "access in the first cycle after clk_host reset refused at once",
           $sformatf("%0d of 20", first_cycle_answers));
 
-    // Random traffic with resets of either side
+    // Held word of the next address, then each way it must be dropped
+    long_percent = 0;
+    begin
+      bit      held, served, fresh;
+      realtime since;
+
+      since = $realtime;
+      hold_next(32'h0002_0000, held);
+      read_after(32'h0002_0004, 1'b1, since, served, fresh, from_early_read);
+      check(held && served && fresh && from_early_read, "next word of a request answered from the held word",
+            $sformatf("held %b served %b fresh %b early %b", held, served, fresh, from_early_read));
+
+      hold_next(32'h0002_0100, held);
+      since = $realtime;
+      read_after(32'h0002_0104, 1'b0, since, served, fresh, from_early_read);
+      check(held && served && fresh && !from_early_read, "held word not taken by the next request at its address",
+            $sformatf("held %b served %b fresh %b early %b", held, served, fresh, from_early_read));
+
+      hold_next(32'h0002_0200, held);
+      repeat (20) @(posedge clk_corr);
+      last_swap = $realtime;
+      access(32'h0000_100C, 1'b0, 1'b0, 1'b0, last_swap, outcome, answered, from_early_read);
+      read_after(32'h0002_0204, 1'b0, last_swap, served, fresh, from_early_read);
+      check(held && served && fresh && !from_early_read, "held word not taken across a map swap",
+            $sformatf("held %b served %b fresh %b early %b", held, served, fresh, from_early_read));
+
+      hold_next(32'h0002_0300, held);
+      rst_corr = 1'b1;
+      repeat (3) @(posedge clk_corr);
+      rst_corr = 1'b0;
+      @(negedge corr_in_reset);
+      repeat (8) @(posedge clk);
+      #1ps;
+      read_after(32'h0002_0304, 1'b1, $realtime, served, fresh, from_early_read);
+      check(held && served && fresh && !from_early_read, "held word dropped by a clk_corr reset",
+            $sformatf("held %b served %b fresh %b early %b", held, served, fresh, from_early_read));
+
+      hold_next(32'h0002_0400, held);
+      @(posedge clk);
+      rst = 1'b1;
+      repeat (3) @(posedge clk);
+      rst = 1'b0;
+      repeat (8) @(posedge clk);
+      #1ps;
+      since = $realtime;
+      read_after(32'h0002_0404, 1'b1, since, served, fresh, from_early_read);
+      check(held && served && fresh && !from_early_read, "held word not taken after a clk_host reset",
+            $sformatf("held %b served %b fresh %b early %b", held, served, fresh, from_early_read));
+    end
+    long_percent = 2;
+
+    // Random requests with resets of either side
     fork
       begin
         for (int n = 0; n < ISSUES; n++) begin
           repeat ($urandom_range(3)) @(posedge clk);
           #1ps;
-          if (!rst) access(outcome, answered);
+          if (!rst) request();
           else @(negedge rst);
         end
       end
       begin
         repeat (60) begin
-          #($urandom_range(20000, 2000) * 1ns);
+          #($urandom_range(40000, 4000) * 1ns);
           if ($urandom_range(1)) begin
             rst_corr = 1'b1;
             #($urandom_range(300, 10) * 1ns);
@@ -210,18 +359,26 @@ module tb_cbus_bridge;
     rst_corr = 1'b0;
 
     begin
-      automatic int unissued = 0, twice = 0;
-      foreach (performed[a]) begin
-        if (!issued.exists(a)) unissued++;
-        if (performed[a] > 1) twice++;
+      automatic int unissued = 0, twice = 0, unasked = 0;
+      foreach (writes_done[a]) begin
+        if (!issued_writes.exists(a)) unissued++;
+        if (writes_done[a] > 1) twice++;
       end
-      $display("  answers ok %0d, bus error %0d, refused %0d", answers[0], answers[1], answers[2]);
+      foreach (reads_done[a])
+        if (!issued_reads.exists(a) && !issued_more.exists(a - 4)) unasked++;
+      $display("  answers ok %0d, bus error %0d, refused %0d, %0d reads answered from a held word",
+               answers[0], answers[1], answers[2], early);
       check(answers[0] > 1000 && answers[2] > 10, "traffic saw served and refused accesses");
-      check(bad_data == 0, "every served read returned its own data", $sformatf("%0d", bad_data));
+      check(early > 500, "traffic answered continued reads from held words", $sformatf("%0d", early));
+      check(bad_data == 0, "every served read returned its own address", $sformatf("%0d", bad_data));
+      check(stale == 0, "every served word read after its request began, with no clk_corr reset before the access",
+            $sformatf("%0d", stale));
       check(lost == 0 && slow == 0, "every access answered within the timeout",
             $sformatf("%0d lost, %0d slow", lost, slow));
-      check(unissued == 0, "no corr access without a request", $sformatf("%0d", unissued));
-      check(twice == 0, "no request performed twice", $sformatf("%0d", twice));
+      check(unissued == 0, "no corr write without a request", $sformatf("%0d", unissued));
+      check(twice == 0, "no write performed twice", $sformatf("%0d", twice));
+      check(unasked == 0, "every corr read asked for, or the word after a read marked more",
+            $sformatf("%0d", unasked));
       check(protocol_errors == 0, "corr bus held stable until acknowledged");
     end
 
@@ -231,7 +388,7 @@ module tb_cbus_bridge;
   end
 
   initial begin
-    #200ms;
+    #400ms;
     $display("[%0t] FAIL testbench time limit", $realtime);
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "time limit");

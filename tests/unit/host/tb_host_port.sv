@@ -267,7 +267,7 @@ module tb_host_port;
     repeat (3) p.push_back(8'h00);
     foreach (words[i]) begin
       if (!words[i].word.empty) begin
-        logic [191:0] bits = {12'd0, words[i].word.detection};
+        logic [191:0] bits = 192'(words[i].word.detection);
         for (int b = 0; b < 24; b++) p.push_back(bits[191 - 8 * b -: 8]);
       end
     end
@@ -808,11 +808,31 @@ module tb_host_port;
           $sformatf("%0d", value));
     check(settings.nco_increment == 32'h1357_9BDF && settings.norm_shift[0] == 1 &&
           settings.norm_shift[1] == 3 && settings.norm_shift[2] == 5 && settings.norm_shift[3] == 7 &&
-          settings.basis_select == 4'hA, "generator settings reach the outputs");
+          settings.basis_select == 8'h0A, "generator settings reach the outputs");
     write_reg(32'h0010, 32'h1357_9BDF);
     write_reg(32'h0014, 32'hFFFF_7531 & 32'h0000_7777);
     read_reg(32'h001C, value);
     check(value == 3, "rewriting the same values leaves TX_GENERATION", $sformatf("%0d", value));
+
+    // BASIS_SELECT holds eight bits, and a change of any of them counts
+    write_reg(32'h0018, 32'hFFFF_FFA5);
+    read_reg(32'h0018, value);
+    check(value == 32'h0000_00A5 && settings.basis_select == 8'hA5, "BASIS_SELECT reads back 0xA5, bits 31 to 8 zero",
+          $sformatf("%h, output %h", value, settings.basis_select));
+    read_reg(32'h001C, value);
+    check(value == 4, "BASIS_SELECT change counts in TX_GENERATION", $sformatf("%0d", value));
+    write_reg(32'h0018, 32'h0000_0025);
+    read_reg(32'h001C, value);
+    check(value == 5 && settings.basis_select == 8'h25, "change of BASIS_SELECT bit 7 alone counts",
+          $sformatf("%0d, output %h", value, settings.basis_select));
+    write_reg(32'h0018, 32'h0000_0025);
+    write_reg(32'h0018, 32'h0000_0125);
+    read_reg(32'h001C, value);
+    check(value == 5 && settings.basis_select == 8'h25, "rewriting BASIS_SELECT, or changing bits 31 to 8 only, does not count",
+          $sformatf("%0d, output %h", value, settings.basis_select));
+    write_reg(32'h0018, 32'h0000_000A);
+    read_reg(32'h001C, value);
+    check(value == 6, "TX_GENERATION after BASIS_SELECT back to 0x0A", $sformatf("%0d", value));
     write_reg(32'h0008, 32'h0000_0703);
     check(settings.run && settings.map_hold && settings.corr_soft_reset && settings.tx_soft_reset &&
           settings.rx_soft_reset, "CONTROL bits reach the settings");
@@ -829,7 +849,7 @@ module tb_host_port;
     // Multi-register read
     begin : multi
       automatic words_t expected = {CARD_ID, MAP_VERSION, 32'h0, 32'h0000_0225, 32'h1357_9BDF, 32'h0000_7531,
-                          32'h0000_000A, 32'h3, 32'h123, 32'hFFF, 32'h1F, 32'h00AB_CDEF, 32'hDEAD_BEEF,
+                          32'h0000_000A, 32'h6, 32'h123, 32'hFFF, 32'h1F, 32'h00AB_CDEF, 32'hDEAD_BEEF,
                           32'hC0A8_3264, 32'h0000_5000};
       transact("read of fifteen registers", 8'd1, 8'd15, 32'h0000, none, 8'd0, 15, data);
       mismatches = 0;
@@ -1343,7 +1363,11 @@ module tb_host_port;
       read_reg(32'h0090, drops0);
       wait_line_idle();
 
-      // Several records in one datagram
+      // Several records in one datagram, each right-aligned in 24 bytes
+      check(peak_pkg::DETECTION_W <= 192, "detection record fits 24 bytes",
+            $sformatf("%0d bits", peak_pkg::DETECTION_W));
+      $display("  detection record %0d bits, sent with %0d zero bits ahead of it",
+               peak_pkg::DETECTION_W, 192 - peak_pkg::DETECTION_W);
       snapshot = make_snapshot(5, 16'h1234, 8'h56, 0);
       send_snapshot(snapshot);
       gather(0, datagram, response, problem, fragments);

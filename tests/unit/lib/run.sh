@@ -87,6 +87,32 @@ for bench in tb_reset_sync:rtl/lib/reset_sync.sv \
   corrupted "$name"
 done
 
+# Plant a settings crossing whose held copy follows the live settings while
+# a transfer is pending, which the pending check must catch
+echo "run: tb_settings_sync with a planted fault"
+planted=$out/planted
+mkdir -p "$planted"
+sed 's/if (src_free \&\& (differs/if ((src_free || differs) \&\& (differs/' \
+  rtl/lib/settings_sync.sv > "$planted/settings_sync.sv"
+if cmp -s rtl/lib/settings_sync.sv "$planted/settings_sync.sv"; then
+  fail "the planted fault did not apply to settings_sync.sv"
+elif ! verilator --binary --timing -j 2 --no-sched-zero-delay -Itests/unit/lib \
+       --Mdir "$planted/obj" -o tb --top-module tb_settings_sync \
+       tests/unit/lib/tb_clock.sv tests/unit/lib/tb_settings_sync.sv rtl/lib/sync_bits.sv \
+       "$planted/settings_sync.sv" > "$planted/build.log" 2>&1; then
+  cat "$planted/build.log"
+  fail "build tb_settings_sync with the planted fault"
+else
+  timeout 900 "$planted/obj/tb" +seed=1 > "$planted/seed1.log" 2>&1
+  caught=$(grep -E "^FAIL .*held word is unchanged while a transfer is pending" "$planted/seed1.log" | head -1)
+  if grep -qE "^[0-9]+ passed, [0-9]+ failed$" "$planted/seed1.log" && [ -n "$caught" ]; then
+    pass "tb_settings_sync catches a held copy that changes while a transfer is pending: $caught"
+  else
+    tail -5 "$planted/seed1.log"
+    fail "tb_settings_sync missed a held copy that changes while a transfer is pending"
+  fi
+fi
+
 # Crossing structure of the library as synthesized
 echo "run: crossing check"
 if sh tests/unit/lib/crossings.sh > "$out/crossings.log" 2>&1; then

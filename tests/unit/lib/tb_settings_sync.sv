@@ -81,10 +81,18 @@ module tb_settings_sync;
 
   logic [$bits({dut.held_number, dut.held})-1:0] held_copy = '0;
 
-  // Note each change of the held word or its number just after the source edge that made it
+  // Note each change of the held word or its number just after the source
+  // edge that made it. A transfer is pending from the request toggle until
+  // the destination acknowledges it, and the held word must not change then.
+  bit pending_at_edge;
+
   always @(posedge src_clk) begin
+    pending_at_edge = dut.req_level != dut.ack_level || dut.dst_pending;
     #1;
     if ({dut.held_number, dut.held} !== held_copy) begin
+      if (pending_at_edge)
+        error("pending", $sformatf("held word changed from %h to %h while a transfer was pending",
+                                   held_copy, {dut.held_number, dut.held}));
       held_copy       = {dut.held_number, dut.held};
       held_changed_at = $time - 1;
     end
@@ -201,6 +209,7 @@ module tb_settings_sync;
     check("repeat", "first release and traffic: no second dst_updated for a word already in effect");
     check("idle", "first release and traffic: updates only while dst_idle");
     check("stable", "first release and traffic: the held word is settled when it is sampled");
+    check("pending", "first release and traffic: the held word is unchanged while a transfer is pending");
     check("final", "first release and traffic: destination ends with the source settings");
     check("reload", "first release and traffic: dst_loaded and dst_updated after the first release");
 
@@ -223,6 +232,7 @@ module tb_settings_sync;
       end
       check("reload", $sformatf("%s: held settings reloaded with dst_updated before dst_loaded", name));
       check("stable", $sformatf("%s: the held word is settled when it is sampled", name));
+      check("pending", $sformatf("%s: the held word is unchanged while a transfer is pending", name));
       check("values", $sformatf("%s: every update is a word the source wrote, in order", name));
       check("repeat", $sformatf("%s: no second dst_updated for a word already in effect", name));
       check("idle", $sformatf("%s: updates only while dst_idle", name));
@@ -274,6 +284,7 @@ module tb_settings_sync;
         check("reload", $sformatf("%s: every load holds the settings and generation written before its release", name));
         check("answer", $sformatf("%s: the last write is loaded within the reload bound of the last release", name));
         check("stable", $sformatf("%s: the held word is settled when it is sampled", name));
+        check("pending", $sformatf("%s: the held word is unchanged while a transfer is pending", name));
         check("values", $sformatf("%s: every update is a word the source wrote, in order", name));
         check("repeat", $sformatf("%s: no second dst_updated for a word already in effect", name));
         check("final", $sformatf("%s: destination ends with the source settings", name));
@@ -332,10 +343,38 @@ module tb_settings_sync;
       check("reload", $sformatf("%s: the last write is loaded with dst_updated before dst_loaded", name));
       check("away", $sformatf("%s: the last write is in effect while the destination stays busy", name));
       check("stable", $sformatf("%s: the held word is settled when it is sampled", name));
+      check("pending", $sformatf("%s: the held word is unchanged while a transfer is pending", name));
       check("values", $sformatf("%s: every update is a word the source wrote, in order", name));
       check("repeat", $sformatf("%s: no second dst_updated for a word already in effect", name));
       check("final", $sformatf("%s: destination ends with the source settings", name));
     end
+
+    // Two writes on consecutive source cycles, the first at each cycle of a
+    // transfer, the second a new value or a return to the value before
+    host_random = 1'b0;
+    idle_random = 1'b0;
+    for (int back = 0; back < 2; back++) begin
+      for (int gap = 0; gap < 16; gap++) begin
+        repeat (4) begin
+          logic [WIDTH-1:0] earlier;
+          converge("final");
+          @(negedge src_clk);
+          host_write(new_value());
+          repeat (gap) @(negedge src_clk);
+          earlier = src_settings;
+          host_write(new_value());
+          @(negedge src_clk);
+          host_write(back == 1 ? earlier : new_value());
+          converge("final");
+        end
+      end
+    end
+    name = "two writes on consecutive source cycles, 0 to 15 cycles into a transfer, the second new or back";
+    check("final", $sformatf("%s: destination ends with the last write", name));
+    check("values", $sformatf("%s: every update is a word the source wrote, in order", name));
+    check("repeat", $sformatf("%s: no second dst_updated for a word already in effect", name));
+    check("stable", $sformatf("%s: the held word is settled when it is sampled", name));
+    check("pending", $sformatf("%s: the held word is unchanged while a transfer is pending", name));
 
     // Source reset alone, sometimes returning the settings to their default
     for (int to_default = 0; to_default < 2; to_default++) begin
@@ -361,6 +400,7 @@ module tb_settings_sync;
       check("repeat", $sformatf("%s: no second dst_updated for a word already in effect", name));
       check("idle", $sformatf("%s: updates only while dst_idle", name));
       check("stable", $sformatf("%s: the held word is settled when it is sampled", name));
+      check("pending", $sformatf("%s: the held word is unchanged while a transfer is pending", name));
       check("final", $sformatf("%s: destination ends with the source settings", name));
     end
 

@@ -39,6 +39,7 @@ module peak_unit_tb;
   logic [11:0]         lag_offset = '0;
   logic [15:0]         seq = '0;
   logic [7:0]          generation = '0;
+  logic [19:0]         selection = '0;
   logic                det_valid;
   logic [REPORT_W-1:0] det_data;
   logic                det_last;
@@ -73,6 +74,8 @@ module peak_unit_tb;
   logic [11:0] case_lag_offset [MAX_CASES];
   logic [23:0] case_internal_delay [MAX_CASES];
   logic [31:0] case_threshold [MAX_CASES];
+  logic [11:0] case_shifts [MAX_CASES];
+  logic [7:0]  case_basis_select [MAX_CASES];
   string       case_name [MAX_CASES];
 
   int          snapshot_count = 0;
@@ -80,6 +83,8 @@ module peak_unit_tb;
   logic        plan_bank [MAX_SNAPSHOTS];
   logic [15:0] plan_seq [MAX_SNAPSHOTS];
   logic [7:0]  plan_generation [MAX_SNAPSHOTS];
+  logic [19:0] plan_selection [MAX_SNAPSHOTS];
+  bit          plan_override [MAX_SNAPSHOTS];
   longint      plan_first_event [MAX_SNAPSHOTS];
   longint      plan_last_event [MAX_SNAPSHOTS];
 
@@ -121,7 +126,7 @@ module peak_unit_tb;
     if (file == 0) $fatal(1, "cannot open %s/detections.hex", folder);
     index = 0;
     while ($fgets(line, file) > 0) begin
-      if (line.len() < 45) continue;
+      if (line.len() < 48) continue;
       code = $sscanf(line, "%h", record);
       if (code != 1) $fatal(1, "%s/detections.hex: unparsed line %s", folder, line);
       if (index >= MAX_RECORDS) $fatal(1, "too many records in %s", folder);
@@ -135,10 +140,14 @@ module peak_unit_tb;
     case_lag_offset[case_count] = 'x;
     case_internal_delay[case_count] = 'x;
     case_threshold[case_count] = 'x;
+    case_shifts[case_count] = 'x;
+    case_basis_select[case_count] = '0;
     file = $fopen({folder, "/config.txt"}, "r");
     if (file == 0) $fatal(1, "cannot open %s/config.txt", folder);
     while ($fscanf(file, "%h %h", address, value) == 2) begin
       case (address)
+        32'h14: case_shifts[case_count] = {value[14:12], value[10:8], value[6:4], value[2:0]};
+        32'h18: case_basis_select[case_count] = value[7:0];
         32'h24: case_lag_offset[case_count] = value[11:0];
         32'h2C: case_internal_delay[case_count] = value[23:0];
         32'h30: case_threshold[case_count] = value;
@@ -146,7 +155,8 @@ module peak_unit_tb;
       endcase
     end
     $fclose(file);
-    if ($isunknown({case_lag_offset[case_count], case_internal_delay[case_count], case_threshold[case_count]}))
+    if ($isunknown({case_lag_offset[case_count], case_internal_delay[case_count], case_threshold[case_count],
+                    case_shifts[case_count]}))
       $fatal(1, "%s/config.txt misses a peak setting", folder);
 
     $display("case %0d: %s, %0d expected records", case_count, folder, index);
@@ -158,6 +168,10 @@ module peak_unit_tb;
     string keyword;
     string folder;
     int    number, bank, sequence_number, gen;
+    logic [19:0] override;
+    bit    override_next;
+
+    override_next = 1'b0;
 
     file = $fopen(path, "r");
     if (file == 0) $fatal(1, "cannot open plan %s", path);
@@ -165,6 +179,10 @@ module peak_unit_tb;
       if (keyword == "case") begin
         if ($fscanf(file, "%s", folder) != 1) $fatal(1, "plan: case without folder");
         load_case(folder);
+      end else if (keyword == "selection") begin
+        // The next snapshot takes this selection in place of its case's own
+        if ($fscanf(file, "%h", override) != 1) $fatal(1, "plan: selection without value");
+        override_next = 1'b1;
       end else if (keyword == "snapshot") begin
         if ($fscanf(file, "%d %d %d %d", number, bank, sequence_number, gen) != 4) $fatal(1, "plan: bad snapshot line");
         if (number >= case_count) $fatal(1, "plan: snapshot of unknown case %0d", number);
@@ -172,6 +190,10 @@ module peak_unit_tb;
         plan_bank[snapshot_count] = 1'(bank);
         plan_seq[snapshot_count] = 16'(sequence_number);
         plan_generation[snapshot_count] = 8'(gen);
+        plan_override[snapshot_count] = override_next;
+        plan_selection[snapshot_count] = override_next ? override
+                                                       : {case_basis_select[number], case_shifts[number]};
+        override_next = 1'b0;
         snapshot_count++;
       end else begin
         $fatal(1, "plan: unknown keyword %s", keyword);
@@ -263,6 +285,7 @@ module peak_unit_tb;
       peak_threshold <= case_threshold[c];
       seq            <= plan_seq[snapshot];
       generation     <= plan_generation[snapshot];
+      selection      <= plan_selection[snapshot];
     end
     @(posedge clk);
     stream_done <= 1'b0;
@@ -272,6 +295,7 @@ module peak_unit_tb;
     peak_threshold <= $urandom;
     seq            <= 16'($urandom);
     generation     <= 8'($urandom);
+    selection      <= 20'($urandom);
   endtask
 
   task automatic pulse_take();
@@ -390,6 +414,26 @@ module peak_unit_tb;
   // ---------------------------------------------------------------------
   // Checks
 
+  // Basis, partner and shifts of a map under a selection, as the interface specifies them
+  function automatic logic [9:0] selection_fields(input logic [7:0] map, input logic [19:0] word);
+    int branch, partner;
+    logic [2:0] shift [4];
+    for (int b = 0; b < 4; b++) shift[b] = word[3 * b +: 3];
+    branch = map / 8;
+    partner = word[16 + branch] ? (branch + 3) % 4 : (branch + 1) % 4;
+    if (map[2] == 1'b0) return {2'd0, 2'd0, shift[branch], 3'd0};
+    if (word[12 + branch] == 1'b0) return {2'd1, 2'd0, shift[branch], 3'd0};
+    return {2'd2, 2'(partner), shift[branch], shift[partner]};
+  endfunction
+
+  // The case record, with the selection fields of an overriding selection
+  function automatic detection_t expected_record(input int n, input int position);
+    detection_t record;
+    record = case_records[plan_case[n]][position];
+    if (plan_override[n]) record[DETECTION_W-1 -: 10] = selection_fields(record.map, plan_selection[n]);
+    return record;
+  endfunction
+
   function automatic int find_snapshot(input logic [15:0] sequence_number);
     for (int n = 0; n < snapshot_count; n++) if (plan_seq[n] == sequence_number) return n;
     return -1;
@@ -432,13 +476,14 @@ module peak_unit_tb;
         return;
       end
       foreach (words[w]) begin
-        if (words[w].detection != case_records[c][w]) begin
-          fail($sformatf("snapshot %0d (%s) record %0d:\n  got      %045h\n  expected %045h",
-                         n, case_name[c], w, words[w].detection, case_records[c][w]));
+        if (words[w].detection != expected_record(n, w)) begin
+          fail($sformatf("snapshot %0d (%s) record %0d:\n  got      %048h\n  expected %048h",
+                         n, case_name[c], w, words[w].detection, expected_record(n, w)));
           return;
         end
       end
-      $display("snapshot %0d (%s, seq %0d): %0d records match", n, case_name[c], plan_seq[n], expected);
+      $display("snapshot %0d (%s, seq %0d, selection %05h): %0d records match", n, case_name[c], plan_seq[n],
+               plan_selection[n], expected);
       exact[n] = 1'b1;
       passed++;
     end else begin
@@ -446,9 +491,9 @@ module peak_unit_tb;
       position = 0;
       foreach (words[w]) begin
         if (words[w].empty) continue;
-        while (position < case_record_count[c] && case_records[c][position] != words[w].detection) position++;
+        while (position < case_record_count[c] && expected_record(n, position) != words[w].detection) position++;
         if (position == case_record_count[c]) begin
-          fail($sformatf("snapshot %0d (%s): incomplete, record %0d %045h is not expected",
+          fail($sformatf("snapshot %0d (%s): incomplete, record %0d %048h is not expected",
                          n, case_name[c], w, words[w].detection));
           return;
         end

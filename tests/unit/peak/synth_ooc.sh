@@ -3,8 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
-out=build/peak/synth
 seed=${1:-1}
+threads=${2:-2}
+out=build/peak/synth/seed$seed
 mkdir -p "$out"
 
 for tool in yosys nextpnr-ecp5 python3; do
@@ -42,7 +43,7 @@ EOF
 
 echo "peak synth: nextpnr seed $seed, log in $out/nextpnr.log"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json "$out/peak_unit.json" \
-  --pre-pack "$out/clocks.py" --seed "$seed" --threads 2 --report "$out/report.json" \
+  --pre-pack "$out/clocks.py" --seed "$seed" --threads "$threads" --report "$out/report.json" \
   --log "$out/nextpnr.log" > /dev/null 2>&1
 status=$?
 if [ $status -ne 0 ]; then

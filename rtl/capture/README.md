@@ -36,7 +36,8 @@ its own.
    and slot lock, sends the
    pulse token (bank, tag, offsets) to sclk_rx, skips `S` basis samples and writes
    1,536 samples of all 8 streams. Its completion carries the bank, the tag, the
-   generation in effect (`tx_generation`) and an error flag. The skip count is loaded
+   generation in effect (`tx_generation`), the selection (`tx_selection`) latched
+   at the first sample of the window, and an error flag. The skip count is loaded
    from `S` at every pulse that the engine takes, so a capture that was superseded while
    it skipped leaves nothing to the next one.
 3. The RX engine takes every output of the RX link through two registers, so that the
@@ -57,8 +58,16 @@ In a short build (`PIM_SHORT`) the window sizes come from `pim_pkg`, and the RX 
 starts `N_LAG` samples after the basis window, which is 512 at full size.
 
 The correlator takes the oldest full bank with `take`, reads it and frees it with
-`release_en`. `ready_meta` is `{seq, start_offset, lag_offset, generation}` as latched
-when the bank was armed. The sequence number restarts from zero after a clk_corr reset.
+`release_en`. `ready_meta` is `{selection, seq, start_offset, lag_offset, generation}`.
+The offsets and the generation are latched when the bank is armed, and the selection
+comes with the TX completion. The sequence number restarts from zero after a clk_corr
+reset.
+
+The selection is BASIS_SELECT and the four NORM_SHIFT values as the generators hold them
+in sclk_tx. They change only while `tx_capture_idle` is high, so they are constant over a
+window, and a window that still holds samples formed before an update is flagged by the
+settings guard below. The selection of an accepted bank is therefore the one that formed
+its samples.
 
 ## Errors and discards
 
@@ -94,7 +103,7 @@ armed one, is dropped.
 | sclk_tx, sclk_rx | clk_corr | sample data | dual-clock EBR |
 | clk_corr | sclk_tx | arm | `capture_handshake`, 29 bits |
 | sclk_tx | sclk_rx | pulse token | `capture_handshake`, 29 bits |
-| sclk_tx | clk_corr | TX completion | `capture_handshake`, 14 bits |
+| sclk_tx | clk_corr | TX completion | `capture_handshake`, 34 bits |
 | sclk_rx | clk_corr | RX completion | `capture_handshake`, 6 bits |
 | sclk_tx, sclk_rx | clk_corr | alignment and slot lock | `sync_bits` |
 | clk_corr | sclk_tx, sclk_rx | clk_corr reset | `reset_sync`, resets both engines |
@@ -148,13 +157,21 @@ come from the same slot. The testbench covers:
   start offset of 0
 - an arm reaching sclk_tx and a token reaching sclk_rx around the end of their resets
 - offsets and generation written at random times
+- a change of the TX settings while both banks are full, after which the held banks
+  must read back with the old selection and the next ones with the new, and a change
+  while the RX pulse leads by 12 samples, so that the TX completion arrives last and
+  capture control must take the selection straight from it
 
-It also checks throughout that no engine writes a full or taken bank and that
-`tx_capture_idle` is low during a capture.
+It also checks throughout that no engine writes a full or taken bank, that
+`tx_capture_idle` is low during a capture, and that every TX completion and every
+accepted snapshot carries the selection of its generation (each generation of the
+testbench's TX settings has its own selection).
 
-`tests/unit/capture/mutants.py` plants eleven faults in copies of the RTL, one at a
-time, and requires the testbench to fail on each. It caught all eleven on seed 1 with
-the RTL and testbench of `runs/capture-ooc/01-registered-decisions.md`. The first fault
+`tests/unit/capture/mutants.py` plants thirteen faults in copies of the RTL, one at a
+time, and requires the testbench to fail on each. The first eleven were all caught on
+seed 1 with the RTL and testbench of `runs/capture-ooc/01-registered-decisions.md`. The
+last two keep the selection of an earlier TX completion in capture control and leave
+the selection out of the TX completion. The first fault
 clears the source level and held data of every capture handshake on a source reset.
 Only the pulse token shows it at the ports, and only when the TX reset meets a token
 level of 1 more than half a slot after the RX pulse: the cleared token then names bank
@@ -170,16 +187,19 @@ CABGA756 --speed 8 --out-of-context --seed 1`) at 164 MHz for both link clocks a
 
 | Run | LUT4 | CCU2C | FF | DP16KD | sclk_tx | sclk_rx | clk_corr |
 |---|---|---|---|---|---|---|---|
-| `synth.sh`, seed 1 | 1,075 | 121 | 2,930 | 64 | 230.6 MHz | 184.0 MHz | 135.4 MHz |
-| same netlist, seeds 2 and 3 | | | | | 252.9, 261.9 MHz | 185.7, 173.5 MHz | 157.4, 157.6 MHz |
+| `synth.sh`, seed 1 | 1,084 | 121 | 3,070 | 64 | 267.2 MHz | 193.4 MHz | 148.3 MHz |
+| same netlist, seeds 2 and 3 | | | | | 258.5, 267.5 MHz | 192.9, 206.4 MHz | 157.6, 140.6 MHz |
 
-The figures come from `runs/capture-ooc/01-registered-decisions.md`, which also gives
-the RTL before the change (186.3 to 194.0 MHz for sclk_tx and 158.5 to 167.4 MHz for
-sclk_rx on the same seeds). The worst sclk_rx path now loads the RX skip count, and the
-worst sclk_tx path runs from a state bit of the TX engine through four LUTs back to it. nextpnr
-counts 1,399 TRELLIS_COMB cells after packing on seed 1. The worst cross-domain paths of
-that run are 0.8 to 1.1 ns, each from a handshake flop straight to the first
-synchronizer stage or to a held-data capture flop.
+The figures come from `runs/capture-ooc/02-selection-and-settings-decision.md`, with the
+selection in the TX completion and the bank. Run 01 gives the figures before it (230.6,
+184.0 and 135.4 MHz on seed 1 with 2,930 flip-flops) and those of the RTL before the
+registered decisions (186.3 to 194.0 MHz for sclk_tx and 158.5 to 167.4 MHz for sclk_rx).
+On seed 1 the worst sclk_rx path runs from a pulse position register through the window
+comparison carry chain to `at_next`, the worst sclk_tx path from the write index to the
+link status input flag, and the worst clk_corr path from an EBR output to the registered
+read word. nextpnr counts 1,408 TRELLIS_COMB cells after packing on seed 1. The worst
+cross-domain paths of that run are 0.77 to 1.13 ns, each from a handshake flop straight to
+the first synchronizer stage or to a held-data capture flop.
 
 ## Known issues
 

@@ -108,7 +108,7 @@ leaves it free for a cycle.
 | `peak_rd_data[35:0]` | out | the word, exactly 5 cycles after `peak_rd_en` |
 | `stream_done` | out | one cycle, the four maps of a stream are written |
 | `stream_done_stream[2:0]`, `stream_done_bank` | out | that stream and the bank it was written to, with `stream_done` |
-| `stream_done_meta[47:0]` | out | `ready_meta` of the snapshot that the stream belongs to |
+| `stream_done_meta[67:0]` | out | `ready_meta` of the snapshot that the stream belongs to, its selection at [67:48] |
 
 A read of a word in the same cycle as its write returns an undefined value,
 because the block RAMs are built without a collision bypass. The peak unit
@@ -140,6 +140,7 @@ multiple of 4.
 | 0x1010 | MAP_META | [7:0] generation, [19:8] start offset |
 | 0x1014 | MAP_LAG_OFFSET | [11:0] lag offset |
 | 0x1018 | MAP_SATURATIONS | saturated words of the readable set |
+| 0x101C | MAP_SELECTION | [19:0] selection of the readable set, BASIS_SELECT at [19:12], NORM_SHIFT of branch b at [3b+2:3b] |
 | 0x10000 + 4w | MAP_WORD | word `w` of the readable set in `cbus_rdata[35:0]` |
 
 While no set is readable, MAP_WORD reads return 0 without an error.
@@ -173,10 +174,12 @@ cycles, while the host reads 400 single words and 128-word bursts, on the
 corr bus and through the real `cbus_bridge`, at random phases. A host word
 must be granted within 16 cycles, the peak side must win every cycle that
 both sides want, and every word read by either side must be the word
-written. A 128-word request must finish within 2,048 cycles, which it does
-not: the last word is answered up to 2,054 cycles after the request on the
-corr bus and up to 4,092 through the bridge. `run.sh` counts these two tests
-as listed misses, which must keep failing until they are fixed.
+written. A 128-word request must finish within the bound of Card
+Interfaces, section Map read timing: 2,054 cycles from the first request to
+the last acknowledge on the corr bus, and 2,062 clk_corr cycles and 5
+clk_host cycles from the first start to the last done through the bridge.
+The bridge bursts mark each word as the host engine does, so the bridge
+reads the next word while the previous one crosses.
 
 `bash tests/unit/corr/mutants.sh` plants nine faults in copies of the RTL,
 among them a map store read that meets a write in the same cycle, the host

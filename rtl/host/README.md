@@ -136,7 +136,7 @@ RX_DROPPED.
 | clk_phy_rx | clk_host | frame bytes | gray-pointer FIFO |
 | clk_phy_rx | clk_host | RXC divided by 8, no reset | two-flop synchronizer |
 | clk_host | clk_phy_rx | FIFO write-side reset | `reset_sync` |
-| clk_host | clk_corr | request (tag, write, address, data) | level handshake, held data |
+| clk_host | clk_corr | request (tag, more, continues, write, address, data) | level handshake, held data |
 | clk_corr | clk_host | reply (tag, error, 36-bit data) | level handshake, held data |
 | clk_corr | clk_host | corr side ready | two-flop synchronizer |
 | MDIO pin | clk_host | read data | two-flop synchronizer |
@@ -157,33 +157,66 @@ counts clk_corr as in reset until its own ready flag has crossed, which takes
 access in that window, such as one in the first clk_host cycle after
 `corr_in_reset` falls, is refused with status 3.
 
+A map word takes about 17 clk_corr cycles from the engine's start to its
+done and back to the next start, one more than the 16 cycles between the
+map store's free read slots when the peak unit reads at its full rate. A
+burst would then wait a whole slot for every word, 32 cycles a word. The
+engine therefore marks each map word with `more` when the next word of the
+same request follows and with `continues` when it follows the word before.
+After answering a word marked `more`, the clk_corr side reads the next
+address on its own and holds the word. The next access takes the held word
+only if it is marked `continues`, the word before it was answered without an
+error, and its address is the held one. Every other request discards the
+held word, and so does a clk_corr reset. A clk_host reset clears the record
+of the answered word, so no access after it counts as continuing. A burst
+then costs 16 cycles a word (Card Interfaces, section Map read timing). The
+clk_corr side copies each request on the synchronized level and decides on
+the copy a cycle later, so no decision reads clk_host data.
+
 | Reset | Effect |
 |---|---|
 | clk_host (`rst`) | registers return to defaults, frame slots empty, report buffer empty, `det_ready` low, receive FIFO held until RXC qualifies, PHY reset held for 10 ms |
-| clk_corr (`rst_corr`) | corr access in flight ends with status 3, requests arriving during the reset are dropped |
+| clk_corr (`rst_corr`) | corr access in flight ends with status 3, requests arriving during the reset are dropped, a held map word is dropped |
 | clk_phy_rx (RXC monitor) | frame in flight dropped, both FIFO sides reset together |
 
 ## Verification
 
 `tests/unit/host/run.sh` lints the port with `verilator --lint-only -Wall` and
-runs two Verilator testbenches. `tb_cbus_bridge` drives 3,000 random accesses
+runs two Verilator testbenches. `tb_cbus_bridge` drives 3,000 random requests
 through the bridge against a slave with random latency, with random resets of
 either side, and also places an access in the first clk_host cycle after each
-reset. `tb_host_port` drives the port through an RGMII PHY model with a
-+200 ppm RXC, a fake corr bus with variable acknowledge latency and a Clause 22
-PHY model. It covers ARP, ICMP echo, register and corr bus access, map burst
-reads, refused requests, dropped frames (a frame of 4,200 payload bytes
-followed by a request among them), back-to-back requests, full slots,
-RXC stops in mid-frame and after frames, requests around the release of each
-reset, and MDIO. Its report tests drive a stand-in for the peak unit's FIFO
-that holds every word until it is taken, and reassemble the fragments:
-five records, 128 records in three fragments, an empty snapshot, an
-incomplete flag, REPORT_PORT zero, a snapshot that meets a busy buffer, a
-register request during a report, and report words waiting through a
-clk_host reset. The offset tests write START_OFFSET and LAG_OFFSET one above
-and exactly at the resume limit, and send two-word and three-word requests in
-which the first word makes room for the second or is refused because only
-the second would. Each refused register is read back unchanged.
+reset. A request is a write or a read of 1 to 12 words, now and then cut
+short, and the next request often starts at the word after the last one read.
+The slave answers every read with a serial number and notes when it read which
+address, so the testbench checks that each answered word was read for its own
+address after its request began, with no clk_corr reset between that read and
+the access. Directed cases hold a word and then take it with the next access
+of its request, and check that it is not taken by the next request at its
+address, across a map swap (another request between), after a clk_corr reset
+or after a clk_host reset. Three planted faults in copies of the bridge were
+caught: taking the held word without `continues` (held word taken by the next
+request, and after a clk_host reset), passing `continues` without the
+answered-word record (after a clk_host reset) and keeping the held word
+through a clk_corr reset (dropped by a clk_corr reset). `tb_cbus_bridge` does
+not check timing, which the correlator unit testbench does with the real map
+store. `tb_host_port` drives the port through an RGMII PHY model with a
++200 ppm RXC, a fake corr bus with variable acknowledge latency and a Clause 22 PHY
+model. It covers ARP, ICMP echo, register and corr bus access, map burst
+reads, the BASIS_SELECT field and its generation count, refused requests,
+dropped frames (a frame of 4,200 payload bytes followed by a request among
+them), back-to-back requests, full slots, RXC stops in mid-frame and after
+frames, requests around the release of each reset, and MDIO. Its report tests
+drive a stand-in for the peak unit's FIFO that holds every word until it is
+taken, and reassemble the fragments: five records, 128 records in three
+fragments, an empty snapshot, an incomplete flag, REPORT_PORT zero, a snapshot
+that meets a busy buffer, a register request during a report, and report words
+waiting through a clk_host reset. The records are checked right-aligned in 24
+bytes whatever the width of `peak_pkg::detection_t`. The offset tests write
+START_OFFSET and LAG_OFFSET one above and exactly at the resume limit, and
+send two-word and three-word requests in which the first word makes room for
+the second or is refused because only the second would. Each refused register
+is read back unchanged. A copy of the register file that counted a change of
+BASIS_SELECT [3:0] only failed the check of a change of bit 7 alone.
 
 Two checks run on every clk_host edge. One fails when a frame slot or reply
 memory word is read and written on the same edge, and it counted 70 such
@@ -216,33 +249,36 @@ with 0 taps. With `DEL_VALUE("DELAY0")` it held `0100111` (39 taps), the
 
 The checks below come from `tests/unit/host/run.sh`. The resource and timing
 figures come from `tests/unit/host/synth.sh` with the static placer and
-router2, seeds 1 and 2 side by side, on the RTL of run 12 in `runs/host-ooc`.
+router2, seeds 1 and 2 side by side, on the RTL of run 14 in `runs/host-ooc`.
 The runs before it are recorded there as well.
 
 | Check | Result |
 |---|---|
 | `verilator --lint-only -Wall` | clean |
-| `tb_cbus_bridge` | 9 passed, 0 failed |
-| `tb_host_port` | 160 passed, 0 failed |
-| LUT4 (plus 612 CCU2C and 54 DPR16X4, counted twice each) | 3,872 (5,204 in all) |
-| Flip-flops | 4,209 |
+| `tb_cbus_bridge` | 17 passed, 0 failed |
+| `tb_host_port` | 166 passed, 0 failed |
+| LUT4 (plus 627 CCU2C and 54 DPR16X4, counted twice each) | 4,017 (5,379 in all) |
+| Flip-flops | 4,333 |
 | EBR | 6 (4 frame slots, 2 for the reply and report memory) |
-| RXC fmax, target 166.7 MHz | 185.80 MHz (seed 1), 187.02 MHz (seed 2) |
-| clk_corr fmax, target 120 MHz | 234.63 MHz (seed 1), 295.33 MHz (seed 2) |
-| clk_host fmax, target 166.7 MHz | 160.38 MHz (seed 1), 160.46 MHz (seed 2), missed |
+| RXC fmax, target 166.7 MHz | 191.90 MHz (seed 1), 206.74 MHz (seed 2) |
+| clk_corr fmax, target 120 MHz | 181.46 MHz (seed 1), 193.84 MHz (seed 2) |
+| clk_host fmax, target 166.7 MHz | 165.84 MHz (seed 1), 132.75 MHz (seed 2), missed |
 
 ## Known issues
 
-- clk_host reaches 160.38 and 160.46 MHz on seeds 1 and 2 (run 12) against
-  the 166.7 MHz margin target, so the target is missed by 3.8%. 125 MHz is
-  met. The best single seed reached 161.50 MHz (run 11, seed 1). Runs 10 to
+- clk_host reaches 165.84 and 132.75 MHz on seeds 1 and 2 (run 14) against
+  the 166.7 MHz margin target, so the target is missed. 125 MHz is met on
+  both seeds. Run 12 recorded 160.38 and 160.46 MHz,
+  but the same script on the committed RTL of that run gave 141.78 and
+  140.77 MHz in run 14, so those figures were not reproduced. Runs 10 to
   12 removed the paths that run 09 left at the receive FIFO read and the
   parser's byte registers, then the wide enables formed in logic (the
   parser's byte strobe, the framer's counter enables, the engine's IDLE
   enable of the descriptor copy) and the framer's byte multiplexer ahead of
-  the CRC. The remaining endpoints above 6.0 ns are in the framer's state
-  logic, the parser's 32-bit ICMP and UDP sum and the descriptor writes,
-  two to five LUTs or one carry chain deep, and lose 4 to 5 ns in routing.
+  the CRC. The worst paths of run 14 run through the framer's byte pick and
+  length register and the hand-over from the engine to the framer, lose
+  most of their delay in routing, and move by more than 30 MHz from seed to
+  seed.
 - The pin side of the DDR cells is not timed, and the RGMII receive budget
   relies on the PHY's own receive clock delay.
 - 10 and 100 Mb/s are not supported.

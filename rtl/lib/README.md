@@ -17,7 +17,10 @@ crossing uses which module and the routed-delay bound of each.
 
 The source keeps a held copy of its settings and toggles a request level for
 each new copy, and the destination applies a copy only while `dst_idle` is
-high. After each release of its reset the destination counts a gray-coded
+high. The source registers its live settings twice and their compare with the
+held copy before it decides on a copy, so every path from the live settings ends
+in a flip-flop and no compare of the whole word drives the enables of the held
+copy. After each release of its reset the destination counts a gray-coded
 reload number, and it loads only a copy that carries its current number, so
 an answer to an earlier reload is never taken however many resets came
 first. The Card Specification, section Settings crossing, gives the registers
@@ -41,6 +44,17 @@ is loaded within the bound. On the earlier one-bit reload level this part
 failed 6 to 8 of its 24 load checks (one per reset count and spacing) on
 seeds 1, 2 and 3, each time by loading the answer to an earlier release, and
 it passes on the reload number.
+
+Throughout every part the testbench also checks that the held word and its
+number never change at a source edge while a transfer is pending, from the
+toggle of the request level until the destination acknowledges it. One part
+writes twice on consecutive source cycles, 0 to 15 cycles into a transfer,
+the second time a new value or the value before the first write, and
+requires the last write to be loaded and no value to be applied twice.
+`run.sh` then builds the testbench once more on a copy of `settings_sync.sv`
+whose held copy follows the live settings while a transfer is pending, and
+requires that check to fail. On seed 1 it failed in 37 parts of the
+testbench, with 45 errors in the first.
 
 ## Known issues
 
