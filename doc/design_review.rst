@@ -589,3 +589,103 @@ Found during implementation
      - Fixed. The model takes every width that the netlist uses, and
        ``tests/unit/ecp5`` tests every mode that ``netlist_modes.py`` finds.
      - ``tests/unit/ecp5``, ``runs/netlist_smoke/02-full-size-netlist.md``
+   * - D21
+     - In the release 1.0 image clk_host had 2.0% of margin on the committed
+       seed. Its worst path (7,842 ps) ran from the host register file
+       through the full-word compare of ``settings_sync`` into the clock
+       enables of the 56-bit held copy.
+     - minor
+     - Fixed. The source registers the live settings twice and registers
+       the compare, so the held copy's enable comes from one flip-flop, a
+       reload-number compare and the handshake levels: 3 cells deep from 11
+       flip-flops of the instance, against 7 deep from 122 before.
+     - crossing library testbench: the held word and its number never
+       change while a transfer is pending, with writes on consecutive
+       cycles at every point of a transfer, and a planted copy that updates
+       the held word while a transfer is pending fails it. Routed figures
+       in the release 1.1 record under ``runs/release/``
+
+Cross-term review
+-----------------
+
+The cross-term change was reviewed against the requirements and the plan
+before it was built. Each row gives the failing case, the fix and the test
+or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - X1
+     - A three-multiplier complex product needs ``sr + si`` as one operand,
+       which reaches 131,072 at mi = -32,768, mq = -32,767, one bit beyond
+       an 18-bit input. Adding multipliers rather than input muxes would
+       take the image to 140 to 142 of 156.
+     - serious
+     - The three IM5 multipliers, idle in cross mode, form mi mq, sr ni and
+       si nq through input muxes, and two new ones form si ni and sr nq:
+       13 a generator, 128 in the image.
+     - full-size synthesis, 128 MULT18X18D, and
+       ``runs/cross_term/01-generator-logic.md`` (52 in the generators,
+       7.5% more LUT4 and 7.3% more flip-flops than release 1.0); the
+       generator unit test in both modes
+   * - X2
+     - With the quarters in a 2 x 2 grid, the pairs 1-2 and 3-0 are
+       diagonal. A neighbour path one stage longer than the others skews
+       the conjugate factor by a quarter of an output sample and moves the
+       peak by about 0.08 sample.
+     - serious
+     - Every mixed sample reaches both neighbours through two stages of
+       its own and one at the receiver, so one local delay of the square
+       serves both partners.
+     - ``tb_basis_generators`` against the model in 13 cross-term cases
+       (0x0F, 0xFF, 0x05, 0x5A, 0xA3, 0x11, 0x08, 0x88, 0xF0, 0x6B, 0x3C and
+       saturating corners), every partner of every branch and the wrap 3-0
+       both ways, every word of all 8 streams, with and without input gaps.
+       Expected words with the partner one sample early or late fail every
+       line. Cross-term accuracy scenes in ``runs/accuracy/accuracy.md``
+   * - X3
+     - The host writes BASIS_SELECT 0x0F 2 ms after the correlator starts
+       on a snapshot taken with 0x00. Streams 3, 5 and 7 finish later, and
+       their detections would be labelled cross terms if the report read
+       the live register.
+     - minor
+     - The TX engine latches BASIS_SELECT and the four shifts at the
+       window's first sample and returns them with its completion. The
+       bank, the correlator (``stream_done_meta``, MAP_SELECTION) and the
+       peak unit carry them, and every record names its basis, partner and
+       shifts.
+     - capture unit testbench (selection with every completion, held banks
+       keep theirs across a change, planted faults 12 and 13), correlator
+       testbench (``stream_done_meta`` and MAP_SELECTION), peak unit
+       testbench with a selection per snapshot; top-level scenario
+       X3_TEST
+   * - X4
+     - Each basis output depends on nonlinearity samples within about 69
+       cycles either side, so a change applied just before a slot pulse
+       could put samples of the old selection into a window that carries
+       the new generation.
+     - minor
+     - None new. The capture engine's settings guard flags every sample
+       until a pulse more than 255 cycles after the update, and refuses a
+       window that starts within it.
+     - X4_TEST
+   * - X5
+     - BASIS_SELECT was [3:0] with no partner field, and the arithmetic
+       table had no square or cross-term rows, so a write of 0x11 had no
+       defined effect.
+     - minor
+     - The register, the generator port and the settings word are 8 bits
+       with [4 + b] as the partner, and Card Interfaces gives the square
+       (``sat_s18(rnd(., 14))``) and the cross term
+       (``sat_s18(rnd(., 16))``).
+     - model arithmetic tests of both rows against hand values and a float
+       computation (both saturating corners, all 8 partner choices, the
+       wrap, the scale ``2^(2 shift_b + shift_n)``); host port testbench:
+       0xFFFF_FFA5 reads 0xA5, a change of bit 7 alone counts in
+       TX_GENERATION, and a register file that counts only [3:0] fails

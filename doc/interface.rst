@@ -115,6 +115,14 @@ cycle (30.72 Msps). The coefficients are in ``model/pim/coefficients.py`` and
    * - IM5 basis
      - ``m q18``
      - ``b5 = sat_s18(rnd(mi q18, 16)) + j sat_s18(rnd(mq q18, 16))``
+   * - Square, cross mode
+     - ``s = m^2``
+     - ``sr = sat_s18(rnd(mi^2 - mq^2, 14))``,
+       ``si = sat_s18(rnd(2 mi mq, 14))``
+   * - Cross term, cross mode
+     - ``s conj(n)``, ``n = ni + j nq`` the partner's mixed sample
+     - ``cr = sat_s18(rnd(sr ni + si nq, 16))``,
+       ``ci = sat_s18(rnd(si ni - sr nq, 16))``, ``c = cr + j ci``
    * - First decimator, 15 taps ``h1``, sum ``2^16``
      - ``w = sum(h1[k] b[m-k])`` at 122.88 Msps, keep every second
      - ``sat_s18(rnd(w, 16))`` at 61.44 Msps
@@ -133,8 +141,16 @@ one, it moves the second decimator's grid, and the sample kept just before
 the pulse sample is not output. This can only happen while slot lock is
 clear, when no window is captured.
 
+In cross mode (BASIS_SELECT bit ``t`` set), ``c`` takes the place of ``b5``
+at the first decimator of branch ``t``, at the same pipeline position, and
+IM3 is unchanged. The partner ``n`` is branch ``(t + 1) mod 4``, or
+``(t + 3) mod 4`` when BASIS_SELECT bit ``4 + t`` is set, and ``(ni, nq)`` is
+its mixed sample at the same 122.88 Msps sample index as ``(mi, mq)``. Each
+branch's own normalization shift applies to its own mixed sample, so ``c``
+carries ``2^(2 shift_t + shift_n)`` times the scale of the shift-0 sample.
+
 Streams are numbered ``s = 2t + o``, with ``t`` the TX branch and ``o`` 0 for
-IM3 and 1 for IM5.
+IM3 and 1 for IM5, or for the cross term ``c`` of branch ``t`` in cross mode.
 
 Snapshot windows
 ----------------
@@ -264,9 +280,12 @@ branch generators.
    * - ``in_valid``, ``in_pulse``, ``in_sample[4]``
      - in
      - from ``tx_link``
-   * - ``nco_increment[31:0]``, ``norm_shift[4][2:0]``, ``basis_select[3:0]``
+   * - ``nco_increment[31:0]``, ``norm_shift[4][2:0]``
      - in
      - settings, stable between updates
+   * - ``basis_select[7:0]``
+     - in
+     - setting, stable between updates, as BASIS_SELECT [7:0]
    * - ``out_valid``, ``out_pulse``, ``out_sample[8]``
      - out
      - one sample per stream every fourth cycle
@@ -501,7 +520,9 @@ an error status while that domain is in reset.
      - BASIS_SELECT
      - RW
      - 0
-     - [b] stream 2b+1 carries the cross term instead of IM5
+     - [b] stream 2b+1 carries the cross term of TX branch b instead of IM5,
+       [4+b] partner of branch b (0 branch (b+1) mod 4, 1 branch
+       (b+3) mod 4), [31:8] read 0
    * - 0x001C
      - TX_GENERATION
      - RO

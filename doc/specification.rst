@@ -109,9 +109,11 @@ Basis generators
 
 Each TX branch is interpolated by two to 122.88 Msps, shifted by the NCO,
 normalized, raised to the IM3 and IM5 bases and decimated by four to
-30.72 Msps. The stage arithmetic, with each rounding and saturation point, is
-the table in the Card Interfaces document, section Basis generator
-arithmetic. The saturations that a legal input can reach are listed in the
+30.72 Msps. In cross mode, selected per branch in BASIS_SELECT, the second
+stream of a branch carries the cross term ``c = m^2 conj(n)`` with a
+neighbouring branch's mixed sample ``n`` in place of IM5. The stage
+arithmetic, with each rounding and saturation point, is the table in the
+Card Interfaces document, section Basis generator arithmetic. The saturations that a legal input can reach are listed in the
 Bit-Exact Model, section Saturation.
 
 Passband
@@ -176,6 +178,30 @@ before the decimators. At ``sigma`` = 11,600 these are about 3,560 and 1,000
 LSB. The decimators halve them and remove what lies outside the window, so
 the bases reach the correlator with well over 10 bits of resolution.
 
+The cross term has the scale of IM3. The square ``s`` is rounded at bit 14
+like ``p18`` and the product with ``n`` at bit 16 like ``b3``, so ``c`` is
+``m^2 conj(n) / 2^30``. For two independent branches of mixer RMS ``sigma``
+its RMS is ``sqrt(2) sigma^3 / 2^30``, about 2,060 LSB at 11,600, and the
+decimators need no new scaling. Because each branch is normalized by its own
+shift, ``c`` of branch ``b`` with partner ``n`` carries
+``2^(2 shift_b + shift_n)`` times the scale of the shift-0 samples, and you
+must take that factor out when you compare cross-term strengths.
+
+The words of the cross term follow from the 16-bit mixed samples:
+
+* ``mi^2 - mq^2`` lies within +-2^30, so ``|sr|`` is at most 65,536 and
+  ``sr`` never saturates.
+* ``2 mi mq`` reaches 2^31 at ``mi = mq = -32,768``, where ``si`` rounds to
+  131,072 and saturates to 131,071. Its lowest value is -131,068.
+* ``sr + si`` reaches 131,072 at ``mi = -32,768``, ``mq = -32,767``
+  (``sr = 4``, ``si = 131,068``), one more than an 18-bit signed operand
+  holds. A three-multiplier complex product needs that sum as an operand, so
+  ``s conj(n)`` takes four products (``sr ni``, ``si nq``, ``si ni``,
+  ``sr nq``).
+* ``|sr ni| + |si nq|`` is below ``(65,536 + 131,071) 32,768``, under 2^33,
+  so each sum of two products fits 34 bits, and ``cr`` and ``ci`` stay
+  below 98,304 in magnitude. Their saturation to 18 bits never acts.
+
 NCO
 ~~~
 
@@ -223,12 +249,36 @@ Multipliers and logic
    * - Power squared
      - 1
      -
-   * - IM5 ``m q18``
+   * - IM5 ``m q18``, or ``sr ni`` and ``si nq`` in cross mode
      - 2
-     -
+     - ``sr`` and ``si`` are 18 bits and ``ni`` and ``nq`` 16
+   * - Cross term ``si ni`` and ``sr nq``
+     - 2
+     - ``sr + si`` needs 19 bits, so no three-multiplier form
    * - Total
-     - 11, so 44 for the four branches
+     - 13, so 52 for the four branches
      -
+
+In cross mode the multiplier of the power squared forms ``mi mq`` and the
+two IM5 multipliers form ``sr ni`` and ``si nq``, because IM5 is not formed
+on that stream. Input multiplexers select their operands, and only two
+multipliers a branch are added. The real part of the square is formed from
+the two squares of the power, so ``s`` costs no multiplier of its own. The
+image then holds 52 generator, 72 correlator and 4 peak unit multipliers, 128
+of the device's 156. Adding a multiplier for every product instead would
+take five more a branch, 140 in the image.
+
+Every branch sends its mixed sample to both neighbours, and the partner is
+chosen where the sample is used. Every neighbour path has the same four
+register stages, two between the generators and two in the receiving
+generator, so one delay of the own square serves both partners and ``s``
+and ``n`` meet at the same sample index. The generators sit in four
+quarters of the left half, with branches 1 and 2 and branches 3 and 0 on
+the diagonal, and the first three stages cut the longest of these routes
+into hops of about a third. A path one stage
+longer than the others would pair ``s`` with the partner's previous
+122.88 Msps sample, a quarter of an output sample of skew, and that
+partner's cross-term maps would no longer match the model.
 
 The filters are shift-and-add with symmetric pre-adders. Only the odd phase
 of a halfband needs arithmetic, and its rate sets how many channels can share
@@ -269,6 +319,16 @@ the 18,000 of the requirement's unit table. That table is an estimate, and the
 figure will be replaced by the synthesis result. Without sharing the
 datapaths the same filters would need about 66,000 LUTs, so the sharing is
 required.
+
+The cross term may add at most a tenth of the generators' logic of release
+1.0, in LUT4 (a CCU2C counted as two) and in flip-flops, with the input
+multiplexers of the shared multipliers and the neighbour stages included.
+Out of context, ``basis_generators`` of release 1.0 synthesizes to 20,520
+LUT4 and 28,561 flip-flops, so the bars are 2,052 LUT4 and 2,856
+flip-flops. The cross term adds 1,532 LUT4 (7.5 %) and 2,736 flip-flops
+(9.6 %), and no distributed RAM or EBR (run 01 in ``runs/cross_term/``).
+Of these flip-flops, 72 a branch are a second copy of the mixer's sums,
+added for timing at 164 MHz.
 
 Snapshot capture
 ----------------

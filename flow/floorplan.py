@@ -15,15 +15,16 @@ REGIONS = {
 # its quarter. The DSP block of the peak unit is left out of the multiplier
 # box of generator 1. The left half reaches column 76, over the first
 # columns of correlator chain 0. With 64 columns the quarters held 63 to 69%
-# of their flip-flops, and strict legalization stopped on every seed of runs
-# 17 and 18, while it passed at column 72 with 56 to 62%. The cross term adds
-# about 400 flip-flops a generator (7,536 each out of context), so the
-# quarters grow by two columns each to stay near the fill that passed.
+# of their flip-flops, and strict legalization stopped on every seed of run
+# 17 and of the first release attempt, while it passed at column 72 with 56
+# to 62%. The cross term adds about 500 flip-flops a generator, and with
+# generator 0 at 63.8% strict legalization failed on both seeds of run 18,
+# so the quarters now meet at column 39 and row 48 and hold at most 61%.
 GENERATORS = [
-    ((2, 2, 38, 46), (2, 2, 33, 46)),
-    ((39, 2, 76, 46), (34, 2, 57, 46)),
-    ((2, 47, 38, 93), (2, 47, 33, 93)),
-    ((39, 47, 76, 93), (34, 47, 64, 93)),
+    ((2, 2, 39, 48), (2, 2, 33, 48)),
+    ((40, 2, 76, 48), (34, 2, 57, 48)),
+    ((2, 49, 39, 93), (2, 49, 33, 93)),
+    ((40, 49, 76, 93), (34, 49, 64, 93)),
 ]
 for branch, (logic_box, dsp_box) in enumerate(GENERATORS):
     REGIONS[f"generator{branch}"] = logic_box
@@ -38,7 +39,9 @@ REGIONS["rx_capture"] = (98, 42, 121, 65)
 # halves meet. Left to the whole left half, their decision logic and its
 # enables spread over 70 rows on seed 3 of run 14 and seed 4 of run 13, and
 # the crossing's source side sits between the host port and the generators.
-REGIONS["tx_control"] = (62, 40, 72, 58)
+# The box grew when the settings crossing gained its registered copies and
+# the engine its selection, which took it from 48% to 59% of its flip-flops.
+REGIONS["tx_control"] = (60, 39, 74, 59)
 
 # Give each correlator chain a strip of the right half that holds six
 # multiplier sites of each DSP row, 18 in all. Left to the whole half, a

@@ -30,6 +30,15 @@ module capture_rx
   localparam int POS_W   = 14;
   localparam int HALF    = SLOT_RX / 2;
 
+  // Resume limit on START_OFFSET + LAG_OFFSET plus the RX pulse delay, in RX
+  // samples. OFFSET_SUM_LIMIT must equal the register file's limit.
+  // TOKEN_LATENCY bounds the time from the TX link's pulse word to the token
+  // decision, less the time from the RX link's pulse word to pulse_now, plus
+  // the 0.75 sample by which since can run ahead of the elapsed time. It must
+  // grow with any stage added to the generators or to the token's path.
+  localparam int OFFSET_SUM_LIMIT = 5621;
+  localparam int TOKEN_LATENCY    = 38;
+
   typedef enum logic [1:0] {IDLE, WAIT_PULSE, COUNT} state_t;
 
   state_t             state;
@@ -47,23 +56,31 @@ module capture_rx
   logic               complete_pending;
   logic [5:0]         complete_held;
 
-  // Register the token and its window start
+  // Register the token, its window start and the fewest samples since the
+  // taken pulse that keep the offsets and the pulse delay under the limit
   logic               arrival_valid;
   logic               arrival_bank;
   logic [TAG_W-1:0]   arrival_tag;
   logic [POS_W-1:0]   arrival_window;
+  logic signed [POS_W:0] arrival_least, arrival_least_next;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      arrival_valid  <= 1'b0;
-      arrival_bank   <= 1'b0;
-      arrival_tag    <= '0;
-      arrival_window <= '0;
+      arrival_valid      <= 1'b0;
+      arrival_bank       <= 1'b0;
+      arrival_tag        <= '0;
+      arrival_window     <= '0;
+      arrival_least      <= '0;
+      arrival_least_next <= '0;
     end else begin
-      arrival_valid  <= token_in_valid;
-      arrival_bank   <= token_in_data[28];
-      arrival_tag    <= token_in_data[27:24];
-      arrival_window <= POS_W'(token_in_data[23:12]) + POS_W'(N_LAG) + POS_W'(token_in_data[11:0]);
+      arrival_valid      <= token_in_valid;
+      arrival_bank       <= token_in_data[28];
+      arrival_tag        <= token_in_data[27:24];
+      arrival_window     <= POS_W'(token_in_data[23:12]) + POS_W'(N_LAG) + POS_W'(token_in_data[11:0]);
+      arrival_least      <= (POS_W+1)'(token_in_data[23:12]) + (POS_W+1)'(token_in_data[11:0]) +
+                            (POS_W+1)'(TOKEN_LATENCY - OFFSET_SUM_LIMIT);
+      arrival_least_next <= (POS_W+1)'(token_in_data[23:12]) + (POS_W+1)'(token_in_data[11:0]) +
+                            (POS_W+1)'(TOKEN_LATENCY - OFFSET_SUM_LIMIT + SLOT_RX);
     end
   end
 
@@ -113,6 +130,7 @@ module capture_rx
   // registers rather than from a carry chain.
   logic [POS_W-1:0] since_next, since_plus_next;
   logic             since_known_next, recent_next, past_next, at_next;
+  logic             short_next, short_next_next;
 
   always_comb begin
     since_next       = since;
@@ -121,6 +139,8 @@ module capture_rx
     recent_next      = since_known && since < POS_W'(HALF);
     past_next        = since > arrival_window;
     at_next          = since == arrival_window;
+    short_next       = $signed({1'b0, since}) < arrival_least;
+    short_next_next  = $signed({1'b0, since}) < arrival_least_next;
     if (!link_aligned) begin
       since_known_next = 1'b0;
       recent_next      = 1'b0;
@@ -131,12 +151,16 @@ module capture_rx
       recent_next      = 1'b1;
       past_next        = arrival_window == '0;
       at_next          = arrival_window == POS_W'(1);
+      short_next       = arrival_least > $signed((POS_W+1)'(1));
+      short_next_next  = arrival_least_next > $signed((POS_W+1)'(1));
     end else if (link_valid && since != '1) begin
       since_next       = since_plus;
       since_plus_next  = since_plus + 1'b1;
       recent_next      = since_known && since < POS_W'(HALF - 1);
       past_next        = since >= arrival_window;
       at_next          = since_plus == arrival_window;
+      short_next       = $signed({1'b0, since_plus}) < arrival_least;
+      short_next_next  = $signed({1'b0, since_plus}) < arrival_least_next;
     end
   end
 
@@ -146,9 +170,12 @@ module capture_rx
   logic [TAG_W-1:0]   token_tag;
   logic [POS_W-1:0]   token_window;
   logic               token_window_zero;
+  logic               token_least_positive;
   logic               since_recent;
   logic               since_past;
   logic               since_at;
+  logic               since_short;
+  logic               since_short_next;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -157,29 +184,35 @@ module capture_rx
       token_tag         <= '0;
       token_window      <= '0;
       token_window_zero <= 1'b0;
+      token_least_positive <= 1'b0;
       since             <= '0;
       since_plus        <= POS_W'(1);
       since_known       <= 1'b0;
       since_recent      <= 1'b0;
       since_past        <= 1'b0;
       since_at          <= 1'b0;
+      since_short       <= 1'b0;
+      since_short_next  <= 1'b0;
     end else begin
       token_valid       <= arrival_valid;
       token_bank        <= arrival_bank;
       token_tag         <= arrival_tag;
       token_window      <= arrival_window;
       token_window_zero <= arrival_window == '0;
+      token_least_positive <= arrival_least > $signed((POS_W+1)'(0));
       since             <= since_next;
       since_plus        <= since_plus_next;
       since_known       <= since_known_next;
       since_recent      <= recent_next;
       since_past        <= past_next;
       since_at          <= at_next;
+      since_short       <= short_next;
+      since_short_next  <= short_next_next;
     end
   end
 
   // Token decision and sample step
-  logic               recent, late, refuse, accept, step;
+  logic               recent, late, over_limit, refuse, accept, step;
   logic               write_now, last_write, error_next;
   logic               bank_now, in_window_now;
   logic [INDEX_W-1:0] index_now;
@@ -189,7 +222,10 @@ module capture_rx
   always_comb begin
     recent   = pulse_now || since_recent;
     late     = recent && !pulse_now && since_past;
-    refuse   = !link_ok || late;
+
+    // Refuse offsets that, with the RX pulse this late, would break the resume limit
+    over_limit = pulse_now ? token_least_positive : since_recent ? since_short : since_short_next;
+    refuse     = !link_ok || late || over_limit;
     accept   = token_valid && !refuse;
 
     // Samples left before the window, kept apart from the decrement so that

@@ -78,15 +78,29 @@ module mixer (
   logic signed [24:0] shifted_i, shifted_q;
   logic               high_i, high_q, low_i, low_q;
 
+  // Keep a second copy of each sum for the limit comparators, so that
+  // placement can put one beside the shifter and one beside the
+  // comparators. Both copies carry keep, because synthesis merges a copy
+  // without it into the other.
+  logic signed [35:0] limit_sum_i, limit_sum_q;
+
+  (* keep *) always_ff @(posedge clk) begin
+    sum_i <= ic_r - qs_r;
+    sum_q <= is_r + qc_r;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    limit_sum_i <= ic_r - qs_r;
+    limit_sum_q <= is_r + qc_r;
+  end
+
   always_ff @(posedge clk) begin
-    sum_i     <= ic_r - qs_r;
-    sum_q     <= is_r + qc_r;
     shifted_i <= 25'(sum_i >>> (5'd18 - 5'(shift_i)));
     shifted_q <= 25'(sum_q >>> (5'd18 - 5'(shift_q)));
-    high_i    <= 37'(sum_i) >= high_limit;
-    high_q    <= 37'(sum_q) >= high_limit;
-    low_i     <= 37'(sum_i) < low_limit;
-    low_q     <= 37'(sum_q) < low_limit;
+    high_i    <= 37'(limit_sum_i) >= high_limit;
+    high_q    <= 37'(limit_sum_q) >= high_limit;
+    low_i     <= 37'(limit_sum_i) < low_limit;
+    low_q     <= 37'(limit_sum_q) < low_limit;
     m_i       <= high_i ? 16'sh7fff : low_i ? -16'sh8000 : 16'((26'(shifted_i) + 26'sd1) >>> 1);
     m_q       <= high_q ? 16'sh7fff : low_q ? -16'sh8000 : 16'((26'(shifted_q) + 26'sd1) >>> 1);
   end

@@ -1,13 +1,16 @@
 # Basis Generators
 
 `basis_generators` turns the four TX branches at 61.44 Msps into the eight
-IM3 and IM5 basis streams at 30.72 Msps, in `sclk_tx`. It holds one
-`basis_generator` per branch and the NCO that all four share. The arithmetic
-is that of the table "Basis generator arithmetic" in the interface
-specification, bit for bit. Every filter is a tree of shift-and-add terms
-derived at elaboration from `pim_coeffs_pkg`, so the filters use no
-multiplier. Each branch uses 11 MULT18X18D (four in the mixer, seven for the
-power and the bases), and the NCO table fills one EBR.
+basis streams at 30.72 Msps, in `sclk_tx`: IM3 of every branch, and IM5 or
+the cross term with a neighbouring branch as `basis_select` chooses. It holds
+one `basis_generator` per branch, the NCO that all four share and the
+registers that carry each branch's mixed sample to its neighbours. The
+arithmetic is that of the table "Basis generator arithmetic" in the
+interface specification, bit for bit. Every filter is a tree of
+shift-and-add terms derived at elaboration from `pim_coeffs_pkg`, so the
+filters use no multiplier. Each branch uses 13 MULT18X18D (four in the
+mixer, nine for the power, the bases and the cross term), and the NCO table
+fills one EBR.
 
 ## Stages
 
@@ -16,7 +19,7 @@ power and the bases), and the NCO table fills one EBR.
 | `halfband_interpolator` | input register, 14-tap even phase in one tree shared by I and Q, centre tap as the odd phase | 12 to the even sample |
 | `nco` | phase accumulator, sine table in one EBR with two read ports and their output registers, cosine a quarter turn on | 3, plus 1 in the branch |
 | `mixer` | four products, a fabric register behind each, shift to the normalized position, rounding and saturation | 6 |
-| `im_products` | p, IM3, p squared, IM5, each product registered in the fabric, then rounded and saturated in one stage, sample delays in distributed RAM | 13 |
+| `im_products` | p, IM3, p squared, IM5, or in cross mode the square and the cross term, each product registered in the fabric, sample delays in distributed RAM | 13 |
 | `first_decimator` | input register, one tree per basis over the even samples, I and Q on alternate cycles, odd samples in distributed RAM | 8 to I |
 | `second_decimator` | input register, history in distributed RAM, pair ends of the selected line registered, one tree for IM3 I, IM3 Q, IM5 I and IM5 Q on four cycles, rounding and saturation in one stage | 11 to IM3 I |
 | `csd_sum` | canonical signed digit terms sorted by weight (in the second decimator, pairs of one tap's neighbouring digits sorted by weight), a register after every level but the last, and one on the output | levels, at least 1 |
@@ -48,7 +51,9 @@ per branch in the same way, inside the branch's generate block, so that the
 full-image floorplan can place each copy in its generator's quarter. The
 mixer registers its normalization shift, one copy for I and one for Q, and
 the two saturation limits decoded from it, so the shift acts one cycle after
-the settings crossing updates it.
+the settings crossing updates it. In the same way `im_products` registers its
+two bits of `basis_select` beside their loads, four copies of the cross bit
+and one of the partner bit, all marked keep.
 
 ## Delay lines in distributed RAM
 
@@ -86,7 +91,17 @@ placer puts the multiplier far from its adder, and the adder leaves no room
 for such a route in its own cycle. To keep each stage's latency, the mixer shifts the
 product sum to the normalized position before it rounds, decides the
 saturation on the sum beside the shift, and rounds in the last stage, and
-`im_products` rounds and saturates each product in one stage.
+`im_products` rounds and saturates each product in one stage. The mixer
+keeps a second copy of each sum, marked keep, for its limit comparators,
+because the shifter and the comparators are otherwise placed apart from
+the one register that feeds both.
+
+In `im_products` the rounded power feeds `p18` and both operands of the
+third multiplier. Only `mi = mq = -32,768` saturates `p18`, so that case is
+decided from the mixed sample and carried beside the squares, and the
+rounding adder reaches each register through one LUT instead of a
+comparator whose result fans out to 51 LUTs. `q18` cannot exceed 131,070
+and is not saturated. Both keep the results of the interface table exactly.
 
 ## Timing of the ports
 
@@ -97,8 +112,56 @@ stage works per sample, so gaps change only when outputs appear, never what
 they are.
 
 `out_valid` is high for one cycle per output sample, normally every fourth
-cycle. `out_sample[2t]` is IM3 and `out_sample[2t + 1]` is IM5 of TX branch
-`t`. `basis_select` is not used yet.
+cycle. `out_sample[2t]` is IM3 of TX branch `t`, and `out_sample[2t + 1]` is
+its IM5, or its cross term when `basis_select[t]` is set. `basis_select` must
+be held stable between settings updates like the other settings.
+
+## Cross term
+
+In cross mode `im_products` forms `s = m^2` and `c = s conj(n)` with the
+partner's mixed sample `n`, and `c` leaves on the IM5 output at cycle 13,
+so the generator latency and everything behind the products unit stay as
+they are. Cycles below count from the mixed sample at the products unit's
+input.
+
+| Cycle | Own sample | Partner sample |
+|---|---|---|
+| 0 | `m_i`, `m_q` into the two power multipliers | leaves its own mixer |
+| 1 | into the third multiplier, in place of `p18`, for `mi mq` | first neighbour stage |
+| 2 |  | second neighbour stage, at the receiving branch |
+| 3 | squares registered | partner register, selected by `basis_select[4 + b]` |
+| 4 | `mi^2 - mq^2`, `mi mq` registered | middle register in place of the own sample, into the second delay buffer (two deep) |
+| 5, 6 | rounding, then `si` saturated and `sr` held | |
+| 7 | `sr` and `si` into the operand registers that hold `q18` in IM5 mode | tail register behind the buffer |
+| 9 | four products (`sr ni`, `si nq` on the IM5 multipliers, `si ni`, `sr nq` on two more) | |
+| 10 to 13 | products registered, summed, rounded, held | |
+
+The two neighbour stages of every path sit in `basis_generators` outside the
+branch blocks, so that placement can spread them between the generator
+quarters, and carry keep because the two paths from one mixer would be
+merged otherwise. Every path has the same four stages up to the second
+delay buffer, which is what lets one local delay serve both partners. The
+middle register, the buffer and the tail register delay the own sample by
+four cycles for IM5 in the same way. A path one stage longer pairs `s` with
+the partner's previous sample, and every cross-term output of that branch
+then differs from the model.
+
+`sr` and the sums of the cross term need no saturation, because their range
+is bounded by the 16-bit inputs (the interface specification gives the
+table and the card specification the bounds). `si` saturates only at
+`mi = mq = -32,768`.
+
+A change of `basis_select` acts on its registered copies one cycle after the
+port changes, and the schedule above then gives the cycles until the first
+decimator sees the new selection alone: 14 cycles after the port change when
+the cross term is switched on (the operands of `mi mq` enter at cycle 1),
+12 cycles for a new partner (the partner register feeds cycle 3) and 10
+cycles when the cross term is switched off (`p18` enters the third
+multiplier at cycle 5). A sample of the old shift leaves the mixer up to two
+cycles after a shift update and takes 13 more through `im_products`, so it
+reaches the first decimator as late as 15 cycles after the update, and the
+capture engine's guard measured for the shift covers the selection as
+well.
 
 ## Decimation grid
 
@@ -259,20 +322,20 @@ timing of every net. It exits nonzero when nextpnr fails or misses the
 clock. The 164 MHz target is a third above `sclk_tx`, to leave room for the
 full image.
 
-The four generators with the NCO give these figures on the current RTL (run
-`10-registered-products-and-pair-ends`, attempt D) and on the RTL before
-it, run again on seed 1 for run 10. Every run used the static placer and
-router2.
+The four generators with the NCO and the cross term give these figures on
+the current RTL (run `11-cross-term`, attempt D), beside those of release
+1.0 (run `10-registered-products-and-pair-ends`, attempt D). Every run used
+the static placer and router2.
 
-| Figure | Run 10, seed 1 | Run 10, seed 2 | Run 10, seed 3 | Before run 10, seed 1 |
+| Figure | Cross term, seed 1 | Cross term, seed 2 | Cross term, seed 3 | Release 1.0, seeds 1, 2, 3 |
 |---|---|---|---|---|
-| LUT4 (CCU2C counted as two) | 20,520 | 20,520 | 20,520 | 20,524 |
+| LUT4 (CCU2C counted as two) | 22,052 | 22,052 | 22,052 | 20,520 |
 | TRELLIS_DPR16X4 | 1,460 | 1,460 | 1,460 | 1,460 |
-| FF | 28,561 | 28,561 | 28,561 | 25,729 |
-| MULT18X18D | 44 | 44 | 44 | 44 |
+| FF | 31,297 | 31,297 | 31,297 | 28,561 |
+| MULT18X18D | 52 | 52 | 52 | 44 |
 | EBR | 1 | 1 | 1 | 1 |
-| fmax, placed estimate | 202.80 MHz | 204.67 MHz | 196.27 MHz | 184.98 MHz |
-| fmax, routed | 188.25 MHz | 180.51 MHz | 178.51 MHz | 161.58 MHz |
+| fmax, placed estimate | 206.06 MHz | 191.61 MHz | 194.14 MHz | 202.80, 204.67, 196.27 MHz |
+| fmax, routed | 143.70 MHz | 186.08 MHz | 174.06 MHz | 188.25, 180.51, 178.51 MHz |
 
 Run 09 recorded 162.28 and 150.88 MHz for the RTL before run 10. With
 router1, run 07 reached 182.05 MHz on seed 1, and run 06 (before the control
@@ -283,13 +346,28 @@ generators took 45,016 FF and reached 130.77 MHz (run
 
 ## Known issues
 
-- 164 MHz is met out of context with router2 on seeds 1 to 3 (run 10),
-  with 8.9% to 14.8% to spare. The worst paths lose 3.7 to 5.0 ns of 5.3
-  to 5.6 ns in routing, such as one 4.85 ns route from a line select copy
-  to the pair-end registers (run 10, seed 2).
-- The current RTL has 2,832 FF (11%) more than the RTL before run 10, for the
-  pair ends of the second decimator and the registers behind every
-  multiplier. It has not been placed in the full image.
+- 164 MHz is not met out of context on seed 1 with the cross term
+  (143.70 MHz, run 11, attempt D), and is met on seeds 2 and 3 (186.08 and
+  174.06 MHz). The seed 1 path runs from a tap register of a second
+  decimator to its tree's leaf adder with a 5.17 ns route across 32
+  columns, a path of release 1.0 that no change of the cross term touched.
+  The previous attempt reached 159.13 MHz on seed 1 at the mixer's limit
+  comparator, which the second copy of the sums removed.
+- The cross term adds 2,736 FF (9.6%) and 1,532 LUT4 (7.5%) to the
+  generators of release 1.0, against a bar of 10% each (run 01 in
+  `runs/cross_term/`). Only 120 FF are left under the bar, and 72 FF a
+  branch of the increase are the second copy of the mixer's sums, added
+  for timing.
+- The full image with the cross term was neither synthesized nor placed.
+  Each generator now holds 13 multipliers instead of 11 and about 7,690 FF
+  instead of 7,130, and the neighbour stages (128 FF a branch) are held only
+  to the left half, so the generator regions of the floorplan and their
+  multiplier columns must be sized again. The neighbour paths between the
+  quarters are timed only out of context.
+- The settling time of a `basis_select` change (14 cycles to the first
+  decimator) is derived from the schedule and was compared with simulation
+  outside the committed tests. The settings-guard test does not change
+  `basis_select`.
 - The timing covers the generators alone, not their place in the full image
   next to the TX link. The heap placer was run on the netlist of run 04 only
   (176.68 MHz), and router1 last on the netlist of run 07.
