@@ -604,6 +604,20 @@ Found during implementation
        cycles at every point of a transfer, and a planted copy that updates
        the held word while a transfer is pending fails it. Routed figures
        in the release 1.1 record under ``runs/release/``
+   * - D22
+     - In the four-state run one unknown bit on the RGMII transmit data left
+       ``rgmii_txd`` unknown for the rest of the run, so every later frame
+       was lost and no later check could fire. The ODDRX1F simulation model
+       loaded each of its two registers from the other through an XOR, and
+       an unknown never left the pair.
+     - minor
+     - Fixed in the model: Q is one register that each edge loads from D0
+       or the held D1. The device cell has no such feedback and the device
+       starts without unknowns, so the RTL is unchanged.
+     - four-state run ``probe_transmit``: an unknown planted on the reply
+       data is caught in its own frame and the 43 frames after it are
+       clean; the old model fails it
+       (``runs/four_state/03-host-transmit-unknowns.md``)
 
 Cross-term review
 -----------------

@@ -2,8 +2,8 @@
 
 // D0 and D1 are sampled on a rising edge of SCLK. Q carries D0 for the high
 // phase that follows that edge and D1 for the low phase after it. RST holds Q
-// low. Q is the exclusive OR of a rising-edge and a falling-edge register, so
-// only one register changes at each edge and Q never glitches.
+// low. Q is one register that each edge loads from the data alone, so Q never
+// glitches and an unknown input bit leaves Q after its own half period.
 // verilator lint_off UNUSEDPARAM
 module ODDRX1F #(
   parameter GSR = "ENABLED"
@@ -15,31 +15,27 @@ module ODDRX1F #(
   output wire Q
 );
 
-  reg rise_part;
-  reg fall_part;
+  reg out_bit;
   reg low_bit;
 
   initial begin
-    rise_part = 1'b0;
-    fall_part = 1'b0;
-    low_bit   = 1'b0;
+    out_bit = 1'b0;
+    low_bit = 1'b0;
   end
 
-  always @(posedge SCLK or posedge RST) begin
+  // Take D0 out at once and hold D1 for the falling edge
+  always @(posedge SCLK or negedge SCLK or posedge RST) begin
     if (RST) begin
-      rise_part <= 1'b0;
-      low_bit   <= 1'b0;
+      out_bit <= 1'b0;
+      low_bit <= 1'b0;
+    end else if (SCLK) begin
+      out_bit <= D0;
+      low_bit <= D1;
     end else begin
-      rise_part <= D0 ^ fall_part;
-      low_bit   <= D1;
+      out_bit <= low_bit;
     end
   end
 
-  always @(negedge SCLK or posedge RST) begin
-    if (RST) fall_part <= 1'b0;
-    else     fall_part <= low_bit ^ rise_part;
-  end
-
-  assign Q = rise_part ^ fall_part;
+  assign Q = out_bit;
 
 endmodule

@@ -8,10 +8,15 @@ mkdir -p $OUT
 
 passed=0
 failed=0
+skipped=0
 pass() { passed=$((passed + 1)); echo "four_state: PASS $1"; }
 fail() { failed=$((failed + 1)); echo "four_state: FAIL $1"; }
 finish() {
-  echo "$passed passed, $failed failed"
+  if [ "$skipped" -gt 0 ]; then
+    echo "$passed passed, $failed failed, $skipped not run"
+  else
+    echo "$passed passed, $failed failed"
+  fi
   [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
   exit $?
 }
@@ -71,7 +76,7 @@ run_one() {
 # Judge a finished run by its closing line
 judge() {
   local name=$1 expect=$2 log=$OUT/$1.log line
-  grep -E 'NOTE|ERROR|round|released|held|armed|complete|report of|words read|checked|FOUR_STATE' $log \
+  grep -E 'NOTE|ERROR|planted|round|released|held|armed|complete|report of|words read|checked|FOUR_STATE' $log \
     | head -30 | sed "s/^/  $name: /"
   line=$(grep '^FOUR_STATE' $log | tail -1)
   if [ -z "$line" ]; then
@@ -103,25 +108,43 @@ probe() {
   if [ $caught = 1 ]; then pass "$name (every planted unknown caught)"; else fail $name; fi
 }
 
-# The card from power-on with traffic, beside four runs with planted unknowns,
-# two after two on two more cores. An unknown that reaches the transmit path
-# leaves the whole frame unknown and every later frame too, so each of these
-# ends once its check has fired: unknowns on the phy_reset_n register and the
-# TX clock loss counter before the first register round, on the map read data
-# of the last map, on the generation register of the report stream, and on
-# one byte of the received report. The last two stop the link clocks once the
-# map set is read, which makes the rest of the run about ten times quicker.
-run_one traffic +power_on_edge &
-( run_one probe_registers +power_on_edge +probe_unknown_us=20
-  run_one probe_map +power_on_edge +probe_map ) &
-( run_one probe_report +power_on_edge +probe_report +stop_links
-  run_one probe_datagram +power_on_edge +probe_datagram +stop_links ) &
+# The card from power-on with traffic, beside five runs with planted
+# unknowns, longest first and at most JOBS at a time. Each planted run ends
+# once its checks have fired: unknowns on the phy_reset_n register and the TX
+# clock loss counter before the first register round, on the reply read data
+# of one response frame followed by a clean register round, on the map read
+# data of the last map, on the generation register of the report stream, and
+# on one byte of the received report. The last two stop the link clocks once
+# the map set is read, which makes the rest of the run about ten times quicker.
+# RUNS picks some of them by name.
+JOBS=${JOBS:-3}
+RUNS=${RUNS:-traffic probe_report probe_datagram probe_map probe_registers probe_transmit}
+runs=(
+  "traffic +power_on_edge"
+  "probe_report +power_on_edge +probe_report +stop_links"
+  "probe_datagram +power_on_edge +probe_datagram +stop_links"
+  "probe_map +power_on_edge +probe_map"
+  "probe_registers +power_on_edge +probe_unknown_us=20"
+  "probe_transmit +power_on_edge +probe_transmit"
+)
+for entry in "${runs[@]}"; do
+  name=${entry%% *}
+  [[ " $RUNS " == *" $name "* ]] || continue
+  while [ "$(jobs -rp | wc -l)" -ge "$JOBS" ]; do wait -n; done
+  run_one $entry &
+done
 wait
 
-if judge traffic PASS; then pass traffic; else fail traffic; fi
-probe probe_registers 'ERROR unknown output' 'answered unknown bits'
-probe probe_map 'has unknown bits'
-probe probe_report 'ERROR unknown output' 'no report within'
-probe probe_datagram 'report byte [0-9]* is unknown'
+# Judge each run that was made; a run left out by RUNS is named, never passed
+selected() { [[ " $RUNS " == *" $1 "* ]] || { echo "four_state: $1 not run (RUNS)"; skipped=$((skipped + 1)); false; }; }
+if selected traffic; then
+  if judge traffic PASS; then pass traffic; else fail traffic; fi
+fi
+selected probe_registers && probe probe_registers 'ERROR unknown output' 'answered unknown bits'
+selected probe_transmit && probe probe_transmit 'planted frame caught' \
+  'after the planted frame: [1-9][0-9]* frames, 0 errors, 0 unknown pin changes'
+selected probe_map && probe probe_map 'has unknown bits'
+selected probe_report && probe probe_report 'ERROR unknown output' 'report byte [0-9]* is unknown'
+selected probe_datagram && probe probe_datagram 'report byte [0-9]* is unknown'
 
 finish

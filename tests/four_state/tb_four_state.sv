@@ -160,7 +160,7 @@ module tb_four_state;
   logic [31:0] config_address [32];
   logic [31:0] config_value [32];
   logic [35:0] expected [SET_WORDS];
-  logic [179:0] expected_record [MAX_RECORDS];
+  logic [189:0] expected_record [MAX_RECORDS];
   int          expected_records = -1;
 
   function automatic string strip(string line);
@@ -177,7 +177,7 @@ module tb_four_state;
     string       line;
     logic [31:0] address, value;
     logic [35:0] word;
-    logic [179:0] record;
+    logic [189:0] record;
     ok = 0;
 
     // Register writes in order
@@ -240,7 +240,7 @@ module tb_four_state;
       if ($fgets(line, fd) == 0) break;
       line = strip(line);
       if (line.len() == 0) continue;
-      if (line.len() != 45 || $sscanf(line, "%h", record) != 1 || count == MAX_RECORDS) begin
+      if (line.len() != 48 || $sscanf(line, "%h", record) != 1 || count == MAX_RECORDS) begin
         fail($sformatf("%s/detections.hex line %0d is not one of at most %0d records", case_dir, count + 1,
                        MAX_RECORDS));
         $fclose(fd);
@@ -283,6 +283,45 @@ module tb_four_state;
   task automatic plant_report();
     $display("[%t] NOTE forcing the generation register of the report stream unknown", $realtime);
     force dut.u_host.\u_report.generation  = 8'hxx;
+  endtask
+
+  // Plant unknowns on the reply read data of one response frame, from its
+  // first payload read to its end, and check that this frame is caught and
+  // that every frame after it leaves the card whole
+  task automatic probe_transmit_path();
+    logic [15:0] seq;
+    bit          found;
+    int          errors_before, unknown_before, frames_before;
+
+    // Plant on the reply of one ID read
+    unknown_before = unknown_events;
+    host.send_request(8'd1, 1, ID_REG, seq);
+    wait (dut.u_host.reply_read_enable === 1'b1);
+    $display("[%t] NOTE forcing the reply read data unknown for one frame", $realtime);
+    force dut.u_host.reply_rdata = 32'hxxxx_xxxx;
+    @(posedge dut.u_host.tx_done);
+    release dut.u_host.reply_rdata;
+
+    // The pin check must see the frame, and its answer must be lost or unknown
+    host.wait_response(seq, 20_000.0, found);
+    if (unknown_events == unknown_before)
+      fail("the planted frame left the pins known");
+    else if (found && !$isunknown(host.last_data[0]))
+      fail($sformatf("the planted frame was answered with known data %h", host.last_data[0]));
+    else if (found)
+      $display("[%t] planted frame caught: %0d unknown pin changes, answer %h", $realtime,
+               unknown_events - unknown_before, host.last_data[0]);
+    else
+      $display("[%t] planted frame caught: %0d unknown pin changes, answer lost", $realtime,
+               unknown_events - unknown_before);
+
+    // Every register again, each reply checked as before
+    errors_before  = errors;
+    unknown_before = unknown_events;
+    frames_before  = host.port.frames_received;
+    read_all(corr_release >= 0.0 && $realtime > corr_release + 1000.0);
+    $display("[%t] after the planted frame: %0d frames, %0d errors, %0d unknown pin changes", $realtime,
+             host.port.frames_received - frames_before, errors - errors_before, unknown_events - unknown_before);
   endtask
 
   // Register access; each answer is counted once and judged for unknown status and data
@@ -447,7 +486,7 @@ module tb_four_state;
     $display("[%t] %0d map words read, %0d unknown, %0d differ from the model", $realtime, map_words, map_unknown,
              map_differ);
 
-    // An unknown in a reply leaves every later frame unknown, so the map probe ends here
+    // End the map probe once its check has fired, since the rest is the traffic run
     if (probe_map) finish_run();
     write_register(CONTROL_REG, control & ~HOLD);
   endtask
@@ -532,6 +571,12 @@ module tb_four_state;
     // The register probe ends here if no unknown answer ended it before
     if (probe_registers) finish_run();
 
+    // So does the transmit path probe, after one planted frame and a round
+    if ($test$plusargs("probe_transmit")) begin
+      probe_transmit_path();
+      finish_run();
+    end
+
     // Links aligned and in slot lock
     wait_register(STATUS_REG, LINKS_UP, LINKS_UP, 5_000.0, 300_000.0, "links aligned and in slot lock", ok);
     if (!ok) finish_run();
@@ -575,7 +620,7 @@ module tb_four_state;
     if (host.reports_received == 0) fail($sformatf("no report within %s of the map set", us(2_000_000.0)));
     else check_report();
 
-    // The report probe ends here, since no later frame is whole
+    // End the report probe here, since its generation register stays unknown
     if (probe_report) finish_run();
     #20_000;
     read_register(REPORTS_SENT_REG, value);

@@ -68,6 +68,32 @@ Runs outside CI:
 Make `build/` a link to a folder under `/var/cache` before long runs, so that
 their results survive a new checkout.
 
+## Using the cross-term basis
+
+Stream 2b + 1 of TX branch b carries IM5 by default. Set bit b of
+BASIS_SELECT (0x0018) to make it carry the cross term
+c_b = m_b^2 conj(m_n) instead, where n is the neighbouring branch that bit
+4 + b picks: 0 for n = (b + 1) mod 4, 1 for n = (b + 3) mod 4. Stream 2b
+stays IM3. For example, 0x13 gives branch 0 the cross term with partner 3,
+branch 1 the cross term with partner 2, and IM5 on branches 2 and 3. Both
+third-order products of a pair of neighbours, 2f_b - f_n and 2f_n - f_b,
+are found by selecting the cross term on both branches with each other as
+partner (0x21 for branches 0 and 1, say).
+
+A write that changes BASIS_SELECT counts in TX_GENERATION like a write of
+NCO_INCREMENT or NORM_SHIFT, and applies from the next snapshot that the
+capture engine's settings guard lets through, so no snapshot mixes two
+selections. Every detection record names its own snapshot's basis (0 IM3,
+1 IM5, 2 cross term), the partner branch and the NORM_SHIFT of both
+branches, and MAP_SELECTION (0x101C) gives the same for the map set that
+the host can read (Card Interfaces, sections Report datagram and Register
+map).
+
+Each branch's shift applies to its own mixed sample, so a cross-term map
+carries 2^(2 shift_b + shift_n) times the scale of the shift-0 sample,
+where an IM3 map carries 2^(3 shift_b). Divide a cross-term detection's
+peak power by 2^(2 (2 shift_b + shift_n)) to compare it with other maps.
+
 ## Status
 
 **Release 1.0 is commit 106b5b4.** `make release` ran once from a clean

@@ -12,7 +12,7 @@ The models carry no `timescale` directive. EHXPLLL derives its delays from the m
 | CLKDIVF | DIV "2.0" only. RST clears the divider asynchronously and holds CDIVX low. The first ECLK rising edge with RST low raises CDIVX. A rising edge of ALIGNWD holds CDIVX for one extra CLKI period. |
 | IDDRX2F | D is sampled on both ECLK edges. With ECLK rising edges e0, e1, ... counted from RST release, the bits of e2m, its falling edge, e2m+1 and its falling edge appear on Q0, Q1, Q2, Q3 from the SCLK rising edge at e2m+2. Q0 is the earliest bit, and the first bit of a group is presented one SCLK period after it was sampled. |
 | IDDRX1F | On each SCLK rising edge, Q0 takes D from the previous rising edge and Q1 takes D from the falling edge between them. |
-| ODDRX1F | D0 and D1 are sampled on an SCLK rising edge. Q carries D0 in the following high phase and D1 in the low phase after it. |
+| ODDRX1F | D0 and D1 are sampled on an SCLK rising edge. Q carries D0 in the following high phase and D1 in the low phase after it. Q is one register that each SCLK edge loads from D0 or the held D1, so an unknown input bit stays on Q for its own half period only. |
 | EHXPLLL | The FEEDBK_PATH output is aligned to CLKI and runs at CLKI x CLKFB_DIV / CLKI_DIV. Each output is the VCO divided by its own divider, with a phase of CPHASE - (DIV - 1) + FPHASE / 8 VCO periods against the feedback output. LOCK rises after 32 stable CLKI periods (parameter LOCK_CYCLES) and drops when CLKI stops for four periods or RST or STDBY is high. |
 | DCCA | CE is taken on a falling edge of CLKI and gates CLKO while CLKI is low. |
 | DP16KD | Both ports have one width: 1, 2, 9 or 18 bits as a true dual port, or 36 bits as a pseudo dual port in which port A writes {DIB, DIA} and port B reads {DOB, DOA}. The word address is AD[13:0], AD[13:1], AD[13:3], AD[13:4] or AD[13:5] by width, and AD[1:0] (18 bits) or ADA[3:0] (36 bits) enable the 9-bit bytes of a write. On a rising clock edge with CE high and CS equal to CSDECODE a port writes while WE is high and reads otherwise. During a write the output latch holds in NORMAL mode, takes the word as written in WRITETHROUGH mode and takes the old word in READBEFOREWRITE mode. OUTREG adds a register clocked while OCE is high. INITVAL row r holds the 18-bit words 16r to 16r + 15, 20 bits apart. |
