@@ -160,7 +160,7 @@ module pim_tb;
   logic [31:0] case_threshold[MAX_CASES];
   logic [31:0] case_delay    [MAX_CASES];
   int          case_detections[MAX_CASES];
-  logic [179:0] case_record  [MAX_CASES][128];
+  logic [189:0] case_record  [MAX_CASES][128];
   int          config_count  [MAX_CASES];
   logic [31:0] config_address[MAX_CASES][32];
   logic [31:0] config_value  [MAX_CASES][32];
@@ -293,13 +293,13 @@ module pim_tb;
     if (fd != 0) begin
       count = 0;
       while (!$feof(fd)) begin
-        logic [179:0] record;
+        logic [189:0] record;
         line = "";
         if ($fgets(line, fd) == 0) break;
         line = strip(line);
         if (line.len() == 0) continue;
-        if (line.len() != 45 || $sscanf(line, "%h", record) != 1 || count == 128) begin
-          fail($sformatf("%s/detections.hex line %0d is not one of at most 128 records of 45 hex digits", directory,
+        if (line.len() != 48 || $sscanf(line, "%h", record) != 1 || count == 128) begin
+          fail($sformatf("%s/detections.hex line %0d is not one of at most 128 records of 48 hex digits", directory,
                          count + 1));
           $fclose(fd);
           return;

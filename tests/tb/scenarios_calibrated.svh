@@ -10,7 +10,7 @@
   // Check each record of a report against the distance rule and the lag range, and count the signs.
   // +spoil_rule=N adds N / 256 sample to the internal delay of the rule, to show that the check fails.
   task automatic check_record_fields(input int slot, input string what, inout int negative, inout int positive);
-    logic [179:0] record;
+    logic [189:0] record;
     logic [23:0]  delay, rule_delay;
     logic [31:0]  distance, expected;
     int           wrong, outside, spoil;

@@ -78,7 +78,7 @@ module udp_host (
   int           report_count      [REPORTS];
   int           report_pieces     [REPORTS];
   int           report_bytes      [REPORTS];
-  logic [179:0] report_record     [REPORTS][MAX_RECORDS];
+  logic [189:0] report_record     [REPORTS][MAX_RECORDS];
 
   // Build a whole Ethernet, IPv4 and UDP frame in the port's stage
   logic [7:0] payload [1600];
@@ -539,8 +539,8 @@ module udp_host (
     slot = reports_received % REPORTS;
     for (int r = 0; r < count; r++) begin
       for (int i = 0; i < 24; i++) record[8*(23-i) +: 8] = datagram[16 + 24*r + i];
-      if (record[191:180] != 0) fail($sformatf("host: report record %0d has %h in its 12 top bits", r, record[191:180]));
-      report_record[slot][r] = record[179:0];
+      if (record[191:190] != 0) fail($sformatf("host: report record %0d has %h in its 2 top bits", r, record[191:190]));
+      report_record[slot][r] = record[189:0];
     end
     report_seq[slot]        = {datagram[8], datagram[9]};
     report_generation[slot] = datagram[10];
