@@ -677,8 +677,9 @@ or run that covers it.
      - capture unit testbench (selection with every completion, held banks
        keep theirs across a change, planted faults 12 and 13), correlator
        testbench (``stream_done_meta`` and MAP_SELECTION), peak unit
-       testbench with a selection per snapshot; top-level scenario
-       X3_TEST
+       testbench with a selection per snapshot. No top-level scenario
+       writes BASIS_SELECT during a correlation yet (listed in README,
+       Known issues)
    * - X4
      - Each basis output depends on nonlinearity samples within about 69
        cycles either side, so a change applied just before a slot pulse
@@ -688,7 +689,9 @@ or run that covers it.
      - None new. The capture engine's settings guard flags every sample
        until a pulse more than 255 cycles after the update, and refuses a
        window that starts within it.
-     - X4_TEST
+     - generator settings-guard testbench for NORM_SHIFT and NCO changes
+       only. BASIS_SELECT changes are not in it yet, so this row is open
+       (listed in README, Known issues)
    * - X5
      - BASIS_SELECT was [3:0] with no partner field, and the arithmetic
        table had no square or cross-term rows, so a write of 0x11 had no

@@ -96,45 +96,44 @@ peak power by 2^(2 (2 shift_b + shift_n)) to compare it with other maps.
 
 ## Status
 
-**Release 1.0 is commit 106b5b4.** `make release` ran once from a clean
-checkout with an empty build folder (`runs/release/01-release-1.0.md`):
-lint, the model, unit and top-level tests, the planted faults, full-size
-synthesis and packing, the crossing structure check, the accuracy run, four
-seeds of place and route, the full-size snapshot, the six full-size resume
-cases, line coverage, both netlist smoke tests, the four-state run and the
-bitstream of the committed seed. Later commits add tests and documents and
-change no RTL, constraint or flow setting of the image; their rows name
-their commit.
+**Release 1.1 is commit 452a013.** It adds the cross-term basis and the
+fixes of the findings on release 1.0 (registered change decision in every
+settings crossing, the fraction correction of the peak estimator, the map
+read-ahead of the host bridge, the RX capture engine's refusal of a token
+that breaks the resume limit). `make release` ran once from a clean
+checkout with an empty build folder (`runs/release/02-release-1.1.md`).
+Every step passed except the model and checker tests inside the CI set,
+which could not start because the new machine had no pytest; they pass
+when it is installed (288 passed). Later commits add documents and tests
+and change no RTL, constraint or flow setting of the image.
 
 | Check | Result | Commit | Record |
 |---|---|---|---|
-| Timing, four seeds (release rule: the committed seed and one other) | every clock met, hold included, on seeds 1 (committed), 2, 3 and 4, every crossing path below its bound | 106b5b4 | `runs/release/01-release-1.0.md` |
-| Bitstream of seed 1 | packs (`ecppack --compress`, 1,542,949 bytes, not committed) | 106b5b4 | `runs/release/01-release-1.0.md` |
-| Full-size snapshot in Verilator | both map sets equal to the model, 7,865.9 us between map sets (127.1 snapshots a second against 120) | 106b5b4 | `runs/release/01-release-1.0.md` |
-| Resume after a link clock returns, full size | 6 of 6 cases (TX, RX, both; 100 us and 10 ms) with the first bank full 742.9 to 743.8 us after the first returning edge against 1 ms, register reads answered through every outage, every map set equal to the model | 106b5b4 | `runs/resume/01-full-size-resume.md` |
-| Accuracy at 20 dB post-integration PIM-to-noise | 296 of 300 delays within 0.1 sample (98.7%, bar 95%), RMS error 0.044 sample, every miss printed | 106b5b4 | `runs/accuracy/accuracy.md` |
-| Sidelobe and distance scenes | 40 of 40 lone sources give one detection, 20 of 20 pairs 10 lags apart give two, 4 of 4 distances | 106b5b4 | `runs/accuracy/accuracy.md` |
-| Line coverage of `rtl/` by the top-level testbench, reduced size, seed 1 | 2,973 of 3,189 lines (93.2%) against 90%, met | 106b5b4 | `runs/release/01-release-1.0.md` |
-| Smoke test on the synthesized netlist, reduced size | `basic` equal to the model, `spoiled_model` fails on its spoiled word | 106b5b4 | `runs/release/01-release-1.0.md` |
-| Smoke test on the full-size netlist that is placed and routed | power-on, link alignment, register access and the first map set equal to `full_basic` word for word at 13,014.6 us; 1,112 s to build and 2,197 s to run | 106b5b4 | `runs/netlist_smoke/02-full-size-netlist.md` |
-| Four-state run with traffic, elaborated design in Icarus | 0 unknown in 238,692 pin changes, 121 register answers, 768 map words and 2,992 report bytes over 872.4 us, maps and 124 records equal to the model, and each of four planted unknowns caught (3,453 s for all five runs) | 106b5b4 | `runs/four_state/02-with-traffic.md` |
-| Crossing structure on the full-size netlist | every path between two clocks ends in a listed structure (52 groups) | 106b5b4 | `flow/crossing_check.py` |
-| Top-level testbench, reduced size | 22 of 22 scenarios pass | 1fc9163 | `tests/tb/README.md` |
-| Unit testbenches | link 18, generators 31, capture 1,286, correlator 11 and 2 listed misses, peak unit 12, host port 170, crossing library 523, ECP5 models 12 | 1fc9163 | `tests/unit/*` |
-| Model and flow tests | model and pin tests 139 passed and 1 listed miss, flow tests 82 passed | 32dfcbf | `tests/model`, `tests/pins`, `tests/flow` |
-| Planted faults | 5 of 5 active faults caught, 1 listed as equivalent | 106b5b4 | `flow/mutants.tsv` |
-| Pin plan | 44 balls checked against the Trellis database, frozen, written out in the Pin Plan | 32dfcbf | `doc/pin_plan.rst` |
-| CI set (`make test`) on a clean clone with an empty HOME | 10 stages passed, 0 failed, in 14 minutes 35 s against the 20-minute aim; the unit testbenches (751 s), the top-level testbench (682 s, 22 scenarios) and the planted faults (274 s) ran side by side beside synthesis and packing (857 s). Later commits change documents only | b83dc99 | `.ci/run` |
+| Timing, four seeds (release rule: the committed seed and one other) | every clock met, hold included, on seeds 1 (committed), 2, 3 and 4, every crossing path below its bound; clk_host by 0.6% on seed 1 | 452a013 | `runs/release/02-release-1.1.md` |
+| Bitstream of seed 1 | packs (`ecppack --compress`, 1,572,134 bytes, not committed) | 452a013 | `runs/release/02-release-1.1.md` |
+| Full-size snapshot in Verilator, `full_basic` (no cross term) | both map sets equal to the model, 7,867.3 us between map sets (127.1 snapshots a second against 120) | 452a013 | `runs/release/02-release-1.1.md` |
+| Resume after a link clock returns, full size | 6 of 6 cases of release 1.0 (TX, RX, both; 100 us and 10 ms) with the first bank full 742.9 to 743.8 us after the first returning edge against 1 ms | 452a013 | `runs/release/02-release-1.1.md` |
+| Accuracy at 20 dB post-integration PIM-to-noise | 295 of 300 delays within 0.1 sample (bar 95%); 251 of 256 cross-term scenes, all eight partner choices | 452a013 | `runs/accuracy/accuracy.md` |
+| Estimator bias without noise | below 0.01 sample at every fraction (`tests/model/test_fraction_bias.py`, a plain test) | 452a013 | `tests/model` |
+| Generators' logic against release 1.0 | +7.5% LUT4 equivalent, +9.6% flip-flops, both within 10% | 3a42180 | `runs/cross_term/01-generator-logic.md` |
+| Line coverage of `rtl/` by the top-level testbench, reduced size, seed 1 | 3,115 of 3,324 lines (93.7%) against 90%, met | 452a013 | `runs/release/02-release-1.1.md` |
+| Smoke tests on the synthesized netlist | reduced size `basic` and `spoiled_model` pass; full size to the first map set equal to `full_basic` | 452a013 | `runs/release/02-release-1.1.md` |
+| Four-state run with traffic, elaborated design in Icarus | traffic run and five probe runs pass, the host transmit probe caught in its own frame and cleared afterwards | 452a013 | `runs/four_state/03-host-transmit-unknowns.md` |
+| Top-level testbench, reduced size | 22 of 22 scenarios pass | 452a013 | `tests/tb/README.md` |
+| Unit testbenches | link 18, generators 49, capture 1,314, correlator 13 (both 128-word bursts within their bound), peak unit 12, host port 184, crossing library 610, ECP5 models 12 | 452a013 | `tests/unit/*` |
+| Model, pin and flow tests | 288 passed, 0 failed | 452a013 | `tests/model`, `tests/pins`, `tests/flow` |
+| Planted faults in CI | 5 of 5 active faults caught, 1 listed as equivalent | 452a013 | `flow/mutants.tsv` |
+| CI set (`make test`) on a clean clone with an empty HOME | 10 stages passed in 14 minutes 35 s at b83dc99; at 452a013 9 stages passed inside the release run and the tenth after pytest was installed | 452a013 | `.ci/run` |
 
-Resources of the full-size synthesis (commit 106b5b4, `synth_ecp5 -nowidelut`):
+Resources of the full-size synthesis (commit 452a013, `synth_ecp5 -nowidelut`):
 
 | Resource | Used | Device | Requirement estimate |
 |---|---|---|---|
-| LUT4 + CCU2C | 18,243 + 11,951 (about 42,150 LUT4 counting a CCU2C as two) | 83,640 | 47,600 |
-| Distributed RAM (TRELLIS_DPR16X4) | 1,592 | | |
-| Flip-flops | 51,333 | 83,640 | |
+| LUT4 + CCU2C | 19,373 + 12,296 (about 43,965 LUT4 counting a CCU2C as two) | 83,640 | 47,600 |
+| Distributed RAM (TRELLIS_DPR16X4) | 1,596 | | |
+| Flip-flops | 54,786 | 83,640 | |
 | DP16KD | 143 | 208 | 150 |
-| MULT18X18D | 120 | 156 | 110 |
+| MULT18X18D | 128 | 156 | 110 |
 | EHXPLLL | 2 | 4 | |
 | DCCA (7 clocks, 4 domain resets) | 11 | 56 | |
 
@@ -143,12 +142,12 @@ goal, which the full device takes back):
 
 | Unit | Clock | Goal | Best routed | Record |
 |---|---|---|---|---|
-| Four generators and NCO | sclk_tx | 164 MHz | 188.25, 180.51 and 178.51 MHz with router2 (seeds 1 to 3) | `runs/gen-ooc/10` |
+| Four generators and NCO, with the cross term | sclk_tx | 164 MHz | 143.70, 186.08 and 174.06 MHz (seeds 1 to 3), seed 1 not met | `runs/gen-ooc/11` |
 | Correlator and map store | clk_corr | 120 MHz | 131.7 to 148.1 MHz | `runs/corr-ooc/07` |
-| Snapshot capture | sclk_tx, sclk_rx, clk_corr | 164, 164, 120 MHz | 230.6, 184.0, 135.4 MHz (seed 1) | `runs/capture-ooc/01` |
+| Snapshot capture | sclk_tx, sclk_rx, clk_corr | 164, 164, 120 MHz | 258 to 267, 193 to 206, 140.6 to 157.6 MHz | `runs/capture-ooc/02` |
 | Link deframers | sclk_tx, sclk_rx | 164 MHz | 276.0, 266.5 MHz | `rtl/link/README.md` |
-| Peak unit | clk_corr | 120 MHz | 129.9 and 135.6 MHz (seeds 1, 2) | `runs/peak-ooc/01` |
-| Host port | clk_host | 166.7 MHz | 160.38 and 160.46 MHz with router2 (seeds 1, 2), not met | `runs/host-ooc/12` |
+| Peak unit, with the fraction correction | clk_corr | 120 MHz | 123.5 and 131.6 MHz | `runs/peak-ooc/02` |
+| Host port | clk_host | 166.7 MHz | 165.84 and 132.75 MHz (seeds 1, 2), not met | `runs/host-ooc/14` |
 
 Place and route of the full image (`make pnr`, `make pnr-seeds`) runs
 `flow/pnr.sh`: nextpnr places the image with the floorplan of
@@ -163,35 +162,36 @@ the seeds against the release rule. The committed seed is 1 (`make pnr`).
 
 | Clock | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| sclk_tx | 122.88 | 146.93 | 145.22 | 153.75 | 148.35 |
-| sclk_rx | 122.88 | 188.25 | 180.02 | 190.19 | 186.25 |
-| clk_host | 125 | 127.52 | 139.04 | 145.31 | 146.24 |
-| clk_corr | 90 | 126.87 | 126.15 | 117.72 | 120.69 |
-| rgmii_rxc | 125 | 182.32 | 171.41 | 173.76 | 194.48 |
-| clk25 | 25 | 392.77 | 422.83 | 406.50 | 429.92 |
-| Hold, worst slack after 300 ps of skew | | 59 ps | 59 ps | 59 ps | 59 ps |
-| Placement, routing | | 1,591 s, 1,929 s | 1,449 s, 1,796 s | 1,782 s, 754 s | 1,518 s, 2,378 s |
+| sclk_tx | 122.88 | 196.93 | 177.37 | 192.49 | 170.68 |
+| sclk_rx | 122.88 | 154.99 | 161.32 | 176.83 | 176.43 |
+| clk_host | 125 | 125.80 | 125.68 | 136.71 | 127.16 |
+| clk_corr | 90 | 100.02 | 105.80 | 105.14 | 103.96 |
+| rgmii_rxc | 125 | 184.81 | 182.92 | 187.93 | 183.22 |
+| clk25 | 25 | 451.06 | 431.78 | 397.14 | 434.22 |
+| Hold, worst slack after 300 ps of skew | | 17 ps | 59 ps | 17 ps | 59 ps |
+| Placement, routing | | 781 s, 843 s | 803 s, 1,050 s | 719 s, 799 s | 799 s, 1,380 s |
 
-Figures in MHz from the release run at commit 106b5b4; every crossing path
-was below its bound on every seed. Seed 1 used 56,056 of 83,640 logic cells
-(67%), 51,333 flip-flops (61%), 143 of 208 EBR, 120 of 156 multipliers, 2 of
-4 PLLs, 11 of 56 DCCA and 44 of 365 I/O. The placement picture is
-`runs/release/01-placement-seed1.png`. Runs 05 to 17 in `runs/pnr-full/`
-give the steps from the first unrouted image, the last ones the correlator
-strips (run 16) and the legalization stalls and their cause (run 17).
+Figures in MHz from the release run at commit 452a013; every crossing path
+was below its bound on every seed, and the worst path of every clock is in
+`runs/release/02-release-1.1.md`. The placement picture is
+`runs/release/02-placement-seed1.png`. Runs 05 to 19 in `runs/pnr-full/`
+give the steps from the first unrouted image; run 18 is the cross-term
+legalization stall and run 19 the four seeds after the floorplan was
+resized.
 
 ## Known issues
 
 Every item below is open. Each unit's README lists its own in more detail.
 
-1. **Timing margins are uneven.** The release run meets every clock, hold
-   included, on all four seeds, but clk_host has 2.0% of margin on the
-   committed seed 1 (127.52 MHz against 125), against 11 to 17% on seeds 2 to
-   4. Its worst path runs from a host register file setting to the clock
-   enables of the TX settings crossing's held copy (7,842 ps), whose source
-   side compares the whole settings word with its copy. Each change of
-   netlist or floorplan so far has moved some seed across a target, so the
-   result must be checked again after any change.
+1. **clk_host margin is below 5% on two seeds.** Every clock is met on every
+   seed, but clk_host reaches 125.80 MHz on the committed seed 1 and 125.68
+   MHz on seed 2 (0.6% and 0.5%), against 9% and 2% on seeds 3 and 4. The
+   settings crossing's compare is gone from the worst paths; they now run
+   from the report builder's record counter (`u_host.u_report.count_sent`)
+   through six LUT levels into the clock enables of `records` or to the
+   frame length of `u_eth_tx` (7.32 to 7.96 ns, about 6.5 ns of it
+   routing). clk_corr fell from 27% to 11% of margin on seed 1, its worst
+   path in the peak unit's record count logic. No fix has been run.
 2. **Router2 does not finish on the floorplanned image.** Its overuse stalls
    near 2,300 to 3,000 wires on the quarters floorplan (runs 09 and 10),
    and its iterations slow to minutes each, so `flow/pnr.sh` routes with
@@ -204,11 +204,8 @@ Every item below is open. Each unit's README lists its own in more detail.
    cells of carry chains, distributed RAMs and LUT and flip-flop pairs (run
    17), but nextpnr's clusters are not visible to the floorplan script, so a
    cluster of another kind would not be caught. A full region stalls it
-   too: with the generator quarters 69% full of flip-flops every seed of
-   the first release attempt stalled, and the quarters were widened
-   (`runs/release/01-release-1.0.md`). Three of five placements with the
-   multiplier rows of run 16 stalled before the pairs were joined, and that
-   stall was not examined for the same cause.
+   too: generator quarters at 64% of their flip-flops stalled both seeds of
+   run 18, and the quarters were resized to at most 61% (run 19).
 4. **Hold rests on an assumed clock skew.** `flow/sdf_timing.py` checks
    hold inside every clock on the routed SDF with an allowance of 300 ps for
    the skew of a primary clock, which is assumed: nextpnr gives every global
@@ -227,32 +224,38 @@ Every item below is open. Each unit's README lists its own in more detail.
    a name can come from another unit's net. A neighbour vote moves cells
    that share their region with fewer than a third of their neighbours, but
    a misnamed cell whose neighbours are misnamed the same way is not caught.
-7. **The host port misses its out-of-context goal.** It reaches 160.38 and
-   160.46 MHz on seeds 1 and 2 (`runs/host-ooc/12`, best single seed 161.50
-   MHz in run 11) against 166.7 MHz, after three further rounds of changes
-   (runs 10 to 12; 132.82 and 146.18 MHz before). The remaining paths lie in
-   the framer's state logic, the parser's 32-bit sum and the descriptor
-   writes, two to five LUTs or one carry chain deep, and lose 4 to 5 ns in
-   routing. 125 MHz is met in the full image.
+7. **Two units miss their out-of-context goal.** The host port reaches
+   165.84 and 132.75 MHz on seeds 1 and 2 (`runs/host-ooc/14`) against
+   166.7 MHz; the 160.38 and 160.46 MHz of run 12 were not reproduced on
+   the committed RTL, which gives 141.78 and 140.77 MHz. The generators with
+   the cross term reach 186.08 and 174.06 MHz on seeds 2 and 3 but 143.70
+   MHz on seed 1 (`runs/gen-ooc/11`) against 164 MHz. Both clocks are met
+   in the full image.
 8. Line coverage is measured at the reduced size on one seed only, and the
    unit testbenches are not measured.
 9. Icarus rejects the RTL, so the four-state run simulates the design as
-    Yosys elaborates it. It carries one short snapshot through to its
-    report, but takes about 55 minutes (`runs/four_state/02-with-traffic.md`).
-    An unknown that reaches the host port's transmit path leaves that frame
-    and every later one unknown in this simulation, cause not traced, so the
-    report-byte check was shown failing only on an unknown set in the
-    received datagram. The netlist smoke tests run in two-state Verilator,
-    `basic` and `spoiled_model` at the reduced size and `basic` to the
-    first map set at the full size. The ECP5 model testbenches
-    (`tests/unit/ecp5`) were written from the behaviour that Lattice's memory
-    and DSP usage guides describe, but those guides were not available to
-    check them against.
-10. The cross-term basis (BASIS_SELECT) is not built; the register exists and
-    is ignored.
+   Yosys elaborates it. The unknown that stayed in the host transmit path
+   came from the ODDRX1F simulation model, not the RTL
+   (`runs/four_state/03-host-transmit-unknowns.md`); the PHY model of that
+   run does not check the frame check sequence of a frame that carries a
+   planted unknown. The netlist smoke tests run in two-state Verilator. The
+   ECP5 model testbenches (`tests/unit/ecp5`) were written from the
+   behaviour that Lattice's memory and DSP usage guides describe, but those
+   guides were not available to check them against.
+10. **The cross term is built but not tested at the top level.** The
+    generators, capture, correlator and peak unit carry it and their unit
+    testbenches check it against the model, and the accuracy run covers it
+    in the model. Not yet written or run: a top-level scenario with a mixed
+    selection, a BASIS_SELECT write while a snapshot is correlated (Design
+    Review X3 at the top level), a TX domain reset with cross terms
+    selected, a full-size snapshot with cross terms selected (`make
+    fullsim` runs `full_basic` only), and BASIS_SELECT changes in the
+    generator settings-guard test (Design Review X4). No planted fault has
+    been run on the cross-term code.
 11. The LUT counts of three units exceed the requirement's estimates, which
-    are estimates only: generators about 20,520 against 18,000, peak unit
-    4,638 against 3,000, host port about 5,204 against 3,500.
+    are estimates only: generators about 22,052 LUT4 equivalent against
+    18,000, peak unit 4,730 against 3,000, host port about 5,379 against
+    3,500.
 12. The top-level testbench checks the drop of a snapshot while a report is
     being sent only as a count, and checks reports against the model at the
     settings of `short_basic` and `short_calibrated` only. Fault scenarios
@@ -277,16 +280,18 @@ Every item below is open. Each unit's README lists its own in more detail.
     only in its three directed rounds; a normalization shift that acted
     less than about 220 clocks late would not be seen there. The generator
     guard test covers that range.
-17. **The resume limit assumes an RX pulse no later than the TX pulse.** The
-    register file refuses START_OFFSET and LAG_OFFSET writes above a sum of
-    5,621, but the card does not measure the RX pulse delay, which lowers
-    the limit by 30.72 samples a microsecond. With the RX pulse 2 us late at
-    a sum of 5,559 the first bank was full 991.8 and 993.7 us after the
-    clock returned, within 6 to 8 us of the limit. The full-size resume was
-    run on seed 1 with RX-to-TX pulse offsets of -0.8 and +2 us only, and
-    larger offsets, a clock that stops again during qualification and an
-    outage while both banks are in use were not run
-    (`runs/resume/01-full-size-resume.md`).
+17. **Resume with a late RX pulse is not run at full size.** The RX capture
+    engine now measures the delay of the RX pulse it takes and refuses, with
+    an error completion, a token whose START_OFFSET + LAG_OFFSET plus that
+    delay would pass 5,621 samples, with an allowance of 38 samples
+    (TOKEN_LATENCY) for the token's path, about 1.4 samples more than the
+    path measured. The capture unit testbench covers the refusal. The Card
+    Specification's resume section still says that the card does not
+    measure the delay, and none of the full-size cases asked for were run:
+    the largest accepted RX lag and lead at the largest accepted sum, a
+    clock that stops again during qualification, an outage while both banks
+    are in use and a case just above the limit. The release ran the six
+    cases of release 1.0 only, with the RX pulse 0.73 to 0.8 us ahead.
 18. Some design review rows are tested at the reduced size only. The pulse
     offsets of -119, 119 and 128 us are moved onto the reduced slot by
     whole slots, the first report of a back-to-back pair is checked from
@@ -297,16 +302,10 @@ Every item below is open. Each unit's README lists its own in more detail.
 19. `flow/congestion.py` estimates routing demand without routing capacity,
     so its figures compare placements and do not predict overuse, and it
     undercounts nets with many pins. The host port is placed freely in the
-    middle of the correlator and carried the largest single share of
-    router2's congestion on seeds 1 and 4 of run 15.
-20. **The estimator's bias without noise misses its bound.** The Card
-    Specification asks for less than 0.01 sample; the model, which the peak
-    unit matches bit for bit, gives up to 0.0117 sample at fractions 1/16 and
-    15/16 (`tests/model/test_fraction_bias.py`, marked as an expected
-    failure). An ideal interpolation of the same maps gives 0.0000 and a
-    parabola in exact arithmetic through the model's interpolated points
-    0.0103, so the 16-tap interpolator is the limit. The accuracy target (95%
-    within 0.1 sample at 20 dB) is met.
+    middle of the correlator.
+20. The fraction correction removes the estimator's fixed bias for a
+    spectrum like the model's scenes; a much narrower spectrum changes the
+    interpolator's bias curve, and the correction was not checked there.
 21. The model's sidelobe mask (-9.9 dB up to 3 lags, -12.9 dB from 4 to 8,
     in whole lags) is not the Card Specification's table, though stricter
     everywhere, and on quiet accuracy scenes the peak unit sees maxima 2 lags
@@ -314,13 +313,10 @@ Every item below is open. Each unit's README lists its own in more detail.
     245.76 Msps, 23 of 30 IM5 scenes with the window 40 to 60 MHz off fall
     within 0.1 sample against 28 of 30 with the card's own basis planted
     (`runs/accuracy/unfolded-pim.md`, a small run).
-22. **A 128-word map read misses the bound of the design review.** With the
-    peak unit reading at its full rate, the design review bounds a 128-word
-    request to 2,048 clk_corr cycles. On the corr bus the last word is
-    answered up to 2,054 cycles after the request, because the bound leaves
-    out the read latency of the last word. Through the host bridge a word
-    takes about 17 clk_corr cycles, misses the next free read slot and waits
-    for the one after, so a request takes up to 4,092 cycles (2,174 with the
-    peak unit idle). The correlator unit testbench runs both checks and
-    lists them as misses (`burst_128_corr_bus`, `burst_128_host_bridge`).
-    A single host word waits at most 15 cycles, as Card Interfaces states.
+22. **The planted-fault sample is still small.** `flow/mutants.tsv` holds 6
+    rows for about 10,000 lines of RTL; rows across every unit and the
+    constraints have been drawn but not yet run, so no caught fraction can
+    be given.
+23. `flow/release.sh` does not install the Python packages that its CI step
+    uses, so on a new machine the model and checker tests fail until
+    `.ci/run` or `pip install numpy pytest` has run.
