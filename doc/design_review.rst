@@ -689,9 +689,13 @@ or run that covers it.
      - None new. The capture engine's settings guard flags every sample
        until a pulse more than 255 cycles after the update, and refuses a
        window that starts within it.
-     - generator settings-guard testbench for NORM_SHIFT and NCO changes
-       only. BASIS_SELECT changes are not in it yet, so this row is open
-       (listed in README, Known issues)
+     - generator settings-guard testbench: BASIS_SELECT from all IM5 to
+       cross on every branch and back, with the next and the previous
+       partner, at every change position of each case. The last sample
+       that depends on the old selection leaves 45 samples after the
+       update flag, 170 to 311 samples before the guard ends (68 in the
+       pulse sweep), and the run with a guard of 44 and no wait misses
+       both kinds
    * - X5
      - BASIS_SELECT was [3:0] with no partner field, and the arithmetic
        table had no square or cross-term rows, so a write of 0x11 had no

@@ -198,7 +198,7 @@ if build tb_settings_guard -j 2 $generator rtl/lib/sync_bits.sv rtl/lib/settings
 
   # Counts for acceptance with a guard of 44 and no wait, with no wait, with
   # a guard of 16, and with the wait ending at the first pulse after the update
-  guard_miss "settings-guard-short-span" "shift0 shift1 shift2 shift3 nco nco-anchor" \
+  guard_miss "settings-guard-short-span" "shift0 shift1 shift2 shift3 nco nco-anchor cross-next cross-prev" \
     +case=$case $(settings $case) +filter_span=44 +anchor_event=0
   guard_miss "settings-guard-no-anchor" nco-anchor +case=$case $(settings $case) +anchor_event=0
   guard_miss "settings-guard-phase-span" nco-anchor +case=$case $(settings $case) +filter_span=16

@@ -3,14 +3,15 @@
 module tb_settings_guard;
   import pim_pkg::*;
 
-  localparam int SETTINGS_W    = 44;
+  localparam int SETTINGS_W    = 52;
   localparam int MAX_LINES     = 8192;
   localparam int MAX_SAMPLES   = 2048;
   localparam int MAX_FLAGS     = 16;
   localparam int MAX_POSITIONS = 1024;
-  localparam int KINDS         = 6;
+  localparam int KINDS         = 8;
   localparam int NCO_KIND      = 4;
   localparam int ANCHOR_KIND   = 5;
+  localparam int SELECT_KIND   = 6;
 
   // Every run goes on for this many samples past the pulse that ends the wait
   localparam int TAIL = FILTER_SPAN + 100;
@@ -66,12 +67,12 @@ module tb_settings_guard;
 
   basis_generators switched (
     .clk, .rst, .in_valid, .in_pulse, .in_sample,
-    .nco_increment(switched_settings[43:12]), .norm_shift(switched_shift), .basis_select(4'd0),
+    .nco_increment(switched_settings[43:12]), .norm_shift(switched_shift), .basis_select(switched_settings[51:44]),
     .out_valid(switched_valid), .out_pulse(switched_pulse), .out_sample(switched_sample));
 
   basis_generators reference (
     .clk, .rst, .in_valid, .in_pulse, .in_sample,
-    .nco_increment(reference_settings[43:12]), .norm_shift(reference_shift), .basis_select(4'd0),
+    .nco_increment(reference_settings[43:12]), .norm_shift(reference_shift), .basis_select(reference_settings[51:44]),
     .out_valid(reference_valid), .out_pulse(reference_pulse), .out_sample(reference_sample));
 
   // Capture engine on the switched stream, for its clean-sample count
@@ -273,7 +274,7 @@ module tb_settings_guard;
   endtask
 
   // Results per kind
-  string kind_name [KINDS] = '{"shift0", "shift1", "shift2", "shift3", "nco", "nco-anchor"};
+  string kind_name [KINDS] = '{"shift0", "shift1", "shift2", "shift3", "nco", "nco-anchor", "cross-next", "cross-prev"};
   int    runs [KINDS];
   int    worst_flag [KINDS];
   int    worst_flag_out [KINDS];
@@ -482,6 +483,14 @@ module tb_settings_guard;
     end
   endfunction
 
+  // Cross terms on every branch, on the next or the previous partner. Take
+  // IM5 on every branch instead when the case already uses that selection.
+  function automatic logic [7:0] selection(int kind, logic [7:0] base);
+    logic [7:0] all_cross;
+    all_cross = kind == SELECT_KIND ? 8'h0F : 8'hFF;
+    return base == all_cross ? 8'h00 : all_cross;
+  endfunction
+
   // First engine step after a cycle
   function automatic int first_step_after(int cycle);
     for (int k = 0; k < steps; k++) if (step_cycle[k] > cycle) return k;
@@ -492,6 +501,7 @@ module tb_settings_guard;
     string                 case_dir, line;
     int                    file;
     logic [31:0]           increment;
+    int                    basis_choice = 0;
     logic [2:0]            shift [TX_BRANCHES];
     logic [SETTINGS_W-1:0] base_word;
     int                    switch_at = 1200;
@@ -510,6 +520,7 @@ module tb_settings_guard;
       if (!$value$plusargs(name, value)) $fatal(1, "no +shift%0d given", t);
       shift[t] = 3'(value);
     end
+    void'($value$plusargs("select=%d", basis_choice));
     void'($value$plusargs("gaps=%d", gaps));
     void'($value$plusargs("filter_span=%d", span));
     void'($value$plusargs("anchor_event=%d", anchor_rule));
@@ -527,7 +538,7 @@ module tb_settings_guard;
       rule_note = ", no wait after the update for acceptance";
     else if (anchor_delay != ANCHOR_CYCLES)
       rule_note = $sformatf(", anchor delay of %0d cycles for acceptance", anchor_delay);
-    base_word = {increment, shift[3], shift[2], shift[1], shift[0]};
+    base_word = {8'(basis_choice), increment, shift[3], shift[2], shift[1], shift[0]};
 
     // Load the TX stimulus
     file = $fopen({case_dir, "/gen_in.hex"}, "r");
@@ -579,16 +590,19 @@ module tb_settings_guard;
           if (kind == NCO_KIND && early >= 0 && positions[p] > pulse_at) continue;
 
           other = base_word;
-          if (kind < NCO_KIND) other[3 * kind +: 3] = 3'd7 - shift[kind];
-          else                 other[43:12] = increment + NCO_STEP;
+          if (kind < NCO_KIND)         other[3 * kind +: 3] = 3'd7 - shift[kind];
+          else if (kind < SELECT_KIND) other[43:12] = increment + NCO_STEP;
+          else                         other[51:44] = selection(kind, 8'(basis_choice));
           from_word    = direction == 0 ? base_word : other;
           to_word      = direction == 0 ? other : base_word;
           reference_at = kind == NCO_KIND ? positions[p] - NCO_LEAD_CYCLES : -1;
           if (kind < NCO_KIND)
             label = $sformatf("%0d to %0d at cycle %0d", from_word[3 * kind +: 3], to_word[3 * kind +: 3],
                               positions[p]);
-          else
+          else if (kind < SELECT_KIND)
             label = $sformatf("%08x to %08x at cycle %0d", from_word[43:12], to_word[43:12], positions[p]);
+          else
+            label = $sformatf("select %02x to %02x at cycle %0d", from_word[51:44], to_word[51:44], positions[p]);
 
           drive(positions[p], reference_at, from_word);
           judge(label);
