@@ -120,7 +120,7 @@ and change no RTL, constraint or flow setting of the image.
 | Smoke tests on the synthesized netlist | reduced size `basic` and `spoiled_model` pass; full size to the first map set equal to `full_basic` | 452a013 | `runs/release/02-release-1.1.md` |
 | Four-state run with traffic, elaborated design in Icarus | traffic run and five probe runs pass, the host transmit probe caught in its own frame and cleared afterwards | 452a013 | `runs/four_state/03-host-transmit-unknowns.md` |
 | Top-level testbench, reduced size | 22 of 22 scenarios pass | 452a013 | `tests/tb/README.md` |
-| Unit testbenches | link 18, generators 49 (BASIS_SELECT in the settings guard from 1e271b0 on), capture 1,314, correlator 13 (both 128-word bursts within their bound), peak unit 12, host port 184, crossing library 610, ECP5 models 12 | 452a013 | `tests/unit/*` |
+| Unit testbenches | link 18, generators 49 (BASIS_SELECT in the settings guard from 71f50f1 on), capture 1,314, correlator 13 (both 128-word bursts within their bound), peak unit 12, host port 184, crossing library 610, ECP5 models 12 | 452a013 | `tests/unit/*` |
 | Model, pin and flow tests | 288 passed, 0 failed | 452a013 | `tests/model`, `tests/pins`, `tests/flow` |
 | Planted faults in CI | 5 of 5 active faults caught, 1 listed as equivalent | 452a013 | `flow/mutants.tsv` |
 | CI set (`make test`) on a clean clone with an empty HOME | 10 stages passed, 0 failed, in 9 minutes 24 s; unit testbenches 468 s, top-level testbench 411 s, planted faults 169 s, synthesis and packing 529 s side by side | 1e271b0 | `.ci/run` |
