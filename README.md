@@ -315,9 +315,9 @@ Every item below is open. Each unit's README lists its own in more detail.
     within 0.1 sample against 28 of 30 with the card's own basis planted
     (`runs/accuracy/unfolded-pim.md`, a small run).
 22. **The planted-fault sample is still small.** `flow/mutants.tsv` holds 6
-    rows for about 10,000 lines of RTL; rows across every unit and the
-    constraints have been drawn but not yet run, so no caught fraction can
-    be given.
+    rows for about 10,000 lines of RTL, and no row lies in the cross-term
+    code. A larger draw across every unit and the constraints has not been
+    run or committed, so no caught fraction can be given.
 23. `flow/release.sh` does not install the Python packages that its CI step
     uses, so on a new machine the model and checker tests fail until
     `.ci/run` or `pip install numpy pytest` has run.
