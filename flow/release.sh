@@ -21,6 +21,9 @@ step() {
   return $status
 }
 
+# Install the Python packages that the model and checks import
+step python-packages bash flow/install_python.sh || { echo "release: Python packages could not be installed"; exit 1; }
+
 # Synthesize first, since placement needs the netlist
 step synth make synth || { echo "release: synthesis failed"; exit 1; }
 step crossings make crossings

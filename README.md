@@ -45,7 +45,7 @@ between two clocks ends in a listed crossing structure
 (`flow/crossing_check.py`) and that every EBR and multiplier mode has a test
 of its simulation model. It ends with a line `N passed, N failed`. The
 machine needs Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator,
-Icarus and Python 3 with numpy and pytest; `.ci/run` installs the Python
+Icarus and Python 3 with numpy and pytest; `.ci/run` and `make release` install the Python
 packages.
 
 Runs outside CI:
@@ -318,6 +318,3 @@ Every item below is open. Each unit's README lists its own in more detail.
     rows for about 10,000 lines of RTL, and no row lies in the cross-term
     code. A larger draw across every unit and the constraints has not been
     run or committed, so no caught fraction can be given.
-23. `flow/release.sh` does not install the Python packages that its CI step
-    uses, so on a new machine the model and checker tests fail until
-    `.ci/run` or `pip install numpy pytest` has run.
