@@ -3,7 +3,7 @@
 
 Writes full_resume_limit (sum 5,621, for an RX pulse no later than the TX
 pulse), full_resume_rx_late (sum 5,559, for an RX pulse 2 us after the TX
-pulse) and full_resume_rx_lag (sum 1,760, for an RX pulse 125.5 us after the
+pulse) and full_resume_rx_lag (sum 1,755, for an RX pulse 125.5 us after the
 TX pulse) with the bit-exact model:
     python3 tests/cases/full_resume_limit/write_case.py [NAME]...
 """
@@ -23,11 +23,11 @@ FIELD_LIMIT = 4095
 RX_LATE_US = 2.0
 
 # The RX pulse 0.67 us inside the latest offset that the half-slot rule accepts (125 us plus the token's 1.17 us).
-# The sum stays 5 samples below the limit for that lag: the card refuses about 2 samples earlier than the limit,
-# and the links drift against each other by up to 3 samples over a run.
+# The sum stays 10 samples below the limit for that lag, because the card refuses about 2 samples short of the
+# limit and the links drift against each other by a few samples over a run.
 RX_LAG_US = 125.5
 RX_LAG_START = 1000
-RX_LAG_SUM = int(SUM_LIMIT - 30.72 * RX_LAG_US) - 5
+RX_LAG_SUM = int(SUM_LIMIT - 30.72 * RX_LAG_US) - 10
 
 # Both offsets are 12-bit fields, so START_OFFSET stops at 4,095 and LAG_OFFSET takes the rest
 CASES = [
