@@ -9,7 +9,9 @@ OUT=build/tb
 CI_SCENARIOS="selftest basic all_ones spoiled_model retrain reset_alone pulse_errors config_race clock_loss rxc_stop report protocol power_up
   calibrated mdio offset_limit back_to_back_meta pulse_offset_lead pulse_offset_lag pulse_offset_late tx_tail_error
   map_swap"
-RESUME_CASES="resume_tx_100us resume_rx_100us resume_both_100us resume_tx_10ms resume_rx_10ms resume_both_10ms"
+RESUME_CASES="resume_tx_100us resume_rx_100us resume_both_100us resume_tx_10ms resume_rx_10ms resume_both_10ms
+  resume_both_100us_lag resume_both_100us_lead resume_rx_100us_requalify resume_tx_100us_banks resume_tx_10ms_banks
+  resume_rx_100us_refuse"
 scenarios=""
 seed=1
 simulator=verilator
@@ -231,13 +233,25 @@ echo "tb: built in $(( $(date +%s) - start )) s"
 if [ $resume = 1 ]; then
   launched=""
   for name in $scenarios; do
-    case $name in
-      resume_*_100us) outage=100 ;;
-      resume_*_10ms)  outage=10000 ;;
-      *) result $name FAIL "(not a resume case: $RESUME_CASES)"; continue ;;
+    case $(echo $name | cut -d_ -f3) in
+      100us) outage=100 ;;
+      10ms)  outage=10000 ;;
+      *) result $name FAIL "(not a resume case: $(echo $RESUME_CASES))"; continue ;;
     esac
     link=$(echo $name | cut -d_ -f2)
-    args="+scenario=resume +resume_link=$link +outage_us=$outage +seed=$seed +case=$main_case +limit_us=$limit_us"
+
+    # Cases with a late or early RX pulse, a clock that stops again in qualification, both banks in use, or a
+    # setting that the card must refuse. Their options come before the defaults, so they take precedence.
+    case $(echo $name | cut -d_ -f4) in
+      "")        options="" ;;
+      lag)       options="+rx_offset_ns=125500 +rx_returns_last +case=$ROOT/tests/cases/full_resume_rx_lag" ;;
+      lead)      options="+rx_offset_ns=-123300 +rx_returns_last" ;;
+      requalify) options="+resume_kind=requalify" ;;
+      banks)     options="+resume_kind=banks" ;;
+      refuse)    options="+resume_kind=refuse +refuse_start=1011 +rx_offset_ns=125500 +case=$ROOT/tests/cases/full_resume_rx_lag" ;;
+      *) result $name FAIL "(not a resume case: $(echo $RESUME_CASES))"; continue ;;
+    esac
+    args="$options +scenario=resume +resume_link=$link +outage_us=$outage +seed=$seed +case=$main_case +limit_us=$limit_us"
     # The RX pulse leads the TX pulse, so START_OFFSET + LAG_OFFSET may reach its limit. Plusargs given to
     # the script come first and take precedence.
     args="$args +phy_early +rx_offset_ns=-800 +IDDRX2F_RESET_SKEW_PS=3000 +verilator+rand+reset+2 +verilator+seed+$seed"
