@@ -72,7 +72,7 @@ accuracy:
 fullsim:
 	bash tests/tb/run.sh --full --jobs 4
 
-# Six full-size resume cases after a link clock returns, four at a time
+# Twelve full-size resume cases after a link clock returns, four at a time
 resume:
 	bash tests/tb/run.sh --resume --jobs 4
 

@@ -203,7 +203,9 @@ Found later
        and both clocks stopped for 100 us and 10 ms, returning just after a
        slot pulse, ``S + L`` 5,621), first bank full at most 743.8 us after
        the first returning edge, and 991.8 and 993.7 us with the RX pulse
-       2 us late at ``S + L`` 5,559
+       2 us late at ``S + L`` 5,559. ``runs/resume/02-late-rx-pulse.md``:
+       993.4 us with the RX pulse 125.5 us late at ``S + L`` 1,755, 945.1 us
+       with it 123.3 us early, and a clock that stops again in qualification
    * - L3
      - The radio moves its pulse while the link stays aligned. If pulse words
        are only checked against the counter, every later pulse is off by the
@@ -254,14 +256,16 @@ Found later
        but with 0.25 ms slots a resume within 1 ms needs at most 5,621,
        less 30.72 samples per us of RX pulse delay.
      - minor
-     - Fixed for an RX pulse no later than the TX pulse. The register file
-       refuses a START_OFFSET or LAG_OFFSET write that would take the sum
-       above 5,621 and answers status 4. The card does not measure the RX
-       pulse delay, so the lower limit for a later RX pulse is stated for
-       the user.
+     - The register file refuses a START_OFFSET or LAG_OFFSET write that
+       would take the sum above 5,621 and answers status 4. For a later RX
+       pulse the RX engine measures the pulse's delay and refuses, with an
+       error completion, a token whose sum plus that delay passes 5,621.
      - host unit testbench (one above and at the limit, two-word requests in
-       both orders), top-level testbench ``offset_limit``, and
-       ``runs/resume/01-full-size-resume.md`` at the largest legal sum
+       both orders), top-level testbench ``offset_limit``,
+       ``runs/resume/01-full-size-resume.md`` at the largest legal sum, and
+       ``runs/resume/02-late-rx-pulse.md`` (a sum just above the limit for an
+       RX pulse 125.5 us late refused, and the bank full 729.7 us after a
+       legal sum is written)
    * - S3
      - The nonlinearity runs at 122.88 Msps. For 20 MHz of TX traffic either
        side of its centre the IM5 product spans 100 MHz either side and

@@ -544,6 +544,9 @@ slot pulse, and the resume time after a link clock returns grows with their
 sum (Card Specification, section Resume after a link clock returns). A write
 to either register that would make ``START_OFFSET + LAG_OFFSET`` exceed 5,621
 is refused. The register keeps its value and the response carries status 4.
+A sum that the registers accept can still be too large for an RX pulse that
+comes after the TX pulse, and the RX domain then refuses every pulse token
+as the table of section Requests that meet gives.
 The words of one write request are taken in address order, each checked
 against the values left by the words before it, and a refused word does not
 stop the words after it. The status is 4 if any word was refused, unless a
@@ -976,6 +979,12 @@ one below.
    * - Pulse token that reaches the RX domain after its window has opened
      - the RX domain refuses it with an error completion, and the bank is
        discarded and re-armed
+   * - Pulse token whose ``START_OFFSET + LAG_OFFSET``, plus the delay of
+       the RX pulse that the RX domain takes, passes the resume limit
+     - the RX domain refuses it with an error completion, and the bank is
+       discarded, counted in DISCARDS and re-armed. This repeats every slot
+       until the sum or the pulse offset fits (Card Specification, section
+       Resume after a link clock returns)
    * - Completion whose tag matches no armed bank
      - dropped
    * - Access at 0x1000 or above while clk_corr is in reset, or during which

@@ -759,7 +759,9 @@ The host port stays up while a link clock is absent. The link monitor holds
 only that link's domain reset, capture control discards any bank that the
 link was filling, and the correlator never takes a bank with a set flag.
 Resume is measured from the first edge of the returning clock to the moment
-the first bank captured afterwards becomes full.
+the first bank captured afterwards becomes full. A clock that stops again
+before it is qualified has not returned, so the time runs from the first
+edge of its last return.
 
 .. list-table::
    :header-rows: 1
@@ -782,35 +784,99 @@ the first bank captured afterwards becomes full.
      - 1 us
    * - RX pulse offset ``delta``, if the RX pulse is later
      - ``max(delta, 0)``
-   * - Windows, ``S + L + 1,536`` samples
+   * - Windows, up to sample ``S + L + 1,535`` after the RX pulse and
+       sample ``S + 1,535`` after the TX pulse
      - 50 us + ``(S + L) / 30.72 MHz``
    * - Completion crossing and bank hand-over
      - 1 us
    * - Total
      - 817 us + ``max(delta, 0)`` + ``(S + L) / 30.72 MHz``
 
-Resume stays within 1 ms when
+At 30.72 Msps the 1,536 samples of a window take 50 us, and every other
+step up to the windows is set by the links and the slot. Resume therefore
+stays within 1 ms when
 
-``S + L <= 5,621 - 30.72 max(delta, 0)`` samples, with ``delta`` in us.
+``S + L + 30.72 max(delta, 0) <= 5,621`` samples, with ``delta`` in us.
 
-With the RX pulse no later than the TX pulse, ``S + L`` may reach 5,621
-samples. The register file refuses a write of START_OFFSET or LAG_OFFSET
-that would take ``S + L`` above 5,621 and answers it with status 4 (Card
-Interfaces, section Register map). The card does not measure ``delta``, so
-with an RX pulse later than the TX pulse you must keep ``S + L`` below the
-lower limit yourself. If the correlator is still working on a bank captured before the loss,
-the new bank waits for it, and that wait is not part of the resume.
+The card holds every capture to this limit. The register file refuses a
+write of START_OFFSET or LAG_OFFSET that would take ``S + L`` above 5,621
+and answers it with status 4 (Card Interfaces, section Register map). For an
+RX pulse later than the TX pulse the RX engine checks each pulse token
+itself. It counts the RX samples from the pulse that it takes to the token's
+decision, which is negative while it waits for that pulse, and subtracts the
+count from an allowance of 38 samples (``TOKEN_LATENCY`` in
+``capture_rx``) for the token's path from the TX link to the decision. This
+gives the delay of the RX pulse after the TX pulse, and the engine refuses
+the token when ``S + L`` plus that delay passes 5,621. The allowance exceeds
+the path by about 2 samples, so the card refuses a sum 1.35 to 2.12 samples
+below the limit (``runs/resume/02-late-rx-pulse.md``). Note that with an RX pulse
+less than 0.07 us ahead of the TX pulse the largest sums that the registers
+accept are refused for this reason.
 
-The full-size resume run (``runs/resume/01-full-size-resume.md``) measured
-742.9 to 743.8 us from the first returning edge to a full bank, for the TX
-clock, the RX clock and both, after outages of 100 us and 10 ms, with
-``S + L`` = 5,621, the RX pulse 0.8 us ahead of the TX pulse, and each clock
-returning just before one of its slot pulses. The wait from the arm request
-to the TX pulse did not occur there, because the arm reaches the TX engine
-before the pulse that set slot lock leaves the generators. With the RX pulse
-2 us after the TX pulse and ``S + L`` = 5,559, RX lock comes after that
-pulse, the arm waits a whole slot, and the same run measured 991.8 us for
-the RX clock and 993.7 us for both clocks.
+A refused token gets an error completion, as a late token does. Capture
+control discards the bank, counts it in DISCARDS and arms it again with a new
+tag, and the next token is refused the same way. While the sum and the pulse
+offset stay as they are this repeats in every slot, so DISCARDS rises by
+4,000 a second and SNAPSHOTS does not move. To recover, you write a smaller
+START_OFFSET or LAG_OFFSET, or the radio brings its pulse offset back. The
+write reaches capture control within 1 us. A bank armed before it still
+carries the old sum, reaches its TX pulse within 250 us and is refused. The
+bank is armed again with the new sum and takes the next TX pulse one slot
+later, and its windows end at most 233 us after that pulse, so with 1 us for
+the hand-over the first bank is full within 735 us of the write. When the
+pulse offset moves instead, the next token is accepted and the bank is full
+within 485 us.
+
+Every sum and pulse offset that the card accepts keeps the total within
+1 ms. With the RX pulse ahead of the TX pulse the total is at most
+817 us + 5,621 / 30.72 MHz = 1,000 us. The half-slot rule (section Arming and
+the pulse token) accepts an RX pulse up to 125 us + ``lambda`` = 126.2 us
+after the TX pulse. The card then accepts ``S + L`` up to
+5,621 - 30.72 x 126.2 = 1,744 samples (56.8 us), so the windows end 106.8 us
+after the RX pulse and the total is 817 + 126.2 + 56.8 = 1,000 us. Each step
+of the table is rounded up, and the runs measured 11.1 to 12.0 us from a
+returning edge to alignment against its 15 us. If the correlator still holds
+both banks when the links are back, the new bank waits for a bank to be
+released, and that wait is not part of the resume.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (``make resume``)
+     - ``delta``
+     - ``S + L``
+     - Bank full
+   * - TX, RX or both clocks stopped for 100 us or 10 ms in mid-capture
+     - -0.8 us
+     - 5,621
+     - 742.9 to 743.8 us
+   * - Both clocks, the RX clock returning 125.5 us after the TX clock
+     - 125.5 us
+     - 1,755
+     - 993.4 us
+   * - Both clocks, the RX clock returning 126.7 us after the TX clock
+     - -123.3 us
+     - 5,621
+     - 945.1 us
+   * - RX clock running 9 us in qualification, stopped 20 us more
+     - -0.8 us
+     - 5,621
+     - 743.8 us
+   * - TX clock stopped with both banks in use, 100 us and 10 ms
+     - -0.7 us
+     - 5,621
+     - 384.5 us after the bank release, 742.9 us
+   * - RX clock, sum of 1,766 written in the outage, three tokens refused
+     - 125.5 us
+     - 1,766, then 1,755
+     - 729.7 us after the write of 1,755
+
+The first row was measured in ``runs/resume/01-full-size-resume.md`` and
+again, with every other row, in ``runs/resume/02-late-rx-pulse.md``, all on
+seed 1, and every map set of these runs equals the model. The largest,
+993.4 us, is a case that the table bounds with 999.6 us. The RX link locks
+125.6 us after the TX link, when the TX pulse of that slot has passed, so
+the arm waits a whole slot for the next one.
 
 Clocks and resets
 -----------------
@@ -1468,7 +1534,8 @@ named here exists.
        top-level scenario ``calibrated``
    * - Resume within 1 ms of a link clock's first returning edge, with no
        partial snapshot accumulated and the host port up
-     - ``runs/resume/01-full-size-resume.md`` (``make resume``), and the
+     - ``runs/resume/01-full-size-resume.md`` and
+       ``runs/resume/02-late-rx-pulse.md`` (``make resume``), and the
        top-level scenario ``clock_loss``
    * - TX-to-RX offset unchanged across power cycles, retrains and domain
        resets

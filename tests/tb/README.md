@@ -19,7 +19,7 @@ have 24 lags.
     bash tests/tb/run.sh --scenario basic      # one scenario (names can be comma-separated)
     bash tests/tb/run.sh --long                # longer variants, 10 ms clock losses
     bash tests/tb/run.sh --full                # full-size build against tests/cases/full_basic
-    bash tests/tb/run.sh --resume --jobs 4     # six full-size resume cases, four at a time
+    bash tests/tb/run.sh --resume --jobs 4     # twelve full-size resume cases, four at a time
     bash tests/tb/run.sh --icarus --scenario basic   # the testbench in Icarus
     bash tests/tb/run.sh --netlist build/netlist/pim_top_netlist.v --scenario basic,spoiled_model
     bash tests/tb/run.sh --seed 7 --plusargs +rx_offset_ns=900
@@ -349,6 +349,41 @@ keeps the slot grid, and that a wrong slot pattern is detected. The UDP host
 talks to a small card emulator, and a bad FCS, a bad IPv4 checksum, a
 duplicated response, a lost response, a changed map word, a bad request FCS
 and a frame cut by an RXC stop are each caught.
+
+## Full-size resume cases
+
+`make resume` runs the `resume` scenario of a full-size build in twelve
+cases, four at a time. The name gives the clock that stops, the outage and
+the variant. Each stopped clock returns 10.6 us ahead of one of its own
+slot pulse words, so the slot counter starts a whole slot later, which is
+the worst phase. Unless a variant says otherwise the case is
+`tests/cases/full_resume_limit` (START_OFFSET 4,095, LAG_OFFSET 1,526), the
+RX pulse leads the TX pulse by 0.8 us, and the clocks stop inside the TX
+window of a capture while the correlator works on the other bank.
+
+| Case | Variant |
+|---|---|
+| `resume_{tx,rx,both}_{100us,10ms}` | the six cases above |
+| `resume_both_100us_lag` | RX pulse 125.5 us after the TX pulse, `full_resume_rx_lag` (START_OFFSET 1,000, LAG_OFFSET 755), the RX clock returning at its first pulse after the TX clock's return |
+| `resume_both_100us_lead` | RX pulse 123.3 us ahead of the TX pulse, the RX clock returning at its first pulse after the TX clock's return |
+| `resume_rx_100us_requalify` | the RX clock runs 9 us, inside qualification, and stops for 20 us more before it returns |
+| `resume_tx_100us_banks`, `resume_tx_10ms_banks` | the clock stops while one bank is full and the correlator works on the other, so no capture runs |
+| `resume_rx_100us_refuse` | `full_resume_rx_lag` with the RX pulse 125.5 us late. START_OFFSET 1,011 (sum 1,766, just above the limit for that lag) is written during the outage, and written back to 1,000 after two refused tokens |
+
+Every case checks that register reads are answered throughout the outage,
+the link status, SNAPSHOTS, DISCARDS and the clock loss counters, the worst
+phase of each return, and every map set from bring-up to the first one
+captured after the return against the model. The first bank full after the
+return must come within 1 ms of the first returning edge, of the release of
+a bank in the `banks` cases if that is later, and of the write of the legal
+setting in the `refuse` case. Every pulse token after the return is judged
+against the limit with the RX pulse offset taken from the link drivers: a
+token more than 4 samples inside the limit must be accepted and one more
+than 1.5 samples past it refused. Every RX window after the return must come
+from the slot of its TX window. Only the `refuse` case may see a refused
+token, and there each refusal must give one error completion and one
+discard. The `requalify` case fails if the clock is declared present, or its
+domain released, during the short run.
 
 ## Results
 
