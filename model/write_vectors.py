@@ -240,6 +240,14 @@ def full_cases():
         sources=[scene.Source(0, 3, 0, 157.3, 0.4, 25.0), scene.Source(1, 5, 2, 330.8, 1.9, 30.0),
                  scene.Source(3, 3, 3, 501.2, -1.0, 20.0)])
 
+    # Cross terms on branches 1 to 3 (0x4E): 1 with partner 2, 2 with partner 1, 3 with partner 0 across the wrap,
+    # and IM5 on branch 0
+    yield "full_cross", scene.Scene(
+        sizes=correlator.FULL, seed=302, carriers=WIDE_CARRIERS, tx_rms=6000, nco_offset_hz=-3e6,
+        norm_shift=[1, 0, 1, 0], crest_db=8.0, lag_offset=100, internal_delay=int(30.5 * 256), basis_select=0x4E,
+        sources=[scene.Source(1, 3, 0, 157.3, 0.4, 25.0, partner=2), scene.Source(2, 3, 3, 330.8, 1.9, 30.0, partner=1),
+                 scene.Source(3, 3, 1, 501.2, -1.0, 25.0, partner=0), scene.Source(0, 5, 2, 244.6, 0.9, 25.0)])
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)

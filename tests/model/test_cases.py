@@ -10,7 +10,7 @@ from pim import correlator, generator, link, peak
 from pim.hexfiles import iq_lines, map_lines, read_lines
 
 CASES = pathlib.Path(__file__).resolve().parents[1] / "cases"
-NAMES = ["short_basic", "short_offsets", "full_basic"]
+NAMES = ["short_basic", "short_offsets", "full_basic", "short_cross", "short_cross_c6", "full_cross"]
 
 
 def registers(folder):
@@ -31,7 +31,7 @@ def expected_files(folder):
     # Rebuild the basis from the TX link slot
     frame, tx_i, tx_q = link.parse_tx_link(read_lines(folder / "tx_link.hex"))
     assert frame[0] == link.TX_PULSE and (frame[1:] == link.TX_IDLE).all()
-    basis_i, basis_q, _ = generator.periodic_basis(tx_i, tx_q, regs[0x10], shifts)
+    basis_i, basis_q, _ = generator.periodic_basis(tx_i, tx_q, regs[0x10], shifts, basis_select=regs.get(0x18, 0))
 
     frame, rx_i, rx_q = link.parse_rx_link(read_lines(folder / "rx_link.hex"))
     assert frame[0] == link.RX_PULSE and (frame[1:] == link.RX_IDLE).all()
@@ -67,7 +67,8 @@ def test_case_files_match_model(name):
 def test_planted_sources_are_detected(name):
     record = json.loads((CASES / name / "case.json").read_text())
     found = record["expected"]["detections"]
-    for source in record["sources"]:
+    # A source whose product the case's selection does not correlate has no map of its own
+    for source in (s for s in record["sources"] if s.get("selected", True)):
         hits = [d for d in found if d["map"] == source["map"] and abs(d["delay_samples"] - source["delay"]) <= 0.1]
         assert len(hits) == 1, source
 
