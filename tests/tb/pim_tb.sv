@@ -47,6 +47,7 @@ module pim_tb;
   localparam logic [31:0] MAP_STATUS_REG  = 32'h100C;
   localparam logic [31:0] MAP_META_REG    = 32'h1010;
   localparam logic [31:0] MAP_LAG_REG     = 32'h1014;
+  localparam logic [31:0] MAP_SELECTION_REG = 32'h101C;
 
   localparam logic [31:0] RUN        = 32'h0001;
   localparam logic [31:0] HOLD       = 32'h0002;
@@ -412,14 +413,24 @@ module pim_tb;
     if (ok) $display("[%t] %s: links up after %s", $realtime, what, us($realtime - start));
   endtask
 
-  // Wait until CORRELATED passes a count
+  // Wait until CORRELATED passes a count, and note when it did and whether it was seen below
+  real         correlated_at;
+  logic [31:0] correlated_count;
+  bit          correlated_waited;
+
   task automatic wait_correlated(input logic [31:0] target, input string what, output logic [31:0] count);
     real start;
     start = $realtime;
     count = 0;
+    correlated_waited = 0;
     while ($realtime - start < patience_ns) begin
       read_register(CORRELATED_REG, count);
-      if (count >= target) return;
+      if (count >= target) begin
+        correlated_at    = $realtime;
+        correlated_count = count;
+        return;
+      end
+      correlated_waited = 1;
       #2000;
     end
     fail($sformatf("%s: CORRELATED stayed at %0d, waited for %0d", what, count, target));
@@ -706,9 +717,10 @@ module pim_tb;
 `endif
 
   `include "scenarios.svh"
-  // The resume scenario probes internal signals, which a netlist lacks
+  // The resume and cross-term scenarios probe internal signals, which a netlist lacks
 `ifndef PIM_TB_NETLIST
   `include "scenarios_resume.svh"
+  `include "scenarios_cross.svh"
 `endif
 
   initial begin

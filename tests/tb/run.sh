@@ -8,7 +8,8 @@ OUT=build/tb
 
 CI_SCENARIOS="selftest basic all_ones spoiled_model retrain reset_alone pulse_errors config_race clock_loss rxc_stop report protocol power_up
   calibrated mdio offset_limit back_to_back_meta pulse_offset_lead pulse_offset_lag pulse_offset_late tx_tail_error
-  map_swap"
+  map_swap cross_mixed cross_select_race cross_tx_reset"
+FULL_CASES="full_basic full_cross"
 RESUME_CASES="resume_tx_100us resume_rx_100us resume_both_100us resume_tx_10ms resume_rx_10ms resume_both_10ms"
 scenarios=""
 seed=1
@@ -25,6 +26,7 @@ usage() {
   echo "usage: $0 [--scenario NAME]... [--seed N] [--long] [--full] [--icarus] [--coverage DIR] [--jobs N]"
   echo "       [--netlist FILE] [--resume]"
   echo "scenarios: $CI_SCENARIOS"
+  echo "full size: $FULL_CASES (the basic scenario on each case)"
 }
 
 while [ $# -gt 0 ]; do
@@ -54,7 +56,7 @@ fi
 if [ -z "$scenarios" ]; then
   case $simulator/$size in
     verilator/short) scenarios=$([ -n "$netlist" ] && echo basic || echo "$CI_SCENARIOS") ;;
-    verilator/full)  scenarios=$([ $resume = 1 ] && echo "$RESUME_CASES" || echo basic) ;;
+    verilator/full)  scenarios=$([ $resume = 1 ] && echo "$RESUME_CASES" || { [ -n "$netlist" ] && echo basic || echo "$FULL_CASES"; }) ;;
     *)               scenarios=basic ;;
   esac
   # Leave out the self-test when measuring coverage, since it builds no RTL
@@ -159,6 +161,18 @@ if ! python3 $TB/make_cases.py $OUT/cases > $OUT/logs/make_cases.log 2>&1; then
   finish
 fi
 sed 's/^/  /' $OUT/logs/make_cases.log
+
+# Committed cross-term cases, checked against the model, and the list of the selections beside short_cross
+if ! python3 $TB/make_cross_cases.py --check > $OUT/logs/make_cross_cases.log 2>&1; then
+  tail -5 $OUT/logs/make_cross_cases.log
+  for name in $scenarios; do result $name FAIL "(the model no longer rebuilds the cross-term cases)"; done
+  finish
+fi
+grep '^make_cross_cases' $OUT/logs/make_cross_cases.log | sed 's/^/  /'
+for name in short_cross_threshold16 short_cross_c6 short_cross_c6_threshold16 short_cross_im5 \
+    short_cross_im5_threshold16 short_cross_f0 short_cross_f0_threshold16; do
+  echo $ROOT/tests/cases/$name
+done > $OUT/cases/cross_cases.txt
 
 # Build
 files=$(rtl_files)
@@ -289,6 +303,10 @@ run_scenario() {
     back_to_back_meta)
       printf '%s\n' $ROOT/tests/cases/short_calibrated_s150_l33 $ROOT/tests/cases/short_calibrated_s90_l35 > $OUT/cases/meta_cases.txt
       [ $size = short ] && args="${args/+case=$main_case/+case=$ROOT/tests/cases/short_calibrated} +race_list=$ROOT/$OUT/cases/meta_cases.txt" ;;
+    full_basic|full_cross)
+      [ $size = full ] && args="${args/+scenario=$name/+scenario=basic}" && args="${args/+case=$main_case/+case=$ROOT/tests/cases/$name}" ;;
+    cross_mixed|cross_select_race|cross_tx_reset)
+      [ $size = short ] && args="${args/+case=$main_case/+case=$ROOT/tests/cases/short_cross} +cross_list=$ROOT/$OUT/cases/cross_cases.txt" ;;
     pulse_offset_lead|pulse_offset_lag)
       [ $size = short ] && args="${args/+case=$main_case/+case=$ROOT/tests/cases/short_lead} +alternate=$ROOT/tests/cases/short_lead_alternate" ;;
   esac
@@ -341,7 +359,7 @@ done
 wait
 for name in $scenarios; do
   log=$OUT/logs/$name-$variant.log
-  grep -E 'ERROR|NOTE|DP16KD|MULT18X18D|matches|links up|done|accepted|answers|REPORT|SCENARIO|%Error' $log 2>/dev/null \
+  grep -E 'ERROR|NOTE|DP16KD|MULT18X18D|matches|links up|done|accepted|answers|REPORT|RATE|landed|SCENARIO|%Error' $log 2>/dev/null \
     | sed 's/^/  /'
   if [ -f $OUT/logs/$name-$variant.verdict ]; then
     read verdict detail < $OUT/logs/$name-$variant.verdict

@@ -98,6 +98,9 @@
       "map_swap":     scenario_map_swap();
 `ifndef PIM_TB_NETLIST
       "resume":       scenario_resume();
+      "cross_mixed":  scenario_cross_mixed();
+      "cross_select_race": scenario_cross_select_race();
+      "cross_tx_reset": scenario_cross_tx_reset();
 `endif
       default:        fail($sformatf("unknown scenario %s", scenario));
     endcase
@@ -119,13 +122,30 @@
   // Normal operation
   task automatic scenario_basic();
     bit          ok, matched;
-    logic [31:0] snapshots, discards, value;
+    logic [31:0] snapshots, discards, value, first_count;
+    real         first_at, rate, minimum_rate;
+    bit          first_waited;
     bring_up(ok);
     if (!ok) return;
     check_next_set(1, "first map set", matched);
     if ($test$plusargs("one_set")) return;
+    first_at     = correlated_at;
+    first_count  = correlated_count;
+    first_waited = correlated_waited;
     read_register(CORRELATED_REG, value);
     check_next_set(value + 1, "second map set", matched);
+
+    // Snapshot rate at the full size, from two completions that were each seen within 2 us
+    if (N_LAG > 100) begin
+      minimum_rate = 120.0;
+      void'($value$plusargs("minimum_rate=%f", minimum_rate));
+      rate = 1.0e9 * real'(correlated_count - first_count) / (correlated_at - first_at);
+      $display("[%t] RATE map sets %0d to %0d completed %.1f us apart: %.1f snapshots a second, at least %.0f needed",
+               $realtime, first_count, correlated_count, (correlated_at - first_at) / 1000.0, rate, minimum_rate);
+      if (!first_waited || !correlated_waited)
+        fail("a map set was complete before its wait began, so no rate was measured");
+      else if (rate < minimum_rate) fail($sformatf("%.1f snapshots a second, below %.0f", rate, minimum_rate));
+    end
     read_register(SNAPSHOTS_REG, snapshots);
     read_register(DISCARDS_REG, discards);
     $display("[%t] SNAPSHOTS %0d, DISCARDS %0d", $realtime, snapshots, discards);
