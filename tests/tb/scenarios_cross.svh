@@ -99,14 +99,12 @@
     end
   endfunction
 
-  // A report against the detections of the selection its own generation names
-  function automatic bit report_of_generation(int slot, bit whole, string what);
-    logic [7:0] generation;
-    int         c;
-    generation = host.report_generation[slot];
+  // A report against the detections of the selection of one generation, normally the one the report names
+  function automatic bit report_of_generation(int slot, logic [7:0] generation, bit whole, string what);
+    int c;
     if (!generation_known[generation]) begin
-      fail($sformatf("%s: report of snapshot %0d carries generation %0d, which the card never reported", what,
-                     host.report_seq[slot], generation));
+      fail($sformatf("%s: report of snapshot %0d is checked against generation %0d, which the card never reported",
+                     what, host.report_seq[slot], generation));
       return 0;
     end
     c = selection_case(generation_basis[generation], report_threshold);
@@ -139,7 +137,7 @@
       if (host.reports_received - cross_reports_checked > host.REPORTS)
         fail($sformatf("%s: %0d reports arrived unchecked", cross_phase, host.reports_received - cross_reports_checked));
       cross_reports_checked++;
-      void'(report_of_generation(slot, 0, cross_phase));
+      void'(report_of_generation(slot, host.report_generation[slot], 0, cross_phase));
     end
     #5_000;
   end
@@ -184,7 +182,7 @@
 
   // The held set of the snapshot just correlated and its whole report, both against one selection
   task automatic check_snapshot(input logic [15:0] seq, input logic [7:0] generation, input string what);
-    int  slot;
+    int  slot, c, errors;
     bit  matched;
     real start;
     start = $realtime;
@@ -201,7 +199,15 @@
     if (host.report_generation[slot] != generation)
       fail($sformatf("%s: report of snapshot %0d carries generation %0d, expected %0d", what, seq,
                      host.report_generation[slot], generation));
-    if (report_of_generation(slot, 1, what))
+
+    // Compare the words read with the model of the expected selection, whatever the card reports
+    c = selection_case(generation_basis[generation], report_threshold);
+    errors = 0;
+    if (c >= 0) for (int w = 0; w < SET_WORDS; w++) if (got[w] !== expected[c][w]) errors++;
+    if (c >= 0 && errors != 0)
+      fail($sformatf("%s: map set %0d differs from %s, the model of BASIS_SELECT %h, in %0d of %0d words", what, seq,
+                     case_name[c], generation_basis[generation], errors, SET_WORDS));
+    if (report_of_generation(slot, generation, 1, what))
       $display("[%t] %s: report of snapshot %0d, generation %0d, %0d records, matches BASIS_SELECT %h", $realtime,
                what, seq, host.report_generation[slot], host.report_count[slot], generation_basis[generation]);
 
@@ -420,6 +426,7 @@
     logic [7:0]  generation;
     logic [31:0] other;
     longint      slot;
+    int          report;
     string       what;
     load_cross_cases(ok);
     if (!ok) return;
@@ -495,7 +502,8 @@
     #20_000;
     cross_reports_on = 0;
     while (cross_reports_checked < host.reports_received) begin
-      void'(report_of_generation(cross_reports_checked % host.REPORTS, 0, "after the resets"));
+      report = cross_reports_checked % host.REPORTS;
+      void'(report_of_generation(report, host.report_generation[report], 0, "after the resets"));
       cross_reports_checked++;
     end
     agent_write(THRESHOLD_REG, 32'd16);
