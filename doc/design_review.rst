@@ -662,7 +662,10 @@ or run that covers it.
        saturating corners), every partner of every branch and the wrap 3-0
        both ways, every word of all 8 streams, with and without input gaps.
        Expected words with the partner one sample early or late fail every
-       line. Cross-term accuracy scenes in ``runs/accuracy/accuracy.md``
+       line. At the top level ``cross_mixed`` (0x39 and 0xC6, the wrap
+       both ways and the diagonal pair 1-2) and the full-size
+       ``full_cross`` (0x4E) in ``make fullsim``, every map word equal to
+       the model. Cross-term accuracy scenes in ``runs/accuracy/accuracy.md``
    * - X3
      - The host writes BASIS_SELECT 0x0F 2 ms after the correlator starts
        on a snapshot taken with 0x00. Streams 3, 5 and 7 finish later, and
@@ -677,9 +680,13 @@ or run that covers it.
      - capture unit testbench (selection with every completion, held banks
        keep theirs across a change, planted faults 12 and 13), correlator
        testbench (``stream_done_meta`` and MAP_SELECTION), peak unit
-       testbench with a selection per snapshot. No top-level scenario
-       writes BASIS_SELECT during a correlation yet (listed in README,
-       Known issues)
+       testbench with a selection per snapshot. Top-level
+       ``cross_select_race``: six BASIS_SELECT writes, four during the
+       correlation of a snapshot and two during its peak search, each
+       snapshot's maps, MAP_SELECTION and whole report (126 to 128 records)
+       equal to the model of the selection it was captured with; a copy
+       whose peak unit takes the live register fails it
+       (``tests/tb/README.md``, Results)
    * - X4
      - Each basis output depends on nonlinearity samples within about 69
        cycles either side, so a change applied just before a slot pulse
@@ -709,4 +716,7 @@ or run that covers it.
        computation (both saturating corners, all 8 partner choices, the
        wrap, the scale ``2^(2 shift_b + shift_n)``); host port testbench:
        0xFFFF_FFA5 reads 0xA5, a change of bit 7 alone counts in
-       TX_GENERATION, and a register file that counts only [3:0] fails
+       TX_GENERATION, and a register file that counts only [3:0] fails.
+       Top-level ``cross_mixed``: the basis, partner and both shift fields
+       of every record equal to the model, with a partner bit set on an
+       IM5 branch, and MAP_SELECTION of every held set

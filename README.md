@@ -57,7 +57,7 @@ Runs outside CI:
 | `make pnr-seeds` | seeds 1 to 4 side by side, with a table of every seed against the release rule (`flow/seeds_report.py`) |
 | `make pack-bit` | the bitstream of the routed committed seed |
 | `make crossings` | the crossing structure check on the full-size netlist |
-| `make fullsim` | full-size snapshot in Verilator against `tests/cases/full_basic` |
+| `make fullsim` | full-size snapshots in Verilator against `tests/cases/full_basic` and `tests/cases/full_cross` (cross terms selected), side by side, each with its snapshot rate against 120 a second |
 | `make resume` | six full-size resume cases after a link clock returns, four at a time |
 | `make coverage` | line coverage of `rtl/` by the top-level testbench, reduced size, against the 90% target |
 | `make netlist-smoke` | the reduced-size netlist from `flow/synth.ys` in place of the RTL, `basic` and `spoiled_model` scenarios |

@@ -1,8 +1,10 @@
 # Top-level testbench
 
 The testbench drives the card (`pim_top`) only through its pins and judges it
-by what the host port and the PHY management pins show, with one assertion
-inside the map store as the only look into the design. Two link drivers send
+by what the host port and the PHY management pins show. The only looks into
+the design are one assertion inside the map store, the probes of the resume
+cases and the probe that times the BASIS_SELECT writes of
+`cross_select_race`. Two link drivers send
 the case's TX and RX slots bit by bit on their own forwarded clocks, an RGMII
 PHY model carries UDP register requests, ARP requests and pings to the card
 and takes its responses and report datagrams, and a Clause 22 PHY model
@@ -18,7 +20,7 @@ have 24 lags.
     bash tests/tb/run.sh                       # CI set, Verilator, short build
     bash tests/tb/run.sh --scenario basic      # one scenario (names can be comma-separated)
     bash tests/tb/run.sh --long                # longer variants, 10 ms clock losses
-    bash tests/tb/run.sh --full                # full-size build against tests/cases/full_basic
+    bash tests/tb/run.sh --full --jobs 4       # full-size build, basic against full_basic and full_cross
     bash tests/tb/run.sh --resume --jobs 4     # six full-size resume cases, four at a time
     bash tests/tb/run.sh --icarus --scenario basic   # the testbench in Icarus
     bash tests/tb/run.sh --netlist build/netlist/pim_top_netlist.v --scenario basic,spoiled_model
@@ -78,6 +80,31 @@ at 41.33 samples and on map 24 at 52.58 samples, so its two detections lie at
 at two other offset pairs for `back_to_back_meta`, and both `short_basic`
 images at start offset 200, which covers the leading RX pulse of
 `pulse_offset_lead`.
+
+The cases of the cross-term scenarios are committed and were written by
+`python3 tests/tb/make_cross_cases.py`. They share the link data of one
+scene (seed 204, NORM_SHIFT 0x0101, so every branch and its neighbours have
+different shifts) and differ only in BASIS_SELECT and PEAK_THRESHOLD, all
+at the map shift of `short_cross`. Before every build `run.sh` runs the
+script with `--check`, which writes nothing and stops the run if a
+committed case no longer equals the model.
+
+| Case | BASIS_SELECT | Cross terms (branch with partner) | Detections at 640, at 16 |
+|---|---|---|---|
+| `short_cross` | 0x39 | 0 with 3, 3 with 0, the wrap both ways; IM5 on 1 and 2, bit 5 set on the IM5 branch 1 | 3 (2 cross terms, 1 IM5), 126 |
+| `short_cross_c6` | 0xC6 | 1 with 2, 2 with 1; IM5 on 0 and 3, bit 7 set on the IM5 branch 3 | 2, 127 |
+| `short_cross_im5` | 0x00 | none | 1, 128 |
+| `short_cross_f0` | 0xF0 | none, every partner bit set | 1, 128 |
+
+The scene plants five sources: the cross terms of branch 0 with partner 3
+and of branch 3 with partner 0 (selected by 0x39), of branch 1 with partner
+2 and of branch 2 with partner 1 (selected by 0xC6), and an IM5 of branch 1,
+each on its own RX branch but the last. `*_threshold16` are the same cases
+at PEAK_THRESHOLD 16, where nearly every map gives four records, so every
+basis, partner and shift field of every map is compared. The full-size
+case `tests/cases/full_cross` (BASIS_SELECT 0x4E: branch 1 with partner 2,
+2 with 1, 3 with 0, IM5 on 0) is written with `full_basic` by
+`python3 model/write_vectors.py --only full`.
 
 `make_cases.py` also checks that the basis window of either image does not
 depend on the image of the slot before it, which holds because the start
@@ -261,6 +288,9 @@ the writes that change a value.
 | `pulse_offset_lead`, `pulse_offset_lag` | RX pulse 2.33 us ahead of or behind the TX pulse, which is 119 us at the full size less the 116.7 us by which the half slot is shorter; both slot images at start offset 200 (`short_lead`, `short_lead_alternate`) | four held sets equal the model of one image each, no discard after the first set, links up and no word errors |
 | `pulse_offset_late` | RX pulse 11.33 us behind the TX pulse (128 us at the full size), start offset 64 | the RX engine takes the previous slot's pulse, whose window has opened, so over 250 us no snapshot is accepted or correlated, DISCARDS rises by at least 5, no map set is readable, and the links stay up with no word errors |
 | `tx_tail_error` | a bad TX frame word in 5 consecutive slots 3, then 20 and then 61 basis samples after the last TX window sample | word errors rise by exactly 5 each time; at 3 and 20 no snapshot is accepted and DISCARDS rises; at 61 snapshots are accepted and DISCARDS stays; the next set equals the model |
+| `cross_mixed` | `short_cross` (0x39) brought up, two map sets of the running stream, then arming stopped and one snapshot at a time under 0x39 and 0xC6, each at PEAK_THRESHOLD 640 and 16 | every held set equals the model and MAP_SELECTION gives its BASIS_SELECT and shifts; every datagram holds detections of the selection of its own generation; the four single reports are whole and equal the model's records in all 190 bits, basis, partner and both shifts included |
+| `cross_select_race` | at PEAK_THRESHOLD 16, six single snapshots, each with a BASIS_SELECT write (0x39, 0x00, 0x39, 0xC6, 0xF0, 0xC6, 0x39) sent 0, 6 or 10 us after the correlator takes the snapshot, or 150 or 400 us after, while the peak unit searches it; then one more snapshot | each write lands where its round aims it, on that snapshot (probe); the snapshot's held set, MAP_SELECTION, report generation and whole report equal the model of the selection it was captured with, the one before the write; the next snapshot carries the new one |
+| `cross_tx_reset` | `short_cross` in running traffic: a TX soft reset at a random time, one in the TX window, one during which BASIS_SELECT changes to 0xC6, and a 40 us TX clock stop during which it changes back to 0x39; then one snapshot at PEAK_THRESHOLD 16 | the TX aligned or clock-present bit drops, the access sent behind each release write answers, one clock loss is counted, the links return, the third set after each event equals the model of the selection the register holds, every datagram holds detections of its own generation's selection, and the last report is whole and equals the model |
 | `map_swap` | with map hold clear, reads of MAP_STATUS, the 48 words of maps 0 and 1 and MAP_STATUS again, until two reads have returned words of two snapshots and two have seen no swap (40 reads at most), then three such reads under map hold with 10 us between the maps | every word equals that of one image; when the words change image, MAP_STATUS [31:16] has moved at least once for each change; under hold MAP_STATUS stays, the words come from one image and CORRELATED rises during the read |
 
 At the short size the peak unit needs about 0.6 ms for a snapshot, while
@@ -624,9 +654,25 @@ are stated here so that they can be checked against the design.
   is never reached. Every race case has a start offset of 64 or more, so
   at least 64 basis samples pass between an update and the first window
   sample. The capture unit testbench drives that guard directly.
-- Reports are checked against the model at two settings only: those of
-  `short_basic` (INTERNAL_DELAY 0, lag offset 0) in `report`, and those of
-  `short_calibrated` in `calibrated`, each at PEAK_THRESHOLD 640 and 16.
+- Reports are checked against the model at the settings of `short_basic`
+  (INTERNAL_DELAY 0, lag offset 0) in `report`, of `short_calibrated` in
+  `calibrated`, and of the four `short_cross` selections in the cross-term
+  scenarios, each at PEAK_THRESHOLD 640 and 16. The full-size runs compare
+  maps only, so no cross-term record is checked at the full size.
+- `cross_select_race` times its writes from `u_correlator.take` and reads
+  where each landed from `settings.basis_select`, `u_correlator.running`,
+  `u_correlator.meta_work`, `u_peak.work_active` and `u_peak.work`, so the
+  cross-term scenarios are left out of the netlist build. The peak unit
+  takes a snapshot's selection when stream 0 is correlated, about 3 us
+  after the take at the short size, so a peak unit that read the live
+  register there would be seen only by the two writes sent at once after
+  the take. At the full size stream 0 takes about 1 ms, and no full-size
+  run writes BASIS_SELECT during traffic.
+- `cross_tx_reset` judges the third map set after each reset and every
+  datagram by its own generation. The snapshot that a reset cuts is not
+  followed on its own, and a BASIS_SELECT change just ahead of a window is
+  left to the generator settings-guard test, since the TX domain applies
+  settings only while its capture engine is idle.
 - The PHY management model cannot see the card drive the level that the
   model itself puts on the line, because the simulator resolves the pin as
   a wired OR. Its setup and hold checks were not shown failing in the
