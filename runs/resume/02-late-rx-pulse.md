@@ -114,19 +114,28 @@ less than about 0.07 us.
 
 ## Checks seen to fail
 
-These were run with the same binary, started by hand with the options of
-`run.sh` and the change in the first column.
+The first three were run with the same binary, started by hand with the
+options of `run.sh` and the change in the first column. The last two ran
+in a copy of the tree with TOKEN_LATENCY of `capture_rx` set to 0, so that
+the card accepts 38 samples more than it should, built by the same command
+(`run.sh --resume --scenario resume_rx_100us_refuse`).
 
 | Input | Checks that failed |
 |---|---|
 | refuse case with START_OFFSET 1,005 (sum 1,760, inside the limit) | `the card did not refuse two tokens within 2 ms of the return`, `SNAPSHOTS went from 1 to 2 with the setting over the limit`, and a map set with no case |
 | requalify case with the clock running 15 us | `the RX clock was declared present or its domain released after running 15.0 us`, `RX clock losses went from 0 to 2`, `the RX clock did not return at the worst phase` |
 | RX case with the RX pulse 127.5 us late, past the rule's edge | `RX token with S + L 5621 accepted 3917.0 samples past the limit`, `RX window taken on RX slot 7 for the TX window of slot 8`, `the bank that became full holds TX slot 8 and RX slot 7` |
+| TOKEN_LATENCY 0, `resume_rx_100us_refuse` unchanged | `the card did not refuse two tokens within 2 ms of the return`, `SNAPSHOTS went from 1 to 2 with the setting over the limit`, `no case for start offset 1011` |
+| TOKEN_LATENCY 0, the same case with START_OFFSET 1,020 (9 samples past the limit) | `RX token with S + L 1775 accepted 9.0 samples past the limit`, and the three above |
 
 The last input also shows that the maps alone cannot tell slots apart. The
 card took the previous slot's RX pulse, both map sets equal the model
 because every slot carries the same image, and the bank was full 817.6 us
 after the return.
+
+The new monitors of the scenario are compiled into every build, so the CI
+set of the top-level testbench was run again on commit 9b54a49
+(`bash tests/tb/run.sh`, reduced size): 22 of 22 scenarios passed.
 
 ## Not run or not checked
 
@@ -139,8 +148,7 @@ after the return.
 - The check that the whole table bounds a case with both banks in use
   starts at the bank release. The correlator's wait itself is not part of
   the resume and was not bounded.
-- No planted fault in the RTL of the refusal was run. The check of tokens
-  against the limit was seen to fail only through the wrong-slot input
-  above.
+- The planted fault above is the only one run on the refusal. It is not
+  in `flow/mutants.tsv`, so CI does not run it.
 - Report datagrams were not checked (REPORT_PORT stays 0), as in run 01.
 - Soft resets during an outage and outages of other lengths were not run.
