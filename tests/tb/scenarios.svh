@@ -44,6 +44,12 @@
       load_case_list(race_list, main_case, loaded);
       if (!loaded) return;
     end
+`ifndef PIM_TB_NETLIST
+    if ($test$plusargs("cross_list=")) begin
+      load_cross_cases(loaded);
+      if (!loaded) return;
+    end
+`endif
     ok = 1;
   endtask
 

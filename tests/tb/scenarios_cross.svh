@@ -21,16 +21,15 @@
     probe_started = 1;
   end
 
-  // Load the other selections of the main case's link data
+  // Load the other selections of the main case's link data, before any expected record is spoiled
+  bit cross_loaded = 0;
+
   task automatic load_cross_cases(output bit ok);
     string list, line;
     int    fd;
     bit    loaded;
     ok = 0;
-    if (!$value$plusargs("cross_list=%s", list)) begin
-      fail("the cross-term scenarios need +cross_list");
-      return;
-    end
+    void'($value$plusargs("cross_list=%s", list));
     fd = $fopen(list, "r");
     if (fd == 0) begin
       fail($sformatf("cannot open %s", list));
@@ -56,6 +55,7 @@
       end
     end
     $fclose(fd);
+    cross_loaded = 1;
     ok = 1;
   endtask
 
@@ -292,8 +292,10 @@
     logic [31:0] value;
     logic [31:0] selections [2];
     logic [31:0] thresholds [2];
-    load_cross_cases(ok);
-    if (!ok) return;
+    if (!cross_loaded) begin
+      fail($sformatf("%s needs the cross-term cases of +cross_list", scenario));
+      return;
+    end
     selections = '{case_basis[0], 32'hC6};
     thresholds = '{case_threshold[0], 32'd16};
     for (int k = 0; k < two; k++)
@@ -353,8 +355,10 @@
     bit          in_correlation [SELECT_ROUNDS] = '{1, 1, 0, 1, 0, 1};
     int          correlating = 0, searching = 0;
     string       what, unit;
-    load_cross_cases(ok);
-    if (!ok) return;
+    if (!cross_loaded) begin
+      fail($sformatf("%s needs the cross-term cases of +cross_list", scenario));
+      return;
+    end
     for (int k = 0; k <= SELECT_ROUNDS; k++)
       if (selection_case(order[k], 32'd16) < 0) begin
         fail($sformatf("cross_select_race needs BASIS_SELECT %h at threshold 16", order[k]));
@@ -428,8 +432,10 @@
     longint      slot;
     int          report;
     string       what;
-    load_cross_cases(ok);
-    if (!ok) return;
+    if (!cross_loaded) begin
+      fail($sformatf("%s needs the cross-term cases of +cross_list", scenario));
+      return;
+    end
     other = 32'hC6;
     if (selection_case(other, case_threshold[0]) < 0 || selection_case(case_basis[0], 32'd16) < 0) begin
       fail("cross_tx_reset needs BASIS_SELECT C6 at the main threshold and the main case at threshold 16");
