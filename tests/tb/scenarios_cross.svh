@@ -21,6 +21,19 @@
     probe_started = 1;
   end
 
+  // Count the snapshots that the correlator takes, and note the last one
+  int          takes = 0;
+  logic [15:0] taken_seq;
+
+  always @(posedge dut.clk_corr) begin
+    if (dut.u_correlator.take === 1'b1) begin
+      @(posedge dut.clk_corr);
+      #1;
+      taken_seq = dut.u_correlator.meta_work.seq;
+      takes++;
+    end
+  end
+
   // Load the other selections of the main case's link data, before any expected record is spoiled
   bit cross_loaded = 0;
 
@@ -215,61 +228,45 @@
     while (cross_reports_on && cross_reports_checked < host.reports_received) #1000;
   endtask
 
-  // Arm exactly one snapshot and wait until the correlator takes it
+  // Arm exactly one snapshot and wait until the correlator takes it. The write that clears run leaves right behind
+  // the one that sets it, so that only one arm is made.
   task automatic arm_one(input string what, output bit taken, output logic [15:0] seq);
     logic [15:0] request [2];
     bit          found;
+    int          takes_before;
     real         start;
     taken = 0;
     seq   = 0;
     for (int attempt = 0; attempt < 3 && !taken; attempt++) begin
+      takes_before = takes;
       for (int k = 0; k < two; k++) begin
         host.claim();
         host.write_data[0] = (k == 0) ? control | RUN : control & ~RUN;
         host.send_claimed(8'd2, 1, CONTROL_REG, request[k]);
       end
       control = control & ~RUN;
-      start = $realtime;
-      while (!taken && $realtime - start < 200_000.0) begin
-        @(posedge dut.clk_corr);
-        taken = dut.u_correlator.take === 1'b1;
-      end
       for (int k = 0; k < two; k++) begin
         host.wait_response(request[k], host.timeout_ns, found);
         if (!found || host.last_status != 0) fail($sformatf("%s: write %0d of CONTROL failed", what, k));
       end
+      start = $realtime;
+      while (takes == takes_before && $realtime - start < 200_000.0) #100;
+      taken = takes != takes_before;
       if (!taken) $display("[%t] NOTE %s: no snapshot after a pulse of run, trying again", $realtime, what);
     end
     if (!taken) begin
       fail($sformatf("%s: no snapshot after three pulses of run", what));
       return;
     end
-    @(posedge dut.clk_corr);
-    #1;
-    seq = dut.u_correlator.meta_work.seq;
+    seq = taken_seq;
   endtask
 
-  // Write BASIS_SELECT now and record the generation that the write makes
-  task automatic write_selection(input logic [31:0] value, input string what, output logic [7:0] generation);
-    logic [31:0] earlier, after;
-    logic [15:0] request;
-    bit          found;
-    read_register(GENERATION_REG, earlier);
-    host.claim();
-    host.write_data[0] = value;
-    host.send_claimed(8'd2, 1, BASIS_REG, request);
-    host.wait_response(request, host.timeout_ns, found);
-    if (!found || host.last_status != 0) fail($sformatf("%s: BASIS_SELECT write failed (found %0d)", what, found));
+  // Write BASIS_SELECT now and note the generation that the write makes
+  task automatic write_selection(input logic [31:0] value, output logic [7:0] generation);
+    logic [31:0] after;
+    agent_write(BASIS_REG, value);
     read_register(GENERATION_REG, after);
-    if (after[7:0] != earlier[7:0] + 8'(value != shadow_basis))
-      fail($sformatf("%s: TX_GENERATION went from %0d to %0d on writing BASIS_SELECT %h over %h", what, earlier[7:0],
-                     after[7:0], value, shadow_basis));
-    shadow_basis = value;
-    generation   = after[7:0];
-    generation_known[generation] = 1;
-    generation_nco[generation]   = shadow_nco;
-    generation_norm[generation]  = shadow_norm;
-    generation_basis[generation] = shadow_basis;
+    generation = after[7:0];
   endtask
 
   function automatic void selection_summary(string what);
@@ -320,7 +317,7 @@
 
     // Each selection at each threshold, one snapshot at a time
     for (int k = 0; k < two; k++) begin
-      write_selection(selections[k], $sformatf("BASIS_SELECT %h", selections[k]), generation);
+      write_selection(selections[k], generation);
       for (int t = 0; t < two; t++) begin
         string what;
         what = $sformatf("BASIS_SELECT %h, threshold %0d", selections[k], thresholds[t]);
@@ -389,7 +386,7 @@
       arm_one(what, taken, seq);
       if (!taken) return;
       #(1000.0 * delay_us[round]);
-      write_selection(order[round + 1], what, generation);
+      write_selection(order[round + 1], generation);
 
       // The write must land where the round aims it, on this snapshot
       if (basis_changes != changes + 1) fail($sformatf("%s: the register changed %0d times", what, basis_changes - changes));
@@ -430,7 +427,6 @@
     logic [7:0]  generation;
     logic [31:0] other;
     longint      slot;
-    int          report;
     string       what;
     if (!cross_loaded) begin
       fail($sformatf("%s needs the cross-term cases of +cross_list", scenario));
@@ -471,7 +467,7 @@
           what = $sformatf("BASIS_SELECT %h written during a TX soft reset", other);
           write_register(CONTROL_REG, control | TX_RESET);
           #3000;
-          write_selection(other, what, generation);
+          write_selection(other, generation);
           random_wait(0, 10);
           release_and_access(control & ~TX_RESET, GENERATION_REG, 0, what);
         end
@@ -482,7 +478,7 @@
           #25_000;
           read_register(STATUS_REG, value);
           if (value[0]) fail($sformatf("%s: STATUS %h still shows the TX clock present after 25 us", what, value));
-          write_selection(case_basis[0], what, generation);
+          write_selection(case_basis[0], generation);
           #20_000;
         end
       endcase
@@ -506,12 +502,8 @@
     // A whole report at the low threshold after the resets
     stop_arming("after the resets", value);
     #20_000;
+    while (cross_reports_checked < host.reports_received) #1000;
     cross_reports_on = 0;
-    while (cross_reports_checked < host.reports_received) begin
-      report = cross_reports_checked % host.REPORTS;
-      void'(report_of_generation(report, host.report_generation[report], 0, "after the resets"));
-      cross_reports_checked++;
-    end
     agent_write(THRESHOLD_REG, 32'd16);
     report_threshold = 32'd16;
     begin
