@@ -185,7 +185,7 @@
   endtask
 
   // The next map set that completes after CORRELATED reaches a count, with MAP_SELECTION
-  task automatic check_next_selection(input logic [31:0] target, input string what, output bit matched);
+  task automatic next_selection_body(input logic [31:0] target, input string what, output bit matched);
     logic [31:0] count;
     matched = 0;
     wait_correlated(target, what, count);
@@ -194,7 +194,7 @@
   endtask
 
   // The held set of the snapshot just correlated and its whole report, both against one selection
-  task automatic check_snapshot(input logic [15:0] seq, input logic [7:0] generation, input string what);
+  task automatic snapshot_body(input logic [15:0] seq, input logic [7:0] generation, input string what);
     int  slot, c, errors;
     bit  matched;
     real start;
@@ -230,7 +230,7 @@
 
   // Arm exactly one snapshot and wait until the correlator takes it. The write that clears run leaves right behind
   // the one that sets it, so that only one arm is made.
-  task automatic arm_one(input string what, output bit taken, output logic [15:0] seq);
+  task automatic arm_body(input string what, output bit taken, output logic [15:0] seq);
     logic [15:0] request [2];
     bit          found;
     int          takes_before;
@@ -269,6 +269,64 @@
     generation = after[7:0];
   endtask
 
+  // Run the longer steps of the cross-term scenarios in one process. Verilator inlines a task at every call site,
+  // and each of these holds a whole map set read.
+  typedef enum {CROSS_BRING_UP, CROSS_NEXT_SET, CROSS_SNAPSHOT, CROSS_ARM} cross_job_t;
+
+  cross_job_t  cross_job;
+  bit          cross_go   = 0;
+  bit          cross_done = 0;
+  logic [31:0] cross_target;
+  logic [15:0] cross_seq;
+  logic [7:0]  cross_generation;
+  string       cross_what;
+  bit          cross_ok;
+
+  initial forever begin
+    wait (cross_go);
+    cross_go = 0;
+    case (cross_job)
+      CROSS_BRING_UP: bring_up(cross_ok);
+      CROSS_NEXT_SET: next_selection_body(cross_target, cross_what, cross_ok);
+      CROSS_SNAPSHOT: snapshot_body(cross_seq, cross_generation, cross_what);
+      default:        arm_body(cross_what, cross_ok, cross_seq);
+    endcase
+    cross_done = 1;
+  end
+
+  task automatic cross_service(input cross_job_t job);
+    cross_job = job;
+    cross_go  = 1;
+    wait (cross_done);
+    cross_done = 0;
+  endtask
+
+  task automatic cross_bring_up(output bit ok);
+    cross_service(CROSS_BRING_UP);
+    ok = cross_ok;
+  endtask
+
+  task automatic check_next_selection(input logic [31:0] target, input string what, output bit matched);
+    cross_target = target;
+    cross_what   = what;
+    cross_service(CROSS_NEXT_SET);
+    matched = cross_ok;
+  endtask
+
+  task automatic check_snapshot(input logic [15:0] seq, input logic [7:0] generation, input string what);
+    cross_seq        = seq;
+    cross_generation = generation;
+    cross_what       = what;
+    cross_service(CROSS_SNAPSHOT);
+  endtask
+
+  task automatic arm_one(input string what, output bit taken, output logic [15:0] seq);
+    cross_what = what;
+    cross_service(CROSS_ARM);
+    taken = cross_ok;
+    seq   = cross_seq;
+  endtask
+
   function automatic void selection_summary(string what);
     string partners;
     partners = "";
@@ -301,7 +359,7 @@
           fail($sformatf("cross_mixed needs BASIS_SELECT %h at threshold %0d", selections[k], thresholds[t]));
           return;
         end
-    bring_up(ok);
+    cross_bring_up(ok);
     if (!ok) return;
     for (int b = 0; b < 4; b++) for (int n = 0; n < 4; n++) partners_seen[b][n] = 0;
     open_reports(thresholds[0]);
@@ -367,7 +425,7 @@
     end
     live = $test$plusargs("race_expect_live");
     if (live) $display("[%t] NOTE each snapshot is checked against the selection written during it", $realtime);
-    bring_up(ok);
+    cross_bring_up(ok);
     if (!ok) return;
     for (int b = 0; b < 4; b++) for (int n = 0; n < 4; n++) partners_seen[b][n] = 0;
     open_reports(32'd16);
@@ -437,7 +495,7 @@
       fail("cross_tx_reset needs BASIS_SELECT C6 at the main threshold and the main case at threshold 16");
       return;
     end
-    bring_up(ok);
+    cross_bring_up(ok);
     if (!ok) return;
     for (int b = 0; b < 4; b++) for (int n = 0; n < 4; n++) partners_seen[b][n] = 0;
     open_reports(case_threshold[0]);
