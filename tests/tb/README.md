@@ -592,6 +592,76 @@ Without the force the peak unit was still working on an older set when a
 newer one started to write its bank up to 51 times a scenario (51 in
 `pulse_errors`, 48 in `config_race`), and no read was stale.
 
+### Cross-term scenarios
+
+`bash tests/tb/run.sh` (seed 1, 2 build jobs) on the tree of commit
+4f8e277 passed all 25 scenarios in 504 s, of which the build took
+296 s. The three new scenarios ran on seed 1 only.
+
+| Scenario | Simulated | Wall time | Checked |
+|---|---|---|---|
+| `cross_mixed` | 4,531.6 us | 47 s | 6 held sets and MAP_SELECTION, 14 datagrams by their own generation, 4 whole reports (3, 126, 2 and 127 records) |
+| `cross_select_race` | 6,120.2 us | 62 s | 7 single snapshots, 4 writes landing in a correlation and 2 in a peak search, 7 whole reports of 126 to 128 records |
+| `cross_tx_reset` | 2,673.3 us | 29 s | 4 TX resets, 41 datagrams by their own generation, the third set after each reset and a whole report of 126 records |
+
+Over the whole reports the records compared in all 190 bits were:
+
+| Scenario | IM3 | IM5 | Cross term | Cross terms by branch and partner |
+|---|---|---|---|---|
+| `cross_mixed` | 128 | 65 | 65 | 0-3 15, 1-2 17, 2-1 16, 3-0 17 |
+| `cross_select_race` | 448 | 288 | 152 | 0-3 42, 1-2 32, 2-1 30, 3-0 48 |
+| `cross_tx_reset` | 64 | 32 | 30 | 0-3 14, 3-0 16 |
+
+In `cross_select_race` the probe found every write where its round aims
+it. A short snapshot takes the correlator 32 passes of 69 clk_corr cycles,
+about 25 us.
+
+Each scenario was seen to fail on a bad input with the binary of that run:
+
+| Run | Result |
+|---|---|
+| `cross_mixed` with `+spoil_detection=0 +spoil_bit=188` (top bit of the basis field of the first expected record of every case) | FAIL, 11 errors: every datagram and whole report that holds a spoiled record differs there (card basis 2, model 3, or 0 against 1 at the low threshold) |
+| `cross_select_race` with `+race_expect_live` (each snapshot checked against the selection written during it) | FAIL, 24 errors: every round's set reports the generation before the write, differs from the model of the new selection in 192 or 384 of 768 words, and its report differs from the new selection's records |
+| `cross_tx_reset` with `+spoil_detection=0 +spoil_bit=186` (low bit of the partner field) | FAIL, 3 errors: the first datagram and the last whole report differ at record 0, and no cross-term record is counted as checked |
+
+A copy of the tree of commit 696cfe3 with a planted fault, the peak unit's
+selection taken from the live BASIS_SELECT register in `pim_top.sv` in
+place of the snapshot's (`.selection({settings.basis_select,
+stream_done_meta[59:48]})`), failed `cross_select_race` with 4 errors and
+passed `cross_mixed`:
+
+    ERROR round 0, BASIS_SELECT 00000039 to 00000000 0 us after the take: report of snapshot 2 (generation 3, BASIS_SELECT 00000039) differs from the detections of .../short_cross_threshold16
+        first difference at record 16: card 1080400010c600013fb5000b2022d4001ae3dc5f407bfbce, model 2c80400010c600013fb5000b2022d4001ae3dc5f407bfbce
+
+Only rounds 0 and 3 failed, the two writes sent at once after the take. The
+peak unit takes a snapshot's selection when stream 0 is correlated, so a
+later write does not reach it even through the planted fault. `cross_mixed`
+writes BASIS_SELECT only between snapshots and cannot see this fault.
+
+The rate check of the full-size runs failed as it must with
+`+minimum_rate=130` (`127.1 snapshots a second, below 130`, see
+`runs/fullsim/03-cross-term.md`).
+
+The new scenarios lengthen the CI stage. Their Verilator tasks first
+inlined a whole map set read at every call site and made the largest
+generated file 15.2 MB against 12.7 MB, and the build took 477 s against
+301 s for the tree before them, both built side by side. The map set
+checks, single snapshots and bring-up now run in one process, and the
+largest file is 12.7 MB again.
+
+| Tree | Build | Scenarios | Whole run |
+|---|---|---|---|
+| before the cross-term scenarios (28c9d24), 22 scenarios | 301 s, 302 s | 130 s, 124 s | 431 s, 426 s |
+| first form (0cd359d), 25 scenarios | 477 s | 198 s | 675 s |
+| this form (4f8e277), 25 scenarios | 296 s | 208 s | 504 s |
+
+Each run of a new tree was built side by side with a run of the old one
+(the first and second figures of the first row), with other users' runs
+on the machine. All were `bash tests/tb/run.sh`, 2 build jobs and two
+scenarios at a time. CI starts the stage with `--jobs 4`, which was not
+timed. The scenarios add about 80 s to the stage and the build is
+unchanged.
+
 ## Reading of the contract
 
 The testbench relies on these readings of the interface document, which
