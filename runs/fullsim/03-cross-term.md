@@ -19,7 +19,9 @@ complete before its wait began.
 
 The run was `make fullsim` (`bash tests/tb/run.sh --full --jobs 4`) on the
 tree of commit 41fafb8, seed 1, with no other run of this work on the
-machine during the build.
+machine during the build. Later commits change only the short-size
+cross-term scenarios, which the full-size runs do not use, and the
+full-size runs were not repeated on them.
 
     [11927500.0 ns] first map set: map set 0 (start 64, lag 100, generation 3) matches .../tests/cases/full_cross
     [19794400.0 ns] second map set: map set 1 (start 64, lag 100, generation 3) matches .../tests/cases/full_cross
