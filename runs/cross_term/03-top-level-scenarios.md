@@ -23,9 +23,12 @@ changed, and no RTL fault was found.
     cross_select_race: records of whole reports, 448 IM3, 288 IM5, 152 cross term; cross records by branch-partner 0-3:42 1-2:32 2-1:30 3-0:48
 
 Each scenario failed on a spoiled input with the same binary (11, 24 and 3
-errors), and a copy with the peak unit's selection taken from the live
-register failed `cross_select_race` in the two rounds whose write lands
-before the peak unit takes the snapshot. The details are in
+errors), and a copy of 4f8e277 with the peak unit's selection taken from
+the live register failed `cross_select_race` (4 errors) in the two rounds
+whose write lands before the peak unit takes the snapshot's selection:
+
+    ERROR round 0, BASIS_SELECT 00000039 to 00000000 0 us after the take: report of snapshot 2 (generation 3, BASIS_SELECT 00000039) differs from the detections of .../short_cross_threshold16
+    ERROR round 3, BASIS_SELECT 000000c6 to 000000f0 0 us after the take: report of snapshot 5 (generation 6, BASIS_SELECT 000000c6) differs from the detections of .../short_cross_c6_threshold16 The details are in
 `tests/tb/README.md`, section Results.
 
 ## Wall time of the CI stage

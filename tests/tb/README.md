@@ -624,11 +624,11 @@ Each scenario was seen to fail on a bad input with the binary of that run:
 | `cross_select_race` with `+race_expect_live` (each snapshot checked against the selection written during it) | FAIL, 24 errors: every round's set reports the generation before the write, differs from the model of the new selection in 192 or 384 of 768 words, and its report differs from the new selection's records |
 | `cross_tx_reset` with `+spoil_detection=0 +spoil_bit=186` (low bit of the partner field) | FAIL, 3 errors: the first datagram and the last whole report differ at record 0, and no cross-term record is counted as checked |
 
-A copy of the tree of commit 696cfe3 with a planted fault, the peak unit's
-selection taken from the live BASIS_SELECT register in `pim_top.sv` in
-place of the snapshot's (`.selection({settings.basis_select,
-stream_done_meta[59:48]})`), failed `cross_select_race` with 4 errors and
-passed `cross_mixed`:
+Copies of the trees of commits 696cfe3 and 4f8e277 with a planted fault,
+the peak unit's selection taken from the live BASIS_SELECT register in
+`pim_top.sv` in place of the snapshot's (`.selection({settings.basis_select,
+stream_done_meta[59:48]})`), failed `cross_select_race` with 4 errors each.
+The first copy also ran `cross_mixed`, which passed:
 
     ERROR round 0, BASIS_SELECT 00000039 to 00000000 0 us after the take: report of snapshot 2 (generation 3, BASIS_SELECT 00000039) differs from the detections of .../short_cross_threshold16
         first difference at record 16: card 1080400010c600013fb5000b2022d4001ae3dc5f407bfbce, model 2c80400010c600013fb5000b2022d4001ae3dc5f407bfbce
