@@ -19,9 +19,10 @@ complete before its wait began.
 
 The run was `make fullsim` (`bash tests/tb/run.sh --full --jobs 4`) on the
 tree of commit 41fafb8, seed 1, with no other run of this work on the
-machine during the build. Later commits change only the short-size
-cross-term scenarios, which the full-size runs do not use, and the
-full-size runs were not repeated on them.
+machine during the build. `make fullsim` was repeated on commit 808cbe4,
+whose later changes touch only the short-size cross-term scenarios, and
+gave the same map sets, times and rates (second column of each pair
+below).
 
     [11927500.0 ns] first map set: map set 0 (start 64, lag 100, generation 3) matches .../tests/cases/full_cross
     [19794400.0 ns] second map set: map set 1 (start 64, lag 100, generation 3) matches .../tests/cases/full_cross
@@ -36,9 +37,10 @@ full-size runs were not repeated on them.
 | Time between the two map sets | 7,867.1 us | 7,867.2 us |
 | Snapshot rate | 127.1 a second, against 120 | 127.1 a second, against 120 |
 | Simulated time | 19,802.2 us | 19,801.9 us |
-| Wall time of the simulation | 181 s | 190 s |
+| Wall time of the simulation (41fafb8, 808cbe4) | 181 s, 176 s | 190 s, 167 s |
 
-The build took 551 s and the whole command 743 s. The interval matches the
+The build took 551 s and 303 s, and the whole command 743 s and 481 s, on
+a machine shared with other users' runs. The interval matches the
 7,867.3 us of the release record, so selecting the cross term leaves the
 rate unchanged, as it should, since the correlator's schedule does not
 depend on the basis.
