@@ -45,8 +45,8 @@ between two clocks ends in a listed crossing structure
 (`flow/crossing_check.py`) and that every EBR and multiplier mode has a test
 of its simulation model. It ends with a line `N passed, N failed`. The
 machine needs Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator,
-Icarus and Python 3 with numpy and pytest; `.ci/run` and `make release` install the Python
-packages.
+Icarus and Python 3 with numpy and pytest; `.ci/run` and `make release`
+install the Python packages.
 
 Runs outside CI:
 
@@ -58,7 +58,7 @@ Runs outside CI:
 | `make pack-bit` | the bitstream of the routed committed seed |
 | `make crossings` | the crossing structure check on the full-size netlist |
 | `make fullsim` | full-size snapshots in Verilator against `tests/cases/full_basic` and `tests/cases/full_cross` (cross terms selected), side by side, each with its snapshot rate against 120 a second |
-| `make resume` | six full-size resume cases after a link clock returns, four at a time |
+| `make resume` | twelve full-size resume cases after a link clock returns, late and early RX pulses and a refused setting among them, four at a time |
 | `make coverage` | line coverage of `rtl/` by the top-level testbench, reduced size, against the 90% target |
 | `make netlist-smoke` | the reduced-size netlist from `flow/synth.ys` in place of the RTL, `basic` and `spoiled_model` scenarios |
 | `make netlist-smoke-full` | the full-size netlist that is placed and routed, to its first map set against `tests/cases/full_basic` |
@@ -111,15 +111,15 @@ and change no RTL, constraint or flow setting of the image.
 |---|---|---|---|
 | Timing, four seeds (release rule: the committed seed and one other) | every clock met, hold included, on seeds 1 (committed), 2, 3 and 4, every crossing path below its bound; clk_host by 0.6% on seed 1 | 452a013 | `runs/release/02-release-1.1.md` |
 | Bitstream of seed 1 | packs (`ecppack --compress`, 1,572,134 bytes, not committed) | 452a013 | `runs/release/02-release-1.1.md` |
-| Full-size snapshot in Verilator, `full_basic` (no cross term) | both map sets equal to the model, 7,867.3 us between map sets (127.1 snapshots a second against 120) | 452a013 | `runs/release/02-release-1.1.md` |
-| Resume after a link clock returns, full size | 6 of 6 cases of release 1.0 (TX, RX, both; 100 us and 10 ms) with the first bank full 742.9 to 743.8 us after the first returning edge against 1 ms | 452a013 | `runs/release/02-release-1.1.md` |
+| Full-size snapshots in Verilator, `full_basic` and `full_cross` (BASIS_SELECT 0x4E: cross terms on three branches, both partner choices and the wrap) | every map set of both equal to the model, 7,867.1 and 7,867.2 us between map sets (127.1 snapshots a second against 120); `full_basic` gave 7,867.3 us in the release run | 808cbe4 | `runs/fullsim/03-cross-term.md` |
+| Resume after a link clock returns, full size | 12 of 12 cases with the first bank full 742.9 to 993.4 us after the first returning edge against 1 ms: TX, RX and both clocks after 100 us and 10 ms, the RX pulse 125.5 us late and 123.3 us early, a clock that stops again in qualification, an outage with both banks in use, and a setting that the card refuses until a legal one is written (full 729.7 us after that write); the same figures again on 779984a | 3dd21f3 | `runs/resume/02-late-rx-pulse.md` |
 | Accuracy at 20 dB post-integration PIM-to-noise | 295 of 300 delays within 0.1 sample (bar 95%); 251 of 256 cross-term scenes, all eight partner choices | 452a013 | `runs/accuracy/accuracy.md` |
 | Estimator bias without noise | below 0.01 sample at every fraction (`tests/model/test_fraction_bias.py`, a plain test) | 452a013 | `tests/model` |
 | Generators' logic against release 1.0 | +7.5% LUT4 equivalent, +9.6% flip-flops, both within 10% | 3a42180 | `runs/cross_term/01-generator-logic.md` |
 | Line coverage of `rtl/` by the top-level testbench, reduced size, seed 1 | 3,115 of 3,324 lines (93.7%) against 90%, met | 452a013 | `runs/release/02-release-1.1.md` |
 | Smoke tests on the synthesized netlist | reduced size `basic` and `spoiled_model` pass; full size to the first map set equal to `full_basic` | 452a013 | `runs/release/02-release-1.1.md` |
 | Four-state run with traffic, elaborated design in Icarus | traffic run and five probe runs pass, the host transmit probe caught in its own frame and cleared afterwards | 452a013 | `runs/four_state/03-host-transmit-unknowns.md` |
-| Top-level testbench, reduced size | 22 of 22 scenarios pass | 452a013 | `tests/tb/README.md` |
+| Top-level testbench, reduced size | 25 of 25 scenarios pass, the cross-term scenarios `cross_mixed`, `cross_select_race` and `cross_tx_reset` among them | 4b6c62a | `tests/tb/README.md`, `runs/cross_term/03-top-level-scenarios.md` |
 | Unit testbenches | link 18, generators 49 (BASIS_SELECT in the settings guard from 71f50f1 on), capture 1,314, correlator 13 (both 128-word bursts within their bound), peak unit 12, host port 184, crossing library 610, ECP5 models 12 | 452a013 | `tests/unit/*` |
 | Model, pin and flow tests | 288 passed, 0 failed | 452a013 | `tests/model`, `tests/pins`, `tests/flow` |
 | Planted faults in CI | 5 of 5 active faults caught, 1 listed as equivalent | 452a013 | `flow/mutants.tsv` |
@@ -281,18 +281,25 @@ Every item below is open. Each unit's README lists its own in more detail.
     only in its three directed rounds; a normalization shift that acted
     less than about 220 clocks late would not be seen there. The generator
     guard test covers that range.
-17. **Resume with a late RX pulse is not run at full size.** The RX capture
-    engine now measures the delay of the RX pulse it takes and refuses, with
-    an error completion, a token whose START_OFFSET + LAG_OFFSET plus that
-    delay would pass 5,621 samples, with an allowance of 38 samples
-    (TOKEN_LATENCY) for the token's path, about 1.4 samples more than the
-    path measured. The capture unit testbench covers the refusal. The Card
-    Specification's resume section still says that the card does not
-    measure the delay, and none of the full-size cases asked for were run:
-    the largest accepted RX lag and lead at the largest accepted sum, a
-    clock that stops again during qualification, an outage while both banks
-    are in use and a case just above the limit. The release ran the six
-    cases of release 1.0 only, with the RX pulse 0.73 to 0.8 us ahead.
+17. **The RX engine refuses sums just below the resume limit, and its
+    refusal is tested only at the top level on one seed.** `make resume`
+    runs twelve full-size cases, all within 1 ms
+    (`runs/resume/02-late-rx-pulse.md`, commit 3dd21f3). The largest is
+    993.4 us, with the RX pulse 125.5 us late at `S + L` = 1,755. A sum
+    past the limit is refused in every slot, and the first bank after a
+    legal write is full 729.7 us later. The allowance of 38 samples
+    (TOKEN_LATENCY) exceeds the token's path by 1.35 to 2.12 samples, so
+    the card refuses sums that close to the limit. Among them is
+    `S + L` = 5,621 with the RX pulse less than 0.07 us ahead of the TX
+    pulse, which the register file accepts and which then gives no
+    snapshot while DISCARDS rises. The capture unit testbench does not
+    reach the refusal. A planted fault that sets TOKEN_LATENCY to 0 was
+    caught by the refuse case, outside `flow/mutants.tsv`. Only seed 1 was
+    run, with one pulse offset at each end of the half-slot rule, 0.5 to
+    0.7 us inside it, and the lag case 10 samples below its limit. An RX
+    pulse past the rule's edge is paired with the wrong slot and accepted
+    (the maps cannot show it, since every slot carries the same image), and
+    only the testbench's slot check tells.
 18. Some design review rows are tested at the reduced size only. The pulse
     offsets of -119, 119 and 128 us are moved onto the reduced slot by
     whole slots, the first report of a back-to-back pair is checked from

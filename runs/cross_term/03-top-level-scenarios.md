@@ -28,8 +28,9 @@ the live register failed `cross_select_race` (4 errors) in the two rounds
 whose write lands before the peak unit takes the snapshot's selection:
 
     ERROR round 0, BASIS_SELECT 00000039 to 00000000 0 us after the take: report of snapshot 2 (generation 3, BASIS_SELECT 00000039) differs from the detections of .../short_cross_threshold16
-    ERROR round 3, BASIS_SELECT 000000c6 to 000000f0 0 us after the take: report of snapshot 5 (generation 6, BASIS_SELECT 000000c6) differs from the detections of .../short_cross_c6_threshold16 The details are in
-`tests/tb/README.md`, section Results.
+    ERROR round 3, BASIS_SELECT 000000c6 to 000000f0 0 us after the take: report of snapshot 5 (generation 6, BASIS_SELECT 000000c6) differs from the detections of .../short_cross_c6_threshold16
+
+The details are in `tests/tb/README.md`, section Results.
 
 ## Wall time of the CI stage
 
