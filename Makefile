@@ -106,6 +106,13 @@ netlist-modes: $(BUILD)/synth/pim_top.json
 four-state:
 	bash tests/four_state/run.sh
 
+# Every active planted fault of flow/mutants.tsv, three rows at a time
+MUTANT_WORKERS ?= 3
+
+mutants:
+	mkdir -p $(BUILD)
+	$(PYTHON) flow/mutants.py --run --workers $(MUTANT_WORKERS) --report $(BUILD)/mutants/outcomes.tsv
+
 # Every result from a clean checkout, long runs side by side
 release:
 	bash flow/release.sh

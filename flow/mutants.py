@@ -1,21 +1,28 @@
 #!/usr/bin/env python3
 """Planted faults that the checks must catch
 
-Rows live in flow/mutants.tsv. `--draw N` adds N rows drawn from the RTL and
-one from the constraints; rows are never removed by this script. `--run`
-plants each row's fault in a copy of the tree and runs the check that must
-catch it. A row whose line can no longer be found fails the run, because the
-fault must follow its line through renames and moves by hand.
+Rows live in flow/mutants.tsv and are only ever added. `--draw N` adds N
+rows: from the RTL by default (with one constraint row unless --rtl-only),
+from one unit with --unit, from lines that match a pattern with --match, or
+from the constraints or the flow settings with --source. `--run` plants each
+active row's fault in a copy of the tree and runs the checks that its row
+names, in order, until one fails. A row whose line can no longer be found
+fails the run, because the fault must follow its line through renames and
+moves by hand.
 """
 
 import argparse
 import concurrent.futures
+import os
 import pathlib
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
+import threading
+import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 TABLE = ROOT / "flow/mutants.tsv"
@@ -31,6 +38,7 @@ RTL_OPERATORS = [
     ("or_to_and", r"\|\|", "&&"),
     ("negate_condition", r"\bif \((.*)\)\s*(begin)?\s*$", r"if (!(\1)) \2"),
     ("constant_plus_one", r"(?<![\w'.])(\d+)'d(\d+)\b", None),
+    ("swap_select", r"\? ([\w.]+(?:\[[^\]]*\])?) : ([\w.]+(?:\[[^\]]*\])?)(?=;|\)|,)", r"? \2 : \1"),
 ]
 
 # Operators on RTL lines that only a structural check can see, never drawn
@@ -46,12 +54,38 @@ LPF_OPERATORS = [
     ("move_ball_to_bank_2", r'SITE "[A-Z]+\d+"', 'SITE "K29"'),
 ]
 
+# Operators on flow settings: the device, and the options of synthesis
+FLOW_OPERATORS = [
+    ("speed_grade_6", r"--speed 8\b", "--speed 6"),
+    ("package_cabga381", r"--package CABGA756\b", "--package CABGA381"),
+    ("device_45k", r"--85k\b", "--45k"),
+    ("drop_nowidelut", r" -nowidelut\b", ""),
+    ("drop_hierarchy_check", r"\bhierarchy -check\b", "hierarchy"),
+]
+
+# Files whose settings the flow operators are drawn from
+FLOW_FILES = ["Makefile", "flow/synth.ys", "flow/pnr.sh"]
+
+# Checks by name. A unit check runs tests/unit/<unit>/run.sh on the benches
+# that compile the row's file and stops at its first failure.
+TESTBENCH_SCENARIOS = "basic,retrain,reset_alone,pulse_errors,config_race,clock_loss,rxc_stop,power_up"
 CHECKS = {
-    "testbench": ["bash", "tests/tb/run.sh", "--scenario",
-                  "basic,retrain,reset_alone,pulse_errors,config_race,clock_loss,rxc_stop,power_up"],
+    "lint": ["bash", "flow/lint.sh"],
+    "testbench": ["bash", "tests/tb/run.sh", "--scenario", TESTBENCH_SCENARIOS, "--jobs", "2"],
     "pins": ["python3", "flow/check_pins.py", "flow/pim_card.lpf"],
     "crossings": ["sh", "tests/unit/lib/crossings.sh"],
+    "flow-tests": ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider", "tests/flow", "tests/pins"],
+    "synth": ["bash", "-c", "make -s synth && make -s pack && python3 flow/crossing_check.py build/synth/pim_top.json"
+              " && python3 tests/unit/ecp5/netlist_modes.py build/synth/pim_top.json"],
 }
+
+# Fixed seeds, so that a check on a fault and on the unchanged tree run alike
+CHECK_ENVIRONMENT = {"LIB_SEEDS": "1 2", "SEEDS": "1 2", "SEED": "1", "TMPDIR": "/tmp",
+                     "PYTHONDONTWRITEBYTECODE": "1"}
+
+# A check on a fault that runs this long past its run on the unchanged tree is stopped
+TIME_LIMIT_FACTOR = 3
+TIME_LIMIT_MARGIN = 300
 
 
 def load_table():
@@ -78,8 +112,8 @@ def save_table(rows):
 
 def apply_operator(operator, text):
     # Return the mutated line, or None where the operator does not apply
-    table = dict((name, (pattern, replacement))
-                 for name, pattern, replacement in RTL_OPERATORS + STRUCTURE_OPERATORS + LPF_OPERATORS)
+    table = dict((name, (pattern, replacement)) for name, pattern, replacement
+                 in RTL_OPERATORS + STRUCTURE_OPERATORS + LPF_OPERATORS + FLOW_OPERATORS)
     pattern, replacement = table[operator]
     if operator == "constant_plus_one":
         match = re.search(pattern, text)
@@ -97,13 +131,15 @@ def apply_operator(operator, text):
     return mutated if count else None
 
 
-def candidate_lines(path, operators):
+def candidate_lines(path, operators, match=None):
     found = []
     seen = {}
-    for number, text in enumerate(path.read_text().splitlines()):
+    for text in path.read_text().splitlines():
         stripped = text.strip()
         seen[stripped] = seen.get(stripped, 0) + 1
         if not stripped or stripped.startswith("//") or stripped.startswith("#"):
+            continue
+        if match and not re.search(match, stripped):
             continue
         for name, _, _ in operators:
             if apply_operator(name, text) not in (None, text):
@@ -111,37 +147,54 @@ def candidate_lines(path, operators):
     return found
 
 
-def draw(count, seed, constraint=True):
+def rtl_checks(file):
+    # Lint, then the unit's own benches, then the top-level testbench
+    unit = pathlib.Path(file).parts[1]
+    if (ROOT / "tests/unit" / unit / "run.sh").exists():
+        return f"lint+unit-{unit}+testbench"
+    return "lint+testbench"
+
+
+def draw(count, seed, source="rtl", unit=None, match=None, constraint=False):
     rows = load_table()
     generator = random.Random(seed)
-    # Draw only from committed design files
-    tracked = subprocess.run(["git", "ls-files", "rtl"], cwd=ROOT, stdout=subprocess.PIPE,
-                             text=True, check=True).stdout.split()
-    sources = sorted(ROOT / name for name in tracked
-                     if name.endswith(".sv") and "pkg" not in name)
     candidates = []
-    for path in sources:
-        for stripped, occurrence, name in candidate_lines(path, RTL_OPERATORS):
-            candidates.append((path, stripped, occurrence, name))
+    if source == "rtl":
+        # Draw only from committed files of the design's file list
+        tracked = set(subprocess.run(["git", "ls-files", "rtl"], cwd=ROOT, stdout=subprocess.PIPE,
+                                     text=True, check=True).stdout.split())
+        listed = [name.strip() for name in (ROOT / "flow/files.f").read_text().splitlines()]
+        sources = sorted(ROOT / name for name in listed
+                         if name in tracked and name.endswith(".sv") and "pkg" not in name
+                         and (unit is None or pathlib.Path(name).parts[1] == unit))
+        for path in sources:
+            for stripped, occurrence, name in candidate_lines(path, RTL_OPERATORS, match):
+                candidates.append((path, stripped, occurrence, name))
+    elif source == "constraints":
+        path = ROOT / "flow/pim_card.lpf"
+        candidates = [(path, *found) for found in candidate_lines(path, LPF_OPERATORS, match)]
+    else:
+        for name in FLOW_FILES:
+            path = ROOT / name
+            candidates += [(path, *found) for found in candidate_lines(path, FLOW_OPERATORS, match)]
     if len(candidates) < count:
-        raise SystemExit("mutants: not enough candidate lines")
+        raise SystemExit(f"mutants: {len(candidates)} candidate lines, {count} asked for")
+    print(f"mutants: drawing {count} of {len(candidates)} candidate lines")
 
     next_id = len(rows) + 1
     for path, stripped, occurrence, name in generator.sample(candidates, count):
-        rows.append({"id": f"M{next_id:03d}", "file": str(path.relative_to(ROOT)),
-                     "occurrence": str(occurrence), "operator": name,
-                     "check": "testbench", "status": "active", "line": stripped})
+        file = str(path.relative_to(ROOT))
+        check = rtl_checks(file) if source == "rtl" else {"constraints": "pins", "flow": "flow-tests+synth"}[source]
+        rows.append({"id": f"M{next_id:03d}", "file": file, "occurrence": str(occurrence),
+                     "operator": name, "check": check, "status": "active", "line": stripped})
+        print(f"mutants: {rows[-1]['id']} {name} in {file}: {stripped!r}")
         next_id += 1
 
-    if not constraint:
-        save_table(rows)
-        print(f"mutants: table has {len(rows)} rows")
-        return
-    lpf = ROOT / "flow/pim_card.lpf"
-    constraint_candidates = candidate_lines(lpf, LPF_OPERATORS)
-    stripped, occurrence, name = generator.choice(constraint_candidates)
-    rows.append({"id": f"M{next_id:03d}", "file": "flow/pim_card.lpf", "occurrence": str(occurrence),
-                 "operator": name, "check": "pins", "status": "active", "line": stripped})
+    if constraint:
+        lpf = ROOT / "flow/pim_card.lpf"
+        stripped, occurrence, name = generator.choice(candidate_lines(lpf, LPF_OPERATORS))
+        rows.append({"id": f"M{next_id:03d}", "file": "flow/pim_card.lpf", "occurrence": str(occurrence),
+                     "operator": name, "check": "pins", "status": "active", "line": stripped})
     save_table(rows)
     print(f"mutants: table has {len(rows)} rows")
 
@@ -164,43 +217,140 @@ def plant(row, tree):
     return False
 
 
-def check_one(row):
-    # Plant one row's fault in a copy of the tree and run the checks that must catch it
-    tree = ROOT / "build/mutants" / row["id"]
+def copy_tree(tree):
+    # Copy the files that git knows of, as they stand in the working tree
     if tree.exists():
         shutil.rmtree(tree)
-    tree.mkdir(parents=True)
-    for item in ("rtl", "sim", "flow", "tests", "model", "Makefile"):
-        source = ROOT / item
-        if source.is_dir():
-            shutil.copytree(source, tree / item, ignore=shutil.ignore_patterns("__pycache__"))
-        elif source.exists():
-            shutil.copy2(source, tree / item)
-    (tree / "build").mkdir()
+    listed = subprocess.run(["git", "ls-files", "--cached", "--others", "--exclude-standard"], cwd=ROOT,
+                            stdout=subprocess.PIPE, text=True, check=True).stdout.splitlines()
+    for name in listed:
+        source = ROOT / name
+        if not source.is_file() or name.startswith("build"):
+            continue
+        target = tree / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy2(source, target)
+    (tree / "build").mkdir(parents=True, exist_ok=True)
 
+
+def command_for(check, row):
+    if check.startswith("unit-"):
+        return ["bash", f"tests/unit/{check[5:]}/run.sh", "--file", row["file"], "--stop"]
+    return CHECKS[check]
+
+
+def run_command(command, tree, log, limit=None):
+    # Run one check in its own process group; return status, seconds and whether it was stopped
+    environment = dict(os.environ, **CHECK_ENVIRONMENT)
+    start = time.monotonic()
+    with open(log, "w") as output:
+        process = subprocess.Popen(command, cwd=tree, stdout=output, stderr=subprocess.STDOUT,
+                                   env=environment, start_new_session=True)
+        stopped = False
+        while process.poll() is None:
+            time.sleep(2)
+            if limit is not None and time.monotonic() - start > limit:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
+                stopped = True
+    return process.returncode, time.monotonic() - start, stopped
+
+
+def tail(log, count=2):
+    try:
+        lines = [line for line in pathlib.Path(log).read_text(errors="replace").splitlines() if line.strip()]
+    except OSError:
+        return "no log"
+    return " | ".join(lines[-count:])
+
+
+class Baselines:
+    """Each distinct check command, run once on the unchanged tree by the first row that needs it"""
+
+    def __init__(self, folder, keep):
+        self.folder = folder
+        self.keep = keep
+        self.results = {}
+        self.events = {}
+        self.lock = threading.Lock()
+
+    def result(self, command):
+        # Run the check on the unchanged tree, or wait for the row that runs it
+        key = " ".join(command)
+        with self.lock:
+            owner = key not in self.events
+            if owner:
+                self.events[key] = threading.Event()
+                index = len(self.events) - 1
+        if not owner:
+            self.events[key].wait()
+            return self.results[key]
+        tree = self.folder / f"baseline{index:02d}"
+        log = self.folder / f"baseline{index:02d}.log"
+        # A check that cannot run on the unchanged tree counts as failing there
+        self.results[key] = (1, 0.0, log)
+        try:
+            copy_tree(tree)
+            status, seconds, _ = run_command(command, tree, log)
+            self.results[key] = (status, seconds, log)
+            print(f"mutants: unchanged tree, {key}: {'pass' if status == 0 else 'FAIL'} in {seconds:.0f} s",
+                  flush=True)
+        finally:
+            self.events[key].set()
+            if not self.keep:
+                shutil.rmtree(tree, ignore_errors=True)
+        return self.results[key]
+
+
+def check_one(row, baselines, folder, keep):
+    # Plant one row's fault in a copy of the tree and run its checks until one fails
+    tree = folder / row["id"]
+    copy_tree(tree)
+    try:
+        return check_tree(row, baselines, folder, tree)
+    finally:
+        if not keep:
+            shutil.rmtree(tree, ignore_errors=True)
+
+
+def check_tree(row, baselines, folder, tree):
+    start = time.monotonic()
     if not plant(row, tree):
-        return False, f"line not found in {row['file']}: {row['line']!r}"
+        return "error", f"line not found in {row['file']}: {row['line']!r}", [], 0.0
 
-    commands = []
-    parts = pathlib.Path(row["file"]).parts
-    if row["check"] == "testbench" and parts[0] == "rtl":
-        unit = pathlib.Path("tests/unit") / parts[1] / "run.sh"
-        if (tree / unit).exists():
-            commands.append(["bash", str(unit)])
-    commands.append(CHECKS[row["check"]])
+    steps = []
+    for check in row["check"].split("+"):
+        command = command_for(check, row)
+        base_status, base_seconds, base_log = baselines.result(command)
+        if base_status != 0:
+            steps.append(f"{check} fails on the unchanged tree ({tail(base_log)})")
+            return "error", f"{check} cannot judge the fault", steps, time.monotonic() - start
+        log = folder / f"{row['id']}.{check}.log"
+        limit = TIME_LIMIT_FACTOR * base_seconds + TIME_LIMIT_MARGIN
+        status, seconds, stopped = run_command(command, tree, log, limit)
+        if stopped:
+            steps.append(f"{check} stopped after {seconds:.0f} s, against {base_seconds:.0f} s unchanged")
+            return "caught", f"{check} (time limit)", steps, time.monotonic() - start
+        if status == 0:
+            steps.append(f"{check} passed in {seconds:.0f} s")
+            continue
+        text = pathlib.Path(log).read_text(errors="replace")
+        if check == "lint" and re.search(r"^%Error", text, re.MULTILINE):
+            steps.append(f"lint found errors in {seconds:.0f} s ({tail(log, 1)})")
+            return "not built", "the fault does not build", steps, time.monotonic() - start
+        steps.append(f"{check} failed in {seconds:.0f} s ({tail(log)})")
+        return "caught", check, steps, time.monotonic() - start
+    return "missed", "", steps, time.monotonic() - start
 
-    for command in commands:
-        result = subprocess.run(command, cwd=tree, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-        tail = " | ".join(result.stdout.strip().splitlines()[-2:])
-        if result.returncode != 0:
-            return True, f"caught by {' '.join(command)}: {tail}"
-    return False, f"missed by {' / '.join(' '.join(c) for c in commands)}"
 
-
-def run(selected, workers):
+def run(selected, workers, report=None, keep=False):
     rows = load_table()
     if not rows:
         print("mutants: the table is empty")
+        return 1
+    unknown = set(selected) - set(row["id"] for row in rows)
+    if unknown:
+        print(f"mutants: no such rows: {' '.join(sorted(unknown))}")
         return 1
     active = []
     for row in rows:
@@ -210,38 +360,86 @@ def run(selected, workers):
             # Equivalent faults stay listed with their reason and are not run
             print(f"mutants: {row['id']} not run: {row['status']}")
             continue
-        print(f"mutants: {row['id']} {row['operator']} in {row['file']}: {row['line']!r}", flush=True)
+        for check in row["check"].split("+"):
+            if not check.startswith("unit-") and check not in CHECKS:
+                print(f"mutants: {row['id']} names an unknown check {check}")
+                return 1
+            if check.startswith("unit-") and not (ROOT / f"tests/unit/{check[5:]}/run.sh").exists():
+                print(f"mutants: {row['id']} names a unit without tests/unit/{check[5:]}/run.sh")
+                return 1
+        print(f"mutants: {row['id']} {row['operator']} in {row['file']}: {row['line']!r}, "
+              f"checks {row['check']}", flush=True)
         active.append(row)
+    if not active:
+        print("mutants: no active row selected")
+        print("0 passed, 1 failed")
+        return 1
+
+    folder = ROOT / "build/mutants"
+    folder.mkdir(parents=True, exist_ok=True)
+    baselines = Baselines(folder, keep)
+    print(f"mutants: {len(active)} rows, {workers} at a time; each check runs on the unchanged tree "
+          f"before its first fault", flush=True)
+
+    start = time.monotonic()
+    outcomes = {}
+
+    def judge(row):
+        outcome = check_one(row, baselines, folder, keep)
+        outcomes[row["id"]] = outcome
+        state, detail, steps, seconds = outcome
+        print(f"mutants: {row['id']} {state.upper() if state != 'caught' else state}"
+              f"{' by ' + detail if state == 'caught' else (': ' + detail if detail else '')}"
+              f" after {seconds:.0f} s", flush=True)
+        for step in steps:
+            print(f"mutants:   {step}", flush=True)
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
-        outcomes = list(pool.map(check_one, active))
+        for future in [pool.submit(judge, row) for row in active]:
+            future.result()
 
-    caught = 0
-    missed = []
-    for row, (was_caught, detail) in zip(active, outcomes):
-        print(f"mutants: {row['id']} {'caught' if was_caught else 'MISSED'}: {detail}")
-        if was_caught:
-            caught += 1
-        else:
-            missed.append(row["id"])
-    print(f"mutants: {caught} caught, {len(missed)} missed {' '.join(missed)}")
-    print(f"{caught} passed, {len(missed)} failed")
-    return 0 if active and not missed else 1
+    counts = {}
+    lines = []
+    for row in active:
+        state, detail, steps, seconds = outcomes[row["id"]]
+        counts[state] = counts.get(state, 0) + 1
+        lines.append("\t".join([row["id"], row["file"], row["operator"], row["check"], state, detail,
+                                f"{seconds:.0f}", " / ".join(steps)]))
+    if report:
+        pathlib.Path(report).write_text("\t".join(["id", "file", "operator", "check", "outcome", "by",
+                                                   "seconds", "steps"]) + "\n" + "\n".join(lines) + "\n")
+    missed = [row["id"] for row in active if outcomes[row["id"]][0] != "caught"]
+    print(f"mutants: {counts.get('caught', 0)} caught, {counts.get('missed', 0)} missed, "
+          f"{counts.get('not built', 0)} not built, {counts.get('error', 0)} not judged, "
+          f"in {time.monotonic() - start:.0f} s")
+    if missed:
+        print(f"mutants: not caught: {' '.join(missed)}")
+    print(f"{counts.get('caught', 0)} passed, {len(missed)} failed")
+    return 0 if not missed else 1
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--draw", type=int, help="add this many RTL rows and one constraint row")
+    parser.add_argument("--draw", type=int, help="add this many rows")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--rtl-only", action="store_true", help="draw no constraint row")
+    parser.add_argument("--source", choices=["rtl", "constraints", "flow"],
+                        help="draw from the RTL, flow/pim_card.lpf or the flow settings")
+    parser.add_argument("--unit", help="draw from rtl/UNIT only")
+    parser.add_argument("--match", help="draw only lines that match this regular expression")
+    parser.add_argument("--rtl-only", action="store_true",
+                        help="with neither --source nor --unit, draw no extra constraint row")
     parser.add_argument("--run", action="store_true")
     parser.add_argument("--only", nargs="*", default=[])
-    parser.add_argument("--workers", type=int, default=4)
+    parser.add_argument("--workers", type=int, default=3)
+    parser.add_argument("--report", help="write every row's outcome to this file")
+    parser.add_argument("--keep", action="store_true", help="keep each row's copy of the tree")
     arguments = parser.parse_args()
     if arguments.draw:
-        draw(arguments.draw, arguments.seed, constraint=not arguments.rtl_only)
+        plain = arguments.source is None and arguments.unit is None and arguments.match is None
+        draw(arguments.draw, arguments.seed, source=arguments.source or "rtl", unit=arguments.unit,
+             match=arguments.match, constraint=plain and not arguments.rtl_only)
     if arguments.run:
-        return run(set(arguments.only), arguments.workers)
+        return run(set(arguments.only), arguments.workers, arguments.report, arguments.keep)
     return 0
 
 

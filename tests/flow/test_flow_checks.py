@@ -102,6 +102,59 @@ def test_plant_fails_when_the_line_is_gone(tmp_path):
     assert (tmp_path / "rtl/a.sv").read_text() == "assign x = a || b;\n"
 
 
+def test_select_and_flow_operators_change_their_lines():
+    assert mutants.apply_operator("swap_select", "partner_i <= previous_copy ? previous_i : next_i;") == \
+        "partner_i <= previous_copy ? next_i : previous_i;"
+    assert mutants.apply_operator("swap_select", "assign y = s ? {a, b} : c;") is None
+    assert mutants.apply_operator("speed_grade_6", "DEVICE := --85k --package CABGA756 --speed 8") == \
+        "DEVICE := --85k --package CABGA756 --speed 6"
+    assert mutants.apply_operator("drop_nowidelut", "synth_ecp5 -top pim_top -nowidelut -json x") == \
+        "synth_ecp5 -top pim_top -json x"
+
+
+# Planted-fault runner on a small repository of its own
+
+def small_repository(tmp_path, monkeypatch, rows):
+    subprocess.run(["git", "init", "-q", str(tmp_path)], check=True)
+    (tmp_path / "rtl/probe").mkdir(parents=True)
+    (tmp_path / "rtl/probe/a.sv").write_text("assign x = a && b;\n")
+    (tmp_path / "flow").mkdir()
+    table = tmp_path / "flow/mutants.tsv"
+    monkeypatch.setattr(mutants, "ROOT", tmp_path)
+    monkeypatch.setattr(mutants, "TABLE", table)
+    monkeypatch.setattr(mutants, "TIME_LIMIT_MARGIN", 5)
+    monkeypatch.setattr(mutants, "CHECKS", {
+        "finds-and": ["grep", "-q", "&&", "rtl/probe/a.sv"],
+        "passes": ["true"],
+        "fails": ["false"],
+        "sleeps-on-or": ["sh", "-c", "grep -q '&&' rtl/probe/a.sv || sleep 60"],
+    })
+    mutants.save_table([dict(id=f"M{n:03d}", file="rtl/probe/a.sv", occurrence="1", operator="and_to_or",
+                             check=check, status="active", line="assign x = a && b;")
+                        for n, check in enumerate(rows, 1)])
+    subprocess.run(["git", "add", "-A"], cwd=tmp_path, check=True)
+
+
+def test_runner_judges_each_row_against_the_unchanged_tree(tmp_path, monkeypatch, capsys):
+    small_repository(tmp_path, monkeypatch, ["passes+finds-and", "passes", "fails", "sleeps-on-or"])
+    assert mutants.run(set(), 2, tmp_path / "outcomes.tsv") == 1
+    outcomes = [line.split("\t") for line in (tmp_path / "outcomes.tsv").read_text().splitlines()[1:]]
+    assert [(row[0], row[4], row[5]) for row in outcomes] == [
+        ("M001", "caught", "finds-and"),
+        ("M002", "missed", ""),
+        ("M003", "error", "fails cannot judge the fault"),
+        ("M004", "caught", "sleeps-on-or (time limit)"),
+    ]
+    assert "2 passed, 2 failed" in capsys.readouterr().out
+    assert (tmp_path / "rtl/probe/a.sv").read_text() == "assign x = a && b;\n"
+
+
+def test_runner_passes_when_every_row_is_caught(tmp_path, monkeypatch, capsys):
+    small_repository(tmp_path, monkeypatch, ["finds-and"])
+    assert mutants.run(set(), 1) == 0
+    assert "1 passed, 0 failed" in capsys.readouterr().out
+
+
 # Lint gate
 
 def lint(tmp_path, body):

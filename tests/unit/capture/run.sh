@@ -5,18 +5,40 @@ set -eu
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 OUT=$ROOT/build/capture/sim
 mkdir -p "$OUT"
+cd "$ROOT"
+
+# Options: --file runs only if the bench compiles that file, --stop ends at the first failing seed
+only=""
+stop=0
+while [ $# -gt 0 ]; do
+  case $1 in
+    --file) only=$2; shift 2 ;;
+    --stop) stop=1; shift ;;
+    *) echo "usage: $0 [--file rtl/FILE] [--stop]"; exit 2 ;;
+  esac
+done
+
+sources="rtl/pim_pkg.sv rtl/lib/sync_bits.sv rtl/lib/reset_sync.sv $(ls rtl/capture/capture_*.sv)
+  rtl/capture/snapshot_capture.sv"
+if [ -n "$only" ] && ! echo " $(echo $sources) " | grep -qF " $only "; then
+  echo "no capture bench compiles $only"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
 
 echo "building testbench"
 verilator --binary --timing -j 2 -DPIM_SHORT -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_snapshot_capture -Mdir "$OUT" -o tb_snapshot_capture \
-  "$ROOT/rtl/pim_pkg.sv" "$ROOT/rtl/lib/sync_bits.sv" "$ROOT/rtl/lib/reset_sync.sv" \
-  "$ROOT"/rtl/capture/capture_*.sv "$ROOT/rtl/capture/snapshot_capture.sv" \
-  "$ROOT/tests/unit/capture/tb_snapshot_capture.sv" > "$OUT/build.log" 2>&1 \
+  $sources "$ROOT/tests/unit/capture/tb_snapshot_capture.sv" > "$OUT/build.log" 2>&1 \
   || { cat "$OUT/build.log"; echo "0 passed, 1 failed"; exit 1; }
 
 passed=0
 failed=0
 for seed in ${SEEDS:-1 2}; do
+  if [ $stop -eq 1 ] && [ $failed -ne 0 ]; then
+    echo "seed $seed not run, stopped at the first failure"
+    break
+  fi
   echo "running seed $seed"
   timeout 900 "$OUT/tb_snapshot_capture" +seed=$seed > "$OUT/seed$seed.log" 2>&1 || true
   grep -E "check |^-- " "$OUT/seed$seed.log" || true

@@ -9,8 +9,34 @@ passed=0
 failed=0
 misses=""
 
+# Options: --file runs only the benches that compile that file, --stop ends at the first failure
+only=""
+stop=0
+while [ $# -gt 0 ]; do
+  case $1 in
+    --file) only=$2; shift 2 ;;
+    --stop) stop=1; shift ;;
+    *) echo "usage: $0 [--file rtl/FILE] [--stop]"; exit 2 ;;
+  esac
+done
+
 pass() { passed=$((passed + 1)); echo "PASS $1"; }
-fail() { failed=$((failed + 1)); misses="$misses\n  $1"; echo "FAIL $1"; }
+fail() {
+  failed=$((failed + 1)); misses="$misses\n  $1"; echo "FAIL $1"
+  if [ $stop -eq 1 ]; then
+    echo "stopped at the first failure"
+    echo "$passed passed, $failed failed"
+    exit 1
+  fi
+}
+
+# True when the given sources hold the file of --file, or without --file
+uses() {
+  [ -z "$only" ] && return 0
+  case " $(echo "$@") " in *" $only "*) return 0 ;; esac
+  return 1
+}
+skip() { echo "skip: $1 does not compile $only"; }
 
 packages="rtl/pim_pkg.sv rtl/gen/pim_coeffs_pkg.sv rtl/gen/csd_pkg.sv"
 generator="$packages rtl/gen/csd_sum.sv rtl/gen/dsp_multiply.sv rtl/gen/halfband_interpolator.sv
@@ -23,7 +49,9 @@ done
 
 # Lint the generators
 echo "lint: basis_generators"
-if verilator --lint-only -Wall tests/unit/gen/lint.vlt $generator --top-module basis_generators \
+if ! uses $generator; then
+  skip lint
+elif verilator --lint-only -Wall tests/unit/gen/lint.vlt $generator --top-module basis_generators \
      > "$out/lint.log" 2>&1; then
   pass "lint"
 else
@@ -61,6 +89,7 @@ for unit in interpolator first_decimator second_decimator; do
     first_decimator) sources="$packages rtl/gen/csd_sum.sv rtl/gen/first_decimator.sv" ;;
     second_decimator) sources="$packages rtl/gen/csd_sum.sv rtl/gen/second_decimator.sv" ;;
   esac
+  uses $sources || { skip tb_$unit; continue; }
   if build tb_$unit $sources; then
     check "$unit" pass tb_$unit
     check "$unit-corrupted" fail tb_$unit +corrupt=123
@@ -74,7 +103,9 @@ done
 cells=$(yosys-config --datdir)/ecp5
 netlist=$out/second_decimator_netlist.v
 echo "synthesis: second_decimator"
-if yosys -q -l "$out/second_decimator_synth.log" -p "
+if ! uses $packages rtl/gen/csd_sum.sv rtl/gen/second_decimator.sv; then
+  skip second_decimator-netlist
+elif yosys -q -l "$out/second_decimator_synth.log" -p "
      read_slang $cells/cells_bb.v $packages rtl/gen/csd_sum.sv rtl/gen/second_decimator.sv --top second_decimator --empty-blackboxes
      synth_ecp5 -top second_decimator -nowidelut
      write_verilog -noattr $netlist" > /dev/null 2>&1 \
@@ -90,7 +121,9 @@ else
 fi
 
 table=tests/cases/generator/nco_table.hex
-if build tb_nco rtl/gen/nco.sv; then
+if ! uses rtl/gen/nco.sv; then
+  skip tb_nco
+elif build tb_nco rtl/gen/nco.sv; then
   check "nco" pass tb_nco +table=$table
   check "nco-corrupted" fail tb_nco +table=$table +corrupt=300
 else
@@ -100,7 +133,9 @@ fi
 # NCO as synthesized, its EBR read through a model of the table layout
 netlist=$out/nco_netlist.v
 echo "synthesis: nco"
-if yosys -q -l "$out/nco_synth.log" -p "
+if ! uses rtl/gen/nco.sv; then
+  skip nco-netlist
+elif yosys -q -l "$out/nco_synth.log" -p "
      read_slang $cells/cells_bb.v rtl/gen/nco.sv --top nco --empty-blackboxes
      synth_ecp5 -top nco -nowidelut
      chtype -map DP16KD ebr_read_model
@@ -126,7 +161,9 @@ print('+increment=%d' % s['nco_increment'], ' '.join('+shift%d=%d' % (t, v) for 
 " "$1/settings.json"
 }
 
-if build tb_basis_generators $generator; then
+if ! uses $generator; then
+  skip tb_basis_generators
+elif build tb_basis_generators $generator; then
   cases=$(ls -d tests/cases/generator/*/ 2>/dev/null | sed 's|/$||')
   [ -n "$cases" ] || fail "no generator cases in tests/cases/generator"
   for case in $cases; do
@@ -180,7 +217,9 @@ guard_miss() {
   fi
 }
 
-if build tb_settings_guard -j 2 $generator rtl/lib/sync_bits.sv rtl/lib/settings_sync.sv \
+if ! uses $generator rtl/lib/sync_bits.sv rtl/lib/settings_sync.sv rtl/capture/capture_tx.sv; then
+  skip tb_settings_guard
+elif build tb_settings_guard -j 2 $generator rtl/lib/sync_bits.sv rtl/lib/settings_sync.sv \
      rtl/capture/capture_tx.sv; then
   for name in traffic random_moderate full_scale; do
     case=tests/cases/generator/$name
@@ -208,6 +247,7 @@ else
   fail "build tb_settings_guard"
 fi
 
+[ $((passed + failed)) -gt 0 ] || fail "no bench compiles $only"
 [ $failed -eq 0 ] || printf "failed:$misses\n"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

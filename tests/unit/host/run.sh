@@ -16,6 +16,31 @@ PRIMITIVES="sim/ecp5/DELAYG.v sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v"
 passed=0
 failed=0
 
+# Options: --file runs only if the benches compile that file, --stop ends at the first failure
+only=""
+stop=0
+while [ $# -gt 0 ]; do
+  case $1 in
+    --file) only=$2; shift 2 ;;
+    --stop) stop=1; shift ;;
+    *) echo "usage: $0 [--file rtl/FILE] [--stop]"; exit 2 ;;
+  esac
+done
+if [ -n "$only" ] && ! echo " $(echo $SOURCES) " | grep -qF " $only "; then
+  echo "FAIL no host bench compiles $only"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# End the run at the first failure when asked to
+stop_here() {
+  if [ $stop -eq 1 ] && [ $failed -ne 0 ]; then
+    echo "stopped at the first failure"
+    echo "$passed passed, $failed failed"
+    exit 1
+  fi
+}
+
 for f in $PRIMITIVES; do
   if [ ! -f "$f" ]; then
     echo "FAIL missing primitive model $f"
@@ -34,6 +59,7 @@ else
   echo "FAIL lint"
   failed=$((failed + 1))
 fi
+stop_here
 
 # Build and run each testbench
 run_bench() {
@@ -66,6 +92,7 @@ run_bench() {
 }
 
 run_bench tb_cbus_bridge
+stop_here
 run_bench tb_host_port
 
 echo "$passed passed, $failed failed"

@@ -8,8 +8,33 @@ mkdir -p "$out"
 passed=0
 failed=0
 
+# Options: --file runs only the benches that compile that file, --stop ends at the first failure
+only=""
+stop=0
+while [ $# -gt 0 ]; do
+  case $1 in
+    --file) only=$2; shift 2 ;;
+    --stop) stop=1; shift ;;
+    *) echo "usage: $0 [--file rtl/FILE] [--stop]"; exit 2 ;;
+  esac
+done
+
 pass() { passed=$((passed + 1)); echo "PASS $1"; }
-fail() { failed=$((failed + 1)); echo "FAIL $1"; }
+fail() {
+  failed=$((failed + 1)); echo "FAIL $1"
+  if [ $stop -eq 1 ]; then
+    echo "stopped at the first failure"
+    echo "$passed passed, $failed failed"
+    exit 1
+  fi
+}
+
+# True when the given sources hold the file of --file, or without --file
+uses() {
+  [ -z "$only" ] && return 0
+  case " $* " in *" $only "*) return 0 ;; esac
+  return 1
+}
 
 # One fixed seed and one drawn for this run, or the seeds in LIB_SEEDS
 seeds=${LIB_SEEDS:-"1 $(($(od -An -N2 -tu2 /dev/urandom) + 2))"}
@@ -53,6 +78,11 @@ run() {
   passed=$((passed + $(echo "$summary" | cut -d' ' -f1)))
   failed=$((failed + $(echo "$summary" | cut -d' ' -f3)))
   echo "$name seed $seed: $summary"
+  if [ $stop -eq 1 ] && [ $failed -ne 0 ]; then
+    echo "stopped at the first failure"
+    echo "$passed passed, $failed failed"
+    exit 1
+  fi
 }
 
 # Run once with one expected value or received word corrupted. Some checks
@@ -80,6 +110,7 @@ for bench in tb_reset_sync:rtl/lib/reset_sync.sv \
              tb_async_fifo:rtl/lib/async_fifo.sv \
              tb_gray_count_sync:rtl/lib/gray_count_sync.sv; do
   name=${bench%%:*}
+  uses rtl/lib/sync_bits.sv "${bench#*:}" || { echo "skip: $name does not compile $only"; continue; }
   build "$name" "${bench#*:}" || continue
   for seed in $seeds; do
     run "$name" "$seed"
@@ -92,9 +123,12 @@ done
 echo "run: tb_settings_sync with a planted fault"
 planted=$out/planted
 mkdir -p "$planted"
-sed 's/if (src_free \&\& (differs/if ((src_free || differs) \&\& (differs/' \
-  rtl/lib/settings_sync.sv > "$planted/settings_sync.sv"
-if cmp -s rtl/lib/settings_sync.sv "$planted/settings_sync.sv"; then
+if ! uses rtl/lib/sync_bits.sv rtl/lib/settings_sync.sv; then
+  echo "skip: the planted settings_sync run does not compile $only"
+elif ! sed 's/if (src_free \&\& (differs/if ((src_free || differs) \&\& (differs/' \
+  rtl/lib/settings_sync.sv > "$planted/settings_sync.sv"; then
+  fail "the settings_sync copy could not be written"
+elif cmp -s rtl/lib/settings_sync.sv "$planted/settings_sync.sv"; then
   fail "the planted fault did not apply to settings_sync.sv"
 elif ! verilator --binary --timing -j 2 --no-sched-zero-delay -Itests/unit/lib \
        --Mdir "$planted/obj" -o tb --top-module tb_settings_sync \
@@ -115,12 +149,16 @@ fi
 
 # Crossing structure of the library as synthesized
 echo "run: crossing check"
-if sh tests/unit/lib/crossings.sh > "$out/crossings.log" 2>&1; then
+if ! uses rtl/lib/sync_bits.sv rtl/lib/reset_sync.sv rtl/lib/gray_count_sync.sv rtl/lib/async_fifo.sv \
+     rtl/lib/settings_sync.sv; then
+  echo "skip: the crossing check does not compile $only"
+elif sh tests/unit/lib/crossings.sh > "$out/crossings.log" 2>&1; then
   pass "crossing check of the synthesized library"
 else
   cat "$out/crossings.log"
   fail "crossing check of the synthesized library"
 fi
 
+[ $((passed + failed)) -gt 0 ] || fail "no lib bench compiles $only"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -11,6 +11,26 @@ mkdir -p "$BUILD"
 passed=0
 failed=0
 
+# Options: --file runs only the steps that compile that file, --stop ends at the first failure
+only=""
+stop=0
+while [ $# -gt 0 ]; do
+  case $1 in
+    --file) only=$2; shift 2 ;;
+    --stop) stop=1; shift ;;
+    *) echo "usage: $0 [--file rtl/FILE] [--stop]"; exit 2 ;;
+  esac
+done
+
+# End the run at the first failure when asked to
+stop_here() {
+  if [ $stop -eq 1 ] && [ $failed -ne 0 ]; then
+    echo "stopped at the first failure"
+    echo "$passed passed, $failed failed"
+    exit 1
+  fi
+}
+
 step() {
   local name=$1
   shift
@@ -23,6 +43,7 @@ step() {
     echo "   FAILED, see $BUILD/$name.log"
     grep -E "FAIL|Error|error" "$BUILD/$name.log" | head -n 20 | sed 's/^/   /'
   fi
+  stop_here
 }
 
 # A run that must fail, to show that the checks can see a broken start-up
@@ -39,6 +60,7 @@ expect_fail() {
     failed=$((failed + 1))
     echo "   FAILED, the broken start-up was not caught (exit $status)"
   fi
+  stop_here
 }
 
 for tool in verilator iverilog vvp; do
@@ -55,6 +77,17 @@ RTL="$PKG $BODY"
 BENCH="$ROOT/tests/unit/link/link_bench.sv $ROOT/tests/unit/link/tb_link.sv"
 VFLAGS="--binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -y $ROOT/sim/ecp5"
 
+# Every step below but the primitive models compiles the whole of RTL
+models=1
+if [ -n "$only" ]; then
+  models=0
+  if ! echo " $(echo $RTL) " | grep -qF " $ROOT/$only "; then
+    echo "no link step compiles $only"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+fi
+
 # Lint the receivers and the monitor
 for top in tx_link rx_link link_monitor; do
   step lint_$top verilator --lint-only -Wall -Wno-UNUSEDPARAM --timing -y "$ROOT/sim/ecp5" \
@@ -62,12 +95,16 @@ for top in tx_link rx_link link_monitor; do
 done
 
 # Primitive models in both simulators
-step models_build_verilator verilator $VFLAGS --Mdir "$BUILD/models_v" --top-module tb_ecp5_models \
-  "$ROOT/tests/unit/link/tb_ecp5_models.sv" "$ROOT"/sim/ecp5/*.v -o tb
-step models_verilator "$BUILD/models_v/tb" +verilator+seed+$SEED
-step models_build_icarus iverilog -g2012 -o "$BUILD/models.vvp" \
-  "$ROOT/tests/unit/link/tb_ecp5_models.sv" "$ROOT"/sim/ecp5/*.v
-step models_icarus vvp -n "$BUILD/models.vvp"
+if [ $models -eq 1 ]; then
+  step models_build_verilator verilator $VFLAGS --Mdir "$BUILD/models_v" --top-module tb_ecp5_models \
+    "$ROOT/tests/unit/link/tb_ecp5_models.sv" "$ROOT"/sim/ecp5/*.v -o tb
+  step models_verilator "$BUILD/models_v/tb" +verilator+seed+$SEED
+  step models_build_icarus iverilog -g2012 -o "$BUILD/models.vvp" \
+    "$ROOT/tests/unit/link/tb_ecp5_models.sv" "$ROOT"/sim/ecp5/*.v
+  step models_icarus vvp -n "$BUILD/models.vvp"
+else
+  echo "== primitive models skipped, they do not compile $only"
+fi
 
 # The receivers elaborate in Icarus as well
 step link_build_icarus iverilog -g2012 -DPIM_SHORT -o "$BUILD/link.vvp" -s tx_link -s rx_link \

@@ -7,13 +7,25 @@ build=build/peak/unit
 passed=0
 failed=0
 full=1
-[ "${1:-}" = "--short-only" ] && full=0
+only=""
+stop=0
+
+# Options: --short-only, --file to run only if the benches compile that file, --stop to end at the first failure
+while [ $# -gt 0 ]; do
+  case $1 in
+    --short-only) full=0; shift ;;
+    --file) only=$2; shift 2 ;;
+    --stop) stop=1; shift ;;
+    *) echo "usage: $0 [--short-only] [--file rtl/FILE] [--stop]"; exit 2 ;;
+  esac
+done
 
 result() {
   if [ "$1" -eq 0 ]; then
     passed=$((passed + 1)); echo "peak unit: $2 passed"
   else
     failed=$((failed + 1)); echo "peak unit: $2 FAILED"
+    [ $stop -eq 1 ] && { echo "peak unit: stopped at the first failure"; finish; }
   fi
 }
 
@@ -32,10 +44,20 @@ sources=(rtl/peak/lint.vlt rtl/pim_pkg.sv rtl/peak/peak_coeffs_pkg.sv rtl/peak/p
          rtl/lib/sync_bits.sv rtl/lib/reset_sync.sv rtl/lib/async_fifo.sv rtl/gen/dsp_multiply.sv
          rtl/peak/peak_square.sv rtl/peak/peak_serial_multiply.sv rtl/peak/peak_map.sv rtl/peak/peak_unit.sv)
 
+if [ -n "$only" ] && ! echo " ${sources[*]} rtl/peak/write_peak_coeffs.py " | grep -qF " $only "; then
+  echo "peak unit: no bench compiles $only"
+  failed=$((failed + 1))
+  finish
+fi
+
 # Check that the constants package is what its generator writes
-python3 rtl/peak/write_peak_coeffs.py --out "$build/peak_coeffs_pkg.sv" > /dev/null &&
-  diff -q rtl/peak/peak_coeffs_pkg.sv "$build/peak_coeffs_pkg.sv"
-result $? "constants package current"
+case ${only:-rtl/peak/peak_coeffs_pkg.sv} in
+  rtl/peak/peak_coeffs_pkg.sv|rtl/peak/write_peak_coeffs.py)
+    python3 rtl/peak/write_peak_coeffs.py --out "$build/peak_coeffs_pkg.sv" > /dev/null &&
+      diff -q rtl/peak/peak_coeffs_pkg.sv "$build/peak_coeffs_pkg.sv"
+    result $? "constants package current" ;;
+  *) echo "peak unit: constants package check skipped, it does not read $only" ;;
+esac
 
 # Lint both sizes
 for define in "" "-DPIM_SHORT"; do
