@@ -217,8 +217,8 @@ def plant(row, tree):
     return False
 
 
-def copy_tree(tree):
-    # Copy the files that git knows of, as they stand in the working tree
+def snapshot(tree):
+    # Copy the files that git knows of, as they stand in the working tree when the run starts
     if tree.exists():
         shutil.rmtree(tree)
     listed = subprocess.run(["git", "ls-files", "--cached", "--others", "--exclude-standard"], cwd=ROOT,
@@ -230,6 +230,13 @@ def copy_tree(tree):
         target = tree / name
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copy2(source, target)
+
+
+def copy_tree(source, tree):
+    # Copy the snapshot, so that every row and check sees the same files
+    if tree.exists():
+        shutil.rmtree(tree)
+    shutil.copytree(source, tree, symlinks=True)
     (tree / "build").mkdir(parents=True, exist_ok=True)
 
 
@@ -267,8 +274,9 @@ def tail(log, count=2):
 class Baselines:
     """Each distinct check command, run once on the unchanged tree by the first row that needs it"""
 
-    def __init__(self, folder, keep):
+    def __init__(self, folder, source, keep):
         self.folder = folder
+        self.source = source
         self.keep = keep
         self.results = {}
         self.events = {}
@@ -290,7 +298,7 @@ class Baselines:
         # A check that cannot run on the unchanged tree counts as failing there
         self.results[key] = (1, 0.0, log)
         try:
-            copy_tree(tree)
+            copy_tree(self.source, tree)
             status, seconds, _ = run_command(command, tree, log)
             self.results[key] = (status, seconds, log)
             print(f"mutants: unchanged tree, {key}: {'pass' if status == 0 else 'FAIL'} in {seconds:.0f} s",
@@ -305,7 +313,7 @@ class Baselines:
 def check_one(row, baselines, folder, keep):
     # Plant one row's fault in a copy of the tree and run its checks until one fails
     tree = folder / row["id"]
-    copy_tree(tree)
+    copy_tree(baselines.source, tree)
     try:
         return check_tree(row, baselines, folder, tree)
     finally:
@@ -377,7 +385,9 @@ def run(selected, workers, report=None, keep=False):
 
     folder = ROOT / "build/mutants"
     folder.mkdir(parents=True, exist_ok=True)
-    baselines = Baselines(folder, keep)
+    source = folder / "source"
+    snapshot(source)
+    baselines = Baselines(folder, source, keep)
     print(f"mutants: {len(active)} rows, {workers} at a time; each check runs on the unchanged tree "
           f"before its first fault", flush=True)
 
