@@ -119,6 +119,12 @@ step xcheck_probe_build iverilog -g2012 -DPIM_SHORT -DXCHECK_PROBE -o "$BUILD/xc
   "$ROOT"/sim/ecp5/*.v
 expect_fail xcheck_probe vvp -n "$BUILD/xcheck_probe.vvp"
 
+# Clock monitor alone: window length, transition and gap thresholds, losses
+step monitor_build verilator $VFLAGS --Mdir "$BUILD/monitor_v" --top-module tb_link_monitor \
+  "$ROOT/rtl/lib/sync_bits.sv" "$ROOT/rtl/link/link_monitor.sv" "$ROOT/tests/unit/link/tb_link_monitor.sv" -o tb
+step monitor "$BUILD/monitor_v/tb"
+expect_fail monitor_corrupted "$BUILD/monitor_v/tb" +corrupt
+
 # Link receivers and monitors, with the reset net of every gearbox skewed
 step link_build verilator $VFLAGS -DPIM_SHORT --Mdir "$BUILD/link_v" --top-module tb_link $RTL $BENCH -o tb
 step link_all "$BUILD/link_v/tb" +verilator+seed+$SEED +MODE=all +RETRAINS=$RETRAINS \

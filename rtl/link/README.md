@@ -54,6 +54,7 @@ which lints the modules, checks the primitive models in Verilator and Icarus, ru
 | soft reset | each link reruns the start-up and relocks |
 | retrains | 24 retrains with random soft resets, clock stops of 0.05 to 40 us, both clocks stopped, a soft reset inside the start-up, and random bit offsets at the restart |
 | monitor | clock stops of 100 us (TX and RX) and 10 ms (TX): absence within 3 us, only `domain_reset` held, presence 10 to 12.5 us after the return, start-up order, `clock_losses`, data after the return |
+| monitor alone | `tb_link_monitor`: presence exactly 10 windows of 125 cycles after power-up, absence within 14 cycles of the last transition, one loss per fall, no presence at 99 transitions a window or with a 12-cycle gap every 3 windows, presence at 100 transitions and with 5-cycle gaps; a corrupted threshold must fail |
 | resume | first returning edge to slot lock under 1 ms, with short slots and again with full 15,360 and 7,680-sample slots |
 | broken start-up | the retrains with the edge clock left running through the gearbox reset must fail |
 
