@@ -61,7 +61,9 @@ start_long() {
 }
 start_long "unit tests" build/ci/unit.log bash flow/unit_tests.sh
 start_long "top-level testbench" build/ci/tb.log bash tests/tb/run.sh --jobs 4
-start_long "planted faults" build/ci/mutants.log python3 flow/mutants.py --run
+# The planted-fault rows that fit the CI budget; make mutants runs them all
+ci_rows="M001 M003 M004 M005 M006 M013 M019 M022 M029"
+start_long "planted faults" build/ci/mutants.log python3 flow/mutants.py --run --only $ci_rows
 for name in "unit tests" "top-level testbench" "planted faults"; do
   wait "${long_pids[$name]}"
   status=$?

@@ -425,3 +425,32 @@ def test_seeds_report_unfinished_seed_counts_as_missed(tmp_path):
     result = run("seeds_report.py", first, second)
     assert result.returncode == 1
     assert "did not finish" in result.stdout
+
+
+# Planted-fault rows of CI
+
+def ci_problems(ids, rows):
+    table = dict((row["id"], row) for row in rows)
+    problems = [f"{name} is not an active row" for name in ids
+                if name not in table or table[name]["status"] != "active"]
+    settings = [name for name in ids if name in table and
+                (table[name]["file"] == "flow/pim_card.lpf" or not table[name]["file"].startswith("rtl/"))]
+    if not settings:
+        problems.append("no row in the constraints or flow settings")
+    if len(ids) < 3:
+        problems.append("fewer than three rows")
+    return problems
+
+
+def test_ci_rows_are_active_and_include_the_constraints():
+    text = (ROOT / "flow/run_tests.sh").read_text()
+    line = next(line for line in text.splitlines() if line.startswith("ci_rows="))
+    ids = line.split("=", 1)[1].strip('"').split()
+    assert ci_problems(ids, mutants.load_table()) == []
+
+
+def test_ci_rows_check_fails_on_bad_lists():
+    rows = mutants.load_table()
+    assert ci_problems(["M001", "M003", "M005"], rows) == ["no row in the constraints or flow settings"]
+    assert "M002 is not an active row" in ci_problems(["M002", "M004", "M001"], rows)
+    assert "fewer than three rows" in ci_problems(["M004"], rows)

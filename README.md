@@ -38,8 +38,9 @@ size, checks the pin plan against the Trellis database, and runs the model
 and checker tests (the flow's own checks among them, each shown failing on
 bad input). It then runs three long stages side by side: every unit
 testbench, the top-level testbench on short snapshots, and the planted
-faults of `flow/mutants.tsv` in copies of the tree, which the checks must
-catch. Beside all of these it synthesizes the full-size design and packs it
+faults in copies of the tree. CI plants the rows of `flow/mutants.tsv` that
+`flow/run_tests.sh` lists (nine, one of them in the constraints and one in
+the cross-term code), and the checks must catch each. Beside all of these it synthesizes the full-size design and packs it
 for the device. On the synthesized netlist it then checks that every path
 between two clocks ends in a listed crossing structure
 (`flow/crossing_check.py`) and that every EBR and multiplier mode has a test
@@ -63,7 +64,21 @@ Runs outside CI:
 | `make netlist-smoke` | the reduced-size netlist from `flow/synth.ys` in place of the RTL, `basic` and `spoiled_model` scenarios |
 | `make netlist-smoke-full` | the full-size netlist that is placed and routed, to its first map set against `tests/cases/full_basic` |
 | `make four-state` | Icarus from power-on on the design as Yosys elaborates it, one short snapshot through to its report, every output pin, register answer, map word and report byte checked for unknowns |
+| `make mutants` | every active row of `flow/mutants.tsv`, three at a time (`MUTANT_WORKERS`), each row's outcome in `build/mutants/outcomes.tsv` |
 | `make release` | every result above from a clean checkout (`flow/release.sh`), the long runs side by side |
+
+Each row of `flow/mutants.tsv` names the checks that must catch its fault,
+and they run in order until one fails: `lint`, `unit-<unit>` (the unit's
+`run.sh --file <file> --stop`, which runs only the benches that compile the
+file and ends at the first failure), `testbench` (eight top-level
+scenarios), `pins`, `crossings`, `flow-tests` and `synth` (full-size
+synthesis, packing and the netlist checks). Every check is first run once on
+the unchanged tree, and a row whose check fails there is not judged. A fault
+that lint rejects with an error counts as not built, not as caught. A check
+on a fault is stopped at three times its unchanged run plus 300 s, which
+counts as caught and is reported as a time limit. You add rows with
+`flow/mutants.py --draw N`, narrowed with `--unit`, `--match` or `--source
+constraints|flow`. Rows are only ever added.
 
 Make `build/` a link to a folder under `/var/cache` before long runs, so that
 their results survive a new checkout.
