@@ -94,6 +94,34 @@ run_bench() {
 run_bench tb_cbus_bridge
 stop_here
 run_bench tb_host_port
+stop_here
+run_bench tb_eth_tx
+stop_here
+
+# A framer whose gap ends after 4 idle bytes must fail the gap check
+echo "build tb_eth_tx with a short interframe gap"
+planted="$BUILD/short_gap"
+mkdir -p "$planted"
+sed 's/localparam int GAP_BYTES    = 12;/localparam int GAP_BYTES    = 4;/' rtl/host/eth_tx.sv > "$planted/eth_tx.sv"
+if cmp -s rtl/host/eth_tx.sv "$planted/eth_tx.sv"; then
+  echo "FAIL the short gap could not be planted in eth_tx.sv"
+  failed=$((failed + 1))
+elif verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
+       --top-module tb_eth_tx -Mdir "$planted/obj" $(echo $SOURCES | sed "s|rtl/host/eth_tx.sv|$planted/eth_tx.sv|") \
+       $PRIMITIVES tests/unit/host/tb_eth_tx.sv > "$planted/build.log" 2>&1; then
+  "$planted/obj/Vtb_eth_tx" > "$planted/run.log" 2>&1
+  if grep -q "^FAIL .*shortest gap" "$planted/run.log" && grep -qE "^[0-9]+ passed, [0-9]+ failed$" "$planted/run.log"; then
+    echo "PASS tb_eth_tx catches a 4-byte gap: $(grep -m 1 '^FAIL' "$planted/run.log")"
+    passed=$((passed + 1))
+  else
+    echo "FAIL tb_eth_tx missed a 4-byte gap"
+    failed=$((failed + 1))
+  fi
+else
+  tail -20 "$planted/build.log"
+  echo "FAIL tb_eth_tx build with the short gap"
+  failed=$((failed + 1))
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

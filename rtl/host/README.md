@@ -182,7 +182,7 @@ the copy a cycle later, so no decision reads clk_host data.
 ## Verification
 
 `tests/unit/host/run.sh` lints the port with `verilator --lint-only -Wall` and
-runs two Verilator testbenches. `tb_cbus_bridge` drives 3,000 random requests
+runs three Verilator testbenches. `tb_cbus_bridge` drives 3,000 random requests
 through the bridge against a slave with random latency, with random resets of
 either side, and also places an access in the first clk_host cycle after each
 reset. A request is a write or a read of 1 to 12 words, now and then cut
@@ -217,6 +217,13 @@ send two-word and three-word requests in which the first word makes room for
 the second or is refused because only the second would. Each refused register
 is read back unchanged. A copy of the register file that counted a change of
 BASIS_SELECT [3:0] only failed the check of a change of bit 7 alone.
+
+`tb_eth_tx` runs the transmit framer alone with `start` held high, so that
+each frame is asked for in the first cycle the framer can take it, and
+requires at least 12 idle bytes between frames of ARP replies, register
+replies and report fragments. The framer leaves 19, because the seven
+cycles from the end of the gap to the first preamble byte add to its 12.
+A copy whose gap ends after 4 bytes must fail with 11.
 
 Two checks run on every clk_host edge. One fails when a frame slot or reply
 memory word is read and written on the same edge, and it counted 70 such
@@ -257,6 +264,7 @@ The runs before it are recorded there as well.
 | `verilator --lint-only -Wall` | clean |
 | `tb_cbus_bridge` | 17 passed, 0 failed |
 | `tb_host_port` | 166 passed, 0 failed |
+| `tb_eth_tx`, and the copy with a 4-byte gap caught | 6 passed, 0 failed; caught with 11 bytes |
 | LUT4 (plus 627 CCU2C and 54 DPR16X4, counted twice each) | 4,017 (5,379 in all) |
 | Flip-flops | 4,333 |
 | EBR | 6 (4 frame slots, 2 for the reply and report memory) |
