@@ -212,7 +212,10 @@ and the unchanged tree run alike.
 
 ## Not run or not checked
 
-- The whole CI set and `make release` were not run.
+- The whole CI set and `make release` were not run. Of the changed unit
+  scripts, `gen` (49 passed), `host` (191 passed), `link` (21 passed),
+  `capture`, `corr`, `peak` and `lib` (seeds 1 and 2) were run without
+  `--file` at the final commits and pass; `ecp5` was not changed.
 - The top-level testbench ran only on the eight scenarios of the runner, on
   the rows that reached it.
 - Rows in `flow/pnr.sh` can be drawn, but their only check that could see a
