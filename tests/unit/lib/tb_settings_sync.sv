@@ -38,8 +38,13 @@ module tb_settings_sync;
   longint           written_at[$];
   int               serial = 0;
 
-  function automatic int find_write(logic [WIDTH-1:0] value);
-    for (int i = written.size() - 1; i >= 0; i--) if (written[i] == value) return i;
+  // Match an update to the first write of its value at or after the write
+  // last taken, because a value written again (a return to an earlier
+  // setting) must not hide the write that was really taken. Return the
+  // latest earlier write of the value where there is none.
+  function automatic int find_write(logic [WIDTH-1:0] value, int from);
+    for (int i = from < 0 ? 0 : from; i < written.size(); i++) if (written[i] == value) return i;
+    for (int i = (from < written.size() ? from : written.size()) - 1; i >= 0; i--) if (written[i] == value) return i;
     return -1;
   endfunction
 
@@ -122,7 +127,7 @@ module tb_settings_sync;
         updates++;
         value = dst_settings;
         if (corrupt && updates == 20) value[7] = ~value[7];
-        index = find_write(value);
+        index = find_write(value, last_index);
         if (index < 0)
           error("values", $sformatf("dst_updated with %h, which the source never held", value));
         else if (index < last_index)
@@ -135,7 +140,7 @@ module tb_settings_sync;
       end
       if (reload) begin
         int index;
-        index = find_write(dst_settings);
+        index = find_write(dst_settings, reload_floor);
         if (!dst_updated) error("reload", "dst_loaded rose without a dst_updated pulse");
         if (index < reload_floor)
           error("reload", $sformatf("dst_loaded with %h (write %0d), but write %0d (%h) was made before the release",
