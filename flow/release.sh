@@ -36,7 +36,7 @@ pnr_pid=$!
 # The CI set, then the long simulations side by side
 step ci bash flow/run_tests.sh
 pids=()
-for name in accuracy coverage four-state; do
+for name in accuracy coverage four-state mutants; do
   step $name make $name &
   pids+=($!)
 done

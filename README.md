@@ -40,8 +40,8 @@ bad input). It then runs three long stages side by side: every unit
 testbench, the top-level testbench on short snapshots, and the planted
 faults in copies of the tree. CI plants the rows of `flow/mutants.tsv` that
 `flow/run_tests.sh` lists (nine, one of them in the constraints and one in
-the cross-term code), and the checks must catch each. Beside all of these it synthesizes the full-size design and packs it
-for the device. On the synthesized netlist it then checks that every path
+the cross-term code), and the checks must catch each. Beside all of these
+it synthesizes the full-size design and packs it for the device. On the synthesized netlist it then checks that every path
 between two clocks ends in a listed crossing structure
 (`flow/crossing_check.py`) and that every EBR and multiplier mode has a test
 of its simulation model. It ends with a line `N passed, N failed`. The
@@ -257,17 +257,22 @@ Every item below is open. Each unit's README lists its own in more detail.
    ECP5 model testbenches (`tests/unit/ecp5`) were written from the
    behaviour that Lattice's memory and DSP usage guides describe, but those
    guides were not available to check them against.
-10. **The cross term is built but not tested at the top level.** The
-    generators, capture, correlator and peak unit carry it and their unit
-    testbenches check it against the model, and the accuracy run covers it
-    in the model. Not yet written or run: a top-level scenario with a mixed
-    selection, a BASIS_SELECT write while a snapshot is correlated (Design
-    Review X3 at the top level), a TX domain reset with cross terms
-    selected, a full-size snapshot with cross terms selected (`make
-    fullsim` runs `full_basic` only). The generator settings-guard test
-    covers BASIS_SELECT changes in both directions with both partners
-    (Design Review X4). No planted fault has been run on the cross-term
-    code.
+10. **The cross term is tested at the top level at the reduced size and in
+    one full-size snapshot.** In CI, `cross_mixed`, `cross_select_race`
+    (Design Review X3) and `cross_tx_reset` check every map word,
+    MAP_SELECTION and every record against the model for BASIS_SELECT 0x39,
+    0xC6, 0x00 and 0xF0, on seed 1 only
+    (`runs/cross_term/03-top-level-scenarios.md`). `make fullsim` runs
+    `full_cross` (0x4E) with both map sets equal to the model at 127.1
+    snapshots a second (`runs/fullsim/03-cross-term.md`). Not run:
+    detection records, a BASIS_SELECT write during traffic or a TX reset
+    at the full size, and other full-size selections. At the reduced size
+    the peak unit takes a snapshot's selection about 3 us after the
+    correlator takes it, so only the two writes sent straight after the
+    take would catch a peak unit that read the live register. Such a
+    planted copy fails `cross_select_race`, but it is not a row of
+    `flow/mutants.tsv`. Three rows of that table lie in the cross-term
+    lines of the generators, and CI plants one of them.
 11. The LUT counts of three units exceed the requirement's estimates, which
     are estimates only: generators about 22,052 LUT4 equivalent against
     18,000, peak unit 4,730 against 3,000, host port about 5,379 against
