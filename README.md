@@ -119,8 +119,11 @@ that breaks the resume limit). `make release` ran once from a clean
 checkout with an empty build folder (`runs/release/02-release-1.1.md`).
 Every step passed except the model and checker tests inside the CI set,
 which could not start because the new machine had no pytest; they pass
-when it is installed (288 passed). Later commits add documents and tests
-and change no RTL, constraint or flow setting of the image.
+when it is installed (288 passed), and `make release` now installs it
+itself. Later commits add documents, tests and test runs (twelve resume
+cases, a full-size snapshot with cross terms, three cross-term scenarios, a
+larger planted-fault draw) and change no RTL, constraint or flow setting of
+the image.
 
 | Check | Result | Commit | Record |
 |---|---|---|---|
@@ -135,10 +138,10 @@ and change no RTL, constraint or flow setting of the image.
 | Smoke tests on the synthesized netlist | reduced size `basic` and `spoiled_model` pass; full size to the first map set equal to `full_basic` | 452a013 | `runs/release/02-release-1.1.md` |
 | Four-state run with traffic, elaborated design in Icarus | traffic run and five probe runs pass, the host transmit probe caught in its own frame and cleared afterwards | 452a013 | `runs/four_state/03-host-transmit-unknowns.md` |
 | Top-level testbench, reduced size | 25 of 25 scenarios pass, the cross-term scenarios `cross_mixed`, `cross_select_race` and `cross_tx_reset` among them | 4b6c62a | `tests/tb/README.md`, `runs/cross_term/03-top-level-scenarios.md` |
-| Unit testbenches | link 18, generators 49 (BASIS_SELECT in the settings guard from 71f50f1 on), capture 1,314, correlator 13 (both 128-word bursts within their bound), peak unit 12, host port 184, crossing library 610, ECP5 models 12 | 452a013 | `tests/unit/*` |
-| Model, pin and flow tests | 288 passed, 0 failed | 452a013 | `tests/model`, `tests/pins`, `tests/flow` |
-| Planted faults in CI | 5 of 5 active faults caught, 1 listed as equivalent | 452a013 | `flow/mutants.tsv` |
-| CI set (`make test`) on a clean clone with an empty HOME | 10 stages passed, 0 failed, in 9 minutes 24 s; unit testbenches 468 s, top-level testbench 411 s, planted faults 169 s, synthesis and packing 529 s side by side | 1e271b0 | `.ci/run` |
+| Unit testbenches | link 21 (the link clock monitor alone from 35de029), generators 49, capture 1,314, correlator 13 (both 128-word bursts within their bound), peak unit 12, host port 191 (the transmit framer's interframe gap from 4cb10d1), crossing library 610 (the settings crossing bench matches a repeated write from 4e2c06d on), ECP5 models 12 | 4e2c06d | `tests/unit/*` |
+| Model, pin and flow tests | 299 passed, 0 failed | 4e2c06d | `tests/model`, `tests/pins`, `tests/flow` |
+| Planted faults in CI | 9 of 9 rows caught, one in the constraints and one in the cross-term code | 4e2c06d | `flow/mutants.tsv` |
+| CI set (`make test`) on a clean clone with an empty HOME | 10 stages passed, 0 failed, in 10 minutes 58 s; unit testbenches 538 s, top-level testbench 488 s, planted faults 564 s, synthesis and packing 646 s side by side | 4e2c06d | `.ci/run` |
 
 Resources of the full-size synthesis (commit 452a013, `synth_ecp5 -nowidelut`):
 
