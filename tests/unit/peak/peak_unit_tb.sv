@@ -231,6 +231,7 @@ module peak_unit_tb;
   // Host side: take report words with random stalls
 
   int          ready_percent = 100;
+  bit          host_hold = 1'b0;
   report_t     received [$];
   logic        received_last [$];
 
@@ -239,7 +240,7 @@ module peak_unit_tb;
       received.push_back(report_t'(det_data));
       received_last.push_back(det_last);
     end
-    det_ready <= ($urandom_range(99) < ready_percent);
+    det_ready <= !host_hold && ($urandom_range(99) < ready_percent);
   end
 
   // ---------------------------------------------------------------------
@@ -311,6 +312,128 @@ module peak_unit_tb;
     rst <= 1'b0;
   endtask
 
+  // ---------------------------------------------------------------------
+  // Directed scenarios of map store ownership
+
+  string scenario = "";
+  string stream_rule [MAX_SNAPSHOTS];
+
+  // Report stream s of snapshot n done, and start writing stream s + 1 into its bank
+  task automatic finish_stream(input int n, input int s);
+    if (s == 0) plan_first_event[n] = cycle;
+    event_time[s] = cycle;
+    pulse(n, s);
+    if (s == STREAMS - 1) plan_last_event[n] = cycle;
+    else write_stream(n, s + 1);
+  endtask
+
+  task automatic finish_streams(input int n, input int first, input int last, input int spacing);
+    for (int s = first; s <= last; s++) begin
+      repeat (spacing) @(posedge clk);
+      finish_stream(n, s);
+    end
+  endtask
+
+  // Take the next bank a few cycles before the last stream of snapshot n is done
+  task automatic take_before_last(input int n, input int spacing, input string state, input bit reached);
+    repeat (spacing - TAKE_LEAD) @(posedge clk);
+    require_state(state, reached);
+    pulse_take();
+    repeat (TAKE_LEAD - 1) @(posedge clk);
+    finish_stream(n, STREAMS - 1);
+  endtask
+
+  // A scenario that misses the state it is written for fails
+  task automatic require_state(input string state, input bit reached);
+    if (reached) begin
+      $display("scenario at cycle %0d: %s", cycle, state);
+      passed++;
+    end else begin
+      fail($sformatf("scenario missed its state at cycle %0d: %s", cycle, state));
+    end
+  endtask
+
+  function automatic bit searching(input int n, input int s);
+    return dut.walk == 2'd2 && dut.work.seq == plan_seq[n] && int'(dut.stream) == s;
+  endfunction
+
+  task automatic require_banks(input int count, input bit bank [3]);
+    if (snapshot_count != count) $fatal(1, "scenario %s needs %0d snapshots", scenario, count);
+    for (int n = 0; n < count; n++)
+      if (plan_bank[n] != bank[n]) $fatal(1, "scenario %s needs snapshot %0d in bank %0d", scenario, n, bank[n]);
+  endtask
+
+  // The host holds the report FIFO full with snapshot 0. Snapshot 1 (bank 0)
+  // comes at the short correlator's pace, so the take of snapshot 2 (bank 0)
+  // overwrites its stream 0 while that stream is searched, and stream 0 of
+  // snapshot 2 then overwrites its stream 1. The host lets go, and snapshot 2
+  // goes on slowly enough that streams 2 to 7 of snapshot 1 stay intact.
+  task automatic overwrite_mid_map();
+    require_banks(3, '{1'b1, 1'b0, 1'b0});
+    host_hold = 1'b1;
+
+    // Fill the report FIFO
+    pulse_take();
+    write_stream(0, 0);
+    finish_streams(0, 0, STREAMS - 1, 20000);
+    repeat (30000) @(posedge clk);
+    require_state("report FIFO full, unit idle", dut.fifo_full && dut.walk == 2'd0 && !dut.pending_valid);
+
+    // Overwrite stream 0 in mid-map, then stream 1
+    pulse_take();
+    write_stream(1, 0);
+    finish_streams(1, 0, STREAMS - 2, 300);
+    take_before_last(1, 300, "stream 0 of snapshot 1 searched, report FIFO full",
+                     searching(1, 0) && dut.fifo_full);
+    write_stream(2, 0);
+    finish_streams(2, 0, 0, 300);
+
+    // Let go while streams 2 to 7 stay intact
+    repeat (100) @(posedge clk);
+    host_hold = 1'b0;
+    finish_streams(2, 1, STREAMS - 1, 20000);
+
+    stream_rule[0] = "ffffffff";
+    stream_rule[1] = "ppffffff";
+    stream_rule[2] = "ffffffff";
+  endtask
+
+  // The host holds the report FIFO, so the unit is still busy with snapshot 0
+  // (bank 0) when snapshot 1 (bank 1) completes and the take of snapshot 2
+  // (bank 0) overwrites stream 0 of snapshot 1 while it waits. The host lets
+  // go, and stream 0 of snapshot 2 comes only after the unit has moved on to
+  // snapshot 1, whose streams 1 to 7 are never overwritten.
+  task automatic overwrite_pending();
+    require_banks(3, '{1'b0, 1'b1, 1'b0});
+    host_hold = 1'b1;
+
+    // Stall the search of snapshot 0 after its stream 0
+    pulse_take();
+    write_stream(0, 0);
+    finish_streams(0, 0, STREAMS - 2, 20000);
+    take_before_last(0, 20000, "snapshot 0 stalled past its stream 0, report FIFO full",
+                     dut.walk == 2'd2 && dut.work.seq == plan_seq[0] && dut.stream != 3'd0 && dut.fifo_full);
+    write_stream(1, 0);
+
+    // Overwrite stream 0 of the waiting snapshot
+    finish_streams(1, 0, STREAMS - 2, 300);
+    take_before_last(1, 300, "snapshot 1 waits while snapshot 0 is searched",
+                     dut.work_active && dut.work.seq == plan_seq[0] && dut.pending_valid &&
+                     dut.pending.seq == plan_seq[1]);
+    write_stream(2, 0);
+
+    // Let go, and finish stream 0 of snapshot 2 once the unit works on snapshot 1
+    repeat (1000) @(posedge clk);
+    host_hold = 1'b0;
+    repeat (150000) @(posedge clk);
+    require_state("unit moved on to snapshot 1", dut.work.seq == plan_seq[1] && !dut.pending_valid);
+    finish_streams(2, 0, STREAMS - 1, 20000);
+
+    stream_rule[0] = "ffffffff";
+    stream_rule[1] = "nfffffff";
+    stream_rule[2] = "ffffffff";
+  endtask
+
   initial begin
     string plan;
     if (!$value$plusargs("plan=%s", plan)) $fatal(1, "no +plan");
@@ -335,7 +458,13 @@ module peak_unit_tb;
     repeat (5) @(posedge clk);
     rst <= 1'b0;
 
-    for (int n = 0; n < snapshot_count; n++) begin
+    if ($value$plusargs("scenario=%s", scenario)) begin
+      case (scenario)
+        "overwrite_mid_map":  overwrite_mid_map();
+        "overwrite_pending":  overwrite_pending();
+        default: $fatal(1, "unknown scenario %s", scenario);
+      endcase
+    end else for (int n = 0; n < snapshot_count; n++) begin
       // Back to back, the correlator takes the next bank with the last pass of a snapshot
       if (n == 0 || pause > 0) begin
         repeat (pause) @(posedge clk);
@@ -439,12 +568,91 @@ module peak_unit_tb;
     return -1;
   endfunction
 
+  // Check a snapshot against the rule of each of its streams: f every record
+  // of the stream, n none, p a leading part, which a stream overwritten while
+  // it is searched may give
+  task automatic check_rule(input int n, input report_t words [$], input bit closed);
+    int    c;
+    int    w;
+    int    count;
+    int    records;
+    bit    partial;
+    string rule;
+    string counts;
+    detection_t record;
+    c = plan_case[n];
+    rule = stream_rule[n];
+
+    if (!closed) begin
+      fail($sformatf("snapshot %0d (%s): no last word", n, case_name[c]));
+      return;
+    end
+    foreach (words[v]) begin
+      if (words[v].generation != plan_generation[n]) begin
+        fail($sformatf("snapshot %0d: generation %0h, expected %0h", n, words[v].generation, plan_generation[n]));
+        return;
+      end
+      if (v != words.size() - 1 && (words[v].empty || words[v].incomplete)) begin
+        fail($sformatf("snapshot %0d: flag on word %0d before the last", n, v));
+        return;
+      end
+    end
+    partial = 1'b0;
+    for (int s = 0; s < STREAMS; s++) if (rule[s] != "f") partial = 1'b1;
+    if (words[words.size()-1].incomplete != partial) begin
+      fail($sformatf("snapshot %0d (%s): incomplete flag %0d, rule %s", n, case_name[c],
+                     words[words.size()-1].incomplete, rule));
+      return;
+    end
+    records = words[words.size()-1].empty ? 0 : words.size();
+    if (words[words.size()-1].empty && words.size() != 1) begin
+      fail($sformatf("snapshot %0d (%s): empty word after records", n, case_name[c]));
+      return;
+    end
+
+    // Walk the expected records stream by stream
+    w = 0;
+    counts = "";
+    for (int s = 0; s < STREAMS; s++) begin
+      count = 0;
+      for (int position = 0; position < case_record_count[c]; position++) begin
+        record = expected_record(n, position);
+        if (int'(record.map) / RX_BRANCHES != s) continue;
+        if (rule[s] != "n" && w < records && words[w].detection == record) begin
+          w++;
+          count++;
+        end else if (rule[s] == "f") begin
+          fail($sformatf("snapshot %0d (%s): record %0d of stream %0d missing, word %0d is %048h, rule %s",
+                         n, case_name[c], position, s, w, w < records ? words[w].detection : '0, rule));
+          return;
+        end else begin
+          break;
+        end
+      end
+      counts = {counts, $sformatf(" %0d", count)};
+    end
+    if (w != records) begin
+      fail($sformatf("snapshot %0d (%s): word %0d %048h is not allowed by rule %s", n, case_name[c], w,
+                     words[w].detection, rule));
+      return;
+    end
+    $display("snapshot %0d (%s, seq %0d): rule %s met, records by stream%s", n, case_name[c], plan_seq[n], rule,
+             counts);
+    if (partial) incomplete_count++;
+    exact[n] = !partial;
+    passed++;
+  endtask
+
   task automatic check_snapshot(input int n, input report_t words [$], input bit closed);
     int  c;
     int  expected;
     int  position;
     bit  incomplete;
     bit  empty;
+    if (stream_rule[n] != "") begin
+      check_rule(n, words, closed);
+      return;
+    end
     c = plan_case[n];
     incomplete = !closed || words[words.size()-1].incomplete;
     empty = closed && words[words.size()-1].empty;

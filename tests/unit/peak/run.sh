@@ -80,7 +80,7 @@ run() {
   echo "peak unit: running $name $*"
   "$binary" "$@" > "$build/$name.log" 2>&1
   local status=$?
-  grep -E '^(snapshot|FAIL|reset|longest|[0-9]+ (passed|of))' "$build/$name.log" | sed "s/^/  /"
+  grep -E '^(snapshot|scenario|FAIL|reset|longest|[0-9]+ (passed|of))' "$build/$name.log" | sed "s/^/  /"
   grep -qE '^[0-9]+ passed, 0 failed' "$build/$name.log" || status=1
   result $status "$name"
 }
@@ -97,6 +97,8 @@ if compile "$build/short" -DPIM_SHORT; then
   run corr_reset_then_pulse "$short" +plan=tests/unit/peak/short.plan +interval=20000 +reset_before_snapshot=2
   run host_reset_mid_traffic "$short" +plan=tests/unit/peak/short.plan +interval=20000 +ready=5 \
     +reset_host_at=245000
+  run overwrite_mid_map "$short" +plan=tests/unit/peak/overwrite_mid_map.plan +scenario=overwrite_mid_map
+  run overwrite_pending "$short" +plan=tests/unit/peak/overwrite_pending.plan +scenario=overwrite_pending
 
   # A wrong expected record must fail the comparison
   bad=$build/bad_case
