@@ -464,6 +464,10 @@ module peak_unit_tb;
         "overwrite_pending":  overwrite_pending();
         default: $fatal(1, "unknown scenario %s", scenario);
       endcase
+
+      // Demand every stream of every snapshot, which an overwritten one must fail
+      if ($test$plusargs("demand_every_stream"))
+        for (int n = 0; n < snapshot_count; n++) stream_rule[n] = "ffffffff";
     end else for (int n = 0; n < snapshot_count; n++) begin
       // Back to back, the correlator takes the next bank with the last pass of a snapshot
       if (n == 0 || pause > 0) begin
@@ -599,11 +603,6 @@ module peak_unit_tb;
     end
     partial = 1'b0;
     for (int s = 0; s < STREAMS; s++) if (rule[s] != "f") partial = 1'b1;
-    if (words[words.size()-1].incomplete != partial) begin
-      fail($sformatf("snapshot %0d (%s): incomplete flag %0d, rule %s", n, case_name[c],
-                     words[words.size()-1].incomplete, rule));
-      return;
-    end
     records = words[words.size()-1].empty ? 0 : words.size();
     if (words[words.size()-1].empty && words.size() != 1) begin
       fail($sformatf("snapshot %0d (%s): empty word after records", n, case_name[c]));
@@ -634,6 +633,11 @@ module peak_unit_tb;
     if (w != records) begin
       fail($sformatf("snapshot %0d (%s): word %0d %048h is not allowed by rule %s", n, case_name[c], w,
                      words[w].detection, rule));
+      return;
+    end
+    if (words[words.size()-1].incomplete != partial) begin
+      fail($sformatf("snapshot %0d (%s): incomplete flag %0d, rule %s", n, case_name[c],
+                     words[words.size()-1].incomplete, rule));
       return;
     end
     $display("snapshot %0d (%s, seq %0d): rule %s met, records by stream%s", n, case_name[c], plan_seq[n], rule,

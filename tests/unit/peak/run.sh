@@ -100,6 +100,18 @@ if compile "$build/short" -DPIM_SHORT; then
   run overwrite_mid_map "$short" +plan=tests/unit/peak/overwrite_mid_map.plan +scenario=overwrite_mid_map
   run overwrite_pending "$short" +plan=tests/unit/peak/overwrite_pending.plan +scenario=overwrite_pending
 
+  # The stream rules must fail when every stream of the overwritten snapshot is demanded
+  echo "peak unit: running overwrite_pending +demand_every_stream, which must fail"
+  "$short" +plan=tests/unit/peak/overwrite_pending.plan +scenario=overwrite_pending +demand_every_stream \
+    > "$build/demand_every_stream.log" 2>&1
+  status=$?
+  grep -E '^FAIL' "$build/demand_every_stream.log" | head -3 | sed "s/^/  /"
+  if [ $status -ne 0 ] && grep -q '^FAIL: snapshot 1 .* of stream 0 missing' "$build/demand_every_stream.log"; then
+    result 0 "demand_every_stream caught"
+  else
+    result 1 "demand_every_stream caught"
+  fi
+
   # A wrong expected record must fail the comparison
   bad=$build/bad_case
   mkdir -p "$bad"
