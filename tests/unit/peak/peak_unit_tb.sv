@@ -386,7 +386,9 @@ module peak_unit_tb;
     take_before_last(1, 300, "stream 0 of snapshot 1 searched, report FIFO full",
                      searching(1, 0) && dut.fifo_full);
     write_stream(2, 0);
-    finish_streams(2, 0, 0, 300);
+    repeat (300) @(posedge clk);
+    require_state("stream 1 of snapshot 1 searched", searching(1, 1));
+    finish_stream(2, 0);
 
     // Let go while streams 2 to 7 stay intact
     repeat (100) @(posedge clk);
