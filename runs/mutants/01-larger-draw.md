@@ -223,3 +223,68 @@ and the unchanged tree run alike.
 - Run 2 repeated the rows of run 1 that were already caught, and run 3 ran
   only M027 and M035, so the final state of all rows is the sum of runs 2
   and 3, not one run.
+
+## Stream walk test (run 4)
+
+M023 and M024 survived because `short_overrun`, the only peak unit test in
+which streams are overwritten, accepts any exact subset of the records of a
+broken snapshot, and the mutated walk reports such a subset. Two tests now
+drive the map store events one at a time and demand, stream by stream, what
+section Map store ownership of the peak unit README requires: every record of
+a stream that is never overwritten during the search, none of a stream
+overwritten before the unit can start it, a leading part of a stream
+overwritten while it is searched, and `incomplete` on the last word.
+
+| Test | Events | Rule of the broken snapshot |
+|---|---|---|
+| `overwrite_mid_map` | report FIFO held full, take in bank 0 while stream 0 is searched, then the newer stream 0 in the same bank while stream 1 is searched, FIFO let go | streams 0 and 1 a leading part, 2 to 7 whole |
+| `overwrite_pending` | report FIFO held while the unit searches snapshot 0, snapshot 1 (bank 1) completes and waits, take of snapshot 2 (bank 0), FIFO let go | stream 0 none, 1 to 7 whole |
+
+The faults show only in these states. After an abort in mid-map at stream
+`s` above 0, M024 steps back to `s - 1`, which is overwritten too, and the
+unchanged wait step walks forward again, so only two cycles are lost. Only an
+abort at stream 0 wraps to stream 7. A take aborts stream 0 as soon as it
+arrives, and a newer stream 0 replaces a waiting snapshot, so the unit cannot
+see streams 0 and 1 overwritten at once. M023 is reached only when the unit
+starts a waiting snapshot whose stream 0 a take has already overwritten.
+Neither row is equivalent, and `flow/mutants.tsv` is unchanged. Each test also
+checks that it reached its state (the stream searched, the waiting snapshot,
+the full FIFO) from the unit's internal signals, and fails if it did not.
+
+`python3 flow/mutants.py --run --only M023 M024 --workers 2` at commit
+19c1b01, 107 s wall, three cores:
+
+    mutants: unchanged tree, bash tests/unit/peak/run.sh --file rtl/peak/peak_unit.sv --stop: pass in 44 s
+    mutants: M024 caught by unit-peak after 106 s
+    mutants: M023 caught by unit-peak after 106 s
+    mutants: 2 caught, 0 missed, 0 not built, 0 not judged, in 107 s
+
+    M023  FAIL: snapshot 1 (tests/cases/peak_mask_short): record 16 of stream 1 missing, word 0 is 2a31c...
+    M024  FAIL: scenario missed its state at cycle 192725: stream 1 of snapshot 1 searched
+    M024  FAIL: snapshot 1 (tests/cases/peak_mask_short): record 32 of stream 2 missing, word 2 is 1081c...
+
+The first word of each failing report is a record of map 28 (stream 7), as
+expected of the wrap. M024 does not reach `overwrite_pending` because the
+check stops at the first failure, and M023 passes `overwrite_mid_map`. The
+same command at 7350698 and 2758887, before the state check on stream 1 and
+the failing self-test were added, also caught both rows (117 s each). `bash
+tests/unit/peak/run.sh` at 19c1b01 gives 15 passed, 0 failed, and `--file
+rtl/peak/peak_unit.sv` gives 14 (no constants check). With every stream
+demanded (`+demand_every_stream`), `overwrite_pending` must fail, and does:
+`record 0 of stream 0 missing`.
+
+| | After runs 2 and 3 | After run 4 |
+|---|---|---|
+| Active rows | 31 | 31 |
+| Caught | 29 (94%) | 31 (100%) |
+| Missed | 2 (M023, M024) | 0 |
+| Equivalent, not run | 3 (M002, M011, M016) | 3 |
+| Not built | 1 (M034) | 1 |
+
+The fraction is the sum of runs 2, 3 and 4, not one run of `make mutants`,
+which was not run again. The new tests run at the short size only, with the
+correlator's pace changed between snapshots (300 cycles a stream, then 20,000)
+so that the unit is overtaken where the scenario needs it. Aborts in mid-map
+after stream 1 are still checked only by `short_overrun`. The top-level
+testbench was not run on either row, because the unit check caught both
+first, and M023 and M024 were not added to the rows that CI plants.
