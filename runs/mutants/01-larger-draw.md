@@ -185,7 +185,7 @@ the host holds the report FIFO full while a newer snapshot in the same bank
 finishes its stream 0 (so streams 0 and 1 are overwritten at once), then lets
 go while streams 2 to 7 stay intact, and which requires every record of
 streams 2 to 7. It was not written in this run. They stay active and fail
-`make mutants`.
+`make mutants`. Run 4 below adds the tests that catch them.
 
 ## CI
 
@@ -252,7 +252,7 @@ checks that it reached its state (the stream searched, the waiting snapshot,
 the full FIFO) from the unit's internal signals, and fails if it did not.
 
 `python3 flow/mutants.py --run --only M023 M024 --workers 2` at commit
-19c1b01, 107 s wall, three cores:
+19c1b01, two rows at a time, 107 s wall:
 
     mutants: unchanged tree, bash tests/unit/peak/run.sh --file rtl/peak/peak_unit.sv --stop: pass in 44 s
     mutants: M024 caught by unit-peak after 106 s
@@ -263,11 +263,11 @@ the full FIFO) from the unit's internal signals, and fails if it did not.
     M024  FAIL: scenario missed its state at cycle 192725: stream 1 of snapshot 1 searched
     M024  FAIL: snapshot 1 (tests/cases/peak_mask_short): record 32 of stream 2 missing, word 2 is 1081c...
 
-The first word of each failing report is a record of map 28 (stream 7), as
+The word named in each failure is a record of map 28 (stream 7), as
 expected of the wrap. M024 does not reach `overwrite_pending` because the
 check stops at the first failure, and M023 passes `overwrite_mid_map`. The
 same command at 7350698 and 2758887, before the state check on stream 1 and
-the failing self-test were added, also caught both rows (117 s each). `bash
+the failing self-test were added, also caught both rows (117 s wall each time). `bash
 tests/unit/peak/run.sh` at 19c1b01 gives 15 passed, 0 failed, and `--file
 rtl/peak/peak_unit.sv` gives 14 (no constants check). With every stream
 demanded (`+demand_every_stream`), `overwrite_pending` must fail, and does:
