@@ -205,9 +205,10 @@ packing, which took 529 s on the last clean CI run.
 set. On seed 58690 `tb_settings_sync` fails one check, "two writes on
 consecutive source cycles ... every update is a word the source wrote, in
 order", with three errors of the form `dst_updated with ada0e05c (write 2823)
-after write 2824`, and `LIB_SEEDS=58690` repeats it. The cause was not found.
-A change of the bench's matching of repeated values did not remove it and
-was not kept. The planted-fault runs set `LIB_SEEDS="1 2"` so that a fault
+after write 2824`, and `LIB_SEEDS=58690` repeats it. The cause was in the
+bench, which matched an update to the latest write of a repeated value; it
+was fixed after this run (`runs/unit-lib/01-settings-sync-repeated-writes.md`).
+The planted-fault runs set `LIB_SEEDS="1 2"` so that a fault
 and the unchanged tree run alike.
 
 ## Not run or not checked
