@@ -289,3 +289,31 @@ so that the unit is overtaken where the scenario needs it. Aborts in mid-map
 after stream 1 are still checked only by `short_overrun`. The top-level
 testbench was not run on either row, because the unit check caught both
 first, and M023 and M024 were not added to the rows that CI plants.
+
+## Every row in one run (run 5)
+
+`make mutants MUTANT_WORKERS=5` on commit 765affd, with the stream walk
+tests and the settings crossing bench fix in the tree, ran every active row
+in one run of 1,352 s:
+
+    mutants: 31 caught, 0 missed, 0 not built, 0 not judged, in 1352 s
+
+| Check that caught | Rows |
+|---|---|
+| unit-capture | M001, M017, M018, M033 |
+| unit-host | M003, M025, M026, M027 |
+| unit-link | M005, M007, M008, M009 |
+| unit-gen | M010, M012, M013, M014, M015 (cross term: M013 to M015), M035 |
+| unit-corr | M019, M020, M021 |
+| unit-peak | M022, M023, M024 |
+| unit-lib | M028, M029 |
+| pins | M004, M030, M031 |
+| crossings | M006 |
+| synth | M032 |
+
+The caught fraction is 31 of 31 active rows from this single run. M002, M011
+and M016 stay listed as equivalent and M034 as not built, each with its
+reason in `flow/mutants.tsv`. No row was caught by the top-level testbench
+or by lint, so those two checks have not been seen to catch a fault of this
+table. The longest rows were the generators' (306 to 537 s) and the
+synthesis row (563 s).
