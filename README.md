@@ -141,6 +141,7 @@ the image.
 | Unit testbenches | link 21 (the link clock monitor alone from 35de029), generators 49, capture 1,314, correlator 13 (both 128-word bursts within their bound), peak unit 12, host port 191 (the transmit framer's interframe gap from 4cb10d1), crossing library 610 (the settings crossing bench matches a repeated write from 4e2c06d on), ECP5 models 12 | 4e2c06d | `tests/unit/*` |
 | Model, pin and flow tests | 299 passed, 0 failed | 4e2c06d | `tests/model`, `tests/pins`, `tests/flow` |
 | Planted faults in CI | 9 of 9 rows caught, one in the constraints and one in the cross-term code | 4e2c06d | `flow/mutants.tsv` |
+| Planted faults, every row (`make mutants`) | 31 of 31 active rows caught in one run of 1,352 s; 3 equivalent and 1 not built, listed with reasons | 765affd | `runs/mutants/01-larger-draw.md` |
 | CI set (`make test`) on a clean clone with an empty HOME | 10 stages passed, 0 failed, in 10 minutes 58 s; unit testbenches 538 s, top-level testbench 488 s, planted faults 564 s, synthesis and packing 646 s side by side | 4e2c06d | `.ci/run` |
 
 Resources of the full-size synthesis (commit 452a013, `synth_ecp5 -nowidelut`):
@@ -344,7 +345,14 @@ Every item below is open. Each unit's README lists its own in more detail.
     245.76 Msps, 23 of 30 IM5 scenes with the window 40 to 60 MHz off fall
     within 0.1 sample against 28 of 30 with the card's own basis planted
     (`runs/accuracy/unfolded-pim.md`, a small run).
-22. **The planted-fault sample is still small.** `flow/mutants.tsv` holds 6
-    rows for about 10,000 lines of RTL, and no row lies in the cross-term
-    code. A larger draw across every unit and the constraints has not been
-    run or committed, so no caught fraction can be given.
+22. **Planted faults are caught by the unit benches, the pin and crossing
+    checks and synthesis, never by the top-level testbench.**
+    `flow/mutants.tsv` holds 35 rows across every unit, the cross term, the
+    constraints and the device setting: 31 active, 3 equivalent (M002, M011,
+    M016) and 1 not built (M034), each with its reason. One run of `make
+    mutants` caught 31 of 31 at commit 765affd, M023 and M024 by the peak
+    unit's stream walk tests added for them, which run at the reduced size
+    only (`runs/mutants/01-larger-draw.md`). CI plants nine rows. A fault in
+    `flow/pnr.sh` could only be seen by place and route, which no row runs,
+    and a planted fault in the RX engine's resume allowance or in the peak
+    unit's selection register was run by hand outside the table.
