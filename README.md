@@ -138,7 +138,7 @@ the image.
 | Smoke tests on the synthesized netlist | reduced size `basic` and `spoiled_model` pass; full size to the first map set equal to `full_basic` | 452a013 | `runs/release/02-release-1.1.md` |
 | Four-state run with traffic, elaborated design in Icarus | traffic run and five probe runs pass, the host transmit probe caught in its own frame and cleared afterwards | 452a013 | `runs/four_state/03-host-transmit-unknowns.md` |
 | Top-level testbench, reduced size | 25 of 25 scenarios pass, the cross-term scenarios `cross_mixed`, `cross_select_race` and `cross_tx_reset` among them | 4b6c62a | `tests/tb/README.md`, `runs/cross_term/03-top-level-scenarios.md` |
-| Unit testbenches | link 21 (the link clock monitor alone from 35de029), generators 49, capture 1,314, correlator 13 (both 128-word bursts within their bound), peak unit 12, host port 191 (the transmit framer's interframe gap from 4cb10d1), crossing library 610 (the settings crossing bench matches a repeated write from 4e2c06d on), ECP5 models 12 | 4e2c06d | `tests/unit/*` |
+| Unit testbenches | link 21 (the link clock monitor alone from 35de029), generators 49, capture 1,314, correlator 13 (both 128-word bursts within their bound), peak unit 15 (the two stream-walk scenarios, run again at 6395eb2), host port 191 (the transmit framer's interframe gap from 4cb10d1), crossing library 610 (the settings crossing bench matches a repeated write from 4e2c06d on), ECP5 models 12 | 4e2c06d | `tests/unit/*` |
 | Model, pin and flow tests | 299 passed, 0 failed | 4e2c06d | `tests/model`, `tests/pins`, `tests/flow` |
 | Planted faults in CI | 9 of 9 rows caught, one in the constraints and one in the cross-term code | 4e2c06d | `flow/mutants.tsv` |
 | Planted faults, every row (`make mutants`) | 31 of 31 active rows caught in one run of 1,352 s; 3 equivalent and 1 not built, listed with reasons | 765affd | `runs/mutants/01-larger-draw.md` |
