@@ -142,7 +142,7 @@ the image.
 | Model, pin and flow tests | 299 passed, 0 failed | 4e2c06d | `tests/model`, `tests/pins`, `tests/flow` |
 | Planted faults in CI | 9 of 9 rows caught, one in the constraints and one in the cross-term code | 4e2c06d | `flow/mutants.tsv` |
 | Planted faults, every row (`make mutants`) | 31 of 31 active rows caught in one run of 1,352 s; 3 equivalent and 1 not built, listed with reasons | 765affd | `runs/mutants/01-larger-draw.md` |
-| CI set (`make test`) on a clean clone with an empty HOME | 10 stages passed, 0 failed, in 10 minutes 58 s; unit testbenches 538 s, top-level testbench 488 s, planted faults 564 s, synthesis and packing 646 s side by side | 4e2c06d | `.ci/run` |
+| CI set (`make test`) on a clean clone with an empty HOME | 10 stages passed, 0 failed, in 11 minutes 29 s; unit testbenches 588 s, top-level testbench 503 s, planted faults 595 s, synthesis and packing 677 s side by side | 1ca46aa | `.ci/run` |
 
 Resources of the full-size synthesis (commit 452a013, `synth_ecp5 -nowidelut`):
 
