@@ -340,6 +340,16 @@ both links, capture control and every crossing between them.
      - in
      - sclk_rx
      - from ``rx_link``
+   * - ``pulse_enable``, ``pulse_reference[15:0]``, ``pulse_tolerance[15:0]``
+     - in
+     - sclk_rx
+     - guard settings, stable between updates
+   * - ``marker_valid``, ``marker_offset[15:0]``, ``marker_outside``
+     - out
+     - sclk_rx
+     - one cycle per slot marker decided with both links in slot lock: its
+       pulse offset, and whether it is outside the tolerance with the guard
+       enabled
    * - ``clk_corr``, ``rst_corr``
      - in
      - clk_corr
@@ -380,11 +390,28 @@ both links, capture control and every crossing between them.
      - out
      - clk_corr
      - one cycle per accepted or discarded snapshot
+   * - ``discard_cause[2:0]``
+     - out
+     - clk_corr
+     - with ``discarded``: 0 domain reset or abort, 1 time-out, 2 TX window
+       error, 3 RX window error, 4 late token, 5 resume-limit refusal, 6
+       generation mismatch
+   * - ``wrong_tag``
+     - out
+     - clk_corr
+     - one cycle per completion that matches no armed bank
+   * - ``resume_refused``
+     - out
+     - clk_corr
+     - level: the last RX completion was a refusal for the resume limit,
+       cleared by the next full bank
 
-``ready_meta`` is 68 bits, ``{selection[19:0], seq[15:0], start_offset[11:0],
-lag_offset[11:0], generation[7:0]}``. The selection is the value of
-``tx_selection`` at the first sample of the bank's basis window, returned
-with the TX completion.
+``ready_meta`` is ``META_W`` = 85 bits, ``{pulse_mark, pulse_offset[15:0],
+selection[19:0], seq[15:0], start_offset[11:0], lag_offset[11:0],
+generation[7:0]}``. The selection is the value of ``tx_selection`` at the
+first sample of the bank's basis window, returned with the TX completion.
+The pulse offset and mark are those of the bank's pulse token decision,
+returned with the RX completion.
 
 Correlator and map store
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -411,7 +438,7 @@ registers of the clk_corr domain, and answers the corr bus.
      - in
      - settings
    * - ``stream_done``, ``stream_done_stream[2:0]``, ``stream_done_bank``,
-       ``stream_done_meta[67:0]``
+       ``stream_done_meta[84:0]``
      - out
      - one cycle when the four maps of a stream are written, with the map
        bank and the ``ready_meta`` of their snapshot
@@ -491,8 +518,9 @@ an error status while that domain is in reset.
    * - 0x0004
      - VERSION
      - RO
-     - 0x0001_0000
-     - register map version
+     - 0x0001_0002
+     - register map version, [31:16] major, [15:0] minor (section Register
+       map versions)
    * - 0x0008
      - CONTROL
      - RW
@@ -505,7 +533,11 @@ an error status while that domain is in reset.
      -
      - [0] TX clock present, [1] TX aligned, [2] TX slot lock, [4] RX clock
        present, [5] RX aligned, [6] RX slot lock, [8] clk_corr in reset,
-       [9] PHY receive clock present
+       [9] PHY receive clock present, [10] pulse excursion: the last slot
+       marker's pulse offset is outside PULSE_TOLERANCE of PULSE_REFERENCE
+       while the guard is enabled, [11] resume refusal: the RX capture
+       engine refused the last pulse token for the resume limit, cleared by
+       the next full bank, [12] PULSE_OFFSET valid
    * - 0x0010
      - NCO_INCREMENT
      - RW
@@ -542,7 +574,7 @@ an error status while that domain is in reset.
 START_OFFSET and LAG_OFFSET together set how far the window reaches past the
 slot pulse, and the resume time after a link clock returns grows with their
 sum (Card Specification, section Resume after a link clock returns). A write
-to either register that would make ``START_OFFSET + LAG_OFFSET`` exceed 5,621
+to either register that would make ``START_OFFSET + LAG_OFFSET`` exceed 5,618
 is refused. The register keeps its value and the response carries status 4.
 A sum that the registers accept can still be too large for an RX pulse that
 comes after the TX pulse, and the RX domain then refuses every pulse token
@@ -683,6 +715,35 @@ later word ends the request with status 2 or 3, which is returned instead.
      - RO
      - 0
      - report datagrams sent
+   * - 0x0098
+     - PULSE_OFFSET
+     - RO
+     - 0
+     - [15:0] pulse offset of the last slot marker, two's complement, in
+       sclk_rx cycles (Card Specification, section Pulse-offset guard),
+       [31] valid. Valid clears when either link monitor asserts its
+       domain reset and sets again only from a marker measured with both
+       links in slot lock after that reset
+   * - 0x009C
+     - PULSE_REFERENCE
+     - RW
+     - 0
+     - [15:0] reference pulse offset, two's complement, sclk_rx cycles,
+       [31] guard enable. Kept through link resets, cleared by a clk_host
+       reset
+   * - 0x00A0
+     - PULSE_TOLERANCE
+     - RW
+     - 0
+     - [15:0] tolerance in sclk_rx cycles. A pulse offset ``d`` is outside
+       it when the guard is enabled and ``|d - PULSE_REFERENCE[15:0]|``
+       exceeds it
+   * - 0x00A4
+     - PULSE_EXCURSIONS
+     - RO
+     - 0
+     - slot markers whose pulse offset was outside the tolerance while the
+       guard was enabled and both links were in slot lock
    * - 0x1000
      - SNAPSHOTS
      - RO
@@ -708,7 +769,9 @@ later word ends the request with status 2 or 3, which is returned instead.
      - MAP_META
      - RO
      - 0
-     - [7:0] generation, [19:8] start offset of the readable map set
+     - [7:0] generation, [19:8] start offset, [20] pulse mark of the
+       readable map set: its pulse offset was outside the tolerance with
+       the guard enabled when its pulse token was decided
    * - 0x1014
      - MAP_LAG_OFFSET
      - RO
@@ -725,6 +788,61 @@ later word ends the request with status 2 or 3, which is returned instead.
      - 0
      - [19:0] selection of the readable map set, BASIS_SELECT at [19:12]
        and the NORM_SHIFT of branch ``b`` at [3b+2:3b]
+   * - 0x1020
+     - MAP_PULSE_OFFSET
+     - RO
+     - 0
+     - [15:0] pulse offset of the readable map set, two's complement,
+       sclk_rx cycles, measured at its pulse token decision, [16] its pulse
+       mark (as MAP_META [20])
+   * - 0x1040
+     - DISCARD_LINK
+     - RO
+     - 0
+     - discarded banks whose cause was a domain reset or abort: a link
+       left alignment or slot lock, or its domain reset, while the bank was
+       armed
+   * - 0x1044
+     - DISCARD_TIMEOUT
+     - RO
+     - 0
+     - discarded banks whose completions did not come within three slots
+   * - 0x1048
+     - DISCARD_TX_WINDOW
+     - RO
+     - 0
+     - discarded banks whose TX completion reported an error over the
+       filter guard or the basis window
+   * - 0x104C
+     - DISCARD_RX_WINDOW
+     - RO
+     - 0
+     - discarded banks whose RX completion reported lost lock or a word
+       error from the token to the end of the RX window
+   * - 0x1050
+     - DISCARD_LATE_TOKEN
+     - RO
+     - 0
+     - discarded banks whose pulse token reached the RX domain after its
+       window had opened
+   * - 0x1054
+     - DISCARD_REFUSED
+     - RO
+     - 0
+     - discarded banks whose pulse token the RX domain refused for the
+       resume limit
+   * - 0x1058
+     - DISCARD_GENERATION
+     - RO
+     - 0
+     - discarded banks whose TX completion carried another generation than
+       the bank was armed with
+   * - 0x105C
+     - WRONG_TAG
+     - RO
+     - 0
+     - completions whose bank and tag matched no armed bank, dropped and
+       not discarded
    * - 0x10000 + 4w
      - MAP_WORD
      - RO
@@ -810,6 +928,46 @@ map hold clear can fall between the read of a word and its answer. The words
 of one request still change snapshots at most once and in address order, and
 MAP_STATUS read before and after the request tells whether they did.
 
+Discard counters
+~~~~~~~~~~~~~~~~
+
+Capture control counts every discarded bank once in DISCARDS and once in
+exactly one of the seven counters from 0x1040 to 0x1058, so that their sum
+equals DISCARDS. When several causes meet in one clk_corr cycle, the first
+of this order counts: domain reset or abort, time-out, TX window error, RX
+window error, late token, resume-limit refusal, generation mismatch. A TX
+completion that reports an error counts as a TX window error even when its
+generation differs as well. The RX completion names its own cause, in the
+same order among lost lock or a word error, a late token and the resume
+limit. WRONG_TAG counts completions that match no armed bank, which are
+dropped and discard nothing, so it is not part of the sum. Every counter is
+32 bits, wraps, and clears with clk_corr.
+
+Register map versions
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - VERSION
+     - Image
+     - Change of the map
+   * - 0x0001_0000
+     - release 1.0, and the release 1.1 image
+     - first map
+   * - 0x0001_0001
+     - release 1.1's map
+     - BASIS_SELECT [7:4] and MAP_SELECTION added. The release 1.1 image
+       still answers 0x0001_0000, so a host tells it from release 1.0 by
+       MAP_SELECTION, which release 1.0 answers with status 2
+   * - 0x0001_0002
+     - release 1.2
+     - PULSE_OFFSET, PULSE_REFERENCE, PULSE_TOLERANCE, PULSE_EXCURSIONS,
+       STATUS [12:10], MAP_META [20], MAP_PULSE_OFFSET, the discard
+       counters and WRONG_TAG added, the report header's pulse offset and
+       mark, and the limit on ``START_OFFSET + LAG_OFFSET`` lowered from
+       5,621 to 5,618
+
 Report datagram
 ---------------
 
@@ -828,11 +986,15 @@ field is big endian, and the UDP checksum is 0.
    * - 2
      - generation of the generator settings, 8 bits
    * - 3
-     - flags, 8 bits: [0] incomplete, [1] empty
+     - flags, 8 bits: [0] incomplete, [1] empty, [2] pulse mark (as
+       MAP_META [20])
    * - 4
      - detection count ``n``, 8 bits, 0 to 128
    * - 5
-     - zero, 3 bytes
+     - zero, 1 byte
+   * - 6
+     - pulse offset of the snapshot, 16 bits, two's complement, sclk_rx
+       cycles (as MAP_PULSE_OFFSET [15:0])
    * - 8 + 24i
      - detection ``i``, the 190-bit record of a ``detections.hex`` line
        right-aligned in 192 bits

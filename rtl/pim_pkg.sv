@@ -54,6 +54,12 @@ package pim_pkg;
   localparam int TAG_W = 4;
   localparam int GEN_W = 8;
 
+  // Snapshot meta data, carried with a bank from capture control to the map
+  // store and the peak unit: {pulse_mark, pulse_offset[15:0],
+  // selection[19:0], seq[15:0], start_offset[11:0], lag_offset[11:0],
+  // generation[7:0]}, least significant last
+  localparam int META_W = 85;
+
   typedef struct packed {
     logic [15:0] i;
     logic [15:0] q;

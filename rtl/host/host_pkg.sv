@@ -20,6 +20,9 @@ package host_pkg;
     logic [31:0]     peak_threshold;
     logic [31:0]     report_ip;
     logic [15:0]     report_port;
+    logic            pulse_enable;
+    logic [15:0]     pulse_reference;
+    logic [15:0]     pulse_tolerance;
   } host_settings_t;
 
   // Status already synchronized into clk_host
@@ -35,12 +38,17 @@ package host_pkg;
     logic [31:0] rx_word_errors;
     logic [15:0] tx_clock_losses;
     logic [15:0] rx_clock_losses;
+    logic        pulse_valid;
+    logic [15:0] pulse_offset;
+    logic        pulse_excursion;
+    logic [31:0] pulse_excursions;
+    logic        resume_refused;
   } host_status_t;
 
   localparam logic [15:0] REGISTER_PORT = 16'd19792;
 
   localparam logic [31:0] CARD_ID      = 32'h5049_4D43;
-  localparam logic [31:0] MAP_VERSION  = 32'h0001_0000;
+  localparam logic [31:0] MAP_VERSION  = 32'h0001_0002;
   localparam logic [47:0] DEFAULT_MAC  = 48'h0200_5049_4D01;
   localparam logic [31:0] DEFAULT_IP   = 32'hC0A8_3202;
 
@@ -51,8 +59,11 @@ package host_pkg;
   localparam logic [7:0] STATUS_CORR_RESET  = 8'd3;
   localparam logic [7:0] STATUS_REFUSED     = 8'd4;
 
-  // Largest START_OFFSET + LAG_OFFSET that keeps resume within 1 ms
-  localparam int OFFSET_SUM_LIMIT = 5621;
+  // Largest START_OFFSET + LAG_OFFSET that the register file accepts: the
+  // resume limit of 5,621 less the RX capture engine's allowance excess, so
+  // that no accepted sum is refused with the RX pulse at or ahead of the TX
+  // pulse (Card Specification, section Resume after a link clock returns)
+  localparam int OFFSET_SUM_LIMIT = 5618;
 
   // Corr bus addresses of the map words
   localparam logic [31:0] MAP_BASE  = 32'h0001_0000;

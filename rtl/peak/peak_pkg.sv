@@ -22,6 +22,8 @@ package peak_pkg;
 
   // Word of the report stream in clk_host
   typedef struct packed {
+    logic        pulse_mark;
+    logic [15:0] pulse_offset;
     logic        incomplete;
     logic        empty;
     logic [7:0]  generation;
