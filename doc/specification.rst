@@ -429,6 +429,53 @@ reset clears its own pending handshake. Each arm waits at least for a slot
 pulse, so a tag value returns no sooner than 8 slots (2 ms) later, far longer
 than any crossing.
 
+Discard causes
+~~~~~~~~~~~~~~
+
+Capture control counts every discarded bank in DISCARDS and under exactly
+one cause, so that the seven cause counters sum to DISCARDS. When several
+causes meet in one cycle, the first of this list counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Counter
+     - How it arises
+   * - Domain reset or abort
+     - DISCARD_LINK
+     - a link leaves alignment or slot lock, or its domain resets, while the
+       bank is armed. The link status reaches clk_corr through a
+       synchronizer, and the bank is discarded at once
+   * - Time-out
+     - DISCARD_TIMEOUT
+     - no completion pair within three slots of arming, for example when a
+       token or a completion is lost in a crossing while both links keep
+       their status
+   * - TX window error
+     - DISCARD_TX_WINDOW
+     - the TX completion carries its error flag (section Error flags)
+   * - RX window error
+     - DISCARD_RX_WINDOW
+     - the RX completion reports lost lock or a bad word from the token to the
+       last sample, or a link that was not in lock at the token
+   * - Late token
+     - DISCARD_LATE_TOKEN
+     - the token reached the RX domain after its window had opened
+   * - Resume-limit refusal
+     - DISCARD_REFUSED
+     - the RX engine refused the token for the resume limit. STATUS [11]
+       stays set until the next full bank
+   * - Generation mismatch
+     - DISCARD_GENERATION
+     - the TX completion carries another generation than the bank was armed
+       with, because a generator setting changed after arming
+
+A TX completion with its error flag counts as a TX window error even if its
+generation differs too. A completion whose bank and tag match no armed bank
+is dropped without a discard and counts in WRONG_TAG, which is not part of
+the sum.
+
 Buffers
 ~~~~~~~
 
@@ -658,6 +705,151 @@ The offset therefore repeats exactly across power cycles, link retrains and
 domain resets, provided the radio keeps its own TX-to-RX pulse offset. The
 retrain testbench run must show a change of zero samples.
 
+Pulse-offset guard
+------------------
+
+Every delay and distance that the card reports rests on the offset between
+the TX and RX slot pulses, which the radio must repeat exactly. The card
+measures that offset at every pulse token and every slot, shows it to the
+host, and marks each snapshot whose offset has moved from a reference that
+you set.
+
+Measurement
+~~~~~~~~~~~
+
+The pulse offset ``delta`` is the time of the RX link's slot pulse word at the
+output of the RX link receiver less the time of the TX link's slot pulse word
+at the output of the TX link receiver, in ``sclk_rx`` cycles (8.14 ns, a
+quarter of an RX sample), two's complement in 16 bits. A positive value means
+that the RX pulse comes later. The unit matches the existing resume arithmetic,
+in which ``delta`` is given in us: 1 us is 122.88 cycles.
+
+The RX capture engine measures it when it decides which RX pulse a pulse
+token pairs with (section Arming and the pulse token). It counts
+``sclk_rx`` cycles from its most recent RX pulse. When it takes that pulse,
+``delta = D_token - c``, where ``c`` is the count at the decision. When it
+waits for the next pulse, it counts the cycles ``w`` from the decision to
+that pulse and ``delta = D_token + w``. ``D_token`` is the fixed latency from
+the TX pulse word at the TX link output, through the generators, the TX
+capture engine and the token crossing, to the decision, less the latency
+from the RX pulse word at the RX link output to the RX engine's pulse flag.
+Its value and its derivation from the RTL are in the table of section Error
+bound. Because the offset is taken at the decision itself, it belongs to the
+pair of pulses that the capture uses, up to and across the half-slot edge,
+and the first capture after a relock has its own offset like any other.
+
+The RX completion returns the offset, and capture control keeps it with the
+bank as it keeps the selection. The correlator shows it in
+MAP_PULSE_OFFSET for the readable map set, and the report datagram header of
+the same snapshot carries it (Card Interfaces, sections Register map and
+Report datagram).
+
+The offset of a capture exists only when a bank is armed. For the slots in
+between, the TX capture engine sends a slot marker for every TX slot pulse
+that it sees with the TX link in slot lock, from the point at which it would
+send a token and through the same kind of synchronizer. The RX engine applies
+the token's pairing rule to the marker at the same depth of its pipeline, so
+a marker and a token of the same slot give the same offset. With both links
+in slot lock, every marker gives PULSE_OFFSET, readable at any time with its
+valid bit.
+
+The pairing rule takes the most recent RX pulse if fewer than 3,840 RX
+samples have passed since it, so the offsets that can be measured run from
+about ``D_token - 15,360`` to ``D_token + 15,360`` cycles. A pulse offset in
+us maps onto this range modulo one slot (30,720 cycles). An RX pulse that
+moves across the half-slot edge, about 126.2 us after the TX pulse, therefore
+reads as a jump of one whole slot.
+
+Error bound
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Cycles
+     - Cause
+   * - Token and marker synchronizer
+     - 0 to 1
+     - a toggle sampled by two ``sclk_rx`` flip-flops resolves on one of two
+       edges when it changes near the first
+   * - Phase of ``sclk_rx`` against ``sclk_tx``
+     - 0 to 1
+     - the two link clocks run at one frequency with a phase that the radio
+       sets, and the synchronizer takes the first ``sclk_rx`` edge after the
+       toggle
+   * - Route of the toggle
+     - below 0.5
+     - the launching ``sclk_tx`` flip-flop sits beside its receiver, and the
+       route has a bound in section Clock crossings
+
+Each link's sample grid adds no term. Every sample and every slot pulse
+word of a link leaves its receiver on an edge of that link's own ``sclk``,
+at a fixed number of cycles after it reached the pins, because the gearing
+start-up fixes the word boundary. The generators keep the TX pulse on a fixed
+phase of their decimation grid, because the grid is anchored to the pulse.
+What a different pin phase of the two links changes is only the phase
+between the two clocks, which the second term covers.
+
+``D_token`` is chosen so that the measured offset lies within
+``-1.5 < delta - d <= 1`` of the true offset ``d`` in cycles. With the pins
+and clocks unchanged, repeated measurements therefore take at most two
+adjacent values, and a move of one RX sample (4 cycles) changes the measured
+offset by at least 3 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of ``D_token``
+     - Cycles
+   * - (filled from the RTL)
+     -
+
+The route of the toggle changes with placement, so a reference taken on one
+image can differ by one cycle on another. Take the reference again after an
+image update.
+
+Guard
+~~~~~
+
+PULSE_REFERENCE holds a reference offset and an enable bit, and
+PULSE_TOLERANCE a tolerance in cycles. Both are clk_host registers and reach
+``sclk_rx`` through the held-settings crossing. An offset ``delta`` is
+outside the tolerance when the guard is enabled and
+``|delta - reference| > tolerance``.
+
+* A snapshot whose capture offset is outside the tolerance is marked: flag
+  [2] of its report header and MAP_META [20] are set. It is still captured,
+  correlated and reported, because only the host can decide what a moved
+  offset means.
+* A slot marker whose offset is outside the tolerance counts once in
+  PULSE_EXCURSIONS and sets STATUS [10] until the next marker that is inside
+  it, or until either link leaves slot lock.
+
+A tolerance of 2 cycles never marks an unmoved offset, by the bound above,
+and always marks a move of one RX sample. The reference stays through link
+resets and outages, and a clk_host reset disables the guard.
+
+What the guard cannot see
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slot pulses repeat every slot, so the guard sees the offset modulo one slot.
+If the radio slips its RX data by exactly one slot against its own pulses, or
+both pulses move together, the offset does not change and nothing is
+marked. A move of the RX pulse across the half-slot edge reads as a jump of
+30,720 cycles and is marked.
+
+Validity through resets and outages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The valid bit of PULSE_OFFSET (bit 31) and STATUS [12] clear as soon as
+either link monitor asserts its domain reset, and set again only from a
+marker measured with both links in slot lock after that reset has ended. A
+value is therefore never shown through an outage, however long, and the
+first value after a relock is that relock's own. A measurement in flight at
+the reset cannot set the bit again. A capture's offset travels with its bank
+and is discarded with it.
+
 Accuracy
 --------
 
@@ -799,7 +991,7 @@ stays within 1 ms when
 ``S + L + 30.72 max(delta, 0) <= 5,621`` samples, with ``delta`` in us.
 
 The card holds every capture to this limit. The register file refuses a
-write of START_OFFSET or LAG_OFFSET that would take ``S + L`` above 5,621
+write of START_OFFSET or LAG_OFFSET that would take ``S + L`` above 5,618
 and answers it with status 4 (Card Interfaces, section Register map). For an
 RX pulse later than the TX pulse the RX engine checks each pulse token
 itself. It counts the RX samples from the pulse that it takes to the token's
@@ -808,16 +1000,25 @@ count from an allowance of 38 samples (``TOKEN_LATENCY`` in
 ``capture_rx``) for the token's path from the TX link to the decision. This
 gives the delay of the RX pulse after the TX pulse, and the engine refuses
 the token when ``S + L`` plus that delay passes 5,621. The allowance exceeds
-the path by about 2 samples, so the card refuses a sum 1.35 to 2.12 samples
-below the limit (``runs/resume/02-late-rx-pulse.md``). Note that with an RX pulse
-less than 0.07 us ahead of the TX pulse the largest sums that the registers
-accept are refused for this reason.
+the path by 1.35 to 2.12 samples (``runs/resume/02-late-rx-pulse.md``), so
+the engine refuses a sum that close to 5,621 even with the RX pulse slightly
+ahead of the TX pulse. The register file's limit is therefore 3 samples
+lower, 5,618, so that no sum that it accepts is refused while the RX pulse is
+at or ahead of the TX pulse.
+
+The allowance is kept rather than lowered by its excess. The delay estimate
+ranges over 0.77 sample (1.35 to 2.12 samples high), so an allowance lowered
+by 2.12 samples would leave an estimate up to 0.77 sample low. At
+``delta`` = +126.2 us it would then accept a sum 0.77 sample above 1,744, and
+the resume would take 817 + 126.2 + 56.8 + 0.025 = 1,000.025 us. With the
+allowance kept, every sum that the engine accepts ends within 1 ms, and a
+refusal counts under its own cause in DISCARD_REFUSED and sets STATUS [11].
 
 A refused token gets an error completion, as a late token does. Capture
 control discards the bank, counts it in DISCARDS and arms it again with a new
 tag, and the next token is refused the same way. While the sum and the pulse
 offset stay as they are this repeats in every slot, so DISCARDS rises by
-4,000 a second and SNAPSHOTS does not move. To recover, you write a smaller
+4,000 a second, DISCARD_REFUSED with it, and SNAPSHOTS does not move. To recover, you write a smaller
 START_OFFSET or LAG_OFFSET, or the radio brings its pulse offset back. The
 write reaches capture control within 1 us. A bank armed before it still
 carries the old sum, reaches its TX pulse within 250 us and is refused. The
@@ -829,7 +1030,8 @@ within 485 us.
 
 Every sum and pulse offset that the card accepts keeps the total within
 1 ms. With the RX pulse ahead of the TX pulse the total is at most
-817 us + 5,621 / 30.72 MHz = 1,000 us. The half-slot rule (section Arming and
+817 us + 5,621 / 30.72 MHz = 1,000 us, and with the register file's 5,618 it
+is at most 999.9 us. The half-slot rule (section Arming and
 the pulse token) accepts an RX pulse up to 125 us + ``lambda`` = 126.2 us
 after the TX pulse. The card then accepts ``S + L`` up to
 5,621 - 30.72 x 126.2 = 1,744 samples (56.8 us), so the windows end 106.8 us
