@@ -109,6 +109,40 @@ carries 2^(2 shift_b + shift_n) times the scale of the shift-0 sample,
 where an IM3 map carries 2^(3 shift_b). Divide a cross-term detection's
 peak power by 2^(2 (2 shift_b + shift_n)) to compare it with other maps.
 
+## Using the pulse-offset guard
+
+Every delay and distance that the card reports assumes that the radio keeps
+the offset between its TX and RX slot pulses. The card measures that offset
+at every slot and at every snapshot, in `sclk_rx` cycles of 8.14 ns (a
+quarter of an RX sample), positive when the RX pulse comes later (Card
+Specification, section Pulse-offset guard).
+
+1. On a site whose meters are known good, with both links up, read
+   PULSE_OFFSET (0x0098) a few times. Bit 31 must be set. Bits [15:0] hold
+   the offset, two's complement, and with the radio and the image unchanged
+   they take at most two adjacent values.
+2. Write that value to PULSE_REFERENCE (0x009C) with bit 31 set to enable
+   the guard, and write PULSE_TOLERANCE (0x00A0). A tolerance of 2 cycles
+   never marks an unmoved offset and always marks a move of one RX sample;
+   a larger one lets smaller moves pass unmarked.
+3. Take the reference again after an image update, because the route of
+   the slot marker can move the measured offset by one cycle between
+   images, and after any change of the radio, its firmware or its cabling.
+   A clk_host reset disables the guard, and link resets keep it.
+
+A marked snapshot (flag [2] of its report header, MAP_META [20]) was
+captured with an offset outside the tolerance. It is still reported, with
+its own offset in bytes 6 and 7 of the header and in MAP_PULSE_OFFSET, and
+its delays and distances are off by the offset's change. PULSE_EXCURSIONS
+counts the slots outside the tolerance and STATUS [10] shows whether the
+last slot was. The guard cannot see a slip of exactly one slot, because the
+pulses repeat every slot.
+
+When SNAPSHOTS stops rising, the discard counters (0x1040 to 0x1058) say
+why: link loss, time-out, a window error on either link, a late token, a
+refusal for the resume limit (STATUS [11] also shows it) or a generator
+setting changed after arming.
+
 ## Status
 
 **Release 1.1 is commit 452a013.** It adds the cross-term basis and the
