@@ -6,6 +6,7 @@ rtl/peak/peak_coeffs_pkg.sv
 rtl/peak/peak_pkg.sv
 rtl/capture/capture_control.sv
 rtl/capture/capture_handshake.sv
+rtl/capture/capture_marker.sv
 rtl/capture/capture_ram.sv
 rtl/capture/capture_rx.sv
 rtl/capture/capture_tx.sv

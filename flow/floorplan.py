@@ -85,6 +85,10 @@ UNITS = [
     ("u_tx_settings.", "tx_control"),
     ("u_tx_word_errors.", "left"),
     ("u_capture.u_tx.", "tx_control"),
+    # The slot marker's launching sclk_tx register sits with its receiver, so
+    # that its route into the first synchronizer stage is short and changes
+    # little between images. A route across an edge moves the pulse offset.
+    ("u_capture.u_marker.", "rx_capture"),
     ("u_generators.", "left"),
     ("u_peak.u_fifo.", None),
     ("u_correlator.", "right"),

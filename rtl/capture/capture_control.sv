@@ -22,26 +22,43 @@ module capture_control
   input  logic               tx_complete_valid,
   input  logic [33:0]        tx_complete_data,
   input  logic               rx_complete_valid,
-  input  logic [5:0]         rx_complete_data,
+  input  logic [23:0]        rx_complete_data,
 
   output logic               ready_valid,
   output logic               ready_bank,
-  output logic [67:0]        ready_meta,
+  output logic [META_W-1:0]  ready_meta,
   input  logic               take,
   input  logic               release_en,
   input  logic               release_bank,
 
   output logic               captured,
-  output logic               discarded
+  output logic               discarded,
+  output logic [2:0]         discard_cause,
+  output logic               wrong_tag,
+  output logic               resume_refused
 );
 
   localparam int TIMER_W   = $clog2(TIMEOUT_CYCLES + 1);
   localparam int HOLDOFF   = 16;
 
+  // RX completion causes, as capture_rx encodes them
+  localparam logic [1:0] RX_WINDOW  = 2'd1;
+  localparam logic [1:0] RX_LATE    = 2'd2;
+  localparam logic [1:0] RX_REFUSED = 2'd3;
+
+  // Discard causes in priority order, as the DISCARD_* registers count them
+  localparam logic [2:0] DISCARD_LINK       = 3'd0;
+  localparam logic [2:0] DISCARD_TIMEOUT    = 3'd1;
+  localparam logic [2:0] DISCARD_TX_WINDOW  = 3'd2;
+  localparam logic [2:0] DISCARD_RX_WINDOW  = 3'd3;
+  localparam logic [2:0] DISCARD_LATE       = 3'd4;
+  localparam logic [2:0] DISCARD_REFUSED    = 3'd5;
+  localparam logic [2:0] DISCARD_GENERATION = 3'd6;
+
   typedef enum logic [1:0] {FREE, ARMED, FULL, BUSY} bank_state_t;
 
   bank_state_t        bank_state [2];
-  logic [67:0]        meta [2];
+  logic [META_W-1:0]  meta [2];
   logic               older;
   logic [15:0]        seq;
   logic [4:0]         holdoff;
@@ -54,6 +71,7 @@ module capture_control
   logic [11:0]        armed_lag;
   logic [GEN_W-1:0]   armed_gen;
   logic [19:0]        armed_selection;
+  logic [16:0]        armed_pulse;
   logic               tx_good_seen;
   logic               rx_good_seen;
   logic [TIMER_W-1:0] timer;
@@ -66,27 +84,42 @@ module capture_control
   /* verilator lint_on PROCASSINIT */
 
   // Completion matching
-  logic             tx_bank, rx_bank, tx_error, rx_error;
+  logic             tx_bank, rx_bank, tx_error;
   logic [TAG_W-1:0] tx_tag, rx_tag;
   logic [GEN_W-1:0] tx_gen;
   logic [19:0]      tx_selection;
+  logic [1:0]       rx_cause;
+  logic [16:0]      rx_pulse;
   logic             tx_match, rx_match, tx_good, rx_good, bad, timed_out, link_lost;
   logic             discard_now, full_now, arm_now, arm_bank;
+  logic [2:0]       cause_now;
 
   always_comb begin
     {tx_selection, tx_bank, tx_tag, tx_gen, tx_error} = tx_complete_data;
-    {rx_bank, rx_tag, rx_error}         = rx_complete_data;
+    {rx_bank, rx_tag, rx_cause, rx_pulse}             = rx_complete_data;
 
+    // A completion matches only the armed bank with its own tag. A cleared
+    // completion (bank 0, tag 0) is therefore taken for bank 0 when bank 0
+    // is armed with tag 0, and is a wrong tag otherwise.
     tx_match = tx_complete_valid && armed && tx_bank == armed_bank && tx_tag == armed_tag;
     rx_match = rx_complete_valid && armed && rx_bank == armed_bank && rx_tag == armed_tag;
     tx_good  = tx_match && !tx_error && tx_gen == armed_gen;
-    rx_good  = rx_match && !rx_error;
+    rx_good  = rx_match && rx_cause == 2'd0;
 
     bad       = (tx_match && !tx_good) || (rx_match && !rx_good);
     timed_out = armed && timer == TIMER_W'(TIMEOUT_CYCLES - 1);
     link_lost = armed && !(tx_link_ok && rx_link_ok);
 
     discard_now = bad || timed_out || link_lost;
+
+    // Name one cause per discard, the first in priority order
+    if (link_lost)                           cause_now = DISCARD_LINK;
+    else if (timed_out)                      cause_now = DISCARD_TIMEOUT;
+    else if (tx_match && tx_error)           cause_now = DISCARD_TX_WINDOW;
+    else if (rx_match && rx_cause == RX_WINDOW) cause_now = DISCARD_RX_WINDOW;
+    else if (rx_match && rx_cause == RX_LATE)   cause_now = DISCARD_LATE;
+    else if (rx_match && rx_cause == RX_REFUSED) cause_now = DISCARD_REFUSED;
+    else                                     cause_now = DISCARD_GENERATION;
     full_now    = armed && !discard_now && (tx_good_seen || tx_good) && (rx_good_seen || rx_good);
 
     arm_bank = bank_state[0] != FREE;
@@ -109,10 +142,31 @@ module capture_control
     if (arm_now) tag <= tag + 1'b1;
   end
 
+  // Count each completion that matches no armed bank. A TX and an RX
+  // completion can both miss in one cycle, so the second is kept for the
+  // next. Each handshake delivers at most one completion in four cycles.
+  logic       tx_wrong, rx_wrong;
+  logic [1:0] wrong_waiting;
+  logic [2:0] wrong_total;
+
+  assign tx_wrong    = tx_complete_valid && !tx_match;
+  assign rx_wrong    = rx_complete_valid && !rx_match;
+  assign wrong_total = 3'(wrong_waiting) + 3'(tx_wrong) + 3'(rx_wrong);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      wrong_waiting <= '0;
+      wrong_tag     <= 1'b0;
+    end else begin
+      wrong_tag     <= wrong_total != '0;
+      wrong_waiting <= wrong_total == '0 ? 2'd0 : 2'(wrong_total - 3'd1);
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       bank_state      <= '{FREE, FREE};
-      meta            <= '{68'd0, 68'd0};
+      meta            <= '{'0, '0};
       older           <= 1'b0;
       seq             <= '0;
       holdoff         <= 5'(HOLDOFF);
@@ -123,11 +177,14 @@ module capture_control
       armed_lag       <= '0;
       armed_gen       <= '0;
       armed_selection <= '0;
+      armed_pulse     <= '0;
       tx_good_seen    <= 1'b0;
       rx_good_seen    <= 1'b0;
       timer           <= '0;
       captured        <= 1'b0;
       discarded       <= 1'b0;
+      discard_cause   <= '0;
+      resume_refused  <= 1'b0;
     end else begin
       captured  <= 1'b0;
       discarded <= 1'b0;
@@ -146,18 +203,26 @@ module capture_control
           tx_good_seen    <= 1'b1;
           armed_selection <= tx_selection;
         end
-        if (rx_good) rx_good_seen <= 1'b1;
+        if (rx_good) begin
+          rx_good_seen <= 1'b1;
+          armed_pulse  <= rx_pulse;
+        end
       end
+
+      if (rx_match && rx_cause == RX_REFUSED) resume_refused <= 1'b1;
+      else if (full_now)                      resume_refused <= 1'b0;
 
       if (discard_now) begin
         armed                  <= 1'b0;
         bank_state[armed_bank] <= FREE;
         discarded              <= 1'b1;
+        discard_cause          <= cause_now;
       end else if (full_now) begin
         armed                  <= 1'b0;
         bank_state[armed_bank] <= FULL;
-        // Take the selection straight from a TX completion that comes last
-        meta[armed_bank]       <= {tx_good ? tx_selection : armed_selection,
+        // Take the selection and the pulse offset straight from a completion that comes last
+        meta[armed_bank]       <= {rx_good ? rx_pulse : armed_pulse,
+                                   tx_good ? tx_selection : armed_selection,
                                    seq, armed_start, armed_lag, armed_gen};
         older                  <= bank_state[!armed_bank] == FULL ? !armed_bank : armed_bank;
         seq                    <= seq + 1'b1;

@@ -16,8 +16,16 @@ module capture_rx
   input  logic              slot_lock,
   input  logic              word_error,
 
+  input  logic              marker_in,
+  input  logic              pulse_enable,
+  input  logic [15:0]       pulse_reference,
+  input  logic [15:0]       pulse_tolerance,
+  output logic              marker_valid,
+  output logic [15:0]       marker_offset,
+  output logic              marker_outside,
+
   output logic              complete_send,
-  output logic [5:0]        complete_data,
+  output logic [23:0]       complete_data,
   input  logic              complete_ready,
 
   output logic              wr_en,
@@ -39,6 +47,22 @@ module capture_rx
   localparam int OFFSET_SUM_LIMIT = 5621;
   localparam int TOKEN_LATENCY    = 38;
 
+  // Pulse offset of a token or marker decision, in cycles: TOKEN_DELAY less
+  // the cycles since the taken pulse reached pulse_now, or plus the cycles
+  // waited for it. TOKEN_DELAY is the cycles from the TX link's pulse output
+  // to the decision (139 in the generators, 3 in capture_tx and the request
+  // level, 5 from the first synchronizer stage to token_valid) less the 2
+  // from the RX link's pulse output to pulse_now. The first synchronizer
+  // stage takes the request level 0 to 1 cycle after it toggles, so the
+  // offset reads up to one cycle high, two when that stage resolves late.
+  localparam logic signed [15:0] TOKEN_DELAY = 16'sd145;
+
+  // RX completion causes, as capture_control decodes them
+  localparam logic [1:0] CAUSE_NONE    = 2'd0;
+  localparam logic [1:0] CAUSE_WINDOW  = 2'd1;
+  localparam logic [1:0] CAUSE_LATE    = 2'd2;
+  localparam logic [1:0] CAUSE_REFUSED = 2'd3;
+
   typedef enum logic [1:0] {IDLE, WAIT_PULSE, COUNT} state_t;
 
   state_t             state;
@@ -54,7 +78,7 @@ module capture_rx
   logic [POS_W-1:0]   since_plus;
   logic               since_known;
   logic               complete_pending;
-  logic [5:0]         complete_held;
+  logic [23:0]        complete_held;
 
   // Register the token, its window start and the fewest samples since the
   // taken pulse that keep the offsets and the pulse delay under the limit
@@ -211,6 +235,29 @@ module capture_rx
     end
   end
 
+  // Count the pulse offset of the latest pulse, which is TOKEN_DELAY in the
+  // cycle when it reaches pulse_now
+  logic signed [15:0] latest_offset;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)             latest_offset <= '0;
+    else if (near_pulse) latest_offset <= TOKEN_DELAY;
+    else                 latest_offset <= latest_offset - 1'b1;
+  end
+
+  // Take the slot marker through the token's two registers
+  logic marker_arrival, marker_now;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      marker_arrival <= 1'b0;
+      marker_now     <= 1'b0;
+    end else begin
+      marker_arrival <= marker_in;
+      marker_now     <= marker_arrival;
+    end
+  end
+
   // Token decision and sample step
   logic               recent, late, over_limit, refuse, accept, step;
   logic               write_now, last_write, error_next;
@@ -261,6 +308,82 @@ module capture_rx
     if ((in_window_now || write_now) && link_error) error_next = 1'b1;
   end
 
+  // Pulse offset of the current token, and the count of its wait for the next pulse
+  logic signed [15:0] token_offset, token_count;
+  logic signed [16:0] token_difference;
+  logic               token_mark;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      token_offset <= '0;
+      token_count  <= '0;
+    end else begin
+      token_count <= token_valid ? TOKEN_DELAY + 1'b1 : token_count + 1'b1;
+      if (token_valid && recent)                             token_offset <= latest_offset;
+      else if (!token_valid && state == WAIT_PULSE && pulse_now) token_offset <= token_count;
+    end
+  end
+
+  // Mark the token against the guard two cycles after its offset settles. A
+  // completion follows its decision by at least the N_RX samples of the window.
+  always_ff @(posedge clk) begin
+    token_difference <= {token_offset[15], token_offset} - {pulse_reference[15], pulse_reference};
+    token_mark       <= pulse_enable && (token_difference > $signed({1'b0, pulse_tolerance}) ||
+                                         token_difference < -$signed({1'b0, pulse_tolerance}));
+  end
+
+  // Pair each slot marker with a pulse by the token's rule, in slot lock only
+  logic               marker_waiting, measured_valid, compared_valid;
+  logic signed [15:0] marker_count, measured_offset, compared_offset;
+  logic signed [16:0] marker_difference;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      marker_waiting    <= 1'b0;
+      marker_count      <= '0;
+      measured_valid    <= 1'b0;
+      measured_offset   <= '0;
+      compared_valid    <= 1'b0;
+      compared_offset   <= '0;
+      marker_difference <= '0;
+      marker_valid      <= 1'b0;
+      marker_offset     <= '0;
+      marker_outside    <= 1'b0;
+    end else begin
+      measured_valid <= 1'b0;
+      marker_count   <= marker_now ? TOKEN_DELAY + 1'b1 : marker_count + 1'b1;
+      if (marker_now) begin
+        marker_waiting  <= link_ok && !recent;
+        measured_valid  <= link_ok && recent;
+        measured_offset <= latest_offset;
+      end else if (marker_waiting && !link_ok) begin
+        marker_waiting <= 1'b0;
+      end else if (marker_waiting && pulse_now) begin
+        marker_waiting  <= 1'b0;
+        measured_valid  <= 1'b1;
+        measured_offset <= marker_count;
+      end
+
+      // Compare with the guard over two cycles
+      compared_valid    <= measured_valid;
+      compared_offset   <= measured_offset;
+      marker_difference <= {measured_offset[15], measured_offset} - {pulse_reference[15], pulse_reference};
+      marker_valid      <= compared_valid;
+      marker_offset     <= compared_offset;
+      marker_outside    <= pulse_enable && (marker_difference > $signed({1'b0, pulse_tolerance}) ||
+                                            marker_difference < -$signed({1'b0, pulse_tolerance}));
+    end
+  end
+
+  // Completion cause of a refused token
+  logic [1:0] refuse_cause;
+
+  always_comb begin
+    if (!link_ok)  refuse_cause = CAUSE_WINDOW;
+    else if (late) refuse_cause = CAUSE_LATE;
+    else           refuse_cause = CAUSE_REFUSED;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state            <= IDLE;
@@ -294,7 +417,8 @@ module capture_rx
         if (refuse) begin
           state            <= IDLE;
           complete_pending <= 1'b1;
-          complete_held    <= {token_bank, token_tag, 1'b1};
+          complete_held    <= {token_bank, token_tag, refuse_cause, 1'b0,
+                               recent ? latest_offset : 16'sd0};
         end else if (recent) begin
           state <= COUNT;
           skip  <= skip_hold;
@@ -321,7 +445,8 @@ module capture_rx
         state            <= IDLE;
         in_window        <= 1'b0;
         complete_pending <= 1'b1;
-        complete_held    <= {bank_now, token_valid ? token_tag : tag, error_next};
+        complete_held    <= {bank_now, token_valid ? token_tag : tag,
+                               error_next ? CAUSE_WINDOW : CAUSE_NONE, token_mark, token_offset};
       end
     end
   end

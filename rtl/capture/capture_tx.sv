@@ -19,6 +19,7 @@ module capture_tx
   input  logic [GEN_W-1:0]  generation,
   input  logic [19:0]       selection,
   output logic              capture_idle,
+  output logic              marker_level,
 
   output logic              token_send,
   output logic [28:0]       token_data,
@@ -93,6 +94,20 @@ module capture_tx
   always_ff @(posedge clk) begin
     basis_in <= basis;
   end
+
+  // Toggle the slot marker for every pulse seen in slot lock, on the edge on
+  // which a token for that pulse would set token_pending, so that the marker
+  // launch register follows it as the token's request level does. The level
+  // has no reset for the reason given in capture_handshake.
+  /* verilator lint_off PROCASSINIT */
+  logic marker = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (pulse_in && link_ok_in) marker <= ~marker;
+  end
+
+  assign marker_level = marker;
 
   // Sample step
   // The zero tests of the start offset, the skip count and the index are

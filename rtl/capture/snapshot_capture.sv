@@ -26,6 +26,12 @@ module snapshot_capture
   input  logic               rx_aligned,
   input  logic               rx_slot_lock,
   input  logic               rx_word_error,
+  input  logic               pulse_enable,
+  input  logic [15:0]        pulse_reference,
+  input  logic [15:0]        pulse_tolerance,
+  output logic               marker_valid,
+  output logic [15:0]        marker_offset,
+  output logic               marker_outside,
 
   input  logic               clk_corr,
   input  logic               rst_corr,
@@ -35,7 +41,7 @@ module snapshot_capture
   input  logic [GEN_W-1:0]   generation,
   output logic               ready_valid,
   output logic               ready_bank,
-  output logic [67:0]        ready_meta,
+  output logic [META_W-1:0]  ready_meta,
   input  logic               take,
   input  logic               release_en,
   input  logic               release_bank,
@@ -46,7 +52,10 @@ module snapshot_capture
   input  logic [9:0]         rx_rd_addr,
   output iq16_t              rx_rd_data [RX_BRANCHES],
   output logic               captured,
-  output logic               discarded
+  output logic               discarded,
+  output logic [2:0]         discard_cause,
+  output logic               wrong_tag,
+  output logic               resume_refused
 );
 
   // Each basis stream is held in a low part (indices below N_RX) and a high
@@ -89,7 +98,8 @@ module snapshot_capture
   logic        tx_complete_send, tx_complete_ready, tx_complete_valid;
   logic [33:0] tx_complete_data, tx_complete_at_corr;
   logic        rx_complete_send, rx_complete_ready, rx_complete_valid;
-  logic [5:0]  rx_complete_data, rx_complete_at_corr;
+  logic [23:0] rx_complete_data, rx_complete_at_corr;
+  logic        marker_level, marker_at_rx;
 
   capture_handshake #(.WIDTH(29)) u_arm (
     .src_clk(clk_corr), .src_rst(rst_corr), .src_send(arm_send), .src_data(arm_data),
@@ -100,6 +110,11 @@ module snapshot_capture
     .src_clk(sclk_tx), .src_rst(engine_rst_tx), .src_send(token_send), .src_data(token_data),
     .src_ready(token_ready),
     .dst_clk(sclk_rx), .dst_rst(engine_rst_rx), .dst_valid(token_valid), .dst_data(token_at_rx));
+
+  // The slot marker leaves as the token's request level does
+  capture_marker u_marker (
+    .src_clk(sclk_tx), .src_level(marker_level),
+    .dst_clk(sclk_rx), .dst_rst(engine_rst_rx), .dst_event(marker_at_rx));
 
   // Hold each completion until the buffer writes behind it have landed
   localparam int WRITE_STAGES = 2;
@@ -127,7 +142,7 @@ module snapshot_capture
     .dst_clk(clk_corr), .dst_rst(rst_corr), .dst_valid(tx_complete_valid),
     .dst_data(tx_complete_at_corr));
 
-  capture_handshake #(.WIDTH(6)) u_rx_complete (
+  capture_handshake #(.WIDTH(24)) u_rx_complete (
     .src_clk(sclk_rx), .src_rst(engine_rst_rx), .src_send(rx_complete_go),
     .src_data(rx_complete_data), .src_ready(rx_complete_free),
     .dst_clk(clk_corr), .dst_rst(rst_corr), .dst_valid(rx_complete_valid),
@@ -149,7 +164,7 @@ module snapshot_capture
     .basis_valid(basis_valid), .basis_pulse(basis_pulse), .basis(basis),
     .aligned(tx_aligned), .slot_lock(tx_slot_lock), .word_error(tx_word_error),
     .settings_updated(tx_settings_updated), .generation(tx_generation),
-    .selection(tx_selection), .capture_idle(tx_capture_idle),
+    .selection(tx_selection), .capture_idle(tx_capture_idle), .marker_level(marker_level),
     .token_send(token_send), .token_data(token_data), .token_ready(token_ready),
     .complete_send(tx_complete_send), .complete_data(tx_complete_data),
     .complete_ready(tx_complete_ready),
@@ -161,6 +176,9 @@ module snapshot_capture
     .token_in_valid(token_valid), .token_in_data(token_at_rx),
     .rx_valid(rx_valid), .rx_pulse(rx_pulse), .rx_sample(rx_sample),
     .aligned(rx_aligned), .slot_lock(rx_slot_lock), .word_error(rx_word_error),
+    .marker_in(marker_at_rx), .pulse_enable(pulse_enable), .pulse_reference(pulse_reference),
+    .pulse_tolerance(pulse_tolerance), .marker_valid(marker_valid), .marker_offset(marker_offset),
+    .marker_outside(marker_outside),
     .complete_send(rx_complete_send), .complete_data(rx_complete_data),
     .complete_ready(rx_complete_ready),
     .wr_en(rx_wr_en), .wr_bank(rx_wr_bank), .wr_index(rx_wr_index), .wr_data(rx_wr_data));
@@ -175,7 +193,8 @@ module snapshot_capture
     .rx_complete_valid(rx_complete_valid), .rx_complete_data(rx_complete_at_corr),
     .ready_valid(ready_valid), .ready_bank(ready_bank), .ready_meta(ready_meta),
     .take(take), .release_en(release_en), .release_bank(release_bank),
-    .captured(captured), .discarded(discarded));
+    .captured(captured), .discarded(discarded), .discard_cause(discard_cause),
+    .wrong_tag(wrong_tag), .resume_refused(resume_refused));
 
   // Buffers
   // The read address goes straight to the EBR, and the EBR output is

@@ -8,7 +8,7 @@ module correlator
 
   input  logic        ready_valid,
   input  logic        ready_bank,
-  input  logic [67:0] ready_meta,
+  input  logic [META_W-1:0] ready_meta,
   output logic        take,
   output logic        release_en,
   output logic        release_bank,
@@ -21,6 +21,8 @@ module correlator
 
   input  logic        captured,
   input  logic        discarded,
+  input  logic [2:0]  discard_cause,
+  input  logic        wrong_tag,
   input  logic [4:0]  map_shift,
   input  logic        map_hold,
 
@@ -31,7 +33,7 @@ module correlator
   output logic        stream_done,
   output logic [2:0]  stream_done_stream,
   output logic        stream_done_bank,
-  output logic [67:0] stream_done_meta,
+  output logic [META_W-1:0] stream_done_meta,
 
   input  logic        cbus_req,
   input  logic        cbus_we,
@@ -55,6 +57,8 @@ module correlator
   localparam int BLOCK_W = $clog2(LAG_BLOCKS + 1);
 
   typedef struct packed {
+    logic        pulse_mark;
+    logic [15:0] pulse_offset;
     logic [19:0] selection;
     logic [15:0] seq;
     logic [11:0] start_offset;
@@ -518,19 +522,29 @@ module correlator
   // ---------------------------------------------------------------------
   // Registers and corr bus
 
+  localparam int CAUSES = 7;
+
   logic [31:0] snapshot_count;
   logic [31:0] discard_count;
   logic [31:0] correlated_count;
+  logic [31:0] cause_count [CAUSES];
+  logic [31:0] wrong_tag_count;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       snapshot_count   <= '0;
       discard_count    <= '0;
       correlated_count <= '0;
+      cause_count      <= '{default: '0};
+      wrong_tag_count  <= '0;
     end else begin
       if (captured)  snapshot_count   <= snapshot_count + 32'd1;
       if (discarded) discard_count    <= discard_count + 32'd1;
       if (set_done)  correlated_count <= correlated_count + 32'd1;
+      if (wrong_tag) wrong_tag_count  <= wrong_tag_count + 32'd1;
+      for (int c = 0; c < CAUSES; c++) begin
+        if (discarded && discard_cause == 3'(c)) cause_count[c] <= cause_count[c] + 32'd1;
+      end
     end
   end
 
@@ -556,10 +570,19 @@ module correlator
       32'h1004: register_value = discard_count;
       32'h1008: register_value = correlated_count;
       32'h100C: register_value = {map_meta.seq, 14'd0, read_bank, readable};
-      32'h1010: register_value = {12'd0, map_meta.start_offset, map_meta.generation};
+      32'h1010: register_value = {11'd0, map_meta.pulse_mark, map_meta.start_offset, map_meta.generation};
       32'h1014: register_value = {20'd0, map_meta.lag_offset};
       32'h1018: register_value = {16'd0, map_saturations};
       32'h101C: register_value = {12'd0, map_meta.selection};
+      32'h1020: register_value = {15'd0, map_meta.pulse_mark, map_meta.pulse_offset};
+      32'h1040: register_value = cause_count[0];
+      32'h1044: register_value = cause_count[1];
+      32'h1048: register_value = cause_count[2];
+      32'h104C: register_value = cause_count[3];
+      32'h1050: register_value = cause_count[4];
+      32'h1054: register_value = cause_count[5];
+      32'h1058: register_value = cause_count[6];
+      32'h105C: register_value = wrong_tag_count;
       default:  register_hit   = 1'b0;
     endcase
   end

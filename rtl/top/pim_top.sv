@@ -222,6 +222,28 @@ module pim_top
     .dst_settings(tx_settings), .dst_loaded(), .dst_updated(tx_settings_updated)
   );
 
+  // Pulse-offset guard settings into sclk_rx
+  typedef struct packed {
+    logic        pulse_enable;
+    logic [15:0] pulse_reference;
+    logic [15:0] pulse_tolerance;
+  } guard_settings_t;
+
+  guard_settings_t guard_settings_host;
+  guard_settings_t guard_settings;
+
+  assign guard_settings_host = '{
+    pulse_enable:    settings.pulse_enable,
+    pulse_reference: settings.pulse_reference,
+    pulse_tolerance: settings.pulse_tolerance
+  };
+
+  settings_sync #(.WIDTH($bits(guard_settings_t))) u_guard_settings (
+    .src_clk(clk_host), .src_rst(rst_host), .src_settings(guard_settings_host),
+    .dst_clk(sclk_rx), .dst_rst(rst_rx), .dst_idle(1'b1),
+    .dst_settings(guard_settings), .dst_loaded(), .dst_updated()
+  );
+
   // Capture and correlator settings into clk_corr
   typedef struct packed {
     logic        run;
@@ -283,7 +305,7 @@ module pim_top
   logic [19:0]               tx_selection;
   logic                      ready_valid;
   logic                      ready_bank;
-  logic [67:0]               ready_meta;
+  logic [META_W-1:0]         ready_meta;
   logic                      take;
   logic                      release_en;
   logic                      release_bank;
@@ -295,6 +317,12 @@ module pim_top
   iq16_t                     rx_rd_data [RX_BRANCHES];
   logic                      captured;
   logic                      discarded;
+  logic [2:0]                discard_cause;
+  logic                      wrong_tag;
+  logic                      resume_refused;
+  logic                      marker_valid;
+  logic [15:0]               marker_offset;
+  logic                      marker_outside;
 
   // Selection as the generators use it, shift b at [3b+2:3b]
   assign tx_selection = {tx_settings.basis_select, tx_settings.norm_shift};
@@ -321,6 +349,12 @@ module pim_top
     .rx_aligned(rx_aligned),
     .rx_slot_lock(rx_slot_lock),
     .rx_word_error(rx_word_error),
+    .pulse_enable(guard_settings.pulse_enable),
+    .pulse_reference(guard_settings.pulse_reference),
+    .pulse_tolerance(guard_settings.pulse_tolerance),
+    .marker_valid(marker_valid),
+    .marker_offset(marker_offset),
+    .marker_outside(marker_outside),
 
     .clk_corr(clk_corr),
     .rst_corr(rst_corr),
@@ -341,7 +375,10 @@ module pim_top
     .rx_rd_addr(rx_rd_addr),
     .rx_rd_data(rx_rd_data),
     .captured(captured),
-    .discarded(discarded)
+    .discarded(discarded),
+    .discard_cause(discard_cause),
+    .wrong_tag(wrong_tag),
+    .resume_refused(resume_refused)
   );
 
   // Correlator, map store and clk_corr registers
@@ -360,7 +397,7 @@ module pim_top
   logic        stream_done;
   logic [2:0]  stream_done_stream;
   logic        stream_done_bank;
-  logic [67:0] stream_done_meta;
+  logic [META_W-1:0] stream_done_meta;
 
   correlator u_correlator (
     .clk(clk_corr),
@@ -379,6 +416,8 @@ module pim_top
     .rx_rd_data(rx_rd_data),
     .captured(captured),
     .discarded(discarded),
+    .discard_cause(discard_cause),
+    .wrong_tag(wrong_tag),
     .map_shift(corr_settings.map_shift),
     .map_hold(corr_settings.map_hold),
     .peak_rd_en(peak_rd_en),
@@ -421,6 +460,8 @@ module pim_top
     .seq(stream_done_meta[47:32]),
     .generation(stream_done_meta[7:0]),
     .selection(stream_done_meta[67:48]),
+    .pulse_offset(stream_done_meta[83:68]),
+    .pulse_mark(stream_done_meta[84]),
     .clk_host(clk_host),
     .rst_host(rst_host),
     .det_valid(det_valid),
@@ -453,6 +494,67 @@ module pim_top
     .src_clk(sclk_rx), .src_rst(rst_rx), .src_event(rx_word_error),
     .dst_clk(clk_host), .dst_rst(rst_host), .dst_count(status.rx_word_errors)
   );
+
+  // Pulse offset of the last slot marker into clk_host
+  logic        offset_arrived;
+  logic [15:0] offset_at_host;
+
+  capture_handshake #(.WIDTH(16)) u_pulse_offset (
+    .src_clk(sclk_rx), .src_rst(rst_rx), .src_send(marker_valid), .src_data(marker_offset),
+    .src_ready(),
+    .dst_clk(clk_host), .dst_rst(rst_host), .dst_valid(offset_arrived), .dst_data(offset_at_host));
+
+  // Clear the valid bit while either link domain is in reset, and ignore
+  // offsets for OFFSET_HOLD cycles after it ends. A marker launched before
+  // the reset waits at most half a slot for its RX pulse and then takes a
+  // few cycles to reach clk_host, well inside the hold, while a marker from
+  // a link that was reset comes only after its slot lock, more than a slot
+  // later. A reset of clk_host clears the bit as well.
+  localparam int OFFSET_HOLD = 3 * SLOT_RX;
+
+  logic [$clog2(OFFSET_HOLD + 1)-1:0] offset_hold;
+  logic                               offset_valid;
+  logic [15:0]                        offset_value;
+
+  always_ff @(posedge clk_host or posedge rst_host) begin
+    if (rst_host) begin
+      offset_hold  <= '0;
+      offset_valid <= 1'b0;
+      offset_value <= '0;
+    end else if (tx_domain_reset || rx_domain_reset) begin
+      offset_hold  <= ($clog2(OFFSET_HOLD + 1))'(OFFSET_HOLD);
+      offset_valid <= 1'b0;
+    end else if (offset_hold != '0) begin
+      offset_hold <= offset_hold - 1'b1;
+    end else if (offset_arrived) begin
+      offset_valid <= 1'b1;
+      offset_value <= offset_at_host;
+    end
+  end
+
+  // Excursion level and count of the slot markers into clk_host
+  logic excursion_level, excursion_at_host, refused_at_host;
+
+  always_ff @(posedge sclk_rx or posedge rst_rx) begin
+    if (rst_rx)            excursion_level <= 1'b0;
+    else if (marker_valid) excursion_level <= marker_outside;
+  end
+
+  sync_bits u_excursion_flag (
+    .clk(clk_host), .rst(rst_host), .in(excursion_level), .out(excursion_at_host));
+
+  gray_count_sync #(.WIDTH(32)) u_pulse_excursions (
+    .src_clk(sclk_rx), .src_rst(rst_rx), .src_event(marker_valid && marker_outside),
+    .dst_clk(clk_host), .dst_rst(rst_host), .dst_count(status.pulse_excursions)
+  );
+
+  sync_bits u_refused_flag (
+    .clk(clk_host), .rst(rst_host), .in(resume_refused), .out(refused_at_host));
+
+  assign status.pulse_valid     = offset_valid;
+  assign status.pulse_offset    = offset_value;
+  assign status.pulse_excursion = excursion_at_host && offset_valid;
+  assign status.resume_refused  = refused_at_host;
 
   assign status.tx_clock_present = tx_clock_present;
   assign status.tx_aligned       = link_flags[3] && tx_clock_present;

@@ -54,5 +54,49 @@ for seed in ${SEEDS:-1 2}; do
   failed=$((failed + $(echo "$summary" | cut -d' ' -f3)))
 done
 
+# Pulse offset of the token and the marker behind the generators, at points
+# on both sides of the pairing rule, with the guard on and off
+offset_sources="rtl/pim_pkg.sv rtl/gen/pim_coeffs_pkg.sv rtl/gen/csd_pkg.sv rtl/gen/csd_sum.sv
+  rtl/gen/dsp_multiply.sv rtl/gen/halfband_interpolator.sv rtl/gen/mixer.sv rtl/gen/im_products.sv
+  rtl/gen/first_decimator.sv rtl/gen/second_decimator.sv rtl/gen/nco.sv rtl/gen/basis_generator.sv
+  rtl/gen/basis_generators.sv $sources"
+if [ -n "$only" ] && ! echo " $(echo $offset_sources) " | grep -qF " $only "; then
+  echo "pulse offset bench does not compile $only"
+elif [ $stop -eq 1 ] && [ $failed -ne 0 ]; then
+  echo "pulse offset bench not run, stopped at the first failure"
+else
+  echo "building pulse offset bench"
+  if ! verilator --binary --timing -j 2 -DPIM_SHORT -Wno-fatal -Wno-lint -Wno-style \
+       --top-module tb_pulse_offset -Mdir "$OUT/offset" -o tb_pulse_offset \
+       $offset_sources "$ROOT/tests/unit/capture/tb_pulse_offset.sv" > "$OUT/offset_build.log" 2>&1; then
+    cat "$OUT/offset_build.log"
+    failed=$((failed + 1))
+  else
+    point=0
+    while read -r args; do
+      point=$((point + 1))
+      timeout 300 "$OUT/offset/tb_pulse_offset" $args > "$OUT/offset$point.log" 2>&1 || true
+      summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$OUT/offset$point.log" | tail -n 1)
+      if [ -z "$summary" ]; then
+        echo "offset point $point ($args): no summary line, the run did not finish"
+        failed=$((failed + 1))
+        continue
+      fi
+      grep -E "^marker offset|FAIL" "$OUT/offset$point.log" | head -n 5 || true
+      echo "offset point $point ($args): $summary"
+      passed=$((passed + $(echo "$summary" | cut -d' ' -f1)))
+      failed=$((failed + $(echo "$summary" | cut -d' ' -f3)))
+    done <<POINTS
++offset=0 +phase=0.25
++offset=-600 +phase=0.5
++offset=-860 +phase=0.3
++offset=3 +phase=0.9 +guard +reference=0 +tolerance=2
++offset=-1 +phase=0.75 +guard +reference=5 +tolerance=5
++offset=800 +phase=0.1 +guard +reference=800 +tolerance=4
++offset=1100 +phase=0.6 +guard +reference=-32768 +tolerance=33000
+POINTS
+  fi
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

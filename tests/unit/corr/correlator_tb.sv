@@ -56,7 +56,7 @@ module correlator_tb;
 
   logic        ready_valid;
   logic        ready_bank;
-  logic [67:0] ready_meta;
+  logic [META_W-1:0] ready_meta;
   logic        take;
   logic        release_en;
   logic        release_bank;
@@ -68,6 +68,8 @@ module correlator_tb;
   iq16_t       rx_rd_data [RX_BRANCHES];
   logic        captured = 1'b0;
   logic        discarded = 1'b0;
+  logic [2:0]  discard_cause = '0;
+  logic        wrong_tag = 1'b0;
   logic [4:0]  map_shift = '0;
   logic        map_hold = 1'b0;
   logic        peak_rd_en = 1'b0;
@@ -77,7 +79,7 @@ module correlator_tb;
   logic        stream_done;
   logic [2:0]  stream_done_stream;
   logic        stream_done_bank;
-  logic [67:0] stream_done_meta;
+  logic [META_W-1:0] stream_done_meta;
   logic        cbus_req = 1'b0;
   logic        cbus_we = 1'b0;
   logic [31:0] cbus_addr = '0;
@@ -115,7 +117,7 @@ module correlator_tb;
 
   logic [31:0] set_basis  [MAX_SETS][STREAMS][N_BASIS];
   logic [31:0] set_rx     [MAX_SETS][RX_BRANCHES][N_RX];
-  logic [67:0] set_meta   [MAX_SETS];
+  logic [META_W-1:0] set_meta [MAX_SETS];
   logic [35:0] set_expect [MAX_SETS][MAPS][N_LAG];
   int          set_saturations [MAX_SETS];
   int          set_shift  [MAX_SETS];
@@ -178,6 +180,11 @@ module correlator_tb;
     return 20'(set * 185747 + 1);
   endfunction
 
+  // Pulse mark and offset of a set, a different pair for each
+  function automatic logic [16:0] pulse_of(input int set);
+    return 17'(set * 40503 + 3);
+  endfunction
+
   task automatic make_random_set(input int set, input int amplitude_bits, input logic [47:0] meta);
     for (int s = 0; s < STREAMS; s++)
       for (int j = 0; j < N_BASIS; j++)
@@ -185,7 +192,7 @@ module correlator_tb;
     for (int r = 0; r < RX_BRANCHES; r++)
       for (int n = 0; n < N_RX; n++)
         set_rx[set][r][n] = {random_sample(amplitude_bits), random_sample(amplitude_bits)};
-    set_meta[set] = {selection_of(set), meta};
+    set_meta[set] = {pulse_of(set), selection_of(set), meta};
     set_has_file[set] = 1'b0;
   endtask
 
@@ -196,7 +203,7 @@ module correlator_tb;
       for (int j = 0; j < N_BASIS; j++) set_basis[set][s][j] = basis;
     for (int r = 0; r < RX_BRANCHES; r++)
       for (int n = 0; n < N_RX; n++) set_rx[set][r][n] = rx;
-    set_meta[set] = {selection_of(set), meta};
+    set_meta[set] = {pulse_of(set), selection_of(set), meta};
     set_has_file[set] = 1'b0;
   endtask
 
@@ -230,7 +237,7 @@ module correlator_tb;
       for (int k = 0; k < N_LAG; k++) set_file_maps[set][m][k] = file_maps[m*N_LAG + k];
 
     // Take the map shift and offsets from the register writes of the case
-    set_meta[set] = {selection_of(set), 16'(set), 12'd64, 12'd0, 8'd0};
+    set_meta[set] = {pulse_of(set), selection_of(set), 16'(set), 12'd64, 12'd0, 8'd0};
     fd = $fopen({folder, "/config.txt"}, "r");
     if (fd != 0) begin
       while ($fgets(line, fd)) begin
@@ -610,10 +617,11 @@ module correlator_tb;
 
   task automatic expect_readable(input int set, input int bank);
     expect_register(32'h100C, map_status(set, bank));
-    expect_register(32'h1010, {4'd0, 12'd0, set_meta[set][31:20], set_meta[set][7:0]});
+    expect_register(32'h1010, {4'd0, 11'd0, set_meta[set][84], set_meta[set][31:20], set_meta[set][7:0]});
     expect_register(32'h1014, {4'd0, 20'd0, set_meta[set][19:8]});
     expect_register(32'h1018, 36'(set_saturations[set]));
     expect_register(32'h101C, {16'd0, set_meta[set][67:48]});
+    expect_register(32'h1020, {4'd0, 15'd0, set_meta[set][84:68]});
   endtask
 
   // ---------------------------------------------------------------------
@@ -845,7 +853,9 @@ module correlator_tb;
     errors_at_start = errors;
     expect_error(1'b1, 32'h1000);
     expect_error(1'b1, 32'h10000);
-    expect_error(1'b0, 32'h1020);
+    expect_error(1'b0, 32'h1024);
+    expect_error(1'b0, 32'h103C);
+    expect_error(1'b0, 32'h1060);
     expect_error(1'b0, 32'h1002);
     expect_error(1'b0, 32'h0FFC);
     expect_error(1'b0, 32'h0000);
@@ -855,6 +865,31 @@ module correlator_tb;
     expect_register(32'h10000, '0);
     expect_register(32'h1FFFC, '0);
     finish_test("bus_errors_and_empty_set", errors_at_start);
+
+    // Discard causes: cause c c + 1 times, two back to back, and three wrong tags
+    errors_at_start = errors;
+    for (int c = 0; c < 7; c++) begin
+      for (int n = 0; n <= c; n++) begin
+        @(negedge clk);
+        discarded     = 1'b1;
+        discard_cause = 3'(c);
+        wrong_tag     = n == 0 && c < 3;
+        if (n != 0) begin
+          @(negedge clk);
+          discarded = 1'b0;
+          wrong_tag = 1'b0;
+        end
+      end
+      @(negedge clk);
+      discarded = 1'b0;
+      wrong_tag = 1'b0;
+      wait_cycles(3);
+    end
+    expect_register(32'h1004, 36'd28);
+    for (int c = 0; c < 7; c++) expect_register(32'h1040 + 32'(4 * c), 36'(c + 1));
+    expect_register(32'h105C, 36'd3);
+    $display("discard causes: DISCARDS and the seven cause counters read back");
+    finish_test("discard_causes", errors_at_start);
 
     // One snapshot from the model case, or random when the case is missing
     errors_at_start = errors;
