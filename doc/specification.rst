@@ -1048,20 +1048,33 @@ handshake is their only rule.
      - pulse token
      - ``capture_handshake``, held data, half-slot rule
      - each data bit below ``T_dst`` (8.1 ns)
+   * - ``sclk_tx``
+     - ``sclk_rx``
+     - slot marker
+     - ``capture_marker``, toggle level from a launching register placed
+       beside its ``sync_bits`` receiver in the RX capture region
+     - launching register to first stage below 2.0 ns, a quarter of
+       ``T_dst``
    * - ``sclk_tx``, ``sclk_rx``
      - clk_corr
      - completion (TX: bank, tag, generation, selection and flag, 34 bits. RX:
-       bank, tag and flag, 6 bits)
+       bank, tag, cause, pulse mark and pulse offset, 24 bits)
      - ``capture_handshake``, held data
      - each data bit below ``T_dst`` (11.1 ns)
+   * - ``sclk_rx``
+     - clk_host
+     - pulse offset of the last slot marker
+     - ``capture_handshake``, held data, valid bit kept in clk_host
+     - each data bit below ``T_dst`` (8.0 ns)
    * - clk_host
      - clk_corr and back
      - register access, map read
      - ``cbus_bridge``, request and acknowledge each way, held bus
      - each data bit below ``T_dst`` (11.1 ns, then 8.0 ns)
    * - clk_host
-     - ``sclk_tx``, clk_corr
-     - generator settings, and capture, correlator and peak settings
+     - ``sclk_tx``, ``sclk_rx``, clk_corr
+     - generator settings, pulse-offset guard settings, and capture,
+       correlator and peak settings
      - ``settings_sync``
      - each held bit below ``T_dst`` (8.1 ns)
    * - clk_corr
@@ -1076,12 +1089,13 @@ handshake is their only rule.
      - each gray pointer bit below 8.0 ns
    * - ``sclk_tx``, ``sclk_rx``, clk_corr
      - clk_host
-     - counters
+     - counters, PULSE_EXCURSIONS among them
      - ``gray_count_sync``
      - each gray bit below ``min(T_src, T_dst)`` (8.0 ns)
    * - ``sclk_tx``, ``sclk_rx``, clk_corr
      - clk_host
-     - status levels, ``sclk_toggle``
+     - status levels (the pulse excursion and the resume refusal among
+       them), ``sclk_toggle``
      - ``sync_bits``
      - none, single bits
    * - clk_host

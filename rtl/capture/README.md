@@ -49,18 +49,20 @@ its own.
    that arrives while it is not aligned and locked, or after sample `S + N_LAG + L` of
    the chosen pulse has passed, by returning a completion with the error flag set.
    Otherwise it skips `S + N_LAG + L` samples and writes 1,024 samples of all four
-   branches.
+   branches. Its completion carries the bank, the tag, a cause (none, window error,
+   late token or resume-limit refusal), the pulse offset of the token and its mark.
 4. The bank becomes full when both completions carry its bank and tag, the TX
-   generation equals the armed one and neither error flag is set. `captured` pulses and
-   the sequence number advances.
+   generation equals the armed one and neither completion reports an error. `captured`
+   pulses and the sequence number advances.
 
 In a short build (`PIM_SHORT`) the window sizes come from `pim_pkg`, and the RX window
 starts `N_LAG` samples after the basis window, which is 512 at full size.
 
 The correlator takes the oldest full bank with `take`, reads it and frees it with
-`release_en`. `ready_meta` is `{selection, seq, start_offset, lag_offset, generation}`.
-The offsets and the generation are latched when the bank is armed, and the selection
-comes with the TX completion. The sequence number restarts from zero after a clk_corr
+`release_en`. `ready_meta` is `{pulse_mark, pulse_offset, selection, seq, start_offset,
+lag_offset, generation}` (`META_W`, 85 bits). The offsets and the generation are latched
+when the bank is armed, the selection comes with the TX completion, and the pulse offset
+and mark with the RX completion. The sequence number restarts from zero after a clk_corr
 reset.
 
 The selection is BASIS_SELECT and the four NORM_SHIFT values as the generators hold them
@@ -68,6 +70,61 @@ in sclk_tx. They change only while `tx_capture_idle` is high, so they are consta
 window, and a window that still holds samples formed before an update is flagged by the
 settings guard below. The selection of an accepted bank is therefore the one that formed
 its samples.
+
+## Pulse offset
+
+The RX engine measures the pulse offset of every token at its decision, in sclk_rx
+cycles, as the RX link's pulse output less the TX link's pulse output. `latest_offset`
+holds `TOKEN_DELAY` in the cycle when a pulse reaches `pulse_now` and counts down from
+there. A token that takes its latest pulse takes that count. A token that waits for the
+next pulse counts up from `TOKEN_DELAY` at its decision and takes the count when the pulse
+arrives. The mark is `pulse_enable && |offset - pulse_reference| > pulse_tolerance` in
+17-bit arithmetic, registered two cycles after the offset, which the completion follows by
+at least the window. A refused token returns the offset of its latest pulse if it took
+one, or else 0, with the mark clear, because a refused bank is discarded.
+
+`TOKEN_DELAY` (145) is counted from the RTL, with the link outputs as cycle 0 and every
+value high in the cycle after the edge that registers it.
+
+| Stage | Register | Cycle |
+|---|---|---|
+| TX link | `sample_pulse` | 0 |
+| Generators, interpolator to second decimator | `out_pulse` | 139 |
+| TX engine input | `pulse_in` | 140 |
+| TX engine | `token_pending` | 141 |
+| Token handshake, source | `req_level` | 142 |
+| First synchronizer stage, sclk_rx | `u_req_sync` stage 0 | 143 |
+| Second synchronizer stage | `u_req_sync` stage 1 | 144 |
+| Token handshake, destination | `dst_valid` | 145 |
+| RX engine | `arrival_valid` | 146 |
+| RX engine, decision | `token_valid` | 147 |
+| RX link | `sample_pulse` | 0 |
+| RX engine | `near_pulse`, `pulse_now` | 1, 2 |
+
+The decision lies 147 cycles after the TX pulse and 2 cycles after the RX pulse, so
+`TOKEN_DELAY` is 147 - 2 = 145. The 139 cycles of the generators hold their filters'
+group delay in whole samples. The decimators anchor their grid to the pulse, so the pulse
+leaves on a fixed phase of the 4-cycle output grid and the 139 do not change with the
+pulse's place in the slot. The bench in `tests/unit/capture/tb_pulse_offset.sv` measures
+them as part of the whole path.
+
+Only the first synchronizer stage is uncertain. The table counts the edge of sclk_rx one
+whole cycle after the request level toggles, which is the case of clocks in phase. With
+sclk_rx `w` cycles behind that edge (0 < w <= 1) the measured offset is `1 - w` above the
+true one, so it lies in `[0, 1)` cycles above it. A first stage that resolves on the next
+edge reads one cycle lower, and the route from the launching register to the first stage
+shifts `w` by its delay. The Card Specification, section Pulse-offset guard, states the
+whole bound.
+
+The slot marker gives the same offset for every TX pulse seen in slot lock. The TX engine
+toggles `marker` from `pulse_in` on the edge on which it would set `token_pending`, and
+`capture_marker` copies it into a launching register (`launch`, cycle 142) that sits in the
+RX capture region beside its synchronizer. The destination mirrors `capture_handshake`:
+two `sync_bits` stages, then a registered event (cycle 145), which the RX engine passes
+through two registers to its decision, as it does the token. The RX engine applies the
+token's rule, and gives `marker_valid`, `marker_offset` and `marker_outside` three cycles
+after the decision or the awaited pulse. It drops a marker while its own link is not in
+slot lock. A marker exists only with the TX link in slot lock.
 
 ## Errors and discards
 
@@ -93,8 +150,34 @@ discards the bank, pulses `discarded` and arms again with a new tag. It also dis
 the armed bank when the TX generation differs from the armed one, when either link
 reports loss of alignment or slot lock while the bank is armed, and after
 `3 x SLOT_RX` RX sample periods of clk_corr time (67,500 cycles at 90 MHz, set by the
-`CORR_CLOCK_HZ` parameter). A completion whose bank is not armed, or whose tag is not the
-armed one, is dropped.
+`CORR_CLOCK_HZ` parameter).
+
+Every discard gives exactly one `discard_cause`, the first of this list that holds in
+its cycle.
+
+| Code | Cause | Condition in capture control |
+|---|---|---|
+| 0 | domain reset or abort | either link status lost while armed (`link_lost`) |
+| 1 | time-out | the timer reached three slots |
+| 2 | TX window error | matching TX completion with its error flag |
+| 3 | RX window error | matching RX completion, cause lost lock or word error |
+| 4 | late token | matching RX completion, cause late token |
+| 5 | resume-limit refusal | matching RX completion, cause resume limit |
+| 6 | generation mismatch | matching TX completion without error, other generation |
+
+The RX engine names the cause of a refusal in the same order: a link that is not in
+lock at the token, then a late token, then the resume limit.
+
+A completion matches when a bank is armed and the completion carries that bank and its
+tag. Every other completion pulses `wrong_tag` once and is dropped. This includes the
+completion of a bank that was discarded before it came, such as the TX completion of a
+bank whose token the RX engine refused, and any completion that arrives while no bank is
+armed. A cleared completion (bank 0, tag 0) cannot be told from a real one, so it matches
+when bank 0 is armed with tag 0 and counts as a wrong tag otherwise. When a TX and an RX
+completion both miss in one cycle, the second pulse follows a cycle later.
+
+`resume_refused` is set by a matching RX completion with the resume-limit cause and
+cleared by the next full bank or a clk_corr reset.
 
 ## Clock crossings
 
@@ -103,8 +186,9 @@ armed one, is dropped.
 | sclk_tx, sclk_rx | clk_corr | sample data | dual-clock EBR |
 | clk_corr | sclk_tx | arm | `capture_handshake`, 29 bits |
 | sclk_tx | sclk_rx | pulse token | `capture_handshake`, 29 bits |
+| sclk_tx | sclk_rx | slot marker | `capture_marker`, toggle level into `sync_bits` |
 | sclk_tx | clk_corr | TX completion | `capture_handshake`, 34 bits |
-| sclk_rx | clk_corr | RX completion | `capture_handshake`, 6 bits |
+| sclk_rx | clk_corr | RX completion | `capture_handshake`, 24 bits |
 | sclk_tx, sclk_rx | clk_corr | alignment and slot lock | `sync_bits` |
 | clk_corr | sclk_tx, sclk_rx | clk_corr reset | `reset_sync`, resets both engines |
 
@@ -167,6 +251,17 @@ It also checks throughout that no engine writes a full or taken bank, that
 accepted snapshot carries the selection of its generation (each generation of the
 testbench's TX settings has its own selection).
 
+`run.sh` then builds `tests/unit/capture/tb_pulse_offset.sv`, which drives the basis
+generators and `snapshot_capture` from link-output streams with the RX pulse a chosen
+number of cycles after the TX pulse and sclk_rx a chosen fraction of a cycle behind
+sclk_tx. Every marker and every accepted snapshot must give the applied offset within
+`-1.5 < measured - applied <= 1` cycles, the token the same value as the markers, and the
+mark and `marker_outside` the guard's result. It runs seven points: offsets 0, -600 and
+-860 cycles (latest pulse taken), 3 and -1 (around zero), 800 and 1100 (next pulse
+awaited), three of them with the guard on, and one whose difference from the reference
+(-32,768) needs the 17th bit. The points keep away from the half-slot edge. On the points
+run so far every marker read `applied + 1 - phase`, for example 1 for an applied 0.25.
+
 `tests/unit/capture/mutants.py` plants thirteen faults in copies of the RTL, one at a
 time, and requires the testbench to fail on each. The first eleven were all caught on
 seed 1 with the RTL and testbench of `runs/capture-ooc/01-registered-decisions.md`. The
@@ -202,6 +297,13 @@ cross-domain paths of that run are 0.77 to 1.13 ns, each from a handshake flop s
 the first synchronizer stage or to a held-data capture flop.
 
 ## Known issues
+
+- The routed delay from the marker's launching register to its first synchronizer stage
+  has a bound of 2.0 ns in the Card Specification, but `flow/sdf_timing.py` checks every
+  crossing only against the shorter clock period, so that bound is not checked yet, and no
+  full image with the marker has been placed and routed.
+- The pulse offset bench runs both link clocks at one frequency. A slow drift between
+  them, which the radio may show, is left to the top-level testbench.
 
 - The out-of-context run leaves the clocks off the global network and places the unit
   alone, so its figures say nothing about the fan-out from the buffers to the
