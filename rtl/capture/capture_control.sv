@@ -42,6 +42,7 @@ module capture_control
   localparam int HOLDOFF   = 16;
 
   // RX completion causes, as capture_rx encodes them
+  localparam logic [1:0] RX_NONE    = 2'd0;
   localparam logic [1:0] RX_WINDOW  = 2'd1;
   localparam logic [1:0] RX_LATE    = 2'd2;
   localparam logic [1:0] RX_REFUSED = 2'd3;
@@ -104,7 +105,7 @@ module capture_control
     tx_match = tx_complete_valid && armed && tx_bank == armed_bank && tx_tag == armed_tag;
     rx_match = rx_complete_valid && armed && rx_bank == armed_bank && rx_tag == armed_tag;
     tx_good  = tx_match && !tx_error && tx_gen == armed_gen;
-    rx_good  = rx_match && rx_cause == 2'd0;
+    rx_good  = rx_match && rx_cause == RX_NONE;
 
     bad       = (tx_match && !tx_good) || (rx_match && !rx_good);
     timed_out = armed && timer == TIMER_W'(TIMEOUT_CYCLES - 1);

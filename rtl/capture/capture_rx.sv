@@ -311,31 +311,57 @@ module capture_rx
   // Pulse offset of the current token, and the count of its wait for the next pulse
   logic signed [15:0] token_offset, token_count;
   logic signed [16:0] token_difference;
-  logic               token_mark;
+  logic               token_taken, token_compared, token_mark, token_enable;
+  logic [15:0]        token_tolerance;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       token_offset <= '0;
       token_count  <= '0;
+      token_taken  <= 1'b0;
     end else begin
       token_count <= token_valid ? TOKEN_DELAY + 1'b1 : token_count + 1'b1;
-      if (token_valid && recent)                             token_offset <= latest_offset;
-      else if (!token_valid && state == WAIT_PULSE && pulse_now) token_offset <= token_count;
+      token_taken <= 1'b0;
+      if (token_valid && recent) begin
+        token_offset <= latest_offset;
+        token_taken  <= 1'b1;
+      end else if (!token_valid && state == WAIT_PULSE && pulse_now) begin
+        token_offset <= token_count;
+        token_taken  <= 1'b1;
+      end
     end
   end
 
-  // Mark the token against the guard two cycles after its offset settles. A
-  // completion follows its decision by at least the N_RX samples of the window.
-  always_ff @(posedge clk) begin
-    token_difference <= {token_offset[15], token_offset} - {pulse_reference[15], pulse_reference};
-    token_mark       <= pulse_enable && (token_difference > $signed({1'b0, pulse_tolerance}) ||
-                                         token_difference < -$signed({1'b0, pulse_tolerance}));
+  // Mark the token against the guard settings of its decision, two cycles
+  // after its offset is taken, and hold the mark. A completion follows by
+  // at least the N_RX samples of the window.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      token_difference <= '0;
+      token_enable     <= 1'b0;
+      token_tolerance  <= '0;
+      token_compared   <= 1'b0;
+      token_mark       <= 1'b0;
+    end else begin
+      token_compared <= token_taken;
+      if (token_taken) begin
+        token_difference <= {token_offset[15], token_offset} - {pulse_reference[15], pulse_reference};
+        token_enable     <= pulse_enable;
+        token_tolerance  <= pulse_tolerance;
+      end
+      if (token_compared) begin
+        token_mark <= token_enable && (token_difference > $signed({1'b0, token_tolerance}) ||
+                                       token_difference < -$signed({1'b0, token_tolerance}));
+      end
+    end
   end
 
   // Pair each slot marker with a pulse by the token's rule, in slot lock only
   logic               marker_waiting, measured_valid, compared_valid;
   logic signed [15:0] marker_count, measured_offset, compared_offset;
   logic signed [16:0] marker_difference;
+  logic               compared_enable;
+  logic [15:0]        compared_tolerance;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -346,6 +372,8 @@ module capture_rx
       compared_valid    <= 1'b0;
       compared_offset   <= '0;
       marker_difference <= '0;
+      compared_enable   <= 1'b0;
+      compared_tolerance <= '0;
       marker_valid      <= 1'b0;
       marker_offset     <= '0;
       marker_outside    <= 1'b0;
@@ -364,14 +392,16 @@ module capture_rx
         measured_offset <= marker_count;
       end
 
-      // Compare with the guard over two cycles
-      compared_valid    <= measured_valid;
-      compared_offset   <= measured_offset;
-      marker_difference <= {measured_offset[15], measured_offset} - {pulse_reference[15], pulse_reference};
-      marker_valid      <= compared_valid;
-      marker_offset     <= compared_offset;
-      marker_outside    <= pulse_enable && (marker_difference > $signed({1'b0, pulse_tolerance}) ||
-                                            marker_difference < -$signed({1'b0, pulse_tolerance}));
+      // Compare with the guard settings of one cycle, over two cycles
+      compared_valid     <= measured_valid;
+      compared_offset    <= measured_offset;
+      marker_difference  <= {measured_offset[15], measured_offset} - {pulse_reference[15], pulse_reference};
+      compared_enable    <= pulse_enable;
+      compared_tolerance <= pulse_tolerance;
+      marker_valid       <= compared_valid;
+      marker_offset      <= compared_offset;
+      marker_outside     <= compared_enable && (marker_difference > $signed({1'b0, compared_tolerance}) ||
+                                                marker_difference < -$signed({1'b0, compared_tolerance}));
     end
   end
 

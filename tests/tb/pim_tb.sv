@@ -589,7 +589,7 @@ module pim_tb;
     $display("[%t] register port answers after %s", $realtime, us($realtime - start));
     if (value !== 32'h5049_4D43) fail($sformatf("ID reads %h", value));
     read_register(VERSION_REG, value);
-    if (value !== 32'h0001_0000) fail($sformatf("VERSION reads %h", value));
+    if (value !== 32'h0001_0002) fail($sformatf("VERSION reads %h", value));
     read_register(GENERATION_REG, value);
     generation_known[value[7:0]] = 1;
     generation_nco[value[7:0]]   = 0;
