@@ -78,6 +78,10 @@ module host_regs
   localparam logic [11:0] A_REPORT_MAC_LOW  = 12'h08C;
   localparam logic [11:0] A_REPORT_DROPS    = 12'h090;
   localparam logic [11:0] A_REPORTS_SENT    = 12'h094;
+  localparam logic [11:0] A_PULSE_OFFSET    = 12'h098;
+  localparam logic [11:0] A_PULSE_REFERENCE = 12'h09C;
+  localparam logic [11:0] A_PULSE_TOLERANCE = 12'h0A0;
+  localparam logic [11:0] A_PULSE_EXCURSIONS = 12'h0A4;
 
   logic [4:0]  control;
   logic [15:0] mac_high;
@@ -94,18 +98,19 @@ module host_regs
   assign settings.rx_soft_reset   = control[4];
 
   wire [31:0] control_word = {21'd0, control[4:2], 6'd0, control[1:0]};
-  wire [31:0] status_word  = {22'd0, phy_clock_present, status.corr_in_reset,
+  wire [31:0] status_word  = {19'd0, status.pulse_valid, status.resume_refused, status.pulse_excursion,
+                              phy_clock_present, status.corr_in_reset,
                               1'b0, status.rx_slot_lock, status.rx_aligned, status.rx_clock_present,
                               1'b0, status.tx_slot_lock, status.tx_aligned, status.tx_clock_present};
   wire [31:0] norm_word    = {17'd0, settings.norm_shift[3], 1'b0, settings.norm_shift[2], 1'b0,
                               settings.norm_shift[1], 1'b0, settings.norm_shift[0]};
 
   // Decode reads. The data arrives two cycles after the access, through a
-  // registered eight-way pick and then a registered five-way pick, because a
-  // single 38-way multiplexer does not close at the clk_host margin. The
+  // registered eight-way pick and then a registered six-way pick, because a
+  // single 42-way multiplexer does not close at the clk_host margin. The
   // first pick is an AND-OR on the one-hot decode of the address, which the
   // engine offers a cycle ahead of the access.
-  localparam int READ_WORDS = 40;
+  localparam int READ_WORDS = 48;
 
   logic [63:0] target;
 
@@ -149,13 +154,19 @@ module host_regs
     words[A_REPORT_MAC_LOW[7:2]] = report_mac[31:0];
     words[A_REPORT_DROPS[7:2]] = report_drops;
     words[A_REPORTS_SENT[7:2]] = reports_sent;
+    words[A_PULSE_OFFSET[7:2]] = {status.pulse_valid, 15'd0, status.pulse_offset};
+    words[A_PULSE_REFERENCE[7:2]] = {settings.pulse_enable, 15'd0, settings.pulse_reference};
+    words[A_PULSE_TOLERANCE[7:2]] = {16'd0, settings.pulse_tolerance};
+    words[A_PULSE_EXCURSIONS[7:2]] = status.pulse_excursions;
   end
 
-  logic [31:0] group_word [5];
-  logic [31:0] group_pick [5];
+  localparam int READ_GROUPS = READ_WORDS / 8;
+
+  logic [31:0] group_word [READ_GROUPS];
+  logic [31:0] group_pick [READ_GROUPS];
 
   always_comb begin
-    for (int g = 0; g < 5; g++) begin
+    for (int g = 0; g < READ_GROUPS; g++) begin
       group_pick[g] = '0;
       for (int k = 0; k < 8; k++)
         if (target[g * 8 + k]) group_pick[g] = group_pick[g] | words[g * 8 + k];
@@ -169,9 +180,9 @@ module host_regs
       group_select <= '0;
       read_data    <= '0;
     end else begin
-      for (int g = 0; g < 5; g++) group_word[g] <= group_pick[g];
+      for (int g = 0; g < READ_GROUPS; g++) group_word[g] <= group_pick[g];
       group_select <= address[7:5];
-      read_data    <= group_select < 3'd5 ? group_word[group_select] : 32'd0;
+      read_data    <= group_select < 3'(READ_GROUPS) ? group_word[group_select] : 32'd0;
     end
   end
 
@@ -190,7 +201,8 @@ module host_regs
         A_MAC_LOW, A_IP_ADDRESS, A_MDIO_COMMAND, A_MDIO_DATA, A_PHY_CLK_LOSSES,
         A_RX_FRAMES, A_RX_FCS_ERRORS, A_RX_LEN_ERRORS, A_RX_SUM_ERRORS, A_RX_DROPPED,
         A_RX_OVERFLOWS, A_TX_FRAMES, A_REPORT_MAC_HIGH, A_REPORT_MAC_LOW, A_REPORT_DROPS,
-        A_REPORTS_SENT: ;
+        A_REPORTS_SENT, A_PULSE_OFFSET, A_PULSE_REFERENCE, A_PULSE_TOLERANCE,
+        A_PULSE_EXCURSIONS: ;
       default: address_bad = 1'b1;
     endcase
 
@@ -200,7 +212,8 @@ module host_regs
         A_CONTROL, A_NCO_INCREMENT, A_NORM_SHIFT, A_BASIS_SELECT, A_START_OFFSET,
         A_LAG_OFFSET, A_MAP_SHIFT, A_INTERNAL_DELAY, A_PEAK_THRESHOLD, A_REPORT_IP,
         A_REPORT_PORT, A_MAC_HIGH, A_MAC_LOW, A_IP_ADDRESS, A_MDIO_COMMAND,
-        A_MDIO_DATA, A_REPORT_MAC_HIGH, A_REPORT_MAC_LOW: ;
+        A_MDIO_DATA, A_REPORT_MAC_HIGH, A_REPORT_MAC_LOW, A_PULSE_REFERENCE,
+        A_PULSE_TOLERANCE: ;
         default: address_bad = 1'b1;
       endcase
     end
@@ -291,6 +304,9 @@ module host_regs
       settings.peak_threshold <= '0;
       settings.report_ip      <= '0;
       settings.report_port    <= '0;
+      settings.pulse_enable   <= 1'b0;
+      settings.pulse_reference <= '0;
+      settings.pulse_tolerance <= '0;
       mac_high                <= DEFAULT_MAC[47:32];
       mac_low                 <= DEFAULT_MAC[31:0];
       card_ip                 <= DEFAULT_IP;
@@ -313,6 +329,11 @@ module host_regs
         if (target[A_PEAK_THRESHOLD[7:2]])  settings.peak_threshold <= write_word;
         if (target[A_REPORT_IP[7:2]])       settings.report_ip <= write_word;
         if (target[A_REPORT_PORT[7:2]])     settings.report_port <= write_word[15:0];
+        if (target[A_PULSE_REFERENCE[7:2]]) begin
+          settings.pulse_enable    <= write_word[31];
+          settings.pulse_reference <= write_word[15:0];
+        end
+        if (target[A_PULSE_TOLERANCE[7:2]]) settings.pulse_tolerance <= write_word[15:0];
         if (target[A_MAC_HIGH[7:2]])        mac_high <= write_word[15:0];
         if (target[A_MAC_LOW[7:2]])         mac_low <= write_word;
         if (target[A_IP_ADDRESS[7:2]])      card_ip <= write_word;

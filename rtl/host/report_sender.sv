@@ -65,6 +65,8 @@ module report_sender
   logic [15:0]   sequence_number;
   logic [7:0]    generation;
   logic          incomplete, empty;
+  logic          pulse_mark;
+  logic [15:0]   pulse_offset;
   logic [11:0]   remaining;
   logic [12:0]   fragment_offset;
   logic [11:0]   fragment_limit;
@@ -85,7 +87,8 @@ module report_sender
   assign mem_data    = record_bits[191:160];
 
   assign frame_request    = state == REQUEST;
-  assign frame_header     = {sequence_number, generation, 6'd0, empty, incomplete, records, 24'd0};
+  assign frame_header     = {sequence_number, generation, 5'd0, pulse_mark, empty, incomplete, records,
+                             8'd0, pulse_offset};
   assign frame_fragment   = {2'b00, more_fragments, fragment_offset};
   assign frame_first      = fragment_offset == 13'd0;
 
@@ -118,6 +121,8 @@ module report_sender
       generation        <= '0;
       incomplete        <= 1'b0;
       empty             <= 1'b0;
+      pulse_mark        <= 1'b0;
+      pulse_offset      <= '0;
       remaining         <= '0;
       fragment_offset   <= '0;
       fragment_limit    <= FIRST_DATA;
@@ -152,6 +157,8 @@ module report_sender
             generation      <= word.generation;
             incomplete      <= word.incomplete;
             empty           <= word.empty;
+            pulse_mark      <= word.pulse_mark;
+            pulse_offset    <= word.pulse_offset;
             if (word.empty) begin
               state <= det_last ? CLOSE : FILL;
               ready <= !det_last;

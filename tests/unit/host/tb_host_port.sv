@@ -80,6 +80,17 @@ module tb_host_port;
   assign status.tx_clock_losses  = 16'd7;
   assign status.rx_clock_losses  = 16'd9;
 
+  // Guard status, set by the register tests
+  logic        monitor_valid = 1'b0, monitor_excursion = 1'b0, monitor_refused = 1'b0;
+  logic [15:0] monitor_offset = '0;
+  logic [31:0] monitor_excursions = '0;
+
+  assign status.pulse_valid      = monitor_valid;
+  assign status.pulse_offset     = monitor_offset;
+  assign status.pulse_excursion  = monitor_excursion;
+  assign status.pulse_excursions = monitor_excursions;
+  assign status.resume_refused   = monitor_refused;
+
   // Results
   int passed = 0, failed = 0;
 
@@ -236,7 +247,8 @@ module tb_host_port;
 
   // Build a snapshot of random records, or the single empty word
   function automatic snapshot_t make_snapshot(input int records, input logic [15:0] seq,
-                                              input logic [7:0] generation, input bit incomplete);
+                                              input logic [7:0] generation, input bit incomplete,
+                                              input bit mark = 0, input logic [15:0] pulse_offset = '0);
     snapshot_t    words;
     report_word_t w;
     int           last = records == 0 ? 0 : records - 1;
@@ -246,6 +258,8 @@ module tb_host_port;
       w.word.generation = generation;
       w.word.empty      = records == 0;
       w.word.incomplete = incomplete && r == last;
+      w.word.pulse_mark   = mark;
+      w.word.pulse_offset = pulse_offset;
       if (records != 0)
         w.word.detection = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
       w.last = r == last;
@@ -262,9 +276,10 @@ module tb_host_port;
     foreach (words[i]) if (!words[i].word.empty) count++;
     put16(p, tail.word.seq);
     p.push_back(tail.word.generation);
-    p.push_back({6'd0, tail.word.empty, tail.word.incomplete});
+    p.push_back({5'd0, tail.word.pulse_mark, tail.word.empty, tail.word.incomplete});
     p.push_back(8'(count));
-    repeat (3) p.push_back(8'h00);
+    p.push_back(8'h00);
+    put16(p, tail.word.pulse_offset);
     foreach (words[i]) begin
       if (!words[i].word.empty) begin
         logic [191:0] bits = 192'(words[i].word.detection);
@@ -866,6 +881,73 @@ module tb_host_port;
             "narrow fields keep only their bits");
     end
 
+    // Pulse-offset guard registers and the release 1.2 map
+    begin : pulse_guard
+      automatic logic [31:0] generation;
+      $display("[%0t] pulse-offset guard registers", $realtime);
+      read_reg(32'h0004, value);
+      check(value == 32'h0001_0002, "VERSION reads 0x0001_0002", $sformatf("%h", value));
+
+      // Each new STATUS bit alone
+      read_reg(32'h000C, value);
+      check(value == 32'h0000_0225, "STATUS with the guard bits clear", $sformatf("%h", value));
+      monitor_excursion = 1'b1;
+      read_reg(32'h000C, value);
+      check(value == 32'h0000_0625, "STATUS [10] follows the pulse excursion", $sformatf("%h", value));
+      monitor_excursion = 1'b0;
+      monitor_refused   = 1'b1;
+      read_reg(32'h000C, value);
+      check(value == 32'h0000_0A25, "STATUS [11] follows the resume refusal", $sformatf("%h", value));
+      monitor_refused = 1'b0;
+      monitor_valid   = 1'b1;
+      read_reg(32'h000C, value);
+      check(value == 32'h0000_1225, "STATUS [12] follows PULSE_OFFSET valid", $sformatf("%h", value));
+
+      // PULSE_OFFSET with and without its valid bit, PULSE_EXCURSIONS
+      monitor_offset     = 16'hFF85;
+      monitor_excursions = 32'hA5C3_0017;
+      read_reg(32'h0098, value);
+      check(value == 32'h8000_FF85, "PULSE_OFFSET reads the offset with [31] valid", $sformatf("%h", value));
+      monitor_valid = 1'b0;
+      read_reg(32'h0098, value);
+      check(value == 32'h0000_FF85, "PULSE_OFFSET [31] clear while the offset is not valid",
+            $sformatf("%h", value));
+      read_reg(32'h00A4, value);
+      check(value == 32'hA5C3_0017, "PULSE_EXCURSIONS reads the count", $sformatf("%h", value));
+
+      // Reference and tolerance, none of them counted in TX_GENERATION
+      read_reg(32'h001C, generation);
+      write_reg(32'h009C, 32'hFFFF_8123);
+      read_reg(32'h009C, value);
+      check(value == 32'h8000_8123 && settings.pulse_enable && settings.pulse_reference == 16'h8123,
+            "PULSE_REFERENCE keeps [31] and [15:0], bits 30 to 16 read 0",
+            $sformatf("%h, enable %b, reference %h", value, settings.pulse_enable, settings.pulse_reference));
+      write_reg(32'h009C, 32'h7FFF_0042);
+      read_reg(32'h009C, value);
+      check(value == 32'h0000_0042 && !settings.pulse_enable && settings.pulse_reference == 16'h0042,
+            "PULSE_REFERENCE with the guard disabled",
+            $sformatf("%h, enable %b, reference %h", value, settings.pulse_enable, settings.pulse_reference));
+      write_reg(32'h00A0, 32'hABCD_1234);
+      read_reg(32'h00A0, value);
+      check(value == 32'h0000_1234 && settings.pulse_tolerance == 16'h1234,
+            "PULSE_TOLERANCE keeps [15:0]", $sformatf("%h, output %h", value, settings.pulse_tolerance));
+      read_reg(32'h001C, value);
+      check(value == generation, "guard settings leave TX_GENERATION", $sformatf("%0d, was %0d", value, generation));
+
+      // All four in one request, then the read-only ones refused
+      monitor_valid = 1'b1;
+      transact("read of the four guard registers", 8'd1, 8'd4, 32'h0098, none, 8'd0, 4, data);
+      check(data.size() == 4 && data[0] == 32'h8000_FF85 && data[1] == 32'h0000_0042 &&
+            data[2] == 32'h0000_1234 && data[3] == 32'hA5C3_0017, "four guard registers match");
+      transact("write to PULSE_OFFSET refused", 8'd2, 8'd1, 32'h0098, {32'h1}, 8'd2, 0, data);
+      transact("write to PULSE_EXCURSIONS refused", 8'd2, 8'd1, 32'h00A4, {32'h1}, 8'd2, 0, data);
+      transact("read past PULSE_EXCURSIONS refused", 8'd1, 8'd5, 32'h0098, none, 8'd2, 0, data);
+      transact("two-word write of reference and tolerance", 8'd2, 8'd2, 32'h009C,
+               {32'h8000_FFFE, 32'h0000_0003}, 8'd0, 0, data);
+      check(settings.pulse_enable && settings.pulse_reference == 16'hFFFE && settings.pulse_tolerance == 16'd3,
+            "reference and tolerance written in one request");
+    end
+
     // Refused requests
     begin : refused
       transact("undefined register", 8'd1, 8'd1, 32'h003C, none, 8'd2, 0, data);
@@ -887,17 +969,22 @@ module tb_host_port;
       automatic logic [31:0] start_value, lag_value;
       $display("[%0t] resume limit of the offsets", $realtime);
       write_reg(32'h0024, 32'd2000);
-      transact("START_OFFSET one above the limit refused", 8'd2, 8'd1, 32'h0020, {32'd3622}, 8'd4, 0, data);
+      transact("START_OFFSET to a sum of 5,619 refused", 8'd2, 8'd1, 32'h0020, {32'd3619}, 8'd4, 0, data);
       read_reg(32'h0020, start_value);
       check(start_value == 32'h123 && settings.start_offset == 12'h123, "refused START_OFFSET keeps its value",
             $sformatf("%0d", start_value));
-      transact("START_OFFSET at the limit taken", 8'd2, 8'd1, 32'h0020, {32'd3621}, 8'd0, 0, data);
+      transact("START_OFFSET to a sum of 5,618 taken", 8'd2, 8'd1, 32'h0020, {32'd3618}, 8'd0, 0, data);
       read_reg(32'h0020, start_value);
-      check(start_value == 3621 && settings.start_offset == 12'd3621, "START_OFFSET at the limit written",
+      check(start_value == 3618 && settings.start_offset == 12'd3618, "START_OFFSET at the limit written",
             $sformatf("%0d", start_value));
-      transact("LAG_OFFSET one above the limit refused", 8'd2, 8'd1, 32'h0024, {32'd2001}, 8'd4, 0, data);
+      transact("LAG_OFFSET to a sum of 5,619 refused", 8'd2, 8'd1, 32'h0024, {32'd2001}, 8'd4, 0, data);
       read_reg(32'h0024, lag_value);
       check(lag_value == 2000 && settings.lag_offset == 12'd2000, "refused LAG_OFFSET keeps its value",
+            $sformatf("%0d", lag_value));
+      transact("LAG_OFFSET lowered to 1,999", 8'd2, 8'd1, 32'h0024, {32'd1999}, 8'd0, 0, data);
+      transact("LAG_OFFSET to a sum of 5,618 taken", 8'd2, 8'd1, 32'h0024, {32'd2000}, 8'd0, 0, data);
+      read_reg(32'h0024, lag_value);
+      check(lag_value == 2000 && settings.lag_offset == 12'd2000, "LAG_OFFSET at the limit written",
             $sformatf("%0d", lag_value));
 
       // The first word makes room for the second
@@ -1294,12 +1381,20 @@ module tb_host_port;
       tx_in_frame = 0;
       check(!got, "frame arriving as clk_host reset ends is not taken");
       check(settings.start_offset == 12'd64 && settings.tx_generation == 0, "settings back to defaults");
+      check(!settings.pulse_enable && settings.pulse_reference == 0 && settings.pulse_tolerance == 0,
+            "guard settings cleared by the clk_host reset",
+            $sformatf("enable %b, reference %h, tolerance %h", settings.pulse_enable,
+                      settings.pulse_reference, settings.pulse_tolerance));
       #20us;
       check(spurious_corr_requests == 0, "no corr request after the clk_host reset");
       expect_no_corr = 0;
       wait (dut.phy_clock_present);
       corr_latency_max = 12;
       transact("register read after clk_host reset", 8'd1, 8'd1, 32'h0000, none, 8'd0, 1, data);
+      transact("PULSE_REFERENCE and PULSE_TOLERANCE read 0 after clk_host reset", 8'd1, 8'd2, 32'h009C,
+               none, 8'd0, 2, data);
+      check(data.size() == 2 && data[0] == 0 && data[1] == 0, "guard registers at their reset values",
+            data.size() == 2 ? $sformatf("%h %h", data[0], data[1]) : "no data");
       transact("corr read after clk_host reset", 8'd1, 8'd1, 32'h1000, none, 8'd0, 1, data);
     end
 
@@ -1368,15 +1463,20 @@ module tb_host_port;
             $sformatf("%0d bits", peak_pkg::DETECTION_W));
       $display("  detection record %0d bits, sent with %0d zero bits ahead of it",
                peak_pkg::DETECTION_W, 192 - peak_pkg::DETECTION_W);
-      snapshot = make_snapshot(5, 16'h1234, 8'h56, 0);
+      snapshot = make_snapshot(5, 16'h1234, 8'h56, 0, 1, 16'hFF3A);
       send_snapshot(snapshot);
       gather(0, datagram, response, problem, fragments);
       #1us;
       if (problem == "") problem = compare_payload(datagram, report_payload(snapshot));
       check(problem == "" && fragments == 1, "five records arrive as one datagram", problem);
+      check(datagram.size() >= 8 && datagram[3] == 8'h04 && datagram[5] == 8'h00 &&
+            datagram[6] == 8'hFF && datagram[7] == 8'h3A,
+            "header carries the pulse mark in flags [2], byte 5 zero, offset 0xFF3A in bytes 6 and 7",
+            datagram.size() >= 8 ? $sformatf("%h %h %h %h", datagram[3], datagram[5], datagram[6], datagram[7])
+                                 : "short datagram");
 
       // All 128 records, cut into IPv4 fragments
-      snapshot = make_snapshot(128, 16'h1235, 8'h56, 0);
+      snapshot = make_snapshot(128, 16'h1235, 8'h56, 0, 0, 16'h0123);
       send_snapshot(snapshot);
       gather(0, datagram, response, problem, fragments);
       #1us;
@@ -1385,22 +1485,23 @@ module tb_host_port;
             $sformatf("%s, %0d fragments", problem, fragments));
 
       // Empty snapshot
-      snapshot = make_snapshot(0, 16'h1236, 8'h57, 0);
+      snapshot = make_snapshot(0, 16'h1236, 8'h57, 0, 1, 16'h8001);
       send_snapshot(snapshot);
       gather(0, datagram, response, problem, fragments);
       #1us;
       if (problem == "") problem = compare_payload(datagram, report_payload(snapshot));
-      check(problem == "" && datagram.size() == 8 && datagram[3] == 8'h02 && datagram[4] == 0,
-            "empty snapshot gives a header with the empty flag and no records", problem);
+      check(problem == "" && datagram.size() == 8 && datagram[3] == 8'h06 && datagram[4] == 0 &&
+            datagram[6] == 8'h80 && datagram[7] == 8'h01,
+            "empty snapshot gives a header with the empty flag, its pulse mark and offset, and no records", problem);
 
       // Incomplete snapshot
-      snapshot = make_snapshot(3, 16'h1237, 8'h57, 1);
+      snapshot = make_snapshot(3, 16'h1237, 8'h57, 1, 0, 16'h7FFE);
       send_snapshot(snapshot);
       gather(0, datagram, response, problem, fragments);
       #1us;
       if (problem == "") problem = compare_payload(datagram, report_payload(snapshot));
-      check(problem == "" && datagram[3] == 8'h01 && datagram[4] == 3,
-            "incomplete flag carried into the header", problem);
+      check(problem == "" && datagram[3] == 8'h01 && datagram[4] == 3 && datagram[6] == 8'h7F &&
+            datagram[7] == 8'hFE, "incomplete flag and pulse offset carried into the header", problem);
 
       read_reg(32'h0094, value);
       check(value == sent0 + 4, "REPORTS_SENT counts four reports", $sformatf("%0d", value - sent0));
@@ -1416,8 +1517,8 @@ module tb_host_port;
       wait_line_idle();
 
       // Second snapshot while the first is still sent
-      snapshot = make_snapshot(128, 16'h1239, 8'h58, 0);
-      second   = make_snapshot(2, 16'h123A, 8'h58, 0);
+      snapshot = make_snapshot(128, 16'h1239, 8'h58, 0, 0, 16'h00C8);
+      second   = make_snapshot(2, 16'h123A, 8'h58, 0, 1, 16'h5555);
       send_snapshot(snapshot);
       send_snapshot(second);
       gather(0, datagram, response, problem, fragments);
