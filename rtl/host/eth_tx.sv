@@ -58,7 +58,7 @@ module eth_tx
   logic [16:0] ip_folded, icmp_folded;
   logic [15:0] ip_checksum;
   logic [15:0] icmp_reply_checksum;
-  logic [5:0]  header_length, header_left, header_index;
+  logic [5:0]  header_length, header_left;
   logic        header_more, data_more, body_last;
   logic        building, header_step, data_step;
   logic [10:0] frame_length, content_length, body_left;
@@ -121,8 +121,7 @@ module eth_tx
   wire  [5:0]  kind_header = is_arp ? 6'd42 : is_icmp ? 6'd38 : is_later ? 6'd34 : 6'd50;
   wire [10:0] frame_bytes = {5'd0, kind_header} + (is_arp ? 11'd0 : frame_data_length);
 
-  // Header of each kind, first byte in the top bits. Every field is held for
-  // the whole frame, so a byte is picked as it is sent.
+  // Header of each kind, first byte in the top bits
   wire [HEADER_BYTES*8-1:0] arp_header = {
       frame_peer_mac, frame_card_mac, 16'h0806,
       16'h0001, 16'h0800, 8'd6, 8'd4, 16'h0002,
@@ -136,41 +135,15 @@ module eth_tx
       is_icmp ? {16'h0000, icmp_reply_checksum, 96'd0}
               : {REGISTER_PORT, frame_peer_port, udp_length, 16'h0000, udp_tail}};
 
-  // Pick a byte of each group of eight in stage two and the group in stage
-  // three, so no 50-way multiplexer sits in one cycle
-  localparam int GROUPS = (HEADER_BYTES + 7) / 8;
-
-  logic [7:0] group_byte [GROUPS];
-  logic [2:0] group_select;
-
-  // Give every group its own copy of the byte index and the kind, so no
-  // register drives all of the group multiplexers. Keep stops Yosys from
-  // merging the copies.
-  (* keep *) logic [2:0] group_index [GROUPS];
-  (* keep *) logic       group_arp [GROUPS];
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      group_index <= '{default: '0};
-      group_arp   <= '{default: '0};
-    end else begin
-      for (int g = 0; g < GROUPS; g++) begin
-        if (building)         group_index[g] <= '0;
-        else if (header_step) group_index[g] <= group_index[g] + 3'd1;
-        group_arp[g] <= is_arp;
-      end
-    end
-  end
+  // Load the whole header as the frame is built and shift it out a byte at a
+  // time, so no byte pick sits between the held fields and the output
+  logic [HEADER_BYTES*8-1:0] header_shift;
+  logic [7:0]                header_byte;
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      group_byte[g] <= '0;
-      for (int i = 0; i < 8; i++)
-        if (g * 8 + i < HEADER_BYTES && group_index[g] == 3'(i))
-          group_byte[g] <= group_arp[g] ? arp_header[(HEADER_BYTES - 1 - (g * 8 + i)) * 8 +: 8]
-                                        : ip_header[(HEADER_BYTES - 1 - (g * 8 + i)) * 8 +: 8];
-    end
-    group_select <= header_index[5:3];
+    if (building)         header_shift <= is_arp ? arp_header : ip_header;
+    else if (header_step) header_shift <= header_shift << 8;
+    header_byte <= header_shift[HEADER_BYTES*8-1 -: 8];
   end
 
   // Stage one: sequence the frame and address the payload memories
@@ -336,7 +309,6 @@ module eth_tx
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      header_index <= '0;
       header_left  <= '0;
       header_more  <= 1'b0;
       data_offset  <= '0;
@@ -344,7 +316,6 @@ module eth_tx
       data_more    <= 1'b0;
       word_address <= '0;
     end else if (building) begin
-      header_index <= '0;
       header_left  <= header_length;
       header_more  <= header_length != 6'd0;
       data_offset  <= '0;
@@ -353,7 +324,6 @@ module eth_tx
       word_address <= is_report ? 10'd256 + 10'(report_data_start >> 2) : 10'd0;
     end else begin
       if (header_step) begin
-        header_index <= header_index + 6'd1;
         header_left  <= header_left - 6'd1;
         header_more  <= header_left != 6'd1;
       end
@@ -380,7 +350,7 @@ module eth_tx
       late_enable <= 1'b0;
     end else begin
       late_source <= stage_source;
-      late_byte   <= stage_source == SRC_HEADER ? group_byte[group_select] : stage_byte;
+      late_byte   <= stage_source == SRC_HEADER ? header_byte : stage_byte;
       late_lane   <= stage_lane;
       late_enable <= stage_enable;
     end

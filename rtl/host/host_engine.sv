@@ -63,7 +63,7 @@ module host_engine
   localparam logic [7:0] OP_MAP_READ = 8'd3;
 
   typedef enum logic [3:0] {
-    IDLE, DISPATCH, JUDGE, CHECK, FETCH, ACCESS, LOCAL_WAIT, LOCAL_DONE, WAIT_BUS, STORE_Q, NEXT, SEND, SENDING
+    IDLE, TAKE, DISPATCH, JUDGE, CHECK, FETCH, ACCESS, LOCAL_WAIT, LOCAL_DONE, WAIT_BUS, STORE_Q, NEXT, SEND, SENDING
   } engine_state_t;
 
   engine_state_t  state;
@@ -76,7 +76,7 @@ module host_engine
 
   wire [7:0] count  = request.count;
 
-  // Opcode decoded as the request is taken
+  // Opcode decoded from the copy, in TAKE
   logic op_read, op_write, op_map;
 
   // Request checks
@@ -127,7 +127,9 @@ module host_engine
   // Copy the head descriptor on every cycle, so its 200-bit load has no
   // enable. The copy holds while a request is served, because the head slot
   // and its descriptor do not change until the slot is released as the
-  // engine returns to idle.
+  // engine returns to idle. The opcode is decoded from the copy, a cycle
+  // later, because the descriptor memory's read already takes most of the
+  // cycle behind the head pointer's fan-out.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       request  <= '0;
@@ -136,9 +138,9 @@ module host_engine
       op_map   <= 1'b0;
     end else begin
       request  <= head_descriptor;
-      op_read  <= head_descriptor.opcode == OP_READ;
-      op_write <= head_descriptor.opcode == OP_WRITE;
-      op_map   <= head_descriptor.opcode == OP_MAP_READ;
+      op_read  <= request.opcode == OP_READ;
+      op_write <= request.opcode == OP_WRITE;
+      op_map   <= request.opcode == OP_MAP_READ;
     end
   end
 
@@ -183,8 +185,10 @@ module host_engine
         IDLE: begin
           tx_card_mac <= card_mac;
           tx_card_ip  <= card_ip;
-          if (slot_ready) state <= DISPATCH;
+          if (slot_ready) state <= TAKE;
         end
+
+        TAKE: state <= DISPATCH;
 
         DISPATCH: begin
           tx_status      <= STATUS_OK;

@@ -48,7 +48,7 @@ module report_sender
   localparam logic [11:0] FRAGMENT_DATA = 12'd1480;
   localparam logic [12:0] FRAGMENT_STEP = 13'd185;
 
-  typedef enum logic [2:0] {FREE, FILL, WRITE, CLOSE, PREP, REQUEST, SENDING} report_state_t;
+  typedef enum logic [2:0] {FREE, FILL, WRITE, CLOSE, SIZE, PREP, REQUEST, SENDING} report_state_t;
 
   peak_pkg::report_t word;
   assign word = peak_pkg::report_t'(det_data);
@@ -60,7 +60,6 @@ module report_sender
   logic          records_full;
   logic [191:0]  record_bits;
   logic [2:0]    word_index;
-  logic          record_last;
   logic [9:0]    write_address;
   logic [15:0]   sequence_number;
   logic [7:0]    generation;
@@ -70,16 +69,22 @@ module report_sender
   logic [11:0]   remaining;
   logic [12:0]   fragment_offset;
   logic [11:0]   fragment_limit;
+  logic          last_fragment;
   logic          more_fragments;
   logic          port_unset;
 
-  wire take    = det_valid && det_ready;
-  wire sending = state == PREP || state == REQUEST || state == SENDING;
+  // Taken word, judged a cycle after it is taken
+  logic          held, held_drop, held_last, held_empty;
+
+  // Record count steps, decided a cycle ahead
+  logic          count_record, restart;
+
+  wire take    = det_valid && ready;
+  wire sending = state == SIZE || state == PREP || state == REQUEST || state == SENDING;
 
   // Hold det_ready low in reset and for a cycle after it, so no word is taken
-  // while this side is cleared. It is low in WRITE and CLOSE, and is
-  // registered as those states are entered and left, because the take
-  // decision loads every field of the report header.
+  // while this side is cleared. It is low for the cycle after every take,
+  // in WRITE and in CLOSE, and it is a register.
   assign det_ready = ready;
 
   assign mem_we      = state == WRITE && !write_blocked;
@@ -94,18 +99,78 @@ module report_sender
 
   wire [11:0] record_bytes = {1'b0, records, 3'b000} + {records, 4'b0000};
 
-  // Follow the offered word while waiting for one, so the record is already
-  // held when it is taken and no take decision sits on its 192 enables
+  // Follow the offered word while ready, so the taken word is held from the
+  // next cycle on and no take decision sits on the 192 enables of the record
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       record_bits <= '0;
-      record_last <= 1'b0;
-    end else if (state == FREE || state == FILL) begin
+      held_last   <= 1'b0;
+      held_empty  <= 1'b0;
+    end else if (ready) begin
       record_bits <= {(192 - peak_pkg::DETECTION_W)'(0), word.detection};
-      record_last <= det_last;
+      held_last   <= det_last;
+      held_empty  <= word.empty;
     end else if (mem_we) begin
       record_bits <= record_bits << 32;
     end
+  end
+
+  // Note with each word whether it falls in a snapshot being dropped, as
+  // the state stood when it was taken
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      held      <= 1'b0;
+      held_drop <= 1'b0;
+    end else begin
+      held      <= take;
+      held_drop <= discarding || sending;
+    end
+  end
+
+  // Load the header fields from every word of the snapshot being filled
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      sequence_number <= '0;
+      generation      <= '0;
+      incomplete      <= 1'b0;
+      empty           <= 1'b0;
+      pulse_mark      <= 1'b0;
+      pulse_offset    <= '0;
+    end else if (take && !discarding && !sending) begin
+      sequence_number <= word.seq;
+      generation      <= word.generation;
+      incomplete      <= word.incomplete;
+      empty           <= word.empty;
+      pulse_mark      <= word.pulse_mark;
+      pulse_offset    <= word.pulse_offset;
+    end
+  end
+
+  // Step the record count and restart the buffer a cycle after the
+  // decision. No word is judged before then, because a word taken in the
+  // cycle after the decision is judged in the cycle after that.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      records       <= '0;
+      records_full  <= 1'b0;
+      write_address <= REPORT_BASE;
+    end else begin
+      if (restart) begin
+        records       <= '0;
+        records_full  <= 1'b0;
+      end else if (count_record) begin
+        records       <= records + 8'd1;
+        records_full  <= records == 8'(MAX_RECORDS - 1);
+      end
+      if (restart)     write_address <= REPORT_BASE;
+      else if (mem_we) write_address <= write_address + 10'd1;
+    end
+  end
+
+  // Judge the fragment size in SIZE, a cycle ahead of PREP
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) last_fragment <= 1'b0;
+    else     last_fragment <= remaining <= fragment_limit;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -113,16 +178,9 @@ module report_sender
       state             <= FREE;
       ready             <= 1'b0;
       discarding        <= 1'b0;
-      records           <= '0;
-      records_full      <= 1'b0;
+      count_record      <= 1'b0;
+      restart           <= 1'b0;
       word_index        <= '0;
-      write_address     <= REPORT_BASE;
-      sequence_number   <= '0;
-      generation        <= '0;
-      incomplete        <= 1'b0;
-      empty             <= 1'b0;
-      pulse_mark        <= 1'b0;
-      pulse_offset      <= '0;
       remaining         <= '0;
       fragment_offset   <= '0;
       fragment_limit    <= FIRST_DATA;
@@ -139,40 +197,35 @@ module report_sender
       count_sent        <= 1'b0;
       count_dropped     <= 1'b0;
     end else begin
-      ready         <= 1'b1;
+      ready         <= !take;
       port_unset    <= report_port == 16'd0;
+      count_record  <= 1'b0;
+      restart       <= 1'b0;
       count_sent    <= 1'b0;
       count_dropped <= 1'b0;
 
-      // Drop every word of a snapshot that arrives while the buffer is sent
-      if (take && (discarding || sending)) begin
-        discarding <= !det_last;
-        if (det_last) count_dropped <= 1'b1;
+      // Drop every word of a snapshot that arrived while the buffer was sent
+      if (held && held_drop) begin
+        discarding <= !held_last;
+        if (held_last) count_dropped <= 1'b1;
       end
 
       case (state)
         FREE, FILL: begin
-          if (take && !discarding) begin
-            sequence_number <= word.seq;
-            generation      <= word.generation;
-            incomplete      <= word.incomplete;
-            empty           <= word.empty;
-            pulse_mark      <= word.pulse_mark;
-            pulse_offset    <= word.pulse_offset;
-            if (word.empty) begin
-              state <= det_last ? CLOSE : FILL;
-              ready <= !det_last;
+          if (held && !held_drop) begin
+            if (held_empty) begin
+              state <= held_last ? CLOSE : FILL;
+              ready <= !held_last;
             end else if (records_full) begin
-              discarding    <= !det_last;
-              count_dropped <= det_last;
-              records       <= '0;
-              records_full  <= 1'b0;
-              write_address <= REPORT_BASE;
+              discarding    <= !held_last;
+              count_dropped <= held_last;
+              restart       <= 1'b1;
               state         <= FREE;
             end else begin
-              word_index  <= '0;
-              state       <= WRITE;
-              ready       <= 1'b0;
+              count_record <= 1'b1;
+              word_index   <= '0;
+              state        <= WRITE;
+              ready        <= 1'b0;
             end
           end
         end
@@ -181,13 +234,10 @@ module report_sender
         WRITE: begin
           ready <= 1'b0;
           if (mem_we) begin
-            write_address <= write_address + 10'd1;
-            word_index    <= word_index + 3'd1;
+            word_index <= word_index + 3'd1;
             if (word_index == 3'd5) begin
-              records      <= records + 8'd1;
-              records_full <= records == 8'(MAX_RECORDS - 1);
-              state        <= record_last ? CLOSE : FILL;
-              ready        <= !record_last;
+              state <= held_last ? CLOSE : FILL;
+              ready <= !held_last;
             end
           end
         end
@@ -196,9 +246,7 @@ module report_sender
         CLOSE: begin
           if (port_unset) begin
             count_dropped <= 1'b1;
-            records       <= '0;
-            records_full  <= 1'b0;
-            write_address <= REPORT_BASE;
+            restart       <= 1'b1;
             state         <= FREE;
           end else begin
             frame_card_mac   <= card_mac;
@@ -211,14 +259,16 @@ module report_sender
             remaining        <= record_bytes;
             fragment_offset  <= '0;
             fragment_limit   <= FIRST_DATA;
-            state            <= PREP;
+            state            <= SIZE;
           end
         end
 
         // Cut the datagram into IPv4 fragments of at most 1,480 bytes
+        SIZE: state <= PREP;
+
         PREP: begin
-          more_fragments    <= remaining > fragment_limit;
-          frame_data_length <= remaining > fragment_limit ? fragment_limit[10:0] : remaining[10:0];
+          more_fragments    <= !last_fragment;
+          frame_data_length <= last_fragment ? remaining[10:0] : fragment_limit[10:0];
           state             <= REQUEST;
         end
 
@@ -233,13 +283,11 @@ module report_sender
               remaining        <= remaining - {1'b0, frame_data_length};
               fragment_offset  <= fragment_offset + FRAGMENT_STEP;
               fragment_limit   <= FRAGMENT_DATA;
-              state            <= PREP;
+              state            <= SIZE;
             end else begin
-              count_sent    <= 1'b1;
-              records       <= '0;
-              records_full  <= 1'b0;
-              write_address <= REPORT_BASE;
-              state         <= FREE;
+              count_sent <= 1'b1;
+              restart    <= 1'b1;
+              state      <= FREE;
             end
           end
         end

@@ -68,19 +68,19 @@ ctx.addClock("clk_corr", 120.0)
 PY
 
 # Run every seed side by side on one thread each
-SEEDS=${SEEDS:-"1 2"}
+SEEDS=${SEEDS:-"1 2 3"}
 PLACER=${PLACER:-static}
 ROUTER=${ROUTER:-router2}
 for seed in $SEEDS; do
   out="$BUILD/seed$seed"
   mkdir -p "$out"
-  rm -f "$out"/nextpnr.log "$out"/report.json "$out"/status
+  rm -f "$out"/nextpnr.log "$out"/report.json "$out"/routed.sdf "$out"/status
   echo "nextpnr-ecp5 out of context, placer $PLACER, router $ROUTER, seed $seed"
   (
     timeout 1800 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
       --json "$BUILD/host_port_ooc.json" --pre-pack "$BUILD/clocks.py" \
       --placer "$PLACER" --router "$ROUTER" --threads 1 --seed "$seed" \
-      --report "$out/report.json" > "$out/nextpnr.log" 2>&1
+      --report "$out/report.json" --sdf "$out/routed.sdf" > "$out/nextpnr.log" 2>&1
     echo $? > "$out/status"
   ) &
 done
