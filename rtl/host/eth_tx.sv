@@ -162,8 +162,6 @@ module eth_tx
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state             <= IDLE;
-      ip_identification <= '0;
-      report_identification <= '0;
       ip_length         <= '0;
       udp_length        <= '0;
       sum_fixed         <= '0;
@@ -279,13 +277,31 @@ module eth_tx
             stage_lane   <= step[1:0];
           end
           if (step == 4'(4 + GAP_BYTES - 1)) begin
-            done              <= 1'b1;
-            ip_identification <= ip_identification + (is_arp || is_later ? 16'd0 : 16'd1);
-            if (is_report && !is_later) report_identification <= ip_identification;
-            state             <= IDLE;
+            done  <= 1'b1;
+            state <= IDLE;
           end
         end
       endcase
+    end
+  end
+
+  // Count the identification in the frame's last cycle, on a flag registered
+  // a cycle ahead, so that its enables decode no state
+  logic gap_last, count_identification, keep_identification;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      gap_last              <= 1'b0;
+      count_identification  <= 1'b0;
+      keep_identification   <= 1'b0;
+      ip_identification     <= '0;
+      report_identification <= '0;
+    end else begin
+      gap_last             <= state == FCS_GAP && step == 4'(4 + GAP_BYTES - 2);
+      count_identification <= !is_arp && !is_later;
+      keep_identification  <= is_report && !is_later;
+      if (gap_last && count_identification) ip_identification <= ip_identification + 16'd1;
+      if (gap_last && keep_identification)  report_identification <= ip_identification;
     end
   end
 

@@ -108,11 +108,12 @@ module host_regs
   // Decode reads. The data arrives two cycles after the access, through a
   // registered eight-way pick and then a registered six-way pick, because a
   // single 42-way multiplexer does not close at the clk_host margin. The
-  // first pick is an AND-OR on the one-hot decode of the address, which the
-  // engine offers a cycle ahead of the access.
+  // first pick takes a registered copy of the address bits, which the engine
+  // offers a cycle ahead of the access.
   localparam int READ_WORDS = 48;
 
   logic [63:0] target;
+  logic [2:0]  word_select;
 
   logic [31:0] words [READ_WORDS];
 
@@ -165,13 +166,9 @@ module host_regs
   logic [31:0] group_word [READ_GROUPS];
   logic [31:0] group_pick [READ_GROUPS];
 
-  always_comb begin
-    for (int g = 0; g < READ_GROUPS; g++) begin
-      group_pick[g] = '0;
-      for (int k = 0; k < 8; k++)
-        if (target[g * 8 + k]) group_pick[g] = group_pick[g] | words[g * 8 + k];
-    end
-  end
+  always_comb
+    for (int g = 0; g < READ_GROUPS; g++) group_pick[g] = words[g * 8 + int'(word_select)];
+
   logic [2:0]  group_select;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -224,9 +221,11 @@ module host_regs
       bad_address  <= 1'b0;
       address_mdio <= 1'b0;
       target       <= '0;
+      word_select  <= '0;
     end else begin
       bad_address  <= address_bad;
       address_mdio <= address == A_MDIO_COMMAND;
+      word_select  <= address[4:2];
       target       <= '0;
       if (address[11:8] == 4'd0 && address[1:0] == 2'd0) target[address[7:2]] <= 1'b1;
     end

@@ -59,6 +59,7 @@ module report_sender
   logic [7:0]    records;
   logic          records_full;
   logic [191:0]  record_bits;
+  logic [31:0]   record_words [6];
   logic [2:0]    word_index;
   logic [9:0]    write_address;
   logic [15:0]   sequence_number;
@@ -79,6 +80,9 @@ module report_sender
   // Record count steps, decided a cycle ahead
   logic          count_record, restart;
 
+  // End of a fragment, a cycle after the framer's
+  logic          fragment_done;
+
   wire take    = det_valid && ready;
   wire sending = state == SIZE || state == PREP || state == REQUEST || state == SENDING;
 
@@ -89,7 +93,7 @@ module report_sender
 
   assign mem_we      = state == WRITE && !write_blocked;
   assign mem_address = write_address;
-  assign mem_data    = record_bits[191:160];
+  assign mem_data    = record_words[word_index];
 
   assign frame_request    = state == REQUEST;
   assign frame_header     = {sequence_number, generation, 5'd0, pulse_mark, empty, incomplete, records,
@@ -100,7 +104,9 @@ module report_sender
   wire [11:0] record_bytes = {1'b0, records, 3'b000} + {records, 4'b0000};
 
   // Follow the offered word while ready, so the taken word is held from the
-  // next cycle on and no take decision sits on the 192 enables of the record
+  // next cycle on and no take decision sits on the 192 enables of the record.
+  // The six words are picked by index, not shifted, so the reply port's
+  // write does not reach those enables either.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       record_bits <= '0;
@@ -110,10 +116,11 @@ module report_sender
       record_bits <= {(192 - peak_pkg::DETECTION_W)'(0), word.detection};
       held_last   <= det_last;
       held_empty  <= word.empty;
-    end else if (mem_we) begin
-      record_bits <= record_bits << 32;
     end
   end
+
+  always_comb
+    for (int w = 0; w < 6; w++) record_words[w] = record_bits[191 - 32 * w -: 32];
 
   // Note with each word whether it falls in a snapshot being dropped, as
   // the state stood when it was taken
@@ -169,8 +176,13 @@ module report_sender
 
   // Judge the fragment size in SIZE, a cycle ahead of PREP
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) last_fragment <= 1'b0;
-    else     last_fragment <= remaining <= fragment_limit;
+    if (rst) begin
+      last_fragment <= 1'b0;
+      fragment_done <= 1'b0;
+    end else begin
+      last_fragment <= remaining <= fragment_limit;
+      fragment_done <= state == SENDING && frame_done;
+    end
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -277,7 +289,7 @@ module report_sender
         end
 
         SENDING: begin
-          if (frame_done) begin
+          if (fragment_done) begin
             if (more_fragments) begin
               frame_data_start <= frame_data_start + {1'b0, frame_data_length};
               remaining        <= remaining - {1'b0, frame_data_length};
