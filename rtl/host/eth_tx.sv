@@ -136,14 +136,27 @@ module eth_tx
               : {REGISTER_PORT, frame_peer_port, udp_length, 16'h0000, udp_tail}};
 
   // Load the whole header as the frame is built and shift it out a byte at a
-  // time, so no byte pick sits between the held fields and the output
-  logic [HEADER_BYTES*8-1:0] header_shift;
-  logic [7:0]                header_byte;
+  // time, so no byte pick sits between the held fields and the output. Every
+  // eight bytes have their own copy of the load, step and kind flags, so no
+  // register drives all 400 bits. Keep stops Yosys from merging the copies.
+  localparam int GROUPS = (HEADER_BYTES + 7) / 8;
+
+  logic [7:0] header_bytes [HEADER_BYTES];
+  logic [7:0] header_byte;
+
+  (* keep *) logic shift_load [GROUPS];
+  (* keep *) logic shift_step [GROUPS];
+  (* keep *) logic shift_arp [GROUPS];
 
   always_ff @(posedge clk) begin
-    if (building)         header_shift <= is_arp ? arp_header : ip_header;
-    else if (header_step) header_shift <= header_shift << 8;
-    header_byte <= header_shift[HEADER_BYTES*8-1 -: 8];
+    for (int i = 0; i < HEADER_BYTES; i++) begin
+      if (shift_load[i / 8])
+        header_bytes[i] <= shift_arp[i / 8] ? arp_header[(HEADER_BYTES - 1 - i) * 8 +: 8]
+                                            : ip_header[(HEADER_BYTES - 1 - i) * 8 +: 8];
+      else if (shift_step[i / 8])
+        header_bytes[i] <= i + 1 < HEADER_BYTES ? header_bytes[i + 1] : 8'd0;
+    end
+    header_byte <= header_bytes[0];
   end
 
   // Stage one: sequence the frame and address the payload memories
@@ -309,14 +322,24 @@ module eth_tx
   // so that their wide enables decode no state
   wire body_next = (state == PREAMBLE && step == 4'd7) || (state == BODY && !body_last);
 
+  wire header_next = body_next && (state == PREAMBLE ? header_more : header_step && header_left != 6'd1);
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       building    <= 1'b0;
       header_step <= 1'b0;
       data_step   <= 1'b0;
+      shift_load  <= '{default: 1'b0};
+      shift_step  <= '{default: 1'b0};
+      shift_arp   <= '{default: 1'b0};
     end else begin
       building    <= state == CHECKSUM;
-      header_step <= body_next && (state == PREAMBLE ? header_more : header_step && header_left != 6'd1);
+      header_step <= header_next;
+      for (int g = 0; g < GROUPS; g++) begin
+        shift_load[g] <= state == CHECKSUM;
+        shift_step[g] <= header_next;
+        shift_arp[g]  <= is_arp;
+      end
       data_step   <= body_next && (state == PREAMBLE ? !header_more && data_more :
                                    (header_step && header_left == 6'd1 && data_more) ||
                                    (data_step && data_left != 11'd1));

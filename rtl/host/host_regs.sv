@@ -110,10 +110,14 @@ module host_regs
   // single 42-way multiplexer does not close at the clk_host margin. The
   // first pick takes a registered copy of the address bits, which the engine
   // offers a cycle ahead of the access.
-  localparam int READ_WORDS = 48;
+  localparam int READ_WORDS  = 48;
+  localparam int READ_GROUPS = READ_WORDS / 8;
 
   logic [63:0] target;
-  logic [2:0]  word_select;
+
+  // Give every group its own copy of the word index. Keep stops Yosys from
+  // merging the copies.
+  (* keep *) logic [2:0] word_select [READ_GROUPS];
 
   logic [31:0] words [READ_WORDS];
 
@@ -161,13 +165,11 @@ module host_regs
     words[A_PULSE_EXCURSIONS[7:2]] = status.pulse_excursions;
   end
 
-  localparam int READ_GROUPS = READ_WORDS / 8;
-
   logic [31:0] group_word [READ_GROUPS];
   logic [31:0] group_pick [READ_GROUPS];
 
   always_comb
-    for (int g = 0; g < READ_GROUPS; g++) group_pick[g] = words[g * 8 + int'(word_select)];
+    for (int g = 0; g < READ_GROUPS; g++) group_pick[g] = words[g * 8 + int'(word_select[g])];
 
   logic [2:0]  group_select;
 
@@ -221,11 +223,11 @@ module host_regs
       bad_address  <= 1'b0;
       address_mdio <= 1'b0;
       target       <= '0;
-      word_select  <= '0;
+      word_select  <= '{default: '0};
     end else begin
       bad_address  <= address_bad;
       address_mdio <= address == A_MDIO_COMMAND;
-      word_select  <= address[4:2];
+      for (int g = 0; g < READ_GROUPS; g++) word_select[g] <= address[4:2];
       target       <= '0;
       if (address[11:8] == 4'd0 && address[1:0] == 2'd0) target[address[7:2]] <= 1'b1;
     end
