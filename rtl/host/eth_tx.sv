@@ -138,15 +138,15 @@ module eth_tx
   // Load the whole header as the frame is built and shift it out a byte at a
   // time, so no byte pick sits between the held fields and the output. Every
   // eight bytes have their own copy of the load, step and kind flags, so no
-  // register drives all 400 bits. Keep stops Yosys from merging the copies.
+  // register drives all 400 bits.
   localparam int GROUPS = (HEADER_BYTES + 7) / 8;
 
   logic [7:0] header_bytes [HEADER_BYTES];
   logic [7:0] header_byte;
-
-  (* keep *) logic shift_load [GROUPS];
-  (* keep *) logic shift_step [GROUPS];
-  (* keep *) logic shift_arp [GROUPS];
+  logic       shift_load [GROUPS];
+  logic       shift_step [GROUPS];
+  logic       shift_arp [GROUPS];
+  logic       header_next;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < HEADER_BYTES; i++) begin
@@ -322,24 +322,31 @@ module eth_tx
   // so that their wide enables decode no state
   wire body_next = (state == PREAMBLE && step == 4'd7) || (state == BODY && !body_last);
 
-  wire header_next = body_next && (state == PREAMBLE ? header_more : header_step && header_left != 6'd1);
+  assign header_next = body_next && (state == PREAMBLE ? header_more : header_step && header_left != 6'd1);
+
+  // Keep stops synthesis from merging the copies
+  for (genvar g = 0; g < GROUPS; g++) begin : header_flags
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        shift_load[g] <= 1'b0;
+        shift_step[g] <= 1'b0;
+        shift_arp[g]  <= 1'b0;
+      end else begin
+        shift_load[g] <= state == CHECKSUM;
+        shift_step[g] <= header_next;
+        shift_arp[g]  <= is_arp;
+      end
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       building    <= 1'b0;
       header_step <= 1'b0;
       data_step   <= 1'b0;
-      shift_load  <= '{default: 1'b0};
-      shift_step  <= '{default: 1'b0};
-      shift_arp   <= '{default: 1'b0};
     end else begin
       building    <= state == CHECKSUM;
       header_step <= header_next;
-      for (int g = 0; g < GROUPS; g++) begin
-        shift_load[g] <= state == CHECKSUM;
-        shift_step[g] <= header_next;
-        shift_arp[g]  <= is_arp;
-      end
       data_step   <= body_next && (state == PREAMBLE ? !header_more && data_more :
                                    (header_step && header_left == 6'd1 && data_more) ||
                                    (data_step && data_left != 11'd1));

@@ -115,9 +115,16 @@ module host_regs
 
   logic [63:0] target;
 
-  // Give every group its own copy of the word index. Keep stops Yosys from
-  // merging the copies.
-  (* keep *) logic [2:0] word_select [READ_GROUPS];
+  // Give every group its own copy of the word index. Keep stops synthesis
+  // from merging the copies.
+  logic [2:0] word_select [READ_GROUPS];
+
+  for (genvar g = 0; g < READ_GROUPS; g++) begin : select_copy
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
+      if (rst) word_select[g] <= '0;
+      else     word_select[g] <= address[4:2];
+    end
+  end
 
   logic [31:0] words [READ_WORDS];
 
@@ -223,11 +230,9 @@ module host_regs
       bad_address  <= 1'b0;
       address_mdio <= 1'b0;
       target       <= '0;
-      word_select  <= '{default: '0};
     end else begin
       bad_address  <= address_bad;
       address_mdio <= address == A_MDIO_COMMAND;
-      for (int g = 0; g < READ_GROUPS; g++) word_select[g] <= address[4:2];
       target       <= '0;
       if (address[11:8] == 4'd0 && address[1:0] == 2'd0) target[address[7:2]] <= 1'b1;
     end
