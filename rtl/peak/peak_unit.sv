@@ -25,6 +25,8 @@ module peak_unit
   input  logic [15:0]         seq,
   input  logic [7:0]          generation,
   input  logic [19:0]         selection,
+  input  logic [15:0]         pulse_offset,
+  input  logic                pulse_mark,
 
   input  logic                clk_host,
   input  logic                rst_host,
@@ -42,6 +44,11 @@ module peak_unit
     logic [31:0] threshold;
     logic [23:0] internal_delay;
   } snapshot_t;
+
+  typedef struct packed {
+    logic        mark;
+    logic [15:0] offset;
+  } pulse_t;
 
   // Progress of a snapshot in the map store. done counts its own complete
   // streams. written counts its leading streams that a newer snapshot may
@@ -74,10 +81,12 @@ module peak_unit
   logic      work_active;
   progress_t work_progress;
   snapshot_t work;
+  pulse_t    work_pulse;
 
   logic      pending_valid;
   progress_t pending_progress;
   snapshot_t pending;
+  pulse_t    pending_pulse;
 
   logic      take_pending;
   logic      work_finish;
@@ -91,9 +100,11 @@ module peak_unit
       work_active      <= 1'b0;
       work_progress    <= '0;
       work             <= '0;
+      work_pulse       <= '0;
       pending_valid    <= 1'b0;
       pending_progress <= '0;
       pending          <= '0;
+      pending_pulse    <= '0;
     end else begin
       work_progress    <= advance(work_progress, snapshot_take, stream_done, stream_done_stream, stream_done_bank);
       pending_progress <= advance(pending_progress, snapshot_take, stream_done, stream_done_stream,
@@ -105,6 +116,7 @@ module peak_unit
         pending_progress <= '{bank: stream_done_bank, done: 4'd1, written: 4'd0};
         pending          <= '{lag_offset: lag_offset, seq: seq, generation: generation, selection: selection,
                               threshold: peak_threshold, internal_delay: internal_delay};
+        pending_pulse    <= '{mark: pulse_mark, offset: pulse_offset};
       end
 
       if (work_finish) work_active <= 1'b0;
@@ -113,6 +125,7 @@ module peak_unit
         work_active   <= 1'b1;
         work_progress <= pending_progress;
         work          <= pending;
+        work_pulse    <= pending_pulse;
         pending_valid <= 1'b0;
       end
     end
@@ -293,11 +306,13 @@ module peak_unit
   end
 
   assign fifo_word = '{
-    incomplete: fifo_last && incomplete,
-    empty:      fifo_empty_record,
-    generation: work.generation,
-    seq:        work.seq,
-    detection:  fifo_empty_record ? '0 : held
+    pulse_mark:   work_pulse.mark,
+    pulse_offset: work_pulse.offset,
+    incomplete:   fifo_last && incomplete,
+    empty:        fifo_empty_record,
+    generation:   work.generation,
+    seq:          work.seq,
+    detection:    fifo_empty_record ? '0 : held
   };
 
   // ---------------------------------------------------------------------

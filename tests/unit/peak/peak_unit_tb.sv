@@ -40,6 +40,8 @@ module peak_unit_tb;
   logic [15:0]         seq = '0;
   logic [7:0]          generation = '0;
   logic [19:0]         selection = '0;
+  logic [15:0]         pulse_offset = '0;
+  logic                pulse_mark = 1'b0;
   logic                det_valid;
   logic [REPORT_W-1:0] det_data;
   logic                det_last;
@@ -84,6 +86,8 @@ module peak_unit_tb;
   logic [15:0] plan_seq [MAX_SNAPSHOTS];
   logic [7:0]  plan_generation [MAX_SNAPSHOTS];
   logic [19:0] plan_selection [MAX_SNAPSHOTS];
+  logic [15:0] plan_pulse_offset [MAX_SNAPSHOTS];
+  logic        plan_pulse_mark [MAX_SNAPSHOTS];
   bit          plan_override [MAX_SNAPSHOTS];
   longint      plan_first_event [MAX_SNAPSHOTS];
   longint      plan_last_event [MAX_SNAPSHOTS];
@@ -91,10 +95,10 @@ module peak_unit_tb;
   int passed = 0;
   int failed = 0;
 
-  task automatic fail(input string message);
+  function automatic void fail(input string message);
     $display("FAIL: %s", message);
     failed++;
-  endtask
+  endfunction
 
   task automatic load_case(input string folder);
     int     file;
@@ -163,6 +167,17 @@ module peak_unit_tb;
     case_count++;
   endtask
 
+  // Give every snapshot its own pulse offset, and a mark opposite to the one before
+  task automatic pick_pulse(input int n);
+    bit used;
+    do begin
+      plan_pulse_offset[n] = 16'($urandom);
+      used = 1'b0;
+      for (int m = 0; m < n; m++) if (plan_pulse_offset[m] == plan_pulse_offset[n]) used = 1'b1;
+    end while (used);
+    plan_pulse_mark[n] = n == 0 ? 1'($urandom) : !plan_pulse_mark[n-1];
+  endtask
+
   task automatic read_plan(input string path);
     int    file;
     string keyword;
@@ -194,6 +209,7 @@ module peak_unit_tb;
         plan_selection[snapshot_count] = override_next ? override
                                                        : {case_basis_select[number], case_shifts[number]};
         override_next = 1'b0;
+        pick_pulse(snapshot_count);
         snapshot_count++;
       end else begin
         $fatal(1, "plan: unknown keyword %s", keyword);
@@ -287,6 +303,8 @@ module peak_unit_tb;
       seq            <= plan_seq[snapshot];
       generation     <= plan_generation[snapshot];
       selection      <= plan_selection[snapshot];
+      pulse_offset   <= plan_pulse_offset[snapshot];
+      pulse_mark     <= plan_pulse_mark[snapshot];
     end
     @(posedge clk);
     stream_done <= 1'b0;
@@ -297,6 +315,8 @@ module peak_unit_tb;
     seq            <= 16'($urandom);
     generation     <= 8'($urandom);
     selection      <= 20'($urandom);
+    pulse_offset   <= 16'($urandom);
+    pulse_mark     <= 1'($urandom);
   endtask
 
   task automatic pulse_take();
@@ -569,6 +589,21 @@ module peak_unit_tb;
     return record;
   endfunction
 
+  // Generation, pulse offset and pulse mark of every word are its snapshot's own
+  function automatic bit header_matches(input int n, input int w, input report_t word);
+    if (word.generation != plan_generation[n]) begin
+      fail($sformatf("snapshot %0d word %0d: generation %0h, expected %0h", n, w, word.generation,
+                     plan_generation[n]));
+      return 1'b0;
+    end
+    if (word.pulse_offset != plan_pulse_offset[n] || word.pulse_mark != plan_pulse_mark[n]) begin
+      fail($sformatf("snapshot %0d word %0d: pulse offset %04h mark %0d, expected %04h mark %0d", n, w,
+                     word.pulse_offset, word.pulse_mark, plan_pulse_offset[n], plan_pulse_mark[n]));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   function automatic int find_snapshot(input logic [15:0] sequence_number);
     for (int n = 0; n < snapshot_count; n++) if (plan_seq[n] == sequence_number) return n;
     return -1;
@@ -594,10 +629,7 @@ module peak_unit_tb;
       return;
     end
     foreach (words[v]) begin
-      if (words[v].generation != plan_generation[n]) begin
-        fail($sformatf("snapshot %0d: generation %0h, expected %0h", n, words[v].generation, plan_generation[n]));
-        return;
-      end
+      if (!header_matches(n, v, words[v])) return;
       if (v != words.size() - 1 && (words[v].empty || words[v].incomplete)) begin
         fail($sformatf("snapshot %0d: flag on word %0d before the last", n, v));
         return;
@@ -664,10 +696,7 @@ module peak_unit_tb;
     empty = closed && words[words.size()-1].empty;
 
     foreach (words[w]) begin
-      if (words[w].generation != plan_generation[n]) begin
-        fail($sformatf("snapshot %0d: generation %0h, expected %0h", n, words[w].generation, plan_generation[n]));
-        return;
-      end
+      if (!header_matches(n, w, words[w])) return;
       if (w != words.size() - 1 && (words[w].empty || words[w].incomplete)) begin
         fail($sformatf("snapshot %0d: flag on word %0d before the last", n, w));
         return;
@@ -696,8 +725,8 @@ module peak_unit_tb;
           return;
         end
       end
-      $display("snapshot %0d (%s, seq %0d, selection %05h): %0d records match", n, case_name[c], plan_seq[n],
-               plan_selection[n], expected);
+      $display("snapshot %0d (%s, seq %0d, selection %05h, pulse %04h mark %0d): %0d records match", n,
+               case_name[c], plan_seq[n], plan_selection[n], plan_pulse_offset[n], plan_pulse_mark[n], expected);
       exact[n] = 1'b1;
       passed++;
     end else begin
