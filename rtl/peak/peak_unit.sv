@@ -91,9 +91,11 @@ module peak_unit
   logic      take_pending;
   logic      work_finish;
   logic      work_bank;
+  progress_t work_advanced;
 
   assign take_pending = !work_active && pending_valid && !stream_done && !snapshot_take;
   assign work_bank    = work_progress.bank;
+  assign work_advanced = advance(work_progress, snapshot_take, stream_done, stream_done_stream, stream_done_bank);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -106,7 +108,7 @@ module peak_unit
       pending          <= '0;
       pending_pulse    <= '0;
     end else begin
-      work_progress    <= advance(work_progress, snapshot_take, stream_done, stream_done_stream, stream_done_bank);
+      work_progress    <= work_advanced;
       pending_progress <= advance(pending_progress, snapshot_take, stream_done, stream_done_stream,
                                   stream_done_bank);
 
@@ -152,8 +154,7 @@ module peak_unit
   logic       map_abort;
   logic       map_done;
 
-  assign stream_ready  = work_progress.done > {1'b0, stream};
-  assign stream_intact = work_progress.written <= {1'b0, stream};
+  assign stream_ready = work_progress.done > {1'b0, stream};
 
   // Output side
   logic        record_valid;
@@ -177,7 +178,6 @@ module peak_unit
 
   assign fifo_open    = !push_valid;
   assign record_ready = walk == W_MAP && stream_intact && (!held_valid || fifo_open);
-  assign map_abort    = walk == W_MAP && !stream_intact;
   assign work_finish  = walk == W_FINISH && fifo_open;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -248,6 +248,48 @@ module peak_unit
       endcase
     end
   end
+
+  // Decide one cycle ahead whether the stream is intact, that is not yet
+  // written over (work_progress.written <= stream), and whether the map
+  // search stops. Both drive wide enables across the map search, so they
+  // leave registers rather than the compare of the bookkeeping. The next
+  // values below must follow the two blocks above exactly.
+  logic [3:0] written_next;
+  logic [2:0] stream_next;
+  logic       stream_step;
+  logic       mapping_next;
+  logic       intact_next;
+
+  always_comb begin
+    written_next = take_pending ? pending_progress.written : work_advanced.written;
+    stream_step  = stream != 3'(STREAMS - 1) &&
+                   ((walk == W_WAIT && !stream_intact) ||
+                    (walk == W_MAP && (map_abort || (map_done && branch == 2'(RX_BRANCHES - 1)))));
+    if (walk == W_IDLE && take_pending) stream_next = '0;
+    else if (stream_step)               stream_next = stream + 3'd1;
+    else                                stream_next = stream;
+    mapping_next = (walk == W_WAIT && stream_intact && stream_ready) ||
+                   (walk == W_MAP && !map_abort && !(map_done && branch == 2'(RX_BRANCHES - 1)));
+    intact_next  = written_next <= {1'b0, stream_next};
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      stream_intact <= 1'b1;
+      map_abort     <= 1'b0;
+    end else begin
+      stream_intact <= intact_next;
+      map_abort     <= mapping_next && !intact_next;
+    end
+  end
+
+`ifdef FORMAL
+  // Registered decisions equal their definitions
+  always_comb begin
+    assert (stream_intact == (work_progress.written <= {1'b0, stream}));
+    assert (map_abort == (walk == W_MAP && !(work_progress.written <= {1'b0, stream})));
+  end
+`endif
 
   peak_map #(.READ_LATENCY(READ_LATENCY)) u_map (
     .clk(clk),

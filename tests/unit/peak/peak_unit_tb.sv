@@ -236,6 +236,22 @@ module peak_unit_tb;
     end
   end
 
+  // The registered stream decisions of the unit equal their definitions
+  int decision_violations = 0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      bit intact;
+      intact = dut.work_progress.written <= {1'b0, dut.stream};
+      if (dut.stream_intact != intact || dut.map_abort != (dut.walk == 2'd2 && !intact)) begin
+        if (decision_violations < 5)
+          $display("FAIL: stream decision at cycle %0d: intact %0d abort %0d, written %0d stream %0d walk %0d",
+                   cycle, dut.stream_intact, dut.map_abort, dut.work_progress.written, dut.stream, dut.walk);
+        decision_violations++;
+      end
+    end
+  end
+
   // No report word is offered while the host side is in reset
   int reset_violations = 0;
 
@@ -823,6 +839,8 @@ module peak_unit_tb;
     if (slot_violations != 0) fail($sformatf("%0d read runs longer than 15 cycles", slot_violations));
     else passed++;
     if (reset_violations != 0) fail($sformatf("report word offered %0d times during a host reset", reset_violations));
+    if (decision_violations != 0) fail($sformatf("%0d cycles with a wrong stream decision", decision_violations));
+    else passed++;
     $display("longest stream took %0d cycles", stream_time_max);
     if (stream_budget > 0) begin
       if (stream_time_max > stream_budget) fail($sformatf("stream took %0d cycles, budget %0d", stream_time_max, stream_budget));

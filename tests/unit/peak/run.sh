@@ -35,7 +35,7 @@ finish() {
   exit $?
 }
 
-for tool in verilator python3; do
+for tool in verilator python3 yosys; do
   command -v $tool >/dev/null || { echo "peak unit: $tool not found"; failed=$((failed + 1)); finish; }
 done
 mkdir -p "$build"
@@ -65,6 +65,47 @@ for define in "" "-DPIM_SHORT"; do
   result $? "lint ${define:-full size}"
   grep -E '^%(Warning|Error)' "$build/lint$define.log" | head -20
 done
+
+# Prove the registered stream decisions of peak_unit equal to their
+# definitions by induction. The map search, the FIFO and the synchronizers
+# are cut out, so their outputs are free in every cycle.
+prove() {
+  local unit=$1 log=$2
+  yosys -q -l "$log" -p "
+    read_slang -DFORMAL $(yosys-config --datdir)/ecp5/cells_bb.v ${sources[*]:1:10} $unit --top peak_unit \
+      --empty-blackboxes --blackboxed-module peak_map --blackboxed-module async_fifo \
+      --blackboxed-module reset_sync --blackboxed-module sync_bits
+    hierarchy -top peak_unit
+    delete peak_unit/c:u_map peak_unit/c:u_fifo peak_unit/c:u_rd_reset peak_unit/c:u_wr_reset peak_unit/c:u_wr_reset_seen
+    setundef -undriven -anyseq
+    prep -top peak_unit
+    async2sync
+    dffunmap
+    select -assert-count 2 t:\$assert
+    sat -tempinduct -prove-asserts -set-at 1 rst 1 -seq 1 -maxsteps 8 -verify" > /dev/null 2>&1 &&
+    grep -q "Induction step proven: SUCCESS" "$log"
+}
+
+case " ${only:-rtl/peak/peak_unit.sv} " in
+  " rtl/peak/peak_unit.sv "|" rtl/pim_pkg.sv "|" rtl/peak/peak_pkg.sv ")
+    echo "peak unit: proving the stream decisions"
+    prove rtl/peak/peak_unit.sv "$build/proof.log"
+    result $? "stream decisions proven"
+
+    # A copy whose next stream misses the step out of a written-over stream must fail
+    broken=$build/proof_broken
+    mkdir -p "$broken"
+    sed 's/((walk == W_WAIT \&\& !stream_intact) ||/((1'"'"'b0) ||/' rtl/peak/peak_unit.sv > "$broken/peak_unit.sv"
+    if cmp -s rtl/peak/peak_unit.sv "$broken/peak_unit.sv"; then
+      echo "peak unit: the broken copy of peak_unit is unchanged"
+      result 1 "broken stream decision caught"
+    else
+      prove "$broken/peak_unit.sv" "$broken/proof.log"
+      [ $? -ne 0 ] && grep -q "proof did fail" "$broken/proof.log"
+      result $? "broken stream decision caught"
+    fi ;;
+  *) echo "peak unit: proof skipped, it does not read $only" ;;
+esac
 
 # Compile the testbench for one size
 compile() {
