@@ -537,9 +537,11 @@ module peak_map
     below_mask      <= {centre, 8'd0} <= 48'(multiply_product);
   end
 
-  // Look up the mask of every accepted detection a cycle ahead of S_MASK.
-  // The candidate lag changes only in S_NEXT and the accepted lags only in
-  // S_EMIT, and at least three states lie between either and S_MASK.
+  // Look up the mask of every accepted detection in two register stages, the
+  // distance and then the mask. This is a multicycle path: the candidate lag
+  // changes only in S_NEXT and the accepted lags only in S_EMIT, and the
+  // fetch of the candidate's window, many cycles long, lies between either
+  // and S_MASK. The unit testbench checks the lookup in every S_MASK cycle.
   function automatic int mask_width();
     int largest = 1;
     for (int d = 0; d <= GUARD; d++) if (MASK[d] > largest) largest = MASK[d];
@@ -548,16 +550,16 @@ module peak_map
 
   localparam int MASK_W = mask_width();
 
+  logic [9:0]        mask_distance [DETECTIONS];
   logic              mask_near_of  [DETECTIONS];
   logic [MASK_W-1:0] mask_scale_of [DETECTIONS];
 
   always_ff @(posedge clk) begin
     for (int d = 0; d < DETECTIONS; d++) begin
-      logic [9:0] mask_distance;
-      mask_distance = current_lag >= accepted_lag[d] ? current_lag - accepted_lag[d]
-                                                     : accepted_lag[d] - current_lag;
-      mask_near_of[d]  <= mask_distance <= 10'(GUARD);
-      mask_scale_of[d] <= MASK_W'(MASK[mask_distance <= 10'(GUARD) ? mask_distance[3:0] : 4'd0]);
+      mask_distance[d] <= current_lag >= accepted_lag[d] ? current_lag - accepted_lag[d]
+                                                         : accepted_lag[d] - current_lag;
+      mask_near_of[d]  <= mask_distance[d] <= 10'(GUARD);
+      mask_scale_of[d] <= MASK_W'(MASK[mask_distance[d] <= 10'(GUARD) ? mask_distance[d][3:0] : 4'd0]);
     end
   end
 

@@ -252,6 +252,31 @@ module peak_unit_tb;
     end
   end
 
+  // The sidelobe mask lookup of every accepted detection is current in S_MASK
+  int mask_checks = 0;
+  int mask_violations = 0;
+
+  always @(posedge clk) begin
+    if (!rst && dut.u_map.state.name() == "S_MASK") begin
+      for (int d = 0; d < int'(dut.u_map.accepted_count); d++) begin
+        int distance;
+        int scale;
+        distance = int'(dut.u_map.current_lag) - int'(dut.u_map.accepted_lag[d]);
+        if (distance < 0) distance = -distance;
+        scale = peak_coeffs_pkg::MASK[distance <= peak_coeffs_pkg::GUARD ? distance : 0];
+        mask_checks++;
+        if (dut.u_map.mask_near_of[d] != (distance <= peak_coeffs_pkg::GUARD) ||
+            int'(dut.u_map.mask_scale_of[d]) != scale) begin
+          if (mask_violations < 5)
+            $display("FAIL: mask lookup %0d at cycle %0d: near %0d scale %0d, lags %0d and %0d", d, cycle,
+                     dut.u_map.mask_near_of[d], dut.u_map.mask_scale_of[d], dut.u_map.current_lag,
+                     dut.u_map.accepted_lag[d]);
+          mask_violations++;
+        end
+      end
+    end
+  end
+
   // No report word is offered while the host side is in reset
   int reset_violations = 0;
 
@@ -840,6 +865,9 @@ module peak_unit_tb;
     else passed++;
     if (reset_violations != 0) fail($sformatf("report word offered %0d times during a host reset", reset_violations));
     if (decision_violations != 0) fail($sformatf("%0d cycles with a wrong stream decision", decision_violations));
+    else passed++;
+    $display("mask lookups checked %0d", mask_checks);
+    if (mask_violations != 0) fail($sformatf("%0d mask lookups not current in S_MASK", mask_violations));
     else passed++;
     $display("longest stream took %0d cycles", stream_time_max);
     if (stream_budget > 0) begin

@@ -121,7 +121,7 @@ run() {
   echo "peak unit: running $name $*"
   "$binary" "$@" > "$build/$name.log" 2>&1
   local status=$?
-  grep -E '^(snapshot|scenario|FAIL|reset|longest|[0-9]+ (passed|of))' "$build/$name.log" | sed "s/^/  /"
+  grep -E '^(snapshot|scenario|FAIL|reset|longest|mask lookups|[0-9]+ (passed|of))' "$build/$name.log" | sed "s/^/  /"
   grep -qE '^[0-9]+ passed, 0 failed' "$build/$name.log" || status=1
   result $status "$name"
 }
