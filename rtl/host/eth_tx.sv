@@ -58,7 +58,7 @@ module eth_tx
   logic [16:0] ip_folded, icmp_folded;
   logic [15:0] ip_checksum;
   logic [15:0] icmp_reply_checksum;
-  logic [5:0]  header_length, header_left, header_index;
+  logic [5:0]  header_length, header_left;
   logic        header_more, data_more, body_last;
   logic        building, header_step, data_step;
   logic [10:0] frame_length, content_length, body_left;
@@ -121,8 +121,7 @@ module eth_tx
   wire  [5:0]  kind_header = is_arp ? 6'd42 : is_icmp ? 6'd38 : is_later ? 6'd34 : 6'd50;
   wire [10:0] frame_bytes = {5'd0, kind_header} + (is_arp ? 11'd0 : frame_data_length);
 
-  // Header of each kind, first byte in the top bits. Every field is held for
-  // the whole frame, so a byte is picked as it is sent.
+  // Header of each kind, first byte in the top bits
   wire [HEADER_BYTES*8-1:0] arp_header = {
       frame_peer_mac, frame_card_mac, 16'h0806,
       16'h0001, 16'h0800, 8'd6, 8'd4, 16'h0002,
@@ -136,41 +135,28 @@ module eth_tx
       is_icmp ? {16'h0000, icmp_reply_checksum, 96'd0}
               : {REGISTER_PORT, frame_peer_port, udp_length, 16'h0000, udp_tail}};
 
-  // Pick a byte of each group of eight in stage two and the group in stage
-  // three, so no 50-way multiplexer sits in one cycle
+  // Load the whole header as the frame is built and shift it out a byte at a
+  // time, so no byte pick sits between the held fields and the output. Every
+  // eight bytes have their own copy of the load, step and kind flags, so no
+  // register drives all 400 bits.
   localparam int GROUPS = (HEADER_BYTES + 7) / 8;
 
-  logic [7:0] group_byte [GROUPS];
-  logic [2:0] group_select;
-
-  // Give every group its own copy of the byte index and the kind, so no
-  // register drives all of the group multiplexers. Keep stops Yosys from
-  // merging the copies.
-  (* keep *) logic [2:0] group_index [GROUPS];
-  (* keep *) logic       group_arp [GROUPS];
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      group_index <= '{default: '0};
-      group_arp   <= '{default: '0};
-    end else begin
-      for (int g = 0; g < GROUPS; g++) begin
-        if (building)         group_index[g] <= '0;
-        else if (header_step) group_index[g] <= group_index[g] + 3'd1;
-        group_arp[g] <= is_arp;
-      end
-    end
-  end
+  logic [7:0] header_bytes [HEADER_BYTES];
+  logic [7:0] header_byte;
+  logic       shift_load [GROUPS];
+  logic       shift_step [GROUPS];
+  logic       shift_arp [GROUPS];
+  logic       header_next;
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      group_byte[g] <= '0;
-      for (int i = 0; i < 8; i++)
-        if (g * 8 + i < HEADER_BYTES && group_index[g] == 3'(i))
-          group_byte[g] <= group_arp[g] ? arp_header[(HEADER_BYTES - 1 - (g * 8 + i)) * 8 +: 8]
-                                        : ip_header[(HEADER_BYTES - 1 - (g * 8 + i)) * 8 +: 8];
+    for (int i = 0; i < HEADER_BYTES; i++) begin
+      if (shift_load[i / 8])
+        header_bytes[i] <= shift_arp[i / 8] ? arp_header[(HEADER_BYTES - 1 - i) * 8 +: 8]
+                                            : ip_header[(HEADER_BYTES - 1 - i) * 8 +: 8];
+      else if (shift_step[i / 8])
+        header_bytes[i] <= i + 1 < HEADER_BYTES ? header_bytes[i + 1] : 8'd0;
     end
-    group_select <= header_index[5:3];
+    header_byte <= header_bytes[0];
   end
 
   // Stage one: sequence the frame and address the payload memories
@@ -189,8 +175,6 @@ module eth_tx
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state             <= IDLE;
-      ip_identification <= '0;
-      report_identification <= '0;
       ip_length         <= '0;
       udp_length        <= '0;
       sum_fixed         <= '0;
@@ -306,19 +290,54 @@ module eth_tx
             stage_lane   <= step[1:0];
           end
           if (step == 4'(4 + GAP_BYTES - 1)) begin
-            done              <= 1'b1;
-            ip_identification <= ip_identification + (is_arp || is_later ? 16'd0 : 16'd1);
-            if (is_report && !is_later) report_identification <= ip_identification;
-            state             <= IDLE;
+            done  <= 1'b1;
+            state <= IDLE;
           end
         end
       endcase
     end
   end
 
+  // Count the identification in the frame's last cycle, on a flag registered
+  // a cycle ahead, so that its enables decode no state
+  logic gap_last, count_identification, keep_identification;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      gap_last              <= 1'b0;
+      count_identification  <= 1'b0;
+      keep_identification   <= 1'b0;
+      ip_identification     <= '0;
+      report_identification <= '0;
+    end else begin
+      gap_last             <= state == FCS_GAP && step == 4'(4 + GAP_BYTES - 2);
+      count_identification <= !is_arp && !is_later;
+      keep_identification  <= is_report && !is_later;
+      if (gap_last && count_identification) ip_identification <= ip_identification + 16'd1;
+      if (gap_last && keep_identification)  report_identification <= ip_identification;
+    end
+  end
+
   // Step the header and payload counters on flags registered a cycle ahead,
   // so that their wide enables decode no state
   wire body_next = (state == PREAMBLE && step == 4'd7) || (state == BODY && !body_last);
+
+  assign header_next = body_next && (state == PREAMBLE ? header_more : header_step && header_left != 6'd1);
+
+  // Keep stops synthesis from merging the copies
+  for (genvar g = 0; g < GROUPS; g++) begin : header_flags
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        shift_load[g] <= 1'b0;
+        shift_step[g] <= 1'b0;
+        shift_arp[g]  <= 1'b0;
+      end else begin
+        shift_load[g] <= state == CHECKSUM;
+        shift_step[g] <= header_next;
+        shift_arp[g]  <= is_arp;
+      end
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -327,7 +346,7 @@ module eth_tx
       data_step   <= 1'b0;
     end else begin
       building    <= state == CHECKSUM;
-      header_step <= body_next && (state == PREAMBLE ? header_more : header_step && header_left != 6'd1);
+      header_step <= header_next;
       data_step   <= body_next && (state == PREAMBLE ? !header_more && data_more :
                                    (header_step && header_left == 6'd1 && data_more) ||
                                    (data_step && data_left != 11'd1));
@@ -336,7 +355,6 @@ module eth_tx
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      header_index <= '0;
       header_left  <= '0;
       header_more  <= 1'b0;
       data_offset  <= '0;
@@ -344,7 +362,6 @@ module eth_tx
       data_more    <= 1'b0;
       word_address <= '0;
     end else if (building) begin
-      header_index <= '0;
       header_left  <= header_length;
       header_more  <= header_length != 6'd0;
       data_offset  <= '0;
@@ -353,7 +370,6 @@ module eth_tx
       word_address <= is_report ? 10'd256 + 10'(report_data_start >> 2) : 10'd0;
     end else begin
       if (header_step) begin
-        header_index <= header_index + 6'd1;
         header_left  <= header_left - 6'd1;
         header_more  <= header_left != 6'd1;
       end
@@ -380,7 +396,7 @@ module eth_tx
       late_enable <= 1'b0;
     end else begin
       late_source <= stage_source;
-      late_byte   <= stage_source == SRC_HEADER ? group_byte[group_select] : stage_byte;
+      late_byte   <= stage_source == SRC_HEADER ? header_byte : stage_byte;
       late_lane   <= stage_lane;
       late_enable <= stage_enable;
     end
