@@ -60,7 +60,7 @@ python3 flow/timing_summary.py "$out/report.json" || true
 # gets an allowance for the skew of a primary clock, assumed to be 300 ps.
 skew=${HOLD_SKEW:-300}
 python3 flow/sdf_timing.py "$out/pim_top.sdf" --log "$out/route.log" --skew "$skew" --paths 20 \
-  > "$out/sdf_timing.txt" 2>&1 || rc=1
+  --hold-paths 10 --netlist "$out/pim_top_routed.json" > "$out/sdf_timing.txt" 2>&1 || rc=1
 grep -A 12 "^Hold" "$out/sdf_timing.txt" | grep -v "^$" || true
 tail -n 1 "$out/sdf_timing.txt"
 echo "$rc" > "$out/status"

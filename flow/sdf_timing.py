@@ -12,6 +12,7 @@ the one in nextpnr's log, as a check of the graph itself.
 """
 
 import argparse
+import json
 import re
 import sys
 from collections import defaultdict, deque
@@ -30,6 +31,12 @@ CLOCK_PIN = re.compile(r"^(CLK|CLK[AB]|CLK[0-3]|WCK)$")
 CLOCK_LOG = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 CONSTANT = ("$PACKER_GND", "$PACKER_VCC")
 BANDS = (0, 100, 200, 300)
+CARRY_PINS = {"FCI", "FCO"}
+RAM_PINS = {f"WAD{bit}" for bit in range(4)} | {"WD", "WDI", "WRE", "WCK"}
+RAM_TYPES = {"TRELLIS_RAMW", "TRELLIS_DPR16X4"}
+EBR_TYPES = {"DP16KD", "PDPW16KD"}
+DSP_TYPES = {"MULT18X18D", "ALU54B"}
+IO_TYPES = {"TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "IDDRX1F", "IDDRX2F", "ODDRX1F"}
 
 
 class SdfError(Exception):
@@ -122,7 +129,7 @@ class Graph:
             raise SdfError(f"{path}: no interconnect or no timing checks ({count} lines)")
 
 
-def analyse(graph, skew):
+def analyse(graph, skew, hold_paths=10):
     # Clock pins: the reference pin of every check, and clock-named pins
     clock_pins = set()
     for instance, _, clock in graph.checks:
@@ -211,15 +218,19 @@ def analyse(graph, skew):
                 if clock not in late[target] or value > late[target][clock][0]:
                     late[target][clock] = (value, number, start)
 
-    def trace(table, number, clock):
+    def trace_numbers(table, number, clock):
         steps = []
         while number is not None:
-            steps.append("/".join(names[number]))
+            steps.append(number)
             number = table[number][clock][1]
         return list(reversed(steps))
 
+    def trace(table, number, clock):
+        return ["/".join(names[step]) for step in trace_numbers(table, number, clock)]
+
     # Evaluate every check
     hold = {}
+    hold_checks = defaultdict(list)
     setup = {}
     crossings = []
     skipped = {"constant or unknown clock": 0, "no launching path": 0}
@@ -240,6 +251,7 @@ def analyse(graph, skew):
                 slack = arrival - (capture_high + hold_time + skew)
                 if capture not in hold or slack < hold[capture][0]:
                     hold[capture] = (slack, trace(early, number, launch), start, f"{instance}/{data}")
+                hold_checks[capture].append((slack, number, start, instance))
                 counts = hold.setdefault(("count", capture), [0] * (len(BANDS) + 1))
                 counts[0] += 1
                 for band, limit in enumerate(BANDS, 1):
@@ -252,7 +264,90 @@ def analyse(graph, skew):
             else:
                 crossings.append((launch, capture, late_arrival + setup_time - capture_low,
                                   late_start, f"{instance}/{data}"))
-    return hold, setup, crossings, skipped
+    # Trace the worst hold paths of every clock
+    worst_hold = {}
+    for clock, items in hold_checks.items():
+        worst_hold[clock] = [(slack, [names[step] for step in trace_numbers(early, number, clock)], start, end)
+                             for slack, number, start, end in sorted(items, key=lambda item: item[0])[:hold_paths]]
+    return hold, setup, crossings, skipped, worst_hold
+
+
+class Netlist:
+    """Net names and sites of the cells, from the routed design that nextpnr writes"""
+
+    def __init__(self, path):
+        with open(path) as handle:
+            try:
+                design = json.load(handle)
+            except ValueError as error:
+                raise SdfError(f"{path}: not a JSON design ({error})")
+        modules = design.get("modules", {})
+        if len(modules) != 1:
+            raise SdfError(f"{path}: expected one module, found {len(modules)}")
+        module = next(iter(modules.values()))
+        names = {}
+        for name, net in module.get("netnames", {}).items():
+            for bit in net.get("bits", []):
+                # Prefer a name that synthesis kept visible, then the shorter one
+                key = (net.get("hide_name", 0), len(name), name)
+                if bit not in names or key < names[bit]:
+                    names[bit] = key
+        self.net = {}
+        self.site = {}
+        for name, cell in module.get("cells", {}).items():
+            self.site[name] = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
+            for port, bits in cell.get("connections", {}).items():
+                if len(bits) == 1 and bits[0] in names:
+                    self.net[(name, port)] = names[bits[0]][2]
+        if not self.site:
+            raise SdfError(f"{path}: no cells")
+
+    def slice_of(self, cell):
+        """Tile and slice of a placed cell, as X10/Y20/SLICEA"""
+        site = self.site.get(cell, "")
+        return site.split(".")[0] if "/SLICE" in site else None
+
+
+def carry_cells(graph):
+    return {instance for instance, source, target, _, _ in graph.paths
+            if source in CARRY_PINS or target in CARRY_PINS}
+
+
+def ram_cells(graph):
+    cells = {instance for instance, kind in graph.cell_type.items() if kind in RAM_TYPES}
+    cells |= {instance for instance, source, _, _, _ in graph.paths if source in RAM_PINS}
+    return cells
+
+
+def structure(graph, steps, start, end, carry, ram, netlist):
+    """Kind of structure that a hold path runs through"""
+    start_type = graph.cell_type.get(start)
+    end_type = graph.cell_type.get(end)
+    between = []
+    for instance, _ in steps[1:-1]:
+        if instance not in (start, end) and instance not in between:
+            between.append(instance)
+    if start_type in EBR_TYPES:
+        return "from an EBR output, through logic" if between else "from an EBR output, direct"
+    if end_type in EBR_TYPES:
+        return "into an EBR input"
+    if start_type in DSP_TYPES or end_type in DSP_TYPES:
+        return "multiplier register"
+    if start_type in IO_TYPES or end_type in IO_TYPES:
+        return "I/O register"
+    if any(instance in ram for instance in between) or start in ram:
+        return "distributed RAM read"
+    if any(instance in carry for instance in between):
+        return f"carry chain, {len(between)} cell{'s' if len(between) > 1 else ''}"
+    if not between:
+        if netlist is not None:
+            here, there = netlist.slice_of(start), netlist.slice_of(end)
+            if here and here == there:
+                return "shift register, flops in one slice"
+            if here and there and here.rsplit("/", 1)[0] == there.rsplit("/", 1)[0]:
+                return "shift register, flops in one tile"
+        return "flop to flop, direct"
+    return f"through {len(between)} LUT{'s' if len(between) > 1 else ''}"
 
 
 def log_clocks(path):
@@ -278,6 +373,8 @@ def main():
     parser.add_argument("--paths", type=int, default=0, help="longest setup paths to list per clock")
     parser.add_argument("--tolerance", type=float, default=2.0,
                         help="largest setup difference to the log, percent")
+    parser.add_argument("--hold-paths", type=int, default=10, help="worst hold paths to list per clock")
+    parser.add_argument("--netlist", help="routed design that nextpnr wrote, for net names and slices")
     args = parser.parse_args()
 
     graph = Graph()
@@ -285,7 +382,11 @@ def main():
     graph.read(args.sdf)
     print(f"sdf_timing: {len(graph.cell_type)} cells, {len(graph.nets)} net arcs, "
           f"{len(graph.paths)} cell arcs, {len(graph.checks)} checks")
-    hold, setup, crossings, skipped = analyse(graph, args.skew)
+    hold, setup, crossings, skipped, worst_hold = analyse(graph, args.skew, args.hold_paths)
+    netlist = None
+    if args.netlist:
+        print(f"sdf_timing: reading {args.netlist}")
+        netlist = Netlist(args.netlist)
 
     reported = log_clocks(args.log)
     failed = False
@@ -303,6 +404,20 @@ def main():
     for clock in sorted(set(reported) - set(hold)):
         print(f"  {clock}: in the log but without a hold check here")
         failed = True
+
+    # Worst hold paths of every clock, with the structure they run through
+    carry = carry_cells(graph)
+    ram = ram_cells(graph)
+    for clock in sorted(worst_hold):
+        print(f"\nWorst hold paths of {clock}, slack after {args.skew:.0f} ps of skew")
+        print(f"  {'slack ps':>8s}  {'start (type)':s} -> {'end (type)':s}, net, structure")
+        for slack, steps, start, end in worst_hold[clock]:
+            driver = steps[0]
+            net = netlist.net.get(driver) if netlist is not None else None
+            net = net or "/".join(driver)
+            kind = structure(graph, steps, start, end, carry, ram, netlist)
+            print(f"  {slack:8.0f}  {start} ({graph.cell_type.get(start)}) -> "
+                  f"{end}/{steps[-1][1]} ({graph.cell_type.get(end)}), net {net}, {kind}")
 
     # Setup of the same graph against nextpnr's own figures
     print("\nSetup from the same graph against the routing log")

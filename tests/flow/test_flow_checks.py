@@ -454,3 +454,63 @@ def test_ci_rows_check_fails_on_bad_lists():
     assert ci_problems(["M001", "M003", "M005"], rows) == ["no row in the constraints or flow settings"]
     assert "M002 is not an active row" in ci_problems(["M002", "M004", "M001"], rows)
     assert "fewer than three rows" in ci_problems(["M004"], rows)
+
+
+# Worst hold paths on the hand-written probe
+
+HOLD_CASE = ROOT / "tests/cases/hold_paths"
+
+
+def hold_rows(text, clock):
+    lines = text.splitlines()
+    start = lines.index(f"Worst hold paths of {clock}, slack after 300 ps of skew") + 2
+    rows = []
+    for line in lines[start:]:
+        if not line.startswith("  "):
+            break
+        rows.append(line.split(None, 1))
+    return [(int(slack), rest) for slack, rest in rows]
+
+
+def test_hold_paths_name_their_structures():
+    print("every hold path of the probe, worst first, with its cells, net and structure")
+    result = run("sdf_timing.py", HOLD_CASE / "design.sdf", "--log", HOLD_CASE / "route.log", "--skew", "300",
+                 "--netlist", HOLD_CASE / "routed.json")
+    assert result.returncode == 0, result.stdout
+    rows = hold_rows(result.stdout, "clk_a")
+    assert [slack for slack, _ in rows] == [38, 78, 181, 3733]
+    assert rows[0][1] == "sr0 (TRELLIS_FF) -> sr1/M (TRELLIS_FF), net tap[0], shift register, flops in one slice"
+    assert rows[1][1].endswith("net tap[1], shift register, flops in one tile")
+    assert rows[2][1].endswith("net count[0], carry chain, 1 cell")
+    assert rows[3][1] == "ram (DP16KD) -> ram_q/M (TRELLIS_FF), net ram_data[0], from an EBR output, direct"
+    assert hold_rows(result.stdout, "clk_b") == [
+        (189, "flag (TRELLIS_FF) -> flag_q/DI (TRELLIS_FF), net flag, through 1 LUT")]
+
+
+def test_hold_paths_limited_and_unnamed_without_netlist():
+    print("two paths a clock, nets named by their driver pin when no placed design is given")
+    result = run("sdf_timing.py", HOLD_CASE / "design.sdf", "--log", HOLD_CASE / "route.log", "--skew", "300",
+                 "--hold-paths", "2")
+    assert result.returncode == 0, result.stdout
+    rows = hold_rows(result.stdout, "clk_a")
+    assert rows == [(38, "sr0 (TRELLIS_FF) -> sr1/M (TRELLIS_FF), net sr0/Q, flop to flop, direct"),
+                    (78, "sr1 (TRELLIS_FF) -> sr2/M (TRELLIS_FF), net sr1/Q, flop to flop, direct")]
+
+
+def test_hold_paths_failing_case():
+    print("the shortened shift register net misses hold by 52 ps and heads the list")
+    result = run("sdf_timing.py", HOLD_CASE / "design_hold_fail.sdf", "--log", HOLD_CASE / "route.log",
+                 "--skew", "300", "--netlist", HOLD_CASE / "routed.json")
+    assert result.returncode == 1
+    assert result.stdout.rstrip().endswith("sdf_timing: FAIL")
+    assert hold_rows(result.stdout, "clk_a")[0] == (
+        -52, "sr0 (TRELLIS_FF) -> sr1/M (TRELLIS_FF), net tap[0], shift register, flops in one slice")
+
+
+def test_hold_paths_unreadable_netlist_fails(tmp_path):
+    netlist = tmp_path / "routed.json"
+    netlist.write_text("{ not json")
+    result = run("sdf_timing.py", HOLD_CASE / "design.sdf", "--log", HOLD_CASE / "route.log",
+                 "--netlist", netlist)
+    assert result.returncode == 1
+    assert "not a JSON design" in result.stdout
