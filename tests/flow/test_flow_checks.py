@@ -389,33 +389,39 @@ sdf_timing: pass
 """
 
 
-def seed_folder(path, achieved=100.0, sdf=SDF_TEXT, status=0):
+def seed_folder(path, achieved=100.0, sdf=SDF_TEXT, status=0, fmax=None):
     path.mkdir()
     (path / "status").write_text(f"{status}\n")
     (path / "times").write_text("place 1500 0\nroute 2000 0\n")
-    report = {"fmax": {"$glbnet$clk_corr": {"achieved": achieved, "constraint": 90.0}},
+    fmax = fmax or {"$glbnet$clk_corr": (achieved, 90.0)}
+    report = {"fmax": {name: {"achieved": value, "constraint": target} for name, (value, target) in fmax.items()},
               "utilization": {"DP16KD": {"used": 143, "available": 208}}}
     (path / "report.json").write_text(json.dumps(report))
     (path / "sdf_timing.txt").write_text(sdf)
     return path
 
 
+def four_seeds(tmp_path, **changes):
+    """Seeds 1 to 4, each with the changes given for it by number"""
+    return [seed_folder(tmp_path / f"seed{n}", **changes.get(f"seed{n}", {})) for n in (1, 2, 3, 4)]
+
+
 def test_seeds_report_rule_met(tmp_path):
-    folders = [seed_folder(tmp_path / f"seed{n}") for n in (1, 2)]
-    result = run("seeds_report.py", *folders)
+    result = run("seeds_report.py", *four_seeds(tmp_path))
     assert result.returncode == 0, result.stdout
     assert "release rule on timing: met" in result.stdout
 
 
 def test_seeds_report_committed_seed_missed_fails(tmp_path):
-    folders = [seed_folder(tmp_path / "seed1", achieved=89.0), seed_folder(tmp_path / "seed2")]
-    assert run("seeds_report.py", *folders).returncode == 1
+    folders = four_seeds(tmp_path, seed1={"achieved": 89.0})
+    result = run("seeds_report.py", *folders)
+    assert result.returncode == 1
+    assert "release rule on timing: not met" in result.stdout
 
 
 def test_seeds_report_missing_hold_section_fails(tmp_path):
     sdf = SDF_TEXT.replace("Hold, with", "Nothing, with")
-    folders = [seed_folder(tmp_path / "seed1", sdf=sdf), seed_folder(tmp_path / "seed2")]
-    assert run("seeds_report.py", *folders).returncode == 1
+    assert run("seeds_report.py", *four_seeds(tmp_path, seed1={"sdf": sdf})).returncode == 1
 
 
 def test_seeds_report_unfinished_seed_counts_as_missed(tmp_path):
@@ -425,6 +431,104 @@ def test_seeds_report_unfinished_seed_counts_as_missed(tmp_path):
     result = run("seeds_report.py", first, second)
     assert result.returncode == 1
     assert "did not finish" in result.stdout
+
+
+# Margin bar of release 1.2
+
+HOST_AND_CORR = {"$glbnet$clk_host": (131.25, 125.0), "$glbnet$clk_corr": (94.5, 90.0)}
+
+
+def margin_rows(text):
+    table = text[text.index("Margin above target"):]
+    return [line for line in table.splitlines() if line.startswith("| ") and "Seed folder" not in line]
+
+
+def test_margin_bar_passes_at_five_percent(tmp_path):
+    print("clk_host at 131.25 of 125 and clk_corr at 94.5 of 90 MHz: exactly 5%, on seeds 1 and 3")
+    low = {"$glbnet$clk_host": (130.0, 125.0), "$glbnet$clk_corr": (99.0, 90.0)}
+    folders = four_seeds(tmp_path, seed1={"fmax": HOST_AND_CORR}, seed2={"fmax": low},
+                         seed3={"fmax": HOST_AND_CORR}, seed4={"fmax": low})
+    result = run("seeds_report.py", *folders)
+    assert result.returncode == 0, result.stdout
+    rows = margin_rows(result.stdout)
+    assert rows[0].startswith(f"| {folders[0]} | +5.00 | +5.00 | 17 ps | met |")
+    assert rows[1].startswith(f"| {folders[1]} | +4.00 | +10.00 | 17 ps | not met: clk_host 4.00% above")
+    assert "committed seed meets the margin bar, 1 of 3 others meet it" in result.stdout
+    assert result.stdout.rstrip().endswith("margin bar: PASS")
+
+
+def test_margin_bar_fails_on_thin_committed_seed(tmp_path):
+    print("the release 1.1 figures: clk_host 0.6% above its target on the committed seed")
+    thin = {"$glbnet$clk_host": (125.80, 125.0), "$glbnet$clk_corr": (100.02, 90.0)}
+    folders = four_seeds(tmp_path, seed1={"fmax": thin}, seed2={"fmax": HOST_AND_CORR},
+                         seed3={"fmax": HOST_AND_CORR}, seed4={"fmax": HOST_AND_CORR})
+    result = run("seeds_report.py", *folders)
+    assert result.returncode == 1
+    assert "release rule on timing: met" in result.stdout
+    assert margin_rows(result.stdout)[0].startswith(f"| {folders[0]} | +0.64 | +11.13 | 17 ps | not met")
+    assert "margin bar: FAIL (committed seed misses the bar)" in result.stdout
+
+
+def test_margin_bar_fails_without_a_second_seed(tmp_path):
+    low = {"$glbnet$clk_host": (131.0, 125.0), "$glbnet$clk_corr": (99.0, 90.0)}
+    folders = four_seeds(tmp_path, seed1={"fmax": HOST_AND_CORR}, seed2={"fmax": low},
+                         seed3={"fmax": low}, seed4={"fmax": low})
+    result = run("seeds_report.py", *folders)
+    assert result.returncode == 1
+    assert "margin bar: FAIL (no other seed meets the bar)" in result.stdout
+
+
+def test_margin_bar_fails_on_hold(tmp_path):
+    print("a hold miss after the allowance on the committed seed")
+    sdf = SDF_TEXT.replace("       17  a/Q", "       -4  a/Q").replace("0    311", "1    311")
+    folders = four_seeds(tmp_path, seed1={"sdf": sdf})
+    result = run("seeds_report.py", *folders)
+    assert result.returncode == 1
+    assert "margin bar: FAIL (committed seed misses the bar)" in result.stdout
+
+
+def test_margin_bar_fails_on_smaller_allowance(tmp_path):
+    sdf = SDF_TEXT.replace("Hold, with 300 ps", "Hold, with 0 ps")
+    folders = four_seeds(tmp_path, seed1={"sdf": sdf}, seed2={"sdf": sdf}, seed3={"sdf": sdf}, seed4={"sdf": sdf})
+    result = run("seeds_report.py", *folders)
+    assert result.returncode == 1
+    assert "hold checked with 0 ps of skew allowed, not 300" in result.stdout
+
+
+def test_margin_bar_fails_on_crossing_over_bound(tmp_path):
+    sdf = SDF_TEXT.replace("    3     0       2179", "    3     1      12179")
+    folders = four_seeds(tmp_path, seed1={"sdf": sdf})
+    result = run("seeds_report.py", *folders)
+    assert result.returncode == 1
+    assert "1 crossing pairs over their bound" in result.stdout
+
+
+def test_margin_bar_fails_on_missing_seed(tmp_path):
+    print("seed 4 was never run: three seeds meet the bar, but the bar fails")
+    folders = four_seeds(tmp_path)
+    result = run("seeds_report.py", *folders[:3], tmp_path / "seed5")
+    assert result.returncode == 1
+    assert "has no finished run" in result.stdout
+    result = run("seeds_report.py", *folders[:3])
+    assert result.returncode == 1
+    assert "3 seeds given, 4 needed" in result.stdout
+
+
+def test_margin_bar_fails_on_unparsed_report(tmp_path):
+    print("a garbled hold row on seed 4 fails the bar although seeds 1 and 2 meet it")
+    sdf = SDF_TEXT.replace("  clk_corr       28557", "  clk_corr  garbled 28557")
+    result = run("seeds_report.py", *four_seeds(tmp_path, seed4={"sdf": sdf}))
+    assert result.returncode == 1
+    assert "unparsed or incomplete report" in result.stdout
+    assert "1 unparsed lines in sdf_timing.txt" in result.stdout
+
+
+def test_margin_bar_fails_on_unreadable_routed_report(tmp_path):
+    folders = four_seeds(tmp_path)
+    (folders[2] / "report.json").write_text("{ not json")
+    result = run("seeds_report.py", *folders)
+    assert result.returncode == 1
+    assert f"{folders[2]} has an unparsed or incomplete report" in result.stdout
 
 
 # Planted-fault rows of CI
