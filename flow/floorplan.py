@@ -1,6 +1,11 @@
 # Floorplan of the full image, run by nextpnr before placement
 
+import argparse
+import os
+import pathlib
 import re
+import subprocess
+import sys
 
 # Regions are inclusive tile boxes (x0, y0, x1, y1). The logic tiles span
 # columns 2 to 124 and rows 2 to 93, the DSP rows are 10, 34 and 58, and the
@@ -126,6 +131,22 @@ FILL = {
     "MULT18X18D": 1.0,
 }
 
+# Flip-flop limit of each generator quarter. Strict legalization stopped
+# with quarters at 63 to 69% (first release 1.0 attempt) and with generator
+# 0 at 63.8% (run 18), and it has never been seen to pass above 62.1%. Which
+# cluster stopped it was never found, so 63.0% is the lowest fill that may
+# stall a quarter. Each limit is the fill at which that quarter legalized on
+# every seed of run 19 and of the release 1.1 run (7,846, 7,710, 7,710 and
+# 7,646 flip-flops), rounded up to a tenth of a percent. Fills between a
+# limit and 63% have never been placed, so a change that needs more must
+# first legalize on four seeds, and its run then sets the new limit.
+QUARTER_LIMIT = {
+    "generator0": 0.601,
+    "generator1": 0.606,
+    "generator2": 0.604,
+    "generator3": 0.616,
+}
+
 # Ports of the dedicated nets that tie a carry chain or a distributed RAM
 # into one cluster
 CHAIN_PORTS = {"FCI", "FCO"}
@@ -133,7 +154,7 @@ RAM_PORTS = {f"WADO{bit}" for bit in range(4)} | {f"WDO{bit}" for bit in range(4
     {f"WAD{bit}" for bit in range(4)} | {"WD"}
 
 
-def constrain(ctx):
+def constrain(ctx, apply=True):
     # Count the sites of each region
     capacity = {region: {kind: 0 for kind in FILL} for region in REGIONS}
     for bel in ctx.getBels():
@@ -311,6 +332,16 @@ def constrain(ctx):
     if problems:
         raise RuntimeError("floorplan over capacity: " + ", ".join(problems))
 
+    # Refuse a generator quarter above its own legalization limit
+    problems = quarter_problems(demand, capacity)
+    for problem in problems:
+        print(f"floorplan: {problem}")
+    if problems:
+        raise RuntimeError("floorplan refused before placement: " + "; ".join(problems))
+    print("floorplan: every generator quarter within its flip-flop limit")
+
+    if not apply:
+        return
     for region, (x0, y0, x1, y1) in REGIONS.items():
         ctx.createRectangularRegion(region, x0, y0, x1, y1)
     for name, region in chosen:
@@ -318,6 +349,56 @@ def constrain(ctx):
     print(f"floorplan: {len(chosen)} cells constrained")
 
 
-# nextpnr runs this file with the design in ctx, and congestion.py imports it
+def quarter_problems(demand, capacity):
+    problems = []
+    for region, limit in QUARTER_LIMIT.items():
+        used, sites = demand[region]["TRELLIS_FF"], capacity[region]["TRELLIS_FF"]
+        if used > limit * sites:
+            problems.append(f"{region} holds {used} of {sites} flip-flops ({100 * used / sites:.2f}%), "
+                            f"above its limit of {100 * limit:.2f}%")
+    return problems
+
+
+# Pack a netlist in nextpnr and check its fill without placing it
+def main():
+    parser = argparse.ArgumentParser(description="Fill check of the floorplan on a synthesized netlist")
+    parser.add_argument("netlist", type=pathlib.Path)
+    parser.add_argument("--lpf", default=str(pathlib.Path(__file__).resolve().parent / "pim_card.lpf"))
+    args = parser.parse_args()
+    if not args.netlist.is_file():
+        print(f"floorplan: no netlist at {args.netlist}")
+        return 1
+
+    command = ["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8", "--json", str(args.netlist),
+               "--lpf", args.lpf, "--run", str(pathlib.Path(__file__).resolve())]
+    print("floorplan: " + " ".join(command))
+    environment = dict(os.environ, FLOORPLAN_CHECK_ONLY="1")
+    try:
+        result = subprocess.run(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                text=True)
+    except OSError as error:
+        print(f"floorplan: cannot run nextpnr-ecp5: {error}")
+        return 1
+    lines = result.stdout.splitlines()
+    for line in lines:
+        if line.startswith("floorplan:") or "ERROR" in line or "Error" in line:
+            print(line)
+    passed = "floorplan: every generator quarter within its flip-flop limit" in lines
+    if result.returncode != 0 or not passed:
+        print(f"floorplan: FAIL (nextpnr status {result.returncode})")
+        return 1
+    print("floorplan: pass")
+    return 0
+
+
+# nextpnr runs this file with the design in ctx, before placement or, for the
+# fill check alone, through --run on the unpacked design. congestion.py
+# imports it.
 if "ctx" in globals():
-    constrain(ctx)
+    if os.environ.get("FLOORPLAN_CHECK_ONLY"):
+        ctx.pack()
+        constrain(ctx, apply=False)
+    else:
+        constrain(ctx)
+elif __name__ == "__main__":
+    sys.exit(main())

@@ -618,3 +618,80 @@ def test_hold_paths_unreadable_netlist_fails(tmp_path):
                  "--netlist", netlist)
     assert result.returncode == 1
     assert "not a JSON design" in result.stdout
+
+
+# Flip-flop limit of every generator quarter
+
+sys.path.insert(0, str(ROOT / "flow"))
+import floorplan  # noqa: E402
+
+# Flip-flops of the quarters and their sites, from the release 1.1 netlist
+RELEASE_FILL = {"generator0": (7846, 13072), "generator1": (7710, 12728), "generator2": (7710, 12768),
+                "generator3": (7646, 12432)}
+
+
+def quarter_fill(changes=None):
+    fill = dict(RELEASE_FILL, **(changes or {}))
+    demand = {region: {"TRELLIS_FF": used} for region, (used, _) in fill.items()}
+    capacity = {region: {"TRELLIS_FF": sites} for region, (_, sites) in fill.items()}
+    return demand, capacity
+
+
+def test_quarter_limits_hold_the_release_netlist_and_stay_below_the_stalls():
+    print("the release 1.1 fill passes, and every limit lies below the 63% at which quarters stalled")
+    assert floorplan.quarter_problems(*quarter_fill()) == []
+    assert set(floorplan.QUARTER_LIMIT) == {f"generator{branch}" for branch in range(4)}
+    for region, limit in floorplan.QUARTER_LIMIT.items():
+        used, sites = RELEASE_FILL[region]
+        assert used / sites <= limit < 0.63, region
+
+
+def test_quarter_one_flip_flop_over_its_limit_fails():
+    print("generator1 at 7,714 flip-flops, one above 60.6% of 12,728, is refused")
+    assert floorplan.quarter_problems(*quarter_fill({"generator1": (7713, 12728)})) == []
+    assert floorplan.quarter_problems(*quarter_fill({"generator1": (7714, 12728)})) == [
+        "generator1 holds 7714 of 12728 flip-flops (60.61%), above its limit of 60.60%"]
+
+
+def planted_netlist(path, count, branch=1):
+    """Unconnected flip-flops named after one generator"""
+    cells = {f"u_generators.branch[{branch}].planted[{index}]": {
+        "type": "TRELLIS_FF", "port_directions": {"Q": "output"}, "connections": {"Q": [10 + index]}}
+        for index in range(count)}
+    top = {"attributes": {"top": "00000000000000000000000000000001"}, "ports": {}, "cells": cells, "netnames": {}}
+    path.write_text(json.dumps({"modules": {"top": top}}))
+    return path
+
+
+def test_floorplan_refuses_planted_quarter_before_placement(tmp_path):
+    print("9,000 flip-flops of generator 1 (70.7%, below the general 85%) are refused by nextpnr's pre-place run")
+    netlist = planted_netlist(tmp_path / "planted.json", 9000)
+    result = run("floorplan.py", netlist)
+    assert result.returncode == 1, result.stdout
+    assert "floorplan: generator1 holds 9000 of 12728 flip-flops (70.71%), above its limit of 60.60%" \
+        in result.stdout
+    assert "over capacity" not in result.stdout
+
+    # Run it as flow/pnr.sh does, and check that no placer started
+    placed = subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8", "--json",
+                             str(netlist), "--pre-place", str(ROOT / "flow/floorplan.py"), "--placer", "static",
+                             "--no-route", "--log", str(tmp_path / "place.log")],
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    assert placed.returncode != 0
+    assert "generator1 holds 9000 of 12728 flip-flops" in placed.stdout
+    assert "floorplan: 9000 cells constrained" not in placed.stdout
+    log = (tmp_path / "place.log").read_text()
+    assert "Running placer" not in log and "Placing" not in log and "placer" not in log.lower()
+
+
+def test_floorplan_passes_planted_quarter_below_its_limit(tmp_path):
+    result = run("floorplan.py", planted_netlist(tmp_path / "planted.json", 7000))
+    assert result.returncode == 0, result.stdout
+    assert "floorplan: generator1     TRELLIS_FF      7000 of  12728 ( 55.0%)" in result.stdout
+    assert result.stdout.rstrip().endswith("floorplan: pass")
+
+
+def test_floorplan_without_netlist_fails(tmp_path):
+    result = run("floorplan.py", tmp_path / "absent.json")
+    assert result.returncode == 1
+    assert "no netlist" in result.stdout
