@@ -1432,7 +1432,7 @@ between the halves.
      - Rows
      - Cells held there
    * - left
-     - 2 to 72
+     - 2 to 76
      - 2 to 93
      - logic of the TX link and generators
    * - right
@@ -1441,9 +1441,9 @@ between the halves.
      - logic of the correlator, peak unit (less its FIFO) and RX link,
        and all 72 correlator multipliers
    * - generator 0, 1, 2, 3
-     - 2 to 36, 37 to 72, 2 to 36, 37 to 72
-     - 2 to 46, 2 to 46, 47 to 93, 47 to 93
-     - logic of that generator, within the left half, and its 11
+     - 2 to 39, 40 to 76, 2 to 39, 40 to 76
+     - 2 to 48, 2 to 48, 49 to 93, 49 to 93
+     - logic of that generator, within the left half, and its 13
        multipliers in columns 2 to 33, 34 to 57, 2 to 33 and 34 to 64
    * - correlator chain 0, 1, 2, 3
      - 65 to 80, 81 to 94, 95 to 107, 108 to 124
@@ -1454,8 +1454,8 @@ between the halves.
      - 10, 34 or 58
      - the 6 multipliers of lanes 0 and 1, 2 and 3, or 4 and 5 of a chain
    * - TX control
-     - 62 to 72
-     - 40 to 58
+     - 60 to 74
+     - 39 to 59
      - TX settings crossing and TX capture engine
    * - RX capture
      - 98 to 121
@@ -1468,10 +1468,8 @@ between the halves.
 
 Each generator keeps its own quarter of the left half, because its
 delay-line segments and their pointer copies otherwise spread over the whole
-half. The left half overlaps the first eight columns of correlator chain 0,
-which holds about a fifth of its strip, so that the quarters hold no more
-than about 62% of their flip-flops. At 69%, strict legalization stopped on
-every seed (runs 17 and 18 in ``runs/pnr-full/``). Each correlator chain keeps a strip of the right half that holds six
+half. The left half overlaps the first twelve columns of correlator chain 0,
+so that the quarters hold no more than 61.5% of their flip-flops. Each correlator chain keeps a strip of the right half that holds six
 multiplier sites in each of the DSP rows 10, 34 and 58, and each pair of its
 lanes gets the six sites of one row, so that a lane's three multipliers
 share a row and its logic can sit beside them. Lanes 0 and 1 of chains 0 and
@@ -1494,6 +1492,71 @@ neighbour vote moved it (run 17 in ``runs/pnr-full/``). Before it constrains any
 script counts the sites of every region and stops the run when a region
 would be filled above 85% of its logic cells or above 100% of its
 multipliers.
+
+Generator quarter limits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A generator quarter stalls strict legalization well below 85%, so the script
+also holds every quarter to its own flip-flop limit and stops the run before
+placement when a quarter is above it, naming the quarter, its fill and its
+limit. The limits come from the placements in ``runs/pnr-full/`` and the
+release records:
+
+* Strict legalization stopped on every seed with the quarters at 63 to 69%
+  of their flip-flops (the first release 1.0 attempt), and on both seeds of
+  run 18 with generator 0 at 63.8% and the others at 56.5 to 61.1%.
+* It passed on every seed with the quarters at 56 to 62.1% (release 1.0) and
+  at the fills below (run 19 and release 1.1, eight placements).
+
+The legalizer does not name the cluster that it gives up on, so any quarter
+at 63.0% or more may be the one that stalls, and nothing between 62.1% and
+63.0% has been placed. Each limit is therefore the fill at which that quarter
+legalized on every seed of release 1.1, rounded up to a tenth of a percent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quarter
+     - Flip-flops, release 1.1
+     - Sites
+     - Fill
+     - Limit
+   * - generator 0
+     - 7,846
+     - 13,072
+     - 60.02%
+     - 60.1%
+   * - generator 1
+     - 7,710
+     - 12,728
+     - 60.58%
+     - 60.6%
+   * - generator 2
+     - 7,710
+     - 12,768
+     - 60.39%
+     - 60.4%
+   * - generator 3
+     - 7,646
+     - 12,432
+     - 61.50%
+     - 61.6%
+
+A limit is raised only by a run in which the quarter at its new fill
+legalizes on four seeds. Quarter 1 lies under the RGMII balls (columns 58 to
+85 of row 0) and has no flip-flop sites to spare, so a host-port region at
+the top centre must take no tiles from it. With rows 2 to 11 given up, for
+example, the quarter would hold 76.6%, which the general 85% rule accepts and
+the quarter limit refuses.
+
+You can check the fill of a netlist without placing it:
+
+.. code-block:: sh
+
+   python3 flow/floorplan.py build/synth/pim_top.json
+
+It packs the netlist in nextpnr, prints the fill of every region and ends
+with ``floorplan: pass`` or ``floorplan: FAIL``.
 
 You can estimate the routing demand of a placed design with
 ``flow/congestion.py``, which spreads every net's half-perimeter over its
