@@ -8,6 +8,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "flow"))
 
+import floorplan  # noqa: E402
 import mutants  # noqa: E402
 
 
@@ -621,9 +622,6 @@ def test_hold_paths_unreadable_netlist_fails(tmp_path):
 
 
 # Flip-flop limit of every generator quarter
-
-sys.path.insert(0, str(ROOT / "flow"))
-import floorplan  # noqa: E402
 
 # Flip-flops of the quarters and their sites, from the release 1.1 netlist
 RELEASE_FILL = {"generator0": (7846, 13072), "generator1": (7710, 12728), "generator2": (7710, 12768),
