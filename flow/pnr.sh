@@ -61,7 +61,7 @@ python3 flow/timing_summary.py "$out/report.json" || true
 skew=${HOLD_SKEW:-300}
 python3 flow/sdf_timing.py "$out/pim_top.sdf" --log "$out/route.log" --skew "$skew" --paths 20 \
   --hold-paths 10 --netlist "$out/pim_top_routed.json" > "$out/sdf_timing.txt" 2>&1 || rc=1
-grep -A 12 "^Hold" "$out/sdf_timing.txt" | grep -v "^$" || true
+sed -n "/^Hold/,/^$/p" "$out/sdf_timing.txt" | grep -v "^$" || true
 tail -n 1 "$out/sdf_timing.txt"
 echo "$rc" > "$out/status"
 exit $rc
