@@ -335,6 +335,8 @@ def structure(graph, steps, start, end, carry, ram, netlist):
         return "multiplier register"
     if start_type in IO_TYPES or end_type in IO_TYPES:
         return "I/O register"
+    if steps[-1][1] in RAM_PINS or any(graph.cell_type.get(instance) in RAM_TYPES for instance in between):
+        return "into a distributed RAM write port"
     if any(instance in ram for instance in between) or start in ram:
         return "distributed RAM read"
     if any(instance in carry for instance in between):
@@ -343,9 +345,11 @@ def structure(graph, steps, start, end, carry, ram, netlist):
         if netlist is not None:
             here, there = netlist.slice_of(start), netlist.slice_of(end)
             if here and here == there:
-                return "shift register, flops in one slice"
+                return "flop to flop, one slice"
             if here and there and here.rsplit("/", 1)[0] == there.rsplit("/", 1)[0]:
-                return "shift register, flops in one tile"
+                return "flop to flop, one tile"
+            if here and there:
+                return "flop to flop, across tiles"
         return "flop to flop, direct"
     return f"through {len(between)} LUT{'s' if len(between) > 1 else ''}"
 

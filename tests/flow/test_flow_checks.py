@@ -2,6 +2,7 @@
 
 import json
 import pathlib
+import shutil
 import subprocess
 import sys
 
@@ -582,12 +583,14 @@ def test_hold_paths_name_their_structures():
     result = run("sdf_timing.py", HOLD_CASE / "design.sdf", "--log", HOLD_CASE / "route.log", "--skew", "300",
                  "--netlist", HOLD_CASE / "routed.json")
     assert result.returncode == 0, result.stdout
-    rows = hold_rows(result.stdout, "clk_a")
-    assert [slack for slack, _ in rows] == [38, 78, 181, 3733]
-    assert rows[0][1] == "sr0 (TRELLIS_FF) -> sr1/M (TRELLIS_FF), net tap[0], shift register, flops in one slice"
-    assert rows[1][1].endswith("net tap[1], shift register, flops in one tile")
-    assert rows[2][1].endswith("net count[0], carry chain, 1 cell")
-    assert rows[3][1] == "ram (DP16KD) -> ram_q/M (TRELLIS_FF), net ram_data[0], from an EBR output, direct"
+    assert hold_rows(result.stdout, "clk_a") == [
+        (17, "phase (TRELLIS_FF) -> ram/ADB4 (DP16KD), net phase[0], into an EBR input"),
+        (38, "sr0 (TRELLIS_FF) -> sr1/M (TRELLIS_FF), net tap[0], flop to flop, one slice"),
+        (78, "sr1 (TRELLIS_FF) -> sr2/M (TRELLIS_FF), net tap[1], flop to flop, one tile"),
+        (118, "write_address (TRELLIS_FF) -> fifo$DPRAM_COMB0/WAD2 (TRELLIS_COMB), net write_address[2], "
+              "into a distributed RAM write port"),
+        (181, "count (TRELLIS_FF) -> sum/DI (TRELLIS_FF), net count[0], carry chain, 1 cell"),
+        (3733, "ram (DP16KD) -> ram_q/M (TRELLIS_FF), net ram_data[0], from an EBR output, direct")]
     assert hold_rows(result.stdout, "clk_b") == [
         (189, "flag (TRELLIS_FF) -> flag_q/DI (TRELLIS_FF), net flag, through 1 LUT")]
 
@@ -598,8 +601,8 @@ def test_hold_paths_limited_and_unnamed_without_netlist():
                  "--hold-paths", "2")
     assert result.returncode == 0, result.stdout
     rows = hold_rows(result.stdout, "clk_a")
-    assert rows == [(38, "sr0 (TRELLIS_FF) -> sr1/M (TRELLIS_FF), net sr0/Q, flop to flop, direct"),
-                    (78, "sr1 (TRELLIS_FF) -> sr2/M (TRELLIS_FF), net sr1/Q, flop to flop, direct")]
+    assert rows == [(17, "phase (TRELLIS_FF) -> ram/ADB4 (DP16KD), net phase/Q, into an EBR input"),
+                    (38, "sr0 (TRELLIS_FF) -> sr1/M (TRELLIS_FF), net sr0/Q, flop to flop, direct")]
 
 
 def test_hold_paths_failing_case():
@@ -609,7 +612,16 @@ def test_hold_paths_failing_case():
     assert result.returncode == 1
     assert result.stdout.rstrip().endswith("sdf_timing: FAIL")
     assert hold_rows(result.stdout, "clk_a")[0] == (
-        -52, "sr0 (TRELLIS_FF) -> sr1/M (TRELLIS_FF), net tap[0], shift register, flops in one slice")
+        -52, "sr0 (TRELLIS_FF) -> sr1/M (TRELLIS_FF), net tap[0], flop to flop, one slice")
+
+
+def test_hold_probe_matches_its_generator(tmp_path):
+    print("the committed probe files are what make_probe.py writes")
+    copy = tmp_path / "hold_paths"
+    shutil.copytree(HOLD_CASE, copy)
+    subprocess.run([sys.executable, str(copy / "make_probe.py")], check=True, stdout=subprocess.PIPE)
+    for name in ("design.sdf", "design_hold_fail.sdf", "routed.json"):
+        assert (copy / name).read_text() == (HOLD_CASE / name).read_text(), name
 
 
 def test_hold_paths_unreadable_netlist_fails(tmp_path):

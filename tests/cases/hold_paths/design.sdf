@@ -16,7 +16,11 @@
         (INTERCONNECT \$gbuf\$clk_a/CLKO count/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_a/CLKO sum/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_a/CLKO ram/CLKA (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO ram/CLKB (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_a/CLKO ram_q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO phase/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO write_address/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_a/CLKO fifo\$DPRAM_COMB0/WCK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_b/CLKO flag/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_b/CLKO flag_q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_b/CLKO flag_sync/CLK (0:0:0) (0:0:0))
@@ -26,6 +30,9 @@
         (INTERCONNECT carry_in/FCO adder/FCI (0:0:0) (0:0:0))
         (INTERCONNECT adder/F sum/DI (20:25:30) (20:25:30))
         (INTERCONNECT ram/DOA0 ram_q/M (190:205:220) (190:205:220))
+        (INTERCONNECT phase/Q ram/ADB4 (74:79:84) (74:79:84))
+        (INTERCONNECT write_address/Q fifo\$RAMW_SLICE/C0 (308:415:523) (308:415:523))
+        (INTERCONNECT fifo\$RAMW_SLICE/WADO2 fifo\$DPRAM_COMB0/WAD2 (48:58:68) (48:58:68))
         (INTERCONNECT flag/Q gate/A (230:245:260) (230:245:260))
         (INTERCONNECT gate/F flag_q/DI (20:25:30) (20:25:30))
         (INTERCONNECT sr2/Q flag_sync/M (900:1000:1100) (900:1000:1100))
@@ -41,8 +48,8 @@
       )
     )
     (TIMINGCHECK
-      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (196:213:231))
-      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (196:213:231))
+      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (231:231:231))
+      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (231:231:231))
     )
     )
   (CELL
@@ -54,8 +61,8 @@
       )
     )
     (TIMINGCHECK
-      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (196:213:231))
-      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (196:213:231))
+      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (231:231:231))
+      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (231:231:231))
     )
     )
   (CELL
@@ -67,8 +74,8 @@
       )
     )
     (TIMINGCHECK
-      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (196:213:231))
-      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (196:213:231))
+      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (231:231:231))
+      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (231:231:231))
     )
     )
   (CELL
@@ -80,8 +87,8 @@
       )
     )
     (TIMINGCHECK
-      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (196:213:231))
-      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (196:213:231))
+      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (231:231:231))
+      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (231:231:231))
     )
     )
   (CELL
@@ -93,8 +100,8 @@
       )
     )
     (TIMINGCHECK
-      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (196:213:231))
-      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (196:213:231))
+      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (231:231:231))
+      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (231:231:231))
     )
     )
   (CELL
@@ -106,8 +113,8 @@
       )
     )
     (TIMINGCHECK
-      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (196:213:231))
-      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (196:213:231))
+      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (231:231:231))
+      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (231:231:231))
     )
     )
   (CELL
@@ -119,8 +126,34 @@
       )
     )
     (TIMINGCHECK
-      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (196:213:231))
-      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (196:213:231))
+      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (231:231:231))
+      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (231:231:231))
+    )
+    )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE phase)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+    (TIMINGCHECK
+      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (231:231:231))
+      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (231:231:231))
+    )
+    )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE write_address)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+    (TIMINGCHECK
+      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (231:231:231))
+      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (231:231:231))
     )
     )
   (CELL
@@ -132,8 +165,8 @@
       )
     )
     (TIMINGCHECK
-      (SETUPHOLD (posedge DI) (posedge CLK) (116:116:116) (196:213:231))
-      (SETUPHOLD (negedge DI) (posedge CLK) (116:116:116) (196:213:231))
+      (SETUPHOLD (posedge DI) (posedge CLK) (116:116:116) (231:231:231))
+      (SETUPHOLD (negedge DI) (posedge CLK) (116:116:116) (231:231:231))
     )
     )
   (CELL
@@ -145,8 +178,8 @@
       )
     )
     (TIMINGCHECK
-      (SETUPHOLD (posedge DI) (posedge CLK) (116:116:116) (196:213:231))
-      (SETUPHOLD (negedge DI) (posedge CLK) (116:116:116) (196:213:231))
+      (SETUPHOLD (posedge DI) (posedge CLK) (116:116:116) (231:231:231))
+      (SETUPHOLD (negedge DI) (posedge CLK) (116:116:116) (231:231:231))
     )
     )
   (CELL
@@ -186,6 +219,32 @@
       (ABSOLUTE
         (IOPATH CLKA DOA0 (4074:4086:4099) (4074:4086:4099))
       )
+    )
+    (TIMINGCHECK
+      (SETUPHOLD (posedge ADB4) (posedge CLKB) (174:174:174) (86:86:86))
+      (SETUPHOLD (negedge ADB4) (posedge CLKB) (174:174:174) (86:86:86))
+    )
+    )
+  (CELL
+    (CELLTYPE "TRELLIS_RAMW")
+    (INSTANCE fifo\$RAMW_SLICE)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH C0 WADO2 (0:0:0) (0:0:0))
+      )
+    )
+    )
+  (CELL
+    (CELLTYPE "TRELLIS_COMB")
+    (INSTANCE fifo\$DPRAM_COMB0)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH A F (141:156:171) (141:156:171))
+      )
+    )
+    (TIMINGCHECK
+      (SETUPHOLD (posedge WAD2) (posedge WCK) (0:0:0) (267:267:267))
+      (SETUPHOLD (negedge WAD2) (posedge WCK) (0:0:0) (267:267:267))
     )
     )
 )
