@@ -67,10 +67,11 @@ clock to output of the fastest corner and the shortest local route (261 to
 265 ps) less the 231 ps hold time and the 300 ps allowance, so that is the
 floor of every clock but sclk_tx. The sclk_tx flop pairs are mostly the
 generators' pipeline and delay-line registers, 1,448 of the 1,649, and the
-RAM write ports are the second decimator's delay-line segments and the
-products stage's first queue (78 to 89 ps). In clk_host the tightest are the
-TX settings crossing's candidate-to-held copy and its source synchronizer,
-and the host receive descriptors' RAM (91 ps). clk25 has only the power-on
+RAM write ports are the delay lines of the second decimator and of the first
+halfband's odd half and the products stage's first queue (78 to 98 ps). In
+clk_host the paths at 59 ps end in the held and candidate copies of the TX
+and correlator settings crossings, the Ethernet receive and transmit paths
+and the register file, and the host receive descriptors' RAM has 91 ps. clk25 has only the power-on
 counter, whose carry cells give 169 ps and more.
 
 ## Not checked
