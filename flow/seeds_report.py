@@ -6,8 +6,9 @@ sdf_timing.txt) and prints one row per seed. The release rule holds when
 the committed seed and at least one other meet every clock, hold and the
 crossing bounds included. A seed whose files are missing or unreadable
 counts as not met. The margin bar of release 1.2 asks the same with every
-clock at least 5% above its target, and fails outright when a seed is
-missing or a report cannot be read.
+clock at least 5% above its target. A seed that the flow stopped counts as a
+miss, and a seed without a finished run, or with a report that cannot be
+read, fails the bar outright.
 """
 
 import argparse
