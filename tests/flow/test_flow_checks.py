@@ -516,6 +516,18 @@ def test_margin_bar_fails_on_missing_seed(tmp_path):
     assert "3 seeds given, 4 needed" in result.stdout
 
 
+def test_margin_bar_counts_a_stopped_seed_as_a_miss(tmp_path):
+    print("seed 4 stopped at the placement limit: a miss, while seeds 1 to 3 meet the bar")
+    folders = four_seeds(tmp_path)
+    (folders[3] / "status").write_text("124\n")
+    (folders[3] / "report.json").unlink()
+    (folders[3] / "sdf_timing.txt").unlink()
+    result = run("seeds_report.py", *folders)
+    assert result.returncode == 0, result.stdout
+    assert margin_rows(result.stdout)[3].endswith("not met: flow status 124; no routed report (FileNotFoundError) |")
+    assert "2 of 3 others meet it" in result.stdout
+
+
 def test_margin_bar_fails_on_unparsed_report(tmp_path):
     print("a garbled hold row on seed 4 fails the bar although seeds 1 and 2 meet it")
     sdf = SDF_TEXT.replace("  clk_corr       28557", "  clk_corr  garbled 28557")
