@@ -1493,6 +1493,11 @@ script counts the sites of every region and stops the run when a region
 would be filled above 85% of its logic cells or above 100% of its
 multipliers.
 
+You can estimate the routing demand of a placed design with
+``flow/congestion.py``, which spreads every net's half-perimeter over its
+bounding box and reports the hottest tiles and windows, the fill and demand
+of every region and the units whose nets cross them.
+
 Generator quarter limits
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1544,8 +1549,8 @@ legalized on every seed of release 1.1, rounded up to a tenth of a percent.
 
 A limit is raised only by a run in which the quarter at its new fill
 legalizes on four seeds. Quarter 1 lies under the RGMII balls (columns 58 to
-85 of row 0) and has no flip-flop sites to spare, so a host-port region at
-the top centre must take no tiles from it. With rows 2 to 11 given up, for
+85 of row 0) and has five flip-flop sites to spare below its limit, so a
+host-port region at the top centre can take no tile from it. With rows 2 to 11 given up, for
 example, the quarter would hold 76.6%, which the general 85% rule accepts and
 the quarter limit refuses.
 
@@ -1557,11 +1562,6 @@ You can check the fill of a netlist without placing it:
 
 It packs the netlist in nextpnr, prints the fill of every region and ends
 with ``floorplan: pass`` or ``floorplan: FAIL``.
-
-You can estimate the routing demand of a placed design with
-``flow/congestion.py``, which spreads every net's half-perimeter over its
-bounding box and reports the hottest tiles and windows, the fill and demand
-of every region and the units whose nets cross them.
 
 Targets
 -------
