@@ -2,12 +2,14 @@
 
 import json
 import pathlib
+import shutil
 import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "flow"))
 
+import floorplan  # noqa: E402
 import mutants  # noqa: E402
 
 
@@ -389,33 +391,39 @@ sdf_timing: pass
 """
 
 
-def seed_folder(path, achieved=100.0, sdf=SDF_TEXT, status=0):
+def seed_folder(path, achieved=100.0, sdf=SDF_TEXT, status=0, fmax=None):
     path.mkdir()
     (path / "status").write_text(f"{status}\n")
     (path / "times").write_text("place 1500 0\nroute 2000 0\n")
-    report = {"fmax": {"$glbnet$clk_corr": {"achieved": achieved, "constraint": 90.0}},
+    fmax = fmax or {"$glbnet$clk_corr": (achieved, 90.0)}
+    report = {"fmax": {name: {"achieved": value, "constraint": target} for name, (value, target) in fmax.items()},
               "utilization": {"DP16KD": {"used": 143, "available": 208}}}
     (path / "report.json").write_text(json.dumps(report))
     (path / "sdf_timing.txt").write_text(sdf)
     return path
 
 
+def four_seeds(tmp_path, **changes):
+    """Seeds 1 to 4, each with the changes given for it by number"""
+    return [seed_folder(tmp_path / f"seed{n}", **changes.get(f"seed{n}", {})) for n in (1, 2, 3, 4)]
+
+
 def test_seeds_report_rule_met(tmp_path):
-    folders = [seed_folder(tmp_path / f"seed{n}") for n in (1, 2)]
-    result = run("seeds_report.py", *folders)
+    result = run("seeds_report.py", *four_seeds(tmp_path))
     assert result.returncode == 0, result.stdout
     assert "release rule on timing: met" in result.stdout
 
 
 def test_seeds_report_committed_seed_missed_fails(tmp_path):
-    folders = [seed_folder(tmp_path / "seed1", achieved=89.0), seed_folder(tmp_path / "seed2")]
-    assert run("seeds_report.py", *folders).returncode == 1
+    folders = four_seeds(tmp_path, seed1={"achieved": 89.0})
+    result = run("seeds_report.py", *folders)
+    assert result.returncode == 1
+    assert "release rule on timing: not met" in result.stdout
 
 
 def test_seeds_report_missing_hold_section_fails(tmp_path):
     sdf = SDF_TEXT.replace("Hold, with", "Nothing, with")
-    folders = [seed_folder(tmp_path / "seed1", sdf=sdf), seed_folder(tmp_path / "seed2")]
-    assert run("seeds_report.py", *folders).returncode == 1
+    assert run("seeds_report.py", *four_seeds(tmp_path, seed1={"sdf": sdf})).returncode == 1
 
 
 def test_seeds_report_unfinished_seed_counts_as_missed(tmp_path):
@@ -425,6 +433,116 @@ def test_seeds_report_unfinished_seed_counts_as_missed(tmp_path):
     result = run("seeds_report.py", first, second)
     assert result.returncode == 1
     assert "did not finish" in result.stdout
+
+
+# Margin bar of release 1.2
+
+HOST_AND_CORR = {"$glbnet$clk_host": (131.25, 125.0), "$glbnet$clk_corr": (94.5, 90.0)}
+
+
+def margin_rows(text):
+    table = text[text.index("Margin above target"):]
+    return [line for line in table.splitlines() if line.startswith("| ") and "Seed folder" not in line]
+
+
+def test_margin_bar_passes_at_five_percent(tmp_path):
+    print("clk_host at 131.25 of 125 and clk_corr at 94.5 of 90 MHz: exactly 5%, on seeds 1 and 3")
+    low = {"$glbnet$clk_host": (130.0, 125.0), "$glbnet$clk_corr": (99.0, 90.0)}
+    folders = four_seeds(tmp_path, seed1={"fmax": HOST_AND_CORR}, seed2={"fmax": low},
+                         seed3={"fmax": HOST_AND_CORR}, seed4={"fmax": low})
+    result = run("seeds_report.py", *folders)
+    assert result.returncode == 0, result.stdout
+    rows = margin_rows(result.stdout)
+    assert rows[0].startswith(f"| {folders[0]} | +5.00 | +5.00 | 17 ps | met |")
+    assert rows[1].startswith(f"| {folders[1]} | +4.00 | +10.00 | 17 ps | not met: clk_host 4.00% above")
+    assert "committed seed meets the margin bar, 1 of 3 others meet it" in result.stdout
+    assert result.stdout.rstrip().endswith("margin bar: PASS")
+
+
+def test_margin_bar_fails_on_thin_committed_seed(tmp_path):
+    print("the release 1.1 figures: clk_host 0.6% above its target on the committed seed")
+    thin = {"$glbnet$clk_host": (125.80, 125.0), "$glbnet$clk_corr": (100.02, 90.0)}
+    folders = four_seeds(tmp_path, seed1={"fmax": thin}, seed2={"fmax": HOST_AND_CORR},
+                         seed3={"fmax": HOST_AND_CORR}, seed4={"fmax": HOST_AND_CORR})
+    result = run("seeds_report.py", *folders)
+    assert result.returncode == 1
+    assert "release rule on timing: met" in result.stdout
+    assert margin_rows(result.stdout)[0].startswith(f"| {folders[0]} | +0.64 | +11.13 | 17 ps | not met")
+    assert "margin bar: FAIL (committed seed misses the bar)" in result.stdout
+
+
+def test_margin_bar_fails_without_a_second_seed(tmp_path):
+    low = {"$glbnet$clk_host": (131.0, 125.0), "$glbnet$clk_corr": (99.0, 90.0)}
+    folders = four_seeds(tmp_path, seed1={"fmax": HOST_AND_CORR}, seed2={"fmax": low},
+                         seed3={"fmax": low}, seed4={"fmax": low})
+    result = run("seeds_report.py", *folders)
+    assert result.returncode == 1
+    assert "margin bar: FAIL (no other seed meets the bar)" in result.stdout
+
+
+def test_margin_bar_fails_on_hold(tmp_path):
+    print("a hold miss after the allowance on the committed seed")
+    sdf = SDF_TEXT.replace("       17  a/Q", "       -4  a/Q").replace("0    311", "1    311")
+    folders = four_seeds(tmp_path, seed1={"sdf": sdf})
+    result = run("seeds_report.py", *folders)
+    assert result.returncode == 1
+    assert "margin bar: FAIL (committed seed misses the bar)" in result.stdout
+
+
+def test_margin_bar_fails_on_smaller_allowance(tmp_path):
+    sdf = SDF_TEXT.replace("Hold, with 300 ps", "Hold, with 0 ps")
+    folders = four_seeds(tmp_path, seed1={"sdf": sdf}, seed2={"sdf": sdf}, seed3={"sdf": sdf}, seed4={"sdf": sdf})
+    result = run("seeds_report.py", *folders)
+    assert result.returncode == 1
+    assert "hold checked with 0 ps of skew allowed, not 300" in result.stdout
+
+
+def test_margin_bar_fails_on_crossing_over_bound(tmp_path):
+    sdf = SDF_TEXT.replace("    3     0       2179", "    3     1      12179")
+    folders = four_seeds(tmp_path, seed1={"sdf": sdf})
+    result = run("seeds_report.py", *folders)
+    assert result.returncode == 1
+    assert "1 crossing pairs over their bound" in result.stdout
+
+
+def test_margin_bar_fails_on_missing_seed(tmp_path):
+    print("seed 4 was never run: three seeds meet the bar, but the bar fails")
+    folders = four_seeds(tmp_path)
+    result = run("seeds_report.py", *folders[:3], tmp_path / "seed5")
+    assert result.returncode == 1
+    assert "has no finished run" in result.stdout
+    result = run("seeds_report.py", *folders[:3])
+    assert result.returncode == 1
+    assert "3 seeds given, 4 needed" in result.stdout
+
+
+def test_margin_bar_counts_a_stopped_seed_as_a_miss(tmp_path):
+    print("seed 4 stopped at the placement limit: a miss, while seeds 1 to 3 meet the bar")
+    folders = four_seeds(tmp_path)
+    (folders[3] / "status").write_text("124\n")
+    (folders[3] / "report.json").unlink()
+    (folders[3] / "sdf_timing.txt").unlink()
+    result = run("seeds_report.py", *folders)
+    assert result.returncode == 0, result.stdout
+    assert margin_rows(result.stdout)[3].endswith("not met: flow status 124; no routed report (FileNotFoundError) |")
+    assert "2 of 3 others meet it" in result.stdout
+
+
+def test_margin_bar_fails_on_unparsed_report(tmp_path):
+    print("a garbled hold row on seed 4 fails the bar although seeds 1 and 2 meet it")
+    sdf = SDF_TEXT.replace("  clk_corr       28557", "  clk_corr  garbled 28557")
+    result = run("seeds_report.py", *four_seeds(tmp_path, seed4={"sdf": sdf}))
+    assert result.returncode == 1
+    assert "unparsed or incomplete report" in result.stdout
+    assert "1 unparsed lines in sdf_timing.txt" in result.stdout
+
+
+def test_margin_bar_fails_on_unreadable_routed_report(tmp_path):
+    folders = four_seeds(tmp_path)
+    (folders[2] / "report.json").write_text("{ not json")
+    result = run("seeds_report.py", *folders)
+    assert result.returncode == 1
+    assert f"{folders[2]} has an unparsed or incomplete report" in result.stdout
 
 
 # Planted-fault rows of CI
@@ -454,3 +572,148 @@ def test_ci_rows_check_fails_on_bad_lists():
     assert ci_problems(["M001", "M003", "M005"], rows) == ["no row in the constraints or flow settings"]
     assert "M002 is not an active row" in ci_problems(["M002", "M004", "M001"], rows)
     assert "fewer than three rows" in ci_problems(["M004"], rows)
+
+
+# Worst hold paths on the hand-written probe
+
+HOLD_CASE = ROOT / "tests/cases/hold_paths"
+
+
+def hold_rows(text, clock):
+    lines = text.splitlines()
+    start = lines.index(f"Worst hold paths of {clock}, slack after 300 ps of skew") + 2
+    rows = []
+    for line in lines[start:]:
+        if not line.startswith("  "):
+            break
+        rows.append(line.split(None, 1))
+    return [(int(slack), rest) for slack, rest in rows]
+
+
+def test_hold_paths_name_their_structures():
+    print("every hold path of the probe, worst first, with its cells, net and structure")
+    result = run("sdf_timing.py", HOLD_CASE / "design.sdf", "--log", HOLD_CASE / "route.log", "--skew", "300",
+                 "--netlist", HOLD_CASE / "routed.json")
+    assert result.returncode == 0, result.stdout
+    assert hold_rows(result.stdout, "clk_a") == [
+        (17, "phase (TRELLIS_FF) -> ram/ADB4 (DP16KD), net phase[0], into an EBR input"),
+        (38, "sr0 (TRELLIS_FF) -> sr1/M (TRELLIS_FF), net tap[0], flop to flop, one slice"),
+        (78, "sr1 (TRELLIS_FF) -> sr2/M (TRELLIS_FF), net tap[1], flop to flop, one tile"),
+        (118, "write_address (TRELLIS_FF) -> fifo$DPRAM_COMB0/WAD2 (TRELLIS_COMB), net write_address[2], "
+              "into a distributed RAM write port"),
+        (181, "count (TRELLIS_FF) -> sum/DI (TRELLIS_FF), net count[0], carry chain, 1 cell"),
+        (3733, "ram (DP16KD) -> ram_q/M (TRELLIS_FF), net ram_data[0], from an EBR output, direct")]
+    assert hold_rows(result.stdout, "clk_b") == [
+        (189, "flag (TRELLIS_FF) -> flag_q/DI (TRELLIS_FF), net flag, through 1 LUT")]
+
+
+def test_hold_paths_limited_and_unnamed_without_netlist():
+    print("two paths a clock, nets named by their driver pin when no placed design is given")
+    result = run("sdf_timing.py", HOLD_CASE / "design.sdf", "--log", HOLD_CASE / "route.log", "--skew", "300",
+                 "--hold-paths", "2")
+    assert result.returncode == 0, result.stdout
+    rows = hold_rows(result.stdout, "clk_a")
+    assert rows == [(17, "phase (TRELLIS_FF) -> ram/ADB4 (DP16KD), net phase/Q, into an EBR input"),
+                    (38, "sr0 (TRELLIS_FF) -> sr1/M (TRELLIS_FF), net sr0/Q, flop to flop, direct")]
+
+
+def test_hold_paths_failing_case():
+    print("the shortened shift register net misses hold by 52 ps and heads the list")
+    result = run("sdf_timing.py", HOLD_CASE / "design_hold_fail.sdf", "--log", HOLD_CASE / "route.log",
+                 "--skew", "300", "--netlist", HOLD_CASE / "routed.json")
+    assert result.returncode == 1
+    assert result.stdout.rstrip().endswith("sdf_timing: FAIL")
+    assert hold_rows(result.stdout, "clk_a")[0] == (
+        -52, "sr0 (TRELLIS_FF) -> sr1/M (TRELLIS_FF), net tap[0], flop to flop, one slice")
+
+
+def test_hold_probe_matches_its_generator(tmp_path):
+    print("the committed probe files are what make_probe.py writes")
+    copy = tmp_path / "hold_paths"
+    shutil.copytree(HOLD_CASE, copy)
+    subprocess.run([sys.executable, str(copy / "make_probe.py")], check=True, stdout=subprocess.PIPE)
+    for name in ("design.sdf", "design_hold_fail.sdf", "routed.json"):
+        assert (copy / name).read_text() == (HOLD_CASE / name).read_text(), name
+
+
+def test_hold_paths_unreadable_netlist_fails(tmp_path):
+    netlist = tmp_path / "routed.json"
+    netlist.write_text("{ not json")
+    result = run("sdf_timing.py", HOLD_CASE / "design.sdf", "--log", HOLD_CASE / "route.log",
+                 "--netlist", netlist)
+    assert result.returncode == 1
+    assert "not a JSON design" in result.stdout
+
+
+# Flip-flop limit of every generator quarter
+
+# Flip-flops of the quarters and their sites, from the release 1.1 netlist
+RELEASE_FILL = {"generator0": (7846, 13072), "generator1": (7710, 12728), "generator2": (7710, 12768),
+                "generator3": (7646, 12432)}
+
+
+def quarter_fill(changes=None):
+    fill = dict(RELEASE_FILL, **(changes or {}))
+    demand = {region: {"TRELLIS_FF": used} for region, (used, _) in fill.items()}
+    capacity = {region: {"TRELLIS_FF": sites} for region, (_, sites) in fill.items()}
+    return demand, capacity
+
+
+def test_quarter_limits_hold_the_release_netlist_and_stay_below_the_stalls():
+    print("the release 1.1 fill passes, and every limit lies below the 63% at which quarters stalled")
+    assert floorplan.quarter_problems(*quarter_fill()) == []
+    assert set(floorplan.QUARTER_LIMIT) == {f"generator{branch}" for branch in range(4)}
+    for region, limit in floorplan.QUARTER_LIMIT.items():
+        used, sites = RELEASE_FILL[region]
+        assert used / sites <= limit < 0.63, region
+
+
+def test_quarter_one_flip_flop_over_its_limit_fails():
+    print("generator1 at 7,714 flip-flops, one above 60.6% of 12,728, is refused")
+    assert floorplan.quarter_problems(*quarter_fill({"generator1": (7713, 12728)})) == []
+    assert floorplan.quarter_problems(*quarter_fill({"generator1": (7714, 12728)})) == [
+        "generator1 holds 7714 of 12728 flip-flops (60.61%), above its limit of 60.60%"]
+
+
+def planted_netlist(path, count, branch=1):
+    """Unconnected flip-flops named after one generator"""
+    cells = {f"u_generators.branch[{branch}].planted[{index}]": {
+        "type": "TRELLIS_FF", "port_directions": {"Q": "output"}, "connections": {"Q": [10 + index]}}
+        for index in range(count)}
+    top = {"attributes": {"top": "00000000000000000000000000000001"}, "ports": {}, "cells": cells, "netnames": {}}
+    path.write_text(json.dumps({"modules": {"top": top}}))
+    return path
+
+
+def test_floorplan_refuses_planted_quarter_before_placement(tmp_path):
+    print("9,000 flip-flops of generator 1 (70.7%, below the general 85%) are refused by nextpnr's pre-place run")
+    netlist = planted_netlist(tmp_path / "planted.json", 9000)
+    result = run("floorplan.py", netlist)
+    assert result.returncode == 1, result.stdout
+    assert "floorplan: generator1 holds 9000 of 12728 flip-flops (70.71%), above its limit of 60.60%" \
+        in result.stdout
+    assert "over capacity" not in result.stdout
+
+    # Run it as flow/pnr.sh does, and check that no placer started
+    placed = subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8", "--json",
+                             str(netlist), "--pre-place", str(ROOT / "flow/floorplan.py"), "--placer", "static",
+                             "--no-route", "--log", str(tmp_path / "place.log")],
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    assert placed.returncode != 0
+    assert "generator1 holds 9000 of 12728 flip-flops" in placed.stdout
+    assert "floorplan: 9000 cells constrained" not in placed.stdout
+    log = (tmp_path / "place.log").read_text()
+    assert "Running placer" not in log and "Placing" not in log and "placer" not in log.lower()
+
+
+def test_floorplan_passes_planted_quarter_below_its_limit(tmp_path):
+    result = run("floorplan.py", planted_netlist(tmp_path / "planted.json", 7000))
+    assert result.returncode == 0, result.stdout
+    assert "floorplan: generator1     TRELLIS_FF      7000 of  12728 ( 55.0%)" in result.stdout
+    assert result.stdout.rstrip().endswith("floorplan: pass")
+
+
+def test_floorplan_without_netlist_fails(tmp_path):
+    result = run("floorplan.py", tmp_path / "absent.json")
+    assert result.returncode == 1
+    assert "no netlist" in result.stdout
