@@ -95,6 +95,18 @@ else
 +offset=800 +phase=0.1 +guard +reference=800 +tolerance=4
 +offset=1100 +phase=0.6 +guard +reference=-32768 +tolerance=33000
 POINTS
+
+    # Spoil the expected offset of the first point by one cycle, which must fail
+    timeout 300 "$OUT/offset/tb_pulse_offset" +offset=0 +phase=0.25 +spoil=1 > "$OUT/offset_spoiled.log" 2>&1 || true
+    if grep -qE "^[0-9]+ passed, [1-9][0-9]* failed$" "$OUT/offset_spoiled.log" &&
+       grep -q "FAIL marker offset" "$OUT/offset_spoiled.log"; then
+      echo "offset point 1 with the expected offset spoiled by one cycle: failed as it must"
+      passed=$((passed + 1))
+    else
+      echo "offset point 1 with the expected offset spoiled by one cycle: not caught"
+      tail -n 5 "$OUT/offset_spoiled.log"
+      failed=$((failed + 1))
+    fi
   fi
 fi
 

@@ -19,6 +19,7 @@ module tb_pulse_offset;
   int      tolerance     = 0;
   bit      guard_on      = 1'b0;
   int      slots         = 20;
+  real     spoil         = 0.0;
 
   logic sclk_tx = 1'b0, sclk_rx = 1'b0, clk_corr = 1'b0;
   logic rst_tx = 1'b1, rst_rx = 1'b1, rst_corr = 1'b1;
@@ -100,7 +101,7 @@ module tb_pulse_offset;
 
   // Applied offset in cycles, taken into the pairing rule's range around TOKEN_DELAY
   function automatic real applied();
-    real value = real'(offset_cycles) + phase;
+    real value = real'(offset_cycles) + phase + spoil;
     while (value > TOKEN_DELAY + SLOT_CYCLES / 2) value -= SLOT_CYCLES;
     while (value <= TOKEN_DELAY - SLOT_CYCLES / 2) value += SLOT_CYCLES;
     return value;
@@ -127,6 +128,11 @@ module tb_pulse_offset;
       end
       check(error > -1.5 && error <= 1.0,
             $sformatf("marker offset %0d, applied %.2f, error %.2f outside -1.5 to 1", measured, applied(), error));
+
+      // Without route delay or a late first stage the error is 1 - phase exactly
+      check(error >= 0.0 && error < 1.0,
+            $sformatf("marker offset %0d, applied %.2f, error %.2f outside [0, 1) of a zero-delay run",
+                      measured, applied(), error));
       check(measured == first_marker, $sformatf("marker offset %0d moved from %0d", measured, first_marker));
       check(marker_outside == outside(measured),
             $sformatf("marker outside %0b for offset %0d, reference %0d, tolerance %0d",
@@ -162,6 +168,7 @@ module tb_pulse_offset;
     void'($value$plusargs("reference=%d", reference));
     void'($value$plusargs("tolerance=%d", tolerance));
     void'($value$plusargs("slots=%d", slots));
+    void'($value$plusargs("spoil=%f", spoil));
     guard_on = $test$plusargs("guard");
     $display("pulse offset bench: offset %0d cycles, sclk_rx %.2f cycle behind, guard %0b reference %0d tolerance %0d",
              offset_cycles, phase, guard_on, reference, tolerance);
