@@ -255,12 +255,16 @@ testbench's TX settings has its own selection).
 generators and `snapshot_capture` from link-output streams with the RX pulse a chosen
 number of cycles after the TX pulse and sclk_rx a chosen fraction of a cycle behind
 sclk_tx. Every marker and every accepted snapshot must give the applied offset within
-`-1.5 < measured - applied <= 1` cycles, the token the same value as the markers, and the
-mark and `marker_outside` the guard's result. It runs seven points: offsets 0, -600 and
+`-1.5 < measured - applied <= 1` cycles, the Card Specification's bound, and within
+`[0, 1)`, the bound of a simulation without route delay or a late first stage. The token
+must give the same value as the markers, and the mark and `marker_outside` must be the
+guard's result. It runs seven points: offsets 0, -600 and
 -860 cycles (latest pulse taken), 3 and -1 (around zero), 800 and 1100 (next pulse
 awaited), three of them with the guard on, and one whose difference from the reference
 (-32,768) needs the 17th bit. The points keep away from the half-slot edge. On the points
 run so far every marker read `applied + 1 - phase`, for example 1 for an applied 0.25.
+`run.sh` then runs the first point with the expected offset spoiled by one cycle, which
+must fail.
 
 `tests/unit/capture/mutants.py` plants thirteen faults in copies of the RTL, one at a
 time, and requires the testbench to fail on each. The first eleven were all caught on

@@ -29,15 +29,21 @@ marker path takes all three settings on one cycle as well. The same bench
 then gave `137 passed, 0 failed`, with `delta - d` from 0 to 0.48 cycles over
 its 34 cases.
 
-## Unit runs at 071a1e1
+## Unit runs
 
 | Run | Command | Result |
 |---|---|---|
-| Capture unit, seeds 1 and 2, and the pulse offset bench at 7 points | `bash tests/unit/capture/run.sh` | 1,713 passed, 0 failed |
-| Correlator unit, the new discard cause test among them | `bash tests/unit/corr/run.sh` | 14 passed, 0 failed |
+| Capture unit at 556d9bf, seeds 1 and 2, the pulse offset bench at 7 points and once spoiled | `bash tests/unit/capture/run.sh` | 1,833 passed, 0 failed, the spoiled point failing as it must |
+| Correlator unit at 071a1e1, the new discard cause test among them | `bash tests/unit/corr/run.sh` | 14 passed, 0 failed |
+| Correlator unit on a copy whose cause counters compare only 2 bits of `discard_cause` | the same script in a copy of the tree | 13 passed, 1 failed: `discard_causes`, `register 00001058 reads 00000000a, expected 000000007` |
 | Crossing library (at 058aea7, no library change since) | `bash tests/unit/lib/run.sh` | 610 passed, 0 failed |
 | Top-level testbench, reduced size | `bash tests/tb/run.sh --scenario basic --jobs 1` | basic passes (541.4 us simulated) |
 | Lint, full and reduced | `bash flow/lint.sh` | fails on one warning of a failing class, `UNDRIVEN` of `settings[32:0]` in `rtl/host/host_regs.sv`, the guard settings that the register file does not drive yet. No warning of a failing class comes from the files changed here |
+
+A first version of the pulse offset bench checked only the Card
+Specification's bound, and an expected offset spoiled by 2 cycles still
+passed (error -1.25 cycles). The bench now checks the zero-delay bound
+`[0, 1)` as well, and a spoil of one cycle fails.
 
 Every point of `tests/unit/capture/tb_pulse_offset.sv` read the applied
 offset plus `1 - phase`, for example 1 cycle for 0.25 applied and 801 for
