@@ -37,7 +37,7 @@ its 34 cases.
 | Correlator unit at 071a1e1, the new discard cause test among them | `bash tests/unit/corr/run.sh` | 14 passed, 0 failed |
 | Correlator unit on a copy whose cause counters compare only 2 bits of `discard_cause` | the same script in a copy of the tree | 13 passed, 1 failed: `discard_causes`, `register 00001058 reads 00000000a, expected 000000007` |
 | Crossing library (at 058aea7, no library change since) | `bash tests/unit/lib/run.sh` | 610 passed, 0 failed |
-| Top-level testbench, reduced size | `bash tests/tb/run.sh --scenario basic --jobs 1` | basic passes (541.4 us simulated) |
+| Top-level testbench, reduced size, at 556d9bf | `bash tests/tb/run.sh --scenario basic,pulse_offset_lead,pulse_offset_late,offset_limit --jobs 1` | basic, pulse_offset_lead and pulse_offset_late pass. offset_limit fails with 3 errors, because the register file now refuses sums above 5,618 while the scenario still expects 5,621, for example `LAG_OFFSET 2621, sum exactly 5621: status 4 ... expected status 0` |
 | Lint, full and reduced | `bash flow/lint.sh` | fails on one warning of a failing class, `UNDRIVEN` of `settings[32:0]` in `rtl/host/host_regs.sv`, the guard settings that the register file does not drive yet. No warning of a failing class comes from the files changed here |
 
 A first version of the pulse offset bench checked only the Card
@@ -96,4 +96,6 @@ crossing_check: pass
 No place and route of the full image with the marker, so the 2.0 ns bound
 of the marker's route is not measured, and `flow/sdf_timing.py` would check
 it only against the clock period. No netlist smoke, four-state run or
-planted-fault run on this RTL. The top-level testbench ran only `basic`.
+planted-fault run on this RTL beyond the two above and the capture unit's
+fault on the kept selection (`python3 tests/unit/capture/mutants.py 11`,
+caught). The top-level testbench ran only the four scenarios above.
