@@ -29,15 +29,21 @@ marker path takes all three settings on one cycle as well. The same bench
 then gave `137 passed, 0 failed`, with `delta - d` from 0 to 0.48 cycles over
 its 34 cases.
 
-## Unit runs at 071a1e1
+## Unit runs
 
 | Run | Command | Result |
 |---|---|---|
-| Capture unit, seeds 1 and 2, and the pulse offset bench at 7 points | `bash tests/unit/capture/run.sh` | 1,713 passed, 0 failed |
-| Correlator unit, the new discard cause test among them | `bash tests/unit/corr/run.sh` | 14 passed, 0 failed |
+| Capture unit at 556d9bf, seeds 1 and 2, the pulse offset bench at 7 points and once spoiled | `bash tests/unit/capture/run.sh` | 1,833 passed, 0 failed, the spoiled point failing as it must |
+| Correlator unit at 071a1e1, the new discard cause test among them | `bash tests/unit/corr/run.sh` | 14 passed, 0 failed |
+| Correlator unit on a copy whose cause counters compare only 2 bits of `discard_cause` | the same script in a copy of the tree | 13 passed, 1 failed: `discard_causes`, `register 00001058 reads 00000000a, expected 000000007` |
 | Crossing library (at 058aea7, no library change since) | `bash tests/unit/lib/run.sh` | 610 passed, 0 failed |
-| Top-level testbench, reduced size | `bash tests/tb/run.sh --scenario basic --jobs 1` | basic passes (541.4 us simulated) |
+| Top-level testbench, reduced size, at 556d9bf | `bash tests/tb/run.sh --scenario basic,pulse_offset_lead,pulse_offset_late,offset_limit --jobs 1` | basic, pulse_offset_lead and pulse_offset_late pass. offset_limit fails with 3 errors, because the register file now refuses sums above 5,618 while the scenario still expects 5,621, for example `LAG_OFFSET 2621, sum exactly 5621: status 4 ... expected status 0` |
 | Lint, full and reduced | `bash flow/lint.sh` | fails on one warning of a failing class, `UNDRIVEN` of `settings[32:0]` in `rtl/host/host_regs.sv`, the guard settings that the register file does not drive yet. No warning of a failing class comes from the files changed here |
+
+A first version of the pulse offset bench checked only the Card
+Specification's bound, and an expected offset spoiled by 2 cycles still
+passed (error -1.25 cycles). The bench now checks the zero-delay bound
+`[0, 1)` as well, and a spoil of one cycle fails.
 
 Every point of `tests/unit/capture/tb_pulse_offset.sv` read the applied
 offset plus `1 - phase`, for example 1 cycle for 0.25 applied and 801 for
@@ -90,4 +96,6 @@ crossing_check: pass
 No place and route of the full image with the marker, so the 2.0 ns bound
 of the marker's route is not measured, and `flow/sdf_timing.py` would check
 it only against the clock period. No netlist smoke, four-state run or
-planted-fault run on this RTL. The top-level testbench ran only `basic`.
+planted-fault run on this RTL beyond the two above and the capture unit's
+fault on the kept selection (`python3 tests/unit/capture/mutants.py 11`,
+caught). The top-level testbench ran only the four scenarios above.
