@@ -800,10 +800,27 @@ offset by at least 3 cycles.
 .. list-table::
    :header-rows: 1
 
-   * - Stage of ``D_token``
-     - Cycles
-   * - (filled from the RTL)
-     -
+   * - Stage, counted from the TX link's pulse word at the ``tx_link`` output
+     - Cycle
+   * - Generator output ``out_pulse`` (measured in simulation, fixed because
+       the decimators anchor their grid to the pulse)
+     - 139
+   * - TX capture engine input register ``pulse_in``, then ``token_pending``
+     - 140, 141
+   * - Token request level ``req_level``, and the marker's launching
+       register in the same cycle
+     - 142
+   * - First ``sclk_rx`` synchronizer stage, the one uncertain stage
+     - 143
+   * - Second stage, ``dst_valid``, ``arrival_valid``
+     - 144, 145, 146
+   * - Decision ``token_valid``
+     - 147
+   * - Less the RX path: ``rx_link`` pulse word, ``near_pulse``,
+       ``pulse_now``
+     - 0, 1, 2
+   * - ``D_token`` (``TOKEN_DELAY`` in ``capture_rx``)
+     - 147 - 2 = 145
 
 The route of the toggle changes with placement, so a reference taken on one
 image can differ by one cycle on another. Take the reference again after an
