@@ -749,7 +749,9 @@ between, the TX capture engine sends a slot marker for every TX slot pulse
 that it sees with the TX link in slot lock, from the point at which it would
 send a token and through the same kind of synchronizer. The RX engine applies
 the token's pairing rule to the marker at the same depth of its pipeline, so
-a marker and a token of the same slot give the same offset. With both links
+a marker and a token of the same slot give the same offset, or offsets one
+cycle apart when their two routes put them on either side of an
+``sclk_rx`` edge. With both links
 in slot lock, every marker gives PULSE_OFFSET, readable at any time with its
 valid bit.
 
@@ -779,9 +781,11 @@ Error bound
        sets, and the synchronizer takes the first ``sclk_rx`` edge after the
        toggle
    * - Route of the toggle
-     - below 0.5
-     - the launching ``sclk_tx`` flip-flop sits beside its receiver, and the
-       route has a bound in section Clock crossings
+     - below 0.37
+     - the route from the launching ``sclk_tx`` flip-flop to the first stage
+       is below 3.0 ns, checked on the routed image of every seed (section
+       Clock crossings). The marker's launching flip-flop is placed in the
+       RX capture region beside its receiver
 
 Each link's sample grid adds no term. Every sample and every slot pulse
 word of a link leaves its receiver on an edge of that link's own ``sclk``,
@@ -1266,14 +1270,14 @@ handshake is their only rule.
      - ``sclk_rx``
      - pulse token
      - ``capture_handshake``, held data, half-slot rule
-     - each data bit below ``T_dst`` (8.1 ns)
+     - each data bit below ``T_dst`` (8.1 ns), request level to its first
+       stage below 3.0 ns
    * - ``sclk_tx``
      - ``sclk_rx``
      - slot marker
      - ``capture_marker``, toggle level from a launching register placed
        beside its ``sync_bits`` receiver in the RX capture region
-     - launching register to first stage below 2.0 ns, a quarter of
-       ``T_dst``
+     - launching register to first stage below 3.0 ns
    * - ``sclk_tx``, ``sclk_rx``
      - clk_corr
      - completion (TX: bank, tag, generation, selection and flag, 34 bits. RX:

@@ -59,8 +59,13 @@ python3 flow/timing_summary.py "$out/report.json" || true
 # clock nets no delay and its database holds no clock tree delays, so hold
 # gets an allowance for the skew of a primary clock, assumed to be 300 ps.
 skew=${HOLD_SKEW:-300}
+
+# Bound the routes of the slot marker and pulse token toggles, which enter
+# the measured pulse offset, at 3.0 ns, well under half an sclk_rx cycle
 python3 flow/sdf_timing.py "$out/pim_top.sdf" --log "$out/route.log" --skew "$skew" --paths 20 \
-  --hold-paths 10 --netlist "$out/pim_top_routed.json" > "$out/sdf_timing.txt" 2>&1 || rc=1
+  --hold-paths 10 --netlist "$out/pim_top_routed.json" \
+  --route-bound u_capture.u_marker.launch:3000 --route-bound u_capture.u_token.req_level:3000 \
+  > "$out/sdf_timing.txt" 2>&1 || rc=1
 sed -n "/^Hold/,/^$/p" "$out/sdf_timing.txt" | grep -v "^$" || true
 tail -n 1 "$out/sdf_timing.txt"
 echo "$rc" > "$out/status"

@@ -378,6 +378,8 @@ def main():
     parser.add_argument("--tolerance", type=float, default=2.0,
                         help="largest setup difference to the log, percent")
     parser.add_argument("--hold-paths", type=int, default=10, help="worst hold paths to list per clock")
+    parser.add_argument("--route-bound", action="append", default=[], metavar="PREFIX:PS",
+                        help="bound in ps of every crossing path from cells whose name starts with PREFIX")
     parser.add_argument("--netlist", help="routed design that nextpnr wrote, for net names and slices")
     args = parser.parse_args()
 
@@ -462,6 +464,23 @@ def main():
         delay, start, end = max(items)
         print(f"  {launch:12s} {capture:12s} {len(items):5d} {over:5d} {delay:10.0f} {bound:9.0f}  "
               f"{start} -> {end}")
+
+    # Crossings whose route sets a measured figure, against their own bounds
+    if args.route_bound:
+        print("\nCrossings with a route bound of their own")
+        print(f"  {'launching cells':34s} {'pins':>5s} {'over':>5s} {'latest ps':>10s} {'bound ps':>9s}  latest path")
+    for text in args.route_bound:
+        prefix, _, bound = text.rpartition(":")
+        bound = float(bound)
+        items = [(delay, start, end) for _, _, delay, start, end in crossings if start.startswith(prefix)]
+        if not items:
+            print(f"  {prefix}: no crossing path starts here")
+            failed = True
+            continue
+        over = sum(1 for delay, _, _ in items if delay >= bound)
+        failed |= over > 0
+        delay, start, end = max(items)
+        print(f"  {prefix:34s} {len(items):5d} {over:5d} {delay:10.0f} {bound:9.0f}  {start} -> {end}")
 
     print("\nChecks not timed: " + ", ".join(f"{count} with {reason}" for reason, count in skipped.items()))
     print(f"\nsdf_timing: {'FAIL' if failed else 'pass'}")

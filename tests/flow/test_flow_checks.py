@@ -338,6 +338,20 @@ def test_sdf_timing_long_crossing_fails(tmp_path):
     assert result.returncode == 1, result.stdout
 
 
+def test_sdf_timing_route_bound(tmp_path):
+    # The a -> d crossing arrives at 2,100 ps plus the setup time
+    sdf = write_sdf(tmp_path / "a.sdf")
+    log = write_route_log(tmp_path / "route.log")
+    result = run("sdf_timing.py", sdf, "--log", log, "--route-bound", "a:3000")
+    assert result.returncode == 0, result.stdout
+    assert "route bound of their own" in result.stdout
+    result = run("sdf_timing.py", sdf, "--log", log, "--route-bound", "a:2000")
+    assert result.returncode == 1, result.stdout
+    result = run("sdf_timing.py", sdf, "--log", log, "--route-bound", "u_capture.u_marker.launch:3000")
+    assert result.returncode == 1
+    assert "no crossing path starts here" in result.stdout
+
+
 def test_sdf_timing_setup_disagreement_fails(tmp_path):
     sdf = write_sdf(tmp_path / "a.sdf")
     result = run("sdf_timing.py", sdf, "--log", write_route_log(tmp_path / "route.log", x=900.0))
