@@ -96,8 +96,12 @@ module host_engine
   assign bus_write      = op_write;
   assign bus_write_data = word;
   assign bus_start      = state == ACCESS && !local_access;
-  assign bus_more       = op_map && index + 8'd1 != count;
-  assign bus_continues  = op_map && index != 8'd0;
+  // Flags of the first and the last word, set with the index, so that the
+  // bridge's request register and NEXT read no carry chain
+  logic first_word, last_word;
+
+  assign bus_more       = op_map && !last_word;
+  assign bus_continues  = op_map && !first_word;
 
   assign slot_read_own     = state == FETCH;
   assign slot_read_address = {head_slot, 1'b0, index, fetch_step[1:0]};
@@ -156,6 +160,8 @@ module host_engine
     if (rst) begin
       state          <= IDLE;
       index          <= '0;
+      first_word     <= 1'b1;
+      last_word      <= 1'b0;
       fetch_step     <= '0;
       word           <= '0;
       bus_address    <= '0;
@@ -194,6 +200,8 @@ module host_engine
           tx_status      <= STATUS_OK;
           tx_data_length <= request.data_length;
           index          <= '0;
+          first_word     <= 1'b1;
+          last_word      <= count == 8'd1;
           fetch_step     <= '0;
           any_refused    <= 1'b0;
           request_malformed    <= !count_ok || !shape_ok;
@@ -286,10 +294,12 @@ module host_engine
 
         NEXT: begin
           index        <= index + 8'd1;
+          first_word   <= 1'b0;
+          last_word    <= index + 8'd2 == count;
           bus_address  <= next_address;
           next_address <= next_address + 32'd4;
           local_access <= next_address[31:12] == 20'd0;
-          if (index + 8'd1 == count) begin
+          if (last_word) begin
             tx_data_length <= op_read ? {1'b0, count, 2'b00} :
                               op_map ? {count[7:0], 3'b000} : 11'd0;
             if (any_refused) tx_status <= STATUS_REFUSED;

@@ -297,20 +297,33 @@ module host_port
     end
   end
 
-  wire is_report_frame = owner == OWNER_REPORT;
+  // Copy the report select once per group of framer inputs, so no register
+  // drives all 190 of their multiplexers. Each copy follows owner ==
+  // OWNER_REPORT, and keep stops synthesis from merging the copies.
+  localparam int SELECT_COPIES = 4;
+
+  logic report_select [SELECT_COPIES];
+
+  for (genvar c = 0; c < SELECT_COPIES; c++) begin : select_copy
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
+      if (rst)                      report_select[c] <= 1'b0;
+      else if (owner == OWNER_NONE) report_select[c] <= !engine_waiting && report_request;
+      else if (tx_done)             report_select[c] <= 1'b0;
+    end
+  end
 
   // Transmit framer
   eth_tx u_eth_tx (
     .clk(clk), .rst(rst), .clk_txc(clk_txc),
     .start(frame_start),
-    .kind(is_report_frame ? FRAME_REPORT : tx_kind),
-    .card_mac(is_report_frame ? report_card_mac : tx_card_mac),
-    .card_ip(is_report_frame ? report_card_ip : tx_card_ip),
-    .peer_mac(is_report_frame ? report_peer_mac : tx_peer_mac),
-    .peer_ip(is_report_frame ? report_peer_ip : tx_peer_ip),
-    .peer_port(is_report_frame ? report_peer_port : tx_peer_port),
+    .kind(report_select[0] ? FRAME_REPORT : tx_kind),
+    .card_mac(report_select[1] ? report_card_mac : tx_card_mac),
+    .card_ip(report_select[1] ? report_card_ip : tx_card_ip),
+    .peer_mac(report_select[2] ? report_peer_mac : tx_peer_mac),
+    .peer_ip(report_select[3] ? report_peer_ip : tx_peer_ip),
+    .peer_port(report_select[3] ? report_peer_port : tx_peer_port),
     .sequence_number(tx_sequence), .opcode(tx_opcode), .status(tx_status), .address(tx_address),
-    .data_length(is_report_frame ? report_data_length : tx_data_length),
+    .data_length(report_select[0] ? report_data_length : tx_data_length),
     .icmp_checksum(tx_icmp_checksum),
     .report_header(report_header), .report_udp_length(report_udp_length),
     .report_fragment(report_fragment), .report_first(report_first),

@@ -690,6 +690,16 @@ module tb_host_port;
     end
   end
 
+  // Every copy of the framer's report select follows the transmit owner
+  int select_mismatches = 0;
+
+  always @(posedge clk)
+    for (int c = 0; c < 4; c++)
+      if (dut.report_select[c] != (dut.owner == 2'd2)) begin
+        select_mismatches++;
+        if (select_mismatches <= 5) $display("[%0t] FAIL report select copy %0d differs from the owner", $realtime, c);
+      end
+
   // The engine copies the head descriptor on every cycle and relies on it
   // holding while a request is served
   int request_changes = 0;
@@ -1534,7 +1544,7 @@ module tb_host_port;
       // Register request while a report is sent
       snapshot = make_snapshot(128, 16'h123B, 8'h59, 0);
       send_snapshot(snapshot);
-      wait (dut.is_report_frame);
+      wait (dut.report_select[0]);
       queue_frame(udp_frame(request_payload(16'h7777, 8'd1, 8'd1, 32'h0000, none)));
       gather(1, datagram, response, problem, fragments);
       if (problem == "") problem = compare_payload(datagram, report_payload(snapshot));
@@ -1611,6 +1621,8 @@ module tb_host_port;
     check(tx_error_cycles == 0, "TX_CTL error bit never set");
     check(ebr_collisions == 0, "no block RAM word read and written on one edge",
           $sformatf("%0d edges", ebr_collisions));
+    check(select_mismatches == 0, "every report select copy followed the transmit owner",
+          $sformatf("%0d cycles", select_mismatches));
     check(request_changes == 0, "head descriptor held while each request was served",
           $sformatf("%0d cycles", request_changes));
     check(corr_protocol_errors == 0, "corr bus protocol kept throughout");
