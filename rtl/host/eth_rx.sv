@@ -153,7 +153,30 @@ module eth_rx
 
   // The position and the regions below are only read for later bytes, so
   // they need no gate on the first-byte flag
+  // Position 11 is only passed along the shift
+  /* verilator lint_off UNUSEDSIGNAL */
   wire [49:1] here = position_hot;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Flag the bytes of the wide shifted fields a byte ahead, so each field's
+  // enable reads one flag instead of a run of positions
+  logic mac_field, ip_field, address_field;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      mac_field     <= 1'b0;
+      ip_field      <= 1'b0;
+      address_field <= 1'b0;
+    end else if (in_start) begin
+      mac_field     <= 1'b0;
+      ip_field      <= 1'b0;
+      address_field <= 1'b0;
+    end else if (middle) begin
+      mac_field     <= |here[10:5] || (is_arp && |here[26:21]);
+      ip_field      <= (is_arp && |here[30:27]) || (is_ipv4 && |here[28:25]);
+      address_field <= is_udp && |here[48:45];
+    end
+  end
 
   // Compare a byte with the card's addresses by position
   wire mac_byte_ok = (here[1] && mac_match[1]) || (here[2] && mac_match[2]) ||
@@ -318,7 +341,7 @@ module eth_rx
       address           <= '0;
     end else if (middle) begin
       // Ethernet header
-      if (|here[11:6]) peer_mac <= {peer_mac[39:0], b};
+      if (mac_field) peer_mac <= {peer_mac[39:0], b};
 
       // Register the frame kinds with the bytes that set them. An ICMP or UDP
       // frame is an IPv4 frame with that protocol, as if the flags were
@@ -331,11 +354,8 @@ module eth_rx
         is_udp         <= {ethertype_byte, b} == 16'h0800 && protocol_udp;
       end
 
-      // ARP request
-      if (is_arp) begin
-        if (|here[27:22]) peer_mac <= {peer_mac[39:0], b};
-        if (|here[31:28]) peer_ip <= {peer_ip[23:0], b};
-      end
+      // ARP sender addresses and the IPv4 source address
+      if (ip_field) peer_ip <= {peer_ip[23:0], b};
 
       // IPv4 header
       if (is_ipv4) begin
@@ -346,7 +366,6 @@ module eth_rx
           is_icmp       <= b == 8'd1;
           is_udp        <= b == 8'd17;
         end
-        if (|here[29:26]) peer_ip <= {peer_ip[23:0], b};
       end
 
       // ICMP echo request
@@ -360,7 +379,7 @@ module eth_rx
         if (here[42] || here[43]) sequence_number <= {sequence_number[7:0], b};
         if (here[44]) opcode <= b;
         if (here[45]) word_count <= b;
-        if (|here[49:46]) address <= {address[23:0], b};
+        if (address_field) address <= {address[23:0], b};
       end
     end
   end

@@ -240,14 +240,17 @@ module host_regs
 
   // Register each accepted write and perform it a cycle later on the one-hot
   // decode of its address, which still holds then. Whether a write changes
-  // the generator settings is judged as it is accepted. The settings cannot
-  // change in between, because the engine never offers an access in the
-  // cycle that performs the previous write.
+  // the generator settings is compared byte by byte as it is accepted and
+  // joined as it is performed. The settings cannot change in between,
+  // because the engine never offers an access in the cycle that performs the
+  // previous write.
   wire [3:0][2:0] norm_offered = {write_data[14:12], write_data[10:8], write_data[6:4], write_data[2:0]};
 
   logic        write_pending, mdio_pending;
   logic [31:0] write_word;
   logic        generator_change;
+  logic [3:0]  nco_differs;
+  logic        norm_differs, basis_differs;
 
   // Hold an MDIO command until the previous one has finished
   assign busy = write && address_mdio && (mdio_busy || mdio_start || mdio_pending);
@@ -280,7 +283,9 @@ module host_regs
       refused          <= 1'b0;
       offset_pending   <= 1'b0;
       write_word       <= '0;
-      generator_change <= 1'b0;
+      nco_differs      <= '0;
+      norm_differs     <= 1'b0;
+      basis_differs    <= 1'b0;
     end else begin
       write_pending    <= access && write && !bad_address && !busy;
       mdio_pending     <= access && write && !bad_address && !busy && address_mdio;
@@ -288,11 +293,16 @@ module host_regs
       offset_pending   <= write_pending && !offset_over &&
                           (target[A_START_OFFSET[7:2]] || target[A_LAG_OFFSET[7:2]]);
       write_word       <= write_data;
-      generator_change <= (target[A_NCO_INCREMENT[7:2]] && write_data != settings.nco_increment) ||
-                          (target[A_NORM_SHIFT[7:2]] && norm_offered != settings.norm_shift) ||
-                          (target[A_BASIS_SELECT[7:2]] && write_data[7:0] != settings.basis_select);
+      for (int b = 0; b < 4; b++)
+        nco_differs[b] <= write_data[8 * b +: 8] != settings.nco_increment[8 * b +: 8];
+      norm_differs     <= norm_offered != settings.norm_shift;
+      basis_differs    <= write_data[7:0] != settings.basis_select;
     end
   end
+
+  assign generator_change = (target[A_NCO_INCREMENT[7:2]] && |nco_differs) ||
+                            (target[A_NORM_SHIFT[7:2]] && norm_differs) ||
+                            (target[A_BASIS_SELECT[7:2]] && basis_differs);
 
   wire [3:0][2:0] norm_new = {write_word[14:12], write_word[10:8], write_word[6:4], write_word[2:0]};
 
