@@ -114,16 +114,18 @@ module cbus_bridge #(
   end
 
   // Copy the held reply on the synchronized level alone and act on the copy
-  // a cycle later, so that no enable of this domain reads clk_corr data
+  // a cycle later, so that no enable of this domain reads clk_corr data. The
+  // tag is compared as it is copied. A request issued in that cycle makes the
+  // copy match nothing, because its reply cannot have come yet.
   logic                reply_copied;
-  logic [3:0]          reply_tag_copy;
+  logic                reply_tag_match;
   logic                reply_error_copy;
   logic [35:0]         reply_data_copy;
 
   always_ff @(posedge clk) begin
     reply_copied <= reply_valid;
     if (reply_valid) begin
-      reply_tag_copy   <= reply_tag;
+      reply_tag_match  <= reply_tag == tag && !issue;
       reply_error_copy <= reply_at_host_data[36];
       reply_data_copy  <= reply_at_host_data[35:0];
     end
@@ -154,7 +156,7 @@ module cbus_bridge #(
         end
       end else if (waiting) begin
         timer <= timer + 1'b1;
-        if (reply_copied && reply_tag_copy == tag) begin
+        if (reply_copied && reply_tag_match) begin
           waiting    <= 1'b0;
           done       <= 1'b1;
           result     <= reply_error_copy ? RESULT_BUS_ERROR : RESULT_OK;

@@ -60,8 +60,15 @@ module eth_rx
   logic [7:0] in_byte;
 
   // Give the sums their own copy of the byte, because the byte register
-  // otherwise loads every field, compare and adder of the parser
-  (* keep *) logic [7:0] sum_byte;
+  // otherwise loads every field, compare and adder of the parser. Keep sits
+  // on the process, because on the variable it does not stop synthesis from
+  // merging the copy into in_byte.
+  logic [7:0] sum_byte;
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) sum_byte <= '0;
+    else     sum_byte <= raw[7:0];
+  end
 
   // Form the byte's share of the CRC a cycle early. The CRC step is linear,
   // so crc32_byte(c, d) = crc32_byte(c, 0) ^ crc32_byte(0, d).
@@ -79,7 +86,6 @@ module eth_rx
       in_last         <= 1'b0;
       in_error        <= 1'b0;
       in_byte         <= '0;
-      sum_byte        <= '0;
       crc_term        <= '0;
       mac_match       <= '0;
       ip_match        <= '0;
@@ -87,7 +93,6 @@ module eth_rx
     end else begin
       in_start <= raw_valid && !abort && raw[10];
       {in_first, in_last, in_error, in_byte} <= raw;
-      sum_byte <= raw[7:0];
       crc_term <= crc32_byte(32'd0, raw[7:0]);
       for (int i = 0; i < 6; i++) mac_match[i] <= raw[7:0] == card_mac[47 - 8 * i -: 8];
       for (int i = 0; i < 4; i++) ip_match[i] <= raw[7:0] == card_ip[31 - 8 * i -: 8];

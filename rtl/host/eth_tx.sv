@@ -202,6 +202,10 @@ module eth_tx
       stage_source <= SRC_NONE;
       stage_enable <= 1'b0;
 
+      // The lane matters only for payload and FCS bytes, so it loads without
+      // an enable
+      stage_lane <= state == BODY ? data_offset[1:0] : step[1:0];
+
       case (state)
         IDLE: begin
           if (start) state <= LENGTH;
@@ -271,7 +275,6 @@ module eth_tx
             stage_source <= SRC_HEADER;
           end else if (data_step) begin
             stage_source <= is_icmp ? SRC_SLOT : SRC_REPLY;
-            stage_lane   <= data_offset[1:0];
           end else begin
             stage_source <= SRC_PAD;
           end
@@ -287,7 +290,6 @@ module eth_tx
           if (step < 4'd4) begin
             stage_source <= SRC_FCS;
             stage_enable <= 1'b1;
-            stage_lane   <= step[1:0];
           end
           if (step == 4'(4 + GAP_BYTES - 1)) begin
             done  <= 1'b1;
