@@ -60,14 +60,20 @@ module eth_rx
   logic [7:0] in_byte;
 
   // Give the sums their own copy of the byte, because the byte register
-  // otherwise loads every field, compare and adder of the parser. Keep sits
-  // on the process, because on the variable it does not stop synthesis from
-  // merging the copy into in_byte.
+  // otherwise loads every field, compare and adder of the parser. Both sit
+  // in one process with keep, because keep on the variables does not stop
+  // synthesis from merging them, and keep on one alone lets the other merge
+  // into it.
   logic [7:0] sum_byte;
 
   (* keep *) always_ff @(posedge clk or posedge rst) begin
-    if (rst) sum_byte <= '0;
-    else     sum_byte <= raw[7:0];
+    if (rst) begin
+      in_byte  <= '0;
+      sum_byte <= '0;
+    end else begin
+      in_byte  <= raw[7:0];
+      sum_byte <= raw[7:0];
+    end
   end
 
   // Form the byte's share of the CRC a cycle early. The CRC step is linear,
@@ -85,14 +91,13 @@ module eth_rx
       in_first        <= 1'b0;
       in_last         <= 1'b0;
       in_error        <= 1'b0;
-      in_byte         <= '0;
       crc_term        <= '0;
       mac_match       <= '0;
       ip_match        <= '0;
       broadcast_match <= 1'b0;
     end else begin
       in_start <= raw_valid && !abort && raw[10];
-      {in_first, in_last, in_error, in_byte} <= raw;
+      {in_first, in_last, in_error} <= raw[10:8];
       crc_term <= crc32_byte(32'd0, raw[7:0]);
       for (int i = 0; i < 6; i++) mac_match[i] <= raw[7:0] == card_mac[47 - 8 * i -: 8];
       for (int i = 0; i < 4; i++) ip_match[i] <= raw[7:0] == card_ip[31 - 8 * i -: 8];
@@ -104,11 +109,8 @@ module eth_rx
   logic [2:0] head, tail;
   wire        ring_full = (tail - head) == 3'd4;
 
-  rx_descriptor_t descriptors [4];
-
-  assign slot_ready      = head != tail;
-  assign head_slot       = head[1:0];
-  assign head_descriptor = descriptors[head[1:0]];
+  assign slot_ready = head != tail;
+  assign head_slot  = head[1:0];
 
   // Parser state
   logic        active, middle;
@@ -543,16 +545,54 @@ module eth_rx
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) descriptors[tail[1:0]] <= decide_descriptor;
+  // Commit an accepted frame a cycle after its verdict, with one copy of the
+  // write strobe and the slot per quarter of the descriptor memory, so no
+  // register drives all of its write enables. The descriptor still holds
+  // then, because the next frame loads no field before its sixth byte. Keep
+  // stops synthesis from merging the copies.
+  localparam int DESCRIPTOR_W = $bits(rx_descriptor_t);
+  localparam int QUARTERS     = 4;
+  localparam int QUARTER_W    = (DESCRIPTOR_W + QUARTERS - 1) / QUARTERS;
+
+  wire  [DESCRIPTOR_W-1:0] descriptor_in = decide_descriptor;
+  logic [DESCRIPTOR_W-1:0] descriptor_out;
+  logic                    commit;
+
+  for (genvar q = 0; q < QUARTERS; q++) begin : descriptor_quarter
+    localparam int LOW   = q * QUARTER_W;
+    localparam int WIDTH = q == QUARTERS - 1 ? DESCRIPTOR_W - LOW : QUARTER_W;
+
+    logic             write;
+    logic [1:0]       slot;
+    logic [WIDTH-1:0] entries [4];
+
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        write <= 1'b0;
+        slot  <= '0;
+      end else begin
+        write <= accept;
+        slot  <= tail[1:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write) entries[slot] <= descriptor_in[LOW +: WIDTH];
+    end
+
+    assign descriptor_out[LOW +: WIDTH] = entries[head[1:0]];
   end
+
+  assign head_descriptor = rx_descriptor_t'(descriptor_out);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      head <= '0;
-      tail <= '0;
+      commit <= 1'b0;
+      head   <= '0;
+      tail   <= '0;
     end else begin
-      if (accept)       tail <= tail + 3'd1;
+      commit <= accept;
+      if (commit)       tail <= tail + 3'd1;
       if (slot_release) head <= head + 3'd1;
     end
   end

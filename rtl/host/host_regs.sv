@@ -115,8 +115,8 @@ module host_regs
 
   logic [63:0] target;
 
-  // Give every group its own copy of the word index. Keep stops synthesis
-  // from merging the copies.
+  // Give every group its own copy of the word index, and keep the copies
+  // from being merged
   logic [2:0] word_select [READ_GROUPS];
 
   for (genvar g = 0; g < READ_GROUPS; g++) begin : select_copy
@@ -178,17 +178,24 @@ module host_regs
   always_comb
     for (int g = 0; g < READ_GROUPS; g++) group_pick[g] = words[g * 8 + int'(word_select[g])];
 
-  logic [2:0]  group_select;
+  // Give each byte of the answer its own copy of the group index
+  logic [2:0] group_select [4];
+
+  for (genvar b = 0; b < 4; b++) begin : group_copy
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
+      if (rst) group_select[b] <= '0;
+      else     group_select[b] <= address[7:5];
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      group_word   <= '{default: '0};
-      group_select <= '0;
-      read_data    <= '0;
+      group_word <= '{default: '0};
+      read_data  <= '0;
     end else begin
       for (int g = 0; g < READ_GROUPS; g++) group_word[g] <= group_pick[g];
-      group_select <= address[7:5];
-      read_data    <= group_select < 3'(READ_GROUPS) ? group_word[group_select] : 32'd0;
+      for (int b = 0; b < 4; b++)
+        read_data[8 * b +: 8] <= group_select[b] < 3'(READ_GROUPS) ? group_word[group_select[b]][8 * b +: 8] : 8'd0;
     end
   end
 
