@@ -264,9 +264,9 @@ module host_regs
 
   // Keep the room that each offset leaves the other under the resume limit,
   // so a write of either is judged with one compare. An offset write is
-  // judged in the cycle after its access and performed in the next. The
-  // rooms trail the offsets by a cycle, and the engine offers the next write
-  // well after that.
+  // compared with the rooms at its access, judged in the cycle after and
+  // performed in the next. The rooms trail the offsets by a cycle, and the
+  // engine offers the next write of a request ten cycles after the last.
   logic [12:0] start_room, lag_room;
   logic        offset_pending;
 
@@ -280,8 +280,19 @@ module host_regs
     end
   end
 
-  wire offset_over = (target[A_START_OFFSET[7:2]] && {1'b0, write_word[11:0]} > start_room) ||
-                     (target[A_LAG_OFFSET[7:2]] && {1'b0, write_word[11:0]} > lag_room);
+  logic start_over, lag_over;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      start_over <= 1'b0;
+      lag_over   <= 1'b0;
+    end else begin
+      start_over <= {1'b0, write_data[11:0]} > start_room;
+      lag_over   <= {1'b0, write_data[11:0]} > lag_room;
+    end
+  end
+
+  wire offset_over = (target[A_START_OFFSET[7:2]] && start_over) || (target[A_LAG_OFFSET[7:2]] && lag_over);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
