@@ -18,7 +18,10 @@ FIFO (`rtl/lib/async_fifo.sv`) with flags for the first byte, the last byte
 and a damaged frame. In clk_host the parser reads one byte every cycle, checks
 the FCS, the lengths, the addresses and the IPv4, ICMP and UDP checksums, and
 stores the payload in one of four 2,048-byte frame slots. A frame is accepted
-only at its last byte, so a cut frame never reaches the request engine.
+only at its last byte, so a cut frame never reaches the request engine. Its
+descriptor is written, and the ring's tail moves, a cycle after the verdict,
+which is safe because the next frame loads no header field before its sixth
+byte.
 The byte count restarts at every first byte, so a frame longer than the count
 (4,095 bytes) is counted as a length error and the next frame is parsed
 normally.
@@ -33,12 +36,14 @@ receive clock delay on. A slower RXC counts as absent.
 
 ## Request engine and transmit path
 
-The engine serves the slots in order. It builds each reply in the lower 256
+The engine serves the slots in order. It takes a request in a TAKE step,
+in which it decodes the opcode from its own copy of the head descriptor. It
+builds each reply in the lower 256
 words of a 1,024-word memory and hands it to the framer, which sends
 preamble, headers, payload, padding and FCS without a gap and then holds 12
 idle bytes. The framer holds the kind, addresses and lengths of a frame from
-its start and picks each header byte as it is sent, in two registered steps
-(one of eight bytes, then one of seven groups). It drives
+its start, loads the whole 50-byte header into a shift register once the
+checksums are formed, and shifts it out a byte at a time. It drives
 ODDRX1F cells in clk_host, and TXC comes from an ODDRX1F on the 90-degree
 clock (`clk_txc`), so TXC edges sit in the middle of each nibble.
 
@@ -61,7 +66,9 @@ address. UDP replies carry a zero checksum.
 ## Report stream
 
 The port takes the peak unit's report words (`det_valid`, `det_data`,
-`det_last`, `det_ready`) in clk_host. Each record is written as six 32-bit
+`det_last`, `det_ready`) in clk_host. The sender holds each word it takes
+for a cycle and judges it from its own registers in the next, so no decision
+waits for the peak unit's FIFO output. Each record is written as six 32-bit
 words into the upper 768 words of the reply memory, which holds one whole
 snapshot of 128 records (32 maps of four detections, the most the peak unit
 can give). Reply writes from the request engine take the write port first.
@@ -71,13 +78,26 @@ cut into IPv4 fragments of at most 1,480 bytes when it has more than 60
 records. A waiting register response gets the transmitter before the next
 report fragment.
 
+The header fields are loaded from every word taken for the snapshot, so the
+datagram carries those of its last word:
+
+| Byte | Field | From `report_t` |
+|---|---|---|
+| 0, 1 | sequence number | `seq` |
+| 2 | generation | `generation` |
+| 3 | flags: [0] incomplete, [1] empty, [2] pulse mark | `incomplete`, `empty`, `pulse_mark` |
+| 4 | record count | counted by the sender |
+| 5 | zero | |
+| 6, 7 | pulse offset, big endian | `pulse_offset` |
+
 Words that arrive while a report is being sent are dropped up to the end of
-their snapshot, so `det_ready` falls only while a record is written (6 cycles
-and the CLOSE step, longer only by the reply writes that come in between).
-Each dropped snapshot counts once in REPORT_DROPS, and each sent one in
-REPORTS_SENT. `det_ready` is low during a clk_host reset and rises one cycle
-after it, so a word waiting in the peak unit's FIFO is never taken by logic
-in reset.
+their snapshot. `det_ready` is low for the cycle after every take, so a
+dropped word takes two cycles, and it stays low while a record is written (6
+cycles and the CLOSE step, longer only by the reply writes that come in
+between). Each dropped snapshot counts once in REPORT_DROPS, and each sent
+one in REPORTS_SENT. `det_ready` is low during a clk_host reset and rises one
+cycle after it, so a word waiting in the peak unit's FIFO is never taken by
+logic in reset.
 
 ## Request rules
 
@@ -90,7 +110,7 @@ in reset.
 | Undefined register, or a write to a read-only register | 2 |
 | Corr bus error | 2 |
 | clk_corr in reset, or no corr bus answer within 4,096 clk_host cycles | 3 |
-| A write of START_OFFSET or LAG_OFFSET that would take their sum above 5,621 | 4 |
+| A write of START_OFFSET or LAG_OFFSET that would take their sum above 5,618 | 4 |
 
 The words of a request are served in address order and the engine stops at
 the first error with status 1 to 3. An error response carries the header
@@ -121,6 +141,16 @@ map is idempotent, so you can simply repeat it.
 | 0x008C | REPORT_MAC_LOW | RW | 0 | last four bytes |
 | 0x0090 | REPORT_DROPS | RO | 0 | snapshots whose report was dropped |
 | 0x0094 | REPORTS_SENT | RO | 0 | report datagrams sent |
+| 0x0098 | PULSE_OFFSET | RO | 0 | [15:0] `status.pulse_offset`, [31] `status.pulse_valid`, [30:16] read 0 |
+| 0x009C | PULSE_REFERENCE | RW | 0 | [15:0] reference, [31] guard enable, [30:16] read 0. Cleared only by a clk_host reset, so it keeps its value through link resets. |
+| 0x00A0 | PULSE_TOLERANCE | RW | 0 | [15:0] tolerance, [31:16] read 0 |
+| 0x00A4 | PULSE_EXCURSIONS | RO | 0 | `status.pulse_excursions` |
+
+STATUS [10] shows `status.pulse_excursion`, [11] `status.resume_refused` and
+[12] `status.pulse_valid`. VERSION reads MAP_VERSION of `host_pkg`
+(0x0001_0002). Writes of PULSE_REFERENCE and PULSE_TOLERANCE do not count in
+TX_GENERATION. The register file only holds and shows these values. The
+guard itself, the excursion count and the valid bit come from the top level.
 
 A write to MDIO_COMMAND while a frame is still running waits for it to end,
 which takes at most 64 MDC periods (26.6 us). MDC runs at 2.40 MHz (416 ns, 52 clk_host cycles), so a fast oscillator never takes it below the 400 ns of Clause 22. Poll bit 31
@@ -150,7 +180,9 @@ empty and no frame is delivered twice.
 The corr bus handshakes keep their levels, held data and synchronizers out of
 every reset and carry a 4-bit tag counted from power-on. A reset of either
 side alone therefore neither invents nor repeats a request, and a reply that
-outlives a timeout or a reset is dropped by its tag. While clk_corr is in
+outlives a timeout or a reset is dropped by its tag. The clk_host side
+compares the tag as it copies the reply, and a request issued in that cycle
+makes the copy match nothing. While clk_corr is in
 reset, its side acknowledges and drops anything that arrives. The bridge
 counts clk_corr as in reset until its own ready flag has crossed, which takes
 4 clk_corr cycles and 2 clk_host cycles after `rst_corr` is released. An
@@ -211,12 +243,27 @@ taken, and reassemble the fragments: five records, 128 records in three
 fragments, an empty snapshot, an incomplete flag, REPORT_PORT zero, a snapshot
 that meets a busy buffer, a register request during a report, and report words
 waiting through a clk_host reset. The records are checked right-aligned in 24
-bytes whatever the width of `peak_pkg::detection_t`. The offset tests write
-START_OFFSET and LAG_OFFSET one above and exactly at the resume limit, and
-send two-word and three-word requests in which the first word makes room for
-the second or is refused because only the second would. Each refused register
-is read back unchanged. A copy of the register file that counted a change of
-BASIS_SELECT [3:0] only failed the check of a change of bit 7 alone.
+bytes whatever the width of `peak_pkg::detection_t`. The snapshots carry
+pulse offsets of both signs and both values of the pulse mark, and bytes 3,
+5, 6 and 7 of the header are also checked against literal values. The offset
+tests write START_OFFSET and LAG_OFFSET to a sum of 5,619 (refused) and
+5,618 (taken), and send two-word and three-word requests in which the first
+word makes room for the second or is refused because only the second would.
+Each refused register is read back unchanged. A copy of the register file
+that counted a change of BASIS_SELECT [3:0] only failed the check of a
+change of bit 7 alone.
+
+The guard register tests read VERSION against 0x0001_0002 as a literal,
+set each of STATUS [12:10] alone, read PULSE_OFFSET with its valid bit set
+and clear and PULSE_EXCURSIONS, write PULSE_REFERENCE with the guard
+enabled and disabled and with bits 30 to 16 set, write PULSE_TOLERANCE,
+read all four in one request, and check that writes to PULSE_OFFSET and
+PULSE_EXCURSIONS and a read past PULSE_EXCURSIONS are refused and that the
+guard settings do not count in TX_GENERATION. After the clk_host reset the
+reference, enable and tolerance read 0. Two planted faults in copies of the
+port were caught by `tb_host_port` at c9cb8f4: an offset limit of 5,619
+(4 checks failed, among them the refusal of a sum of 5,619) and the two
+pulse offset bytes swapped in the header (6 checks failed).
 
 `tb_eth_tx` runs the transmit framer alone with `start` held high, so that
 each frame is asked for in the first cycle the framer can take it, and
@@ -225,18 +272,21 @@ replies and report fragments. The framer leaves 19, because the seven
 cycles from the end of the gap to the first preamble byte add to its 12.
 A copy whose gap ends after 4 bytes must fail with 11.
 
-Two checks run on every clk_host edge. One fails when a frame slot or reply
+Three checks run on every clk_host edge. One fails when a frame slot or reply
 memory word is read and written on the same edge, and it counted 70 such
-edges when the memories were made to read on every edge again. The other
+edges when the memories were made to read on every edge again. Another
 fails when the head descriptor changes while the engine serves it. The
 engine's copy of the descriptor loads on every cycle and relies on that.
+The third fails when a copy of the framer's report select differs from the
+transmit owner.
 
 `tests/unit/host/synth.sh` synthesizes the port with `synth_ecp5` and places
 and routes it out of context with nextpnr-ecp5 (LFE5U-85F, CABGA756, grade 8),
 with clk_host, clk_txc and RXC at 166.7 MHz and clk_corr at 120 MHz. It runs
-the seeds of `SEEDS` (default `1 2`) side by side on one thread each, with
-the static placer and router2 unless `PLACER` or `ROUTER` say otherwise, and
-fails when a clock misses its target on any seed. Out of context
+the seeds of `SEEDS` (default `1 2 3`) side by side on one thread each, with
+the static placer and router2 unless `PLACER` or `ROUTER` say otherwise,
+writes the routed SDF of each seed, and fails when a clock misses its target
+on any seed. Out of context
 the DDR and delay cells cannot be placed, so that run replaces them with
 fabric registers and a wire (`tests/unit/host/ooc_ddr.sv`) and turns the
 MDIO tri-state into logic. The pin side of the DDR cells is not timed there.
@@ -254,39 +304,45 @@ with 0 taps. With `DEL_VALUE("DELAY0")` it held `0100111` (39 taps), the
 
 ## Results
 
-The checks below come from `tests/unit/host/run.sh`. The resource and timing
-figures come from `tests/unit/host/synth.sh` with the static placer and
-router2, seeds 1 and 2 side by side, on the RTL of run 14 in `runs/host-ooc`.
-The runs before it are recorded there as well.
+The checks below come from `tests/unit/host/run.sh` at c9cb8f4. The resource
+and timing figures come from `tests/unit/host/synth.sh` with the static
+placer and router2, seeds 1 to 3 side by side, on the same RTL, which is run
+15 in `runs/host-ooc`. The runs before it are recorded there as well.
 
 | Check | Result |
 |---|---|
 | `verilator --lint-only -Wall` | clean |
 | `tb_cbus_bridge` | 17 passed, 0 failed |
-| `tb_host_port` | 166 passed, 0 failed |
+| `tb_host_port` | 193 passed, 0 failed |
 | `tb_eth_tx`, and the copy with a 4-byte gap caught | 6 passed, 0 failed; caught with 11 bytes |
-| LUT4 (plus 627 CCU2C and 54 DPR16X4, counted twice each) | 4,017 (5,379 in all) |
-| Flip-flops | 4,333 |
+| LUT4 (plus 630 CCU2C and 54 DPR16X4, counted twice each) | 3,915 (5,283 in all) |
+| Flip-flops | 4,806 |
 | EBR | 6 (4 frame slots, 2 for the reply and report memory) |
-| RXC fmax, target 166.7 MHz | 191.90 MHz (seed 1), 206.74 MHz (seed 2) |
-| clk_corr fmax, target 120 MHz | 181.46 MHz (seed 1), 193.84 MHz (seed 2) |
-| clk_host fmax, target 166.7 MHz | 165.84 MHz (seed 1), 132.75 MHz (seed 2), missed |
+| RXC fmax, target 166.7 MHz | 197.63, 202.06, 176.49 MHz (seeds 1, 2, 3) |
+| clk_corr fmax, target 120 MHz | 196.27, 208.64, 172.71 MHz |
+| clk_host fmax, target 166.7 MHz | 178.70, 173.04, 175.13 MHz, met on all three |
 
 ## Known issues
 
-- clk_host reaches 165.84 and 132.75 MHz on seeds 1 and 2 (run 14) against
-  the 166.7 MHz margin target, so the target is missed. 125 MHz is met on
-  both seeds. Run 12 recorded 160.38 and 160.46 MHz,
-  but the same script on the committed RTL of that run gave 141.78 and
-  140.77 MHz in run 14, so those figures were not reproduced. Runs 10 to
-  12 removed the paths that run 09 left at the receive FIFO read and the
-  parser's byte registers, then the wide enables formed in logic (the
-  parser's byte strobe, the framer's counter enables, the engine's IDLE
-  enable of the descriptor copy) and the framer's byte multiplexer ahead of
-  the CRC. The worst paths of run 14 run through the framer's byte pick and
-  length register and the hand-over from the engine to the framer, lose
-  most of their delay in routing, and move by more than 30 MHz from seed to
-  seed.
+- clk_host meets the 166.7 MHz goal out of context on seeds 1 to 3 (178.70,
+  173.04 and 175.13 MHz, run 15), but the figures of one netlist still move
+  by 10 to 13 MHz between rounds that change no worst path, and round 9 of
+  the same run met the goal on one seed only. The worst paths left are
+  single long wires, the block RAM outputs and the parser's checksum carry
+  chain, near 5.8 ns. The full image was not placed and routed with these
+  changes, so its clk_host margin is not known, and the release 1.1 path
+  from the peak unit's FIFO cannot be seen out of context, where
+  `det_valid` and `det_data` are ports.
+- Keep on a variable does not stop Yosys from merging equal registers, and
+  keep on one of two equal registers lets the other merge into it. The
+  copies of this unit carry keep on their process, and run 15 counts them
+  in the synthesized netlist. The receive FIFO's read pointer in `rtl/lib/async_fifo.sv` is
+  among the next worst paths, and this unit does not change it.
+- The top-level testbench does not build on the RTL of this unit alone,
+  because `peak_unit` does not fill the `pulse_mark` and `pulse_offset`
+  fields of `report_t`. Its report check expects header bytes 5 to 7 and
+  flag bits 7 to 2 to be zero and its bring-up expects VERSION 0x0001_0000,
+  so both must change with the pulse-offset guard.
 - The pin side of the DDR cells is not timed, and the RGMII receive budget
   relies on the PHY's own receive clock delay.
 - 10 and 100 Mb/s are not supported.
