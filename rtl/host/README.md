@@ -342,7 +342,9 @@ placer and router2, seeds 1 to 3 side by side, on the same RTL, which is run
   because `peak_unit` does not fill the `pulse_mark` and `pulse_offset`
   fields of `report_t`. Its report check expects header bytes 5 to 7 and
   flag bits 7 to 2 to be zero and its bring-up expects VERSION 0x0001_0000,
-  so both must change with the pulse-offset guard.
+  so both must change with the pulse-offset guard. With a copy in which the
+  peak unit sets both fields to zero and the bring-up expects 0x0001_0002,
+  `basic`, `report` and `calibrated` pass at c9cb8f4 (run 15).
 - The pin side of the DDR cells is not timed, and the RGMII receive budget
   relies on the PHY's own receive clock delay.
 - 10 and 100 Mb/s are not supported.

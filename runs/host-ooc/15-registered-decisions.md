@@ -3,9 +3,11 @@
 In the full image of release 1.1 the worst clk_host paths ran through six
 LUT levels into the enables of the report sender's record count and into a
 frame length, with about 6.5 ns of routing. The report sender decided on
-every word in the cycle that took it, so the peak unit's FIFO output (a
-distributed RAM read) reached the record count, the state and the header
-enables. The fix registers each of those decisions a cycle ahead, as the
+every word in the cycle that took it, so in the full image the peak unit's
+FIFO output (a distributed RAM read) fed the record count, the state and the
+header enables. That path was matched to this logic by reading the RTL, not
+by tracing the routed netlist, whose LUTs Yosys names after unrelated nets.
+The fix registers each of those decisions a cycle ahead, as the
 settings crossing does, and then takes the next worst paths of the port out
 of context in the same way, round by round. After ten rounds all three
 seeds reach the 166.7 MHz goal.
@@ -33,11 +35,9 @@ Changes against 869dc2a (the host registers and report header of release
   group of framer inputs. `tb_host_port` checks on every edge that each copy
   equals `owner == OWNER_REPORT`.
 - `host_regs` picks read words by a registered binary index, one copy per
-  group of eight words, and compares the generator settings byte by byte at
-  accept.
-- `host_regs` also compares an offered offset with both rooms at its access
-  and joins the compares a cycle later, and copies the group index once per
-  answer byte.
+  group of eight words, and the group by one copy per answer byte. It
+  compares the generator settings byte by byte, and an offered offset with
+  both rooms, at the access, and joins the compares a cycle later.
 - `eth_rx` flags the MAC, IP and address fields a byte ahead, and keeps its
   byte register and the sum copy of it apart. It commits an accepted frame a
   cycle after the verdict, with a strobe and slot copy per quarter of the
@@ -159,11 +159,25 @@ on the synthesized netlist of c9cb8f4 passed, with 38 held-data inputs from
 clk_corr to clk (41 before, because the 4-bit tag copy became one match
 flag).
 
+The top-level testbench was run at c9cb8f4 as the branch stands:
+
+    bash tests/tb/run.sh --scenario basic --jobs 3
+
+It does not build, because `rtl/peak/peak_unit.sv` (line 295) leaves the new
+`pulse_mark` and `pulse_offset` fields of `report_t` out of its assignment
+pattern. 869dc2a fails the same way. In a scratch copy, not committed, in
+which the peak unit sets both fields to zero and the bring-up check of
+`tests/tb/pim_tb.sv` expects VERSION 0x0001_0002 instead of 0x0001_0000,
+`basic`, `report` and `calibrated` passed (543.9, 3,582.2 and 2,170.2 us
+simulated, seed 1). With the fields at zero the new header bytes look like
+the old zero bytes, so that run does not test them.
+
 ## Not checked
 
 The full image was not placed and routed, so the clk_host margin of the
 full image after these changes is not known. Out of context `det_valid` and
 `det_data` are ports, so the release 1.1 path from the peak unit's FIFO is
 not reproduced here. Hold and the pin side of the DDR cells are not timed
-out of context. The top-level testbench does not build on this branch,
-because the peak unit does not yet fill the new `report_t` fields.
+out of context. No top-level scenario sees a nonzero pulse offset or mark,
+and the top-level report check still requires header bytes 5 to 7 and flag
+bits 7 to 2 to be zero.
