@@ -38,14 +38,14 @@ receive clock delay on. A slower RXC counts as absent.
 
 The engine serves the slots in order. It takes a request in a TAKE step,
 in which it decodes the opcode from its own copy of the head descriptor. It
-builds each reply in the lower 256
-words of a 1,024-word memory and hands it to the framer, which sends
-preamble, headers, payload, padding and FCS without a gap and then holds 12
-idle bytes. The framer holds the kind, addresses and lengths of a frame from
-its start, loads the whole 50-byte header into a shift register once the
-checksums are formed, and shifts it out a byte at a time. It drives
-ODDRX1F cells in clk_host, and TXC comes from an ODDRX1F on the 90-degree
-clock (`clk_txc`), so TXC edges sit in the middle of each nibble.
+builds each reply in the lower 256 words of a 1,024-word memory and hands it
+to the framer, which sends preamble, headers, payload, padding and FCS
+without a gap and then holds 12 idle bytes. The framer holds the kind,
+addresses and lengths of a frame from its start, loads the whole 50-byte
+header into a shift register once the checksums are formed, and shifts it
+out a byte at a time. It drives ODDRX1F cells in clk_host, and TXC comes
+from an ODDRX1F on the 90-degree clock (`clk_txc`), so TXC edges sit in the
+middle of each nibble.
 
 Each of the two memories (the frame slots and the reply memory) is written
 on one DP16KD port and read on the other, and the device does not define
