@@ -115,8 +115,8 @@ module host_regs
 
   logic [63:0] target;
 
-  // Give every group its own copy of the word index. Keep stops synthesis
-  // from merging the copies.
+  // Give every group its own copy of the word index, and keep the copies
+  // from being merged
   logic [2:0] word_select [READ_GROUPS];
 
   for (genvar g = 0; g < READ_GROUPS; g++) begin : select_copy
@@ -178,17 +178,24 @@ module host_regs
   always_comb
     for (int g = 0; g < READ_GROUPS; g++) group_pick[g] = words[g * 8 + int'(word_select[g])];
 
-  logic [2:0]  group_select;
+  // Give each byte of the answer its own copy of the group index
+  logic [2:0] group_select [4];
+
+  for (genvar b = 0; b < 4; b++) begin : group_copy
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
+      if (rst) group_select[b] <= '0;
+      else     group_select[b] <= address[7:5];
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      group_word   <= '{default: '0};
-      group_select <= '0;
-      read_data    <= '0;
+      group_word <= '{default: '0};
+      read_data  <= '0;
     end else begin
       for (int g = 0; g < READ_GROUPS; g++) group_word[g] <= group_pick[g];
-      group_select <= address[7:5];
-      read_data    <= group_select < 3'(READ_GROUPS) ? group_word[group_select] : 32'd0;
+      for (int b = 0; b < 4; b++)
+        read_data[8 * b +: 8] <= group_select[b] < 3'(READ_GROUPS) ? group_word[group_select[b]][8 * b +: 8] : 8'd0;
     end
   end
 
@@ -240,23 +247,26 @@ module host_regs
 
   // Register each accepted write and perform it a cycle later on the one-hot
   // decode of its address, which still holds then. Whether a write changes
-  // the generator settings is judged as it is accepted. The settings cannot
-  // change in between, because the engine never offers an access in the
-  // cycle that performs the previous write.
+  // the generator settings is compared byte by byte as it is accepted and
+  // joined as it is performed. The settings cannot change in between,
+  // because the engine never offers an access in the cycle that performs the
+  // previous write.
   wire [3:0][2:0] norm_offered = {write_data[14:12], write_data[10:8], write_data[6:4], write_data[2:0]};
 
   logic        write_pending, mdio_pending;
   logic [31:0] write_word;
   logic        generator_change;
+  logic [3:0]  nco_differs;
+  logic        norm_differs, basis_differs;
 
   // Hold an MDIO command until the previous one has finished
   assign busy = write && address_mdio && (mdio_busy || mdio_start || mdio_pending);
 
   // Keep the room that each offset leaves the other under the resume limit,
   // so a write of either is judged with one compare. An offset write is
-  // judged in the cycle after its access and performed in the next. The
-  // rooms trail the offsets by a cycle, and the engine offers the next write
-  // well after that.
+  // compared with the rooms at its access, judged in the cycle after and
+  // performed in the next. The rooms trail the offsets by a cycle, and the
+  // engine offers the next write of a request ten cycles after the last.
   logic [12:0] start_room, lag_room;
   logic        offset_pending;
 
@@ -270,8 +280,19 @@ module host_regs
     end
   end
 
-  wire offset_over = (target[A_START_OFFSET[7:2]] && {1'b0, write_word[11:0]} > start_room) ||
-                     (target[A_LAG_OFFSET[7:2]] && {1'b0, write_word[11:0]} > lag_room);
+  logic start_over, lag_over;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      start_over <= 1'b0;
+      lag_over   <= 1'b0;
+    end else begin
+      start_over <= {1'b0, write_data[11:0]} > start_room;
+      lag_over   <= {1'b0, write_data[11:0]} > lag_room;
+    end
+  end
+
+  wire offset_over = (target[A_START_OFFSET[7:2]] && start_over) || (target[A_LAG_OFFSET[7:2]] && lag_over);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -280,7 +301,9 @@ module host_regs
       refused          <= 1'b0;
       offset_pending   <= 1'b0;
       write_word       <= '0;
-      generator_change <= 1'b0;
+      nco_differs      <= '0;
+      norm_differs     <= 1'b0;
+      basis_differs    <= 1'b0;
     end else begin
       write_pending    <= access && write && !bad_address && !busy;
       mdio_pending     <= access && write && !bad_address && !busy && address_mdio;
@@ -288,11 +311,16 @@ module host_regs
       offset_pending   <= write_pending && !offset_over &&
                           (target[A_START_OFFSET[7:2]] || target[A_LAG_OFFSET[7:2]]);
       write_word       <= write_data;
-      generator_change <= (target[A_NCO_INCREMENT[7:2]] && write_data != settings.nco_increment) ||
-                          (target[A_NORM_SHIFT[7:2]] && norm_offered != settings.norm_shift) ||
-                          (target[A_BASIS_SELECT[7:2]] && write_data[7:0] != settings.basis_select);
+      for (int b = 0; b < 4; b++)
+        nco_differs[b] <= write_data[8 * b +: 8] != settings.nco_increment[8 * b +: 8];
+      norm_differs     <= norm_offered != settings.norm_shift;
+      basis_differs    <= write_data[7:0] != settings.basis_select;
     end
   end
+
+  assign generator_change = (target[A_NCO_INCREMENT[7:2]] && |nco_differs) ||
+                            (target[A_NORM_SHIFT[7:2]] && norm_differs) ||
+                            (target[A_BASIS_SELECT[7:2]] && basis_differs);
 
   wire [3:0][2:0] norm_new = {write_word[14:12], write_word[10:8], write_word[6:4], write_word[2:0]};
 
