@@ -11,7 +11,7 @@ RTL_FILES := $(shell cat flow/files.f)
 SIM_FILES := $(wildcard sim/ecp5/*.sv sim/ecp5/*.v)
 
 .PHONY: test lint model-test unit-test pins-test tb synth pack pnr pnr-seeds bit \
-        accuracy fullsim coverage netlist-smoke four-state release mutants clean pack-bit crossings resume \
+        accuracy fullsim cross-full coverage netlist-smoke four-state release mutants clean pack-bit crossings resume \
         netlist-smoke-full netlist-modes
 
 # CI entry point: every check that fits in the CI budget
@@ -71,6 +71,10 @@ accuracy:
 
 fullsim:
 	bash tests/tb/run.sh --full --jobs 4
+
+# Full-size cross-term records, a BASIS_SELECT write in traffic and TX domain resets, side by side
+cross-full:
+	bash tests/tb/run.sh --cross-full --jobs 3
 
 # Twelve full-size resume cases after a link clock returns, four at a time
 resume:

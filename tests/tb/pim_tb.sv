@@ -721,6 +721,7 @@ module pim_tb;
 `ifndef PIM_TB_NETLIST
   `include "scenarios_resume.svh"
   `include "scenarios_cross.svh"
+  `include "scenarios_cross_full.svh"
 `endif
 
   initial begin

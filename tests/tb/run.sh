@@ -10,6 +10,7 @@ CI_SCENARIOS="selftest basic all_ones spoiled_model retrain reset_alone pulse_er
   calibrated mdio offset_limit back_to_back_meta pulse_offset_lead pulse_offset_lag pulse_offset_late tx_tail_error
   map_swap cross_mixed cross_select_race cross_tx_reset"
 FULL_CASES="full_basic full_cross"
+CROSS_FULL_SCENARIOS="full_cross_records full_cross_select_race full_cross_tx_reset"
 RESUME_CASES="resume_tx_100us resume_rx_100us resume_both_100us resume_tx_10ms resume_rx_10ms resume_both_10ms
   resume_both_100us_lag resume_both_100us_lead resume_rx_100us_requalify resume_tx_100us_banks resume_tx_10ms_banks
   resume_rx_100us_refuse"
@@ -23,12 +24,14 @@ coverage=""
 netlist=""
 jobs=2
 resume=0
+cross_full=0
 
 usage() {
   echo "usage: $0 [--scenario NAME]... [--seed N] [--long] [--full] [--icarus] [--coverage DIR] [--jobs N]"
-  echo "       [--netlist FILE] [--resume]"
+  echo "       [--netlist FILE] [--resume] [--cross-full]"
   echo "scenarios: $CI_SCENARIOS"
   echo "full size: $FULL_CASES (the basic scenario on each case)"
+  echo "full size with --cross-full: $CROSS_FULL_SCENARIOS"
 }
 
 while [ $# -gt 0 ]; do
@@ -38,6 +41,7 @@ while [ $# -gt 0 ]; do
     --long)     long=1; shift ;;
     --full)     size=full; shift ;;
     --resume)   size=full; resume=1; shift ;;
+    --cross-full) size=full; cross_full=1; shift ;;
     --icarus)   simulator=icarus; shift ;;
     --plusargs) plusargs="$plusargs $2"; shift 2 ;;
     --coverage) coverage=$2; shift 2 ;;
@@ -58,7 +62,7 @@ fi
 if [ -z "$scenarios" ]; then
   case $simulator/$size in
     verilator/short) scenarios=$([ -n "$netlist" ] && echo basic || echo "$CI_SCENARIOS") ;;
-    verilator/full)  scenarios=$([ $resume = 1 ] && echo "$RESUME_CASES" || { [ -n "$netlist" ] && echo basic || echo "$FULL_CASES"; }) ;;
+    verilator/full)  scenarios=$([ $resume = 1 ] && echo "$RESUME_CASES" || { [ $cross_full = 1 ] && echo "$CROSS_FULL_SCENARIOS"; } || { [ -n "$netlist" ] && echo basic || echo "$FULL_CASES"; }) ;;
     *)               scenarios=basic ;;
   esac
   # Leave out the self-test when measuring coverage, since it builds no RTL
@@ -171,6 +175,19 @@ if ! python3 $TB/make_cross_cases.py --check > $OUT/logs/make_cross_cases.log 2>
   finish
 fi
 grep '^make_cross_cases' $OUT/logs/make_cross_cases.log | sed 's/^/  /'
+
+# Full-size cross-term cases on the link data of full_cross, checked against the model
+if [ $size = full ] && [[ " $scenarios " == *" full_cross_"* ]]; then
+  if ! python3 $TB/make_cross_full_cases.py --check > $OUT/logs/make_cross_full_cases.log 2>&1; then
+    tail -5 $OUT/logs/make_cross_full_cases.log
+    for name in $scenarios; do result $name FAIL "(the model no longer rebuilds the full-size cross-term cases)"; done
+    finish
+  fi
+  grep '^make_cross_full_cases' $OUT/logs/make_cross_full_cases.log | sed 's/^/  /'
+  for name in full_cross_threshold16 full_cross_c6_threshold16; do
+    echo $ROOT/tests/cases/$name
+  done > $OUT/cases/full_cross_cases.txt
+fi
 for name in short_cross_threshold16 short_cross_c6 short_cross_c6_threshold16 short_cross_im5 \
     short_cross_im5_threshold16 short_cross_f0 short_cross_f0_threshold16; do
   echo $ROOT/tests/cases/$name
@@ -319,6 +336,8 @@ run_scenario() {
       [ $size = short ] && args="${args/+case=$main_case/+case=$ROOT/tests/cases/short_calibrated} +race_list=$ROOT/$OUT/cases/meta_cases.txt" ;;
     full_basic|full_cross)
       [ $size = full ] && args="${args/+scenario=$name/+scenario=basic}" && args="${args/+case=$main_case/+case=$ROOT/tests/cases/$name}" ;;
+    full_cross_records|full_cross_select_race|full_cross_tx_reset)
+      [ $size = full ] && args="${args/+case=$main_case/+case=$ROOT/tests/cases/full_cross} +cross_list=$ROOT/$OUT/cases/full_cross_cases.txt" ;;
     cross_mixed|cross_select_race|cross_tx_reset)
       [ $size = short ] && args="${args/+case=$main_case/+case=$ROOT/tests/cases/short_cross} +cross_list=$ROOT/$OUT/cases/cross_cases.txt" ;;
     pulse_offset_lead|pulse_offset_lag)
@@ -373,7 +392,7 @@ done
 wait
 for name in $scenarios; do
   log=$OUT/logs/$name-$variant.log
-  grep -E 'ERROR|NOTE|DP16KD|MULT18X18D|matches|links up|done|accepted|answers|REPORT|RATE|landed|SCENARIO|%Error' $log 2>/dev/null \
+  grep -E 'ERROR|NOTE|DP16KD|MULT18X18D|matches|links up|done|accepted|answers|REPORT|RATE|landed|equals the model|equal to the model|SCENARIO|%Error' $log 2>/dev/null \
     | sed 's/^/  /'
   if [ -f $OUT/logs/$name-$variant.verdict ]; then
     read verdict detail < $OUT/logs/$name-$variant.verdict

@@ -107,6 +107,9 @@
       "cross_mixed":  scenario_cross_mixed();
       "cross_select_race": scenario_cross_select_race();
       "cross_tx_reset": scenario_cross_tx_reset();
+      "full_cross_records":     scenario_full_cross_records();
+      "full_cross_select_race": scenario_full_cross_select_race();
+      "full_cross_tx_reset":    scenario_full_cross_tx_reset();
 `endif
       default:        fail($sformatf("unknown scenario %s", scenario));
     endcase
