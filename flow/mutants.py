@@ -46,6 +46,13 @@ STRUCTURE_OPERATORS = [
     ("last_index_to_first", r"\[(\w+) ?- ?1\]", "[0]"),
 ]
 
+# Operators for faults that were first planted by hand, never drawn
+HAND_OPERATORS = [
+    ("constant_to_zero", r"(=\s*)\d+;", r"\g<1>0;"),
+    ("peak_selection_from_register", r"\.selection\(stream_done_meta\[67:48\]\)",
+     ".selection({settings.basis_select, stream_done_meta[59:48]})"),
+]
+
 # Operators on constraint lines
 LPF_OPERATORS = [
     ("io_type_lvds_to_lvcmos", r"IO_TYPE=LVDS\b", "IO_TYPE=LVCMOS25"),
@@ -72,6 +79,8 @@ TESTBENCH_SCENARIOS = "basic,retrain,reset_alone,pulse_errors,config_race,clock_
 CHECKS = {
     "lint": ["bash", "flow/lint.sh"],
     "testbench": ["bash", "tests/tb/run.sh", "--scenario", TESTBENCH_SCENARIOS, "--jobs", "2"],
+    "cross-testbench": ["bash", "tests/tb/run.sh", "--scenario", "cross_mixed,cross_select_race,cross_tx_reset",
+                        "--jobs", "2"],
     "pins": ["python3", "flow/check_pins.py", "flow/pim_card.lpf"],
     "crossings": ["sh", "tests/unit/lib/crossings.sh"],
     "flow-tests": ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider", "tests/flow", "tests/pins"],
@@ -113,7 +122,7 @@ def save_table(rows):
 def apply_operator(operator, text):
     # Return the mutated line, or None where the operator does not apply
     table = dict((name, (pattern, replacement)) for name, pattern, replacement
-                 in RTL_OPERATORS + STRUCTURE_OPERATORS + LPF_OPERATORS + FLOW_OPERATORS)
+                 in RTL_OPERATORS + STRUCTURE_OPERATORS + HAND_OPERATORS + LPF_OPERATORS + FLOW_OPERATORS)
     pattern, replacement = table[operator]
     if operator == "constant_plus_one":
         match = re.search(pattern, text)
@@ -364,7 +373,7 @@ def run(selected, workers, report=None, keep=False):
     for row in rows:
         if selected and row["id"] not in selected:
             continue
-        if row["status"] != "active":
+        if row["status"].split(":")[0] != "active":
             # Equivalent faults stay listed with their reason and are not run
             print(f"mutants: {row['id']} not run: {row['status']}")
             continue

@@ -112,6 +112,14 @@ def test_select_and_flow_operators_change_their_lines():
         "synth_ecp5 -top pim_top -json x"
 
 
+def test_hand_operators_change_their_lines():
+    assert mutants.apply_operator("constant_to_zero", "  localparam int TOKEN_LATENCY    = 38;") == \
+        "  localparam int TOKEN_LATENCY    = 0;"
+    assert mutants.apply_operator("peak_selection_from_register", "    .selection(stream_done_meta[67:48]),") == \
+        "    .selection({settings.basis_select, stream_done_meta[59:48]}),"
+    assert mutants.apply_operator("peak_selection_from_register", "    .seq(stream_done_meta[47:32]),") is None
+
+
 # Planted-fault runner on a small repository of its own
 
 def small_repository(tmp_path, monkeypatch, rows):
@@ -147,6 +155,15 @@ def test_runner_judges_each_row_against_the_unchanged_tree(tmp_path, monkeypatch
     ]
     assert "2 passed, 2 failed" in capsys.readouterr().out
     assert (tmp_path / "rtl/probe/a.sv").read_text() == "assign x = a && b;\n"
+
+
+def test_runner_runs_an_active_row_with_a_reason(tmp_path, monkeypatch, capsys):
+    small_repository(tmp_path, monkeypatch, ["passes"])
+    rows = mutants.load_table()
+    rows[0]["status"] = "active: no check of the row reaches the fault"
+    mutants.save_table(rows)
+    assert mutants.run(set(), 1) == 1
+    assert "M001 MISSED" in capsys.readouterr().out
 
 
 def test_runner_passes_when_every_row_is_caught(tmp_path, monkeypatch, capsys):
