@@ -198,9 +198,12 @@
         fail($sformatf("%s: the peak unit %s snapshot %0d when the write landed (%0d on %0d)", what,
                        (round == 1) ? "was not yet searching" : "had already taken", seq, landed_searching,
                        landed_peak_seq));
+      else if (round == 1)
+        $display("[%t] %s: the write landed while the correlator worked on snapshot %0d and the peak unit searched it",
+                 $realtime, what, seq);
       else
-        $display("[%t] %s: the write landed while the correlator worked on snapshot %0d, the peak unit %s", $realtime,
-                 what, seq, (round == 1) ? "searching it" : "not yet on it");
+        $display("[%t] %s: the write landed while the correlator worked on snapshot %0d, before the peak unit took it",
+                 $realtime, what, seq);
 
       // The snapshot keeps the selection it was captured with
       wait_correlated(value + 1, what, value);
@@ -225,14 +228,27 @@
     full_summary("full_cross_select_race");
   endtask
 
-  // TX domain resets in running traffic with cross terms selected: a soft reset in the TX window, a soft reset
-  // during which BASIS_SELECT changes, and a TX clock loss during which it changes back
+  // Note whether the TX soft reset bit rises while a capture writes its TX window
+  logic tx_reset_before = 1'b0;
+  bit   tx_reset_seen = 0;
+  bit   tx_reset_in_window;
+
+  always @(posedge dut.clk_host) begin
+    if (dut.settings.tx_soft_reset === 1'b1 && tx_reset_before !== 1'b1) begin
+      tx_reset_seen      = 1;
+      tx_reset_in_window = dut.u_capture.u_tx.in_window === 1'b1;
+    end
+    tx_reset_before = dut.settings.tx_soft_reset;
+  end
+
+  // TX domain resets in running traffic with cross terms selected: a soft reset inside a capture's TX window, a
+  // soft reset during which BASIS_SELECT changes, and a TX clock loss during which it changes back
   task automatic scenario_full_cross_tx_reset();
     bit          ok, matched;
-    logic [31:0] value, losses, losses_after;
+    logic [31:0] value, losses, losses_after, discards, discards_after;
+    real         start;
     logic [7:0]  generation;
     logic [31:0] selections [2];
-    longint      slot;
     string       what;
     selections = '{case_basis[0], 32'hC6};
     if (!full_cases_ready(selections)) return;
@@ -246,10 +262,14 @@
     for (int kind = 0; kind < 3; kind++) begin
       case (kind)
         0: begin
-          what = "TX soft reset in the TX window";
-          slot = tx_drv.current_slot() + 1;
-          wait_slot_position(0, slot, (tx_window_start() + tx_window_end()) / 2);
+          what = "TX soft reset inside a capture's TX window";
+          read_register(DISCARDS_REG, discards);
+          start = $realtime;
+          while (dut.u_capture.u_tx.in_window !== 1'b1 && $realtime - start < patience_ns) #100;
+          tx_reset_seen = 0;
           write_register(CONTROL_REG, control | TX_RESET);
+          if (!tx_reset_seen || !tx_reset_in_window)
+            fail($sformatf("%s: the reset did not land while a capture wrote its TX window", what));
           #5000;
           read_register(STATUS_REG, value);
           if (value[1]) fail($sformatf("%s: STATUS %h still shows the TX link aligned", what, value));
@@ -278,6 +298,11 @@
       $display("[%t] %s done", $realtime, what);
       wait_links(what, ok);
       if (!ok) return;
+      if (kind == 0) begin
+        read_register(DISCARDS_REG, discards_after);
+        if (discards_after == discards) fail($sformatf("%s: DISCARDS stayed at %0d", what, discards));
+        else $display("[%t] %s: DISCARDS rose from %0d to %0d", $realtime, what, discards, discards_after);
+      end
       if (kind == 2) begin
         read_register(TX_LOSSES_REG, losses_after);
         if (losses_after != losses + 1)

@@ -22,6 +22,7 @@ have 24 lags.
     bash tests/tb/run.sh --long                # longer variants, 10 ms clock losses
     bash tests/tb/run.sh --full --jobs 4       # full-size build, basic against full_basic and full_cross
     bash tests/tb/run.sh --resume --jobs 4     # twelve full-size resume cases, four at a time
+    bash tests/tb/run.sh --cross-full --jobs 3 # three full-size cross-term scenarios, side by side
     bash tests/tb/run.sh --icarus --scenario basic   # the testbench in Icarus
     bash tests/tb/run.sh --netlist build/netlist/pim_top_netlist.v --scenario basic,spoiled_model
     bash tests/tb/run.sh --seed 7 --plusargs +rx_offset_ns=900
@@ -105,6 +106,19 @@ basis, partner and shift field of every map is compared. The full-size
 case `tests/cases/full_cross` (BASIS_SELECT 0x4E: branch 1 with partner 2,
 2 with 1, 3 with 0, IM5 on 0) is written with `full_basic` by
 `python3 model/write_vectors.py --only full`.
+
+The full-size cross-term scenarios (section Full-size cross-term scenarios)
+use `full_cross` and two cases on its link data at PEAK_THRESHOLD 16 and
+its map shift of 14, written by `python3 tests/tb/make_cross_full_cases.py`
+without link files. Before the build `run.sh` runs the script with
+`--check`, which also rebuilds `full_cross` and stops the run if any of the
+three differs from the model.
+
+| Case | BASIS_SELECT | Detections | IM3, IM5, cross term |
+|---|---|---|---|
+| `full_cross` | 0x4E | 5 | 1, 1, 3 |
+| `full_cross_threshold16` | 0x4E | 128 | 64, 16, 48 |
+| `full_cross_c6_threshold16` | 0xC6 (branch 3 back on IM5 with bit 7 set) | 128 | 64, 32, 32 |
 
 `make_cases.py` also checks that the basis window of either image does not
 depend on the image of the slot before it, which holds because the start
@@ -379,6 +393,25 @@ keeps the slot grid, and that a wrong slot pattern is detected. The UDP host
 talks to a small card emulator, and a bad FCS, a bad IPv4 checksum, a
 duplicated response, a lost response, a changed map word, a bad request FCS
 and a frame cut by an RXC stop are each caught.
+
+## Full-size cross-term scenarios
+
+`make cross-full` runs three scenarios of a full-size build side by side on
+`tests/cases/full_cross`. In each of them every report datagram must be
+whole and equal the model's detections for the selection of the generation
+it carries. Its count, its status flags (incomplete clear, empty exactly
+when there is no record) and every record in all 190 bits are compared, and
+the sequence number must rise from one datagram to the next. Only flag bits
+1 and 0 are judged, and they are decoded in one function
+(`report_status`). Every held map set is compared word by word with the
+model of its generation's selection, and MAP_SELECTION with that
+selection. A held set's report must pass these checks within 3 ms.
+
+| Scenario | What it does | Pass condition |
+|---|---|---|
+| `full_cross_records` | two map sets of the running stream at PEAK_THRESHOLD 640, then PEAK_THRESHOLD 16 from the second snapshot that starts after the write and two more sets | every datagram equals `full_cross` (5 records) or `full_cross_threshold16` (128 records), the report of every held set is among them, REPORT_DROPS does not rise |
+| `full_cross_select_race` | brought up at PEAK_THRESHOLD 16; in running traffic, BASIS_SELECT 0x4E to 0xC6 written 100 us after the correlator takes a snapshot, and 0xC6 to 0x4E 3 ms after the next take | the probe of `cross_select_race` finds the first write in the correlation of that snapshot before the peak unit takes it, and the second while the peak unit searches it; that snapshot's held set, MAP_SELECTION, report generation and whole report equal the model of the selection before the write; later sets carry the old or the new generation, and the new one within three sets |
+| `full_cross_tx_reset` | brought up at PEAK_THRESHOLD 16; a TX soft reset while a capture writes its TX window (probe on `u_capture.u_tx.in_window`), a TX soft reset during which BASIS_SELECT changes to 0xC6, and a 40 us TX clock stop during which it changes back to 0x4E | the first reset lands inside the window and DISCARDS rises, the TX aligned or clock-present bit drops, the access sent behind each release write answers, one clock loss is counted, the first and third sets after each event equal the model of their own generation, the third carries the selection the register holds, and its report passes |
 
 ## Full-size resume cases
 
@@ -762,8 +795,9 @@ are stated here so that they can be checked against the design.
 - Reports are checked against the model at the settings of `short_basic`
   (INTERNAL_DELAY 0, lag offset 0) in `report`, of `short_calibrated` in
   `calibrated`, and of the four `short_cross` selections in the cross-term
-  scenarios, each at PEAK_THRESHOLD 640 and 16. The full-size runs compare
-  maps only, so no cross-term record is checked at the full size.
+  scenarios, each at PEAK_THRESHOLD 640 and 16. At the full size only the
+  cross-term scenarios of `make cross-full` compare records, on the link
+  data of `full_cross` under 0x4E and 0xC6.
 - `cross_select_race` times its writes from `u_correlator.take` and reads
   where each landed from `settings.basis_select`, `u_correlator.running`,
   `u_correlator.meta_work`, `u_peak.work_active` and `u_peak.work`, so the
@@ -771,10 +805,14 @@ are stated here so that they can be checked against the design.
   takes a snapshot's selection when stream 0 is correlated, about 3 us
   after the take at the short size, so a peak unit that read the live
   register there would be seen only by the two writes sent at once after
-  the take. At the full size stream 0 takes about 1 ms, and no full-size
-  run writes BASIS_SELECT during traffic.
+  the take. At the full size stream 0 takes about 1 ms, and
+  `full_cross_select_race` writes 100 us after the take, inside that time.
+  A snapshot after the written one is judged by the generation it reports,
+  since the testbench does not follow which selection its TX window was
+  captured with.
 - `cross_tx_reset` judges the third map set after each reset and every
-  datagram by its own generation. The snapshot that a reset cuts is not
+  datagram by its own generation, and `full_cross_tx_reset` the first and
+  third. The snapshot that a reset cuts is not
   followed on its own, and a BASIS_SELECT change just ahead of a window is
   left to the generator settings-guard test, since the TX domain applies
   settings only while its capture engine is idle.
