@@ -1,0 +1,84 @@
+# Cross-term scenarios at the full size
+
+Before this run the cross term was checked at the full size on maps only:
+`make fullsim` compared both map sets of `full_cross` (BASIS_SELECT 0x4E)
+with the model, and no full-size run compared a detection record, wrote
+BASIS_SELECT during traffic or reset the TX domain with cross terms
+selected. `make cross-full` now runs three full-size scenarios side by side
+on `full_cross` (`tests/tb/README.md`, section Full-size cross-term
+scenarios). No RTL was changed, and no RTL fault was found.
+
+The model rebuilds the committed `full_cross` exactly (every file, its five
+detections among them). `python3 tests/tb/make_cross_full_cases.py` writes
+two more cases on its link data at PEAK_THRESHOLD 16, where every map gives
+four records, and `run.sh` checks all three against the model before each
+build.
+
+| Case | BASIS_SELECT | Records | IM3, IM5, cross term |
+|---|---|---|---|
+| `full_cross` | 0x4E | 5 | 1, 1, 3 |
+| `full_cross_threshold16` | 0x4E | 128 | 64, 16, 48 |
+| `full_cross_c6_threshold16` | 0xC6 | 128 | 64, 32, 32 |
+
+## First run
+
+`make cross-full` on commit 4df4ffa, seed 1, built with 3 jobs in 397 s on
+a shared machine (load about 19 on 15 cores):
+
+    full_cross_records PASS (0 errors, 43422.6 us simulated, seed 1, 440 s)
+    full_cross_select_race PASS (0 errors, 74885.0 us simulated, seed 1, 732 s)
+    full_cross_tx_reset PASS (0 errors, 82751.8 us simulated, seed 1, 802 s)
+    3 passed, 0 failed
+
+    [16647450.0 ns] round 0, BASIS_SELECT 0000004e to 000000c6 100 us after the take: the write landed while the correlator worked on snapshot 2, the peak unit not yet on it
+    [27801850.0 ns] round 0, BASIS_SELECT 0000004e to 000000c6 100 us after the take: report of snapshot 2, generation 3, 128 records, matches BASIS_SELECT 0000004e
+    [43397550.0 ns] round 0, BASIS_SELECT 0000004e to 000000c6 100 us after the take, map set 2 after: map set 4 (start 64, lag 100, generation 4) matches .../tests/cases/full_cross_c6_threshold16
+    [74885000.0 ns] full_cross_select_race: 9 datagrams equal to the model, records 576 IM3, 208 IM5, 368 cross term
+
+| Scenario | Map sets equal to the model | Datagrams whole and equal to the model | Records compared (IM3, IM5, cross term) |
+|---|---|---|---|
+| `full_cross_records` | 4 | 4 (2 of 5 records, 2 of 128) | 130, 34, 102 |
+| `full_cross_select_race` | 7 | 9 | 576, 208, 368 |
+| `full_cross_tx_reset` | 7 | 10 | 640, 208, 432 |
+
+In `full_cross_select_race` the first write landed 100 us after the take of
+snapshot 2, before the peak unit took that snapshot's selection, and the
+second 3 ms after the take of snapshot 6, while the peak unit searched it.
+Each of those snapshots kept its selection in maps, MAP_SELECTION, report
+generation and all 128 records. The snapshot after each (3 and 7) had been
+captured before the write took effect and carried the old generation, and
+the one after that the new. In `full_cross_tx_reset` the TX link returned
+456.9 us after each soft reset and 318.9 us after the clock stop, and
+TX_CLOCK_LOSSES rose by one.
+
+The first soft reset of that run was timed to the middle of the TX window
+of a link slot, but a capture opens only about once in 31 slots at the full
+size, so it most likely cut no capture. The scenario now waits for a
+capture's own TX window (`u_capture.u_tx.in_window`), checks that the reset
+lands inside it and that DISCARDS rises (commit e583006).
+
+## Failure on a bad input
+
+The same binary, with bit 186 (the low partner bit) of the first expected
+record spoiled in every case
+(`bash tests/tb/run.sh --cross-full --scenario full_cross_records --jobs 3
+--plusargs "+spoil_detection=0 +spoil_bit=186"`), failed with 9 errors:
+each of the four datagrams differed, no held set's report passed, and no
+cross-term record counted as checked.
+
+    [8847100.0 ns]           ERROR running stream: report of snapshot 0 (generation 3, BASIS_SELECT 0000004e, 5 records, status 00) differs from .../tests/cases/full_cross
+        first difference at record 0: card 00802000f49f000ff1360143997afd001c774dc207ecba21, model 04802000f49f000ff1360143997afd001c774dc207ecba21
+    SCENARIO full_cross_records FAIL: 9 errors, 46422.7 us simulated, seed 1
+
+`make_cross_full_cases.py --check` failed as it must with one hex digit of
+`full_cross_c6_threshold16/detections.hex` changed.
+
+## Not checked
+
+Only seed 1 was run. Report header bytes 5 to 7 and flag bits 7 to 2 are
+left to the UDP host model's own check and are not judged by these
+scenarios. A snapshot after the written one is judged by the generation it
+reports, since the testbench does not follow which selection its TX window
+was captured with. Only 0x4E and 0xC6 run at the full size, which differ in
+the maps of stream 7 alone. The report of the snapshot searched while
+PEAK_THRESHOLD changed is not checked in `full_cross_records`.
