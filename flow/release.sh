@@ -41,8 +41,8 @@ for name in accuracy coverage four-state mutants; do
   pids+=($!)
 done
 
-# The full-size snapshot and the resume cases share one Verilator build
-( step fullsim make fullsim; step resume make resume ) &
+# The full-size snapshot, the resume cases and the cross-term scenarios share one Verilator build
+( step fullsim make fullsim; step resume make resume; step cross-full make cross-full ) &
 pids+=($!)
 step netlist-smoke make netlist-smoke
 step netlist-smoke-full make netlist-smoke-full

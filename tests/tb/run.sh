@@ -233,8 +233,9 @@ else
 fi
 start=$(date +%s)
 
-# Skip the build when no source and no option changed since the last one
-stamp=$( (echo "$simulator $size $defines $VERILATOR_FLAGS${design_flags:+ $design_flags}"; cat ${files_checked:-$files} $SIM_FILES $TB_FILES $TB/scenarios*.svh) | sha1sum | cut -c1-40)
+# Skip the build when no source and no option changed since the last one. The build thread count is left
+# out, since it does not change the model, so that runs with other --jobs share one build.
+stamp=$( (echo "$simulator $size $defines ${VERILATOR_FLAGS/-j $jobs /}${design_flags:+ $design_flags}"; cat ${files_checked:-$files} $SIM_FILES $TB_FILES $TB/scenarios*.svh) | sha1sum | cut -c1-40)
 if [ -f $build/stamp ] && [ "$(cat $build/stamp)" = "$stamp" ]; then
   echo "tb: sources unchanged since the last build"
   status=0

@@ -59,6 +59,7 @@ Runs outside CI:
 | `make pack-bit` | the bitstream of the routed committed seed |
 | `make crossings` | the crossing structure check on the full-size netlist |
 | `make fullsim` | full-size snapshots in Verilator against `tests/cases/full_basic` and `tests/cases/full_cross` (cross terms selected), side by side, each with its snapshot rate against 120 a second |
+| `make cross-full` | three full-size cross-term scenarios side by side on `tests/cases/full_cross`: every report record at PEAK_THRESHOLD 640 and 16, a BASIS_SELECT write in running traffic, and TX domain resets with the selection changed during them, each map set, MAP_SELECTION and report against the model |
 | `make resume` | twelve full-size resume cases after a link clock returns, late and early RX pulses and a refused setting among them, four at a time |
 | `make coverage` | line coverage of `rtl/` by the top-level testbench, reduced size, against the 90% target |
 | `make netlist-smoke` | the reduced-size netlist from `flow/synth.ys` in place of the RTL, `basic` and `spoiled_model` scenarios |
