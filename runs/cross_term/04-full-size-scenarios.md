@@ -73,6 +73,29 @@ cross-term record counted as checked.
 `make_cross_full_cases.py --check` failed as it must with one hex digit of
 `full_cross_c6_threshold16/detections.hex` changed.
 
+## Planted fault at the full size
+
+A copy of the tree of commit ef386f0 with the peak unit's selection taken
+from the live BASIS_SELECT register in `pim_top.sv`
+(`.selection({settings.basis_select, stream_done_meta[59:48]})`, row M036
+of `flow/mutants.tsv`) failed `full_cross_select_race` with 4 errors
+(`bash tests/tb/run.sh --cross-full --scenario full_cross_select_race
+--jobs 1` in the copy, built in 572 s with one job). Round 0 failed on the
+written snapshot 2 and on snapshot 3, which had been captured before the
+write but whose stream 0 was correlated after it, and round 1 on snapshot
+7 only, since snapshot 6 had been taken by the peak unit before its write.
+Every failing record lay in the maps of stream 7, where 0x4E and 0xC6
+differ:
+
+    [24550650.0 ns]           ERROR select race: report of snapshot 2 (generation 3, BASIS_SELECT 0000004e, 128 records, status 00) differs from .../full_cross_threshold16
+        first difference at record 112: card 1001c0009a3a00093644000046550500007d05100f9bf8e9, model 2011c0009a3a00093644000046550500007d05100f9bf8e9
+    [63890650.0 ns]           ERROR select race: report of snapshot 7 (generation 4, BASIS_SELECT 000000c6, 128 records, status 00) differs from .../full_cross_c6_threshold16
+
+At the reduced size the same fault fails only the two rounds of
+`cross_select_race` whose write is sent straight after the take. At the
+full size stream 0 takes about 1 ms, so a write 100 us after the take
+reaches it, and so does the snapshot captured before the write.
+
 ## Not checked
 
 Only seed 1 was run. Report header bytes 5 to 7 and flag bits 7 to 2 are
