@@ -262,22 +262,27 @@ Every item below is open. Each unit's README lists its own in more detail.
    ECP5 model testbenches (`tests/unit/ecp5`) were written from the
    behaviour that Lattice's memory and DSP usage guides describe, but those
    guides were not available to check them against.
-10. **The cross term is tested at the top level at the reduced size and in
-    one full-size snapshot.** In CI, `cross_mixed`, `cross_select_race`
-    (Design Review X3) and `cross_tx_reset` check every map word,
-    MAP_SELECTION and every record against the model for BASIS_SELECT 0x39,
-    0xC6, 0x00 and 0xF0, on seed 1 only
-    (`runs/cross_term/03-top-level-scenarios.md`). `make fullsim` runs
-    `full_cross` (0x4E) with both map sets equal to the model at 127.1
-    snapshots a second (`runs/fullsim/03-cross-term.md`). Not run:
-    detection records, a BASIS_SELECT write during traffic or a TX reset
-    at the full size, and other full-size selections. At the reduced size
-    the peak unit takes a snapshot's selection about 3 us after the
-    correlator takes it, so only the two writes sent straight after the
-    take would catch a peak unit that read the live register. Such a
-    planted copy fails `cross_select_race`, but it is not a row of
-    `flow/mutants.tsv`. Three rows of that table lie in the cross-term
-    lines of the generators, and CI plants one of them.
+10. **The cross term is tested at the top level on six selections, two of
+    them at the full size, and on seed 1 only.** In CI, `cross_mixed`,
+    `cross_select_race` (Design Review X3) and `cross_tx_reset` check every
+    map word, MAP_SELECTION and every record against the model for
+    BASIS_SELECT 0x39, 0xC6, 0x00 and 0xF0 at the reduced size
+    (`runs/cross_term/03-top-level-scenarios.md`). Outside CI, `make
+    fullsim` compares both map sets of `full_cross` (0x4E), and `make
+    cross-full` runs three full-size scenarios on its link data under 0x4E
+    and 0xC6: every record at PEAK_THRESHOLD 640 and 16, a BASIS_SELECT
+    write in running traffic before and after the peak unit takes the
+    snapshot's selection, and TX soft resets and a TX clock stop with the
+    selection changed during them, with every map set, MAP_SELECTION and
+    datagram equal to the model (`runs/cross_term/04-full-size-scenarios.md`).
+    A snapshot captured after a write is judged by the generation it
+    reports, and the full-size scenarios leave report header bytes 5 to 7
+    and flag bits 7 to 2 to the host model's own check. The two full-size
+    selections differ only in the maps of stream 7. A peak unit that reads
+    the live register is row M036 of `flow/mutants.tsv`, caught by the
+    reduced-size cross-term scenarios, and a copy of it also fails
+    `full_cross_select_race`. CI does not plant M036. Three other rows lie
+    in the cross-term lines of the generators, and CI plants one of them.
 11. The LUT counts of three units exceed the requirement's estimates, which
     are estimates only: generators about 22,052 LUT4 equivalent against
     18,000, peak unit 4,730 against 3,000, host port about 5,379 against
