@@ -72,12 +72,15 @@ Each row of `flow/mutants.tsv` names the checks that must catch its fault,
 and they run in order until one fails: `lint`, `unit-<unit>` (the unit's
 `run.sh --file <file> --stop`, which runs only the benches that compile the
 file and ends at the first failure), `testbench` (eight top-level
+scenarios), `cross-testbench` (the three reduced-size cross-term
 scenarios), `pins`, `crossings`, `flow-tests` and `synth` (full-size
 synthesis, packing and the netlist checks). Every check is first run once on
 the unchanged tree, and a row whose check fails there is not judged. A fault
 that lint rejects with an error counts as not built, not as caught. A check
 on a fault is stopped at three times its unchanged run plus 300 s, which
-counts as caught and is reported as a time limit. You add rows with
+counts as caught and is reported as a time limit. An active row that its
+checks are known to miss keeps running and gives its reason after
+`active:`. You add rows with
 `flow/mutants.py --draw N`, narrowed with `--unit`, `--match` or `--source
 constraints|flow`. Rows are only ever added.
 
@@ -324,7 +327,9 @@ Every item below is open. Each unit's README lists its own in more detail.
     pulse, which the register file accepts and which then gives no
     snapshot while DISCARDS rises. The capture unit testbench does not
     reach the refusal. A planted fault that sets TOKEN_LATENCY to 0 was
-    caught by the refuse case, outside `flow/mutants.tsv`. Only seed 1 was
+    caught by the refuse case by hand. As row M037 of `flow/mutants.tsv` it
+    is missed by every check of its row (lint, the capture unit testbench
+    and the eight top-level scenarios). Only seed 1 was
     run, with one pulse offset at each end of the half-slot rule, 0.5 to
     0.7 us inside it, and the lag case 10 samples below its limit. An RX
     pulse past the rule's edge is paired with the wrong slot and accepted
@@ -352,13 +357,17 @@ Every item below is open. Each unit's README lists its own in more detail.
     within 0.1 sample against 28 of 30 with the card's own basis planted
     (`runs/accuracy/unfolded-pim.md`, a small run).
 22. **Planted faults are caught by the unit benches, the pin and crossing
-    checks and synthesis, never by the top-level testbench.**
-    `flow/mutants.tsv` holds 35 rows across every unit, the cross term, the
-    constraints and the device setting: 31 active, 3 equivalent (M002, M011,
-    M016) and 1 not built (M034), each with its reason. One run of `make
-    mutants` caught 31 of 31 at commit 765affd, M023 and M024 by the peak
-    unit's stream walk tests added for them, which run at the reduced size
-    only (`runs/mutants/01-larger-draw.md`). CI plants nine rows. A fault in
-    `flow/pnr.sh` could only be seen by place and route, which no row runs,
-    and a planted fault in the RX engine's resume allowance or in the peak
-    unit's selection register was run by hand outside the table.
+    checks and synthesis, and by the top-level testbench only in the
+    cross-term scenarios, and one row is missed.** `flow/mutants.tsv` holds
+    37 rows across every unit, the cross term, the constraints and the
+    device setting: 33 active, 3 equivalent (M002, M011, M016) and 1 not
+    built (M034), each with its reason. One run of `make mutants` caught 31
+    of 31 at commit 765affd, M023 and M024 by the peak unit's stream walk
+    tests added for them, which run at the reduced size only
+    (`runs/mutants/01-larger-draw.md`). Two rows placed by hand were added
+    later and run on their own (`runs/cross_term/04-full-size-scenarios.md`):
+    M036, the peak unit's selection from the live register, is caught by
+    `cross_select_race`, and M037, the RX engine's TOKEN_LATENCY set to 0,
+    is missed by every check of its row, so `make mutants` fails on it. CI
+    plants nine rows, neither of these. A fault in `flow/pnr.sh` could only
+    be seen by place and route, which no row runs.

@@ -96,6 +96,36 @@ At the reduced size the same fault fails only the two rounds of
 full size stream 0 takes about 1 ms, so a write 100 us after the take
 reaches it, and so does the snapshot captured before the write.
 
+## Two planted-fault rows
+
+Two faults that had been planted only by hand are now rows of
+`flow/mutants.tsv`, committed before they ran (ef386f0). Neither can be
+drawn from the fixed operators, so `flow/mutants.py` gained two operators
+that are never drawn (`peak_selection_from_register` and
+`constant_to_zero`) and a check `cross-testbench`, which runs
+`cross_mixed`, `cross_select_race` and `cross_tx_reset` at the reduced
+size. M036 is the fault above, on the line of `pim_top.sv` that connects
+the peak unit's selection input, where the hand-planted copy put it. M037
+sets `localparam int TOKEN_LATENCY = 38;` of `capture_rx.sv` to 0.
+
+`python3 flow/mutants.py --run --only M036 M037 --workers 1` on the tree of
+commit aff3af3 gave 1 caught and 1 missed in 1,878 s:
+
+| Row | Checks | Unchanged tree | Outcome |
+|---|---|---|---|
+| M036 | `lint+cross-testbench` | lint 16 s, cross-testbench pass in 450 s | caught by `cross-testbench` in 426 s: `cross_select_race` failed with 4 errors in rounds 0 and 3, `cross_mixed` and `cross_tx_reset` passed |
+| M037 | `lint+unit-capture+testbench` | unit-capture pass in 24 s, testbench pass in 458 s | missed: lint 16 s, unit-capture 26 s and testbench 442 s all passed |
+
+No check of the M037 row reaches the RX engine's refusal. The capture unit
+testbench sends no token near the resume limit, and the eight top-level
+scenarios keep `START_OFFSET + LAG_OFFSET` far below it, so the lower
+allowance never changes a decision. The fault was caught by hand by the
+full-size case `resume_rx_100us_refuse` (`runs/resume/02-late-rx-pulse.md`),
+which no row runs, and it was not run again here. The row stays active
+with that reason, so `make mutants` reports it as a miss. A first attempt
+at this run was stopped by the end of an unrelated job in the same process
+group and gave no outcome.
+
 ## Not checked
 
 Only seed 1 was run. Report header bytes 5 to 7 and flag bits 7 to 2 are
