@@ -123,8 +123,8 @@ allowance never changes a decision. The fault was caught by hand by the
 full-size case `resume_rx_100us_refuse` (`runs/resume/02-late-rx-pulse.md`),
 which no row runs, and it was not run again here. The row stays active
 with that reason, so `make mutants` reports it as a miss. A first attempt
-at this run was stopped by the end of an unrelated job in the same process
-group and gave no outcome.
+at this run was killed together with the spoiled-input run above, which
+shared its process group, and gave no outcome.
 
 ## Not checked
 
