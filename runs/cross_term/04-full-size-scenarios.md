@@ -57,6 +57,35 @@ size, so it most likely cut no capture. The scenario now waits for a
 capture's own TX window (`u_capture.u_tx.in_window`), checks that the reset
 lands inside it and that DISCARDS rises (commit e583006).
 
+## Second run
+
+The three scenarios ran again on commit aff3af3 with the timed reset, as
+`bash tests/tb/run.sh --cross-full --jobs 1` (the same build as `make
+cross-full`, whose stamp now leaves out the thread count, with the
+scenarios one after another to keep within the cores free at the time).
+The build took 531 s.
+
+    full_cross_records PASS (0 errors, 43422.6 us simulated, seed 1, 429 s)
+    full_cross_select_race PASS (0 errors, 74885.0 us simulated, seed 1, 708 s)
+    full_cross_tx_reset PASS (0 errors, 90617.9 us simulated, seed 1, 840 s)
+    3 passed, 0 failed
+
+    [17256200.0 ns] TX soft reset inside a capture's TX window: DISCARDS rose from 0 to 1
+    [90617950.0 ns] full_cross_tx_reset: 11 datagrams equal to the model, records 704 IM3, 224 IM5, 480 cross term
+
+| Scenario | First run (4df4ffa) | Second run (aff3af3) |
+|---|---|---|
+| `full_cross_records` | pass, 4 datagrams, 266 records | pass, the same |
+| `full_cross_select_race` | pass, 9 datagrams, 1,152 records | pass, the same |
+| `full_cross_tx_reset` | pass, 10 datagrams, 1,280 records, no capture known to be cut | pass, 11 datagrams, 1,408 records, the first reset inside a capture's TX window and one discard |
+| Map sets equal to the model | 4, 7, 7 | 4, 7, 7 |
+
+The cut capture was discarded and re-armed as the Card Specification
+(section Clocks and resets) gives for an sclk_tx reset, and the links
+returned 481.0 us after the release. The sets after each event carried
+their own generation (3, 3, then 4 after the change to 0xC6, 5 after the
+change back).
+
 ## Failure on a bad input
 
 The same binary, with bit 186 (the low partner bit) of the first expected
@@ -134,4 +163,8 @@ scenarios. A snapshot after the written one is judged by the generation it
 reports, since the testbench does not follow which selection its TX window
 was captured with. Only 0x4E and 0xC6 run at the full size, which differ in
 the maps of stream 7 alone. The report of the snapshot searched while
-PEAK_THRESHOLD changed is not checked in `full_cross_records`.
+PEAK_THRESHOLD changed is not checked in `full_cross_records`. The window
+probe and the DISCARDS check of `full_cross_tx_reset` were not seen to
+fail. The snapshot that the reset cut is counted but not followed further.
+`make cross-full` itself, with three scenarios side by side, ran only on
+4df4ffa.
