@@ -81,7 +81,7 @@ The build took 531 s.
 | Map sets equal to the model | 4, 7, 7 | 4, 7, 7 |
 
 The cut capture was discarded and re-armed as the Card Specification
-(section Clocks and resets) gives for an sclk_tx reset, and the links
+(section Resets of one domain) gives for an sclk_tx reset, and the links
 returned 481.0 us after the release. The sets after each event carried
 their own generation (3, 3, then 4 after the change to 0xC6, 5 after the
 change back).
