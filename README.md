@@ -59,6 +59,7 @@ Runs outside CI:
 | `make pack-bit` | the bitstream of the routed committed seed |
 | `make crossings` | the crossing structure check on the full-size netlist |
 | `make fullsim` | full-size snapshots in Verilator against `tests/cases/full_basic` and `tests/cases/full_cross` (cross terms selected), side by side, each with its snapshot rate against 120 a second |
+| `make cross-full` | three full-size cross-term scenarios side by side on `tests/cases/full_cross`: every report record at PEAK_THRESHOLD 640 and 16, a BASIS_SELECT write in running traffic, and TX domain resets with the selection changed during them, each map set, MAP_SELECTION and report against the model |
 | `make resume` | twelve full-size resume cases after a link clock returns, late and early RX pulses and a refused setting among them, four at a time |
 | `make coverage` | line coverage of `rtl/` by the top-level testbench, reduced size, against the 90% target |
 | `make netlist-smoke` | the reduced-size netlist from `flow/synth.ys` in place of the RTL, `basic` and `spoiled_model` scenarios |
@@ -71,12 +72,15 @@ Each row of `flow/mutants.tsv` names the checks that must catch its fault,
 and they run in order until one fails: `lint`, `unit-<unit>` (the unit's
 `run.sh --file <file> --stop`, which runs only the benches that compile the
 file and ends at the first failure), `testbench` (eight top-level
+scenarios), `cross-testbench` (the three reduced-size cross-term
 scenarios), `pins`, `crossings`, `flow-tests` and `synth` (full-size
 synthesis, packing and the netlist checks). Every check is first run once on
 the unchanged tree, and a row whose check fails there is not judged. A fault
 that lint rejects with an error counts as not built, not as caught. A check
 on a fault is stopped at three times its unchanged run plus 300 s, which
-counts as caught and is reported as a time limit. You add rows with
+counts as caught and is reported as a time limit. An active row that its
+checks are known to miss keeps running and gives its reason after
+`active:`. You add rows with
 `flow/mutants.py --draw N`, narrowed with `--unit`, `--match` or `--source
 constraints|flow`. Rows are only ever added.
 
@@ -295,22 +299,27 @@ Every item below is open. Each unit's README lists its own in more detail.
    ECP5 model testbenches (`tests/unit/ecp5`) were written from the
    behaviour that Lattice's memory and DSP usage guides describe, but those
    guides were not available to check them against.
-10. **The cross term is tested at the top level at the reduced size and in
-    one full-size snapshot.** In CI, `cross_mixed`, `cross_select_race`
-    (Design Review X3) and `cross_tx_reset` check every map word,
-    MAP_SELECTION and every record against the model for BASIS_SELECT 0x39,
-    0xC6, 0x00 and 0xF0, on seed 1 only
-    (`runs/cross_term/03-top-level-scenarios.md`). `make fullsim` runs
-    `full_cross` (0x4E) with both map sets equal to the model at 127.1
-    snapshots a second (`runs/fullsim/03-cross-term.md`). Not run:
-    detection records, a BASIS_SELECT write during traffic or a TX reset
-    at the full size, and other full-size selections. At the reduced size
-    the peak unit takes a snapshot's selection about 3 us after the
-    correlator takes it, so only the two writes sent straight after the
-    take would catch a peak unit that read the live register. Such a
-    planted copy fails `cross_select_race`, but it is not a row of
-    `flow/mutants.tsv`. Three rows of that table lie in the cross-term
-    lines of the generators, and CI plants one of them.
+10. **The cross term is tested at the top level on six selections, two of
+    them at the full size, and on seed 1 only.** In CI, `cross_mixed`,
+    `cross_select_race` (Design Review X3) and `cross_tx_reset` check every
+    map word, MAP_SELECTION and every record against the model for
+    BASIS_SELECT 0x39, 0xC6, 0x00 and 0xF0 at the reduced size
+    (`runs/cross_term/03-top-level-scenarios.md`). Outside CI, `make
+    fullsim` compares both map sets of `full_cross` (0x4E), and `make
+    cross-full` runs three full-size scenarios on its link data under 0x4E
+    and 0xC6: every record at PEAK_THRESHOLD 640 and 16, a BASIS_SELECT
+    write in running traffic before and after the peak unit takes the
+    snapshot's selection, and TX soft resets and a TX clock stop with the
+    selection changed during them, with every map set, MAP_SELECTION and
+    datagram equal to the model (`runs/cross_term/04-full-size-scenarios.md`).
+    A snapshot captured after a write is judged by the generation it
+    reports, and the full-size scenarios leave report header bytes 5 to 7
+    and flag bits 7 to 2 to the host model's own check. The two full-size
+    selections differ only in the maps of stream 7. A peak unit that reads
+    the live register is row M036 of `flow/mutants.tsv`, caught by the
+    reduced-size cross-term scenarios, and a copy of it also fails
+    `full_cross_select_race`. CI does not plant M036. Three other rows lie
+    in the cross-term lines of the generators, and CI plants one of them.
 11. The LUT counts of three units exceed the requirement's estimates, which
     are estimates only: generators about 22,052 LUT4 equivalent against
     18,000, peak unit 4,730 against 3,000, host port about 5,379 against
@@ -352,7 +361,9 @@ Every item below is open. Each unit's README lists its own in more detail.
     pulse, which the register file accepts and which then gives no
     snapshot while DISCARDS rises. The capture unit testbench does not
     reach the refusal. A planted fault that sets TOKEN_LATENCY to 0 was
-    caught by the refuse case, outside `flow/mutants.tsv`. Only seed 1 was
+    caught by the refuse case by hand. As row M037 of `flow/mutants.tsv` it
+    is missed by every check of its row (lint, the capture unit testbench
+    and the eight top-level scenarios). Only seed 1 was
     run, with one pulse offset at each end of the half-slot rule, 0.5 to
     0.7 us inside it, and the lag case 10 samples below its limit. An RX
     pulse past the rule's edge is paired with the wrong slot and accepted
@@ -380,13 +391,17 @@ Every item below is open. Each unit's README lists its own in more detail.
     within 0.1 sample against 28 of 30 with the card's own basis planted
     (`runs/accuracy/unfolded-pim.md`, a small run).
 22. **Planted faults are caught by the unit benches, the pin and crossing
-    checks and synthesis, never by the top-level testbench.**
-    `flow/mutants.tsv` holds 35 rows across every unit, the cross term, the
-    constraints and the device setting: 31 active, 3 equivalent (M002, M011,
-    M016) and 1 not built (M034), each with its reason. One run of `make
-    mutants` caught 31 of 31 at commit 765affd, M023 and M024 by the peak
-    unit's stream walk tests added for them, which run at the reduced size
-    only (`runs/mutants/01-larger-draw.md`). CI plants nine rows. A fault in
-    `flow/pnr.sh` could only be seen by place and route, which no row runs,
-    and a planted fault in the RX engine's resume allowance or in the peak
-    unit's selection register was run by hand outside the table.
+    checks and synthesis, and by the top-level testbench only in the
+    cross-term scenarios, and one row is missed.** `flow/mutants.tsv` holds
+    37 rows across every unit, the cross term, the constraints and the
+    device setting: 33 active, 3 equivalent (M002, M011, M016) and 1 not
+    built (M034), each with its reason. One run of `make mutants` caught 31
+    of 31 at commit 765affd, M023 and M024 by the peak unit's stream walk
+    tests added for them, which run at the reduced size only
+    (`runs/mutants/01-larger-draw.md`). Two rows placed by hand were added
+    later and run on their own (`runs/cross_term/04-full-size-scenarios.md`):
+    M036, the peak unit's selection from the live register, is caught by
+    `cross_select_race`, and M037, the RX engine's TOKEN_LATENCY set to 0,
+    is missed by every check of its row, so `make mutants` fails on it. CI
+    plants nine rows, neither of these. A fault in `flow/pnr.sh` could only
+    be seen by place and route, which no row runs.
