@@ -39,7 +39,8 @@ module capture_rx
   localparam int HALF    = SLOT_RX / 2;
 
   // Resume limit on START_OFFSET + LAG_OFFSET plus the RX pulse delay, in RX
-  // samples. OFFSET_SUM_LIMIT must equal the register file's limit.
+  // samples. The register file's limit is 3 samples lower, because the
+  // allowance below runs up to 2.12 samples above the token's path.
   // TOKEN_LATENCY bounds the time from the TX link's pulse word to the token
   // decision, less the time from the RX link's pulse word to pulse_now, plus
   // the 0.75 sample by which since can run ahead of the elapsed time. It must
