@@ -6,13 +6,14 @@ rows: from the RTL by default (with one constraint row unless --rtl-only),
 from one unit with --unit, from lines that match a pattern with --match, or
 from the constraints or the flow settings with --source. `--run` plants each
 active row's fault in a copy of the tree and runs the checks that its row
-names, in order, until one fails. A row whose line can no longer be found
-fails the run, because the fault must follow its line through renames and
-moves by hand.
+names, in order, until one fails, or with --check one named check alone.
+A row whose line can no longer be found fails the run, because the fault
+must follow its line through renames and moves by hand.
 """
 
 import argparse
 import concurrent.futures
+import hashlib
 import os
 import pathlib
 import random
@@ -67,11 +68,14 @@ FLOW_OPERATORS = [
 FLOW_FILES = ["Makefile", "flow/synth.ys", "flow/pnr.sh"]
 
 # Checks by name. A unit check runs tests/unit/<unit>/run.sh on the benches
-# that compile the row's file and stops at its first failure.
+# that compile the row's file and stops at its first failure. The testbench
+# check stops at its first failing scenario too.
 TESTBENCH_SCENARIOS = "basic,retrain,reset_alone,pulse_errors,config_race,clock_loss,rxc_stop,power_up"
+TESTBENCH_JOBS = 2
 CHECKS = {
     "lint": ["bash", "flow/lint.sh"],
-    "testbench": ["bash", "tests/tb/run.sh", "--scenario", TESTBENCH_SCENARIOS, "--jobs", "2"],
+    "testbench": ["bash", "tests/tb/run.sh", "--scenario", TESTBENCH_SCENARIOS, "--jobs", str(TESTBENCH_JOBS),
+                  "--stop"],
     "pins": ["python3", "flow/check_pins.py", "flow/pim_card.lpf"],
     "crossings": ["sh", "tests/unit/lib/crossings.sh"],
     "flow-tests": ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider", "tests/flow", "tests/pins"],
@@ -86,6 +90,78 @@ CHECK_ENVIRONMENT = {"LIB_SEEDS": "1 2", "SEEDS": "1 2", "SEED": "1", "TMPDIR": 
 # A check on a fault that runs this long past its run on the unchanged tree is stopped
 TIME_LIMIT_FACTOR = 3
 TIME_LIMIT_MARGIN = 300
+
+# Folder of the compiler cache of the testbench builds, or None
+COMPILE_CACHE = None
+
+
+def scenario_set(name):
+    # The eight scenarios of the testbench check, the CI set of tests/tb/run.sh, or a list of names
+    if name == "testbench":
+        return TESTBENCH_SCENARIOS.split(",")
+    if name == "ci":
+        text = (ROOT / "tests/tb/run.sh").read_text()
+        match = re.search(r'^CI_SCENARIOS="([^"]*)"', text, re.MULTILINE)
+        if not match:
+            raise SystemExit("mutants: no CI_SCENARIOS in tests/tb/run.sh")
+        # The BFM self-test compiles no design file, so it is left out. The
+        # eight scenarios of the testbench check go first.
+        listed = [scenario for scenario in match.group(1).split() if scenario != "selftest"]
+        eight = TESTBENCH_SCENARIOS.split(",")
+        return eight + [scenario for scenario in listed if scenario not in eight]
+    return [scenario for scenario in name.split(",") if scenario]
+
+
+def set_testbench(scenarios, jobs):
+    CHECKS["testbench"] = ["bash", "tests/tb/run.sh", "--scenario", ",".join(scenarios), "--jobs", str(jobs),
+                           "--stop"]
+
+
+def compiler_cache(command):
+    """Compile through a cache keyed on the preprocessed source, for the Verilator builds of the testbench
+
+    Make runs it as OBJCACHE. Every planted fault rebuilds the same testbench,
+    and most generated files come out the same, so an object whose
+    preprocessed source and options match one already built is copied.
+    """
+    folder = pathlib.Path(os.environ["MUTANTS_COMPILE_CACHE"])
+    if "-o" not in command or "-c" not in command:
+        return subprocess.run(command).returncode
+    target = command[command.index("-o") + 1]
+
+    # Preprocess without line markers, reading the precompiled header's source in its place
+    options = []
+    preprocess = []
+    skip = False
+    for index, argument in enumerate(command):
+        if skip:
+            skip = False
+            continue
+        if argument in ("-o", "-MF", "-MT"):
+            skip = True
+            continue
+        if argument in ("-c", "-MMD", "-MP"):
+            continue
+        options.append(argument)
+        if command[index - 1] == "-include" and argument.endswith((".fast", ".slow")):
+            argument = argument.rsplit(".", 1)[0]
+        preprocess.append(argument)
+    result = subprocess.run(preprocess + ["-E", "-P"], stdout=subprocess.PIPE, stderr=subprocess.DEVNULL)
+    if result.returncode != 0:
+        return subprocess.run(command).returncode
+    digest = hashlib.sha1("\0".join(options).encode() + b"\0" + result.stdout).hexdigest()
+    cached = folder / f"{digest}.o"
+    if cached.exists():
+        shutil.copyfile(cached, target)
+        return 0
+
+    status = subprocess.run(command).returncode
+    if status == 0:
+        folder.mkdir(parents=True, exist_ok=True)
+        temporary = folder / f"{digest}.{os.getpid()}"
+        shutil.copyfile(target, temporary)
+        os.replace(temporary, cached)
+    return status
 
 
 def load_table():
@@ -249,6 +325,9 @@ def command_for(check, row):
 def run_command(command, tree, log, limit=None):
     # Run one check in its own process group; return status, seconds and whether it was stopped
     environment = dict(os.environ, **CHECK_ENVIRONMENT)
+    if COMPILE_CACHE is not None:
+        environment["MUTANTS_COMPILE_CACHE"] = str(COMPILE_CACHE)
+        environment["OBJCACHE"] = f"{sys.executable} {ROOT / 'flow/mutants.py'} --compiler-cache"
     start = time.monotonic()
     with open(log, "w") as output:
         process = subprocess.Popen(command, cwd=tree, stdout=output, stderr=subprocess.STDOUT,
@@ -346,12 +425,25 @@ def check_tree(row, baselines, folder, tree):
         if check == "lint" and re.search(r"^%Error", text, re.MULTILINE):
             steps.append(f"lint found errors in {seconds:.0f} s ({tail(log, 1)})")
             return "not built", "the fault does not build", steps, time.monotonic() - start
+        if check == "testbench":
+            failures = re.findall(r"^tb: (\S+) FAIL (.*)$", text, re.MULTILINE)
+            if any("build failed" in detail for _, detail in failures):
+                steps.append(f"testbench build failed in {seconds:.0f} s")
+                return "not built", "the fault does not build", steps, time.monotonic() - start
+            if not failures:
+                steps.append(f"testbench failed in {seconds:.0f} s with no failing scenario ({tail(log)})")
+                return "error", "testbench failed with no failing scenario", steps, time.monotonic() - start
+            # A scenario that ran past its simulated time limit is named as such
+            names = [name + (" (time limit)" if "ran past its limit" in detail else "") for name, detail in failures]
+            steps.append(f"testbench failed in {seconds:.0f} s: " +
+                         "; ".join(f"{name} {detail}" for name, detail in failures))
+            return "caught", "testbench: " + ", ".join(names), steps, time.monotonic() - start
         steps.append(f"{check} failed in {seconds:.0f} s ({tail(log)})")
         return "caught", check, steps, time.monotonic() - start
     return "missed", "", steps, time.monotonic() - start
 
 
-def run(selected, workers, report=None, keep=False):
+def run(selected, workers, report=None, keep=False, only_check=None):
     rows = load_table()
     if not rows:
         print("mutants: the table is empty")
@@ -368,6 +460,8 @@ def run(selected, workers, report=None, keep=False):
             # Equivalent faults stay listed with their reason and are not run
             print(f"mutants: {row['id']} not run: {row['status']}")
             continue
+        if only_check:
+            row = dict(row, check=only_check)
         for check in row["check"].split("+"):
             if not check.startswith("unit-") and check not in CHECKS:
                 print(f"mutants: {row['id']} names an unknown check {check}")
@@ -378,11 +472,17 @@ def run(selected, workers, report=None, keep=False):
         print(f"mutants: {row['id']} {row['operator']} in {row['file']}: {row['line']!r}, "
               f"checks {row['check']}", flush=True)
         active.append(row)
+    # Rows named with --only run in the order given
+    if selected:
+        order = list(selected)
+        active.sort(key=lambda row: order.index(row["id"]))
     if not active:
         print("mutants: no active row selected")
         print("0 passed, 1 failed")
         return 1
 
+    if any("testbench" in row["check"].split("+") for row in active):
+        print(f"mutants: testbench check: {' '.join(CHECKS['testbench'][2:])}", flush=True)
     folder = ROOT / "build/mutants"
     folder.mkdir(parents=True, exist_ok=True)
     source = folder / "source"
@@ -429,6 +529,9 @@ def run(selected, workers, report=None, keep=False):
 
 
 def main():
+    # Make calls this script as OBJCACHE in front of the compiler
+    if sys.argv[1:2] == ["--compiler-cache"]:
+        return compiler_cache(sys.argv[2:])
     parser = argparse.ArgumentParser()
     parser.add_argument("--draw", type=int, help="add this many rows")
     parser.add_argument("--seed", type=int, default=1)
@@ -443,13 +546,28 @@ def main():
     parser.add_argument("--workers", type=int, default=3)
     parser.add_argument("--report", help="write every row's outcome to this file")
     parser.add_argument("--keep", action="store_true", help="keep each row's copy of the tree")
+    parser.add_argument("--check", help="run every row against this check alone, in place of its own checks")
+    parser.add_argument("--scenarios", default="testbench",
+                        help="scenarios of the testbench check: testbench (eight), ci (the CI set of "
+                             "tests/tb/run.sh) or a comma-separated list")
+    parser.add_argument("--tb-jobs", type=int, default=TESTBENCH_JOBS,
+                        help="build threads and scenarios side by side of each testbench check")
+    parser.add_argument("--compile-cache", action="store_true",
+                        help="share compiled objects between the testbench builds of every row")
     arguments = parser.parse_args()
+    if arguments.check and not arguments.check.startswith("unit-") and arguments.check not in CHECKS:
+        parser.error(f"unknown check {arguments.check}")
+    set_testbench(scenario_set(arguments.scenarios), arguments.tb_jobs)
+    if arguments.compile_cache:
+        global COMPILE_CACHE
+        COMPILE_CACHE = ROOT / "build/mutants/compile-cache"
     if arguments.draw:
         plain = arguments.source is None and arguments.unit is None and arguments.match is None
         draw(arguments.draw, arguments.seed, source=arguments.source or "rtl", unit=arguments.unit,
              match=arguments.match, constraint=plain and not arguments.rtl_only)
     if arguments.run:
-        return run(set(arguments.only), arguments.workers, arguments.report, arguments.keep)
+        return run(list(dict.fromkeys(arguments.only)), arguments.workers, arguments.report, arguments.keep,
+                   arguments.check)
     return 0
 
 

@@ -23,10 +23,11 @@ coverage=""
 netlist=""
 jobs=2
 resume=0
+stop=0
 
 usage() {
   echo "usage: $0 [--scenario NAME]... [--seed N] [--long] [--full] [--icarus] [--coverage DIR] [--jobs N]"
-  echo "       [--netlist FILE] [--resume]"
+  echo "       [--netlist FILE] [--resume] [--stop]"
   echo "scenarios: $CI_SCENARIOS"
   echo "full size: $FULL_CASES (the basic scenario on each case)"
 }
@@ -43,6 +44,7 @@ while [ $# -gt 0 ]; do
     --coverage) coverage=$2; shift 2 ;;
     --jobs)     jobs=$2; shift 2 ;;
     --netlist)  netlist=$2; jobs=4; shift 2 ;;
+    --stop)     stop=1; shift ;;
     -h|--help)  usage; exit 0 ;;
     *)          usage; exit 2 ;;
   esac
@@ -72,21 +74,27 @@ fi
 mkdir -p $OUT/logs
 passed=0
 failed=0
+skipped=0
 results=()
 
 # Record one result line
 result() {
   local name=$1 verdict=$2 detail=$3
   results+=("$(printf '%-14s %-4s %s' "$name" "$verdict" "$detail")")
-  if [ "$verdict" = PASS ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+  case $verdict in
+    PASS)    passed=$((passed + 1)) ;;
+    SKIP)    skipped=$((skipped + 1)) ;;
+    *)       failed=$((failed + 1)) ;;
+  esac
   echo "tb: $name $verdict $detail"
 }
 
 finish() {
   echo
   for line in "${results[@]}"; do echo "  $line"; done
+  [ $skipped -gt 0 ] && echo "$skipped not run after a failure (--stop)"
   echo "$passed passed, $failed failed"
-  [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
+  [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ] && [ "$skipped" -eq 0 ]
   exit $?
 }
 
@@ -342,9 +350,16 @@ run_scenario() {
     args="${args/+scenario=spoiled_model/+scenario=basic} +spoil_expected=100"
   fi
   start=$(date +%s)
-  $binary $args > $log 2>&1
+  $binary $args > $log 2>&1 &
+  echo $! > $OUT/logs/$name-$variant.pid
+  wait $!
+  rm -f $OUT/logs/$name-$variant.pid
   line=$(grep '^SCENARIO' $log | tail -1)
   elapsed=$(( $(date +%s) - start ))
+  if [ -f $OUT/logs/$name-$variant.stopped ]; then
+    verdict $name SKIP "(stopped after $elapsed s, since another scenario failed)"
+    return
+  fi
   if [ $name = spoiled_model ]; then
     if [[ "$line" == *" FAIL: 2 errors"* ]] && [ "$(grep -c 'differs from .* in 1 of 768 words' $log)" = 2 ]; then
       verdict $name PASS "(both map sets failed on the spoiled word, $elapsed s)"
@@ -364,14 +379,41 @@ run_scenario() {
 
 # Run the scenarios side by side, as many at a time as jobs, and report them
 # in order with the lines of interest from each log
+# With --stop, the first failure stops the scenarios that still run and
+# launches no more
+failure_seen() {
+  [ $stop = 1 ] && grep -qv '^PASS' $OUT/logs/*-$variant.verdict 2>/dev/null
+}
+
+stop_running() {
+  local pid_file name
+  for pid_file in $OUT/logs/*-$variant.pid; do
+    [ -f "$pid_file" ] || continue
+    name=$(basename $pid_file -$variant.pid)
+    touch $OUT/logs/$name-$variant.stopped
+    kill $(cat $pid_file) 2>/dev/null
+  done
+}
+
+rm -f $OUT/logs/*-$variant.verdict $OUT/logs/*-$variant.stopped $OUT/logs/*-$variant.pid
+launched=""
 for name in $scenarios; do
   while [ "$(jobs -rp | wc -l)" -ge $jobs ]; do wait -n; done
+  failure_seen && break
   echo "tb: running $name"
-  rm -f $OUT/logs/$name-$variant.verdict
+  launched="$launched $name"
   run_scenario $name &
+done
+while [ "$(jobs -rp | wc -l)" -gt 0 ]; do
+  wait -n
+  failure_seen && stop_running
 done
 wait
 for name in $scenarios; do
+  if [[ " $launched " != *" $name "* ]]; then
+    result $name SKIP "(not run, since another scenario failed)"
+    continue
+  fi
   log=$OUT/logs/$name-$variant.log
   grep -E 'ERROR|NOTE|DP16KD|MULT18X18D|matches|links up|done|accepted|answers|REPORT|RATE|landed|SCENARIO|%Error' $log 2>/dev/null \
     | sed 's/^/  /'
