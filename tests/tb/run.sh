@@ -398,15 +398,15 @@ stop_running() {
 rm -f $OUT/logs/*-$variant.verdict $OUT/logs/*-$variant.stopped $OUT/logs/*-$variant.pid
 launched=""
 for name in $scenarios; do
-  while [ "$(jobs -rp | wc -l)" -ge $jobs ]; do wait -n; done
+  while [ "$(jobs -rp | wc -l)" -ge $jobs ] && ! failure_seen; do wait -n; done
   failure_seen && break
   echo "tb: running $name"
   launched="$launched $name"
   run_scenario $name &
 done
 while [ "$(jobs -rp | wc -l)" -gt 0 ]; do
-  wait -n
   failure_seen && stop_running
+  wait -n
 done
 wait
 for name in $scenarios; do
