@@ -88,6 +88,8 @@ module pim_tb;
 
   mdio_phy #(.ADDRESS(PHY_ADDRESS)) phy_management (.mdc(mdc), .mdio(mdio), .reset_n(phy_reset_n));
 
+  rgmii_gap_check gap_check (.txc(rgmii_txc), .tx_ctl(rgmii_tx_ctl));
+
   // Optional workaround: the EHXPLLL model holds an output low while its ENCLK pin is 0, and the
   // top level ties every ENCLK pin to 0, so no PLL clock runs without this
   initial begin
@@ -773,6 +775,7 @@ module pim_tb;
     if (host.duplicates != 0) fail($sformatf("%0d responses were delivered twice", host.duplicates));
     if (host.unexpected != 0) fail($sformatf("%0d responses answered no request", host.unexpected));
     map_store_summary();
+    gap_check.summary();
     $display("[%t] %0d requests, %0d responses, %0d map sets checked, %0d matched", $realtime, host.requests,
              host.responses, sets_checked, sets_matched);
     $display("SCENARIO %s %s: %0d errors, %s simulated, seed %0d", scenario, (errors == 0) ? "PASS" : "FAIL",

@@ -8,7 +8,7 @@ OUT=build/tb
 
 CI_SCENARIOS="selftest basic all_ones spoiled_model retrain reset_alone pulse_errors config_race clock_loss rxc_stop report protocol power_up
   calibrated mdio offset_limit back_to_back_meta pulse_offset_lead pulse_offset_lag pulse_offset_late tx_tail_error
-  map_swap cross_mixed cross_select_race cross_tx_reset"
+  map_swap cross_mixed cross_select_race cross_tx_reset rx_overflow"
 FULL_CASES="full_basic full_cross"
 RESUME_CASES="resume_tx_100us resume_rx_100us resume_both_100us resume_tx_10ms resume_rx_10ms resume_both_10ms
   resume_both_100us_lag resume_both_100us_lead resume_rx_100us_requalify resume_tx_100us_banks resume_tx_10ms_banks
@@ -118,7 +118,8 @@ rtl_files() {
   fi
 }
 
-TB_FILES="$TB/tb_pkg.sv $TB/rgmii_port.sv $TB/udp_host.sv $TB/link_driver.sv $TB/mdio_phy.sv $TB/pim_tb.sv"
+TB_FILES="$TB/tb_pkg.sv $TB/rgmii_port.sv $TB/udp_host.sv $TB/link_driver.sv $TB/mdio_phy.sv $TB/rgmii_gap_check.sv \
+  $TB/pim_tb.sv"
 SELFTEST_FILES="$TB/tb_pkg.sv $TB/rgmii_port.sv $TB/udp_host.sv $TB/card_emulator.sv $TB/link_driver.sv \
   $TB/link_checker.sv $TB/mdio_phy.sv $TB/bfm_selftest.sv"
 SIM_FILES=$(ls sim/ecp5/*.v sim/ecp5/*.sv 2>/dev/null)
@@ -415,7 +416,7 @@ for name in $scenarios; do
     continue
   fi
   log=$OUT/logs/$name-$variant.log
-  grep -E 'ERROR|NOTE|DP16KD|MULT18X18D|matches|links up|done|accepted|answers|REPORT|RATE|landed|SCENARIO|%Error' $log 2>/dev/null \
+  grep -E 'ERROR|NOTE|DP16KD|MULT18X18D|matches|links up|done|accepted|answers|REPORT|RATE|landed|SCENARIO|RGMII transmit|rx_overflow:|%Error' $log 2>/dev/null \
     | sed 's/^/  /'
   if [ -f $OUT/logs/$name-$variant.verdict ]; then
     read verdict detail < $OUT/logs/$name-$variant.verdict

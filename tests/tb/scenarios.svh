@@ -102,6 +102,7 @@
       "pulse_offset_lead", "pulse_offset_lag", "pulse_offset_late": scenario_pulse_offset();
       "tx_tail_error": scenario_tx_tail_error();
       "map_swap":     scenario_map_swap();
+      "rx_overflow":  scenario_rx_overflow();
 `ifndef PIM_TB_NETLIST
       "resume":       scenario_resume();
       "cross_mixed":  scenario_cross_mixed();
@@ -1175,3 +1176,4 @@
 `include "scenarios_pulse_offset.svh"
 `include "scenarios_tx_tail.svh"
 `include "scenarios_map_swap.svh"
+`include "scenarios_overflow.svh"
