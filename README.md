@@ -71,14 +71,18 @@ Each row of `flow/mutants.tsv` names the checks that must catch its fault,
 and they run in order until one fails: `lint`, `unit-<unit>` (the unit's
 `run.sh --file <file> --stop`, which runs only the benches that compile the
 file and ends at the first failure), `testbench` (eight top-level
-scenarios), `pins`, `crossings`, `flow-tests` and `synth` (full-size
-synthesis, packing and the netlist checks). Every check is first run once on
-the unchanged tree, and a row whose check fails there is not judged. A fault
-that lint rejects with an error counts as not built, not as caught. A check
-on a fault is stopped at three times its unchanged run plus 300 s, which
-counts as caught and is reported as a time limit. You add rows with
-`flow/mutants.py --draw N`, narrowed with `--unit`, `--match` or `--source
-constraints|flow`. Rows are only ever added.
+scenarios, ending at the first that fails), `pins`, `crossings`,
+`flow-tests` and `synth` (full-size synthesis, packing and the netlist
+checks). Every check is first run once on the unchanged tree, and a row
+whose check fails there is not judged. A fault that lint rejects with an
+error, or that the testbench cannot build, counts as not built, not as
+caught. A check on a fault is stopped at three times its unchanged run plus
+300 s, which counts as caught and is reported as a time limit. With
+`--check testbench --scenarios ci` every row runs against the top-level
+testbench alone, on every scenario of its CI set, and `--compile-cache`
+lets the rows' Verilator builds share the objects that do not change. You
+add rows with `flow/mutants.py --draw N`, narrowed with `--unit`, `--match`
+or `--source constraints|flow`. Rows are only ever added.
 
 Make `build/` a link to a folder under `/var/cache` before long runs, so that
 their results survive a new checkout.
@@ -137,11 +141,12 @@ the image.
 | Line coverage of `rtl/` by the top-level testbench, reduced size, seed 1 | 3,115 of 3,324 lines (93.7%) against 90%, met | 452a013 | `runs/release/02-release-1.1.md` |
 | Smoke tests on the synthesized netlist | reduced size `basic` and `spoiled_model` pass; full size to the first map set equal to `full_basic` | 452a013 | `runs/release/02-release-1.1.md` |
 | Four-state run with traffic, elaborated design in Icarus | traffic run and five probe runs pass, the host transmit probe caught in its own frame and cleared afterwards | 452a013 | `runs/four_state/03-host-transmit-unknowns.md` |
-| Top-level testbench, reduced size | 25 of 25 scenarios pass, the cross-term scenarios `cross_mixed`, `cross_select_race` and `cross_tx_reset` among them | 4b6c62a | `tests/tb/README.md`, `runs/cross_term/03-top-level-scenarios.md` |
+| Top-level testbench, reduced size | 26 of 26 scenarios pass in 477 s (`--jobs 3`), the cross-term scenarios `cross_mixed`, `cross_select_race` and `cross_tx_reset` and the receive slot overflow `rx_overflow` among them | c77064c | `tests/tb/README.md`, `runs/mutants/02-testbench-alone.md` |
 | Unit testbenches | link 21 (the link clock monitor alone from 35de029), generators 49, capture 1,314, correlator 13 (both 128-word bursts within their bound), peak unit 15 (the two stream-walk scenarios, run again at 6395eb2), host port 191 (the transmit framer's interframe gap from 4cb10d1), crossing library 610 (the settings crossing bench matches a repeated write from 4e2c06d on), ECP5 models 12 | 4e2c06d | `tests/unit/*` |
 | Model, pin and flow tests | 299 passed, 0 failed | 4e2c06d | `tests/model`, `tests/pins`, `tests/flow` |
 | Planted faults in CI | 9 of 9 rows caught, one in the constraints and one in the cross-term code | 4e2c06d | `flow/mutants.tsv` |
 | Planted faults, every row (`make mutants`) | 31 of 31 active rows caught in one run of 1,352 s; 3 equivalent and 1 not built, listed with reasons | 765affd | `runs/mutants/01-larger-draw.md` |
+| Planted faults against the top-level testbench alone, CI set | 21 of 27 RTL rows caught and 0 of 4 outside the RTL, in one run of 4,349 s; the eight scenarios of the rows' own check would catch 15; `rx_overflow`, added since, catches M025 | cccfddc, c77064c | `runs/mutants/02-testbench-alone.md` |
 | CI set (`make test`) on a clean clone with an empty HOME | 10 stages passed, 0 failed, in 11 minutes 29 s; unit testbenches 588 s, top-level testbench 503 s, planted faults 595 s, synthesis and packing 677 s side by side | 1ca46aa | `.ci/run` |
 
 Resources of the full-size synthesis (commit 452a013, `synth_ecp5 -nowidelut`):
@@ -345,14 +350,26 @@ Every item below is open. Each unit's README lists its own in more detail.
     245.76 Msps, 23 of 30 IM5 scenes with the window 40 to 60 MHz off fall
     within 0.1 sample against 28 of 30 with the card's own basis planted
     (`runs/accuracy/unfolded-pim.md`, a small run).
-22. **Planted faults are caught by the unit benches, the pin and crossing
-    checks and synthesis, never by the top-level testbench.**
-    `flow/mutants.tsv` holds 35 rows across every unit, the cross term, the
-    constraints and the device setting: 31 active, 3 equivalent (M002, M011,
-    M016) and 1 not built (M034), each with its reason. One run of `make
-    mutants` caught 31 of 31 at commit 765affd, M023 and M024 by the peak
-    unit's stream walk tests added for them, which run at the reduced size
-    only (`runs/mutants/01-larger-draw.md`). CI plants nine rows. A fault in
-    `flow/pnr.sh` could only be seen by place and route, which no row runs,
-    and a planted fault in the RX engine's resume allowance or in the peak
-    unit's selection register was run by hand outside the table.
+22. **The top-level testbench alone misses 5 of the 27 planted faults in
+    the RTL.** `flow/mutants.tsv` holds 35 rows across every unit, the
+    cross term, the constraints and the device setting: 31 active, 3
+    equivalent (M002, M011, M016) and 1 not built (M034), each with its
+    reason. One run of `make mutants` caught 31 of 31 at commit 765affd,
+    every one by a unit bench, the pin or crossing check or synthesis, M023
+    and M024 by the peak unit's stream walk tests, which run at the reduced
+    size only (`runs/mutants/01-larger-draw.md`). Run against the top-level
+    testbench alone with every CI scenario, seed 1, the rows of the RTL gave
+    21 of 27 caught at cccfddc, and 15 of 27 for the eight scenarios of the
+    rows' own testbench check (`runs/mutants/02-testbench-alone.md`).
+    `rx_overflow`, added after that run, catches M025 as well. Still
+    missed: M006 (every synchronizer cut to one stage, which a two-state
+    simulation cannot tell apart), M008 and M009 (qualification of a
+    returning link clock, which the card documents define only as 10 us of
+    clean clock), M023 (which streams of an overtaken snapshot are still
+    reported, decided by clk_corr timing that the pins do not show) and
+    M027 (the framer's gap, which the fault leaves at 13 bytes on the pins,
+    still legal). The four rows in the constraints and the Makefile cannot
+    reach a simulation. CI plants nine rows. A fault in `flow/pnr.sh` could
+    only be seen by place and route, which no row runs, and a planted fault
+    in the RX engine's resume allowance or in the peak unit's selection
+    register was run by hand outside the table.

@@ -8,11 +8,11 @@ top-level testbench alone on it, with every scenario of the CI set.
 
 ## Method
 
-`flow/mutants.py` gained three options for this run. `--check testbench`
+`flow/mutants.py` gained four options for this run. `--check testbench`
 runs every selected row against that one check, in place of the checks that
 its row names. `--scenarios ci` gives the testbench check the CI set of
 `tests/tb/run.sh`, and `--scenarios testbench` keeps the eight scenarios
-that rows normally see. `--compile-cache` lets every row's Verilator build
+that rows normally see. `--tb-jobs` sets the build threads and the scenarios side by side of each testbench run. `--compile-cache` lets every row's Verilator build
 reuse the objects of earlier builds whose preprocessed source is the same
 (see Build time below). `tests/tb/run.sh --stop` ends a run at its first
 failing scenario, stops the scenarios still running beside it and launches
@@ -23,8 +23,8 @@ The run was
     python3 flow/mutants.py --run --check testbench --scenarios ci --tb-jobs 3 --workers 1 \
         --compile-cache --report build/mutants/tb-ci.tsv --only <every active row>
 
-on commit cccfddc (the RTL of release 1.1, unchanged since bd1eae1), seed 1, one row at
-a time, three scenarios side by side. Every row saw the whole CI set: the
+on commit cccfddc (the RTL of release 1.1, unchanged since bd1eae1), seed 1,
+one row at a time, three scenarios side by side. Every row saw the whole CI set: the
 CI scenarios of `run.sh` less `selftest`, which compiles no design file, so
 no planted fault can reach it. The eight scenarios of the normal testbench
 check go first (`basic`, `retrain`, `reset_alone`, `pulse_errors`,
@@ -58,9 +58,9 @@ scenario, all eight had passed first.
 | M009 | link | the clock windows are 127 cycles, not 125 | missed, 214 s | missed |
 | M010 | gen | the square of the cross term adds mq^2 instead of subtracting it | `cross_tx_reset`, 174 s | missed |
 | M012 | gen | a tap weight of the second decimator | `basic`, 374 s | caught |
-| M013 | gen | the cross term takes the other partner | `cross_tx_reset`, 180 s | missed |
+| M013 | gen | the I part of the cross term's partner comes from the other neighbour | `cross_tx_reset`, 180 s | missed |
 | M014 | gen | stream 2b + 1 carries the cross term when IM5 is selected (Q half) | `basic`, 48 s | caught |
-| M015 | gen | the cross term rounds down by one | `cross_tx_reset`, 158 s | missed |
+| M015 | gen | the I part of the cross term rounds down, not to nearest | `cross_tx_reset`, 158 s | missed |
 | M017 | capture | the TX engine opens its window on a cycle without a pulse | `basic`, 98 s | caught |
 | M018 | capture | the RX completion is accepted before the write pipeline has drained | `basic`, 98 s | caught |
 | M019 | corr | a block of the correlator is held in reset while its reset is low | `basic`, 104 s | caught |
@@ -111,3 +111,122 @@ The whole run took 4,349 s for 31 rows:
 
     mutants: 21 caught, 10 missed, 0 not built, 0 not judged, in 4349 s
     mutants: not caught: M006 M008 M009 M023 M025 M027 M004 M030 M031 M032
+
+## Rows the CI set misses
+
+Six RTL rows and the four rows outside the RTL pass every scenario. M025
+changes a register answer and M027 the frames on the wire, and the
+testbench now has a scenario for the first and a check aimed at the second
+(next section). For the other rows the top-level testbench cannot see the
+fault, for the reasons below. M023 changes records, but not in a way that
+the card documents let the testbench judge.
+
+| Row | Why the top-level testbench does not see it | Caught by |
+|---|---|---|
+| M006 | One synchronizer stage in place of two or three changes only the latency of each crossing by a cycle or two and the metastability margin, which a two-state simulation does not model. No map word, record or register answer changes. | `crossings` |
+| M008 | The link drivers send clean clocks within 100 ppm of the nominal rate, which stop and return whole. The fault only qualifies a clock with fewer than 100 toggles in a 1 us window. Card Interfaces defines clock presence only as a clock that has run cleanly for 10 us, so a test of a slow or broken link clock cannot be derived from the card documents. | `unit-link` |
+| M009 | The fault lengthens the 10 us qualification of a returning clock to 10.16 us. The CI scenarios see a returning clock only through register reads about 1.5 us apart and through the resume limit, which the full-size resume cases (outside the CI set) meet with 6.6 us to spare at worst. | `unit-link` |
+| M023 | The fault changes which records of an overtaken snapshot are reported. Card Interfaces defines only the incomplete flag of such a report, and the testbench accepts any part of the model's records under it. Which streams are still owed depends on when the newer snapshot is taken and each of its streams is done inside clk_corr, which the pins do not show. | `unit-peak` (stream walk tests) |
+| M004, M030, M031 | The testbench simulates the RTL and reads no constraint file. | `pins` |
+| M032 | The testbench reads no device setting of the Makefile. | `synth` |
+
+## New scenario and check
+
+`rx_overflow` (`tests/tb/scenarios_overflow.svh`, now in the CI set) is
+written from Card Interfaces, section Register map: RX_OVERFLOWS counts
+good frames dropped because all four frame slots were full. After bring-up
+it queues a 128-word map read, which the host port takes about 23 us to
+serve (section Map read timing), and 16 register reads of ID right behind
+it, without waiting for any response. Every read must either be answered
+with status 0 and the ID value or be counted once in RX_OVERFLOWS, and at
+least one must be dropped, so that the scenario shows it reached a full set
+of slots. On the unchanged tree (seeds 1 to 5) 3 of the 16 reads are
+answered and RX_OVERFLOWS goes from 0 to 13.
+
+`rgmii_gap_check` (`tests/tb/rgmii_gap_check.sv`) watches the card's RGMII
+transmit pins in every scenario and fails on fewer than 12 idle bytes
+between two frames, the interpacket gap of IEEE Std 802.3, clause 4.4.2.
+Card Interfaces does not restate that gap. Each scenario prints the shortest
+gap it saw.
+
+`python3 flow/mutants.py --run --check testbench --scenarios rx_overflow,report --tb-jobs 3
+--workers 1 --compile-cache --keep --only M025 M027 M006 M008 M009 M023` on commit c77064c
+ran the six RTL rows that the CI set had missed, 475 s:
+
+    mutants: unchanged tree, bash tests/tb/run.sh --scenario rx_overflow,report --jobs 3 --stop: pass in 56 s
+    mutants: M025 caught by testbench: rx_overflow after 102 s
+    mutants: 1 caught, 5 missed, 0 not built, 0 not judged, in 475 s
+
+    M025  rx_overflow: 3 of 16 register reads answered, RX_OVERFLOWS 0 to 4294967283
+    M025  ERROR rx_overflow: 13 requests got no response, RX_OVERFLOWS rose by -13
+
+M027 is still missed, and the gap check shows why. The framer's own gap is
+12 bytes, but in these scenarios the next frame was never ready sooner
+than 9 cycles later, so the shortest gap on the pins was 21 bytes (report
+fragments) on the unchanged tree. The fault takes 8 bytes off, which
+leaves 13 bytes, still a legal gap:
+
+| Scenario | Shortest gap, unchanged | Shortest gap, M027 |
+|---|---|---|
+| `report` | 21 bytes | 13 bytes |
+| `rx_overflow` | 31 bytes | 23 bytes |
+
+No document of the card fixes a gap above the standard's, so the top-level
+testbench cannot judge M027. The framer bench (`tests/unit/host/tb_eth_tx.sv`)
+runs the framer with `start` held high, where the fault gives 11 bytes, and
+catches it.
+
+The gap check was seen to fail on a copy of the tree whose framer gap
+(`GAP_BYTES` of `eth_tx.sv`) was set to 2, run with
+`bash tests/tb/run.sh --scenario report,rx_overflow --jobs 3`:
+
+    ERROR RGMII transmit: 11 idle bytes before frame 51, at least 12 needed
+    RGMII transmit: 226 frames, shortest interframe gap 11 bytes, 3 below 12
+    tb: report FAIL (3 errors, 3570.1 us simulated, seed 1, 30 s, ...)
+
+In the CI set M025 and M027 stay listed as missed, since the CI set of the
+first run did not hold `rx_overflow`. After this change the CI set catches
+M025 with `rx_overflow`, so 22 of the 27 RTL rows.
+
+| | CI set at cccfddc | CI set with `rx_overflow` (c77064c) |
+|---|---|---|
+| RTL rows caught | 21 of 27 | 22 of 27 (M025 by `rx_overflow`, one run of that scenario and `report`) |
+| Rows outside the RTL caught | 0 of 4 | 0 of 4 (not run again, the testbench reads neither file) |
+| Missed | M006, M008, M009, M023, M025, M027 | M006, M008, M009, M023, M027 |
+
+## Time added to the CI stage
+
+`bash tests/tb/run.sh --jobs 3` on commit c77064c, with the build cold for
+the testbench's own code, passed 26 of 26 (the self-test and 25 scenarios)
+in 477 s wall, of which the Verilator build took 339 s. `rx_overflow` took
+4 s wall (408.5 us simulated), run beside the other scenarios, so it adds
+at most 4 s to the stage. The build of the changed testbench took 339 s
+against 370 s for the unchanged tree at the start of this run, which was
+built under heavier load from other users. CI starts the stage with
+`--jobs 4`, which was not timed, and the last CI run took 503 s for it.
+
+## Build time
+
+Each row rebuilds the testbench in Verilator, which took 370 s from cold
+here, most of it the 12.9 MB file of the testbench's own tasks. With
+`--compile-cache` make runs `flow/mutants.py --compiler-cache` in front of
+the compiler. It preprocesses each generated file without line markers and
+copies the object of an earlier build whose preprocessed text and options
+are the same, and otherwise compiles and stores the new object. A planted
+fault changes one or a few groups of generated classes, so a row's build
+mostly took 39 s. The 27 RTL rows compiled 43 new objects between them, and
+the four rows outside the RTL compiled none, as an unchanged design should.
+Because the key is the preprocessed text, a changed line of generated code
+always misses the cache.
+
+## Not run or not checked
+
+- Seed 1 only for the planted-fault runs. `rx_overflow` passed on seeds 1
+  to 5 on the unchanged tree.
+- Rows M004, M030, M031 and M032 were not run against the new CI set, and
+  the rows caught at cccfddc were not run again at c77064c.
+- The CI set with `--jobs 4`, as CI runs it, was not timed, and the whole
+  CI set (`make test`) was not run.
+- `make mutants` was not run, so the rows' own checks were not run again
+  in this work. The testbench check that they name now passes `--stop`,
+  which changes only how soon a caught row ends.

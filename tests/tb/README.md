@@ -19,6 +19,7 @@ have 24 lags.
 
     bash tests/tb/run.sh                       # CI set, Verilator, short build
     bash tests/tb/run.sh --scenario basic      # one scenario (names can be comma-separated)
+    bash tests/tb/run.sh --stop                # end at the first failing scenario
     bash tests/tb/run.sh --long                # longer variants, 10 ms clock losses
     bash tests/tb/run.sh --full --jobs 4       # full-size build, basic against full_basic and full_cross
     bash tests/tb/run.sh --resume --jobs 4     # twelve full-size resume cases, four at a time
@@ -211,6 +212,7 @@ last 64 datagrams for the scenario to check.
 | an ARP reply goes to the host's MAC and gives the card's MAC and IP as sender and the host's as target | wrong ARP reply |
 | an ICMP echo reply has type 0, code 0, a good checksum and the identifier, sequence number and data of the request | wrong echo reply |
 | no card output is unknown once the port answers | unknown value |
+| at least 12 idle bytes between two frames from the card (IEEE Std 802.3, clause 4.4.2), counted in TXC cycles by `rgmii_gap_check.sv` | short interframe gap |
 
 ## Checks on every report datagram
 
@@ -291,6 +293,7 @@ the writes that change a value.
 | `cross_mixed` | `short_cross` (0x39) brought up, two map sets of the running stream, then arming stopped and one snapshot at a time under 0x39 and 0xC6, each at PEAK_THRESHOLD 640 and 16 | every held set equals the model and MAP_SELECTION gives its BASIS_SELECT and shifts; every datagram holds detections of the selection of its own generation; the four single reports are whole and equal the model's records in all 190 bits, basis, partner and both shifts included |
 | `cross_select_race` | at PEAK_THRESHOLD 16, six single snapshots, each with a BASIS_SELECT write (0x39, 0x00, 0x39, 0xC6, 0xF0, 0xC6, 0x39) sent 0, 6 or 10 us after the correlator takes the snapshot, or 150 or 400 us after, while the peak unit searches it; then one more snapshot | each write lands where its round aims it, on that snapshot (probe); the snapshot's held set, MAP_SELECTION, report generation and whole report equal the model of the selection it was captured with, the one before the write; the next snapshot carries the new one |
 | `cross_tx_reset` | `short_cross` in running traffic: a TX soft reset at a random time, one in the TX window, one during which BASIS_SELECT changes to 0xC6, and a 40 us TX clock stop during which it changes back to 0x39; then one snapshot at PEAK_THRESHOLD 16 | the TX aligned or clock-present bit drops, the access sent behind each release write answers, one clock loss is counted, the links return, the third set after each event equals the model of the selection the register holds, every datagram holds detections of its own generation's selection, and the last report is whole and equals the model |
+| `rx_overflow` | after bring-up and a readable map set, a 128-word map read and 16 register reads of ID queued back to back, without waiting for responses | the map read is answered with status 0; each read is either answered with status 0 and the ID value or counted once in RX_OVERFLOWS, and at least one is dropped |
 | `map_swap` | with map hold clear, reads of MAP_STATUS, the 48 words of maps 0 and 1 and MAP_STATUS again, until two reads have returned words of two snapshots and two have seen no swap (40 reads at most), then three such reads under map hold with 10 us between the maps | every word equals that of one image; when the words change image, MAP_STATUS [31:16] has moved at least once for each change; under hold MAP_STATUS stays, the words come from one image and CORRELATED rises during the read |
 
 At the short size the peak unit needs about 0.6 ms for a snapshot, while
@@ -696,6 +699,20 @@ on the machine. All were `bash tests/tb/run.sh`, 2 build jobs and two
 scenarios at a time. CI starts the stage with `--jobs 4`, which was not
 timed. The scenarios add about 80 s to the stage and the build is
 unchanged.
+
+### Receive slot overflow and the interframe gap
+
+`bash tests/tb/run.sh --jobs 3` on commit c77064c passed 26 of 26 in 477 s,
+of which the build took 339 s. `rx_overflow` took 4 s (408.5 us simulated).
+On seeds 1 to 5, 3 of the 16 register reads were answered and RX_OVERFLOWS
+rose from 0 to 13. The shortest interframe gap of any scenario was 21 bytes,
+between report fragments, and 31 bytes in `rx_overflow`. A copy of the tree
+whose framer gap was set to 2 bytes failed `report` with gaps of 11 bytes,
+and a copy whose RX_OVERFLOWS counted down failed `rx_overflow`
+(`runs/mutants/02-testbench-alone.md`).
+
+With `--stop` the script launches no scenario after one has failed, stops
+the scenarios still running and reports them as `SKIP`, and exits nonzero.
 
 ## Reading of the contract
 
