@@ -34,6 +34,11 @@ three scenarios run side by side, the scenario named as the catch is the
 first to end with a failure, and a scenario stopped beside it may have
 failed later as well.
 
+A first attempt at fea3241 was stopped during its first row. Its `--stop`
+waited for the next scenario to end before it stopped the others, so a row
+whose faulty scenarios ran to their limits held the run for minutes.
+cccfddc stops them as soon as a failure is seen.
+
 The unchanged tree passed all 24 scenarios before the first row (158 s with
 the build taken from the cache). A time-out counts as caught only if a
 scenario reports its simulated time limit and the unchanged tree passed it.
