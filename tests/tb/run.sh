@@ -8,7 +8,7 @@ OUT=build/tb
 
 CI_SCENARIOS="selftest basic all_ones spoiled_model retrain reset_alone pulse_errors config_race clock_loss rxc_stop report protocol power_up
   calibrated mdio offset_limit back_to_back_meta pulse_offset_lead pulse_offset_lag pulse_offset_late tx_tail_error
-  map_swap cross_mixed cross_select_race cross_tx_reset"
+  map_swap cross_mixed cross_select_race cross_tx_reset rx_overflow"
 FULL_CASES="full_basic full_cross"
 CROSS_FULL_SCENARIOS="full_cross_records full_cross_select_race full_cross_tx_reset"
 RESUME_CASES="resume_tx_100us resume_rx_100us resume_both_100us resume_tx_10ms resume_rx_10ms resume_both_10ms
@@ -25,10 +25,11 @@ netlist=""
 jobs=2
 resume=0
 cross_full=0
+stop=0
 
 usage() {
   echo "usage: $0 [--scenario NAME]... [--seed N] [--long] [--full] [--icarus] [--coverage DIR] [--jobs N]"
-  echo "       [--netlist FILE] [--resume] [--cross-full]"
+  echo "       [--netlist FILE] [--resume] [--cross-full] [--stop]"
   echo "scenarios: $CI_SCENARIOS"
   echo "full size: $FULL_CASES (the basic scenario on each case)"
   echo "full size with --cross-full: $CROSS_FULL_SCENARIOS"
@@ -47,6 +48,7 @@ while [ $# -gt 0 ]; do
     --coverage) coverage=$2; shift 2 ;;
     --jobs)     jobs=$2; shift 2 ;;
     --netlist)  netlist=$2; jobs=4; shift 2 ;;
+    --stop)     stop=1; shift ;;
     -h|--help)  usage; exit 0 ;;
     *)          usage; exit 2 ;;
   esac
@@ -76,21 +78,27 @@ fi
 mkdir -p $OUT/logs
 passed=0
 failed=0
+skipped=0
 results=()
 
 # Record one result line
 result() {
   local name=$1 verdict=$2 detail=$3
   results+=("$(printf '%-14s %-4s %s' "$name" "$verdict" "$detail")")
-  if [ "$verdict" = PASS ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+  case $verdict in
+    PASS)    passed=$((passed + 1)) ;;
+    SKIP)    skipped=$((skipped + 1)) ;;
+    *)       failed=$((failed + 1)) ;;
+  esac
   echo "tb: $name $verdict $detail"
 }
 
 finish() {
   echo
   for line in "${results[@]}"; do echo "  $line"; done
+  [ $skipped -gt 0 ] && echo "$skipped not run after a failure (--stop)"
   echo "$passed passed, $failed failed"
-  [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
+  [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ] && [ "$skipped" -eq 0 ]
   exit $?
 }
 
@@ -114,7 +122,8 @@ rtl_files() {
   fi
 }
 
-TB_FILES="$TB/tb_pkg.sv $TB/rgmii_port.sv $TB/udp_host.sv $TB/link_driver.sv $TB/mdio_phy.sv $TB/pim_tb.sv"
+TB_FILES="$TB/tb_pkg.sv $TB/rgmii_port.sv $TB/udp_host.sv $TB/link_driver.sv $TB/mdio_phy.sv $TB/rgmii_gap_check.sv \
+  $TB/pim_tb.sv"
 SELFTEST_FILES="$TB/tb_pkg.sv $TB/rgmii_port.sv $TB/udp_host.sv $TB/card_emulator.sv $TB/link_driver.sv \
   $TB/link_checker.sv $TB/mdio_phy.sv $TB/bfm_selftest.sv"
 SIM_FILES=$(ls sim/ecp5/*.v sim/ecp5/*.sv 2>/dev/null)
@@ -362,9 +371,16 @@ run_scenario() {
     args="${args/+scenario=spoiled_model/+scenario=basic} +spoil_expected=100"
   fi
   start=$(date +%s)
-  $binary $args > $log 2>&1
+  $binary $args > $log 2>&1 &
+  echo $! > $OUT/logs/$name-$variant.pid
+  wait $!
+  rm -f $OUT/logs/$name-$variant.pid
   line=$(grep '^SCENARIO' $log | tail -1)
   elapsed=$(( $(date +%s) - start ))
+  if [ -f $OUT/logs/$name-$variant.stopped ]; then
+    verdict $name SKIP "(stopped after $elapsed s, since another scenario failed)"
+    return
+  fi
   if [ $name = spoiled_model ]; then
     if [[ "$line" == *" FAIL: 2 errors"* ]] && [ "$(grep -c 'differs from .* in 1 of 768 words' $log)" = 2 ]; then
       verdict $name PASS "(both map sets failed on the spoiled word, $elapsed s)"
@@ -384,16 +400,43 @@ run_scenario() {
 
 # Run the scenarios side by side, as many at a time as jobs, and report them
 # in order with the lines of interest from each log
+# With --stop, the first failure stops the scenarios that still run and
+# launches no more
+failure_seen() {
+  [ $stop = 1 ] && grep -qv '^PASS' $OUT/logs/*-$variant.verdict 2>/dev/null
+}
+
+stop_running() {
+  local pid_file name
+  for pid_file in $OUT/logs/*-$variant.pid; do
+    [ -f "$pid_file" ] || continue
+    name=$(basename $pid_file -$variant.pid)
+    touch $OUT/logs/$name-$variant.stopped
+    kill $(cat $pid_file) 2>/dev/null
+  done
+}
+
+rm -f $OUT/logs/*-$variant.verdict $OUT/logs/*-$variant.stopped $OUT/logs/*-$variant.pid
+launched=""
 for name in $scenarios; do
-  while [ "$(jobs -rp | wc -l)" -ge $jobs ]; do wait -n; done
+  while [ "$(jobs -rp | wc -l)" -ge $jobs ] && ! failure_seen; do wait -n; done
+  failure_seen && break
   echo "tb: running $name"
-  rm -f $OUT/logs/$name-$variant.verdict
+  launched="$launched $name"
   run_scenario $name &
+done
+while [ "$(jobs -rp | wc -l)" -gt 0 ]; do
+  failure_seen && stop_running
+  wait -n
 done
 wait
 for name in $scenarios; do
+  if [[ " $launched " != *" $name "* ]]; then
+    result $name SKIP "(not run, since another scenario failed)"
+    continue
+  fi
   log=$OUT/logs/$name-$variant.log
-  grep -E 'ERROR|NOTE|DP16KD|MULT18X18D|matches|links up|done|accepted|answers|REPORT|RATE|landed|equals the model|equal to the model|SCENARIO|%Error' $log 2>/dev/null \
+  grep -E 'ERROR|NOTE|DP16KD|MULT18X18D|matches|links up|done|accepted|answers|REPORT|RATE|landed|equals the model|equal to the model|SCENARIO|RGMII transmit|rx_overflow:|%Error' $log 2>/dev/null \
     | sed 's/^/  /'
   if [ -f $OUT/logs/$name-$variant.verdict ]; then
     read verdict detail < $OUT/logs/$name-$variant.verdict
