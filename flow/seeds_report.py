@@ -22,6 +22,8 @@ CROSS_ROW = re.compile(r"^\s+(\S+)\s+(\S+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s")
 HOLD_HEADING = re.compile(r"^Hold, with (\d+) ps of clock skew allowed$")
 HOLD_HEADER = re.compile(r"^\s+clock\s+checks\s")
 CROSS_HEADER = re.compile(r"^\s+from\s+to\s+pins\s")
+ROUTE_ROW = re.compile(r"^\s+(\S+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s")
+ROUTE_HEADER = re.compile(r"^\s+launching cells\s+pins\s")
 CLOCK_NAMES = {
     "$glbnet$sclk_tx": "sclk_tx",
     "$glbnet$sclk_rx": "sclk_rx",
@@ -99,6 +101,7 @@ def read_seed(folder):
     hold = []
     over = 0
     pairs = 0
+    routes = 0
     unparsed = []
     for line in lines:
         if line.startswith("Hold"):
@@ -108,6 +111,9 @@ def read_seed(folder):
                 seed["allowance"] = int(match.group(1))
             else:
                 unparsed.append(line)
+            continue
+        if line.startswith("Crossings with a route bound"):
+            section = "route"
             continue
         if line.startswith("Crossings"):
             section = "cross"
@@ -129,6 +135,16 @@ def read_seed(folder):
                 over += int(match.group(4))
             else:
                 unparsed.append(line)
+        if section == "route" and not ROUTE_HEADER.match(line):
+            match = ROUTE_ROW.match(line)
+            if match:
+                routes += 1
+                over += int(match.group(3))
+            elif line.endswith("no crossing path starts here"):
+                routes += 1
+                over += 1
+            else:
+                unparsed.append(line)
     if unparsed:
         seed["problems"].append(f"{len(unparsed)} unparsed lines in sdf_timing.txt, first: {unparsed[0].strip()}")
         seed["unparsed"] = True
@@ -137,6 +153,9 @@ def read_seed(folder):
         seed["unparsed"] |= seed["status"] == 0
     if not pairs:
         seed["problems"].append("no crossing section in sdf_timing.txt")
+        seed["unparsed"] |= seed["status"] == 0
+    if not routes:
+        seed["problems"].append("no route-bound section in sdf_timing.txt")
         seed["unparsed"] |= seed["status"] == 0
     seed["hold"] = min(hold) if hold else None
     seed["crossings"] = (pairs, over)

@@ -418,6 +418,11 @@ Crossings: 661 checked pins, 16 clock pairs, bound min(T_src, T_dst)
   from         to            pins  over  latest ps  bound ps  latest path
   clk25        clk_corr         3     0       2179     11111  a -> b/LSR
 
+Crossings with a route bound of their own
+  launching cells                     pins  over  latest ps  bound ps  latest path
+  u_capture.u_marker.launch              1     0       2096      3000  m -> s/M
+  u_capture.u_token.req_level            1     0       1179      3000  r -> t/M
+
 sdf_timing: pass
 """
 
@@ -566,6 +571,17 @@ def test_margin_bar_fails_on_unparsed_report(tmp_path):
     assert result.returncode == 1
     assert "unparsed or incomplete report" in result.stdout
     assert "1 unparsed lines in sdf_timing.txt" in result.stdout
+
+
+def test_margin_bar_fails_on_route_bound(tmp_path):
+    print("the marker route over its bound on seeds 1 and 2, and the section missing on seed 3")
+    over = SDF_TEXT.replace("u_capture.u_marker.launch              1     0       2096",
+                            "u_capture.u_marker.launch              1     1       3096")
+    missing = SDF_TEXT.split("Crossings with a route bound")[0] + "sdf_timing: pass\n"
+    result = run("seeds_report.py", *four_seeds(tmp_path, seed1={"sdf": over}, seed2={"sdf": over},
+                                                 seed3={"sdf": missing}))
+    assert result.returncode == 1, result.stdout
+    assert "no route-bound section" in result.stdout
 
 
 def test_margin_bar_fails_on_unreadable_routed_report(tmp_path):
