@@ -20,20 +20,69 @@ done
 
 sources="rtl/pim_pkg.sv rtl/lib/sync_bits.sv rtl/lib/reset_sync.sv $(ls rtl/capture/capture_*.sv)
   rtl/capture/snapshot_capture.sv"
-if [ -n "$only" ] && ! echo " $(echo $sources) " | grep -qF " $only "; then
+generator="rtl/gen/pim_coeffs_pkg.sv rtl/gen/csd_pkg.sv rtl/gen/csd_sum.sv rtl/gen/dsp_multiply.sv
+  rtl/gen/halfband_interpolator.sv rtl/gen/mixer.sv rtl/gen/im_products.sv rtl/gen/first_decimator.sv
+  rtl/gen/second_decimator.sv rtl/gen/nco.sv rtl/gen/basis_generator.sv rtl/gen/basis_generators.sv"
+if [ -n "$only" ] && ! echo " $(echo $sources $generator) " | grep -qF " $only "; then
   echo "no capture bench compiles $only"
   echo "0 passed, 1 failed"
   exit 1
+fi
+
+passed=0
+failed=0
+
+# Pulse-offset measurement at the full size, behind the generators, then once with an expected offset
+# spoiled by 3 cycles, which must fail
+echo "building pulse-offset testbench"
+if verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+     --top-module tb_pulse_offset -Mdir "$OUT/pulse" -o tb_pulse_offset \
+     $sources $generator "$ROOT/tests/unit/capture/tb_pulse_offset.sv" > "$OUT/pulse_build.log" 2>&1; then
+  echo "running pulse-offset cases"
+  timeout 1800 "$OUT/pulse/tb_pulse_offset" > "$OUT/pulse.log" 2>&1 || true
+  grep -E "check |^-- |delta - d|NOTE|discards" "$OUT/pulse.log" | grep -vE ": ok$" || true
+  summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$OUT/pulse.log" | tail -n 1)
+  if [ -z "$summary" ]; then
+    echo "pulse-offset: no summary line, the run did not finish"
+    tail -n 5 "$OUT/pulse.log"
+    failed=$((failed + 1))
+  else
+    echo "pulse-offset: $summary"
+    passed=$((passed + $(echo "$summary" | cut -d' ' -f1)))
+    failed=$((failed + $(echo "$summary" | cut -d' ' -f3)))
+  fi
+  echo "running pulse-offset cases 0, 7 and 27 with the expected offset of case 7 spoiled by 3 cycles"
+  timeout 900 "$OUT/pulse/tb_pulse_offset" +only_cases=0,7,27 +spoil_case=7 +spoil_cycles=3 \
+    > "$OUT/pulse_spoiled.log" 2>&1 || true
+  if grep -qE "delta - d over every offset and phase spans .*: FAIL" "$OUT/pulse_spoiled.log"; then
+    echo "pulse-offset spoiled: failed on the spoiled case as it must"
+    passed=$((passed + 1))
+  else
+    echo "pulse-offset spoiled: the spoiled expected offset was not caught"
+    tail -n 5 "$OUT/pulse_spoiled.log"
+    failed=$((failed + 1))
+  fi
+else
+  cat "$OUT/pulse_build.log"
+  echo "pulse-offset: build failed"
+  failed=$((failed + 1))
+fi
+if [ $stop -eq 1 ] && [ $failed -ne 0 ]; then
+  echo "$passed passed, $failed failed"
+  exit 1
+fi
+if [ -n "$only" ] && ! echo " $(echo $sources) " | grep -qF " $only "; then
+  echo "$passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
+  exit $?
 fi
 
 echo "building testbench"
 verilator --binary --timing -j 2 -DPIM_SHORT -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_snapshot_capture -Mdir "$OUT" -o tb_snapshot_capture \
   $sources "$ROOT/tests/unit/capture/tb_snapshot_capture.sv" > "$OUT/build.log" 2>&1 \
-  || { cat "$OUT/build.log"; echo "0 passed, 1 failed"; exit 1; }
+  || { cat "$OUT/build.log"; echo "$passed passed, $((failed + 1)) failed"; exit 1; }
 
-passed=0
-failed=0
 for seed in ${SEEDS:-1 2}; do
   if [ $stop -eq 1 ] && [ $failed -ne 0 ]; then
     echo "seed $seed not run, stopped at the first failure"
