@@ -2,7 +2,7 @@
 
 `timescale 1ps / 1ps
 
-module tb_pulse_offset;
+module tb_offset_measurement;
   import pim_pkg::*;
 
   // Both link clocks run at 122.88 MHz, taken as 8,138 ps, so a cycle converts at exactly 8.138 ns
