@@ -75,6 +75,7 @@ module udp_host (
   logic [15:0]  report_seq        [REPORTS];
   logic [7:0]   report_generation [REPORTS];
   logic [7:0]   report_flags      [REPORTS];
+  logic [15:0]  report_offset     [REPORTS];
   int           report_count      [REPORTS];
   int           report_pieces     [REPORTS];
   int           report_bytes      [REPORTS];
@@ -526,10 +527,10 @@ module udp_host (
     // Report header and records
     flags = datagram[11];
     count = datagram[12];
-    if (datagram_length != 16 + 24 * count || count > MAX_RECORDS || {datagram[13], datagram[14], datagram[15]} != 0 ||
-        flags[7:2] != 0 || flags[1] != (count == 0)) begin
-      fail($sformatf("host: report of %0d bytes with %0d records, flags %b, bytes 5 to 7 %h", datagram_length - 8,
-                     count, flags, {datagram[13], datagram[14], datagram[15]}));
+    if (datagram_length != 16 + 24 * count || count > MAX_RECORDS || datagram[13] != 0 ||
+        flags[7:3] != 0 || flags[1] != (count == 0)) begin
+      fail($sformatf("host: report of %0d bytes with %0d records, flags %b, byte 5 %h", datagram_length - 8,
+                     count, flags, datagram[13]));
       return;
     end
     if ((datagram_length > 1480) != (datagram_pieces > 1)) begin
@@ -545,6 +546,7 @@ module udp_host (
     report_seq[slot]        = {datagram[8], datagram[9]};
     report_generation[slot] = datagram[10];
     report_flags[slot]      = flags;
+    report_offset[slot]     = {datagram[14], datagram[15]};
     report_count[slot]      = count;
     report_pieces[slot]     = datagram_pieces;
     report_bytes[slot]      = datagram_length - 8;
