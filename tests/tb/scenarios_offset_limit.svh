@@ -1,6 +1,8 @@
 // Refused writes of START_OFFSET and LAG_OFFSET
 
-  localparam int OFFSET_SUM_LIMIT = 5621;
+  // Resume limit of the RX engine, and the lower limit of the register file
+  localparam int OFFSET_SUM_LIMIT   = 5621;
+  localparam int REGISTER_SUM_LIMIT = 5618;
   localparam int OFFSET_REQUESTS  = 7;
 
   typedef struct {
@@ -13,10 +15,10 @@
   // From START_OFFSET 64 and LAG_OFFSET 0 to 100 and 40, through refusals
   offset_request_t offset_requests [OFFSET_REQUESTS] = '{
     '{START_REG, 1, '{32'd3000, 32'd0},    "START_OFFSET 3000"},
-    '{LAG_REG,   1, '{32'd2622, 32'd0},    "LAG_OFFSET 2622, sum 5622"},
-    '{LAG_REG,   1, '{32'd2621, 32'd0},    "LAG_OFFSET 2621, sum exactly 5621"},
-    '{START_REG, 1, '{32'd3001, 32'd0},    "START_OFFSET 3001, sum 5622"},
-    '{START_REG, 2, '{32'd2000, 32'd3622}, "START_OFFSET 2000 then LAG_OFFSET 3622, the second refused"},
+    '{LAG_REG,   1, '{32'd2619, 32'd0},    "LAG_OFFSET 2619, sum 5619"},
+    '{LAG_REG,   1, '{32'd2618, 32'd0},    "LAG_OFFSET 2618, sum exactly 5618"},
+    '{START_REG, 1, '{32'd3001, 32'd0},    "START_OFFSET 3001, sum 5619"},
+    '{START_REG, 2, '{32'd2000, 32'd3619}, "START_OFFSET 2000 then LAG_OFFSET 3619, the second refused"},
     '{START_REG, 2, '{32'd100,  32'd4000}, "START_OFFSET 100 then LAG_OFFSET 4000, refused only in the other order"},
     '{START_REG, 2, '{32'd2000, 32'd40},   "START_OFFSET 2000 then LAG_OFFSET 40, the first refused"}
   };
@@ -45,10 +47,10 @@
         address = request.address + 4 * w;
         value   = request.words[w] & 32'hFFF;
         if (address == START_REG) begin
-          if (value + next_lag > OFFSET_SUM_LIMIT) refused++;
+          if (value + next_lag > REGISTER_SUM_LIMIT) refused++;
           else next_start = value;
         end else if (address == LAG_REG) begin
-          if (next_start + value > OFFSET_SUM_LIMIT) refused++;
+          if (next_start + value > REGISTER_SUM_LIMIT) refused++;
           else next_lag = value;
         end
       end

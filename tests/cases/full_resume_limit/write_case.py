@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Full-size cases at the largest START_OFFSET + LAG_OFFSET that the card accepts
 
-Writes full_resume_limit (sum 5,621, for an RX pulse no later than the TX
-pulse), full_resume_rx_late (sum 5,559, for an RX pulse 2 us after the TX
+Writes full_resume_limit (sum 5,618, the register file's limit, for an RX
+pulse no later than the TX pulse), full_resume_rx_late (sum 5,559, for an RX pulse 2 us after the TX
 pulse) and full_resume_rx_lag (sum 1,755, for an RX pulse 125.5 us after the
 TX pulse) with the bit-exact model:
     python3 tests/cases/full_resume_limit/write_case.py [NAME]...
@@ -19,6 +19,7 @@ import write_vectors  # noqa: E402
 from pim import correlator, scene  # noqa: E402
 
 SUM_LIMIT = 5621
+REGISTER_LIMIT = 5618
 FIELD_LIMIT = 4095
 RX_LATE_US = 2.0
 
@@ -31,7 +32,7 @@ RX_LAG_SUM = int(SUM_LIMIT - 30.72 * RX_LAG_US) - 10
 
 # Both offsets are 12-bit fields, so START_OFFSET stops at 4,095 and LAG_OFFSET takes the rest
 CASES = [
-    ("full_resume_limit", 311, FIELD_LIMIT, SUM_LIMIT - FIELD_LIMIT),
+    ("full_resume_limit", 311, FIELD_LIMIT, REGISTER_LIMIT - FIELD_LIMIT),
     ("full_resume_rx_late", 312, FIELD_LIMIT, int(SUM_LIMIT - 30.72 * RX_LATE_US) - FIELD_LIMIT),
     ("full_resume_rx_lag", 313, RX_LAG_START, RX_LAG_SUM - RX_LAG_START),
 ]
@@ -42,7 +43,7 @@ def main():
     for name, seed, start, lag in CASES:
         if name not in names:
             continue
-        if start > FIELD_LIMIT or lag > FIELD_LIMIT or start + lag > SUM_LIMIT:
+        if start > FIELD_LIMIT or lag > FIELD_LIMIT or start + lag > REGISTER_LIMIT:
             sys.exit(f"write_case: {name} offsets do not fit their fields and the resume limit")
 
         # Plant the sources inside the lag range that the lag offset selects

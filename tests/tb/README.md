@@ -310,7 +310,7 @@ while the first report needs about 23 us on the wire.
 
 In `offset_limit` each request is one UDP write request. The expected
 outcome is worked out in the testbench from the rule in Card Interfaces,
-section Register map: a write that would make the sum exceed 5,621 is
+section Register map: a write that would make the sum exceed 5,618 is
 refused with status 4, and the words of one request are taken in address
 order, each against the values left by the words before it. When the card
 holds other values after the seven requests, the testbench notes it and
@@ -319,10 +319,10 @@ writes 40 and 100 itself, so that the snapshot check still runs.
 | Request | Outcome |
 |---|---|
 | START_OFFSET 3000 | status 0, sum 3,000 |
-| LAG_OFFSET 2622 | status 4, LAG_OFFSET stays 0 |
-| LAG_OFFSET 2621 | status 0, sum exactly 5,621 |
+| LAG_OFFSET 2619 | status 4, LAG_OFFSET stays 0 |
+| LAG_OFFSET 2618 | status 0, sum exactly 5,618 |
 | START_OFFSET 3001 | status 4, START_OFFSET stays 3000 |
-| START_OFFSET 2000 and LAG_OFFSET 3622 in one request | status 4, START_OFFSET 2000, LAG_OFFSET stays 2621 |
+| START_OFFSET 2000 and LAG_OFFSET 3619 in one request | status 4, START_OFFSET 2000, LAG_OFFSET stays 2618 |
 | START_OFFSET 100 and LAG_OFFSET 4000 in one request | status 0, both taken (the other order would refuse LAG_OFFSET) |
 | START_OFFSET 2000 and LAG_OFFSET 40 in one request | status 4, START_OFFSET stays 100, LAG_OFFSET 40 |
 
@@ -387,7 +387,7 @@ cases, four at a time. The name gives the clock that stops, the outage and
 the variant. Each stopped clock returns 10.6 us ahead of one of its own
 slot pulse words, so the slot counter starts a whole slot later, which is
 the worst phase. Unless a variant says otherwise the case is
-`tests/cases/full_resume_limit` (START_OFFSET 4,095, LAG_OFFSET 1,526), the
+`tests/cases/full_resume_limit` (START_OFFSET 4,095, LAG_OFFSET 1,523, the register file's largest sum of 5,618), the
 RX pulse leads the TX pulse by 0.8 us, and the clocks stop inside the TX
 window of a capture while the correlator works on the other bank.
 
