@@ -589,7 +589,7 @@ module pim_tb;
     $display("[%t] register port answers after %s", $realtime, us($realtime - start));
     if (value !== 32'h5049_4D43) fail($sformatf("ID reads %h", value));
     read_register(VERSION_REG, value);
-    if (value !== 32'h0001_0000) fail($sformatf("VERSION reads %h", value));
+    if (value !== 32'h0001_0002) fail($sformatf("VERSION reads %h", value));
     read_register(GENERATION_REG, value);
     generation_known[value[7:0]] = 1;
     generation_nco[value[7:0]]   = 0;
@@ -721,6 +721,7 @@ module pim_tb;
 `ifndef PIM_TB_NETLIST
   `include "scenarios_resume.svh"
   `include "scenarios_cross.svh"
+  `include "scenarios_guard.svh"
 `endif
 
   initial begin
@@ -756,6 +757,10 @@ module pim_tb;
         if (spoiled < case_detections[c]) case_record[c][spoiled][spoiled_bit] = ~case_record[c][spoiled][spoiled_bit];
       $display("[%t] NOTE bit %0d of expected detection %0d spoiled in every case", $realtime, spoiled_bit, spoiled);
     end
+`ifndef PIM_TB_NETLIST
+    if (ok && scenario.len() > 6 && scenario.substr(0, 5) == "guard_") run_guard_scenario();
+    else
+`endif
     if (ok) run_scenario();
     finish_scenario();
   end
@@ -773,6 +778,9 @@ module pim_tb;
     if (host.duplicates != 0) fail($sformatf("%0d responses were delivered twice", host.duplicates));
     if (host.unexpected != 0) fail($sformatf("%0d responses answered no request", host.unexpected));
     map_store_summary();
+`ifndef PIM_TB_NETLIST
+    guard_summary();
+`endif
     $display("[%t] %0d requests, %0d responses, %0d map sets checked, %0d matched", $realtime, host.requests,
              host.responses, sets_checked, sets_matched);
     $display("SCENARIO %s %s: %0d errors, %s simulated, seed %0d", scenario, (errors == 0) ? "PASS" : "FAIL",

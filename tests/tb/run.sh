@@ -8,7 +8,8 @@ OUT=build/tb
 
 CI_SCENARIOS="selftest basic all_ones spoiled_model retrain reset_alone pulse_errors config_race clock_loss rxc_stop report protocol power_up
   calibrated mdio offset_limit back_to_back_meta pulse_offset_lead pulse_offset_lag pulse_offset_late tx_tail_error
-  map_swap cross_mixed cross_select_race cross_tx_reset"
+  map_swap cross_mixed cross_select_race cross_tx_reset guard_sample_move guard_edge_move guard_outage guard_resets
+  guard_discards"
 FULL_CASES="full_basic full_cross"
 RESUME_CASES="resume_tx_100us resume_rx_100us resume_both_100us resume_tx_10ms resume_rx_10ms resume_both_10ms
   resume_both_100us_lag resume_both_100us_lead resume_rx_100us_requalify resume_tx_100us_banks resume_tx_10ms_banks
@@ -317,12 +318,20 @@ run_scenario() {
     back_to_back_meta)
       printf '%s\n' $ROOT/tests/cases/short_calibrated_s150_l33 $ROOT/tests/cases/short_calibrated_s90_l35 > $OUT/cases/meta_cases.txt
       [ $size = short ] && args="${args/+case=$main_case/+case=$ROOT/tests/cases/short_calibrated} +race_list=$ROOT/$OUT/cases/meta_cases.txt" ;;
+    # Full-size snapshots also send their reports, and every header's pulse offset is judged
     full_basic|full_cross)
-      [ $size = full ] && args="${args/+scenario=$name/+scenario=basic}" && args="${args/+case=$main_case/+case=$ROOT/tests/cases/$name}" ;;
+      [ $size = full ] && args="${args/+scenario=$name/+scenario=basic} +report_headers" && args="${args/+case=$main_case/+case=$ROOT/tests/cases/$name}" ;;
     cross_mixed|cross_select_race|cross_tx_reset)
       [ $size = short ] && args="${args/+case=$main_case/+case=$ROOT/tests/cases/short_cross} +cross_list=$ROOT/$OUT/cases/cross_cases.txt" ;;
     pulse_offset_lead|pulse_offset_lag)
       [ $size = short ] && args="${args/+case=$main_case/+case=$ROOT/tests/cases/short_lead} +alternate=$ROOT/tests/cases/short_lead_alternate" ;;
+    guard_sample_move|guard_outage|guard_resets)
+      args="$args +rx_offset_ns=1000" ;;
+    # The RX pulse 9 us behind the TX pulse, 0.5 us inside the half-slot edge of the short slot, and 3 us ahead
+    guard_edge_move)
+      [ $size = short ] && args="${args/+case=$main_case/+case=$ROOT/tests/cases/short_guard} +rx_offset_ns=9000" ;;
+    guard_discards)
+      [ $size = short ] && args="${args/+case=$main_case/+case=$ROOT/tests/cases/short_guard} +rx_offset_ns=-3000" ;;
   esac
   # Every gearbox reset release gets its own routing skew of up to 3 ns
   args="$args +IDDRX2F_RESET_SKEW_PS=3000"
@@ -373,7 +382,7 @@ done
 wait
 for name in $scenarios; do
   log=$OUT/logs/$name-$variant.log
-  grep -E 'ERROR|NOTE|DP16KD|MULT18X18D|matches|links up|done|accepted|answers|REPORT|RATE|landed|SCENARIO|%Error' $log 2>/dev/null \
+  grep -E 'ERROR|NOTE|DP16KD|MULT18X18D|matches|links up|done|accepted|answers|REPORT|RATE|landed|SCENARIO|%Error|guard|relock|DISCARDS \+|reset:|sum 5' $log 2>/dev/null \
     | sed 's/^/  /'
   if [ -f $OUT/logs/$name-$variant.verdict ]; then
     read verdict detail < $OUT/logs/$name-$variant.verdict
