@@ -292,6 +292,11 @@ the writes that change a value.
 | `cross_select_race` | at PEAK_THRESHOLD 16, six single snapshots, each with a BASIS_SELECT write (0x39, 0x00, 0x39, 0xC6, 0xF0, 0xC6, 0x39) sent 0, 6 or 10 us after the correlator takes the snapshot, or 150 or 400 us after, while the peak unit searches it; then one more snapshot | each write lands where its round aims it, on that snapshot (probe); the snapshot's held set, MAP_SELECTION, report generation and whole report equal the model of the selection it was captured with, the one before the write; the next snapshot carries the new one |
 | `cross_tx_reset` | `short_cross` in running traffic: a TX soft reset at a random time, one in the TX window, one during which BASIS_SELECT changes to 0xC6, and a 40 us TX clock stop during which it changes back to 0x39; then one snapshot at PEAK_THRESHOLD 16 | the TX aligned or clock-present bit drops, the access sent behind each release write answers, one clock loss is counted, the links return, the third set after each event equals the model of the selection the register holds, every datagram holds detections of its own generation's selection, and the last report is whole and equals the model |
 | `map_swap` | with map hold clear, reads of MAP_STATUS, the 48 words of maps 0 and 1 and MAP_STATUS again, until two reads have returned words of two snapshots and two have seen no swap (40 reads at most), then three such reads under map hold with 10 us between the maps | every word equals that of one image; when the words change image, MAP_STATUS [31:16] has moved at least once for each change; under hold MAP_STATUS stays, the words come from one image and CORRELATED rises during the read |
+| `guard_sample_move` | RX pulse 1 us behind the TX pulse, both links at one frequency, reports on; PULSE_REFERENCE set to the measured offset with PULSE_TOLERANCE 2, then four RX retrains (30 us clock stops) that move the RX pulse one RX sample later, back, later with the guard disabled, and back | after each relock the first snapshot carries its own offset (probe), PULSE_OFFSET reads valid, and the held map set equals the model; after the move with the guard enabled MAP_META [20], MAP_PULSE_OFFSET [16], STATUS [10] and every report header's flag [2] are set and PULSE_EXCURSIONS rises; after every other step none is set and PULSE_EXCURSIONS stays |
+| `guard_edge_move` | as `guard_sample_move` with `short_guard` (start offset 300), the RX pulse 9 us behind the TX pulse, 0.5 us inside the half-slot edge of the short slot, moved 31 RX samples (1.01 us) later across the edge and back | as `guard_sample_move`; after the move every offset reads one whole slot (2,048 cycles) lower |
+| `guard_outage` | RX pulse 1 us behind, the guard enabled at the measured offset, then a 100 us RX clock outage and a 100 us TX clock outage | PULSE_OFFSET [31] and STATUS [12] clear in every read from 40 us into the outage to its end; valid again only after a slot marker decided after the clock returned, within one cycle of the offset before the outage; the first snapshot after each relock carries its own offset unmarked; STATUS [10] clear and PULSE_EXCURSIONS unchanged |
+| `guard_resets` | START_OFFSET 4,095 with LAG_OFFSET 1,524 and 1,523; PULSE_REFERENCE 0x8000_7123 and PULSE_TOLERANCE 7; TX and RX soft resets with a read of PULSE_OFFSET sent right behind the release write; 40 reads of SNAPSHOTS, each sent while clk_corr is held in reset by its PLL lock and released one clk_corr cycle later than the one before; a clk_host reset by its PLL lock with a read sent at its release | 5,619 refused with status 4 and LAG_OFFSET kept, 5,618 taken; PULSE_OFFSET invalid right after each link reset, PULSE_REFERENCE and PULSE_TOLERANCE kept; every clk_corr read answers status 3 or SNAPSHOTS 0 and the sweep has both; after the clk_host reset any answer is status 0 with PULSE_REFERENCE 0, PULSE_REFERENCE and PULSE_TOLERANCE read 0, VERSION 0x0001_0002; a map set equal to the model after every reset |
+| `guard_discards` | `short_guard` with the RX pulse 3 us ahead: an RX soft reset, a pulse token lost by a force on its crossing for 20 us, a bad TX frame word inside the basis window, a bad RX frame word inside the RX window, START_OFFSET 64 until one token is late; then a retrain moves the RX pulse 4 us later (1 us behind), START_OFFSET + LAG_OFFSET 5,618 until one token is refused, and the TX generation at the capture forced to another value for 20 us; each step tried up to three times | each cause counter rises by exactly the discards that capture control reports with that cause at its ports, no other counter moves, DISCARDS rises by their sum, WRONG_TAG by the wrong-tag completions at the ports; each step's own counter rises; STATUS [11] set after the refusal and clear after the next full bank; at least one wrong-tag completion over the run |
 
 At the short size the peak unit needs about 0.6 ms for a snapshot, while
 the correlator finishes one about every 26 us, so every report of
@@ -325,6 +330,35 @@ writes 40 and 100 itself, so that the snapshot check still runs.
 | START_OFFSET 2000 and LAG_OFFSET 3619 in one request | status 4, START_OFFSET 2000, LAG_OFFSET stays 2618 |
 | START_OFFSET 100 and LAG_OFFSET 4000 in one request | status 0, both taken (the other order would refuse LAG_OFFSET) |
 | START_OFFSET 2000 and LAG_OFFSET 40 in one request | status 4, START_OFFSET stays 100, LAG_OFFSET 40 |
+
+The guard scenarios judge the pulse offset against the true offset,
+which the testbench takes from the pulse words at the outputs of `tx_link`
+and `rx_link`, each timed at the `sclk` edge that samples it and converted
+at 8.138 ns a cycle. A slot marker is paired with the last TX pulse at
+least 0.5 us before it, a snapshot with the last TX pulse before the end
+of its basis window, and each TX pulse with the RX pulse that the pairing
+rule takes, using 1.2 us for the token's latency (Card Specification,
+sections Arming and the pulse token and Measurement). Every marker and
+every snapshot must lie within the error bound of the Card Specification,
+section Error bound, `-1.5 < delta - d <= 1`, shifted by `+offset_constant`
+if that plusarg is given. The snapshot's offset and mark are read from the
+`ready_meta` port of `snapshot_capture` when the correlator takes it, the
+markers from its `marker_valid` port, and the discard causes from its
+`discarded`, `discard_cause` and `wrong_tag` ports. Every report header
+must carry the offset and mark of its snapshot. The link drivers of these
+scenarios have no drift of their own, so the offset stays put between
+retrains. With `+report_headers` any scenario enables the report stream
+and the same checks once the register port answers; `make fullsim` runs
+both full-size cases that way.
+
+A retrain moves the RX pulse by changing the word position of the RX link
+driver while its clock is stopped, as a radio that comes back with another
+pulse offset. The time-out is provoked by forcing the token's arrival at
+the RX engine low for 20 us, and the generation mismatch by forcing the
+TX generation input of `snapshot_capture`, the two causes that the card's
+own stimulus cannot reach. A clk_corr or clk_host reset alone is made by
+forcing the lock of its PLL low, since the soft reset bit of clk_corr is
+released by a register write that the read behind it cannot overtake.
 
 In `protocol` each request below must be answered with its status and no
 data. Each damaged frame must go unanswered and count once in its register,
