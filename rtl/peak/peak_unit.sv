@@ -25,6 +25,8 @@ module peak_unit
   input  logic [15:0]         seq,
   input  logic [7:0]          generation,
   input  logic [19:0]         selection,
+  input  logic [15:0]         pulse_offset,
+  input  logic                pulse_mark,
 
   input  logic                clk_host,
   input  logic                rst_host,
@@ -42,6 +44,11 @@ module peak_unit
     logic [31:0] threshold;
     logic [23:0] internal_delay;
   } snapshot_t;
+
+  typedef struct packed {
+    logic        mark;
+    logic [15:0] offset;
+  } pulse_t;
 
   // Progress of a snapshot in the map store. done counts its own complete
   // streams. written counts its leading streams that a newer snapshot may
@@ -74,28 +81,34 @@ module peak_unit
   logic      work_active;
   progress_t work_progress;
   snapshot_t work;
+  pulse_t    work_pulse;
 
   logic      pending_valid;
   progress_t pending_progress;
   snapshot_t pending;
+  pulse_t    pending_pulse;
 
   logic      take_pending;
   logic      work_finish;
   logic      work_bank;
+  progress_t work_advanced;
 
   assign take_pending = !work_active && pending_valid && !stream_done && !snapshot_take;
   assign work_bank    = work_progress.bank;
+  assign work_advanced = advance(work_progress, snapshot_take, stream_done, stream_done_stream, stream_done_bank);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       work_active      <= 1'b0;
       work_progress    <= '0;
       work             <= '0;
+      work_pulse       <= '0;
       pending_valid    <= 1'b0;
       pending_progress <= '0;
       pending          <= '0;
+      pending_pulse    <= '0;
     end else begin
-      work_progress    <= advance(work_progress, snapshot_take, stream_done, stream_done_stream, stream_done_bank);
+      work_progress    <= work_advanced;
       pending_progress <= advance(pending_progress, snapshot_take, stream_done, stream_done_stream,
                                   stream_done_bank);
 
@@ -105,6 +118,7 @@ module peak_unit
         pending_progress <= '{bank: stream_done_bank, done: 4'd1, written: 4'd0};
         pending          <= '{lag_offset: lag_offset, seq: seq, generation: generation, selection: selection,
                               threshold: peak_threshold, internal_delay: internal_delay};
+        pending_pulse    <= '{mark: pulse_mark, offset: pulse_offset};
       end
 
       if (work_finish) work_active <= 1'b0;
@@ -113,6 +127,7 @@ module peak_unit
         work_active   <= 1'b1;
         work_progress <= pending_progress;
         work          <= pending;
+        work_pulse    <= pending_pulse;
         pending_valid <= 1'b0;
       end
     end
@@ -139,8 +154,7 @@ module peak_unit
   logic       map_abort;
   logic       map_done;
 
-  assign stream_ready  = work_progress.done > {1'b0, stream};
-  assign stream_intact = work_progress.written <= {1'b0, stream};
+  assign stream_ready = work_progress.done > {1'b0, stream};
 
   // Output side
   logic        record_valid;
@@ -164,7 +178,6 @@ module peak_unit
 
   assign fifo_open    = !push_valid;
   assign record_ready = walk == W_MAP && stream_intact && (!held_valid || fifo_open);
-  assign map_abort    = walk == W_MAP && !stream_intact;
   assign work_finish  = walk == W_FINISH && fifo_open;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -236,6 +249,48 @@ module peak_unit
     end
   end
 
+  // Decide one cycle ahead whether the stream is intact, that is not yet
+  // written over (work_progress.written <= stream), and whether the map
+  // search stops. Both drive wide enables across the map search, so they
+  // leave registers rather than the compare of the bookkeeping. The next
+  // values below must follow the two blocks above exactly.
+  logic [3:0] written_next;
+  logic [2:0] stream_next;
+  logic       stream_step;
+  logic       mapping_next;
+  logic       intact_next;
+
+  always_comb begin
+    written_next = take_pending ? pending_progress.written : work_advanced.written;
+    stream_step  = stream != 3'(STREAMS - 1) &&
+                   ((walk == W_WAIT && !stream_intact) ||
+                    (walk == W_MAP && (map_abort || (map_done && branch == 2'(RX_BRANCHES - 1)))));
+    if (walk == W_IDLE && take_pending) stream_next = '0;
+    else if (stream_step)               stream_next = stream + 3'd1;
+    else                                stream_next = stream;
+    mapping_next = (walk == W_WAIT && stream_intact && stream_ready) ||
+                   (walk == W_MAP && !map_abort && !(map_done && branch == 2'(RX_BRANCHES - 1)));
+    intact_next  = written_next <= {1'b0, stream_next};
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      stream_intact <= 1'b1;
+      map_abort     <= 1'b0;
+    end else begin
+      stream_intact <= intact_next;
+      map_abort     <= mapping_next && !intact_next;
+    end
+  end
+
+`ifdef FORMAL
+  // Registered decisions equal their definitions
+  always_comb begin
+    assert (stream_intact == (work_progress.written <= {1'b0, stream}));
+    assert (map_abort == (walk == W_MAP && !(work_progress.written <= {1'b0, stream})));
+  end
+`endif
+
   peak_map #(.READ_LATENCY(READ_LATENCY)) u_map (
     .clk(clk),
     .rst(rst),
@@ -293,11 +348,13 @@ module peak_unit
   end
 
   assign fifo_word = '{
-    incomplete: fifo_last && incomplete,
-    empty:      fifo_empty_record,
-    generation: work.generation,
-    seq:        work.seq,
-    detection:  fifo_empty_record ? '0 : held
+    pulse_mark:   work_pulse.mark,
+    pulse_offset: work_pulse.offset,
+    incomplete:   fifo_last && incomplete,
+    empty:        fifo_empty_record,
+    generation:   work.generation,
+    seq:          work.seq,
+    detection:    fifo_empty_record ? '0 : held
   };
 
   // ---------------------------------------------------------------------
