@@ -34,17 +34,17 @@ failed=0
 
 # Pulse-offset measurement at the full size, behind the generators, then once with an expected offset
 # spoiled by 3 cycles, which must fail
-echo "building pulse-offset testbench"
+echo "building the offset measurement testbench"
 if verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-     --top-module tb_offset_measurement -Mdir "$OUT/offset" -o tb_offset_measurement \
-     $sources $generator "$ROOT/tests/unit/capture/tb_offset_measurement.sv" > "$OUT/offset_build.log" 2>&1; then
+     --top-module tb_offset_measurement -Mdir "$OUT/measurement" -o tb_offset_measurement \
+     $sources $generator "$ROOT/tests/unit/capture/tb_offset_measurement.sv" > "$OUT/measurement_build.log" 2>&1; then
   echo "running pulse-offset cases"
-  timeout 1800 "$OUT/offset/tb_offset_measurement" > "$OUT/offset.log" 2>&1 || true
-  grep -E "check |^-- |delta - d|NOTE|discards" "$OUT/offset.log" | grep -vE ": ok$" || true
-  summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$OUT/offset.log" | tail -n 1)
+  timeout 1800 "$OUT/measurement/tb_offset_measurement" > "$OUT/measurement.log" 2>&1 || true
+  grep -E "check |^-- |delta - d|NOTE|discards" "$OUT/measurement.log" | grep -vE ": ok$" || true
+  summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$OUT/measurement.log" | tail -n 1)
   if [ -z "$summary" ]; then
     echo "pulse-offset: no summary line, the run did not finish"
-    tail -n 5 "$OUT/offset.log"
+    tail -n 5 "$OUT/measurement.log"
     failed=$((failed + 1))
   else
     echo "pulse-offset: $summary"
@@ -52,18 +52,18 @@ if verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
     failed=$((failed + $(echo "$summary" | cut -d' ' -f3)))
   fi
   echo "running pulse-offset cases 0, 7 and 27 with the expected offset of case 7 spoiled by 3 cycles"
-  timeout 900 "$OUT/offset/tb_offset_measurement" +only_cases=0,7,27 +spoil_case=7 +spoil_cycles=3 \
-    > "$OUT/offset_spoiled.log" 2>&1 || true
-  if grep -qE "delta - d over every offset and phase spans .*: FAIL" "$OUT/offset_spoiled.log"; then
+  timeout 900 "$OUT/measurement/tb_offset_measurement" +only_cases=0,7,27 +spoil_case=7 +spoil_cycles=3 \
+    > "$OUT/measurement_spoiled.log" 2>&1 || true
+  if grep -qE "delta - d over every offset and phase spans .*: FAIL" "$OUT/measurement_spoiled.log"; then
     echo "pulse-offset spoiled: failed on the spoiled case as it must"
     passed=$((passed + 1))
   else
     echo "pulse-offset spoiled: the spoiled expected offset was not caught"
-    tail -n 5 "$OUT/offset_spoiled.log"
+    tail -n 5 "$OUT/measurement_spoiled.log"
     failed=$((failed + 1))
   fi
 else
-  cat "$OUT/offset_build.log"
+  cat "$OUT/measurement_build.log"
   echo "pulse-offset: build failed"
   failed=$((failed + 1))
 fi
