@@ -163,9 +163,10 @@
       end
     end
 
-    // Count error completions, and check that each RX window comes from the slot of the TX window
+    // Count error completions, whose cause field (bits 18 and 17 of the 24-bit RX completion) is not zero, and
+    // check that each RX window comes from the slot of the TX window
     if (!dut.u_capture.engine_rst_rx && any_back && dut.u_capture.u_rx.complete_send &&
-        dut.u_capture.u_rx.complete_ready && dut.u_capture.u_rx.complete_data[0])
+        dut.u_capture.u_rx.complete_ready && dut.u_capture.u_rx.complete_data[18:17] != 2'd0)
       error_completions++;
     if (!dut.u_capture.engine_rst_rx && dut.u_capture.u_rx.wr_en && dut.u_capture.u_rx.wr_index == '0) begin
       longint first;

@@ -39,7 +39,7 @@ if verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
      --top-module tb_offset_measurement -Mdir "$OUT/measurement" -o tb_offset_measurement \
      $sources $generator "$ROOT/tests/unit/capture/tb_offset_measurement.sv" > "$OUT/measurement_build.log" 2>&1; then
   echo "running pulse-offset cases"
-  timeout 1800 "$OUT/measurement/tb_offset_measurement" > "$OUT/measurement.log" 2>&1 || true
+  timeout 1800 "$OUT/measurement/tb_offset_measurement" +absolute_bound > "$OUT/measurement.log" 2>&1 || true
   grep -E "check |^-- |delta - d|NOTE|discards" "$OUT/measurement.log" | grep -vE ": ok$" || true
   summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$OUT/measurement.log" | tail -n 1)
   if [ -z "$summary" ]; then
