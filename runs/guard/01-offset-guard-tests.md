@@ -1,0 +1,73 @@
+# Pulse-offset guard and discard causes against the specification
+
+The tests of this run were written from the Card Specification (sections
+Pulse-offset guard, Arming and the pulse token, Tags generations and
+time-out, Discard causes, Resume after a link clock returns) and Card
+Interfaces (Register map, Discard counters, Register map versions, Report
+datagram, the `snapshot_capture` ports), before the RTL of the guard
+existed. They were then run on the merge of the RTL into the test branch,
+commit 3b1cc1b and later merges named below. The RTL was read only for the
+names of the ports and signals that the benches connect to or probe.
+
+## Offset measurement bench
+
+`tests/unit/capture/tb_offset_measurement.sv` drives `basis_generators` and
+`snapshot_capture` at the full size with both link clocks at 8,138 ps, the
+RX clock started at a set phase after a TX edge. The applied offset `d` is
+taken from the pulse words at the generator input and at the capture's RX
+input, each timed at the edge that samples it. Each case relocks the RX
+link at a new offset and phase and judges three slot markers and every
+snapshot captured after the relock, the first one among them. The guard
+reference is moved after each case's first marker to 0, +2, -3, +3 or -2
+cycles from the measured offset with a tolerance of 2, and every seventh
+case disables the guard.
+
+    bash tests/unit/capture/run.sh
+
+| Cases | Applied offset | Phases (RX samples) | delta - d (cycles) |
+|---|---|---|---|
+| 0 to 6, 33 | -120.0 us | 0, 1/4, 1/2, 3/4, 0.13, 0.41, 0.89 | 0.000 to 0.480 |
+| 7 to 13 | 0 | the same | 0.000 to 0.480 |
+| 14 to 18 | -60, -1, +1, +60, +120 us | 0 or 0.41 | 0.000 to 0.360 |
+| 19 to 25 | +126.1 us, paired with the same slot | the seven | 0.000 to 0.480 |
+| 26 to 32 | +126.3 us, read one slot (30,720 cycles) lower | the seven | 0.000 to 0.480 |
+
+Over all 34 cases `delta - d` ran from 0.000 to 0.480 cycles (centre 0.240,
+mean of the case centres 0.172), inside the bound `-1.5 < delta - d <= 1`
+in every case, and every case paired as the specification gives. The
+specification's table of `D_token` stages is still empty, so the bench
+judges the spread (below 2.5 cycles) and, since every case meets it, the
+bound itself (`+absolute_bound`). Every token offset equalled the marker
+of its own slot, and every marker's `marker_outside` equalled the guard
+rule. The bench took 11.2 s to build and 16.8 s for 41 ms simulated.
+
+### RTL fault: a snapshot's mark follows the guard settings after its decision
+
+17 checks failed, all of one kind. When the guard settings change between a
+token's decision and the end of its RX window, the snapshot's mark is
+judged against the new settings. Card Interfaces gives MAP_META [20] as the
+mark "when its pulse token was decided". From the run:
+
+    check case 2 (RX well ahead, -120.00 us, phase 0.50 sample): snapshot 6 with offset -14744 carries mark 1, reference -14743, tolerance 2, enable 1: FAIL
+    check case 7 (near zero, 0.00 us, phase 0.00 sample): snapshot 21 with offset 0 carries mark 1, reference -14740, tolerance 2, enable 0: FAIL
+
+In case 2 the reference at the decision was -14743 (difference 1, inside),
+and -14747 was set two `sclk_rx` cycles after the slot's marker, about 35 us
+before the RX window ended. In case 7 the guard was disabled at the
+decision and enabled afterwards. `capture_rx` forms `token_mark` every
+cycle from the live `pulse_reference`, `pulse_tolerance` and `pulse_enable`
+and latches it into the completion at the last write. The failing checks
+stay in the bench until the RTL is changed.
+
+### Checks shown failing
+
+| Bad input | Caught by |
+|---|---|
+| expected offset of case 7 spoiled by 3 cycles, cases 0, 7 and 27 (`run.sh` runs it every time) | spread over every case, 3.000 cycles |
+| `marker_outside` with `>=` in place of `>` on the positive side, cases 1 and 4 | case 4, reference 2 below: two markers outside at a difference of 2 |
+| token offset one more than the marker's, cases 0 and 7 | six snapshots whose offset differs from their slot's marker |
+| half-slot threshold 8 samples lower, case 26 | pairing of +126.3 us and the bound (30,720 cycles) |
+| `TOKEN_DELAY` one cycle higher, cases 7 and 11 | bound, case 11 at 1.480 cycles; the spread alone passed |
+
+Each fault was planted in a scratch copy of commit a1ff0e0, outside the
+repository.
