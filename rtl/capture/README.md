@@ -251,6 +251,17 @@ It also checks throughout that no engine writes a full or taken bank, that
 accepted snapshot carries the selection of its generation (each generation of the
 testbench's TX settings has its own selection).
 
+Before the short-size benches, `run.sh` builds `tests/unit/capture/tb_offset_measurement.sv`
+at the full size, written from the specification alone. It drives the generators and
+`snapshot_capture` with both link clocks at 8,138 ps, relocks the RX link at each of 34
+offsets and phases (-120, -60, -1, 0, +1, +60, +120, +126.1 and +126.3 us, at RX shifts of
+0, 1/4, 1/2, 3/4, 0.13, 0.41 and 0.89 of a sample) and judges three slot markers and every
+snapshot after each relock against the applied offset, timed at the pulse words of the
+generator input and the RX input: within `-1.5 < delta - d <= 1` cycles, +126.3 us read one
+slot lower, the token equal to the marker of its slot, and the mark and `marker_outside`
+equal to the guard rule with the settings of the decision. A second run with one expected
+offset spoiled by 3 cycles must fail. Results are in `runs/guard/01-offset-guard-tests.md`.
+
 `run.sh` then builds `tests/unit/capture/tb_pulse_offset.sv`, which drives the basis
 generators and `snapshot_capture` from link-output streams with the RX pulse a chosen
 number of cycles after the TX pulse and sclk_rx a chosen fraction of a cycle behind
@@ -297,6 +308,10 @@ cross-domain paths of that run are 0.77 to 1.13 ns, each from a handshake flop s
 the first synchronizer stage or to a held-data capture flop.
 
 ## Known issues
+
+- A snapshot's pulse mark is formed from the guard settings at the end of its RX window,
+  not at its token's decision, so a PULSE_REFERENCE, PULSE_TOLERANCE or enable write in
+  between marks it by the new settings. `tb_offset_measurement` fails 17 checks on it.
 
 - The routed delay from the marker's launching register to its first synchronizer stage
   has a bound of 2.0 ns in the Card Specification, but `flow/sdf_timing.py` checks every
