@@ -534,8 +534,8 @@
       check_set_after_event(what, ok);
     end
 
-    // clk_corr: reads swept across the end of a reset held by the PLL lock, one clk_corr cycle apart, so that
-    // one of them reaches the corr bus in the first cycle that the bridge can serve
+    // clk_corr: reads swept across the end of a reset held by the PLL lock, the release 4 ns later each time,
+    // half a clk_host cycle, so that one of them starts in the first cycle that the bridge can serve
     begin
       logic [15:0] seq;
       t0 = $realtime;
@@ -547,13 +547,13 @@
     answered_zero  = 0;
     answered_three = 0;
     first_gap      = 1.0e9;
-    for (int step = 0; step < 40; step++) begin
+    for (int step = 0; step < 60; step++) begin
       logic [15:0] seq;
       force dut.corr_pll_lock = 1'b0;
       #3000;
       t0 = $realtime;
       host.send_request(8'd1, 1, SNAPSHOTS_REG, seq);
-      release_after = request_ns - 400.0 + real'(step) * 1000.0 / 90.0 - ($realtime - t0);
+      release_after = request_ns - 250.0 + real'(step) * 4.0 - ($realtime - t0);
       if (release_after > 0.0) #(release_after);
       release dut.corr_pll_lock;
       host.wait_response(seq, host.timeout_ns, found);
@@ -584,12 +584,22 @@
     force dut.host_pll_lock = 1'b0;
     #3000;
     release dut.host_pll_lock;
-    host.try_access(8'd1, PULSE_REFERENCE_REG, 0, 100_000.0, found, status, value);
-    if (found && (status != 0 || value != 0))
-      fail($sformatf("clk_host reset: PULSE_REFERENCE right after the release answered status %0d, %h", status, value));
-    else $display("[%t] clk_host reset: read right after the release %s", $realtime,
-                  found ? $sformatf("answered %h", value) : "lost with the reset");
+    t0 = $realtime;
+
+    // Reads from the release on, each given 5 us, until one is answered; the first answer must be right
+    found = 0;
+    for (int attempt = 0; attempt < 40 && !found; attempt++)
+      host.try_access(8'd1, PULSE_REFERENCE_REG, 0, 5_000.0, found, status, value);
+    if (!found) fail("clk_host reset: no read answered within 200 us of the release");
+    else if (status != 0 || value != 0)
+      fail($sformatf("clk_host reset: the first read answered after the release gave status %0d, %h", status, value));
+    else $display("[%t] clk_host reset: the first read answered, %s after the release, reads PULSE_REFERENCE %h",
+                  $realtime, us($realtime - t0), value);
+    #20_000;
     control = 0;
+    shadow_nco   = 0;
+    shadow_norm  = 0;
+    shadow_basis = 0;
     expect_register(PULSE_REFERENCE_REG, 32'h0, "clk_host reset: PULSE_REFERENCE cleared");
     expect_register(PULSE_TOLERANCE_REG, 32'h0, "clk_host reset: PULSE_TOLERANCE cleared");
     expect_register(VERSION_REG, 32'h0001_0002, "clk_host reset: VERSION");
