@@ -71,3 +71,52 @@ stay in the bench until the RTL is changed.
 
 Each fault was planted in a scratch copy of commit a1ff0e0, outside the
 repository.
+
+## Top-level scenarios
+
+Five scenarios were added to the CI set of the top-level testbench
+(`tests/tb/scenarios_guard.svh`, described in `tests/tb/README.md`). The
+first run was on commit c3f69e3 (the merge with the offset measurement
+bench in its own folder), `guard_resets` again on a2d50bf after a fault of
+the testbench was fixed.
+
+    bash tests/tb/run.sh --scenario guard_sample_move,guard_edge_move,guard_outage,guard_resets,guard_discards,basic,offset_limit --jobs 2
+
+| Scenario | Result | Simulated | Wall time | Figures |
+|---|---|---|---|---|
+| `guard_sample_move` | pass | 1,903 us | 20 s | reference 126 cycles; one RX sample later read 130 (true 129.38), marked in MAP_META, MAP_PULSE_OFFSET, STATUS [10] and 10 of 10 report headers, PULSE_EXCURSIONS 1 to 18; back and both disabled steps unmarked, 0 excursions |
+| `guard_edge_move` | pass | 2,021 us | 24 s | reference 1,109 cycles (RX 9 us behind); 31 samples later read -815 (true -815.72), one slot of 2,048 cycles below 1,233, marked in the same four places, PULSE_EXCURSIONS 0 to 18 |
+| `guard_outage` | pass | 936 us | 11 s | 7 invalid reads in each outage; valid again 143.1 us (RX) and 139.6 us (TX) after the stop, at 126 and 125 against 126 before; first snapshots after the relocks 126 and 125 cycles, unmarked |
+| `guard_resets` | pass on a2d50bf | 1,969 us | 19 s | 5,619 refused (status 4), 5,618 taken; PULSE_OFFSET invalid right after both link releases, PULSE_REFERENCE 0x8000_7123 kept; clk_corr sweep 33 reads with status 3 and 27 with SNAPSHOTS 0, the earliest on the corr bus 10.0 clk_corr cycles after the reset ended; after the clk_host reset the first answered read came 11.4 us after the release with PULSE_REFERENCE 0 |
+| `guard_discards` | pass | 1,686 us | 18 s | each cause once, the late token and the refusal twice each (table below) |
+
+Over the three judged scenarios 230 slot markers and 147 snapshots lay
+within the bound, `delta - d` from 0.077 to 0.870 cycles, and 75 report
+headers carried their snapshot's offset and mark.
+
+| Step of `guard_discards` | DISCARDS | Counter | WRONG_TAG |
+|---|---|---|---|
+| RX soft reset while a bank is armed | +1 | DISCARD_LINK +1 | +2 |
+| token lost by a force for 20 us | +1 | DISCARD_TIMEOUT +1 | 0 |
+| bad TX frame word in the basis window (second attempt) | +1 | DISCARD_TX_WINDOW +1 | 0 |
+| bad RX frame word in the RX window | +1 | DISCARD_RX_WINDOW +1 | 0 |
+| START_OFFSET 64 with the RX pulse 3 us ahead | +2 | DISCARD_LATE_TOKEN +2 | 0 |
+| sum 5,618 with the RX pulse 1 us behind | +2 | DISCARD_REFUSED +2, STATUS [11] set, then clear after the next full bank | 0 |
+| TX generation forced for 20 us | +1 | DISCARD_GENERATION +1 | 0 |
+
+Every counter moved by exactly the discards that `snapshot_capture` gave
+with its cause, and DISCARDS by their sum. The first bad TX word fell
+outside any armed capture and discarded nothing, so the step was repeated.
+The two wrong-tag completions came from the RX reset, whose bank was
+discarded before both its completions had arrived.
+
+The first run of `guard_resets` failed on the testbench: after the clk_host
+reset it expected TX_GENERATION to stay when the case's NCO_INCREMENT and
+NORM_SHIFT were written again, because its own copy of those settings was
+not cleared with the card's. With the copy cleared it passed.
+
+`PULSE_EXCURSIONS` counts in `sclk_rx` and clears with every RX link reset,
+as RX_WORD_ERRORS does, so each retrain of `guard_sample_move` restarts it
+(18 after the marked step, 0 after the next relock). The Card Specification
+does not say whether it should; the scenarios judge it from each relock
+on.
