@@ -107,8 +107,9 @@ headers carried their snapshot's offset and mark.
 Every counter moved by exactly the discards that `snapshot_capture` gave
 with its cause, and DISCARDS by their sum. The first bad TX word fell
 outside any armed capture and discarded nothing, so the step was repeated.
-The two wrong-tag completions came from the RX reset, whose bank was
-discarded before both its completions had arrived.
+Both wrong-tag completions came in the step of the RX reset. The
+testbench checks their count against the `wrong_tag` port, not which
+capture sent them.
 
 The first run of `guard_resets` failed on the testbench: after the clk_host
 reset it expected TX_GENERATION to stay when the case's NCO_INCREMENT and
