@@ -121,3 +121,30 @@ as RX_WORD_ERRORS does, so each retrain of `guard_sample_move` restarts it
 (18 after the marked step, 0 after the next relock). The Card Specification
 does not say whether it should; the scenarios judge it from each relock
 on.
+
+## Full-size resume at the register file's limit
+
+`tests/cases/full_resume_limit` was rewritten by its script at LAG_OFFSET
+1,523, so every case that used a sum of 5,621 now runs at 5,618, the
+largest lead (RX pulse 123.26 us ahead) among them. `make resume` ran on
+commit a2d50bf as `bash tests/tb/run.sh --resume --jobs 2`, with the full
+build taking 984 s on a loaded machine, and all 12 cases passed, every map
+set equal to the model. Times run from the first returning edge unless
+noted.
+
+| Case | RX pulse after TX | S + L | Bank full |
+|---|---|---|---|
+| `resume_tx_100us`, `resume_tx_10ms` | -0.80, -0.73 us | 5,618 | 742.8 us |
+| `resume_rx_100us`, `resume_rx_10ms` | -0.80, -0.73 us | 5,618 | 743.7, 743.6 us |
+| `resume_both_100us`, `resume_both_10ms` | -0.80, -0.73 us | 5,618 | 743.7, 743.6 us |
+| `resume_both_100us_lag` | +125.50 us | 1,755 | 993.4 us |
+| `resume_both_100us_lead` | -123.26 us | 5,618 | 945.1 us |
+| `resume_rx_100us_requalify` | -0.80 us | 5,618 | 743.7 us |
+| `resume_tx_100us_banks` | -0.73 us | 5,618 | 384.5 us after a bank's release |
+| `resume_tx_10ms_banks` | -0.73 us | 5,618 | 742.8 us |
+| `resume_rx_100us_refuse` | +125.50 us | 1,766, then 1,755 | 729.7 us after the legal write |
+
+The figures equal those of `runs/resume/02-late-rx-pulse.md` within
+0.1 us, so the monitor and the three samples less of `S + L` left the
+resume time as it was. No token was refused over the limit outside the
+refuse case.
