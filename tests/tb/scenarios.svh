@@ -1044,7 +1044,7 @@
     '{8'd1, 3,   REPORT_IP_REG, 0, 8'd2, "read running into an undefined register"},
     '{8'd2, 1,   ID_REG,        1, 8'd2, "write to ID"},
     '{8'd3, 2,   32'd16383,     0, 8'd2, "map read past word 16,383"},
-    '{8'd1, 1,   32'h1020,      0, 8'd2, "read of an undefined clk_corr register"},
+    '{8'd1, 1,   32'h1024,      0, 8'd2, "read of an undefined clk_corr register"},
     '{8'd2, 1,   SNAPSHOTS_REG, 1, 8'd2, "write to SNAPSHOTS"}
   };
 

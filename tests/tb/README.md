@@ -367,7 +367,7 @@ and RX_FRAMES must rise only by the two reads that follow it.
 | Request | Status |
 |---|---|
 | opcode 4, count 0, count 129, a read or map read with a data word, a write of count 2 with one data word | 1 |
-| read at 0x0002, two words at 0xFFFF_FFFC, a read of 0x003C, three words from 0x0034 (the third is undefined), a write to ID, two map words from word 16,383, a read of 0x101C, a write to SNAPSHOTS | 2 |
+| read at 0x0002, two words at 0xFFFF_FFFC, a read of 0x003C, three words from 0x0034 (the third is undefined), a write to ID, two map words from word 16,383, a read of 0x1024, a write to SNAPSHOTS | 2 |
 
 | Frame | Register |
 |---|---|
