@@ -148,3 +148,37 @@ The figures equal those of `runs/resume/02-late-rx-pulse.md` within
 0.1 us, so the monitor and the three samples less of `S + L` left the
 resume time as it was. No token was refused over the limit outside the
 refuse case.
+
+## Full-size snapshots with their report headers
+
+`make fullsim` now runs `full_basic` and `full_cross` with `+report_headers`,
+so the report stream is on and every slot marker, snapshot and report
+header is judged against the true offset. It ran on commit a2d50bf as
+`bash tests/tb/run.sh --full --jobs 2`, on the build of the resume run.
+Both cases passed, every map set equal to the model, at 127.1 snapshots a
+second.
+
+| Case | Slot markers | delta - d | Snapshots judged | Report headers | Wall time |
+|---|---|---|---|---|---|
+| `full_basic` | 78 | 0.050 to 0.971 cycles | 3 | 2, offset and mark equal to the snapshot's | 200 s |
+| `full_cross` | 78 | 0.050 to 0.971 cycles | 3 | 2 | 199 s |
+
+The link drivers of these cases drift against each other by up to 20 ppm,
+which moves the true offset by up to 0.6 cycles over a slot. Each marker
+and snapshot is still paired with its own two pulse words, which is why the
+range reaches 0.971 cycles here against 0.480 in the unit bench.
+
+## The CI set
+
+The whole CI set of the top-level testbench ran on the short build of
+a2d50bf with `bash tests/tb/run.sh --jobs 2` in 296 s without its build.
+29 of 30 scenarios passed. `protocol` failed because it read 0x1020 as an
+undefined clk_corr register, which is MAP_PULSE_OFFSET in register map
+0x0001_0002; it now reads 0x1024 (commit e7bed5f).
+
+    ERROR read of an undefined clk_corr register: answered with status 0, expected 2
+
+The five guard scenarios took 22, 22, 11, 24 and 19 s of that run, 98 s
+in all, which adds about 25 s to the stage at the four scenarios side by
+side that CI runs. The offset measurement bench adds 11 s of build and
+19 s of runs to the capture unit.
