@@ -194,11 +194,11 @@
       k = snapshot_index(host.report_seq[slot]);
       if (k < 0) continue;
       headers_checked++;
-      if (host.report_offset[slot] !== guard_snapshots[k].offset ||
+      if (host.report_pulse[slot] !== guard_snapshots[k].offset ||
           host.report_flags[slot][2] !== guard_snapshots[k].mark) begin
         header_misses++;
         fail($sformatf("guard: report of snapshot %0d carries offset %0d and mark %0d, its snapshot %0d and %0d",
-                       host.report_seq[slot], signed16(host.report_offset[slot]), host.report_flags[slot][2],
+                       host.report_seq[slot], signed16(host.report_pulse[slot]), host.report_flags[slot][2],
                        signed16(guard_snapshots[k].offset), guard_snapshots[k].mark));
       end
     end

@@ -75,7 +75,7 @@ module udp_host (
   logic [15:0]  report_seq        [REPORTS];
   logic [7:0]   report_generation [REPORTS];
   logic [7:0]   report_flags      [REPORTS];
-  logic [15:0]  report_offset     [REPORTS];
+  logic [15:0]  report_pulse      [REPORTS];
   int           report_count      [REPORTS];
   int           report_pieces     [REPORTS];
   int           report_bytes      [REPORTS];
@@ -546,7 +546,7 @@ module udp_host (
     report_seq[slot]        = {datagram[8], datagram[9]};
     report_generation[slot] = datagram[10];
     report_flags[slot]      = flags;
-    report_offset[slot]     = {datagram[14], datagram[15]};
+    report_pulse[slot]      = {datagram[14], datagram[15]};
     report_count[slot]      = count;
     report_pieces[slot]     = datagram_pieces;
     report_bytes[slot]      = datagram_length - 8;
