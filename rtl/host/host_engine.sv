@@ -63,7 +63,7 @@ module host_engine
   localparam logic [7:0] OP_MAP_READ = 8'd3;
 
   typedef enum logic [3:0] {
-    IDLE, DISPATCH, JUDGE, CHECK, FETCH, ACCESS, LOCAL_WAIT, LOCAL_DONE, WAIT_BUS, STORE_Q, NEXT, SEND, SENDING
+    IDLE, TAKE, DISPATCH, JUDGE, CHECK, FETCH, ACCESS, LOCAL_WAIT, LOCAL_DONE, WAIT_BUS, STORE_Q, NEXT, SEND, SENDING
   } engine_state_t;
 
   engine_state_t  state;
@@ -76,7 +76,7 @@ module host_engine
 
   wire [7:0] count  = request.count;
 
-  // Opcode decoded as the request is taken
+  // Opcode decoded from the copy, in TAKE
   logic op_read, op_write, op_map;
 
   // Request checks
@@ -96,8 +96,12 @@ module host_engine
   assign bus_write      = op_write;
   assign bus_write_data = word;
   assign bus_start      = state == ACCESS && !local_access;
-  assign bus_more       = op_map && index + 8'd1 != count;
-  assign bus_continues  = op_map && index != 8'd0;
+  // Flags of the first and the last word, set with the index, so that the
+  // bridge's request register and NEXT read no carry chain
+  logic first_word, last_word;
+
+  assign bus_more       = op_map && !last_word;
+  assign bus_continues  = op_map && !first_word;
 
   assign slot_read_own     = state == FETCH;
   assign slot_read_address = {head_slot, 1'b0, index, fetch_step[1:0]};
@@ -127,7 +131,9 @@ module host_engine
   // Copy the head descriptor on every cycle, so its 200-bit load has no
   // enable. The copy holds while a request is served, because the head slot
   // and its descriptor do not change until the slot is released as the
-  // engine returns to idle.
+  // engine returns to idle. The opcode is decoded from the copy, a cycle
+  // later, because the descriptor memory's read already takes most of the
+  // cycle behind the head pointer's fan-out.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       request  <= '0;
@@ -136,9 +142,9 @@ module host_engine
       op_map   <= 1'b0;
     end else begin
       request  <= head_descriptor;
-      op_read  <= head_descriptor.opcode == OP_READ;
-      op_write <= head_descriptor.opcode == OP_WRITE;
-      op_map   <= head_descriptor.opcode == OP_MAP_READ;
+      op_read  <= request.opcode == OP_READ;
+      op_write <= request.opcode == OP_WRITE;
+      op_map   <= request.opcode == OP_MAP_READ;
     end
   end
 
@@ -154,6 +160,8 @@ module host_engine
     if (rst) begin
       state          <= IDLE;
       index          <= '0;
+      first_word     <= 1'b1;
+      last_word      <= 1'b0;
       fetch_step     <= '0;
       word           <= '0;
       bus_address    <= '0;
@@ -183,13 +191,17 @@ module host_engine
         IDLE: begin
           tx_card_mac <= card_mac;
           tx_card_ip  <= card_ip;
-          if (slot_ready) state <= DISPATCH;
+          if (slot_ready) state <= TAKE;
         end
+
+        TAKE: state <= DISPATCH;
 
         DISPATCH: begin
           tx_status      <= STATUS_OK;
           tx_data_length <= request.data_length;
           index          <= '0;
+          first_word     <= 1'b1;
+          last_word      <= count == 8'd1;
           fetch_step     <= '0;
           any_refused    <= 1'b0;
           request_malformed    <= !count_ok || !shape_ok;
@@ -282,10 +294,12 @@ module host_engine
 
         NEXT: begin
           index        <= index + 8'd1;
+          first_word   <= 1'b0;
+          last_word    <= index + 8'd2 == count;
           bus_address  <= next_address;
           next_address <= next_address + 32'd4;
           local_access <= next_address[31:12] == 20'd0;
-          if (index + 8'd1 == count) begin
+          if (last_word) begin
             tx_data_length <= op_read ? {1'b0, count, 2'b00} :
                               op_map ? {count[7:0], 3'b000} : 11'd0;
             if (any_refused) tx_status <= STATUS_REFUSED;
