@@ -778,6 +778,22 @@ are stated here so that they can be checked against the design.
 - The first access after a reset reaches the card one minimum frame
   (about 0.7 us) after the release write, not in the first clock cycle of
   the released domain, because every access travels in its own frame.
+- `guard_resets` reaches the clk_corr bridge in the first cycle that it can
+  serve by sweeping the release of a clk_corr reset, held by its PLL lock,
+  in steps of 4 ns across the arrival of a read. For the link domains and
+  clk_host the access is the first one that the port answers after the
+  release, not one placed in the domain's first cycle. A link domain's
+  first transfers after its reset are the capture handshakes, which the
+  capture unit testbench drives around the end of each reset.
+- The guard scenarios pair each TX pulse with its RX pulse using 1.2 us for
+  the token's latency, so an offset within about 0.1 us of the half-slot
+  edge would be paired by the testbench and the card alike only if that
+  figure holds. No top-level scenario places its offset that close. The
+  full-size edge cases at +126.1 and +126.3 us are in the capture unit's
+  offset measurement bench.
+- PULSE_EXCURSIONS counts in `sclk_rx` and clears with every RX link reset,
+  like RX_WORD_ERRORS. The Card Specification does not say whether it
+  should, so the move scenarios judge the count from each relock on.
 - Single pulse faults are checked through slot lock, SNAPSHOTS and the next
   map set. The testbench cannot tell which slot a given snapshot was taken
   from, so the map set of the faulted slot itself is checked only when it
