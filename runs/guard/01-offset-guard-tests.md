@@ -178,7 +178,22 @@ undefined clk_corr register, which is MAP_PULSE_OFFSET in register map
 
     ERROR read of an undefined clk_corr register: answered with status 0, expected 2
 
-The five guard scenarios took 22, 22, 11, 24 and 19 s of that run, 98 s
-in all, which adds about 25 s to the stage at the four scenarios side by
-side that CI runs. The offset measurement bench adds 11 s of build and
-19 s of runs to the capture unit.
+After the second merge of the RTL branches (commit 83ef042, with the
+token's mark taken at its decision) the CI set ran as CI runs it,
+`bash tests/tb/run.sh --jobs 4`, and all 30 scenarios passed in 1,137 s,
+976 s of it the build on a machine with a load near 14 (the stage took
+503 s on an idle one). The guard scenarios gave the figures of the tables
+above again, except as listed here.
+
+| Scenario on 83ef042 | Wall time | Changed figures |
+|---|---|---|
+| `guard_sample_move` | 19 s | markers 0.619 to 0.620 cycles above the true offset |
+| `guard_edge_move` | 23 s | none |
+| `guard_outage` | 12 s | valid again 141.0 us after both stops, at 126 |
+| `guard_resets` | 22 s | clk_corr sweep 30 and 30 reads, the earliest again 10.0 cycles after the reset; clk_host 11.5 us |
+| `guard_discards` | 19 s | the lost token discarded nothing in its first attempt, its bank having been armed after the force ended, and was caught in the second |
+
+The five scenarios took 95 s of the 582 s of scenario time, which adds
+about 24 s to the stage at the four scenarios side by side that CI runs.
+The offset measurement bench adds 11 s of build and 19 s of runs to the
+capture unit.
