@@ -191,7 +191,7 @@ above again, except as listed here.
 | `guard_edge_move` | 23 s | none |
 | `guard_outage` | 12 s | valid again 141.0 us after both stops, at 126 |
 | `guard_resets` | 22 s | clk_corr sweep 30 and 30 reads, the earliest again 10.0 cycles after the reset; clk_host 11.5 us |
-| `guard_discards` | 19 s | the lost token discarded nothing in its first attempt, its bank having been armed after the force ended, and was caught in the second |
+| `guard_discards` | 19 s | the step of the lost token discarded nothing in its first attempt and one bank under DISCARD_TIMEOUT in its second |
 
 The five scenarios took 95 s of the 582 s of scenario time, which adds
 about 24 s to the stage at the four scenarios side by side that CI runs.
