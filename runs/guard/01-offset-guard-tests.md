@@ -56,8 +56,12 @@ and -14747 was set two `sclk_rx` cycles after the slot's marker, about 35 us
 before the RX window ended. In case 7 the guard was disabled at the
 decision and enabled afterwards. `capture_rx` forms `token_mark` every
 cycle from the live `pulse_reference`, `pulse_tolerance` and `pulse_enable`
-and latches it into the completion at the last write. The failing checks
-stay in the bench until the RTL is changed.
+and latches it into the completion at the last write.
+
+The guard branch changed this in its commit 071a1e1 (the mark taken with
+the settings of the decision and held). On the second merge, commit
+83ef042, the bench passed 171 of 171 checks with the same `delta - d` of
+0.000 to 0.480 cycles in every case, and the capture unit 2,005 of 2,005.
 
 ### Checks shown failing
 
@@ -129,8 +133,10 @@ on.
 largest lead (RX pulse 123.26 us ahead) among them. `make resume` ran on
 commit a2d50bf as `bash tests/tb/run.sh --resume --jobs 2`, with the full
 build taking 984 s on a loaded machine, and all 12 cases passed, every map
-set equal to the model. Times run from the first returning edge unless
-noted.
+set equal to the model. It ran again on 83ef042 as `make resume` does
+(`--jobs 4`), and all 12 passed with the same figures, except 743.6 us in
+place of 743.7 us for the RX and both-clock outages of 100 us and the
+requalify case. Times run from the first returning edge unless noted.
 
 | Case | RX pulse after TX | S + L | Bank full |
 |---|---|---|---|
@@ -156,7 +162,9 @@ so the report stream is on and every slot marker, snapshot and report
 header is judged against the true offset. It ran on commit a2d50bf as
 `bash tests/tb/run.sh --full --jobs 2`, on the build of the resume run.
 Both cases passed, every map set equal to the model, at 127.1 snapshots a
-second.
+second. On 83ef042 (`make fullsim`) both passed again with the same marker,
+snapshot and header figures, at 127.2 snapshots a second (7,863.9 and
+7,863.6 us between map sets), in 193 s each.
 
 | Case | Slot markers | delta - d | Snapshots judged | Report headers | Wall time |
 |---|---|---|---|---|---|
