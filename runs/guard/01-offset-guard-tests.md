@@ -164,7 +164,7 @@ header is judged against the true offset. It ran on commit a2d50bf as
 Both cases passed, every map set equal to the model, at 127.1 snapshots a
 second. On 83ef042 (`make fullsim`) both passed again with the same marker,
 snapshot and header figures, at 127.2 snapshots a second (7,863.9 and
-7,863.6 us between map sets), in 193 s each.
+7,863.6 us between map sets), in 194 and 193 s.
 
 | Case | Slot markers | delta - d | Snapshots judged | Report headers | Wall time |
 |---|---|---|---|---|---|
