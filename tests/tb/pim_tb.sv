@@ -724,6 +724,7 @@ module pim_tb;
   `include "scenarios_resume.svh"
   `include "scenarios_cross.svh"
   `include "scenarios_cross_full.svh"
+  `include "scenarios_guard.svh"
 `endif
 
   initial begin
@@ -759,6 +760,10 @@ module pim_tb;
         if (spoiled < case_detections[c]) case_record[c][spoiled][spoiled_bit] = ~case_record[c][spoiled][spoiled_bit];
       $display("[%t] NOTE bit %0d of expected detection %0d spoiled in every case", $realtime, spoiled_bit, spoiled);
     end
+`ifndef PIM_TB_NETLIST
+    if (ok && scenario.len() > 6 && scenario.substr(0, 5) == "guard_") run_guard_scenario();
+    else
+`endif
     if (ok) run_scenario();
     finish_scenario();
   end
@@ -777,6 +782,9 @@ module pim_tb;
     if (host.unexpected != 0) fail($sformatf("%0d responses answered no request", host.unexpected));
     map_store_summary();
     gap_check.summary();
+`ifndef PIM_TB_NETLIST
+    guard_summary();
+`endif
     $display("[%t] %0d requests, %0d responses, %0d map sets checked, %0d matched", $realtime, host.requests,
              host.responses, sets_checked, sets_matched);
     $display("SCENARIO %s %s: %0d errors, %s simulated, seed %0d", scenario, (errors == 0) ? "PASS" : "FAIL",
