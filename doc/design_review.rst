@@ -724,3 +724,123 @@ or run that covers it.
        Top-level ``cross_mixed``: the basis, partner and both shift fields
        of every record equal to the model, with a partner bit set on an
        IM5 branch, and MAP_SELECTION of every held set
+
+Release 1.2 review
+------------------
+
+The release 1.2 plan (clock margin and the pulse-offset guard) was reviewed
+against the requirements before it was built, working cases through normal
+operation, resets, relocks, settings changes, the floorplan and the resume
+budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - P1
+     - The token decides about 1.2 us (147 cycles) after the TX pulse at the
+       link, so capture accepts -123.8 us < ``delta`` <= +126.2 us, while a
+       monitor on the link output with a nearest-pulse rule accepts about
+       -125 to +125 us. With the RX pulse 125.5 us late the two pair
+       different pulses, and the completion would carry the previous
+       slot's offset.
+     - serious
+     - The RX engine times its own token decision, so each capture's
+       offset is that of the pair it uses. The slot marker leaves from the
+       token's point, through the same kind of synchronizer, and meets the
+       token's pairing rule at the same pipeline depth.
+     - ``tb_offset_measurement`` (capture unit, full size): token and
+       marker against the applied offset at -120, -60, -1, 0, +1, +60,
+       +120, +126.1 and +126.3 us and seven sub-sample phases, every value
+       within the bound, every token equal to its slot's marker, +126.3 us
+       read one slot lower (``runs/guard/01-offset-guard-tests.md``)
+   * - P2
+     - After a TX clock outage with ``delta`` = -0.8 us, the first capture
+       pairs a TX pulse with an RX pulse that came before TX slot lock. A
+       monitor of whole slots in lock has no value for it, and the snapshot
+       goes out unmarked even if the retrain moved the offset.
+     - serious
+     - Every accepted capture carries the offset measured at its own token
+       decision, to MAP_PULSE_OFFSET, MAP_META [20] and the report header.
+     - top-level ``guard_outage`` (first snapshots after the RX and TX
+       relocks carry 126 and 125 cycles) and ``guard_sample_move`` (the
+       first snapshots after the moving retrain marked);
+       ``tb_offset_measurement`` judges the first snapshot after each
+       relock
+   * - P3
+     - The RGMII balls lie at R0C58 to R0C85 over generator quarter 1, which
+       cannot give up the 700 tiles that a host-port region would need. The
+       floorplan script stopped only above 85% fill, so it would not catch
+       this before the placer's time limit.
+     - serious
+     - The clk_host paths were fixed in logic (decisions registered one
+       cycle ahead), with no host-port region. The floorplan script checks
+       every generator quarter against its own flip-flop limit before
+       placement.
+     - ``tests/flow``: a quarter with 9,000 planted flip-flops refused
+       before placement, one flip-flop over the limit refused
+       (``runs/pnr-full/21-quarter-limits.md``); host port out of context
+       (``runs/host-ooc/15-registered-decisions.md``); the four seeds of
+       the release 1.2 run against the 5% bar
+       (``runs/release/03-release-1.2.md``)
+   * - P4
+     - The RX link loses alignment after a token but keeps its clock, and
+       the bank is discarded at its time-out, which no planned cause
+       covered. A wrong-tag completion is dropped, never discarded, so that
+       cause could not be provoked.
+     - minor
+     - Seven causes in a stated priority, the time-out second, each counted
+       once, and WRONG_TAG counted apart (Card Specification, section
+       Discard causes).
+     - top-level ``guard_discards``: every cause provoked and counted once
+       under its own counter, the counters summing to DISCARDS, WRONG_TAG
+       against the capture's own count; correlator unit
+       ``discard_causes``
+   * - P5
+     - With ``sclk_rx`` stopped for 10 s, the held-value crossing cannot
+       send, so the clk_host copy of PULSE_OFFSET would read valid with the
+       old offset through the outage.
+     - minor
+     - The clk_host valid bit clears when either link monitor asserts its
+       domain reset and sets only from a marker measured in slot lock after
+       the reset.
+     - top-level ``guard_outage`` (seven invalid reads in each outage,
+       valid again after relock) and ``guard_resets`` (invalid right after
+       both link releases)
+   * - P6
+     - Pulses repeat every slot, so an RX pulse moved by exactly one slot
+       arrives at the same times and the offset does not change.
+     - minor
+     - None possible in the card. The Card Specification says that the
+       guard sees the offset modulo one slot, and a move across the
+       half-slot edge reads as a jump of a whole slot and is marked.
+     - top-level ``guard_edge_move`` (a move across the edge read one slot
+       lower and marked); ``tb_offset_measurement`` at +126.1 and +126.3 us
+   * - P7
+     - A single-bit marker crossing half the die has a route that changes
+       with placement, and with mesochronous clocks a change of 1 to 2 ns
+       can move the arrival by a cycle between images.
+     - minor
+     - The marker's launching flip-flop is placed beside its receiver, and
+       the routes of the marker and the token request are bounded at 3.0
+       ns on every routed seed. The error bound includes the route, and the
+       user guide says to take the reference again after an image update.
+     - ``flow/sdf_timing.py --route-bound`` in ``flow/pnr.sh``, counted by
+       ``flow/seeds_report.py`` against the bar, shown failing in
+       ``tests/flow``; the routed figures of every seed in the release 1.2
+       record
+   * - P8
+     - The RX engine's delay estimate is 1.35 to 2.12 samples high.
+       Lowering the allowance by 2.12 samples lets an estimate 0.77 sample
+       low accept a sum that ends 1,000.025 us after the clock returns.
+     - minor
+     - The allowance stays, and the register file's limit drops to 5,618.
+     - top-level ``guard_resets`` (5,619 refused with status 4, 5,618
+       taken); ``make resume`` at 5,618 with the largest lead (RX pulse
+       123.26 us ahead) full at 945.1 us; the capture unit's refusal-edge
+       test (``runs/resume/03-refusal-edge.md``)
