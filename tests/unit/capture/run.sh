@@ -110,5 +110,45 @@ POINTS
   fi
 fi
 
+# Resume-limit refusal at its edge, at the full size, because a window that
+# close to the limit ends long after the reduced size's three-slot time-out
+if [ -n "$only" ] && ! echo " $(echo $offset_sources) " | grep -qF " $only "; then
+  echo "resume limit bench does not compile $only"
+elif [ $stop -eq 1 ] && [ $failed -ne 0 ]; then
+  echo "resume limit bench not run, stopped at the first failure"
+else
+  echo "building resume limit bench, full size"
+  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+       --top-module tb_resume_limit -Mdir "$OUT/limit" -o tb_resume_limit \
+       $offset_sources "$ROOT/tests/unit/capture/tb_resume_limit.sv" > "$OUT/limit_build.log" 2>&1; then
+    cat "$OUT/limit_build.log"
+    failed=$((failed + 1))
+  else
+    point=0
+    while read -r args; do
+      point=$((point + 1))
+      timeout 300 "$OUT/limit/tb_resume_limit" $args > "$OUT/limit$point.log" 2>&1 || true
+      summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$OUT/limit$point.log" | tail -n 1)
+      if [ -z "$summary" ]; then
+        echo "limit case $point ($args): no summary line, the run did not finish"
+        failed=$((failed + 1))
+        continue
+      fi
+      grep -E "FAIL" "$OUT/limit$point.log" | head -n 5 || true
+      echo "limit case $point ($args): $summary"
+      passed=$((passed + $(echo "$summary" | cut -d' ' -f1)))
+      failed=$((failed + $(echo "$summary" | cut -d' ' -f3)))
+    done <<CASES
++offset=2 +phase=0.25 +start=4000 +lag=1620 +expect=refuse
++offset=2 +phase=0.25 +start=1618 +lag=4000 +expect=accept
++offset=160 +phase=0.5 +start=4095 +lag=1485 +expect=refuse
++offset=160 +phase=0.5 +start=2789 +lag=2789 +expect=accept
++offset=12000 +phase=0.75 +start=2620 +lag=0 +expect=refuse
++offset=12000 +phase=0.75 +start=0 +lag=2618 +expect=accept
++offset=-1 +phase=0.25 +start=4095 +lag=1523 +expect=accept
+CASES
+  fi
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
