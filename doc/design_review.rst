@@ -843,4 +843,4 @@ budget.
      - top-level ``guard_resets`` (5,619 refused with status 4, 5,618
        taken); ``make resume`` at 5,618 with the largest lead (RX pulse
        123.26 us ahead) full at 945.1 us; the capture unit's refusal-edge
-       test (``runs/resume/03-refusal-edge.md``)
+       test (``runs/resume/03-refusal-edge-unit.md``)
