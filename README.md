@@ -285,13 +285,16 @@ Every item below is open. Each unit's README lists its own in more detail.
    a name can come from another unit's net. A neighbour vote moves cells
    that share their region with fewer than a third of their neighbours, but
    a misnamed cell whose neighbours are misnamed the same way is not caught.
-7. **Two units miss their out-of-context goal.** The host port reaches
-   165.84 and 132.75 MHz on seeds 1 and 2 (`runs/host-ooc/14`) against
-   166.7 MHz; the 160.38 and 160.46 MHz of run 12 were not reproduced on
-   the committed RTL, which gives 141.78 and 140.77 MHz. The generators with
-   the cross term reach 186.08 and 174.06 MHz on seeds 2 and 3 but 143.70
-   MHz on seed 1 (`runs/gen-ooc/11`) against 164 MHz. Both clocks are met
-   in the full image.
+7. **The generators miss their out-of-context goal on one seed.** Seed 1
+   reaches 143.70 MHz against 164 MHz with router2, on one route of 5.17 ns
+   across 32 columns inside the second decimator's sum; router1 on the same
+   placement reaches 214.64 MHz, so it is a routing result of that run, not
+   a design path (`runs/gen-ooc/12-seed1-router.md`). Seeds 2 and 3 reach
+   186.08 and 174.06 MHz. The host port now meets its goal on all three
+   seeds (178.70, 173.04 and 175.13 MHz,
+   `runs/host-ooc/15-registered-decisions.md`), and the peak unit reaches
+   138.1 to 145.4 MHz against 120 (`runs/peak-ooc/03`). Out-of-context
+   results move 10 to 13 MHz with the placement alone.
 8. Line coverage is measured at the reduced size on one seed only, and the
    unit testbenches are not measured.
 9. Icarus rejects the RTL, so the four-state run simulates the design as
@@ -352,27 +355,21 @@ Every item below is open. Each unit's README lists its own in more detail.
     only in its three directed rounds; a normalization shift that acted
     less than about 220 clocks late would not be seen there. The generator
     guard test covers that range.
-17. **The RX engine refuses sums just below the resume limit, and its
-    refusal is tested only at the top level on one seed.** `make resume`
-    runs twelve full-size cases, all within 1 ms
-    (`runs/resume/02-late-rx-pulse.md`, commit 3dd21f3). The largest is
-    993.4 us, with the RX pulse 125.5 us late at `S + L` = 1,755. A sum
-    past the limit is refused in every slot, and the first bank after a
-    legal write is full 729.7 us later. The allowance of 38 samples
-    (TOKEN_LATENCY) exceeds the token's path by 1.35 to 2.12 samples, so
-    the card refuses sums that close to the limit. Among them is
-    `S + L` = 5,621 with the RX pulse less than 0.07 us ahead of the TX
-    pulse, which the register file accepts and which then gives no
-    snapshot while DISCARDS rises. The capture unit testbench does not
-    reach the refusal. A planted fault that sets TOKEN_LATENCY to 0 was
-    caught by the refuse case by hand. As row M037 of `flow/mutants.tsv` it
-    is missed by every check of its row (lint, the capture unit testbench
-    and the eight top-level scenarios). Only seed 1 was
-    run, with one pulse offset at each end of the half-slot rule, 0.5 to
-    0.7 us inside it, and the lag case 10 samples below its limit. An RX
-    pulse past the rule's edge is paired with the wrong slot and accepted
-    (the maps cannot show it, since every slot carries the same image), and
-    only the testbench's slot check tells.
+17. **The resume-limit refusal is tested at full size on one seed.** The
+    register file's limit is 5,618, so no sum that it accepts is refused
+    with the RX pulse at or ahead of the TX pulse. The capture unit's
+    `tb_resume_limit` places the RX pulse 0.56, 40.1 and 3,000.2 samples
+    late and 0.19 sample ahead, and each sum on either side of the
+    specification's edge is refused or accepted as required
+    (`runs/resume/03-refusal-edge-unit.md`); it catches planted fault M037
+    (TOKEN_LATENCY set to 0). `make resume` runs twelve full-size cases at
+    5,618 or at the largest sum that the RX pulse allows, all within 1 ms,
+    the largest 993.4 us with the RX pulse 125.5 us late
+    (`runs/guard/01-offset-guard-tests.md`). Only seed 1 was run. An RX
+    pulse past the half-slot rule's edge is paired with the next slot and
+    accepted; the maps cannot show it, since every slot carries the same
+    image, but the pulse offset reads one slot lower and the guard marks
+    it.
 18. Some design review rows are tested at the reduced size only. The pulse
     offsets of -119, 119 and 128 us are moved onto the reduced slot by
     whole slots, the first report of a back-to-back pair is checked from
