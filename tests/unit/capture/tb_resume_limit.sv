@@ -1,18 +1,14 @@
 // Resume-limit refusal at its edge
 
-// The basis generators and snapshot_capture run at the full size from
-// link-output streams whose RX slot pulse comes a chosen number of sclk_rx
-// cycles, plus a fraction of a cycle, after the TX pulse. One capture is
-// armed with the chosen START_OFFSET and LAG_OFFSET. The outcome follows from
-// the Card Specification alone: the RX engine's estimate of the RX pulse
-// delay lies 1.35 to 2.12 samples above the true delay, and a token is
-// refused when the sum plus the estimate passes 5,621.
 module tb_resume_limit;
   import pim_pkg::*;
 
   localparam realtime PERIOD      = 8138ps;
   localparam int      SLOT_CYCLES = 4 * SLOT_RX;
 
+  // Resume limit in RX samples, and the spread of the RX engine's delay
+  // estimate above the true delay, both from the Card Specification. The
+  // outcome of every case follows from these figures, never from the RTL.
   localparam real LIMIT       = 5621.0;
   localparam real EXCESS_LOW  = 1.35;
   localparam real EXCESS_HIGH = 2.12;
