@@ -277,6 +277,13 @@ run so far every marker read `applied + 1 - phase`, for example 1 for an applied
 `run.sh` then runs the first point with the expected offset spoiled by one cycle, which
 must fail.
 
+`run.sh` then builds `tests/unit/capture/tb_resume_limit.sv` at the full size and runs
+seven cases of the RX engine's resume-limit check, each derived from the Card
+Specification's figures alone: with the RX pulse 0.56, 40.1 and 3,000.2 samples late, a
+sum that must pass 5,621 with the estimate at least 1.35 samples high is refused with cause
+5 on two slots, and a sum 2 lower is accepted, and with the RX pulse 0.19 sample ahead the
+register file's limit of 5,618 is accepted (`runs/resume/03-refusal-edge-unit.md`).
+
 `tests/unit/capture/mutants.py` plants thirteen faults in copies of the RTL, one at a
 time, and requires the testbench to fail on each. The first eleven were all caught on
 seed 1 with the RTL and testbench of `runs/capture-ooc/01-registered-decisions.md`. The
@@ -313,14 +320,10 @@ the first synchronizer stage or to a held-data capture flop.
 
 ## Known issues
 
-- A snapshot's pulse mark is formed from the guard settings at the end of its RX window,
-  not at its token's decision, so a PULSE_REFERENCE, PULSE_TOLERANCE or enable write in
-  between marks it by the new settings. `tb_offset_measurement` fails 17 checks on it.
-
-- The routed delay from the marker's launching register to its first synchronizer stage
-  has a bound of 2.0 ns in the Card Specification, but `flow/sdf_timing.py` checks every
-  crossing only against the shorter clock period, so that bound is not checked yet, and no
-  full image with the marker has been placed and routed.
+- The routes from the marker's launching register and from the token's request level to
+  their first synchronizer stages are bounded at 3.0 ns and checked on every routed seed
+  by `flow/sdf_timing.py --route-bound`. The two routes differ, so a token and the marker
+  of its slot can read one cycle apart in the image, which the simulation cannot show.
 - The pulse offset bench runs both link clocks at one frequency. A slow drift between
   them, which the radio may show, is left to the top-level testbench.
 
