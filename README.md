@@ -253,12 +253,17 @@ Every item below is open. Each unit's README lists its own in more detail.
    frame length of `u_eth_tx` (7.32 to 7.96 ns, about 6.5 ns of it
    routing). clk_corr fell from 27% to 11% of margin on seed 1, its worst
    path in the peak unit's record count logic. No fix has been run.
-2. **Router2 does not finish on the floorplanned image.** Its overuse stalls
-   near 2,300 to 3,000 wires on the quarters floorplan (runs 09 and 10),
-   and its iterations slow to minutes each, so `flow/pnr.sh` routes with
-   router1. The count that runs 12 to 15 quoted as router1's overused wires
-   is its queue of remaining arcs: seed 4 of run 15 was about a third routed
-   when it was stopped (`runs/pnr-full/16-seed4-congestion.md`).
+2. **Routing is slow and not repeatable.** Router2 does not finish on the
+   floorplanned image: its overuse stalls near 2,300 to 3,000 wires (runs 09
+   and 10), so `flow/pnr.sh` routes with router1. Router1 now needs 1,460 to
+   2,850 s on the release 1.2 netlist against 800 to 1,380 s for release
+   1.1, and its last few hundred arcs can take an hour: seed 2 of the first
+   guard image was stopped at the 5,400 s limit with 131 arcs left
+   (`runs/pnr-full/22-guard-image.md`). The cause of the slow tail was not
+   found. Routing the same placed design twice gave clk_host 124.66 and
+   126.07 MHz (`runs/pnr-full/20-hold-paths.md`), so a figure can move 1 to
+   3% between runs, and `flow/pnr.sh` does not fix the placer's thread
+   count.
 3. **Strict legalization can stall.** The static placer's strict legalizer
    draws sites for a cluster without limit, so a cluster whose cells are held
    to two regions that share no tile stops the run. The floorplan joins the
@@ -329,8 +334,11 @@ Every item below is open. Each unit's README lists its own in more detail.
     in the cross-term lines of the generators, and CI plants one of them.
 11. The LUT counts of three units exceed the requirement's estimates, which
     are estimates only: generators about 22,052 LUT4 equivalent against
-    18,000, peak unit 4,730 against 3,000, host port about 5,379 against
-    3,500.
+    18,000, peak unit 4,778 against 3,000, host port about 5,283 against
+    3,500. The pulse-offset guard and the discard counters take about 735
+    LUT4, 258 CCU2C and 1,021 flip-flops against the plan's few hundred,
+    most of it in 32-bit counters and crossings whose widths Card
+    Interfaces fixes (`runs/pulse_guard/01-rtl-and-synthesis.md`).
 12. The top-level testbench checks the drop of a snapshot while a report is
     being sent only as a count, and checks reports against the model at the
     settings of `short_basic` and `short_calibrated` only. Fault scenarios
@@ -417,3 +425,27 @@ Every item below is open. Each unit's README lists its own in more detail.
     is missed by every check of its row. CI plants nine rows, neither of
     these. A fault in `flow/pnr.sh` could only be seen by place and route,
     which no row runs.
+23. **The pulse-offset guard has limits that no test removes.** The token's
+    request and the marker have separate routes, each below 3.0 ns, so in
+    the image a token and the marker of its slot can read one cycle apart,
+    which the simulation cannot show. The offset benches run both link
+    clocks at one frequency with no drift. PULSE_EXCURSIONS counts in
+    `sclk_rx` and clears with every RX link reset, as RX_WORD_ERRORS does.
+    WRONG_TAG also counts the late completion of a bank already discarded,
+    such as the TX completion after an RX refusal. A refused token's
+    completion carries no mark. The guard cannot see a slip of exactly one
+    slot (Card Specification, section Pulse-offset guard).
+24. **The release 1.1 image reports VERSION 0x0001_0000**, the value of
+    release 1.0, although its map added BASIS_SELECT [7:4] and
+    MAP_SELECTION. Card Interfaces, section Register map versions, gives
+    0x0001_0001 to that map and says how a host tells the two images apart.
+25. The generator quarters' flip-flop limits of `flow/floorplan.py` are the
+    fills at which each quarter legalized on every release 1.1 seed, with
+    quarter 1 five sites below its limit, so any growth of the generators is
+    refused until a placement on four seeds proves a higher fill. The fill
+    check runs at the start of placement, not in CI
+    (`runs/pnr-full/21-quarter-limits.md`).
+26. Yosys merges register copies marked `keep` on a variable; only `keep` on
+    the process keeps them (`runs/host-ooc/15-registered-decisions.md`).
+    Copies made for fan-out in other units before that finding may not
+    exist in the netlist.
