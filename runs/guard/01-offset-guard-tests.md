@@ -205,3 +205,36 @@ The five scenarios took 95 s of the 582 s of scenario time, which adds
 about 24 s to the stage at the four scenarios side by side that CI runs.
 The offset measurement bench adds 11 s of build and 19 s of runs to the
 capture unit.
+
+After the third merge (commit 8010abb, the host branch's registered
+decisions) the CI set passed 30 of 30 again with `--jobs 4` in 1,007 s, the
+build taking most of it. `make resume` and `make fullsim` were not run on
+this merge; their last runs are those of 83ef042 above.
+
+## Top-level checks shown failing
+
+A scratch copy of commit 83ef042, outside the repository, was given five
+faults, each switched on by its own plusarg, and built once. Without a
+plusarg `guard_outage` passed on it. Each run below failed as it must.
+
+| Fault or bad input | Scenario | Errors, first of them |
+|---|---|---|
+| `marker_outside` held low | `guard_sample_move` | 2: STATUS [10] is 0, PULSE_EXCURSIONS stayed at 0 after the relock |
+| token mark held low | `guard_sample_move` | 3: first snapshot after the relock unmarked, MAP_META 0x0000_4002 with no mark, 0 of 10 reports marked |
+| report header offset one higher | `guard_sample_move` | 47: report of snapshot 0 carries offset 127, its snapshot 126 |
+| `+offset_constant=3`, the expected offset 3 cycles off, on the unchanged RTL | `guard_sample_move` | 10: marker offset 126 against a true offset of 125.380 cycles |
+| PULSE_OFFSET valid kept through a link reset | `guard_outage` | 14: PULSE_OFFSET 0x8000_007E 43.0 us into the RX outage |
+| every discard under cause 0 | `guard_discards` | 21: the lost token raised the domain reset counter, and the time-out counter never rose |
+
+## Not checked
+
+- The guard scenarios ran on seed 1 only, at the reduced size. The
+  full-size runs judge 78 markers, 3 snapshots and 2 report headers a case.
+- The time-out and the generation mismatch are reached only by forces, on
+  the token's arrival and on the TX generation input of `snapshot_capture`.
+- The clk_corr access reaches the corr bus 10 clk_corr cycles after the
+  reset ends, the earliest that the bridge allows. For the link domains and
+  clk_host the access is the first that the port answers, not one placed
+  in the domain's first cycle.
+- The Card Specification's table of `D_token` stages is empty, so only the
+  bound itself was judged, not the stages.
