@@ -25,10 +25,12 @@ with `PLACE_ARGS="--threads 2"`. Placement took 954 s and routing 605 s.
 | clk25 | 25 | 451.06 | 451.06 |
 | Worst hold after 300 ps | | 17 ps | 17 ps |
 
-The placement is not that of the release run. The release run left the
-placer's thread count at nextpnr's default, which is 8 for the static placer
-in nextpnr's source, and this run used 2. That the thread count alone changes
-the placement was not tested. On this placement clk_host misses its target by
+The placement is not that of the release run. A second placement with the
+same command put all 114,769 cells on the same sites as the first, so the
+placer is repeatable at a fixed thread count. The release run left the
+thread count at nextpnr's default, which is 8 for the static placer in
+nextpnr's source, and this run used 2, so the thread count is the likely
+cause. A run with 8 threads was not made, because this task had two cores. On this placement clk_host misses its target by
 0.27%, so `flow/pnr.sh` ended with status 1 after writing the SDF, and the
 seed table gives it as not met. Every crossing path was below its bound.
 
