@@ -15,24 +15,33 @@ with `PLACE_ARGS="--threads 2"`. Placement took 954 s and routing 605 s.
 
 ## Timing of this run
 
-| Clock | Target MHz | This run | Release 1.1, seed 1 |
-|---|---|---|---|
-| sclk_tx | 122.88 | 187.16 | 196.93 |
-| sclk_rx | 122.88 | 155.81 | 154.99 |
-| clk_host | 125 | 124.66, missed | 125.80 |
-| clk_corr | 90 | 98.78 | 100.02 |
-| rgmii_rxc | 125 | 186.92 | 184.81 |
-| clk25 | 25 | 451.06 | 451.06 |
-| Worst hold after 300 ps | | 17 ps | 17 ps |
+| Clock | Target MHz | This run | Same placement, routed again | Release 1.1, seed 1 |
+|---|---|---|---|---|
+| sclk_tx | 122.88 | 187.16 | 192.83 | 196.93 |
+| sclk_rx | 122.88 | 155.81 | 156.10 | 154.99 |
+| clk_host | 125 | 124.66, missed | 126.07 | 125.80 |
+| clk_corr | 90 | 98.78 | 100.57 | 100.02 |
+| rgmii_rxc | 125 | 186.92 | 183.96 | 184.81 |
+| clk25 | 25 | 451.06 | 451.06 | 451.06 |
+| Worst hold after 300 ps | | 17 ps | 17 ps | 17 ps |
+| Routing | | 605 s | 1,927 s | 843 s |
 
-The placement is not that of the release run. A second placement with the
-same command put all 114,769 cells on the same sites as the first, so the
-placer is repeatable at a fixed thread count. The release run left the
-thread count at nextpnr's default, which is 8 for the static placer in
-nextpnr's source, and this run used 2, so the thread count is the likely
-cause. A run with 8 threads was not made, because this task had two cores. On this placement clk_host misses its target by
-0.27%, so `flow/pnr.sh` ended with status 1 after writing the SDF, and the
-seed table gives it as not met. Every crossing path was below its bound.
+A second placement with the same command put all 114,769 cells on the same
+sites as the first, so the placer is repeatable at a fixed thread count. The
+release run left the thread count at nextpnr's default, which is 8 for the
+static placer in nextpnr's source, where this run used 2. Its placed design
+is not stored, so whether its placement differs from this one is not known.
+
+The routing is not repeatable, which alone can explain the difference from
+the release figures. The second run routed the identical placed
+design (`placed.json` and the carried clock targets equal byte for byte)
+with the same router and seed, yet router1's arc counts differ from its first
+thousand iterations on, and the results differ by 1.1% on clk_host and 3.0%
+on sclk_tx. The first routing misses clk_host by 0.27%, so `flow/pnr.sh`
+ended with status 1 after writing the SDF, and the seed table gives it as not
+met. The second meets every clock. Every crossing path was below its bound
+in both, and the hold figures differ only in the counts below 300 ps (the
+worst paths are the same on every clock but rgmii_rxc).
 
 ## Hold
 
@@ -79,7 +88,8 @@ counter, whose carry cells give 169 ps and more.
 ## Not checked
 
 The release 1.1 SDF itself was not read, so the paths above are of a new
-placement of the same netlist. Seeds 2 to 4 were not run. The 300 ps
+run on the same netlist. Runs with 8 placer threads, or with the router
+limited to one thread, were not made. Seeds 2 to 4 were not run. The 300 ps
 allowance for the primary clock skew is assumed, as before, and the figures
 use nextpnr's zero delay on every global net. The SDF, the routed design
 and the full list are under the build folder and are not committed.
