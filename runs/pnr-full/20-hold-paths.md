@@ -88,8 +88,8 @@ counter, whose carry cells give 169 ps and more.
 ## Not checked
 
 The release 1.1 SDF itself was not read, so the paths above are of a new
-run on the same netlist. Runs with 8 placer threads, or with the router
-limited to one thread, were not made. Seeds 2 to 4 were not run. The 300 ps
+run on the same netlist. A run with 8 placer threads was not made, and the
+cause of the routing difference was not found. Seeds 2 to 4 were not run. The 300 ps
 allowance for the primary clock skew is assumed, as before, and the figures
 use nextpnr's zero delay on every global net. The SDF, the routed design
 and the full list are under the build folder and are not committed.
