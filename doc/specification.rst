@@ -1071,35 +1071,36 @@ released, and that wait is not part of the resume.
      - Bank full
    * - TX, RX or both clocks stopped for 100 us or 10 ms in mid-capture
      - -0.8 us
-     - 5,621
-     - 742.9 to 743.8 us
+     - 5,618
+     - 742.8 to 743.7 us
    * - Both clocks, the RX clock returning 125.5 us after the TX clock
      - 125.5 us
      - 1,755
      - 993.4 us
    * - Both clocks, the RX clock returning 126.7 us after the TX clock
      - -123.3 us
-     - 5,621
+     - 5,618
      - 945.1 us
    * - RX clock running 9 us in qualification, stopped 20 us more
      - -0.8 us
-     - 5,621
-     - 743.8 us
+     - 5,618
+     - 743.7 us
    * - TX clock stopped with both banks in use, 100 us and 10 ms
      - -0.7 us
-     - 5,621
-     - 384.5 us after the bank release, 742.9 us
+     - 5,618
+     - 384.5 us after the bank release, 742.8 us
    * - RX clock, sum of 1,766 written in the outage, three tokens refused
      - 125.5 us
      - 1,766, then 1,755
      - 729.7 us after the write of 1,755
 
-The first row was measured in ``runs/resume/01-full-size-resume.md`` and
-again, with every other row, in ``runs/resume/02-late-rx-pulse.md``, all on
-seed 1, and every map set of these runs equals the model. The largest,
-993.4 us, is a case that the table bounds with 999.6 us. The RX link locks
-125.6 us after the TX link, when the TX pulse of that slot has passed, so
-the arm waits a whole slot for the next one.
+These figures come from the full-size resume run with the pulse-offset guard
+in the image and the register file's limit of 5,618, on seed 1, and every
+map set of that run equals the model. The same cases at 5,621, before the
+guard, gave 742.9 to 945.1 us. The largest, 993.4 us, is a case that the
+table bounds with 999.6 us. The RX link locks 125.6 us after the TX link,
+when the TX pulse of that slot has passed, so the arm waits a whole slot
+for the next one.
 
 Clocks and resets
 -----------------
