@@ -1095,8 +1095,9 @@ released, and that wait is not part of the resume.
      - 729.7 us after the write of 1,755
 
 These figures come from the full-size resume run with the pulse-offset guard
-in the image and the register file's limit of 5,618, on seed 1, and every
-map set of that run equals the model. The same cases at 5,621, before the
+in the image and the register file's limit of 5,618
+(``runs/guard/01-offset-guard-tests.md``), on seed 1, and every map set of
+that run equals the model. The same cases at 5,621, before the
 guard, gave 742.9 to 945.1 us. The largest, 993.4 us, is a case that the
 table bounds with 999.6 us. The RX link locks 125.6 us after the TX link,
 when the TX pulse of that slot has passed, so the arm waits a whole slot
