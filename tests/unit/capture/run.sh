@@ -77,6 +77,33 @@ if [ -n "$only" ] && ! echo " $(echo $sources) " | grep -qF " $only "; then
   exit $?
 fi
 
+# Discard cause priority of capture control, with completions that meet in one cycle
+echo "building the discard priority testbench"
+if verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+     --top-module tb_discard_priority -Mdir "$OUT/priority" -o tb_discard_priority \
+     rtl/pim_pkg.sv rtl/capture/capture_control.sv "$ROOT/tests/unit/capture/tb_discard_priority.sv" \
+     > "$OUT/priority_build.log" 2>&1; then
+  timeout 300 "$OUT/priority/tb_discard_priority" > "$OUT/priority.log" 2>&1 || true
+  grep -E "FAIL|limit" "$OUT/priority.log" || true
+  summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$OUT/priority.log" | tail -n 1)
+  if [ -z "$summary" ]; then
+    echo "discard priority: no summary line, the run did not finish"
+    failed=$((failed + 1))
+  else
+    echo "discard priority: $summary"
+    passed=$((passed + $(echo "$summary" | cut -d' ' -f1)))
+    failed=$((failed + $(echo "$summary" | cut -d' ' -f3)))
+  fi
+else
+  cat "$OUT/priority_build.log"
+  echo "discard priority: build failed"
+  failed=$((failed + 1))
+fi
+if [ $stop -eq 1 ] && [ $failed -ne 0 ]; then
+  echo "$passed passed, $failed failed"
+  exit 1
+fi
+
 echo "building testbench"
 verilator --binary --timing -j 2 -DPIM_SHORT -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_snapshot_capture -Mdir "$OUT" -o tb_snapshot_capture \
