@@ -434,6 +434,10 @@ registers of the clk_corr domain, and answers the corr bus.
    * - ``captured``, ``discarded``
      - in
      - from ``snapshot_capture``, counted in registers
+   * - ``discard_cause[2:0]``, ``wrong_tag``
+     - in
+     - from ``snapshot_capture``, counted in DISCARD_LINK to
+       DISCARD_GENERATION and WRONG_TAG
    * - ``map_shift[4:0]``, ``map_hold``
      - in
      - settings
