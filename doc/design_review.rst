@@ -786,8 +786,8 @@ budget.
        before placement, one flip-flop over the limit refused
        (``runs/pnr-full/21-quarter-limits.md``); host port out of context
        (``runs/host-ooc/15-registered-decisions.md``); the four seeds of
-       the release 1.2 run against the 5% bar
-       (``runs/release/03-release-1.2.md``)
+       each release 1.2 image against the 5% bar
+       (``runs/pnr-full/22-guard-image.md`` and the release record)
    * - P4
      - The RX link loses alignment after a token but keeps its clock, and
        the bank is discarded at its time-out, which no planned cause
