@@ -152,47 +152,53 @@ setting changed after arming.
 
 ## Status
 
-**Release 1.1 is commit 452a013.** It adds the cross-term basis and the
-fixes of the findings on release 1.0 (registered change decision in every
-settings crossing, the fraction correction of the peak estimator, the map
-read-ahead of the host bridge, the RX capture engine's refusal of a token
-that breaks the resume limit). `make release` ran once from a clean
-checkout with an empty build folder (`runs/release/02-release-1.1.md`).
-Every step passed except the model and checker tests inside the CI set,
-which could not start because the new machine had no pytest; they pass
-when it is installed (288 passed), and `make release` now installs it
-itself. Later commits add documents, tests and test runs (twelve resume
-cases, a full-size snapshot with cross terms, three cross-term scenarios, a
-larger planted-fault draw) and change no RTL, constraint or flow setting of
-the image.
+**Release 1.2 is commit 970809d.** It adds the pulse-offset guard
+(PULSE_OFFSET, PULSE_REFERENCE, PULSE_TOLERANCE, PULSE_EXCURSIONS, the
+snapshot's offset and mark in MAP_META, MAP_PULSE_OFFSET and the report
+header), the seven discard cause counters and WRONG_TAG, the register map
+version 0x0001_0002 and the register file's limit of 5,618 on
+`START_OFFSET + LAG_OFFSET`, and the clock margin fixes of the findings on
+release 1.1 (registered decisions in the host port and in the peak unit).
+`make release` ran once from a clean checkout with an empty build folder
+(`runs/release/03-release-1.2.md`), with the routing limit set to 3,600 s.
+It finished in 1 hour 40 minutes with one step failed, the four-state run (known issue 27); every other step passed. Commits after 970809d change documents and run records
+only.
+
+Met: every clock at least 5% above its target on the committed seed 1 and
+on seed 3, hold included, every crossing path and the marker and token
+routes below their bounds; the full-size snapshots, the twelve resume cases
+and the guard's tests; the 95% accuracy bar; the 90% line coverage. Open:
+the four-state run, two seeds that did not finish routing, and the known
+issues below.
 
 | Check | Result | Commit | Record |
 |---|---|---|---|
-| Timing, four seeds (release rule: the committed seed and one other) | every clock met, hold included, on seeds 1 (committed), 2, 3 and 4, every crossing path below its bound; clk_host by 0.6% on seed 1 | 452a013 | `runs/release/02-release-1.1.md` |
-| Bitstream of seed 1 | packs (`ecppack --compress`, 1,572,134 bytes, not committed) | 452a013 | `runs/release/02-release-1.1.md` |
-| Full-size snapshots in Verilator, `full_basic` and `full_cross` (BASIS_SELECT 0x4E: cross terms on three branches, both partner choices and the wrap) | every map set of both equal to the model, 7,867.1 and 7,867.2 us between map sets (127.1 snapshots a second against 120); `full_basic` gave 7,867.3 us in the release run | 808cbe4 | `runs/fullsim/03-cross-term.md` |
-| Resume after a link clock returns, full size | 12 of 12 cases with the first bank full 742.9 to 993.4 us after the first returning edge against 1 ms: TX, RX and both clocks after 100 us and 10 ms, the RX pulse 125.5 us late and 123.3 us early, a clock that stops again in qualification, an outage with both banks in use, and a setting that the card refuses until a legal one is written (full 729.7 us after that write); the same figures again on 779984a | 3dd21f3 | `runs/resume/02-late-rx-pulse.md` |
-| Accuracy at 20 dB post-integration PIM-to-noise | 295 of 300 delays within 0.1 sample (bar 95%); 251 of 256 cross-term scenes, all eight partner choices | 452a013 | `runs/accuracy/accuracy.md` |
-| Estimator bias without noise | below 0.01 sample at every fraction (`tests/model/test_fraction_bias.py`, a plain test) | 452a013 | `tests/model` |
-| Generators' logic against release 1.0 | +7.5% LUT4 equivalent, +9.6% flip-flops, both within 10% | 3a42180 | `runs/cross_term/01-generator-logic.md` |
-| Line coverage of `rtl/` by the top-level testbench, reduced size, seed 1 | 3,115 of 3,324 lines (93.7%) against 90%, met | 452a013 | `runs/release/02-release-1.1.md` |
-| Smoke tests on the synthesized netlist | reduced size `basic` and `spoiled_model` pass; full size to the first map set equal to `full_basic` | 452a013 | `runs/release/02-release-1.1.md` |
-| Four-state run with traffic, elaborated design in Icarus | traffic run and five probe runs pass, the host transmit probe caught in its own frame and cleared afterwards | 452a013 | `runs/four_state/03-host-transmit-unknowns.md` |
-| Top-level testbench, reduced size | 26 of 26 scenarios pass in 477 s (`--jobs 3`), the cross-term scenarios `cross_mixed`, `cross_select_race` and `cross_tx_reset` and the receive slot overflow `rx_overflow` among them | c77064c | `tests/tb/README.md`, `runs/mutants/02-testbench-alone.md` |
-| Unit testbenches | link 21 (the link clock monitor alone from 35de029), generators 49, capture 1,314, correlator 13 (both 128-word bursts within their bound), peak unit 15 (the two stream-walk scenarios, run again at 6395eb2), host port 191 (the transmit framer's interframe gap from 4cb10d1), crossing library 610 (the settings crossing bench matches a repeated write from 4e2c06d on), ECP5 models 12 | 4e2c06d | `tests/unit/*` |
-| Model, pin and flow tests | 299 passed, 0 failed | 4e2c06d | `tests/model`, `tests/pins`, `tests/flow` |
-| Planted faults in CI | 9 of 9 rows caught, one in the constraints and one in the cross-term code | 4e2c06d | `flow/mutants.tsv` |
-| Planted faults, every row (`make mutants`) | 31 of 31 active rows caught in one run of 1,352 s; 3 equivalent and 1 not built, listed with reasons | 765affd | `runs/mutants/01-larger-draw.md` |
-| Planted faults against the top-level testbench alone, CI set | 21 of 27 RTL rows caught and 0 of 4 outside the RTL, in one run of 4,349 s; the eight scenarios of the rows' own check would catch 15; `rx_overflow`, added since, catches M025 | cccfddc, c77064c | `runs/mutants/02-testbench-alone.md` |
-| CI set (`make test`) on a clean clone with an empty HOME | 10 stages passed, 0 failed, in 11 minutes 29 s; unit testbenches 588 s, top-level testbench 503 s, planted faults 595 s, synthesis and packing 677 s side by side | 1ca46aa | `.ci/run` |
+| Timing, four seeds (bar: every clock 5% above its target, hold included, on the committed seed and one other) | met on seeds 1 (committed) and 3: clk_host 136.84 and 146.22 MHz (+9.5%, +17.0%), clk_corr 115.15 and 110.63 MHz (+27.9%, +22.9%), the link clocks at least +29%, worst hold slack 59 ps; seeds 2 and 4 stopped in routing at 3,600 s | 970809d | `runs/release/03-release-1.2.md` |
+| Bitstream of seed 1 | packs (`ecppack --compress`, 1,600,498 bytes, not committed) | 970809d | `runs/release/03-release-1.2.md` |
+| Full-size snapshots in Verilator, `full_basic` and `full_cross` (BASIS_SELECT 0x4E) | every map set of both equal to the model, 7,864.2 and 7,864.0 us between map sets (127.2 snapshots a second against 120), every report header carrying its snapshot's pulse offset | 970809d | `runs/release/03-release-1.2.md` |
+| Cross term at full size (`make cross-full`): every record of `full_cross` at thresholds 640 and 16, a BASIS_SELECT write in traffic, TX resets | 3 of 3 pass: every record at thresholds 640 and 16, every map set, MAP_SELECTION and datagram equal to the model | 970809d | `runs/cross_term/04-full-size-scenarios.md` |
+| Resume after a link clock returns, full size | 12 of 12 cases within 1 ms, first bank full 742.8 to 993.4 us after the first returning edge; 945.1 us with the RX pulse 123.3 us ahead at the register file's limit of 5,618 | 970809d | `runs/release/03-release-1.2.md` |
+| Pulse-offset measurement, full-size unit bench | 34 offsets from -120 to +126.3 us at seven sub-sample phases, `delta - d` 0.000 to 0.480 cycles against the bound `-1.5 < delta - d <= 1`, every token equal to its slot's marker | 8010abb | `runs/guard/01-offset-guard-tests.md` |
+| Guard and discard scenarios, reduced size | `guard_sample_move`, `guard_edge_move`, `guard_outage`, `guard_resets`, `guard_discards` pass: moves marked with the guard on and not with it off, the first capture after each relock with its own offset, PULSE_OFFSET invalid through an outage, each cause counted once and summing to DISCARDS, 5,619 refused and 5,618 taken | 970809d | `runs/guard/01-offset-guard-tests.md` |
+| Accuracy at 20 dB post-integration PIM-to-noise | 295 of 300 delays within 0.1 sample (bar 95%); 251 of 256 cross-term scenes, all eight partner choices | 970809d | `runs/accuracy/accuracy.md` |
+| Estimator bias without noise | below 0.01 sample at every fraction (`tests/model/test_fraction_bias.py`, a plain test) | 970809d | `tests/model` |
+| Line coverage of `rtl/` by the top-level testbench, reduced size, seed 1 | 3,389 of 3,593 lines (94.3%) against 90%, met | 970809d | `runs/release/03-release-1.2.md` |
+| Smoke tests on the synthesized netlist | reduced size `basic` and `spoiled_model` pass; full size to the first map set equal to `full_basic` at 11,934.4 us | 970809d | `runs/release/03-release-1.2.md` |
+| Four-state run with traffic, elaborated design in Icarus | **fails**: STATUS [12] unknown from the first read, because the slot marker level has no reset and takes the unknown pulse of the generators' pipeline at the first slot lock (known issue 27) | 970809d | `runs/release/03-release-1.2.md` |
+| Top-level testbench, reduced size (CI set) | 31 of 31 scenarios pass, the five guard scenarios and `rx_overflow` among them | 970809d | `tests/tb/README.md` |
+| Unit testbenches | link 21, generators 49, capture 2,080 (offset measurement, refusal edge, discard priority), correlator 14, peak unit 17, host port 218, crossing library 610, ECP5 models 12 | 970809d | `tests/unit/*` |
+| Model, pin and flow tests | 323 passed, 0 failed; pin plan 760 | 970809d | `tests/model`, `tests/pins`, `tests/flow` |
+| Planted faults in CI | 9 of 9 rows caught | 970809d | `flow/mutants.tsv` |
+| Planted faults, every row (`make mutants`) | 41 of 41 active rows caught in one run of 4,468 s, the nine rows on the guard code among them; 4 equivalent and 1 not built, listed with reasons | 970809d | `runs/mutants/03-guard-rows.md` |
+| Planted faults against the top-level testbench alone, CI set | 21 of 27 RTL rows caught and 0 of 4 outside the RTL, in one run of 4,349 s; `rx_overflow`, added since, catches M025 | cccfddc, c77064c | `runs/mutants/02-testbench-alone.md` |
 
-Resources of the full-size synthesis (commit 452a013, `synth_ecp5 -nowidelut`):
+Resources of the full-size synthesis (commit 970809d, `synth_ecp5 -nowidelut`):
 
 | Resource | Used | Device | Requirement estimate |
 |---|---|---|---|
-| LUT4 + CCU2C | 19,373 + 12,296 (about 43,965 LUT4 counting a CCU2C as two) | 83,640 | 47,600 |
-| Distributed RAM (TRELLIS_DPR16X4) | 1,596 | | |
-| Flip-flops | 54,786 | 83,640 | |
+| LUT4 + CCU2C | 20,047 + 12,555 (about 45,157 LUT4 counting a CCU2C as two) | 83,640 | 47,600 |
+| Distributed RAM (TRELLIS_DPR16X4) | 1,600 | | |
+| Flip-flops | 56,386 | 83,640 | |
 | DP16KD | 143 | 208 | 150 |
 | MULT18X18D | 128 | 156 | 110 |
 | EHXPLLL | 2 | 4 | |
@@ -203,56 +209,59 @@ goal, which the full device takes back):
 
 | Unit | Clock | Goal | Best routed | Record |
 |---|---|---|---|---|
-| Four generators and NCO, with the cross term | sclk_tx | 164 MHz | 143.70, 186.08 and 174.06 MHz (seeds 1 to 3), seed 1 not met | `runs/gen-ooc/11` |
+| Four generators and NCO, with the cross term | sclk_tx | 164 MHz | 143.70 (router2; 214.64 with router1 on the same placement), 186.08 and 174.06 MHz (seeds 1 to 3) | `runs/gen-ooc/12` |
 | Correlator and map store | clk_corr | 120 MHz | 131.7 to 148.1 MHz | `runs/corr-ooc/07` |
-| Snapshot capture | sclk_tx, sclk_rx, clk_corr | 164, 164, 120 MHz | 258 to 267, 193 to 206, 140.6 to 157.6 MHz | `runs/capture-ooc/02` |
+| Snapshot capture | sclk_tx, sclk_rx, clk_corr | 164, 164, 120 MHz | 258 to 267, 193 to 206, 140.6 to 157.6 MHz (before the guard) | `runs/capture-ooc/02` |
 | Link deframers | sclk_tx, sclk_rx | 164 MHz | 276.0, 266.5 MHz | `rtl/link/README.md` |
-| Peak unit, with the fraction correction | clk_corr | 120 MHz | 123.5 and 131.6 MHz | `runs/peak-ooc/02` |
-| Host port | clk_host | 166.7 MHz | 165.84 and 132.75 MHz (seeds 1, 2), not met | `runs/host-ooc/14` |
+| Peak unit | clk_corr | 120 MHz | 145.4, 138.1 and 141.4 MHz (seeds 1 to 3) | `runs/peak-ooc/03` |
+| Host port | clk_host | 166.7 MHz | 178.70, 173.04 and 175.13 MHz (seeds 1 to 3) | `runs/host-ooc/15` |
 
 Place and route of the full image (`make pnr`, `make pnr-seeds`) runs
 `flow/pnr.sh`: nextpnr places the image with the floorplan of
-`flow/floorplan.py` and the static placer, writes the placed design, and
-routes it with router1 in a second run that carries every clock of the
-placement, `clk_txc` included. A placement past 4,500 s or a routing past
-5,400 s is stopped and counts as a failure. nextpnr then writes the routed
-SDF, and `flow/sdf_timing.py` checks hold inside every clock with a 300 ps
-skew allowance and the delay of every crossing path on it, and compares its
-own setup figure per clock with nextpnr's. `flow/seeds_report.py` tables
-the seeds against the release rule. The committed seed is 1 (`make pnr`).
+`flow/floorplan.py`, which first checks every generator quarter against its
+own flip-flop limit, and the static placer, writes the placed design, and
+routes it with router1 in a second run. A placement past 4,500 s or a
+routing past 5,400 s (`PLACE_LIMIT`, `ROUTE_LIMIT`) is stopped and counts
+as a miss of that seed. `flow/sdf_timing.py` then checks hold inside every
+clock with a 300 ps skew allowance, lists the ten worst hold paths of each
+clock, bounds every crossing path and the routes of the slot marker and the
+token request (3.0 ns), and compares its own setup figure per clock with
+nextpnr's. `flow/seeds_report.py` tables the seeds against the release rule
+and the 5% margin bar. The committed seed is 1 (`make pnr`).
 
 | Clock | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| sclk_tx | 122.88 | 196.93 | 177.37 | 192.49 | 170.68 |
-| sclk_rx | 122.88 | 154.99 | 161.32 | 176.83 | 176.43 |
-| clk_host | 125 | 125.80 | 125.68 | 136.71 | 127.16 |
-| clk_corr | 90 | 100.02 | 105.80 | 105.14 | 103.96 |
-| rgmii_rxc | 125 | 184.81 | 182.92 | 187.93 | 183.22 |
-| clk25 | 25 | 451.06 | 431.78 | 397.14 | 434.22 |
-| Hold, worst slack after 300 ps of skew | | 17 ps | 59 ps | 17 ps | 59 ps |
-| Placement, routing | | 781 s, 843 s | 803 s, 1,050 s | 719 s, 799 s | 799 s, 1,380 s |
+| sclk_tx | 122.88 | 186.22 | stopped | 168.55 | stopped |
+| sclk_rx | 122.88 | 158.53 | | 170.39 | |
+| clk_host | 125 | 136.84 | | 146.22 | |
+| clk_corr | 90 | 115.15 | | 110.63 | |
+| rgmii_rxc | 125 | 165.23 | | 172.03 | |
+| clk25 | 25 | 372.02 | | 384.76 | |
+| Hold, worst slack after 300 ps of skew | | 59 ps | | 59 ps | |
+| Placement, routing | | 973 s, 2,079 s | 910 s, stopped at 3,600 s | 1,026 s, 2,138 s | 755 s, stopped at 3,600 s |
 
-Figures in MHz from the release run at commit 452a013; every crossing path
-was below its bound on every seed, and the worst path of every clock is in
-`runs/release/02-release-1.1.md`. The placement picture is
-`runs/release/02-placement-seed1.png`. Runs 05 to 19 in `runs/pnr-full/`
-give the steps from the first unrouted image; run 18 is the cross-term
-legalization stall and run 19 the four seeds after the floorplan was
-resized.
+Figures in MHz from the release run at commit 970809d; the worst path of
+every clock and the before-and-after table against release 1.1 are in
+`runs/release/03-release-1.2.md`, the placement picture is
+`runs/release/03-placement-seed1.png`, and the two images before the
+release are `runs/pnr-full/22-guard-image.md` (seeds 1, 3 and 4 of the
+first also met the 5% bar).
 
 ## Known issues
 
 Every item below is open. Each unit's README lists its own in more detail.
 
-1. **clk_host margin is below 5% on two seeds.** Every clock is met on every
-   seed, but clk_host reaches 125.80 MHz on the committed seed 1 and 125.68
-   MHz on seed 2 (0.6% and 0.5%), against 9% and 2% on seeds 3 and 4. The
-   settings crossing's compare is gone from the worst paths; they now run
-   from the report builder's record counter (`u_host.u_report.count_sent`)
-   through six LUT levels into the clock enables of `records` or to the
-   frame length of `u_eth_tx` (7.32 to 7.96 ns, about 6.5 ns of it
-   routing). clk_corr fell from 27% to 11% of margin on seed 1, its worst
-   path in the peak unit's record count logic. No fix has been run.
+1. **Two of the four release seeds did not finish routing.** Every clock
+   is at least 5% above its target on seeds 1 and 3 of the release run,
+   hold included (clk_host +9.5% and +17.0%, clk_corr +27.9% and +22.9%),
+   which meets the bar on the committed seed and one other. Seeds 2 and 4
+   were stopped at the release run's routing limit of 3,600 s with 633 and
+   635 arcs left, so their margins are unknown; in the image before the
+   release, seeds 1, 3 and 4 met the bar and seed 2 stopped at 5,400 s
+   (`runs/pnr-full/22-guard-image.md`). The worst clk_host paths now lie in
+   the register file's access decision and the framer's late source select
+   (6.8 to 7.3 ns), the worst clk_corr path in the peak unit's threshold
+   compare (8.7 to 9.0 ns).
 2. **Routing is slow and not repeatable.** Router2 does not finish on the
    floorplanned image: its overuse stalls near 2,300 to 3,000 wires (runs 09
    and 10), so `flow/pnr.sh` routes with router1. Router1 now needs 1,460 to
@@ -400,31 +409,26 @@ Every item below is open. Each unit's README lists its own in more detail.
     within 0.1 sample against 28 of 30 with the card's own basis planted
     (`runs/accuracy/unfolded-pim.md`, a small run).
 22. **The top-level testbench alone misses 5 of the 27 planted faults in
-    the RTL.** `flow/mutants.tsv` holds 35 rows across every unit, the
-    cross term, the constraints and the device setting: 31 active, 3
-    equivalent (M002, M011, M016) and 1 not built (M034), each with its
-    reason. One run of `make mutants` caught 31 of 31 at commit 765affd,
-    every one by a unit bench, the pin or crossing check or synthesis, M023
-    and M024 by the peak unit's stream walk tests, which run at the reduced
-    size only (`runs/mutants/01-larger-draw.md`). Run against the top-level
-    testbench alone with every CI scenario, seed 1, the rows of the RTL gave
-    21 of 27 caught at cccfddc, and 15 of 27 for the eight scenarios of the
-    rows' own testbench check (`runs/mutants/02-testbench-alone.md`).
-    `rx_overflow`, added after that run, catches M025 as well. Still
-    missed: M006 (every synchronizer cut to one stage, which a two-state
-    simulation cannot tell apart), M008 and M009 (qualification of a
-    returning link clock, which the card documents define only as 10 us of
-    clean clock), M023 (which streams of an overtaken snapshot are still
-    reported, decided by clk_corr timing that the pins do not show) and
-    M027 (the framer's gap, which the fault leaves at 13 bytes on the pins,
-    still legal). The four rows in the constraints and the Makefile cannot
-    reach a simulation. Two rows placed by hand were added later and run on
-    their own (`runs/cross_term/04-full-size-scenarios.md`): M036, the peak
-    unit's selection from the live register, is caught by
-    `cross_select_race`, and M037, the RX engine's TOKEN_LATENCY set to 0,
-    is missed by every check of its row. CI plants nine rows, neither of
-    these. A fault in `flow/pnr.sh` could only be seen by place and route,
-    which no row runs.
+    the RTL that it was run on.** `flow/mutants.tsv` holds 46 rows: 41
+    active, 4 equivalent (M002, M011, M016, M044) and 1 not built (M034),
+    each with its reason. `make mutants` in the release 1.2 run caught 41 of
+    41 at commit 970809d, every one by a unit bench, the pin or crossing
+    check, synthesis, or for M036, M045 and M046 the cross-term and guard
+    scenarios (`runs/mutants/03-guard-rows.md`). Run against the top-level
+    testbench alone with every CI scenario, seed 1, the rows of the RTL of
+    release 1.1 gave 21 of 27 caught at cccfddc
+    (`runs/mutants/02-testbench-alone.md`), and `rx_overflow`, added after
+    that run, catches M025 as well. Still missed there: M006 (every
+    synchronizer cut to one stage, which a two-state simulation cannot tell
+    apart), M008 and M009 (qualification of a returning link clock, which
+    the card documents define only as 10 us of clean clock), M023 (which
+    streams of an overtaken snapshot are still reported, decided by clk_corr
+    timing that the pins do not show) and M027 (the framer's gap, which the
+    fault leaves at 13 bytes on the pins, still legal). The four rows in the
+    constraints and the Makefile cannot reach a simulation, and the rows on
+    the guard code were not run against the testbench alone. CI plants
+    nine rows. A fault in `flow/pnr.sh` could only be seen by place and
+    route, which no row runs.
 23. **The pulse-offset guard has limits that no test removes.** The token's
     request and the marker have separate routes, each below 3.0 ns, so in
     the image a token and the marker of its slot can read one cycle apart,
@@ -449,3 +453,14 @@ Every item below is open. Each unit's README lists its own in more detail.
     the process keeps them (`runs/host-ooc/15-registered-decisions.md`).
     Copies made for fan-out in other units before that finding may not
     exist in the netlist.
+27. **The four-state run fails on release 1.2.** The TX capture engine's
+    slot marker level has no reset, so that a reset shows no marker, and it
+    toggles on every TX slot pulse in slot lock. In the four-state run the
+    generators' pulse pipeline, which has no reset, is still unknown when
+    the TX link first reaches slot lock, the marker level takes the
+    unknown and keeps it, and STATUS [12] and every reply that carries it
+    are unknown (`runs/release/03-release-1.2.md`). The device starts every
+    flip-flop at a known value, so the image is not affected, but the
+    marker depends on power-on values. The fix (toggle only from a pulse
+    that a reset clears, or reset the level with its receiver) changes RTL
+    and needs a new release run.
