@@ -1222,6 +1222,13 @@ No port accepts a transfer while the logic behind it is in reset:
   ``slot_lock`` low, and the capture engine in reset accepts no arm or token.
 * An asynchronous FIFO is reset on both sides together, with the read side
   released first and held empty.
+* An ``sclk_tx`` reset clears every slot pulse flag in the generators. The
+  first decimator keeps its odd samples, pulse flag included, in distributed
+  RAM without reset, so a pulse read from it counts only after the buffer
+  has been written through once since the reset. No pulse from before a
+  reset, and no power-on value of a flip-flop or RAM without reset, reaches
+  basis capture or the slot marker. The generator outputs ``out_valid`` and
+  ``out_pulse`` are known from the first clock after the release on.
 
 The first access after each reset ends must be served correctly. The
 top-level testbench must reset each domain alone in mid-traffic and make an

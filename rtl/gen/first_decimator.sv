@@ -141,6 +141,17 @@ module first_decimator (
   assign odd_incoming = {pulse_r, b3_i_r, b3_q_r, b5_i_r, b5_q_r};
   assign {odd_pulse, odd3_i, odd3_q, odd5_i, odd5_q} = odd_oldest;
 
+  // The buffer has no reset, so a pulse read from it counts only once the
+  // half that holds the pulse flag has been written through after a reset.
+  // Until then an entry holds the power-on value or a pulse from before the
+  // reset.
+  logic odd_full;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) odd_full <= 1'b0;
+    else if (odd_shift[ODD_COPIES-1] && odd_half[ODD_COPIES-1].pointer == $clog2(DEPTH)'(DEPTH - 1)) odd_full <= 1'b1;
+  end
+
   // Add the symmetric pairs; the odd line shifts after the I cycle, so hold Q
   logic signed [18:0] taps3 [PAIRS+1];
   logic signed [18:0] taps5 [PAIRS+1];
@@ -168,7 +179,7 @@ module first_decimator (
     end else begin
       tap_valid <= even_d1 || even_d2;
       tap_q     <= even_d2;
-      tap_pulse <= even_d1 && odd_pulse;
+      tap_pulse <= even_d1 && odd_full && odd_pulse;
     end
   end
 

@@ -53,8 +53,11 @@ module halfband_interpolator
     else     valid_r <= in_valid;
   end
 
-  (* keep *) always_ff @(posedge clk) begin
-    if (in_valid) pulse_r <= in_pulse;
+  // The pulse flags are reset, so that a reset leaves no pulse in the line
+  // and the first samples after it carry none
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst)           pulse_r <= 1'b0;
+    else if (in_valid) pulse_r <= in_pulse;
   end
 
   always_ff @(posedge clk) begin
@@ -91,8 +94,12 @@ module halfband_interpolator
     end
   end
 
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)          pulse_line <= '0;
+    else if (valid_r) pulse_line <= {pulse_line[CENTRE/2-1:0], pulse_r};
+  end
+
   always_ff @(posedge clk) begin
-    if (valid_r) pulse_line <= {pulse_line[CENTRE/2-1:0], pulse_r};
     if (shift[0]) ring[0] <= valid_r ? sample_r.i : sample_r.q;
     for (int k = 1; k < RING; k++)
       if (shift[k * COPIES / RING]) ring[k] <= ring[k-1];
