@@ -43,7 +43,7 @@ generator="$packages rtl/gen/csd_sum.sv rtl/gen/dsp_multiply.sv rtl/gen/halfband
   rtl/gen/mixer.sv rtl/gen/im_products.sv rtl/gen/first_decimator.sv rtl/gen/second_decimator.sv
   rtl/gen/nco.sv rtl/gen/basis_generator.sv rtl/gen/basis_generators.sv"
 
-for tool in verilator yosys python3; do
+for tool in verilator yosys python3 iverilog vvp; do
   command -v $tool > /dev/null || { echo "FAIL $tool not found"; echo "0 passed, 1 failed"; exit 1; }
 done
 
@@ -190,6 +190,57 @@ elif build tb_basis_generators $generator; then
     $(settings $case | sed 's/+select=8/+select=136/')
 else
   fail "build tb_basis_generators"
+fi
+
+# Resets with slot pulses in flight
+if ! uses $generator; then
+  skip tb_reset_in_flight
+elif build tb_reset_in_flight $generator; then
+  check "reset-in-flight" pass tb_reset_in_flight
+  check "reset-in-flight-corrupted" fail tb_reset_in_flight +corrupt=1
+else
+  fail "build tb_reset_in_flight"
+fi
+
+# Run the four-state bench, expecting it to pass or fail
+icarus() {
+  label=$1
+  expect=$2
+  shift 2
+  echo "run: $label"
+  if vvp -n "$out/tb_power_on.vvp" "$@" > "$out/$label.log" 2>&1; then result=pass; else result=fail; fi
+  grep -E "passed, .* failed|FAIL" "$out/$label.log" | head -4
+  if ! grep -qE "^[0-9]+ passed, [0-9]+ failed" "$out/$label.log"; then result=crash; fi
+  if [ "$result" = "$expect" ]; then pass "$label"; else fail "$label (expected $expect, got $result)"; fi
+}
+
+# Generators from power-on in Icarus, which rejects the RTL, so on the
+# design as Yosys elaborates it with every register and RAM without reset
+# unknown. A reset of 4 cycles leaves the adder trees' control stages
+# unknown, which the unknown check must see.
+if ! uses $generator; then
+  skip tb_power_on
+else
+  echo "elaboration: basis_generators for Icarus"
+  printf '`timescale 1ns/1ps\n' > "$out/timescale.v"
+  if yosys -q -l "$out/power_on_elaborate.log" -p "
+       read_slang $(yosys-config --datdir)/ecp5/cells_bb.v $generator --top basis_generators --empty-blackboxes
+       hierarchy -check -top basis_generators
+       proc
+       write_verilog -noattr $out/generators_elaborated.v" > /dev/null 2>&1 \
+     && iverilog -g2012 -s tb_power_on -o "$out/tb_power_on.vvp" "$out/timescale.v" \
+          "$out/generators_elaborated.v" sim/ecp5/MULT18X18D.v sim/ecp5/DP16KD.v tests/unit/gen/tb_power_on.sv \
+          -l "$(yosys-config --datdir)/simlib.v" > "$out/tb_power_on.build.log" 2>&1; then
+    icarus "power-on" pass
+    icarus "power-on-corrupted" fail +corrupt=1
+    icarus "power-on-short-reset" fail +reset_cycles=4
+    if ! grep -q "out_valid or out_pulse unknown" "$out/power-on-short-reset.log"; then
+      fail "power-on-short-reset did not fail on an unknown control"
+    fi
+  else
+    cat "$out/tb_power_on.build.log"
+    fail "elaboration or build of tb_power_on"
+  fi
 fi
 
 # Settings updates against the capture engine's guard
