@@ -224,7 +224,7 @@ else
   echo "elaboration: basis_generators for Icarus"
   printf '`timescale 1ns/1ps\n' > "$out/timescale.v"
   if yosys -q -l "$out/power_on_elaborate.log" -p "
-       read_slang $(yosys-config --datdir)/ecp5/cells_bb.v $generator --top basis_generators --empty-blackboxes
+       read_slang $(yosys-config --datdir)/ecp5/cells_bb.v $(echo $generator) --top basis_generators --empty-blackboxes
        hierarchy -check -top basis_generators
        proc
        write_verilog -noattr $out/generators_elaborated.v" > /dev/null 2>&1 \
@@ -238,7 +238,7 @@ else
       fail "power-on-short-reset did not fail on an unknown control"
     fi
   else
-    cat "$out/tb_power_on.build.log"
+    tail -5 "$out/power_on_elaborate.log" "$out/tb_power_on.build.log" 2> /dev/null
     fail "elaboration or build of tb_power_on"
   fi
 fi
