@@ -9,7 +9,8 @@ and added to `tests/unit/gen/run.sh`. Both drive `basis_generators` with one
 input sample every second cycle, without gaps, and hold the reset for 16
 cycles with the clock running. The link monitor's start-up releases the
 domain reset 16 `clk_host` cycles after `sclk_tx` restarts, and the reset
-synchronizer adds three edges, so no domain reset of the card is shorter.
+synchronizer adds three edges, so no domain reset of the card is shorter
+(read from `link_monitor.sv` and `reset_sync.sv`, not simulated).
 
 | Bench | Simulator | What it checks | Run that must fail |
 |---|---|---|---|
@@ -53,8 +54,9 @@ On the old files the four-state bench reported
     pulse out 139 cycles after its input
     FAIL out_valid or out_pulse unknown on 410 cycles after the release, first at cycle 137
 
-The unknown pulse flag of the interpolator reaches the second decimator,
-whose keep decision then makes `out_valid` unknown as well. The first real
+The unknown pulse flags of the interpolator's line and of the odd buffer
+reach the second decimator, whose keep decision then makes `out_valid`
+unknown as well. The first real
 pulse sets the keep logic, so `out_valid` is known again from there on.
 
 The reset bench failed in every round whose pulse was in the interpolator's
@@ -114,12 +116,27 @@ qualifier with `python3 flow/mutants.py --draw 4 --unit gen --match
 odd_full`, which found exactly these four candidates, and given the check
 `lint+unit-gen`.
 
-| Row | Fault | `unit-gen` stopped at | `tb_reset_in_flight` alone | `tb_power_on` alone |
+    python3 flow/mutants.py --run --only M047 M048 M049 M050 --workers 2
+
+The run took 796 s, with `unit-gen` (`run.sh --file
+rtl/gen/first_decimator.sv --stop`) passing in 470 s on the unchanged tree.
+Each row was also planted by hand in a copy of the tree and both new benches
+were run on it alone.
+
+| Row | Fault | `flow/mutants.py` outcome | `tb_reset_in_flight` alone | `tb_power_on` alone |
 |---|---|---|---|---|
-| M047 | `DEPTH - 1` to `DEPTH + 1`, so the flag sets after the second write | not run | not run | not run |
-| M048 | the flag sets on any odd write | not run | not run | not run |
-| M049 | the flag sets on any write that is not the last entry's | not run | not run | not run |
-| M050 | `even_d1 || odd_full && odd_pulse`, a pulse on every even sample | | | |
+| M047 | `DEPTH - 1` becomes `DEPTH + 1`, so the flag sets at the second write | caught, `unit-gen` stopped at `reset-in-flight` after 29 passing steps | fail, 7 stale pulses | fail, controls unknown from 122 cycles after the release |
+| M048 | the first `&&` becomes a logical OR, so the flag sets at the first odd write | caught, stopped at `reset-in-flight` | fail, 11 stale pulses | fail, the same |
+| M049 | `==` becomes `!=`, so the flag sets at the first odd write | caught, stopped at `reset-in-flight` | fail, 11 stale pulses | fail, the same |
+| M050 | the first `&&` of `tap_pulse` becomes a logical OR, so every even sample carries a pulse | caught, stopped at the older `first_decimator` bench | fail, 0 passed and 230 failed | fail |
+
+Of the 8 lone-pulse positions in the odd buffer (46 to 53 cycles before
+the reset), M047 lets the stale pulse through at 4 (48, 49, 52, 53) and
+M048 and M049 at 6 (all but 46 and 50), besides 3 or 5 of the pattern
+rounds. On M047 to M049 the 29 steps that `run.sh` takes before
+`reset-in-flight` passed, the first decimator's own bench and every
+generator vector case among them. The settings-guard runs come after it and
+were not reached.
 
 The structural operator `last_index_to_first` would turn
 `odd_shift[ODD_COPIES-1]` into `odd_shift[0]`, which holds the same value,
@@ -127,9 +144,18 @@ so it was not added.
 
 ## Not checked
 
-- Only branch 0's stages were probed, and only `basis_select` 0x00 was run.
-  The cross-term path carries no pulse flag of its own.
+- No planted fault lies on the interpolator's new reset lines, because no
+  operator of `flow/mutants.py` applies to them.
+- The rule holds only for a reset of at least 7 `sclk_tx` cycles with the
+  clock running (above), which the specification does not state. A reset
+  with the clock stopped throughout was not simulated.
+- Only branch 0's stages were probed, and only `basis_select` 0x00 and one
+  set of shifts were run. The cross-term path carries no pulse flag of its
+  own.
 - The reset bench runs without input gaps, because the 139 cycles hold only
   for a sample every second cycle.
-- The card-level four-state run (`make four-state`) was not run on a729121
-  here.
+- `basis_generator` was not run alone, only inside `basis_generators`.
+- The card-level four-state run (`make four-state`) was not run on a729121.
+- In Icarus 13, `$isunknown` of the concatenation `{out_valid, out_pulse}`
+  reported unknown on a cycle where both printed 0, so the bench compares
+  each control with 0 and 1 instead. This was seen once and not looked into.
