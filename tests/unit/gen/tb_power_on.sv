@@ -1,7 +1,5 @@
 // Generator controls from power-on, four-state
 
-// Runs in Icarus on the generators as Yosys elaborates them, so the ports
-// are flat vectors and every flip-flop and RAM without reset starts unknown.
 module tb_power_on;
 
   // Cycles from in_pulse to out_pulse, as tb_reset_in_flight checks them
@@ -18,6 +16,8 @@ module tb_power_on;
   logic         out_valid, out_pulse;
   logic [255:0] out_sample;
 
+  // The generators as Yosys elaborates them, with flat ports, since Icarus
+  // rejects the RTL
   basis_generators dut (
     .clk(clk), .rst(rst), .in_valid(in_valid), .in_pulse(in_pulse), .in_sample(in_sample),
     .nco_increment(nco_increment), .norm_shift(norm_shift), .basis_select(basis_select),
