@@ -72,11 +72,18 @@ A pulse held only in the interpolator's input register (lead of 1 cycle)
 did not leak even on the old files, because the next input sample
 overwrites that register before the line shifts it in.
 
-`tests/unit/gen/run.sh` gave 54 passed, 0 failed in 429 s on 3 cores,
-against 49 tests before. The new steps are the Verilator build of
-`tb_reset_in_flight` (about 10 s) and its two runs (below 1 s), the Yosys
-elaboration and Icarus build (about 10 s) and three Icarus runs of about
-17 s each.
+`tests/unit/gen/run.sh` gave 54 passed, 0 failed in 429 s, held to 3
+cores with `taskset`. The same script at a729121, before the new benches,
+gave 49 passed, 0 failed in 654 s on the same cores while the machine was
+busier, so the two totals do not compare. Timed alone, the new steps take
+about 72 s.
+
+| Step | Time |
+|---|---|
+| Verilator build of `tb_reset_in_flight` | 17 s |
+| `reset-in-flight` and `reset-in-flight-corrupted` | 0.4 s |
+| Yosys elaboration and Icarus build of `tb_power_on` | 10 s |
+| `power-on`, `power-on-corrupted`, `power-on-short-reset` | 15 s each |
 
 ## Reset length
 
