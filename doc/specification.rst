@@ -1222,13 +1222,19 @@ No port accepts a transfer while the logic behind it is in reset:
   ``slot_lock`` low, and the capture engine in reset accepts no arm or token.
 * An asynchronous FIFO is reset on both sides together, with the read side
   released first and held empty.
-* An ``sclk_tx`` reset clears every slot pulse flag in the generators. The
-  first decimator keeps its odd samples, pulse flag included, in distributed
-  RAM without reset, so a pulse read from it counts only after the buffer
-  has been written through once since the reset. No pulse from before a
-  reset, and no power-on value of a flip-flop or RAM without reset, reaches
-  basis capture or the slot marker. The generator outputs ``out_valid`` and
-  ``out_pulse`` are known from the first clock after the release on.
+* An ``sclk_tx`` reset leaves no slot pulse in the generators. The
+  interpolator's pulse flags, which load only on valid samples, are reset.
+  The other pulse and valid stages load on every clock and are flushed
+  while the reset is held, which takes 7 ``sclk_tx`` cycles. The link
+  monitor holds the domain reset for 16 ``clk_host`` cycles after the edge
+  clock starts again and the synchronizer adds 3, so ``sclk_tx`` runs at
+  least 18 cycles in reset. The first decimator keeps its odd samples,
+  pulse flag included, in distributed RAM without reset, so a pulse read
+  from it counts only after the buffer has been written through once since
+  the reset. No pulse from before a reset, and no power-on value of a
+  flip-flop or RAM without reset, reaches basis capture or the slot marker,
+  and the generator outputs ``out_valid`` and ``out_pulse`` are known from
+  the first clock after the release on.
 
 The first access after each reset ends must be served correctly. The
 top-level testbench must reset each domain alone in mid-traffic and make an

@@ -186,7 +186,11 @@ against the same reference as the RTL, runs the synthesized NCO against the
 model's table, and runs the whole generator against
 every case in `tests/cases/generator`, with random input gaps for the
 `traffic` and `reanchor` cases. It then measures the guard after a settings
-update (below). Each testbench is also run once on a corrupted reference,
+update (below), resets the generators 188 times in running traffic with
+slot pulses in the interpolator line and the first decimator's odd buffer
+(`tb_reset_in_flight`), and runs them from power-on in Icarus on the design
+as Yosys elaborates it, with every register and RAM without reset unknown
+(`tb_power_on`). Each testbench is also run once on a corrupted reference,
 where it must fail, and the guard test on the four bad inputs given below.
 The script prints one line per test and `N passed, N failed`.
 
@@ -388,6 +392,16 @@ generators took 45,016 FF and reached 130.77 MHz (run
   of the INITVAL layout, so a layout that both the model and `nco.sv` got
   wrong would pass it.
 - The filter trees share no subexpressions between coefficients.
+- Only the interpolator's pulse flags are reset. The pulse registers of both
+  decimators' inputs and the tag stages of the adder trees load on every
+  clock and are flushed while the reset is held, which takes 7 cycles
+  (`runs/gen-unit/01-pulse-through-reset.md`). A reset of 4 cycles leaves
+  `out_valid` unknown until the first pulse in the power-on bench. The
+  card's domain resets last at least 18 `sclk_tx` cycles with the clock
+  running, read from `link_monitor.sv` and `reset_sync.sv`, not simulated.
+  A reset with the clock stopped throughout was not simulated. No planted
+  fault row lies on the interpolator's reset lines, since no operator of
+  `flow/mutants.py` applies to them.
 - `ecp5_mult18x18d.sv` is no longer needed by the generators or the full
   flow, but the peak unit's out-of-context script
   (`tests/unit/peak/synth_ooc.sh`) still reads it, so it stays until that
