@@ -622,6 +622,24 @@ Found during implementation
        data is caught in its own frame and the 43 frames after it are
        clean; the old model fails it
        (``runs/four_state/03-host-transmit-unknowns.md``)
+   * - D23
+     - In the four-state run of the release 1.2 image STATUS [12] read
+       unknown from the first read on. The interpolator's pulse flags had no
+       reset, an unknown pulse set the second decimator's keep phase unknown,
+       and the TX capture engine's slot marker level toggled on it and kept
+       it. On the device a pulse in flight at an ``sclk_tx`` reset could
+       also leave the generators after the release, and the first
+       decimator's odd buffer could return a pulse written before the reset.
+     - minor
+     - Fixed. The interpolator's pulse flags are reset, and a pulse read
+       from the odd buffer counts only once the buffer has been written
+       through after the reset (Card Specification, section Ports during
+       reset).
+     - ``make four-state`` passes 6 of 6
+       (``runs/four_state/04-slot-pulse-reset.md``); generator benches
+       ``tb_power_on`` and ``tb_reset_in_flight``, which fail on the old
+       RTL (``runs/gen-unit/01-pulse-through-reset.md``), and planted
+       faults M047 to M050
 
 Cross-term review
 -----------------

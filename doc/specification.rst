@@ -1876,8 +1876,11 @@ named here exists.
        cycle after it, behaves as the Resets of one domain table gives
      - top-level scenario ``reset_alone``
    * - No unknown control output after reset
-     - ``runs/four_state/01-power-on-elaborated.md`` and
-       ``runs/four_state/02-with-traffic.md``, Icarus (``make four-state``)
+     - ``runs/four_state/01-power-on-elaborated.md``,
+       ``runs/four_state/02-with-traffic.md`` and
+       ``runs/four_state/04-slot-pulse-reset.md``, Icarus (``make
+       four-state``), and the generator benches ``tb_power_on`` and
+       ``tb_reset_in_flight`` (``tests/unit/gen/run.sh``)
    * - Every clock met, hold included, on the committed seed and on at least
        one of three others, all four reported
      - ``runs/release/01-release-1.0.md``, with ``flow/sdf_timing.py`` for
