@@ -98,7 +98,6 @@ module link_monitor #(
       gap_in_window     <= 1'b0;
       clean_windows     <= '0;
       clock_present     <= 1'b0;
-      clock_losses      <= '0;
     end else if (blind) begin
       window_count      <= '0;
       toggle_count      <= '0;
@@ -132,11 +131,25 @@ module link_monitor #(
       if (stopped || (window_end && !window_clean)) begin
         clean_windows <= '0;
         clock_present <= 1'b0;
-        if (clock_present) clock_losses <= clock_losses + 1'b1;
       end else if (window_end && clean_windows == QUALIFY_W'(QUALIFY_WINDOWS - 1)) begin
         clock_present <= 1'b1;
       end
     end
+  end
+
+  // Count a loss a cycle after the verdict, so that the counter's adder
+  // starts at one flip-flop. The verdict's logic and the counter, which takes
+  // the register file's name, made the longest clk_host path of the image.
+  logic loss_seen;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) loss_seen <= 1'b0;
+    else     loss_seen <= !blind && clock_present && (stopped || (window_end && !window_clean));
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)            clock_losses <= '0;
+    else if (loss_seen) clock_losses <= clock_losses + 1'b1;
   end
 
   // Gearing start-up: stop, reset, release reset, release stop, release the domain

@@ -138,7 +138,13 @@ module tb_link_monitor;
     gap_every = 2 * WINDOW;
     wait_present(1'b0, 4 * WINDOW, cycles);
     gap = 0;
+
+    // The counter takes the loss a cycle after the verdict, and only once
+    @(posedge clk);
+    #1;
     check(cycles > 0 && clock_losses == 16'(losses + 1), "a gap of 12 cycles while present is one loss");
+    repeat (20) @(posedge clk);
+    check(clock_losses == 16'(losses + 1), "the gap is still one loss 20 cycles later");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "link monitor tests failed");
