@@ -1,0 +1,139 @@
+# Router1 tail on release 1.2: one constant-zero tree across the die
+
+Router1 took 1,462 to 2,850 s on the release 1.2 netlist against 740 to
+1,383 s on release 1.1, and seeds 2 and 4 of the release run stopped at the
+3,600 s limit with 633 and 635 arcs left. The placed designs of the release
+run (`runs/release/03-release-1.2.md`, commit 970809d) were read with
+`flow/congestion.py`, routed again with router2 on one thread for up to
+1,500 s to get its heatmaps (seeds 1, 2 and 4), and seed 2 was routed again
+with router1 and `--debug-router`, its output cut down to the arc, sink,
+rip-up and visited-node lines by `grep`.
+
+## The tail in the route logs
+
+Every seed has the slow tail. It starts when fewer than about 2,000 arcs
+are left, and from then on a batch of 1,000 arcs takes 35 to 350 s, with
+200 to 350 of them routed with rip-up:
+
+| Seed | Arcs below 2,000 after | Batches after that | Time after that | Batch time, median and worst | End |
+|---|---|---|---|---|---|
+| 1 | 1,897 s | 4 | 148 s | 35 s, 94 s | routed, 2,046 s |
+| 2 | 1,509 s | 20 | 2,074 s | 91 s, 347 s | stopped, 633 arcs left |
+| 3 | 1,257 s | 5 | 846 s | 113 s, 349 s | routed, 2,103 s |
+| 4 | 2,714 s | 8 | 701 s | 115 s, 193 s | stopped, 635 arcs left |
+
+Seeds 2 and 4 differ from seeds 1 and 3 in how long the tail lasts, not in
+whether it comes.
+
+## What router1 routes in the tail
+
+The second router1 run of seed 2 did not repeat the first one exactly (it
+had 167,004 arcs left at iteration 141,000 where the release run had
+166,215), but it reached the tail at the same point, after about 1,130 s:
+
+    Info:     378000 |    64332     298941 |  216   783 |      2719|       5.19    1123.42|
+    Info:     380000 |    64817     300438 |  258   724 |      1469|      28.96    1161.50|
+    Info:     381000 |    65013     301195 |  196   757 |       760|      70.48    1231.98|
+    Info:     382000 |    65266     301919 |  253   724 |       794|     148.96    1380.94|
+
+It was stopped at iteration 382,786. By iteration range, from the debug
+lines:
+
+| Iterations | Arcs routed | Nodes visited | Arcs of `$PACKER_GND_NET` | Their nodes | Share | Median per GND arc | Worst GND arc |
+|---|---|---|---|---|---|---|---|
+| 1 to 300,000 | 288,054 | 203,976,435 | 0 | 0 | 0% | | |
+| 300,001 to 370,000 | 67,518 | 55,829,335 | 19,489 | 18,810,629 | 33.7% | 209 | 303,921 |
+| 370,001 to 380,000 | 9,684 | 18,894,981 | 5,267 | 15,625,287 | 82.7% | 239 | 472,671 |
+| 380,001 to 382,786 | 2,715 | 77,165,134 | 1,765 | 76,746,429 | 99.5% | 313 | 1,649,363 |
+
+The tail is the constant-zero net that the packer builds, `$PACKER_GND_NET`,
+with 17,030 sinks. Its first arc is routed at iteration 319,847, because
+router1 orders its queue by estimated delay times criticality and a
+constant has none, so all of its arcs wait until the rest of the design is
+routed. In the tail, an arc of it visits up to 1.6 million nodes, where an
+ordinary arc visits a median of 13. Of the 451 wires that its arcs ripped
+up after iteration 380,000, 284 are general horizontal and vertical wires
+and 155 are LUT inputs, and 369 lie in generator 0's quarter:
+
+    Routing arc 1557 on net $PACKER_GND_NET (17030 arcs total):
+      sink ..... X13/Y10/JRST0_MULT18
+      total number of visited nodes: 618457
+        ripup wire X18/Y16/V06N0303
+
+Of the tail's GND sinks, 421 are in columns 10 to 19 and rows 10 to 19, the
+multipliers and carry chains of generator 0 around DSP row 10. Most other
+arcs after iteration 380,000 are generator 0's own nets in the same tiles
+(508 arcs and 205,979 nodes, its CE and pointer nets first), and
+`$PACKER_VCC_NET` has 46.
+
+## Where the constant driver sits
+
+The packer gives the constant one LUT, `$PACKER_GND`, and the placer puts
+it in the slice of the one flip-flop that takes the constant on DI, where
+it shares the slice cluster. That flip-flop is the first stage of a reset
+synchronizer:
+
+| Netlist, seed | `$PACKER_GND` | Flip-flop in its slice | Sinks, median column and row |
+|---|---|---|---|
+| release 1.2, seed 1 | X116/Y76 | `u_peak.u_wr_reset.chain` | 44, 52 |
+| release 1.2, seed 2 | X121/Y78 | `u_peak.u_wr_reset.chain` | 44, 52 |
+| release 1.2, seed 3 | X124/Y73 | `u_peak.u_wr_reset.chain` | 44, 52 |
+| release 1.2, seed 4 | X118/Y76 | `u_peak.u_wr_reset.chain` | 44, 52 |
+| release 1.1 (bd1eae1), seed 1 | X90/Y66 | `u_host.u_phy_rx_reset.chain` | 45, 50 |
+
+On release 1.2 the synchronizer that takes the constant is the peak unit's
+FIFO write reset, which the placer puts in the lower right beside the host
+port, so the driver sits 72 to 80 columns from the median of its sinks. Of
+the 17,030 sinks, 15,368 are in the generators (3,842 each: carry-chain and
+distributed RAM write-port inputs, and the multipliers' unused source,
+reset and clock pins), 486 in the host port, 290 in the correlator and 131
+in the peak unit. By quadrant of the die, 13,527 are in the left half.
+Every one of the generators' arcs crosses the die from the lower right, and
+every trunk wire of that tree is shared by thousands of arcs, so a rip-up
+near the driver puts many of them back in the queue at once. On release 1.1
+the driver was 45 columns from the median. `$PACKER_VCC_NET` has 1,317
+sinks, and its driver sat at X104/Y86 to X105/Y87 on every seed.
+
+## Congestion estimate and router2
+
+The estimate of `flow/congestion.py` does not separate the seeds. Its 99th
+percentile demand is 103.07, 102.47, 99.04 and 100.83 on seeds 1 to 4, the
+band around DSP row 34 (columns 80 to 105, rows 23 to 45) has a mean of 64.0
+to 65.8 on every seed, and the host port lies in the lower right on every
+seed (columns 82 to 118 and rows 67 to 92 for 80% of its cells), not among
+the multiplier rows. Router2 left its late overuse in the same band on all
+three seeds it routed, on the nets of correlator chains 0 to 2 and the peak
+unit. The host port's nets carried 16 and 29 of it on seeds 2 and 4 and
+less than 10 on seed 1:
+
+| Seed | Overused wires, router2 iteration 18 | Iteration 24 | End |
+|---|---|---|---|
+| 1 | 853 | 539 | stopped at 1,500 s, iteration 40, 173 overused |
+| 2 | 478 | 207 | routed, 918 s (iteration 69) |
+| 4 | 919 | 616 | stopped at 1,500 s, iteration 26, 536 overused |
+
+Router2 puts seed 2, a seed on which router1 stopped, ahead of seed 1, so
+the congestion of the correlator is not what makes router1's seeds differ.
+Router2's route of seed 2 does not meet timing (clk_corr 83.17 MHz, clk_host
+124.78 MHz), so router2 is no way around the tail.
+
+## Cause
+
+The constant-zero net is routed last and from one LUT that the placer puts
+wherever the one flip-flop with a constant D goes. On release 1.2 that is
+the peak unit's write reset at the lower right, so the 15,368 generator
+sinks of the net, most of them in the densest quarter of the die, hang on a
+tree that crosses the die. Router1 then spends the tail ripping up and
+re-routing arcs of that tree, each visiting hundreds of thousands of nodes,
+and on seeds 2 and 4 it did not converge in time. The 1,600 new flip-flops
+of release 1.2 are not the cause by themselves. What changed is which reset
+synchronizer took the constant, which moved the driver about 30 columns
+further from its sinks.
+
+## Not checked
+
+- Only seed 2 was routed with router1's debug lines, and only to iteration
+  382,786. Seeds 1, 3 and 4 are judged from their route logs.
+- The release 1.1 placements other than bd1eae1 seed 1 were not kept, so
+  the driver's place on the other release 1.1 seeds is not known.
+- The router2 runs were one each and stopped at 1,500 s on seeds 1 and 4.
