@@ -1,6 +1,7 @@
 """Checks of the flow's own checkers, each shown to fail on bad input"""
 
 import json
+import os
 import pathlib
 import shutil
 import subprocess
@@ -764,3 +765,77 @@ def test_floorplan_without_netlist_fails(tmp_path):
     result = run("floorplan.py", tmp_path / "absent.json")
     assert result.returncode == 1
     assert "no netlist" in result.stdout
+
+
+# Constant nets split by zone
+
+def carry_chain(cells, prefix, length, bits):
+    carry = "0"
+    for index in range(length):
+        ports = {"A0": [next(bits)], "B0": [next(bits)], "C0": ["0"], "D0": ["1"], "A1": [next(bits)],
+                 "B1": [next(bits)], "C1": ["0"], "D1": ["1"], "CIN": [carry], "S0": [next(bits)], "S1": [next(bits)],
+                 "COUT": [next(bits)]}
+        carry = ports["COUT"][0]
+        cells[f"{prefix}[{index}]"] = {
+            "type": "CCU2C", "connections": ports,
+            "parameters": {"INIT0": "1001011010101010", "INIT1": "1001011010101010", "INJECT1_0": "NO",
+                           "INJECT1_1": "NO"},
+            "port_directions": {port: "output" if port in ("S0", "S1", "COUT") else "input" for port in ports}}
+
+
+def constant_netlist(path):
+    """Carry chains that start from the constant zero, and a synchronizer stage that takes it on DI"""
+    cells = {}
+    bits = iter(range(10, 100000))
+    for branch in (0, 2):
+        for count in range(16):
+            carry_chain(cells, f"u_generators.branch[{branch}].count{count}", 2, bits)
+    carry_chain(cells, "u_correlator.g_chain[1].u_chain.g_lane[2].u_lane.count", 2, bits)
+    carry_chain(cells, "u_host.count", 2, bits)
+    cells["u_peak.u_wr_reset.chain"] = {
+        "type": "TRELLIS_FF", "parameters": {"GSR": "DISABLED", "REGSET": "RESET", "SRMODE": "ASYNC"},
+        "port_directions": {"CLK": "input", "LSR": "input", "DI": "input", "Q": "output"},
+        "connections": {"CLK": [next(bits)], "LSR": [next(bits)], "DI": ["0"], "Q": [next(bits)]}}
+    top = {"attributes": {"top": "00000000000000000000000000000001"}, "ports": {}, "cells": cells, "netnames": {}}
+    path.write_text(json.dumps({"modules": {"top": top}}))
+    return path
+
+
+# Pack, run the floorplan as nextpnr does before placement, and list the sinks
+# of every constant net
+SPLIT_RUN = """ctx.pack()
+exec(compile(open({floorplan!r}).read(), {floorplan!r}, "exec"))
+for name, net in ctx.nets:
+    if name.startswith("$PACKER_GND"):
+        sinks = []
+        for user in net.users:
+            sinks.append(user.cell.name + "." + user.port)
+        print("sinks", name, len(sinks), " ".join(sorted(sinks)))
+"""
+
+
+def split_run(tmp_path, floorplan_path):
+    script = tmp_path / "split.py"
+    script.write_text(SPLIT_RUN.format(floorplan=str(floorplan_path)))
+    environment = {key: value for key, value in os.environ.items() if key != "FLOORPLAN_CHECK_ONLY"}
+    return subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8", "--json",
+                           str(constant_netlist(tmp_path / "constants.json")), "--run", str(script)],
+                          stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, env=environment)
+
+
+def sink_counts(output):
+    return {line.split()[1]: int(line.split()[2]) for line in output.splitlines() if line.startswith("sinks ")}
+
+
+def test_floorplan_gives_every_zone_its_own_constant_driver(tmp_path):
+    print("the constant zero of 34 planted carry chains gets one driver for each zone, and DI stays on the packer's")
+    result = split_run(tmp_path, ROOT / "flow/floorplan.py")
+    assert result.returncode == 0, result.stdout
+    assert "floorplan: $PACKER_GND_NET drives 35 pins, split into 4 zones, 1 kept on $PACKER_GND" in result.stdout
+    assert "floorplan:   generator0                 16 pins, held to generator0" in result.stdout
+    assert "floorplan:   chain1                      1 pins, held to chain1" in result.stdout
+    assert "floorplan:   free                        1 pins, free" in result.stdout
+    assert sink_counts(result.stdout) == {"$PACKER_GND_NET": 1, "$PACKER_GND_generator0_NET": 16,
+                                          "$PACKER_GND_generator2_NET": 16, "$PACKER_GND_chain1_NET": 1,
+                                          "$PACKER_GND_free_NET": 1}
+    assert "sinks $PACKER_GND_NET 1 u_peak.u_wr_reset.chain.DI" in result.stdout
