@@ -40,6 +40,18 @@ for branch, (logic_box, dsp_box) in enumerate(GENERATORS):
 # on two seeds of run 12.
 REGIONS["rx_capture"] = (98, 42, 121, 65)
 
+# Hold the constant-zero driver at the middle of its sinks. The packer gives
+# the constant one LUT, and that LUT shares a slice with the flip-flop that
+# takes the constant on DI, the first stage of a reset synchronizer. On
+# release 1.2 that was the peak unit's write reset at the lower right, 72 to
+# 80 columns from the median of the 17,030 sinks, 15,368 of them in the
+# generators, and router1 spent its tail ripping up and re-routing that one
+# tree. The box sits where the four generator quarters meet, and its cells
+# count against no quarter. The constant one is left free, because the
+# flip-flop in its slice is a host-port register.
+REGIONS["constant"] = (40, 45, 47, 52)
+CONSTANT_DRIVERS = ("$PACKER_GND",)
+
 # Keep the TX capture engine and the TX settings crossing together where the
 # halves meet. Left to the whole left half, their decision logic and its
 # enables spread over 70 rows on seed 3 of run 14 and seed 4 of run 13, and
@@ -156,72 +168,6 @@ QUARTER_LIMIT = {
 CHAIN_PORTS = {"FCI", "FCO"}
 RAM_PORTS = {f"WADO{bit}" for bit in range(4)} | {f"WDO{bit}" for bit in range(4)} | \
     {f"WAD{bit}" for bit in range(4)} | {"WD"}
-
-
-# Constant nets and the cells that drive them after packing. The packer
-# gives each constant one LUT for the whole design, and the placer puts that
-# LUT in the slice of whichever flip-flop takes the constant on DI, a reset
-# synchronizer's first stage. On release 1.2 that was the peak unit's write
-# reset at the lower right, 77 columns from the median of its 17,030 sinks,
-# and router1 spent the last hour re-routing arcs of that one tree.
-CONSTANT_NETS = {"$PACKER_GND_NET": "$PACKER_GND", "$PACKER_VCC_NET": "$PACKER_VCC"}
-
-
-def constant_zone(name, label):
-    region = label.get(name) or region_of(name, "TRELLIS_COMB")
-    if region:
-        region = re.sub(r"_dsp$|_row\d+$", "", region)
-        return "right" if region == "peak" else region
-    first = re.split(r"[.\[]", name.lstrip("\\"), maxsplit=1)[0]
-    return first if first.startswith("u_") else "free"
-
-
-def split_constants(ctx, label, apply):
-    """Give every zone of a constant net its own driver, held to the zone's region"""
-    drivers = []
-    for net_name, source in CONSTANT_NETS.items():
-        # The bindings' iterators work in a for statement only
-        try:
-            net = ctx.nets[net_name]
-            params = []
-            for key, value in ctx.cells[source].params:
-                params.append((key, value))
-        except (KeyError, IndexError):
-            continue
-
-        # Sort the sinks by zone. A flip-flop's DI is fed from the LUT of its
-        # own slice, so those sinks stay on the packer's driver.
-        zones = {}
-        kept = 0
-        for user in net.users:
-            if user.cell.name == source or (user.cell.type == "TRELLIS_FF" and user.port == "DI"):
-                kept += 1
-                continue
-            zones.setdefault(constant_zone(user.cell.name, label), []).append((user.cell.name, user.port))
-        total = sum(len(ends) for ends in zones.values())
-        print(f"floorplan: {net_name} drives {total + kept} pins, split into {len(zones)} zones, {kept} kept on {source}")
-        for zone, ends in sorted(zones.items(), key=lambda item: -len(item[1])):
-            print(f"floorplan:   {zone:22s} {len(ends):6d} pins, " + (f"held to {zone}" if zone in REGIONS else "free"))
-        if not apply:
-            continue
-
-        # Create the drivers and move the sinks
-        for zone, ends in sorted(zones.items()):
-            driver = f"{source}_{zone}"
-            cell = ctx.createCell(driver, "TRELLIS_COMB")
-            for port in "ABCD":
-                cell.addInput(port)
-            cell.addOutput("F")
-            for key, value in params:
-                cell.setParam(key, value)
-            ctx.createNet(driver + "_NET")
-            ctx.connectPort(driver + "_NET", driver, "F")
-            for cell_name, port in ends:
-                ctx.disconnectPort(cell_name, port)
-                ctx.connectPort(driver + "_NET", cell_name, port)
-            if zone in REGIONS:
-                drivers.append((driver, zone))
-    return drivers
 
 
 def constrain(ctx, apply=True):
@@ -374,8 +320,13 @@ def constrain(ctx, apply=True):
             label[member] = region
     print(f"floorplan: {len(groups)} LUTs drive a flip-flop's DI, {joined} of them with the pair in two regions, joined")
 
-    # Split the constant nets by zone
-    label.update(split_constants(ctx, label, apply))
+    # Hold the constant drivers and the flip-flops in their slices
+    for driver in CONSTANT_DRIVERS:
+        if driver in label:
+            members = groups.get(driver, [driver])
+            for member in members:
+                label[member] = "constant"
+            print(f"floorplan: {driver} held to constant with {len(members) - 1} flip-flops on its output")
 
     # Assign the cells
     demand = {region: {kind: 0 for kind in FILL} for region in REGIONS}
@@ -383,7 +334,7 @@ def constrain(ctx, apply=True):
     for name, cell in ctx.cells:
         if cell.type not in FILL:
             continue
-        region = label.get(name)
+        region = label[name]
         if region is None:
             continue
         chosen.append((name, region))

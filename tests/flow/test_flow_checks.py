@@ -801,41 +801,19 @@ def constant_netlist(path):
     return path
 
 
-# Pack, run the floorplan as nextpnr does before placement, and list the sinks
-# of every constant net
-SPLIT_RUN = """ctx.pack()
-exec(compile(open({floorplan!r}).read(), {floorplan!r}, "exec"))
-for name, net in ctx.nets:
-    if name.startswith("$PACKER_GND"):
-        sinks = []
-        for user in net.users:
-            sinks.append(user.cell.name + "." + user.port)
-        print("sinks", name, len(sinks), " ".join(sorted(sinks)))
-"""
-
-
-def split_run(tmp_path, floorplan_path):
-    script = tmp_path / "split.py"
-    script.write_text(SPLIT_RUN.format(floorplan=str(floorplan_path)))
-    environment = {key: value for key, value in os.environ.items() if key != "FLOORPLAN_CHECK_ONLY"}
-    return subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8", "--json",
-                           str(constant_netlist(tmp_path / "constants.json")), "--run", str(script)],
-                          stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, env=environment)
-
-
-def sink_counts(output):
-    return {line.split()[1]: int(line.split()[2]) for line in output.splitlines() if line.startswith("sinks ")}
-
-
-def test_floorplan_gives_every_zone_its_own_constant_driver(tmp_path):
-    print("the constant zero of 34 planted carry chains gets one driver for each zone, and DI stays on the packer's")
-    result = split_run(tmp_path, ROOT / "flow/floorplan.py")
+def test_floorplan_holds_the_constant_zero_driver_where_the_quarters_meet(tmp_path):
+    print("the packer's constant-zero LUT and the synchronizer stage in its slice are held to the constant box")
+    result = run("floorplan.py", constant_netlist(tmp_path / "constants.json"))
     assert result.returncode == 0, result.stdout
-    assert "floorplan: $PACKER_GND_NET drives 35 pins, split into 4 zones, 1 kept on $PACKER_GND" in result.stdout
-    assert "floorplan:   generator0                 16 pins, held to generator0" in result.stdout
-    assert "floorplan:   chain1                      1 pins, held to chain1" in result.stdout
-    assert "floorplan:   free                        1 pins, free" in result.stdout
-    assert sink_counts(result.stdout) == {"$PACKER_GND_NET": 1, "$PACKER_GND_generator0_NET": 16,
-                                          "$PACKER_GND_generator2_NET": 16, "$PACKER_GND_chain1_NET": 1,
-                                          "$PACKER_GND_free_NET": 1}
-    assert "sinks $PACKER_GND_NET 1 u_peak.u_wr_reset.chain.DI" in result.stdout
+    assert "floorplan: $PACKER_GND held to constant with 1 flip-flops on its output" in result.stdout
+    assert "floorplan: constant       TRELLIS_COMB       1 of    448 (  0.2%)" in result.stdout
+    assert "floorplan: constant       TRELLIS_FF         1 of    448 (  0.2%)" in result.stdout
+
+
+def test_constant_box_lies_where_the_quarters_meet_and_counts_against_none():
+    print("the constant box touches every generator quarter and is counted against no quarter or half")
+    x0, y0, x1, y1 = floorplan.REGIONS["constant"]
+    quarters = [floorplan.REGIONS[f"generator{branch}"] for branch in range(4)]
+    for qx0, qy0, qx1, qy1 in quarters:
+        assert max(0, qx0 - x1, x0 - qx1) + max(0, qy0 - y1, y0 - qy1) <= 1
+    assert "constant" not in floorplan.INSIDE and "constant" not in floorplan.QUARTER_LIMIT
