@@ -130,6 +130,54 @@ of release 1.2 are not the cause by themselves. What changed is which reset
 synchronizer took the constant, which moved the driver about 30 columns
 further from its sinks.
 
+## Fix
+
+Two fixes were tried on the release 1.2 netlist
+(`release-1.2/build/synth/pim_top.json` of the release run), with
+`JSON=... OUT=build/pnr/seedN PLACE_ARGS="--threads T" bash flow/pnr.sh N`,
+two placer threads for seeds 2 and 4 and one for seed 1.
+
+The first split each constant net in `flow/floorplan.py` before placement:
+one new constant LUT for every floorplan zone of the sinks (22 zones for
+the zero, 19 for the one), created with nextpnr's Python bindings and held
+to the zone's region, with the flip-flop's DI left on the packer's LUT. The
+pre-place step ran and printed its zones (`$PACKER_GND_NET drives 17670
+pins, split into 22 zones, 1 kept on $PACKER_GND`, generator quarters 4,023
+to 4,024 pins each), but strict legalization of the 45,765 cells did not end
+on any of the three seeds: they entered it 6 to 8 minutes after the start
+and were stopped after 25 to 27 minutes in it, where the whole release
+placement took 755 to 1,026 s. On small test designs, the created cells
+stopped strict legalization also when they were left free, and placed on a
+site before the placer started they failed its validity check (`ERROR:
+post-placement validity check failed for Bel 'X20/Y71/SLICEA.K0'`), while
+the same designs placed with the unchanged floorplan. The cells that the
+bindings create lack something that the packer gives its own, and the split
+was taken out again.
+
+The fix kept holds the packer's constant-zero LUT and the flip-flop in its
+slice to a new box `constant` (columns 40 to 47, rows 45 to 52), where the
+four generator quarters meet and next to the median of the sinks (column 44,
+row 52). The box counts against no quarter and no half:
+
+    floorplan: $PACKER_GND held to constant with 1 flip-flops on its output
+    floorplan: constant       TRELLIS_COMB       1 of    448 (  0.2%)
+    floorplan: constant       TRELLIS_FF         1 of    448 (  0.2%)
+
+The constant one stays free. The flip-flop in its slice is a host-port
+register (`u_host.u_eth_tx.stage_source`), which would be pulled 60 columns
+from its loads, and its net took only 46 arcs of the tail.
+
+The flip-flop that moves with the constant is the first stage of the peak
+unit's write reset synchronizer, so its second stage stays in the right
+half and the route between the two stages grows.
+
+`tests/flow/test_flow_checks.py` gains a planted netlist (32 generator carry
+chains and two others that start from the constant, and a synchronizer
+stage that takes it on DI). Its check-only run must print the held driver
+and the box's fill, which the floorplan before this change does not, and a
+second test checks that the box touches every generator quarter and counts
+against none. `python3 -m pytest -q tests/flow` passes, 115 tests.
+
 ## Not checked
 
 - Only seed 2 was routed with router1's debug lines, and only to iteration
