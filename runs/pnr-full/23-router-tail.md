@@ -178,8 +178,60 @@ and the box's fill, which the floorplan before this change does not, and a
 second test checks that the box touches every generator quarter and counts
 against none. `python3 -m pytest -q tests/flow` passes, 115 tests.
 
+## Trial
+
+Seeds 2, 4 and 1 of the release 1.2 netlist were placed and routed with the
+held constant-zero LUT by `flow/pnr.sh` at its usual limits (4,500 s of
+placement, 5,400 s of routing), without any allow-fail or
+allow-unconstrained option, and read with `flow/seeds_report.py
+build/pnr/seed1 build/pnr/seed2 build/pnr/seed4`. The driver landed at
+X47/Y52 (seed 2) and X47/Y51 (seed 4). Every seed routed, met every clock
+by 17.8% or more and met hold after 300 ps of skew, and `flow/sdf_timing.py`
+passed on every crossing bound:
+
+| Seed | Place s | Route s | sclk_tx | sclk_rx | clk_host | clk_corr | rgmii_rxc | Worst hold |
+|---|---|---|---|---|---|---|---|---|
+| 1, release | 973 | 2,079 | 186.22 | 158.53 | 136.84 | 115.15 | 165.23 | 59 ps |
+| 1, held driver | 1,062 | 1,541 | 176.24 (+43.4%) | 165.13 (+34.4%) | 149.39 (+19.5%) | 107.02 (+18.9%) | 178.51 | 17 ps |
+| 2, release | 910 | stopped at 3,600 | | | | | | |
+| 2, held driver | 764 | 1,308 | 191.90 (+56.2%) | 171.09 (+39.2%) | 147.25 (+17.8%) | 106.46 (+18.3%) | 167.20 | 59 ps |
+| 4, release | 755 | stopped at 3,600 | | | | | | |
+| 4, held driver | 853 | 1,974 | 177.34 (+44.3%) | 172.18 (+40.1%) | 148.08 (+18.5%) | 114.63 (+27.4%) | 197.04 | 59 ps |
+
+Route seconds are those of the routing stage of `flow/pnr.sh`. The seed 1
+placement used one thread and seeds 2 and 4 two, where the release used
+nextpnr's default. The tail in router1's log, as in the first table:
+
+| Seed | Arcs below 2,000 after | Batches after that | Time after that | Batch time, median and worst | Router1 |
+|---|---|---|---|---|---|
+| 1 | 1,344 s | 4 | 165 s | 41 s, 72 s | 1,510 s |
+| 2 | 933 s | 6 | 341 s | 89 s, 99 s | 1,273 s |
+| 4 | 1,348 s | 6 | 597 s | 58 s, 360 s | 1,946 s |
+
+The tail is shorter on every seed, but it is still there: batches of 30 to
+360 s come once fewer than 2,000 arcs are left, because the constant is
+still one net of 17,030 sinks routed last, now from the middle of the
+generators rather than from the far side of the die. Seed 4 spent 597 s in
+it.
+
+The route from the first stage of the peak unit's write reset synchronizer
+to its second stage grew from 0.39 ns (release seeds 1 and 3) to 1.66, 1.92
+and 2.29 ns (seeds 2, 1 and 4 of the trial), because the second stage stays
+with the peak unit. It is a `clk_corr` path of 11.1 ns, so about 8.8 ns is
+left for the first stage to settle.
+
 ## Not checked
 
+- Seed 3 was not placed or routed with the held driver, so
+  `flow/seeds_report.py` ends with `margin bar: FAIL (3 seeds given, 4
+  needed)`. Every seed was routed once, and a second route of one placement
+  can differ by 1 to 3%.
+- Hold and the crossing bounds were read from `flow/sdf_timing.py` only.
+  No bitstream was packed, and no netlist simulation ran on the trial
+  images.
+- The split constant drivers were not tried with nextpnr's own packer
+  making the cells (before packing), which might avoid the legalization
+  stall.
 - Only seed 2 was routed with router1's debug lines, and only to iteration
   382,786. Seeds 1, 3 and 4 are judged from their route logs.
 - The release 1.1 placements other than bd1eae1 seed 1 were not kept, so
