@@ -268,8 +268,15 @@ Every item below is open. Each unit's README lists its own in more detail.
    2,850 s on the release 1.2 netlist against 800 to 1,380 s for release
    1.1, and its last few hundred arcs can take an hour: seed 2 of the first
    guard image was stopped at the 5,400 s limit with 131 arcs left
-   (`runs/pnr-full/22-guard-image.md`). The cause of the slow tail was not
-   found. Routing the same placed design twice gave clk_host 124.66 and
+   (`runs/pnr-full/22-guard-image.md`). The tail is the constant-zero net
+   of 17,030 sinks, which router1 routes last from the one LUT that the
+   packer makes. The floorplan now holds that LUT where the generator
+   quarters meet, and seeds 1, 2 and 4 of the release 1.2 netlist then
+   routed in 1,308 to 1,974 s with every clock 17.8% or more above its
+   target, but the tail still took up to 597 s and seed 3 was not run
+   (`runs/pnr-full/23-router-tail.md`). The first stage of the peak unit's
+   write reset synchronizer moves with that LUT, 1.7 to 2.3 ns of route
+   from its second stage. Routing the same placed design twice gave clk_host 124.66 and
    126.07 MHz (`runs/pnr-full/20-hold-paths.md`), so a figure can move 1 to
    3% between runs, and `flow/pnr.sh` does not fix the placer's thread
    count.
