@@ -1765,6 +1765,18 @@ You can estimate the routing demand of a placed design with
 bounding box and reports the hottest tiles and windows, the fill and demand
 of every region and the units whose nets cross them.
 
+The packer drives the constant-zero net, about 17,700 pins of which 16,000
+are in the generators, from one LUT, and the placer puts that LUT in the
+slice of the flip-flop that takes the constant on DI, the first stage of a
+reset synchronizer. Router1 routes the constant's arcs last, so a driver far
+from the generators left a tail of thousands of rip-ups (run 23 in
+``runs/pnr-full/``). The floorplan holds that LUT and its flip-flop in a
+box of columns 40 to 47 and rows 45 to 52, where the four generator quarters
+meet, and the box counts against no quarter. The synchronizer stage that
+moves with it is then 1.7 to 2.3 ns of route from its next stage. Splitting
+the net into one driver per region with cells created by the pre-place
+script stopped strict legalization, so the net keeps its one driver.
+
 Generator quarter limits
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
