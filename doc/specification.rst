@@ -1509,9 +1509,9 @@ data sheet for speed grade 8. The check also computes the
 setup figure of every clock from the same graph and fails when it differs
 from nextpnr's own by more than 2 %, which shows that the graph is complete.
 
-The worst hold paths are short direct paths between flip-flops. On every
-seed of release 1.2 that routed, the worst slack of every link, host and
-correlator clock after the allowance was 59 to 61 ps, and it comes from a
+The worst hold paths are short direct paths between flip-flops. On the
+seeds of release 1.2 the worst slack of most link, host and correlator
+clocks after the allowance was 59 to 61 ps, and it comes from a
 flip-flop that drives the M input of another flip-flop in the same tile or
 slice with no LUT between them: the stages of a synchronizer or shift
 register, the capture of a held settings word (``candidate`` into
@@ -1519,8 +1519,11 @@ register, the capture of a held settings word (``candidate`` into
 pending record into its work register. Next come carry-chain counters whose
 output feeds their own input through one cell (169 ps on clk25) and the
 write ports of distributed RAM. The path of a register into an EBR address
-input, which gave 17 ps on some seeds of release 1.1 and of the first
-release 1.2 image, is the tightest kind that has been seen. ``flow/pnr.sh``
+input gave 17 ps on some seeds of release 1.1 and 1.2. A write-address
+register of the host receive descriptors placed in the slice of its
+distributed RAM gave -42 ps on one seed of the release run and on one
+earlier image, 258 ps without the allowance, and is the tightest kind that
+has been seen. ``flow/pnr.sh``
 lists the ten worst hold paths of every clock with their cells and structure
 in the SDF check's report of each seed.
 

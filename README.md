@@ -152,53 +152,57 @@ setting changed after arming.
 
 ## Status
 
-**Release 1.2 is commit 970809d.** It adds the pulse-offset guard
+**Release 1.2 is commit f19b93a.** It adds the pulse-offset guard
 (PULSE_OFFSET, PULSE_REFERENCE, PULSE_TOLERANCE, PULSE_EXCURSIONS, the
 snapshot's offset and mark in MAP_META, MAP_PULSE_OFFSET and the report
 header), the seven discard cause counters and WRONG_TAG, the register map
 version 0x0001_0002 and the register file's limit of 5,618 on
-`START_OFFSET + LAG_OFFSET`, and the clock margin fixes of the findings on
-release 1.1 (registered decisions in the host port and in the peak unit).
-`make release` ran once from a clean checkout with an empty build folder
-(`runs/release/03-release-1.2.md`), with the routing limit set to 3,600 s.
-It finished in 1 hour 40 minutes with one step failed, the four-state run (known issue 27); every other step passed. Commits after 970809d change documents and run records
-only.
+`START_OFFSET + LAG_OFFSET`, the clock margin fixes of the findings on
+release 1.1 (registered decisions in the host port and in the peak unit),
+the generators' slot pulse flags cleared at reset, and the constant-zero
+driver held where the generator quarters meet. `make release` ran once from
+a clean checkout with an empty build folder and the flow's own limits
+(`runs/release/03-release-1.2.md`). It finished in 1 hour 39 minutes with
+no step failed. A first run on commit 970809d had failed its four-state run
+(`runs/release/03-release-1.2-first-run.md`). Commits after f19b93a change
+documents and run records only.
 
 Met: every clock at least 5% above its target on the committed seed 1 and
-on seed 3, hold included, every crossing path and the marker and token
-routes below their bounds; the full-size snapshots, the twelve resume cases
-and the guard's tests; the 95% accuracy bar; the 90% line coverage. Open:
-the four-state run, two seeds that did not finish routing, and the known
-issues below.
+on seed 2, hold included, every crossing path and the marker and token
+routes below their bounds, all four seeds routed and reported; the four-state
+run; the full-size snapshots, the twelve resume cases and the guard's
+tests; the 95% accuracy bar; the 90% line coverage. Open: seed 3 misses
+clk_host and seed 4 misses hold, the committed seed's margin is thin on
+clk_host and clk_corr, and the known issues below.
 
 | Check | Result | Commit | Record |
 |---|---|---|---|
-| Timing, four seeds (bar: every clock 5% above its target, hold included, on the committed seed and one other) | met on seeds 1 (committed) and 3: clk_host 136.84 and 146.22 MHz (+9.5%, +17.0%), clk_corr 115.15 and 110.63 MHz (+27.9%, +22.9%), the link clocks at least +29%, worst hold slack 59 ps; seeds 2 and 4 stopped in routing at 3,600 s | 970809d | `runs/release/03-release-1.2.md` |
-| Bitstream of seed 1 | packs (`ecppack --compress`, 1,600,498 bytes, not committed) | 970809d | `runs/release/03-release-1.2.md` |
-| Full-size snapshots in Verilator, `full_basic` and `full_cross` (BASIS_SELECT 0x4E) | every map set of both equal to the model, 7,864.2 and 7,864.0 us between map sets (127.2 snapshots a second against 120), every report header carrying its snapshot's pulse offset | 970809d | `runs/release/03-release-1.2.md` |
-| Cross term at full size (`make cross-full`): every record of `full_cross` at thresholds 640 and 16, a BASIS_SELECT write in traffic, TX resets | 3 of 3 pass: every record at thresholds 640 and 16, every map set, MAP_SELECTION and datagram equal to the model | 970809d | `runs/cross_term/04-full-size-scenarios.md` |
-| Resume after a link clock returns, full size | 12 of 12 cases within 1 ms, first bank full 742.8 to 993.4 us after the first returning edge; 945.1 us with the RX pulse 123.3 us ahead at the register file's limit of 5,618 | 970809d | `runs/release/03-release-1.2.md` |
+| Timing, four seeds (bar: every clock 5% above its target, hold included, on the committed seed and one other) | met on seeds 1 (committed) and 2: clk_host 132.00 and 144.59 MHz (+5.6%, +15.7%), clk_corr 95.10 and 101.93 MHz (+5.7%, +13.3%), the link clocks at least +24%, worst hold slack 17 and 59 ps; seed 3 misses clk_host (121.40 MHz), seed 4 misses hold (-42 ps) | f19b93a | `runs/release/03-release-1.2.md` |
+| Bitstream of seed 1 | packs (`ecppack --compress`, 1,596,258 bytes, not committed) | f19b93a | `runs/release/03-release-1.2.md` |
+| Full-size snapshots in Verilator, `full_basic` and `full_cross` (BASIS_SELECT 0x4E) | every map set of both equal to the model, 7,864.2 and 7,864.0 us between map sets (127.2 snapshots a second against 120), every report header carrying its snapshot's pulse offset | f19b93a | `runs/release/03-release-1.2.md` |
+| Cross term at full size (`make cross-full`): every record of `full_cross` at thresholds 640 and 16, a BASIS_SELECT write in traffic, TX resets | 3 of 3 pass: every record at thresholds 640 and 16, every map set, MAP_SELECTION and datagram equal to the model | f19b93a | `runs/release/03-release-1.2.md` |
+| Resume after a link clock returns, full size | 12 of 12 cases within 1 ms, first bank full 742.8 to 993.4 us after the first returning edge; 945.1 us with the RX pulse 123.3 us ahead at the register file's limit of 5,618 | f19b93a | `runs/release/03-release-1.2.md` |
 | Pulse-offset measurement, full-size unit bench | 34 offsets from -120 to +126.3 us at seven sub-sample phases, `delta - d` 0.000 to 0.480 cycles against the bound `-1.5 < delta - d <= 1`, every token equal to its slot's marker | 8010abb | `runs/guard/01-offset-guard-tests.md` |
-| Guard and discard scenarios, reduced size | `guard_sample_move`, `guard_edge_move`, `guard_outage`, `guard_resets`, `guard_discards` pass: moves marked with the guard on and not with it off, the first capture after each relock with its own offset, PULSE_OFFSET invalid through an outage, each cause counted once and summing to DISCARDS, 5,619 refused and 5,618 taken | 970809d | `runs/guard/01-offset-guard-tests.md` |
-| Accuracy at 20 dB post-integration PIM-to-noise | 295 of 300 delays within 0.1 sample (bar 95%); 251 of 256 cross-term scenes, all eight partner choices | 970809d | `runs/accuracy/accuracy.md` |
-| Estimator bias without noise | below 0.01 sample at every fraction (`tests/model/test_fraction_bias.py`, a plain test) | 970809d | `tests/model` |
-| Line coverage of `rtl/` by the top-level testbench, reduced size, seed 1 | 3,389 of 3,593 lines (94.3%) against 90%, met | 970809d | `runs/release/03-release-1.2.md` |
-| Smoke tests on the synthesized netlist | reduced size `basic` and `spoiled_model` pass; full size to the first map set equal to `full_basic` at 11,934.4 us | 970809d | `runs/release/03-release-1.2.md` |
-| Four-state run with traffic, elaborated design in Icarus | **fails**: STATUS [12] unknown from the first read, because the slot marker level has no reset and takes the unknown pulse of the generators' pipeline at the first slot lock (known issue 27) | 970809d | `runs/release/03-release-1.2.md` |
-| Top-level testbench, reduced size (CI set) | 31 of 31 scenarios pass, the five guard scenarios and `rx_overflow` among them | 970809d | `tests/tb/README.md` |
-| Unit testbenches | link 21, generators 49, capture 2,080 (offset measurement, refusal edge, discard priority), correlator 14, peak unit 17, host port 218, crossing library 610, ECP5 models 12 | 970809d | `tests/unit/*` |
-| Model, pin and flow tests | 323 passed, 0 failed; pin plan 760 | 970809d | `tests/model`, `tests/pins`, `tests/flow` |
-| Planted faults in CI | 9 of 9 rows caught | 970809d | `flow/mutants.tsv` |
-| Planted faults, every row (`make mutants`) | 41 of 41 active rows caught in one run of 4,468 s, the nine rows on the guard code among them; 4 equivalent and 1 not built, listed with reasons | 970809d | `runs/mutants/03-guard-rows.md` |
+| Guard and discard scenarios, reduced size | `guard_sample_move`, `guard_edge_move`, `guard_outage`, `guard_resets`, `guard_discards` pass: moves marked with the guard on and not with it off, the first capture after each relock with its own offset, PULSE_OFFSET invalid through an outage, each cause counted once and summing to DISCARDS, 5,619 refused and 5,618 taken | f19b93a | `runs/guard/01-offset-guard-tests.md` |
+| Accuracy at 20 dB post-integration PIM-to-noise | 295 of 300 delays within 0.1 sample (bar 95%); 251 of 256 cross-term scenes, all eight partner choices | f19b93a | `runs/accuracy/accuracy.md` |
+| Estimator bias without noise | below 0.01 sample at every fraction (`tests/model/test_fraction_bias.py`, a plain test) | f19b93a | `tests/model` |
+| Line coverage of `rtl/` by the top-level testbench, reduced size, seed 1 | 3,399 of 3,603 lines (94.3%) against 90%, met | f19b93a | `runs/release/03-release-1.2.md` |
+| Smoke tests on the synthesized netlist | reduced size `basic` and `spoiled_model` pass; full size to the first map set equal to `full_basic` at 11,934.4 us | f19b93a | `runs/release/03-release-1.2.md` |
+| Four-state run with traffic, elaborated design in Icarus | 6 of 6 pass: every STATUS read known, each planted unknown caught by its own check | f19b93a | `runs/four_state/04-slot-pulse-reset.md`, `runs/release/03-release-1.2.md` |
+| Top-level testbench, reduced size (CI set) | 31 of 31 scenarios pass, the five guard scenarios and `rx_overflow` among them | f19b93a | `tests/tb/README.md` |
+| Unit testbenches | link 21, generators 54 (reset with pulses in flight, power-on in four-state), capture 2,080 (offset measurement, refusal edge, discard priority), correlator 14, peak unit 17, host port 218, crossing library 610, ECP5 models 12 | f19b93a | `tests/unit/*` |
+| Model, pin and flow tests | 325 passed, 0 failed; pin plan 760 | f19b93a | `tests/model`, `tests/pins`, `tests/flow` |
+| Planted faults in CI | 9 of 9 rows caught | f19b93a | `flow/mutants.tsv` |
+| Planted faults, every row (`make mutants`) | 45 of 45 active rows caught in one run of 4,077 s, the nine rows on the guard code and the four on the generators' reset among them; 4 equivalent and 1 not built, listed with reasons | f19b93a | `runs/release/03-release-1.2.md`, `runs/mutants/03-guard-rows.md` |
 | Planted faults against the top-level testbench alone, CI set | 21 of 27 RTL rows caught and 0 of 4 outside the RTL, in one run of 4,349 s; `rx_overflow`, added since, catches M025 | cccfddc, c77064c | `runs/mutants/02-testbench-alone.md` |
 
-Resources of the full-size synthesis (commit 970809d, `synth_ecp5 -nowidelut`):
+Resources of the full-size synthesis (commit f19b93a, `synth_ecp5 -nowidelut`):
 
 | Resource | Used | Device | Requirement estimate |
 |---|---|---|---|
-| LUT4 + CCU2C | 20,047 + 12,555 (about 45,157 LUT4 counting a CCU2C as two) | 83,640 | 47,600 |
+| LUT4 + CCU2C | 19,973 + 12,556 (about 45,085 LUT4 counting a CCU2C as two) | 83,640 | 47,600 |
 | Distributed RAM (TRELLIS_DPR16X4) | 1,600 | | |
-| Flip-flops | 56,386 | 83,640 | |
+| Flip-flops | 56,392 | 83,640 | |
 | DP16KD | 143 | 208 | 150 |
 | MULT18X18D | 128 | 156 | 110 |
 | EHXPLLL | 2 | 4 | |
@@ -231,37 +235,39 @@ and the 5% margin bar. The committed seed is 1 (`make pnr`).
 
 | Clock | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| sclk_tx | 122.88 | 186.22 | stopped | 168.55 | stopped |
-| sclk_rx | 122.88 | 158.53 | | 170.39 | |
-| clk_host | 125 | 136.84 | | 146.22 | |
-| clk_corr | 90 | 115.15 | | 110.63 | |
-| rgmii_rxc | 125 | 165.23 | | 172.03 | |
-| clk25 | 25 | 372.02 | | 384.76 | |
-| Hold, worst slack after 300 ps of skew | | 59 ps | | 59 ps | |
-| Placement, routing | | 973 s, 2,079 s | 910 s, stopped at 3,600 s | 1,026 s, 2,138 s | 755 s, stopped at 3,600 s |
+| sclk_tx | 122.88 | 189.93 | 186.15 | 174.55 | 172.03 |
+| sclk_rx | 122.88 | 163.05 | 171.32 | 170.88 | 157.21 |
+| clk_host | 125 | 132.00 | 144.59 | **121.40** | 145.05 |
+| clk_corr | 90 | 95.10 | 101.93 | 106.01 | 107.18 |
+| rgmii_rxc | 125 | 162.26 | 155.67 | 165.29 | 162.79 |
+| clk25 | 25 | 450.25 | 448.23 | 321.34 | 451.06 |
+| Hold, worst slack after 300 ps of skew | | 17 ps | 59 ps | 59 ps | **-42 ps** |
+| Placement, routing | | 1,137 s, 2,146 s | 1,301 s, 1,793 s | 1,356 s, 4,124 s | 1,250 s, 1,473 s |
 
-Figures in MHz from the release run at commit 970809d; the worst path of
+Figures in MHz from the release run at commit f19b93a; the worst path of
 every clock and the before-and-after table against release 1.1 are in
-`runs/release/03-release-1.2.md`, the placement picture is
-`runs/release/03-placement-seed1.png`, and the two images before the
-release are `runs/pnr-full/22-guard-image.md` (seeds 1, 3 and 4 of the
-first also met the 5% bar).
+`runs/release/03-release-1.2.md`, and the placement picture is
+`runs/release/03-placement-seed1.png`. The images before the release are
+`runs/pnr-full/22-guard-image.md` and `runs/pnr-full/24-reset-pulse-image.md`.
 
 ## Known issues
 
 Every item below is open. Each unit's README lists its own in more detail.
 
-1. **Two of the four release seeds did not finish routing.** Every clock
-   is at least 5% above its target on seeds 1 and 3 of the release run,
-   hold included (clk_host +9.5% and +17.0%, clk_corr +27.9% and +22.9%),
-   which meets the bar on the committed seed and one other. Seeds 2 and 4
-   were stopped at the release run's routing limit of 3,600 s with 633 and
-   635 arcs left, so their margins are unknown; in the image before the
-   release, seeds 1, 3 and 4 met the bar and seed 2 stopped at 5,400 s
-   (`runs/pnr-full/22-guard-image.md`). The worst clk_host paths now lie in
-   the register file's access decision and the framer's late source select
-   (6.8 to 7.3 ns), the worst clk_corr path in the peak unit's threshold
-   compare (8.7 to 9.0 ns).
+1. **Two of the four release seeds miss a target, and the committed seed's
+   margin is thin.** Seeds 1 (committed) and 2 of the release run meet the
+   5% bar on every clock, hold included, which meets the release rule. Seed
+   3 misses clk_host at 121.40 MHz (-2.9%), on the clk_corr settings
+   crossing's `differs` compare into the clock enable of its request level
+   (8.24 ns). Seed 4 misses hold by 42 ps after the 300 ps skew allowance
+   (item 4). Seed 1 clears the bar by 5.6% on clk_host and 5.7% on
+   clk_corr. The worst clk_corr path of every seed is capture control's
+   discard decision into the clock enables of the correlator's
+   `ready_meta` (9.33 to 10.52 ns), and clk_corr reached 95.10 to 107.18 MHz
+   against 110.63 to 119.19 MHz on the images before the constant-zero
+   driver was held at the centre (`runs/release/03-release-1.2.md`). No
+   run shows whether the held driver or placement noise made the
+   difference.
 2. **Routing is slow and not repeatable.** Router2 does not finish on the
    floorplanned image: its overuse stalls near 2,300 to 3,000 wires (runs 09
    and 10), so `flow/pnr.sh` routes with router1. Router1 now needs 1,460 to
@@ -273,8 +279,10 @@ Every item below is open. Each unit's README lists its own in more detail.
    packer makes. The floorplan now holds that LUT where the generator
    quarters meet, and seeds 1, 2 and 4 of the release 1.2 netlist then
    routed in 1,308 to 1,974 s with every clock 17.8% or more above its
-   target, but the tail still took up to 597 s and seed 3 was not run
-   (`runs/pnr-full/23-router-tail.md`). The first stage of the peak unit's
+   target, but the tail still took up to 597 s
+   (`runs/pnr-full/23-router-tail.md`). In the release run every seed
+   routed, in 1,473 to 4,124 s; seed 3 spent 743 s on its last 1,000 arcs,
+   and its tail was not traced. The first stage of the peak unit's
    write reset synchronizer moves with that LUT, 1.7 to 2.3 ns of route
    from its second stage. Routing the same placed design twice gave clk_host 124.66 and
    126.07 MHz (`runs/pnr-full/20-hold-paths.md`), so a figure can move 1 to
@@ -287,8 +295,14 @@ Every item below is open. Each unit's README lists its own in more detail.
    17), but nextpnr's clusters are not visible to the floorplan script, so a
    cluster of another kind would not be caught. A full region stalls it
    too: generator quarters at 64% of their flip-flops stalled both seeds of
-   run 18, and the quarters were resized to at most 61% (run 19).
-4. **Hold rests on an assumed clock skew.** `flow/sdf_timing.py` checks
+   run 18, and the quarters were resized to at most 61% (run 19). Cells
+   that the floorplan script creates through nextpnr's Python bindings
+   stop it as well, held to a region or not, so the constant nets cannot
+   be split into local drivers (runs 23 and 24).
+4. **Hold rests on an assumed clock skew.** Seed 4 of the release run and
+   seed 2 of run 24 have four clk_host paths at -42 ps, from a write-address
+   register of the host receive descriptors into the distributed RAM in its
+   own slice, 258 ps without the allowance. `flow/sdf_timing.py` checks
    hold inside every clock on the routed SDF with an allowance of 300 ps for
    the skew of a primary clock, which is assumed: nextpnr gives every global
    net no delay, and the primary clock skew table of the device data sheet
@@ -416,12 +430,13 @@ Every item below is open. Each unit's README lists its own in more detail.
     within 0.1 sample against 28 of 30 with the card's own basis planted
     (`runs/accuracy/unfolded-pim.md`, a small run).
 22. **The top-level testbench alone misses 5 of the 27 planted faults in
-    the RTL that it was run on.** `flow/mutants.tsv` holds 46 rows: 41
+    the RTL that it was run on.** `flow/mutants.tsv` holds 50 rows: 45
     active, 4 equivalent (M002, M011, M016, M044) and 1 not built (M034),
-    each with its reason. `make mutants` in the release 1.2 run caught 41 of
-    41 at commit 970809d, every one by a unit bench, the pin or crossing
+    each with its reason. `make mutants` in the release 1.2 run caught 45 of
+    45 at commit f19b93a, every one by a unit bench, the pin or crossing
     check, synthesis, or for M036, M045 and M046 the cross-term and guard
-    scenarios (`runs/mutants/03-guard-rows.md`). Run against the top-level
+    scenarios (`runs/release/03-release-1.2.md`,
+    `runs/mutants/03-guard-rows.md`). Run against the top-level
     testbench alone with every CI scenario, seed 1, the rows of the RTL of
     release 1.1 gave 21 of 27 caught at cccfddc
     (`runs/mutants/02-testbench-alone.md`), and `rx_overflow`, added after
@@ -460,14 +475,11 @@ Every item below is open. Each unit's README lists its own in more detail.
     the process keeps them (`runs/host-ooc/15-registered-decisions.md`).
     Copies made for fan-out in other units before that finding may not
     exist in the netlist.
-27. **The four-state run fails on release 1.2.** The TX capture engine's
-    slot marker level has no reset, so that a reset shows no marker, and it
-    toggles on every TX slot pulse in slot lock. In the four-state run the
-    generators' pulse pipeline, which has no reset, is still unknown when
-    the TX link first reaches slot lock, the marker level takes the
-    unknown and keeps it, and STATUS [12] and every reply that carries it
-    are unknown (`runs/release/03-release-1.2.md`). The device starts every
-    flip-flop at a known value, so the image is not affected, but the
-    marker depends on power-on values. The fix (toggle only from a pulse
-    that a reset clears, or reset the level with its receiver) changes RTL
-    and needs a new release run.
+27. **The generators rely on a reset of at least 7 clocked cycles.** Only
+   the interpolator's pulse flags are reset; the decimators' input pulse
+   registers and the adder trees' tag stages are flushed while the reset is
+   held. A 4-cycle reset leaves `out_valid` unknown until the first pulse in
+   the power-on bench (`runs/gen-unit/01-pulse-through-reset.md`). The
+   card's domain resets last at least 18 `sclk_tx` cycles, read from the
+   RTL and not simulated, and a reset with the clock stopped throughout was
+   not simulated. No planted fault lies on the interpolator's reset lines.

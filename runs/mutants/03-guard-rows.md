@@ -33,7 +33,7 @@ equivalent with that reason.
 
 ## Every row in the release run
 
-`make mutants` in the release run (`runs/release/03-release-1.2.md`, commit
+`make mutants` in the release run (`runs/release/03-release-1.2-first-run.md`, commit
 970809d) judged every active row: 41 of 41 caught in 4,468 s, M036 by `cross-testbench`, M045 and M046 by `guard-testbench`, every other row by a unit bench, the pin or crossing check or synthesis. Five rows are not judged:
 M002, M011, M016 and M044 are equivalent and M034 does not build, each with
 its reason in `flow/mutants.tsv`. M037, the RX engine's allowance set to 0,

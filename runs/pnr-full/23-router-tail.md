@@ -3,7 +3,7 @@
 Router1 took 1,462 to 2,850 s on the release 1.2 netlist against 740 to
 1,383 s on release 1.1, and seeds 2 and 4 of the release run stopped at the
 3,600 s limit with 633 and 635 arcs left. The placed designs of the release
-run (`runs/release/03-release-1.2.md`, commit 970809d) were read with
+run (`runs/release/03-release-1.2-first-run.md`, commit 970809d) were read with
 `flow/congestion.py`, routed again with router2 on one thread for up to
 1,500 s to get its heatmaps (seeds 1, 2 and 4), and seed 2 was routed again
 with router1 and `--debug-router`, its output cut down to the arc, sink,
