@@ -267,7 +267,9 @@ Every item below is open. Each unit's README lists its own in more detail.
    against 110.63 to 119.19 MHz on the images before the constant-zero
    driver was held at the centre (`runs/release/03-release-1.2.md`). No
    run shows whether the held driver or placement noise made the
-   difference.
+   difference. `runs/pnr-full/25-release-seed-misses.md` gives the causes
+   and proposes a registered load decision in `settings_sync` and a
+   registered metadata write in capture control, neither built yet.
 2. **Routing is slow and not repeatable.** Router2 does not finish on the
    floorplanned image: its overuse stalls near 2,300 to 3,000 wires (runs 09
    and 10), so `flow/pnr.sh` routes with router1. Router1 now needs 1,460 to
