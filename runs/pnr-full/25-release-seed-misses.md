@@ -73,3 +73,26 @@ receive FIFO's read pointer, which had not been among the worst before.
 The proposed changes were not made or placed. The seed 3 route was not
 repeated, so whether its path comes back on another route of the same
 placement is not known.
+
+## Seed 3 routed again
+
+The placed design of seed 3 was routed once more after the release, alone
+on the machine, with router1's debug lines cut down by `grep` to the arc
+and visited-node lines. It finished in 1,440 s, against 4,124 s in the
+release run beside the simulations, with clk_corr 106.66, sclk_rx 168.49,
+sclk_tx 174.73 and rgmii_rxc 154.25 MHz. The clk_host line of the report was
+lost from the cut log, so that clock is not known for this route. Of the
+nodes visited by the last 2,771 arcs, 73% were on `$PACKER_VCC_NET` and
+13% on `$PACKER_GND_NET`:
+
+| Arcs | Nodes visited | Constant-zero arcs | Their share |
+|---|---|---|---|
+| 1 to 300,000 | 312,867,915 | 0 | 0% |
+| 300,001 to 360,000 | 68,595,160 | 17,256 | 11.2% |
+| 360,001 to 362,771 | 7,294,595 | 1,051 | 13.3% |
+
+With the constant-zero driver held at the centre, what is left of the tail
+on this route is the constant-one net, whose driver is left free in the
+slice of a host-port register. The same placement took 2.9 times as long
+in the release run, so routing time is not repeatable from one run to the
+next and the release figure of seed 3 says little about the tail itself.
