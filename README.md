@@ -283,8 +283,10 @@ Every item below is open. Each unit's README lists its own in more detail.
    routed in 1,308 to 1,974 s with every clock 17.8% or more above its
    target, but the tail still took up to 597 s
    (`runs/pnr-full/23-router-tail.md`). In the release run every seed
-   routed, in 1,473 to 4,124 s; seed 3 spent 743 s on its last 1,000 arcs,
-   and its tail was not traced. The first stage of the peak unit's
+   routed, in 1,473 to 4,124 s; seed 3 spent 743 s on its last 1,000 arcs.
+   Routed again alone, the same placement took 1,440 s, and most of its
+   tail was then the constant-one net, whose driver is left free
+   (`runs/pnr-full/25-release-seed-misses.md`). The first stage of the peak unit's
    write reset synchronizer moves with that LUT, 1.7 to 2.3 ns of route
    from its second stage. Routing the same placed design twice gave clk_host 124.66 and
    126.07 MHz (`runs/pnr-full/20-hold-paths.md`), so a figure can move 1 to
