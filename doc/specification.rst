@@ -398,7 +398,11 @@ A bank becomes full only when both completions carry its tag, the TX
 completion carries the generation that was latched at arming, and both flags
 are clear. Otherwise the bank is discarded, counted and re-armed with a new
 tag, and the new tag supersedes the old capture in both engines. A completion
-whose tag matches no armed bank is dropped.
+whose tag matches no armed bank is dropped. Capture control judges the bank
+full in the cycle of the last completion and writes its metadata, marks it
+full and counts it one clk_corr cycle later, from registers alone; the bank
+stays armed meanwhile, so neither an arm nor the correlator can take it, and
+the next arm may start in that cycle with the other bank.
 
 The longest legal capture runs from arming to the end of the RX window: one
 slot to the TX pulse, ``delta`` up to 120 us, and ``S + L + 1,536`` samples
@@ -1364,13 +1368,17 @@ Settings crossing
 source registers its live settings (``live``) in every cycle. In the next
 cycle it registers a second copy (``candidate``) and whether ``live`` differs
 from the held copy (``differs``), so ``differs`` always describes
-``candidate``. While no transfer is pending it copies ``candidate`` into the
-held register and toggles its request level. Every path from the host
-registers therefore ends in ``live``, and the enables of the held copy come
-from ``differs``, a 3-bit compare of the reload number and the handshake
-levels, never from a compare of the whole settings word, which at 125 MHz left
-too little margin in clk_host. A write reaches the held copy three source
-cycles after it is made.
+``candidate``. While no transfer is pending it registers the decision to
+copy (``load``) from ``differs``, a 3-bit compare of the reload number and
+the handshake levels, and in the next cycle copies ``candidate`` of the
+decision's cycle, kept a cycle longer in ``decided``, into the held register
+and toggles its request level. Every path from the host registers therefore
+ends in ``live``, and the enables of the held copy and of the request level
+come from the one flip-flop ``load``, never from a compare of the whole
+settings word, which at 125 MHz left too little margin in clk_host, nor from
+the decision's logic, which crossed between the compare and the held copy
+on one seed of release 1.2. A write reaches the held copy four source cycles
+after it is made.
 
 After a copy the acknowledge takes at least two source cycles to return
 through its synchronizer, so ``differs`` has compared the new held copy
@@ -1415,6 +1423,15 @@ and each release takes at least three destination cycles plus its reset.
      - none
      - live settings one and two cycles old, and whether ``candidate``
        differs from ``held``
+   * - ``decided``
+     - source
+     - none
+     - ``candidate`` a cycle later, the value that ``load`` copies
+   * - ``load``
+     - source
+     - source reset
+     - the registered decision to copy, enable of ``held`` and
+       ``req_level``
    * - ``req_level``
      - source
      - none
@@ -1436,10 +1453,11 @@ and each release takes at least three destination cycles plus its reset.
 
 The levels, the number and the held copy keep their power-on values through
 both resets, so a reset of one side never looks like a transfer to the other.
-The load follows a release within 14 destination and 4 source cycles, which
+The load follows a release within 14 destination and 5 source cycles, which
 covers a copy with the old number that was already crossing when the number
-stepped. That is 188 ns for clk_corr and 146 ns for ``sclk_tx``, within the
-1 us that resume allows for the reset release and the reload.
+stepped; one of the source cycles is the registered decision. That is 196 ns
+for clk_corr and 154 ns for ``sclk_tx``, within the 1 us that resume allows
+for the reset release and the reload.
 
 Structure check
 ~~~~~~~~~~~~~~~
@@ -1521,9 +1539,11 @@ output feeds their own input through one cell (169 ps on clk25) and the
 write ports of distributed RAM. The path of a register into an EBR address
 input gave 17 ps on some seeds of release 1.1 and 1.2. A write-address
 register of the host receive descriptors placed in the slice of its
-distributed RAM gave -42 ps on one seed of the release run and on one
-earlier image, 258 ps without the allowance, and is the tightest kind that
-has been seen. ``flow/pnr.sh``
+distributed RAM gave -42 ps on one seed of the release 1.2 run and on one
+earlier image, 258 ps without the allowance, the tightest kind that has
+been seen; the descriptors are flip-flops since, and on the four seeds of
+``runs/pnr-full/26-registered-decisions.md`` the worst hold slack of every
+clock but clk25 was 59 ps. ``flow/pnr.sh``
 lists the ten worst hold paths of every clock with their cells and structure
 in the SDF check's report of each seed.
 

@@ -76,6 +76,9 @@ module capture_control
   logic               tx_good_seen;
   logic               rx_good_seen;
   logic [TIMER_W-1:0] timer;
+  // The armed bank was judged full in the cycle before, and its metadata is
+  // written in this one
+  logic               full_seen;
 
   // The tag counter has no reset and starts from its power-on value. A
   // clk_corr reset must not rewind it, because a completion sent before the
@@ -182,6 +185,7 @@ module capture_control
       tx_good_seen    <= 1'b0;
       rx_good_seen    <= 1'b0;
       timer           <= '0;
+      full_seen       <= 1'b0;
       captured        <= 1'b0;
       discarded       <= 1'b0;
       discard_cause   <= '0;
@@ -220,11 +224,18 @@ module capture_control
         discard_cause          <= cause_now;
       end else if (full_now) begin
         armed                  <= 1'b0;
+      end
+
+      // Write the metadata and hand the bank over a cycle after it is judged
+      // full, from registers alone: the selection and the pulse offset of the
+      // last completion are in armed_selection and armed_pulse by then, and
+      // an arm in this cycle changes the armed fields only at its end. The
+      // bank stays ARMED meanwhile, so neither an arm nor the correlator
+      // takes it.
+      full_seen <= full_now;
+      if (full_seen) begin
         bank_state[armed_bank] <= FULL;
-        // Take the selection and the pulse offset straight from a completion that comes last
-        meta[armed_bank]       <= {rx_good ? rx_pulse : armed_pulse,
-                                   tx_good ? tx_selection : armed_selection,
-                                   seq, armed_start, armed_lag, armed_gen};
+        meta[armed_bank]       <= {armed_pulse, armed_selection, seq, armed_start, armed_lag, armed_gen};
         older                  <= bank_state[!armed_bank] == FULL ? !armed_bank : armed_bank;
         seq                    <= seq + 1'b1;
         captured               <= 1'b1;

@@ -546,10 +546,13 @@ module eth_rx
   end
 
   // Commit an accepted frame a cycle after its verdict, with one copy of the
-  // write strobe and the slot per quarter of the descriptor memory, so no
-  // register drives all of its write enables. The descriptor still holds
-  // then, because the next frame loads no field before its sixth byte. Keep
-  // stops synthesis from merging the copies.
+  // write strobe, the write slot and the read slot per quarter of the
+  // descriptors, so no register drives all of their enables or read
+  // selects. The descriptor still holds then, because the next frame loads no
+  // field before its sixth byte. Keep stops synthesis from merging the
+  // copies. The four descriptors are flip-flops, not a distributed RAM: a
+  // write address register placed in the RAM's own slice left a hold path
+  // below the clock skew allowance.
   localparam int DESCRIPTOR_W = $bits(rx_descriptor_t);
   localparam int QUARTERS     = 4;
   localparam int QUARTER_W    = (DESCRIPTOR_W + QUARTERS - 1) / QUARTERS;
@@ -562,25 +565,33 @@ module eth_rx
     localparam int LOW   = q * QUARTER_W;
     localparam int WIDTH = q == QUARTERS - 1 ? DESCRIPTOR_W - LOW : QUARTER_W;
 
-    logic             write;
-    logic [1:0]       slot;
-    logic [WIDTH-1:0] entries [4];
+    logic                  write;
+    logic [1:0]            slot;
+    logic [1:0]            read_slot;
+    logic [3:0][WIDTH-1:0] entries;
 
+    // slot holds tail[1:0] of the cycle before, which is tail[1:0] itself
+    // whenever write is high, and read_slot counts as head[1:0] does
     (* keep *) always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
-        write <= 1'b0;
-        slot  <= '0;
+        write     <= 1'b0;
+        slot      <= '0;
+        read_slot <= '0;
       end else begin
         write <= accept;
         slot  <= tail[1:0];
+        if (slot_release) read_slot <= read_slot + 2'd1;
       end
     end
 
+    // A packed vector, so that synthesis infers no memory
     always_ff @(posedge clk) begin
-      if (write) entries[slot] <= descriptor_in[LOW +: WIDTH];
+      for (int e = 0; e < 4; e++) begin
+        if (write && slot == 2'(e)) entries[e] <= descriptor_in[LOW +: WIDTH];
+      end
     end
 
-    assign descriptor_out[LOW +: WIDTH] = entries[head[1:0]];
+    assign descriptor_out[LOW +: WIDTH] = entries[read_slot];
   end
 
   assign head_descriptor = rx_descriptor_t'(descriptor_out);

@@ -8,10 +8,11 @@
 // The live settings are registered twice, and the first copy is compared
 // with the held copy into a register, so every path from the live settings
 // ends in a flip-flop and no wide compare drives the enable of the held copy.
-// The second copy is the value that the registered compare describes. After
-// a copy the acknowledge needs at least two more cycles through its
-// synchronizer, so the compare has seen the new held copy before the next
-// copy can be made.
+// The decision to copy is registered too, and the held copy is made a cycle
+// after it from a third copy, which is then the value that the compare
+// described. After a copy the acknowledge needs at least two more cycles through
+// its synchronizer, so the compare has seen the new held copy before the
+// next copy can be made.
 //
 // Every release of the destination reset counts a reload number, gray coded,
 // which the source sees through a synchronizer. Each copy that the source
@@ -49,6 +50,7 @@ module settings_sync #(
   logic [WIDTH-1:0]    held          = '0;
   logic [WIDTH-1:0]    live          = '0;
   logic [WIDTH-1:0]    candidate     = '0;
+  logic [WIDTH-1:0]    decided       = '0;
   logic                differs       = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
@@ -79,15 +81,31 @@ module settings_sync #(
   always_ff @(posedge src_clk) begin
     live      <= src_settings;
     candidate <= live;
+    decided   <= candidate;
     differs   <= live != held;
   end
 
-  // Send a copy when the settings change or a new reload number arrives
+  // Send a copy when the settings change or a new reload number arrives.
+  // The decision is registered, so that one flip-flop enables the held copy
+  // and the request level. The copy is made a cycle after the decision, from
+  // the candidate that was decided on, delayed a cycle, and with the reload
+  // number of that cycle, which is the one decided on or a newer one that the
+  // destination is waiting for. Nothing else toggles req_level, and ack_seen
+  // follows it only after a toggle, so the source is still free when the copy
+  // is made; load is cleared in that cycle, and the toggle keeps the source
+  // busy until the acknowledge returns.
+  logic load;
+
   assign src_free = src_settle == 2'd3 && req_level == ack_seen;
 
+  always_ff @(posedge src_clk or posedge src_rst) begin
+    if (src_rst) load <= 1'b0;
+    else         load <= src_free && !load && (differs || held_number != number_seen);
+  end
+
   always_ff @(posedge src_clk) begin
-    if (src_free && (differs || held_number != number_seen)) begin
-      held        <= candidate;
+    if (load) begin
+      held        <= decided;
       held_number <= number_seen;
       req_level   <= ~req_level;
     end

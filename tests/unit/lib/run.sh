@@ -125,7 +125,7 @@ planted=$out/planted
 mkdir -p "$planted"
 if ! uses rtl/lib/sync_bits.sv rtl/lib/settings_sync.sv; then
   echo "skip: the planted settings_sync run does not compile $only"
-elif ! sed 's/if (src_free \&\& (differs/if ((src_free || differs) \&\& (differs/' \
+elif ! sed 's/load <= src_free \&\& !load \&\& (differs/load <= (src_free || differs) \&\& !load \&\& (differs/' \
   rtl/lib/settings_sync.sv > "$planted/settings_sync.sv"; then
   fail "the settings_sync copy could not be written"
 elif cmp -s rtl/lib/settings_sync.sv "$planted/settings_sync.sv"; then

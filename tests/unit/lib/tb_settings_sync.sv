@@ -275,10 +275,10 @@ module tb_settings_sync;
             released_at = $time;
           end
 
-          // Wait no longer than the reload bound, 14 destination and 4 source
+          // Wait no longer than the reload bound, 14 destination and 5 source
           // cycles, with one more of each for the phase of the release and the
           // longest drifted periods
-          limit = $time + (15 * longint'(dst_base) + 5 * longint'(src_base)) * 115 / 100;
+          limit = $time + (15 * longint'(dst_base) + 6 * longint'(src_base)) * 115 / 100;
           while ($time < limit && !(dst_loaded === 1'b1 && dst_settings === src_settings)) @(negedge dst_clk);
           if (dst_settings !== src_settings || dst_loaded !== 1'b1)
             error("answer", $sformatf("%0d ps after the last release the destination holds %h%s, the host wrote %h last",

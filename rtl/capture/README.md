@@ -52,8 +52,10 @@ its own.
    branches. Its completion carries the bank, the tag, a cause (none, window error,
    late token or resume-limit refusal), the pulse offset of the token and its mark.
 4. The bank becomes full when both completions carry its bank and tag, the TX
-   generation equals the armed one and neither completion reports an error. `captured`
-   pulses and the sequence number advances.
+   generation equals the armed one and neither completion reports an error. One
+   clk_corr cycle after that decision, from registers alone, the metadata is written,
+   the bank is marked full, `captured` pulses and the sequence number advances; the
+   bank stays armed in between, so nothing else takes it.
 
 In a short build (`PIM_SHORT`) the window sizes come from `pim_pkg`, and the RX window
 starts `N_LAG` samples after the basis window, which is 512 at full size.

@@ -21,7 +21,10 @@ stores the payload in one of four 2,048-byte frame slots. A frame is accepted
 only at its last byte, so a cut frame never reaches the request engine. Its
 descriptor is written, and the ring's tail moves, a cycle after the verdict,
 which is safe because the next frame loads no header field before its sixth
-byte.
+byte. The four descriptors are flip-flops, with a copy of the write strobe,
+the write slot and the read slot for each quarter of the descriptor; as a
+distributed RAM, a write-address register placed in the RAM's own slice left
+a hold path below the clock skew allowance.
 The byte count restarts at every first byte, so a frame longer than the count
 (4,095 bytes) is counted as a length error and the next frame is parsed
 normally.

@@ -18,13 +18,13 @@ crossing uses which module and the routed-delay bound of each.
 The source keeps a held copy of its settings and toggles a request level for
 each new copy, and the destination applies a copy only while `dst_idle` is
 high. The source registers its live settings twice and their compare with the
-held copy before it decides on a copy, so every path from the live settings ends
-in a flip-flop and no compare of the whole word drives the enables of the held
-copy. After each release of its reset the destination counts a gray-coded
+held copy before it decides on a copy, and registers the decision, so every
+path from the live settings ends in a flip-flop and one flip-flop drives the
+enables of the held copy. After each release of its reset the destination counts a gray-coded
 reload number, and it loads only a copy that carries its current number, so
 an answer to an earlier reload is never taken however many resets came
 first. The Card Specification, section Settings crossing, gives the registers
-and the 14 destination plus 4 source cycles within which the load follows a
+and the 14 destination plus 5 source cycles within which the load follows a
 release.
 
 ## Tests
