@@ -12,10 +12,10 @@ mkdir -p "$out"
 
 # Stop a stage that runs past its limit, which counts as a failure. The
 # limits are 2.5 times the longest placement (1,796 s) and 1.5 times the
-# longest routing (3,668 s) that finished, because a release runs the seeds
-# beside its simulations.
+# longest routing (4,204 s, seed 1 of runs/pnr-full/26) that finished,
+# because a release runs the seeds beside its simulations.
 place_limit=${PLACE_LIMIT:-4500}
-route_limit=${ROUTE_LIMIT:-5400}
+route_limit=${ROUTE_LIMIT:-6300}
 
 # Place with the floorplan, and write the placed design
 if [ "${STAGE:-all}" != route ]; then

@@ -30,6 +30,9 @@ module mdio_master #(
   logic        reading;
   logic        mdio_sync;
   logic        half_done;
+  logic        mdc_level;
+  logic        out_level;
+  logic        enable_level;
 
   sync_bits u_mdio_sync (.clk(clk), .rst(rst), .in(mdio_in), .out(mdio_sync));
 
@@ -45,12 +48,12 @@ module mdio_master #(
       reading     <= 1'b0;
       busy        <= 1'b0;
       read_data   <= '0;
-      mdc         <= 1'b0;
-      mdio_out    <= 1'b1;
-      mdio_enable <= 1'b0;
+      mdc_level    <= 1'b0;
+      out_level    <= 1'b1;
+      enable_level <= 1'b0;
     end else if (!busy) begin
-      mdc         <= 1'b0;
-      mdio_enable <= 1'b0;
+      mdc_level    <= 1'b0;
+      enable_level <= 1'b0;
       if (start) begin
         busy      <= 1'b1;
         reading   <= !write;
@@ -64,24 +67,42 @@ module mdio_master #(
       divider   <= half_done ? '0 : divider + 1'b1;
       half_done <= half_done ? HALF_PERIOD == 1 : divider == $bits(divider)'(HALF_PERIOD - 2);
 
-      if (divider == '0 && !mdc) begin
-        mdio_out    <= shift[63];
-        mdio_enable <= !(reading && bit_index >= 7'd46);
+      if (divider == '0 && !mdc_level) begin
+        out_level    <= shift[63];
+        enable_level <= !(reading && bit_index >= 7'd46);
       end
 
       if (half_done) begin
-        mdc <= !mdc;
-        if (!mdc) begin
+        mdc_level <= !mdc_level;
+        if (!mdc_level) begin
           if (reading && bit_index >= 7'd48) read_data <= {read_data[14:0], mdio_sync};
         end else begin
           shift     <= shift << 1;
           bit_index <= bit_index + 7'd1;
           if (bit_index == 7'(FRAME_BITS - 1)) begin
-            busy        <= 1'b0;
-            mdio_enable <= 1'b0;
+            busy         <= 1'b0;
+            enable_level <= 1'b0;
           end
         end
       end
+    end
+  end
+
+  // Register the three pin levels once more, with no logic between, so that
+  // these flip-flops alone sit at the pads and the logic above stays with
+  // the host port. MDC, MDIO and its enable move together, one clk_host cycle
+  // late. The read sample, taken at the internal MDC edge through the
+  // two-flop synchronizer, is then the pin level three clk_host cycles
+  // (24 ns) ahead of the rising edge at the pin, where it was two.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      mdc         <= 1'b0;
+      mdio_out    <= 1'b1;
+      mdio_enable <= 1'b0;
+    end else begin
+      mdc         <= mdc_level;
+      mdio_out    <= out_level;
+      mdio_enable <= enable_level;
     end
   end
 

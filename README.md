@@ -54,7 +54,7 @@ Runs outside CI:
 | Command | What it does |
 |---|---|
 | `make accuracy` | accuracy run of the model over 300 scenes |
-| `make pnr SEED=n` | full-size place and route on one seed, stopped as a failure after 4,500 s of placement or 5,400 s of routing |
+| `make pnr SEED=n` | full-size place and route on one seed, stopped as a failure after 4,500 s of placement or 6,300 s of routing |
 | `make pnr-seeds` | seeds 1 to 4 side by side, with a table of every seed against the release rule (`flow/seeds_report.py`) |
 | `make pack-bit` | the bitstream of the routed committed seed |
 | `make crossings` | the crossing structure check on the full-size netlist |
@@ -225,7 +225,7 @@ Place and route of the full image (`make pnr`, `make pnr-seeds`) runs
 `flow/floorplan.py`, which first checks every generator quarter against its
 own flip-flop limit, and the static placer, writes the placed design, and
 routes it with router1 in a second run. A placement past 4,500 s or a
-routing past 5,400 s (`PLACE_LIMIT`, `ROUTE_LIMIT`) is stopped and counts
+routing past 6,300 s (`PLACE_LIMIT`, `ROUTE_LIMIT`) is stopped and counts
 as a miss of that seed. `flow/sdf_timing.py` then checks hold inside every
 clock with a 300 ps skew allowance, lists the ten worst hold paths of each
 clock, bounds every crossing path and the routes of the slot marker and the

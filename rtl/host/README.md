@@ -157,7 +157,12 @@ guard itself, the excursion count and the valid bit come from the top level.
 
 A write to MDIO_COMMAND while a frame is still running waits for it to end,
 which takes at most 64 MDC periods (26.6 us). MDC runs at 2.40 MHz (416 ns, 52 clk_host cycles), so a fast oscillator never takes it below the 400 ns of Clause 22. Poll bit 31
-of MDIO_COMMAND before you read MDIO_DATA.
+of MDIO_COMMAND before you read MDIO_DATA. MDC, MDIO and its enable leave
+through one more register each with no logic before the pin, so only those
+three flip-flops are pulled to the pads; without them the frame logic sat
+by the pads and its enables gave the worst clk_host path of two seeds in
+`runs/pnr-full/26-registered-decisions.md`. A read bit is the pin level
+three clk_host cycles (24 ns) before the rising MDC edge at the pin.
 
 IPv4 frames with options, fragments, VLAN tags and IPv4 broadcasts count in
 RX_DROPPED.
