@@ -332,7 +332,12 @@ placer and router2, seeds 1 to 3 side by side, on the same RTL, which is run
 
 ## Known issues
 
-- clk_host meets the 166.7 MHz goal out of context on seeds 1 to 3 (178.70,
+- With the receive descriptors in flip-flops (run 16 in `runs/host-ooc`,
+  7cee7cb) clk_host misses the 166.7 MHz out-of-context goal on seed 2
+  (153.99 MHz, a parser path from the IP total length to the UDP length
+  verdict) and meets it on seeds 1 and 3 (174.46 and 173.88 MHz). The
+  results table above is still that of run 15.
+- clk_host met the 166.7 MHz goal out of context on seeds 1 to 3 (178.70,
   173.04 and 175.13 MHz, run 15), but the figures of one netlist still move
   by 10 to 13 MHz between rounds that change no worst path, and round 9 of
   the same run met the goal on one seed only. The worst paths left are
