@@ -640,6 +640,58 @@ Found during implementation
        ``tb_power_on`` and ``tb_reset_in_flight``, which fail on the old
        RTL (``runs/gen-unit/01-pulse-through-reset.md``), and planted
        faults M047 to M050
+   * - D24
+     - The worst clk_corr path of every seed of release 1.2 (9.33 to 10.52
+       ns against 11.11) ran from capture control's completion decision,
+       through the match of both completions, into the clock enables of
+       the 85-bit bank metadata placed beside the correlator. The committed
+       seed had 5.7% of margin.
+     - minor
+     - Fixed. The bank is marked full and its metadata written a clk_corr
+       cycle after the decision, from registers alone; the bank stays armed
+       in between (Card Specification, section Tags, generations and
+       time-out).
+     - capture unit benches (2,080 checks); planted fault M055; four seeds
+       in ``runs/pnr-full/26-registered-decisions.md``, where the path left
+       the worst lists and clk_corr rose by 7 to 17%
+   * - D25
+     - On seed 3 of release 1.2 clk_host missed its target (121.40 MHz):
+       the settings crossing's load decision crossed 26 columns between the
+       compare and the held copy into the enables of the held copy and the
+       request level.
+     - minor
+     - Fixed. The decision is a flip-flop (``load``) that alone enables the
+       held copy, which takes a third copy of the live settings so that the
+       word sent is the one compared. The reload bound is 14 destination
+       and 5 source cycles (Card Specification, section Settings crossing).
+     - crossing library bench (610 checks), whose consecutive-write case
+       failed a first version that copied the newer word (40 and 36
+       repeated updates on its two seeds); planted faults M051 and M054 and the planted held copy
+       that changes while a transfer is pending; four seeds in
+       ``runs/pnr-full/26-registered-decisions.md``
+   * - D26
+     - On seed 4 of release 1.2 hold failed by 42 ps after the 300 ps skew
+       allowance: a write-address register of the host receive descriptors
+       sat in the slice of its distributed RAM.
+     - minor
+     - Fixed. The four descriptors are flip-flops, written and read through
+       per-quarter copies of the strobe and the slots.
+     - host unit benches (218 checks); planted faults M052 and M053; every
+       routed seed of ``runs/pnr-full/26-registered-decisions.md`` at the
+       59 ps floor
+   * - D27
+     - On seeds 1 and 4 of the image with D24 to D26 the worst clk_host
+       path (6.64 and 8.06 ns, seed 4 missing at 124.05 MHz) ran through
+       the MDIO frame logic, which the MDC and MDIO pin flip-flops pulled
+       beside the pads 50 to 60 rows from the host port.
+     - minor
+     - Fixed. MDC, MDIO and its enable pass one more register with no
+       logic before the pins; the three move together a clk_host cycle
+       later, and a read bit is the pin level 24 ns before the rising MDC
+       edge at the pin.
+     - top-level testbench ``mdio`` (the PHY model checks the MDC period,
+       high and low times and MDIO setup and hold) and the four seeds of
+       the release run under ``runs/release/``
 
 Cross-term review
 -----------------
