@@ -303,10 +303,13 @@ Every item below is open. Each unit's README lists its own in more detail.
    that the floorplan script creates through nextpnr's Python bindings
    stop it as well, held to a region or not, so the constant nets cannot
    be split into local drivers (runs 23 and 24).
-4. **Hold rests on an assumed clock skew.** Seed 4 of the release run and
-   seed 2 of run 24 have four clk_host paths at -42 ps, from a write-address
-   register of the host receive descriptors into the distributed RAM in its
-   own slice, 258 ps without the allowance. `flow/sdf_timing.py` checks
+4. **Hold rests on an assumed clock skew.** Seed 4 of the release 1.2 run
+   and seed 2 of run 24 had four clk_host paths at -42 ps, from a
+   write-address register of the host receive descriptors into the
+   distributed RAM in its own slice, 258 ps without the allowance. The
+   descriptors are flip-flops since (Design Review D26), and every routed
+   seed of `runs/pnr-full/26-registered-decisions.md` had 59 ps, the floor
+   of a direct flip-flop pair in one tile. `flow/sdf_timing.py` checks
    hold inside every clock on the routed SDF with an allowance of 300 ps for
    the skew of a primary clock, which is assumed: nextpnr gives every global
    net no delay, and the primary clock skew table of the device data sheet
@@ -329,9 +332,11 @@ Every item below is open. Each unit's README lists its own in more detail.
    across 32 columns inside the second decimator's sum; router1 on the same
    placement reaches 214.64 MHz, so it is a routing result of that run, not
    a design path (`runs/gen-ooc/12-seed1-router.md`). Seeds 2 and 3 reach
-   186.08 and 174.06 MHz. The host port now meets its goal on all three
-   seeds (178.70, 173.04 and 175.13 MHz,
-   `runs/host-ooc/15-registered-decisions.md`), and the peak unit reaches
+   186.08 and 174.06 MHz. The host port met its goal on all three seeds
+   of run 15 (178.70, 173.04 and 175.13 MHz), but with the receive
+   descriptors in flip-flops seed 2 misses it at 153.99 MHz, on a parser
+   path that the change did not touch (174.46 and 173.88 MHz on seeds 1
+   and 3, `runs/host-ooc/16-descriptor-flip-flops.md`), and the peak unit reaches
    138.1 to 145.4 MHz against 120 (`runs/peak-ooc/03`). Out-of-context
    results move 10 to 13 MHz with the placement alone.
 8. Line coverage is measured at the reduced size on one seed only, and the
@@ -368,8 +373,8 @@ Every item below is open. Each unit's README lists its own in more detail.
     in the cross-term lines of the generators, and CI plants one of them.
 11. The LUT counts of three units exceed the requirement's estimates, which
     are estimates only: generators about 22,052 LUT4 equivalent against
-    18,000, peak unit 4,778 against 3,000, host port about 5,283 against
-    3,500. The pulse-offset guard and the discard counters take about 735
+    18,000, peak unit 4,778 against 3,000, host port about 5,763 against
+    3,500 (the receive descriptors in flip-flops added about 480). The pulse-offset guard and the discard counters take about 735
     LUT4, 258 CCU2C and 1,021 flip-flops against the plan's few hundred,
     most of it in 32-bit counters and crossings whose widths Card
     Interfaces fixes (`runs/pulse_guard/01-rtl-and-synthesis.md`).
