@@ -164,16 +164,33 @@ driver held where the generator quarters meet. `make release` ran once from
 a clean checkout with an empty build folder and the flow's own limits
 (`runs/release/03-release-1.2.md`). It finished in 1 hour 39 minutes with
 no step failed. A first run on commit 970809d had failed its four-state run
-(`runs/release/03-release-1.2-first-run.md`). Commits after f19b93a change
-documents and run records only.
+(`runs/release/03-release-1.2-first-run.md`).
 
-Met: every clock at least 5% above its target on the committed seed 1 and
+**Main is ahead of release 1.2 in its design.** Commits 7cee7cb and
+29c6d4c add the fixes of Design Review D24 to D27: capture control writes
+a bank's metadata a cycle after the full decision, the settings crossing
+registers its copy decision, the host receive descriptors are flip-flops,
+and MDC and MDIO leave through plain pin registers. Later commits change
+documents and run records only. A release run of 29c6d4c
+(`runs/release/04-release-run-29c6d4c.md`) had two failed steps, so it is
+not a release: a document test failed because a record that the documents
+named was committed after 29c6d4c (it passes at the current commit), and
+the committed seed 1 met every clock but cleared clk_host by 3.4%, below
+the 5% bar. In that run all four seeds met every clock and hold (59 ps
+worst on each) and every crossing bound, and seeds 2 to 4 met the 5% bar.
+Its planted-fault run, full-size cross-term scenarios, full-size netlist
+smoke test and bitstream step had not finished when its record was
+written. The tables below give release 1.2 unless they say otherwise.
+
+Met at release 1.2 (f19b93a): every clock at least 5% above its target on the committed seed 1 and
 on seed 2, hold included, every crossing path and the marker and token
 routes below their bounds, all four seeds routed and reported; the four-state
 run; the full-size snapshots, the twelve resume cases and the guard's
 tests; the 95% accuracy bar; the 90% line coverage. Open: seed 3 misses
 clk_host and seed 4 misses hold, the committed seed's margin is thin on
-clk_host and clk_corr, and the known issues below.
+clk_host and clk_corr, and the known issues below. At 29c6d4c: every clock
+and hold met on all four seeds, the 5% bar missed on the committed seed's
+clk_host (129.30 MHz).
 
 | Check | Result | Commit | Record |
 |---|---|---|---|
@@ -244,6 +261,14 @@ and the 5% margin bar. The committed seed is 1 (`make pnr`).
 | Hold, worst slack after 300 ps of skew | | 17 ps | 59 ps | 59 ps | **-42 ps** |
 | Placement, routing | | 1,137 s, 2,146 s | 1,301 s, 1,793 s | 1,356 s, 4,124 s | 1,250 s, 1,473 s |
 
+The release run of 29c6d4c, seeds 1 to 4: sclk_tx 171.50, 173.01,
+187.55, 168.72; sclk_rx 162.36, 162.97, 158.55, 173.55; clk_host
+**129.30**, 133.80, 136.13, 137.46; clk_corr 116.20, 102.68, 98.67, 112.22;
+rgmii_rxc 167.56, 174.79, 190.08, 178.22 MHz; hold 59 ps on each; routing
+6,130, 5,089, 4,999 and 5,955 s (`runs/release/04-release-run-29c6d4c.md`).
+Its synthesis: 20,656 LUT4, 12,555 CCU2C, 57,343 flip-flops, 1,552
+TRELLIS_DPR16X4, 143 DP16KD, 128 MULT18X18D.
+
 Figures in MHz from the release run at commit f19b93a; the worst path of
 every clock and the before-and-after table against release 1.1 are in
 `runs/release/03-release-1.2.md`, and the placement picture is
@@ -254,22 +279,23 @@ every clock and the before-and-after table against release 1.1 are in
 
 Every item below is open. Each unit's README lists its own in more detail.
 
-1. **Two of the four release seeds miss a target, and the committed seed's
-   margin is thin.** Seeds 1 (committed) and 2 of the release run meet the
-   5% bar on every clock, hold included, which meets the release rule. Seed
-   3 misses clk_host at 121.40 MHz (-2.9%), on the clk_corr settings
-   crossing's `differs` compare into the clock enable of its request level
-   (8.24 ns). Seed 4 misses hold by 42 ps after the 300 ps skew allowance
-   (item 4). Seed 1 clears the bar by 5.6% on clk_host and 5.7% on
-   clk_corr. The worst clk_corr path of every seed is capture control's
-   discard decision into the clock enables of the correlator's
-   `ready_meta` (9.33 to 10.52 ns), and clk_corr reached 95.10 to 107.18 MHz
-   against 110.63 to 119.19 MHz on the images before the constant-zero
-   driver was held at the centre (`runs/release/03-release-1.2.md`). No
-   run shows whether the held driver or placement noise made the
-   difference. `runs/pnr-full/25-release-seed-misses.md` gives the causes
-   and proposes a registered load decision in `settings_sync` and a
-   registered metadata write in capture control, neither built yet.
+1. **The committed seed misses the 5% bar on clk_host at the current
+   design.** In the release run of 29c6d4c seed 1 met every clock but
+   cleared clk_host by 3.4% (129.30 MHz); seeds 2 to 4 cleared every clock
+   by 7.0% or more, and hold and every crossing bound were met on all four
+   (`runs/release/04-release-run-29c6d4c.md`). Its worst clk_host path runs
+   from the MDIO master's enable state into the register file's read pick
+   (7.73 ns, 6.98 of routing); a fix that registers the MDIO status where
+   the register file reads it was proposed and not built. The same RTL
+   without the MDIO pin registers (7cee7cb) gave seed 1 150.72 MHz in
+   `runs/pnr-full/26-registered-decisions.md`, so the figure also moves with
+   routing. At release 1.2 (f19b93a) seeds 1 and 2 met the bar, seed 3
+   missed clk_host at 121.40 MHz on the settings crossing's load decision
+   and seed 4 missed hold by 42 ps (`runs/pnr-full/25-release-seed-misses.md`);
+   Design Review D24 to D27 fixed those causes. The release run of 29c6d4c
+   also failed its document path test, because a record that the
+   documents named was committed after it; that test passes at the current
+   commit.
 2. **Routing is slow and not repeatable.** Router2 does not finish on the
    floorplanned image: its overuse stalls near 2,300 to 3,000 wires (runs 09
    and 10), so `flow/pnr.sh` routes with router1. Router1 now needs 1,460 to
@@ -286,7 +312,11 @@ Every item below is open. Each unit's README lists its own in more detail.
    routed, in 1,473 to 4,124 s; seed 3 spent 743 s on its last 1,000 arcs.
    Routed again alone, the same placement took 1,440 s, and most of its
    tail was then the constant-one net, whose driver is left free
-   (`runs/pnr-full/25-release-seed-misses.md`). The first stage of the peak unit's
+   (`runs/pnr-full/25-release-seed-misses.md`). With D24 to D27 routing took
+   2,451 to 4,204 s, seed 3 stopping at the 5,400 s limit
+   (`runs/pnr-full/26-registered-decisions.md`), and 4,999 to 6,130 s in the
+   release run of 29c6d4c beside its simulations, against the raised
+   6,300 s limit. The first stage of the peak unit's
    write reset synchronizer moves with that LUT, 1.7 to 2.3 ns of route
    from its second stage. Routing the same placed design twice gave clk_host 124.66 and
    126.07 MHz (`runs/pnr-full/20-hold-paths.md`), so a figure can move 1 to
