@@ -178,9 +178,8 @@ named was committed after 29c6d4c (it passes at the current commit), and
 the committed seed 1 met every clock but cleared clk_host by 3.4%, below
 the 5% bar. In that run all four seeds met every clock and hold (59 ps
 worst on each) and every crossing bound, and seeds 2 to 4 met the 5% bar.
-Its planted-fault run, full-size cross-term scenarios, full-size netlist
-smoke test and bitstream step had not finished when its record was
-written. The tables below give release 1.2 unless they say otherwise.
+Its planted-fault run, full-size netlist smoke test and bitstream step
+had not finished when its record was written. The tables below give release 1.2 unless they say otherwise.
 
 Met at release 1.2 (f19b93a): every clock at least 5% above its target on the committed seed 1 and
 on seed 2, hold included, every crossing path and the marker and token

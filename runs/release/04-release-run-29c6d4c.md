@@ -7,8 +7,8 @@ the fixes of Design Review D24 to D27: capture control's metadata written
 a cycle after the full decision, the settings crossing's registered copy
 decision, the host receive descriptors in flip-flops and the MDIO pin
 registers. This record was written while the planted-fault run, the
-full-size cross-term scenarios, the full-size netlist smoke test and the
-bitstream step were still running; their results are not in it.
+full-size netlist smoke test and the bitstream step were still running;
+their results are not in it.
 
 Two steps failed, so this run is not a release by the project's rule, and
 release 1.2 stays commit f19b93a (`runs/release/03-release-1.2.md`):
@@ -30,6 +30,7 @@ release 1.2 stays commit f19b93a (`runs/release/03-release-1.2.md`):
 | Accuracy run | pass, 7 of 7 | 314 s |
 | Full-size snapshots (`make fullsim`) | pass, 2 of 2 | 2,324 s |
 | Resume, full size (`make resume`) | pass, 12 of 12 | 1,922 s |
+| Cross term at full size (`make cross-full`) | pass, 3 of 3 | 1,840 s |
 | Line coverage (`make coverage`) | 3,417 of 3,621 lines (94.3%), target 90% | 4,045 s |
 | Four-state run | 6 of 6 | 5,272 s |
 | Netlist smoke test, reduced size | 2 of 2 | 2,194 s |
