@@ -211,8 +211,9 @@ Found later
        are only checked against the counter, every later pulse is off by the
        same amount, slot lock stays clear and never returns.
      - serious
-     - While slot lock is clear every pulse word restarts the counter, and
-       lock returns when the next pulse arrives exactly one slot later.
+     - While slot lock is clear a pulse word anywhere but at the counter's
+       wrap restarts the counter, so lock returns one slot after the first
+       pulse at the new position.
      - link unit testbench: pulses moved by 100 samples while alignment
        holds, relock on exactly the expected sample
    * - L4

@@ -4,7 +4,11 @@ Card Interfaces
 This document gives what you see at the card's pins, at the host port and at
 the boundaries between the card's units. The sizes below are the full-size
 figures. A build with ``PIM_SHORT`` defined uses the reduced sizes of
-``rtl/pim_pkg.sv`` for simulation in CI, and every format keeps its layout.
+``rtl/pim_pkg.sv`` for simulation in CI: 64 RX samples, 24 lags and 88 basis
+samples a window, a slot of 1,024 TX and 512 RX samples, and a PHY reset of
+2,000 clk_host cycles (16 us). Every format keeps its layout. The offset
+registers keep their full-size limits, so a window that ends more than three
+of these slots after arming is discarded by the time-out.
 
 Number formats
 --------------
@@ -73,10 +77,10 @@ alignment the first pulse word starts the slot counter without slot lock.
 Slot lock is set when the next pulse word arrives exactly one slot later, and
 it stays set while every pulse word arrives exactly when the counter wraps.
 A pulse word at any other position, or a wrap without a pulse word, clears
-slot lock. While slot lock is clear, each received pulse word restarts the
-counter, and slot lock returns when the following pulse word arrives exactly
-one slot after it. The slot pulse that the link passes on is the counter's
-wrap, never a received pulse word.
+slot lock. A pulse word that clears slot lock leaves the counter running.
+While slot lock is clear, a pulse word at the counter's wrap sets slot lock
+again, and a pulse word anywhere else restarts the counter. The slot pulse
+that the link passes on is the counter's wrap, never a received pulse word.
 
 Basis generator arithmetic
 --------------------------
@@ -530,7 +534,8 @@ an error status while that domain is in reset.
      - RW
      - 0
      - [0] run, [1] map hold, [8] clk_corr soft reset, [9] sclk_tx soft
-       reset, [10] sclk_rx soft reset
+       reset, [10] sclk_rx soft reset. Clearing [0] arms no new bank, and a
+       bank already armed completes its capture
    * - 0x000C
      - STATUS
      - RO
@@ -851,7 +856,8 @@ later word ends the request with status 2 or 3, which is returned instead.
      - MAP_WORD
      - RO
      -
-     - word ``w`` (0 to 16,383) of the readable map set, through opcode 3
+     - word ``w`` (0 to 16,383) of the readable map set, through opcode 3.
+       An opcode 1 read returns bits 31 to 0 of the word
 
 UDP register protocol
 ---------------------
@@ -1004,7 +1010,7 @@ field is big endian, and the UDP checksum is 0.
        right-aligned in 192 bits
 
 The datagram is ``8 + 24n`` bytes, up to 3,080. One above 1,472 bytes
-(``n`` above 60) leaves as IPv4 fragments of at most 1,480 bytes of IP
+(``n`` above 61) leaves as IPv4 fragments of at most 1,480 bytes of IP
 payload, with the more-fragments flag on all but the last and one
 identification for all of them. Reply frames carry the don't-fragment flag
 and are never fragmented.

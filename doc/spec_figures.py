@@ -155,10 +155,10 @@ report("IM5 RMS before the decimators, LSB", math.sqrt(120) * sigma**5 / 2**61, 
 # Correlator schedule
 print("correlator")
 passes = 8 * math.ceil(512 / 6)
-cycles = passes * (1024 + 5 + 3)
-report("cycles per snapshot", cycles, 710016, 0)
-report("snapshot rate limit, per second", 90e6 / cycles, 126.8, 0.05)
-report("spare cycles at 120 per second", 90e6 / 120 - cycles, 39984, 0)
+cycles = passes * (1024 + 5)
+report("cycles per snapshot", cycles, 707952, 0)
+report("snapshot rate limit, per second", 90e6 / cycles, 127.1, 0.05)
+report("spare cycles at 120 per second", 90e6 / 120 - cycles, 42048, 0)
 report("largest pass at 120 per second, cycles", math.floor(90e6 / 120 / passes), 1090, 0)
 
 # Resume and capture timing

@@ -87,11 +87,13 @@ A slot is 0.25 ms: 15,360 TX samples and 7,680 RX samples. After alignment the
 first pulse word starts the slot counter without slot lock, and the next pulse
 word exactly one slot later sets slot lock. While slot lock is set, a pulse
 word anywhere but at the counter's wrap, or a wrap without a pulse word,
-clears it. While slot lock is clear, every pulse word restarts the counter,
-so lock returns one slot after the first pulse at the new position. The slot
-pulse that the link passes on is always the counter's wrap. A stray pulse
-word therefore never moves the generators' grid while lock is set, and a
-pulse that has truly moved is followed within two slots.
+clears it. A pulse word that clears slot lock leaves the counter running.
+While slot lock is clear, a pulse word at the counter's wrap sets slot lock
+again, and a pulse word anywhere else restarts the counter, so lock returns
+one slot after the first pulse at a new position. The slot pulse that the
+link passes on is always the counter's wrap. A stray pulse word therefore
+never moves the generators' grid while lock is set, and a pulse that has
+truly moved is followed within two slots.
 
 Lane-to-lane skew
 ~~~~~~~~~~~~~~~~~
@@ -520,13 +522,13 @@ Each accumulator needs 43 bits, because one product component reaches
    * - Passes per snapshot
      - 8 streams x 86 lag blocks = 688
    * - Cycles per pass
-     - 1,024 products + 5 chain fill + 3 read latency = 1,032
+     - 1,024 products + 5 chain fill = 1,029
    * - Cycles per snapshot
-     - 710,016, which is 7.889 ms at 90 MHz
+     - 707,952, which is 7.866 ms at 90 MHz
    * - Snapshot rate limit
-     - 126.8 per second
+     - 127.1 per second
    * - Budget at 120 per second
-     - 750,000 cycles, so 39,984 cycles (5.3 %) remain for the bank swap and
+     - 750,000 cycles, so 42,048 cycles (5.6 %) remain for the bank swap and
        control
    * - Largest pass length that keeps 120 per second
      - 1,090 cycles, 66 more than the products
@@ -725,7 +727,9 @@ The pulse offset ``delta`` is the time of the RX link's slot pulse word at the
 output of the RX link receiver less the time of the TX link's slot pulse word
 at the output of the TX link receiver, in ``sclk_rx`` cycles (8.14 ns, a
 quarter of an RX sample), two's complement in 16 bits. A positive value means
-that the RX pulse comes later. The unit matches the existing resume arithmetic,
+that the RX pulse comes later. Pulse words that start together at the pins
+read +2, because an RX word ends two ``sclk_rx`` cycles after a TX word that
+starts with it. The unit matches the existing resume arithmetic,
 in which ``delta`` is given in us: 1 us is 122.88 cycles.
 
 The RX capture engine measures it when it decides which RX pulse a pulse
@@ -961,13 +965,16 @@ over scenes that meet the condition, and it reports the others separately.
 RX bandwidth that the radio must deliver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The radio's RX IQ must be flat within 0.5 dB, with group delay varying by
-less than 1 ns, over at least +-11.75 MHz (23.5 MHz), which is the flat width
-that gives 6.78 MHz. The card's own chain passes +-13.52 MHz, so a radio that
-delivers the full 27 MHz leaves 15 % margin on ``B_rms``. A radio limited to an
-18 MHz channel cannot meet the accuracy requirement at 20 dB with any
-estimator. A constant group delay of the radio adds to the internal delay and
-is calibrated out.
+The accuracy run plants every PIM source with its basis stream's own spectrum
+up to 0.49 of the RX rate (+-15.05 MHz), and the peak unit's fraction
+correction is made for the response of the decimator chain. The radio's RX
+response must therefore pass the PIM flat within 0.5 dB, with group delay
+varying by less than 1 ns, to the edge of that band. A response that cuts the
+band inside the chain's passband (+-13.52 MHz) biases the fractional delay,
+which the ``B_rms`` bound above leaves out, and lowers the share of delays
+within 0.1 sample below 95 %. A radio limited to an 18 MHz channel cannot meet
+the accuracy requirement at 20 dB with any estimator. A constant group delay
+of the radio adds to the internal delay and is calibrated out.
 
 Resume after a link clock returns
 ---------------------------------
@@ -1182,9 +1189,11 @@ checked.
      - power-on, host PLL lock
      - clears the MAC, UDP, register bus and monitors, returns settings to
        their defaults, resets both sides of the PHY receive FIFO and of the
-       detection FIFO
-     - link domains keep their last settings, the clk_corr bridge drops its
-       pending request, queued detections are lost
+       detection FIFO, restarts both link monitors and holds the PHY in reset
+       for 10 ms
+     - both link domains reset, then load the default settings. clk_corr
+       loads the default settings with run clear, the clk_corr bridge drops
+       its pending request, and queued detections are lost
    * - ``clk_corr``
      - correlator PLL lock, host soft reset
      - clears capture control, the correlator and the peak unit, frees both

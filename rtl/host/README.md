@@ -43,8 +43,9 @@ The engine serves the slots in order. It takes a request in a TAKE step,
 in which it decodes the opcode from its own copy of the head descriptor. It
 builds each reply in the lower 256 words of a 1,024-word memory and hands it
 to the framer, which sends preamble, headers, payload, padding and FCS
-without a gap and then holds 12 idle bytes. The framer holds the kind,
-addresses and lengths of a frame from its start, loads the whole 50-byte
+without a gap and then holds 12 idle bytes. Echo requests are answered
+whole up to the largest frame, 1,472 bytes of data. The framer holds the
+kind, addresses and lengths of a frame from its start, loads the whole 50-byte
 header into a shift register once the checksums are formed, and shifts it
 out a byte at a time. It drives ODDRX1F cells in clk_host, and TXC comes
 from an ODDRX1F on the 90-degree clock (`clk_txc`), so TXC edges sit in the
@@ -77,7 +78,7 @@ snapshot of 128 records (32 maps of four detections, the most the peak unit
 can give). Reply writes from the request engine take the write port first.
 When the last word arrives, the sender takes REPORT_IP, REPORT_PORT and the
 report MAC address and sends the datagram of the Card Interfaces document,
-cut into IPv4 fragments of at most 1,480 bytes when it has more than 60
+cut into IPv4 fragments of at most 1,480 bytes when it has more than 61
 records. A waiting register response gets the transmitter before the next
 report fragment.
 
@@ -164,8 +165,8 @@ by the pads and its enables gave the worst clk_host path of two seeds in
 `runs/pnr-full/26-registered-decisions.md`. A read bit is the pin level
 three clk_host cycles (24 ns) before the rising MDC edge at the pin.
 
-IPv4 frames with options, fragments, VLAN tags and IPv4 broadcasts count in
-RX_DROPPED.
+IPv4 frames with options, fragments, VLAN tags, an IPv4 broadcast address or
+the broadcast MAC address count in RX_DROPPED.
 
 ## Clock crossings and resets
 

@@ -236,7 +236,7 @@ last 64 datagrams for the scenario to check.
 | to REPORT_MAC and REPORT_IP from the card's addresses, UDP from port 19792 to REPORT_PORT with checksum 0 | wrong address, port or checksum |
 | IPv4 header of 20 bytes with a good checksum, frame no longer than its IPv4 length or the minimum | malformed frame |
 | fragments in order under one identification, each at most 1,480 bytes of IP payload, every one but the last a multiple of 8 with more-fragments set | fragment out of order |
-| fragmented exactly when the datagram exceeds 1,480 bytes of IP payload (more than 60 records) | wrong fragmentation |
+| fragmented exactly when the datagram exceeds 1,480 bytes of IP payload (more than 61 records) | wrong fragmentation |
 | UDP length equals the reassembled size, which is 16 + 24n with n at most 128 | wrong length |
 | bytes 5 to 7, flag bits 7 to 2 and the top 12 bits of every record are zero, and `empty` is set exactly when n is 0 | bad header |
 | the sequence number rises from one report to the next | snapshot out of order |
