@@ -1208,6 +1208,23 @@ checked.
        released first
      - no frame is delivered twice
 
+The abort of the capture engines on a clk_corr reset is not a reset of the
+link domains, which keep running. ``rst_corr`` reaches each link clock
+through a ``sync_bits`` synchronizer (``u_abort_tx``, ``u_abort_rx``), whose
+output clears the engine, its completion age and its ends of the arm, token,
+marker and completion handshakes synchronously, from 2 to 3 link clock
+cycles after ``rst_corr`` rises until 2 to 3 cycles after it falls. The
+registers that read these and are not cleared with them (the destination of
+the generator settings, the slot marker level, the held data and request
+levels of the handshakes, the buffer write stages and the guard's status and
+counts in ``sclk_rx``) therefore see the abort on a clock edge, on paths that
+the timing analysis covers, since nextpnr does not time a path through an
+asynchronous clear. A completion sent in the cycles before the abort
+arrives is dropped, because capture control is then in reset or arms no bank
+until 16 cycles after its release. The link domain reset sets the
+synchronizer asynchronously, so each engine is also cleared while its own
+domain is in reset, and it clears the handshake ends directly.
+
 Ports during reset
 ~~~~~~~~~~~~~~~~~~
 
@@ -1350,6 +1367,11 @@ handshake is their only rule.
      - domain reset
      - ``reset_sync``
      - none, asynchronous assertion
+   * - clk_corr
+     - ``sclk_tx``, ``sclk_rx``
+     - capture engine abort on a clk_corr reset
+     - ``sync_bits``, synchronous clear of the engines
+     - none, single bits
    * - ``clk25``
      - every domain
      - PLL lock, power-on
@@ -1391,7 +1413,12 @@ the request level until the destination acknowledges it. The destination
 sees the level through a two-flop synchronizer, by which time the held copy
 has been stable for at least two destination cycles. Once loaded, the
 destination applies a new copy only while ``dst_idle`` is high, and pulses
-``dst_updated`` when it does.
+``dst_updated`` when it does. One signal (``dst_take``) enables the whole
+copy, ``dst_loaded``, ``dst_updated`` and the acknowledge, so ``dst_idle``
+must be formed from registers of the destination clock that no other
+domain's reset clears asynchronously. In ``sclk_tx`` it is the TX capture
+engine's ``capture_idle``, whose registers the clk_corr abort clears on a
+clock edge.
 
 After each release of its reset the destination must load the settings that
 the source holds at that moment, never a copy made earlier. It counts its

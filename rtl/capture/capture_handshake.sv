@@ -6,17 +6,21 @@
 // a new transfer of cleared data, so it is not used for the capture messages.
 // The destination adopts the synchronized source level when its reset is
 // released, so a transfer pending across a destination reset is dropped.
+// src_clear and dst_clear act as those resets on a clock edge, for an abort
+// from another domain that the registers around this crossing do not take.
 module capture_handshake #(
   parameter int WIDTH = 8
 ) (
   input  logic             src_clk,
   input  logic             src_rst,
+  input  logic             src_clear,
   input  logic             src_send,
   input  logic [WIDTH-1:0] src_data,
   output logic             src_ready,
 
   input  logic             dst_clk,
   input  logic             dst_rst,
+  input  logic             dst_clear,
   output logic             dst_valid,
   output logic [WIDTH-1:0] dst_data
 );
@@ -38,6 +42,7 @@ module capture_handshake #(
 
   always_ff @(posedge src_clk or posedge src_rst) begin
     if (src_rst)                 src_settle <= '0;
+    else if (src_clear)          src_settle <= '0;
     else if (src_settle != 2'd3) src_settle <= src_settle + 2'd1;
   end
 
@@ -59,6 +64,9 @@ module capture_handshake #(
       ack_level  <= 1'b0;
       dst_valid  <= 1'b0;
       dst_data   <= '0;
+    end else if (dst_clear) begin
+      dst_settle <= '0;
+      dst_valid  <= 1'b0;
     end else begin
       dst_valid <= 1'b0;
       if (dst_settle != 2'd3) begin

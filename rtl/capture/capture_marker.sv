@@ -4,13 +4,15 @@
 // level, so the floorplan can place it beside the receiver without a LUT in
 // front of it. Like capture_handshake, the source levels have no reset and
 // the destination adopts the synchronized level when its reset is released,
-// so a reset on either side never shows a marker.
+// so a reset on either side never shows a marker. dst_clear acts as the
+// destination reset on a clock edge.
 module capture_marker (
   input  logic src_clk,
   input  logic src_level,
 
   input  logic dst_clk,
   input  logic dst_rst,
+  input  logic dst_clear,
   output logic dst_event
 );
 
@@ -33,6 +35,9 @@ module capture_marker (
     if (dst_rst) begin
       settle    <= '0;
       ack_level <= 1'b0;
+      dst_event <= 1'b0;
+    end else if (dst_clear) begin
+      settle    <= '0;
       dst_event <= 1'b0;
     end else begin
       dst_event <= 1'b0;

@@ -64,6 +64,9 @@ module capture_rx
   localparam logic [1:0] CAUSE_LATE    = 2'd2;
   localparam logic [1:0] CAUSE_REFUSED = 2'd3;
 
+  // rst is a synchronous clear. It carries the clk_corr abort, and the
+  // guard's status and counts read this engine without taking it.
+
   typedef enum logic [1:0] {IDLE, WAIT_PULSE, COUNT} state_t;
 
   state_t             state;
@@ -89,7 +92,7 @@ module capture_rx
   logic [POS_W-1:0]   arrival_window;
   logic signed [POS_W:0] arrival_least, arrival_least_next;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       arrival_valid      <= 1'b0;
       arrival_bank       <= 1'b0;
@@ -117,7 +120,7 @@ module capture_rx
   logic  link_valid, pulse_now, link_aligned, link_ok, link_error;
   iq16_t link_sample [RX_BRANCHES];
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       near_valid   <= 1'b0;
       near_pulse   <= 1'b0;
@@ -202,7 +205,7 @@ module capture_rx
   logic               since_short;
   logic               since_short_next;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       token_valid       <= 1'b0;
       token_bank        <= 1'b0;
@@ -240,7 +243,7 @@ module capture_rx
   // cycle when it reaches pulse_now
   logic signed [15:0] latest_offset;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst)             latest_offset <= '0;
     else if (near_pulse) latest_offset <= TOKEN_DELAY;
     else                 latest_offset <= latest_offset - 1'b1;
@@ -249,7 +252,7 @@ module capture_rx
   // Take the slot marker through the token's two registers
   logic marker_arrival, marker_now;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       marker_arrival <= 1'b0;
       marker_now     <= 1'b0;
@@ -315,7 +318,7 @@ module capture_rx
   logic               token_taken, token_compared, token_mark, token_enable;
   logic [15:0]        token_tolerance;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       token_offset <= '0;
       token_count  <= '0;
@@ -336,7 +339,7 @@ module capture_rx
   // Mark the token against the guard settings of its decision, two cycles
   // after its offset is taken, and hold the mark. A completion follows by
   // at least the N_RX samples of the window.
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       token_difference <= '0;
       token_enable     <= 1'b0;
@@ -364,7 +367,7 @@ module capture_rx
   logic               compared_enable;
   logic [15:0]        compared_tolerance;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       marker_waiting    <= 1'b0;
       marker_count      <= '0;
@@ -415,7 +418,7 @@ module capture_rx
     else           refuse_cause = CAUSE_REFUSED;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       state            <= IDLE;
       bank             <= 1'b0;

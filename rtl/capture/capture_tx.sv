@@ -43,6 +43,9 @@ module capture_tx
   // the update
   localparam int ANCHOR_CYCLES = 255;
 
+  // rst is a synchronous clear. It carries the clk_corr abort, and the
+  // settings crossing and the slot marker read this engine without taking it.
+
   typedef enum logic [1:0] {IDLE, WAIT_PULSE, COUNT} state_t;
 
   state_t             state;
@@ -75,7 +78,7 @@ module capture_tx
   (* keep *) logic valid_in, pulse_in, link_ok_in, word_error_in, updated_in;
   iq16_t     basis_in [STREAMS];
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       valid_in      <= 1'b0;
       pulse_in      <= 1'b0;
@@ -129,7 +132,7 @@ module capture_tx
     if ((in_window || write_now) && event_now) error_next = 1'b1;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       state            <= IDLE;
       bank             <= 1'b0;

@@ -72,15 +72,19 @@ module snapshot_capture
   localparam longint TIMEOUT_CYCLES = 3 * SLOT_RX * CORR_CLOCK_HZ / 30_720_000;
 
   // Engine resets
-  // A clk_corr reset also resets both engines, so no capture armed before it
-  // can complete afterwards.
-  logic abort_tx, abort_rx, engine_rst_tx, engine_rst_rx;
+  // A clk_corr reset also aborts both engines, so no capture armed before it
+  // can complete afterwards. It reaches each engine through a synchronizer of
+  // the engine's clock and clears the engine and its handshake ends
+  // synchronously, because the registers that read them (the settings
+  // crossing, the slot marker, the handshake levels) are not cleared with
+  // them and must see the abort on a timed path. The link domain reset sets
+  // the synchronizer asynchronously and still clears the handshake ends.
+  logic engine_rst_tx, engine_rst_rx;
 
-  reset_sync u_abort_tx (.clk(sclk_tx), .rst_in(rst_corr), .rst_out(abort_tx));
-  reset_sync u_abort_rx (.clk(sclk_rx), .rst_in(rst_corr), .rst_out(abort_rx));
-
-  assign engine_rst_tx = rst_tx || abort_tx;
-  assign engine_rst_rx = rst_rx || abort_rx;
+  sync_bits #(.RESET_VALUE(1'b1)) u_abort_tx (
+    .clk(sclk_tx), .rst(rst_tx), .in(rst_corr), .out(engine_rst_tx));
+  sync_bits #(.RESET_VALUE(1'b1)) u_abort_rx (
+    .clk(sclk_rx), .rst(rst_rx), .in(rst_corr), .out(engine_rst_rx));
 
   // Link status in clk_corr
   logic [1:0] tx_status, rx_status;
@@ -102,19 +106,21 @@ module snapshot_capture
   logic        marker_level, marker_at_rx;
 
   capture_handshake #(.WIDTH(29)) u_arm (
-    .src_clk(clk_corr), .src_rst(rst_corr), .src_send(arm_send), .src_data(arm_data),
-    .src_ready(arm_ready),
-    .dst_clk(sclk_tx), .dst_rst(engine_rst_tx), .dst_valid(arm_valid), .dst_data(arm_at_tx));
+    .src_clk(clk_corr), .src_rst(rst_corr), .src_clear(1'b0), .src_send(arm_send),
+    .src_data(arm_data), .src_ready(arm_ready),
+    .dst_clk(sclk_tx), .dst_rst(rst_tx), .dst_clear(engine_rst_tx), .dst_valid(arm_valid),
+    .dst_data(arm_at_tx));
 
   capture_handshake #(.WIDTH(29)) u_token (
-    .src_clk(sclk_tx), .src_rst(engine_rst_tx), .src_send(token_send), .src_data(token_data),
-    .src_ready(token_ready),
-    .dst_clk(sclk_rx), .dst_rst(engine_rst_rx), .dst_valid(token_valid), .dst_data(token_at_rx));
+    .src_clk(sclk_tx), .src_rst(rst_tx), .src_clear(engine_rst_tx), .src_send(token_send),
+    .src_data(token_data), .src_ready(token_ready),
+    .dst_clk(sclk_rx), .dst_rst(rst_rx), .dst_clear(engine_rst_rx), .dst_valid(token_valid),
+    .dst_data(token_at_rx));
 
   // The slot marker leaves as the token's request level does
   capture_marker u_marker (
     .src_clk(sclk_tx), .src_level(marker_level),
-    .dst_clk(sclk_rx), .dst_rst(engine_rst_rx), .dst_event(marker_at_rx));
+    .dst_clk(sclk_rx), .dst_rst(rst_rx), .dst_clear(engine_rst_rx), .dst_event(marker_at_rx));
 
   // Hold each completion until the buffer writes behind it have landed
   localparam int WRITE_STAGES = 2;
@@ -123,12 +129,12 @@ module snapshot_capture
   logic                  tx_complete_go, rx_complete_go;
   logic                  tx_complete_free, rx_complete_free;
 
-  always_ff @(posedge sclk_tx or posedge engine_rst_tx) begin
+  always_ff @(posedge sclk_tx) begin
     if (engine_rst_tx) tx_complete_age <= '0;
     else               tx_complete_age <= {tx_complete_age[WRITE_STAGES-1:0], tx_complete_send};
   end
 
-  always_ff @(posedge sclk_rx or posedge engine_rst_rx) begin
+  always_ff @(posedge sclk_rx) begin
     if (engine_rst_rx) rx_complete_age <= '0;
     else               rx_complete_age <= {rx_complete_age[WRITE_STAGES-1:0], rx_complete_send};
   end
@@ -137,15 +143,15 @@ module snapshot_capture
   assign rx_complete_go = rx_complete_send && rx_complete_age[WRITE_STAGES];
 
   capture_handshake #(.WIDTH(34)) u_tx_complete (
-    .src_clk(sclk_tx), .src_rst(engine_rst_tx), .src_send(tx_complete_go),
+    .src_clk(sclk_tx), .src_rst(rst_tx), .src_clear(engine_rst_tx), .src_send(tx_complete_go),
     .src_data(tx_complete_data), .src_ready(tx_complete_free),
-    .dst_clk(clk_corr), .dst_rst(rst_corr), .dst_valid(tx_complete_valid),
+    .dst_clk(clk_corr), .dst_rst(rst_corr), .dst_clear(1'b0), .dst_valid(tx_complete_valid),
     .dst_data(tx_complete_at_corr));
 
   capture_handshake #(.WIDTH(24)) u_rx_complete (
-    .src_clk(sclk_rx), .src_rst(engine_rst_rx), .src_send(rx_complete_go),
+    .src_clk(sclk_rx), .src_rst(rst_rx), .src_clear(engine_rst_rx), .src_send(rx_complete_go),
     .src_data(rx_complete_data), .src_ready(rx_complete_free),
-    .dst_clk(clk_corr), .dst_rst(rst_corr), .dst_valid(rx_complete_valid),
+    .dst_clk(clk_corr), .dst_rst(rst_corr), .dst_clear(1'b0), .dst_valid(rx_complete_valid),
     .dst_data(rx_complete_at_corr));
 
   assign tx_complete_ready = tx_complete_free && tx_complete_age[WRITE_STAGES];

@@ -500,9 +500,10 @@ module pim_top
   logic [15:0] offset_at_host;
 
   capture_handshake #(.WIDTH(16)) u_pulse_offset (
-    .src_clk(sclk_rx), .src_rst(rst_rx), .src_send(marker_valid), .src_data(marker_offset),
-    .src_ready(),
-    .dst_clk(clk_host), .dst_rst(rst_host), .dst_valid(offset_arrived), .dst_data(offset_at_host));
+    .src_clk(sclk_rx), .src_rst(rst_rx), .src_clear(1'b0), .src_send(marker_valid),
+    .src_data(marker_offset), .src_ready(),
+    .dst_clk(clk_host), .dst_rst(rst_host), .dst_clear(1'b0), .dst_valid(offset_arrived),
+    .dst_data(offset_at_host));
 
   // Clear the valid bit while either link domain is in reset, and ignore
   // offsets for OFFSET_HOLD cycles after it ends. A marker launched before

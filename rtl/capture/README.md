@@ -192,7 +192,7 @@ cleared by the next full bank or a clk_corr reset.
 | sclk_tx | clk_corr | TX completion | `capture_handshake`, 34 bits |
 | sclk_rx | clk_corr | RX completion | `capture_handshake`, 24 bits |
 | sclk_tx, sclk_rx | clk_corr | alignment and slot lock | `sync_bits` |
-| clk_corr | sclk_tx, sclk_rx | clk_corr reset | `reset_sync`, resets both engines |
+| clk_corr | sclk_tx, sclk_rx | clk_corr reset | `sync_bits`, synchronous clear of both engines |
 
 `capture_handshake` is a toggle handshake with held data. Its request level and held
 data have no reset, so a reset of the sending side never shows a new transfer to the
@@ -209,9 +209,21 @@ before a clk_corr reset cannot match the first arm after it.
 
 | Reset | Effect |
 |---|---|
-| `rst_corr` | frees both banks, clears the sequence number, resets both engines through `reset_sync` in their clocks, ignores `take` and `release_en` |
+| `rst_corr` | frees both banks, clears the sequence number, aborts both engines, ignores `take` and `release_en` |
 | `rst_tx` | resets the TX engine. An armed bank is discarded by the timeout or by the TX link status |
 | `rst_rx` | resets the RX engine. A token in flight is lost, and the bank is discarded by the timeout or by the RX link status |
+
+The engines clear synchronously on `engine_rst_tx` and `engine_rst_rx`, which are
+`sync_bits` copies of `rst_corr` in the link clocks (`u_abort_tx`, `u_abort_rx`), set
+asynchronously by the link domain reset. The same signals clear the completion ages and
+the engine ends of the arm, token, marker and completion handshakes through their
+`src_clear` and `dst_clear` inputs, while `rst_tx` and `rst_rx` still reset those ends
+asynchronously. The abort therefore changes nothing between clock edges, which matters
+because the settings crossing's destination, the marker level, the handshakes' held data
+and levels, the buffer write stages and the guard's status in `pim_top` read the engines
+and are not cleared by it. It takes effect 2 to 3 link clock cycles after `rst_corr`
+rises. A completion sent in those cycles is dropped, because capture control is in reset
+or has no bank armed until `HOLDOFF` (16) cycles after its release.
 
 ## Verification
 

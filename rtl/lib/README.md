@@ -17,7 +17,9 @@ crossing uses which module and the routed-delay bound of each.
 
 The source keeps a held copy of its settings and toggles a request level for
 each new copy, and the destination applies a copy only while `dst_idle` is
-high. The source registers its live settings twice and their compare with the
+high. One signal, `dst_take`, enables the whole copy and the acknowledge, so
+`dst_idle` must come from registers of the destination clock that no other
+domain's reset clears asynchronously. The source registers its live settings twice and their compare with the
 held copy before it decides on a copy, and registers the decision, so every
 path from the live settings ends in a flip-flop and one flip-flop drives the
 enables of the held copy. After each release of its reset the destination counts a gray-coded
