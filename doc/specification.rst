@@ -849,7 +849,11 @@ outside the tolerance when the guard is enabled and
   offset means.
 * A slot marker whose offset is outside the tolerance counts once in
   PULSE_EXCURSIONS and sets STATUS [10] until the next marker that is inside
-  it, or until either link leaves slot lock.
+  it, or until either link leaves slot lock. The level is held in
+  ``sclk_rx`` and cleared in every cycle in which the RX slot lock, or the TX
+  slot lock through a two-flop synchronizer, is low, so STATUS [10] reads
+  clear from a few cycles after the loss until a marker outside the
+  tolerance sets it again.
 
 A tolerance of 2 cycles never marks an unmoved offset, by the bound above,
 and always marks a move of one RX sample. The reference stays through link
@@ -1357,6 +1361,11 @@ handshake is their only rule.
        them), ``sclk_toggle``
      - ``sync_bits``
      - none, single bits
+   * - ``sclk_tx``
+     - ``sclk_rx``
+     - TX slot lock, which clears the pulse excursion level
+     - ``sync_bits``
+     - none, single bit
    * - clk_host
      - ECLKSYNCB, CLKDIVF, IDDRX2F
      - ``eclk_stop``, ``gear_reset``

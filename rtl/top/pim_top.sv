@@ -534,11 +534,15 @@ module pim_top
   end
 
   // Excursion level and count of the slot markers into clk_host
-  logic excursion_level, excursion_at_host, refused_at_host;
+  logic excursion_level, excursion_at_host, refused_at_host, tx_lock_at_rx;
 
+  sync_bits u_tx_lock_at_rx (.clk(sclk_rx), .rst(rst_rx), .in(tx_slot_lock), .out(tx_lock_at_rx));
+
+  // Clear the level while either link is out of slot lock, until a marker sets it again
   always_ff @(posedge sclk_rx or posedge rst_rx) begin
-    if (rst_rx)            excursion_level <= 1'b0;
-    else if (marker_valid) excursion_level <= marker_outside;
+    if (rst_rx)                              excursion_level <= 1'b0;
+    else if (!rx_slot_lock || !tx_lock_at_rx) excursion_level <= 1'b0;
+    else if (marker_valid)                   excursion_level <= marker_outside;
   end
 
   sync_bits u_excursion_flag (
