@@ -1254,8 +1254,17 @@ No port accepts a transfer while the logic behind it is in reset:
   synchronized clk_corr reset is asserted.
 * A link domain in reset drives ``sample_valid``, ``aligned`` and
   ``slot_lock`` low, and the capture engine in reset accepts no arm or token.
-* An asynchronous FIFO is reset on both sides together, with the read side
+* The PHY receive FIFO is reset on both sides together, with the read side
   released first and held empty.
+* Each side of the detection FIFO is reset by its own domain alone. While
+  either domain is in reset, both sides are held empty on clock edges: the
+  write side by a two-stage copy of the clk_host reset, and the read side by
+  a two-stage copy of that hold. The gray pointers cross through three
+  stages, so a pointer reset on one side reaches the other only after the
+  hold, and the read side is released after the write side. No register of
+  one domain is cleared asynchronously by the other's reset, so the report
+  sender and the peak unit's push register see the FIFO's flags change only
+  on clock edges.
 * An ``sclk_tx`` reset leaves no slot pulse in the generators. The
   interpolator's pulse flags, which load only on valid samples, are reset.
   The other pulse and valid stages load on every clock and are flushed

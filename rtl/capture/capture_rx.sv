@@ -431,9 +431,10 @@ module capture_rx
       error            <= 1'b0;
       complete_pending <= 1'b0;
       complete_held    <= '0;
+      // Keep the write address through a clear. A clear from a link
+      // domain reset can rise just before an edge, and a write on that edge
+      // must still land in the bank being filled, which is discarded.
       wr_en            <= 1'b0;
-      wr_bank          <= 1'b0;
-      wr_index         <= '0;
     end else begin
       if (complete_send && complete_ready) complete_pending <= 1'b0;
 

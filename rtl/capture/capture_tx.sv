@@ -154,9 +154,10 @@ module capture_tx
       complete_pending <= 1'b0;
       complete_held    <= '0;
       window_selection <= '0;
+      // Keep the write address through a clear. A clear from a link
+      // domain reset can rise just before an edge, and a write on that edge
+      // must still land in the bank being filled, which is discarded.
       wr_en            <= 1'b0;
-      wr_bank          <= 1'b0;
-      wr_index         <= '0;
     end else begin
       // The NCO keeps the phase of an old increment until a pulse anchors
       // it, so every sample counts as bad until a pulse that reached the NCO

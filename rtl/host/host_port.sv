@@ -69,9 +69,9 @@ module host_port
   logic [10:0] fifo_read_data;
 
   async_fifo #(.WIDTH(11), .ADDR_WIDTH(5)) u_rx_fifo (
-    .wr_clk(rgmii_rxc), .wr_rst(rst_phy_rx), .wr_en(fifo_write),
+    .wr_clk(rgmii_rxc), .wr_rst(rst_phy_rx), .wr_clear(1'b0), .wr_en(fifo_write),
     .wr_data(fifo_write_data), .wr_full(fifo_full),
-    .rd_clk(clk), .rd_rst(fifo_rd_reset), .rd_en(fifo_read),
+    .rd_clk(clk), .rd_rst(fifo_rd_reset), .rd_clear(1'b0), .rd_en(fifo_read),
     .rd_data(fifo_read_data), .rd_empty(fifo_empty));
 
   // Receive parser

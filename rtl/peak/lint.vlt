@@ -3,5 +3,5 @@
 lint_off -rule UNUSEDPARAM -file "*/pim_pkg.sv"
 lint_off -rule UNUSEDPARAM -file "*/peak_pkg.sv"
 lint_off -rule UNUSEDPARAM -file "*/dsp_multiply.sv"
-// The write-side reset of the report FIFO also feeds its own synchronizer
-lint_off -rule SYNCASYNCNET -file "*/peak_unit.sv" -match "*fifo_wr_rst*"
+// The clk_host reset also feeds the synchronizer that holds the FIFO write side
+lint_off -rule SYNCASYNCNET -file "*/peak_unit.sv" -match "*rst_host*"

@@ -167,7 +167,6 @@ module peak_unit
   logic        fifo_empty_record;
   logic        fifo_open;
   logic        fifo_full;
-  logic        fifo_wr_rst;
   logic        fifo_wr_rst_seen;
 
   // Take a word into the push register only when it is empty, so the FIFO
@@ -360,28 +359,34 @@ module peak_unit
   // ---------------------------------------------------------------------
   // Crossing to clk_host
 
-  // Both sides reset together. The read side is released first and the write
-  // side after it, so the read side never sees a stale word.
-  logic fifo_rd_rst;
+  // Reset each side of the FIFO by its own domain alone, and hold both sides
+  // empty on clock edges while either domain is in reset. The write side is
+  // held from a copy of the clk_host reset and the read side from a copy of
+  // that hold, so the read side is held from before a write pointer reset
+  // can reach it until after the write side has been released. An
+  // asynchronous reset from the other domain would change the flags at any
+  // point of the cycle while the report sender and the push register read
+  // them.
+  logic fifo_rd_hold;
 
-  reset_sync u_rd_reset (.clk(clk_host), .rst_in(rst | rst_host), .rst_out(fifo_rd_rst));
-  reset_sync u_wr_reset (.clk(clk), .rst_in(rst | fifo_rd_rst), .rst_out(fifo_wr_rst));
-
-  // The write-side reset asserts asynchronously, so the sequence sees it through a synchronizer
-  sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_wr_reset_seen (
-    .clk(clk), .rst(rst), .in(fifo_wr_rst), .out(fifo_wr_rst_seen));
+  sync_bits #(.RESET_VALUE(1'b1)) u_wr_hold (
+    .clk(clk), .rst(rst), .in(rst_host), .out(fifo_wr_rst_seen));
+  sync_bits #(.RESET_VALUE(1'b1)) u_rd_hold (
+    .clk(clk_host), .rst(rst_host), .in(fifo_wr_rst_seen), .out(fifo_rd_hold));
 
   logic [REPORT_W:0] fifo_out;
   logic              fifo_empty;
 
-  async_fifo #(.WIDTH(REPORT_W + 1), .ADDR_WIDTH(FIFO_ADDR_W)) u_fifo (
+  async_fifo #(.WIDTH(REPORT_W + 1), .ADDR_WIDTH(FIFO_ADDR_W), .PTR_STAGES(3)) u_fifo (
     .wr_clk(clk),
-    .wr_rst(fifo_wr_rst),
+    .wr_rst(rst),
+    .wr_clear(fifo_wr_rst_seen),
     .wr_en(push_valid && !fifo_wr_rst_seen),
     .wr_data({push_last, push_word}),
     .wr_full(fifo_full),
     .rd_clk(clk_host),
-    .rd_rst(fifo_rd_rst),
+    .rd_rst(rst_host),
+    .rd_clear(fifo_rd_hold),
     .rd_en(det_ready),
     .rd_data(fifo_out),
     .rd_empty(fifo_empty)

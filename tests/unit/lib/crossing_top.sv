@@ -54,8 +54,8 @@ module crossing_top (
   logic [7:0] word;
 
   async_fifo #(.WIDTH(8), .ADDR_WIDTH(4)) u_fifo (
-    .wr_clk(clk_b), .wr_rst(rst_b), .wr_en(write_b), .wr_data(data_held_b), .wr_full(full_b),
-    .rd_clk(clk_a), .rd_rst(rst_a), .rd_en(read_a), .rd_data(word), .rd_empty(empty_a));
+    .wr_clk(clk_b), .wr_rst(rst_b), .wr_clear(1'b0), .wr_en(write_b), .wr_data(data_held_b), .wr_full(full_b),
+    .rd_clk(clk_a), .rd_rst(rst_a), .rd_clear(1'b0), .rd_en(read_a), .rd_data(word), .rd_empty(empty_a));
 
   settings_sync #(.WIDTH(8)) u_settings (
     .src_clk(clk_a), .src_rst(rst_a), .src_settings(data_held),

@@ -30,8 +30,8 @@ module tb_async_fifo;
   logic             rd_empty;
 
   async_fifo #(.WIDTH(WIDTH), .ADDR_WIDTH(ADDR_WIDTH)) dut (
-    .wr_clk, .wr_rst, .wr_en, .wr_data, .wr_full,
-    .rd_clk, .rd_rst, .rd_en, .rd_data, .rd_empty
+    .wr_clk, .wr_rst, .wr_clear(1'b0), .wr_en, .wr_data, .wr_full,
+    .rd_clk, .rd_rst, .rd_clear(1'b0), .rd_en, .rd_data, .rd_empty
   );
 
   // Words carry the reset epoch in the top bits and a count below

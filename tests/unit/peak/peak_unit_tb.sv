@@ -277,11 +277,20 @@ module peak_unit_tb;
     end
   end
 
-  // No report word is offered while the host side is in reset
+  // No report word is offered while the host side is in reset, nor from the
+  // fourth clk_host edge of a clk_corr reset on, which is as soon as a
+  // two-stage copy of that reset can hold the FIFO's read side. The check
+  // starts after the first edge, since a reset that is high from time zero
+  // reaches the flip-flops only on that edge.
   int reset_violations = 0;
+  int corr_reset_edges = 0;
+  bit host_edge_seen = 1'b0;
 
   always_ff @(posedge clk_host) begin
-    if ((rst_host || rst) && det_valid) reset_violations <= reset_violations + 1;
+    host_edge_seen   <= 1'b1;
+    corr_reset_edges <= rst ? corr_reset_edges + 1 : 0;
+    if (host_edge_seen && (rst_host || corr_reset_edges >= 3) && det_valid)
+      reset_violations <= reset_violations + 1;
   end
 
   // ---------------------------------------------------------------------

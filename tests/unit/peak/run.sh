@@ -76,7 +76,7 @@ prove() {
       --empty-blackboxes --blackboxed-module peak_map --blackboxed-module async_fifo \
       --blackboxed-module reset_sync --blackboxed-module sync_bits
     hierarchy -top peak_unit
-    delete peak_unit/c:u_map peak_unit/c:u_fifo peak_unit/c:u_rd_reset peak_unit/c:u_wr_reset peak_unit/c:u_wr_reset_seen
+    delete peak_unit/c:u_map peak_unit/c:u_fifo peak_unit/c:u_wr_hold peak_unit/c:u_rd_hold
     setundef -undriven -anyseq
     prep -top peak_unit
     async2sync

@@ -521,24 +521,3 @@ Every item below is open. Each unit's README lists its own in more detail.
    card's domain resets last at least 18 `sclk_tx` cycles, read from the
    RTL and not simulated, and a reset with the clock stopped throughout was
    not simulated. No planted fault lies on the interpolator's reset lines.
-28. **Two resets of the detection FIFO still cross domains
-    asynchronously.** The peak unit resets the clk_host read side of its
-    FIFO through a `reset_sync` of the clk_corr reset (`u_rd_reset`) and the
-    clk_corr write side through a `reset_sync` of that read reset
-    (`u_wr_reset`), so that both sides are reset together. A clk_corr reset
-    alone therefore clears the read pointer and empty flag at any point of
-    the clk_host cycle while the report sender, which reads them, keeps
-    running, and a clk_host reset alone clears the write pointer and full
-    flag while the peak unit's push register and the FIFO's RAM write read
-    them. Neither path is timed. Clearing each side on a clock edge needs a
-    new order of the two sides' resets, since the read side must stay empty
-    until the write side has been cleared, which changes the fix of Design
-    Review R6. It was not built.
-29. A link domain reset with the clock running (a soft reset) rises at any
-    point of the link clock's cycle and clears the capture engine on the
-    next edge. If it rises just before that edge while the engine writes a
-    window, `wr_en` can take its next value while `wr_bank` and `wr_index`
-    clear, so one sample can be written to index 0 of bank 0 while the
-    correlator holds bank 0. This was read from the RTL and not simulated.
-    Leaving `wr_bank` and `wr_index` out of the engine resets would keep
-    such a write in the bank being filled, which is discarded.

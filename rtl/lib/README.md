@@ -10,7 +10,7 @@ crossing uses which module and the routed-delay bound of each.
 | `sync_bits.sv` | `sync_bits` | two flip-flops marked `async_reg` per bit, for single bits and gray codes |
 | `reset_sync.sv` | `reset_sync` | three stages, asynchronous assertion, release on the clock |
 | `gray_count_sync.sv` | `gray_count_sync` | event counter carried to another clock in gray code |
-| `async_fifo.sv` | `async_fifo` | dual-clock FIFO with gray pointers, both sides reset together |
+| `async_fifo.sv` | `async_fifo` | dual-clock FIFO with gray pointers, both sides reset together, or each by its own domain with clock-edge clears of the other (`wr_clear`, `rd_clear`) and three pointer stages |
 | `settings_sync.sv` | `settings_sync` | held settings, synchronized update, reload after a destination reset |
 
 ## Settings crossing
