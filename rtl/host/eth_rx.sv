@@ -124,7 +124,7 @@ module eth_rx
   logic        is_arp, is_ipv4, is_icmp, is_udp, protocol_icmp, protocol_udp;
   logic        arp_fields_ok;
   logic        ip_ours;
-  logic        ip_header_ok;
+  logic        ip_header_ok, ip_judged;
   logic [15:0] ip_total;
   logic [16:0] ip_last, ip_fcs_last;
   logic        ip_open, ip_covered;
@@ -404,7 +404,11 @@ module eth_rx
       ip_total_ok   <= 1'b0;
       udp_length_ok <= 1'b0;
       pseudo_total  <= '0;
+      ip_judged     <= 1'b0;
     end else begin
+      // The header verdict is final from position 21, long before the last
+      // byte of any frame that is not already too short
+      ip_judged     <= is_ipv4 && ip_header_ok;
       ip_last       <= 17'd13 + {1'b0, ip_total};
       ip_fcs_last   <= 17'd17 + {1'b0, ip_total};
       ip_total_ok   <= ip_total >= 16'd28;
@@ -428,11 +432,14 @@ module eth_rx
   // Classify at the last byte
   wire        frame_end    = take && in_last;
 
-  // Judge the lengths in four parts, joined a cycle later
+  // Judge the lengths in four parts, joined a cycle later. The IPv4 and UDP
+  // lengths are read at the offsets of a 20-byte header, so they are judged
+  // only for a header that the header check accepts, and any other IPv4
+  // frame counts as dropped.
   wire short_bad = !(long_enough || pos == 12'(MIN_FRAME - 1));
   wire long_bad  = too_long || pos == 12'(MAX_FRAME);
-  wire ip_bad    = is_ipv4 && (!ip_total_ok || !(ip_covered || {5'd0, pos} == ip_fcs_last));
-  wire udp_bad   = is_udp && !udp_length_ok;
+  wire ip_bad    = ip_judged && (!ip_total_ok || !(ip_covered || {5'd0, pos} == ip_fcs_last));
+  wire udp_bad   = ip_judged && is_udp && !udp_length_ok;
 
   wire destination_ok =
       (is_arp && (mac_ours || mac_broadcast) && arp_fields_ok && ip_ours) ||
