@@ -58,6 +58,8 @@ module rgmii_rx (
 
   // Strip the preamble and mark the first and last byte. Each byte is held
   // one cycle, so the last one can carry the end flag and the error flag.
+  // A receive error on any byte from the first preamble byte on damages the
+  // frame, and the hunt goes on past an error byte whatever its data.
   typedef enum logic [1:0] {WAIT_IDLE, HUNT, FRAME} rx_state_t;
 
   rx_state_t  state;
@@ -83,15 +85,22 @@ module rgmii_rx (
     end else begin
       case (state)
         WAIT_IDLE: begin
-          if (!rx_dv) state <= HUNT;
+          if (!rx_dv) begin
+            state   <= HUNT;
+            damaged <= 1'b0;
+          end
         end
 
         HUNT: begin
           held_valid <= 1'b0;
-          if (rx_dv) begin
+          if (!rx_dv) begin
+            damaged <= 1'b0;
+          end else begin
+            if (rx_er) damaged <= 1'b1;
             if (rx_byte == 8'hD5) begin
-              state   <= FRAME;
-              damaged <= rx_er;
+              state <= FRAME;
+            end else if (rx_er) begin
+              state <= HUNT;
             end else if (rx_byte != 8'h55) begin
               state <= WAIT_IDLE;
             end
@@ -109,6 +118,7 @@ module rgmii_rx (
           end else begin
             held_valid <= 1'b0;
             state      <= HUNT;
+            damaged    <= 1'b0;
           end
         end
       endcase
