@@ -88,6 +88,8 @@ module host_regs
   logic [31:0] mac_low;
   logic [31:0] rx_frames, fcs_errors, length_errors, checksum_errors, dropped, overflows, tx_frames;
   logic [31:0] report_drops, reports_sent;
+  logic        mdio_busy_shown;
+  logic [15:0] mdio_data_shown;
 
   assign card_mac = {mac_high, mac_low};
 
@@ -152,8 +154,8 @@ module host_regs
     words[A_MAC_HIGH[7:2]] = {16'd0, mac_high};
     words[A_MAC_LOW[7:2]] = mac_low;
     words[A_IP_ADDRESS[7:2]] = card_ip;
-    words[A_MDIO_COMMAND[7:2]] = {mdio_busy, 20'd0, mdio_write, mdio_phy, mdio_register};
-    words[A_MDIO_DATA[7:2]] = {mdio_read_data, mdio_write_data};
+    words[A_MDIO_COMMAND[7:2]] = {mdio_busy_shown, 20'd0, mdio_write, mdio_phy, mdio_register};
+    words[A_MDIO_DATA[7:2]] = {mdio_data_shown, mdio_write_data};
     words[A_PHY_CLK_LOSSES[7:2]] = {16'd0, phy_clock_losses};
     words[A_RX_FRAMES[7:2]] = rx_frames;
     words[A_RX_FCS_ERRORS[7:2]] = fcs_errors;
@@ -260,7 +262,25 @@ module host_regs
   logic        norm_differs, basis_differs;
 
   // Hold an MDIO command until the previous one has finished
-  assign busy = write && address_mdio && (mdio_busy || mdio_start || mdio_pending);
+  wire mdio_accept = access && write && !bad_address && !busy && address_mdio;
+
+  assign busy = write && address_mdio && mdio_busy_shown;
+
+  // Copy the master's busy flag and read data into the register file, so no
+  // master state reaches the read pick through logic. The copied flag rises
+  // in the cycle after the command's access, two cycles ahead of the
+  // master's, and falls a cycle after it. The master's read data never
+  // changes on the edge that ends its frame, so the copied data is final
+  // whenever the copied flag shows idle.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      mdio_busy_shown <= 1'b0;
+      mdio_data_shown <= '0;
+    end else begin
+      mdio_busy_shown <= mdio_accept || mdio_pending || mdio_start || mdio_busy;
+      mdio_data_shown <= mdio_read_data;
+    end
+  end
 
   // Keep the room that each offset leaves the other under the resume limit,
   // so a write of either is judged with one compare. An offset write is
@@ -306,7 +326,7 @@ module host_regs
       basis_differs    <= 1'b0;
     end else begin
       write_pending    <= access && write && !bad_address && !busy;
-      mdio_pending     <= access && write && !bad_address && !busy && address_mdio;
+      mdio_pending     <= mdio_accept;
       refused          <= write_pending && offset_over;
       offset_pending   <= write_pending && !offset_over &&
                           (target[A_START_OFFSET[7:2]] || target[A_LAG_OFFSET[7:2]]);

@@ -710,6 +710,21 @@ module tb_host_port;
       if (request_changes <= 5) $display("[%0t] FAIL head descriptor changed while served", $realtime);
     end
 
+  // MDIO_COMMAND shows busy whenever a frame runs or waits to start, and
+  // MDIO_DATA shows the master's read data whenever MDIO_COMMAND shows idle
+  int mdio_stale = 0;
+
+  always @(posedge clk)
+    if (!dut.u_regs.mdio_busy_shown &&
+        (dut.u_mdio.busy || dut.u_regs.mdio_start || dut.u_regs.mdio_pending ||
+         dut.u_regs.mdio_data_shown != dut.u_mdio.read_data)) begin
+      mdio_stale++;
+      if (mdio_stale <= 5)
+        $display("[%0t] FAIL MDIO_COMMAND shows idle with busy %b, start %b, pending %b, data %h of %h", $realtime,
+                 dut.u_mdio.busy, dut.u_regs.mdio_start, dut.u_regs.mdio_pending, dut.u_regs.mdio_data_shown,
+                 dut.u_mdio.read_data);
+    end
+
   // Trace slot traffic
   always @(posedge clk) if ($test$plusargs("trace")) begin
     if (dut.u_eth_rx.accept) $display("[%0t] accept into slot %0d", $realtime, dut.u_eth_rx.tail);
@@ -1625,6 +1640,8 @@ module tb_host_port;
           $sformatf("%0d cycles", select_mismatches));
     check(request_changes == 0, "head descriptor held while each request was served",
           $sformatf("%0d cycles", request_changes));
+    check(mdio_stale == 0, "MDIO_COMMAND never showed idle over a running or waiting frame or stale data",
+          $sformatf("%0d cycles", mdio_stale));
     check(corr_protocol_errors == 0, "corr bus protocol kept throughout");
 
     $display("%0d passed, %0d failed", passed, failed);

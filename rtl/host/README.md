@@ -164,6 +164,15 @@ by the pads and its enables gave the worst clk_host path of two seeds in
 `runs/pnr-full/26-registered-decisions.md`. A read bit is the pin level
 three clk_host cycles (24 ns) before the rising MDC edge at the pin.
 
+The register file shows MDIO_COMMAND [31] and MDIO_DATA [31:16] from its
+own registers, loaded from the master's busy flag and read data, so no
+master state reaches the read pick through logic. Bit 31 reads busy from
+the cycle after the access of the write that starts a frame, two cycles
+before the master's own flag rises, until a cycle after that flag falls.
+The read data is copied a cycle late, but the master never changes it on
+the edge that ends a frame, so whenever bit 31 reads 0 MDIO_DATA holds the
+data of the last read.
+
 IPv4 frames with options, fragments, VLAN tags and IPv4 broadcasts count in
 RX_DROPPED.
 
@@ -280,13 +289,18 @@ replies and report fragments. The framer leaves 19, because the seven
 cycles from the end of the gap to the first preamble byte add to its 12.
 A copy whose gap ends after 4 bytes must fail with 11.
 
-Three checks run on every clk_host edge. One fails when a frame slot or reply
+Four checks run on every clk_host edge. One fails when a frame slot or reply
 memory word is read and written on the same edge, and it counted 70 such
 edges when the memories were made to read on every edge again. Another
 fails when the head descriptor changes while the engine serves it. The
 engine's copy of the descriptor loads on every cycle and relies on that.
 The third fails when a copy of the framer's report select differs from the
-transmit owner.
+transmit owner. The fourth fails when MDIO_COMMAND would read idle while the
+MDIO master is busy or a command waits to start, or when MDIO_DATA would
+not show the master's read data then. Three copies of the register file
+were caught by it: a plain one-cycle copy of the busy flag (6 cycles), a
+flag without the cycle after the write's access (2 cycles) and read data
+held while the flag shows busy (1 cycle, which no register test saw).
 
 `tests/unit/host/synth.sh` synthesizes the port with `synth_ecp5` and places
 and routes it out of context with nextpnr-ecp5 (LFE5U-85F, CABGA756, grade 8),
