@@ -284,9 +284,13 @@ Every item below is open. Each unit's README lists its own in more detail.
    by 7.0% or more, and hold and every crossing bound were met on all four
    (`runs/release/04-release-run-29c6d4c.md`). Its worst clk_host path runs
    from the MDIO master's enable state into the register file's read pick
-   (7.73 ns, 6.98 of routing); a fix that registers the MDIO status where
-   the register file reads it was proposed and not built. The same RTL
-   without the MDIO pin registers (7cee7cb) gave seed 1 150.72 MHz in
+   (7.73 ns, 6.98 of routing). The register file now reads the MDIO busy
+   flag and read data through its own registers, and no path runs from the
+   MDIO master into the read pick out of context
+   (`runs/host-ooc/17-mdio-status-registers.md`), but the full image has not
+   been placed and routed with that change, so seed 1's clk_host margin is
+   not known. The same RTL without the MDIO pin registers (7cee7cb) gave
+   seed 1 150.72 MHz in
    `runs/pnr-full/26-registered-decisions.md`, so the figure also moves with
    routing. At release 1.2 (f19b93a) seeds 1 and 2 met the bar, seed 3
    missed clk_host at 121.40 MHz on the settings crossing's load decision
