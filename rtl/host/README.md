@@ -15,7 +15,11 @@ nextpnr-ecp5 writes a numeric `DEL_VALUE` in place of the mode's tap count
 and synthesis always passes the numeric default of 0. The front end
 strips the preamble and writes each frame byte into a 32-entry gray-pointer
 FIFO (`rtl/lib/async_fifo.sv`) with flags for the first byte, the last byte
-and a damaged frame. In clk_host the parser reads one byte every cycle, checks
+and a damaged frame. RX_ER on any byte from the first preamble byte to the
+last byte of the frame damages it, and so does a byte lost to a full FIFO.
+A damaged frame counts in RX_FCS_ERRORS. A preamble byte with RX_ER does
+not end the search for the SFD unless it reads 0xD5, because its data is
+undefined. In clk_host the parser reads one byte every cycle, checks
 the FCS, the lengths, the addresses and the IPv4, ICMP and UDP checksums, and
 stores the payload in one of four 2,048-byte frame slots. A frame is accepted
 only at its last byte, so a cut frame never reaches the request engine. Its
@@ -27,7 +31,10 @@ distributed RAM, a write-address register placed in the RAM's own slice left
 a hold path below the clock skew allowance.
 The byte count restarts at every first byte, so a frame longer than the count
 (4,095 bytes) is counted as a length error and the next frame is parsed
-normally.
+normally. The IPv4 and UDP lengths are judged only for a 20-byte IPv4
+header that is not a fragment, because they are read at the offsets of
+such a header. Any other IPv4 frame with a good FCS and a frame length
+within the limits counts in RX_DROPPED.
 
 The FIFO output is registered before any logic sees it. The parser then
 compares each byte with the card's MAC and IP addresses a cycle before it is
