@@ -15,7 +15,11 @@ nextpnr-ecp5 writes a numeric `DEL_VALUE` in place of the mode's tap count
 and synthesis always passes the numeric default of 0. The front end
 strips the preamble and writes each frame byte into a 32-entry gray-pointer
 FIFO (`rtl/lib/async_fifo.sv`) with flags for the first byte, the last byte
-and a damaged frame. In clk_host the parser reads one byte every cycle, checks
+and a damaged frame. RX_ER on any byte from the first preamble byte to the
+last byte of the frame damages it, and so does a byte lost to a full FIFO.
+A damaged frame counts in RX_FCS_ERRORS. A preamble byte with RX_ER does
+not end the search for the SFD unless it reads 0xD5, because its data is
+undefined. In clk_host the parser reads one byte every cycle, checks
 the FCS, the lengths, the addresses and the IPv4, ICMP and UDP checksums, and
 stores the payload in one of four 2,048-byte frame slots. A frame is accepted
 only at its last byte, so a cut frame never reaches the request engine. Its
@@ -27,7 +31,10 @@ distributed RAM, a write-address register placed in the RAM's own slice left
 a hold path below the clock skew allowance.
 The byte count restarts at every first byte, so a frame longer than the count
 (4,095 bytes) is counted as a length error and the next frame is parsed
-normally.
+normally. The IPv4 and UDP lengths are judged only for a 20-byte IPv4
+header that is not a fragment, because they are read at the offsets of
+such a header. Any other IPv4 frame with a good FCS and a frame length
+within the limits counts in RX_DROPPED.
 
 The FIFO output is registered before any logic sees it. The parser then
 compares each byte with the card's MAC and IP addresses a cycle before it is
@@ -165,6 +172,15 @@ by the pads and its enables gave the worst clk_host path of two seeds in
 `runs/pnr-full/26-registered-decisions.md`. A read bit is the pin level
 three clk_host cycles (24 ns) before the rising MDC edge at the pin.
 
+The register file shows MDIO_COMMAND [31] and MDIO_DATA [31:16] from its
+own registers, loaded from the master's busy flag and read data, so no
+master state reaches the read pick through logic. Bit 31 reads busy from
+the cycle after the access of the write that starts a frame, two cycles
+before the master's own flag rises, until a cycle after that flag falls.
+The read data is copied a cycle late, but the master never changes it on
+the edge that ends a frame, so whenever bit 31 reads 0 MDIO_DATA holds the
+data of the last read.
+
 IPv4 frames with options, fragments, VLAN tags, an IPv4 broadcast address or
 the broadcast MAC address count in RX_DROPPED.
 
@@ -281,13 +297,18 @@ replies and report fragments. The framer leaves 19, because the seven
 cycles from the end of the gap to the first preamble byte add to its 12.
 A copy whose gap ends after 4 bytes must fail with 11.
 
-Three checks run on every clk_host edge. One fails when a frame slot or reply
+Four checks run on every clk_host edge. One fails when a frame slot or reply
 memory word is read and written on the same edge, and it counted 70 such
 edges when the memories were made to read on every edge again. Another
 fails when the head descriptor changes while the engine serves it. The
 engine's copy of the descriptor loads on every cycle and relies on that.
 The third fails when a copy of the framer's report select differs from the
-transmit owner.
+transmit owner. The fourth fails when MDIO_COMMAND would read idle while the
+MDIO master is busy or a command waits to start, or when MDIO_DATA would
+not show the master's read data then. Three copies of the register file
+were caught by it: a plain one-cycle copy of the busy flag (6 cycles), a
+flag without the cycle after the write's access (2 cycles) and read data
+held while the flag shows busy (1 cycle, which no register test saw).
 
 `tests/unit/host/synth.sh` synthesizes the port with `synth_ecp5` and places
 and routes it out of context with nextpnr-ecp5 (LFE5U-85F, CABGA756, grade 8),
