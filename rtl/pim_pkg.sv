@@ -44,8 +44,14 @@ package pim_pkg;
   localparam int ALIGN_GOOD_WORDS = 16;
   localparam int ALIGN_BAD_WORDS  = 4;
 
-  // Span of the generator filters in basis samples, guarded ahead of a window
-  localparam int FILTER_SPAN = 48;
+  // Span of the generator filters in basis samples, guarded ahead of a window.
+  // Basis sample n depends on TX words 2n - 41 to 2n + 41.
+  localparam int FILTER_SPAN = 41;
+
+  // sclk_tx cycles from a TX word at the link output to the first basis sample
+  // that depends on it: 139 cycles of generator latency less 41 TX words. It
+  // must follow any stage added to the generators.
+  localparam int LINK_EVENT_DELAY = 57;
 
   // Offset ranges in RX samples
   localparam int START_OFFSET_W = 12;

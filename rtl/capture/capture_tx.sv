@@ -68,7 +68,7 @@ module capture_tx
 
   // Register the basis stream and the link flags on entry, because the
   // generators and the TX link sit across the left half from this engine.
-  // Every input of the sample step gets the same clock of delay. The flags
+  // Every input gets the same clock of delay here. The flags
   // are kept by name because synthesis otherwise merged them into one
   // unnamed register, which took the name of the generator output and was
   // placed with the generators by the floorplan.
@@ -95,6 +95,21 @@ module capture_tx
     basis_in <= basis;
   end
 
+  // Delay the link events to the first basis sample that their TX word
+  // reaches. The generators give each sample LINK_EVENT_DELAY cycles after
+  // the newest TX word that it depends on. The lines have no reset, so that
+  // an engine reset alone keeps the events already in them.
+  logic [LINK_EVENT_DELAY-1:0] word_error_line, link_lost_line;
+  logic                        word_error_late, link_lost_late;
+
+  always_ff @(posedge clk) begin
+    word_error_line <= {word_error_line[LINK_EVENT_DELAY-2:0], word_error_in};
+    link_lost_line  <= {link_lost_line[LINK_EVENT_DELAY-2:0], !link_ok_in};
+  end
+
+  assign word_error_late = word_error_line[LINK_EVENT_DELAY-1];
+  assign link_lost_late  = link_lost_line[LINK_EVENT_DELAY-1];
+
   // Toggle the slot marker for every pulse seen in slot lock, on the edge on
   // which a token for that pulse would set token_pending, so that the marker
   // launch register follows it as the token's request level does. The level
@@ -116,7 +131,7 @@ module capture_tx
   logic event_now, take_pulse, count_step, write_now, last_write, error_next;
 
   always_comb begin
-    event_now  = word_error_in || !link_ok_in || updated_in || anchor_wait;
+    event_now  = word_error_late || link_lost_late || updated_in || anchor_wait;
     take_pulse = !arm_valid && state == WAIT_PULSE && pulse_in && link_ok_in;
     count_step = !arm_valid && state == COUNT && valid_in;
     write_now  = take_pulse ? start_zero : count_step && skip_zero;
@@ -124,7 +139,7 @@ module capture_tx
 
     // Flag lock loss from the pulse on, and bad events over the guard and window
     error_next = error;
-    if (state == COUNT && !link_ok_in) error_next = 1'b1;
+    if (state == COUNT && link_lost_late) error_next = 1'b1;
     if (write_now && index == '0 && clean < CLEAN_W'(FILTER_SPAN)) error_next = 1'b1;
     if ((in_window || write_now) && event_now) error_next = 1'b1;
   end
