@@ -1,7 +1,8 @@
 // Bad TX frame words after the window
 
-  // A window sample depends on TX words up to 21 basis samples (42 words) after it, and the TX error flag
-  // must cover them. The last window sample goes with TX words tx_window_end() - 2 and - 1.
+  // A window sample depends on TX words up to 41 words after its own, and the TX error flag must cover
+  // them. The last window sample goes with TX words tx_window_end() - 2 and - 1, so the last word that the
+  // window depends on is tx_window_end() + 39.
   // +tail_words=N moves both covered positions, and +tail_outside_words=N the outside one, to N words after the
   // window, to show that the checks fail.
   task automatic scenario_tx_tail_error();

@@ -9,6 +9,12 @@ module tb_snapshot_capture;
   localparam int     SLOT  = SLOT_RX;
   localparam int     GUARD = FILTER_SPAN;
 
+  // TX link words lead the basis samples of their own time by the generator
+  // latency, and a basis sample depends on TX_REACH words either side of its
+  // own, as the Card Specification, section Error flags, gives them
+  localparam int     GENERATOR_LATENCY = 139;
+  localparam int     TX_REACH          = 41;
+
   // Clocks, independent and drifting against each other
   logic sclk_tx = 1'b0, sclk_rx = 1'b0, clk_corr = 1'b0;
 
@@ -86,8 +92,10 @@ module tb_snapshot_capture;
     return {2'b10, 2'(b), 4'h0, 24'(n)};
   endfunction
 
-  // TX basis stream
+  // TX basis stream and the TX link flags, whose word numbers count two to a
+  // basis sample. Link events name a TX word, settings updates a basis sample.
   longint tx_number = BASE;
+  longint tx_word = 2 * BASE + (GENERATOR_LATENCY + 1) / 2;
   int     tx_phase = 0;
   longint tx_last_pulse = -1;
   bit     tx_link_up = 1'b0;
@@ -107,11 +115,14 @@ module tb_snapshot_capture;
       basis_pulse <= tx_number % SLOT == 0;
       if (tx_number % SLOT == 0) tx_last_pulse <= tx_number;
       for (int s = 0; s < STREAMS; s++) basis[s] <= basis_word(s, tx_number, tx_data_gen[3:0]);
-      if (tx_number == tx_error_at)      tx_word_error <= 1'b1;
-      if (tx_number == tx_lock_loss_at)  tx_slot_lock  <= 1'b0;
-      if (tx_number == tx_align_loss_at) tx_aligned    <= 1'b0;
-      if (tx_number == tx_update_at)     tx_settings_updated <= 1'b1;
+      if (tx_number == tx_update_at) tx_settings_updated <= 1'b1;
       tx_number <= tx_number + 1;
+    end
+    if (tx_phase % 2 == 1) begin
+      if (tx_word == tx_error_at)      tx_word_error <= 1'b1;
+      if (tx_word == tx_lock_loss_at)  tx_slot_lock  <= 1'b0;
+      if (tx_word == tx_align_loss_at) tx_aligned    <= 1'b0;
+      tx_word <= tx_word + 1;
     end
   end
 
@@ -428,7 +439,9 @@ module tb_snapshot_capture;
       check(found && result.accepted, $sformatf("%s: bank accepted", what));
   endtask
 
-  // Inject one event relative to the next capture and check the outcome
+  // Inject one event relative to the next capture and check the outcome. A
+  // TX link event's offset is in TX words from the own word of the window's
+  // first or last sample.
   typedef enum {TX_WORD, TX_LOCK, TX_ALIGN, TX_UPDATE, RX_WORD, RX_LOCK} event_kind_t;
 
   task automatic event_case(input event_kind_t kind, input bit at_end, input int offset,
@@ -445,7 +458,10 @@ module tb_snapshot_capture;
     tx_completions.delete();
     rx_completions.delete();
     next_capture(tag, pulse, start, lag);
-    if (is_tx) begin
+    if (kind inside {TX_WORD, TX_LOCK, TX_ALIGN}) begin
+      first = 2 * (pulse + start);
+      at    = at_end ? first + 2 * (N_BASIS - 1) + offset : first + offset;
+    end else if (is_tx) begin
       first = pulse + start;
       at    = at_end ? first + N_BASIS - 1 + offset : first + offset;
     end else begin
@@ -635,22 +651,23 @@ module tb_snapshot_capture;
     wait_checked(4, 2000, "slow correlator keeps order");
     reader_hold = 20;
 
-    $display("-- word errors around the TX guard and window");
+    $display("-- word errors around the TX words that the window depends on");
     start_offset <= 12'd150;
     lag_offset   <= 12'd30;
     wait_checked(2, 500, "new offsets taken");
-    event_case(TX_WORD, 0, -GUARD - 1, 0, "TX word error one sample before the guard");
-    event_case(TX_WORD, 0, -GUARD,     1, "TX word error at the guard start");
-    event_case(TX_WORD, 0, 0,          1, "TX word error at the window start");
-    event_case(TX_WORD, 1, 0,          1, "TX word error at the window end");
-    event_case(TX_WORD, 1, 1,          0, "TX word error one sample after the window");
+    event_case(TX_WORD, 0, -TX_REACH - 1, 0, "TX word error one word before the first word that the window depends on");
+    event_case(TX_WORD, 0, -TX_REACH,     1, "TX word error at the first word that the window depends on");
+    event_case(TX_WORD, 0, 0,             1, "TX word error at the window start");
+    event_case(TX_WORD, 1, 0,             1, "TX word error at the window end");
+    event_case(TX_WORD, 1, TX_REACH,      1, "TX word error at the last word that the window depends on");
+    event_case(TX_WORD, 1, TX_REACH + 1,  0, "TX word error one word after the last word that the window depends on");
 
     $display("-- TX lock and alignment loss");
-    event_case(TX_LOCK,  0, 20,               1, "TX lock loss inside the window");
-    event_case(TX_LOCK,  0, -GUARD - 40,      1, "TX lock loss between pulse and guard");
-    event_case(TX_LOCK,  1, 1,                0, "TX lock loss one sample after the window");
-    event_case(TX_ALIGN, 1, 0,                1, "TX alignment loss at the window end");
-    event_case(TX_ALIGN, 1, 1,                0, "TX alignment loss one sample after the window");
+    event_case(TX_LOCK,  0, 40,                1, "TX lock loss inside the window");
+    event_case(TX_LOCK,  0, -TX_REACH - 80,    1, "TX lock loss between pulse and guard");
+    event_case(TX_LOCK,  1, TX_REACH + 1,      0, "TX lock loss one word after the last word that the window depends on");
+    event_case(TX_ALIGN, 1, TX_REACH,          1, "TX alignment loss at the last word that the window depends on");
+    event_case(TX_ALIGN, 1, TX_REACH + 1,      0, "TX alignment loss one word after the last word that the window depends on");
 
     $display("-- settings updates during a capture");
     event_case(TX_UPDATE, 0, -GUARD - 1, 1, "settings update one sample before the guard, no pulse after it");
@@ -662,17 +679,17 @@ module tb_snapshot_capture;
     // Samples come every fourth cycle, so a lead of 63 samples is 252 cycles
     // and a lead of 64 is 256
     $display("-- pulses after a settings update");
-    anchor_case(4,          1, GUARD,    2, "update 48 samples before the pulse, start offset 4");
-    anchor_case(GUARD + 1,  1, GUARD,    1, "update 48 samples before the pulse, start offset 49");
-    anchor_case(GUARD + 60, 1, GUARD,    1, "update 48 samples before the pulse, start offset 108");
-    anchor_case(200,        1, GUARD,    1, "update 48 samples before the pulse, start offset 200");
-    anchor_case(GUARD + 1,  1, 63,       1, "update 63 samples before the pulse, start offset 49");
-    anchor_case(GUARD,      1, 64,       1, "update 64 samples before the pulse, start offset 48");
-    anchor_case(GUARD + 1,  1, 64,       0, "update 64 samples before the pulse, start offset 49");
-    anchor_case(GUARD,      1, SLOT / 2, 1, "update half a slot before the pulse, start offset 48");
-    anchor_case(GUARD + 1,  1, SLOT / 2, 0, "update half a slot before the pulse, start offset 49");
+    anchor_case(4,          1, GUARD,    2, $sformatf("update %0d samples before the pulse, start offset 4", GUARD));
+    anchor_case(GUARD + 1,  1, GUARD,    1, $sformatf("update %0d samples before the pulse, start offset %0d", GUARD, GUARD + 1));
+    anchor_case(GUARD + 60, 1, GUARD,    1, $sformatf("update %0d samples before the pulse, start offset %0d", GUARD, GUARD + 60));
+    anchor_case(200,        1, GUARD,    1, $sformatf("update %0d samples before the pulse, start offset 200", GUARD));
+    anchor_case(GUARD + 1,  1, 63,       1, $sformatf("update 63 samples before the pulse, start offset %0d", GUARD + 1));
+    anchor_case(GUARD,      1, 64,       1, $sformatf("update 64 samples before the pulse, start offset %0d", GUARD));
+    anchor_case(GUARD + 1,  1, 64,       0, $sformatf("update 64 samples before the pulse, start offset %0d", GUARD + 1));
+    anchor_case(GUARD,      1, SLOT / 2, 1, $sformatf("update half a slot before the pulse, start offset %0d", GUARD));
+    anchor_case(GUARD + 1,  1, SLOT / 2, 0, $sformatf("update half a slot before the pulse, start offset %0d", GUARD + 1));
     anchor_case(4,          2, SLOT / 2, 0, "capture on the pulse after the anchoring one, start offset 4");
-    anchor_case(4,          3, GUARD,    0, "capture on the pulse after the anchoring one (update 48 samples before the first), start offset 4");
+    anchor_case(4,          3, GUARD,    0, $sformatf("capture on the pulse after the anchoring one (update %0d samples before the first), start offset 4", GUARD));
     start_offset <= 12'd150;
 
     $display("-- RX word errors and lock loss");

@@ -286,14 +286,15 @@ elif build tb_settings_guard -j 2 $generator rtl/lib/sync_bits.sv rtl/lib/settin
   # Change on every cycle from 160 before to 144 after a slot pulse input
   guard "settings-guard-pulse" pass +case=$case $(settings $case) +early=160 +late=144
 
-  # Counts for acceptance with a guard of 44 and no wait, with no wait, with
+  # Counts for acceptance with a guard of 40 and no wait, with no wait, with
   # a guard of 16, and with the wait ending at the first pulse after the update
   guard_miss "settings-guard-short-span" "shift0 shift1 shift2 shift3 nco nco-anchor cross-next cross-prev" \
-    +case=$case $(settings $case) +filter_span=44 +anchor_event=0
-  guard_miss "settings-guard-no-anchor" nco-anchor +case=$case $(settings $case) +anchor_event=0
+    +case=$case $(settings $case) +filter_span=40 +anchor_event=0
+  guard_miss "settings-guard-no-anchor" "shift0 shift1 shift2 shift3 nco nco-anchor cross-next cross-prev" \
+    +case=$case $(settings $case) +anchor_event=0
   guard_miss "settings-guard-phase-span" nco-anchor +case=$case $(settings $case) +filter_span=16
-  guard_miss "settings-guard-no-delay" nco-anchor +case=$case $(settings $case) \
-    +early=0 +late=144 +stride=3 +anchor_cycles=0
+  guard_miss "settings-guard-no-delay" "shift0 shift1 shift2 shift3 nco-anchor cross-next cross-prev" \
+    +case=$case $(settings $case) +early=0 +late=144 +stride=3 +anchor_cycles=0
 else
   fail "build tb_settings_guard"
 fi
