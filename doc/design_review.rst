@@ -318,8 +318,10 @@ Found later
        An error flag that ends at the window's last sample, counted at the
        link, misses a bad word just after the window.
      - minor
-     - The TX flag is counted at the generator output, which lags the link by
-       more than the 20.5-sample group delay, so it covers these words.
+     - The TX engine delays each link event by 57 cycles to the first basis
+       sample that its TX word reaches, and the flag runs to the window's
+       last sample, so it covers the 41 words after the last sample's own
+       word and no more (Card Specification, section Error flags).
      - top-level testbench ``tx_tail_error``: bad TX frame words 3 and 20
        basis samples after the window discard the snapshot, and one 61
        samples after does not

@@ -158,8 +158,9 @@ The chain is 0.1 dB down at 13.96 MHz, 1 dB at 14.51 MHz and 3 dB at
 
 The group delays are 13 samples at 122.88 Msps in the interpolator, 7 at
 122.88 Msps in the first decimator and 31 at 61.44 Msps in the second, which
-is 20.5 basis samples (667 ns) in all. A window sample therefore depends on TX
-words from 21 basis samples (42 TX samples) before its own time to 21 after.
+is 41 TX samples, or 20.5 basis samples (667 ns), in all. Because every filter
+is symmetric, a basis sample depends on the TX samples that far either side
+of its own time, as the section Error flags gives exactly.
 
 Word widths and normalization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -370,26 +371,49 @@ Error flags
 ~~~~~~~~~~~
 
 Each engine keeps a sticky error flag that any bad frame word, loss of
-alignment, loss of slot lock or domain reset sets. The TX flag runs from 48
-basis samples (``FILTER_SPAN``) before the window's first sample, counted at
-the generator output, to its last sample. Because the generator output lags
-the link by at least its 20.5-sample group delay, this covers every TX word
-that a window sample depends on.
+alignment, loss of slot lock or domain reset sets, and the flag returns with
+the completion.
+
+The TX flag must cover every TX word that a window sample depends on. Count
+TX words and basis samples from the pulse, so that TX word ``2n`` falls at the
+time of basis sample ``n``. With the group delays of the section Passband,
+basis sample ``n`` depends on TX words ``2n - 41`` to ``2n + 41``, so TX word
+``k`` reaches the basis samples from ``ceil((k - 41) / 2)`` to
+``floor((k + 41) / 2)``. A window from ``S`` to ``S + 1,535`` depends on TX
+words ``2S - 41`` to ``2S + 3,111``, which are words 87 to 3,239 after the
+pulse word at the default ``S`` of 64.
+
+The generators give basis sample ``n`` 139 ``sclk_tx`` cycles after the link
+gives TX word ``2n``. TX word ``2n + 41`` comes 82 cycles after word ``2n``, so
+every basis sample leaves the generators 57 cycles after the newest TX word
+that it depends on. The TX engine therefore delays every bad frame word, and
+every cycle without alignment or slot lock, by 57 cycles
+(``LINK_EVENT_DELAY``). A delayed event then reaches the engine with the first
+basis sample that its TX word reaches, or two cycles ahead of it when ``k`` is
+even. The window's first sample needs 41 clean basis samples
+(``FILTER_SPAN``) ahead of it, so any delayed event from the one that comes
+with sample ``S - 41`` up to the window's last sample sets the flag, which
+covers exactly the words above. A delayed loss of alignment or slot lock sets
+it from the window's pulse on as well, because words lost while the link
+realigns would shift the count of samples from the pulse.
 
 A settings update counts as a bad event, and every basis sample after it
 counts as one too, up to and including the first slot pulse that reaches
-the engine 256 or more ``sclk_tx`` cycles after the update flag does. The
+the engine 256 or more ``sclk_tx`` cycles after the update flag does. These
+events are taken at the generator output without the link delay. The
 NCO keeps the phase of the old increment until a pulse anchors it, and a
 pulse takes about 120 cycles from the NCO to the engine, so only a pulse
 that late is sure to have anchored the NCO after the update. The clean
 count restarts at that pulse. The generator unit test ``tb_settings_guard``
 measures what is left. The old shift and increment stop mattering 18 to 20
 samples before the anchoring pulse, and the old phase reaches the 17th
-sample after it, 31 samples inside the guard. A window on an earlier pulse,
-or with a start offset below 49 on the anchoring pulse, is discarded, and a
-later slot is taken. The RX flag
-runs from token acceptance to the window's last sample. The flag returns
-with the completion.
+sample after it, 24 samples inside the guard. A window on an earlier pulse,
+or with a start offset below 42 on the anchoring pulse, is discarded, and a
+later slot is taken.
+
+The RX flag runs from token acceptance to the window's last sample. An RX
+sample depends on its own word alone, and the RX engine takes the samples and
+the link flags through the same two registers, so its flag needs no delay.
 
 Tags, generations and time-out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -32,8 +32,9 @@ its own.
    offset. The generation is kept with the armed bank in clk_corr.
 2. The TX engine registers the basis stream, the TX link flags and the settings update
    flag once on entry, all with the same delay, because the generators and the TX link
-   lie across the left half from it. It takes the next basis pulse seen with alignment
-   and slot lock, sends the
+   lie across the left half from it. It then delays the bad-word and link-lost flags by
+   `LINK_EVENT_DELAY` (57) cycles for its error flag (below). It takes the next basis
+   pulse seen with alignment and slot lock, sends the
    pulse token (bank, tag, offsets) to sclk_rx, skips `S` basis samples and writes
    1,536 samples of all 8 streams. Its completion carries the bank, the tag, the
    generation in effect (`tx_generation`), the selection (`tx_selection`) latched
@@ -130,13 +131,25 @@ slot lock. A marker exists only with the TX link in slot lock.
 
 ## Errors and discards
 
-| Engine | Event | Flagged from | Flagged to |
-|---|---|---|---|
-| TX | bad frame word, settings update | `FILTER_SPAN` basis samples before the window | window end |
-| TX | every basis sample after a settings update, up to and including the first basis pulse more than 255 cycles after it | the same guard | window end |
-| TX | loss of alignment or slot lock | the same guard, or the pulse if earlier | window end |
-| RX | bad frame word | window start | window end |
-| RX | loss of alignment or slot lock | token | window end |
+| Engine | Event | Taken | Flagged from | Flagged to |
+|---|---|---|---|---|
+| TX | bad frame word | `LINK_EVENT_DELAY` cycles late | `FILTER_SPAN` basis samples before the window | window end |
+| TX | loss of alignment or slot lock | `LINK_EVENT_DELAY` cycles late | the same guard, or the pulse if earlier | window end |
+| TX | settings update | at the generator output | `FILTER_SPAN` basis samples before the window | window end |
+| TX | every basis sample after a settings update, up to and including the first basis pulse more than 255 cycles after it | at the generator output | the same guard | window end |
+| RX | bad frame word | with its sample | window start | window end |
+| RX | loss of alignment or slot lock | with the samples | token | window end |
+
+The link flags of the TX engine come from the link, 139 cycles ahead of the basis samples
+of their own time. Each basis sample leaves the generators 57 cycles after the newest TX
+word that it depends on, so `link_lost_line` and `word_error_line` delay the flags by
+those 57 cycles, and each flag meets the first basis sample that its word reaches. With
+`FILTER_SPAN` at 41 the flag then covers exactly TX words `2S - 41` to
+`2(S + N_BASIS - 1) + 41` after the pulse word, the words that the window depends on.
+The Card Specification, section Error flags, derives both figures. The lines have no reset,
+so a reset of the engine alone keeps the events already in them. The RX engine needs no
+such delay, because an RX sample depends only on its own word and its link flags pass the
+same two registers as the samples.
 
 The wait after a settings update is needed because the NCO keeps the phase of the old
 increment until a pulse anchors it, and a pulse takes about 120 cycles from the NCO to
@@ -144,7 +157,7 @@ this engine. A pulse already on its way when the update reaches the NCO was anch
 with the old increment. The engine loads its anchor count (`ANCHOR_CYCLES`, 255) from its
 registered update flag, so the first pulse that reaches its input register 256 or more
 cycles after that flag ends the wait. The clean count restarts at that pulse, so a
-window on it needs a start offset of 49 or more, and a window on an earlier pulse is
+window on it needs a start offset of 42 or more, and a window on an earlier pulse is
 flagged.
 
 A flagged capture returns a completion with the error flag set. Capture control then
@@ -223,15 +236,19 @@ checked word for word against the window that its meta data names, and TX and RX
 come from the same slot. The testbench covers:
 
 - back-to-back captures, and a slow correlator that holds both banks full
-- bad frame words at the guard and window edges, one sample inside and one outside
-- loss of slot lock and alignment inside and just outside the windows
+- bad TX frame words at the first and last TX words that the window depends on, at its
+  first and last samples, and one word outside each edge, driven on a TX word timeline
+  139 cycles ahead of the basis samples as the link gives them, and bad RX frame words
+  at the RX window's edges, one sample inside and one outside
+- loss of slot lock and alignment inside and just outside the words and samples that the
+  windows depend on
 - settings updates during a capture, one sample before the guard, at its start, inside
   the window, at its end and one sample after it, and a generation mismatch
-- a settings update while idle, 48 or 63 samples (192 or 252 cycles) ahead of a pulse,
-  then captures on that pulse with start offsets of 4, 49, 108 and 200, which are
+- a settings update while idle, 41 or 63 samples (164 or 252 cycles) ahead of a pulse,
+  then captures on that pulse with start offsets of 4, 42, 101 and 200, which are
   discarded, and their re-arms on the following slots until one is accepted
 - an update 64 samples (256 cycles) or half a slot ahead of a pulse, then captures on
-  it with start offsets of 48 (discarded, and the next slot taken) and 49
+  it with start offsets of 41 (discarded, and the next slot taken) and 42
 - captures with a start offset of 4 on the pulse after the anchoring one
 - missing RX pulses (timeout), a token lost in an RX reset (timeout), a late token
 - each domain reset alone, 1 to 4 cycles long, at 7 delays after each of the four
@@ -322,6 +339,15 @@ the first synchronizer stage or to a held-data capture flop.
 
 ## Known issues
 
+- `LINK_EVENT_DELAY` (57) is entered by hand from the generators' 139-cycle latency, so a
+  stage added to the generators must change it. The capture unit testbench takes 139 on
+  its own, and `tb_pulse_offset` measures the 139 as part of the token's path. The delay
+  counts cycles, and it matches the generators only while the link gives a TX word every
+  second cycle. A gap comes only with a loss of alignment, whose lost link status keeps
+  the flag set for at least the slot after the link realigns.
+- The out-of-context figures above predate the two 57-stage delay lines. Synthesis of
+  `capture_tx` alone with `synth_ecp5` gave 777 flip-flops against 663 before them, and
+  the unit was not placed and routed again.
 - The routes from the marker's launching register and from the token's request level to
   their first synchronizer stages are bounded at 3.0 ns and checked on every routed seed
   by `flow/sdf_timing.py --route-bound`. The two routes differ, so a token and the marker

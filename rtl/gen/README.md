@@ -207,7 +207,7 @@ The capture engine treats a settings update as a bad event, and every basis
 sample after it as well, until a slot pulse reaches the engine more than 255
 cycles after the engine's registered update flag (`ANCHOR_CYCLES` in
 `capture_tx.sv`). The clean count restarts at that pulse, so a window on it
-needs a start offset of 49 or more, and a window on an earlier pulse is
+needs a start offset of 42 or more, and a window on an earlier pulse is
 flagged. The wait is needed because the NCO keeps the phase of the old
 increment until a pulse anchors it, and a pulse takes about 120 cycles from
 the NCO to the engine. A pulse that has already passed the NCO when the
@@ -267,13 +267,13 @@ the pulse run. The flag rises in the same cycle as the new settings. Samples
 are numbered from 1 after the update flag, and from 0 at the anchoring
 pulse, where a negative number lies ahead of the pulse. The margin is the
 number of samples between the last dependent sample and the first sample
-that a window on the anchoring pulse can hold (number 49).
+that a window on the anchoring pulse can hold (number 42).
 
-| Setting | Last dependent sample after the flag | Cycles after the flag | Last dependent sample from the anchoring pulse | Margin against 48 |
+| Setting | Last dependent sample after the flag | Cycles after the flag | Last dependent sample from the anchoring pulse | Margin against 41 |
 |---|---|---|---|---|
-| Normalization shift, each branch | 45 | 177 to 179 | -20 | 68 |
-| NCO increment (`nco`) | 47 | 185 | -18 | 66 |
-| NCO phase (`nco-anchor`) | 558 | 2,232 | 17 (68 cycles after it) | 31 |
+| Normalization shift, each branch | 45 | 177 to 179 | -20 | 61 |
+| NCO increment (`nco`) | 47 | 185 | -18 | 59 |
+| NCO phase (`nco-anchor`) | 558 | 2,232 | 17 (68 cycles after it) | 24 |
 
 The worst shift and increment figures from the anchoring pulse come from the
 pulse run, where that pulse can reach the engine 256 cycles after the flag.
@@ -284,7 +284,7 @@ the pulse run's 3,372 runs the first pulse came within the 255 cycles and
 the next pulse ended the wait. The rounded outputs reach sample 45 for the
 shift, 47 for the increment (`full_scale` and `reanchor`) and 17 for the
 phase. With random input gaps the shift reaches 44 or 45 after the flag and
-the phase 17, 86 cycles after the anchoring pulse.
+the phase 17, 81 cycles after the anchoring pulse.
 
 Four runs must fail, and the script checks that each misses exactly the
 kinds listed. Each changes only the test's own count for acceptance, never
@@ -292,14 +292,16 @@ the engine.
 
 | Run | Count for acceptance | Accepted samples that still differ |
 |---|---|---|
-| `settings-guard-short-span` | guard of 44, no wait after the update | shift up to 1, increment up to 3, phase up to 18 |
-| `settings-guard-no-anchor` | no wait after the update | phase up to 18 |
+| `settings-guard-short-span` | guard of 40, no wait after the update | shift and selection up to 5, increment up to 7, phase up to 18 |
+| `settings-guard-no-anchor` | no wait after the update | shift and selection up to 4, increment up to 6, phase up to 18 |
 | `settings-guard-phase-span` | guard of 16 | phase up to 1 |
-| `settings-guard-no-delay` | wait ends at the first pulse after the update (`+anchor_cycles=0`), pulse run on every third cycle from the pulse input | phase up to 481, in 76 runs changed 4 to 115 cycles after the pulse at the NCO |
+| `settings-guard-no-delay` | wait ends at the first pulse after the update (`+anchor_cycles=0`), pulse run on every third cycle from the pulse input | phase up to 488, in 78 runs changed 2 to 116 cycles after the pulse at the NCO, shift up to 3 and selection up to 2, in 8 runs changed 107 to 116 cycles after it |
 
-The first two show that the update's own restart covers the shift and the
-increment with 3 samples and 1 sample to spare, and that the phase needs the
-wait. The last one is the earlier rule's hole. In a run by hand with changes
+The first two show that the guard of 41 samples alone covers neither the
+shift (45 samples after the flag) nor the increment (47), so every setting
+relies on the wait, which ends no earlier than the 64th sample after the
+flag. The third shows that the phase needs 17 samples of the guard. The last
+one is the earlier rule's hole. In a run by hand with changes
 on every cycle, the same count missed in 232 runs changed 2 to 117 cycles
 after the pulse at the NCO.
 

@@ -855,7 +855,7 @@ are stated here so that they can be checked against the design.
   least 3.2 us after the update, and a basis sample depends on the mixer
   output of the preceding 1.3 to 1.4 us (from the 300-clock delay above,
   which leaked at 3.7 us and not at 3.9 us).
-- The capture engine's guard of 48 basis samples after a settings update
+- The capture engine's guard of 41 basis samples after a settings update
   is never reached. Every race case has a start offset of 64 or more, so
   at least 64 basis samples pass between an update and the first window
   sample. The capture unit testbench drives that guard directly.
