@@ -74,6 +74,18 @@ report("first decimator rejection, dB", -20 * np.log10(np.abs(response(coefficie
 stop = np.linspace(30.72e6 - 13.5e6, 30.72e6, 5000) / 61.44e6
 report("second decimator rejection, dB", -20 * np.log10(np.abs(response(coefficients.DECIM2, 18, stop)).max()), 53.9, 0.05)
 
+# TX words that basis sample 0 depends on, through the nonzero taps, with
+# the pulse delayed by each filter's group delay as the generators delay it
+print("TX words of one basis sample")
+interp_delay = (len(coefficients.INTERP) - 1) // 2
+decim1_delay = (len(coefficients.DECIM1) - 1) // 2
+decim2_delay = (len(coefficients.DECIM2) - 1) // 2
+first_outputs = [decim2_delay - k for k in np.flatnonzero(coefficients.DECIM2)]
+products = {interp_delay + decim1_delay + 2 * i - k for i in first_outputs for k in np.flatnonzero(coefficients.DECIM1)}
+words = [(j - k) // 2 for j in products for k in np.flatnonzero(coefficients.INTERP) if (j - k) % 2 == 0]
+report("earliest TX word of basis sample 0", min(words), -41, 0)
+report("latest TX word of basis sample 0", max(words), 41, 0)
+
 # Sidelobes of the flat-spectrum correlation peak
 print("correlation peak")
 points = 1 << 14
