@@ -214,7 +214,7 @@ module host_port
 
   assign mdio = mdio_enable ? mdio_out : 1'bz;
 
-  // Hold the PHY in reset after power-on
+  // Hold the PHY in reset for 10 ms after every clk_host reset
   logic [$clog2(PHY_RESET_CYCLES+1)-1:0] phy_reset_count;
 
   always_ff @(posedge clk or posedge rst) begin
