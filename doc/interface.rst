@@ -491,7 +491,8 @@ register protocol, the host registers and the clk_corr side of the bridge.
      - report words from the peak unit, clk_host, ``peak_pkg::report_t``
    * - ``det_ready``
      - out
-     - takes the word when ``det_valid`` is set, low while clk_host is in reset
+     - takes the word when ``det_valid`` is set, low while clk_host is in
+       reset and while ``status.corr_in_reset`` is set
    * - ``settings``
      - out
      - ``host_settings_t``, clk_host
@@ -1014,8 +1015,17 @@ arrive after the last fragment of the previous one has left. Otherwise the
 whole next snapshot is dropped. A snapshot is also dropped when REPORT_PORT
 is 0 as its last word arrives, or when it has more than 128 records. Each
 dropped snapshot counts once in REPORT_DROPS. ``det_ready`` stays set while
-records are dropped and falls only while a record is written, for 8 cycles
-plus one for each reply word written in the meantime.
+records are dropped and falls while a record is written, for 8 cycles plus
+one for each reply word written in the meantime. It is also low while
+clk_corr is in reset as seen in clk_host (STATUS [8]).
+
+A clk_corr reset clears the peak unit and both sides of the detection FIFO,
+so the snapshot whose report is being filled never gets its last word. The
+port drops that report, and no later datagram carries its records. It counts
+in neither REPORT_DROPS nor REPORTS_SENT. The next snapshot gets a report of
+its own, with its own header. A report whose last word arrived before the
+reset is whole, and it is sent with all its fragments and counted in
+REPORTS_SENT.
 
 Model files
 -----------

@@ -1190,8 +1190,9 @@ checked.
      - clears capture control, the correlator and the peak unit, frees both
        snapshot banks and both map banks, aborts both capture engines, resets
        both sides of the detection FIFO
-     - host accesses to 0x1000 and above answer status 3, link domains drop
-       their capture and keep running
+     - host accesses to 0x1000 and above answer status 3, the host port
+       drops the report of the cut snapshot (Card Interfaces, section Report
+       datagram), link domains drop their capture and keep running
    * - ``sclk_tx``
      - TX clock monitor, host soft reset
      - clears TX alignment, the generators and basis capture, then reloads the

@@ -248,7 +248,7 @@ module host_port
   logic [10:0] report_data_length;
 
   report_sender u_report (
-    .clk(clk), .rst(rst),
+    .clk(clk), .rst(rst), .corr_reset(status.corr_in_reset),
     .det_valid(det_valid), .det_data(det_data), .det_last(det_last), .det_ready(det_ready),
     .report_ip(settings.report_ip), .report_port(settings.report_port), .report_mac(report_mac),
     .card_mac(card_mac), .card_ip(card_ip),

@@ -5,6 +5,7 @@ module report_sender
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          corr_reset,
 
   input  logic                          det_valid,
   input  logic [peak_pkg::REPORT_W-1:0] det_data,
@@ -86,9 +87,16 @@ module report_sender
   wire take    = det_valid && ready;
   wire sending = state == SIZE || state == PREP || state == REQUEST || state == SENDING;
 
-  // Hold det_ready low in reset and for a cycle after it, so no word is taken
-  // while this side is cleared. It is low for the cycle after every take,
-  // in WRITE and in CLOSE, and it is a register.
+  // A clk_corr reset cuts the snapshot being filled, because the peak unit
+  // and the detection FIFO lose its remaining words. A report whose last word
+  // is already held (WRITE of the last record, CLOSE and after) is whole and
+  // is still sent.
+  wire report_cut = state == FREE || state == FILL || (state == WRITE && !held_last);
+
+  // Hold det_ready low in reset and for a cycle after it, and while clk_corr
+  // is in reset, so no word is taken while either side is cleared. It is low
+  // for the cycle after every take, in WRITE and in CLOSE, and it is a
+  // register.
   assign det_ready = ready;
 
   assign mem_we      = state == WRITE && !write_blocked;
@@ -306,6 +314,16 @@ module report_sender
 
         default: state <= FREE;
       endcase
+
+      // Drop the cut snapshot and count it nowhere
+      if (corr_reset) begin
+        ready      <= 1'b0;
+        discarding <= 1'b0;
+        if (report_cut) begin
+          restart <= 1'b1;
+          state   <= FREE;
+        end
+      end
     end
   end
 

@@ -98,9 +98,20 @@ their snapshot. `det_ready` is low for the cycle after every take, so a
 dropped word takes two cycles, and it stays low while a record is written (6
 cycles and the CLOSE step, longer only by the reply writes that come in
 between). Each dropped snapshot counts once in REPORT_DROPS, and each sent
-one in REPORTS_SENT. `det_ready` is low during a clk_host reset and rises one
-cycle after it, so a word waiting in the peak unit's FIFO is never taken by
-logic in reset.
+one in REPORTS_SENT. `det_ready` is low during a clk_host reset and while
+`status.corr_in_reset` is set, and rises a cycle after both have ended, so a
+word waiting in the peak unit's FIFO is never taken by logic in reset.
+
+A clk_corr reset clears the peak unit and both sides of its FIFO, so the
+snapshot being filled never gets its last word. The sender sees the reset as
+`status.corr_in_reset`, the two-flop copy of `rst_corr` that the corr bus
+bridge also uses. It then empties the report buffer and ends any drop in
+progress, and the cut snapshot counts in neither REPORT_DROPS nor
+REPORTS_SENT. The next snapshot starts a report of its own. A report whose
+last word was taken before the reset is whole, and it is written and sent to
+its last fragment as usual. A report is cut into fragments only after its
+last word, so no fragment of a cut snapshot is ever queued and no frame on
+the wire is cut.
 
 ## Request rules
 
@@ -216,7 +227,7 @@ the copy a cycle later, so no decision reads clk_host data.
 | Reset | Effect |
 |---|---|
 | clk_host (`rst`) | registers return to defaults, frame slots empty, report buffer empty, `det_ready` low, receive FIFO held until RXC qualifies, PHY reset held for 10 ms |
-| clk_corr (`rst_corr`) | corr access in flight ends with status 3, requests arriving during the reset are dropped, a held map word is dropped |
+| clk_corr (`rst_corr`) | corr access in flight ends with status 3, requests arriving during the reset are dropped, a held map word is dropped, the report being filled is dropped uncounted, `det_ready` low |
 | clk_phy_rx (RXC monitor) | frame in flight dropped, both FIFO sides reset together |
 
 ## Verification
