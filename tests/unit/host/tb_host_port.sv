@@ -156,17 +156,19 @@ module tb_host_port;
   logic [47:0] card_mac = DEFAULT_MAC;
   logic [31:0] card_ip  = DEFAULT_IP;
 
+  // Header options, when asked for, are NOPs closed by an EOL
   function automatic bytes_t ipv4_frame(input logic [7:0] protocol, input bytes_t body,
                                         input logic [47:0] dst_mac, input logic [31:0] dst_ip,
-                                        input bit corrupt_header_sum = 0);
+                                        input bit corrupt_header_sum = 0, input int option_words = 0);
     bytes_t f;
     logic [15:0] sum;
+    int          header_length = 20 + 4 * option_words;
     put48(f, dst_mac);
     put48(f, HOST_MAC);
     put16(f, 16'h0800);
-    f.push_back(8'h45);
+    f.push_back(8'(8'h45 + option_words));
     f.push_back(8'h00);
-    put16(f, 16'(20 + body.size()));
+    put16(f, 16'(header_length + body.size()));
     put16(f, 16'h1c46);
     put16(f, 16'h4000);
     f.push_back(8'd64);
@@ -174,7 +176,8 @@ module tb_host_port;
     put16(f, 16'h0000);
     put32(f, HOST_IP);
     put32(f, dst_ip);
-    sum = ~ones_sum(f, 14, 20);
+    for (int i = 20; i < header_length; i++) f.push_back(i == header_length - 1 ? 8'h00 : 8'h01);
+    sum = ~ones_sum(f, 14, header_length);
     if (corrupt_header_sum) sum ^= 16'h0100;
     f[24] = sum[15:8];
     f[25] = sum[7:0];
@@ -184,7 +187,8 @@ module tb_host_port;
 
   function automatic bytes_t udp_frame(input bytes_t payload, input logic [15:0] dst_port = REGISTER_PORT,
                                        input logic [47:0] dst_mac = 48'h0, input logic [31:0] dst_ip = 32'h0,
-                                       input bit zero_sum = 0, input bit corrupt_sum = 0);
+                                       input bit zero_sum = 0, input bit corrupt_sum = 0,
+                                       input int option_words = 0);
     bytes_t u;
     logic [15:0] sum;
     logic [47:0] mac = dst_mac == 0 ? card_mac : dst_mac;
@@ -203,7 +207,7 @@ module tb_host_port;
       u[6] = sum[15:8];
       u[7] = sum[7:0];
     end
-    return ipv4_frame(8'd17, u, mac, ip);
+    return ipv4_frame(8'd17, u, mac, ip, 0, option_words);
   endfunction
 
   function automatic bytes_t request_payload(input logic [15:0] seq, input logic [7:0] opcode,
@@ -316,16 +320,19 @@ module tb_host_port;
     rx_ctl = line_now.dv ^ line_now.er;
   end
 
+  // A receive error goes on frame byte 20 with phy_error, or on the preamble
+  // byte numbered by preamble_error (7 is the SFD)
   function automatic void queue_frame(input bytes_t frame, input bit bad_fcs = 0, input bit pad = 1,
-                                      input int gap = 12, input bit phy_error = 0);
+                                      input int gap = 12, input bit phy_error = 0,
+                                      input int preamble_error = -1);
     bytes_t f = frame;
     logic [31:0] fcs;
     if (pad) while (f.size() < 60) f.push_back(8'h00);
     fcs = crc32(f);
     if (bad_fcs) fcs ^= 32'h0000_0100;
     put32(f, {fcs[7:0], fcs[15:8], fcs[23:16], fcs[31:24]});
-    for (int i = 0; i < 7; i++) line_queue.push_back('{1'b1, 1'b0, 8'h55});
-    line_queue.push_back('{1'b1, 1'b0, 8'hD5});
+    for (int i = 0; i < 7; i++) line_queue.push_back('{1'b1, preamble_error == i, 8'h55});
+    line_queue.push_back('{1'b1, preamble_error == 7, 8'hD5});
     foreach (f[i]) line_queue.push_back('{1'b1, phy_error && i == 20, f[i]});
     for (int i = 0; i < gap; i++) line_queue.push_back('0);
   endfunction
@@ -468,6 +475,64 @@ module tb_host_port;
     wait_line_idle();
     next_frame(raw, got, span);
     check(!got, name, "unexpected response");
+  endtask
+
+  // Receive counters, RX_FRAMES to RX_OVERFLOWS
+  typedef logic [5:0][31:0] receive_counts_t;
+
+  localparam int RX_FRAMES          = 0;
+  localparam int RX_FCS_ERRORS      = 1;
+  localparam int RX_LENGTH_ERRORS   = 2;
+  localparam int RX_CHECKSUM_ERRORS = 3;
+  localparam int RX_DROPPED         = 4;
+  localparam int RX_OVERFLOWS       = 5;
+
+  function automatic string counter_name(input int index);
+    case (index)
+      RX_FRAMES:          return "RX_FRAMES";
+      RX_FCS_ERRORS:      return "RX_FCS_ERRORS";
+      RX_LENGTH_ERRORS:   return "RX_LENGTH_ERRORS";
+      RX_CHECKSUM_ERRORS: return "RX_CHECKSUM_ERRORS";
+      RX_DROPPED:         return "RX_DROPPED";
+      default:            return "RX_OVERFLOWS";
+    endcase
+  endfunction
+
+  task automatic read_receive_counts(output receive_counts_t counts, output bit valid);
+    words_t data;
+    transact("read of the receive counters", 8'd1, 8'd6, 32'h006C, none, 8'd0, 6, data, 1);
+    counts = '0;
+    valid  = data.size() == 6;
+    if (valid) foreach (data[i]) counts[i] = data[i];
+  endtask
+
+  // Send one frame between two reads of the receive counters, and require
+  // exactly the counter `moved` to step by one. The second read is an
+  // accepted frame itself, so it is taken off RX_FRAMES.
+  task automatic receive_case(input string name, input bytes_t frame, input int moved,
+                              input int preamble_error, output bytes_t reply, output bit got);
+    receive_counts_t earlier, later;
+    string           changes = "", answer;
+    bit              counts_ok, earlier_valid, later_valid;
+    read_receive_counts(earlier, earlier_valid);
+    queue_frame(frame, 0, 1, 12, 0, preamble_error);
+    wait_line_idle();
+    next_frame(reply, got, 30us);
+    read_receive_counts(later, later_valid);
+    counts_ok = earlier_valid && later_valid;
+    if (!counts_ok) changes = "counters not read, ";
+    for (int i = 0; i < 6; i++) begin
+      automatic int change = int'(later[i] - earlier[i]) - (i == RX_FRAMES ? 1 : 0);
+      if (i != 0)       changes = {changes, ", "};
+      if (change >= 0)  changes = {changes, $sformatf("%s +%0d", counter_name(i), change)};
+      else              changes = {changes, $sformatf("%s %0d", counter_name(i), change)};
+      if (change != (i == moved ? 1 : 0)) counts_ok = 0;
+    end
+    answer = got ? "answered" : "no answer";
+    $display("  %s: %s, %s", name, answer, changes);
+    if (moved == RX_FRAMES) check(got, $sformatf("%s answered", name), "no answer came");
+    else                    check(!got, $sformatf("%s left unanswered", name), "an answer came");
+    check(counts_ok, $sformatf("%s counted in %s alone", name, counter_name(moved)), {"changes: ", changes});
   endtask
 
   localparam logic [47:0] REPORT_MAC  = 48'h02_AA_BB_CC_DD_EE;
@@ -1143,6 +1208,71 @@ module tb_host_port;
       read_reg(32'h0078, value);
       check(value - sum0 == 2, "checksum errors counted", $sformatf("%0d", value - sum0));
       transact("zero UDP checksum accepted", 8'd1, 8'd1, 32'h0, none, 8'd0, 1, data, 0);
+    end
+
+    // IPv4 header options, with every length and checksum consistent
+    begin : ipv4_options
+      automatic bytes_t body, reply, f;
+      automatic logic [15:0] sum, seq;
+      $display("[%0t] IPv4 header options", $realtime);
+
+      seq = 16'(next_sequence++);
+      receive_case("register read with IHL 6", udp_frame(request_payload(seq, 8'd1, 8'd1, 32'h0, none),
+                   REGISTER_PORT, 48'h0, 32'h0, 0, 0, 1), RX_DROPPED, -1, reply, got);
+      seq = 16'(next_sequence++);
+      receive_case("register read with IHL 15", udp_frame(request_payload(seq, 8'd1, 8'd1, 32'h0, none),
+                   REGISTER_PORT, 48'h0, 32'h0, 0, 0, 10), RX_DROPPED, -1, reply, got);
+
+      // Control without options
+      seq = 16'(next_sequence++);
+      receive_case("register read with IHL 5", udp_frame(request_payload(seq, 8'd1, 8'd1, 32'h0, none)),
+                   RX_FRAMES, -1, reply, got);
+      if (got) begin
+        problem = check_response(reply, seq, 8'd1, 8'd0, 1, data);
+        check(problem == "" && data[0] == CARD_ID, "register read with IHL 5 answered with ID", problem);
+        responses_by_sequence[int'(seq)]++;
+      end
+
+      // ICMP echo request with and without options
+      body.push_back(8'd8);
+      body.push_back(8'd0);
+      put16(body, 16'h0000);
+      put16(body, 16'h4243);
+      put16(body, 16'h0001);
+      for (int i = 0; i < 32; i++) body.push_back(8'(i * 5 + 1));
+      sum = ~ones_sum(body, 0, body.size());
+      body[2] = sum[15:8];
+      body[3] = sum[7:0];
+      receive_case("ICMP echo with IHL 6", ipv4_frame(8'd1, body, card_mac, card_ip, 0, 1),
+                   RX_DROPPED, -1, reply, got);
+      receive_case("ICMP echo with IHL 5", ipv4_frame(8'd1, body, card_mac, card_ip),
+                   RX_FRAMES, -1, reply, got);
+      if (got) begin
+        f = unwrap(reply, problem);
+        if (problem == "" && (f[34] != 8'd0 || ones_sum(f, 34, body.size()) != 16'hFFFF)) problem = "ICMP reply";
+        check(problem == "", "ICMP echo with IHL 5 answered with an echo reply", problem);
+      end
+    end
+
+    // Receive error on one preamble byte, the SFD and the frame clean
+    begin : preamble_receive_error
+      automatic bytes_t reply;
+      automatic logic [15:0] seq;
+      automatic int error_bytes[5] = '{0, 3, 6, 7, -1};
+      $display("[%0t] receive error in the preamble", $realtime);
+      foreach (error_bytes[n]) begin
+        automatic string name = error_bytes[n] < 0 ? "register read with a clean preamble" :
+                                error_bytes[n] == 7 ? "register read with RX_ER on the SFD" :
+                                $sformatf("register read with RX_ER on preamble byte %0d", error_bytes[n]);
+        seq = 16'(next_sequence++);
+        receive_case(name, udp_frame(request_payload(seq, 8'd1, 8'd1, 32'h0, none)),
+                     error_bytes[n] < 0 ? RX_FRAMES : RX_FCS_ERRORS, error_bytes[n], reply, got);
+        if (got) responses_by_sequence[int'(seq)]++;
+        if (got && error_bytes[n] < 0) begin
+          problem = check_response(reply, seq, 8'd1, 8'd0, 1, data);
+          check(problem == "" && data[0] == CARD_ID, $sformatf("%s answered with ID", name), problem);
+        end
+      end
     end
 
     // Back-to-back requests at the minimum gap

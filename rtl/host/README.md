@@ -273,6 +273,19 @@ port were caught by `tb_host_port` at c9cb8f4: an offset limit of 5,619
 (4 checks failed, among them the refusal of a sum of 5,619) and the two
 pulse offset bytes swapped in the header (6 checks failed).
 
+The receive count tests read RX_FRAMES to RX_OVERFLOWS in one request
+before and after a single frame, and check the answer and the change of all
+six counts. The second read is an accepted frame itself and is taken off
+RX_FRAMES. A register read whose IPv4 header carries options (IHL 6 with NOP,
+NOP, NOP and EOL, and IHL 15), with the total length, the UDP length and both
+checksums consistent, must go unanswered and count in RX_DROPPED alone, and so
+must an ICMP echo request with IHL 6. The same two requests with IHL 5 must be
+answered and count in RX_FRAMES alone. A register read with RX_ER (RX_CTL low
+at the falling RXC edge while RX_DV is high) on preamble byte 0, 3 or 6 of the
+seven 0x55 bytes, or on the SFD, and the rest of the frame clean, must go
+unanswered and count in RX_FCS_ERRORS alone, so RX_FRAMES does not move. The
+same request with a clean preamble must be answered.
+
 `tb_eth_tx` runs the transmit framer alone with `start` held high, so that
 each frame is asked for in the first cycle the framer can take it, and
 requires at least 12 idle bytes between frames of ARP replies, register
@@ -332,6 +345,11 @@ placer and router2, seeds 1 to 3 side by side, on the same RTL, which is run
 
 ## Known issues
 
+- `tb_host_port` fails 8 checks of the receive count tests. A register read
+  with IPv4 options counts in RX_LENGTH_ERRORS instead of RX_DROPPED, because
+  `eth_rx` judges the UDP length at the offset of a 20-byte header, and a
+  receive error on a preamble byte is ignored, because `rgmii_rx` looks at
+  RX_ER only on the SFD.
 - With the receive descriptors in flip-flops (run 16 in `runs/host-ooc`,
   7cee7cb) clk_host misses the 166.7 MHz out-of-context goal on seed 2
   (153.99 MHz, a parser path from the IP total length to the UDP length
