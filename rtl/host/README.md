@@ -345,11 +345,6 @@ placer and router2, seeds 1 to 3 side by side, on the same RTL, which is run
 
 ## Known issues
 
-- `tb_host_port` fails 8 checks of the receive count tests. A register read
-  with IPv4 options counts in RX_LENGTH_ERRORS instead of RX_DROPPED, because
-  `eth_rx` judges the UDP length at the offset of a 20-byte header, and a
-  receive error on a preamble byte is ignored, because `rgmii_rx` looks at
-  RX_ER only on the SFD.
 - With the receive descriptors in flip-flops (run 16 in `runs/host-ooc`,
   7cee7cb) clk_host misses the 166.7 MHz out-of-context goal on seed 2
   (153.99 MHz, a parser path from the IP total length to the UDP length
