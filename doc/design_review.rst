@@ -695,6 +695,106 @@ Found during implementation
      - top-level testbench ``mdio`` (the PHY model checks the MDC period,
        high and low times and MDIO setup and hold) and the four seeds of
        the release run under ``runs/release/``
+   * - D28
+     - Start offset 64, every TX branch constant, and in every slot TX word
+       98 after the pulse (30 TX samples before the window) bad. The engine
+       took link events at the link's time but counted its clean span at
+       the generator output, 139 cycles later, so the flag covered TX words
+       102 to 371 against the 87 to 343 that the window depends on, and 4
+       of 6 snapshots were accepted with wrong basis samples.
+     - serious
+     - Fixed. Bad frame words and the link status pass a 57-cycle line
+       (``LINK_EVENT_DELAY``, the 139-cycle generator latency less the 82
+       cycles of the filters' forward reach), so each event meets the
+       first basis sample that its word reaches, and the clean span is 41
+       basis samples (Card Specification, section Error flags).
+     - top-level ``tx_flag_word`` and ``tx_flag_sweep``; the capture bench
+       with its link events on the TX word timeline, at the first and last
+       dependent words and one outside
+   * - D29
+     - A clk_corr reset in the middle of a report. The report sender, in
+       clk_host, kept the cut snapshot's records and count and appended the
+       next snapshot's words, so one datagram carried parts of two
+       snapshots under the second one's header, or the next report was
+       dropped.
+     - serious
+     - Fixed. The synchronized clk_corr reset drops the report being
+       filled and any drop in progress, uncounted. A report whose last word
+       was taken before the reset is sent whole, and no frame on the wire
+       is cut (Card Interfaces, section Report datagram).
+     - top-level ``corr_reset_report`` at PEAK_THRESHOLD 0 and 600
+   * - D30
+     - A clk_corr reset while a generator setting waits at the ``sclk_tx``
+       end of its crossing. The abort, a ``reset_sync`` of the clk_corr
+       reset, cleared the TX engine at any point of the ``sclk_tx`` cycle,
+       and its idle flag reached the enable of the 60 held bits and the
+       acknowledge without a register, so a part of the copy or the
+       acknowledge alone could be taken.
+     - serious
+     - Fixed. The abort reaches each engine through a two-flip-flop
+       synchronizer of its own clock and clears the engine and its
+       handshake ends on a clock edge. The same cause in the detection
+       FIFO (D33) and the write address (D34) is fixed too.
+     - the reset crossing check on the synthesized netlist
+       (``flow/reset_crossing_check.py``, run by ``make crossings``), shown
+       failing on the earlier netlist and on bad netlists in ``tests/flow``
+   * - D31
+     - PULSE_REFERENCE 1,000 cycles from the measured offset, tolerance 1,
+       then the RX or TX radio stops its slot pulse word. STATUS [10]
+       stayed set over three slots with slot lock clear.
+     - minor
+     - Fixed. The excursion level clears in every ``sclk_rx`` cycle in
+       which either link is out of slot lock.
+     - top-level ``excursion_lock_loss``
+   * - D32
+     - A register read whose IPv4 header has options (IHL 6), with
+       consistent lengths and checksums, counted in RX_LENGTH_ERRORS,
+       because the UDP length was read at the offset of a 20-byte header.
+       RX_ER on a preamble byte was ignored and the request was answered.
+     - minor
+     - Fixed. Lengths are judged only for a header that the header check
+       accepts, so such a frame counts in RX_DROPPED. RX_ER on any byte
+       from the first preamble byte damages the frame, which counts in
+       RX_FCS_ERRORS.
+     - host unit bench: IHL 6 and 15 requests and an IHL 6 echo, RX_ER on
+       preamble bytes 0, 3 and 6 and on the SFD, each with its control
+   * - D33
+     - A reset of one domain alone reset the other side of the detection
+       FIFO through a ``reset_sync``, so the empty or full flag changed at
+       any point of the reader's cycle while the report sender or the peak
+       unit's push register read it.
+     - serious
+     - Fixed. Each side is reset by its own domain. The write side is held
+       empty on clock edges by a two-stage copy of the clk_host reset and
+       the read side by a two-stage copy of that hold, and the pointers
+       cross through three stages, so a pointer reset never reaches the
+       other side before its hold.
+     - peak unit bench, whose reset check allows the three clk_host edges
+       of the hold; the reset crossing check; top-level ``reset_alone`` and
+       ``corr_reset_report``
+   * - D34
+     - A link domain reset that rises just before an edge while the engine
+       writes a window. The write enable could take its next value while
+       ``wr_bank`` and ``wr_index`` cleared, so one sample could land at
+       index 0 of bank 0 while the correlator held that bank. Read from the
+       RTL, not simulated.
+     - minor
+     - Fixed. The clear leaves the write address alone, so a write on that
+       edge lands in the bank being filled, which is discarded.
+     - none that can show it in two-state simulation; the capture unit
+       benches cover the normal writes
+   * - D35
+     - The committed seed of the release run of the image with D24 to D27
+       met clk_host by 3.4% only, on a path from the MDIO master's state
+       into the register file's read pick (7.73 ns).
+     - minor
+     - Fixed. The register file reads the MDIO busy flag and read data
+       through its own registers, set by the command's acceptance, so a
+       read never sees a stale idle.
+     - host unit bench (every edge: MDIO_COMMAND never reads idle while a
+       command waits, shown failing on three bad copies);
+       ``runs/host-ooc/17-mdio-status-registers.md``; the release run
+       under ``runs/release/``
 
 Cross-term review
 -----------------
