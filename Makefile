@@ -47,6 +47,7 @@ pack: $(BUILD)/synth/pim_top.json
 # Every path between two clocks ends in a listed crossing structure
 crossings: $(BUILD)/synth/pim_top.json
 	$(PYTHON) flow/crossing_check.py $<
+	$(PYTHON) flow/reset_crossing_check.py $<
 
 # Place and route, one seed
 pnr: $(BUILD)/synth/pim_top.json

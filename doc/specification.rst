@@ -1511,6 +1511,56 @@ alone, synthesized between two clocks in a few seconds, with
 ``sh tests/unit/lib/crossings.sh``, which the library testbench script also
 runs.
 
+Resets of another domain
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``reset_sync`` whose input comes from the reset synchronizer of another
+clock brings that domain's reset into its own clock (the capture engine
+aborts and the detection FIFO resets, for example). Its assertion falls at
+no fixed point of its own clock's cycle. A flip-flop that it clears can
+change within the setup window of its neighbours, so any register of the
+same clock that the reset does not clear, but that takes its enable, clear
+or data from such a flip-flop, can take its new value on some bits and not
+on others.
+
+``flow/reset_crossing_check.py`` finds these registers on the synthesized
+netlist. It reuses the clock and hierarchy tracing of the structure check
+and works in three steps:
+
+1. Every flip-flop whose asynchronous clear comes, through logic or a DCCA,
+   from a ``reset_sync`` of another clock is cleared by that reset. So is
+   every flip-flop of the same clock whose asynchronous clear comes from one
+   already found.
+2. For every register of the same clock that the reset does not clear, the
+   check follows the clock enable, a synchronous clear and the data inputs
+   back through logic. A path from a flip-flop of step 1 is a hit. The write
+   ports of distributed RAM and EBR count as registers that no reset clears.
+3. A synchronizer first stage fed straight from such a flip-flop is not a
+   hit, since that is how the reset is meant to be seen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input of the register
+     - Reported as
+   * - clock enable, RAM write enable
+     - enable
+   * - LSR in synchronous mode, RAM reset
+     - clear
+   * - data, RAM address and data
+     - data
+
+The check prints every such reset with the registers that it clears, and
+every hit with its register, input, source flip-flop, reset and the named
+nets of one path between them. A hit that is safe by design is listed in
+``SAFE`` in the script with its reason and printed as safe. The check fails
+on any other hit, on a listed hit that the netlist no longer has, on a cell
+type that it does not know, and when the netlist is missing or cannot be
+read. A domain's own reset is not judged, because every register that it
+does not clear is loaded again before use after its release (see Resets of
+one domain). Run it with ``python3 flow/reset_crossing_check.py``, or with
+``make crossings`` after the structure check.
+
 Hold
 ----
 

@@ -154,7 +154,7 @@ class Netlist:
         found = set()
         for bit in bits:
             found.update(scope for is_public, _, _, scope in self.names.get(bit, []) if is_public == public)
-        return sorted(found, key=lambda scope: -len(scope))
+        return sorted(found, key=lambda scope: (-len(scope), scope))
 
 
 class Analysis:

@@ -83,6 +83,7 @@ synth_status=$?
 tail -n 20 build/ci/synth.log
 record "full-size synthesis and packing" $synth_status $(( $(date +%s) - synth_start ))
 stage "crossing structure" python3 flow/crossing_check.py build/synth/pim_top.json
+stage "resets of another domain" python3 flow/reset_crossing_check.py build/synth/pim_top.json
 stage "EBR and multiplier modes" python3 tests/unit/ecp5/netlist_modes.py build/synth/pim_top.json
 
 echo "failed stages: ${failures[*]:-none}"

@@ -43,8 +43,10 @@ faults in copies of the tree. CI plants the rows of `flow/mutants.tsv` that
 the cross-term code), and the checks must catch each. Beside all of these
 it synthesizes the full-size design and packs it for the device. On the synthesized netlist it then checks that every path
 between two clocks ends in a listed crossing structure
-(`flow/crossing_check.py`) and that every EBR and multiplier mode has a test
-of its simulation model. It ends with a line `N passed, N failed`. The
+(`flow/crossing_check.py`), that no register takes its enable, clear or
+data from a flip-flop that a reset of another domain clears asynchronously
+unless that reset clears it too (`flow/reset_crossing_check.py`), and that
+every EBR and multiplier mode has a test of its simulation model. It ends with a line `N passed, N failed`. The
 machine needs Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator,
 Icarus and Python 3 with numpy and pytest; `.ci/run` and `make release`
 install the Python packages.
@@ -57,7 +59,7 @@ Runs outside CI:
 | `make pnr SEED=n` | full-size place and route on one seed, stopped as a failure after 4,500 s of placement or 6,300 s of routing |
 | `make pnr-seeds` | seeds 1 to 4 side by side, with a table of every seed against the release rule (`flow/seeds_report.py`) |
 | `make pack-bit` | the bitstream of the routed committed seed |
-| `make crossings` | the crossing structure check on the full-size netlist |
+| `make crossings` | the crossing structure check and the check of resets of another domain on the full-size netlist |
 | `make fullsim` | full-size snapshots in Verilator against `tests/cases/full_basic` and `tests/cases/full_cross` (cross terms selected), side by side, each with its snapshot rate against 120 a second |
 | `make cross-full` | three full-size cross-term scenarios side by side on `tests/cases/full_cross`: every report record at PEAK_THRESHOLD 640 and 16, a BASIS_SELECT write in running traffic, and TX domain resets with the selection changed during them, each map set, MAP_SELECTION and report against the model |
 | `make resume` | twelve full-size resume cases after a link clock returns, late and early RX pulses and a refused setting among them, four at a time |
@@ -521,3 +523,18 @@ Every item below is open. Each unit's README lists its own in more detail.
    card's domain resets last at least 18 `sclk_tx` cycles, read from the
    RTL and not simulated, and a reset with the clock stopped throughout was
    not simulated. No planted fault lies on the interpolator's reset lines.
+28. **Registers take their enable or data from flip-flops that a reset of
+    another domain clears asynchronously.** `flow/reset_crossing_check.py`
+    fails on the full-size netlist with 67 groups of hits from four such
+    resets. The clk_corr reset reaches `sclk_tx` and `sclk_rx` through the
+    capture engine aborts (`u_capture.u_abort_tx`, `u_capture.u_abort_rx`)
+    and clk_host through the detection FIFO's read reset (`u_peak.u_rd_reset`),
+    and the clk_host reset reaches clk_corr through its write reset
+    (`u_peak.u_wr_reset`). The hits include every enable of the `sclk_tx`
+    destination registers of the generator settings (`dst_settings`,
+    `dst_loaded`, `dst_updated`, `ack_level`, through `tx_capture_idle` and
+    `dst_take`), the held data and request levels of the token and both
+    completion handshakes, the pulse-offset and excursion crossings, the
+    write pipelines of the snapshot buffers, the report sender's registers
+    and the peak unit's push into the detection FIFO. No hit is listed as
+    safe.
