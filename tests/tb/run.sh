@@ -9,7 +9,7 @@ OUT=build/tb
 CI_SCENARIOS="selftest basic all_ones spoiled_model retrain reset_alone pulse_errors config_race clock_loss rxc_stop report protocol power_up
   calibrated mdio offset_limit back_to_back_meta pulse_offset_lead pulse_offset_lag pulse_offset_late tx_tail_error
   map_swap cross_mixed cross_select_race cross_tx_reset rx_overflow guard_sample_move guard_edge_move guard_outage
-  guard_resets guard_discards"
+  guard_resets guard_discards corr_reset_report"
 FULL_CASES="full_basic full_cross"
 CROSS_FULL_SCENARIOS="full_cross_records full_cross_select_race full_cross_tx_reset"
 RESUME_CASES="resume_tx_100us resume_rx_100us resume_both_100us resume_tx_10ms resume_rx_10ms resume_both_10ms
@@ -177,6 +177,12 @@ if ! python3 $TB/make_cases.py $OUT/cases > $OUT/logs/make_cases.log 2>&1; then
   finish
 fi
 sed 's/^/  /' $OUT/logs/make_cases.log
+if ! python3 $TB/make_report_cases.py $OUT/cases > $OUT/logs/make_report_cases.log 2>&1; then
+  cat $OUT/logs/make_report_cases.log
+  for name in $scenarios; do result $name FAIL "(extra cases could not be built)"; done
+  finish
+fi
+sed 's/^/  /' $OUT/logs/make_report_cases.log
 
 # Committed cross-term cases, checked against the model, and the list of the selections beside short_cross
 if ! python3 $TB/make_cross_cases.py --check > $OUT/logs/make_cross_cases.log 2>&1; then
@@ -361,6 +367,8 @@ run_scenario() {
       [ $size = short ] && args="${args/+case=$main_case/+case=$ROOT/tests/cases/short_guard} +rx_offset_ns=9000" ;;
     guard_discards)
       [ $size = short ] && args="${args/+case=$main_case/+case=$ROOT/tests/cases/short_guard} +rx_offset_ns=-3000" ;;
+    corr_reset_report)
+      [ $size = short ] && args="${args/+case=$main_case/+case=$ROOT/$OUT/cases/short_reset_shift14_threshold0} +report_list=$ROOT/$OUT/cases/corr_reset_cases.txt" ;;
   esac
   # Every gearbox reset release gets its own routing skew of up to 3 ns
   args="$args +IDDRX2F_RESET_SKEW_PS=3000"

@@ -111,6 +111,7 @@
       "full_cross_records":     scenario_full_cross_records();
       "full_cross_select_race": scenario_full_cross_select_race();
       "full_cross_tx_reset":    scenario_full_cross_tx_reset();
+      "corr_reset_report":      scenario_corr_reset_report();
 `endif
       default:        fail($sformatf("unknown scenario %s", scenario));
     endcase

@@ -538,3 +538,8 @@ Every item below is open. Each unit's README lists its own in more detail.
     write pipelines of the snapshot buffers, the report sender's registers
     and the peak unit's push into the detection FIFO. No hit is listed as
     safe.
+29. **A clk_corr reset during a report spoils the next report.** In the
+    top-level scenario `corr_reset_report` (seed 1) the report sender keeps
+    the records of the snapshot that the reset cuts. With the next snapshot
+    at PEAK_THRESHOLD 0 its report never arrives and REPORT_DROPS rises by
+    one. At 600 its datagram carries 74 records against the model's 5.

@@ -83,6 +83,13 @@ at two other offset pairs for `back_to_back_meta`, and both `short_basic`
 images at start offset 200, which covers the leading RX pulse of
 `pulse_offset_lead`.
 
+`make_report_cases.py` writes the cases of `corr_reset_report` to
+`build/tb/cases/` before every build: one scene with the settings of
+`short_basic` and scene seed 213, at MAP_SHIFT 14 with PEAK_THRESHOLD 0
+(`short_reset_shift14_threshold0`, 128 detections) and 600
+(`short_reset_shift14_threshold600`, 5 detections). It stops the run if
+the model gives other counts.
+
 The cases of the cross-term scenarios are committed and were written by
 `python3 tests/tb/make_cross_cases.py`. They share the link data of one
 scene (seed 204, NORM_SHIFT 0x0101, so every branch and its neighbours have
@@ -314,6 +321,7 @@ the writes that change a value.
 | `guard_outage` | RX pulse 1 us behind, the guard enabled at the measured offset, then a 100 us RX clock outage and a 100 us TX clock outage | PULSE_OFFSET [31] and STATUS [12] clear in every read from 40 us into the outage to its end; valid again only after a slot marker decided after the clock returned, within one cycle of the offset before the outage; the first snapshot after each relock carries its own offset unmarked; STATUS [10] clear and PULSE_EXCURSIONS unchanged |
 | `guard_resets` | START_OFFSET 4,095 with LAG_OFFSET 1,524 and 1,523; PULSE_REFERENCE 0x8000_7123 and PULSE_TOLERANCE 7; TX and RX soft resets with a read of PULSE_OFFSET sent right behind the release write; 40 reads of SNAPSHOTS, each sent while clk_corr is held in reset by its PLL lock and released one clk_corr cycle later than the one before; a clk_host reset by its PLL lock with a read sent at its release | 5,619 refused with status 4 and LAG_OFFSET kept, 5,618 taken; PULSE_OFFSET invalid right after each link reset, PULSE_REFERENCE and PULSE_TOLERANCE kept; every clk_corr read answers status 3 or SNAPSHOTS 0 and the sweep has both; after the clk_host reset any answer is status 0 with PULSE_REFERENCE 0, PULSE_REFERENCE and PULSE_TOLERANCE read 0, VERSION 0x0001_0002; a map set equal to the model after every reset |
 | `guard_discards` | `short_guard` with the RX pulse 3 us ahead: an RX soft reset, a pulse token lost by a force on its crossing for 20 us, a bad TX frame word inside the basis window, a bad RX frame word inside the RX window, START_OFFSET 64 until one token is late; then a retrain moves the RX pulse 4 us later (1 us behind), START_OFFSET + LAG_OFFSET 5,618 until one token is refused, and the TX generation at the capture forced to another value for 20 us; each step tried up to three times | each cause counter rises by exactly the discards that capture control reports with that cause at its ports, no other counter moves, DISCARDS rises by their sum, WRONG_TAG by the wrong-tag completions at the ports; each step's own counter rises; STATUS [11] set after the refusal and clear after the next full bank; at least one wrong-tag completion over the run |
+| `corr_reset_report` | a scene of `short_basic`'s settings on other random traffic at MAP_SHIFT 14, reports on, one snapshot per pulse of `run`; in two rounds a snapshot at PEAK_THRESHOLD 0 times its report from the map set becoming readable (probe) to its last fragment, snapshot A at threshold 0 is cut by CONTROL [8], set for 5 us once half that time has passed, PEAK_THRESHOLD is written 20 us later (0, then 600), and snapshots B and C follow on the same link data | the reset lands before A's report arrives; after it only A's whole report, then one datagram each for B and C, both whole and equal to the model's records at B's threshold (128 and 5) with B's or C's sequence number and the generation; REPORTS_SENT rises by the datagrams received and REPORT_DROPS by at most one for A |
 
 At the short size the peak unit needs about 0.6 ms for a snapshot, while
 the correlator finishes one about every 26 us, so every report of
@@ -804,6 +812,10 @@ are stated here so that they can be checked against the design.
   and by rank within a map. A report without `incomplete` holds every
   detection of its snapshot, and one with it holds some of them, each equal
   to the model's record.
+- A snapshot whose report a clk_corr reset cuts is neither sent nor
+  one of the three drop causes of Card Interfaces, section Report
+  datagram, so `corr_reset_report` accepts it counted once in
+  REPORT_DROPS or not at all.
 - While no more than two snapshots are correlated in a row, the peak unit
   reports each of them, so each one is either sent or counted once in
   REPORT_DROPS.
