@@ -1552,13 +1552,13 @@ Resets of another domain
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A ``reset_sync`` whose input comes from the reset synchronizer of another
-clock brings that domain's reset into its own clock (the capture engine
-aborts and the detection FIFO resets, for example). Its assertion falls at
-no fixed point of its own clock's cycle. A flip-flop that it clears can
-change within the setup window of its neighbours, so any register of the
-same clock that the reset does not clear, but that takes its enable, clear
-or data from such a flip-flop, can take its new value on some bits and not
-on others.
+clock brings that domain's reset into its own clock (the read and write
+resets of the detection FIFO, for example). Its assertion falls at no fixed
+point of its own clock's cycle. A flip-flop that it clears can change
+within the setup window of its neighbours, so any register of the same
+clock that the reset does not clear, but that takes its enable, clear or
+data from such a flip-flop, can take its new value on some bits and not on
+others.
 
 ``flow/reset_crossing_check.py`` finds these registers on the synthesized
 netlist. It reuses the clock and hierarchy tracing of the structure check
@@ -1589,14 +1589,20 @@ and works in three steps:
 
 The check prints every such reset with the registers that it clears, and
 every hit with its register, input, source flip-flop, reset and the named
-nets of one path between them. A hit that is safe by design is listed in
-``SAFE`` in the script with its reason and printed as safe. The check fails
-on any other hit, on a listed hit that the netlist no longer has, on a cell
-type that it does not know, and when the netlist is missing or cannot be
-read. A domain's own reset is not judged, because every register that it
-does not clear is loaded again before use after its release (see Resets of
-one domain). Run it with ``python3 flow/reset_crossing_check.py``, or with
-``make crossings`` after the structure check.
+nets of one path between them. A register that synthesis renamed is named
+by its source line, with its cell. A hit that is safe by design is listed in
+``SAFE`` in the script with its reason and printed as safe. The storage of
+the detection FIFO is listed so, because a word written as its write reset
+asserts is read only after the released write side has written it again.
+A listed hit that the netlist does not have is printed and waives nothing.
+The check fails on any other hit, on a cell type that it does not know, and
+when the netlist is missing or cannot be read.
+
+A domain's own reset is not judged, because its whole domain restarts with
+it. The check does not show that every register that such a reset leaves
+is loaded again before use. Run the check with
+``python3 flow/reset_crossing_check.py``, or with ``make crossings`` after
+the structure check.
 
 Hold
 ----

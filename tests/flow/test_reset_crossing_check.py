@@ -121,21 +121,22 @@ def test_synchronizer_of_an_aborted_flip_flop_passes(tmp_path):
     assert result.returncode == 0
 
 
-def test_listed_hit_passes_and_stale_listing_fails(tmp_path, monkeypatch, capsys):
+def test_listed_hit_passes(tmp_path, monkeypatch, capsys):
     netlist = design(tmp_path, ASYNC_BUSY, ENABLED_LOAD)
     monkeypatch.setattr(reset_crossing_check, "SAFE", [
-        (r"^held$", "enable", "taken again before use"), (r"^level$", "enable", "taken again before use")])
-    assert reset_crossing_check.main([str(netlist)]) == 0
+        (r"^held$", "enable", "taken again before use"), (r"^absent$", "enable", "no such register")])
+    assert reset_crossing_check.main([str(netlist)]) == 1
     output = capsys.readouterr().out
     print(output)
     assert "safe: taken again before use: enable of held" in output
-    assert "0 unlisted, 2 listed safe, 0 stale" in output
+    assert "FAIL: enable of level" in output
+    assert "listed safe enable of ^absent$ is not in this netlist" in output
+    assert "1 unlisted, 1 listed safe, 1 listed not found" in output
 
     monkeypatch.setattr(reset_crossing_check, "SAFE", [
-        (r"^held$", "enable", "taken again before use"), (r"^level$", "enable", "taken again before use"),
-        (r"^absent$", "enable", "no such register")])
-    assert reset_crossing_check.main([str(netlist)]) == 1
-    assert "listed safe hit ^absent$ is not in the netlist" in capsys.readouterr().out
+        (r"^held$", "enable", "taken again before use"), (r"^level$", "enable", "taken again before use")])
+    assert reset_crossing_check.main([str(netlist)]) == 0
+    assert "0 unlisted, 2 listed safe, 0 listed not found" in capsys.readouterr().out
 
 
 # Bad input

@@ -544,21 +544,16 @@ Every item below is open. Each unit's README lists its own in more detail.
     correlator holds bank 0. This was read from the RTL and not simulated.
     Leaving `wr_bank` and `wr_index` out of the engine resets would keep
     such a write in the bank being filled, which is discarded.
-30. **Registers take their enable or data from flip-flops that a reset of
-    another domain clears asynchronously.** `flow/reset_crossing_check.py`
-    fails on the full-size netlist with 67 groups of hits from four such
-    resets. The clk_corr reset reaches `sclk_tx` and `sclk_rx` through the
-    capture engine aborts (`u_capture.u_abort_tx`, `u_capture.u_abort_rx`)
-    and clk_host through the detection FIFO's read reset (`u_peak.u_rd_reset`),
-    and the clk_host reset reaches clk_corr through its write reset
-    (`u_peak.u_wr_reset`). The hits include every enable of the `sclk_tx`
-    destination registers of the generator settings (`dst_settings`,
-    `dst_loaded`, `dst_updated`, `ack_level`, through `tx_capture_idle` and
-    `dst_take`), the held data and request levels of the token and both
-    completion handshakes, the pulse-offset and excursion crossings, the
-    write pipelines of the snapshot buffers, the report sender's registers
-    and the peak unit's push into the detection FIFO. No hit is listed as
-    safe.
+30. **The check of resets of another domain fails on the two resets of
+    item 28.** `flow/reset_crossing_check.py` finds no other reset of
+    another domain in the full-size netlist and fails on 6 hits, each
+    printed with its path. The report sender's held word (`record_bits`,
+    `held_last`, `held_empty`), its registered take (`held`), its header
+    fields and `det_ready` take their enable or data from the read side of
+    the detection FIFO, which `u_peak.u_rd_reset` clears on a clk_corr
+    reset. The peak unit's `push_valid` takes its enable from the write
+    side, which `u_peak.u_wr_reset` clears on a clk_host reset. The writes
+    into the FIFO's storage are listed as safe in the check.
 31. **A clk_corr reset during a report spoils the next report.** In the
     top-level scenario `corr_reset_report` (seed 1) the report sender keeps
     the records of the snapshot that the reset cuts. With the next snapshot
