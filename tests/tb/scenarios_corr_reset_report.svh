@@ -193,10 +193,10 @@
         fail($sformatf("%s: %0d reports of snapshot B (%0d) and %0d of C (%0d), expected one each", what, b_count,
                        seq_b, c_count, seq_c));
 
-      // Each datagram counts as sent, and only the cut snapshot may count as dropped
+      // Each datagram counts as sent, and the cut snapshot counts nowhere
       $display("[%t] %s: REPORTS_SENT %0d to %0d, REPORT_DROPS %0d to %0d, %0d datagrams, A %s", $realtime, what, sent,
                sent_after, drops, drops_after, host.reports_received - received, a_whole ? "whole" : "not sent");
-      if (sent_after - sent != host.reports_received - received || drops_after - drops > 32'(1 - a_whole))
+      if (sent_after - sent != host.reports_received - received || drops_after != drops)
         fail($sformatf("%s: REPORTS_SENT rose by %0d and REPORT_DROPS by %0d for %0d datagrams", what,
                        sent_after - sent, drops_after - drops, host.reports_received - received));
     end

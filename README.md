@@ -554,8 +554,3 @@ Every item below is open. Each unit's README lists its own in more detail.
     reset. The peak unit's `push_valid` takes its enable from the write
     side, which `u_peak.u_wr_reset` clears on a clk_host reset. The writes
     into the FIFO's storage are listed as safe in the check.
-31. **A clk_corr reset during a report spoils the next report.** In the
-    top-level scenario `corr_reset_report` (seed 1) the report sender keeps
-    the records of the snapshot that the reset cuts. With the next snapshot
-    at PEAK_THRESHOLD 0 its report never arrives and REPORT_DROPS rises by
-    one. At 600 its datagram carries 74 records against the model's 5.

@@ -321,7 +321,7 @@ the writes that change a value.
 | `guard_outage` | RX pulse 1 us behind, the guard enabled at the measured offset, then a 100 us RX clock outage and a 100 us TX clock outage | PULSE_OFFSET [31] and STATUS [12] clear in every read from 40 us into the outage to its end; valid again only after a slot marker decided after the clock returned, within one cycle of the offset before the outage; the first snapshot after each relock carries its own offset unmarked; STATUS [10] clear and PULSE_EXCURSIONS unchanged |
 | `guard_resets` | START_OFFSET 4,095 with LAG_OFFSET 1,524 and 1,523; PULSE_REFERENCE 0x8000_7123 and PULSE_TOLERANCE 7; TX and RX soft resets with a read of PULSE_OFFSET sent right behind the release write; 40 reads of SNAPSHOTS, each sent while clk_corr is held in reset by its PLL lock and released one clk_corr cycle later than the one before; a clk_host reset by its PLL lock with a read sent at its release | 5,619 refused with status 4 and LAG_OFFSET kept, 5,618 taken; PULSE_OFFSET invalid right after each link reset, PULSE_REFERENCE and PULSE_TOLERANCE kept; every clk_corr read answers status 3 or SNAPSHOTS 0 and the sweep has both; after the clk_host reset any answer is status 0 with PULSE_REFERENCE 0, PULSE_REFERENCE and PULSE_TOLERANCE read 0, VERSION 0x0001_0002; a map set equal to the model after every reset |
 | `guard_discards` | `short_guard` with the RX pulse 3 us ahead: an RX soft reset, a pulse token lost by a force on its crossing for 20 us, a bad TX frame word inside the basis window, a bad RX frame word inside the RX window, START_OFFSET 64 until one token is late; then a retrain moves the RX pulse 4 us later (1 us behind), START_OFFSET + LAG_OFFSET 5,618 until one token is refused, and the TX generation at the capture forced to another value for 20 us; each step tried up to three times | each cause counter rises by exactly the discards that capture control reports with that cause at its ports, no other counter moves, DISCARDS rises by their sum, WRONG_TAG by the wrong-tag completions at the ports; each step's own counter rises; STATUS [11] set after the refusal and clear after the next full bank; at least one wrong-tag completion over the run |
-| `corr_reset_report` | a scene of `short_basic`'s settings on other random traffic at MAP_SHIFT 14, reports on, one snapshot per pulse of `run`; in two rounds a snapshot at PEAK_THRESHOLD 0 times its report from the map set becoming readable (probe) to its last fragment, snapshot A at threshold 0 is cut by CONTROL [8], set for 5 us once half that time has passed, PEAK_THRESHOLD is written 20 us later (0, then 600), and snapshots B and C follow on the same link data | the reset lands before A's report arrives; after it only A's whole report, then one datagram each for B and C, both whole and equal to the model's records at B's threshold (128 and 5) with B's or C's sequence number and the generation; REPORTS_SENT rises by the datagrams received and REPORT_DROPS by at most one for A |
+| `corr_reset_report` | a scene of `short_basic`'s settings on other random traffic at MAP_SHIFT 14, reports on, one snapshot per pulse of `run`; in two rounds a snapshot at PEAK_THRESHOLD 0 times its report from the map set becoming readable (probe) to its last fragment, snapshot A at threshold 0 is cut by CONTROL [8], set for 5 us once half that time has passed, PEAK_THRESHOLD is written 20 us later (0, then 600), and snapshots B and C follow on the same link data | the reset lands before A's report arrives; after it only A's whole report, then one datagram each for B and C, both whole and equal to the model's records at B's threshold (128 and 5) with B's or C's sequence number and the generation; REPORTS_SENT rises by the datagrams received and REPORT_DROPS stays |
 
 At the short size the peak unit needs about 0.6 ms for a snapshot, while
 the correlator finishes one about every 26 us, so every report of
@@ -789,6 +789,33 @@ and a copy whose RX_OVERFLOWS counted down failed `rx_overflow`
 With `--stop` the script launches no scenario after one has failed, stops
 the scenarios still running and reports them as `SKIP`, and exits nonzero.
 
+### clk_corr reset during a report
+
+`bash tests/tb/run.sh --scenario corr_reset_report` ran on seed 1 with the
+design of 47c95c9 (commit 08f8b06) and on seeds 1 to 3 with the report
+sender that drops the report being filled on a clk_corr reset (commit
+f890fff). At 08f8b06 the scenario let REPORT_DROPS rise by one for the cut
+snapshot. Once Card Interfaces said that it counts nowhere, the scenario
+required REPORT_DROPS to stay, and that form passed on seed 1 of the
+mended design. Each build took 21 to 23 minutes on a loaded machine, and each
+run about 70 to 115 s. A report of 128 records took 608.6 and 590.3 us
+from its map set to its last fragment, and the reset rose 305.1 and
+295.9 us after the map set of snapshot A, with A's report not yet sent.
+
+| Round, B's threshold | 47c95c9 | Report sender dropping the cut report |
+|---|---|---|
+| 0, PEAK_THRESHOLD 0 | FAIL: no report of B within 3 ms, REPORT_DROPS 0 to 1 | PASS: B and C whole, 128 records each, REPORT_DROPS stays 0 |
+| 1, PEAK_THRESHOLD 600 | FAIL: B's datagram holds 74 records, the model 5 | PASS: B and C whole, 5 records each |
+
+On 47c95c9 the second round gave
+
+    ERROR round 1: report of snapshot B (0) is not the whole report of build/tb/cases/short_reset_shift14_threshold600
+    report of snapshot 0: generation 2, flags 00, 74 records; build/tb/cases/short_reset_shift14_threshold600 has 5
+
+The reset lands at the same point of the report on every seed, so other
+points of the fill, and a reset during the transmission of the last
+fragments, are not covered.
+
 ## Reading of the contract
 
 The testbench relies on these readings of the interface document, which
@@ -812,10 +839,6 @@ are stated here so that they can be checked against the design.
   and by rank within a map. A report without `incomplete` holds every
   detection of its snapshot, and one with it holds some of them, each equal
   to the model's record.
-- A snapshot whose report a clk_corr reset cuts is neither sent nor
-  one of the three drop causes of Card Interfaces, section Report
-  datagram, so `corr_reset_report` accepts it counted once in
-  REPORT_DROPS or not at all.
 - While no more than two snapshots are correlated in a row, the peak unit
   reports each of them, so each one is either sent or counted once in
   REPORT_DROPS.
