@@ -97,7 +97,7 @@ class ResetReach:
             for origin, source in origins.items():
                 key = (origin, self.clock[cell])
                 name = self.synchronizer_name(cell)
-                score = (source == origin, self.netlist.pin(cell, "Q") in self.outputs, " register" not in name)
+                score = (source == origin, self.netlist.pin(cell, "Q") in self.outputs, "register" not in name)
                 if key not in rank or score > rank[key]:
                     rank[key] = score
                     self.relays[key] = cell
