@@ -43,8 +43,10 @@ faults in copies of the tree. CI plants the rows of `flow/mutants.tsv` that
 the cross-term code), and the checks must catch each. Beside all of these
 it synthesizes the full-size design and packs it for the device. On the synthesized netlist it then checks that every path
 between two clocks ends in a listed crossing structure
-(`flow/crossing_check.py`) and that every EBR and multiplier mode has a test
-of its simulation model. It ends with a line `N passed, N failed`. The
+(`flow/crossing_check.py`), that no register takes its enable, clear or
+data from a flip-flop that a reset of another domain clears asynchronously
+unless that reset clears it too (`flow/reset_crossing_check.py`), and that
+every EBR and multiplier mode has a test of its simulation model. It ends with a line `N passed, N failed`. The
 machine needs Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator,
 Icarus and Python 3 with numpy and pytest; `.ci/run` and `make release`
 install the Python packages.
@@ -57,7 +59,7 @@ Runs outside CI:
 | `make pnr SEED=n` | full-size place and route on one seed, stopped as a failure after 4,500 s of placement or 6,300 s of routing |
 | `make pnr-seeds` | seeds 1 to 4 side by side, with a table of every seed against the release rule (`flow/seeds_report.py`) |
 | `make pack-bit` | the bitstream of the routed committed seed |
-| `make crossings` | the crossing structure check on the full-size netlist |
+| `make crossings` | the crossing structure check and the check of resets of another domain on the full-size netlist |
 | `make fullsim` | full-size snapshots in Verilator against `tests/cases/full_basic` and `tests/cases/full_cross` (cross terms selected), side by side, each with its snapshot rate against 120 a second |
 | `make cross-full` | three full-size cross-term scenarios side by side on `tests/cases/full_cross`: every report record at PEAK_THRESHOLD 640 and 16, a BASIS_SELECT write in running traffic, and TX domain resets with the selection changed during them, each map set, MAP_SELECTION and report against the model |
 | `make resume` | twelve full-size resume cases after a link clock returns, late and early RX pulses and a refused setting among them, four at a time |
