@@ -1636,7 +1636,8 @@ by its source line, with its cell. A hit that is safe by design is listed in
 no such entry, because it brings no reset of one domain into another: the
 capture engines take the clk_corr abort and the detection FIFO takes the
 other side's reset through two-stage synchronizers, on clock edges (section
-Ports during reset). A listed hit that the netlist does not have is printed and waives nothing.
+Ports during reset). A listed hit that the netlist does not have is printed
+and waives nothing.
 The check fails on any other hit, on a cell type that it does not know, and
 when the netlist is missing or cannot be read.
 
