@@ -725,6 +725,7 @@ module pim_tb;
   `include "scenarios_cross.svh"
   `include "scenarios_cross_full.svh"
   `include "scenarios_guard.svh"
+  `include "scenarios_excursion.svh"
 `endif
 
   initial begin

@@ -9,7 +9,7 @@ OUT=build/tb
 CI_SCENARIOS="selftest basic all_ones spoiled_model retrain reset_alone pulse_errors config_race clock_loss rxc_stop report protocol power_up
   calibrated mdio offset_limit back_to_back_meta pulse_offset_lead pulse_offset_lag pulse_offset_late tx_tail_error
   map_swap cross_mixed cross_select_race cross_tx_reset rx_overflow guard_sample_move guard_edge_move guard_outage
-  guard_resets guard_discards"
+  guard_resets guard_discards tx_flag_word tx_flag_sweep excursion_lock_loss"
 FULL_CASES="full_basic full_cross"
 CROSS_FULL_SCENARIOS="full_cross_records full_cross_select_race full_cross_tx_reset"
 RESUME_CASES="resume_tx_100us resume_rx_100us resume_both_100us resume_tx_10ms resume_rx_10ms resume_both_10ms
@@ -186,6 +186,14 @@ if ! python3 $TB/make_cross_cases.py --check > $OUT/logs/make_cross_cases.log 2>
 fi
 grep '^make_cross_cases' $OUT/logs/make_cross_cases.log | sed 's/^/  /'
 
+# Committed case of the TX error flag scenarios, checked against the model
+if ! python3 $TB/make_flag_cases.py --check > $OUT/logs/make_flag_cases.log 2>&1; then
+  tail -5 $OUT/logs/make_flag_cases.log
+  for name in $scenarios; do result $name FAIL "(the model no longer rebuilds short_tx_flag)"; done
+  finish
+fi
+sed 's/^/  /' $OUT/logs/make_flag_cases.log
+
 # Full-size cross-term cases on the link data of full_cross, checked against the model
 if [ $size = full ] && [[ " $scenarios " == *" full_cross_"* ]]; then
   if ! python3 $TB/make_cross_full_cases.py --check > $OUT/logs/make_cross_full_cases.log 2>&1; then
@@ -361,6 +369,8 @@ run_scenario() {
       [ $size = short ] && args="${args/+case=$main_case/+case=$ROOT/tests/cases/short_guard} +rx_offset_ns=9000" ;;
     guard_discards)
       [ $size = short ] && args="${args/+case=$main_case/+case=$ROOT/tests/cases/short_guard} +rx_offset_ns=-3000" ;;
+    tx_flag_word|tx_flag_sweep)
+      [ $size = short ] && args="${args/+case=$main_case/+case=$ROOT/tests/cases/short_tx_flag}" ;;
   esac
   # Every gearbox reset release gets its own routing skew of up to 3 ns
   args="$args +IDDRX2F_RESET_SKEW_PS=3000"
@@ -445,7 +455,7 @@ for name in $scenarios; do
     continue
   fi
   log=$OUT/logs/$name-$variant.log
-  grep -E 'ERROR|NOTE|DP16KD|MULT18X18D|matches|links up|done|accepted|answers|REPORT|RATE|landed|equals the model|equal to the model|SCENARIO|RGMII transmit|rx_overflow:|%Error|guard|relock|DISCARDS \+|reset:|sum 5' $log 2>/dev/null \
+  grep -E 'ERROR|NOTE|DP16KD|MULT18X18D|matches|links up|done|accepted|answers|REPORT|RATE|landed|equals the model|equal to the model|SCENARIO|RGMII transmit|rx_overflow:|%Error|guard|relock|DISCARDS \+|reset:|sum 5|sweep|bad word|STATUS \[10\]' $log 2>/dev/null \
     | sed 's/^/  /'
   if [ -f $OUT/logs/$name-$variant.verdict ]; then
     read verdict detail < $OUT/logs/$name-$variant.verdict

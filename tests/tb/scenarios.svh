@@ -101,6 +101,8 @@
       "back_to_back_meta": scenario_back_to_back_meta();
       "pulse_offset_lead", "pulse_offset_lag", "pulse_offset_late": scenario_pulse_offset();
       "tx_tail_error": scenario_tx_tail_error();
+      "tx_flag_word":  scenario_tx_flag_word();
+      "tx_flag_sweep": scenario_tx_flag_sweep();
       "map_swap":     scenario_map_swap();
       "rx_overflow":  scenario_rx_overflow();
 `ifndef PIM_TB_NETLIST
@@ -111,6 +113,7 @@
       "full_cross_records":     scenario_full_cross_records();
       "full_cross_select_race": scenario_full_cross_select_race();
       "full_cross_tx_reset":    scenario_full_cross_tx_reset();
+      "excursion_lock_loss":    scenario_excursion_lock_loss();
 `endif
       default:        fail($sformatf("unknown scenario %s", scenario));
     endcase
@@ -1178,5 +1181,6 @@
 `include "scenarios_meta.svh"
 `include "scenarios_pulse_offset.svh"
 `include "scenarios_tx_tail.svh"
+`include "scenarios_flag_span.svh"
 `include "scenarios_map_swap.svh"
 `include "scenarios_overflow.svh"

@@ -20,7 +20,7 @@ have 24 lags.
     bash tests/tb/run.sh                       # CI set, Verilator, short build
     bash tests/tb/run.sh --scenario basic      # one scenario (names can be comma-separated)
     bash tests/tb/run.sh --stop                # end at the first failing scenario
-    bash tests/tb/run.sh --long                # longer variants, 10 ms clock losses
+    bash tests/tb/run.sh --long                # longer variants, 10 ms clock losses, the whole TX flag sweep
     bash tests/tb/run.sh --full --jobs 4       # full-size build, basic against full_basic and full_cross
     bash tests/tb/run.sh --resume --jobs 4     # twelve full-size resume cases, four at a time
     bash tests/tb/run.sh --cross-full --jobs 3 # three full-size cross-term scenarios, side by side
@@ -82,6 +82,18 @@ at 41.33 samples and on map 24 at 52.58 samples, so its two detections lie at
 at two other offset pairs for `back_to_back_meta`, and both `short_basic`
 images at start offset 200, which covers the leading RX pulse of
 `pulse_offset_lead`.
+
+`tests/cases/short_tx_flag` is committed and was written by
+`python3 tests/tb/make_flag_cases.py`. Every TX branch b is constant at
+3000 + 1000 b - j2000, the RX link data are those of `short_basic`, the start
+offset is 64, the lag offset 0 and the map shift 6, and every other setting
+has its reset value. Beside `tx_link.hex` it holds `tx_link_bad_word.hex`,
+the same slot with frame word 0x00 and -32768 + j32767 on every branch at
+TX sample 98. Because the basis is constant, every lag of a map holds the
+same word, so its clean map sets check the capture and the data path but
+not the lag order. Before every build `run.sh` runs the script with
+`--check`, which writes nothing and stops the run if the case no longer
+equals the model.
 
 The cases of the cross-term scenarios are committed and were written by
 `python3 tests/tb/make_cross_cases.py`. They share the link data of one
@@ -314,6 +326,9 @@ the writes that change a value.
 | `guard_outage` | RX pulse 1 us behind, the guard enabled at the measured offset, then a 100 us RX clock outage and a 100 us TX clock outage | PULSE_OFFSET [31] and STATUS [12] clear in every read from 40 us into the outage to its end; valid again only after a slot marker decided after the clock returned, within one cycle of the offset before the outage; the first snapshot after each relock carries its own offset unmarked; STATUS [10] clear and PULSE_EXCURSIONS unchanged |
 | `guard_resets` | START_OFFSET 4,095 with LAG_OFFSET 1,524 and 1,523; PULSE_REFERENCE 0x8000_7123 and PULSE_TOLERANCE 7; TX and RX soft resets with a read of PULSE_OFFSET sent right behind the release write; 40 reads of SNAPSHOTS, each sent while clk_corr is held in reset by its PLL lock and released one clk_corr cycle later than the one before; a clk_host reset by its PLL lock with a read sent at its release | 5,619 refused with status 4 and LAG_OFFSET kept, 5,618 taken; PULSE_OFFSET invalid right after each link reset, PULSE_REFERENCE and PULSE_TOLERANCE kept; every clk_corr read answers status 3 or SNAPSHOTS 0 and the sweep has both; after the clk_host reset any answer is status 0 with PULSE_REFERENCE 0, PULSE_REFERENCE and PULSE_TOLERANCE read 0, VERSION 0x0001_0002; a map set equal to the model after every reset |
 | `guard_discards` | `short_guard` with the RX pulse 3 us ahead: an RX soft reset, a pulse token lost by a force on its crossing for 20 us, a bad TX frame word inside the basis window, a bad RX frame word inside the RX window, START_OFFSET 64 until one token is late; then a retrain moves the RX pulse 4 us later (1 us behind), START_OFFSET + LAG_OFFSET 5,618 until one token is refused, and the TX generation at the capture forced to another value for 20 us; each step tried up to three times | each cause counter rises by exactly the discards that capture control reports with that cause at its ports, no other counter moves, DISCARDS rises by their sum, WRONG_TAG by the wrong-tag completions at the ports; each step's own counter rises; STATUS [11] set after the refusal and clear after the next full bank; at least one wrong-tag completion over the run |
+| `tx_flag_word` | `short_tx_flag` (every TX branch constant, start offset 64, lag offset 0): a clean map set, then 12 slots whose TX word 98, 30 TX samples before the first basis window sample, carries frame word 0x00 and -32768 + j32767 on every branch, then clean slots again | the clean sets equal the model; over the 12 slots TX_WORD_ERRORS rises by exactly 12, SNAPSHOTS stays, DISCARD_TX_WINDOW rises by at least 10 and DISCARDS by the same |
+| `tx_flag_sweep` | `short_tx_flag` with one bad frame word (clean data) a slot, moved across TX samples 86 to 344 after the pulse, the words that the basis window depends on: 86 to 101, every 12th from 102, and 344 (all 259 with `--long` or `+flag_positions=all`); a slot without a capture is tried again, up to three times | every position's capture is discarded, with SNAPSHOTS unchanged and DISCARD_TX_WINDOW one higher in its own slot; DISCARDS rises by the DISCARD_TX_WINDOW total and TX_WORD_ERRORS by the bad words sent; the clean sets before and after equal the model |
+| `excursion_lock_loss` | PULSE_REFERENCE 1,000 cycles from the measured offset with PULSE_TOLERANCE 1, so that STATUS [10] is set; then the RX radio drops its slot pulse word for 4 slots, and after the relock the TX radio does the same | in every read sent 2 us or more after the first missing pulse, with the link's slot lock bit (STATUS [6] or [2]) clear, STATUS [10] is clear; at least 10 such reads; after the relock STATUS [10] reads set again within 400 us of the loss, and only once PULSE_EXCURSIONS has risen since the loss |
 
 At the short size the peak unit needs about 0.6 ms for a snapshot, while
 the correlator finishes one about every 26 us, so every report of
@@ -376,6 +391,22 @@ TX generation input of `snapshot_capture`, the two causes that the card's
 own stimulus cannot reach. A clk_corr or clk_host reset alone is made by
 forcing the lock of its PLL low, since the soft reset bit of clk_corr is
 released by a register write that the read behind it cannot overtake.
+
+`tx_flag_sweep` ties each capture to its slot by time alone, with no look
+into the design. A capture completes near TX word 400 of its slot, so the
+scenario reads SNAPSHOTS and DISCARD_TX_WINDOW from TX word 600 on, and it
+fails if the reads have not ended before the next slot reaches TX word 86,
+where the next bad word may lie. With every capture discarded, capture
+control arms again at once and every slot has a capture. After an accepted
+capture both banks can be busy, and the position of a slot without a
+capture is sent again later. The bad word of one slot lies at least 766 TX
+words ahead of the first word that the next slot's window depends on.
+
+`excursion_lock_loss` stops the slot pulse word with the link driver's
+pulse drop, so the link stays aligned and counts no word error. Slot lock
+and the excursion bit reach clk_host through their own synchronizers, so
+the scenario judges only reads sent 2 us or more after the first missing
+pulse word.
 
 In `protocol` each request below must be answered with its status and no
 data. Each damaged frame must go unanswered and count once in its register,
