@@ -500,9 +500,10 @@ module pim_top
   logic [15:0] offset_at_host;
 
   capture_handshake #(.WIDTH(16)) u_pulse_offset (
-    .src_clk(sclk_rx), .src_rst(rst_rx), .src_send(marker_valid), .src_data(marker_offset),
-    .src_ready(),
-    .dst_clk(clk_host), .dst_rst(rst_host), .dst_valid(offset_arrived), .dst_data(offset_at_host));
+    .src_clk(sclk_rx), .src_rst(rst_rx), .src_clear(1'b0), .src_send(marker_valid),
+    .src_data(marker_offset), .src_ready(),
+    .dst_clk(clk_host), .dst_rst(rst_host), .dst_clear(1'b0), .dst_valid(offset_arrived),
+    .dst_data(offset_at_host));
 
   // Clear the valid bit while either link domain is in reset, and ignore
   // offsets for OFFSET_HOLD cycles after it ends. A marker launched before
@@ -533,11 +534,15 @@ module pim_top
   end
 
   // Excursion level and count of the slot markers into clk_host
-  logic excursion_level, excursion_at_host, refused_at_host;
+  logic excursion_level, excursion_at_host, refused_at_host, tx_lock_at_rx;
 
+  sync_bits u_tx_lock_at_rx (.clk(sclk_rx), .rst(rst_rx), .in(tx_slot_lock), .out(tx_lock_at_rx));
+
+  // Clear the level while either link is out of slot lock, until a marker sets it again
   always_ff @(posedge sclk_rx or posedge rst_rx) begin
-    if (rst_rx)            excursion_level <= 1'b0;
-    else if (marker_valid) excursion_level <= marker_outside;
+    if (rst_rx)                              excursion_level <= 1'b0;
+    else if (!rx_slot_lock || !tx_lock_at_rx) excursion_level <= 1'b0;
+    else if (marker_valid)                   excursion_level <= marker_outside;
   end
 
   sync_bits u_excursion_flag (
