@@ -542,3 +542,12 @@ Every item below is open. Each unit's README lists its own in more detail.
     correlator holds bank 0. This was read from the RTL and not simulated.
     Leaving `wr_bank` and `wr_index` out of the engine resets would keep
     such a write in the bank being filled, which is discarded.
+30. **`tx_flag_sweep` fails at both ends of its span.** The scenario
+    requires a bad TX frame word at every TX sample from 21 basis samples
+    (42 TX samples) before the first window sample to 21 after the last one
+    to discard the capture, which at start offset 64 is TX samples 86 to
+    344. The TX capture engine flags 87 to 343, the span that the Card
+    Specification, section Error flags, derives from the filter lengths
+    (TX words `2n - 41` to `2n + 41` for basis sample `n`), and accepts the
+    captures at 86 and 344 (`tests/tb/README.md`, section Results). The two
+    spans must be brought to one figure, in the scenario or in the engine.

@@ -812,6 +812,44 @@ and a copy whose RX_OVERFLOWS counted down failed `rx_overflow`
 With `--stop` the script launches no scenario after one has failed, stops
 the scenarios still running and reports them as `SKIP`, and exits nonzero.
 
+### TX error flag span and the excursion bit through a loss of slot lock
+
+`bash tests/tb/run.sh --scenario tx_flag_word,tx_flag_sweep,excursion_lock_loss`
+(seed 1, 2 build jobs) was run on commit 5f85cd1, whose RTL is that of
+47c95c9, then on a15784a with the mend of the TX error flag, and on 041935e
+with the mend of the excursion bit as well. The whole sweep of 259 positions
+ran on 5f85cd1 and 041935e with `--plusargs +flag_positions=all`, in 86 and
+60 s. The build took 1,483 to 1,661 s on a shared machine.
+
+| Scenario | 5f85cd1 | a15784a | 041935e |
+|---|---|---|---|
+| `tx_flag_word` | FAIL, 9 snapshots accepted in 12 slots, DISCARD_TX_WINDOW 0 | PASS, 12 of 12 discarded | PASS, also on seeds 2 and 3 |
+| `tx_flag_sweep`, 38 positions | FAIL, 86 to 101 accepted | FAIL, 86 and 344 accepted | FAIL, 86 and 344 accepted, also on seeds 2 and 3 |
+| `tx_flag_sweep`, 259 positions | FAIL, 86 to 101 accepted, 102 to 344 discarded | not run | FAIL, 86 and 344 accepted, 87 to 343 discarded |
+| `excursion_lock_loss` | FAIL, STATUS [10] set in 16 of 16 reads with slot lock clear on each link | FAIL, the same | PASS, 0 of 16 on each link, also on seeds 2 and 3 |
+
+On 5f85cd1 the logs read:
+
+    ERROR bad word at TX sample 98: 9 snapshots accepted in 12 slots, DISCARD_TX_WINDOW rose by 0
+    ERROR sweep: bad frame word at TX sample 86: capture accepted (SNAPSHOTS +1), DISCARD_TX_WINDOW +0
+    ERROR RX slot pulse word missing for 4 slots: STATUS [10] set in 16 of 16 reads with slot lock clear
+    ERROR TX slot pulse word missing for 4 slots: STATUS [10] set in 16 of 16 reads with slot lock clear
+
+and on 041935e:
+
+    ERROR sweep: bad frame word at TX sample 86: capture accepted (SNAPSHOTS +1), DISCARD_TX_WINDOW +0
+    ERROR sweep: bad frame word at TX sample 344: capture accepted (SNAPSHOTS +1), DISCARD_TX_WINDOW +0
+
+The sweep holds the flag to 21 basis samples (42 TX samples) either side of
+the window, which at start offset 64 is TX samples 86 to 344. The Card
+Specification, section Error flags, now gives TX words `2n - 41` to
+`2n + 41` for basis sample `n`, from the group delays of section Passband
+(6.5 + 3.5 + 31 TX samples), and the engine flags exactly 87 to 343. Until
+one of the two spans changes, `tx_flag_sweep` fails at both ends (see the
+known issues of the top-level README). With both mends, STATUS [10] set
+again 5 us after slot lock returned on each link, once PULSE_EXCURSIONS had
+risen.
+
 ## Reading of the contract
 
 The testbench relies on these readings of the interface document, which
