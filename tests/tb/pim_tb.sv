@@ -726,6 +726,7 @@ module pim_tb;
   `include "scenarios_cross_full.svh"
   `include "scenarios_guard.svh"
   `include "scenarios_corr_reset_report.svh"
+  `include "scenarios_excursion.svh"
 `endif
 
   initial begin
