@@ -9,7 +9,7 @@ mkdir -p "$OUT"
 echo "synthesizing snapshot_capture"
 yosys -q -l "$OUT/yosys.log" -p "
   read_slang $ROOT/rtl/pim_pkg.sv $ROOT/rtl/lib/sync_bits.sv $ROOT/rtl/lib/reset_sync.sv \
-    $ROOT/rtl/capture/capture_handshake.sv $ROOT/rtl/capture/capture_ram.sv \
+    $ROOT/rtl/capture/capture_handshake.sv $ROOT/rtl/capture/capture_marker.sv $ROOT/rtl/capture/capture_ram.sv \
     $ROOT/rtl/capture/capture_tx.sv $ROOT/rtl/capture/capture_rx.sv \
     $ROOT/rtl/capture/capture_control.sv $ROOT/rtl/capture/snapshot_capture.sv \
     --top snapshot_capture
