@@ -1424,6 +1424,16 @@ handshake is their only rule.
      - capture engine abort on a clk_corr reset
      - ``sync_bits``, synchronous clear of the engines
      - none, single bits
+   * - clk_host
+     - clk_corr
+     - clk_host reset, which holds the detection FIFO's write side
+     - ``sync_bits``, synchronous clear of the write side
+     - none, single bit
+   * - clk_corr
+     - clk_host
+     - hold of the detection FIFO's write side, which holds its read side
+     - ``sync_bits``, synchronous clear of the read side
+     - none, single bit
    * - ``clk25``
      - every domain
      - PLL lock, power-on
@@ -1594,8 +1604,8 @@ Resets of another domain
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A ``reset_sync`` whose input comes from the reset synchronizer of another
-clock brings that domain's reset into its own clock. Its assertion falls at no fixed
-point of its own clock's cycle. A flip-flop that it clears can change
+clock brings that domain's reset into its own clock. Its assertion falls at
+no fixed point of its own clock's cycle. A flip-flop that it clears can change
 within the setup window of its neighbours, so any register of the same
 clock that the reset does not clear, but that takes its enable, clear or
 data from such a flip-flop, can take its new value on some bits and not on
