@@ -321,9 +321,7 @@ Every item below is open. Each unit's README lists its own in more detail.
    2,451 to 4,204 s, seed 3 stopping at the 5,400 s limit
    (`runs/pnr-full/26-registered-decisions.md`), and 4,999 to 6,130 s in the
    release run of 29c6d4c beside its simulations, against the raised
-   6,300 s limit. The first stage of the peak unit's
-   write reset synchronizer moves with that LUT, 1.7 to 2.3 ns of route
-   from its second stage. Routing the same placed design twice gave clk_host 124.66 and
+   6,300 s limit. Routing the same placed design twice gave clk_host 124.66 and
    126.07 MHz (`runs/pnr-full/20-hold-paths.md`), so a figure can move 1 to
    3% between runs, and `flow/pnr.sh` does not fix the placer's thread
    count.
@@ -527,3 +525,38 @@ Every item below is open. Each unit's README lists its own in more detail.
    card's domain resets last at least 18 `sclk_tx` cycles, read from the
    RTL and not simulated, and a reset with the clock stopped throughout was
    not simulated. No planted fault lies on the interpolator's reset lines.
+28. **The capture unit misses its out-of-context goal on `sclk_rx`.** On
+    seeds 1 to 3 it reaches 159.44, 154.68 and 155.06 MHz against 164, on
+    the RX engine's guard mark of a pulse token (`token_tolerance` through
+    the tolerance compare into `token_mark`, 6.3 to 6.5 ns), since the
+    engines take the clk_corr abort as a synchronous clear
+    (`runs/capture-ooc/03-abort-clear-and-flag-line.md`). The cause of the
+    loss was not isolated and no fix was tried.
+29. **The TX error flag's delay is typed in.** `LINK_EVENT_DELAY` (57) is
+    the generators' 139-cycle latency from a TX word to its basis sample
+    less the filters' 82-cycle reach, and it must follow any stage added to
+    the generators; no check compares it with the generator pipeline, and
+    the capture bench and `tx_flag_sweep` would only show a change as a
+    failing edge word. The delay counts cycles, so it is exact while the
+    link gives a word every second cycle, which holds except across a loss
+    of alignment, when the flag is set anyway. With the clean span at 41, a
+    settings update's own restart of the count no longer covers the
+    normalization shift (45 samples after the update) or the NCO increment
+    (47); the wait for an anchoring pulse covers them, and the generator
+    guard bench passes with margins of 61, 59 and 24 samples.
+30. **Some reset and receive edges are not simulated or not counted.** A
+    report word taken on the clk_host edge at which the synchronized
+    clk_corr reset is first seen can fall either side of it, so a snapshot
+    whose last word lands there may be lost without a count. After a
+    clk_corr reset the detection FIFO can still offer words of the cut
+    snapshot for up to three clk_host edges before its hold; the report
+    sender drops them with the report. A clear of a capture engine from its
+    own link domain reset can still land between clock edges, so one edge
+    may load part of the engine's next state; the write address is kept
+    (Design Review D34), which two-state simulation cannot show, and the
+    check of resets of another domain does not judge a domain's own reset.
+    A frame whose SFD byte carries RX_ER and data other than 0xD5, or that
+    has no SFD, is lost without a count. `tx_flag_word` and `tx_flag_sweep`
+    use a constant basis, so their map sets do not check lag order, and
+    `excursion_lock_loss` allows 2 us from the first missing pulse to the
+    clear of STATUS [10], which the specification does not bound.
