@@ -100,14 +100,20 @@ module capture_tx
 
   // Delay the link events to the first basis sample that their TX word
   // reaches. The generators give each sample LINK_EVENT_DELAY cycles after
-  // the newest TX word that it depends on. The lines have no reset, so that
-  // an engine reset alone keeps the events already in them.
+  // the newest TX word that it depends on. A clear fills the lines with lost
+  // link status, so no event from before it is missed and no unknown from
+  // power-on stays in them.
   logic [LINK_EVENT_DELAY-1:0] word_error_line, link_lost_line;
   logic                        word_error_late, link_lost_late;
 
   always_ff @(posedge clk) begin
-    word_error_line <= {word_error_line[LINK_EVENT_DELAY-2:0], word_error_in};
-    link_lost_line  <= {link_lost_line[LINK_EVENT_DELAY-2:0], !link_ok_in};
+    if (rst) begin
+      word_error_line <= '0;
+      link_lost_line  <= '1;
+    end else begin
+      word_error_line <= {word_error_line[LINK_EVENT_DELAY-2:0], word_error_in};
+      link_lost_line  <= {link_lost_line[LINK_EVENT_DELAY-2:0], !link_ok_in};
+    end
   end
 
   assign word_error_late = word_error_line[LINK_EVENT_DELAY-1];
@@ -121,8 +127,11 @@ module capture_tx
   logic marker = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
+  // Hold the level while the engine is cleared. Its input registers are
+  // unknown before the first clock edge of the clear, and a toggle would keep
+  // that unknown for good.
   always_ff @(posedge clk) begin
-    if (pulse_in && link_ok_in) marker <= ~marker;
+    if (!rst && pulse_in && link_ok_in) marker <= ~marker;
   end
 
   assign marker_level = marker;
