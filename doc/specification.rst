@@ -397,7 +397,9 @@ even. The window's first sample needs 41 clean basis samples
 with sample ``S - 41`` up to the window's last sample sets the flag, which
 covers exactly the words above. A delayed loss of alignment or slot lock sets
 it from the window's pulse on as well, because words lost while the link
-realigns would shift the count of samples from the pulse.
+realigns would shift the count of samples from the pulse. A clear of the
+engine fills the delay lines with lost link status, so no event from before
+it is missed.
 
 A settings update counts as a bad event, and every basis sample after it
 counts as one too, up to and including the first slot pulse that reaches

@@ -146,8 +146,9 @@ word that it depends on, so `link_lost_line` and `word_error_line` delay the fla
 those 57 cycles, and each flag meets the first basis sample that its word reaches. With
 `FILTER_SPAN` at 41 the flag then covers exactly TX words `2S - 41` to
 `2(S + N_BASIS - 1) + 41` after the pulse word, the words that the window depends on.
-The Card Specification, section Error flags, derives both figures. The lines have no reset,
-so a reset of the engine alone keeps the events already in them. The RX engine needs no
+The Card Specification, section Error flags, derives both figures. A clear of the engine
+fills the lines with lost link status, so no event from before it is missed and a window
+that the old contents could reach is flagged. The RX engine needs no
 such delay, because an RX sample depends only on its own word and its link flags pass the
 same two registers as the samples.
 
