@@ -795,6 +795,17 @@ Found during implementation
        command waits, shown failing on three bad copies);
        ``runs/host-ooc/17-mdio-status-registers.md``; the release run
        under ``runs/release/``
+   * - D36
+     - Power-on with the engines taking the clk_corr abort as a synchronous
+       clear. The TX engine's input registers are unknown before the first
+       edge of the clear, and the slot marker level, which has no reset,
+       toggled on that unknown and kept it, so STATUS [12] and the response
+       that read it carried unknowns.
+     - minor
+     - Fixed. The marker level holds while the engine is cleared, and a
+       clear fills the link event delay lines with lost link status.
+     - four-state run (``make four-state``), which failed in
+       ``runs/release/05-release-run-13f2917.md``
 
 Cross-term review
 -----------------
