@@ -90,5 +90,5 @@ TRELLIS_FF (69%), 143 DP16KD, 128 MULT18X18D, 11 DCCA.
     clk_corr   8.89 ns, 6.55 of routing: u_peak.u_map.below_threshold compare
     rgmii_rxc  5.95 ns: u_host.u_rgmii_rx.state
 
-`05-placement-seed1.png` shows the committed seed's placement, coloured by
-unit (`flow/placement_png.py` on the routed design).
+The placement of this run is not kept; `06-placement-seed1.png` shows that
+of the run that followed.
