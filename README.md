@@ -256,27 +256,11 @@ in `runs/release/04-release-run-29c6d4c.md` and
 
 Every item below is open. Each unit's README lists its own in more detail.
 
-1. **The committed seed misses the 5% bar on clk_host at the current
-   design.** In the release run of 29c6d4c seed 1 met every clock but
-   cleared clk_host by 3.4% (129.30 MHz); seeds 2 to 4 cleared every clock
-   by 7.0% or more, and hold and every crossing bound were met on all four
-   (`runs/release/04-release-run-29c6d4c.md`). Its worst clk_host path runs
-   from the MDIO master's enable state into the register file's read pick
-   (7.73 ns, 6.98 of routing). The register file now reads the MDIO busy
-   flag and read data through its own registers, and no path runs from the
-   MDIO master into the read pick out of context
-   (`runs/host-ooc/17-mdio-status-registers.md`), but the full image has not
-   been placed and routed with that change, so seed 1's clk_host margin is
-   not known. The same RTL without the MDIO pin registers (7cee7cb) gave
-   seed 1 150.72 MHz in
-   `runs/pnr-full/26-registered-decisions.md`, so the figure also moves with
-   routing. At release 1.2 (f19b93a) seeds 1 and 2 met the bar, seed 3
-   missed clk_host at 121.40 MHz on the settings crossing's load decision
-   and seed 4 missed hold by 42 ps (`runs/pnr-full/25-release-seed-misses.md`);
-   Design Review D24 to D27 fixed those causes. The release run of 29c6d4c
-   also failed its document path test, because a record that the
-   documents named was committed after it; that test passes at the current
-   commit.
+1. **Release 1.3 was signed off before two steps ended.** In the release run
+   of e5eb94f the planted-fault run (39 rows caught, none missed) and the
+   bitstream step had not finished when the record was written
+   (`runs/release/06-release-1.3.md`). The committed seed's sclk_rx margin is
+   6.8%, the thinnest of the image, on a path inside the RX capture engine.
 2. **Routing is slow and not repeatable.** Router2 does not finish on the
    floorplanned image: its overuse stalls near 2,300 to 3,000 wires (runs 09
    and 10), so `flow/pnr.sh` routes with router1. Router1 now needs 1,460 to

@@ -7,7 +7,7 @@ folder, starting at 08:20 UTC on 2026-12-24, with the flow's limits
 held while the engine is cleared and its link event lines cleared to lost
 status (Design Review D36), the fix of that run's four-state failure.
 
-RESULT_PARAGRAPH
+Every step that finished when this record was written passed. The planted-fault run (39 rows caught, none missed) and the bitstream step, which waits for it, were still running, so their results are not in this record.
 
 | Step | Result | Wall time |
 |---|---|---|
@@ -18,7 +18,13 @@ RESULT_PARAGRAPH
 | Netlist smoke test, reduced size | pass, 2 of 2 | 1,326 s |
 | Full-size snapshots (`make fullsim`) | pass, 2 of 2, 7,864.2 and 7,864.0 us between map sets (127.2 a second against 120) | 2,112 s |
 | Place and route, seeds 1 to 4 | every seed met every clock, hold and every crossing bound, and the 5% margin bar | 4,030 s |
-PENDING_ROWS
+| Four-state run | pass, 6 of 6 | 2,449 s |
+| Line coverage (`make coverage`) | 3,446 of 3,662 lines (94.1%), target 90% | 2,934 s |
+| Resume, full size (`make resume`) | pass, 12 of 12 | 967 s |
+| Cross term at full size (`make cross-full`) | pass, 3 of 3 | 1,134 s |
+| Netlist smoke test, full size | pass, 1 of 1 | 3,130 s |
+| Planted faults (`make mutants`) | not finished: 39 rows caught, none missed | |
+| Bitstream | not run yet | |
 
 ## Place and route
 
