@@ -163,7 +163,7 @@ options count as dropped, RX_ER in the preamble damages a frame, the
 register file reads the MDIO status through its own registers, and the TX
 engine holds no unknown from power-on. `make release` ran once from a clean
 checkout with an empty build folder and the flow's own limits
-(`runs/release/06-release-1.3.md`) and every step that finished before this was written passed; its planted-fault run (39 rows caught, none missed so far) and the bitstream step were still running. A run of 13f2917
+(`runs/release/06-release-1.3.md`) and finished with no step failed. A run of 13f2917
 before it failed its four-state run, whose cause D36 fixed
 (`runs/release/05-release-run-13f2917.md`). Commits after e5eb94f change
 documents, run records and the capture unit's out-of-context script only.
@@ -178,7 +178,7 @@ thinnest (6.8%), and the known issues below.
 | Check | Result | Commit | Record |
 |---|---|---|---|
 | Timing, four seeds (bar: every clock 5% above its target, hold included, on the committed seed and one other) | met on all four seeds: committed seed 1 sclk_tx 158.81, sclk_rx 131.29 (+6.8%), clk_host 144.26 (+15.4%), clk_corr 118.69 (+31.9%), rgmii_rxc 165.59 MHz; seeds 2 to 4 at least +8.6% on every clock; worst hold slack 59 ps on each; every crossing below its bound | e5eb94f | `runs/release/06-release-1.3.md` |
-| Bitstream of seed 1 | not yet run when this was written | e5eb94f | `runs/release/06-release-1.3.md` |
+| Bitstream of seed 1 | packs (`ecppack --compress`, 1,603,914 bytes, not committed) | e5eb94f | `runs/release/06-release-1.3.md` |
 | Full-size snapshots in Verilator, `full_basic` and `full_cross` (BASIS_SELECT 0x4E) | every map set of both equal to the model, 7,864.2 and 7,864.0 us between map sets (127.2 snapshots a second against 120) | e5eb94f | `runs/release/06-release-1.3.md` |
 | Cross term at full size (`make cross-full`) | 3 of 3 pass | e5eb94f | `runs/release/06-release-1.3.md` |
 | Resume after a link clock returns, full size | 12 of 12 cases within 1 ms | e5eb94f | `runs/release/06-release-1.3.md` |
@@ -193,7 +193,7 @@ thinnest (6.8%), and the known issues below.
 | Unit testbenches | link 21, generators 54, capture 2,088, correlator 14, peak unit 17, host port 242 (IPv4 options, RX_ER in the preamble, the MDIO status copy), crossing library 610, ECP5 models 12 | e5eb94f | `tests/unit/*` |
 | Model, pin and flow tests | 333 passed, 0 failed | e5eb94f | `tests/model`, `tests/pins`, `tests/flow` |
 | Planted faults in CI | 9 of 9 rows caught | e5eb94f | `flow/mutants.tsv` |
-| Planted faults, every row (`make mutants`) | 39 rows caught and none missed when this was written, run unfinished | e5eb94f | `runs/release/06-release-1.3.md` |
+| Planted faults, every row (`make mutants`) | 55 of 55 active rows caught, M056 to M060 on the new code among them | e5eb94f | `runs/release/06-release-1.3.md` |
 | Planted faults against the top-level testbench alone, CI set | 21 of 27 RTL rows caught and 0 of 4 outside the RTL, in one run of 4,349 s; `rx_overflow`, added since, catches M025 | cccfddc, c77064c | `runs/mutants/02-testbench-alone.md` |
 
 Resources of the full-size synthesis (commit e5eb94f, `synth_ecp5 -nowidelut`):
@@ -256,11 +256,11 @@ in `runs/release/04-release-run-29c6d4c.md` and
 
 Every item below is open. Each unit's README lists its own in more detail.
 
-1. **Release 1.3 was signed off before two steps ended.** In the release run
-   of e5eb94f the planted-fault run (39 rows caught, none missed) and the
-   bitstream step had not finished when the record was written
-   (`runs/release/06-release-1.3.md`). The committed seed's sclk_rx margin is
-   6.8%, the thinnest of the image, on a path inside the RX capture engine.
+1. **The committed seed's sclk_rx margin is thin.** In the release 1.3 run
+   seed 1 cleared sclk_rx by 6.8% (131.29 MHz) and seed 4 by 8.6%, on paths
+   inside the RX capture engine, whose registers take the clk_corr abort as
+   a synchronous clear (`runs/release/06-release-1.3.md`). Every other clock
+   of every seed cleared its target by 12% or more.
 2. **Routing is slow and not repeatable.** Router2 does not finish on the
    floorplanned image: its overuse stalls near 2,300 to 3,000 wires (runs 09
    and 10), so `flow/pnr.sh` routes with router1. Router1 now needs 1,460 to

@@ -7,7 +7,7 @@ folder, starting at 08:20 UTC on 2026-12-24, with the flow's limits
 held while the engine is cleared and its link event lines cleared to lost
 status (Design Review D36), the fix of that run's four-state failure.
 
-Every step that finished when this record was written passed. The planted-fault run (39 rows caught, none missed) and the bitstream step, which waits for it, were still running, so their results are not in this record.
+The run finished at 10:54 UTC with no step failed, so e5eb94f is release 1.3.
 
 | Step | Result | Wall time |
 |---|---|---|
@@ -23,8 +23,8 @@ Every step that finished when this record was written passed. The planted-fault 
 | Resume, full size (`make resume`) | pass, 12 of 12 | 967 s |
 | Cross term at full size (`make cross-full`) | pass, 3 of 3 | 1,134 s |
 | Netlist smoke test, full size | pass, 1 of 1 | 3,130 s |
-| Planted faults (`make mutants`) | not finished: 39 rows caught, none missed | |
-| Bitstream | not run yet | |
+| Planted faults (`make mutants`) | pass, 55 of 55 active rows caught, M056 to M060 among them | 7,100 s |
+| Bitstream of seed 1 | packs (1,603,914 bytes, not committed) | 3 s |
 
 ## Place and route
 
