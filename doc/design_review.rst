@@ -806,6 +806,22 @@ Found during implementation
        clear fills the link event delay lines with lost link status.
      - four-state run (``make four-state``), which failed in
        ``runs/release/05-release-run-13f2917.md``
+   * - D37
+     - The capture unit placed alone missed its ``sclk_rx`` goal of 164 MHz
+       on seeds 1 to 3 (159.52, 162.00 and 158.58 MHz), on the guard's
+       tolerance compare, where the negation of the tolerance and the
+       compare were two carry chains in series. In the full image the
+       committed seed kept 6.8% on ``sclk_rx``, on the RX engine's skip
+       count into the LSR input of its state, because synthesis folds the
+       synchronous clear with the other loads of a constant into that input.
+     - minor
+     - Fixed. The negated tolerance is registered with the difference, the
+       RX engine keeps the zero test of its skip count and its last index as
+       registered flags, and the clear reaches only the registers whose
+       value after a clear is read before it is loaded again.
+     - ``tests/unit/capture/synth.sh`` on seeds 1 to 3, which fails on the
+       earlier netlist (``runs/capture-ooc/04-compare-chains-and-clear.md``);
+       the release run under ``runs/release/``
 
 Cross-term review
 -----------------

@@ -1251,8 +1251,9 @@ checked.
 The abort of the capture engines on a clk_corr reset is not a reset of the
 link domains, which keep running. ``rst_corr`` reaches each link clock
 through a ``sync_bits`` synchronizer (``u_abort_tx``, ``u_abort_rx``), whose
-output clears the engine, its completion age and its ends of the arm, token,
-marker and completion handshakes synchronously, from 2 to 3 link clock
+output clears the engine's state, flags and guard counts, its completion age
+and its ends of the arm, token, marker and completion handshakes
+synchronously, from 2 to 3 link clock
 cycles after ``rst_corr`` rises until 2 to 3 cycles after it falls. The
 registers that read these and are not cleared with them (the destination of
 the generator settings, the slot marker level, the held data and request

@@ -45,6 +45,9 @@ module capture_tx
 
   // rst is a synchronous clear. It carries the clk_corr abort, and the
   // settings crossing and the slot marker read this engine without taking it.
+  // It clears the state, the pending flags and the guard. The arm's fields,
+  // the counts of a capture and the completion are loaded before they are
+  // read, so they are left out of it and keep it off their data inputs.
 
   typedef enum logic [1:0] {IDLE, WAIT_PULSE, COUNT} state_t;
 
@@ -157,18 +160,79 @@ module capture_tx
   end
 
   always_ff @(posedge clk) begin
+    // The NCO keeps the phase of an old increment until a pulse anchors
+    // it, so every sample counts as bad until a pulse that reached the NCO
+    // after the update. A pulse already on its way through the generators
+    // was anchored before it.
+    if (updated_in) begin
+      anchor_wait <= 1'b1;
+      anchor_age  <= 8'(ANCHOR_CYCLES);
+    end else begin
+      if (anchor_age != '0)               anchor_age  <= anchor_age - 1'b1;
+      if (pulse_in && anchor_age == '0)  anchor_wait <= 1'b0;
+    end
+
+    // Count clean samples since the last bad event
+    if (event_now)                              clean <= '0;
+    else if (valid_in && clean != CLEAN_W'(FILTER_SPAN)) clean <= clean + 1'b1;
+
+    if (token_send && token_ready)       token_pending    <= 1'b0;
+    if (complete_send && complete_ready) complete_pending <= 1'b0;
+
+    wr_en <= 1'b0;
+    error <= error_next;
+
+    if (arm_valid) begin
+      // Supersede any capture in progress
+      {bank, tag, start, lag} <= arm_data;
+      start_zero    <= arm_data[23:12] == '0;
+      start_short   <= arm_data[23:12] < 12'd2;
+      state         <= WAIT_PULSE;
+      index         <= '0;
+      index_last    <= 1'b0;
+      in_window     <= 1'b0;
+      error         <= 1'b0;
+      token_pending <= 1'b0;
+    end else if (take_pulse) begin
+      state         <= COUNT;
+      token_pending <= 1'b1;
+    end
+
+    // Count down the start offset from the pulse, which is sample 0
+    if (take_pulse) begin
+      skip      <= start - 1'b1;
+      skip_zero <= start_short;
+    end else if (count_step && !skip_zero) begin
+      skip      <= skip - 1'b1;
+      skip_zero <= skip == 12'd1;
+    end
+
+    // Keep the selection of the window's first sample. The settings cannot
+    // change during a capture, because the crossing applies them only while
+    // the engine is idle.
+    if (!in_window) window_selection <= selection;
+
+    if (write_now) begin
+      wr_en      <= 1'b1;
+      wr_bank    <= bank;
+      wr_index   <= index;
+      index      <= index + 1'b1;
+      index_last <= index == INDEX_W'(N_BASIS - 2);
+      in_window  <= 1'b1;
+    end
+
+    if (last_write) begin
+      state            <= IDLE;
+      in_window        <= 1'b0;
+      complete_pending <= 1'b1;
+      complete_held    <= {window_selection, bank, tag, generation, error_next};
+    end
+
+    // Keep the write address through a clear. A clear from a link domain
+    // reset can rise just before an edge, and a write on that edge must
+    // still land in the bank being filled, which is discarded.
     if (rst) begin
       state            <= IDLE;
-      bank             <= 1'b0;
-      tag              <= '0;
-      start            <= '0;
-      lag              <= '0;
-      start_zero       <= 1'b0;
-      start_short      <= 1'b0;
-      skip             <= '0;
-      skip_zero        <= 1'b0;
-      index            <= '0;
-      index_last       <= 1'b0;
       in_window        <= 1'b0;
       error            <= 1'b0;
       clean            <= '0;
@@ -176,80 +240,7 @@ module capture_tx
       anchor_age       <= '0;
       token_pending    <= 1'b0;
       complete_pending <= 1'b0;
-      complete_held    <= '0;
-      window_selection <= '0;
-      // Keep the write address through a clear. A clear from a link
-      // domain reset can rise just before an edge, and a write on that edge
-      // must still land in the bank being filled, which is discarded.
       wr_en            <= 1'b0;
-    end else begin
-      // The NCO keeps the phase of an old increment until a pulse anchors
-      // it, so every sample counts as bad until a pulse that reached the NCO
-      // after the update. A pulse already on its way through the generators
-      // was anchored before it.
-      if (updated_in) begin
-        anchor_wait <= 1'b1;
-        anchor_age  <= 8'(ANCHOR_CYCLES);
-      end else begin
-        if (anchor_age != '0)               anchor_age  <= anchor_age - 1'b1;
-        if (pulse_in && anchor_age == '0)  anchor_wait <= 1'b0;
-      end
-
-      // Count clean samples since the last bad event
-      if (event_now)                              clean <= '0;
-      else if (valid_in && clean != CLEAN_W'(FILTER_SPAN)) clean <= clean + 1'b1;
-
-      if (token_send && token_ready)       token_pending    <= 1'b0;
-      if (complete_send && complete_ready) complete_pending <= 1'b0;
-
-      wr_en <= 1'b0;
-      error <= error_next;
-
-      if (arm_valid) begin
-        // Supersede any capture in progress
-        {bank, tag, start, lag} <= arm_data;
-        start_zero    <= arm_data[23:12] == '0;
-        start_short   <= arm_data[23:12] < 12'd2;
-        state         <= WAIT_PULSE;
-        index         <= '0;
-        index_last    <= 1'b0;
-        in_window     <= 1'b0;
-        error         <= 1'b0;
-        token_pending <= 1'b0;
-      end else if (take_pulse) begin
-        state         <= COUNT;
-        token_pending <= 1'b1;
-      end
-
-      // Count down the start offset from the pulse, which is sample 0
-      if (take_pulse) begin
-        skip      <= start - 1'b1;
-        skip_zero <= start_short;
-      end else if (count_step && !skip_zero) begin
-        skip      <= skip - 1'b1;
-        skip_zero <= skip == 12'd1;
-      end
-
-      // Keep the selection of the window's first sample. The settings cannot
-      // change during a capture, because the crossing applies them only while
-      // the engine is idle.
-      if (!in_window) window_selection <= selection;
-
-      if (write_now) begin
-        wr_en      <= 1'b1;
-        wr_bank    <= bank;
-        wr_index   <= index;
-        index      <= index + 1'b1;
-        index_last <= index == INDEX_W'(N_BASIS - 2);
-        in_window  <= 1'b1;
-      end
-
-      if (last_write) begin
-        state            <= IDLE;
-        in_window        <= 1'b0;
-        complete_pending <= 1'b1;
-        complete_held    <= {window_selection, bank, tag, generation, error_next};
-      end
     end
   end
 

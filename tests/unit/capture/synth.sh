@@ -32,20 +32,36 @@ ctx.addClock("sclk_rx", 164)
 ctx.addClock("clk_corr", 120)
 PY
 
-echo "placing and routing out of context"
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --threads 2 --seed 1 \
-  --json "$OUT/snapshot_capture.json" --pre-pack "$OUT/clocks.py" \
-  --report "$OUT/report.json" -l "$OUT/nextpnr.log" > /dev/null 2>&1 || {
-  tail -n 20 "$OUT/nextpnr.log"; echo "nextpnr: FAIL"; echo "$((2 - status)) passed, $((status + 1)) failed"; exit 1; }
-
-grep -E "Max frequency for clock" "$OUT/nextpnr.log" | tail -n 3
-for clock in sclk_tx sclk_rx clk_corr; do
-  line=$(grep -E "Max frequency for clock +'$clock'" "$OUT/nextpnr.log" | tail -n 1)
-  if [ -z "$line" ]; then echo "check $clock timing: FAIL (no report line)"; status=$((status + 1)); continue; fi
-  case "$line" in
-    *PASS*) echo "check $clock timing: ok" ;;
-    *) echo "check $clock timing: FAIL"; status=$((status + 1)) ;;
-  esac
+# Place and route the same netlist with each seed side by side, one thread each
+seeds=${SEEDS:-1 2 3}
+echo "placing and routing out of context, seeds $seeds"
+for seed in $seeds; do
+  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --threads 1 --seed "$seed" \
+    --timing-allow-fail --json "$OUT/snapshot_capture.json" --pre-pack "$OUT/clocks.py" \
+    --report "$OUT/report$seed.json" -l "$OUT/nextpnr$seed.log" > /dev/null 2>&1 &
+  eval "pid_$seed=\$!"
 done
-echo "$((4 - status)) passed, $status failed"
+
+# Check every clock of every seed against its goal
+for seed in $seeds; do
+  eval "pid=\$pid_$seed"
+  if ! wait "$pid"; then
+    tail -n 20 "$OUT/nextpnr$seed.log"
+    echo "check seed $seed nextpnr: FAIL"
+    status=$((status + 3))
+    continue
+  fi
+  for clock in sclk_tx sclk_rx clk_corr; do
+    line=$(grep -E "Max frequency for clock +'$clock'" "$OUT/nextpnr$seed.log" | tail -n 1)
+    if [ -z "$line" ]; then echo "check seed $seed $clock timing: FAIL (no report line)"; status=$((status + 1)); continue; fi
+    echo "seed $seed: $(echo "$line" | sed 's/^[A-Za-z]*: //')"
+    case "$line" in
+      *PASS*) echo "check seed $seed $clock timing: ok" ;;
+      *) echo "check seed $seed $clock timing: FAIL"; status=$((status + 1)) ;;
+    esac
+  done
+done
+
+checks=$((1 + 3 * $(echo $seeds | wc -w)))
+echo "$((checks - status)) passed, $status failed"
 [ "$status" -eq 0 ]

@@ -239,6 +239,17 @@ and are not cleared by it. It takes effect 2 to 3 link clock cycles after `rst_c
 rises. A completion sent in those cycles is dropped, because capture control is in reset
 or has no bank armed until `HOLDOFF` (16) cycles after its release.
 
+Within an engine the clear reaches only the registers whose value after a clear is read
+before it is loaded again: the state, the valid and pending flags, the write enable, the
+error and window flags, the engine's view of its link (the input flags, and in the RX
+engine the pulse position and whether it is known) and the TX settings guard, whose event
+lines fill with lost status. Token and arm fields, window positions, skip counts and the
+index, the pulse offsets and guard compares and the completion words are loaded before
+they are read and are left out of it. Synthesis folds a synchronous clear into the
+flip-flop's LSR input together with any other load of a constant, so each register that
+keeps it can gain a LUT on its LSR path. The RX engine therefore keeps the zero test of
+its skip count and the last index as registered flags, as the TX engine does.
+
 ## Verification
 
 `tests/unit/capture/run.sh` builds the testbench with Verilator in the short sizes and
@@ -330,25 +341,22 @@ cleared completion (bank 0, tag 0) is dropped unless bank 0 is armed with tag 0 
 moment, and no test aims at that case.
 
 `tests/unit/capture/synth.sh` synthesizes the full-size unit with `synth_ecp5`, requires
-64 DP16KD, and places and routes it out of context with nextpnr-ecp5 (`--85k --package
-CABGA756 --speed 8 --out-of-context --seed 1`) at 164 MHz for both link clocks and
-120 MHz for clk_corr.
+64 DP16KD, and places and routes the netlist out of context with nextpnr-ecp5 (`--85k
+--package CABGA756 --speed 8 --out-of-context`) with seeds 1, 2 and 3 side by side (set
+`SEEDS` to choose others), at 164 MHz for both link clocks and 120 MHz for clk_corr. It
+fails if any clock of any seed misses its goal.
 
-| Run | LUT4 | CCU2C | FF | DP16KD | sclk_tx | sclk_rx | clk_corr |
+| Seed | LUT4 | CCU2C | FF | DP16KD | sclk_tx | sclk_rx | clk_corr |
 |---|---|---|---|---|---|---|---|
-| `synth.sh`, seed 1 | 1,084 | 121 | 3,070 | 64 | 267.2 MHz | 193.4 MHz | 148.3 MHz |
-| same netlist, seeds 2 and 3 | | | | | 258.5, 267.5 MHz | 192.9, 206.4 MHz | 157.6, 140.6 MHz |
+| 1 | 1,272 | 270 | 3,578 | 64 | 200.92 MHz | 178.09 MHz | 137.08 MHz |
+| 2 | | | | | 180.60 MHz | 188.25 MHz | 122.76 MHz |
+| 3 | | | | | 189.29 MHz | 178.99 MHz | 134.66 MHz |
 
-The figures come from `runs/capture-ooc/02-selection-and-settings-decision.md`, with the
-selection in the TX completion and the bank. Run 01 gives the figures before it (230.6,
-184.0 and 135.4 MHz on seed 1 with 2,930 flip-flops) and those of the RTL before the
-registered decisions (186.3 to 194.0 MHz for sclk_tx and 158.5 to 167.4 MHz for sclk_rx).
-On seed 1 the worst sclk_rx path runs from a pulse position register through the window
-comparison carry chain to `at_next`, the worst sclk_tx path from the write index to the
-link status input flag, and the worst clk_corr path from an EBR output to the registered
-read word. nextpnr counts 1,408 TRELLIS_COMB cells after packing on seed 1. The worst
-cross-domain paths of that run are 0.77 to 1.13 ns, each from a handshake flop straight to
-the first synchronizer stage or to a held-data capture flop.
+The figures come from `runs/capture-ooc/04-compare-chains-and-clear.md`. On seeds 1 and 3
+the worst sclk_rx path runs from the pulse position through the subtraction from the
+window start into the skip count, and on seed 2 from the window start through its
+comparison with the pulse position. The guard's tolerance compares are one carry chain
+each, because the negated tolerance is registered with the difference.
 
 ## Known issues
 
@@ -358,25 +366,22 @@ the first synchronizer stage or to a held-data capture flop.
   counts cycles, and it matches the generators only while the link gives a TX word every
   second cycle. A gap comes only with a loss of alignment, whose lost link status keeps
   the flag set for at least the slot after the link realigns.
-- The out-of-context figures above predate the two 57-stage delay lines. Synthesis of
-  `capture_tx` alone with `synth_ecp5` gave 777 flip-flops against 663 before them, and
-  the unit was not placed and routed again.
 - The routes from the marker's launching register and from the token's request level to
   their first synchronizer stages are bounded at 3.0 ns and checked on every routed seed
   by `flow/sdf_timing.py --route-bound`. The two routes differ, so a token and the marker
   of its slot can read one cycle apart in the image, which the simulation cannot show.
 - The pulse offset bench runs both link clocks at one frequency. A slow drift between
   them, which the radio may show, is left to the top-level testbench.
-
+- The RX engine's `skip_zero` and `index_last` flags stand for `skip == 0` and the last
+  index. Their agreement with those compares follows from the loads listed in the RTL and
+  is exercised by the capture bench, whose every window is checked word for word, but no
+  formal check proves it.
 - The out-of-context run leaves the clocks off the global network and places the unit
   alone, so its figures say nothing about the fan-out from the buffers to the
   correlator lanes in the full image. Hold was not reported by this run.
-- The full image has not been placed and routed with the registered decisions. On
-  seeds 1 and 2 the static placer stalled in strict legalization and was stopped
-  (`runs/capture-ooc/01-registered-decisions.md`), so the card's routed figures are
-  still those of the RTL before them.
-- Routed delays of the crossings are not yet checked against a bound, because the bound
-  belongs in the card's clock crossing specification.
+- The full image is placed and routed by the card's flow, and its figures for the engines
+  are in the release record that the card's README names. The out-of-context run does
+  not predict them.
 - The half-slot rule cannot detect an RX link that passes pulses at the wrong place
   while it reports slot lock. The testbench found that a pulse that comes back without
   a relock gives a bank whose RX window is a slot late, so the testbench restores pulses
