@@ -340,6 +340,14 @@ correlator holds it. Earlier in the slot the RX engine refuses the token as late
 cleared completion (bank 0, tag 0) is dropped unless bank 0 is armed with tag 0 at that
 moment, and no test aims at that case.
 
+`tests/unit/capture/lockstep.sh` runs each engine beside its RTL of an earlier commit
+(c11b9d0 unless you give `--commit`), both with the same random inputs, and requires every
+qualified output to be equal in every cycle after the first clear. It reads the earlier RTL
+from git, so it is not part of CI. The current engines power up with random register values
+(`+verilator+rand+reset+2`). The script also plants one fault in a copy of each current
+engine, which must show as a mismatch. Results are in
+`runs/capture-ooc/05-engine-lockstep.md`.
+
 `tests/unit/capture/synth.sh` synthesizes the full-size unit with `synth_ecp5`, requires
 64 DP16KD, and places and routes the netlist out of context with nextpnr-ecp5 (`--85k
 --package CABGA756 --speed 8 --out-of-context`) with seeds 1, 2 and 3 side by side (set
@@ -374,8 +382,11 @@ each, because the negated tolerance is registered with the difference.
   them, which the radio may show, is left to the top-level testbench.
 - The RX engine's `skip_zero` and `index_last` flags stand for `skip == 0` and the last
   index. Their agreement with those compares follows from the loads listed in the RTL and
-  is exercised by the capture bench, whose every window is checked word for word, but no
-  formal check proves it.
+  is exercised by the capture bench, whose every window is checked word for word, and by
+  the lockstep comparison with the engines of c11b9d0, but no formal check proves it. A
+  window that starts on its own pulse (window start 0) cannot occur while `N_LAG` is above
+  0, so the setting of `skip_zero` by a write never changes the flag, and the comparison
+  does not see it removed.
 - The out-of-context run leaves the clocks off the global network and places the unit
   alone, so its figures say nothing about the fan-out from the buffers to the
   correlator lanes in the full image. Hold was not reported by this run.
