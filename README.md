@@ -154,55 +154,56 @@ setting changed after arming.
 
 ## Status
 
-**Release 1.3 is commit e5eb94f.** It fixes the faults of Design Review D28
-to D36: the TX error flag covers exactly the TX words that a window depends
-on, a clk_corr reset drops the report it cuts, the capture engines take the
-clk_corr abort on a clock edge, the detection FIFO takes each domain's reset
-on clock edges, STATUS [10] clears out of slot lock, IPv4 frames with
-options count as dropped, RX_ER in the preamble damages a frame, the
-register file reads the MDIO status through its own registers, and the TX
-engine holds no unknown from power-on. `make release` ran once from a clean
-checkout with an empty build folder and the flow's own limits
-(`runs/release/06-release-1.3.md`) and finished with no step failed. A run of 13f2917
-before it failed its four-state run, whose cause D36 fixed
-(`runs/release/05-release-run-13f2917.md`). Commits after e5eb94f change
-documents, run records and the capture unit's out-of-context script only.
+**Release 1.4 is commit b63b667.** It carries every fix of release 1.3 and
+changes the capture engines for `sclk_rx` timing (Design Review D37): the
+guard's negated tolerance is registered, the RX engine keeps registered
+flags for the zero of its skip count and its last index, and the clk_corr
+abort clears only the registers that are read before they are loaded. The
+capture unit now meets its out-of-context goals on seeds 1 to 3
+(`runs/capture-ooc/04-compare-chains-and-clear.md`), and the engines match
+those of release 1.3 cycle for cycle on every qualified output in a random
+lockstep run (`runs/capture-ooc/05-engine-lockstep.md`). The image was
+placed and routed anew; no ECO was made. `make release` ran once from a
+clean checkout with an empty build folder and the flow's own limits
+(`runs/release/07-release-1.4.md`) and finished with no step failed.
+Commits after b63b667 change documents, run records and the lockstep
+comparison of the capture engines, which runs outside CI.
 
-Met at release 1.3 (e5eb94f): every clock at least 5% above its target on
+Met at release 1.4 (b63b667): every clock at least 5% above its target on
 all four seeds, hold included, every crossing path and the marker and token
-routes below their bounds; the four-state run; the full-size snapshots, the
-twelve resume cases and the cross-term scenarios; the 95% accuracy bar;
-the 90% line coverage. Open: the committed seed's sclk_rx margin is the
-thinnest (6.8%), and the known issues below.
+routes below their bounds, no reset of another domain; the four-state run;
+the full-size snapshots, the twelve resume cases and the cross-term
+scenarios; the 95% accuracy bar; the 90% line coverage. Open: the known
+issues below.
 
 | Check | Result | Commit | Record |
 |---|---|---|---|
-| Timing, four seeds (bar: every clock 5% above its target, hold included, on the committed seed and one other) | met on all four seeds: committed seed 1 sclk_tx 158.81, sclk_rx 131.29 (+6.8%), clk_host 144.26 (+15.4%), clk_corr 118.69 (+31.9%), rgmii_rxc 165.59 MHz; seeds 2 to 4 at least +8.6% on every clock; worst hold slack 59 ps on each; every crossing below its bound | e5eb94f | `runs/release/06-release-1.3.md` |
-| Bitstream of seed 1 | packs (`ecppack --compress`, 1,603,914 bytes, not committed) | e5eb94f | `runs/release/06-release-1.3.md` |
-| Full-size snapshots in Verilator, `full_basic` and `full_cross` (BASIS_SELECT 0x4E) | every map set of both equal to the model, 7,864.2 and 7,864.0 us between map sets (127.2 snapshots a second against 120) | e5eb94f | `runs/release/06-release-1.3.md` |
-| Cross term at full size (`make cross-full`) | 3 of 3 pass | e5eb94f | `runs/release/06-release-1.3.md` |
-| Resume after a link clock returns, full size | 12 of 12 cases within 1 ms | e5eb94f | `runs/release/06-release-1.3.md` |
+| Timing, four seeds (bar: every clock 5% above its target, hold included, on the committed seed and one other) | met on all four seeds: committed seed 1 sclk_tx 176.18, sclk_rx 136.82 (+11.3%), clk_host 138.10 (+10.5%), clk_corr 108.57 (+20.6%), rgmii_rxc 168.21 MHz; seeds 2 to 4 at least +7.5% on every clock; worst hold slack 59 ps on seeds 1 to 3 and 17 ps on seed 4; every crossing below its bound | b63b667 | `runs/release/07-release-1.4.md` |
+| Bitstream of seed 1 | packs (`ecppack --compress`, 1,607,057 bytes, not committed) | b63b667 | `runs/release/07-release-1.4.md` |
+| Full-size snapshots in Verilator, `full_basic` and `full_cross` (BASIS_SELECT 0x4E) | every map set of both equal to the model, 7,864.2 and 7,864.0 us between map sets (127.2 snapshots a second against 120) | b63b667 | `runs/release/07-release-1.4.md` |
+| Cross term at full size (`make cross-full`) | 3 of 3 pass | b63b667 | `runs/release/07-release-1.4.md` |
+| Resume after a link clock returns, full size | 12 of 12 cases within 1 ms | b63b667 | `runs/release/07-release-1.4.md` |
 | Pulse-offset measurement, full-size unit bench | 34 offsets from -120 to +126.3 us at seven sub-sample phases, `delta - d` 0.000 to 0.480 cycles against the bound `-1.5 < delta - d <= 1`, every token equal to its slot's marker | 8010abb | `runs/guard/01-offset-guard-tests.md` |
-| Accuracy at 20 dB post-integration PIM-to-noise | 295 of 300 delays within 0.1 sample (bar 95%); 251 of 256 cross-term scenes, all eight partner choices | e5eb94f | `runs/release/06-release-1.3.md`, `runs/accuracy/accuracy.md` |
-| Estimator bias without noise | below 0.01 sample at every fraction (`tests/model/test_fraction_bias.py`, a plain test) | e5eb94f | `tests/model` |
-| Line coverage of `rtl/` by the top-level testbench, reduced size, seed 1 | 3,446 of 3,662 lines (94.1%) against 90%, met | e5eb94f | `runs/release/06-release-1.3.md` |
-| Smoke tests on the synthesized netlist | reduced size `basic` and `spoiled_model` pass; full size passes (1 of 1) | e5eb94f | `runs/release/06-release-1.3.md` |
-| Four-state run with traffic, elaborated design in Icarus | 6 of 6 pass: every STATUS read known, each planted unknown caught by its own check (failed at 13f2917, fixed by D36) | e5eb94f | `runs/release/05-release-run-13f2917.md`, `runs/release/06-release-1.3.md` |
-| Top-level testbench, reduced size (CI set) | 35 of 35 scenarios pass, `corr_reset_report`, `tx_flag_word`, `tx_flag_sweep` and `excursion_lock_loss` among them, each failing on 47c95c9 | e5eb94f | `tests/tb/README.md` |
-| Resets of another domain on the full-size netlist | none left; the check found 65 hits on 47c95c9 | e5eb94f | `runs/crossings/01-resets-of-another-domain.md` |
-| Unit testbenches | link 21, generators 54, capture 2,088, correlator 14, peak unit 17, host port 242 (IPv4 options, RX_ER in the preamble, the MDIO status copy), crossing library 610, ECP5 models 12 | e5eb94f | `tests/unit/*` |
-| Model, pin and flow tests | 333 passed, 0 failed | e5eb94f | `tests/model`, `tests/pins`, `tests/flow` |
-| Planted faults in CI | 9 of 9 rows caught | e5eb94f | `flow/mutants.tsv` |
-| Planted faults, every row (`make mutants`) | 55 of 55 active rows caught, M056 to M060 on the new code among them | e5eb94f | `runs/release/06-release-1.3.md` |
+| Accuracy at 20 dB post-integration PIM-to-noise | 295 of 300 delays within 0.1 sample (bar 95%); 251 of 256 cross-term scenes, all eight partner choices | b63b667 | `runs/release/07-release-1.4.md`, `runs/accuracy/accuracy.md` |
+| Estimator bias without noise | below 0.01 sample at every fraction (`tests/model/test_fraction_bias.py`, a plain test) | b63b667 | `tests/model` |
+| Line coverage of `rtl/` by the top-level testbench, reduced size, seed 1 | 3,412 of 3,628 lines (94.0%) against 90%, met | b63b667 | `runs/release/07-release-1.4.md` |
+| Smoke tests on the synthesized netlist | reduced size `basic` and `spoiled_model` pass; full size passes (1 of 1) | b63b667 | `runs/release/07-release-1.4.md` |
+| Four-state run with traffic, elaborated design in Icarus | 6 of 6 pass: every STATUS read known, each planted unknown caught by its own check (failed at 13f2917, fixed by D36) | b63b667 | `runs/release/05-release-run-13f2917.md`, `runs/release/07-release-1.4.md` |
+| Top-level testbench, reduced size (CI set) | 35 of 35 scenarios pass, `corr_reset_report`, `tx_flag_word`, `tx_flag_sweep` and `excursion_lock_loss` among them, each failing on 47c95c9 | b63b667 | `tests/tb/README.md` |
+| Resets of another domain on the full-size netlist | none left; the check found 65 hits on 47c95c9 | b63b667 | `runs/crossings/01-resets-of-another-domain.md`, `runs/release/07-release-1.4.md` |
+| Unit testbenches | link 21, generators 54, capture 2,088, correlator 14, peak unit 17, host port 242 (IPv4 options, RX_ER in the preamble, the MDIO status copy), crossing library 610, ECP5 models 12 | b63b667 | `tests/unit/*` |
+| Model, pin and flow tests | 333 passed, 0 failed | b63b667 | `tests/model`, `tests/pins`, `tests/flow` |
+| Planted faults in CI | 9 of 9 rows caught | b63b667 | `flow/mutants.tsv` |
+| Planted faults, every row (`make mutants`) | 55 of 55 active rows caught | b63b667 | `runs/release/07-release-1.4.md` |
 | Planted faults against the top-level testbench alone, CI set | 21 of 27 RTL rows caught and 0 of 4 outside the RTL, in one run of 4,349 s; `rx_overflow`, added since, catches M025 | cccfddc, c77064c | `runs/mutants/02-testbench-alone.md` |
 
-Resources of the full-size synthesis (commit e5eb94f, `synth_ecp5 -nowidelut`):
+Resources of the full-size synthesis (commit b63b667, `synth_ecp5 -nowidelut`):
 
 | Resource | Used | Device | Requirement estimate |
 |---|---|---|---|
-| LUT4 + CCU2C | 20,531 + 12,546 (about 45,623 LUT4 counting a CCU2C as two) | 83,640 | 47,600 |
+| LUT4 + CCU2C | 20,665 + 12,559 (about 45,783 LUT4 counting a CCU2C as two) | 83,640 | 47,600 |
 | Distributed RAM (TRELLIS_DPR16X4) | 1,552 | | |
-| Flip-flops | 57,481 | 83,640 | |
+| Flip-flops | 57,534 | 83,640 | |
 | DP16KD | 143 | 208 | 150 |
 | MULT18X18D | 128 | 156 | 110 |
 | EHXPLLL | 2 | 4 | |
@@ -215,7 +216,7 @@ goal, which the full device takes back):
 |---|---|---|---|---|
 | Four generators and NCO, with the cross term | sclk_tx | 164 MHz | 143.70 (router2; 214.64 with router1 on the same placement), 186.08 and 174.06 MHz (seeds 1 to 3) | `runs/gen-ooc/12` |
 | Correlator and map store | clk_corr | 120 MHz | 131.7 to 148.1 MHz | `runs/corr-ooc/07` |
-| Snapshot capture | sclk_tx, sclk_rx, clk_corr | 164, 164, 120 MHz | 176.99 to 219.39, 154.68 to 159.44 (misses), 141.20 to 154.75 MHz | `runs/capture-ooc/03` |
+| Snapshot capture | sclk_tx, sclk_rx, clk_corr | 164, 164, 120 MHz | 180.60 to 200.92, 178.09 to 188.25, 122.76 to 137.08 MHz (seeds 1 to 3) | `runs/capture-ooc/04` |
 | Link deframers | sclk_tx, sclk_rx | 164 MHz | 276.0, 266.5 MHz | `rtl/link/README.md` |
 | Peak unit | clk_corr | 120 MHz | 145.4, 138.1 and 141.4 MHz (seeds 1 to 3) | `runs/peak-ooc/03` |
 | Host port | clk_host | 166.7 MHz | 173.34 MHz (seed 1, with the MDIO status registers) | `runs/host-ooc/17` |
@@ -235,32 +236,36 @@ and the 5% margin bar. The committed seed is 1 (`make pnr`).
 
 | Clock | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| sclk_tx | 122.88 | 158.81 | 179.63 | 143.51 | 173.61 |
-| sclk_rx | 122.88 | 131.29 | 141.44 | 139.57 | 133.49 |
-| clk_host | 125 | 144.26 | 152.84 | 147.47 | 145.37 |
-| clk_corr | 90 | 118.69 | 109.06 | 116.31 | 123.55 |
-| rgmii_rxc | 125 | 165.59 | 179.69 | 171.44 | 160.33 |
-| clk25 | 25 | 451.06 | 451.06 | 404.86 | 342.35 |
-| Hold, worst slack after 300 ps of skew | | 59 ps | 59 ps | 59 ps | 59 ps |
-| Placement, routing | | 1,105 s, 2,282 s | 1,022 s, 2,509 s | 928 s, 2,025 s | 1,134 s, 2,874 s |
+| sclk_tx | 122.88 | 176.18 | 174.31 | 169.06 | 162.79 |
+| sclk_rx | 122.88 | 136.82 | 136.82 | 163.59 | 151.01 |
+| clk_host | 125 | 138.10 | 141.56 | 140.92 | 134.43 |
+| clk_corr | 90 | 108.57 | 103.50 | 115.82 | 118.41 |
+| rgmii_rxc | 125 | 168.21 | 166.20 | 159.90 | 164.39 |
+| clk25 | 25 | 451.06 | 451.06 | 451.06 | 451.06 |
+| Hold, worst slack after 300 ps of skew | | 59 ps | 59 ps | 59 ps | 17 ps |
+| Placement, routing | | 1,595 s, 3,237 s | 1,591 s, 3,851 s | 1,663 s, 2,155 s | 1,875 s, 2,521 s |
 
-Figures in MHz from the release run at commit e5eb94f; the worst path of
-every clock and the comparison with the run of 13f2917 are in
-`runs/release/06-release-1.3.md`, and the placement picture is
-`runs/release/06-placement-seed1.png`. Release 1.2 (f19b93a) is in
-`runs/release/03-release-1.2.md`, and the runs between it and release 1.3
-in `runs/release/04-release-run-29c6d4c.md` and
-`runs/release/05-release-run-13f2917.md`.
+Figures in MHz from the release run at commit b63b667; the worst path of
+every clock and the comparison with release 1.3 are in
+`runs/release/07-release-1.4.md`, and the placement picture is
+`runs/release/07-placement-seed1.png`. Release 1.3 (e5eb94f) is in
+`runs/release/06-release-1.3.md` and release 1.2 (f19b93a) in
+`runs/release/03-release-1.2.md`.
 
 ## Known issues
 
 Every item below is open. Each unit's README lists its own in more detail.
 
-1. **The committed seed's sclk_rx margin is thin.** In the release 1.3 run
-   seed 1 cleared sclk_rx by 6.8% (131.29 MHz) and seed 4 by 8.6%, on paths
-   inside the RX capture engine, whose registers take the clk_corr abort as
-   a synchronous clear (`runs/release/06-release-1.3.md`). Every other clock
-   of every seed cleared its target by 12% or more.
+1. **clk_host has the least margin.** In the release 1.4 run clk_host
+   cleared its target by 10.5% on the committed seed and by 7.5% on seed 4,
+   on a path inside the MDIO master from its MDC phase logic to the clock
+   enable of its read shift register, whose flip-flops were placed far from
+   the rest of the master (one route of 4.30 ns, 6.31 ns of routing in
+   7.24 ns). The host port has not changed since release 1.3, whose seed 1
+   reached 144.26 MHz, so the figure moves with the placement of the rest of
+   the image (`runs/release/07-release-1.4.md`). clk_host cleared 13.2% and
+   12.7% on seeds 2 and 3, sclk_rx 11.3% on seeds 1 and 2, and every other
+   clock of every seed 15% or more.
 2. **Routing is slow and not repeatable.** Router2 does not finish on the
    floorplanned image: its overuse stalls near 2,300 to 3,000 wires (runs 09
    and 10), so `flow/pnr.sh` routes with router1. Router1 now needs 1,460 to
@@ -485,14 +490,7 @@ Every item below is open. Each unit's README lists its own in more detail.
    card's domain resets last at least 18 `sclk_tx` cycles, read from the
    RTL and not simulated, and a reset with the clock stopped throughout was
    not simulated. No planted fault lies on the interpolator's reset lines.
-28. **The capture unit misses its out-of-context goal on `sclk_rx`.** On
-    seeds 1 to 3 it reaches 159.44, 154.68 and 155.06 MHz against 164, on
-    the RX engine's guard mark of a pulse token (`token_tolerance` through
-    the tolerance compare into `token_mark`, 6.3 to 6.5 ns), since the
-    engines take the clk_corr abort as a synchronous clear
-    (`runs/capture-ooc/03-abort-clear-and-flag-line.md`). The cause of the
-    loss was not isolated and no fix was tried.
-29. **The TX error flag's delay is typed in.** `LINK_EVENT_DELAY` (57) is
+28. **The TX error flag's delay is typed in.** `LINK_EVENT_DELAY` (57) is
     the generators' 139-cycle latency from a TX word to its basis sample
     less the filters' 82-cycle reach, and it must follow any stage added to
     the generators; no check compares it with the generator pipeline, and
@@ -504,7 +502,7 @@ Every item below is open. Each unit's README lists its own in more detail.
     normalization shift (45 samples after the update) or the NCO increment
     (47); the wait for an anchoring pulse covers them, and the generator
     guard bench passes with margins of 61, 59 and 24 samples.
-30. **Some reset and receive edges are not simulated or not counted.** A
+29. **Some reset and receive edges are not simulated or not counted.** A
     report word taken on the clk_host edge at which the synchronized
     clk_corr reset is first seen can fall either side of it, so a snapshot
     whose last word lands there may be lost without a count. After a
@@ -520,3 +518,10 @@ Every item below is open. Each unit's README lists its own in more detail.
     use a constant basis, so their map sets do not check lag order, and
     `excursion_lock_loss` allows 2 us from the first missing pulse to the
     clear of STATUS [10], which the specification does not bound.
+30. **The RX capture engine's count flags rest on simulation.** `skip_zero`
+    and `index_last` stand for the zero test of the skip count and the last
+    index. The capture bench checks every window word for word, and a random
+    lockstep run matched the engines of release 1.3 on every qualified
+    output over 140 million cycles (`runs/capture-ooc/05-engine-lockstep.md`),
+    but no formal check proves the two equal, and the lockstep run reads the
+    older RTL from git, so it is not part of CI.
